@@ -1,0 +1,391 @@
+Interface
+=========
+
+Fukuoka-DSIB is seen from outside through two link ports, a pixel stream
+towards the panel's transmitter, an AXI4-Lite register slave, two clocks
+with their resets, and the test ports. This note gives what a user sees at
+those ports, cycle by cycle where it matters, and the outcome wherever two
+requests can meet on one address or resource.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 90 MHz (11.111 ns). Links, window generators, banks,
+       scan-out and event counters.
+   * - ``axi_clk``
+     - in
+     - Register clock, 45 MHz. ``clk`` divided by two outside the block,
+       rising edges aligned at the pins within 0.2 ns.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous at the pin.
+   * - ``axi_rst_n``
+     - in
+     - Register reset, active low, asynchronous at the pin.
+
+Each reset passes through its own two-stage synchronizer, so both its
+assertion and its release take effect synchronously to its clock, two or
+three edges after the pin changes. All flip-flops behind it use a
+synchronous reset. The minimum reset pulse is 4 ``clk`` cycles for
+``rst_n`` and 4 ``axi_clk`` cycles for ``axi_rst_n``. A shorter pulse may be
+missed entirely.
+
+* ``rst_n`` alone clears the link receivers, window generators (windows
+  return to the full panel), write queues, bank control, scan-out and the
+  event counters. It leaves the register file and the frame buffer
+  contents unchanged. Words that were still in a write queue are lost.
+* ``axi_rst_n`` alone returns the register file to its defaults and aborts
+  any AXI transfer in progress. The core keeps running. A changed ``CTRL``
+  value reaches the core at the next frame boundary, as for a write.
+* While a domain is in reset its inputs accept no transfer:
+  ``lnka_ready`` and ``lnkb_ready`` are low during the core reset and
+  ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low during the
+  register reset. ``pix_valid`` is low during the core reset.
+* The frame buffer is never reset. Reads of words that were never written
+  return undefined pixels.
+
+In ``shift`` mode (``test_mode`` = 1) each synchronizer is bypassed and the
+raw pin drives the reset.
+
+Links
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``lnka_data[31:0]``
+     - in
+     - Four PPI bytes, lane 0 in bits 7:0
+   * - ``lnka_keep[3:0]``
+     - in
+     - Valid bytes of the last word of a burst, from lane 0 up
+       (``0001``, ``0011``, ``0111`` or ``1111``). Read only with
+       ``lnka_last``; other words are always full.
+   * - ``lnka_first``
+     - in
+     - First word of a burst
+   * - ``lnka_last``
+     - in
+     - Last word of a burst
+   * - ``lnka_valid``
+     - in
+     - Word valid
+   * - ``lnka_ready``
+     - out
+     - Word accepted when ``lnka_valid`` and ``lnka_ready`` are both high
+       at a ``clk`` edge
+
+Link B has the same ports with the prefix ``lnkb_``. A burst is the byte
+stream between a word with ``first`` and the next word with ``last``, both
+inclusive; a one-word burst carries both flags. Packets are
+byte-contiguous within a burst, and every burst starts with a packet
+header. The receiver accepts a word in every cycle in which it is not
+stalled by a full write queue.
+
+After the core reset is released, and after a burst that was dropped, each
+receiver discards words until one that carries ``first``. A reset in the
+middle of a burst therefore never parses the rest of that burst.
+
+Packets
+~~~~~~~
+
+A packet header is four bytes: data identifier (``DI``; virtual channel in
+bits 7:6, data type in bits 5:0), word count low byte, word count high
+byte, ECC. The ECC is the DSI six-bit Hamming code over the first 24 bits
+(bits 7:6 of the ECC byte are ignored).
+
+* A single-bit error in the 24 header bits or in the six ECC bits is
+  corrected and counted in ``ECC_CORRECTED``.
+* Any other non-zero syndrome drops the packet and the rest of its burst,
+  and is counted in ``HEADER_DROPPED``.
+
+Data types 0x09, 0x19, 0x29, 0x39, 0x0C, 0x1C, 0x2C, 0x0D, 0x1D, 0x3D,
+0x0E, 0x1E, 0x2E and 0x3E are long packets: header, word count (WC) bytes
+of payload and a two-byte checksum, low byte first, which is the DSI
+CRC-16 (polynomial x^16 + x^12 + x^5 + 1, bit-reflected, initial value
+0xFFFF) over the payload. Every other data type is a short packet of four
+bytes. The virtual channel is not checked.
+
+Only DCS long writes (data type 0x39) are acted on. The first payload byte
+is the DCS command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Name
+     - Parameters
+   * - 0x2A
+     - set column address
+     - SC[15:8], SC[7:0], EC[15:8], EC[7:0]
+   * - 0x2B
+     - set page address
+     - SP[15:8], SP[7:0], EP[15:8], EP[7:0]
+   * - 0x2C
+     - memory write start
+     - pixels, starting at (SC, SP)
+   * - 0x3C
+     - memory write continue
+     - pixels, continuing after the last pixel written
+
+Every other packet and command is skipped by its length. A pixel is two
+bytes, most significant byte first: R[4:0] G[5:3], then G[2:0] B[4:0]. An
+odd trailing byte of a memory write is ignored.
+
+* A checksum error is counted in ``CRC_ERROR``. The pixels of that packet
+  have already been written and stay. A column or page command with a
+  checksum error is ignored and the window keeps its last valid value.
+* A burst that ends inside a packet ends that packet. Pixels already taken
+  stay, and the packet is counted in ``CRC_ERROR``. A column or page
+  command cut short is ignored.
+* A column or page command with fewer than four parameter bytes, with a
+  start above its end, or with an end beyond column 319 or row 239, is
+  ignored and counted in ``WINDOW_ERROR``. Extra parameter bytes are
+  ignored.
+* A memory write continue with no earlier memory write since the core
+  reset starts at (SC, SP).
+
+Window and frame buffer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each link has its own window, the full panel (0 to 319, 0 to 239) after
+reset. Pixels fill the window column first from (SC, SP); after EC the
+next pixel goes to column SC of the next page, and after (EC, EP) the walk
+wraps to (SC, SP). A new window takes effect for the pixels that follow
+the command in the same link's stream.
+
+The frame buffer holds pixel (c, r) in bank r mod 10, word
+(r div 10) x 80 + c div 4, lane c mod 4 (bits 16 x lane + 15 down to
+16 x lane). Words 1,920 to 2,047 of each macro are never addressed.
+
+Link A priority
+~~~~~~~~~~~~~~~
+
+While ``CTRL.PRIO`` is 1 (the default), link A's protected window is
+active, and link B's pixels that fall inside it are dropped instead of
+written. The protected window is the window of link A's latest memory
+write. It changes, all four bounds at once, when link A's window
+generator takes the first pixel of a memory write after a column or page
+command. Until then the previous protected window stays in force, so
+resending the same or a new window never leaves link A's area open. The
+protected window becomes active once link A has written a pixel since the
+core reset or since the core took ``PRIO`` = 1; it is inactive while
+``PRIO`` is 0.
+
+The drop is decided when link B's word is granted its memory access, not
+when it is made, so a link B word that waited in a queue while link A's
+window became active over it is still dropped.
+
+Pixel stream and tearing effect
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``pix_data[23:0]``
+     - out
+     - RGB888 pixel, red in bits 23:16, green 15:8, blue 7:0
+   * - ``pix_valid``
+     - out
+     - Pixel valid
+   * - ``pix_ready``
+     - in
+     - Pixel taken when ``pix_valid`` and ``pix_ready`` are high at a
+       ``clk`` edge
+   * - ``pix_sof``
+     - out
+     - With the first pixel of row 0
+   * - ``pix_eol``
+     - out
+     - With the last pixel (column 319) of each row
+   * - ``pix_line_req``
+     - in
+     - One-cycle request for the next row
+   * - ``te``
+     - out
+     - Tearing effect, high during vertical blanking
+
+Each line request starts the next row, in order 0 to 239 and then 0 again.
+The row's 320 pixels leave left to right. RGB565 is expanded by repeating
+the top bits: R8 = {R5, R5[4:2]}, G8 = {G6, G6[5:4]}, B8 = {B5, B5[4:2]}.
+A line request while the previous row is still leaving is ignored.
+
+The line latency is the number of ``clk`` cycles from the edge at which
+``pix_line_req`` is sampled high to the edge at which ``pix_valid`` is first
+sampled high for that row. It is 6 cycles, and 7 when the row's first
+read waits behind a merge write-back in its bank. It does not depend on
+``pix_ready``.
+
+``te`` rises in the cycle after the last pixel of row 239 is taken and
+falls in the cycle after the line request for row 0. After the core reset
+the scan-out is in vertical blanking with ``te`` high, and the next line
+request starts row 0.
+
+Tear guard
+~~~~~~~~~~
+
+From the line request of row S until the line request of the next row,
+rows S and S + 1 are guarded: no write lands in them, and queued writes to
+them wait. Merge reads are held for rows S to S + 2. In vertical blanking
+no row is guarded, and while row 239 is scanned only row 239 is guarded.
+The guard takes effect in the same cycle as the row's first memory read,
+so a scanned row never mixes pixels from before and after a write that
+was still queued when its line request came.
+
+Registers
+---------
+
+The AXI4-Lite slave has a 12-bit byte address and 32-bit data, with no
+``PROT`` signals. Address bits 1:0 are ignored. It accepts one write and
+one read at a time; the address and data of a write may come in either
+order, and each is accepted when it arrives. ``axi_bvalid`` and
+``axi_rvalid`` stay high until taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x44534942
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x00000001
+     - bit 0 ``PRIO``: link A priority. Bits 31:1 reserved, read as 0.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x00010003
+     - bit 0 ``TE``, bit 1 ``BLANK`` (vertical blanking), bits 15:8
+       ``SCAN_ROW``, bit 16 ``PRIO_ACTIVE`` (the core's copy of
+       ``PRIO``), bit 17 ``PROT_ACTIVE`` (link A's protected window active)
+   * - 0x010
+     - ``WIN_A_COL``
+     - RO
+     - 0x013F0000
+     - bits 8:0 SC, bits 24:16 EC of link A's window
+   * - 0x014
+     - ``WIN_A_PAGE``
+     - RO
+     - 0x00EF0000
+     - bits 7:0 SP, bits 23:16 EP of link A's window
+   * - 0x018
+     - ``WIN_B_COL``
+     - RO
+     - 0x013F0000
+     - as ``WIN_A_COL``, for link B
+   * - 0x01C
+     - ``WIN_B_PAGE``
+     - RO
+     - 0x00EF0000
+     - as ``WIN_A_PAGE``, for link B
+   * - 0x020 to 0x02C
+     - ``A_ECC_CORRECTED``, ``A_HEADER_DROPPED``, ``A_CRC_ERROR``,
+       ``A_WINDOW_ERROR``
+     - RO, write clears
+     - 0
+     - 16-bit event counts of link A, saturating at 0xFFFF
+   * - 0x030 to 0x03C
+     - ``B_ECC_CORRECTED``, ``B_HEADER_DROPPED``, ``B_CRC_ERROR``,
+       ``B_WINDOW_ERROR``
+     - RO, write clears
+     - 0
+     - the same for link B
+
+Reads of any other address return 0 with ``SLVERR``; writes there are
+ignored with ``SLVERR``. Writes to read-only registers are ignored with
+``OKAY``. ``CTRL.PRIO`` is written only when ``axi_wstrb[0]`` is set; a
+counter is cleared by any write to its address. The reset value of
+``STATUS`` holds after the core reset with ``CTRL`` at its default. While
+the core is in reset its copy of ``PRIO`` follows ``CTRL.PRIO``.
+
+The event counters count in the ``clk`` domain, so an event that lasts a
+single ``clk`` cycle is counted whichever phase of ``axi_clk`` it falls in.
+A read returns a count that was stable for at least one ``clk`` cycle.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Both links write the same pixel, ``PRIO`` = 0, or the pixel is
+       outside link A's protected window
+     - Order is free: each lane ends with one of the two values.
+   * - Both links write the same pixel inside link A's active protected
+       window
+     - Link A's value stays; link B's is dropped.
+   * - A partial word waits for its merge while other writes reach the
+       same word
+     - Held: one merge is in flight per bank, and every other write or
+       merge read of that word waits for its write-back. Writes of one
+       link land in the order sent.
+   * - A scan read and a write meet on one row
+     - The tear guard holds the write while the row is S or S + 1. Writes
+       to other rows land in queue order between scan reads.
+   * - A merge read was granted and its row is guarded before the
+       write-back
+     - The write-back is cancelled and the word stays queued. It is merged
+       again once the guard has moved on.
+   * - Link A's window becomes active over link B's queued words
+     - Link B's lanes inside it are dropped at their grant; a word with no
+       lanes left is retired without an access.
+   * - ``CTRL`` is written in mid-frame
+     - The register changes at once; the core takes ``PRIO`` at the next
+       line request for row 0.
+   * - A read and a write of one register in the same ``axi_clk`` cycle
+     - The read returns the value before the write.
+   * - A counter is cleared in the ``clk`` cycle of an event
+     - The clear wins; that event is not counted.
+   * - Core reset in mid-traffic
+     - Queued words and the rest of each burst in flight are lost; words
+       already written stay. Configuration is kept. The links discard input
+       until the next ``first``.
+   * - Register reset in mid-traffic
+     - An AXI transfer in progress is lost. The core keeps writing and
+       scanning, and takes the default ``PRIO`` at the next frame boundary.
+
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - Reset synchronizer bypass; 0 in functional mode
+   * - ``scan_in[7:0]``
+     - in
+     - Scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - Scan chain outputs; 0 in the RTL before stitching

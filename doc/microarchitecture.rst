@@ -1,0 +1,195 @@
+Microarchitecture
+=================
+
+The top level ``dsib`` (``rtl/dsib.sv``) instantiates every unit and fixes
+the signals between them. This note gives the timing contract of each of
+those interfaces, so that each unit can be built and tested alone. Sizes
+and encodings are in ``dsib_pkg``. All units but ``axi_regs`` run on
+``clk``; all use the synchronous active-low reset from their domain's
+``reset_sync``.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Ports
+     - Function
+   * - ``reset_sync``
+     - ``clk``, ``rst_n_in``, ``test_mode``, ``rst_n_out``
+     - Two flip-flops in series sample the raw pin; ``rst_n_out`` is the
+       second one's output, so assertion and release are both
+       synchronous. With ``test_mode`` = 1 the raw pin passes through a
+       mux instead.
+   * - ``clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gclk``
+     - One ``sg13g2_slgcp_1`` (``GATE`` = enable, ``SCE`` = test enable).
+   * - ``sram_2048x64``
+     - ``clk``, ``men``, ``wen``, ``ren``, ``addr[10:0]``, ``din[63:0]``,
+       ``dout[63:0]``
+     - One ``RM_IHPSG13_1P_2048x64_c2_bm_bist``. ``A_BM`` all ones,
+       ``A_DLY`` high, every ``A_BIST_*`` input low. Read data appears on
+       ``dout`` in the cycle after the access and holds until the next
+       read.
+
+Link receiver to window generator
+---------------------------------
+
+``link_rx`` turns one link's words into an ordered stream of beats
+(``out_*``, valid/ready, registered outputs). Commands and pixels share
+the stream, so a window change always lands between the right pixels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``out_kind[1:0]``
+     - 0 pixels, 1 column window, 2 page window, 3 window command with
+       fewer than four parameter bytes (counted as a window error)
+   * - ``out_first``
+     - first pixel beat of a memory-write packet (kind 0)
+   * - ``out_restart``
+     - with ``out_first``: 1 for 0x2C (start at SC, SP), 0 for 0x3C
+   * - ``out_count[1:0]``
+     - pixels in the beat, 1 or 2 (kind 0)
+   * - ``out_data[31:0]``
+     - kind 0: first pixel in bits 15:0, second in 31:16. Kinds 1 and 2:
+       start in bits 15:0, end in bits 31:16, as received (16 bits each)
+
+Window beats are sent only after the packet's checksum has passed. The
+receiver takes a link word every cycle while ``out_ready`` is high and
+makes up to two pixels a cycle; it stalls the link (``lnk_ready`` low)
+otherwise. Event outputs are one-cycle pulses.
+
+Window generator to banks
+-------------------------
+
+Each ``window_gen`` broadcasts one word at a time to all ten banks from
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``wr_valid``
+     - word valid
+   * - ``wr_bank[3:0]``
+     - row mod 10
+   * - ``wr_row[7:0]``
+     - panel row, 0 to 239
+   * - ``wr_cword[6:0]``
+     - word within the row, column div 4 (0 to 79)
+   * - ``wr_mask[3:0]``
+     - lanes written (bit n = lane n = column mod 4 = n)
+   * - ``wr_data[63:0]``
+     - lane n in bits 16n + 15 to 16n
+   * - ``bank_full[9:0]``
+     - one registered flag from each bank: that bank's queue for this link
+       can take no word in this cycle
+
+A word is transferred in the cycle in which ``wr_valid`` is high and
+``bank_full[wr_bank]`` is low; the bank enqueues it and the generator
+moves on at the same edge. The generator needs two cycles per four
+pixels, so a word every other cycle at most in steady state, but may send
+on consecutive cycles. It holds the current window (``win_*``) and link
+A's protected window (``prot_*``, ``prot_active``), all registered.
+
+Scan-out to banks
+-----------------
+
+``scan_out`` drives, from registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``scan_rd_valid``, ``scan_rd_bank[3:0]``, ``scan_rd_addr[10:0]``
+     - one read request for the named bank; at most one every two cycles
+   * - ``scan_active``
+     - a row is being scanned (not vertical blanking)
+   * - ``scan_row[7:0]``
+     - the row being scanned, S
+
+The line request is registered straight into ``scan_rd_*`` (first word
+of the row) together with ``scan_row`` and ``scan_active``, so the tear
+guard and the first read reach the banks in the same cycle.
+
+Each bank returns ``rd_valid`` and ``rd_data[63:0]`` from its read
+register, one cycle after the SRAM access and two cycles after the
+request when the access was granted at once. ``rd_valid`` is high only for
+scan reads, never for merge reads. Only one bank answers in a cycle, so
+``scan_out`` selects by ``rd_valid`` in a registered 5:1 mux for each
+macro row (banks 0 to 4, 5 to 9) and a registered 2:1 mux, then expands
+and registers the pixel.
+
+Line latency, counted as in the interface note:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+   * - 1
+     - ``pix_line_req`` sampled: ``scan_rd_*``, ``scan_row``
+   * - 2
+     - SRAM access (grant in the cycle before)
+   * - 3
+     - bank read register, ``rd_valid``
+   * - 4
+     - row mux register
+   * - 5
+     - final mux register
+   * - 6
+     - output register (``pix_data``, ``pix_valid``)
+   * - 7
+     - first pixel sampled by the panel: 6 cycles after edge 1
+
+A scan read that waits behind a merge write-back adds one cycle. The
+pixel FIFO sits beside the output register, which is the FIFO's head, so
+an empty FIFO adds no cycle.
+
+Bank controller
+---------------
+
+Each ``bank_ctrl`` (parameter ``BANK_INDEX``) holds two write queues of
+``WRITE_QUEUE_DEPTH`` entries (one for each link), the arbiter, the merge
+unit, the tear-guard compare (``tear_guard``, a module of its own, one per
+bank) and the SRAM with its read register. A queue entry holds row, word
+in row, mask and data.
+
+The arbiter grants one SRAM access per cycle, combinationally from
+registered state, straight to the SRAM pins. Priority: merge write-back,
+scan read, merge read, then the two queue heads in turn (round robin).
+
+* A head whose mask is full after the link B drop is written at once.
+* A partial head needs a merge read; its write-back is granted two cycles
+  later with the read register's lanes outside the mask. The entry stays
+  at its queue head until the write-back, so a cancelled write-back
+  leaves it queued.
+* At most one merge is in flight per bank. While it is, every other write
+  or merge read of the same word is held.
+* Link B's head lanes that fall inside link A's active protected window
+  are cleared at the grant. A head left with no lanes is removed without
+  an access.
+* Tear guard: writes to rows S and S + 1 and merge reads of rows S to
+  S + 2 are held while ``scan_active``. Row 239 has no next row. A merge
+  write-back whose row is guarded when it comes due is cancelled.
+* A scan read that finds a write-back due waits one cycle in a register
+  of the bank.
+
+Configuration and status
+------------------------
+
+``axi_regs`` (``axi_clk``) holds ``CTRL`` and drives ``cfg_prio``. The
+``clk`` domain samples it directly (the clocks are synchronous);
+``scan_out`` loads its copy ``prio`` at the line request for row 0, and
+follows ``cfg_prio`` while in reset. Status, windows and counts are read
+by ``axi_regs`` straight from ``clk`` registers. ``count_clear[n]`` is high
+for one ``axi_clk`` cycle after a write to counter n; ``event_counters``
+clears on its rising edge, seen in the ``clk`` domain, so a clear lasts
+one ``clk`` cycle.
