@@ -1,10 +1,3 @@
--- One bank controller, cycle by cycle, at the smallest size where requests collide.
-
--- Every register of the bank and of its inputs is a state variable, and one rule
--- fires per clock edge. The rule's parameters are what the window generators and
--- the scan-out present in that cycle. Words are tags: 0 before any write, then
--- A1 to A2 and B1 to B2 in queue order.
-
 const
   WORDS: 2;
   LANES: 2;
@@ -24,7 +17,7 @@ type
   link_t: enum { LINK_A, LINK_B };
   mask_t: 0..3;
   seq_t: 0..WRITES;
-  tag_t: 0..2*WRITES;
+  tag_t: 0..2*WRITES;  -- 0 before any write, then A1, A2, B1, B2
   count_t: 0..DEPTH;
   slot_t: 0..DEPTH-1;
   wait_t: 0..WAIT_LIMIT;
@@ -269,6 +262,8 @@ end;
 end;
 
 -- ONE CLOCK CYCLE
+-- The parameters are what the window generators and the scan-out present in
+-- the cycle, and the body is the bank's logic up to the next edge.
 
 ruleset a_in: input_t; b_in: input_t; scan_step: scan_step_t; prot_rise: 0..1 do
 rule "cycle"
