@@ -15,7 +15,7 @@ package dsib_pkg;
   localparam int BANK_W        = 4;
 
   // WRITE QUEUES
-  localparam int WRITE_QUEUE_DEPTH = 4;
+  localparam int WRITE_QUEUE_DEPTH = 3;
 
   // DSI DATA TYPES AND DCS COMMANDS
   localparam logic [5:0] DT_DCS_LONG_WRITE = 6'h39;
