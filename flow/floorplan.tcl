@@ -1,0 +1,270 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/scan.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sram_master RM_IHPSG13_1P_2048x64_c2_bm_bist
+
+# CELL AREA
+# Flops are counted as their scan twins, which replace them below, so the
+# utilization holds for the scan netlist.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set twin_master [[ord::get_db] findMaster $twin]
+    set area [expr {[$twin_master getWidth] * [$twin_master getHeight] / double($dbu * $dbu)}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+if {[info exists ::env(FP_CELL_AREA)]} {
+  set cell_area $::env(FP_CELL_AREA)
+}
+
+# DIE
+# The south row sits on the core edge, the north row right under the
+# keep-out, and the spine between them, so the keep-out height follows
+# from the die height. The die height is then found by bisection so that
+# cells and macros fill the target share of the core outside the keep-out.
+set utilization $::env(FP_UTILIZATION)
+set keepout_share $::env(FP_KEEPOUT_SHARE)
+set spine $::env(FP_SPINE_HEIGHT)
+set margin $::env(FP_CORE_MARGIN)
+set site_width 0.48
+set row_height 3.78
+set sram [[ord::get_db] findMaster $sram_master]
+set sram_width [expr {[$sram getWidth] / double($dbu)}]
+set sram_height [expr {[$sram getHeight] / double($dbu)}]
+
+proc usable_area {height} {
+  upvar margin margin sram_height sram_height spine spine keepout_share keepout_share
+  set width [expr {1.5 * $height}]
+  set keepout_height [expr {$height - $margin - 2 * $sram_height - $spine}]
+  set keepout_width [expr {$keepout_share * $width * $height / $keepout_height}]
+  return [expr {($width - 2 * $margin) * ($height - 2 * $margin)
+                - ($keepout_width - $margin) * ($keepout_height - $margin)}]
+}
+
+set low [expr {2 * $sram_height + $spine + 3 * $margin}]
+set high 20000.0
+set needed [expr {($cell_area + $macro_area) / $utilization}]
+while {$high - $low > 0.01} {
+  set middle [expr {($low + $high) / 2}]
+  if {[usable_area $middle] < $needed} {
+    set low $middle
+  } else {
+    set high $middle
+  }
+}
+
+set rows [expr {round(($high - 2 * $margin) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $margin}]
+set sites [expr {round((1.5 * $die_height - 2 * $margin) / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2 * $margin}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+# The rows snap the core to the site grid, so its edges are read back.
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
+# TRACKS
+# Signal tracks follow the cells' grid: 0.48 um across, 0.42 um up.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+# MACROS
+# Banks 0 to 4 fill the south row west to east, flipped so that their pins
+# face the spine. Banks 5 to 9 hang from the keep-out with their pins down.
+# Each row has one wide gap east of its third macro, and the other
+# channels share what is left of the width.
+set row_gap $::env(FP_ROW_GAP)
+set channel [expr {($core_width - 5 * $sram_width - $row_gap) / 3}]
+if {$channel < 5.0} {
+  error "Floorplan: a row gap of $row_gap um leaves channels of $channel um between macros"
+}
+set south_y $core_y0
+set north_top [snap [expr {$south_y + 2 * $sram_height + $spine}] 0.42]
+set north_y [expr {$north_top - $sram_height}]
+
+set column_x {}
+set x $core_x0
+for {set column 0} {$column < 5} {incr column} {
+  lappend column_x [snap $x $site_width]
+  set x [expr {$x + $sram_width + ($column == 2 ? $row_gap : $channel)}]
+}
+lset column_x 4 [expr {$core_x1 - $sram_width}]
+
+set banks 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  if {![regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> bank]} {
+    error "Floorplan: no bank index in [$inst getName]"
+  }
+  set column [expr {$bank % 5}]
+  if {$bank < 5} {
+    place_macro -macro_name [$inst getName] -location [list [lindex $column_x $column] $south_y] -orientation MX -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list [lindex $column_x $column] $north_y] -orientation R0 -exact
+  }
+  $inst setPlacementStatus FIRM
+  incr banks
+}
+if {$banks != 10} {
+  error "Floorplan: found $banks of the ten memories"
+}
+
+# KEEP-OUT
+# The chip's PLL takes the northeast corner from the die edge down to the
+# north row. Nothing of ours goes there: no cells, no signal or supply wire.
+set keepout_height [expr {$die_height - $north_top}]
+set keepout_width [snap [expr {$keepout_share * $die_width * $die_height / $keepout_height}] $site_width]
+set keepout [list [expr {$die_width - $keepout_width}] $north_top $die_width $die_height]
+create_blockage -region [list [lindex $keepout 0] $north_top $core_x1 $core_y1]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    {*}[lmap value $keepout {expr {round($value * $dbu)}}]
+}
+
+# The grid's straps end with their vias at an obstruction's edge, so the
+# top layers get a second one 5 um wider to keep the straps clear.
+set strap_clearance 5.0
+foreach layer {TopMetal1 TopMetal2} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {round(([lindex $keepout 0] - $strap_clearance) * $dbu)}] \
+    [expr {round(([lindex $keepout 1] - $strap_clearance) * $dbu)}] \
+    [expr {round([lindex $keepout 2] * $dbu)}] [expr {round([lindex $keepout 3] * $dbu)}]
+}
+
+# CHANNELS
+# The placer is kept out of the channels between macros, so that their
+# mouths stay free for the wires that pass through.
+set halo $::env(FP_MACRO_HALO)
+foreach y [list $south_y $north_y] {
+  for {set column 0} {$column < 4} {incr column} {
+    set left [expr {[lindex $column_x $column] + $sram_width}]
+    set right [lindex $column_x [expr {$column + 1}]]
+    create_blockage -region [list $left $y $right [expr {$y + $sram_height}]] -soft
+  }
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Rows that reach into the keep-out end at its west edge, so that no cell
+# can be legalized across it.
+set keepout_x0 [expr {round([lindex $keepout 0] * $dbu)}]
+set keepout_y0 [expr {round([lindex $keepout 1] * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keepout_y0 || [$box xMax] <= $keepout_x0} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set sites [expr {($keepout_x0 - $x0) / [$site getWidth]}]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $x0 $y0 $orient HORIZONTAL $sites [$site getWidth]
+  }
+}
+
+# NORTH BAND
+# The register file takes the part of the north band between the north gap
+# and the keep-out. The rest is closed, because the placer otherwise pushes
+# bank cells across the north macros into the rows behind them.
+set gap_x0 [expr {[lindex $column_x 2] + $sram_width + $halo}]
+set gap_x1 [expr {[lindex $column_x 3] - $halo}]
+set register_x0 [expr {max($core_x0, $gap_x0 - $::env(FP_REGISTER_WIDTH))}]
+create_blockage -region [list $core_x0 $north_top $register_x0 $core_y1]
+
+# PINS
+# Links enter the spine from the west and east, and the pixel stream and
+# test ports leave through the south gap. The register ports stand over
+# the north gap, west of the clocks and resets, which sit next to the
+# keep-out, so that the nets between the register file and the spine take
+# the gap and not the narrow channels.
+set spine_y0 [expr {$south_y + $sram_height + $halo}]
+set spine_y1 [expr {$north_y - $halo}]
+set clock_x1 [expr {[lindex $keepout 0] - 20}]
+set clock_x0 [expr {$clock_x1 - 60}]
+set register_x1 [expr {$clock_x0 - 20}]
+
+proc ports {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+
+set_io_pin_constraint -pin_names [ports {lnka_*}] -region left:$spine_y0-$spine_y1
+set_io_pin_constraint -pin_names [ports {lnkb_*}] -region right:$spine_y0-$spine_y1
+set_io_pin_constraint -pin_names [ports {pix_* te scan_* test_mode}] -region bottom:$gap_x0-$gap_x1
+set clock_ports {clk axi_clk rst_n axi_rst_n}
+set register_ports [lmap name [ports {axi_*}] {expr {$name in $clock_ports ? [continue] : $name}}]
+set_io_pin_constraint -pin_names $register_ports -region top:$register_x0-$register_x1
+set_io_pin_constraint -pin_names $clock_ports -region top:$clock_x0-$clock_x1
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 60
+
+# SCAN FLOPS
+replace_scan_flops
+
+# POWER GRID
+source $::env(FLOW_DIR)/pdn.tcl
+
+# REPORT
+set cells 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cells [expr {$cells + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set keepout_in_core [expr {($core_x1 - [lindex $keepout 0]) * ($core_y1 - $north_top)}]
+set free_core [expr {$core_width * $core_height - $keepout_in_core}]
+utl::report [format "Floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+utl::report [format "Floorplan: keep-out %.2f x %.2f um at (%.2f %.2f), %.2f %% of the die" \
+  $keepout_width $keepout_height [lindex $keepout 0] $north_top [expr {100 * $keepout_width * $keepout_height / ($die_width * $die_height)}]]
+utl::report [format "Floorplan: spine %.2f um, row gap %.2f um, channels %.2f um" \
+  [expr {$north_y - $south_y - $sram_height}] $row_gap $channel]
+utl::report [format "Floorplan: cells %.0f um2, macros %.0f um2, utilization %.2f %%" \
+  $cells $macro_area [expr {100 * ($cells + $macro_area) / $free_core}]]
+
+write_db $::env(RESULTS_DIR)/1_floorplan.odb
+write_def $::env(RESULTS_DIR)/1_floorplan.def

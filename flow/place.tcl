@@ -1,0 +1,97 @@
+set input_db $::env(RESULTS_DIR)/1_floorplan.odb
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/scan.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# GLOBAL PLACEMENT
+# The density target also bounds each bank strip, which must keep room for
+# the cells that the tear-guard change adds beside the arbiters.
+set density $::env(PLACE_DENSITY)
+global_placement -timing_driven -density $density
+
+# SCAN CHAINS
+# Chains are cut from a serpentine walk over the placed flops, so each one
+# stays within a band of the die. The flops then move to suit their new
+# scan wires.
+stitch_scan_chains $::env(SCAN_CHAINS) $::env(SCAN_STRIPE_WIDTH)
+global_placement -incremental -timing_driven -density $density
+
+# REPAIR
+# Fanout repair also builds the buffer tree from scan_en to every SCE pin.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# BANK STRIPS
+# A strip is the half of the spine in front of a macro's pin edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strips {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> bank
+  lappend strips [list $bank [$inst getBBox]]
+}
+set spine_y0 0
+set spine_y1 0
+foreach strip $strips {
+  lassign $strip bank box
+  if {$bank == 0} {
+    set spine_y0 [$box yMax]
+  } elseif {$bank == 5} {
+    set spine_y1 [$box yMin]
+  }
+}
+set spine_middle [expr {($spine_y0 + $spine_y1) / 2}]
+set worst_density 0.0
+foreach strip [lsort -integer -index 0 $strips] {
+  lassign $strip bank box
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  if {$bank < 5} {
+    set y0 $spine_y0
+    set y1 $spine_middle
+  } else {
+    set y0 $spine_middle
+    set y1 $spine_y1
+  }
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set width [expr {min($x1, [$row_box xMax]) - max($x0, [$row_box xMin])}]
+    set height [expr {min($y1, [$row_box yMax]) - max($y0, [$row_box yMin])}]
+    if {$width > 0 && $height > 0} {
+      set row_area [expr {$row_area + double($width) * $height}]
+    }
+  }
+  set cell_area 0.0
+  foreach cell [$block getInsts] {
+    set master [$cell getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    lassign [$cell getLocation] x y
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set strip_density [expr {100 * $cell_area / $row_area}]
+  set worst_density [expr {max($worst_density, $strip_density)}]
+  utl::report [format "Place: bank %d strip density %.1f %%" $bank $strip_density]
+}
+utl::report [format "Place: densest bank strip %.1f %%" $worst_density]
+
+# TIMING
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(RESULTS_DIR)/2_place.odb
+write_def $::env(RESULTS_DIR)/2_place.def

@@ -1,0 +1,636 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import re
+import sys
+import tomllib
+from collections import defaultdict
+
+SRAM_MASTER = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+FLOP = re.compile(r"^sg13g2_s?dfrbpq?_\d$")
+FILL = re.compile(r"^sg13g2_(fill|decap)_\d+$")
+SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d$")
+
+# TOLERANCES
+UTILIZATION_TOLERANCE = 0.005  # absolute, on the share
+KEEPOUT_TOLERANCE = 0.002  # absolute, on the share of the die
+ASPECT_TOLERANCE = 0.005  # relative
+EDGE_TOLERANCE_UM = 0.5
+CLOCK_PIN_REACH_UM = 200.0  # clock and reset pins stand this close to the keep-out
+STRIP_DENSITY_LIMIT = 0.70
+
+PIN_EDGES = [
+    (("clk", "axi_clk", "rst_n", "axi_rst_n"), "north"),
+    (("lnka_*",), "west"),
+    (("lnkb_*",), "east"),
+    (("pix_*", "te", "scan_*", "test_mode"), "south"),
+    (("axi_*",), "north"),
+]
+
+
+class CheckError(Exception):
+    pass
+
+
+def matches(name, patterns):
+    for pattern in patterns:
+        if pattern.endswith("*") and name.startswith(pattern[:-1]):
+            return True
+        if name == pattern:
+            return True
+    return False
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# READERS
+def read_config(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(\S+)", line)
+            if found:
+                settings[found.group(1)] = found.group(2)
+    for name in settings:
+        if name in os.environ:
+            settings[name] = os.environ[name]
+    return settings
+
+
+def read_lef_masters(paths):
+    masters = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for found in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            name, body = found.group(1), found.group(2)
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            if not size:
+                raise CheckError(f"LEF {path}: {name} has no size")
+            outputs = set()
+            for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+                if re.search(r"DIRECTION OUTPUT", pin.group(2)):
+                    outputs.add(pin.group(1))
+            masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)), "outputs": outputs}
+    if not masters:
+        raise CheckError("no cell found in the LEF files")
+    return masters
+
+
+def statements(text):
+    return [part.strip() for part in text.split(";") if part.strip()]
+
+
+def section(text, name):
+    found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+    return found.group(1) if found else ""
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not die:
+        raise CheckError(f"{path}: no units or die area")
+    scale = float(units.group(1))
+    design = {"die": [int(value) / scale for value in die.groups()]}
+
+    design["rows"] = []
+    for found in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, _, count_x, count_y, step_x, _ = found.groups()
+        design["rows"].append((int(x) / scale, int(y) / scale, int(count_x) * int(step_x) / scale))
+
+    components = {}
+    for item in statements(section(text, "COMPONENTS")):
+        found = re.match(r"- (\S+) (\S+)(.*)", item, re.S)
+        if not found:
+            continue
+        name, master, rest = found.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        if place:
+            components[unescape(name)] = {
+                "master": master, "x": int(place.group(2)) / scale, "y": int(place.group(3)) / scale,
+                "orient": place.group(4)}
+        else:
+            components[unescape(name)] = {"master": master, "x": None, "y": None, "orient": None}
+    design["components"] = components
+
+    pins = {}
+    for item in statements(section(text, "PINS")):
+        found = re.match(r"- (\S+) \+ NET (\S+)", item)
+        if not found:
+            continue
+        name = unescape(found.group(1))
+        use = re.search(r"\+ USE (\S+)", item)
+        layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
+        places = re.findall(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", item)
+        shapes = []
+        for (layer, x0, y0, x1, y1), (px, py, orient) in zip(layers, places):
+            if orient not in ("N", "FN", "S", "FS"):
+                x0, y0, x1, y1 = y0, x0, y1, x1
+            shapes.append((layer, (int(px) + min(int(x0), int(x1))) / scale, (int(py) + min(int(y0), int(y1))) / scale,
+                           (int(px) + max(int(x0), int(x1))) / scale, (int(py) + max(int(y0), int(y1))) / scale))
+        pins[name] = {"net": unescape(found.group(2)), "use": use.group(1) if use else "SIGNAL", "shapes": shapes}
+    design["pins"] = pins
+
+    blockages = []
+    for item in statements(section(text, "BLOCKAGES")):
+        rects = [tuple(int(value) / scale for value in rect)
+                 for rect in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)]
+        layer = re.match(r"- LAYER (\S+)", item)
+        kind = ("layer", layer.group(1)) if layer else ("soft" if "SOFT" in item else "placement", None)
+        for rect in rects:
+            blockages.append((kind[0], kind[1], rect))
+    design["blockages"] = blockages
+
+    nets = {}
+    wires = []
+    for item in statements(section(text, "NETS")):
+        found = re.match(r"- (\S+)(.*)", item, re.S)
+        if not found:
+            continue
+        name = unescape(found.group(1))
+        body = found.group(2)
+        head = body.split("+", 1)[0]
+        connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
+        nets[name] = connections
+        for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", body):
+            wires.append((name, layer))
+    design["nets"] = nets
+    design["wires"] = wires
+
+    special = []
+    for item in statements(section(text, "SPECIALNETS")):
+        name = re.match(r"- (\S+)", item)
+        for layer, width, rest in re.findall(r"(?:ROUTED|NEW) (\S+) (\d+) (.*?)(?=NEW|$)", item, re.S):
+            points = [(int(x) / scale, int(y) / scale)
+                      for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", rest) if x != "*" and y != "*"]
+            if len(points) >= 2:
+                xs = [point[0] for point in points]
+                ys = [point[1] for point in points]
+                half = int(width) / scale / 2
+                special.append((name.group(1) if name else "", layer,
+                                (min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half)))
+    design["special"] = special
+    return design
+
+
+def read_netlist(path, top):
+    with open(path) as handle:
+        text = handle.read()
+    module = re.search(rf"^module {re.escape(top)}\b(.*?)^endmodule", text, re.S | re.M)
+    if not module:
+        raise CheckError(f"{path}: no module {top}")
+    instances = {}
+    for found in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w\S*)\s*\(", module.group(1), re.M):
+        if found.group(1) not in ("module", "input", "output", "wire", "assign"):
+            instances[unescape(found.group(2)).lstrip("\\")] = found.group(1)
+    if not any(FLOP.match(master) for master in instances.values()):
+        raise CheckError(f"{path}: no flop found in {top}")
+    return instances
+
+
+def scan_twin(master):
+    return re.sub(r"^sg13g2_dfrbp", "sg13g2_sdfrbp", master) if FLOP.match(master) else master
+
+
+# GEOMETRY
+def overlap(a, b):
+    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def inside(a, b):
+    epsilon = 1e-4  # below the database unit, so shapes that abut do not count
+    return a[0] < b[2] - epsilon and b[0] < a[2] - epsilon and a[1] < b[3] - epsilon and b[1] < a[3] - epsilon
+
+
+def component_box(component, masters):
+    master = masters[component["master"]]
+    width, height = master["width"], master["height"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+# CHECKS
+class Report:
+    def __init__(self):
+        self.failures = []
+
+    def check(self, ok, label, detail):
+        print(f"{'PASS' if ok else 'FAIL'}  {label}: {detail}")
+        if not ok:
+            self.failures.append(label)
+
+
+def find_keepout(design):
+    die = design["die"]
+    layers_of = defaultdict(list)
+    for kind, layer, rect in design["blockages"]:
+        if kind == "layer":
+            layers_of[layer].append(rect)
+    for rect in layers_of.get("Metal1", []):
+        if abs(rect[2] - die[2]) > EDGE_TOLERANCE_UM or abs(rect[3] - die[3]) > EDGE_TOLERANCE_UM:
+            continue
+        covered = [layer for layer in LAYERS
+                   if any(overlap(other, rect) >= overlap(rect, rect) - 1e-6 for other in layers_of.get(layer, []))]
+        if covered == LAYERS:
+            return rect
+    raise CheckError("no routing blockage on every layer at the northeast corner of the die")
+
+
+def check_outline(design, masters, settings, netlist, stage, report):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.check(abs(width / height - 1.5) <= 1.5 * ASPECT_TOLERANCE, "outline",
+                 f"die {width:.2f} x {height:.2f} um, aspect {width / height:.4f} (3:2)")
+
+    keepout = find_keepout(design)
+    keepout_share = (keepout[2] - keepout[0]) * (keepout[3] - keepout[1]) / (width * height)
+    target = float(settings["FP_KEEPOUT_SHARE"])
+    report.check(abs(keepout_share - target) <= KEEPOUT_TOLERANCE, "keep-out area",
+                 f"{keepout[2] - keepout[0]:.2f} x {keepout[3] - keepout[1]:.2f} um at "
+                 f"({keepout[0]:.2f} {keepout[1]:.2f}), {100 * keepout_share:.2f} % of the die (target {100 * target:.0f} %)")
+
+    unplaced = [name for name, component in design["components"].items() if component["x"] is None]
+    if unplaced and (stage == "place" or any(design["components"][name]["master"] == SRAM_MASTER
+                                             for name in unplaced)):
+        raise CheckError(f"{len(unplaced)} components are not placed, such as {unplaced[0]}")
+    in_keepout = [name for name, component in design["components"].items()
+                  if component["x"] is not None and inside(component_box(component, masters), keepout)]
+    report.check(not in_keepout, "keep-out empty of cells", f"{len(in_keepout)} inside {in_keepout[:3]}")
+    covered = sum(overlap(rect, keepout) for kind, _, rect in design["blockages"] if kind == "placement")
+    rows_in = sum(overlap((x, y, x + length, y + 1e-3), keepout) for x, y, length in design["rows"])
+    report.check(covered >= 0.99 * overlap(core_box(design, masters), keepout), "keep-out placement blockage",
+                 f"{covered / 1e6:.3f} mm2 blocked of the keep-out's core part, {rows_in:.1f} um of rows inside")
+    wires_in = [(name, layer) for name, layer, rect in design["special"] if inside(rect, keepout)]
+    report.check(not wires_in, "keep-out empty of supply wires", f"{len(wires_in)} inside {wires_in[:3]}")
+
+    # utilization of the netlist's cells, flops counted as their scan twins
+    core = core_box(design, masters)
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) - overlap(core, keepout)
+    macro_area = 0.0
+    netlist_area = 0.0
+    for master_name in netlist.values():
+        master = masters.get(scan_twin(master_name))
+        if master is None:
+            raise CheckError(f"netlist cell {master_name} has no LEF")
+        area = master["width"] * master["height"]
+        if master_name == SRAM_MASTER:
+            macro_area += area
+        else:
+            netlist_area += area
+    placed_area = sum(masters[component["master"]]["width"] * masters[component["master"]]["height"]
+                      for component in design["components"].values()
+                      if component["x"] is not None and not FILL.match(component["master"]))
+    target = float(settings["FP_UTILIZATION"])
+    share = (netlist_area + macro_area) / core_area
+    report.check(abs(share - target) <= UTILIZATION_TOLERANCE, "utilization",
+                 f"{100 * share:.2f} % of the core less the keep-out with the netlist's cells "
+                 f"(target {100 * target:.0f} +- {100 * UTILIZATION_TOLERANCE:.1f} %), "
+                 f"{100 * placed_area / core_area:.2f} % with every placed cell")
+    return keepout, core
+
+
+def core_box(design, masters):
+    boxes = [(x, y, x + length, y) for x, y, length in design["rows"]]
+    boxes += [component_box(component, masters) for component in design["components"].values()
+              if component["master"] == SRAM_MASTER]
+    if not boxes:
+        raise CheckError("no rows and no macros")
+    row_height = 3.78
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(max(box[3] for box in boxes),
+                                              max(y + row_height for _, y, _ in design["rows"])))
+
+
+def check_macros(design, masters, keepout, core, report):
+    banks = {}
+    for name, component in design["components"].items():
+        if component["master"] != SRAM_MASTER:
+            continue
+        found = re.search(r"g_bank\[(\d+)\]", name)
+        if not found:
+            raise CheckError(f"macro {name} has no bank index")
+        banks[int(found.group(1))] = (name, component, component_box(component, masters))
+    report.check(sorted(banks) == list(range(10)), "macros", f"banks {sorted(banks)}")
+    if sorted(banks) != list(range(10)):
+        return
+
+    south = [banks[bank] for bank in range(5)]
+    north = [banks[bank] for bank in range(5, 10)]
+    bad = [name for name, component, _ in south if component["orient"] != "FS"]
+    bad += [name for name, component, _ in north if component["orient"] != "N"]
+    report.check(not bad, "macro orientation", "south row mirrored (FS), north row upright (N)"
+                 + (f"; wrong: {bad}" if bad else ""))
+
+    south_ok = all(abs(box[1] - core[1]) < EDGE_TOLERANCE_UM for _, _, box in south)
+    north_ok = all(abs(box[3] - keepout[1]) < EDGE_TOLERANCE_UM for _, _, box in north)
+    report.check(south_ok and north_ok, "macro rows",
+                 f"south row on the core edge at {core[1]:.2f}: {south_ok}, "
+                 f"north row under the keep-out at {keepout[1]:.2f}: {north_ok}")
+
+    ordered = True
+    for row in (south, north):
+        xs = [box[0] for _, _, box in row]
+        ordered &= xs == sorted(xs) and len({round(box[1], 2) for _, _, box in row}) == 1
+    report.check(ordered, "bank order", "banks 0 to 4 and 5 to 9 west to east in straight rows")
+
+    spine = north[0][2][1] - south[0][2][3]
+    report.check(spine > 0, "spine", f"{spine:.2f} um between the rows")
+    for label, row in (("south", south), ("north", north)):
+        spaces = [row[index + 1][2][0] - row[index][2][2] for index in range(4)]
+        widest = spaces.index(max(spaces))
+        report.check(widest in (1, 2) and max(spaces) > min(spaces), f"{label} row gap",
+                     f"channels {', '.join(f'{space:.1f}' for space in spaces)} um, gap after macro {widest + 1}")
+
+
+def check_pins(design, keepout, settings, report):
+    die = design["die"]
+    top_layer = settings["top_layer"]
+    allowed = LAYERS[:LAYERS.index(top_layer) + 1]
+    misplaced = []
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if not pin["shapes"]:
+            misplaced.append(f"{name} unplaced")
+            continue
+        for layer, x0, y0, x1, y1 in pin["shapes"]:
+            if layer not in allowed:
+                misplaced.append(f"{name} on {layer}")
+            edges = []
+            if abs(x0 - die[0]) < EDGE_TOLERANCE_UM:
+                edges.append("west")
+            if abs(x1 - die[2]) < EDGE_TOLERANCE_UM:
+                edges.append("east")
+            if abs(y0 - die[1]) < EDGE_TOLERANCE_UM:
+                edges.append("south")
+            if abs(y1 - die[3]) < EDGE_TOLERANCE_UM:
+                edges.append("north")
+            wanted = next((edge for patterns, edge in PIN_EDGES if matches(name, patterns)), None)
+            if wanted is None:
+                misplaced.append(f"{name} has no edge rule")
+            elif wanted not in edges:
+                misplaced.append(f"{name} on {edges or 'no edge'}, not {wanted}")
+            if inside((x0, y0, x1, y1), keepout):
+                misplaced.append(f"{name} in the keep-out")
+            if name in PIN_EDGES[0][0] and not keepout[0] - CLOCK_PIN_REACH_UM <= x0 <= keepout[0]:
+                misplaced.append(f"{name} at x {x0:.1f}, not beside the keep-out")
+    signal_pins = sum(1 for pin in design["pins"].values() if pin["use"] not in ("POWER", "GROUND"))
+    report.check(not misplaced, "pin edges and layers",
+                 f"{signal_pins} signal pins on {allowed[0]} to {allowed[-1]}"
+                 + (f"; {len(misplaced)} misses: {misplaced[:5]}" if misplaced else ""))
+
+    high = sorted({layer for name, layer in design["wires"] if layer not in allowed})
+    report.check(not high, "signal routing layers",
+                 f"{len(design['wires'])} routed segments" + (f", above {top_layer}: {high}" if high else "")
+                 + ("" if design["wires"] else " (not routed yet)"))
+    feeds = [name for name, pin in design["pins"].items() if pin["use"] in ("POWER", "GROUND") and pin["shapes"]]
+    report.check(sorted(feeds) == ["VDD", "VSS"], "supply feed pins", f"{sorted(feeds)}")
+
+
+def check_wide_top_metal(design, report):
+    # the kit's TM2.bR: a TopMetal2 line wider than 5 um keeps 5 um from a
+    # neighbour that runs beside it for more than 50 um
+    shapes = [rect for _, layer, rect in design["special"] if layer == "TopMetal2"]
+    wide = [rect for rect in shapes if min(rect[2] - rect[0], rect[3] - rect[1]) > 5.0 + 1e-6]
+    close = 0
+    for rect in wide:
+        for other in shapes:
+            if other is rect:
+                continue
+            run_x = min(rect[2], other[2]) - max(rect[0], other[0])
+            run_y = min(rect[3], other[3]) - max(rect[1], other[1])
+            gap_x, gap_y = -run_x, -run_y
+            if (run_x > 50 and 0 < gap_y < 5) or (run_y > 50 and 0 < gap_x < 5):
+                close += 1
+    report.check(close == 0, "TopMetal2 wide lines",
+                 f"{len(shapes)} supply shapes, {len(wide)} wider than 5 um, {close} closer than 5 um over 50 um")
+
+
+def check_strips(design, masters, report):
+    banks = {}
+    for name, component in design["components"].items():
+        found = re.search(r"g_bank\[(\d+)\]", name)
+        if component["master"] == SRAM_MASTER and found:
+            banks[int(found.group(1))] = component_box(component, masters)
+    if len(banks) != 10:
+        return
+    middle = (banks[0][3] + banks[5][1]) / 2
+    cells = [(component_box(component, masters), masters[component["master"]])
+             for component in design["components"].values()
+             if component["master"] != SRAM_MASTER and component["x"] is not None
+             and not FILL.match(component["master"])]
+    worst = 0.0
+    for bank, box in banks.items():
+        strip = (box[0], box[3], box[2], middle) if bank < 5 else (box[0], middle, box[2], box[1])
+        row_area = sum(overlap((x, y, x + length, y + 3.78), strip) for x, y, length in design["rows"])
+        cell_area = sum(master["width"] * master["height"] for cell_box, master in cells
+                        if strip[0] <= cell_box[0] < strip[2] and strip[1] <= cell_box[1] < strip[3])
+        if row_area > 0:
+            worst = max(worst, cell_area / row_area)
+    report.check(worst <= STRIP_DENSITY_LIMIT, "bank strip density",
+                 f"densest strip {100 * worst:.1f} % (limit {100 * STRIP_DENSITY_LIMIT:.0f} %)")
+
+
+def check_scan(design, masters, netlist_flops, chain_count, report):
+    components = design["components"]
+    plain = [name for name, component in components.items()
+             if FLOP.match(component["master"]) and not SCAN_FLOP.match(component["master"])]
+    scan = {name for name, component in components.items() if SCAN_FLOP.match(component["master"])}
+    missing = sorted(netlist_flops - scan)
+    report.check(not plain and not missing, "scan flops",
+                 f"{len(scan)} scan flops, {len(plain)} plain flops, {len(missing)} of the netlist's "
+                 f"{len(netlist_flops)} flops not scan flops" + (f" {missing[:3]}" if missing else ""))
+
+    pins_of = defaultdict(dict)
+    port_net = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                port_net[unescape(pin)] = net
+            else:
+                pins_of[inst][pin] = net
+    loads = defaultdict(list)
+    driver = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                continue
+            master = masters.get(components[inst]["master"]) if inst in components else None
+            if master is None:
+                raise CheckError(f"net {net}: unknown instance {inst}")
+            if pin in master["outputs"]:
+                driver[net] = (inst, pin)
+            else:
+                loads[net].append((inst, pin))
+
+    def clock_of(net):
+        for _ in range(64):
+            for inst, pin in design["nets"].get(net, []):
+                if inst == "PIN":
+                    return unescape(pin)
+            if net not in driver:
+                return None
+            inst, _ = driver[net]
+            pins = pins_of[inst]
+            net = pins.get("CLK") or pins.get("A")
+            if net is None:
+                return None
+        return None
+
+    def next_scan_inputs(net):
+        found, seen, queue = [], set(), [net]
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in loads.get(current, []):
+                master = components[inst]["master"]
+                if pin == "SCD" and SCAN_FLOP.match(master):
+                    found.append(inst)
+                elif pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate)", master):
+                    for output in ("X", "Y"):
+                        if output in pins_of[inst]:
+                            queue.append(pins_of[inst][output])
+        return found, seen
+
+    chains = []
+    in_chain = set()
+    for index in range(chain_count):
+        start = port_net.get(f"scan_in[{index}]")
+        end = f"scan_out[{index}]"
+        if start is None or end not in port_net:
+            raise CheckError(f"scan_in[{index}] or {end} has no net")
+        flops = []
+        net = start
+        while True:
+            found, seen = next_scan_inputs(net)
+            if port_net[end] in seen:
+                if found:
+                    raise CheckError(f"chain {index} forks at net {net}")
+                break
+            if len(found) != 1:
+                flops = None
+                break
+            flop = found[0]
+            if flop in in_chain:
+                raise CheckError(f"chain {index} meets {flop} again")
+            in_chain.add(flop)
+            flops.append(flop)
+            net = pins_of[flop].get("Q")
+            if net is None:
+                raise CheckError(f"{flop} drives no Q net")
+        chains.append(flops)
+
+    if any(flops is None or not flops for flops in chains):
+        report.check(False, "scan chains", f"{sum(1 for flops in chains if not flops)} of {chain_count} "
+                     "chains do not run from scan_in to scan_out")
+        return
+    lengths = [len(flops) for flops in chains]
+    report.check(in_chain == scan, "scan chain cover",
+                 f"{len(in_chain)} of {len(scan)} scan flops in {chain_count} chains")
+    domains = defaultdict(list)
+    mixed = []
+    for index, flops in enumerate(chains):
+        clocks = {clock_of(pins_of[flop].get("CLK")) for flop in flops}
+        if len(clocks) != 1 or None in clocks:
+            mixed.append(f"chain {index}: {sorted(map(str, clocks))}")
+        else:
+            domains[clocks.pop()].append(len(flops))
+    report.check(not mixed, "one clock a chain",
+                 "; ".join(f"{clock}: {len(found)} chains" for clock, found in sorted(domains.items()))
+                 + (f"; mixed {mixed}" if mixed else ""))
+    balanced = all(max(found) - min(found) <= 1 for found in domains.values())
+    report.check(balanced, "chain lengths", f"{lengths} (within one flop in each clock)")
+    # scan enable: every SCE pin, flops and clock gates alike, hangs on scan_en
+    # through buffers and pairs of inverters alone
+    def source_port(net):
+        inverted = False
+        for _ in range(64):
+            for inst, pin in design["nets"].get(net, []):
+                if inst == "PIN":
+                    return None if inverted else unescape(pin)
+            if net not in driver:
+                return None
+            inst, _ = driver[net]
+            master = components[inst]["master"]
+            if not re.match(r"sg13g2_(buf|inv|dlygate)", master):
+                return None
+            inverted ^= master.startswith("sg13g2_inv")
+            net = pins_of[inst].get("A")
+        return None
+
+    enables = [(inst, pins["SCE"]) for inst, pins in pins_of.items() if "SCE" in pins]
+    stray = [inst for inst, net in enables if source_port(net) != "scan_en"]
+    gates = sum(1 for inst, _ in enables if components[inst]["master"].startswith("sg13g2_slgcp"))
+    report.check(not stray and len(enables) >= len(scan), "scan enable",
+                 f"{len(enables)} SCE pins ({gates} clock gates) on scan_en through buffers"
+                 + (f"; not: {stray[:3]}" if stray else ""))
+
+    ends = [flops[-1] for flops in chains if any(inst == "PIN" for inst, _ in design["nets"].get(
+        pins_of[flops[-1]].get("D"), []))]
+    report.check(not ends, "chain ends", "no chain ends on a synchronizer's first stage"
+                 + (f"; ends on {ends}" if ends else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a DEF of the block to its floorplan and scan targets.")
+    parser.add_argument("def_file", help="floorplanned or placed DEF")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist")
+    parser.add_argument("--config", default="flow/config.mk", help="floorplan and scan settings")
+    parser.add_argument("--limits", default="signoff/dsib.limits.toml", help="targets with the top routing layer")
+    parser.add_argument("--lef", nargs="+", help="technology, cell and macro LEF (default: from the environment)")
+    parser.add_argument("--stage", choices=["floorplan", "place"], default="place",
+                        help="scan chains are checked once placed")
+    parser.add_argument("--top", default="dsib")
+    arguments = parser.parse_args()
+
+    report = Report()
+    try:
+        settings = read_config(arguments.config)
+        for name in ("FP_UTILIZATION", "FP_KEEPOUT_SHARE", "SCAN_CHAINS"):
+            if name not in settings:
+                raise CheckError(f"{arguments.config}: no {name}")
+        with open(arguments.limits, "rb") as handle:
+            settings["top_layer"] = tomllib.load(handle)["routing"]["top_layer"]
+        lefs = arguments.lef or [os.environ["SC_LEF"]] + os.environ["ADDITIONAL_LEFS"].split()
+        masters = read_lef_masters(lefs)
+        netlist = read_netlist(arguments.netlist, arguments.top)
+        netlist_flops = {name for name, master in netlist.items() if FLOP.match(master)}
+        design = read_def(arguments.def_file)
+        unknown = {component["master"] for component in design["components"].values()} - set(masters)
+        if unknown:
+            raise CheckError(f"masters without LEF: {sorted(unknown)}")
+
+        keepout, core = check_outline(design, masters, settings, netlist, arguments.stage, report)
+        check_macros(design, masters, keepout, core, report)
+        check_pins(design, keepout, settings, report)
+        check_wide_top_metal(design, report)
+        check_strips(design, masters, report)
+        if arguments.stage == "place":
+            check_scan(design, masters, netlist_flops, int(settings["SCAN_CHAINS"]), report)
+        else:
+            plain = [name for name in netlist_flops
+                     if not SCAN_FLOP.match(design["components"].get(name, {}).get("master", ""))]
+            report.check(not plain, "scan flops", f"{len(netlist_flops) - len(plain)} of {len(netlist_flops)} flops swapped")
+    except (CheckError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+        print(f"FAIL  cannot check: {error}")
+        return 2
+
+    if report.failures:
+        print(f"{len(report.failures)} checks failed: {', '.join(report.failures)}")
+        return 1
+    print("floorplan and scan checks passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
