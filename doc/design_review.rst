@@ -3,16 +3,26 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in
 it and saw only the requirements and the plan. Each row below is a fault
-they showed with a concrete case, the decision taken, and the bench run or
-flow run that covers it. R1 to R7 and M1 to M10 are the findings of the
-design review of the plan. S1 to S6 come from a second review of the plan,
-made after the interface was written. Bench runs and flow runs that do not
-exist yet are marked as planned. The reference model's unit tests
-(``model/test_model.py``) run now.
+they showed with a concrete case, the decision taken, and the run that
+covers it. R1 to R7 and M1 to M10 are the findings of the design review of
+the plan. S1 to S6 come from a second review of the plan, made after the
+interface was written. P1 was found later by the bank's pipeline model and
+changed the architecture.
+
+The covers name the top testbench's runs by their ``+test`` argument
+(``+test=random`` runs with ``+seed=1`` and ``+seed=2``) and the unit
+testbenches in ``tests/unit/`` by file and case. All seven testbench runs
+and every unit testbench pass on the current RTL, at a queue depth of 3.
+Every testbench run also checks each line's latency, ``te``, the line
+markers and each scanned row against the writes that the rules allow, so
+those checks are not repeated below. Timing covers stay planned until the
+sign-off timing run of the depth-3 layout exists. The sign-off timed a
+first routed layout at depth 4 (run record *Clock trees and routing: first
+runs on the full RTL*), which the timing rows quote.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 32 20
+   :widths: 5 33 8 30 24
 
    * - ID
      - Failing case
@@ -28,8 +38,9 @@ exist yet are marked as planned. The reference model's unit tests
      - No row is guarded in vertical blanking, row 239 has no next row,
        hosts start when ``te`` rises and the panel model blanks for four
        line periods. The budget counts the scan reads in the shared bank.
-     - ``test=workload`` (``frame_cycles``) and ``test=guard`` (a writer
-       catching the scan runs at the line rate), planned
+     - ``test=workload`` (``frame_cycles`` 38,806), ``test=directed_banks``
+       (link B catches the scan and follows it at the line rate),
+       ``bank_ctrl_tb`` cases ``guard hold and release`` and ``last row``
    * - R2
      - Both queue heads in the scan row's bank hold partial words (windows
        from columns 1 and 5). Two merge reads put two write-backs ahead of
@@ -37,17 +48,22 @@ exist yet are marked as planned. The reference model's unit tests
      - serious
      - One merge in flight per bank, so a scan read waits one cycle at
        most.
-     - ``test=latency``, the latency check on every line,
-       ``test=workload`` (``line_latency``), planned
+     - ``test=directed_banks`` (partial words from both links in the next
+       scan row's bank, 26 lines at 7 cycles), the latency check of every
+       run, ``bank_ctrl_tb`` cases ``scan behind write-back`` and ``one
+       merge in flight``, ``scan_out_tb`` (6 and 7 cycles), the pipeline
+       model's scan latency property
    * - R3
      - Link B's words for row 100 wait in a queue with full masks, held by
        the guard. Link A then sets and writes a window over them, and on
        release link B's stale words land inside link A's window.
      - serious
      - Link B's lanes are cleared at the grant against link A's protected
-       window, broadcast to every bank. An empty word is retired and a
-       partial one is merged.
-     - ``test=priority``, planned
+       window, broadcast to every bank, and again at a merge's write-back.
+       An empty word is retired and a partial one is merged.
+     - ``test=directed_banks`` (link A writes rows 200 to 219 over link B's
+       queued words), ``bank_ctrl_tb`` cases ``drop while waiting``,
+       ``link B drop`` and ``drop at write-back``
    * - R4
      - A first synthesis of about 36,000 cells at depth 4 makes depth 2 the
        nearest to 31,000 cells, and depth 2 halves the write rate when both
@@ -56,8 +72,8 @@ exist yet are marked as planned. The reference model's unit tests
      - The depth is chosen among 3 to 8, from those that meet
        ``frame_cycles``, nearest 31,000 cells. Otherwise the estimate is
        corrected, with nothing added or removed.
-     - first-synthesis run record, ``test=workload`` at the chosen depth,
-       planned
+     - run record *First synthesis* (31,720 cells at depth 3, 33,822 at
+       depth 4), ``test=workload`` at depth 3
    * - R5
      - Link B sets columns 316 to 323 on row 5. Column 320 maps to bank 5
        word 80, which is row 15 columns 0 to 3, inside link A's window and
@@ -66,7 +82,9 @@ exist yet are marked as planned. The reference model's unit tests
      - A column or page command with its start above its end, or its end
        beyond column 319 or row 239, is ignored and counted. No pixel off
        the panel is mapped.
-     - ``test=packets`` (planned), model unit tests
+     - ``test=directed_links`` (reversed, out-of-range and short window
+       commands), ``test=random``, ``window_gen_tb`` (reversed and
+       out-of-range windows), model unit tests
    * - R6
      - A DCS short write (0x15 0x35, tear on) read with a word count of 53
        swallows the column, page and memory-write packets behind it. EoTp
@@ -74,15 +92,19 @@ exist yet are marked as planned. The reference model's unit tests
      - serious
      - Packet length from the data-type table, four bytes for a short
        packet. Every burst starts a new packet.
-     - ``test=packets`` and ``test=model_frame`` (planned), model unit
-       tests
+     - ``test=directed_links`` (short packets and EoTp among window and
+       memory writes, every long and short data type), ``test=model_case``,
+       ``link_rx_tb`` (short packets between long ones, commands at every
+       alignment), model unit tests
    * - R7
      - A one-cycle CRC-error pulse between two ``axi_clk`` edges is never
        counted, so isolated events undercount by about half.
      - serious
      - The counters run in the ``clk`` domain and are read as stable
        words.
-     - ``test=counters``, planned
+     - ``test=directed_links`` (single-cycle events back to back at both
+       phases of ``axi_clk``, counts read exactly), ``axi_regs_tb`` (event
+       counters, clear against event)
    * - M1
      - The macro's hold was read as 0.85 ns. Its slow Liberty gives up to
        1.38 ns on ``A_ADDR`` and 1.21 ns on ``A_DIN`` over its slew range,
@@ -90,15 +112,17 @@ exist yet are marked as planned. The reference model's unit tests
      - minor
      - Macros are clocked 0.6 to 0.9 ns ahead of their banks with a clock
        slew under 0.2 ns. Hold buffers take the rest.
-     - clock-tree run record, hold into the macro pins at the slow and
-       fast corners, planned
+     - planned: sign-off timing run. At depth 4 the memories led their
+       banks by 0.70 to 0.75 ns (slow) and 0.30 to 0.33 ns (fast), and hold
+       passed at every corner.
    * - M2
      - Clock to DOUT of 9.05 to 9.08 ns and a register setup of 0.31 ns
        leave 0.94 ns for wire and skew, not 1.1 ns.
      - minor
      - Figures corrected in the specification. No logic between DOUT and
        its register.
-     - first placement run record, DOUT paths at the slow corner, planned
+     - planned: sign-off timing run. At depth 4 the worst setup path was a
+       DOUT read, at +1.10 ns.
    * - M3
      - The cell area was underestimated. The queue flip-flops alone take
        about 0.4 mm2, about 0.9 mm2 in all, which gives a die of about
@@ -106,8 +130,8 @@ exist yet are marked as planned. The reference model's unit tests
      - minor
      - The outline is derived from the corrected area, and the first
        synthesis fixes it.
-     - outline derivation in the specification, updated from the
-       first-synthesis run record, planned
+     - outline derivation in the specification, from the run records
+       *First synthesis* and *Floorplan: spine and row gap on the full RTL*
    * - M4
      - Two macro rows and a 400 um spine leave under 100 um beside a
        square keep-out, and the north band is mostly empty.
@@ -115,15 +139,17 @@ exist yet are marked as planned. The reference model's unit tests
      - The spine's height and the keep-out's aspect are set together
        (400 to 800 um of spine). The row gaps share the width that five
        macros leave, and runs at global route choose the channel widths.
-     - floorplan run records at global route, one for each spine height
-       tried, planned
+     - run records *Floorplan: spine and row gap on the full RTL* (spines
+       of 560, 620 and 700 um, gaps of 300 and 150 um) and the earlier
+       floorplan records
    * - M5
      - ``clk``'s insertion is about 3 ns, so matching ``axi_clk`` within
        0.2 ns needs about 2.5 ns at its root, and unshared trees add about
        0.3 ns of skew on crossings.
      - minor
      - The ``axi_clk`` root is padded and the crossings take hold buffers.
-     - clock-tree run record, crossing hold at the fast corner, planned
+     - planned: sign-off timing run. At depth 4 the two trees' mean
+       latencies were 0.04 to 0.06 ns apart at every corner.
    * - M6
      - ``rst_n`` falling inside an SRAM's setup or hold window corrupts a
        word that should survive reset, and ready outputs fall
@@ -131,36 +157,40 @@ exist yet are marked as planned. The reference model's unit tests
      - minor
      - Both resets are asserted and released synchronously in functional
        mode.
-     - ``test=core_reset``, reset asserted in each cycle of a write burst
-       with the other words checked, planned
+     - ``test=resets`` (core reset in each of 36 cycles of a write burst,
+       other words checked), ``bank_ctrl_tb`` case ``reset mid traffic``
+       (no access during reset)
    * - M7
      - A merge read of row S + 2 and a scan move to row S + 1 put the
        write-back in the newly guarded row.
      - minor
      - Merge reads are held for rows S to S + 2, and a write-back whose row
        became guarded is cancelled (see S4).
-     - ``test=guard``, an assertion in the bank controller that no write
-       lands in a guarded row, planned
+     - ``bank_ctrl_tb`` (every write checked against the guard, cases
+       ``write-back cancel`` and ``guard hold and release``),
+       ``test=directed_banks`` (partial words in every bank while the scan
+       advances), the pipeline model's tear guard property
    * - M8
      - With ``pix_ready`` low, about five reads in flight overflow the
        pixel FIFO.
      - minor
      - The scan-out's credits count the reads in flight.
-     - ``test=stalls``, planned
+     - ``test=directed_banks`` (``pix_ready`` low for 24 cycles at line
+       starts), ``scan_out_tb`` (stalls of up to 40 cycles at line starts)
    * - M9
      - The plan said the queues absorb scan reads. A saturated bank loses
        a cycle to every scan read, about 400 a frame.
      - minor
      - Stated and counted in the throughput budget.
-     - ``test=workload``, planned
+     - ``test=workload``
    * - M10
      - The kit's macro has a bit mask (``A_BM[63:0]``), while the
        requirements state that the macros have none.
      - minor
      - The requirements stand. The wrapper ties ``A_BM`` high and partial
        words are merged by read-modify-write.
-     - ``test=model_frame`` and ``test=latency``, which both merge partial
-       words, planned
+     - ``test=model_case``, ``test=directed_banks``, ``bank_ctrl_tb`` case
+       ``partial merges`` with the kit's SRAM model
    * - S1
      - Link A sends a new column and page window. If the protected window
        followed link A's window at once, the area link A had written would
@@ -169,21 +199,27 @@ exist yet are marked as planned. The reference model's unit tests
      - Fixed in the design: the protected window moves only at the first
        pixel of link A's next memory write (interface note, Link A
        priority).
-     - ``test=priority`` (planned), model unit tests
+     - ``test=directed_banks`` (link A resends its window while link B
+       writes a full frame), ``window_gen_tb`` (protected window follows
+       the first write), model unit tests
    * - S2
      - A reset assertion through an untimed clear path changes an SRAM's
        enables inside its setup or hold window and corrupts a word.
      - serious
-     - Fixed: every flip-flop uses a synchronous reset behind a two-stage
-       synchronizer, so assertion is timed as ordinary setup and hold.
-     - ``test=core_reset``, sign-off timing in ``func`` mode, planned
+     - Fixed: every control flip-flop uses a synchronous reset behind a
+       two-stage synchronizer, so assertion is timed as ordinary setup and
+       hold.
+     - ``test=resets``, ``bank_ctrl_tb`` case ``reset mid traffic``.
+       Planned: sign-off timing run in ``func`` mode.
    * - S3
      - A core reset in mid-burst is released while the burst goes on, and
        the receiver parses the following pixels as packet headers.
      - serious
      - Fixed: new ports ``lnka_first`` and ``lnkb_first``, and each
        receiver discards words until one that carries ``first``.
-     - ``test=core_reset`` (planned), model unit tests
+     - ``test=resets`` (the rest of a burst full of valid headers is not
+       parsed), ``link_rx_tb`` (discard until first after reset, reset in
+       mid-burst), model unit tests
    * - S4
      - The row 0 line request comes out of blanking with writes queued for
        rows 0 and 1. A guard broadcast two cycles ahead of the first read
@@ -192,20 +228,40 @@ exist yet are marked as planned. The reference model's unit tests
      - Fixed: the guard is broadcast from the same register stage as the
        row's first read, and a write-back is cancelled if its row became
        guarded. The line latency stays 6, or 7 behind a write-back.
-     - ``test=guard``, ``test=latency``, planned
+     - ``test=directed_banks`` (partial words to row 0 queued in blanking),
+       ``bank_ctrl_tb`` cases ``guard at first read`` and ``write-back
+       cancel``
    * - S5
      - A column command with a checksum error moves the window, and the
        following pixels land in the wrong place.
      - serious
      - Fixed: window beats leave the receiver only after the checksum has
        passed.
-     - ``test=packets`` (planned), model unit tests
+     - ``test=directed_links`` (column and page commands with checksum
+       errors), ``link_rx_tb`` (checksum errors), model unit tests
    * - S6
      - The plan timed the crossings as if ``clk`` and ``axi_clk`` were
        aligned at the pins, while the chip's divider leaves some skew.
      - minor
      - Fixed: the integration notes give a maximum pin-to-pin skew of
-       0.2 ns, applied in the constraints as source latency on
-       ``axi_clk``.
-     - sign-off timing in ``func`` mode at the slow and fast corners,
-       planned
+       0.2 ns. The constraints add it to the clock uncertainty of every
+       path between ``clk`` and ``axi_clk`` (0.53 ns for setup, 0.25 ns
+       for hold). A source latency cannot carry it, because a generated
+       clock refuses one.
+     - planned: sign-off timing run in ``func`` mode at the slow and fast
+       corners. The depth-4 run used these constraints, and its slack check
+       passed.
+   * - P1
+     - The plan ranks merge reads above both queue heads. Link B queues
+       partial words of word W while link A has a full write of W queued,
+       held by the same-word rule. After each of B's write-backs, B's next
+       merge read outranks A's write, so A waits for as long as B keeps
+       sending partial words of W.
+     - serious
+     - Change to the architecture: the two heads take turns whether they
+       need a merge read or a write, after the write-back and the scan
+       read. A head that no guard holds waits at most 5 cycles. Checked by
+       the pipeline model's waiting bound (see the
+       `bank model note <bank_model.rst>`_). No second human review was
+       made.
+     - the pipeline model, ``bank_ctrl_tb`` case ``merge turn``

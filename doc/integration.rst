@@ -12,9 +12,10 @@ and budgets in the `specification <spec.rst>`_.
 Outline
 -------
 
-The block is a 3:2 rectangle of about 4.39 x 2.93 mm, with a keep-out for
-the chip's PLL in its northeast corner. These figures are estimates until
-the first synthesis fixes the cell area.
+The block is a 3:2 rectangle of 4,365.72 x 2,910.60 um, with a keep-out for
+the chip's PLL in its northeast corner. The size follows from the
+synthesized cell area and moves by a few tens of microns if that area
+changes.
 
 .. list-table::
    :header-rows: 1
@@ -32,12 +33,10 @@ the first synthesis fixes the cell area.
      - AXI4-Lite (``axi_*``) west of the keep-out, then ``clk``,
        ``axi_clk``, ``rst_n`` and ``axi_rst_n`` beside it
 
-The keep-out covers about a tenth of the block's area (1.28 mm2) and
-reaches the block's north and east edges. Its aspect follows the block's
-middle channel, from about 1.03 x 1.24 mm to 1.53 x 0.84 mm, and is fixed
-by the floorplan runs. The block places no cell, wire or strap inside it on
-any layer, and its power ring is cut there, so the PLL meets the chip
-directly across the block's edge.
+The keep-out covers a tenth of the block's area, 1,387.68 x 915.60 um
+(1.27 mm2), and reaches the block's north and east edges. The block places
+no cell, wire or strap inside it on any layer, and its power ring is cut
+there, so the PLL meets the chip directly across the block's edge.
 
 Clocks
 ------
@@ -59,8 +58,10 @@ Both clocks are inputs. The chip's clock generator divides ``clk`` by two
 to make ``axi_clk``, and every rising edge of ``axi_clk`` must lie within
 0.2 ns of a rising edge of ``clk`` at the block's pins, in either
 direction. The block has no synchronizer between the two domains and times
-every path between them as synchronous, so this skew limit is binding. The
-block uses rising edges only.
+every path between them as synchronous, so this skew limit is binding. Its
+constraints add the 0.2 ns to the clock uncertainty of every path between
+the two clocks (0.53 ns for setup, 0.25 ns for hold). The block uses
+rising edges only.
 
 Both clocks must run while a reset is asserted, because the resets take
 effect on clock edges.
@@ -106,14 +107,20 @@ holds its word and flags until then.
 * ``lnk*_valid`` may drop between words.
 * The block discards words until the next ``first`` after its core reset
   and after a burst whose header could not be corrected.
+* A word with ``first`` in an open burst ends that burst at the word
+  before it and starts a new one. A packet cut there is counted as a
+  checksum error.
 
 ``lnk*_ready`` is high in every cycle but these:
 
-* during the core reset
+* during the core reset and in the first cycle after it is released
 * while the link's write queue for the addressed bank is full, which lasts
   a few cycles when both hosts write the same bank or a word needs a
   merge, and up to two line periods when a host reaches the two rows under
-  the scan.
+  the scan
+* for a cycle at most once per window row, where one pixel pair completes
+  two frame buffer words, which happens only in windows that do not start
+  and end on word boundaries.
 
 Hosts that start their frame on ``te`` and write faster than the scan
 never reach the guarded rows. Otherwise the FIFO must hold what arrives
@@ -127,7 +134,8 @@ The chip's transmitter pulls rows from the block:
 
 * ``pix_line_req`` is a one-cycle request for the next row. Rows come in
   order 0 to 239 and then 0 again. A request while the previous row is
-  still leaving is ignored.
+  still leaving is ignored, up to and including the cycle in which its
+  last pixel is taken.
 * The row's first pixel is valid at most 7 ``clk`` cycles after the
   request. With ``pix_ready`` held high, the 320 pixels leave on
   consecutive cycles, and ``pix_ready`` may stall them at any time.
@@ -146,10 +154,11 @@ AXI4-Lite
 
 The slave runs on ``axi_clk`` with a 12-bit byte address and 32-bit data,
 and has no ``PROT`` signals. It takes one write and one read at a time, and
-the address and data of a write may come in either order. Unmapped
-addresses answer ``SLVERR``. The register map is in the interface note.
-The AXI ports take 11 ns of the ``axi_clk`` cycle outside the block, in both
-directions.
+the address and data of a write may come in either order. It takes no new
+write address or data while a write response waits, and no read address
+while read data waits. Unmapped addresses answer ``SLVERR``. The register
+map is in the interface note. The AXI ports take 11 ns of the ``axi_clk``
+cycle outside the block, in both directions.
 
 Test mode and scan
 ------------------
@@ -173,10 +182,12 @@ Test mode and scan
      - ignored
      - chain outputs
 
-There are eight muxed-D chains, each of one clock. Chains 0 to 6 hold
-``clk`` flip-flops and chain 7 holds the ``axi_clk`` flip-flops. In shift
-mode every port has 16 ns of the 40 ns cycle outside the block. In
-functional mode the scan ports are timed with a 5.0 ns outside share.
+There are eight muxed-D chains, each of one clock. Chain 0 holds the 56
+``axi_clk`` flip-flops and chains 1 to 7 hold the ``clk`` flip-flops, about
+1,230 each. In shift mode every port has 16 ns of the 40 ns cycle outside
+the block. In functional mode the scan ports are timed with a 5.0 ns
+outside share, ``scan_in[0]`` and ``scan_out[0]`` against ``axi_clk`` and
+the others against ``clk``.
 
 The macros' BIST ports are tied off inside the block, so the chip has no
 memory BIST access. The memories are tested through the functional ports.

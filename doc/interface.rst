@@ -49,6 +49,12 @@ missed entirely.
   ``lnka_ready`` and ``lnkb_ready`` are low during the core reset and
   ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low during the
   register reset. ``pix_valid`` is low during the core reset.
+* An AXI transfer that waits through its reset is taken at the first edge
+  after the reset is released, and a line request is taken from that edge
+  on. ``lnka_ready`` and ``lnkb_ready`` rise at that edge, so each link
+  takes its first word at the second edge after the release.
+* A response pending when the register reset takes effect is lost:
+  ``axi_bvalid`` and ``axi_rvalid`` fall with the reset.
 * The frame buffer is never reset. Reads of words that were never written
   return undefined pixels.
 
@@ -90,8 +96,16 @@ Link B has the same ports with the prefix ``lnkb_``. A burst is the byte
 stream between a word with ``first`` and the next word with ``last``, both
 inclusive; a one-word burst carries both flags. Packets are
 byte-contiguous within a burst, and every burst starts with a packet
-header. The receiver accepts a word in every cycle in which it is not
-stalled by a full write queue.
+header. A word with ``first`` that arrives while a burst is open starts a
+new burst, and the open burst ends at the word before it, as if that word
+had carried ``last``.
+
+The receiver accepts a word in every cycle except during the core reset
+and the first cycle after its release, and while the words behind it
+cannot move on. They stop when the link's write queue for the addressed
+bank is full, and for one cycle at most once per window row, where one
+pixel pair completes two frame buffer words. The ready output is a
+register, so a stall can hold it low one cycle longer than its cause.
 
 After the core reset is released, and after a burst that was dropped, each
 receiver discards words until one that carries ``first``. A reset in the
@@ -146,15 +160,25 @@ odd trailing byte of a memory write is ignored.
 * A checksum error is counted in ``CRC_ERROR``. The pixels of that packet
   have already been written and stay. A column or page command with a
   checksum error is ignored and the window keeps its last valid value.
-* A burst that ends inside a packet ends that packet. Pixels already taken
-  stay, and the packet is counted in ``CRC_ERROR``. A column or page
-  command cut short is ignored.
+* A burst that ends inside a packet, its header included, ends that
+  packet. Pixels already taken stay, and the packet is counted in
+  ``CRC_ERROR``. A column or page command cut short is ignored.
 * A column or page command with fewer than four parameter bytes, with a
   start above its end, or with an end beyond column 319 or row 239, is
   ignored and counted in ``WINDOW_ERROR``. Extra parameter bytes are
-  ignored.
+  ignored. A command that has a checksum error or is cut short is counted
+  in ``CRC_ERROR`` only, whatever its parameters.
+* Each failing or cut packet is counted on its own, so a packet with a
+  checksum error followed in the same word by a packet that the burst end
+  cuts short adds 2 to ``CRC_ERROR``.
 * A memory write continue with no earlier memory write since the core
   reset starts at (SC, SP).
+* A memory write continue after a column or page command follows the last
+  pixel written, stepped with the new window: the next column while the
+  last one is below EC, else column SC of the next page while the last
+  page is below EP, else (SC, SP). Pixels may land outside the new window
+  until the walk steps into it, but never outside the panel.
+* A memory write with no whole pixel has no effect.
 
 Window and frame buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -175,17 +199,18 @@ Link A priority
 While ``CTRL.PRIO`` is 1 (the default), link A's protected window is
 active, and link B's pixels that fall inside it are dropped instead of
 written. The protected window is the window of link A's latest memory
-write. It changes, all four bounds at once, when link A's window
-generator takes the first pixel of a memory write after a column or page
-command. Until then the previous protected window stays in force, so
-resending the same or a new window never leaves link A's area open. The
-protected window becomes active once link A has written a pixel since the
-core reset or since the core took ``PRIO`` = 1; it is inactive while
-``PRIO`` is 0.
+write. It is taken, all four bounds at once, from link A's window when
+link A's window generator takes the first pixel of each memory write.
+Until then the previous protected window stays in force, so resending the
+same or a new window never leaves link A's area open. The protected window
+becomes active once link A has written a pixel since the core reset or
+since the core took ``PRIO`` = 1. It becomes inactive one ``clk`` cycle
+after the core takes ``PRIO`` = 0.
 
-The drop is decided when link B's word is granted its memory access, not
-when it is made, so a link B word that waited in a queue while link A's
-window became active over it is still dropped.
+The drop is decided when link B's word is granted its memory access, and
+for a merged word again at its write-back, never when the word is made. A
+link B word that waited in a queue while link A's window became
+active over it is therefore still dropped.
 
 Pixel stream and tearing effect
 -------------------------------
@@ -222,7 +247,8 @@ Pixel stream and tearing effect
 Each line request starts the next row, in order 0 to 239 and then 0 again.
 The row's 320 pixels leave left to right. RGB565 is expanded by repeating
 the top bits: R8 = {R5, R5[4:2]}, G8 = {G6, G6[5:4]}, B8 = {B5, B5[4:2]}.
-A line request while the previous row is still leaving is ignored.
+A line request while the previous row is still leaving is ignored, and
+so is one in the cycle in which the row's last pixel is taken.
 
 The line latency is the number of ``clk`` cycles from the edge at which
 ``pix_line_req`` is sampled high to the edge at which ``pix_valid`` is first
@@ -231,9 +257,10 @@ read waits behind a merge write-back in its bank. It does not depend on
 ``pix_ready``.
 
 ``te`` rises in the cycle after the last pixel of row 239 is taken and
-falls in the cycle after the line request for row 0. After the core reset
-the scan-out is in vertical blanking with ``te`` high, and the next line
-request starts row 0.
+falls in the cycle after the line request for row 0. It is high exactly
+while the block is in vertical blanking, and ``STATUS.BLANK`` shows the
+same flag. After the core reset the scan-out is in vertical blanking with
+``te`` high, and the next line request starts row 0.
 
 Tear guard
 ~~~~~~~~~~
@@ -242,17 +269,59 @@ From the line request of row S until the line request of the next row,
 rows S and S + 1 are guarded: no write lands in them, and queued writes to
 them wait. Merge reads are held for rows S to S + 2. In vertical blanking
 no row is guarded, and while row 239 is scanned only row 239 is guarded.
-The guard takes effect in the same cycle as the row's first memory read,
-so a scanned row never mixes pixels from before and after a write that
-was still queued when its line request came.
+Blanking starts when row 239's last pixel is taken, so row 239 stays
+guarded until then. The guard takes effect in the same cycle as the row's
+first memory read, so a scanned row never mixes pixels from before and
+after a write that was still queued when its line request came.
 
 Registers
 ---------
 
-The AXI4-Lite slave has a 12-bit byte address and 32-bit data, with no
-``PROT`` signals. Address bits 1:0 are ignored. It accepts one write and
-one read at a time; the address and data of a write may come in either
-order, and each is accepted when it arrives. ``axi_bvalid`` and
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``axi_awaddr[11:0]``, ``axi_awvalid``
+     - in
+     - Write address and its valid
+   * - ``axi_awready``
+     - out
+     - Write address accepted
+   * - ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_wvalid``
+     - in
+     - Write data, byte strobes and valid
+   * - ``axi_wready``
+     - out
+     - Write data accepted
+   * - ``axi_bresp[1:0]``, ``axi_bvalid``
+     - out
+     - Write response (``OKAY`` 0 or ``SLVERR`` 2) and its valid
+   * - ``axi_bready``
+     - in
+     - Write response taken
+   * - ``axi_araddr[11:0]``, ``axi_arvalid``
+     - in
+     - Read address and its valid
+   * - ``axi_arready``
+     - out
+     - Read address accepted
+   * - ``axi_rdata[31:0]``, ``axi_rresp[1:0]``, ``axi_rvalid``
+     - out
+     - Read data, response and valid
+   * - ``axi_rready``
+     - in
+     - Read data taken
+
+The slave runs on ``axi_clk`` with a 12-bit byte address and 32-bit data,
+and has no ``PROT`` signals. Address bits 1:0 are ignored. It accepts one
+write and one read at a time. The address and data of a write may come in
+either order, and each is accepted when it arrives, while no write
+response is pending. The write takes effect at the edge that accepts the
+later of the two, and its response is valid from the next cycle. No new
+address or data is accepted until that response is taken, and no read
+address until the read response is taken. ``axi_bvalid`` and
 ``axi_rvalid`` stay high until taken.
 
 .. list-table::
@@ -277,9 +346,11 @@ order, and each is accepted when it arrives. ``axi_bvalid`` and
      - ``STATUS``
      - RO
      - 0x00010003
-     - bit 0 ``TE``, bit 1 ``BLANK`` (vertical blanking), bits 15:8
-       ``SCAN_ROW``, bit 16 ``PRIO_ACTIVE`` (the core's copy of
-       ``PRIO``), bit 17 ``PROT_ACTIVE`` (link A's protected window active)
+     - bit 0 ``TE``, bit 1 ``BLANK`` (vertical blanking, equal to ``TE``),
+       bits 15:8 ``SCAN_ROW`` (row of the latest line request, 0 after the
+       core reset and 239 in the blanking after a frame), bit 16
+       ``PRIO_ACTIVE`` (the core's copy of ``PRIO``), bit 17
+       ``PROT_ACTIVE`` (link A's protected window active)
    * - 0x010
      - ``WIN_A_COL``
      - RO
@@ -322,7 +393,11 @@ the core is in reset its copy of ``PRIO`` follows ``CTRL.PRIO``.
 
 The event counters count in the ``clk`` domain, so an event that lasts a
 single ``clk`` cycle is counted whichever phase of ``axi_clk`` it falls in.
-A read returns a count that was stable for at least one ``clk`` cycle.
+A read returns a count that was stable for at least one ``clk`` cycle. A
+write to a counter clears it at the ``clk`` edge one ``clk`` cycle after
+the ``axi_clk`` edge that accepts the write. An event that would be counted
+at that edge is lost, and every later event is counted, so a read accepted
+at the next ``axi_clk`` edge or later sees the cleared count.
 
 Where requests meet
 -------------------
@@ -356,9 +431,14 @@ Where requests meet
    * - ``CTRL`` is written in mid-frame
      - The register changes at once; the core takes ``PRIO`` at the next
        line request for row 0.
+   * - A ``CTRL`` write takes effect at the edge that takes the line
+       request for row 0
+     - The core takes the value before the write, until the next frame.
+   * - A line request in the cycle in which the row's last pixel is taken
+     - The request is ignored.
    * - A read and a write of one register in the same ``axi_clk`` cycle
      - The read returns the value before the write.
-   * - A counter is cleared in the ``clk`` cycle of an event
+   * - A counter is cleared at the ``clk`` edge that counts an event
      - The clear wins; that event is not counted.
    * - Core reset in mid-traffic
      - Queued words and the rest of each burst in flight are lost; words

@@ -62,7 +62,11 @@ the stream, so a window change always lands between the right pixels.
 Window beats are sent only after the packet's checksum has passed. The
 receiver takes a link word every cycle while ``out_ready`` is high and
 makes up to two pixels a cycle; it stalls the link (``lnk_ready`` low)
-otherwise. Event outputs are one-cycle pulses.
+otherwise. ``lnk_ready`` is a register behind a two-word input buffer, so
+it is low in the first cycle after reset and can stay low one cycle after
+a stall ends. Event outputs are one-cycle pulses. The ``CRC_ERROR`` pulse
+of a packet cut by the burst end comes one cycle later than that of a
+checksum error found in the same word, so the two never merge.
 
 Window generator to banks
 -------------------------
@@ -89,14 +93,23 @@ registers:
      - lane n in bits 16n + 15 to 16n
    * - ``bank_full[9:0]``
      - one registered flag from each bank: that bank's queue for this link
-       can take no word in this cycle
+       can take no word in this cycle. Set during reset, and clear from the
+       second cycle after it.
 
 A word is transferred in the cycle in which ``wr_valid`` is high and
 ``bank_full[wr_bank]`` is low; the bank enqueues it and the generator
 moves on at the same edge. The generator needs two cycles per four
 pixels, so a word every other cycle at most in steady state, but may send
-on consecutive cycles. It holds the current window (``win_*``) and link
-A's protected window (``prot_*``, ``prot_active``), all registered.
+on consecutive cycles. A partial word is sent as soon as the next pixel
+pair does not continue it. A pair that completes two words sends the
+second one from a carry register in the next cycle, in which no new pair
+is taken. This happens only where the walk leaves a window row.
+
+It holds the current window (``win_*``) and link A's protected window
+(``prot_*``, ``prot_active``), all registered. The protected window is
+copied from ``win_*`` at the first pixel beat of every memory write and
+resets to the full panel. ``prot_active`` is set by a pixel beat while
+``prio`` is 1 and falls one cycle after ``prio`` falls.
 
 Scan-out to banks
 -----------------
@@ -124,8 +137,18 @@ register, one cycle after the SRAM access and two cycles after the
 request when the access was granted at once. ``rd_valid`` is high only for
 scan reads, never for merge reads. Only one bank answers in a cycle, so
 ``scan_out`` selects by ``rd_valid`` in a registered 5:1 mux for each
-macro row (banks 0 to 4, 5 to 9) and a registered 2:1 mux, then expands
-and registers the pixel.
+macro row (banks 0 to 4, 5 to 9). The 2:1 mux loads one of the pixel
+FIFO's three 64-bit slots directly, so the slots are the final mux
+register. The output register takes one RGB565 pixel at a time from the
+oldest slot, and ``pix_data`` is its expansion to RGB888, wired after it.
+
+The blanking flag is one register. ``te`` and ``blank`` (``STATUS.BLANK``)
+are that register and ``scan_active`` its inverse. It is set when the last
+pixel of row 239 is taken and cleared by the line request for row 0.
+``scan_row`` changes only at a line request, so it holds 239 through the
+blanking and is 0 after reset. A line request is ignored while the row
+has reads left, words pending or ``pix_valid`` high, which includes the
+cycle in which its last pixel is taken.
 
 Line latency, counted as in the interface note:
 
@@ -143,15 +166,15 @@ Line latency, counted as in the interface note:
    * - 4
      - row mux register
    * - 5
-     - final mux register
+     - final mux register (a FIFO slot)
    * - 6
      - output register (``pix_data``, ``pix_valid``)
    * - 7
      - first pixel sampled by the panel: 6 cycles after edge 1
 
-A scan read that waits behind a merge write-back adds one cycle. The
-pixel FIFO sits beside the output register, which is the FIFO's head, so
-an empty FIFO adds no cycle.
+A scan read that waits behind a granted merge write-back adds one cycle.
+Because the FIFO slots are the final mux register, an empty FIFO adds no
+cycle.
 
 Bank controller
 ---------------
@@ -160,11 +183,14 @@ Each ``bank_ctrl`` (parameter ``BANK_INDEX``) holds two write queues of
 ``WRITE_QUEUE_DEPTH`` entries (one for each link), the arbiter, the merge
 unit, the tear-guard compare (``tear_guard``, a module of its own, one per
 bank) and the SRAM with its read register. A queue entry holds row, word
-in row, mask and data.
+in row, the upper seven address bits (computed at enqueue, so that no
+adder sits behind the grant), mask and data.
 
 The arbiter grants one SRAM access per cycle, combinationally from
 registered state, straight to the SRAM pins. Priority: merge write-back,
-scan read, merge read, then the two queue heads in turn (round robin).
+scan read, then the two queue heads in turn (round robin), whether the
+head needs a merge read or a plain write. A new merge read is granted
+only from the cycle after the previous write-back.
 
 * A head whose mask is full after the link B drop is written at once.
 * A partial head needs a merge read; its write-back is granted two cycles
@@ -175,12 +201,18 @@ scan read, merge read, then the two queue heads in turn (round robin).
   or merge read of the same word is held.
 * Link B's head lanes that fall inside link A's active protected window
   are cleared at the grant. A head left with no lanes is removed without
-  an access.
+  an access, unless it is merging.
+* At a link B write-back the drop is applied again against the window in
+  that cycle, and the write data takes the read register's lanes
+  elsewhere. A merging head that has lost all its lanes rewrites the word
+  unchanged and is then removed.
 * Tear guard: writes to rows S and S + 1 and merge reads of rows S to
   S + 2 are held while ``scan_active``. Row 239 has no next row. A merge
   write-back whose row is guarded when it comes due is cancelled.
-* A scan read that finds a write-back due waits one cycle in a register
-  of the bank.
+* A scan read that meets a granted write-back waits one cycle in a
+  register of the bank. A cancelled write-back does not delay it.
+* The SRAM enables are gated by the bank's reset, so no access is made
+  while the bank is in reset.
 
 Configuration and status
 ------------------------
