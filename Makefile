@@ -1,0 +1,170 @@
+PYTHON ?= python3
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+SYNTH_DIR := build/synth
+LAYOUT_DIR := build/layout
+CI_DIR := build/ci
+EQUIV_DIR := $(CI_DIR)/equiv
+
+# INSTALLED KITS
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+# DESIGN
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# A write queue depth other than the package's, for size trials only: make synth QUEUE_DEPTH=5
+ifdef QUEUE_DEPTH
+SYNTH_DIR := build/synth/depth_$(QUEUE_DEPTH)
+SYNTH_PACKAGE := $(SYNTH_DIR)/dsib_pkg.sv
+SYNTH_SOURCES = $(patsubst rtl/dsib_pkg.sv,$(SYNTH_PACKAGE),$(RTL_FILES))
+else
+SYNTH_PACKAGE :=
+SYNTH_SOURCES = $(RTL_FILES)
+endif
+
+include tools/tools.mk
+
+# LAYOUT SETTINGS
+-include flow/config.mk
+export DESIGN_NAME ?= dsib
+export FLOW_DIR ?= flow
+export RESULTS_DIR ?= $(LAYOUT_DIR)
+export NETLIST ?= $(SYNTH_DIR)/dsib.v
+export SDC_FILE ?= constraints/func.sdc
+
+# The layout reads the platform's views, which are the ones that the sign-off reads
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS ?= $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef
+export SLOW_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
+export FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
+FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py)) $(wildcard constraints/*.sdc)
+
+.PHONY: synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff FORCE
+
+# INPUT RECORDS
+# Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
+# so a stage is redone when an input's content changes and never for a date alone
+define record_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(TOOL_VERSIONS)'; echo '$(2)'; } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/dsib.v
+
+$(SYNTH_PACKAGE): rtl/dsib_pkg.sv
+	@mkdir -p $(@D)
+	sed -E 's/(WRITE_QUEUE_DEPTH *= *)[0-9]+/\1$(QUEUE_DEPTH)/' $< > $@
+	grep -q 'WRITE_QUEUE_DEPTH *= *$(QUEUE_DEPTH);' $@
+
+$(SYNTH_DIR)/inputs.sha256: $(SYNTH_PACKAGE) FORCE
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	$(call record_inputs,design.json $(SYNTH_SOURCES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
+
+$(SYNTH_DIR)/dsib.v: $(SYNTH_DIR)/inputs.sha256
+	$(synthesize)
+
+# FLOORPLAN AND PLACEMENT
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+place: $(LAYOUT_DIR)/2_place.def
+
+$(LAYOUT_DIR)/1_floorplan.sha256: $(SYNTH_DIR)/dsib.v FORCE
+	$(call record_inputs,$(SYNTH_DIR)/dsib.v $(FLOW_FILES) Makefile)
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
+	$(call lay_out,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log)
+
+$(LAYOUT_DIR)/2_place.sha256: $(LAYOUT_DIR)/1_floorplan.sha256 FORCE | $(LAYOUT_DIR)/1_floorplan.odb
+	$(call record_inputs,$(LAYOUT_DIR)/1_floorplan.sha256 $(FLOW_FILES))
+
+$(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/2_place.def &: $(LAYOUT_DIR)/2_place.sha256
+	$(call lay_out,flow/place.tcl,$(LAYOUT_DIR)/2_place.log)
+
+# The placed design fails on an unconstrained endpoint, a constraint that matches nothing,
+# an illegal macro or an unconnected supply
+check-place: $(LAYOUT_DIR)/2_place.odb
+	@mkdir -p $(CI_DIR)
+	$(call lay_out,scripts/check_placed.tcl,$(CI_DIR)/check_place.log)
+	grep -h '^Check:\|^FAIL' $(CI_DIR)/check_place.log
+	if grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(CI_DIR)/check_place.log; then exit 1; fi
+
+# Floorplan and scan targets held against the placed design
+check-floorplan: $(LAYOUT_DIR)/2_place.def
+	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/2_place.def --netlist $(SYNTH_DIR)/dsib.v --stage place
+
+# EQUIVALENCE
+# The last netlist of the CI flow, the placed one, against the RTL
+EQUIV_NETLIST := $(CI_DIR)/2_place.v
+
+$(EQUIV_NETLIST): $(LAYOUT_DIR)/2_place.sha256 | $(LAYOUT_DIR)/2_place.odb
+	@mkdir -p $(@D)
+	$(call write_layout_netlist,$(LAYOUT_DIR)/2_place.odb,$@)
+
+equiv: $(EQUIV_NETLIST)
+	$(prove_equivalence)
+
+# CLOCK TREE, ROUTING AND FINISH
+cts: $(LAYOUT_DIR)/3_cts.odb
+route: $(LAYOUT_DIR)/4_route.odb
+finish: $(LAYOUT_DIR)/final.gds
+
+$(LAYOUT_DIR)/3_cts.sha256: $(LAYOUT_DIR)/2_place.sha256 FORCE | $(LAYOUT_DIR)/2_place.odb
+	$(call record_inputs,$(LAYOUT_DIR)/2_place.sha256 $(FLOW_FILES))
+
+$(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/3_cts.sha256
+	$(call lay_out,flow/cts.tcl,$(LAYOUT_DIR)/3_cts.log)
+
+$(LAYOUT_DIR)/4_route.sha256: $(LAYOUT_DIR)/3_cts.sha256 FORCE | $(LAYOUT_DIR)/3_cts.odb
+	$(call record_inputs,$(LAYOUT_DIR)/3_cts.sha256 $(FLOW_FILES))
+
+$(LAYOUT_DIR)/4_route.odb: $(LAYOUT_DIR)/4_route.sha256
+	$(call lay_out,flow/route.tcl,$(LAYOUT_DIR)/4_route.log)
+
+$(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/4_route.sha256 FORCE | $(LAYOUT_DIR)/4_route.odb
+	$(call record_inputs,$(LAYOUT_DIR)/4_route.sha256 $(FLOW_FILES) $(wildcard scripts/*.py scripts/*.tcl))
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/final.sha256
+	$(call lay_out,flow/finish.tcl,$(LAYOUT_DIR)/final.log)
+
+# SIGN-OFF
+early: $(LAYOUT_DIR)/2_place.def
+	signoff run signoff/dsib.toml -j 4 --early $(LAYOUT_DIR)/2_place.def --out $(CI_DIR)/early
+
+bench:
+	signoff run signoff/dsib.toml -j 4 --only lock,design,bench,mutants --out $(CI_DIR)/bench
+
+# The full run on the routed layout and the project's own checks beside it. Each one runs whatever
+# the others give, and the target fails if any of them fails.
+signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+	status=0; \
+	signoff run signoff/dsib.toml -j 4 || status=1; \
+	$(FOURSTATE_CHECK) || status=1; \
+	$(SCAN_SHIFT_CHECK) $(LAYOUT_DIR)/final.v build/scan || status=1; \
+	exit $$status
+
+model:
+	$(MAKE) -C model/murphi
+
+# CI
+# The steps run in order and stop at the first failure; each one's time goes to build/ci/times.txt
+CI_STEPS := bench synth place check-place check-floorplan equiv early
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@: > $(CI_DIR)/times.txt
+	@start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  begin=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
+	  echo "$$step $$(( $$(date +%s) - begin )) s" >> $(CI_DIR)/times.txt; \
+	done; \
+	echo "total $$(( $$(date +%s) - start )) s" >> $(CI_DIR)/times.txt; \
+	cat $(CI_DIR)/times.txt

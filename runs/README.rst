@@ -1,0 +1,395 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too, with the
+record that tells its cause and outcome. Slacks are at the slow corner
+(1.08 V, 125 C) with the 5 % derates of the functional SDC, in ns. Synthesis
+slack is the unrepaired netlist's with ideal clocks and fan-out wire loads,
+and synthesis does not time hold. Placement slack is after design repair with
+placement parasitics and ideal clocks, while the floorplan trials give it at
+global route before any repair, as their records tell. Routed runs carry the sign-off's own
+slacks, worst over modes and corners for hold, and the global route overflow
+against the adjusted capacity. Area is standard-cell area without the
+ten macros. A dash marks a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - t1
+     - `floorplan_channels <floorplan_channels.rst>`_
+     - global route
+     - +0.23
+     - -
+     - -
+     - 10,557
+     - -
+     - -
+   * - t2
+     - `floorplan_channels <floorplan_channels.rst>`_
+     - global route
+     - -2.65
+     - -
+     - -
+     - 10,370
+     - -
+     - -
+   * - t3
+     - `floorplan_channels <floorplan_channels.rst>`_
+     - global route
+     - +0.65
+     - -
+     - -
+     - 3
+     - -
+     - -
+   * - t5
+     - `floorplan_spine <floorplan_spine.rst>`_
+     - global route
+     - -6.77
+     - -
+     - -
+     - 27,184
+     - -
+     - -
+   * - t6
+     - `floorplan_spine <floorplan_spine.rst>`_
+     - global route
+     - -2.66
+     - -
+     - -
+     - 15,501
+     - -
+     - -
+   * - t7
+     - `floorplan_spine <floorplan_spine.rst>`_
+     - global route
+     - -0.19
+     - -
+     - -
+     - 2
+     - -
+     - -
+   * - t12
+     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
+     - global route, 560 um spine
+     - -2.21
+     - -
+     - -
+     - 6,808
+     - -
+     - -
+   * - t14
+     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
+     - global route, 620 um spine
+     - -0.84
+     - -
+     - -
+     - 23
+     - -
+     - -
+   * - t11
+     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
+     - global route, 700 um spine, 300 um gap
+     - +0.62
+     - -
+     - -
+     - 1
+     - -
+     - -
+   * - t13
+     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
+     - global route, 700 um spine, 150 um gap
+     - +0.93
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - t15
+     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
+     - detailed route, flow estimate, chosen floorplan
+     - +1.50
+     - -
+     - +0.10
+     - -
+     - 0
+     - -
+   * - t16
+     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
+     - global route failed, bank regions
+     - -10.70 (placed)
+     - -
+     - -
+     - failed
+     - -
+     - -
+   * - t17
+     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
+     - detailed route, flow estimate, depth 3
+     - +1.12
+     - -
+     - +0.10
+     - 8
+     - 0
+     - -
+   * - s1
+     - `synth_first <synth_first.rst>`_
+     - synthesis, first RTL, depth 4
+     - -2.87
+     - -175.47
+     - -
+     - -
+     - -
+     - 716,803
+   * - s2
+     - `synth_first <synth_first.rst>`_
+     - synthesis, first RTL, depth 3
+     - -2.70
+     - -72.79
+     - -
+     - -
+     - -
+     - 625,810
+   * - s3
+     - `synth_first <synth_first.rst>`_
+     - synthesis, first RTL, depth 5
+     - -2.77
+     - -74.47
+     - -
+     - -
+     - -
+     - 819,853
+   * - s4
+     - `synth_first <synth_first.rst>`_
+     - synthesis, first RTL, depth 6
+     - -2.39
+     - -79.97
+     - -
+     - -
+     - -
+     - 922,200
+   * - s5
+     - `synth_first <synth_first.rst>`_
+     - synthesis, first RTL, depth 7
+     - -1.92
+     - -42.68
+     - -
+     - -
+     - -
+     - 1,019,378
+   * - s6
+     - `synth_first <synth_first.rst>`_
+     - synthesis, first RTL, depth 8
+     - -2.10
+     - -68.29
+     - -
+     - -
+     - -
+     - 1,114,215
+   * - c1
+     - `synth_first <synth_first.rst>`_
+     - placement (CI flow), first RTL, depth 4
+     - +0.61
+     - 0.00
+     - -0.52
+     - -
+     - -
+     - 928,655
+   * - t10
+     - `pdn_strap_pitch <pdn_strap_pitch.rst>`_
+     - detailed route, TopMetal1 pitch 100 um
+     - +0.75
+     - 0.00
+     - +0.10
+     - -
+     - 0
+     - 1,092,882
+   * - t9
+     - `pdn_strap_pitch <pdn_strap_pitch.rst>`_
+     - detailed route, TopMetal1 pitch 50 um
+     - +1.12
+     - 0.00
+     - +0.10
+     - -
+     - 0
+     - 1,073,713
+   * - t12
+     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
+     - global route, spine 560, gap 300
+     - -2.21
+     - -87.97
+     - -0.50
+     - 6,808
+     - -
+     - 937,963
+   * - t14
+     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
+     - global route, spine 620, gap 300
+     - -0.84
+     - -3.65
+     - -0.50
+     - 23
+     - -
+     - 934,461
+   * - t11
+     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
+     - global route, spine 700, gap 300
+     - +0.62
+     - 0.00
+     - -0.51
+     - 1
+     - -
+     - 930,139
+   * - t13
+     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
+     - global route, spine 700, gap 150
+     - +0.93
+     - 0.00
+     - -0.51
+     - 0
+     - -
+     - 927,842
+   * - t16
+     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
+     - placement, bank regions (failed)
+     - -10.70
+     - -559.05
+     - -0.40
+     - global route failed
+     - -
+     - 981,509
+   * - t15
+     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
+     - detailed route, spine 700, gap 150
+     - +1.50
+     - 0.00
+     - +0.10
+     - 3
+     - 0
+     - 979,230
+   * - t17
+     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
+     - detailed route, queue depth 3
+     - +1.12
+     - 0.00
+     - +0.10
+     - 8
+     - 0
+     - 853,405
+   * - r1
+     - `cts_route_first <cts_route_first.rst>`_
+     - detailed route and GDS, sign-off timing
+     - +1.14
+     - 0.00
+     - -0.05
+     - 2
+     - 0
+     - 974,578
+   * - r2
+     - `cts_route_first <cts_route_first.rst>`_
+     - detailed route and GDS, sign-off timing, shift mode repaired
+     - +1.10
+     - 0.00
+     - +0.01
+     - 3
+     - 0
+     - 971,421
+   * - p1
+     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
+     - placement (CI flow), depth 3
+     - +0.75
+     - 0.00
+     - -0.55
+     - -
+     - -
+     - 833,180
+   * - s7
+     - `synth_first <synth_first.rst>`_
+     - synthesis, bank revision, depth 3
+     - -0.50
+     - -10.39
+     - -
+     - -
+     - -
+     - 644,663
+   * - s8
+     - `synth_first <synth_first.rst>`_
+     - synthesis, bank revision, depth 4
+     - -1.26
+     - -12.25
+     - -
+     - -
+     - -
+     - 751,610
+   * - s9
+     - `synth_first <synth_first.rst>`_
+     - synthesis, bank revision, depth 5
+     - -0.37
+     - -1.84
+     - -
+     - -
+     - -
+     - 864,943
+   * - s10
+     - `synth_first <synth_first.rst>`_
+     - synthesis, bank revision, depth 6
+     - -2.87
+     - -164.94
+     - -
+     - -
+     - -
+     - 973,625
+   * - s11
+     - `synth_first <synth_first.rst>`_
+     - synthesis, bank revision, depth 7
+     - -0.89
+     - -18.85
+     - -
+     - -
+     - -
+     - 1,090,027
+   * - s12
+     - `synth_first <synth_first.rst>`_
+     - synthesis, bank revision, depth 8
+     - -1.52
+     - -45.25
+     - -
+     - -
+     - -
+     - 1,181,512
+   * - p1
+     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_, `synth_first <synth_first.rst>`_
+     - placement (CI flow), bank revision, depth 3
+     - +0.75
+     - 0.00
+     - -0.55
+     - -
+     - -
+     - 833,180
+   * - r1
+     - `cts_route_first <cts_route_first.rst>`_
+     - detailed route, sign-off timing, first RTL, depth 4
+     - +1.14
+     - 0.00
+     - -0.05
+     - 2
+     - 0
+     - 974,578
+   * - r2
+     - `cts_route_first <cts_route_first.rst>`_
+     - detailed route, sign-off timing, first RTL, depth 4
+     - +1.10
+     - 0.00
+     - +0.01
+     - 3
+     - 0
+     - 971,421
