@@ -4,8 +4,9 @@ First synthesis
 This is the first synthesis of the full RTL, once every unit was in
 ``rtl/``. It ran ``make synth`` (``tools/synth.tcl``) at the slow corner with
 the functional SDC, the technology LEF for wire loads, registers kept by name
-and polarity, and four threads. We then took the same netlist through the CI
-flow to placement (run c1).
+and polarity, and four threads. Synthesis slacks here are those of the
+unrepaired netlist, with ideal clocks and fan-out wire loads, in ns. We then
+took the netlist through the CI flow to placement (runs c1 and p1).
 
 Cell count and queue depth
 --------------------------
@@ -18,7 +19,7 @@ every depth from 3 to 8 with ``make synth QUEUE_DEPTH=N``, which synthesizes
 from a copy of the package in ``build/synth/depth_N/`` and leaves the
 committed RTL alone. Depth 2 is out by the specification.
 
-The bank controller changed within the hour (its queue head and arbiter), so
+The bank controller was revised soon after (its write queue and arbiter), so
 we built the sweep again on that revision. The second count column is the
 current one.
 
@@ -138,73 +139,106 @@ total.
 Timing
 ------
 
-The unrepaired netlist misses the clock almost only in the bank controllers.
-At depth 4, 300 of the 301 failing endpoints lie there: the queue head's read pointer
-selects the head entry, whose row goes through the tear guard compare and the
-arbiter into the memory's address and data pins and into the queue flags::
+The first RTL missed the clock almost only in the bank controllers. At depth
+4, 300 of the 301 failing endpoints of the unrepaired netlist lay there: the
+queue head's read pointer selected the head entry, whose row went through the
+tear guard compare and the arbiter into the memory's address and data pins and
+into the queue flags::
 
   Endpoint g_bank[4].u_bank.u_sram.u_macro/A_ADDR[10], slack -2.8656
   Startpoint g_bank[4].u_bank.u_queue_a.read_pointer[0]$_DFFE_PP_/CLK, rising edge of clk
       14.0722   arrival at g_bank[4].u_bank.u_sram.u_macro/A_ADDR[10] (RM_IHPSG13_1P_2048x64_c2_bm_bist)
       11.2066   required
 
+The bank revision shortened that path, and at depth 3 the same endpoints now
+miss by half a nanosecond before repair. The link receivers' parser keeps a
+few endpoints that miss by tens of picoseconds.
+
 .. list-table::
    :header-rows: 1
 
    * - Unit and endpoint
-     - Worst slack at depth 4
-     - Worst slack at depth 3
+     - First RTL, depth 4
+     - Bank revision, depth 3
    * - ``bank_ctrl``, memory address
      - -2.87
-     - -2.70
+     - -0.50
    * - ``bank_ctrl``, queue ``full`` and ``count``
      - -1.61
-     - +0.19
+     - -0.47
    * - ``bank_ctrl``, memory data
      - -0.66
-     - +0.02
-   * - ``bank_ctrl``, memory ``A_MEN`` and ``A_WEN``
-     - +0.82, +1.03
-     - +0.80, +1.02
+     - -0.15
+   * - ``bank_ctrl``, memory ``A_WEN`` and ``A_MEN``
+     - +1.03, +0.82
+     - +0.28, +0.88
    * - ``link_rx`` (``hold_data`` to the parser's ``cand_next``)
      - -0.09
-     - +0.27
-   * - ``window_gen`` (``win_ec`` to ``last_row``)
+     - -0.04
+   * - ``window_gen`` (``win_ec`` to ``last_row`` and ``last_bank``)
      - +0.21
-     - +1.19
+     - +0.43
    * - ``scan_out``
      - +2.39
-     - +2.71
+     - +2.55
+   * - Failing endpoints, TNS
+     - 301, -175.47
+     - 79, -10.39
 
-Synthesis's own estimate of the layout, with sizing and buffers, met the
-clock with 0.10 ns to spare at depth 4 and none at depth 3. Its latest path
-there runs through link B's CRC check (``u_parser.crc_start`` to
-``skid_valid``).
+Synthesis's own estimate of the layout, with sizing and buffers, meets the
+clock with 0.16 ns to spare on the bank revision at depth 3, and its latest
+path runs from a queue's read pointer into a memory's data pins.
 
-After placement and design repair (run c1) the worst setup slack was +0.61
-ns, on the memory read into the bank's read register, which the plan expects
-to bind. The address path had +1.13 ns, the data path +1.30 ns, ``A_MEN``
-+2.26 ns and the link receivers +2.25 ns. The plan clocks each memory 0.6 to
-0.9 ns ahead of its bank's registers, and that advance comes off every path
-into the memory pins, so the address path would keep about 0.4 ns and the
-enables about 1.5 ns, against the plan's figure of over 4 ns on the enables.
-The address path is the one to shorten, by taking the queue head's selection
-out of the grant cycle.
+After placement and design repair in the CI flow (runs c1 and p1) every
+setup path meets, and the worst is the memory read into the bank's read
+register, which the plan expects to bind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path after placement
+     - c1, first RTL, depth 4
+     - p1, bank revision, depth 3
+   * - memory read into ``rd_data``
+     - +0.61
+     - +0.75
+   * - queue head into ``A_ADDR``
+     - +1.13
+     - +1.86
+   * - queue head into ``A_DIN``
+     - +1.30
+     - +1.76
+   * - grant into ``A_MEN``
+     - +2.26
+     - +2.74
+   * - link receivers
+     - +2.25
+     - +2.35
+   * - worst hold, before the clock tree
+     - -0.52
+     - -0.55
+
+The plan clocks each memory 0.6 to 0.9 ns ahead of its bank's registers. That
+advance comes off every path into the memory pins, so at 0.75 ns the address
+path keeps about 1.1 ns and the enables about 2.0 ns, against the plan's
+figure of over 4 ns on the enables, while the read path gains it.
 
 Equivalence
 -----------
 
-The placed netlist of c1, with its scan flops and chains, was proved equal to
-the RTL in about 7 seconds, with ``scan_en`` held at 0 and ``scan_out``
+The placed netlists of c1 and p1, with their scan flops and chains, were proved
+equal to the RTL in about 5 seconds each, with ``scan_en`` held at 0 and ``scan_out``
 removed from both designs. To see that the proof can fail, one NAND2 of the
-netlist copy was replaced by an AND2: eqcheck ended with exit 1 and named the
+netlist copy was replaced by an AND2, and the proof ended with exit 1 and named the
 bank 8 memory pins that differ.
 
 Not checked
 -----------
 
-- Hold is not timed in synthesis, and the placement figure of -0.52 ns is
-  before the clock tree and hold repair.
+- Hold is not timed in synthesis, and the placement figures of -0.52 and
+  -0.55 ns are before the clock tree and hold repair.
 - The workload was run at depths 3 and 4 only.
+- The unit figures of the first RTL rest on its depth 4 and 3 builds, which
+  the bank revision replaced.
 - The per-unit counts come from a build with the hierarchy kept, not from the
   flat netlist.
