@@ -62,7 +62,7 @@
       "tests/cases/model_frame/link_b.hex",
       "tests/cases/model_frame/expected.hex"
     ],
-    "seconds": 15,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=directed_links",
@@ -70,7 +70,9 @@
       "+test=resets",
       "+test=model_case",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=scan_guard",
+      "+test=counter_clear"
     ]
   },
   "spec": "doc/spec.rst",

@@ -152,7 +152,7 @@ module dsib_tb;
   int    seed;
   int    errors;
   int    settle;                          // cycles after which an accepted word has surely landed
-  bit    quiet_latency;                   // no traffic that could delay a scan read
+  bit    quiet_latency;                   // no partial word in flight, so no merge can delay a scan read
 
   function automatic void fail(input string msg);
     errors++;
@@ -170,6 +170,7 @@ module dsib_tb;
   localparam int RNG_HOST  = 1;           // and 2
   localparam int RNG_PANEL = 3;
   localparam int RNG_AXI   = 4;
+  localparam int RNG_POLL  = 5;
 
   function automatic int unsigned rand32(input int who);
     int unsigned x;
@@ -401,9 +402,18 @@ module dsib_tb;
   int          pn_scan_row;               // row last requested, for STATUS
   bit          pn_blank;                  // in vertical blanking, for STATUS
   int          max_latency;
+  bit          poll_enable;
+  bit          poll_busy;
+  int          polls[4];                  // compared during a row, between rows, in blanking; skipped
   int          latency_count[8];
   bit          pn_spurious_sent;
   int          pn_after_reset;
+  bit          pn_prev_valid;             // previous line request since the last core reset
+  int          pn_prev_row;
+  int          pn_prev_edge;
+  int          pn_guard_from;             // writes to the current row taken from here on wait for the next row
+  int          st_change_edge;            // last edge at which TE, BLANK or the scan row moved
+  logic [9:0]  st_last;
   logic        line_req_r;
   logic        pix_ready_r;
 
@@ -419,6 +429,9 @@ module dsib_tb;
   int          h_wild [PIXELS];
   int          link_seq[2];
   int          overflows;
+  // A write taken while the previous row was scanned is held by the guard until the next line request, so the
+  // row's own scan can't show it.
+  int          guard_from;
 
   // per record scratch for one pixel
   bit          r_cand  [NH];
@@ -447,7 +460,7 @@ module dsib_tb;
     c = p % COLS;
     r = p / COLS;
     n = 0;
-    while (n < h_count[p] && h_time[p][n] <= T)
+    while (n < h_count[p] && h_time[p][n] <= T && h_time[p][n] < guard_from)
       n++;
     for (int i = 0; i < n; i++) begin
       r_sp[i] = sure_point(h_time[p][i]);
@@ -581,6 +594,7 @@ module dsib_tb;
     string list;
     int k;
     rows_checked++;
+    guard_from = pn_guard_from;
     k = last_le(reset_falls, T);
     last_fall = (k < 0) ? -1 : reset_falls[k];
     for (int L = 0; L < 2; L++) begin
@@ -688,6 +702,7 @@ module dsib_tb;
       if (lo[L] > hi[L])
         fail($sformatf("row %0d (line request at edge %0d) mixes writes of link %s: column %0d shows a later write landed, column %0d shows an earlier one had not",
                        r, T, L ? "B" : "A", lo_col[L], hi_col[L]));
+    guard_from = NEVER;
   endfunction
 
   // LINK PARSER MODEL
@@ -1043,6 +1058,7 @@ module dsib_tb;
       pix_ready_r <= 1'b1;
       pn_after_reset = e;
       pn_requests = 0;
+      pn_prev_valid = 1'b0;
     end
     else begin
       // tearing effect, as expected for this edge
@@ -1060,6 +1076,10 @@ module dsib_tb;
         pn_next_row = (pn_next_row + 1) % ROWS;
         pn_stall_left = pn_start_stall;
         pn_spurious_sent = 1'b0;
+        pn_guard_from = (pn_prev_valid && pn_row > 0 && pn_prev_row == pn_row - 1) ? pn_prev_edge : NEVER;
+        pn_prev_valid = 1'b1;
+        pn_prev_row = pn_row;
+        pn_prev_edge = e;
         line_request(pn_row, e);
         pn_requests++;
         if (pn_row == 0)
@@ -1079,7 +1099,7 @@ module dsib_tb;
           if (lat > 7 || lat < 6)
             fail($sformatf("line latency of row %0d is %0d cycles (request at edge %0d)", pn_row, lat, pn_req_edge));
           else if (quiet_latency && lat != 6)
-            fail($sformatf("line latency of row %0d is %0d cycles with no traffic", pn_row, lat));
+            fail($sformatf("line latency of row %0d is %0d cycles with no partial word in flight", pn_row, lat));
         end
       end
       else if (pix_valid !== 1'b0 && e > pn_after_reset + 1)
@@ -1121,6 +1141,12 @@ module dsib_tb;
       else
         pix_ready_r <= int'(rand32(RNG_PANEL) % 100) < pn_ready_pct;
     end
+
+    // STATUS as the panel sees it
+    if ({pn_te_exp, pn_blank, 8'(pn_scan_row)} !== st_last) begin
+      st_last = {pn_te_exp, pn_blank, 8'(pn_scan_row)};
+      st_change_edge = e;
+    end
   end
 
   // AXI MASTER
@@ -1136,6 +1162,7 @@ module dsib_tb;
     logic [3:0]  w_delay;
     logic [3:0]  b_delay;
     logic [3:0]  r_delay;
+    logic [3:0]  ar_delay;
   } axi_cmd_t;
 
   typedef struct packed {
@@ -1296,7 +1323,7 @@ module dsib_tb;
 
     axi_awvalid <= ax_busy && ax_cmd.write && !ax_aw_done && ax_count >= ax_cmd.aw_delay;
     axi_wvalid  <= ax_busy && ax_cmd.write && !ax_w_done && ax_count >= ax_cmd.w_delay;
-    axi_arvalid <= ax_busy && ax_cmd.read && !ax_ar_done && ax_count >= 0;
+    axi_arvalid <= ax_busy && ax_cmd.read && !ax_ar_done && ax_count >= ax_cmd.ar_delay;
     axi_bready  <= ax_busy && ax_cmd.write && !ax_b_done && ax_count >= ax_cmd.b_delay;
     axi_rready  <= ax_busy && ax_cmd.read && !ax_r_done && ax_count >= ax_cmd.r_delay;
     axi_awaddr  <= ax_busy ? ax_cmd.waddr : 12'(rand32(RNG_AXI));
@@ -1320,8 +1347,22 @@ module dsib_tb;
 
   static task axi_do(input axi_cmd_t cmd, output axi_result_t res);
     axi_cmd_q.push_back(cmd);
-    while (axi_res_q.size() == 0)
+    axi_result(res);
+  endtask
+
+  // An unanswered transfer ends the run at once, rather than at the watchdog.
+  static task axi_result(output axi_result_t res);
+    int waited;
+    waited = 0;
+    while (axi_res_q.size() == 0) begin
       @(negedge clk);
+      waited++;
+      if (waited == 20000) begin
+        fail("an AXI transfer was not answered within 20000 cycles");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
     res = axi_res_q.pop_front();
   endtask
 
@@ -1434,9 +1475,25 @@ module dsib_tb;
       host_q[L].push_back(w[i]);
   endtask
 
+  // A link that takes no word for 20000 cycles ends the run; the guard holds a writer for two rows at most.
   static task wait_idle(input int L);
-    while (host_q[L].size() > 0 || drv_valid[L] === 1'b1)
+    int taken;
+    int waited;
+    taken = host_words[L];
+    waited = 0;
+    while (host_q[L].size() > 0 || drv_valid[L] === 1'b1) begin
       @(negedge clk);
+      waited++;
+      if (host_words[L] != taken) begin
+        taken = host_words[L];
+        waited = 0;
+      end
+      else if (waited == 20000) begin
+        fail($sformatf("link %s took no word for 20000 cycles", L ? "B" : "A"));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
   endtask
 
   static task wait_links();
@@ -1668,7 +1725,18 @@ module dsib_tb;
     pn_blank = 1'b1;
     pn_spurious_sent = 1'b0;
     pn_after_reset = 0;
+    pn_prev_valid = 1'b0;
+    pn_prev_row = 0;
+    pn_prev_edge = 0;
+    pn_guard_from = NEVER;
+    guard_from = NEVER;
+    st_change_edge = 0;
+    st_last = '0;
     max_latency = 0;
+    poll_enable = 1'b0;
+    poll_busy = 1'b0;
+    for (int i = 0; i < 4; i++)
+      polls[i] = 0;
     for (int i = 0; i < 8; i++)
       latency_count[i] = 0;
     line_req_r = 1'b0;
@@ -1714,6 +1782,8 @@ module dsib_tb;
       "resets":          seq::test_resets();
       "model_case":      seq::test_model_case();
       "random":          seq::test_random();
+      "scan_guard":      seq::test_scan_guard();
+      "counter_clear":   seq::test_counter_clear();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1728,6 +1798,19 @@ module dsib_tb;
     else
       $display("BENCH FAIL");
     $finish;
+  end
+
+  // STATUS POLLER
+  initial begin
+    wait (init_done === 1'b1);
+    forever begin
+      @(negedge clk);
+      if (poll_enable) begin
+        poll_busy = 1'b1;
+        seq::poll_status();
+        poll_busy = 1'b0;
+      end
+    end
   end
 
   // WATCHDOG

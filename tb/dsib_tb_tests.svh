@@ -125,6 +125,34 @@
     expect_reg(A_CTRL, 32'h0);
   endtask
 
+  static task cut_header_burst(input int L, input int i);
+    int start;
+    int head;
+    int cut_bytes;
+    int v;
+    int odd;
+    int count;
+    int sc;
+    int row;
+    byte_q b;
+    byte_q prefix;
+    start = i / 12;
+    head = (i / 3) % 4;
+    cut_bytes = i % 3 + 1;
+    for (int k = 0; k < start; k++)
+      prefix.push_back(8'h5A);
+    v = (head - start + 5) % 4;
+    odd = v % 2;
+    count = 4 + ((v - odd) / 2) % 2;
+    sc = 8 * (i % 12);
+    row = 100 + 128 * L + i / 12;
+    b = join_bytes(window_bytes(sc, sc + 7, row, row), long_packet(DT_GENERIC_LONG, prefix));
+    b = join_bytes(b, memory_write(CMD_WRITE, tag_pixels(1100 + 100 * L + i, count, row), 1'b0, odd[0]));
+    b = join_bytes(b, cut(mw(1300 + 100 * L + i, 2, 1'b1), cut_bytes));
+    send(L, b);
+    send(L, memory_write(CMD_CONTINUE, tag_pixels(1500 + 100 * L + i, 2, row)));
+  endtask
+
   // DIRECTED: LINKS, PACKETS AND REGISTERS
   static task test_directed_links();
     byte_q b;
@@ -369,6 +397,16 @@
       check_counters();
     end
     check_windows();
+
+    // bursts that end inside the header after a memory write, with the memory write's header and the cut one
+    // at each lane and one to three header bytes; a continue in the next burst shows where the walk stands
+    for (int L = 0; L < 2; L++)
+      for (int i = 0; i < 48; i++)
+        cut_header_burst(L, i);
+    quiet_links();
+    expect_count(LINK_A, EV_CRC, 48);
+    expect_count(LINK_B, EV_CRC, 48);
+    check_counters();
 
     // unmapped addresses answer SLVERR and read-only ones OKAY, whichever of address and data comes first
     foreach (unmapped[i])
@@ -955,4 +993,291 @@
   static task check_windows_quiet();
     quiet_links();
     check_windows();
+  endtask
+
+  // SCAN GUARD AND WHOLE WORDS
+  // STATUS read at random times; compared where TE, BLANK and the scan row stood still around the read
+  static task poll_status();
+    logic [31:0] d;
+    logic [1:0] r;
+    logic [31:0] expected;
+    bit active;
+    int e;
+    int kind;
+    cycles(urange(RNG_POLL, 4, 90));
+    if (!poll_enable)
+      return;
+    axi_read(A_STATUS, d, r);
+    if (st_change_edge >= last_read_edge - 3) begin
+      polls[3]++;
+      return;
+    end
+    kind = pn_blank ? 2 : (pn_row_active ? 0 : 1);
+    polls[kind]++;
+    e = last_le(ep_time, cyc);
+    active = ep_prio[e] != 0 && a_pixel_between(ep_time[e], cyc);
+    expected = {14'd0, active, 1'(prio_core), pn_blank ? 8'd0 : 8'(pn_scan_row), 6'd0, pn_blank, pn_te_exp};
+    // the row shown in blanking after a frame is not specified
+    if (pn_blank && pn_requests > 0)
+      d[15:8] = 8'd0;
+    if (d !== expected || r !== 2'b00)
+      fail($sformatf("STATUS read at edge %0d (%s) is %08h, expected %08h", last_read_edge,
+                     kind == 0 ? "during a row" : (kind == 1 ? "between rows" : "in blanking"), d, expected));
+  endtask
+
+  static task stop_polling();
+    poll_enable = 1'b0;
+    while (poll_busy)
+      @(negedge clk);
+    $display("STATUS polls: %0d during a row, %0d between rows, %0d in blanking, %0d skipped near a change",
+             polls[0], polls[1], polls[2], polls[3]);
+    if (polls[0] == 0 || polls[1] == 0 || polls[2] == 0)
+      fail("STATUS polls missed a part of the frame");
+  endtask
+
+  // A burst from each link arrives just before the line requests of one bank's rows. Its window is one row
+  // of two aligned words, so every word is written whole and no merge can delay the scan's first read.
+  static task whole_word_burst(input int L, input int s);
+    int sc;
+    int row;
+    if (L == LINK_A) begin
+      sc = (s % 20 < 10) ? 312 : 120;
+      row = 5;
+    end
+    else begin
+      sc = (s % 20 < 10) ? 120 : 248;
+      row = 3;
+    end
+    send(L, join_bytes(window_bytes(sc, sc + 7, row, row), mw(3200 + 2 * s + L, 64)));
+  endtask
+
+  static task test_scan_guard();
+    int c;
+    int w;
+    int row;
+    int merging;
+    settle = 8 * 400 + 512;
+    power_up(0);
+    prefill(1, 2, 120);
+    require_known = 1'b1;
+    start_panel(400, 16);
+    poll_enable = 1'b1;
+
+    // right after each line request, each link writes the scan row ahead of its reads and the row after it,
+    // and in a row further on one link's partial word meets the other link's whole word at a varied delay
+    for (int s = 0; s < ROWS - 1; s++) begin
+      wait_row_request(s);
+      c = 8 * (s % 16);
+      w = s % 2;
+      row = (s + 5) % ROWS;
+      merging = (s % 2 == 0) ? LINK_A : LINK_B;
+      send(merging, small_write(2400 + s, 289 + 4 * (s % 4), 290 + 4 * (s % 4), row, row));
+      cycles(s / 2 % 12);
+      send(1 - merging, small_write(2700 + s, 288 + 4 * (s % 4), 291 + 4 * (s % 4), row, row));
+      send(LINK_A, small_write(2000 + s, c + w, c + 3 - w, s + 1, s + 1));
+      send(LINK_A, small_write(2300 + s, 316 + w, 319 - w, s, s));
+      send(LINK_B, small_write(2600 + s, 160 + c + w, 163 + c - w, s + 1, s + 1));
+      send(LINK_B, small_write(2900 + s, 308 + w, 311 - w, s, s));
+    end
+
+    // then whole words only, from the next frame on
+    wait_row_request(0);
+    quiet_latency = 1'b1;
+    for (int s = 11; s < 230; s++) begin
+      wait_row_request(s - 1);
+      // the lead steps through four phases, so a write-back would meet the first read in some of them
+      if (s % 10 == 3 || s % 10 == 5) begin
+        cycles(pn_period - 40 - 3 * (s / 10 % 4));
+        whole_word_burst(s % 10 == 5 ? LINK_A : LINK_B, s);
+      end
+    end
+    wait_links();
+    wait_frames(2);
+    stop_polling();
+    check_counters();
+    check_windows();
+  endtask
+
+  // COUNTER CLEAR TIMING
+  // The clear of a counter write takes effect between the axi_clk edge that takes the write and the next one, at
+  // the clk edge in between. Each event is placed by clk cycle against it, once its own latency has been found
+  // from reads alone: a read shows an event from the first axi_clk edge after the clk edge that counted it.
+  static function byte_q event_packet(input int kind);
+    /*verilator no_inline_task*/
+    byte_q pay;
+    pay.push_back(8'h12);
+    pay.push_back(8'h34);
+    case (kind)
+      EV_ECC:    return flip_header_bit(short_packet(DT_DCS_SHORT_0, 8'h00, 8'h00), 0, 3);
+      EV_HEADER: return flip_header_bit(flip_header_bit(short_packet(DT_DCS_SHORT_0, 8'h00, 8'h00), 0, 0), 0, 1);
+      EV_CRC:    return long_packet(DT_GENERIC_LONG, pay, 1'b1);
+      default:   return window_command(CMD_CASET, 10, 5);
+    endcase
+  endfunction
+
+  // first clk edge, at least ahead edges on, at which axi_clk rises; called at a falling clk edge
+  static function int axi_edge_from(input int ahead);
+    int rise_parity;
+    int e;
+    rise_parity = (axi_clk === 1'b0) ? cyc % 2 : (cyc + 1) % 2;
+    e = cyc + ahead;
+    if (e % 2 != rise_parity)
+      e++;
+    return e;
+  endfunction
+
+  static task wait_edge(input int e);
+    while (cyc < e)
+      @(negedge clk);
+  endtask
+
+  static task one_event(input int L, input int kind);
+    send(L, event_packet(kind));
+    wait_idle(L);
+    cycles(40);
+  endtask
+
+  // read issued at a fixed time, event sent gap cycles later: offset is the read edge less the event's last word
+  static task event_seen(input int L, input int kind, input int gap, output int offset, output bit seen);
+    axi_cmd_t c;
+    axi_result_t res;
+    int n;
+    n = 4 * L + kind;
+    write_reg(A_COUNT + 12'(4 * n), 32'h0);
+    cycles(8);
+    c = '0;
+    c.read = 1'b1;
+    c.raddr = A_COUNT + 12'(4 * n);
+    c.ar_delay = 4'd13;
+    wait_edge(axi_edge_from(2));
+    axi_cmd_q.push_back(c);
+    cycles(gap);
+    send(L, event_packet(kind));
+    axi_result(res);
+    wait_idle(L);
+    cycles(40);
+    offset = res.r_edge - last_word_edge[L];
+    seen = res.rdata != 32'h0;
+  endtask
+
+  // the counter holds 1; the event's counting edge lands target edges after the edge that takes the write
+  static task clear_trial(input int L, input int kind, input int latency, input int target, input bit same_cycle,
+                          output int offset);
+    axi_cmd_t c;
+    axi_result_t res;
+    byte_q b;
+    int n;
+    int words;
+    int t_axi;
+    int t_link;
+    logic [31:0] d;
+    logic [1:0] r;
+    n = 4 * L + kind;
+    write_reg(A_COUNT + 12'(4 * n), 32'h0);
+    cycles(8);
+    one_event(L, kind);
+    expect_reg(A_COUNT + 12'(4 * n), 32'h1);
+    b = event_packet(kind);
+    words = (b.size() + 3) / 4;
+    c = '0;
+    c.write = 1'b1;
+    c.read = 1'b1;
+    c.waddr = A_COUNT + 12'(4 * n);
+    c.raddr = A_COUNT + 12'(4 * n);
+    c.wstrb = 4'hF;
+    c.ar_delay = same_cycle ? 4'd0 : 4'd1;
+    t_axi = axi_edge_from(latency + words + 8);
+    t_link = t_axi + 2 + target - latency - words;
+    if (t_link <= t_axi) begin
+      wait_edge(t_link);
+      send(L, b);
+      wait_edge(t_axi);
+      axi_cmd_q.push_back(c);
+    end
+    else begin
+      wait_edge(t_axi);
+      axi_cmd_q.push_back(c);
+      wait_edge(t_link);
+      send(L, b);
+    end
+    axi_result(res);
+    wait_idle(L);
+    cycles(40);
+    offset = last_word_edge[L] + latency - res.w_edge;
+    if (res.aborted || res.bresp !== 2'b00 || res.rresp !== 2'b00)
+      fail($sformatf("counter %0d: clearing write with read answered %0d and %0d", n, res.bresp, res.rresp));
+    if (same_cycle) begin
+      if (res.r_edge != res.w_edge)
+        fail($sformatf("testbench: read of counter %0d taken at edge %0d, its write at %0d", n, res.r_edge, res.w_edge));
+      else if (res.rdata !== 32'h1)
+        fail($sformatf("counter %0d read in the axi_clk cycle of its clearing write returned %0d, expected 1",
+                       n, res.rdata));
+    end
+    else begin
+      if (res.r_edge != res.w_edge + 2)
+        fail($sformatf("testbench: read of counter %0d taken at edge %0d, its write at %0d", n, res.r_edge, res.w_edge));
+      else if (res.rdata !== 32'h0)
+        fail($sformatf("counter %0d read in the axi_clk cycle after its clearing write returned %0d, expected 0",
+                       n, res.rdata));
+    end
+    axi_read(A_COUNT + 12'(4 * n), d, r);
+    if (d !== ((offset >= 2) ? 32'h1 : 32'h0))
+      fail($sformatf("counter %0d: event counted %0d edges after the edge that took its clearing write, reads %0d, expected %0d",
+                     n, offset, d, (offset >= 2) ? 1 : 0));
+  endtask
+
+  static task clear_timing(input int L, input int kind);
+    int offset;
+    bit seen;
+    int latency;
+    int lowest_seen;
+    int highest_unseen;
+    bit hit[8];
+    int n;
+    n = 4 * L + kind;
+
+    // event latency from reads
+    lowest_seen = NEVER;
+    highest_unseen = -NEVER;
+    for (int gap = 0; gap <= 30; gap++) begin
+      event_seen(L, kind, gap, offset, seen);
+      if (seen && offset < lowest_seen)
+        lowest_seen = offset;
+      if (!seen && offset > highest_unseen)
+        highest_unseen = offset;
+    end
+    if (lowest_seen != highest_unseen + 1) begin
+      fail($sformatf("counter %0d: no single event latency fits the reads (seen from offset %0d, unseen up to %0d)",
+                     n, lowest_seen, highest_unseen));
+      return;
+    end
+    latency = highest_unseen;
+
+    // events around the clear
+    for (int i = 0; i < 8; i++)
+      hit[i] = 1'b0;
+    for (int target = -2; target <= 3; target++) begin
+      clear_trial(L, kind, latency, target, 1'b0, offset);
+      if (offset >= -2 && offset <= 5)
+        hit[offset + 2] = 1'b1;
+    end
+    clear_trial(L, kind, latency, 8, 1'b1, offset);
+    $display("counter %0d: event counted %0d edges after its last word", n, latency);
+    if (!hit[2] || !hit[3] || !hit[4])
+      fail($sformatf("counter %0d: testbench did not place an event at each of the edges around the clear", n));
+  endtask
+
+  static task test_counter_clear();
+    settle = 8 * 340 + 512;
+    power_up(1);
+    for (int L = 0; L < 2; L++)
+      for (int kind = 0; kind < 4; kind++)
+        clear_timing(L, kind);
+    quiet_links();
+    check_counters();
+    check_windows();
+    start_panel(340, 8);
+    wait_row_request(2);
+    pn_enable = 1'b0;
+    cycles(400);
   endtask
