@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module dsib_tb;
   import dsib_tb_pkg::*;
 
@@ -97,14 +99,29 @@ module dsib_tb;
   logic        lnkb_ready;
   logic        test_mode_r;
 
+  // RESET AND TEST PINS
+  // The sequence sets rst_n, axi_rst_n and test_mode_r inside class methods. A simulator may not follow such
+  // writes into the combinational logic behind a pin, which then keeps its old value, so this process copies
+  // them to the pins in the same time step and the bypass of each reset synchronizer sees every change.
+  logic        rst_n_pin;
+  logic        axi_rst_n_pin;
+  logic        test_mode_pin;
+
+  initial forever begin
+    rst_n_pin = rst_n;
+    axi_rst_n_pin = axi_rst_n;
+    test_mode_pin = test_mode_r;
+    @(rst_n or axi_rst_n or test_mode_r);
+  end
+
   assign link_ready[0] = lnka_ready;
   assign link_ready[1] = lnkb_ready;
 
   dsib dut (
     .clk         (clk),
     .axi_clk     (axi_clk),
-    .rst_n       (rst_n),
-    .axi_rst_n   (axi_rst_n),
+    .rst_n       (rst_n_pin),
+    .axi_rst_n   (axi_rst_n_pin),
     .lnka_data   (drv_data[0]),
     .lnka_keep   (drv_keep[0]),
     .lnka_first  (drv_first[0]),
@@ -142,7 +159,7 @@ module dsib_tb;
     .axi_rvalid  (axi_rvalid),
     .axi_rready  (axi_rready),
     .scan_en     (1'b0),
-    .test_mode   (test_mode_r),
+    .test_mode   (test_mode_pin),
     .scan_in     (8'h00),
     .scan_out    (scan_out)
   );
@@ -195,12 +212,15 @@ module dsib_tb;
   int axi_rise_edge;
   int reset_falls[$];                     // clk edges of every core reset
 
-  // In test mode the pin drives the reset straight, so the logic is surely in reset from the second edge after
-  // it falls until the edge at which it rises.
+  // In test mode the pin drives the reset straight. Registers clear at the first edge after the pin falls and
+  // run again from the first edge after it rises, so a registered output is low from the second edge after the
+  // fall until the first after the rise. The AXI readies and valids follow the pin itself and are low at every
+  // edge from the first after the fall to the last before the rise. The pins move well inside a cycle, so
+  // each edge samples settled values.
 
   function automatic bit core_strict(input int e);
     if (test_mode_r)
-      return core_fall_edge != NEVER && e >= core_fall_edge + 2 && (core_rise_edge == NEVER || e <= core_rise_edge);
+      return core_fall_edge != NEVER && e >= core_fall_edge + 1 && (core_rise_edge == NEVER || e <= core_rise_edge);
     return core_fall_edge != NEVER && e >= core_fall_edge + 4 && (core_rise_edge == NEVER || e <= core_rise_edge + 1);
   endfunction
 
@@ -216,7 +236,7 @@ module dsib_tb;
   // in axi_clk edges
   function automatic bit axi_strict(input int a);
     if (test_mode_r)
-      return axi_fall_edge != NEVER && a >= axi_fall_edge + 2 && (axi_rise_edge == NEVER || a <= axi_rise_edge);
+      return axi_fall_edge != NEVER && a >= axi_fall_edge && (axi_rise_edge == NEVER || a < axi_rise_edge);
     return axi_fall_edge != NEVER && a >= axi_fall_edge + 4 && (axi_rise_edge == NEVER || a <= axi_rise_edge + 1);
   endfunction
 
@@ -984,6 +1004,9 @@ module dsib_tb;
       if (core_strict(e) && link_ready[L] !== 1'b0)
         fail($sformatf("link %s ready is not low while the core is in reset (pin fell before edge %0d, rose before %0d)",
                        L ? "B" : "A", core_fall_edge, core_rise_edge));
+      if (test_mode_r && core_rise_edge != NEVER && e == core_rise_edge + 1 && link_ready[L] !== 1'b1)
+        fail($sformatf("link %s ready did not rise at the first edge after the core reset pin rose in test mode",
+                       L ? "B" : "A"));
       if (core_rise_edge != NEVER && e >= core_rise_edge) begin
         if (first_ready_edge[L] == NEVER && link_ready[L] === 1'b1)
           first_ready_edge[L] = e;
@@ -1231,6 +1254,8 @@ module dsib_tb;
       if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
         fail("an AXI response is pending during the register reset");
     end
+    if (test_mode_r && ae == axi_rise_edge && (axi_awready !== 1'b1 || axi_wready !== 1'b1 || axi_arready !== 1'b1))
+      fail("an AXI ready is not high at the first edge after the register reset pin rose in test mode");
     if (!axi_disturbed(ae)) begin
       if (ax_prev_bvalid === 1'b1 && ax_prev_bready !== 1'b1 && (axi_bvalid !== 1'b1 || axi_bresp !== ax_prev_bresp))
         fail("axi_bvalid or axi_bresp changed before the response was taken");

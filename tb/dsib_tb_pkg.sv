@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 package dsib_tb_pkg;
 
   typedef byte unsigned byte_q[$];
