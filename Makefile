@@ -139,13 +139,15 @@ early: $(LAYOUT_DIR)/2_place.def
 	signoff run signoff/dsib.toml -j 4 --early $(LAYOUT_DIR)/2_place.def --out $(CI_DIR)/early
 
 bench:
-	signoff run signoff/dsib.toml -j 4 --only lock,design,bench,mutants --out $(CI_DIR)/bench
+	signoff run signoff/dsib.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
 
 # The full run on the routed layout and the project's own checks beside it. Each one runs whatever
 # the others give, and the target fails if any of them fails.
-signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v
 	status=0; \
 	signoff run signoff/dsib.toml -j 4 || status=1; \
+	$(PYTHON) scripts/check_tm2_spacing.py $(LAYOUT_DIR)/final.gds || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/final.def --netlist $(SYNTH_DIR)/dsib.v --stage place || status=1; \
 	$(FOURSTATE_CHECK) || status=1; \
 	$(SCAN_SHIFT_CHECK) $(LAYOUT_DIR)/final.v build/scan || status=1; \
 	exit $$status

@@ -16,6 +16,35 @@ global_placement -timing_driven -density $density
 stitch_scan_chains $::env(SCAN_CHAINS) $::env(SCAN_STRIPE_WIDTH)
 global_placement -incremental -timing_driven -density $density
 
+# PORT BUFFERS
+# Every port that switches meets a buffer and nothing else. buffer_ports
+# leaves out clock inputs, constant ports and inputs under case analysis
+# (test_mode), so a port whose net holds anything but one buffer gets one
+# by hand. Unread inputs and tied outputs are left as they are.
+buffer_ports
+set block [ord::get_db_block]
+set port_buffer sg13g2_buf_4
+set hand_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [llength [get_clocks -quiet [$bterm getName]]]} {
+    continue
+  }
+  set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $masters] == 0 || [string match sg13g2_tie* [lindex $masters 0]]} {
+    continue
+  }
+  if {[llength $masters] > 1 || ![string match sg13g2_buf_* [lindex $masters 0]]} {
+    set label [string map {\[ _ \] {}} [$bterm getName]]
+    lappend hand_buffers [insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+      -buffer_name ${label}_port -net_name ${label}_port]
+  }
+}
+if {[llength $hand_buffers]} {
+  set_dont_touch [lmap cell $hand_buffers {$cell getName}]
+}
+utl::report "Place: [llength $hand_buffers] ports buffered by hand: [lmap cell $hand_buffers {$cell getName}]"
+
 # REPAIR
 # Fanout repair also builds the buffer tree from scan_en to every SCE pin.
 estimate_parasitics -placement
@@ -26,7 +55,6 @@ check_placement -verbose
 
 # BANK STRIPS
 # A strip is the half of the spine in front of a macro's pin edge.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strips {}
 foreach inst [$block getInsts] {

@@ -393,3 +393,12 @@ ten macros. A dash marks a figure that the stage does not give.
      - 3
      - 0
      - 971,421
+   * - f1
+     - `signoff_first <signoff_first.rst>`_
+     - whole sign-off, port buffers, depth 3
+     - +1.23
+     - 0.00
+     - +0.05
+     - 4
+     - 0
+     - 873,250

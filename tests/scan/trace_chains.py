@@ -34,7 +34,18 @@ def read_netlist(path):
         if not statement:
             continue
         head = statement.split(None, 1)[0]
-        if head in ("input", "output", "inout", "wire", "reg", "supply0", "supply1"):
+        # a port that a cell drives directly is its own net
+        if head == "output":
+            bus = re.match(r"output\s+\[(\d+):(\d+)\]\s+(" + IDENT + r")\s*$", statement + " ")
+            if bus:
+                high, low, port = int(bus.group(1)), int(bus.group(2)), net_name(bus.group(3))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    aliases[f"{port}[{bit}]"] = f"{port}[{bit}]"
+            else:
+                for port in statement.split(None, 1)[1].split(","):
+                    aliases[net_name(port)] = net_name(port)
+            continue
+        if head in ("input", "inout", "wire", "reg", "supply0", "supply1"):
             continue
         if head == "assign":
             assign = ASSIGN.match(statement + " ;")
@@ -59,7 +70,8 @@ def trace(instances, aliases, chains):
                 loads[net].append((name, pin))
     outputs = defaultdict(list)
     for port, net in aliases.items():
-        outputs[net].append(port)
+        if port.startswith("scan_out["):
+            outputs[net].append(port)
 
     def next_stops(net):
         """Chain ends reachable from net through buffers: (kind, name, inverted)."""
