@@ -402,3 +402,21 @@ ten macros. A dash marks a figure that the stage does not give.
      - 4
      - 0
      - 873,250
+   * - f2
+     - `signoff_first <signoff_first.rst>`_
+     - whole sign-off, recorded, gate-level resets run open
+     - +1.23
+     - 0.00
+     - +0.05
+     - 4
+     - 0
+     - 873,250
+   * - f3
+     - `signoff_first <signoff_first.rst>`_
+     - whole sign-off, SIGNOFF PASS
+     - +1.23
+     - 0.00
+     - +0.05
+     - 4
+     - 0
+     - 873,250

@@ -6,7 +6,10 @@ the layout of the revised RTL at queue depth 3 (31,928 cells from synthesis,
 8,685 flops), taken through ``make place cts route finish`` and then the
 sign-off command with the project's own checks beside it. Trial r2 of
 `cts_route_first <cts_route_first.rst>`_ had failed only the electrical
-check, on ports that met logic with no buffer between.
+check, on ports that met logic with no buffer between. Run f2 is the same
+layout after the fixes below, run once with ``--record``. Run f3 is
+``make signoff`` on that layout again after the testbench change for the
+gate-level runs, and it passed.
 
 Stage times
 -----------
@@ -27,7 +30,7 @@ Each stage ran on 4 threads. The machine held one such job at a time.
    * - finish (DEF, netlist, GDS, picture)
      - 17 s
    * - sign-off command, whole
-     - 48 min (DRC with the extra rules is the last to end, after 47 min)
+     - 48 min in f1, 53 min in f3 (DRC with the extra rules ends last)
    * - TopMetal2 spacing, floorplan, four-state and scan shift checks
      - under 1 min together
 
@@ -105,25 +108,34 @@ start state::
   after: ERROR [cycle 234575] link A took no word for 20000 cycles
 
 The RTL passes this run, so we rebuilt the sign-off's gate-level bench in
-``build/close`` with a monitor on the reset select. Once ``test_mode`` rises,
+a scratch folder with a monitor on the reset select. Once ``test_mode`` rises,
 the AND of ``test_mode`` and ``rst_n`` (cell ``_24348_``) reads 0 for the rest
 of the run while both of its inputs read 1. The core therefore stays in
 reset, and the link's ready falls two cycles later. Built with ``-O0``, the
 same bench stops at cycle 20,024 on an AXI time-out instead. The netlist's
 gates are those of the RTL. ``make equiv`` proves the placed netlist equal to
 the RTL with ``test_mode`` free, and the scan shift run, with ``test_mode``
-and ``scan_en`` high, passes. We take it for a fault of the simulation and
-list it in ``signoff/pending`` as a tool row.
+and ``scan_en`` high, passes. For f2 we listed it in ``signoff/pending`` as a
+tool row, so f2 ended with ``SIGNOFF OPEN dsib (not signed off): 28 passed;
+open: gatesim``.
 
-In the team simulator the RTL and the synthesized netlist both pass the link
-part of that test-mode step. Both then fail the same bench check at cycle
-214,610 (``an AXI ready is not low while the register file is in reset``),
-where the ready follows the ``axi_rst_n`` pin straight after it rises in test
-mode, which the bench still counts as inside the reset. That is a matter for the testbench and is not a sign-off
-item.
+The simulation does not carry the testbench's writes to ``test_mode`` and
+``rst_n``, made inside the test methods, into the netlist's gates. The
+testbench now copies the reset and test-mode pins from a module process,
+and its test-mode windows follow the pins exactly, since in the team
+simulator both the RTL and the netlist had also failed its check that the
+AXI readies are low in reset, at cycle 214,610. ``gatesim`` then passed 18
+of 18 items in f3, and the tool row was removed.
 
-**record.** No ``runs/signoff.csv`` existed. The final layout was run once
-more with ``--record``.
+**record.** No ``runs/signoff.csv`` existed. Run f2 wrote its 15 figures
+there, and in f3 the record check passed 17 of 17 items.
+
+Run f3 ended with::
+
+  SIGNOFF PASS dsib: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and the TopMetal2 spacing, floorplan, four-state and scan shift checks all
+passed, so ``make signoff`` exited with 0.
 
 Results
 -------
@@ -133,7 +145,7 @@ Results
 
    * - Figure
      - r2
-     - f1
+     - f1 to f3
    * - Setup WNS, worst mode and corner (ns)
      - +1.099
      - +1.231
@@ -164,12 +176,12 @@ merged shapes, closest 5.0 um apart). The floorplan check passed every item
 on the final DEF, with 52.03 % utilization against the keep-out at the
 floorplan and the densest bank strip at 56.6 %. The four-state check passed.
 
-Open points
+Not checked
 -----------
 
-* ``gatesim`` of ``test=resets`` stays open as a tool row until the
-  simulation reads the reset select right.
 * DRC ran without the density rules, and the memories are black boxes to
   DRC and LVS.
 * The ``rtl`` check rests one compare point
   (``g_bank[8].u_bank.u_sram.u_macro/A_DIN[13]``) on random cycles.
+* The figures in ``runs/signoff.csv`` come from f2, before the testbench
+  change, and f3 gave the same.
