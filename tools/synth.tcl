@@ -35,7 +35,21 @@ set_design_rules -same_polarity
 
 # SOURCES
 read_rtl -top dsib {*}$sources
+
+# Each bank's guard compare stays a module of its own, with its row differences kept as nets, so that
+# a change of the compare can be patched into the routed database without touching the arbiter
+set_keep_hierarchy -ports tear_guard
 link_design
+set row_differences {}
+foreach net [get_nets -hierarchical *] {
+  if {[regexp {u_guard/[ab]_ahead\[} [get_full_name $net]]} {
+    lappend row_differences $net
+  }
+}
+if {[llength $row_differences] != 180} {
+  error "expected 180 row difference nets in the ten guard compares, found [llength $row_differences]"
+}
+set_dont_touch $row_differences
 
 # The clock gates that the RTL places stay, open ones too
 set gates [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_slgcp_1" *]
