@@ -46,7 +46,7 @@ export FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py)) $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff FORCE
+.PHONY: synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src clock-leaves FORCE
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
@@ -134,6 +134,16 @@ $(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/4_route.sha256 FORCE | $(LAYOUT_DIR)/4
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/final.sha256
 	$(call lay_out,flow/finish.tcl,$(LAYOUT_DIR)/final.log)
 
+# Leaves of the clock tree beside the flops that the tear-guard change adds next to, with their room
+# under the fanout limit
+CLOCK_LEAVES_FLOPS := u_regs.cfg_prio$$_DFFE_PP_ u_regs.w_prio$$_DFFE_PP_ u_scan.prio$$_DFFE_PP_
+
+clock-leaves: $(LAYOUT_DIR)/4_route.odb
+	@mkdir -p build/records
+	CLOCK_LEAVES_DB=$(LAYOUT_DIR)/4_route.odb CLOCK_LEAVES_FLOPS='$(CLOCK_LEAVES_FLOPS)' \
+	  $(call lay_out,scripts/clock_leaves.tcl,build/records/clock_leaves.log)
+	grep -h '^Leaves:\|^Site\|^  leaf' build/records/clock_leaves.log
+
 # SIGN-OFF
 early: $(LAYOUT_DIR)/2_place.def
 	signoff run signoff/dsib.toml -j 4 --early $(LAYOUT_DIR)/2_place.def --out $(CI_DIR)/early
@@ -145,12 +155,34 @@ bench:
 # the others give, and the target fails if any of them fails.
 signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v
 	status=0; \
-	signoff run signoff/dsib.toml -j 4 || status=1; \
+	signoff run signoff/dsib.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(PYTHON) scripts/check_tm2_spacing.py $(LAYOUT_DIR)/final.gds || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/final.def --netlist $(SYNTH_DIR)/dsib.v --stage place || status=1; \
 	$(FOURSTATE_CHECK) || status=1; \
 	$(SCAN_SHIFT_CHECK) $(LAYOUT_DIR)/final.v build/scan || status=1; \
 	exit $$status
+
+# ECO SOURCES
+# The change's RTL and testbench are patches on a copy of the frozen sources, which stay as they are
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_BASE_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.v tests/unit/*))
+
+eco-src: $(ECO_SRC)/applied.sha256
+
+$(ECO_SRC)/applied.sha256: FORCE
+	$(call record_inputs,$(ECO_PATCHES) $(ECO_BASE_SOURCES))
+	@if [ ! -f $(ECO_SRC)/applied -o $@ -nt $(ECO_SRC)/applied ]; then \
+	  rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_SRC)/applied; \
+	  mkdir -p $(ECO_SRC)/tests; \
+	  cp -r rtl tb $(ECO_SRC)/; \
+	  cp -r tests/unit $(ECO_SRC)/tests/; \
+	  for patch in $(ECO_PATCHES); do \
+	    patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	  done; \
+	  touch $(ECO_SRC)/applied; \
+	fi
 
 model:
 	$(MAKE) -C model/murphi

@@ -1,10 +1,14 @@
 # FLOORPLAN
-# The die is sized from the netlist's cell area, flops counted as scan
-# flops; FP_CELL_AREA (um2), when set, replaces that area.
-# Cells and macros over the core less the keep-out, at the first floorplan
+# The outline was frozen with the RTL. Its derivation (3:2 die, cells and
+# macros at 52 % of the core less the keep-out, keep-out a tenth of the die)
+# stands in the specification; the floorplan takes the figures as they are.
+export FP_DIE_WIDTH ?= 4365.72
+export FP_DIE_HEIGHT ?= 2910.60
+# PLL keep-out in the northeast corner; its height follows from the macro rows
+export FP_KEEPOUT_WIDTH ?= 1387.68
+export FP_KEEPOUT_HEIGHT ?= 915.60
+# Share of the core less the keep-out that the netlist's cells and macros fill at the floorplan
 export FP_UTILIZATION ?= 0.52
-# PLL keep-out in the northeast corner, as a share of the die area
-export FP_KEEPOUT_SHARE ?= 0.10
 # Channel between the two macro rows, in um
 export FP_SPINE_HEIGHT ?= 700
 # Gap through each macro row east of its third macro, in um

@@ -5,71 +5,27 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set sram_master RM_IHPSG13_1P_2048x64_c2_bm_bist
 
-# CELL AREA
-# Flops are counted as their scan twins, which replace them below, so the
-# utilization holds for the scan netlist.
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  set twin [scan_twin [$master getName]]
-  if {$twin ne ""} {
-    set twin_master [[ord::get_db] findMaster $twin]
-    set area [expr {[$twin_master getWidth] * [$twin_master getHeight] / double($dbu * $dbu)}]
-  }
-  set cell_area [expr {$cell_area + $area}]
-}
-if {[info exists ::env(FP_CELL_AREA)]} {
-  set cell_area $::env(FP_CELL_AREA)
-}
-
 # DIE
-# The south row sits on the core edge, the north row right under the
-# keep-out, and the spine between them, so the keep-out height follows
-# from the die height. The die height is then found by bisection so that
-# cells and macros fill the target share of the core outside the keep-out.
-set utilization $::env(FP_UTILIZATION)
-set keepout_share $::env(FP_KEEPOUT_SHARE)
-set spine $::env(FP_SPINE_HEIGHT)
+# The outline is frozen with the RTL: the die, the core margin and the
+# keep-out are fixed figures, derived in the specification, so that a new
+# netlist never moves the die, the pins or the grid's feed points.
+set die_width $::env(FP_DIE_WIDTH)
+set die_height $::env(FP_DIE_HEIGHT)
 set margin $::env(FP_CORE_MARGIN)
+set spine $::env(FP_SPINE_HEIGHT)
 set site_width 0.48
 set row_height 3.78
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
 
-proc usable_area {height} {
-  upvar margin margin sram_height sram_height spine spine keepout_share keepout_share
-  set width [expr {1.5 * $height}]
-  set keepout_height [expr {$height - $margin - 2 * $sram_height - $spine}]
-  set keepout_width [expr {$keepout_share * $width * $height / $keepout_height}]
-  return [expr {($width - 2 * $margin) * ($height - 2 * $margin)
-                - ($keepout_width - $margin) * ($keepout_height - $margin)}]
-}
-
-set low [expr {2 * $sram_height + $spine + 3 * $margin}]
-set high 20000.0
-set needed [expr {($cell_area + $macro_area) / $utilization}]
-while {$high - $low > 0.01} {
-  set middle [expr {($low + $high) / 2}]
-  if {[usable_area $middle] < $needed} {
-    set low $middle
-  } else {
-    set high $middle
-  }
-}
-
-set rows [expr {round(($high - 2 * $margin) / $row_height)}]
+set rows [expr {round(($die_height - 2 * $margin) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set sites [expr {round((1.5 * $die_height - 2 * $margin) / $site_width)}]
+set sites [expr {round(($die_width - 2 * $margin) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
+if {abs($core_height + 2 * $margin - $die_height) > 0.005 || abs($core_width + 2 * $margin - $die_width) > 0.005} {
+  error "Floorplan: the die of $die_width x $die_height um is no whole number of rows and sites inside the margin"
+}
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -143,7 +99,10 @@ if {$banks != 10} {
 # The chip's PLL takes the northeast corner from the die edge down to the
 # north row. Nothing of ours goes there: no cells, no signal or supply wire.
 set keepout_height [expr {$die_height - $north_top}]
-set keepout_width [snap [expr {$keepout_share * $die_width * $die_height / $keepout_height}] $site_width]
+set keepout_width $::env(FP_KEEPOUT_WIDTH)
+if {abs($keepout_height - $::env(FP_KEEPOUT_HEIGHT)) > 0.005} {
+  error "Floorplan: the north row leaves a keep-out $keepout_height um high, not $::env(FP_KEEPOUT_HEIGHT) um"
+}
 set keepout [list [expr {$die_width - $keepout_width}] $north_top $die_width $die_height]
 create_blockage -region [list [lindex $keepout 0] $north_top $core_x1 $core_y1]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
@@ -250,10 +209,14 @@ source $::env(FLOW_DIR)/pdn.tcl
 
 # REPORT
 set cells 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cells [expr {$cells + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cells [expr {$cells + $area}]
   }
 }
 set keepout_in_core [expr {($core_x1 - [lindex $keepout 0]) * ($core_y1 - $north_top)}]

@@ -16,6 +16,7 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d$")
 # TOLERANCES
 UTILIZATION_TOLERANCE = 0.005  # absolute, on the share
 KEEPOUT_TOLERANCE = 0.002  # absolute, on the share of the die
+KEEPOUT_SHARE = 0.10  # of the die, at the northeast corner
 ASPECT_TOLERANCE = 0.005  # relative
 EDGE_TOLERANCE_UM = 0.5
 CLOCK_PIN_REACH_UM = 200.0  # clock and reset pins stand this close to the keep-out
@@ -183,13 +184,27 @@ def read_def(path):
 def read_netlist(path, top):
     with open(path) as handle:
         text = handle.read()
-    module = re.search(rf"^module {re.escape(top)}\b(.*?)^endmodule", text, re.S | re.M)
-    if not module:
+    modules = {found.group(1): found.group(2)
+               for found in re.finditer(r"^module (\w+)\b(.*?)^endmodule", text, re.S | re.M)}
+    if top not in modules:
         raise CheckError(f"{path}: no module {top}")
-    instances = {}
-    for found in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w\S*)\s*\(", module.group(1), re.M):
-        if found.group(1) not in ("module", "input", "output", "wire", "assign"):
-            instances[unescape(found.group(2)).lstrip("\\")] = found.group(1)
+
+    # kept modules are flattened as the layout names their cells: instance/cell
+    def flatten(module, prefix, depth):
+        if depth > 8:
+            raise CheckError(f"{path}: modules nested deeper than 8 levels")
+        instances = {}
+        for found in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w\S*)\s*\(", modules[module], re.M):
+            if found.group(1) in ("module", "input", "output", "wire", "assign"):
+                continue
+            name = prefix + unescape(found.group(2)).lstrip("\\")
+            if found.group(1) in modules:
+                instances.update(flatten(found.group(1), name + "/", depth + 1))
+            else:
+                instances[name] = found.group(1)
+        return instances
+
+    instances = flatten(top, "", 0)
     if not any(FLOP.match(master) for master in instances.values()):
         raise CheckError(f"{path}: no flop found in {top}")
     return instances
@@ -250,9 +265,17 @@ def check_outline(design, masters, settings, netlist, stage, report):
     report.check(abs(width / height - 1.5) <= 1.5 * ASPECT_TOLERANCE, "outline",
                  f"die {width:.2f} x {height:.2f} um, aspect {width / height:.4f} (3:2)")
 
+    frozen = [float(settings[name]) for name in ("FP_DIE_WIDTH", "FP_DIE_HEIGHT")]
+    report.check(abs(width - frozen[0]) <= 0.005 and abs(height - frozen[1]) <= 0.005, "frozen die",
+                 f"die {width:.2f} x {height:.2f} um against the frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
+
     keepout = find_keepout(design)
     keepout_share = (keepout[2] - keepout[0]) * (keepout[3] - keepout[1]) / (width * height)
-    target = float(settings["FP_KEEPOUT_SHARE"])
+    target = KEEPOUT_SHARE
+    frozen = [float(settings[name]) for name in ("FP_KEEPOUT_WIDTH", "FP_KEEPOUT_HEIGHT")]
+    report.check(abs(keepout[2] - keepout[0] - frozen[0]) <= 0.005 and abs(keepout[3] - keepout[1] - frozen[1]) <= 0.005,
+                 "frozen keep-out", f"{keepout[2] - keepout[0]:.2f} x {keepout[3] - keepout[1]:.2f} um against the "
+                 f"frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
     report.check(abs(keepout_share - target) <= KEEPOUT_TOLERANCE, "keep-out area",
                  f"{keepout[2] - keepout[0]:.2f} x {keepout[3] - keepout[1]:.2f} um at "
                  f"({keepout[0]:.2f} {keepout[1]:.2f}), {100 * keepout_share:.2f} % of the die (target {100 * target:.0f} %)")
@@ -596,7 +619,8 @@ def main():
     report = Report()
     try:
         settings = read_config(arguments.config)
-        for name in ("FP_UTILIZATION", "FP_KEEPOUT_SHARE", "SCAN_CHAINS"):
+        for name in ("FP_UTILIZATION", "FP_DIE_WIDTH", "FP_DIE_HEIGHT", "FP_KEEPOUT_WIDTH", "FP_KEEPOUT_HEIGHT",
+                     "SCAN_CHAINS"):
             if name not in settings:
                 raise CheckError(f"{arguments.config}: no {name}")
         with open(arguments.limits, "rb") as handle:

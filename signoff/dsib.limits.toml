@@ -70,3 +70,8 @@ max = 39168
 [[goal]]
 figure = "bench_line_latency"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+min = 12690000
+max = 12720000
