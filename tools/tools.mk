@@ -34,6 +34,7 @@ FOURSTATE_CHECK := tools/fourstate.sh
 SCAN_SHIFT_CHECK := tools/scan_shift.sh
 
 # EQUIVALENCE
+# $(1) is the working folder, $(2) the netlist, $(3) the RTL files and $(4) the synthesis folder.
 # The placed design is proved against the RTL in functional mode. Scan outputs leave both designs,
 # scan_en is held at 0, and both clocks are listed. With two clocks the control rule is off, so
 # glitches and crossings are left to the sign-off's own checks. The checker refuses paths through
@@ -43,18 +44,18 @@ EQUIV_LIBERTY := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.l
                  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
 
 define prove_equivalence
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	cp $(EQUIV_LIBERTY) $(EQUIV_DIR)/in/
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp $(EQUIV_LIBERTY) $(1)/in/
 	$(SYNTHESIS) ref --top dsib $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
-	  -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/reference.findings $(RTL_FILES) \
-	  > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-	$(PYTHON) tools/remove_ports.py --top dsib --port scan_out $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
-	if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages; fi
-	$(PYTHON) tools/equivalence_job.py --dir $(EQUIV_DIR) > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && timeout 1500 $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 \
+	  -o $(1)/in/reference.v --findings $(1)/in/reference.findings $(3) \
+	  > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
+	$(PYTHON) tools/remove_ports.py --top dsib --port scan_out $(2) > $(1)/in/netlist.v
+	if [ -d $(4)/stages ]; then cp -r $(4)/stages $(1)/in/stages; fi
+	$(PYTHON) tools/equivalence_job.py --dir $(1) > $(1)/job.yaml
+	cd $$(realpath $(1)) && timeout 1500 $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 \
 	  || { tail -20 equivalence.log; exit 1; }
-	grep -h 'Verdict' $(EQUIV_DIR)/equivalence.log
+	grep -h 'Verdict' $(1)/equivalence.log
 endef
 
 # Writes the netlist of a laid-out database for the proof
