@@ -7,6 +7,12 @@ with their resets, and the test ports. This note gives what a user sees at
 those ports, cycle by cycle where it matters, and the outcome wherever two
 requests can meet on one address or resource.
 
+The note covers two revisions. The base revision (1.0 base) guards the
+scan row and the row after it. The ECO revision makes the guard's width
+programmable through ``CTRL.GUARD`` and shows the width in use in
+``STATUS.GUARD_ACTIVE``. Everything else is the same in both, and wherever
+this note names no revision it holds for both.
+
 Clocks and resets
 -----------------
 
@@ -266,13 +272,41 @@ Tear guard
 ~~~~~~~~~~
 
 From the line request of row S until the line request of the next row,
-rows S and S + 1 are guarded: no write lands in them, and queued writes to
-them wait. Merge reads are held for rows S to S + 2. In vertical blanking
-no row is guarded, and while row 239 is scanned only row 239 is guarded.
-Blanking starts when row 239's last pixel is taken, so row 239 stays
-guarded until then. The guard takes effect in the same cycle as the row's
-first memory read, so a scanned row never mixes pixels from before and
-after a write that was still queued when its line request came.
+rows S to S + GUARD + 1 are guarded: no write lands in them, and queued
+writes to them wait. Merge reads are held for one row further, rows S to
+S + GUARD + 2. GUARD is the core's copy of ``CTRL.GUARD`` in the ECO
+revision and always 0 in the base revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GUARD
+     - Rows held for writes
+     - Rows held for merge reads
+   * - 0 (base revision)
+     - S, S + 1
+     - S to S + 2
+   * - 1
+     - S to S + 2
+     - S to S + 3
+   * - 2
+     - S to S + 3
+     - S to S + 4
+   * - 3
+     - S to S + 4
+     - S to S + 5
+
+In vertical blanking no row is guarded. The guard never wraps from row 239
+to row 0, so near the bottom of the frame fewer rows are guarded, and while
+row 239 is scanned only row 239 is guarded. Blanking starts when row 239's
+last pixel is taken, so row 239 stays guarded until then. The guard takes
+effect in the same cycle as the row's first memory read, so a scanned row
+never mixes pixels from before and after a write that was still queued
+when its line request came.
+
+In the ECO revision the core takes its copy of ``CTRL.GUARD`` at the line
+request for row 0, as it does for ``PRIO``, so the guard's width is fixed
+for a whole frame.
 
 Registers
 ---------
@@ -341,7 +375,9 @@ address until the read response is taken. ``axi_bvalid`` and
      - ``CTRL``
      - RW
      - 0x00000001
-     - bit 0 ``PRIO``: link A priority. Bits 31:1 reserved, read as 0.
+     - bit 0 ``PRIO``: link A priority. ECO revision: bits 5:4 ``GUARD``,
+       the tear guard's extra rows (0 to 3). Base revision: bits 5:4
+       reserved. Every other bit is reserved. Reserved bits read as 0.
    * - 0x008
      - ``STATUS``
      - RO
@@ -350,7 +386,9 @@ address until the read response is taken. ``axi_bvalid`` and
        bits 15:8 ``SCAN_ROW`` (row of the latest line request, 0 after the
        core reset and 239 in the blanking after a frame), bit 16
        ``PRIO_ACTIVE`` (the core's copy of ``PRIO``), bit 17
-       ``PROT_ACTIVE`` (link A's protected window active)
+       ``PROT_ACTIVE`` (link A's protected window active). ECO revision:
+       bits 19:18 ``GUARD_ACTIVE`` (the core's copy of ``GUARD``). Base
+       revision: bits 19:18 read as 0.
    * - 0x010
      - ``WIN_A_COL``
      - RO
@@ -386,10 +424,12 @@ address until the read response is taken. ``axi_bvalid`` and
 
 Reads of any other address return 0 with ``SLVERR``; writes there are
 ignored with ``SLVERR``. Writes to read-only registers are ignored with
-``OKAY``. ``CTRL.PRIO`` is written only when ``axi_wstrb[0]`` is set; a
-counter is cleared by any write to its address. The reset value of
-``STATUS`` holds after the core reset with ``CTRL`` at its default. While
-the core is in reset its copy of ``PRIO`` follows ``CTRL.PRIO``.
+``OKAY``. ``CTRL`` is written only when ``axi_wstrb[0]`` is set, since
+its fields lie in byte 0. A counter is cleared by any write to its
+address. The reset value of ``STATUS`` holds after the core reset with
+``CTRL`` at its default, in both revisions. While the core is in reset its
+copy of ``PRIO``, and in the ECO revision its copy of ``GUARD``, follow
+``CTRL``.
 
 The event counters count in the ``clk`` domain, so an event that lasts a
 single ``clk`` cycle is counted whichever phase of ``axi_clk`` it falls in.
@@ -419,8 +459,9 @@ Where requests meet
        merge read of that word waits for its write-back. Writes of one
        link land in the order sent.
    * - A scan read and a write meet on one row
-     - The tear guard holds the write while the row is S or S + 1. Writes
-       to other rows land in queue order between scan reads.
+     - The tear guard holds the write while the row is one of S to
+       S + GUARD + 1 (S or S + 1 in the base revision). Writes to other
+       rows land in queue order between scan reads.
    * - A merge read was granted and its row is guarded before the
        write-back
      - The write-back is cancelled and the word stays queued. It is merged
@@ -428,12 +469,30 @@ Where requests meet
    * - Link A's window becomes active over link B's queued words
      - Link B's lanes inside it are dropped at their grant; a word with no
        lanes left is retired without an access.
+   * - ECO revision: ``CTRL.GUARD`` widens the guard over words already
+       queued
+     - The wider guard applies from row 0's first read. A queued word in
+       a row it covers waits at its queue head like any guarded word, and
+       the words behind it in the same queue wait with it.
+   * - ECO revision: ``CTRL.GUARD`` widens the guard over a merge already
+       granted
+     - The write-back is cancelled if its row is among rows 0 to
+       GUARD + 1 when it comes due after the line request for row 0. The
+       word stays queued and is merged again once the guard has moved on,
+       as for any merge whose row becomes guarded.
    * - ``CTRL`` is written in mid-frame
-     - The register changes at once; the core takes ``PRIO`` at the next
-       line request for row 0.
+     - The register, and a read of it, change at once. The core takes
+       ``PRIO``, and ``GUARD`` in the ECO revision, at the next line
+       request for row 0, so the guard's width and ``STATUS.GUARD_ACTIVE``
+       never change in mid-frame.
    * - A ``CTRL`` write takes effect at the edge that takes the line
        request for row 0
-     - The core takes the value before the write, until the next frame.
+     - The core takes the value before the write, for ``PRIO`` and
+       ``GUARD`` alike, until the next frame.
+   * - A ``CTRL`` write takes effect at the edge that takes the line
+       request for any other row
+     - The register changes. The core's copies stay as they are until the
+       next line request for row 0.
    * - A line request in the cycle in which the row's last pixel is taken
      - The request is ignored.
    * - A read and a write of one register in the same ``axi_clk`` cycle
@@ -443,10 +502,15 @@ Where requests meet
    * - Core reset in mid-traffic
      - Queued words and the rest of each burst in flight are lost; words
        already written stay. Configuration is kept. The links discard input
-       until the next ``first``.
+       until the next ``first``. The core's copy of ``PRIO``, and in the
+       ECO revision of ``GUARD``, follows ``CTRL`` through the reset, so
+       the core uses the register's current value after it.
    * - Register reset in mid-traffic
-     - An AXI transfer in progress is lost. The core keeps writing and
-       scanning, and takes the default ``PRIO`` at the next frame boundary.
+     - An AXI transfer in progress is lost and ``CTRL`` returns at once
+       to ``PRIO`` = 1, and in the ECO revision ``GUARD`` = 0. The core
+       keeps writing and scanning with its own copies, and takes the
+       defaults at the next line request for row 0, or during its own
+       reset if that comes first.
 
 Test ports
 ----------

@@ -127,10 +127,16 @@ Scan-out to banks
      - a row is being scanned (not vertical blanking)
    * - ``scan_row[7:0]``
      - the row being scanned, S
+   * - ``guard[1:0]``
+     - ECO revision only: the core's copy of ``CTRL.GUARD``, to all ten
+       banks
 
 The line request is registered straight into ``scan_rd_*`` (first word
 of the row) together with ``scan_row`` and ``scan_active``, so the tear
-guard and the first read reach the banks in the same cycle.
+guard and the first read reach the banks in the same cycle. Outside the
+core reset ``guard`` changes only at the line request for row 0, so its
+new value and the rising ``scan_active`` reach the banks in the same
+cycle.
 
 Each bank returns ``rd_valid`` and ``rd_data[63:0]`` from its read
 register, one cycle after the SRAM access and two cycles after the
@@ -209,6 +215,12 @@ only from the cycle after the previous write-back.
 * Tear guard: writes to rows S and S + 1 and merge reads of rows S to
   S + 2 are held while ``scan_active``. Row 239 has no next row. A merge
   write-back whose row is guarded when it comes due is cancelled.
+  ``tear_guard`` compares each head's distance ahead of the scan
+  (``a_ahead``, ``b_ahead``, row minus S, which borrows for a row behind
+  the scan) with 1 for writes and 2 for merge reads. In the ECO revision
+  it takes ``guard`` as an input and compares the same distances with
+  ``guard`` + 1 and ``guard`` + 2, so writes to rows S to S + ``guard`` + 1
+  and merge reads of rows S to S + ``guard`` + 2 are held.
 * A scan read that meets a granted write-back waits one cycle in a
   register of the bank. A cancelled write-back does not delay it.
 * The SRAM enables are gated by the bank's reset, so no access is made
@@ -220,7 +232,11 @@ Configuration and status
 ``axi_regs`` (``axi_clk``) holds ``CTRL`` and drives ``cfg_prio``. The
 ``clk`` domain samples it directly (the clocks are synchronous);
 ``scan_out`` loads its copy ``prio`` at the line request for row 0, and
-follows ``cfg_prio`` while in reset. Status, windows and counts are read
+follows ``cfg_prio`` while in reset. In the ECO revision ``axi_regs`` also
+drives ``cfg_guard[1:0]`` (with ``w_guard`` holding write data that comes
+before its address, as ``w_prio`` does), and ``scan_out`` keeps the copy
+``guard`` in the same way as ``prio``. ``STATUS`` bits 19:18 read
+``guard``. Status, windows and counts are read
 by ``axi_regs`` straight from ``clk`` registers. ``count_clear[n]`` is high
 for one ``axi_clk`` cycle after a write to counter n; ``event_counters``
 clears on its rising edge, seen in the ``clk`` domain, so a clear lasts

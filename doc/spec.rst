@@ -16,6 +16,10 @@ timing in the `microarchitecture note <microarchitecture.rst>`_. This note
 gives the design behind them, the rules that the interface note leaves
 open, the floorplan and clocking, and the budgets that size them.
 
+The base revision (1.0 base) is the one described throughout. The ECO
+revision differs only in the tear guard, whose width it takes from a new
+``CTRL`` field, and the section *Engineering change* lists what that adds.
+
 Function
 --------
 
@@ -133,17 +137,23 @@ Tear guard
 ~~~~~~~~~~
 
 While row S is scanned, writes to rows S and S + 1 wait and merge reads
-wait for rows S to S + 2. The extra row for merge reads keeps a write-back
-granted before a line request from landing in the new guarded rows. A
-write-back whose row became guarded anyway is cancelled and its entry stays
-queued, to be merged again once the guard has moved on.
+wait for rows S to S + 2. In the ECO revision the guard is GUARD rows
+wider (0 to 3, from ``CTRL.GUARD``), so writes wait for rows S to
+S + GUARD + 1 and merge reads for rows S to S + GUARD + 2. The extra row
+for merge reads keeps a write-back granted before a line request from
+landing in the new guarded rows. A write-back whose row became guarded
+anyway is cancelled and its entry stays queued, to be merged again once the
+guard has moved on. The core changes GUARD only at the line request for
+row 0, when it leaves blanking with no row guarded, so a wider guard holds
+words already queued from row 0's first read, as any guarded word.
 
 The scan-out registers the line request straight into the first read
 request and the scan row together, so the guard reaches the banks in the
 same cycle as the row's first read. This holds for row 0 as it comes out of
 blanking. No row is guarded during vertical blanking, and row 239 has no
-next row. Writers that start on the rising edge of ``te`` therefore run at
-full rate through the blanking period.
+next row, so the ECO revision's wider guard shrinks towards the bottom of
+the frame instead of wrapping to row 0. Writers that start on the rising
+edge of ``te`` therefore run at full rate through the blanking period.
 
 Scan-out
 ~~~~~~~~
@@ -169,11 +179,13 @@ Configuration
 The register file (``axi_regs``) sits in the ``axi_clk`` domain and holds
 ``CTRL``. The core samples ``CTRL.PRIO`` directly, since the clocks are
 synchronous, and the scan-out loads the core's copy at each line request
-for row 0. A configuration change therefore never takes effect in mid
-frame. Status, windows and event counts live in the ``clk`` domain and are
-read by the register file as words that were stable for at least one
-``clk`` cycle, so a one-cycle event is counted whichever phase of
-``axi_clk`` it falls in.
+for row 0. The ECO revision treats ``CTRL.GUARD`` in the same way, with a
+copy of its own in the scan-out that ``STATUS.GUARD_ACTIVE`` shows. A
+configuration change therefore never takes effect in mid frame, and while
+the core is in reset its copies follow ``CTRL``. Status, windows and event
+counts live in the ``clk`` domain and are read by the register file as
+words that were stable for at least one ``clk`` cycle, so a one-cycle
+event is counted whichever phase of ``axi_clk`` it falls in.
 
 Rules settled here
 ~~~~~~~~~~~~~~~~~~
@@ -287,7 +299,8 @@ can see at the ports are repeated in the interface note.
    * - A ``CTRL`` write that completes at the edge that takes the row 0
        line request
      - The core takes the value before the write, because both registers
-       load at that edge.
+       load at that edge. In the ECO revision this holds for ``GUARD`` as
+       for ``PRIO``.
 
 Clocks and resets
 -----------------
@@ -322,7 +335,8 @@ The two resets are independent:
   parses the rest of that burst as packets.
 * ``axi_rst_n`` alone returns the register file to its defaults and aborts
   an AXI transfer in progress. The core keeps writing and scanning, and
-  takes the default ``PRIO`` at the next line request for row 0.
+  takes the default ``PRIO`` (and in the ECO revision ``GUARD`` = 0) at the
+  next line request for row 0.
 * While a domain is in reset, its ports accept no transfer. In the core
   domain ``lnka_ready``, ``lnkb_ready`` and ``pix_valid`` are low, and in
   the register domain ``axi_awready``, ``axi_wready`` and ``axi_arready``
@@ -352,8 +366,8 @@ domain's own cycles:
   refused during it, and the ready outputs stay low for at least three
   edges. A counter clear in flight from the register domain is either
   applied before the core reset or finds the counters already cleared,
-  and the core's copy of ``PRIO`` loads from ``CTRL`` at the first reset
-  edge.
+  and the core's copy of ``PRIO`` (and in the ECO revision of ``GUARD``)
+  loads from ``CTRL`` at the first reset edge.
 * For ``axi_rst_n`` the three cycles are six ``clk`` cycles. The core reads
   the default ``CTRL`` from the first of them and takes it at the next
   line request for row 0.
@@ -769,6 +783,36 @@ At a queue depth of 3 the workload measures 38,806 cycles, 362 under the
 bound, and a line latency of 6 on every line. At depth 4 it measured
 38,766.
 
+Engineering change
+------------------
+
+The ECO revision makes the tear guard's width programmable. We kept the
+guard compare of the base in a small module of its own in each bank
+(``tear_guard``), so that the change stays inside it and the units that
+feed it. The change is held as patches on a copy of the base's RTL and
+testbench, and ``make eco-src`` builds that copy, so the base's sources
+stay as they were at the RTL freeze. The change adds six flip-flops and
+widens one compare in each bank:
+
+* In the register file, ``cfg_guard[1:0]`` holds ``CTRL.GUARD`` (bits 5:4,
+  reset 0), written with ``PRIO`` under ``axi_wstrb[0]``. The slave holds
+  write data that arrives before its address, so ``w_guard[1:0]`` is added
+  beside ``w_prio``. Reads of ``CTRL`` return the field.
+* In the scan-out, the core's copy ``guard[1:0]`` is loaded like ``prio``:
+  from ``cfg_guard`` while the core is in reset and at the line request for
+  row 0. ``STATUS`` bits 19:18 show it.
+* The copy is broadcast to all ten bank controllers and into each bank's
+  ``tear_guard`` as the new 2-bit input ``guard``. The compare keeps the
+  base's row differences ``a_ahead`` and ``b_ahead`` as they are, and
+  compares them with GUARD + 1 for writes and GUARD + 2 for merge reads
+  instead of the constants 1 and 2.
+
+The compare now has a register operand where the base had a constant. It
+sits on the path from the queue head through the tear guard and the arbiter
+to the macro's address pins, which was the longest into the macro in the
+first placement (see *SRAM read and hold*). Sizes, scan chains, timing and
+sign-off figures elsewhere in this note are the base revision's.
+
 Verification
 ------------
 
@@ -781,9 +825,13 @@ B's, every link B pixel inside link A's final protected window is dropped
 and the image there holds link A's pixels, which is what the block gives
 whatever the timing of its grants. Where both links write one pixel at once
 outside the protected window, the interface note leaves the order free, and
-the testbench accepts either value there. Its 37 unit tests run with
-``python3 model/test_model.py``, and ``model/gen_cases.py`` writes the
-committed case in ``tests/cases/model_frame/``.
+the testbench accepts either value there. The model also follows the scan
+row by row from line requests and last pixels, and gives the rows that the
+tear guard holds at each point, for either revision and every ``GUARD``
+setting. Because it applies writes in feed order, the guard never changes
+its image. Its 44 unit tests run with ``python3 model/test_model.py``, and
+``model/gen_cases.py`` writes the committed case in
+``tests/cases/model_frame/``, which is the same for both revisions.
 
 Testbench
 ~~~~~~~~~

@@ -18,6 +18,8 @@ COUNT_LIMIT = 0xFFFF
 
 FULL_PANEL = (0, PANEL_COLUMNS - 1, 0, PANEL_ROWS - 1)
 
+GUARD_MAX = 3                   # CTRL.GUARD, ECO revision
+
 
 # HEADER ECC AND CHECKSUM
 
@@ -301,10 +303,19 @@ class EventCounts:
 # BRIDGE
 
 class Bridge:
-    """Both links, the frame buffer and link A priority, with writes applied in feed order."""
+    """Both links, the frame buffer, link A priority and the tear guard, with writes applied in feed order.
 
-    def __init__(self, prio=1):
+    The base revision has no GUARD field, so its guard is always that of GUARD = 0.
+    """
+
+    def __init__(self, prio=1, guard=0, eco=False):
+        if guard and not eco:
+            raise ValueError("the base revision has no GUARD field")
+        if not 0 <= guard <= GUARD_MAX:
+            raise ValueError("GUARD must be 0 to %d, got %d" % (GUARD_MAX, guard))
+        self.eco = eco
         self.ctrl_prio = prio
+        self.ctrl_guard = guard
         self.frame = [None] * (PANEL_COLUMNS * PANEL_ROWS)
         self.counts = {"A": EventCounts(), "B": EventCounts()}
         self.receivers = {link: LinkReceiver(self.counts[link]) for link in "AB"}
@@ -321,20 +332,73 @@ class Bridge:
             self.windows[link].reset()
             self.counts[link].clear()
         self.prio = self.ctrl_prio
+        self.guard = self.ctrl_guard
         self.protected_window = None
         self.a_written = False
+        self.blank = True
+        self.scan_row = 0
+        self.row_leaving = False
 
     def register_reset(self):
         self.ctrl_prio = 1
+        self.ctrl_guard = 0
 
-    def write_ctrl(self, prio):
-        self.ctrl_prio = prio & 1
+    def write_ctrl(self, value):
+        """A CTRL write with byte 0 strobed. Bits 5:4 are reserved in the base revision."""
+        self.ctrl_prio = value & 1
+        if self.eco:
+            self.ctrl_guard = (value >> 4) & GUARD_MAX
 
     def frame_boundary(self):
-        """The core takes CTRL.PRIO at the line request for row 0."""
+        """The core takes CTRL.PRIO and CTRL.GUARD at the line request for row 0."""
         if self.ctrl_prio and not self.prio:
             self.a_written = False
         self.prio = self.ctrl_prio
+        self.guard = self.ctrl_guard
+
+    @property
+    def ctrl_register(self):
+        return (self.ctrl_guard << 4) | self.ctrl_prio
+
+    @property
+    def status_register(self):
+        return ((self.guard << 18) | (int(self.protection_active) << 17) | (self.prio << 16)
+                | (self.scan_row << 8) | (int(self.blank) << 1) | int(self.blank))
+
+    # SCAN AND TEAR GUARD
+
+    def line_request(self):
+        """Start the next row and return True, or return False while the row is still leaving."""
+        if self.row_leaving:
+            return False
+        if self.blank:
+            self.frame_boundary()
+            self.scan_row = 0
+            self.blank = False
+        else:
+            self.scan_row += 1
+        self.row_leaving = True
+        return True
+
+    def row_done(self):
+        """The row's last pixel is taken. Blanking starts after row 239."""
+        self.row_leaving = False
+        if not self.blank and self.scan_row == PANEL_ROWS - 1:
+            self.blank = True
+
+    # Rows behind the scan are never held, so the guard does not wrap from
+    # row 239 to row 0.
+    def write_held(self, row):
+        return not self.blank and 0 <= row - self.scan_row <= self.guard + 1
+
+    def merge_read_held(self, row):
+        return not self.blank and 0 <= row - self.scan_row <= self.guard + 2
+
+    def guarded_rows(self):
+        """Rows held for writes and for merge reads at this point of the scan."""
+        rows = range(PANEL_ROWS)
+        return ([row for row in rows if self.write_held(row)],
+                [row for row in rows if self.merge_read_held(row)])
 
     @property
     def protection_active(self):

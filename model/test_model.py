@@ -43,6 +43,26 @@ def counts(bridge, link):
     return tuple(bridge.event_counts(link)[name] for name in model.EVENT_NAMES)
 
 
+def scan_to(bridge, row):
+    """Finish the current row and request rows until row is scanned."""
+    while True:
+        bridge.row_done()
+        assert bridge.line_request()
+        if bridge.scan_row == row:
+            return
+
+
+def guard_trace(bridge):
+    """Held rows before the frame, at every row of it and in the blanking after it."""
+    trace = [bridge.guarded_rows()]
+    for row in range(model.PANEL_ROWS):
+        scan_to(bridge, row)
+        trace.append(bridge.guarded_rows())
+    bridge.row_done()
+    trace.append(bridge.guarded_rows())
+    return trace
+
+
 # HEADER ECC AND CHECKSUM
 
 def test_ecc_known_headers():
@@ -403,6 +423,128 @@ def test_register_reset_restores_priority_at_frame_boundary():
     write_window(bridge, "A", (0, 0, 0, 0), [0xA001])
     write_window(bridge, "B", (0, 0, 0, 0), [0xB001])
     assert bridge.pixel(0, 0) == 0xA001
+
+
+# TEAR GUARD
+
+def test_guard_default_equals_base():
+    base = model.Bridge()
+    eco = model.Bridge(eco=True)
+    assert eco.ctrl_register == base.ctrl_register == 0x00000001
+    assert eco.status_register == base.status_register == 0x00010003
+
+    eco.write_ctrl(0x00000001)
+    base.write_ctrl(0x00000031)
+    assert base.ctrl_register == 0x00000001
+    assert guard_trace(eco) == guard_trace(base)
+
+    for row in range(model.PANEL_ROWS):
+        scan_to(base, row)
+        assert base.guarded_rows() == ([r for r in (row, row + 1) if r < 240],
+                                       [r for r in (row, row + 1, row + 2) if r < 240])
+
+
+def test_guard_rows_for_each_setting():
+    for guard in range(model.GUARD_MAX + 1):
+        bridge = model.Bridge(eco=True)
+        bridge.write_ctrl(0x00000001 | (guard << 4))
+        assert bridge.ctrl_register == 0x00000001 | (guard << 4)
+        for row in range(model.PANEL_ROWS):
+            scan_to(bridge, row)
+            writes, merge_reads = bridge.guarded_rows()
+            assert writes == list(range(row, min(row + guard + 2, model.PANEL_ROWS))), (guard, row)
+            assert merge_reads == list(range(row, min(row + guard + 3, model.PANEL_ROWS))), (guard, row)
+            assert bridge.status_register >> 18 == guard
+
+
+def test_guard_taken_at_frame_start_only():
+    bridge = model.Bridge(eco=True)
+    scan_to(bridge, 100)
+    bridge.write_ctrl(0x00000031)
+    assert bridge.ctrl_register == 0x00000031
+    assert bridge.guard == 0
+    assert bridge.status_register >> 18 == 0
+    assert not bridge.write_held(102)
+    for row in range(101, model.PANEL_ROWS):
+        scan_to(bridge, row)
+        assert bridge.guard == 0, row
+    bridge.row_done()
+    assert bridge.guard == 0
+
+    assert bridge.line_request()
+    assert bridge.scan_row == 0
+    assert bridge.guard == 3
+    assert bridge.status_register >> 18 == 3
+    assert bridge.guarded_rows() == ([0, 1, 2, 3, 4], [0, 1, 2, 3, 4, 5])
+
+    # a write at the edge of the row 0 line request waits for the next frame
+    bridge.write_ctrl(0x00000011)
+    assert bridge.guard == 3
+    scan_to(bridge, 239)
+    assert bridge.guard == 3
+    bridge.row_done()
+    assert bridge.line_request()
+    assert bridge.guard == 1
+
+
+def test_no_guard_in_blanking():
+    bridge = model.Bridge(eco=True, guard=3)
+    assert bridge.blank
+    assert bridge.guarded_rows() == ([], [])
+    assert bridge.status_register & 0x3 == 0x3
+    scan_to(bridge, 239)
+    assert bridge.guarded_rows() == ([239], [239])
+    assert bridge.status_register & 0x3 == 0
+    assert not bridge.line_request()
+    assert bridge.guarded_rows() == ([239], [239])
+    bridge.row_done()
+    assert bridge.blank
+    assert bridge.guarded_rows() == ([], [])
+    assert (bridge.status_register >> 8) & 0xFF == 239
+    assert bridge.status_register & 0x3 == 0x3
+
+
+def test_guard_does_not_wrap_at_row_239():
+    bridge = model.Bridge(eco=True, guard=3)
+    scan_to(bridge, 236)
+    assert bridge.guarded_rows() == ([236, 237, 238, 239], [236, 237, 238, 239])
+    scan_to(bridge, 238)
+    assert bridge.guarded_rows() == ([238, 239], [238, 239])
+    for row in (0, 1, 2, 3, 4):
+        assert not bridge.write_held(row)
+        assert not bridge.merge_read_held(row)
+    assert not bridge.write_held(237)
+
+
+def test_guard_resets():
+    bridge = model.Bridge(eco=True, guard=2)
+    scan_to(bridge, 50)
+    bridge.register_reset()
+    assert bridge.ctrl_register == 0x00000001
+    assert bridge.guard == 2
+    scan_to(bridge, 239)
+    bridge.row_done()
+    bridge.line_request()
+    assert bridge.guard == 0
+
+    bridge.write_ctrl(0x00000021)
+    scan_to(bridge, 10)
+    bridge.core_reset()
+    assert bridge.guard == 2
+    assert bridge.status_register == 0x00090003
+    assert bridge.guarded_rows() == ([], [])
+
+    bridge.register_reset()
+    bridge.core_reset()
+    assert bridge.guard == 0
+
+
+def test_base_rejects_a_guard():
+    try:
+        model.Bridge(guard=1)
+    except ValueError:
+        return
+    raise AssertionError("base revision took GUARD = 1")
 
 
 # COUNTS AND RESET
