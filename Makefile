@@ -46,14 +46,15 @@ export FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py)) $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src clock-leaves FORCE
+.PHONY: synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves FORCE
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
 # so a stage is redone when an input's content changes and never for a date alone
 define record_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(TOOL_VERSIONS)'; echo '$(2)'; } > $@.next
+	@sha256sum $(1) > $@.next
+	@{ echo '$(TOOL_VERSIONS)'; echo '$(2)'; } >> $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
@@ -109,7 +110,7 @@ $(EQUIV_NETLIST): $(LAYOUT_DIR)/2_place.sha256 | $(LAYOUT_DIR)/2_place.odb
 	$(call write_layout_netlist,$(LAYOUT_DIR)/2_place.odb,$@)
 
 equiv: $(EQUIV_NETLIST)
-	$(prove_equivalence)
+	$(call prove_equivalence,$(EQUIV_DIR),$(EQUIV_NETLIST),$(RTL_FILES),$(SYNTH_DIR))
 
 # CLOCK TREE, ROUTING AND FINISH
 cts: $(LAYOUT_DIR)/3_cts.odb
@@ -183,6 +184,51 @@ $(ECO_SRC)/applied.sha256: FORCE
 	  done; \
 	  touch $(ECO_SRC)/applied; \
 	fi
+
+# ECO
+# The changed RTL is synthesized by the base's script, the logic that it adds is found against the base's
+# routed netlist, and the stage patches it into the base's routed database.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+eco-synth: $(ECO_SYNTH_DIR)/dsib.v
+eco: $(ECO_LAYOUT_DIR)/final.gds
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/applied.sha256 FORCE
+	$(call record_inputs,$(ECO_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
+
+$(ECO_SYNTH_DIR)/dsib.v: override SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_DIR)/dsib.v: override SYNTH_SOURCES = $(ECO_RTL_FILES)
+$(ECO_SYNTH_DIR)/dsib.v: $(ECO_SYNTH_DIR)/inputs.sha256
+	$(synthesize)
+
+$(ECO_DIR)/patch.sha256: $(ECO_SYNTH_DIR)/dsib.v $(LAYOUT_DIR)/final.sha256 FORCE | $(LAYOUT_DIR)/final.v
+	$(call record_inputs,$(ECO_SYNTH_DIR)/dsib.v $(SYNTH_DIR)/dsib.v $(LAYOUT_DIR)/final.v scripts/eco_patch.py)
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.sha256
+	$(PYTHON) scripts/eco_patch.py $(LAYOUT_DIR)/final.v $(SYNTH_DIR)/dsib.v $(ECO_SYNTH_DIR)/dsib.v \
+	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --liberty $(word 1,$(SLOW_LIB_FILES)) \
+	  --below-three '(?P<stem>u_queue_[ab]\.(read|write)_pointer)\[(?P<bit>[01])\]' \
+	  --inserted 'scan_out*' --touched u_regs. u_scan. --out $@ | tee $(ECO_DIR)/patch.log
+
+$(ECO_LAYOUT_DIR)/4_route.sha256: $(ECO_DIR)/patch.sha256 FORCE | $(ECO_DIR)/patch.tcl
+	$(call record_inputs,$(ECO_DIR)/patch.sha256 $(FLOW_FILES))
+
+$(ECO_LAYOUT_DIR)/4_route.odb: $(ECO_LAYOUT_DIR)/4_route.sha256
+	ECO_BASE_DB=$(LAYOUT_DIR)/4_route.odb ECO_PATCH=$(ECO_DIR)/patch.tcl RESULTS_DIR=$(ECO_LAYOUT_DIR) \
+	  $(call lay_out,flow/eco.tcl,$(ECO_LAYOUT_DIR)/4_route.log)
+	grep -h '^ECO:' $(ECO_LAYOUT_DIR)/4_route.log
+
+# The change's routed netlist against the changed RTL
+eco-equiv: $(ECO_LAYOUT_DIR)/final.v
+	$(call prove_equivalence,$(ECO_DIR)/equiv,$(ECO_LAYOUT_DIR)/final.v,$(ECO_RTL_FILES),$(ECO_SYNTH_DIR))
+
+$(ECO_LAYOUT_DIR)/final.sha256: $(ECO_LAYOUT_DIR)/4_route.sha256 FORCE | $(ECO_LAYOUT_DIR)/4_route.odb
+	$(call record_inputs,$(ECO_LAYOUT_DIR)/4_route.sha256 $(FLOW_FILES) $(wildcard scripts/*.py scripts/*.tcl))
+
+$(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.v &: $(ECO_LAYOUT_DIR)/final.sha256
+	RESULTS_DIR=$(ECO_LAYOUT_DIR) $(call lay_out,flow/finish.tcl,$(ECO_LAYOUT_DIR)/final.log)
 
 model:
 	$(MAKE) -C model/murphi

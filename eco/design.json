@@ -1,0 +1,98 @@
+{
+  "top": "dsib",
+  "files": [
+    "build/eco/src/rtl/dsib_pkg.sv",
+    "build/eco/src/rtl/axi_regs.sv",
+    "build/eco/src/rtl/bank_arbiter.sv",
+    "build/eco/src/rtl/bank_ctrl.sv",
+    "build/eco/src/rtl/clock_gate.sv",
+    "build/eco/src/rtl/crc16.sv",
+    "build/eco/src/rtl/dcs_decoder.sv",
+    "build/eco/src/rtl/event_counters.sv",
+    "build/eco/src/rtl/header_ecc.sv",
+    "build/eco/src/rtl/link_rx.sv",
+    "build/eco/src/rtl/merge_unit.sv",
+    "build/eco/src/rtl/packet_parser.sv",
+    "build/eco/src/rtl/reset_sync.sv",
+    "build/eco/src/rtl/scan_out.sv",
+    "build/eco/src/rtl/sram_2048x64.sv",
+    "build/eco/src/rtl/tear_guard.sv",
+    "build/eco/src/rtl/window_gen.sv",
+    "build/eco/src/rtl/word_packer.sv",
+    "build/eco/src/rtl/write_queue.sv",
+    "build/eco/src/rtl/dsib.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 11.111,
+      "target_ns": 11.111
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 22.222,
+      "target_ns": 22.222
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dsib_tb",
+    "files": [
+      "build/eco/src/tb/models/sg13g2_slgcp_1.v",
+      "build/eco/src/tb/dsib_tb_pkg.sv",
+      "build/eco/src/tb/dsib_tb.sv"
+    ],
+    "inc": [
+      "build/eco/src/tb"
+    ],
+    "data": [
+      "tests/cases/model_frame/link_a.hex",
+      "tests/cases/model_frame/link_b.hex",
+      "tests/cases/model_frame/expected.hex"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=directed_links",
+      "+test=directed_banks",
+      "+test=resets",
+      "+test=model_case",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=scan_guard",
+      "+test=counter_clear",
+      "+test=workload +guard=3",
+      "+test=guard_rows",
+      "+test=guard_config"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/dsib_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
