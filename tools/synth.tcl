@@ -34,7 +34,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # SOURCES
-read_rtl -top dsib {*}$sources
+read_rtl -top dsib -undefined fixed {*}$sources
 
 # Each bank's guard compare stays a module of its own, with its row differences kept as nets, so that
 # a change of the compare can be patched into the routed database without touching the arbiter
