@@ -46,7 +46,7 @@ export FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py)) $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves FORCE
+.PHONY: synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench FORCE
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
@@ -135,34 +135,6 @@ $(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/4_route.sha256 FORCE | $(LAYOUT_DIR)/4
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/final.sha256
 	$(call lay_out,flow/finish.tcl,$(LAYOUT_DIR)/final.log)
 
-# Leaves of the clock tree beside the flops that the tear-guard change adds next to, with their room
-# under the fanout limit
-CLOCK_LEAVES_FLOPS := u_regs.cfg_prio$$_DFFE_PP_ u_regs.w_prio$$_DFFE_PP_ u_scan.prio$$_DFFE_PP_
-
-clock-leaves: $(LAYOUT_DIR)/4_route.odb
-	@mkdir -p build/records
-	CLOCK_LEAVES_DB=$(LAYOUT_DIR)/4_route.odb CLOCK_LEAVES_FLOPS='$(CLOCK_LEAVES_FLOPS)' \
-	  $(call lay_out,scripts/clock_leaves.tcl,build/records/clock_leaves.log)
-	grep -h '^Leaves:\|^Site\|^  leaf' build/records/clock_leaves.log
-
-# SIGN-OFF
-early: $(LAYOUT_DIR)/2_place.def
-	signoff run signoff/dsib.toml -j 4 --early $(LAYOUT_DIR)/2_place.def --out $(CI_DIR)/early
-
-bench:
-	signoff run signoff/dsib.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
-
-# The full run on the routed layout and the project's own checks beside it. Each one runs whatever
-# the others give, and the target fails if any of them fails.
-signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v
-	status=0; \
-	signoff run signoff/dsib.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	$(PYTHON) scripts/check_tm2_spacing.py $(LAYOUT_DIR)/final.gds || status=1; \
-	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/final.def --netlist $(SYNTH_DIR)/dsib.v --stage place || status=1; \
-	$(FOURSTATE_CHECK) || status=1; \
-	$(SCAN_SHIFT_CHECK) $(LAYOUT_DIR)/final.v build/scan || status=1; \
-	exit $$status
-
 # ECO SOURCES
 # The change's RTL and testbench are patches on a copy of the frozen sources, which stay as they are
 ECO_DIR := build/eco
@@ -220,9 +192,11 @@ $(ECO_LAYOUT_DIR)/4_route.odb: $(ECO_LAYOUT_DIR)/4_route.sha256
 	  $(call lay_out,flow/eco.tcl,$(ECO_LAYOUT_DIR)/4_route.log)
 	grep -h '^ECO:' $(ECO_LAYOUT_DIR)/4_route.log
 
-# The change's routed netlist against the changed RTL
+# The change's routed netlist against the changed RTL, in two steps: the resynthesized netlist against
+# the changed RTL, and the routed netlist against the resynthesized one, whose cones the patch copied
 eco-equiv: $(ECO_LAYOUT_DIR)/final.v
-	$(call prove_equivalence,$(ECO_DIR)/equiv,$(ECO_LAYOUT_DIR)/final.v,$(ECO_RTL_FILES),$(ECO_SYNTH_DIR))
+	$(call prove_equivalence,$(ECO_DIR)/equiv_synth,$(ECO_SYNTH_DIR)/dsib.v,$(ECO_RTL_FILES),$(ECO_SYNTH_DIR))
+	$(call prove_equivalence,$(ECO_DIR)/equiv,$(ECO_LAYOUT_DIR)/final.v,$(ECO_SYNTH_DIR)/dsib.v,$(ECO_DIR)/equiv_no_stages)
 
 $(ECO_LAYOUT_DIR)/final.sha256: $(ECO_LAYOUT_DIR)/4_route.sha256 FORCE | $(ECO_LAYOUT_DIR)/4_route.odb
 	$(call record_inputs,$(ECO_LAYOUT_DIR)/4_route.sha256 $(FLOW_FILES) $(wildcard scripts/*.py scripts/*.tcl))
@@ -230,12 +204,73 @@ $(ECO_LAYOUT_DIR)/final.sha256: $(ECO_LAYOUT_DIR)/4_route.sha256 FORCE | $(ECO_L
 $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.v &: $(ECO_LAYOUT_DIR)/final.sha256
 	RESULTS_DIR=$(ECO_LAYOUT_DIR) $(call lay_out,flow/finish.tcl,$(ECO_LAYOUT_DIR)/final.log)
 
+# Leaves of the clock tree beside the flops that the tear-guard change adds next to, with their room
+# under the fanout limit
+CLOCK_LEAVES_FLOPS := u_regs.cfg_prio$$_DFFE_PP_ u_regs.w_prio$$_DFFE_PP_ u_scan.prio$$_DFFE_PP_
+
+clock-leaves: $(LAYOUT_DIR)/4_route.odb
+	@mkdir -p build/records
+	CLOCK_LEAVES_DB=$(LAYOUT_DIR)/4_route.odb CLOCK_LEAVES_FLOPS='$(CLOCK_LEAVES_FLOPS)' \
+	  $(call lay_out,scripts/clock_leaves.tcl,build/records/clock_leaves.log)
+	grep -h '^Leaves:\|^Site\|^  leaf' build/records/clock_leaves.log
+
+# Worst setup path through each bank's guard compare, with the sign-off's slow parasitics
+GUARD_SIGNOFF_DIR ?= build/signoff/dsib
+
+guard-paths:
+	@mkdir -p build/records
+	GUARD_LAYOUT=$(LAYOUT_DIR)/final.def GUARD_SPEF=$(GUARD_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	  $(call lay_out,scripts/guard_paths.tcl,build/records/guard_paths.log)
+	grep -h '^Guard' build/records/guard_paths.log
+
+# SIGN-OFF
+early: $(LAYOUT_DIR)/2_place.def
+	signoff run signoff/dsib.toml -j 4 --early $(LAYOUT_DIR)/2_place.def --out $(CI_DIR)/early
+
+bench:
+	signoff run signoff/dsib.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
+
+eco-bench: eco-src
+	signoff run signoff/dsib_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco_bench
+
+# Both revisions: the base and the tear-guard change. The two sign-off runs go side by side, each on
+# four cores, while the project's own checks run; the target fails if any of them fails.
+SIGNOFF_LOGS := build/signoff_logs
+
+signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
+         $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.v
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	signoff run signoff/dsib.toml -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
+	signoff run signoff/dsib_eco.toml -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
+	echo "== base revision: own checks"; \
+	$(PYTHON) scripts/check_tm2_spacing.py $(LAYOUT_DIR)/final.gds || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/final.def --netlist $(SYNTH_DIR)/dsib.v --stage place || status=1; \
+	$(FOURSTATE_CHECK) || status=1; \
+	$(SCAN_SHIFT_CHECK) $(LAYOUT_DIR)/final.v build/scan || status=1; \
+	echo "== change revision: own checks"; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	$(PYTHON) scripts/check_grid_frozen.py $(LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.def --layers Metal5 || status=1; \
+	$(PYTHON) scripts/check_tm2_spacing.py $(ECO_LAYOUT_DIR)/final.gds || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(ECO_LAYOUT_DIR)/final.def --netlist $(ECO_SYNTH_DIR)/dsib.v --stage place || status=1; \
+	$(FOURSTATE_CHECK) $(ECO_RTL_FILES) || status=1; \
+	$(SCAN_SHIFT_CHECK) $(ECO_LAYOUT_DIR)/final.v $(ECO_DIR)/scan || status=1; \
+	wait $$base || status=1; \
+	echo "== base revision: sign-off"; tail -n 3 $(SIGNOFF_LOGS)/base.log; \
+	wait $$eco || status=1; \
+	echo "== change revision: sign-off"; tail -n 3 $(SIGNOFF_LOGS)/eco.log; \
+	exit $$status
+
+# The release: both revisions with the release bars, nothing open
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
+
 model:
 	$(MAKE) -C model/murphi
 
 # CI
 # The steps run in order and stop at the first failure; each one's time goes to build/ci/times.txt
-CI_STEPS := bench synth place check-place check-floorplan equiv early
+CI_STEPS := bench eco-bench synth place check-place check-floorplan equiv early
 
 ci:
 	@mkdir -p $(CI_DIR)

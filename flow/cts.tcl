@@ -169,9 +169,10 @@ set_dont_touch [lmap cell $drop_cells {$cell getName}]
 utl::report "CTS: clk drop of [llength $drop_cells] buffers, trees from [$drop_net getName]"
 
 # REGISTER TREES
-# The kit's Liberty allows a fanout of 8, clock nets included, so no
-# cluster of sinks may be larger.
-set tree_options [list -sink_clustering_size 8 -root_buf $clock_buffer \
+# The kit's Liberty allows a fanout of 8, clock nets included. Clusters
+# of 7 leave each leaf room for one more flop, so that a later change
+# can join new flops to existing leaves.
+set tree_options [list -sink_clustering_size 7 -root_buf $clock_buffer \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
 if {[info exists ::env(HOOK_DIR)] && [file exists $::env(HOOK_DIR)/cts.tcl]} {
   source $::env(HOOK_DIR)/cts.tcl

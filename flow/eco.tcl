@@ -183,33 +183,6 @@ proc leaf_pattern {leaf} {
   return [$leaf getName]
 }
 
-# The scan input that reaches a flop's chain, followed back to its port
-proc chain_of {flop} {
-  for {set step 0} {$step < 5000} {incr step} {
-    set net [[$flop findITerm SCD] getNet]
-    if {[$net getBTerms] ne ""} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "ECO: the scan input of [$flop getName] has no driver"
-    }
-    set flop [$driver getInst]
-    while {[[$flop getMaster] getName] ni $::scan_flops} {
-      set net [[lindex [$flop getITerms] 0] getNet]
-      foreach iterm [$flop getITerms] {
-        if {[$iterm isInputSignal]} {
-          set net [$iterm getNet]
-        }
-      }
-      if {[$net getBTerms] ne ""} {
-        return [[lindex [$net getBTerms] 0] getName]
-      }
-      set flop [[$net getFirstOutput] getInst]
-    }
-  }
-  error "ECO: no scan port found behind [$flop getName]"
-}
 set scan_flops {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
 
 # NEW REGISTERS
@@ -390,26 +363,102 @@ while {[llength $unplaced]} {
 }
 
 # SCAN CHAINS
-# A new flop goes into the chain of the nearest flop on its clock, just ahead of it; the two core
-# flops go into two different chains so that the chains stay within one flop of each other.
+# A new flop goes into a chain of its clock just ahead of the nearest flop of that chain. The core
+# flops take the shortest chains, one each, so that the chains stay within one flop of each other.
+# The flop whose scan input a net reaches, through buffers and inverters of any branch
+proc next_scan_flop {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set cell [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          return $cell
+        }
+        if {[regexp {^sg13g2_(buf|dlygate|inv)} [[$cell getMaster] getName]]} {
+          foreach output [$cell getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend further [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $further
+  }
+  return "NULL"
+}
+
+proc chain_lengths {} {
+  set lengths [dict create]
+  foreach bterm [$::block getBTerms] {
+    if {![string match "scan_in*" [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set count 0
+    for {set step 0} {$step < 5000 && $net ne "NULL"} {incr step} {
+      set next [next_scan_flop $net]
+      if {$next eq "NULL"} {
+        break
+      }
+      if {$count == 0} {
+        dict set ::chain_clocks [$bterm getName] [clock_port [$next findITerm CLK]]
+      }
+      incr count
+      dict set ::chain_of_flop [$next getName] [$bterm getName]
+      set net [[$next findITerm Q] getNet]
+    }
+    dict set lengths [$bterm getName] $count
+  }
+  return $lengths
+}
+set chain_clocks [dict create]
+set chain_of_flop [dict create]
+set lengths [chain_lengths]
+utl::report "ECO: chain lengths before $lengths"
 set used_chains {}
 foreach {flop neighbour} $new_flops {
   set clock [[[$flop findITerm CLK] getNet] getName]
-  set leaves [leaf_pattern [[$flop findITerm CLK] getNet]]
+  set root [clock_port [$flop findITerm CLK]]
+  if {$root eq ""} {
+    error "ECO: no clock port found behind [$flop getName]"
+  }
   lassign [centre $neighbour] x y
   set best ""
   set best_distance 1e18
+  set allowed {}
+  if {[llength [lmap {port other} $chain_clocks {expr {$other eq $root ? $port : [continue]}}]] > 1} {
+    set shortest 1e9
+    dict for {port length} $lengths {
+      if {$port ni $used_chains && [dict get $chain_clocks $port] eq $root && $length < $shortest} {
+        set shortest $length
+      }
+    }
+    dict for {port length} $lengths {
+      if {$port ni $used_chains && [dict get $chain_clocks $port] eq $root && $length == $shortest} {
+        lappend allowed $port
+      }
+    }
+  }
   foreach candidate [$block getInsts] {
     if {[[$candidate getMaster] getName] ni $scan_flops || [lsearch -exact $new_insts $candidate] >= 0} {
       continue
     }
-    set candidate_clock [[$candidate findITerm CLK] getNet]
-    if {$candidate_clock eq "NULL" || ![string match $leaves [$candidate_clock getName]]} {
+    if {![dict exists $chain_of_flop [$candidate getName]]} {
+      continue
+    }
+    set chain [dict get $chain_of_flop [$candidate getName]]
+    if {[dict get $chain_clocks $chain] ne $root} {
       continue
     }
     lassign [centre $candidate] cx cy
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$distance < $best_distance && [chain_of $candidate] ni $used_chains} {
+    if {$distance < $best_distance && ($allowed eq {} || $chain in $allowed)} {
       set best_distance $distance
       set best $candidate
     }
@@ -417,16 +466,15 @@ foreach {flop neighbour} $new_flops {
   if {$best eq ""} {
     error "ECO: no scan flop for [$flop getName] to join"
   }
-  set chain [chain_of $best]
-  if {![string match "*axi_clk" $clock]} {
-    lappend used_chains $chain
-  }
+  set chain [dict get $chain_of_flop [$best getName]]
+  lappend used_chains $chain
   set scan_input [[$best findITerm SCD] getNet]
   [$best findITerm SCD] disconnect
   connect $flop SCD $scan_input
   connect $best SCD [[$flop findITerm Q] getNet]
   utl::report "ECO: [$flop getName] joins chain $chain ahead of [$best getName]"
 }
+utl::report "ECO: chain lengths after [chain_lengths]"
 
 # PLACEMENT
 # Fill is taken out only around cells that are new or resized, and every other cell is locked, so
@@ -598,12 +646,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The removed cells are listed for the sign-off's frozen table, which must name each one
 set removed 0
+set removed_list [open $::env(RESULTS_DIR)/removed.txt w]
 dict for {name entry} $base_cells {
   if {[$block findInst $name] eq "NULL" && ![string match "sg13g2_fill_*" [lindex $entry 0]]} {
     incr removed
+    puts $removed_list $name
   }
 }
+close $removed_list
 utl::report "ECO: cells added $added, removed $removed, resized $resized, moved $moved"
 
 # ROUTING

@@ -75,9 +75,12 @@ layers = ["TopMetal1", "TopMetal2"]
 except = [
   "u_regs.cfg_guard*", "u_regs.w_guard*", "u_scan.guard*",
   "g_bank*u_guard/_*",
-  "hold16055",
+  "_32088_", "_32089_", "_32090_", "_32105_", "_32114_", "_32115_", "_32116_", "_32117_",
+  "_32118_", "_32120_", "_32121_", "_32122_", "_32123_", "_32124_", "_32125_", "_32126_",
+  "_32127_", "_32128_", "_32129_", "_32131_", "_32243_", "_32244_", "_32245_", "_32246_",
+  "_32248_", "_32249_", "_32250_", "_32251_", "rebuffer12123",
 ]
-reason = "the change adds six flops on existing clock leaves and replaces each bank's guard compare; hold16055 was the base's hold buffer into the CTRL read-back bit 5, which the new read-back logic leaves without loads"
+reason = "the change adds six flops on existing clock leaves and replaces each bank's guard compare; the listed base cells drove only the old CTRL and STATUS read-back bits 4, 5, 18 and 19 and are removed with them (the stage writes them to removed.txt)"
 
 # CHANGE SIZE
 [[goal]]
