@@ -7,10 +7,13 @@ record that tells its cause and outcome. Slacks are at the slow corner
 slack is the unrepaired netlist's with ideal clocks and fan-out wire loads,
 and synthesis does not time hold. Placement slack is after design repair with
 placement parasitics and ideal clocks, while the floorplan trials give it at
-global route before any repair, as their records tell. Routed runs carry the sign-off's own
-slacks, worst over modes and corners for hold, and the global route overflow
-against the adjusted capacity. Area is standard-cell area without the
-ten macros. A dash marks a figure that the stage does not give.
+global route before any repair, as their records tell. Routed trials before
+r1 give the flow's estimate after routing. From r1 on, routed runs carry the
+sign-off's own slacks, worst over modes and corners for hold, and the global
+route overflow against the adjusted capacity. DRC counts the router's
+violations, and from f1 on the DRC deck's markers as well. Area is
+standard-cell area without the ten macros. A dash marks a figure that the
+stage does not give or that the run's record does not hold.
 
 .. list-table::
    :header-rows: 1
@@ -78,69 +81,6 @@ ten macros. A dash marks a figure that the stage does not give.
      - 2
      - -
      - -
-   * - t12
-     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
-     - global route, 560 um spine
-     - -2.21
-     - -
-     - -
-     - 6,808
-     - -
-     - -
-   * - t14
-     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
-     - global route, 620 um spine
-     - -0.84
-     - -
-     - -
-     - 23
-     - -
-     - -
-   * - t11
-     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
-     - global route, 700 um spine, 300 um gap
-     - +0.62
-     - -
-     - -
-     - 1
-     - -
-     - -
-   * - t13
-     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
-     - global route, 700 um spine, 150 um gap
-     - +0.93
-     - -
-     - -
-     - 0
-     - -
-     - -
-   * - t15
-     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
-     - detailed route, flow estimate, chosen floorplan
-     - +1.50
-     - -
-     - +0.10
-     - -
-     - 0
-     - -
-   * - t16
-     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
-     - global route failed, bank regions
-     - -10.70 (placed)
-     - -
-     - -
-     - failed
-     - -
-     - -
-   * - t17
-     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
-     - detailed route, flow estimate, depth 3
-     - +1.12
-     - -
-     - +0.10
-     - 8
-     - 0
-     - -
    * - s1
      - `synth_first <synth_first.rst>`_
      - synthesis, first RTL, depth 4
@@ -204,15 +144,6 @@ ten macros. A dash marks a figure that the stage does not give.
      - -
      - -
      - 928,655
-   * - t10
-     - `pdn_strap_pitch <pdn_strap_pitch.rst>`_
-     - detailed route, TopMetal1 pitch 100 um
-     - +0.75
-     - 0.00
-     - +0.10
-     - -
-     - 0
-     - 1,092,882
    * - t9
      - `pdn_strap_pitch <pdn_strap_pitch.rst>`_
      - detailed route, TopMetal1 pitch 50 um
@@ -222,72 +153,81 @@ ten macros. A dash marks a figure that the stage does not give.
      - -
      - 0
      - 1,073,713
-   * - t12
-     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
-     - global route, spine 560, gap 300
-     - -2.21
-     - -87.97
-     - -0.50
-     - 6,808
+   * - t10
+     - `pdn_strap_pitch <pdn_strap_pitch.rst>`_
+     - detailed route, TopMetal1 pitch 100 um
+     - +0.75
+     - 0.00
+     - +0.10
      - -
-     - 937,963
-   * - t14
-     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
-     - global route, spine 620, gap 300
-     - -0.84
-     - -3.65
-     - -0.50
-     - 23
-     - -
-     - 934,461
+     - 0
+     - 1,092,882
    * - t11
      - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
      - global route, spine 700, gap 300
      - +0.62
-     - 0.00
-     - -0.51
+     - -
+     - -
      - 1
      - -
-     - 930,139
+     - -
+   * - t12
+     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
+     - global route, spine 560, gap 300
+     - -2.21
+     - -
+     - -
+     - 6,808
+     - -
+     - -
    * - t13
      - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
      - global route, spine 700, gap 150
      - +0.93
-     - 0.00
-     - -0.51
+     - -
+     - -
      - 0
      - -
-     - 927,842
-   * - t16
-     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
-     - placement, bank regions (failed)
-     - -10.70
-     - -559.05
-     - -0.40
-     - global route failed
      - -
-     - 981,509
+   * - t14
+     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
+     - global route, spine 620, gap 300
+     - -0.84
+     - -
+     - -
+     - 23
+     - -
+     - -
    * - t15
      - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
-     - detailed route, spine 700, gap 150
+     - detailed route, flow estimate, spine 700, gap 150
      - +1.50
-     - 0.00
+     - -
      - +0.10
-     - 3
+     - -
      - 0
-     - 979,230
+     - -
+   * - t16
+     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
+     - placement, bank regions, global route failed
+     - -10.70
+     - -
+     - -
+     - failed
+     - -
+     - -
    * - t17
      - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
-     - detailed route, queue depth 3
+     - detailed route, flow estimate, queue depth 3
      - +1.12
-     - 0.00
+     - -
      - +0.10
      - 8
      - 0
-     - 853,405
+     - -
    * - r1
      - `cts_route_first <cts_route_first.rst>`_
-     - detailed route and GDS, sign-off timing
+     - detailed route and GDS, sign-off timing, first RTL, depth 4
      - +1.14
      - 0.00
      - -0.05
@@ -303,15 +243,6 @@ ten macros. A dash marks a figure that the stage does not give.
      - 3
      - 0
      - 971,421
-   * - p1
-     - `floorplan_full_rtl <floorplan_full_rtl.rst>`_
-     - placement (CI flow), depth 3
-     - +0.75
-     - 0.00
-     - -0.55
-     - -
-     - -
-     - 833,180
    * - s7
      - `synth_first <synth_first.rst>`_
      - synthesis, bank revision, depth 3
@@ -375,24 +306,6 @@ ten macros. A dash marks a figure that the stage does not give.
      - -
      - -
      - 833,180
-   * - r1
-     - `cts_route_first <cts_route_first.rst>`_
-     - detailed route, sign-off timing, first RTL, depth 4
-     - +1.14
-     - 0.00
-     - -0.05
-     - 2
-     - 0
-     - 974,578
-   * - r2
-     - `cts_route_first <cts_route_first.rst>`_
-     - detailed route, sign-off timing, first RTL, depth 4
-     - +1.10
-     - 0.00
-     - +0.01
-     - 3
-     - 0
-     - 971,421
    * - f1
      - `signoff_first <signoff_first.rst>`_
      - whole sign-off, port buffers, depth 3
@@ -420,3 +333,12 @@ ten macros. A dash marks a figure that the stage does not give.
      - 4
      - 0
      - 873,250
+   * - f4
+     - `signoff_closure <signoff_closure.rst>`_
+     - whole sign-off from a fresh clone, frozen outline, SIGNOFF PASS
+     - +1.22
+     - 0.00
+     - +0.04
+     - 3
+     - 0
+     - 873,095

@@ -151,3 +151,162 @@ block pins VDD and VSS lie (um)::
 The east pieces end below the keep-out. These figures move with the die,
 which follows the netlist's cell area.
 
+
+Bank controllers at the row ends (f3)
+-------------------------------------
+
+In the signed-off layout (f3) the controllers of banks 0, 4, 5 and 9 still
+sit far from their macros. We read ``final.def`` and the final netlist of f3
+and timed the layout with the sign-off's slow parasitics and the functional
+SDC (setup WNS +1.230 ns, as in the sign-off). Only the registers carry
+their bank's name (642 cells for each bank, ``g_bank[i].u_bank.*``), so the
+centroid below is theirs. The pin centre is the mean of the macro's signal
+pins, which all lie on its spine edge (y 668.1 um in the south row, 1,368.4 um
+in the north row). The strip is the one of the floorplan check and of
+`guard budget <guard_budget.rst>`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Pin centre x (um)
+     - Register centroid (um)
+     - Registers in own strip
+     - Strip density
+     - Wire of the macro's input nets (um)
+     - Setup slack into the macro (ns)
+     - Read slack (ns)
+   * - 0
+     - 434
+     - (1,409, 851)
+     - 9 %
+     - 3.1 %
+     - 8,035
+     - +1.770
+     - +1.480
+   * - 1
+     - 1,289
+     - (1,526, 778)
+     - 70 %
+     - 29.7 %
+     - 3,477
+     - +1.823
+     - +1.358
+   * - 2
+     - 2,143
+     - (2,121, 780)
+     - 97 %
+     - 52.1 %
+     - 5,178
+     - +1.894
+     - +1.405
+   * - 3
+     - 3,077
+     - (2,947, 818)
+     - 82 %
+     - 37.4 %
+     - 4,355
+     - +2.081
+     - +1.450
+   * - 4
+     - 3,932
+     - (3,081, 838)
+     - 9 %
+     - 2.8 %
+     - 5,620
+     - +1.647
+     - +1.490
+   * - 5
+     - 434
+     - (1,412, 1,188)
+     - 9 %
+     - 4.1 %
+     - 6,190
+     - +1.480
+     - +1.486
+   * - 6
+     - 1,289
+     - (1,529, 1,260)
+     - 69 %
+     - 48.7 %
+     - 5,494
+     - +1.672
+     - +1.508
+   * - 7
+     - 2,143
+     - (2,136, 1,249)
+     - 98 %
+     - 56.6 %
+     - 4,698
+     - +1.882
+     - +1.230
+   * - 8
+     - 3,077
+     - (2,942, 1,244)
+     - 79 %
+     - 56.3 %
+     - 3,965
+     - +1.816
+     - +1.291
+   * - 9
+     - 3,932
+     - (3,084, 1,202)
+     - 9 %
+     - 7.3 %
+     - 5,527
+     - +1.656
+     - +1.475
+
+The input nets are the address, data and enable nets of the macro, with
+their routed length from the DEF. The setup slack into the macro is the
+worst over those pins, and the read slack that of the macro's outputs into
+the read register.
+
+The registers split in two. The 64 read registers of each bank sit at the
+macro's output pins in every bank (bank 0: centroid (434, 696)). The 560
+queue registers move, and in banks 0 and 5 they lie 1,000 um east of the pin
+centre on average, in banks 4 and 9 870 um west of it. Besides the macro
+every connection of a queue lies near the middle of the spine:
+
+* Its entries are written from both window generators' broadcast buses. The
+  fan-in of each bank's registers holds 123 registers of ``u_win_a``
+  (centroid (2,113, 1,186)) and 88 of ``u_win_b`` (centroid (2,761, 1,242)),
+  and the bank's registers feed 131 registers of each window generator.
+* It gets the scan row from the scan-out (25 registers, centroid
+  (1,853, 940)), and its read registers feed 65 registers of the scan-out's
+  row mux.
+* Nothing of the register file in the north band is in its cones.
+
+The link receivers are not at the die's edges either. ``u_link_a`` spans
+x 767 to 1,632 um and ``u_link_b`` x 3,009 to 3,710 um, so both window
+generators and the scan-out lie between x 1,700 and 3,000 um. A queue of an
+end bank reaches those buses and its macro, and the placer saves wire by
+putting it next to the buses and stretching the 78 nets to the macro pins.
+Timing does not pull it back. Timing-driven placement weights only the
+nets of the worst paths (worst slack -0.11 ns at its first timing iteration
+and +0.64 ns at the incremental one, with ideal clocks). After repair at
+placement the worst paths were the memory reads (p1), which keep the read
+registers at the macro, while the paths from the queue heads into the macro
+had about 1.8 ns of slack and get little weight. The centroids in
+the placed DEF are within 5 um of the final ones, so the clock tree and
+routing stages did not move them.
+
+The cost is small and it does not bind:
+
+* The macro input nets of the end banks total 5.5 to 8.0 mm, against 3.5 to
+  5.5 mm elsewhere (a mean of 6.3 mm against 4.5 mm, or about 23 um more
+  for each pin).
+* Setup into the macro pins of the end banks is +1.48 to +1.77 ns, against
+  +1.67 to +2.08 ns elsewhere, with the memory clock advance already
+  paid. The worst path of the design is bank 7's read at +1.230 ns, in a
+  bank whose controller sits at its macro.
+* Hold into the macro pins is larger at the ends (+0.53 to +0.70 ns at the
+  slow corner, against +0.29 to +0.43 ns), since the longer wire adds delay.
+
+The bank regions of t16 spread every controller over its strip, and timing
+at placement fell to -10.70 ns, so no fence is planned. The end strips are
+the emptiest (2.8 to 7.3 %), and the guard change places its cells beside
+the arbiter's cells wherever they lie, so the densest strip (bank 7, 56.6 %)
+is the one to watch. Note that the strip density counts every cell in the
+strip, whichever unit it belongs to. The combinational cells of the
+controllers have no bank in their names, so they are not in the centroids.
