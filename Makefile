@@ -261,9 +261,18 @@ signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
 	echo "== change revision: sign-off"; tail -n 3 $(SIGNOFF_LOGS)/eco.log; \
 	exit $$status
 
-# The release: both revisions with the release bars, nothing open
+# The release: after a make signoff that wrote the record (SIGNOFF_FLAGS=--record), both configurations
+# again with the release bars, which compare the figures with that record and allow nothing open
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	signoff run signoff/dsib.toml -j 4 --release --out build/release/dsib > $(SIGNOFF_LOGS)/release_base.log 2>&1 & base=$$!; \
+	signoff run signoff/dsib_eco.toml -j 4 --release --out build/release/dsib_eco > $(SIGNOFF_LOGS)/release_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	echo "== base revision: release"; tail -n 3 $(SIGNOFF_LOGS)/release_base.log; \
+	wait $$eco || status=1; \
+	echo "== change revision: release"; tail -n 3 $(SIGNOFF_LOGS)/release_eco.log; \
+	exit $$status
 
 model:
 	$(MAKE) -C model/murphi

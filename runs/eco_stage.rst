@@ -1,0 +1,175 @@
+The tear-guard change on the routed base
+========================================
+
+The change widens the tear guard to a 2-bit field of ``CTRL``. Its RTL and
+testbench are patches in ``eco/``, and ``make eco`` builds it on the base's
+routed database in three steps:
+
+#. ``eco-synth`` synthesizes the patched RTL with the base's script, so
+   registers keep their names and each bank's ``tear_guard`` stays a module
+   whose row differences (``a_ahead``, ``b_ahead``) are kept nets.
+#. ``scripts/eco_patch.py`` compares the change's netlist with the base's
+   routed netlist. It gives every net a signature by simulating it on random
+   words, with registers, ports, memory outputs and the guard modules' outputs
+   as named inputs, and finds the registers that are new or whose data
+   function changed. In the units that the patch edits (``u_regs``,
+   ``u_scan``) a register whose logic differs in form is handed to the z3
+   solver, since random words rarely meet a full address decode. It then
+   copies the fan-in cones of those registers, taking a routed net instead of
+   a copied cell wherever the solver proves the two equal, and writes the
+   guard module's compare, bounded by its kept nets, apart.
+#. ``flow/eco.tcl`` builds that into the routed database: six new flops
+   beside the flops of the same fields, on clock leaves with room and in the
+   shortest scan chains of their clock, the cones, and in each bank the new
+   compare in place of the old one. Dead logic is removed back to the
+   registers. Repair may change only the change's own cells and the nets that
+   they drive, the rest being held, and legalisation moves only new cells,
+   with fill taken out around them and put back after. The touched nets are
+   routed again, and antenna repair and detailed routing follow, with the
+   base's route settings.
+
+``make eco-equiv`` then proves the routed netlist against the patched RTL in
+two steps (the change's synthesized netlist against the RTL, and the routed
+netlist against that netlist), and ``signoff/dsib_eco.toml`` signs the change
+off with the locked limits, a frozen table started from the base's final DEF,
+and a goal of at most 400 cells added or moved.
+
+Runs
+----
+
+Figures are from ``flow/eco.tcl``'s log (lines starting ``ECO:``) and timing
+at global route, as in the routing stage. e1 to e5 ran on the base of f4's
+inputs, e6 on the base with fixed undefined values and clusters of 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Added
+     - Removed
+     - Resized
+     - Moved
+     - Setup before and after repair (ns)
+     - Outcome
+   * - e1
+     - first stage, repair of the whole design with placement parasitics
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2,318 cells to legalize, 74,477 fill cells taken out; the
+       legalizer stopped (DPL-0033)
+   * - e2
+     - repair with global-route parasitics
+     - 313
+     - 111
+     - 29
+     - 100
+     - +0.80, +0.29
+     - 413 cells added or moved, over the 400 of the goal
+   * - e3
+     - base cells and nets held during repair
+     - 245
+     - 111
+     - 0
+     - 0
+     - +0.80, +1.20
+     - the proof found ``axi_rdata[4]``, ``[5]``, ``[18]`` and ``[19]``
+       different
+   * - e4
+     - every reused net proved by the solver
+     - 280
+     - 140
+     - 0
+     - 0
+     - +0.80, +1.20
+     - proof inconclusive after 20 minutes; two scan chains one flop
+       apart from the rest
+   * - e5
+     - core flops into the two shortest chains
+     - 280
+     - 140
+     - 0
+     - 0
+     - +0.80, +1.20
+     - all clock chains 1,233 flops; proof still inconclusive
+   * - e6
+     - synthesis fixes undefined values; clock clusters of 7; two-step proof
+     - 280
+     - 139
+     - 0
+     - 0
+     - +1.24, +1.24
+     - both proofs EQUIVALENT in seconds; frozen table passes
+
+e1 repaired the whole routed design with placement parasitics, which read a
+routed design differently from the routing stage, so repair went after
+hundreds of paths that were met. e2 timed with global-route parasitics, but
+``repair_design`` still went after the 640 memory outputs whose capacitance
+limit no driver meets (the base lives with them, and the sign-off passes
+them), and put 56 buffers and 28 resizes into the base. Its setup repair was
+taken back as worse (RSZ-9930), and the worst path fell to +0.29 ns through the
+new compare's weak cells::
+
+  g_bank[1].u_bank.u_guard/eco127/Y (sg13g2_nor4_1)   slew 0.552  delay 0.495
+  ...
+  g_bank[1].u_bank.u_sram.u_macro/A_DIN[15]           slack 0.29
+
+e3 held every base cell and net as don't-touch while repair ran, so that only
+the change's cells were sized (43 of them) and its nets buffered (5 buffers,
+the two guard bits to all ten banks among them). Setup came back to +1.20 ns.
+Its proof failed: the patch had taken four routed nets that matched the new
+read-back logic on every random word but differed where the ``CTRL`` address
+decodes. Since then every reused net is proved by the solver first, and a net
+that it proves different is copied instead (4 of 18 in the first round, 3 of
+33 in the second, none of 43 in the third).
+
+e4's proof of the routed netlist against the patched RTL found no relation
+between the registers, whichever synthesis's stages it took as hints, with or
+without a named reset. The routed netlist keeps the base's bank logic, and
+the two syntheses had given different values to the queue's read past its
+third entry, which the RTL leaves open. Synthesis now fixes that value
+(``read_rtl -undefined fixed``), and the proof goes in two steps, each of
+which takes seconds::
+
+  equiv_synth: Verdict: EQUIVALENT (exit 0): ... mode replace ...
+  equiv:       Verdict: EQUIVALENT (exit 0): ... mode replace ...
+
+With that synthesis the base's tree had no ``axi_clk`` leaf with room beside
+the register file, and the stage stopped; the tree now uses clusters of 7
+(see the `closure record <signoff_closure.rst>`_).
+
+The patch
+---------
+
+On the current base (e6) the patch holds:
+
+* six new registers: ``u_regs.cfg_guard[1:0]``, ``u_regs.w_guard[1:0]`` and
+  ``u_scan.guard[1:0]``, on leaves ``clknet_leaf_3_axi_clk`` and
+  ``clknet_leaf_0_axi_clk`` and two ``clk`` leaves beside ``u_scan.prio``;
+* four registers with a changed function, ``u_regs.axi_rdata[4]``, ``[5]``,
+  ``[18]`` and ``[19]`` (CTRL and STATUS read-back);
+* 59 top-level cells in their cones, with 45 routed nets reused (5 of 10
+  and then 2 of 36 candidates were proved different and copied instead);
+* a guard compare of 21 cells in place of 11 in each of the ten banks.
+
+Repair found one slew, four fanout and two capacitance violations on the
+change's nets, put in five buffers and found no setup or hold violation. 280
+cells are added (the six flops, 59 cone cells, 210 compare cells and the five
+buffers), 139 removed (110 old compare cells and 29 cells of the old read-back
+logic), and none moved or resized. 575 nets were routed again. The antenna
+repair after the incremental global route found 179 nets over the ratio, the
+base's own nets among them as global routing reads them, and inserted 211
+layer jumpers; a second round found 10 and inserted 12. Detailed routing went
+from 184 violations to 21 and then 0, and the final antenna check found no
+net or pin violation. The scan chains end at 60 flops on ``axi_clk`` and 1,233 on each
+``clk`` chain.
+
+Guard paths
+-----------
+
+The new compare takes a register instead of a constant, on the path that is
+tightest into the macro. The base's guard paths kept 1.97 to 2.33 ns in f4.
+The sign-off figures of the change's layout are in the release record.
