@@ -193,7 +193,8 @@ The contract documents left these open, and the RTL follows the models:
   6 cycles of line latency.
 * The two queue heads take turns whether they need a merge read or a write
   (see ``merge turn``). The priority is merge write-back, scan read, then
-  the heads in turn.
+  the heads in turn. The turn passes to the other link only when a head is
+  granted, so a head that cannot go in a cycle keeps it, as in the RTL.
 * Link A's words always carry at least one lane, so only link B has the
   retire path.
 
@@ -209,4 +210,9 @@ What the models leave out
 * Reset is not modelled. The testbench covers reset in mid-traffic.
 * The scan reader reads the modelled words of its row, or one word outside
   the model, and does not model the scan-out's pixel FIFO.
-* The wider ECO guard (1 to 4 rows) is not modelled.
+* The models cover the base revision only, with writes held for rows S and
+  S + 1 and merge reads for rows S to S + 2. The ECO revision's wider guard
+  (writes held for rows S to S + GUARD + 1, 2 to 5 rows, and merge reads
+  for one row more) is not modelled, and a three-row panel could not hold
+  it. ``bank_ctrl_tb`` checks every access of the ECO revision against the
+  guard of its ``guard`` input.

@@ -7,11 +7,12 @@ they showed with a concrete case, the decision taken, and the run that
 covers it. R1 to R7 and M1 to M10 are the findings of the design review of
 the plan. S1 to S6 come from a second review of the plan, made after the
 interface was written. P1 was found later by the bank's pipeline model and
-changed the architecture.
+changed the architecture. It was reviewed with the tear-guard change, in
+the section below.
 
 The covers name the top testbench's runs by their ``+test`` argument
 (``+test=random`` runs with ``+seed=1`` and ``+seed=2``) and the unit
-testbenches in ``tests/unit/`` by file and case. All seven testbench runs
+testbenches in ``tests/unit/`` by file and case. All nine testbench runs
 and every unit testbench pass on the current RTL, at a queue depth of 3.
 Every testbench run also checks each line's latency, ``te``, the line
 markers and each scanned row against the writes that the rules allow, so
@@ -262,6 +263,113 @@ runs on the full RTL*), which the timing rows quote.
        need a merge read or a write, after the write-back and the scan
        read. A head that no guard holds waits at most 5 cycles. Checked by
        the pipeline model's waiting bound (see the
-       `bank model note <bank_model.rst>`_). No second human review was
-       made.
+       `bank model note <bank_model.rst>`_). Reviewed with the tear-guard
+       change (E1 below).
      - the pipeline model, ``bank_ctrl_tb`` case ``merge turn``
+
+Tear-guard change and bank priority rule
+----------------------------------------
+
+The tear-guard change and the priority rule of P1 were reviewed against
+the requirements and the specification only. E1 to E6 are its findings.
+For each one we read the RTL (``bank_arbiter``, ``bank_ctrl``,
+``merge_unit``, ``scan_out``, ``axi_regs``, ``reset_sync`` and the
+change's patch) to find what the hardware does. The RTL was left as it is,
+and the documents now state that behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - "The two queue heads in turn" read as alternate cycles. Link A merges
+       one word of bank 3 back to back while the scan reads of row 3 fall
+       in link B's cycles, so link B's whole write to that word waits for
+       the row's 320 cycles, which is the starvation P1 removed.
+     - medium
+     - No RTL change needed. The turn passes only at a grant (``turn_b``
+       is set by link A's grant and cleared by link B's), so link B, blocked
+       during link A's merge, keeps its preference and writes in the first
+       cycle after the write-back and the scan read (cycle 4 of the case).
+       The rule is stated exactly in the specification (*Bank controller*)
+       and the interface note (*Where requests meet*).
+     - ``bank_ctrl_tb`` case ``merge turn``, the pipeline model's waiting
+       bound of 5 cycles. The case with scan reads in link B's cycles is
+       not a unit case yet (specification, *Verification*).
+   * - E2
+     - Writers that start on ``te`` must finish rows 0 to GUARD + 1 before
+       row 0 is requested. With ``te`` high for 674 cycles, GUARD 3 holds
+       row 4, the writers follow the scan at the line rate (about 120,000
+       cycles against 39,168), and the frame shows new rows over old ones.
+     - medium
+     - The RTL holds the words as the guard requires. The specification
+       (*Throughput*) now derives the minimum ``te`` high time,
+       160 x (GUARD + 2) + 20 + h cycles, 342 to 822 cycles for a host
+       that starts with its memory write. The finding's 22 cycles are the
+       budget's 20 of latency and about 2 of header. The budget's 4 cycles
+       of packet overhead fall after row 79. The interface and integration
+       notes state the condition on the panel.
+     - ``test=workload +guard=3`` (3,200 cycles of blanking before row 0,
+       ``frame_cycles`` 38,806). No run has a blanking below the minimum.
+   * - E3
+     - The bound of 39,168 cycles and the measured 38,806 lie above the
+       requirements' 38,400, and the specification did not say that it
+       departs from that figure.
+     - medium
+     - The specification (*Throughput*) now states the departure and its
+       reason. The banks are single-ported, so each scan read that falls in
+       the writers' bank takes a cycle from them. The bound is a budget of
+       the requirement's figure, not a change of target.
+     - ``test=workload`` (38,806 at depth 3),
+       ``test=workload +guard=3`` (38,806)
+   * - E4
+     - ``CTRL`` is 0x30 and both resets fall together at their minimum
+       lengths in the first ``clk`` cycle of an ``axi_clk`` period. The
+       register reset lands on the core reset's last edge, so the core
+       keeps ``PRIO`` 0 and ``GUARD`` 3. ``STATUS`` reads 0x000C0003, not
+       0x00010003, until row 0, and link B's pixels in link A's window are
+       kept in that blanking.
+     - medium
+     - No RTL change (frozen). The copies load ``CTRL`` at every core reset
+       edge with the value before it. The register reset acts at the third
+       ``axi_clk`` edge after its pin falls and the core reset last at the
+       second ``clk`` edge after its pin rises. The interface note
+       (*Clocks and resets*) states both outcomes by phase, and that
+       ``rst_n`` held until 6 ``clk`` cycles after ``axi_rst_n`` falls
+       always gives the defaults. The integration note asks this of the
+       chip.
+     - ``test=guard_config`` (both resets at the phase that gives the
+       defaults). The other phase with a changed ``CTRL`` is not covered
+       (specification, *Verification*).
+   * - E5
+     - Edges not defined to the cycle: a ``CTRL`` write at the core reset's
+       last edge, a register reset at the edge that takes the row 0
+       request, and "never in mid-frame" against a core reset after a
+       ``CTRL`` write.
+     - low
+     - Stated in the interface note (*Where requests meet*) and the
+       specification's rules. At any edge where the copies load, they take
+       the value from before a write or a register reset at that edge. The
+       interface now says "never within a frame that is scanned to its
+       end", because a core reset ends the frame.
+     - ``test=guard_config`` (a write at the row 0 edge, a write and a
+       register reset during a core reset), ``test=guard_rows`` (a write
+       one edge before). A write at the core reset's last edge and a
+       register reset at the row 0 edge are not covered.
+   * - E6
+     - GUARD 3 is taken at row 0 and cancels link A's merge write-back in
+       bank 2. If a cancelled merge still counted as in flight, link B's
+       merge read of row 12 would wait three line periods.
+     - low
+     - No RTL change needed. The merge unit returns to idle after its due
+       cycle whether the write-back was granted or cancelled, so link B's
+       merge read can be granted in the next cycle. Stated in the
+       specification (*Bank controller*) and the interface note.
+     - ``bank_ctrl_tb`` cases ``widened guard cancel`` and ``write-back
+       cancel``. No case checks the other link's merge in the cycle after
+       a cancel.

@@ -9,34 +9,51 @@ block's boundary and what it can expect back. Port lists, registers and
 behaviour are in the `interface note <interface.rst>`_, and the floorplan
 and budgets in the `specification <spec.rst>`_.
 
-Outline
--------
+Two revisions are delivered. The base revision guards the scan row and the
+row after it. The ECO revision adds the ``CTRL.GUARD`` field, which widens
+the tear guard by up to three rows, and was made on the base's routed
+layout, so both have the same outline, pins, macros, clock tree and power
+grid. Wherever these notes name no revision they hold for both.
+
+Outline and pins
+----------------
 
 The block is a 3:2 rectangle of 4,365.72 x 2,910.60 um, with a keep-out for
-the chip's PLL in its northeast corner. The size follows from the
-synthesized cell area and moves by a few tens of microns if that area
-changes.
+the chip's PLL in its northeast corner of 1,387.68 x 915.60 um (1.27 mm2, a
+tenth of the block). The outline was frozen with the RTL as these fixed
+figures and does not move with the cell area. The keep-out reaches the
+block's north and east edges. The block places no cell, wire or strap
+inside it on any layer, and its power ring is cut there, so the PLL meets
+the chip directly across the block's edge.
+
+The 238 signal pins sit on four edges, on the routing layers that run
+across each edge. No signal pin is above Metal5.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
+     - Pins
+     - Layers
    * - West
      - link A (``lnka_*``), at the height of the block's middle channel
+     - 40
+     - Metal3, Metal5
    * - East
      - link B (``lnkb_*``), at the same height, below the keep-out
+     - 40
+     - Metal3, Metal5
    * - South
      - pixel stream (``pix_*``), ``te``, test ports (``scan_*``,
        ``test_mode``), near the middle of the edge
+     - 48
+     - Metal2, Metal4
    * - North
      - AXI4-Lite (``axi_*``) west of the keep-out, then ``clk``,
        ``axi_clk``, ``rst_n`` and ``axi_rst_n`` beside it
-
-The keep-out covers a tenth of the block's area, 1,387.68 x 915.60 um
-(1.27 mm2), and reaches the block's north and east edges. The block places
-no cell, wire or strap inside it on any layer, and its power ring is cut
-there, so the PLL meets the chip directly across the block's edge.
+     - 110
+     - Metal2, Metal4
 
 Clocks
 ------
@@ -87,7 +104,15 @@ chip may assert and release them at any time and in any order.
      - register file, AXI transfer in progress
 
 A shorter pulse may be missed. The frame buffer is never cleared, and each
-reset leaves the other domain running. In shift mode (``test_mode`` = 1)
+reset leaves the other domain running.
+
+The core keeps its own copies of ``CTRL.PRIO`` and, in the ECO revision, of
+``CTRL.GUARD``. A core reset loads them from ``CTRL``. When the chip
+applies both resets together and wants the defaults in the core, it must
+hold ``rst_n`` low until at least 6 ``clk`` cycles after ``axi_rst_n``
+falls. At the minimum lengths the copies can keep the ``CTRL`` value from
+before the resets until the next frame, depending on the phase of the pins
+against ``axi_clk`` (interface note, *Clocks and resets*). In shift mode (``test_mode`` = 1)
 the synchronizers are bypassed and the pins drive the resets directly.
 
 Link FIFOs
@@ -116,15 +141,19 @@ holds its word and flags until then.
 * during the core reset and in the first cycle after it is released
 * while the link's write queue for the addressed bank is full, which lasts
   a few cycles when both hosts write the same bank or a word needs a
-  merge, and up to two line periods when a host reaches the two rows under
-  the scan
+  merge, and up to GUARD + 2 line periods when a host reaches the rows
+  that the tear guard holds (two rows and two line periods in the base
+  revision, up to five of each at GUARD 3)
 * for a cycle at most once per window row, where one pixel pair completes
   two frame buffer words, which happens only in windows that do not start
   and end on word boundaries.
 
 Hosts that start their frame on ``te`` and write faster than the scan
-never reach the guarded rows. Otherwise the FIFO must hold what arrives
-during a stall. The link ports take 4.4 ns of the cycle outside the block,
+never reach the guarded rows, provided the panel's vertical blanking lets
+them finish rows 0 to GUARD + 1 before it requests row 0. The minimum
+``te`` high time for each GUARD value is derived in the specification
+(section *Throughput*). Otherwise the FIFO must hold what arrives during a
+stall. The link ports take 4.4 ns of the cycle outside the block,
 in both directions.
 
 Panel side
@@ -182,9 +211,9 @@ Test mode and scan
      - ignored
      - chain outputs
 
-There are eight muxed-D chains, each of one clock. Chain 0 holds the 56
-``axi_clk`` flip-flops and chains 1 to 7 hold the ``clk`` flip-flops, about
-1,230 each. In shift mode every port has 16 ns of the 40 ns cycle outside
+There are eight muxed-D chains, each of one clock. Chain 0 holds the
+``axi_clk`` flip-flops (56 in the base revision, 60 in the ECO revision)
+and chains 1 to 7 hold the ``clk`` flip-flops, 1,232 or 1,233 each. In shift mode every port has 16 ns of the 40 ns cycle outside
 the block. In functional mode the scan ports are timed with a 5.0 ns
 outside share, ``scan_in[0]`` and ``scan_out[0]`` against ``axi_clk`` and
 the others against ``clk``.
@@ -196,10 +225,99 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, on a core ring of
-TopMetal1 and TopMetal2. The chip feeds the ring from its west and east
-edges. The block is timed from 1.08 V (slow corner) to 1.32 V (fast
-corner) at the ring.
+TopMetal1 and TopMetal2. The chip feeds the ring on TopMetal1 along its
+west and east sides, at the points where the sign-off of both revisions
+feeds it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - ``VDD`` at x
+     - ``VSS`` at x
+     - Heights (y)
+   * - West
+     - 24.76 um
+     - 34.76 um
+     - 100 to 2,700 um every 200 um (14 points each)
+   * - East
+     - 4,340.84 um
+     - 4,330.84 um
+     - 100 to 1,900 um every 200 um (10 points each), below the keep-out
+
+The block is timed from 1.08 V (slow corner) to 1.32 V (fast corner) at
+the ring.
 
 The block keeps its static IR drop within 3% of the supply on each rail,
 measured from the ring. The chip's own drop from its pads to the ring adds
-to this, so the chip's budget must leave the block its 3%.
+to this, so the chip's budget must leave the block its 3%. The base
+revision's sign-off gave 0.13% on ``VDD`` and 0.14% on ``VSS`` with the
+feed points above (sign-off run f3).
+
+ECO revision
+------------
+
+The change was made by a scripted stage on the base revision's routed
+layout. Its log gives what it altered:
+
+* Six flip-flops: ``cfg_guard[1:0]`` and ``w_guard[1:0]`` in the register
+  file, placed beside ``cfg_prio`` and ``w_prio`` on their ``axi_clk``
+  leaves, and the core's copy ``guard[1:0]`` in the scan-out, placed beside
+  ``prio`` on existing ``clk`` leaves. Each joins an existing scan chain
+  (four in chain 0, one each in chains 1 and 4).
+* The ten banks' guard compares, which now take ``guard`` + 1 and
+  ``guard`` + 2 where the base has the constants 1 and 2.
+* ``CTRL`` bits 5:4 (``GUARD``) and ``STATUS`` bits 19:18
+  (``GUARD_ACTIVE``), which read as 0 in the base revision.
+* 280 cells added and 139 removed (29 of them dead logic), none moved or
+  resized, and 575 nets routed again.
+
+The macros, pins, clock tree and power grid are those of the base
+revision. The chip sees the same ports and timing budgets, and software
+that leaves ``CTRL`` bits 5:4 at 0 sees the base revision's behaviour.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of each revision from its finished layout
+into ``build/views/<revision>/``, and ``make views-base`` or
+``make views-eco`` builds one. It then reads each view back with the tool
+that takes it at the chip level. The run record *Hand-off views of the
+base revision* gives the files, their sizes and the read-back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - ``dsib.gds``
+     - the finished layout
+   * - ``dsib.lef``
+     - abstract with the 238 signal pins, and ``VDD`` and ``VSS`` as the
+       west and east sides of the TopMetal1 ring
+   * - ``dsib.v``, ``dsib_pg.v``
+     - final netlist, without and with supply connections
+   * - ``dsib_slow.lib``, ``dsib_typ.lib``, ``dsib_fast.lib``
+     - timing models of the functional mode, one corner each
+   * - ``dsib_slow.spef``, ``dsib_typ.spef``, ``dsib_fast.spef``
+     - parasitics of every signal net
+   * - ``func.sdc``, ``shift.sdc``
+     - constraints of each mode as written after the layout
+
+The base revision's views were built and read back. The ECO revision's
+layout is finished, but its views have not been built or read back yet.
+
+What sign-off did not check
+---------------------------
+
+* The memories are black boxes to DRC and LVS. Their insides rest on the
+  kit's own verification.
+* DRC ran without the density rules. The block is filled, but the density
+  must be checked at the chip level with the block in place.
+* The slow and fast SPEF files of the views are the typical extraction
+  with every capacitance scaled by 1.12 and 0.88, and the typical
+  resistance. No corner has an extraction of its own.
+* Only the functional mode has timing models. The shift mode has its SDC
+  only.
+* The abstract blocks every layer over the whole die, and whether the
+  chip's grid can join the ring at the feed points has not been tried.

@@ -51,6 +51,23 @@ missed entirely.
 * ``axi_rst_n`` alone returns the register file to its defaults and aborts
   any AXI transfer in progress. The core keeps running. A changed ``CTRL``
   value reaches the core at the next frame boundary, as for a write.
+* The core's copies of ``PRIO`` and, in the ECO revision, of ``GUARD`` load
+  ``CTRL`` at every ``clk`` edge at which the core reset acts, each time
+  with the value that ``CTRL`` held before that edge. They leave the core
+  reset with the value from before its last edge and keep it until the
+  line request for row 0.
+* When both resets are applied together, the copies are sure to take the
+  defaults if ``rst_n`` rises at least 6 ``clk`` cycles after
+  ``axi_rst_n`` falls. At the minimum lengths with both pins falling together, pins that
+  fall in the first ``clk`` cycle of an ``axi_clk`` period leave the copies
+  with the ``CTRL`` value from before the resets, and pins that fall in the
+  second give the defaults. A synchronizer that resolves late can change
+  either outcome. In the first case ``STATUS`` shows the old copies until
+  the line request for row 0 while ``CTRL`` reads its default (``STATUS``
+  0x000C0003 after ``CTRL`` 0x00000030 in the ECO revision, instead of
+  0x00010003). If the old ``PRIO`` was 0, link B's pixels inside link A's
+  window are written in that blanking, and after the row 0 request the
+  protected window needs a new pixel from link A before it is active.
 * While a domain is in reset its inputs accept no transfer:
   ``lnka_ready`` and ``lnkb_ready`` are low during the core reset and
   ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low during the
@@ -306,7 +323,11 @@ when its line request came.
 
 In the ECO revision the core takes its copy of ``CTRL.GUARD`` at the line
 request for row 0, as it does for ``PRIO``, so the guard's width is fixed
-for a whole frame.
+for a whole frame. A word of rows 0 to GUARD + 1 that is still queued at
+that request waits until the scan has passed its row, so hosts that start
+their frame when ``te`` rises keep ahead of the scan only if the blanking
+lets them finish those rows first. The specification derives the minimum
+``te`` high time for each GUARD value (section *Throughput*).
 
 Registers
 ---------
@@ -465,7 +486,20 @@ Where requests meet
    * - A merge read was granted and its row is guarded before the
        write-back
      - The write-back is cancelled and the word stays queued. It is merged
-       again once the guard has moved on.
+       again once the guard has moved on. The cancelled write-back ends the
+       merge, so the bank's next merge read, of either link, can be granted
+       from the next cycle.
+   * - Both links' queue heads in one bank can go in the same cycle, and
+       no write-back or scan read takes it
+     - They take turns in a round robin that passes only at a grant. After
+       link A's head is granted, link B's is preferred, and the reverse
+       (link A first after the core reset). A head that cannot go (guarded,
+       its word or its own link merging, or the merge unit busy for its
+       merge read) leaves the cycle to the other head and keeps its
+       preference, and a cycle taken by a write-back or a scan read
+       changes nothing. A head that no guard holds therefore waits at most
+       5 cycles, and one link's back-to-back merges of a word never hold
+       the other link's write to that word for longer.
    * - Link A's window becomes active over link B's queued words
      - Link B's lanes inside it are dropped at their grant; a word with no
        lanes left is retired without an access.
@@ -484,7 +518,9 @@ Where requests meet
      - The register, and a read of it, change at once. The core takes
        ``PRIO``, and ``GUARD`` in the ECO revision, at the next line
        request for row 0, so the guard's width and ``STATUS.GUARD_ACTIVE``
-       never change in mid-frame.
+       never change within a frame that is scanned to its end. A core
+       reset ends the frame and returns the scan-out to blanking, and the
+       copies load ``CTRL`` during it.
    * - A ``CTRL`` write takes effect at the edge that takes the line
        request for row 0
      - The core takes the value before the write, for ``PRIO`` and
@@ -493,6 +529,19 @@ Where requests meet
        request for any other row
      - The register changes. The core's copies stay as they are until the
        next line request for row 0.
+   * - A ``CTRL`` write takes effect at the core reset's last edge
+     - The copies take the value before the write and keep it until the
+       next line request for row 0. A write one ``axi_clk`` edge earlier is
+       taken at the reset's last edge.
+   * - The register reset takes effect at the edge that takes the line
+       request for row 0
+     - As for a write at that edge: the core keeps the copies from before
+       the reset for the whole frame and takes the defaults at the next
+       line request for row 0.
+   * - Both resets together
+     - See *Clocks and resets*: the copies keep the earlier ``CTRL`` or
+       take the defaults, depending on the phase, unless ``rst_n`` rises
+       at least 6 ``clk`` cycles after ``axi_rst_n`` falls.
    * - A line request in the cycle in which the row's last pixel is taken
      - The request is ignored.
    * - A read and a write of one register in the same ``axi_clk`` cycle
@@ -503,14 +552,15 @@ Where requests meet
      - Queued words and the rest of each burst in flight are lost; words
        already written stay. Configuration is kept. The links discard input
        until the next ``first``. The core's copy of ``PRIO``, and in the
-       ECO revision of ``GUARD``, follows ``CTRL`` through the reset, so
-       the core uses the register's current value after it.
+       ECO revision of ``GUARD``, loads ``CTRL`` at every edge of the
+       reset, so the core leaves the reset with the value ``CTRL`` held
+       before the reset's last edge.
    * - Register reset in mid-traffic
      - An AXI transfer in progress is lost and ``CTRL`` returns at once
        to ``PRIO`` = 1, and in the ECO revision ``GUARD`` = 0. The core
        keeps writing and scanning with its own copies, and takes the
-       defaults at the next line request for row 0, or during its own
-       reset if that comes first.
+       defaults at the next line request for row 0, or at a core reset
+       edge after the register reset has acted, if that comes first.
 
 Test ports
 ----------

@@ -194,9 +194,13 @@ adder sits behind the grant), mask and data.
 
 The arbiter grants one SRAM access per cycle, combinationally from
 registered state, straight to the SRAM pins. Priority: merge write-back,
-scan read, then the two queue heads in turn (round robin), whether the
-head needs a merge read or a plain write. A new merge read is granted
-only from the cycle after the previous write-back.
+scan read, then the two queue heads in turn, whether the head needs a
+merge read or a plain write. The turn is one register, ``turn_b`` (0 after
+reset). It is set when link A's head is granted and cleared when link B's
+is, so it passes only at a grant, and a head that cannot ask in a cycle
+keeps its preference. A new merge read is granted only from the cycle
+after the previous write-back, granted or cancelled, because the merge
+stage returns to idle after its due cycle either way.
 
 * A head whose mask is full after the link B drop is written at once.
 * A partial head needs a merge read; its write-back is granted two cycles
@@ -232,7 +236,8 @@ Configuration and status
 ``axi_regs`` (``axi_clk``) holds ``CTRL`` and drives ``cfg_prio``. The
 ``clk`` domain samples it directly (the clocks are synchronous);
 ``scan_out`` loads its copy ``prio`` at the line request for row 0, and
-follows ``cfg_prio`` while in reset. In the ECO revision ``axi_regs`` also
+at every edge at which its reset acts, each time with ``cfg_prio`` as it
+was before the edge. In the ECO revision ``axi_regs`` also
 drives ``cfg_guard[1:0]`` (with ``w_guard`` holding write data that comes
 before its address, as ``w_prio`` does), and ``scan_out`` keeps the copy
 ``guard`` in the same way as ``prio``. ``STATUS`` bits 19:18 read

@@ -105,7 +105,21 @@ Each of the ten bank controllers (``bank_ctrl``) owns one macro and holds:
 
 The arbiter's priority is merge write-back, scan read, then the two queue
 heads in turn, whether the head needs a merge read or a plain write. The
-plan ranked merge reads above both heads. The bank's pipeline model showed
+turn is a round robin that passes only at a grant:
+
+* After link A's head is granted, link B's head is preferred, and after
+  link B's, link A's. Link A is preferred after the core reset.
+* A head asks only when it can go in this cycle: no guard holds it, no merge
+  of its own link or of the same word is in flight, and for a merge read
+  the merge unit is idle. The preferred head wins when it asks. Otherwise the other head is
+  granted if it asks, and the preference stays where it was.
+* A cycle taken by a write-back or a scan read grants no head and leaves
+  the preference as it is.
+
+A head that is blocked therefore keeps its turn, and is granted in the
+first cycle in which it can go and no write-back or scan read takes the
+SRAM. The pipeline model bounds the wait of a head that no guard holds at
+5 cycles. The plan ranked merge reads above both heads. The bank's pipeline model showed
 that one link's back-to-back merges of a word then hold the other link's
 write to that word for as long as they keep coming (see the
 `bank model note <bank_model.rst>`_).
@@ -118,7 +132,10 @@ later with the read register's lanes outside the mask, and for link B the
 drop is applied again against the window in the write-back's cycle. One
 merge is in flight per bank. While it is, every other write or merge read
 of the same word waits, and the next merge read is granted from the cycle
-after the write-back.
+after the write-back. This holds for a write-back that the tear guard
+cancels as well: the merge unit goes idle in the next cycle whether its
+write-back was granted or cancelled, so the cancelled entry, held at its
+queue head by the guard, does not keep the other link's merge waiting.
 
 The queue depth sets the cell count more than any other parameter. Each
 step of depth costs about 1,800 flip-flops (two 90-bit entries in each of
@@ -180,9 +197,13 @@ The register file (``axi_regs``) sits in the ``axi_clk`` domain and holds
 ``CTRL``. The core samples ``CTRL.PRIO`` directly, since the clocks are
 synchronous, and the scan-out loads the core's copy at each line request
 for row 0. The ECO revision treats ``CTRL.GUARD`` in the same way, with a
-copy of its own in the scan-out that ``STATUS.GUARD_ACTIVE`` shows. A
-configuration change therefore never takes effect in mid frame, and while
-the core is in reset its copies follow ``CTRL``. Status, windows and event
+copy of its own in the scan-out that ``STATUS.GUARD_ACTIVE`` shows. The
+copies are registers. They load ``CTRL`` at every ``clk`` edge at which the
+core reset acts and at the edge that takes the line request for row 0, and
+each time they take the value that ``CTRL`` held before that edge. A
+configuration change therefore takes effect only at a frame start, or
+through a core reset, which abandons the frame and returns the scan-out to
+blanking. Status, windows and event
 counts live in the ``clk`` domain and are read by the register file as
 words that were stable for at least one ``clk`` cycle, so a one-cycle
 event is counted whichever phase of ``axi_clk`` it falls in.
@@ -301,6 +322,11 @@ can see at the ports are repeated in the interface note.
      - The core takes the value before the write, because both registers
        load at that edge. In the ECO revision this holds for ``GUARD`` as
        for ``PRIO``.
+   * - A ``CTRL`` write, or the register reset, that takes effect at the
+       core reset's last edge or at the edge that takes the row 0 line
+       request
+     - The core's copies take the value before it, as for any edge at which
+       both load, and keep it until the next line request for row 0.
 
 Clocks and resets
 -----------------
@@ -367,12 +393,34 @@ domain's own cycles:
   edges. A counter clear in flight from the register domain is either
   applied before the core reset or finds the counters already cleared,
   and the core's copy of ``PRIO`` (and in the ECO revision of ``GUARD``)
-  loads from ``CTRL`` at the first reset edge.
+  loads ``CTRL`` at every reset edge, so it leaves the reset with the value
+  that ``CTRL`` held before the last one.
 * For ``axi_rst_n`` the three cycles are six ``clk`` cycles. The core reads
   the default ``CTRL`` from the first of them and takes it at the next
   line request for row 0.
 
 A shorter pulse may be missed entirely.
+
+When both resets are applied together, the core's copies take the
+defaults only if the core reset still acts at a ``clk`` edge after the
+register reset has acted. The register reset acts at the third ``axi_clk``
+edge after its pin falls (the fourth if the synchronizer's first stage
+resolves late), which is at most 6 ``clk`` cycles after the fall. The core
+reset acts for the last time at the second ``clk`` edge after ``rst_n``
+rises (the third if late). The copies are therefore sure to take the
+defaults when ``rst_n`` rises at least 6 ``clk`` cycles after ``axi_rst_n``
+falls. At the minimum lengths, with both pins falling together, the
+outcome depends on the phase:
+
+* Pins that fall in the first ``clk`` cycle of an ``axi_clk`` period put
+  the register reset and the core reset's last edge on the same edge. The
+  copies keep the ``CTRL`` value from before the resets until the line
+  request for row 0, while ``CTRL`` reads its default.
+* Pins that fall in the second ``clk`` cycle leave one more core reset
+  edge after the register reset, and the copies take the defaults.
+
+A synchronizer that resolves late can move either edge by one. The
+interface note gives what a user sees in each case.
 
 Modes
 -----
@@ -741,10 +789,11 @@ Throughput
 
 The workload has both links write a full frame over the same rows at once
 (``PRIO`` = 0), in memory writes of 80 rows, each link delivering a word
-every cycle. The panel model requests a line every 800 cycles with a
-vertical blanking of four line periods, and both hosts start when ``te``
-rises. The figure counts the cycles from link A's first pixel word to its
-last word written to a bank.
+every cycle. Both hosts start while ``te`` is high after the core reset,
+and the panel model requests row 0 3,200 cycles later, then a line every
+800 cycles, with row 0 of each later frame five line periods after row 239
+(``te`` high for about 3,670 cycles). The figure counts the cycles from
+link A's first pixel word to its last word written to a bank.
 
 Two pixels a cycle per link make one 64-bit word every other cycle, so the
 two links together bring one word a cycle into the one bank that holds the
@@ -752,6 +801,17 @@ row they are writing. That bank runs at its full rate, and each scan read
 that lands in it costs the writers a cycle that is never recovered. The
 writers cover a row in 160 cycles, five times as fast as the scan, and
 start in blanking, so they stay ahead of the tear guard.
+
+The requirements ask for one word a cycle while scan-out runs, so that one
+host's frame lands in 38,400 cycles. Our bound of 39,168 departs from that
+figure, because the banks are single-ported and the scan reads share the
+writers' bank. A scan read that falls there takes a cycle from the writers,
+and a deeper queue only delays the loss, since the bank is then asked for
+one access every cycle. Outside those cycles the links do sustain one word
+a cycle. The bound is therefore a budget of the requirement's figure, not
+a change of target: the 38,400 cycles of pixels, plus the packet overhead
+and pipeline latency that an idealized figure leaves out, the scan reads
+that fall in the shared bank, and a spare.
 
 .. list-table::
    :header-rows: 1
@@ -775,13 +835,55 @@ start in blanking, so they stay ahead of the tear guard.
      - 39,168
 
 A writer that does catch the scan proceeds at the line rate, as the guard
-requires. The workload also reports the longest line latency, against the
+requires.
+
+The writers stay ahead only if the vertical blanking lets them finish
+every row that the guard holds when row 0 is requested, rows 0 to
+GUARD + 1. A word of those rows still queued then waits until the scan has
+passed its row, its link stalls within three words, and the writers follow
+the scan at the line rate for the rest of the frame (about 240 line
+periods instead of 39,168 cycles). The scanned frame then shows the new
+image above the held row and the old one below it. The links fill one row
+in 160 cycles, and link A's last word of a row lands about 20 cycles after
+it leaves the link, as in the budget above. The time from the rising edge
+of ``te`` to the row 0 line request must therefore be at least
+160 x (GUARD + 2) + 20 + h cycles, where h is the time from that edge to
+link A's first pixel word (about 2 cycles for the header of a memory
+write, and about 6 more for a column and a page command sent before it). The blanking between
+frames adds no scan reads, and the packet overhead of the budget falls
+after row 79, so neither enters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GUARD
+     - Rows to finish before row 0
+     - Minimum ``te`` high, h = 2
+   * - 0 (base revision)
+     - 0, 1
+     - 342 cycles
+   * - 1
+     - 0 to 2
+     - 502 cycles
+   * - 2
+     - 0 to 3
+     - 662 cycles
+   * - 3
+     - 0 to 4
+     - 822 cycles
+
+The requirements do not fix the panel's blanking, so this is a condition on
+the panel for the bound to hold. The workload gives the writers 3,200
+cycles before its first row 0 request, and they are about 19 rows ahead
+when the scan starts, so its figure is the same at every GUARD value. No
+run has a blanking below the minimum. The workload also reports the longest line latency, against the
 bound of 7. Full-width frames make no merges, so a directed test sends
 partial words into the scan row's bank to reach the 7-cycle case.
 
 At a queue depth of 3 the workload measures 38,806 cycles, 362 under the
 bound, and a line latency of 6 on every line. At depth 4 it measured
-38,766.
+38,766. The ECO revision's workload at GUARD 3 measures the same 38,806
+cycles.
 
 Engineering change
 ------------------
@@ -856,8 +958,11 @@ also checks these:
 * ``pix_valid``, ``te`` and the AXI outputs never unknown once the reset
   has acted.
 
-The runs are the plusargs of the design description, and all seven pass on
-the current RTL at a queue depth of 3:
+The runs are the plusargs of the design description. The nine runs of the
+base revision pass on the current RTL at a queue depth of 3. The ECO
+revision's design description lists the same nine and three of its own,
+which run on the patched copy, and all twelve pass there (rows marked ECO
+revision):
 
 .. list-table::
    :header-rows: 1
@@ -917,10 +1022,50 @@ the current RTL at a queue depth of 3:
        to 9 cycles at random times, with a random line period and
        ``pix_ready``.
      - pass
+   * - ``test=scan_guard``
+     - Bursts from both links right after each line request into the scan
+       row and the row after it, a partial word of one link meeting the
+       other link's whole word in a row further on at varied delays, then
+       whole words that reach a bank just before the line requests of its
+       rows at four phases.
+     - pass, line latency 6
+   * - ``test=counter_clear``
+     - The clear of every counter against events placed in each ``clk``
+       cycle around it, once each event's latency has been found from
+       reads.
+     - pass
+   * - ``test=workload +guard=3`` (ECO revision)
+     - The workload with ``CTRL`` = 0x30 from the power-up, so the whole
+       frame runs at GUARD 3. It also fails above 39,168 cycles and checks
+       ``CTRL`` and ``STATUS`` at the end.
+     - ``frame_cycles`` 38,806, ``line_latency`` 6
+   * - ``test=guard_rows`` (ECO revision)
+     - One frame at each GUARD value from 0 to 3. A trailing host writes
+       whole and partial words into the guarded rows and the row past them
+       after every line request, and probes of 24 words show, for each
+       width, that writes wait to row S + GUARD + 1 and merge reads to
+       S + GUARD + 2 and no further, behind the scan and near row 239. Also
+       ``CTRL`` written in mid-frame, a ``CTRL`` write one edge before the
+       row 0 line request (taken for the frame), and partial words into
+       rows 0 to 4 around the row 0 line request where a wider guard
+       begins.
+     - pass
+   * - ``test=guard_config`` (ECO revision)
+     - ``CTRL.GUARD`` with its strobe and reserved bits, the core's copy
+       through a core reset alone and a register reset in mid-frame, a
+       ``CTRL`` write in mid-frame taken at the next frame, a write that
+       takes effect at the row 0 line request left for the frame after, a
+       ``CTRL`` write and a register reset during a long core reset, and
+       both resets together at their minimum lengths at one phase, each
+       checked against ``STATUS`` and by probes of the guard's width.
+     - pass
 
 The unit testbenches in ``tests/unit/`` run under Verilator with
 ``run_link_window.sh``, ``run_scan_regs.sh`` and ``run_bank.sh``. All of
-them pass on the current RTL (the bank's in banks 0, 1 and 9):
+them pass on the current RTL (the bank's in banks 0, 1 and 9). The ECO
+revision's patch adds cases to three of them (rows marked ECO revision),
+and ``bank_ctrl_tb``, ``scan_out_tb`` and ``axi_regs_tb`` pass on its
+patched copy:
 
 .. list-table::
    :header-rows: 1
@@ -959,6 +1104,22 @@ them pass on the current RTL (the bank's in banks 0, 1 and 9):
        the link B drop, the tear guard, the last row, a scan read behind a
        write-back, reset in traffic, and one case for each counterexample
        of the bank models.
+   * - ``bank_ctrl_tb`` (ECO revision)
+     - Every access checked against the guard of the current ``guard``
+       input. Case ``guard width``: for each width, a whole and a partial
+       word of one row with the scan 3 + GUARD rows behind it down to 0,
+       the write held from GUARD + 1 rows, the merge read from GUARD + 2.
+       Case ``widened guard cancel`` (banks 0 to 4): a merge read granted
+       in blanking whose write-back falls due after the row 0 line request
+       at GUARD 3 is cancelled and merged again.
+   * - ``scan_out_tb`` (ECO revision)
+     - The copy ``guard`` against ``cfg_guard`` changed at random: loaded
+       while in reset and at each row 0 line request, held through every
+       frame.
+   * - ``axi_regs_tb`` (ECO revision)
+     - ``cfg_guard`` against a model of the register through strobes,
+       resets and write orders, ``CTRL`` reads with the field, and
+       ``STATUS.GUARD_ACTIVE``.
 
 The bank's write ordering, between the queues, the merge unit, the scan
 reader and the SRAM, was model-checked in Murphi before the bank RTL was
@@ -974,7 +1135,19 @@ Not yet covered:
   four-state simulation holds both resets for longer than the minimum.
 * Pixel spacing. No testbench checks that the 320 pixels of a row leave on
   consecutive cycles while ``pix_ready`` is high.
-* A ``CTRL`` write at the edge of a row 0 line request. The testbench
-  keeps them at least 8 cycles apart.
+* A ``CTRL`` write at the edge of a row 0 line request in the base
+  revision. Its testbench keeps them at least 8 cycles apart. The ECO
+  revision's ``test=guard_config`` makes one at that edge, and
+  ``test=guard_rows`` one an edge before.
+* Both resets at their minimum lengths at the phase where the core's
+  copies keep the earlier ``CTRL`` (see *Clocks and resets*). The
+  testbench expects the defaults after both resets, ``test=resets`` runs
+  both phases with ``CTRL`` at its default, and ``test=guard_config`` runs
+  only the phase that gives the defaults.
+* A vertical blanking shorter than the minimum of *Throughput*, at any
+  GUARD value.
+* The turn of the two queue heads with scan reads falling on the cycles
+  in which link B is preferred while link A merges one word back to back.
+  ``merge turn`` of ``bank_ctrl_tb`` covers the turn in blanking only.
 * The workload's activity has not been used for power yet. The IR drop
   figures so far assume an activity of 0.2.
