@@ -204,10 +204,43 @@ Each check was run once on a damaged copy of the views and failed:
 ``make views-eco`` stops with "holds no finished layout" while
 ``build/eco/layout`` has no GDS newer than its routed database.
 
+Both revisions
+--------------
+
+A later ``make views`` built and read back the views of both revisions, the
+base and the tear-guard change, from layouts whose final DEFs have the same
+SHA-256 as those of the fresh-clone run r3 (71 s for both). Every check passed. Read back
+with the views' own parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read-back figure
+     - Base
+     - Change
+   * - Instances in the netlist
+     - 253,279
+     - 253,339
+   * - func setup, slow (ns)
+     - +1.204
+     - +1.036
+   * - func hold, fast (ns)
+     - +0.025
+     - +0.027
+   * - shift setup, slow (ns)
+     - +5.440
+     - +5.323
+   * - Inputs that no cell reads (``check_setup``)
+     - 38
+     - 36
+
+The change reads ``axi_wdata[5:4]``, so two fewer inputs are unread. These
+slacks come from the views' scaled typical extraction and are not the
+sign-off's figures.
+
 Not done
 --------
 
-- The ECO revision has no layout yet, so its views are untested.
 - Only the functional mode has timing models. The shift mode has its SDC
   but no Liberty.
 - The slow and fast SPEF files scale every capacitance, couplings included,
