@@ -209,7 +209,7 @@ Both revisions
 
 A later ``make views`` built and read back the views of both revisions, the
 base and the tear-guard change, from layouts whose final DEFs have the same
-SHA-256 as those of the fresh-clone run r3 (71 s for both). Every check passed. Read back
+SHA-256 as those of the fresh-clone run f5 (71 s for both). Every check passed. Read back
 with the views' own parasitics:
 
 .. list-table::
