@@ -74,12 +74,41 @@ proc find_net {name} {
       $bterm connect $net
     }
   }
-  return $net
+  return [port_buffered $net]
+}
+
+# An input port meets a buffer and nothing else, as the placement stage
+# leaves it, so a port that the base left unread gets its buffer here.
+set port_buffers [dict create]
+proc port_buffered {net} {
+  set bterms [$net getBTerms]
+  if {$bterms eq "" || [[lindex $bterms 0] getIoType] ne "INPUT"} {
+    return $net
+  }
+  set port [[lindex $bterms 0] getName]
+  if {![dict exists $::port_buffers $port]} {
+    set label [string map {\[ _ \] {}} $port]
+    set buffer [new_inst sg13g2_buf_4 "eco_${label}_port" [port_place [lindex $bterms 0]]]
+    set output [odb::dbNet_create $::block "eco_${label}_port_net"]
+    connect $buffer A $net
+    connect $buffer X $output
+    dict set ::port_buffers $port $output
+    utl::report "ECO: port $port gets buffer [$buffer getName]"
+  }
+  return [dict get $::port_buffers $port]
+}
+
+proc port_place {bterm} {
+  foreach pin [$bterm getBPins] {
+    set box [$pin getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  error "ECO: port [$bterm getName] has no pin shape"
 }
 
 # Nets of the patch: db: names a net of the base, new: one that the patch makes
 set new_nets [dict create]
-proc patch_net {reference {scope ""}} {
+proc patch_net {reference {scope "eco_"}} {
   if {[regexp {^db:(.*)$} $reference -> name]} {
     return [find_net $name]
   }
@@ -88,7 +117,7 @@ proc patch_net {reference {scope ""}} {
   }
   set key $scope$name
   if {![dict exists $::new_nets $key]} {
-    dict set ::new_nets $key [odb::dbNet_create $::block "${scope}eco_net_[dict size $::new_nets]"]
+    dict set ::new_nets $key [odb::dbNet_create $::block "${scope}net_[dict size $::new_nets]"]
   }
   return [dict get $::new_nets $key]
 }
@@ -206,7 +235,8 @@ foreach entry $eco_new_registers {
     error "ECO: no neighbour set for the new register $name"
   }
   set twin [scan_twin $master]
-  set flop [new_inst $twin $name [$neighbour getLocation]]
+  # Brackets in a flat name are escaped in the database, as in the base's own names
+  set flop [new_inst $twin [string map {[ \\[ ] \\]} $name] [$neighbour getLocation]]
   connect $flop Q [patch_net new:$q_net]
   connect $flop CLK [net_with_room $neighbour CLK [leaf_pattern [[$neighbour findITerm CLK] getNet]]]
   connect $flop RESET_B [net_with_room $neighbour RESET_B "*"]
@@ -244,6 +274,9 @@ foreach entry $eco_guard_inputs {
 }
 for {set bank 0} {$bank < 10} {incr bank} {
   set prefix "g_bank\[$bank\].u_bank.u_guard/"
+  # New cells and nets take flat names (the brackets escaped, as the base's
+  # flat names have them), since a slash would read as a level of hierarchy
+  set flat_prefix "g_bank\\\[$bank\\\].u_bank.u_guard_eco_"
   set ports [dict create]
   set places {}
   foreach entry $eco_guard_base_cells {
@@ -281,7 +314,7 @@ for {set bank 0} {$bank < 10} {incr bank} {
   set locals [dict create]
   foreach entry $eco_guard_cells {
     lassign $entry name master connections
-    set cell [new_inst $master "${prefix}eco[string trim $name _]" [list $x $y]]
+    set cell [new_inst $master "${flat_prefix}[string trim $name _]" [list $x $y]]
     foreach {pin reference} $connections {
       if {[regexp {^kept:(.*)$} $reference -> kept]} {
         set net [find_net $prefix$kept]
@@ -294,7 +327,7 @@ for {set bank 0} {$bank < 10} {incr bank} {
           error "ECO: bank $bank has no net for the guard's $port"
         }
       } elseif {[regexp {^local:(.*)$} $reference -> local]} {
-        set net [patch_net new:$local $prefix]
+        set net [patch_net new:$local $flat_prefix]
       } else {
         error "ECO: cannot read $reference"
       }
@@ -575,8 +608,8 @@ set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_
   -filter "name == A_CLK"]
 set before_repair [snapshot]
 
-# Repair may change only the change's own cells and the nets that they drive or that enter its
-# flops, so that the base's cells keep their sizes and places.
+# Repair may change only the change's own cells and the nets on their pins, which it may buffer,
+# so that the base's cells keep their sizes and places.
 set held_insts {}
 set held_nets {}
 set free_nets [dict create]
@@ -584,7 +617,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $base_cells [$inst getName]]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ([$iterm isOutputSignal] || [[$inst getMaster] getName] in $scan_flops)} {
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
         dict set free_nets [$net getName] 1
       }
     }
@@ -605,8 +638,13 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
 set_clock_uncertainty -hold 0.1 $sram_clock_pins
+# The new flops get 0.2 ns more hold margin: at 0.05 the new copy of GUARD
+# missed hold by 0.09 ns at the fast corner once extracted.
+set new_flop_clocks [lmap {flop neighbour} $new_flops {get_pins "[$flop getName]/CLK"}]
+set_clock_uncertainty -hold 0.25 $new_flop_clocks
 repair_timing -hold -hold_margin 0.05
 unset_clock_uncertainty -hold $sram_clock_pins
+unset_clock_uncertainty -hold $new_flop_clocks
 foreach inst $held_insts {
   $inst setDoNotTouch 0
 }
