@@ -269,8 +269,11 @@ layout. Its log gives what it altered:
   ``guard`` + 2 where the base has the constants 1 and 2.
 * ``CTRL`` bits 5:4 (``GUARD``) and ``STATUS`` bits 19:18
   (``GUARD_ACTIVE``), which read as 0 in the base revision.
-* 280 cells added and 139 removed (29 of them dead logic), none moved or
-  resized, and 575 nets routed again.
+* Port buffers on ``axi_wdata[5:4]``, which the base revision leaves
+  unread.
+* 296 cells added and 139 removed (29 of them dead logic), one inverter
+  moved by 0.96 um and none resized, and 591 nets routed again (sign-off
+  run f5).
 
 The macros, pins, clock tree and power grid are those of the base
 revision. The chip sees the same ports and timing budgets, and software

@@ -13,7 +13,9 @@ sign-off's own slacks, worst over modes and corners for hold, and the global
 route overflow against the adjusted capacity. DRC counts the router's
 violations, and from f1 on the DRC deck's markers as well. Area is
 standard-cell area without the ten macros. A dash marks a figure that the
-stage does not give or that the run's record does not hold.
+stage does not give or that the run's record does not hold. The ECO
+stage's runs e1 to e7 give its global-route estimate of setup slack after
+repair, on the base that each one started from.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +344,66 @@ stage does not give or that the run's record does not hold.
      - 3
      - 0
      - 873,095
+   * - e1
+     - `eco_stage <eco_stage.rst>`_
+     - ECO stage at global route, repair of the whole design with placement parasitics; legalizer stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - e2
+     - `eco_stage <eco_stage.rst>`_
+     - ECO stage at global route, repair with global-route parasitics; 313 added, 100 moved
+     - +0.29
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - e3
+     - `eco_stage <eco_stage.rst>`_
+     - ECO stage at global route, base held during repair; proof found four registers different
+     - +1.20
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - e4
+     - `eco_stage <eco_stage.rst>`_
+     - ECO stage at global route, reused nets proved by the solver; proof inconclusive
+     - +1.20
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - e5
+     - `eco_stage <eco_stage.rst>`_
+     - ECO stage at global route, core flops into the shortest chains
+     - +1.20
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - e6
+     - `eco_stage <eco_stage.rst>`_
+     - ECO stage at global route, fixed undefined values, clusters of 7, two-step proof; sign-off found unannotated nets
+     - +1.24
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - e7
+     - `eco_stage <eco_stage.rst>`_
+     - ECO stage at global route, flat names, port buffers, hold margin on new flops; 296 added, 1 moved
+     - +1.24
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -102,7 +102,19 @@ inputs, e6 on the base with fixed undefined values and clusters of 7.
      - 0
      - 0
      - +1.24, +1.24
-     - both proofs EQUIVALENT in seconds; frozen table passes
+     - both proofs EQUIVALENT in seconds; frozen passes; the sign-off found
+       426 nets without parasitics, four fanouts over 8, two unbuffered
+       ports and a hold miss of -0.089 ns
+   * - e7
+     - flat escaped names, port buffers, repair on every net of the
+       change's pins, extra hold margin on the new flops
+     - 296
+     - 139
+     - 0
+     - 1
+     - +1.24, +1.24
+     - frozen, electrical, parasitics and slack pass: setup +0.92 ns,
+       hold +0.04 ns
 
 e1 repaired the whole routed design with placement parasitics, which read a
 routed design differently from the routing stage, so repair went after
@@ -141,10 +153,31 @@ With that synthesis the base's tree had no ``axi_clk`` leaf with room beside
 the register file, and the stage stopped; the tree now uses clusters of 7
 (see the `closure record <signoff_closure.rst>`_).
 
+e6's layout went through a whole sign-off of both revisions from a fresh
+clone of commit 91497b3, stopped once these were seen, and failed four ways:
+
+* 426 nets had no parasitics. The new compare cells were named
+  ``g_bank[i].u_bank.u_guard/eco...``, and the slash read as a level of
+  hierarchy in the netlist, so their nets no longer matched the extraction.
+  New cells and nets now take flat names, and new flops escape their
+  brackets as the base's flat names do.
+* Four base drivers fanned out to 10 and 11, since the change had added loads
+  to nets that repair was not allowed to buffer. Repair may now buffer every
+  net on the change's pins (15 buffers).
+* ``axi_wdata[4]`` and ``[5]``, unread in the base and so without port
+  buffers, met logic directly. The stage now gives such a port its buffer.
+* The new copy ``u_scan.guard[1]`` missed hold by 0.089 ns at the fast corner
+  from ``u_regs.cfg_guard[1]``, which repair at 0.05 ns had let pass at the
+  global-route estimate. The new flops' clock pins now carry 0.25 ns of
+  extra hold uncertainty while repair runs (4 hold buffers).
+
+Legalising the buffers beside the new ``w_guard`` flops moved one base
+inverter, ``_45615_``, by 0.96 um; the frozen table names it.
+
 The patch
 ---------
 
-On the current base (e6) the patch holds:
+On the current base (e7) the patch holds:
 
 * six new registers: ``u_regs.cfg_guard[1:0]``, ``u_regs.w_guard[1:0]`` and
   ``u_scan.guard[1:0]``, on leaves ``clknet_leaf_3_axi_clk`` and
@@ -155,17 +188,18 @@ On the current base (e6) the patch holds:
   and then 2 of 36 candidates were proved different and copied instead);
 * a guard compare of 21 cells in place of 11 in each of the ten banks.
 
-Repair found one slew, four fanout and two capacitance violations on the
-change's nets, put in five buffers and found no setup or hold violation. 280
-cells are added (the six flops, 59 cone cells, 210 compare cells and the five
-buffers), 139 removed (110 old compare cells and 29 cells of the old read-back
-logic), and none moved or resized. 575 nets were routed again. The antenna
-repair after the incremental global route found 179 nets over the ratio, the
-base's own nets among them as global routing reads them, and inserted 211
-layer jumpers; a second round found 10 and inserted 12. Detailed routing went
-from 184 violations to 21 and then 0, and the final antenna check found no
-net or pin violation. The scan chains end at 60 flops on ``axi_clk`` and 1,233 on each
-``clk`` chain.
+Repair found one slew, six fanout and two capacitance violations on the
+change's nets and put in 15 buffers, found no setup violation, and put 4 hold
+buffers on the new flops' paths. 296 cells are added (the six flops, 59 cone
+cells, 210 compare cells, two port buffers and 19 repair buffers), 139 removed
+(110 old compare cells and 29 cells of the old read-back logic), one moved and
+none resized. 591 nets were routed again. The antenna repair after the
+incremental global route found 179 nets over the ratio, the base's own nets
+among them as global routing reads them, and inserted 211 layer jumpers; a
+second round found 11 and inserted 12. Detailed routing went from 191
+violations to 0 in four passes, and the final antenna check found no net or
+pin violation. The scan chains end at 60 flops on ``axi_clk`` and 1,233 on
+each ``clk`` chain.
 
 Guard paths
 -----------
