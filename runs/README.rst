@@ -407,3 +407,21 @@ repair, on the base that each one started from.
      - -
      - -
      - -
+   * - f5
+     - `signoff_release <signoff_release.rst>`_
+     - whole sign-off of the base from a fresh clone, with the ECO, SIGNOFF PASS
+     - +1.20
+     - 0.00
+     - +0.04
+     - 1
+     - 0
+     - 873,909
+   * - f5 ECO
+     - `signoff_release <signoff_release.rst>`_, `eco_stage <eco_stage.rst>`_
+     - whole sign-off of the ECO revision, same run, SIGNOFF PASS
+     - +0.92
+     - 0.00
+     - +0.04
+     - -
+     - 0
+     - 875,530

@@ -205,5 +205,7 @@ Guard paths
 -----------
 
 The new compare takes a register instead of a constant, on the path that is
-tightest into the macro. The base's guard paths kept 1.97 to 2.33 ns in f4.
-The sign-off figures of the change's layout are in the release record.
+tightest into the macro. In f5 the base's guard paths kept 1.77 to 2.26 ns
+and the change's 0.92 to 2.22 ns; the worst, bank 9 at +0.924 ns, is also the
+change's worst setup path, from ``u_scan.guard[0]`` across the spine. The
+table of all banks is in the `release record <signoff_release.rst>`_.

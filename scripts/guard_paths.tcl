@@ -69,7 +69,7 @@ for {set bank 0} {$bank < 10} {incr bank} {
   # flattened away leaves only the scan row, which inside a bank feeds the
   # guard alone.
   set holds [get_pins -quiet "$prefix.u_guard/?_*_hold"]
-  set guard_cells [get_cells -quiet "$prefix.u_guard/*"]
+  set guard_cells [concat [get_cells -quiet "$prefix.u_guard/*"] [get_cells -quiet "$prefix.u_guard_eco_*"]]
   set guard_nets [get_nets -quiet "$prefix.u_guard/*"]
   if {[llength $holds]} {
     set method "guard outputs"
@@ -81,7 +81,7 @@ for {set bank 0} {$bank < 10} {incr bank} {
     set method "guard outputs"
     set outputs {}
     foreach inst [$block getInsts] {
-      if {![regexp "^g_bank\\\\?\\\[$bank\\\\?\\\]\\.u_bank\\.u_guard/" [$inst getName]]} {
+      if {![regexp "^g_bank\\\\?\\\[$bank\\\\?\\\]\\.u_bank\\.u_guard(/|_eco_)" [$inst getName]]} {
         continue
       }
       set compares 0
@@ -96,7 +96,7 @@ for {set bank 0} {$bank < 10} {incr bank} {
         }
         foreach load [[$iterm getNet] getITerms] {
           set name [[$load getInst] getName]
-          if {[$load isInputSignal] && [string first u_guard/ $name] < 0} {
+          if {[$load isInputSignal] && ![regexp {u_guard(/|_eco_)} $name]} {
             lappend outputs [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
             break
           }

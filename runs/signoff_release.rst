@@ -1,0 +1,150 @@
+Release 1.0: both revisions from one fresh clone
+================================================
+
+Run f5 cloned commit 7cb5020 into an empty folder and ran
+``make signoff SIGNOFF_FLAGS=--record``. One make call rebuilt the base
+revision to GDS, patched the tear-guard change into its routed database,
+ran both sign-off configurations side by side on four cores each, and ran
+the project's own checks of both revisions. Both configurations ended in
+SIGNOFF PASS and every own check passed::
+
+  SIGNOFF PASS dsib: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS dsib_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The whole run took 60 minutes: 3 for the two flows and the change's proof,
+and 57 for the sign-off runs, DRC the longest at 55. ``--record`` wrote the figures of both
+configurations to ``runs/signoff.csv``. ``make release`` then ran both
+configurations again with the release bars in the same clone; its outcome is
+at the end.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+   * - Setup slack, func, slow corner (ns)
+     - +1.205
+     - +0.924
+   * - Setup slack, shift, slow corner (ns)
+     - +5.673
+     - +5.663
+   * - Hold slack, fast corner (ns)
+     - +0.036
+     - +0.037
+   * - Clock slew, worst (ps)
+     - 60.4
+     - 60.6
+   * - Cells after synthesis
+     - 32,045
+     - 32,133 (resynthesized)
+   * - Standard-cell area placed (um2)
+     - 873,909
+     - 875,530
+   * - Wire length (um)
+     - 3,923,014
+     - 3,958,853
+   * - IR drop (%)
+     - 0.140
+     - 0.140
+   * - Power, workload (mW)
+     - 21.85
+     - 21.89
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+   * - ``frame_cycles``, line latency (max)
+     - 38,806, 6 (7)
+     - 38,806, 6 (7)
+   * - Cells added, moved, resized, removed
+     - -
+     - 296, 1, 0, 139
+   * - Nets rerouted (sign-off's count)
+     - -
+     - 978
+
+The base lost 15 ps of setup and 6 ps of hold against f4 through the two
+changes made for the ECO. Synthesis with fixed undefined values gives 179
+more cells (32,045 against 31,866), and the clock clusters of 7 add leaf
+buffers (1,306 leaves against 1,220).
+
+The change's worst setup path is the new guard bit from the core's copy to
+the farthest bank, ``u_scan.guard[0]`` to bank 9's ``A_DIN[33]`` through the
+new compare. Each bank's worst path through its guard, from
+``make guard-paths`` on the base and the change of f5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - Base (ns)
+     - 1.945
+     - 1.917
+     - 2.227
+     - 2.227
+     - 2.099
+     - 1.767
+     - 2.101
+     - 2.256
+     - 2.131
+     - 2.083
+   * - ECO (ns)
+     - 1.324
+     - 1.448
+     - 1.786
+     - 1.716
+     - 1.806
+     - 1.525
+     - 1.461
+     - 2.215
+     - 1.222
+     - 0.924
+   * - Strip density, ECO (%)
+     - 2.8
+     - 32.1
+     - 53.1
+     - 41.4
+     - 3.5
+     - 3.1
+     - 46.7
+     - 57.4
+     - 52.5
+     - 7.4
+
+In eight banks the worst guard path of the change starts at the new copy of
+``GUARD`` in the scan-out and crosses the spine; in banks 3, 4 and 7 it still
+starts at the queue's read pointer. The change spent up to 1.16 ns of the
+base's budget (bank 9). Every strip stays under the plan's 70 %.
+
+What the sign-off noted
+-----------------------
+
+* ``rtl``: the base rests 2 of 29,006 compare points on random cycles
+  (``turn_b`` and ``u_merge.link_b`` of bank 9), against 10 in f4; fixing
+  the value of the queue's read past its end took the rest. The change rests
+  25 of 29,024 points on random cycles, memory address and data pins of
+  banks 4 and 8 among them. Its ``equiv`` check and the project's two-step
+  proof are full proofs.
+* ``drc`` and ``lvs`` take the memories as black boxes, and DRC ran without
+  the density rules.
+* ``ir`` is static, with ideal supplies at the 24 feed points of each rail.
+* ``power`` takes its activity from the workload without cell delays, so
+  glitch power is left out.
+
+Release bars
+------------
+
+Pending while this record was written.
