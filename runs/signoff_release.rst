@@ -129,6 +129,9 @@ In eight banks the worst guard path of the change starts at the new copy of
 starts at the queue's read pointer. The change spent up to 1.16 ns of the
 base's budget (bank 9). Every strip stays under the plan's 70 %.
 
+The pictures ``doc/layout.png`` (base) and ``doc/layout_eco.png`` (ECO) are
+f5's, written by ``scripts/route_picture.tcl`` in the finish stage.
+
 What the sign-off noted
 -----------------------
 
