@@ -14,8 +14,8 @@ SIGNOFF PASS and every own check passed::
 The whole run took 60 minutes: 3 for the two flows and the change's proof,
 and 57 for the sign-off runs, DRC the longest at 55. ``--record`` wrote the figures of both
 configurations to ``runs/signoff.csv``. ``make release`` then ran both
-configurations again with the release bars in the same clone; its outcome is
-at the end.
+configurations again with the release bars in the same clone, and both
+passed (at the end).
 
 Results
 -------
@@ -150,4 +150,15 @@ What the sign-off noted
 Release bars
 ------------
 
-Pending while this record was written.
+``make release`` then ran both configurations in the same clone with
+``--release``, which compares every recorded figure with
+``runs/signoff.csv`` and allows nothing open. Both passed, in 34 minutes side
+by side::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS dsib: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS dsib_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both runs gave the same figures as f5, so the flows and the sign-off repeat
+exactly from the committed files.

@@ -12,58 +12,71 @@ Link A can protect its window from link B. An AXI4-Lite slave holds the
 configuration, status and event counters. The block is built in IHP SG13G2
 at 90 MHz, about 32,000 standard cells, laid out flat as one level, `dsib`.
 
-![Routed layout](doc/layout.png)
+Two revisions are delivered. The **base** revision guards the scan row and
+the row after it against writes. The **ECO** revision is the base's routed
+layout with one functional change, made by a scripted stage: a 2-bit field
+`CTRL.GUARD` widens the tear guard to 1 to 4 rows after the scan row. This
+is release 1.0 of both.
+
+![Routed layout of the base revision](doc/layout.png)
+
+The ECO revision's layout is in [doc/layout_eco.png](doc/layout_eco.png).
 
 ## Targets and results
 
-Figures are from the whole sign-off run f3 (`make signoff`, which ended in
-SIGNOFF PASS; its main figures equal those recorded in
-[runs/signoff.csv](runs/signoff.csv)) on the layout of commit 1afc745, at
-the slow corner (1.08 V, 125 C) with 5% OCV unless stated. The tool versions
-are in [tools/README.rst](tools/README.rst).
+Figures are from the fresh-clone run f5 (`make signoff`, both revisions,
+commit 7cb5020), at the slow corner (1.08 V, 125 C) with 5% OCV unless
+stated; [runs/signoff.csv](runs/signoff.csv) holds the recorded figures of
+both configurations. Later commits change records, documents, pictures and
+`scripts/guard_paths.tcl`, which the finish stage lists among its inputs but
+does not run. The tool versions are in [tools/README.rst](tools/README.rst).
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock `clk` | 90 MHz (11.111 ns), setup uncertainty 0.33 ns | setup slack +1.230 ns, worst over both modes and three corners | sign-off `slack`, f3 |
-| Register clock `axi_clk` | 45 MHz, `clk` / 2, synchronous | timed with `clk`; 0.2 ns pin skew allowance added to the uncertainty | sign-off `slack`, f3 |
-| Scan shift | 25 MHz (40 ns), `shift` mode | timed as its own mode | sign-off `slack`, f3 |
-| Hold | 50 ps uncertainty, slow and fast corners | +0.053 ns (shift, fast) | sign-off `slack`, f3 |
-| Port budgets | links 4.4 ns, pixel stream and `te` 5.0 ns, AXI 11 ns, each way | met, from the mean clock arrival | sign-off `slack`, `sdc`, f3 |
-| Outline | 3:2 at 52% starting utilization, keep-out of about a tenth in the NE corner | 4,365.72 x 2,910.60 um; 52.03% of the core less the keep-out; keep-out 1,387.68 x 915.60 um, 10.00% of the die | `scripts/check_floorplan.py`, f3 |
-| Edges | link A west, link B east, pixel stream south, AXI north | as specified, 238 signal pins | `scripts/check_floorplan.py`, f3 |
-| Layers | signals Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | no signal above Metal5; TopMetal2 lines at most 5 um wide, none closer than 5 um | sign-off `routing`, `scripts/check_tm2_spacing.py`, f3 |
-| Static IR drop | 3% per rail | 0.13% on VDD, 0.14% on VSS (1.6 mV), fed at the ring's west and east edges | sign-off `ir`, f3 |
-| Throughput | `frame_cycles` at most 39,168 | 38,806 | bench `test=workload` |
-| Line latency | at most 7 cycles | 6 in the workload, 7 at most in every run | bench, every run |
-| Size | about 31,000 cells | 31,928 cells after synthesis, queue depth 3; 873,251 um2 of cells | sign-off `size`, f3 |
-| DRC and LVS | clean, no waiver | 0 DRC markers (main and extra rules), LVS clean | sign-off `drc`, `lvs`, f3 |
-| Power | (activity of the workload) | 21.6 mW at the typical corner | sign-off `power`, f3 |
+| Target | Specification | Base | ECO | Source |
+|---|---|---|---|---|
+| Core clock `clk` | 90 MHz (11.111 ns), setup uncertainty 0.33 ns | setup slack +1.205 ns | setup slack +0.924 ns | sign-off `slack`, worst over both modes and three corners |
+| Register clock `axi_clk` | 45 MHz, `clk` / 2, synchronous | timed with `clk`; 0.2 ns pin skew allowance in the uncertainty | as base | sign-off `slack` |
+| Scan shift | 25 MHz (40 ns), `shift` mode | setup +5.673 ns | setup +5.663 ns | sign-off `slack` |
+| Hold | 50 ps uncertainty, slow and fast corners | +0.036 ns | +0.037 ns | sign-off `slack`, fast corner |
+| Port budgets | links 4.4 ns, pixel stream and `te` 5.0 ns, AXI 11 ns, each way | met | met | sign-off `slack`, `sdc` |
+| Outline | 3:2 at 52% starting utilization, keep-out of about a tenth in the NE corner | 4,365.72 x 2,910.60 um (frozen); 52.04% utilization; keep-out 1,387.68 x 915.60 um, 10.00% | same outline; 52.04% utilization | `scripts/check_floorplan.py`, die-area goal |
+| Edges | link A west, link B east, pixel stream south, AXI north | as specified, 238 signal pins | pins unchanged (frozen) | `scripts/check_floorplan.py`, sign-off `frozen` |
+| Layers | signals Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | no signal above Metal5; TopMetal2 lines at most 5 um wide, 5 um apart | grid unchanged on Metal5 (own compare) and TopMetal1/2 (frozen) | sign-off `routing`, `scripts/check_tm2_spacing.py`, `scripts/check_grid_frozen.py` |
+| Static IR drop | 3% per rail | 0.14% | 0.14% | sign-off `ir`, fed at the ring's west and east edges |
+| Throughput | `frame_cycles` at most 39,168 | 38,806 | 38,806 (also at GUARD = 3) | bench `test=workload` |
+| Line latency | at most 7 cycles | 6 in the workload, 7 at most | 6, 7 at most | bench, every run |
+| Size | about 31,000 cells | 32,045 cells after synthesis; 873,909 um2 placed | 32,133 after resynthesis; 875,530 um2 placed | sign-off `size`, `placement` |
+| Change size | at most 400 cells added or moved | - | 296 added, 1 moved, 0 resized, 139 removed; 978 nets rerouted | sign-off `frozen`, goal `eco_cells` |
+| Frozen | macros, pins, clock tree and grid unchanged; new flops on existing leaves and chains | - | outline, pins, pin order, clock tree (six new flops excepted), placement (listed removals) and TopMetal1/2 unchanged | sign-off `frozen` |
+| Equivalence | ECO proved against the changed RTL | placed netlist proved in CI | routed netlist against the resynthesized netlist, and that against the patched RTL: EQUIVALENT | `make eco-equiv`, sign-off `equiv`, `rtl` |
+| DRC and LVS | clean, no waiver | 0 DRC markers, LVS clean | 0 DRC markers, LVS clean | sign-off `drc`, `lvs` |
+| Power | (activity of the workload) | 21.9 mW | 21.9 mW | sign-off `power`, typical corner |
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| [doc/spec.rst](doc/spec.rst) | specification: function, clocks and resets, floorplan and clocking, budgets |
-| [doc/interface.rst](doc/interface.rst) | ports, registers and the outcome wherever requests meet |
+| [doc/spec.rst](doc/spec.rst) | specification: function, clocks and resets, floorplan and clocking, budgets, the engineering change |
+| [doc/interface.rst](doc/interface.rst) | ports, registers and the outcome wherever requests meet, for both revisions |
 | [doc/microarchitecture.rst](doc/microarchitecture.rst) | unit interfaces and their timing |
 | [doc/bank_model.rst](doc/bank_model.rst) | the Murphi models of the bank's write ordering and what they found |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the test or run that covers each |
-| [doc/integration.rst](doc/integration.rst) | notes for chip integration |
-| [runs/README.rst](runs/README.rst) | table of runs and the records that decided the floorplan, channels, clock tree and sign-off |
+| [doc/integration.rst](doc/integration.rst) | notes for chip integration of both revisions |
+| [runs/README.rst](runs/README.rst) | table of runs and the records that decided the floorplan, channels, clock tree, the change and sign-off |
 | [tools/README.rst](tools/README.rst) | the design tools, their versions and which runs each step |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file; `dsib_pkg.sv` holds the sizes, `dsib.sv` the top level |
+| `rtl/` | SystemVerilog RTL of the base revision, one module per file; `dsib_pkg.sv` holds the sizes, `dsib.sv` the top level |
 | `tb/` | self-checking top testbench (`design.json` lists its runs) and a simulation model of the clock-gate cell |
+| `eco/` | the change: `rtl.patch`, `tb.patch` and `design.json` of the ECO revision |
 | `tests/` | unit benches, the scan shift and four-state benches, and test inputs (`tests/cases/`) |
 | `model/` | Python reference model and its tests; `model/murphi/` the protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | layout scripts by stage: setup, floorplan, power grid, placement, scan, clock tree, routing, finish; settings in `flow/config.mk` |
-| `scripts/` | the project's own layout checks and pictures |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `flow/` | layout scripts by stage: setup, floorplan, power grid, placement, scan, clock tree, routing, finish, the ECO stage and the views; settings in `flow/config.mk` |
+| `scripts/` | the ECO patch finder, the project's own layout checks and pictures |
+| `signoff/` | sign-off configurations of both revisions, the locked limits and the pending list |
 | `tools/` | everything that names the design tools (see [tools/README.rst](tools/README.rst)) |
 
 ## Building
@@ -71,8 +84,8 @@ are in [tools/README.rst](tools/README.rst).
 The project needs the installed `signoff` command, which is its sign-off,
 and the design tools listed in [tools/README.rst](tools/README.rst)
 (synthesis, place and route, simulation, equivalence), with OpenROAD,
-Verilator, KLayout, Python 3 with the klayout module, and the IHP SG13G2 kit
-in `$PDK_ROOT` (default `/opt/pdk`). `build/` may be a link to a cache
+Verilator, KLayout, z3, Python 3 with the klayout module, and the IHP SG13G2
+kit in `$PDK_ROOT` (default `/opt/pdk`). `build/` may be a link to a cache
 folder; every result is rebuilt from committed files.
 
 | Command | Result |
@@ -81,53 +94,82 @@ folder; every result is rebuilt from committed files.
 | `make synth` | synthesized netlist `build/synth/dsib.v` |
 | `make place` | floorplan, power grid, scan and placement, `build/layout/2_place.def` |
 | `make finish` | clock tree, routing, fill, `build/layout/final.def` and `final.gds` |
-| `make signoff` | the whole sign-off run on the final layout, with the project's own checks |
+| `make eco` | the change: patched sources, synthesis, the patch and the ECO stage on the base's routed database, `build/eco/layout/final.gds` |
+| `make eco-equiv` | the proof of the change's routed netlist against its patched RTL |
+| `make signoff` | both revisions to GDS, both sign-off configurations and the project's own checks |
+| `make release` | after `make signoff SIGNOFF_FLAGS=--record`, both configurations with the release bars |
+| `make views` | hand-off views of each revision (GDS, LEF, Liberty, netlists, SPEF, SDC), read back |
 | `make model` | the Murphi models of the bank (outside CI; needs the `rumur` package) |
 
-`make ci` runs `signoff run --only lock,design,bench,coverage,mutants`,
-synthesis, the flow through placement, checks of the placed design
-(unconstrained endpoints, constraints that match nothing, illegal macros,
-unconnected supplies, and the floorplan and scan targets), the equivalence
-proof of the placed netlist against the RTL and `signoff run --early` on the
-placed design. `.ci/run` installs what it needs and calls it.
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` for
+both configurations, synthesis, the flow through placement, checks of the
+placed design (unconstrained endpoints, constraints that match nothing,
+illegal macros, unconnected supplies, and the floorplan and scan targets),
+the equivalence proof of the placed netlist against the RTL and
+`signoff run --early` on the placed design. `.ci/run` installs what it needs
+and calls it; on a clean clone of commit 16348bb with an empty HOME it took
+308 s.
 
 ## Status
 
-The base revision is **signed off**: the whole run f3 of `make signoff`
-(commit 1afc745, 53 minutes) ended in SIGNOFF PASS, 30 checks passed and
-four not applicable, and the project's own checks beside it passed. The
-runs that led there are in [runs/README.rst](runs/README.rst), the last in
-[runs/signoff_first.rst](runs/signoff_first.rst).
+Release 1.0. Both revisions are **signed off**: in the fresh-clone run f5
+(commit 7cb5020, empty `build/`), `make signoff` rebuilt the base and the
+ECO revision to GDS and both sign-off configurations ended in SIGNOFF PASS,
+with the project's own checks passing; `make release` then ran both
+configurations with the release bars, which compare every figure with the
+record and allow nothing open, and both passed again
+([runs/signoff_release.rst](runs/signoff_release.rst)). The runs
+that led there are in [runs/README.rst](runs/README.rst).
 
-RTL freeze is declared at commit beecade, the last change to `rtl/`: 31,928
-cells after synthesis, `WRITE_QUEUE_DEPTH` = 3, die 4,365.72 x 2,910.60 um,
-keep-out 1,387.68 x 915.60 um in the northeast corner, and 52.03%
-utilization of the core less the keep-out at the floorplan. From here on, an
-RTL change needs a reason from a report, a review or a failing test, named in
-its commit.
+RTL freeze of the base is declared at commit beecade; the outline is frozen
+as fixed figures in `flow/config.mk` (die 4,365.72 x 2,910.60 um, keep-out
+1,387.68 x 915.60 um), with the derivation in the specification and
+[runs/rtl_freeze.rst](runs/rtl_freeze.rst). The change's RTL and testbench
+are patches in `eco/`; the base's RTL, testbench and scripts rebuild the
+base database as they are.
 
 Closed:
 
-* The full RTL, at full size, with the Murphi models of the bank's write
-  ordering run before the bank RTL (`make model`, 3.2 minutes, no error).
-* The testbench: nine runs, all passing on the RTL and on both netlists from
-  random and all-ones start states; coverage 100% of lines and branches;
-  mutants 30 of 30 and 20 of 20 in control logic.
-* The layout to GDS: floorplan, grid, scan (eight chains), clock trees,
-  routing with no overflow, fill, and the whole sign-off passing in run f3.
-* The project's own checks in `make signoff`: TopMetal2 spacing, floorplan
-  and scan targets on the final DEF, the four-state check of the RTL and the
-  scan shift through every chain of the final netlist, each seen to fail on a
-  bad input.
+* The base revision: full RTL at full size, the Murphi models, the top
+  testbench (nine runs, coverage 100%, mutants all caught), the layout to
+  GDS and the whole sign-off, first passed in f3 and from a fresh clone at
+  the frozen outline in f4 ([runs/signoff_closure.rst](runs/signoff_closure.rst)).
+* The closure review: fixed outline, clock leaves with room (clusters of 7),
+  guard-path budget (at least 1.97 ns, strips at most 56.3%), worst paths of
+  each mode, the rtl check's undecided point, the row-end bank controllers.
+* The tear-guard change: specification, reference model, a review of the
+  change and of the bank priority rule (E1 to E6), the RTL and testbench
+  patches (three new runs; coverage 100%, mutants all caught), the scripted
+  ECO stage ([runs/eco_stage.rst](runs/eco_stage.rst)), its two-step
+  equivalence proof and its own sign-off configuration with a frozen table
+  and the change-size goal.
+* Hand-off views of both revisions, built and read back
+  ([runs/views.rst](runs/views.rst)); integration notes for both.
+* CI on a clean clone with an empty HOME.
 
-Open:
+Open and known weak points:
 
-* `signoff/pending` holds `planned_cells`: the locked planned size of 62,000
-  cells is twice the specification's estimate of 31,000.
-* The functional ECO (a 2-bit tear-guard field) has not been started.
-* Known weak points: sign-off's `rtl` check rests one compare point on random
-  runs; its DRC runs without the density rules and takes the memories as
-  black boxes; the controllers of banks 0, 4, 5 and 9 sit towards the
-  spine's centre rather than along their own macros; the grant path keeps
-  about 1.1 ns of slack once the macro clock advance is taken off, not the
-  4 ns the plan assumed.
+* The sign-off's `rtl` check rests 2 of 29,006 compare points of the base
+  and 25 of 29,024 of the ECO revision on random cycles rather than a proof
+  ([runs/signoff_release.rst](runs/signoff_release.rst)); the cause of the
+  hard points is in [runs/rtl_check_point.rst](runs/rtl_check_point.rst).
+  The ECO revision's own two-step equivalence proof is complete.
+* When both resets are applied at their minimum lengths and fall in the
+  first `clk` cycle of an `axi_clk` period, the core's copies of `PRIO` and
+  `GUARD` keep the `CTRL` value from before the resets until the next frame
+  (review row E4). The interface note states it and asks the chip to hold
+  `rst_n` 6 `clk` cycles longer; no testbench run covers that phase.
+* Cases that no run covers yet: E1's case with scan reads in link B's
+  cycles, a vertical blanking below the minimum for a guard width (E2), and
+  the reset-edge coincidences of E5.
+* Extra mutant draws outside the sign-off's own draw (seeds 2 and 3) left
+  three survivors in the base RTL (`bank_arbiter` `sram_read` and `b_empty`
+  stuck, `packet_parser` `packet_full` stuck); they have no better test yet.
+* The sign-off's DRC takes the memories as black boxes and runs without the
+  density rules; density fill is left to the chip.
+* The views' slow and fast SPEF are the typical extraction with scaled
+  capacitance, the shift mode has no Liberty model, and the abstract's grid
+  connection at chip level has not been tried.
+* The change's frozen table names the base cells that the patch removes;
+  they follow the base's synthesis and must be listed again if the base is
+  ever rebuilt from other inputs (the stage writes them to `removed.txt`).
