@@ -58,6 +58,9 @@ define prove_equivalence
 	grep -h 'Verdict' $(1)/equivalence.log
 endef
 
+# The view check's one known finding: axi_clk, divided outside the block, has no path from clk
+export VIEWS_KNOWN_FINDING := *STA-1062*axi_clk*
+
 # Writes the netlist of a laid-out database for the proof
 define write_layout_netlist
 	printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(2).tcl
