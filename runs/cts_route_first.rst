@@ -47,8 +47,10 @@ tightest area was in the spine north of its centre::
 
   Metal2          523364         82406           15.75%             0 /  1 /  2
   Total          5436082        564791           10.39%             0 /  1 /  2
-  [INFO GRT-9011] Tightest area (2203.2, 1137.6) (2232.0, 1166.4) um: 92% of
-  what detailed routing can fill; 0.0% of the die is above 100%.
+
+The tightest gcell area, (2203.2, 1137.6) to (2232.0, 1166.4) um, was filled
+to 92 % of what detailed routing can take, and no part of the die was above
+100 %.
 
 Before the route stage's repair the flow's estimate had +1.09 ns of setup
 slack at the slow corner (a read of bank 8's memory into ``rd_data[5]``) and

@@ -122,7 +122,7 @@ hundreds of paths that were met. e2 timed with global-route parasitics, but
 ``repair_design`` still went after the 640 memory outputs whose capacitance
 limit no driver meets (the base lives with them, and the sign-off passes
 them), and put 56 buffers and 28 resizes into the base. Its setup repair was
-taken back as worse (RSZ-9930), and the worst path fell to +0.29 ns through the
+taken back as worse, and the worst path fell to +0.29 ns through the
 new compare's weak cells::
 
   g_bank[1].u_bank.u_guard/eco127/Y (sg13g2_nor4_1)   slew 0.552  delay 0.495
@@ -143,11 +143,11 @@ between the registers, whichever synthesis's stages it took as hints, with or
 without a named reset. The routed netlist keeps the base's bank logic, and
 the two syntheses had given different values to the queue's read past its
 third entry, which the RTL leaves open. Synthesis now fixes that value
-(``read_rtl -undefined fixed``), and the proof goes in two steps, each of
-which takes seconds::
-
-  equiv_synth: Verdict: EQUIVALENT (exit 0): ... mode replace ...
-  equiv:       Verdict: EQUIVALENT (exit 0): ... mode replace ...
+(the setting is in ``tools/synth.tcl`` and explained in
+``tools/README.rst``), and the proof goes in two steps, each of which takes
+seconds and proves the designs equivalent: the change's synthesized netlist
+against the patched RTL (``build/eco/equiv_synth``), and the routed netlist
+against that netlist (``build/eco/equiv``).
 
 With that synthesis the base's tree had no ``axi_clk`` leaf with room beside
 the register file, and the stage stopped; the tree now uses clusters of 7

@@ -197,7 +197,7 @@ banks 3 and 4 among the rest. The cause of the one point of f3 is in the
 170 registers, on top of the free value that synthesis gave the queue's read
 past its third entry. Keeping the guard as a module moved the arbiter's
 logic, which added the ``turn_b`` points. After f4, synthesis fixes the value
-of that read (``read_rtl -undefined fixed``), which the change's equivalence
+of that read (see ``tools/README.rst``), which the change's equivalence
 proof needed; the release run shows what it does to the ``rtl`` check.
 
 Bank controllers

@@ -114,12 +114,13 @@ if {$check in {func shift}} {
   }
   # The layout itself leaves two kinds of finding, and only these may stand:
   # axi_clk is divided outside the block, so its generated clock has no path
-  # from clk (STA-1062), and inputs that no cell reads end untimed.
+  # from clk (the layout tool's message is named in VIEWS_KNOWN_FINDING),
+  # and inputs that no cell reads end untimed.
   with_output_to_variable setup_report {check_setup -verbose}
   set heading ""
   set unread 0
   foreach line [split $setup_report \n] {
-    if {[string trim $line] eq "" || [string match {*STA-1062*axi_clk*} $line]} {
+    if {[string trim $line] eq "" || [string match $::env(VIEWS_KNOWN_FINDING) $line]} {
       continue
     }
     if {[regexp {^\s+(\S+)$} $line -> name] && [string match {*unconstrained endpoints*} $heading]} {
