@@ -27,9 +27,11 @@ The ECO revision's layout is in [doc/layout_eco.png](doc/layout_eco.png).
 Figures are from the fresh-clone run f5 (`make signoff`, both revisions,
 commit 7cb5020), at the slow corner (1.08 V, 125 C) with 5% OCV unless
 stated; [runs/signoff.csv](runs/signoff.csv) holds the recorded figures of
-both configurations. Later commits change records, documents, pictures and
-`scripts/guard_paths.tcl`, which the finish stage lists among its inputs but
-does not run. The tool versions are in [tools/README.rst](tools/README.rst).
+both configurations. Later commits change records, documents, pictures, two
+check scripts and a setting of the view check; a rebuild of both revisions
+at commit 59cad22 gave final DEFs identical to f5's, and GDS files that
+differ only in their time stamps. The tool versions are in
+[tools/README.rst](tools/README.rst).
 
 | Target | Specification | Base | ECO | Source |
 |---|---|---|---|---|
