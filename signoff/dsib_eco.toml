@@ -91,8 +91,8 @@ max = 400
 
 # POWER
 # The chip's supply reaches the ring at its west and east sides, so the feed points stand every 200 um
-# along the ring's TopMetal1 sides. They follow the die of the current floorplan (4365.72 x 2910.60 um)
-# and move with it until the outline is frozen.
+# along the ring's TopMetal1 sides. Their places are fixed on the frozen die of 4365.72 x 2910.60 um, whose
+# figures flow/config.mk holds.
 [power]
 mode = "func"
 sources.VDD = [

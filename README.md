@@ -137,7 +137,9 @@ Closed:
   GDS and the whole sign-off, first passed in f3 and from a fresh clone at
   the frozen outline in f4 ([runs/signoff_closure.rst](runs/signoff_closure.rst)).
 * The closure review: fixed outline, clock leaves with room (clusters of 7),
-  guard-path budget (at least 1.97 ns, strips at most 56.3%), worst paths of
+  guard-path budget (at least 1.97 ns and strips at most 56.3% in run f4 at
+  commit 4eac350; at least 1.767 ns in the base and strips at most 57.4% in
+  the ECO revision in run f5 at commit 7cb5020), worst paths of
   each mode, the rtl check's undecided point, the row-end bank controllers.
 * The tear-guard change: specification, reference model, a review of the
   change and of the bank priority rule (E1 to E6), the RTL and testbench
