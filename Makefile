@@ -304,35 +304,50 @@ export TYP_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib
 export RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
-# The slow and fast parasitics are the typical extraction with the capacitance scaled, as in the sign-off
+# The typical SPEF comes from OpenROAD's extractor, which the sign-off uses, and the slow and fast
+# SPEF are that extraction with the capacitance scaled as the sign-off scales it for the platform's rules
+OPENROAD ?= openroad
 VIEWS_CAP_SCALE_slow := 1.12
 VIEWS_CAP_SCALE_fast := 0.88
 
-# $(1) is the layout folder and $(2) the views folder. The routed database is copied first and compared
-# afterwards, so that a rerun of the flow meanwhile fails the build instead of mixing two layouts.
+# Timing models by mode, one session a corner
+VIEWS_MODEL_CORNERS_func := slow typ fast
+VIEWS_MODEL_CORNERS_shift := slow fast
+
+# $(1) is the layout folder and $(2) the views folder. The routed database and the finished DEF are copied
+# first and compared afterwards, so that a rerun of the flow meanwhile fails the build instead of mixing
+# two layouts.
 define build_views
-	test $(1)/final.gds -nt $(1)/4_route.odb || { echo "views: $(1) holds no finished layout"; exit 1; }
+	test $(1)/final.gds -nt $(1)/4_route.odb && test $(1)/final.def -nt $(1)/4_route.odb \
+	  || { echo "views: $(1) holds no finished layout"; exit 1; }
 	rm -rf $(2)
 	mkdir -p $(2)/source
 	cp $(1)/4_route.odb $(2)/source/4_route.odb
+	cp $(1)/final.def $(2)/source/final.def
 	cp $(1)/final.gds $(2)/dsib.gds
-	cmp -s $(1)/4_route.odb $(2)/source/4_route.odb && cmp -s $(1)/final.gds $(2)/dsib.gds \
-	  && test $(1)/final.gds -nt $(1)/4_route.odb || { echo "views: $(1) changed while it was copied"; exit 1; }
+	cmp -s $(1)/4_route.odb $(2)/source/4_route.odb && cmp -s $(1)/final.def $(2)/source/final.def \
+	  && cmp -s $(1)/final.gds $(2)/dsib.gds && test $(1)/final.gds -nt $(1)/4_route.odb \
+	  || { echo "views: $(1) changed while it was copied"; exit 1; }
 	VIEWS_STEP=layout VIEWS_SOURCE=$(2)/source/4_route.odb VIEWS_DIR=$(2) \
 	  $(call lay_out,flow/views.tcl,$(2)/layout.log)
+	VIEWS_STEP=parasitics VIEWS_SOURCE_DEF=$(2)/source/final.def VIEWS_DIR=$(2) \
+	  timeout 3600 $(OPENROAD) -threads 4 -no_init -no_splash -exit flow/views.tcl > $(2)/parasitics.log 2>&1 \
+	  || { tail -30 $(2)/parasitics.log; exit 1; }
 	$(foreach corner,slow fast,sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEWS_CAP_SCALE_$(corner)) PF/' \
 	  $(2)/dsib_typ.spef > $(2)/dsib_$(corner).spef &&) true
-	grep -Ev '^\s*(set_driving_cell|set_load)\s' $(SDC_FILE) > $(2)/func_model.sdc
-	! grep -E 'set_driving_cell|set_load' $(2)/func_model.sdc
-	$(foreach corner,slow typ fast,VIEWS_STEP=model VIEWS_CORNER=$(corner) VIEWS_SOURCE=$(2)/source/4_route.odb \
-	  VIEWS_DIR=$(2) $(call lay_out,flow/views.tcl,$(2)/model_$(corner).log);)
+	$(foreach mode,func shift,grep -Ev '^\s*(set_driving_cell|set_load)\s' $(dir $(SDC_FILE))$(mode).sdc \
+	  > $(2)/$(mode)_model.sdc && ! grep -E 'set_driving_cell|set_load' $(2)/$(mode)_model.sdc &&) true
+	$(foreach mode,func shift,$(foreach corner,$(VIEWS_MODEL_CORNERS_$(mode)),VIEWS_STEP=model VIEWS_MODE=$(mode) \
+	  VIEWS_CORNER=$(corner) VIEWS_SOURCE=$(2)/source/4_route.odb VIEWS_DIR=$(2) \
+	  $(call lay_out,flow/views.tcl,$(2)/model_$(mode)_$(corner).log);))
 	$(foreach mode,func shift,VIEWS_STEP=sdc VIEWS_MODE=$(mode) VIEWS_SOURCE=$(2)/source/4_route.odb \
 	  VIEWS_DIR=$(2) $(call lay_out,flow/views.tcl,$(2)/sdc_$(mode).log);)
 endef
 
 # Each view is read back by the tool that uses it at the chip level
 define check_views
-	$(PYTHON) scripts/check_views.py $(1) $(foreach corner,slow fast,--cap-scale $(corner)=$(VIEWS_CAP_SCALE_$(corner)))
+	$(PYTHON) scripts/check_views.py $(1) $(foreach corner,slow fast,--cap-scale $(corner)=$(VIEWS_CAP_SCALE_$(corner))) \
+	  $(foreach mode,func shift,$(foreach corner,$(VIEWS_MODEL_CORNERS_$(mode)),--model $(mode)=$(corner)))
 	$(foreach check,abstract func shift supplies,VIEWS_CHECK=$(check) VIEWS_DIR=$(1) \
 	  $(call lay_out,scripts/check_views.tcl,$(1)/check_$(check).log);)
 	grep -h '^Check:' $(foreach check,abstract func shift supplies,$(1)/check_$(check).log)

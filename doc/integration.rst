@@ -302,13 +302,36 @@ base revision* gives the files, their sizes and the read-back.
      - final netlist, without and with supply connections
    * - ``dsib_slow.lib``, ``dsib_typ.lib``, ``dsib_fast.lib``
      - timing models of the functional mode, one corner each
+   * - ``dsib_shift_slow.lib``, ``dsib_shift_fast.lib``
+     - timing models of the shift mode, at the slow and fast corners
    * - ``dsib_slow.spef``, ``dsib_typ.spef``, ``dsib_fast.spef``
      - parasitics of every signal net
    * - ``func.sdc``, ``shift.sdc``
      - constraints of each mode as written after the layout
 
-The base revision's views were built and read back. The ECO revision's
-layout is finished, but its views have not been built or read back yet.
+The shift models let the chip time scan shift through the block at 25 MHz
+on both clocks, with ``scan_en`` and ``test_mode`` held at 1. The chip
+checks setup against ``dsib_shift_slow.lib`` and hold against
+``dsib_shift_fast.lib``, and uses the functional models for every other
+check. In the shift models ``axi_rst_n`` reaches five AXI handshake outputs
+without a register, because test mode takes the reset pins around the
+synchronizers.
+
+Each model is written in a session with its own corner alone and from the
+mode's SDC without ``set_driving_cell`` and ``set_load``, so the chip's
+drivers and wires take their place. The read-back checks that every
+output's clock-to-output is smaller in the fast model than in the slow
+one, in both modes.
+
+The typical SPEF is extracted with the platform's rules as the sign-off
+extracts it. The slow and fast SPEF are the same extraction with every
+capacitance scaled by 1.12 and 0.88 through the SPEF's capacitance unit,
+and the typical resistance. This is the sign-off's own method, and the
+views' typical SPEF of the ECO revision equals the sign-off's below the
+header. Inputs that no cell reads have no net in the SPEF.
+
+Both revisions' views were built and read back from the layouts of run f5
+for release 1.0.1.
 
 What sign-off did not check
 ---------------------------
@@ -317,10 +340,11 @@ What sign-off did not check
   kit's own verification.
 * DRC ran without the density rules. The block is filled, but the density
   must be checked at the chip level with the block in place.
-* The slow and fast SPEF files of the views are the typical extraction
-  with every capacitance scaled by 1.12 and 0.88, and the typical
-  resistance. No corner has an extraction of its own.
-* Only the functional mode has timing models. The shift mode has its SDC
-  only.
+* The slow and fast SPEF files of the views, like the sign-off's own
+  parasitics, are the typical extraction with every capacitance scaled by
+  1.12 and 0.88, and the typical resistance. No corner has an extraction
+  of its own.
+* The shift mode has timing models at the slow and fast corners only, and
+  capture in test mode has none.
 * The abstract blocks every layer over the whole die, and whether the
   chip's grid can join the ring at the feed points has not been tried.

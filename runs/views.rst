@@ -13,9 +13,9 @@ Views
 -----
 
 Each revision's views go to ``build/views/<revision>/``. The routed database
-is copied into ``source/`` first and compared with its original after the
-GDS is copied, so a rerun of the flow in the meantime fails the build
-instead of mixing two layouts.
+and the finished DEF are copied into ``source/`` first and compared with
+their originals after the GDS is copied, so a rerun of the flow in the
+meantime fails the build instead of mixing two layouts.
 
 .. list-table::
    :header-rows: 1
@@ -36,19 +36,24 @@ instead of mixing two layouts.
    * - ``dsib_slow.lib``, ``dsib_typ.lib``, ``dsib_fast.lib``
      - timing model of the functional mode, one corner each
      - 680 kB, 687 kB, 689 kB
+   * - ``dsib_shift_slow.lib``, ``dsib_shift_fast.lib``
+     - timing model of the shift mode, one corner each (from release
+       1.0.1)
+     - 687 kB, 699 kB
    * - ``dsib_slow.spef``, ``dsib_typ.spef``, ``dsib_fast.spef``
      - parasitics of every signal net
-     - 75.8 MB each
+     - 75.8 MB each, 54.2 MB each from release 1.0.1
    * - ``func.sdc``, ``shift.sdc``
      - constraints of each mode as written after the layout
      - 108 kB each
 
 The timing models are written in one session per corner, with the corner's
 SPEF read and from ``func_model.sdc``, which is ``constraints/func.sdc``
-without its ``set_driving_cell`` and ``set_load`` lines. We tried the
-fast model once with the slow corner loaded as well. Its clock-to-output was
-unchanged, but its minimum period on ``clk`` became the slow corner's
-9.884 ns instead of 4.003 ns.
+without its ``set_driving_cell`` and ``set_load`` lines. The shift models
+are made the same way from ``shift_model.sdc`` at the slow and fast corners.
+We tried the fast model once with the slow corner loaded as well. Its
+clock-to-output was unchanged, but its minimum period on ``clk`` became the
+slow corner's 9.884 ns instead of 4.003 ns.
 
 The mode SDCs are read on the extracted layout with all three corners
 loaded and written back with ``write_sdc``. Every port delay then names a
@@ -58,32 +63,66 @@ the sign-off's helper, so they can be read anywhere.
 Parasitics
 ----------
 
-The platform has one set of extraction rules (``rcx_patterns.rules``). The
-typical SPEF is extracted with them. The slow and fast files are the same
-SPEF with a capacitance unit of 1.12 and 0.88 pF, which is how the sign-off's
-parasitics of the same layout differ from its typical one.
+The platform has one set of extraction rules (``rcx_patterns.rules``), which
+is nominal. The sign-off extracts the typical corner with them, using
+OpenROAD's extractor on the finished DEF read with the platform's LEFs, and
+makes its slow and fast parasitics from that one extraction by setting the
+SPEF's capacitance unit to 1.12 and 0.88 pF. Resistance is not scaled. The
+views now do exactly this (release 1.0.1). ``dsib_typ.spef`` comes from
+OpenROAD's extractor on a copy of ``final.def``, and ``dsib_slow.spef`` and
+``dsib_fast.spef`` are that file with ``*C_UNIT 1.12 PF`` and
+``*C_UNIT 0.88 PF``.
 
-The first extraction gave a summed wire resistance of less than a third of
-the sign-off's. The routing script's ``set_layer_rc`` had left the
-estimate's via resistance in the database (2 ohm a Via1 cut against 20 ohm
-in the technology LEF). ``flow/views.tcl`` now sets every cut layer back to
-the LEF's value before extraction.
+Up to release 1.0 the typical SPEF came from the layout tool's own extractor
+on the routed database, with the same rules and scale factors. On the same
+layout that extractor gave 2.1% more wire capacitance than the sign-off's
+method, so the factors matched but the extraction under them did not.
+
+The first extraction of release 1.0 also gave a summed wire resistance of
+less than a third of the sign-off's. The routing script's ``set_layer_rc``
+had left the estimate's via resistance in the database (2 ohm a Via1 cut
+against 20 ohm in the technology LEF), and ``flow/views.tcl`` set every cut
+layer back to the LEF's value. A DEF read with the LEFs has the LEF's
+values from the start, which the parasitics log lists.
 
 .. list-table::
    :header-rows: 1
 
    * - Typical parasitics
+     - Layout
      - Summed resistance (ohm)
      - Summed net capacitance (pF)
-   * - Extraction with the database's via resistance
+   * - Views' extraction with the database's via resistance
+     - release 1.0 base
      - 2.44e6
      - 596.6
-   * - Extraction with the LEF's via resistance (``dsib_typ.spef``)
+   * - Views' extraction with the LEF's via resistance
+     - release 1.0 base
      - 8.90e6
      - 596.6
    * - The sign-off's own extraction
+     - release 1.0 base
      - 8.93e6
      - 583.9
+   * - Views' extraction with the LEF's via resistance
+     - f5 base
+     - 8.88e6
+     - 599.7
+   * - Sign-off's method (``dsib_typ.spef`` of 1.0.1)
+     - f5 base
+     - 8.91e6
+     - 587.3
+
+The 1.0.1 SPEF of the ECO revision is identical, below its header, to the
+typical SPEF that a partial sign-off run extracted from the same ECO
+layout (the same final DEF, SHA-256 ``a7aba454``). Both sum to 594.2 pF.
+The sign-off writes ``*DIVIDER |`` because some names hold a slash (the
+kept guard compares, ``u_guard/_002_``). The layout tool reads the views'
+``*DIVIDER /`` with every driven net annotated, so the views keep it.
+
+The extraction writes no net for an input that no cell reads, so the
+read-back now accepts an unannotated driver on exactly those inputs (38 in
+the base, 36 in the ECO revision) and fails on any other.
 
 Read-back
 ---------
@@ -238,18 +277,131 @@ The change reads ``axi_wdata[5:4]``, so two fewer inputs are unread. These
 slacks come from the views' scaled typical extraction and are not the
 sign-off's figures.
 
+Shift-mode models, release 1.0.1
+--------------------------------
+
+The 1.0.1 run of ``make views`` built and read back the views of both
+revisions from the layouts of the main checkout, passed in as
+``VIEWS_LAYOUT_base`` and ``VIEWS_LAYOUT_eco``. Their final DEFs have the
+same SHA-256 as those of run f5. It took 74 s of wall time for both
+revisions, and every check passed. New in this run are the two shift-mode
+models of each revision and the sign-off's extraction method. The read-back
+lines of the base revision::
+
+  Check: dsib_shift_slow.lib library dsib_shift_slow at 1.08 V, 238 pins, 10 combinational, 117 hold_rising, ...
+  Check: dsib_shift_fast.lib library dsib_shift_fast at 1.32 V, 238 pins, 10 combinational, 117 hold_rising, ...
+  Check: func clock-to-output at fast under slow on 77 of 77 outputs, worst 2.953 ns against 7.050 ns
+  Check: shift clock-to-output at fast under slow on 77 of 77 outputs, worst 2.953 ns against 7.050 ns
+  Check: dsib_shift_slow.lib cell dsib, 238 pins
+  Check: parasitics on every driven net, none on 38 inputs that no cell reads
+
+The shift models have 117 setup and hold arcs (119 in the ECO revision),
+154 clock-to-output arcs and 10 combinational arcs. The latter run from
+``axi_rst_n`` to ``axi_awready``, ``axi_wready``, ``axi_bvalid``,
+``axi_arready`` and ``axi_rvalid``, two each, because test mode takes the
+reset pins around the synchronizers. ``scan_en`` and ``test_mode`` are held
+by case analysis and have no arc, so 42 pins of the base and 40 of the ECO
+revision have none.
+
+The read-back now compares the worst clock-to-output of every output
+between the fast and slow models of each mode, and fails unless every one
+is smaller at the fast corner. The figures are the largest table entries
+(ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Base clock-to-output
+     - Base minimum period
+     - ECO clock-to-output
+     - ECO minimum period
+   * - func, slow
+     - 7.050
+     - 9.907
+     - 7.068
+     - 10.187
+   * - func, typical
+     - 4.433
+     - 6.007
+     - 4.434
+     - 6.197
+   * - func, fast
+     - 2.953
+     - 3.885
+     - 2.953
+     - 4.035
+   * - shift, slow
+     - 7.050
+     - 9.907
+     - 7.068
+     - 10.187
+   * - shift, fast
+     - 2.953
+     - 3.885
+     - 2.953
+     - 4.035
+
+The worst output and the minimum period do not change with the mode, and
+only the shift clocks' 40 ns period is longer. On the same base layout, the
+functional models made with the extraction of release 1.0 gave a
+clock-to-output of 6.989, 4.440 and 2.955 ns.
+
+The worst slacks of the read-back sessions, against run f5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - Base, views' extraction
+     - Base, sign-off's method
+     - Base, f5
+     - ECO, sign-off's method
+     - ECO, f5
+   * - func setup, slow
+     - +1.204
+     - +1.204
+     - +1.205
+     - +0.924
+     - +0.924
+   * - hold, fast (worse mode)
+     - +0.025
+     - +0.030
+     - +0.036
+     - +0.031
+     - +0.037
+   * - shift setup, slow
+     - +5.440
+     - +5.446
+     - +5.673
+     - +5.423
+     - +5.663
+
+The shift-mode setup gap of 0.23 to 0.24 ns remains with parasitics equal
+to the sign-off's, so its cause lies in the two timers and not in the
+extraction. We have still not found it.
+
+Each new check was seen to fail once on a damaged copy of the base views:
+
+- a shift fast model written with the slow corner loaded as well (its
+  clock-to-output was right, but its minimum period was the slow 9.907 ns);
+- the slow shift model copied in as the fast one, with its library name and
+  voltage changed (clock-to-output not under the slow one's on all 77
+  outputs).
+
 Not done
 --------
 
-- Only the functional mode has timing models. The shift mode has its SDC
-  but no Liberty.
 - The slow and fast SPEF files scale every capacitance, couplings included,
-  and keep the typical resistance. No corner has an extraction of its own.
+  and keep the typical resistance, as the sign-off's do. No corner has an
+  extraction of its own.
+- The shift models cover the slow and fast corners only. Capture in test
+  mode has no model of its own.
 - The GDS check compares the extent and the pin labels only. DRC and LVS of
   the GDS are left to the sign-off.
 - The abstract blocks every layer over the whole die, TopMetal1 and
   TopMetal2 included, and gives VDD and VSS only as the west and east sides
   of the TopMetal1 ring. Whether the chip's grid can join the block there
   has not been tried.
-- The Liberty, netlist, SPEF and SDC files are read back by the same layout
-  tool that wrote them. No second timer has read them.
+- The Liberty, netlist and SDC files are read back by the same layout tool
+  that wrote them. No second timer has read them.

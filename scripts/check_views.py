@@ -3,6 +3,7 @@ import argparse
 import re
 import sys
 from pathlib import Path
+from typing import NamedTuple
 
 import klayout.db as db
 
@@ -11,6 +12,15 @@ SUPPLIES = {"VDD", "VSS"}
 TOP = "dsib"
 
 failures = []
+
+
+class Model(NamedTuple):
+    library: str
+    voltage: float
+    pins: dict
+    arcs: dict
+    clock_to_output: dict  # worst table entry of each output, in ns
+    period: float
 
 
 def fail(text):
@@ -54,13 +64,14 @@ def read_verilog(path):
 
 def read_liberty(path):
     text = path.read_text()
+    library = re.search(r'^\s*library\s*\(\s*"?(\w+)"?\s*\)', text, re.M)
     voltage = re.search(r"^\s*nom_voltage\s*:\s*([0-9.]+)\s*;", text, re.M)
     cell = re.search(rf'^\s*cell\s*\(\s*"?{TOP}"?\s*\)', text, re.M)
-    if not voltage or not cell:
-        raise ValueError(f"{path} has no nom_voltage or no cell {TOP}")
+    if not library or not voltage or not cell:
+        raise ValueError(f"{path} has no library name, no nom_voltage or no cell {TOP}")
     pins = {}
     arcs = {}
-    clock_to_output = 0.0
+    clock_to_output = {}
     period = 0.0
     for chunk in re.split(r'\n\s*pin\s*\(\s*"', text[cell.end():])[1:]:
         name = chunk.split('"', 1)[0]
@@ -76,8 +87,8 @@ def read_liberty(path):
             if kind == "rising_edge":
                 for values in re.findall(r"cell_(?:rise|fall)\s*\(\s*\w+\s*\)\s*\{\s*values\s*\(([^)]*)\)", group):
                     numbers = [float(number) for number in re.findall(r"-?[0-9.]+(?:e-?\d+)?", values)]
-                    clock_to_output = max(clock_to_output, *numbers)
-    return float(voltage.group(1)), pins, arcs, clock_to_output, period
+                    clock_to_output[name] = max(clock_to_output.get(name, 0.0), *numbers)
+    return Model(library.group(1), float(voltage.group(1)), pins, arcs, clock_to_output, period)
 
 
 def spef_cap_unit(path):
@@ -94,12 +105,23 @@ def main():
     parser.add_argument("views", type=Path, help="folder of the views")
     parser.add_argument("--cap-scale", action="append", default=[], metavar="CORNER=FACTOR",
                         help="capacitance unit of a corner's SPEF against the typical one")
+    parser.add_argument("--model", action="append", default=[], metavar="MODE=CORNER",
+                        help="a timing model to read; its corners go from slow to fast")
     arguments = parser.parse_args()
     views = arguments.views
     scales = {"typ": 1.0}
     for entry in arguments.cap_scale:
         corner, factor = entry.split("=")
         scales[corner] = float(factor)
+    model_corners = {}
+    for entry in arguments.model:
+        mode, corner = entry.split("=")
+        if corner not in CORNER_VOLTAGES:
+            parser.error(f"--model {entry}: {corner} is none of {', '.join(CORNER_VOLTAGES)}")
+        model_corners.setdefault(mode, []).append(corner)
+    for mode, corners in model_corners.items():
+        if len(corners) < 2:
+            parser.error(f"the {mode} models need a slow and a fast corner at least")
 
     # LEF
     (width, height), lef_pins = read_lef(views / f"{TOP}.lef")
@@ -158,28 +180,43 @@ def main():
     # TIMING MODELS
     # A model written with other corners loaded took the slow corner's minimum
     # period, so delays and periods must fall from slow to fast.
-    models = {}
-    for corner, voltage in CORNER_VOLTAGES.items():
-        models[corner] = read_liberty(views / f"{TOP}_{corner}.lib")
-        nominal, pins, arcs, clock_to_output, period = models[corner]
-        untimed = sorted(name for name, count in pins.items() if count == 0)
-        report(f"{TOP}_{corner}.lib at {nominal} V, {len(pins)} pins, "
-               f"{', '.join(f'{count} {kind}' for kind, count in sorted(arcs.items()))}, "
-               f"clock-to-output up to {clock_to_output:.3f} ns, minimum period {period:.3f} ns, "
-               f"{len(untimed)} pins without arcs")
-        if nominal != voltage:
-            fail(f"{TOP}_{corner}.lib is at {nominal} V, not {voltage} V")
-        if set(pins) != signal_pins:
-            fail(f"pins of {TOP}_{corner}.lib and the LEF differ: {sorted(set(pins) ^ signal_pins)[:10]}")
-        for kind in ("setup_rising", "hold_rising", "rising_edge"):
-            if arcs.get(kind, 0) == 0:
-                fail(f"{TOP}_{corner}.lib has no {kind} arc")
-    if len({tuple(sorted(model[2].items())) for model in models.values()}) != 1:
-        fail("the corners' models hold different arcs")
-    for index, figure in ((3, "clock-to-output"), (4, "minimum period")):
-        values = [models[corner][index] for corner in CORNER_VOLTAGES]
-        if not values[0] > values[1] > values[2]:
-            fail(f"{figure} does not fall from slow to fast: {values}")
+    for mode, corners in model_corners.items():
+        models = {}
+        for corner in corners:
+            name = f"{TOP}_{corner}" if mode == "func" else f"{TOP}_{mode}_{corner}"
+            model = models[corner] = read_liberty(views / f"{name}.lib")
+            untimed = sorted(pin for pin, count in model.pins.items() if count == 0)
+            report(f"{name}.lib library {model.library} at {model.voltage} V, {len(model.pins)} pins, "
+                   f"{', '.join(f'{count} {kind}' for kind, count in sorted(model.arcs.items()))}, "
+                   f"clock-to-output up to {max(model.clock_to_output.values(), default=0.0):.3f} ns, "
+                   f"minimum period {model.period:.3f} ns, {len(untimed)} pins without arcs")
+            if model.library != name:
+                fail(f"{name}.lib holds the library {model.library}")
+            if model.voltage != CORNER_VOLTAGES[corner]:
+                fail(f"{name}.lib is at {model.voltage} V, not {CORNER_VOLTAGES[corner]} V")
+            if set(model.pins) != signal_pins:
+                fail(f"pins of {name}.lib and the LEF differ: {sorted(set(model.pins) ^ signal_pins)[:10]}")
+            for kind in ("setup_rising", "hold_rising", "rising_edge"):
+                if model.arcs.get(kind, 0) == 0:
+                    fail(f"{name}.lib has no {kind} arc")
+        if len({tuple(sorted(model.arcs.items())) for model in models.values()}) != 1:
+            fail(f"the {mode} models hold different arcs")
+        ordered = [corner for corner in CORNER_VOLTAGES if corner in models]
+        for figure, values in (("clock-to-output", [max(models[corner].clock_to_output.values(), default=0.0)
+                                                     for corner in ordered]),
+                               ("minimum period", [models[corner].period for corner in ordered])):
+            if any(slower <= faster for slower, faster in zip(values, values[1:])):
+                fail(f"{mode} {figure} does not fall from {ordered[0]} to {ordered[-1]}: {values}")
+
+        # Clock-to-output of every output, fast against slow
+        slow, fast = models[ordered[0]].clock_to_output, models[ordered[-1]].clock_to_output
+        outputs = sorted(set(slow) | set(fast))
+        faster = [pin for pin in outputs if 0.0 < fast.get(pin, 0.0) < slow.get(pin, 0.0)]
+        report(f"{mode} clock-to-output at {ordered[-1]} under {ordered[0]} on {len(faster)} of {len(outputs)} outputs, "
+               f"worst {max(fast.values(), default=0.0):.3f} ns against {max(slow.values(), default=0.0):.3f} ns")
+        if not outputs or len(faster) != len(outputs):
+            fail(f"{mode} clock-to-output at {ordered[-1]} is not under {ordered[0]} on "
+                 f"{sorted(set(outputs) - set(faster))[:10]}")
 
     # PARASITICS
     typical_size = (views / f"{TOP}_typ.spef").stat().st_size

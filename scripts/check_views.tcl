@@ -26,8 +26,8 @@ if {$check eq "abstract"} {
 }
 
 # ABSTRACT AGAINST THE TIMING MODELS
-# Every signal pin of the LEF must be a pin of each corner's model, with
-# the same direction, and the model may have no other pin.
+# Every signal pin of the LEF must be a pin of every mode's and corner's
+# model, with the same direction, and the model may have no other pin.
 if {$check eq "abstract"} {
   set master [[ord::get_db] findMaster dsib]
   if {$master eq "NULL" || ![$master isBlock]} {
@@ -42,11 +42,11 @@ if {$check eq "abstract"} {
   utl::report "Check: LEF block dsib [expr {[$master getWidth] / 1000.0}] x [expr {[$master getHeight] / 1000.0}] um,\
     [dict size $lef_pins] signal pins"
 
-  foreach corner $corners {
-    read_liberty $views/dsib_$corner.lib
-    set cell [get_lib_cells -quiet dsib_$corner/dsib]
+  foreach model {dsib_slow dsib_typ dsib_fast dsib_shift_slow dsib_shift_fast} {
+    read_liberty $views/$model.lib
+    set cell [get_lib_cells -quiet $model/dsib]
     if {$cell eq ""} {
-      fail "dsib_$corner.lib has no cell dsib"
+      fail "$model.lib has no cell dsib"
       continue
     }
     set lib_pins {}
@@ -55,17 +55,17 @@ if {$check eq "abstract"} {
     }
     foreach name [dict keys $lef_pins] {
       if {![dict exists $lib_pins $name]} {
-        fail "pin $name of the LEF is not in dsib_$corner.lib"
+        fail "pin $name of the LEF is not in $model.lib"
       } elseif {[dict get $lib_pins $name] ne [dict get $lef_pins $name]} {
-        fail "pin $name is [dict get $lef_pins $name] in the LEF and [dict get $lib_pins $name] in dsib_$corner.lib"
+        fail "pin $name is [dict get $lef_pins $name] in the LEF and [dict get $lib_pins $name] in $model.lib"
       }
     }
     foreach name [dict keys $lib_pins] {
       if {![dict exists $lef_pins $name]} {
-        fail "pin $name of dsib_$corner.lib is not in the LEF"
+        fail "pin $name of $model.lib is not in the LEF"
       }
     }
-    utl::report "Check: dsib_$corner.lib cell dsib, [dict size $lib_pins] pins"
+    utl::report "Check: $model.lib cell dsib, [dict size $lib_pins] pins"
   }
 }
 
@@ -79,12 +79,26 @@ if {$check in {func shift}} {
   foreach corner $corners {
     read_spef -corner $corner $views/dsib_$corner.spef
   }
-  with_output_to_variable annotation {report_parasitic_annotation}
-  utl::report [string trim $annotation]
-  if {![regexp {Found 0 unannotated drivers} $annotation]
-      || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
-    fail "some nets have no parasitics"
+  # The extraction writes no net for an input that no cell reads, so only
+  # such inputs may stand without parasitics.
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set unwired 0
+  foreach line [split $annotation \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    set port [get_ports -quiet $name]
+    if {$port eq "" || [get_property $port direction] ne "input"
+        || [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] > 0} {
+      fail "$name drives a net without parasitics"
+    }
+    incr unwired
   }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated != $unwired
+      || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+    fail "some nets have no parasitics or only some"
+  }
+  utl::report "Check: parasitics on every driven net, none on $unwired inputs that no cell reads"
 
   # The corners' SPEF files differ from the typical one in their capacitance
   # unit alone, so every wired net must load its driver less from slow to fast.
