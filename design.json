@@ -72,7 +72,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=scan_guard",
-      "+test=counter_clear"
+      "+test=counter_clear",
+      "+test=review"
     ]
   },
   "spec": "doc/spec.rst",

@@ -298,9 +298,11 @@ and the documents now state that behaviour.
        cycle after the write-back and the scan read (cycle 4 of the case).
        The rule is stated exactly in the specification (*Bank controller*)
        and the interface note (*Where requests meet*).
-     - ``bank_ctrl_tb`` case ``merge turn``, the pipeline model's waiting
-       bound of 5 cycles. The case with scan reads in link B's cycles is
-       not a unit case yet (specification, *Verification*).
+     - ``bank_ctrl_tb`` cases ``merge turn`` and ``merge turn under scan``
+       (link A merges one word back to back while scan reads come every
+       other cycle at both phases, and link B's whole write of that word
+       waits at most 3 cycles against the bound of 5), the pipeline
+       model's waiting bound of 5 cycles
    * - E2
      - Writers that start on ``te`` must finish rows 0 to GUARD + 1 before
        row 0 is requested. With ``te`` high for 674 cycles, GUARD 3 holds
@@ -315,7 +317,11 @@ and the documents now state that behaviour.
        of packet overhead fall after row 79. The interface and integration
        notes state the condition on the panel.
      - ``test=workload +guard=3`` (3,200 cycles of blanking before row 0,
-       ``frame_cycles`` 38,806). No run has a blanking below the minimum.
+       ``frame_cycles`` 38,806), ``test=review`` (``te`` high 80 cycles
+       below the minimum and at it, GUARD 0, and GUARD 3 in the ECO
+       revision, where these cases follow ``test=guard_config``: below it rows 0 to GUARD are new, row GUARD + 1 is new
+       to column 183 and old after it, and the rows below stay old while
+       link A follows the scan; at the minimum every row is new)
    * - E3
      - The bound of 39,168 cycles and the measured 38,806 lie above the
        requirements' 38,400, and the specification did not say that it
@@ -359,8 +365,10 @@ and the documents now state that behaviour.
        end", because a core reset ends the frame.
      - ``test=guard_config`` (a write at the row 0 edge, a write and a
        register reset during a core reset), ``test=guard_rows`` (a write
-       one edge before). A write at the core reset's last edge and a
-       register reset at the row 0 edge are not covered.
+       one edge before), ``test=review`` (a write at the core reset's
+       last edge and one ``axi_clk`` edge before it, the register reset
+       at the row 0 edge and four ``axi_clk`` edges before it, ``PRIO``
+       in both revisions and ``GUARD`` in the ECO revision)
    * - E6
      - GUARD 3 is taken at row 0 and cancels link A's merge write-back in
        bank 2. If a cancelled merge still counted as in flight, link B's
@@ -370,6 +378,7 @@ and the documents now state that behaviour.
        cycle whether the write-back was granted or cancelled, so link B's
        merge read can be granted in the next cycle. Stated in the
        specification (*Bank controller*) and the interface note.
-     - ``bank_ctrl_tb`` cases ``widened guard cancel`` and ``write-back
-       cancel``. No case checks the other link's merge in the cycle after
-       a cancel.
+     - ``bank_ctrl_tb`` cases ``widened guard cancel``, ``write-back
+       cancel``, ``merge after cancel`` and, in the ECO revision, ``merge
+       after widened cancel`` (each link's merge read granted in the cycle
+       after the other link's cancelled write-back)

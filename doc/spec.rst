@@ -958,11 +958,13 @@ also checks these:
 * ``pix_valid``, ``te`` and the AXI outputs never unknown once the reset
   has acted.
 
-The runs are the plusargs of the design description. The nine runs of the
+The runs are the plusargs of the design description. The ten runs of the
 base revision pass on the current RTL at a queue depth of 3. The ECO
-revision's design description lists the same nine and three of its own,
+revision's design description lists nine of them and three of its own,
 which run on the patched copy, and all twelve pass there (rows marked ECO
-revision):
+revision). The sign-off takes at most twelve runs, so the cases of
+``test=review`` run at the end of the ECO revision's ``test=guard_config``
+instead of a run of their own:
 
 .. list-table::
    :header-rows: 1
@@ -1034,6 +1036,19 @@ revision):
        cycle around it, once each event's latency has been found from
        reads.
      - pass
+   * - ``test=review``
+     - A ``CTRL`` write at the core reset's last edge, left for the next
+       row 0 request, and one ``axi_clk`` edge earlier, taken by the
+       reset. The register reset at the edge that takes the row 0
+       request, which leaves the copies from before it for the frame, and
+       four ``axi_clk`` edges earlier. Then link A writes rows 0 to
+       GUARD + 5 from the rising edge of ``te``, with ``te`` high 80
+       cycles below the minimum of *Throughput* and then at it, at GUARD 0
+       (and GUARD 3 in the ECO revision), and each scanned row is compared
+       with the old and new images.
+     - pass, ``te`` high at the minimum (343 and 823 cycles, h = 3) gives
+       every new row, 80 cycles below it row GUARD + 1 is new to column
+       183
    * - ``test=workload +guard=3`` (ECO revision)
      - The workload with ``CTRL`` = 0x30 from the power-up, so the whole
        frame runs at GUARD 3. It also fails above 39,168 cycles and checks
@@ -1103,7 +1118,12 @@ patched copy:
        partial merges, both links on one word, scan reads during traffic,
        the link B drop, the tear guard, the last row, a scan read behind a
        write-back, reset in traffic, and one case for each counterexample
-       of the bank models.
+       of the bank models. Case ``merge turn under scan``: link A merges
+       one word back to back while scan reads come every other cycle at
+       both phases, and link B's whole write of that word waits at most 5
+       cycles (3 measured). Case ``merge after cancel`` (banks 0 and 1):
+       each link's merge read is granted in the cycle after the other
+       link's write-back is cancelled by the row 0 line request.
    * - ``bank_ctrl_tb`` (ECO revision)
      - Every access checked against the guard of the current ``guard``
        input. Case ``guard width``: for each width, a whole and a partial
@@ -1111,7 +1131,9 @@ patched copy:
        the write held from GUARD + 1 rows, the merge read from GUARD + 2.
        Case ``widened guard cancel`` (banks 0 to 4): a merge read granted
        in blanking whose write-back falls due after the row 0 line request
-       at GUARD 3 is cancelled and merged again.
+       at GUARD 3 is cancelled and merged again. Case ``merge after widened
+       cancel`` (banks 0 to 4): the same cancel at GUARD 3, with the other
+       link's merge read granted in the next cycle.
    * - ``scan_out_tb`` (ECO revision)
      - The copy ``guard`` against ``cfg_guard`` changed at random: loaded
        while in reset and at each row 0 line request, held through every
@@ -1144,10 +1166,8 @@ Not yet covered:
   testbench expects the defaults after both resets, ``test=resets`` runs
   both phases with ``CTRL`` at its default, and ``test=guard_config`` runs
   only the phase that gives the defaults.
-* A vertical blanking shorter than the minimum of *Throughput*, at any
-  GUARD value.
-* The turn of the two queue heads with scan reads falling on the cycles
-  in which link B is preferred while link A merges one word back to back.
-  ``merge turn`` of ``bank_ctrl_tb`` covers the turn in blanking only.
+* A vertical blanking short of the minimum by less than about three
+  words of a row. ``test=review`` runs one 80 cycles short, where more
+  words of row GUARD + 1 are held than its bank's queue takes.
 * The workload's activity has not been used for power yet. The IR drop
   figures so far assume an activity of 0.2.

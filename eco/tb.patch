@@ -1,7 +1,7 @@
 diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
 --- a/tb/dsib_tb.sv
 +++ b/tb/dsib_tb.sv
-@@ -256,7 +256,12 @@
+@@ -262,7 +262,12 @@
    int bl_start[$];                        // vertical blanking, no row guarded
    int bl_end[$];
    int ctrl_model;
@@ -14,7 +14,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
    int ctrl_write_edge;
  
    function automatic int last_le(input int q[$], input int t);
-@@ -428,10 +433,10 @@
+@@ -434,10 +439,10 @@
    int          latency_count[8];
    bit          pn_spurious_sent;
    int          pn_after_reset;
@@ -28,7 +28,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
    int          st_change_edge;            // last edge at which TE, BLANK or the scan row moved
    logic [9:0]  st_last;
    logic        line_req_r;
-@@ -444,19 +449,22 @@
+@@ -450,19 +455,22 @@
    int          h_seq  [PIXELS][NH];
    bit          h_link [PIXELS][NH];
    bit          h_lost [PIXELS][NH];
@@ -53,7 +53,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
    int          r_g1    [NH];
    int          r_status[NH];
    int          r_sp    [NH];
-@@ -483,6 +491,7 @@
+@@ -489,6 +497,7 @@
      while (n < h_count[p] && h_time[p][n] <= T && h_time[p][n] < guard_from)
        n++;
      for (int i = 0; i < n; i++) begin
@@ -61,7 +61,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
        r_sp[i] = sure_point(h_time[p][i]);
        lt = h_lost[p][i] ? h_time[p][i] : lost_at(h_time[p][i], r_sp[i]);
        r_lost[i] = lt != NEVER && lt <= T;
-@@ -499,14 +508,14 @@
+@@ -505,14 +514,14 @@
          if (r_g1[i] < T)
            h_cache[p][i] = byte'(r_status[i] + 1);
        end
@@ -78,7 +78,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
        for (int j = 0; j < n && r_cand[i]; j++) begin
          if (j == i || !r_writes[j])
            continue;
-@@ -542,6 +551,7 @@
+@@ -548,6 +557,7 @@
        h_seq  [p][keep_n] = h_seq  [p][i];
        h_link [p][keep_n] = h_link [p][i];
        h_lost [p][keep_n] = h_lost [p][i];
@@ -86,7 +86,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
        h_cache[p][keep_n] = h_cache[p][i];
        keep_n++;
      end
-@@ -549,7 +559,7 @@
+@@ -555,7 +565,7 @@
    endfunction
  
    function automatic void record_pixel(input int link, input int c, input int r, input logic [15:0] v,
@@ -95,7 +95,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      int p;
      int k;
      p = r * COLS + c;
-@@ -563,6 +573,7 @@
+@@ -569,6 +579,7 @@
          h_seq  [p][i - 1] = h_seq  [p][i];
          h_link [p][i - 1] = h_link [p][i];
          h_lost [p][i - 1] = h_lost [p][i];
@@ -103,7 +103,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
          h_cache[p][i - 1] = h_cache[p][i];
        end
        h_count[p] = NH - 1;
-@@ -575,6 +586,7 @@
+@@ -581,6 +592,7 @@
      h_seq  [p][k] = link_seq[link];
      h_link [p][k] = link[0];
      h_lost [p][k] = lost;
@@ -111,7 +111,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      h_cache[p][k] = 0;
      h_count[p] = k + 1;
      link_seq[link]++;
-@@ -615,6 +627,7 @@
+@@ -621,6 +633,7 @@
      int k;
      rows_checked++;
      guard_from = pn_guard_from;
@@ -119,7 +119,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      k = last_le(reset_falls, T);
      last_fall = (k < 0) ? -1 : reset_falls[k];
      for (int L = 0; L < 2; L++) begin
-@@ -723,6 +736,7 @@
+@@ -729,6 +742,7 @@
          fail($sformatf("row %0d (line request at edge %0d) mixes writes of link %s: column %0d shows a later write landed, column %0d shows an earlier one had not",
                         r, T, L ? "B" : "A", lo_col[L], hi_col[L]));
      guard_from = NEVER;
@@ -127,7 +127,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
    endfunction
  
    // LINK PARSER MODEL
-@@ -820,7 +834,8 @@
+@@ -826,7 +840,8 @@
        ap_time.push_back(t);
      if (first_pixel_edge[L] == NEVER)
        first_pixel_edge[L] = t;
@@ -137,7 +137,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      walk_c[L]++;
      if (walk_c[L] > win_ec[L]) begin
        walk_c[L] = win_sc[L];
-@@ -1049,18 +1064,29 @@
+@@ -1055,18 +1070,29 @@
    assign pix_line_req = line_req_r;
    assign pix_ready = pix_ready_r;
  
@@ -170,7 +170,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
    endfunction
  
    always @(posedge clk) begin
-@@ -1081,7 +1107,8 @@
+@@ -1087,7 +1113,8 @@
        pix_ready_r <= 1'b1;
        pn_after_reset = e;
        pn_requests = 0;
@@ -180,7 +180,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      end
      else begin
        // tearing effect, as expected for this edge
-@@ -1099,10 +1126,6 @@
+@@ -1105,10 +1132,6 @@
          pn_next_row = (pn_next_row + 1) % ROWS;
          pn_stall_left = pn_start_stall;
          pn_spurious_sent = 1'b0;
@@ -191,7 +191,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
          line_request(pn_row, e);
          pn_requests++;
          if (pn_row == 0)
-@@ -1222,14 +1245,22 @@
+@@ -1228,14 +1251,22 @@
    int          ax_reads_open;
    int          first_arready_edge;
  
@@ -208,13 +208,13 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
        ctrl_model = data[0];
 +      ctrl_guard = data[5:4];
        ctrl_write_edge = e;
-       if (rst_n !== 1'b1 || core_disturbed(e)) begin
+       if (rst_n !== 1'b1 || core_takes_write(e)) begin
          prio_core = ctrl_model;
 +        guard_core = ctrl_guard;
+         if (rst_n === 1'b1 && ep_time[ep_time.size() - 1] == core_rise_edge + 2)
+           ep_prio[ep_prio.size() - 1] = ctrl_model;
        end
-     end
-     if (addr[11:2] >= A_COUNT[11:2] && addr[11:2] < A_COUNT[11:2] + 8) begin
-@@ -1486,7 +1517,8 @@
+@@ -1494,7 +1525,8 @@
      e = last_le(ep_time, cyc);
      active = ep_prio[e] != 0 && a_pixel_between(ep_time[e], cyc);
      axi_read(A_STATUS, d, r);
@@ -224,7 +224,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      if (pn_blank && pn_requests > 0)
        d[15:8] = 8'd0;
      if (d !== expected || r !== 2'b00)
-@@ -1500,7 +1532,7 @@
+@@ -1508,7 +1540,7 @@
        host_q[L].push_back(w[i]);
    endtask
  
@@ -233,7 +233,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
    static task wait_idle(input int L);
      int taken;
      int waited;
-@@ -1590,6 +1622,7 @@
+@@ -1598,6 +1630,7 @@
      core_rise_edge = cyc;
      push_epoch(cyc + 2, ctrl_model);
      prio_core = ctrl_model;
@@ -241,7 +241,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      blank_begin(cyc + 2);
      pn_row0_at = pn_asap ? 0 : cyc + 3 + pn_period * pn_blank_lines;
      @(negedge clk);
-@@ -1602,10 +1635,15 @@
+@@ -1610,10 +1643,15 @@
      axi_fall_edge = acyc;
      axi_rise_edge = NEVER;
      first_arready_edge = NEVER;
@@ -258,7 +258,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      #(2.0 * period_ns * length);
      axi_rst_n = 1'b1;
      axi_rise_edge = acyc;
-@@ -1658,6 +1696,7 @@
+@@ -1666,6 +1704,7 @@
      core_rise_edge = cyc;
      push_epoch(cyc + 2, ctrl_model);
      prio_core = ctrl_model;
@@ -266,7 +266,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      blank_begin(cyc + 2);
      cycles(4);
    endtask
-@@ -1695,7 +1734,12 @@
+@@ -1704,7 +1743,12 @@
      axi_fall_edge = NEVER;
      axi_rise_edge = NEVER;
      ctrl_model = 1;
@@ -279,7 +279,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      ctrl_write_edge = -100;
      for (int L = 0; L < 2; L++) begin
        drv_valid[L] = 1'b0;
-@@ -1750,11 +1794,13 @@
+@@ -1759,11 +1803,13 @@
      pn_blank = 1'b1;
      pn_spurious_sent = 1'b0;
      pn_after_reset = 0;
@@ -296,15 +296,57 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      st_change_edge = 0;
      st_last = '0;
      max_latency = 0;
-@@ -1809,6 +1855,8 @@
+@@ -1818,6 +1864,11 @@
        "random":          seq::test_random();
        "scan_guard":      seq::test_scan_guard();
        "counter_clear":   seq::test_counter_clear();
 +      "guard_rows":      seq::test_guard_rows();
-+      "guard_config":    seq::test_guard_config();
++      "guard_config": begin
++        seq::test_guard_config();
++        seq::review_cases();
++      end
+       "review":          seq::test_review();
        default:           fail($sformatf("unknown test %s", test_name));
      endcase
+diff -ruN a/tb/dsib_tb_review.svh b/tb/dsib_tb_review.svh
+--- a/tb/dsib_tb_review.svh
++++ b/tb/dsib_tb_review.svh
+@@ -1,7 +1,7 @@
+   // CTRL AND THE CORE'S COPIES
+   static function logic [31:0] ctrl_fields(input logic [31:0] value);
+     /*verilator no_inline_task*/
+-    return value & 32'h1;
++    return value & 32'h31;
+   endfunction
  
+   // STATUS.PRIO_ACTIVE and STATUS.GUARD_ACTIVE against the fields of ctrl
+@@ -66,10 +66,15 @@
+     axi_rise_edge = NEVER;
+     first_arready_edge = NEVER;
+     wait_edge(act + 1);
++    ctrl_prev_model = ctrl_model;
++    ctrl_prev_guard = ctrl_guard;
+     ctrl_model = 1;
++    ctrl_guard = 0;
+     ctrl_write_edge = act;
+-    if (rst_n !== 1'b1)
++    if (rst_n !== 1'b1) begin
+       prio_core = 1;
++      guard_core = 0;
++    end
+     #(period_ns * 2.8);
+     axi_rst_n = 1'b1;
+     axi_rise_edge = acyc;
+@@ -245,6 +250,9 @@
+     start_panel(340, 16);
+     blanking_case(0, 80, 70);
+     blanking_case(0, 0, 71);
++    write_reg(A_CTRL, 32'h31);
++    blanking_case(3, 80, 72);
++    blanking_case(3, 0, 73);
+     check_counters();
+     check_windows();
+   endtask
 diff -ruN a/tb/dsib_tb_tests.svh b/tb/dsib_tb_tests.svh
 --- a/tb/dsib_tb_tests.svh
 +++ b/tb/dsib_tb_tests.svh
@@ -919,7 +961,17 @@ diff -ruN a/tests/unit/bank_ctrl_tb.sv b/tests/unit/bank_ctrl_tb.sv
              errors++;
            end
          end
-@@ -1107,6 +1111,107 @@
+@@ -1240,6 +1244,9 @@
+ 
+   task automatic case_merge_after_cancel();
+     merge_after_cancel("merge after cancel", 1, 2);
++    guard = 2'd3;
++    merge_after_cancel("merge after widened cancel", 4, 5);
++    guard = '0;
+   endtask
+ 
+   // A write-back falls due in the first cycle of row 0's scan. The guard is
+@@ -1276,6 +1283,107 @@
      report("guard at first read", errors_at_start);
    endtask
  
@@ -1027,7 +1079,7 @@ diff -ruN a/tests/unit/bank_ctrl_tb.sv b/tests/unit/bank_ctrl_tb.sv
    // SEQUENCE
    initial begin
      $display("bank_ctrl_tb: bank %0d, queue depth %0d", BANK, WRITE_QUEUE_DEPTH);
-@@ -1130,6 +1235,8 @@
+@@ -1301,6 +1409,8 @@
      case_read_register_shared();
      case_one_merge_in_flight();
      case_guard_at_first_read();

@@ -224,13 +224,19 @@ module dsib_tb;
     return core_fall_edge != NEVER && e >= core_fall_edge + 4 && (core_rise_edge == NEVER || e <= core_rise_edge + 1);
   endfunction
 
-  function automatic bit core_disturbed(input int e);
-    return core_fall_edge != NEVER && e >= core_fall_edge && (core_rise_edge == NEVER || e <= core_rise_edge + 2);
-  endfunction
-
   function automatic bit core_window(input int e);
     return core_fall_edge != NEVER && e >= core_fall_edge &&
            (core_rise_edge == NEVER || e <= core_rise_edge + (test_mode_r ? 0 : 1));
+  endfunction
+
+  // The core's copies load CTRL at every edge at which the core reset acts, each time with the value from
+  // before that edge, so a write at edge e reaches them only if the reset still acts at a later edge.
+  function automatic bit core_takes_write(input int e);
+    if (core_fall_edge == NEVER || e < core_fall_edge)
+      return 1'b0;
+    if (core_rise_edge == NEVER)
+      return 1'b1;
+    return test_mode_r ? e + 2 <= core_rise_edge : e <= core_rise_edge;
   endfunction
 
   // in axi_clk edges
@@ -1228,8 +1234,10 @@ module dsib_tb;
     if (addr[11:2] == A_CTRL[11:2] && strb[0]) begin
       ctrl_model = data[0];
       ctrl_write_edge = e;
-      if (rst_n !== 1'b1 || core_disturbed(e)) begin
+      if (rst_n !== 1'b1 || core_takes_write(e)) begin
         prio_core = ctrl_model;
+        if (rst_n === 1'b1 && ep_time[ep_time.size() - 1] == core_rise_edge + 2)
+          ep_prio[ep_prio.size() - 1] = ctrl_model;
       end
     end
     if (addr[11:2] >= A_COUNT[11:2] && addr[11:2] < A_COUNT[11:2] + 8) begin
@@ -1671,6 +1679,7 @@ module dsib_tb;
 
   // TESTS
   `include "dsib_tb_tests.svh"
+  `include "dsib_tb_review.svh"
   endclass
 
   // INITIAL STATE
@@ -1809,6 +1818,7 @@ module dsib_tb;
       "random":          seq::test_random();
       "scan_guard":      seq::test_scan_guard();
       "counter_clear":   seq::test_counter_clear();
+      "review":          seq::test_review();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 

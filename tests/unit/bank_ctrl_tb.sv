@@ -1073,6 +1073,175 @@ module bank_ctrl_tb
     report("one merge in flight", errors_at_start);
   endtask
 
+  // REVIEW CASES
+  // Cycles in a row that a queue head waits with no guard holding it and no merge of its own link in
+  // flight, counted as the bank model counts them.
+  int head_wait [2] = '{0, 0};
+  int head_wait_max [2] = '{0, 0};
+
+  always @(posedge clk) begin
+    logic valid [2];
+    logic whole [2];
+    logic held [2];
+    logic going [2];
+    valid[LINK_A] = dut.a_head_valid;
+    valid[LINK_B] = dut.b_head_valid;
+    whole[LINK_A] = &dut.a_head_mask;
+    whole[LINK_B] = &dut.b_head_mask;
+    held[LINK_A]  = whole[LINK_A] ? dut.a_write_hold : dut.a_read_hold;
+    held[LINK_B]  = whole[LINK_B] ? dut.b_write_hold : dut.b_read_hold;
+    going[LINK_A] = dut.a_pop || (dut.merge_start && !dut.merge_start_b) || (dut.merge_busy && !dut.merge_link_b);
+    going[LINK_B] = dut.b_pop || (dut.merge_start && dut.merge_start_b) || (dut.merge_busy && dut.merge_link_b);
+    for (int link = 0; link < 2; link++) begin
+      if (rst_n && valid[link] && !held[link] && !going[link]) begin
+        head_wait[link]++;
+        if (head_wait[link] > head_wait_max[link]) begin
+          head_wait_max[link] = head_wait[link];
+        end
+      end else begin
+        head_wait[link] = 0;
+      end
+    end
+  end
+
+  // Link A merges one word back to back while scan reads of another row of the bank come every other
+  // cycle, at both phases, and link B's whole write of that word arrives at varied delays. A scan read
+  // that takes link B's preferred cycle must not pass the turn to link A.
+  task automatic case_merge_turn_scan();
+    int errors_at_start = errors;
+    int row;
+    int scan;
+    int a_last;
+    int longest;
+    bit scanning;
+    longest = 0;
+    row  = bank_row(18);
+    scan = bank_row(4);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int delay = 0; delay < 6; delay++) begin
+        background(row, 40);
+        drain("merge turn under scan");
+        landed_cycle[LINK_A].delete();
+        landed_cycle[LINK_B].delete();
+        head_wait_max = '{0, 0};
+        scan_active = 1'b1;
+        scan_row    = ROW_W'(scan);
+        scanning    = 1'b1;
+        fork
+          begin
+            int word;
+            word = 0;
+            wait_cycles(phase);
+            while (scanning) begin
+              scan_rd_valid = 1'b1;
+              scan_rd_bank  = BANK_W'(BANK);
+              scan_rd_addr  = ADDR_W'(word_address(scan, word % WORDS_PER_ROW));
+              step();
+              scan_rd_valid = 1'b0;
+              step();
+              word++;
+            end
+          end
+          begin
+            for (int index = 0; index < 8; index++) begin
+              send(LINK_A, row, 40, LANES'(1 << (index % 4)));
+            end
+            wait_cycles(delay);
+            send(LINK_B, row, 40, 4'b1111);
+            drain("merge turn under scan");
+            scanning = 1'b0;
+          end
+        join
+        step();
+        scan_active = 1'b0;
+        if (landed_cycle[LINK_B].size() != 1 || landed_cycle[LINK_A].size() != 8) begin
+          $error("merge turn under scan: %0d words of link A and %0d of link B landed, expected 8 and 1",
+                 landed_cycle[LINK_A].size(), landed_cycle[LINK_B].size());
+          errors++;
+        end else begin
+          a_last = landed_cycle[LINK_A][7];
+          if (landed_cycle[LINK_B][0] > a_last) begin
+            $error("merge turn under scan (phase %0d, delay %0d): link B landed after all of link A's merges",
+                   phase, delay);
+            errors++;
+          end
+        end
+        if (head_wait_max[LINK_B] > longest) begin
+          longest = head_wait_max[LINK_B];
+        end
+        for (int link = 0; link < 2; link++) begin
+          if (head_wait_max[link] > 5) begin
+            $error("merge turn under scan (phase %0d, delay %0d): link %s head waited %0d cycles, bound 5",
+                   phase, delay, link == LINK_A ? "A" : "B", head_wait_max[link]);
+            errors++;
+          end
+        end
+      end
+    end
+    $display("merge turn under scan: link B waited at most %0d cycles", longest);
+    report("merge turn under scan", errors_at_start);
+  endtask
+
+  // A merge read granted in blanking whose write-back the row 0 line request cancels, with the other link's
+  // partial word of an unguarded row queued behind it. The cancel ends the merge, so the other link's merge
+  // read is granted in the next cycle. Each link takes each role once.
+  task automatic merge_after_cancel(string name, int last_bank, int release_row);
+    int errors_at_start = errors;
+    int far;
+    int other;
+    int seq [2];
+    logic [DATA_W-1:0] old [2];
+    if (BANK > last_bank) begin
+      $display("case %-28s runs only in banks 0 to %0d", name, last_bank);
+      return;
+    end
+    far = bank_row(5);
+    for (int cancelled = 0; cancelled < 2; cancelled++) begin
+      other = 1 - cancelled;
+      background(BANK, 34);
+      background(far, 35);
+      drain(name);
+      old[0] = shadow_word(word_address(BANK, 34));
+      old[1] = shadow_word(word_address(far, 35));
+
+      // a whole write of the other link passes the turn to the link whose merge is cancelled
+      send(other, far, 36, 4'b1111);
+      drain(name);
+      seq[cancelled] = sequence_number[cancelled];
+      seq[other] = sequence_number[other];
+      send(cancelled, BANK, 34, 4'b0110);
+      send(other, far, 35, 4'b1001);
+      wait_merge_read();
+      if (dut.merge_start_b !== cancelled[0]) begin
+        $error("%s: the first merge read went to link %0d, not %0d", name, dut.merge_start_b, cancelled);
+        errors++;
+      end
+      step();
+      scan_request(0, 0, 1'b1);
+      if (!dut.merge_due || dut.writeback) begin
+        $error("%s: write-back of row %0d not cancelled at the row 0 line request", name, BANK);
+        errors++;
+      end
+      step();
+      if (!dut.merge_start || dut.merge_start_b !== other[0]) begin
+        $error("%s: link %0d merge read not granted in the cycle after the cancel", name, other);
+        errors++;
+      end
+      wait_cycles(20);
+      line_request(release_row);
+      drain(name);
+      frame_end();
+      expect_word(name, BANK, 34, tag_lanes(cancelled, seq[cancelled], 4'b0110, old[0]));
+      expect_word(name, far, 35, tag_lanes(other, seq[other], 4'b1001, old[1]));
+      drain(name);
+    end
+    report(name, errors_at_start);
+  endtask
+
+  task automatic case_merge_after_cancel();
+    merge_after_cancel("merge after cancel", 1, 2);
+  endtask
+
   // A write-back falls due in the first cycle of row 0's scan. The guard is
   // already on in that cycle, so the write-back is cancelled and the first
   // read of the row goes at once.
@@ -1124,6 +1293,8 @@ module bank_ctrl_tb
     case_scan_behind_writeback();
     case_reset_mid_traffic();
     case_merge_turn();
+    case_merge_turn_scan();
+    case_merge_after_cancel();
     case_drop_at_writeback();
     case_no_retire_in_merge();
     case_same_word_hold();
