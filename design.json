@@ -72,7 +72,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=scan_guard",
-      "+test=counter_clear"
+      "+test=counter_clear",
+      "+test=reset_lengths +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -335,17 +335,24 @@ and the documents now state that behaviour.
        0x00010003, until row 0, and link B's pixels in link A's window are
        kept in that blanking.
      - medium
-     - No RTL change (frozen). The copies load ``CTRL`` at every core reset
-       edge with the value before it. The register reset acts at the third
-       ``axi_clk`` edge after its pin falls and the core reset last at the
-       second ``clk`` edge after its pin rises. The interface note
-       (*Clocks and resets*) states both outcomes by phase, and that
-       ``rst_n`` held until 6 ``clk`` cycles after ``axi_rst_n`` falls
-       always gives the defaults. The integration note asks this of the
+     - No RTL change (frozen). The minimum lengths are restated instead.
+       The register reset acts at most 6 ``clk`` cycles after its pin
+       falls (third ``axi_clk`` edge, fourth if late) and the core reset
+       last at least one ``clk`` cycle after its pin rises, so ``rst_n``
+       now needs 6 ``clk`` cycles and ``axi_rst_n`` must fall no later than
+       ``rst_n``. The copies then always take the defaults (specification,
+       *Clocks and resets*). The interface note states the outcome when
+       the rule is broken, and the integration note asks the rule of the
        chip.
-     - ``test=guard_config`` (both resets at the phase that gives the
-       defaults). The other phase with a changed ``CTRL`` is not covered
-       (specification, *Verification*).
+     - ``test=reset_lengths`` (``rst_n`` at 6 and ``axi_rst_n`` at 4
+       cycles in each phase and with a late register synchronizer, in
+       traffic with ``PRIO`` 0 beforehand, give the defaults in ``STATUS``
+       and drop link B's pixels in link A's window. The 4-cycle case of
+       this row keeps ``PRIO`` 0 and writes them, and a 5-cycle late case
+       keeps ``PRIO`` 0.) In the ECO revision the same cases run with
+       ``CTRL`` 0x30 at the end of ``test=guard_config``
+       (``GUARD_ACTIVE`` 3 where the rule is broken, GUARD 0 probed from
+       row 0).
    * - E5
      - Edges not defined to the cycle: a ``CTRL`` write at the core reset's
        last edge, a register reset at the edge that takes the row 0

@@ -88,7 +88,8 @@ Resets
 
 ``rst_n`` (core) and ``axi_rst_n`` (registers) are active low and
 asynchronous at the pins. Each is synchronized inside the block, so the
-chip may assert and release them at any time and in any order.
+chip may assert and release them at any time. When it applies both, it
+must pull ``axi_rst_n`` low no later than ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +98,7 @@ chip may assert and release them at any time and in any order.
      - Minimum low time
      - Clears
    * - ``rst_n``
-     - 4 ``clk`` cycles
+     - 6 ``clk`` cycles
      - links, windows, queues, bank control, scan-out, event counters
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
@@ -107,13 +108,17 @@ A shorter pulse may be missed. The frame buffer is never cleared, and each
 reset leaves the other domain running.
 
 The core keeps its own copies of ``CTRL.PRIO`` and, in the ECO revision, of
-``CTRL.GUARD``. A core reset loads them from ``CTRL``. When the chip
-applies both resets together and wants the defaults in the core, it must
-hold ``rst_n`` low until at least 6 ``clk`` cycles after ``axi_rst_n``
-falls. At the minimum lengths the copies can keep the ``CTRL`` value from
-before the resets until the next frame, depending on the phase of the pins
-against ``axi_clk`` (interface note, *Clocks and resets*). In shift mode (``test_mode`` = 1)
-the synchronizers are bypassed and the pins drive the resets directly.
+``CTRL.GUARD``, and a core reset loads them from ``CTRL``. With both
+resets applied, ``rst_n`` must therefore rise at least 6 ``clk`` cycles
+after ``axi_rst_n`` falls, which the order and the lengths above give.
+Otherwise the copies can keep the ``CTRL`` value from before the resets
+until the next frame, depending on the phase of the pins against
+``axi_clk`` (interface note, *Clocks and resets*). If ``PRIO`` was 0, link
+A's protection, which is the block's safety function, then stays off
+until link A writes in the next frame.
+
+In shift mode (``test_mode`` = 1) the synchronizers are bypassed and the
+pins drive the resets directly.
 
 Link FIFOs
 ----------

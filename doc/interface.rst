@@ -40,8 +40,10 @@ Clocks and resets
 Each reset passes through its own two-stage synchronizer, so both its
 assertion and its release take effect synchronously to its clock, two or
 three edges after the pin changes. All flip-flops behind it use a
-synchronous reset. The minimum reset pulse is 4 ``clk`` cycles for
-``rst_n`` and 4 ``axi_clk`` cycles for ``axi_rst_n``. A shorter pulse may be
+synchronous reset. The minimum low time is 6 ``clk`` cycles for ``rst_n``
+and 4 ``axi_clk`` cycles for ``axi_rst_n``. When both resets are applied,
+``axi_rst_n`` must fall no later than ``rst_n``, so that ``rst_n`` rises at
+least 6 ``clk`` cycles after ``axi_rst_n`` falls. A shorter pulse may be
 missed entirely.
 
 * ``rst_n`` alone clears the link receivers, window generators (windows
@@ -56,18 +58,26 @@ missed entirely.
   with the value that ``CTRL`` held before that edge. They leave the core
   reset with the value from before its last edge and keep it until the
   line request for row 0.
-* When both resets are applied together, the copies are sure to take the
-  defaults if ``rst_n`` rises at least 6 ``clk`` cycles after
-  ``axi_rst_n`` falls. At the minimum lengths with both pins falling together, pins that
-  fall in the first ``clk`` cycle of an ``axi_clk`` period leave the copies
-  with the ``CTRL`` value from before the resets, and pins that fall in the
-  second give the defaults. A synchronizer that resolves late can change
-  either outcome. In the first case ``STATUS`` shows the old copies until
-  the line request for row 0 while ``CTRL`` reads its default (``STATUS``
-  0x000C0003 after ``CTRL`` 0x00000030 in the ECO revision, instead of
-  0x00010003). If the old ``PRIO`` was 0, link B's pixels inside link A's
-  window are written in that blanking, and after the row 0 request the
-  protected window needs a new pixel from link A before it is active.
+* Both resets applied by these rules leave the core with the defaults in
+  both revisions: ``PRIO`` 1 and, in the ECO revision, ``GUARD`` 0. In the
+  blanking that follows, ``STATUS`` reads 0x00010003 until link A writes a
+  pixel and 0x00030003 after it.
+* If ``rst_n`` rises less than 6 ``clk`` cycles after ``axi_rst_n`` falls,
+  the copies keep the ``CTRL`` value from before the resets whenever the
+  register reset acts at or after the core reset's last edge (see the
+  specification, *Clocks and resets*). Both pins at 4 cycles and falling
+  together in the first ``clk`` cycle of an ``axi_clk`` period keep the
+  old value. In the second ``clk`` cycle they give the defaults. A
+  synchronizer that resolves late can change either outcome. Where the old
+  value is kept, ``CTRL`` reads its default while ``STATUS`` shows the old
+  copies until the line request for row 0 (0x00000003 after ``CTRL``
+  0x00000000 in the base revision, 0x000C0003 after ``CTRL`` 0x00000030 in
+  the ECO revision). If the old ``PRIO`` was 0, link A's protected window
+  stays inactive, so ``STATUS.PROT_ACTIVE`` stays 0 and link B's pixels
+  inside link A's window are written. At the line request for row 0 the
+  copies take the defaults, but the protected window becomes active only
+  with link A's next pixel, and link B's pixels are written there until
+  then.
 * While a domain is in reset its inputs accept no transfer:
   ``lnka_ready`` and ``lnkb_ready`` are low during the core reset and
   ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low during the
@@ -539,9 +549,10 @@ Where requests meet
        the reset for the whole frame and takes the defaults at the next
        line request for row 0.
    * - Both resets together
-     - See *Clocks and resets*: the copies keep the earlier ``CTRL`` or
-       take the defaults, depending on the phase, unless ``rst_n`` rises
-       at least 6 ``clk`` cycles after ``axi_rst_n`` falls.
+     - With ``rst_n`` rising at least 6 ``clk`` cycles after ``axi_rst_n``
+       falls, the copies take the defaults. With less, they keep the
+       earlier ``CTRL`` or take the defaults, depending on the phase (see
+       *Clocks and resets*).
    * - A line request in the cycle in which the row's last pixel is taken
      - The request is ignored.
    * - A read and a write of one register in the same ``axi_clk`` cycle

@@ -374,9 +374,10 @@ The two resets are independent:
   so the links take their first word at the second edge after the
   release.
 
-The minimum reset pulse is 4 ``clk`` cycles on ``rst_n`` and 4 ``axi_clk``
-cycles on ``axi_rst_n``. The reasoning is the same for both, in the
-domain's own cycles:
+The minimum low time is 6 ``clk`` cycles on ``rst_n`` and 4 ``axi_clk``
+cycles on ``axi_rst_n``. When both resets are applied, ``axi_rst_n`` must
+fall no later than ``rst_n``. Each domain alone needs four of its own
+periods, and the reasoning is the same for both:
 
 * One clean 0 at the synchronizer's first stage is enough to clear a
   domain. A low pulse of four periods, at any phase, holds at least three
@@ -401,26 +402,46 @@ domain's own cycles:
 
 A shorter pulse may be missed entirely.
 
-When both resets are applied together, the core's copies take the
-defaults only if the core reset still acts at a ``clk`` edge after the
-register reset has acted. The register reset acts at the third ``axi_clk``
-edge after its pin falls (the fourth if the synchronizer's first stage
-resolves late), which is at most 6 ``clk`` cycles after the fall. The core
-reset acts for the last time at the second ``clk`` edge after ``rst_n``
-rises (the third if late). The copies are therefore sure to take the
-defaults when ``rst_n`` rises at least 6 ``clk`` cycles after ``axi_rst_n``
-falls. At the minimum lengths, with both pins falling together, the
-outcome depends on the phase:
+When both resets are applied, the core reset must also outlast the load
+of ``CTRL`` into the core's copies. The copies take the defaults only if
+the core reset still acts at a ``clk`` edge after the register reset has
+acted. A synchronizer's first stage takes a pin change at the next edge
+of its clock, or one edge later if it resolves late, and a change that
+lands on an edge can be taken at that edge. That bounds the two edges:
 
-* Pins that fall in the first ``clk`` cycle of an ``axi_clk`` period put
-  the register reset and the core reset's last edge on the same edge. The
-  copies keep the ``CTRL`` value from before the resets until the line
-  request for row 0, while ``CTRL`` reads its default.
-* Pins that fall in the second ``clk`` cycle leave one more core reset
-  edge after the register reset, and the copies take the defaults.
+.. list-table::
+   :header-rows: 1
 
-A synchronizer that resolves late can move either edge by one. The
-interface note gives what a user sees in each case.
+   * - Event
+     - Edge
+     - From its pin
+   * - The register reset acts, and ``CTRL`` is at its default after it
+     - the third ``axi_clk`` edge after ``axi_rst_n`` falls, the fourth if
+       late
+     - at most 6 ``clk`` cycles
+   * - The core reset acts for the last time
+     - the second ``clk`` edge after ``rst_n`` rises, the third if late
+     - at least 1 ``clk`` cycle
+
+The late case of the register reset is a pin that falls just before an
+``axi_clk`` edge, so its fourth edge lies 6 ``clk`` cycles after the fall,
+not 8. The copies therefore take the defaults when ``rst_n`` rises more
+than 5 ``clk`` cycles after ``axi_rst_n`` falls. The pins move at any time,
+so we take 6. In the worst case the core reset's last edge then comes one
+``clk`` edge after the register reset has acted. With 5, pins that fall
+together just before an ``axi_clk`` edge, with the register synchronizer
+resolving late, put both on the same edge. A 6-cycle ``rst_n`` that falls
+no earlier than ``axi_rst_n`` gives that spacing. We ask the same 6 cycles of
+``rst_n`` alone, so that one figure serves every case.
+
+If ``rst_n`` rises less than 6 ``clk`` cycles after ``axi_rst_n`` falls,
+the copies keep the ``CTRL`` value from before the resets whenever the
+register reset acts at or after the core reset's last edge, and take the
+defaults otherwise. With both pins at the former minimum of 4 cycles and
+falling together, pins that fall in the first ``clk`` cycle of an
+``axi_clk`` period put both on one edge and keep the old values, and pins
+that fall in the second give the defaults. The interface note gives what
+a user sees.
 
 Modes
 -----
@@ -939,7 +960,8 @@ Testbench
 ~~~~~~~~~
 
 The self-checking testbench (``tb/dsib_tb.sv``, with its runs in
-``tb/dsib_tb_tests.svh``) is written from this note and the interface note.
+``tb/dsib_tb_tests.svh`` and ``tb/dsib_tb_resets.svh``) is written from
+this note and the interface note.
 It drives both links from host models, the panel side from a panel model,
 and the registers from an AXI master, with random gaps and ``pix_ready``
 stalls in the runs that ask for them. It keeps the recent writes of every
@@ -958,11 +980,13 @@ also checks these:
 * ``pix_valid``, ``te`` and the AXI outputs never unknown once the reset
   has acted.
 
-The runs are the plusargs of the design description. The nine runs of the
+The runs are the plusargs of the design description. The ten runs of the
 base revision pass on the current RTL at a queue depth of 3. The ECO
-revision's design description lists the same nine and three of its own,
+revision's design description lists nine of them and three of its own,
 which run on the patched copy, and all twelve pass there (rows marked ECO
-revision):
+revision). Twelve is the most that the sign-off takes, so in the ECO
+revision the cases of ``test=reset_lengths`` run at the end of
+``test=guard_config``:
 
 .. list-table::
    :header-rows: 1
@@ -1009,6 +1033,23 @@ revision):
        mid-traffic with the panel scanning, resets in each cycle of a
        counter read, a ``CTRL`` write and a ``STATUS`` read, and the
        resets in test mode.
+     - pass
+   * - ``test=reset_lengths +seed=3``
+     - Both pins low from power-up and released at their minimum lengths,
+       which a gate-level run starts from random registers. Then, from
+       traffic on both links and the AXI slave with the panel scanning,
+       and with ``CTRL`` = 0 taken by a core reset alone of 6 cycles, both
+       resets at their minimum lengths with the pins in each ``clk``
+       cycle of an ``axi_clk`` period and with the register synchronizer
+       one edge late, twice each. An AXI read and write and a link word
+       presented through the resets are taken at the first edge allowed,
+       and a line request in the first cycle after. ``CTRL``, ``STATUS``
+       and the scanned rows show the defaults, with link B's pixels
+       dropped inside link A's window. Both resets at their minimum in
+       each cycle of a ``CTRL`` write. Then the rule broken on purpose:
+       both pins at 4 cycles in the first ``clk`` cycle, and 5 cycles with
+       a late register synchronizer, which keep ``PRIO`` 0 until row 0
+       (``STATUS``, and link B's pixels written inside link A's window).
      - pass
    * - ``test=model_case``
      - The committed case of the reference model: both links' streams,
@@ -1057,7 +1098,10 @@ revision):
        takes effect at the row 0 line request left for the frame after, a
        ``CTRL`` write and a register reset during a long core reset, and
        both resets together at their minimum lengths at one phase, each
-       checked against ``STATUS`` and by probes of the guard's width.
+       checked against ``STATUS`` and by probes of the guard's width. Then
+       the cases of ``test=reset_lengths`` with ``CTRL`` = 0x30, which
+       also check ``GUARD_ACTIVE`` (3 where the rule is broken) and probe
+       GUARD 0 from the row 0 request after the resets.
      - pass
 
 The unit testbenches in ``tests/unit/`` run under Verilator with
@@ -1131,19 +1175,23 @@ unknown once both resets have acted.
 
 Not yet covered:
 
-* A random start state. The testbench's registers start at zero, and the
-  four-state simulation holds both resets for longer than the minimum.
+* Resets at their minimum lengths from a random start state, but for one
+  case. Only the first resets of ``test=reset_lengths`` meet random
+  registers at their minimum lengths, in the sign-off's gate-level runs,
+  and only with the pins falling in the second ``clk`` cycle of an
+  ``axi_clk`` period. Every other run starts with a long power-up, the RTL
+  registers start at zero, and the four-state simulation holds both
+  resets for longer than the minimum. In the ECO revision the reset cases
+  follow the power-up of ``test=guard_config``.
+* A synchronizer that resolves late. The simulation has no metastability,
+  so ``test=reset_lengths`` moves ``axi_rst_n`` by one ``clk`` cycle to
+  stand for it.
 * Pixel spacing. No testbench checks that the 320 pixels of a row leave on
   consecutive cycles while ``pix_ready`` is high.
 * A ``CTRL`` write at the edge of a row 0 line request in the base
   revision. Its testbench keeps them at least 8 cycles apart. The ECO
   revision's ``test=guard_config`` makes one at that edge, and
   ``test=guard_rows`` one an edge before.
-* Both resets at their minimum lengths at the phase where the core's
-  copies keep the earlier ``CTRL`` (see *Clocks and resets*). The
-  testbench expects the defaults after both resets, ``test=resets`` runs
-  both phases with ``CTRL`` at its default, and ``test=guard_config`` runs
-  only the phase that gives the defaults.
 * A vertical blanking shorter than the minimum of *Throughput*, at any
   GUARD value.
 * The turn of the two queue heads with scan reads falling on the cycles

@@ -1,12 +1,11 @@
 diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
 --- a/tb/dsib_tb.sv
 +++ b/tb/dsib_tb.sv
-@@ -256,7 +256,12 @@
-   int bl_start[$];                        // vertical blanking, no row guarded
+@@ -271,7 +271,11 @@
    int bl_end[$];
    int ctrl_model;
+   int ctrl_prev_model;                    // CTRL before its latest change
 +  int ctrl_guard;
-+  int ctrl_prev_model;                    // CTRL before its latest change, for a write at the row 0 request
 +  int ctrl_prev_guard;
 +  bit ctrl_edge_ok;                       // the sequence places a CTRL write at the row 0 request on purpose
    int prio_core;
@@ -14,7 +13,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
    int ctrl_write_edge;
  
    function automatic int last_le(input int q[$], input int t);
-@@ -428,10 +433,10 @@
+@@ -443,10 +447,10 @@
    int          latency_count[8];
    bit          pn_spurious_sent;
    int          pn_after_reset;
@@ -28,7 +27,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
    int          st_change_edge;            // last edge at which TE, BLANK or the scan row moved
    logic [9:0]  st_last;
    logic        line_req_r;
-@@ -444,19 +449,22 @@
+@@ -459,19 +463,22 @@
    int          h_seq  [PIXELS][NH];
    bit          h_link [PIXELS][NH];
    bit          h_lost [PIXELS][NH];
@@ -53,7 +52,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
    int          r_g1    [NH];
    int          r_status[NH];
    int          r_sp    [NH];
-@@ -483,6 +491,7 @@
+@@ -498,6 +505,7 @@
      while (n < h_count[p] && h_time[p][n] <= T && h_time[p][n] < guard_from)
        n++;
      for (int i = 0; i < n; i++) begin
@@ -61,7 +60,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
        r_sp[i] = sure_point(h_time[p][i]);
        lt = h_lost[p][i] ? h_time[p][i] : lost_at(h_time[p][i], r_sp[i]);
        r_lost[i] = lt != NEVER && lt <= T;
-@@ -499,14 +508,14 @@
+@@ -514,14 +522,14 @@
          if (r_g1[i] < T)
            h_cache[p][i] = byte'(r_status[i] + 1);
        end
@@ -78,7 +77,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
        for (int j = 0; j < n && r_cand[i]; j++) begin
          if (j == i || !r_writes[j])
            continue;
-@@ -542,6 +551,7 @@
+@@ -557,6 +565,7 @@
        h_seq  [p][keep_n] = h_seq  [p][i];
        h_link [p][keep_n] = h_link [p][i];
        h_lost [p][keep_n] = h_lost [p][i];
@@ -86,7 +85,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
        h_cache[p][keep_n] = h_cache[p][i];
        keep_n++;
      end
-@@ -549,7 +559,7 @@
+@@ -564,7 +573,7 @@
    endfunction
  
    function automatic void record_pixel(input int link, input int c, input int r, input logic [15:0] v,
@@ -95,7 +94,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      int p;
      int k;
      p = r * COLS + c;
-@@ -563,6 +573,7 @@
+@@ -578,6 +587,7 @@
          h_seq  [p][i - 1] = h_seq  [p][i];
          h_link [p][i - 1] = h_link [p][i];
          h_lost [p][i - 1] = h_lost [p][i];
@@ -103,7 +102,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
          h_cache[p][i - 1] = h_cache[p][i];
        end
        h_count[p] = NH - 1;
-@@ -575,6 +586,7 @@
+@@ -590,6 +600,7 @@
      h_seq  [p][k] = link_seq[link];
      h_link [p][k] = link[0];
      h_lost [p][k] = lost;
@@ -111,7 +110,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      h_cache[p][k] = 0;
      h_count[p] = k + 1;
      link_seq[link]++;
-@@ -615,6 +627,7 @@
+@@ -630,6 +641,7 @@
      int k;
      rows_checked++;
      guard_from = pn_guard_from;
@@ -119,7 +118,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      k = last_le(reset_falls, T);
      last_fall = (k < 0) ? -1 : reset_falls[k];
      for (int L = 0; L < 2; L++) begin
-@@ -723,6 +736,7 @@
+@@ -738,6 +750,7 @@
          fail($sformatf("row %0d (line request at edge %0d) mixes writes of link %s: column %0d shows a later write landed, column %0d shows an earlier one had not",
                         r, T, L ? "B" : "A", lo_col[L], hi_col[L]));
      guard_from = NEVER;
@@ -127,7 +126,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
    endfunction
  
    // LINK PARSER MODEL
-@@ -820,7 +834,8 @@
+@@ -835,7 +848,8 @@
        ap_time.push_back(t);
      if (first_pixel_edge[L] == NEVER)
        first_pixel_edge[L] = t;
@@ -137,7 +136,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      walk_c[L]++;
      if (walk_c[L] > win_ec[L]) begin
        walk_c[L] = win_sc[L];
-@@ -1049,18 +1064,29 @@
+@@ -1064,18 +1078,29 @@
    assign pix_line_req = line_req_r;
    assign pix_ready = pix_ready_r;
  
@@ -170,7 +169,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
    endfunction
  
    always @(posedge clk) begin
-@@ -1081,7 +1107,8 @@
+@@ -1096,7 +1121,8 @@
        pix_ready_r <= 1'b1;
        pn_after_reset = e;
        pn_requests = 0;
@@ -180,7 +179,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      end
      else begin
        // tearing effect, as expected for this edge
-@@ -1099,10 +1126,6 @@
+@@ -1114,10 +1140,6 @@
          pn_next_row = (pn_next_row + 1) % ROWS;
          pn_stall_left = pn_start_stall;
          pn_spurious_sent = 1'b0;
@@ -191,7 +190,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
          line_request(pn_row, e);
          pn_requests++;
          if (pn_row == 0)
-@@ -1222,14 +1245,22 @@
+@@ -1237,15 +1259,22 @@
    int          ax_reads_open;
    int          first_arready_edge;
  
@@ -203,7 +202,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
                                             input int e);
      int n;
      if (addr[11:2] == A_CTRL[11:2] && strb[0]) begin
-+      ctrl_prev_model = ctrl_model;
+       ctrl_prev_model = ctrl_model;
 +      ctrl_prev_guard = ctrl_guard;
        ctrl_model = data[0];
 +      ctrl_guard = data[5:4];
@@ -214,7 +213,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
        end
      end
      if (addr[11:2] >= A_COUNT[11:2] && addr[11:2] < A_COUNT[11:2] + 8) begin
-@@ -1486,7 +1517,8 @@
+@@ -1502,7 +1531,8 @@
      e = last_le(ep_time, cyc);
      active = ep_prio[e] != 0 && a_pixel_between(ep_time[e], cyc);
      axi_read(A_STATUS, d, r);
@@ -224,7 +223,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      if (pn_blank && pn_requests > 0)
        d[15:8] = 8'd0;
      if (d !== expected || r !== 2'b00)
-@@ -1500,7 +1532,7 @@
+@@ -1516,7 +1546,7 @@
        host_q[L].push_back(w[i]);
    endtask
  
@@ -233,19 +232,18 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
    static task wait_idle(input int L);
      int taken;
      int waited;
-@@ -1590,6 +1622,7 @@
+@@ -1605,6 +1635,7 @@
+     rst_n = 1'b1;
      core_rise_edge = cyc;
-     push_epoch(cyc + 2, ctrl_model);
-     prio_core = ctrl_model;
-+    guard_core = ctrl_guard;
+     prio_core = regs_reset_late() ? ctrl_prev_model : ctrl_model;
++    guard_core = regs_reset_late() ? ctrl_prev_guard : ctrl_guard;
+     push_epoch(cyc + 2, prio_core);
      blank_begin(cyc + 2);
      pn_row0_at = pn_asap ? 0 : cyc + 3 + pn_period * pn_blank_lines;
-     @(negedge clk);
-@@ -1602,10 +1635,15 @@
-     axi_fall_edge = acyc;
+@@ -1619,10 +1650,14 @@
      axi_rise_edge = NEVER;
      first_arready_edge = NEVER;
-+    ctrl_prev_model = ctrl_model;
+     ctrl_prev_model = ctrl_model;
 +    ctrl_prev_guard = ctrl_guard;
      ctrl_model = 1;
 +    ctrl_guard = 0;
@@ -258,7 +256,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      #(2.0 * period_ns * length);
      axi_rst_n = 1'b1;
      axi_rise_edge = acyc;
-@@ -1658,6 +1696,7 @@
+@@ -1675,6 +1710,7 @@
      core_rise_edge = cyc;
      push_epoch(cyc + 2, ctrl_model);
      prio_core = ctrl_model;
@@ -266,12 +264,11 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      blank_begin(cyc + 2);
      cycles(4);
    endtask
-@@ -1695,7 +1734,12 @@
-     axi_fall_edge = NEVER;
+@@ -1714,7 +1750,11 @@
      axi_rise_edge = NEVER;
      ctrl_model = 1;
+     ctrl_prev_model = 1;
 +    ctrl_guard = 0;
-+    ctrl_prev_model = 1;
 +    ctrl_prev_guard = 0;
 +    ctrl_edge_ok = 1'b0;
      prio_core = 1;
@@ -279,7 +276,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      ctrl_write_edge = -100;
      for (int L = 0; L < 2; L++) begin
        drv_valid[L] = 1'b0;
-@@ -1750,11 +1794,13 @@
+@@ -1769,11 +1809,13 @@
      pn_blank = 1'b1;
      pn_spurious_sent = 1'b0;
      pn_after_reset = 0;
@@ -296,15 +293,111 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      st_change_edge = 0;
      st_last = '0;
      max_latency = 0;
-@@ -1809,6 +1855,8 @@
+@@ -1828,7 +1870,13 @@
        "random":          seq::test_random();
        "scan_guard":      seq::test_scan_guard();
        "counter_clear":   seq::test_counter_clear();
 +      "guard_rows":      seq::test_guard_rows();
-+      "guard_config":    seq::test_guard_config();
+       "reset_lengths":   seq::test_reset_lengths();
++      // The sign-off takes twelve runs at most, so the reset length cases follow this run's own.
++      "guard_config":    begin
++        seq::test_guard_config();
++        seq::reset_lengths_cases();
++      end
        default:           fail($sformatf("unknown test %s", test_name));
      endcase
  
+diff -ruN a/tb/dsib_tb_resets.svh b/tb/dsib_tb_resets.svh
+--- a/tb/dsib_tb_resets.svh
++++ b/tb/dsib_tb_resets.svh
+@@ -1,8 +1,8 @@
+   // RESET LENGTHS
+   localparam int          CORE_RESET_MIN = 6;               // clk cycles
+   localparam int          REGS_RESET_MIN = 4;               // axi_clk cycles
+-  localparam logic [31:0] CTRL_CHANGED   = 32'h0000_0000;   // PRIO 0
+-  localparam logic [31:0] STATUS_OLD     = 32'h0000_0003;   // blanking, copies of CTRL_CHANGED
++  localparam logic [31:0] CTRL_CHANGED   = 32'h0000_0030;   // PRIO 0, GUARD 3
++  localparam logic [31:0] STATUS_OLD     = 32'h000C_0003;   // blanking, copies of CTRL_CHANGED
+   localparam logic [31:0] STATUS_DEFAULT = 32'h0001_0003;
+   localparam logic [31:0] STATUS_ACTIVE  = 32'h0003_0003;   // and link A's window active
+ 
+@@ -19,6 +19,7 @@
+         rst_n = 1'b1;
+         core_rise_edge = cyc;
+         prio_core = regs_reset_late() ? ctrl_prev_model : ctrl_model;
++        guard_core = regs_reset_late() ? ctrl_prev_guard : ctrl_guard;
+         push_epoch(cyc + 2, prio_core);
+         blank_begin(cyc + 2);
+       end
+@@ -72,6 +73,17 @@
+                      c, r, found, writer == LINK_B ? "B" : "A", taken, why, link == LINK_B ? "B" : "A", since));
+   endtask
+ 
++  // GUARD 0 right after the row 0 request: a whole word two rows ahead and a partial word three rows ahead
++  // are written at once.
++  static task guard_width_zero(input string name, input int tag);
++    if (pn_frame_guard != 0)
++      fail($sformatf("testbench model: %s leave GUARD %0d for the frame", name, pn_frame_guard));
++    guard_probe(LINK_B, 2, 1'b0, tag);
++    probe_check(LINK_B);
++    guard_probe(LINK_B, 3, 1'b1, tag + 10);
++    probe_check(LINK_B);
++  endtask
++
+   // One pair of resets in traffic, with CTRL changed and taken by the core beforehand. The pins fall together
+   // in the given clk cycle of an axi_clk period. With late set, axi_rst_n falls one clk cycle after rst_n: a
+   // register synchronizer whose first stage resolves one edge late acts as if its pin had fallen there.
+@@ -157,6 +169,7 @@
+       if (pn_req_edge != core_rise_edge + 3)
+         fail($sformatf("%s: row 0 requested at edge %0d, not in the first cycle after the core reset (edge %0d)",
+                        name, pn_req_edge, core_rise_edge + 3));
++      guard_width_zero(name, tag + 500);
+     end
+     wait_idle(LINK_A);
+     if (first_accept_edge[LINK_A] != first_ready_edge[LINK_A])
+@@ -169,8 +182,8 @@
+       fail($sformatf("%s: CTRL read through the reset returned %08h", name, res.rdata));
+ 
+     // the copies, as the rule gives them
+-    if (prio_core != (old_copies ? int'(CTRL_CHANGED[0]) : 1))
+-      fail($sformatf("testbench model: %s give PRIO %0d to the core", name, prio_core));
++    if (prio_core != (old_copies ? int'(CTRL_CHANGED[0]) : 1) || guard_core != (old_copies ? 3 : 0))
++      fail($sformatf("testbench model: %s give PRIO %0d and GUARD %0d to the core", name, prio_core, guard_core));
+     cycles(8);
+     expect_reg(A_CTRL, 32'h1);
+     if (!asap)
+@@ -194,6 +207,7 @@
+     if (!asap) begin
+       start_panel(340, 16);
+       wait_row_request(0);
++      guard_width_zero(name, tag + 500);
+       since = cyc;
+       send(LINK_B, small_write(tag + 2, 32, 63, row, row + 1));
+       wait_idle(LINK_B);
+@@ -239,10 +253,10 @@
+         end
+       join
+       cycles(4);
+-      if (prio_core != 1)
+-        fail($sformatf("testbench model: both resets %0d cycles after a CTRL write give PRIO %0d to the core", n,
+-                       prio_core));
+-      expect_reg(A_CTRL, 32'(ctrl_model));
++      if (prio_core != 1 || guard_core != 0)
++        fail($sformatf("testbench model: both resets %0d cycles after a CTRL write give PRIO %0d and GUARD %0d to the core",
++                       n, prio_core, guard_core));
++      expect_reg(A_CTRL, ctrl_value());
+       expect_reg(A_STATUS, STATUS_DEFAULT);
+       check_status();
+     end
+@@ -263,6 +277,8 @@
+ 
+     // and the defaults from the next frame
+     start_panel(340, 16);
++    wait_row_request(0);
++    guard_width_zero("resets of 5 and 4 cycles", 950);
+     wait_row_request(1);
+     pn_enable = 1'b0;
+     cycles(20);
 diff -ruN a/tb/dsib_tb_tests.svh b/tb/dsib_tb_tests.svh
 --- a/tb/dsib_tb_tests.svh
 +++ b/tb/dsib_tb_tests.svh

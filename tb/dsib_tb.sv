@@ -244,6 +244,20 @@ module dsib_tb;
     return axi_fall_edge != NEVER && a >= axi_fall_edge && (axi_rise_edge == NEVER || a <= axi_rise_edge + 2);
   endfunction
 
+  // The core's copies load CTRL at every edge at which the core reset acts and keep what CTRL held before the
+  // last one. CTRL takes its default at the third axi_clk edge after the register reset pin falls, so a register
+  // reset that has not acted before that last edge leaves the copies with the value from before it. In test mode
+  // both resets act from the first edge after their pins fall and the core's last edge is the one before its rise.
+  function automatic bit regs_reset_late();
+    int core_last;
+    int regs_first;
+    if (axi_fall_edge == NEVER)
+      return 1'b0;
+    core_last = test_mode_r ? core_rise_edge - 1 : core_rise_edge + 1;
+    regs_first = 2 * (test_mode_r ? axi_fall_edge : axi_fall_edge + 2);
+    return regs_first >= core_last;
+  endfunction
+
   // PROTECTION, PRIORITY AND BLANKING TIMELINES
   int aw_time[$];                         // link A memory writes: first pixel and window
   int aw_sc[$];
@@ -256,6 +270,7 @@ module dsib_tb;
   int bl_start[$];                        // vertical blanking, no row guarded
   int bl_end[$];
   int ctrl_model;
+  int ctrl_prev_model;                    // CTRL before its latest change
   int prio_core;
   int ctrl_write_edge;
 
@@ -1226,6 +1241,7 @@ module dsib_tb;
                                            input int e);
     int n;
     if (addr[11:2] == A_CTRL[11:2] && strb[0]) begin
+      ctrl_prev_model = ctrl_model;
       ctrl_model = data[0];
       ctrl_write_edge = e;
       if (rst_n !== 1'b1 || core_disturbed(e)) begin
@@ -1588,8 +1604,8 @@ module dsib_tb;
     #(period_ns * length);
     rst_n = 1'b1;
     core_rise_edge = cyc;
-    push_epoch(cyc + 2, ctrl_model);
-    prio_core = ctrl_model;
+    prio_core = regs_reset_late() ? ctrl_prev_model : ctrl_model;
+    push_epoch(cyc + 2, prio_core);
     blank_begin(cyc + 2);
     pn_row0_at = pn_asap ? 0 : cyc + 3 + pn_period * pn_blank_lines;
     @(negedge clk);
@@ -1602,6 +1618,7 @@ module dsib_tb;
     axi_fall_edge = acyc;
     axi_rise_edge = NEVER;
     first_arready_edge = NEVER;
+    ctrl_prev_model = ctrl_model;
     ctrl_model = 1;
     ctrl_write_edge = cyc;
     if (rst_n !== 1'b1)
@@ -1671,6 +1688,7 @@ module dsib_tb;
 
   // TESTS
   `include "dsib_tb_tests.svh"
+  `include "dsib_tb_resets.svh"
   endclass
 
   // INITIAL STATE
@@ -1695,6 +1713,7 @@ module dsib_tb;
     axi_fall_edge = NEVER;
     axi_rise_edge = NEVER;
     ctrl_model = 1;
+    ctrl_prev_model = 1;
     prio_core = 1;
     ctrl_write_edge = -100;
     for (int L = 0; L < 2; L++) begin
@@ -1809,6 +1828,7 @@ module dsib_tb;
       "random":          seq::test_random();
       "scan_guard":      seq::test_scan_guard();
       "counter_clear":   seq::test_counter_clear();
+      "reset_lengths":   seq::test_reset_lengths();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
