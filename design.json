@@ -73,7 +73,8 @@
       "+test=random +seed=2",
       "+test=scan_guard",
       "+test=counter_clear",
-      "+test=review"
+      "+test=review",
+      "+test=reset_lengths +seed=3"
     ]
   },
   "spec": "doc/spec.rst",
