@@ -334,8 +334,10 @@ and the documents now state that behaviour.
      - ``test=workload`` (38,806 at depth 3),
        ``test=workload +guard=3`` (38,806)
    * - E4
-     - ``CTRL`` is 0x30 and both resets fall together at their minimum
-       lengths in the first ``clk`` cycle of an ``axi_clk`` period. The
+     - ``CTRL`` is 0x30 and both resets fall together at the minimum
+       lengths of release 1.0 (4 ``clk`` cycles for ``rst_n``, 4
+       ``axi_clk`` cycles for ``axi_rst_n``) in the first ``clk`` cycle of
+       an ``axi_clk`` period. The
        register reset lands on the core reset's last edge, so the core
        keeps ``PRIO`` 0 and ``GUARD`` 3. ``STATUS`` reads 0x000C0003, not
        0x00010003, until row 0, and link B's pixels in link A's window are
