@@ -368,27 +368,7 @@ diff -ruN a/tb/dsib_tb_tests.svh b/tb/dsib_tb_tests.svh
      read_with_write(A_CTRL, 32'h0, 32'h1, 32'h0);
      read_with_write(A_CTRL, 32'h1, 32'h0, 32'h1);
      check_status();
-@@ -270,6 +276,19 @@
-     check_windows();
-     expect_count(LINK_B, EV_WINDOW, 6);
- 
-+    // short column and page commands on link A, each in a burst of its own after a valid window
-+    send(LINK_A, window_bytes(10, 20, 30, 33));
-+    for (int n = 1; n <= 3; n++) begin
-+      pkt.delete();
-+      pkt.push_back(n % 2 ? CMD_CASET : CMD_PASET);
-+      for (int i = 0; i < n; i++)
-+        pkt.push_back(i == 1 ? 8'd5 : 8'd0);
-+      send(LINK_A, long_packet(DT_DCS_LONG, pkt));
-+    end
-+    quiet_links();
-+    check_windows();
-+    expect_count(LINK_A, EV_WINDOW, 3);
-+
-     // single-bit header errors, in every header bit, are corrected; bits 7:6 of the ECC byte are ignored
-     for (int n = 0; n < 32; n++) begin
-       c0 = 8 * n;
-@@ -416,7 +435,7 @@
+@@ -454,7 +460,7 @@
          write_order(A_STATUS, k, 2'b00);
        end
      check_windows();
@@ -397,7 +377,7 @@ diff -ruN a/tb/dsib_tb_tests.svh b/tb/dsib_tb_tests.svh
  
      // the image
      require_known = 1'b1;
-@@ -734,7 +753,7 @@
+@@ -794,7 +800,7 @@
          axi_reset(4, 0.2);
        end
      join
@@ -406,7 +386,7 @@ diff -ruN a/tb/dsib_tb_tests.svh b/tb/dsib_tb_tests.svh
      quiet_links();
      check_counters();
      wait_row_request(100);
-@@ -776,7 +795,7 @@
+@@ -836,7 +842,7 @@
          end
        join
        cycles(2);
@@ -415,7 +395,7 @@ diff -ruN a/tb/dsib_tb_tests.svh b/tb/dsib_tb_tests.svh
        fork
          begin
            c = new_cmd();
-@@ -1016,7 +1035,8 @@
+@@ -1076,7 +1082,8 @@
      polls[kind]++;
      e = last_le(ep_time, cyc);
      active = ep_prio[e] != 0 && a_pixel_between(ep_time[e], cyc);
@@ -425,7 +405,7 @@ diff -ruN a/tb/dsib_tb_tests.svh b/tb/dsib_tb_tests.svh
      // the row shown in blanking after a frame is not specified
      if (pn_blank && pn_requests > 0)
        d[15:8] = 8'd0;
-@@ -1281,3 +1301,299 @@
+@@ -1342,3 +1349,302 @@
      pn_enable = 1'b0;
      cycles(400);
    endtask
@@ -588,6 +568,9 @@ diff -ruN a/tb/dsib_tb_tests.svh b/tb/dsib_tb_tests.svh
 +      probe_pair(130, 130, 1'b0, 129, 1'b0, 6000 + 100 * n);
 +      probe_pair(150, 150 + g + 1, 1'b0, 150 + g + 2, 1'b0, 6020 + 100 * n);
 +      probe_pair(170, 170 + g + 2, 1'b1, 170 + g + 3, 1'b1, 6040 + 100 * n);
++      // link A's partial words into bank 7, just past the guard and then at its far end
++      probe_pair(184 - g, 187, 1'b1, -1, 1'b0, 7000 + 100 * n);
++      probe_pair(185 - g, 187, 1'b1, -1, 1'b0, 7010 + 100 * n);
 +      if (n == 0 || n == 2) begin
 +        // in mid-frame: CTRL reads back at once, the core keeps its copy until the frame ends
 +        wait_row_request(200);

@@ -270,6 +270,19 @@
     check_windows();
     expect_count(LINK_B, EV_WINDOW, 6);
 
+    // short column and page commands on link A, each in a burst of its own after a valid window
+    send(LINK_A, window_bytes(10, 20, 30, 33));
+    for (int n = 1; n <= 3; n++) begin
+      pkt.delete();
+      pkt.push_back(n % 2 ? CMD_CASET : CMD_PASET);
+      for (int i = 0; i < n; i++)
+        pkt.push_back(i == 1 ? 8'd5 : 8'd0);
+      send(LINK_A, long_packet(DT_DCS_LONG, pkt));
+    end
+    quiet_links();
+    check_windows();
+    expect_count(LINK_A, EV_WINDOW, 3);
+
     // single-bit header errors, in every header bit, are corrected; bits 7:6 of the ECC byte are ignored
     for (int n = 0; n < 32; n++) begin
       c0 = 8 * n;
@@ -317,6 +330,31 @@
         end
         for (int m = 1; m < 4; m++)
           send(L, join_bytes(long_packet(DT_GENERIC_LONG, pkt), cut(small_write(950, 0, 1, 40, 40), m)));
+      end
+    quiet_links();
+    check_counters();
+
+    // good headers in every lane, with short packet data and word counts over all bits and every virtual
+    // channel, and a last write in each burst to show that the burst was kept
+    for (int L = 0; L < 2; L++)
+      for (int lane = 0; lane < 4; lane++) begin
+        b.delete();
+        if (lane > 0) begin
+          pkt.delete();
+          for (int i = 0; i < (lane + 2) % 4; i++)
+            pkt.push_back(8'h00);
+          b = long_packet(DT_GENERIC_LONG, pkt);
+        end
+        for (int n = 0; n < 256; n++)
+          b = join_bytes(b, short_packet({2'(n), short_types[n % 14]}, 8'(n * 7 + lane), 8'(n)));
+        for (int wc = 2; wc < 256; wc += 4) begin
+          pkt.delete();
+          for (int i = 0; i < wc; i++)
+            pkt.push_back(8'(wc + 3 * i));
+          b = join_bytes(b, long_packet({2'(wc / 4 + lane), long_types[wc % 14]}, pkt));
+        end
+        send(L, join_bytes(b, small_write(1040 + 4 * L + lane, 200 + 8 * lane, 207 + 8 * lane, 56 + 128 * L,
+                                          56 + 128 * L)));
       end
     quiet_links();
     check_counters();
@@ -426,7 +464,17 @@
     wait_row_request(120);
     cycles(30);
     check_status();
-    wait_frames(1);
+
+    // memory write starts whose first pixels wait in link B's skid register. Each burst fills the link's queue
+    // for a guarded row, and its second start, after n pixels, must begin again at (SC, SP). The words come
+    // without gaps, so that each n stops the link at one place, and the next frame shows the rows.
+    host_gap_pct[LINK_B] = 0;
+    for (int n = 8; n <= 32; n++) begin
+      wait_row_request(128 + 2 * n);
+      b = join_bytes(window_bytes(128, 135, 129 + 2 * n, 129 + 2 * n), mw(1000 + n, n));
+      send(LINK_B, join_bytes(b, mw(1020 + n, 8)));
+    end
+    wait_frames(2);
   endtask
 
   // DIRECTED: BANKS, TEAR GUARD AND LINK A PRIORITY
@@ -436,6 +484,7 @@
     int sent[2];
     int b_row_start;
     int b_row_end;
+    int b_send_edge;
     settle = 8 * 400 + 512;
     power_up(1);
     write_rect(LINK_B, 2, 0, COLS - 1, 0, 139);
@@ -527,6 +576,17 @@
     wait_row_request(100);
     cycles(20);
     check_status();
+
+    // a link B row wholly inside link A's window, sent while the guard covers it. Every word is left with no
+    // lanes and retired without an access, so the guard, which holds only writes and merge reads, holds none.
+    wait_row_request(209);
+    b_send_edge = cyc;
+    write_rect(LINK_B, 58, 0, COLS - 1, 210, 210);
+    wait_idle(LINK_B);
+    $display("link B row 210, dropped whole under the guard, taken in %0d cycles", cyc - b_send_edge);
+    if (cyc - b_send_edge > pn_period)
+      fail($sformatf("link B took %0d cycles for a row that link A's window drops whole, so its words waited for the guard",
+                     cyc - b_send_edge));
     wait_frames(1);
     quiet_latency = 1'b0;
     pn_start_stall = 0;
@@ -1068,7 +1128,8 @@
     for (int s = 0; s < ROWS - 1; s++) begin
       wait_row_request(s);
       c = 8 * (s % 16);
-      w = s % 2;
+      // whole and partial words alternate by row, and by ten rows, so every bank takes both kinds
+      w = (s + s / 10) % 2;
       row = (s + 5) % ROWS;
       merging = (s % 2 == 0) ? LINK_A : LINK_B;
       send(merging, small_write(2400 + s, 289 + 4 * (s % 4), 290 + 4 * (s % 4), row, row));

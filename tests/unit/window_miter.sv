@@ -1,0 +1,108 @@
+// A link receiver feeding its window generator as designed and a changed copy of it.
+module window_miter
+  import dsib_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic [31:0]          lnk_data,
+  input  logic [3:0]           lnk_keep,
+  input  logic                 lnk_first,
+  input  logic                 lnk_last,
+  input  logic                 lnk_valid,
+  input  logic [NUM_BANKS-1:0] bank_full,
+  input  logic                 prio
+);
+
+  // RECEIVER
+  logic        lnk_ready;
+  logic        cmd_valid;
+  logic [1:0]  cmd_kind;
+  logic        cmd_first;
+  logic        cmd_restart;
+  logic [1:0]  cmd_count;
+  logic [31:0] cmd_data;
+  logic        cmd_ready;
+  logic        ev_ecc_corrected;
+  logic        ev_header_dropped;
+  logic        ev_crc_error;
+
+  link_rx u_link (
+    .clk(clk), .rst_n(rst_n),
+    .lnk_data(lnk_data), .lnk_keep(lnk_keep), .lnk_first(lnk_first), .lnk_last(lnk_last),
+    .lnk_valid(lnk_valid), .lnk_ready(lnk_ready),
+    .out_valid(cmd_valid), .out_kind(cmd_kind), .out_first(cmd_first), .out_restart(cmd_restart),
+    .out_count(cmd_count), .out_data(cmd_data), .out_ready(cmd_ready),
+    .ev_ecc_corrected(ev_ecc_corrected), .ev_header_dropped(ev_header_dropped), .ev_crc_error(ev_crc_error)
+  );
+
+  // GENERATOR AS DESIGNED
+  logic                 wr_valid;
+  logic [BANK_W-1:0]    wr_bank;
+  logic [ROW_W-1:0]     wr_row;
+  logic [CWORD_W-1:0]   wr_cword;
+  logic [LANES-1:0]     wr_mask;
+  logic [DATA_W-1:0]    wr_data;
+  logic [COL_W-1:0]     win_sc;
+  logic [COL_W-1:0]     win_ec;
+  logic [ROW_W-1:0]     win_sp;
+  logic [ROW_W-1:0]     win_ep;
+  logic                 prot_active;
+  logic [COL_W-1:0]     prot_sc;
+  logic [COL_W-1:0]     prot_ec;
+  logic [ROW_W-1:0]     prot_sp;
+  logic [ROW_W-1:0]     prot_ep;
+  logic                 ev_window_error;
+
+  window_gen u_win (
+    .clk(clk), .rst_n(rst_n),
+    .in_valid(cmd_valid), .in_kind(cmd_kind), .in_first(cmd_first), .in_restart(cmd_restart),
+    .in_count(cmd_count), .in_data(cmd_data), .in_ready(cmd_ready),
+    .wr_valid(wr_valid), .wr_bank(wr_bank), .wr_row(wr_row), .wr_cword(wr_cword), .wr_mask(wr_mask),
+    .wr_data(wr_data), .bank_full(bank_full),
+    .win_sc(win_sc), .win_ec(win_ec), .win_sp(win_sp), .win_ep(win_ep),
+    .prio(prio), .prot_active(prot_active), .prot_sc(prot_sc), .prot_ec(prot_ec), .prot_sp(prot_sp),
+    .prot_ep(prot_ep), .ev_window_error(ev_window_error)
+  );
+
+  // CHANGED COPY
+  logic                 mutant_wr_valid;
+  logic [BANK_W-1:0]    mutant_wr_bank;
+  logic [ROW_W-1:0]     mutant_wr_row;
+  logic [CWORD_W-1:0]   mutant_wr_cword;
+  logic [LANES-1:0]     mutant_wr_mask;
+  logic [DATA_W-1:0]    mutant_wr_data;
+  logic [COL_W-1:0]     mutant_win_sc;
+  logic [COL_W-1:0]     mutant_win_ec;
+  logic [ROW_W-1:0]     mutant_win_sp;
+  logic [ROW_W-1:0]     mutant_win_ep;
+  logic                 mutant_prot_active;
+  logic [COL_W-1:0]     mutant_prot_sc;
+  logic [COL_W-1:0]     mutant_prot_ec;
+  logic [ROW_W-1:0]     mutant_prot_sp;
+  logic [ROW_W-1:0]     mutant_prot_ep;
+  logic                 mutant_ev_window_error;
+  logic                 mutant_cmd_ready;
+
+  window_gen_mutant u_mutant (
+    .clk(clk), .rst_n(rst_n),
+    .in_valid(cmd_valid), .in_kind(cmd_kind), .in_first(cmd_first), .in_restart(cmd_restart),
+    .in_count(cmd_count), .in_data(cmd_data), .in_ready(mutant_cmd_ready),
+    .wr_valid(mutant_wr_valid), .wr_bank(mutant_wr_bank), .wr_row(mutant_wr_row), .wr_cword(mutant_wr_cword), .wr_mask(mutant_wr_mask),
+    .wr_data(mutant_wr_data), .bank_full(bank_full),
+    .win_sc(mutant_win_sc), .win_ec(mutant_win_ec), .win_sp(mutant_win_sp), .win_ep(mutant_win_ep),
+    .prio(prio), .prot_active(mutant_prot_active), .prot_sc(mutant_prot_sc), .prot_ec(mutant_prot_ec), .prot_sp(mutant_prot_sp),
+    .prot_ep(mutant_prot_ep), .ev_window_error(mutant_ev_window_error)
+  );
+
+  // OUTPUTS
+  // Every output of the generator, valid or not, is the same in both.
+  always_comb begin
+    assert (mutant_cmd_ready == cmd_ready);
+    assert (mutant_wr_valid == wr_valid && mutant_wr_bank == wr_bank && mutant_wr_row == wr_row && mutant_wr_cword == wr_cword);
+    assert (mutant_wr_mask == wr_mask && mutant_wr_data == wr_data);
+    assert (mutant_win_sc == win_sc && mutant_win_ec == win_ec && mutant_win_sp == win_sp && mutant_win_ep == win_ep);
+    assert (mutant_prot_active == prot_active && mutant_prot_sc == prot_sc && mutant_prot_ec == prot_ec);
+    assert (mutant_prot_sp == prot_sp && mutant_prot_ep == prot_ep && mutant_ev_window_error == ev_window_error);
+  end
+
+endmodule
