@@ -46,7 +46,7 @@ export FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py)) $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench FORCE
+.PHONY: synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs FORCE
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
@@ -277,9 +277,14 @@ release:
 model:
 	$(MAKE) -C model/murphi
 
+# Mutants of the sign-off's extra draws that change no output, proved against the RTL, with two changed
+# copies that must fail
+mutant-proofs:
+	BUILD_DIR=$(CURDIR)/build/unit sh tests/unit/run_equivalent_mutants.sh
+
 # CI
 # The steps run in order and stop at the first failure; each one's time goes to build/ci/times.txt
-CI_STEPS := bench eco-bench synth place check-place check-floorplan equiv early
+CI_STEPS := bench eco-bench mutant-proofs synth place check-place check-floorplan equiv early
 
 ci:
 	@mkdir -p $(CI_DIR)

@@ -126,9 +126,11 @@ for check in $checks; do
     echo "$check: $changed lines changed in the copies, $lines_expected expected" >&2
     exit 1
   fi
-  result=FAIL
-  (cd $dir && sby -f check.sby > sby.log 2>&1) && result=PASS || true
-  grep -q "DONE (PASS" $dir/sby.log || result=FAIL
+  # only a finished proof counts either way: a crash or an unknown answer is an error
+  (cd $dir && sby -f check.sby > sby.log 2>&1) || true
+  result=ERROR
+  grep -q "DONE (PASS, rc=0)" $dir/sby.log && result=PASS
+  grep -q "DONE (FAIL, rc=2)" $dir/sby.log && result=FAIL
   echo "$check: $result, expected $expect ($(grep -o 'DONE ([A-Z]*, rc=[0-9]*)' $dir/sby.log | tail -1))"
   [ $result = $expect ] || failed=1
 done
