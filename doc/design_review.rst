@@ -12,8 +12,9 @@ the section below.
 
 The covers name the top testbench's runs by their ``+test`` argument
 (``+test=random`` runs with ``+seed=1`` and ``+seed=2``) and the unit
-testbenches in ``tests/unit/`` by file and case. All nine testbench runs
-and every unit testbench pass on the current RTL, at a queue depth of 3.
+testbenches in ``tests/unit/`` by file and case. All eleven testbench runs
+of the base revision, the twelve of the ECO revision and every unit
+testbench pass on the current RTL, at a queue depth of 3.
 Every testbench run also checks each line's latency, ``te``, the line
 markers and each scanned row against the writes that the rules allow, so
 those checks are not repeated below. Timing covers stay planned until the

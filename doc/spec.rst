@@ -980,7 +980,7 @@ also checks these:
 * ``pix_valid``, ``te`` and the AXI outputs never unknown once the reset
   has acted.
 
-The runs are the plusargs of the design description. The ten runs of the
+The runs are the plusargs of the design description. The eleven runs of the
 base revision pass on the current RTL at a queue depth of 3. The ECO
 revision's design description lists nine of them and three of its own,
 which run on the patched copy, and all twelve pass there (rows marked ECO
@@ -1011,7 +1011,12 @@ the cases of ``test=review`` and ``test=reset_lengths`` run at the end of
        commands, single-bit header errors in every bit, double errors,
        header errors in every lane, narrow windows, window commands with
        checksum errors, cut bursts, single-cycle events at both phases of
-       ``axi_clk``, counter saturation and clears, then the image.
+       ``axi_clk``, counter saturation and clears, short column and page
+       commands on link A, and in every lane of both links 256 short
+       packets through all data-byte values and 64 long packets of 2 to
+       254 bytes on every virtual channel. Then the image, with 25 link B
+       bursts into the guarded next row whose second memory write start
+       waits in the link's skid register.
      - pass
    * - ``test=directed_banks``
      - Partial words from both links in the next scan row's bank around
@@ -1021,7 +1026,9 @@ the cases of ``test=review`` and ``test=reset_lengths`` run at the end of
        writes a full frame, link B catches the scan and must follow it at
        the line rate, link A's window becomes active over link B's queued
        words. ``pix_ready`` stalls of 24 cycles at line starts, stray line
-       requests, ``PRIO`` cleared in mid-frame and set again.
+       requests, ``PRIO`` cleared in mid-frame and set again. A link B row
+       that link A's window covers whole, sent into the guarded next row,
+       is retired without merges within one line period.
      - pass, 26 lines at 7 cycles
    * - ``test=resets``
      - Core reset alone and register reset alone at 4 cycles, both
@@ -1068,7 +1075,8 @@ the cases of ``test=review`` and ``test=reset_lengths`` run at the end of
        row and the row after it, a partial word of one link meeting the
        other link's whole word in a row further on at varied delays, then
        whole words that reach a bank just before the line requests of its
-       rows at four phases.
+       rows at four phases. Whole and partial words into the row after the
+       scan row alternate every ten rows, so every bank takes both.
      - pass, line latency 6
    * - ``test=counter_clear``
      - The clear of every counter against events placed in each ``clk``
@@ -1102,7 +1110,8 @@ the cases of ``test=review`` and ``test=reset_lengths`` run at the end of
        ``CTRL`` written in mid-frame, a ``CTRL`` write one edge before the
        row 0 line request (taken for the frame), and partial words into
        rows 0 to 4 around the row 0 line request where a wider guard
-       begins.
+       begins, and link A's partial words into row 187 (bank 7) just past
+       the guard and at its far end.
      - pass
    * - ``test=guard_config`` (ECO revision)
      - ``CTRL.GUARD`` with its strobe and reserved bits, the core's copy
@@ -1112,7 +1121,8 @@ the cases of ``test=review`` and ``test=reset_lengths`` run at the end of
        ``CTRL`` write and a register reset during a long core reset, and
        both resets together at their minimum lengths at one phase, each
        checked against ``STATUS`` and by probes of the guard's width. Then
-       the cases of ``test=reset_lengths`` with ``CTRL`` = 0x30, which
+       the cases of ``test=review`` at GUARD 0 and 3, and those of
+       ``test=reset_lengths`` with ``CTRL`` = 0x30, which
        also check ``GUARD_ACTIVE`` (3 where the rule is broken) and probe
        GUARD 0 from the row 0 request after the resets.
      - pass
