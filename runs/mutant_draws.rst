@@ -11,8 +11,9 @@ seeds 2, 3 and 4 on both revisions, and answered every new survivor in turn,
 with a test where the mutant changes an output and with a proof of our own
 where it does not.
 
-The figures below come from the bench of this worktree at base commit
-0e27208 plus the new tests (commit: to be filled in by the lead). Each draw
+The final figures below come from the bench at commit 273e0c1, which also
+holds the new reset and review cases. The same draws on the bench with only
+the tests of this record gave the same verdicts for every mutant. Each draw
 was run as::
 
   signoff run signoff/dsib.toml -j 2 --only mutants --seed N --out build/mut_base_sN
