@@ -960,8 +960,9 @@ Testbench
 ~~~~~~~~~
 
 The self-checking testbench (``tb/dsib_tb.sv``, with its runs in
-``tb/dsib_tb_tests.svh`` and ``tb/dsib_tb_resets.svh``) is written from
-this note and the interface note.
+``tb/dsib_tb_tests.svh``, ``tb/dsib_tb_resets.svh`` and
+``tb/dsib_tb_review.svh``) is written from this note and the interface
+note.
 It drives both links from host models, the panel side from a panel model,
 and the registers from an AXI master, with random gaps and ``pix_ready``
 stalls in the runs that ask for them. It keeps the recent writes of every
