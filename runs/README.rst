@@ -425,3 +425,26 @@ repair, on the base that each one started from.
      - -
      - 0
      - 875,530
+   * - f6
+     - `signoff_release <signoff_release.rst>`_
+     - release 1.0.1 from a fresh clone, both revisions, SIGNOFF PASS; final DEF identical to f5's
+     - +1.20
+     - 0.00
+     - +0.04
+     - 1
+     - 0
+     - 873,909
+   * - f6 ECO
+     - `signoff_release <signoff_release.rst>`_
+     - same run, ECO revision, SIGNOFF PASS; final DEF identical to f5's
+     - +0.92
+     - 0.00
+     - +0.04
+     - -
+     - 0
+     - 875,530
+
+Two records hold runs that build no layout: the extra mutant draws of release
+1.0.1 (seeds 2, 3 and 4 on both revisions) in the
+`mutant draw record <mutant_draws.rst>`_, and the hand-off views of both
+revisions in the `views record <views.rst>`_.

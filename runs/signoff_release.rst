@@ -1,3 +1,67 @@
+Release 1.0.1: both revisions again from one fresh clone
+=========================================================
+
+Run f6 cloned commit 9e729a0 into an empty folder and ran
+``make signoff SIGNOFF_FLAGS=--record``. Release 1.0.1 changes no RTL,
+constraint or layout script. It restates the minimum reset lengths, adds
+testbench runs and cases (``test=reset_lengths``, ``test=review``, new steps
+in ``directed_links``, ``directed_banks``, ``scan_guard`` and the ECO
+revision's ``guard_rows`` and ``guard_config``), proofs of three mutants that
+change no output, and the views' shift-mode models. One make call rebuilt both
+revisions to GDS and ran both configurations side by side on four cores
+each, with the project's own checks. Both ended in SIGNOFF PASS and every own
+check passed::
+
+  SIGNOFF PASS dsib: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS dsib_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The whole run took 55 minutes, 4 of them for the two flows, the change's
+proof and the own checks, and DRC the longest check at 52. The final DEFs are
+identical to those of f5::
+
+  87eb75eaf69628ebd1b7ff3226310b1a392c2c1319f137acd944cba15d772cd1  base final.def, f5 and f6
+  a7aba4544d0d62665ae683cddb4cc25dd2925600c6764bcede987ae3e28a24d2  ECO final.def, f5 and f6
+
+so the layouts of release 1.0.1 are those of release 1.0, and every layout
+and timing figure of f5 below holds for f6. ``--record`` wrote the same
+figures to ``runs/signoff.csv`` as f5 did, and the file did not change. The
+bench and mutant checks ran the new runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base in f6
+     - ECO in f6
+   * - bench
+     - 11 runs pass, 16.5 s of simulation
+     - 12 runs pass, 20.4 s of simulation
+   * - coverage (lines, branches)
+     - 100 %, 100 %
+     - 100 %, 100 %
+   * - mutants (all, control)
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - gatesim
+     - every run on both netlists from three random starts and all ones
+     - as base
+   * - rtl, points on random cycles
+     - 2 of 29,006
+     - 25 of 29,024
+
+Release bars, 1.0.1
+-------------------
+
+``make release`` then ran both configurations in the same clone with
+``--release``, which compares every recorded figure with
+``runs/signoff.csv`` and allows nothing open. Both passed, in 22 minutes side
+by side::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS dsib: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS dsib_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 Release 1.0: both revisions from one fresh clone
 ================================================
 

@@ -16,22 +16,22 @@ Two revisions are delivered. The **base** revision guards the scan row and
 the row after it against writes. The **ECO** revision is the base's routed
 layout with one functional change, made by a scripted stage: a 2-bit field
 `CTRL.GUARD` widens the tear guard to 1 to 4 rows after the scan row. This
-is release 1.0 of both.
+is release 1.0.1 of both.
 
 ![Routed layout of the base revision](doc/layout.png)
 
-The ECO revision's layout is in [doc/layout_eco.png](doc/layout_eco.png).
+The ECO revision's layout is in [doc/layout_eco.png](doc/layout_eco.png). Both pictures
+were drawn from the final DEFs of run f5, which run f6 repeated exactly.
 
 ## Targets and results
 
-Figures are from the fresh-clone run f5 (`make signoff`, both revisions,
-commit 7cb5020), at the slow corner (1.08 V, 125 C) with 5% OCV unless
-stated; [runs/signoff.csv](runs/signoff.csv) holds the recorded figures of
-both configurations. Later commits change records, documents, pictures, two
-check scripts and a setting of the view check; a rebuild of both revisions
-at commit 59cad22 gave final DEFs identical to f5's, and GDS files that
-differ only in their time stamps. The tool versions are in
-[tools/README.rst](tools/README.rst).
+Figures are from the fresh-clone run f6 (`make signoff`, both revisions,
+commit 9e729a0) of release 1.0.1, at the slow corner (1.08 V, 125 C) with 5%
+OCV unless stated; [runs/signoff.csv](runs/signoff.csv) holds the recorded
+figures of both configurations. f6's final DEFs are identical to those of
+f5 (release 1.0, commit 7cb5020), and every figure below is the same in
+both runs. Later commits change records and documents only. The tool
+versions are in [tools/README.rst](tools/README.rst).
 
 | Target | Specification | Base | ECO | Source |
 |---|---|---|---|---|
@@ -101,6 +101,7 @@ folder; every result is rebuilt from committed files.
 | `make signoff` | both revisions to GDS, both sign-off configurations and the project's own checks |
 | `make release` | after `make signoff SIGNOFF_FLAGS=--record`, both configurations with the release bars |
 | `make views` | hand-off views of each revision (GDS, LEF, Liberty, netlists, SPEF, SDC), read back |
+| `make mutant-proofs` | formal proofs that three survivors of the extra mutant draws change no output |
 | `make model` | the Murphi models of the bank (outside CI; needs the `rumur` package) |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` for
@@ -108,20 +109,50 @@ both configurations, synthesis, the flow through placement, checks of the
 placed design (unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supplies, and the floorplan and scan targets),
 the equivalence proof of the placed netlist against the RTL and
-`signoff run --early` on the placed design. `.ci/run` installs what it needs
-and calls it; on a clean clone of commit 16348bb with an empty HOME it took
-308 s.
+`signoff run --early` on the placed design, and the proofs of the mutants
+that change no output (`make mutant-proofs`). `.ci/run` installs what it
+needs and calls it; on a clean clone of commit 9e729a0 with an empty HOME it
+took 491 s.
 
 ## Status
 
-Release 1.0. Both revisions are **signed off**: in the fresh-clone run f5
-(commit 7cb5020, empty `build/`), `make signoff` rebuilt the base and the
-ECO revision to GDS and both sign-off configurations ended in SIGNOFF PASS,
-with the project's own checks passing; `make release` then ran both
-configurations with the release bars, which compare every figure with the
-record and allow nothing open, and both passed again
-([runs/signoff_release.rst](runs/signoff_release.rst)). The runs
-that led there are in [runs/README.rst](runs/README.rst).
+Release 1.0.1. Both revisions are **signed off**: in the fresh-clone run f6
+(commit 9e729a0, empty `build/`), `make signoff SIGNOFF_FLAGS=--record`
+rebuilt the base and the ECO revision to GDS and both sign-off
+configurations ended in SIGNOFF PASS, with the project's own checks
+passing; `make release` then ran both configurations with the release bars,
+which compare every figure with the record and allow nothing open, and both
+passed again ([runs/signoff_release.rst](runs/signoff_release.rst)). The
+final DEFs of f6 are identical to those of f5 (same SHA-256 for both
+revisions), so release 1.0.1 carries the layouts of release 1.0 unchanged.
+The runs that led there are in [runs/README.rst](runs/README.rst).
+
+Release 1.0.1 changes no RTL, constraint or layout. Since 1.0:
+
+* Reset lengths (review row E4). The specification now derives the
+  minimum lengths from the synchronizers' latency, a late-resolving one
+  included: `rst_n` at least 6 `clk` cycles (4 in 1.0), `axi_rst_n` at
+  least 4 `axi_clk` cycles, and where both are applied `axi_rst_n` falls no
+  later than `rst_n`. Both resets at that minimum then leave the defaults in
+  both revisions. The new run `test=reset_lengths` applies both at the
+  minimum in each phase of `axi_clk` and with a late register synchronizer,
+  from traffic with `CTRL` changed beforehand, with an access in the first
+  cycle after, and breaks the rule on purpose to check the outcome that the
+  interface states for it. The integration note gives the rule for the chip.
+* Review cases without a test (E1, E2, E5, E6): the new run `test=review`
+  and cases of `bank_ctrl_tb`, each checking the outcome that the interface
+  states; all pass in both revisions.
+* Mutants: the four survivors of 1.0's extra draws (the 1.0 README listed
+  three; a fourth, in `packet_parser`'s `window_kind`, had been missed) and
+  every survivor of new draws with seeds 2, 3 and 4 on both revisions are
+  killed by a test, or proved to change no output by `make mutant-proofs`,
+  which CI runs ([runs/mutant_draws.rst](runs/mutant_draws.rst)).
+* Views: timing models of the `shift` mode at the slow and fast corners,
+  SPEF extracted by the sign-off's own method, and a check that each fast
+  model's clock-to-output lies under the slow one's
+  ([runs/views.rst](runs/views.rst)).
+* Records: each guard-budget figure names its run, and the sign-off
+  configurations say that the feed points are fixed on the frozen die.
 
 RTL freeze of the base is declared at commit beecade; the outline is frozen
 as fixed figures in `flow/config.mk` (die 4,365.72 x 2,910.60 um, keep-out
@@ -133,7 +164,7 @@ base database as they are.
 Closed:
 
 * The base revision: full RTL at full size, the Murphi models, the top
-  testbench (nine runs, coverage 100%, mutants all caught), the layout to
+  testbench (eleven runs, coverage 100%, mutants all caught), the layout to
   GDS and the whole sign-off, first passed in f3 and from a fresh clone at
   the frozen outline in f4 ([runs/signoff_closure.rst](runs/signoff_closure.rst)).
 * The closure review: fixed outline, clock leaves with room (clusters of 7),
@@ -143,12 +174,17 @@ Closed:
   each mode, the rtl check's undecided point, the row-end bank controllers.
 * The tear-guard change: specification, reference model, a review of the
   change and of the bank priority rule (E1 to E6), the RTL and testbench
-  patches (three new runs; coverage 100%, mutants all caught), the scripted
+  patches (three new runs; twelve in all, the most that the sign-off
+  takes; coverage 100%, mutants all caught), the scripted
   ECO stage ([runs/eco_stage.rst](runs/eco_stage.rst)), its two-step
   equivalence proof and its own sign-off configuration with a frozen table
   and the change-size goal.
-* Hand-off views of both revisions, built and read back
-  ([runs/views.rst](runs/views.rst)); integration notes for both.
+* Hand-off views of both revisions, with `shift`-mode models, built and
+  read back ([runs/views.rst](runs/views.rst)); integration notes for both.
+* Minimum reset lengths that clear both domains, tested at the minimum in
+  both phases (E4), and cases for review rows E1, E2, E5 and E6.
+* Extra mutant draws (seeds 2, 3 and 4) on both revisions, with every
+  survivor answered by a test or an own proof.
 * CI on a clean clone with an empty HOME.
 
 Open and known weak points:
@@ -158,22 +194,35 @@ Open and known weak points:
   ([runs/signoff_release.rst](runs/signoff_release.rst)); the cause of the
   hard points is in [runs/rtl_check_point.rst](runs/rtl_check_point.rst).
   The ECO revision's own two-step equivalence proof is complete.
-* When both resets are applied at their minimum lengths and fall in the
-  first `clk` cycle of an `axi_clk` period, the core's copies of `PRIO` and
-  `GUARD` keep the `CTRL` value from before the resets until the next frame
-  (review row E4). The interface note states it and asks the chip to hold
-  `rst_n` 6 `clk` cycles longer; no testbench run covers that phase.
-* Cases that no run covers yet: E1's case with scan reads in link B's
-  cycles, a vertical blanking below the minimum for a guard width (E2), and
-  the reset-edge coincidences of E5.
-* Extra mutant draws outside the sign-off's own draw (seeds 2 and 3) left
-  three survivors in the base RTL (`bank_arbiter` `sram_read` and `b_empty`
-  stuck, `packet_parser` `packet_full` stuck); they have no better test yet.
+* Random start state at the minimum reset lengths: only the first resets of
+  `test=reset_lengths` meet random registers, in the sign-off's gate-level
+  runs, and only with the pins falling in the second `clk` cycle of an
+  `axi_clk` period; the ECO revision runs its reset cases after a long
+  power-up. The other phase is tested from traffic with `CTRL` changed.
+  A late-resolving synchronizer is stood in for by moving the pin one
+  `clk` cycle. `test=resets` keeps its 4-cycle core resets from 1.0, below
+  the restated minimum (specification, *Verification*).
+* The ECO revision holds twelve runs, the most that the sign-off takes, so
+  the cases of `test=review` and `test=reset_lengths` run at the end of its
+  `test=guard_config` rather than as runs of their own.
+* A vertical blanking short of the minimum by less than about three words
+  of a row is not covered; `test=review` runs one 80 cycles short.
+* Three survivors of the extra draws (`sram_read` and a write queue entry's
+  reset in bank 5, `last_col`'s reset value in link A's window generator)
+  change no output by our own proofs, which cover those instances only; the
+  sign-off still lists them as survivors, which its bars allow.
+* The `directed_links` step that kills the mutant of link B's
+  `skid_restart` depends on where the link stops, so its bursts go without
+  gaps between words; with random gaps it missed that mutant once
+  ([runs/mutant_draws.rst](runs/mutant_draws.rst)).
 * The sign-off's DRC takes the memories as black boxes and runs without the
   density rules; density fill is left to the chip.
 * The views' slow and fast SPEF are the typical extraction with scaled
-  capacitance, the shift mode has no Liberty model, and the abstract's grid
-  connection at chip level has not been tried.
+  capacitance, as the sign-off's are; the `shift` mode has models at the
+  slow and fast corners only and capture has none; read back, shift setup
+  comes 0.23 to 0.24 ns below the sign-off's with equal parasitics, for a
+  cause not yet found; the abstract's grid connection at chip level has
+  not been tried.
 * The change's frozen table names the base cells that the patch removes;
   they follow the base's synthesis and must be listed again if the base is
   ever rebuilt from other inputs (the stage writes them to `removed.txt`).
