@@ -74,7 +74,8 @@
       "+test=scan_guard",
       "+test=counter_clear",
       "+test=review",
-      "+test=reset_lengths +seed=3"
+      "+test=reset_lengths +seed=3",
+      "+test=reset_lengths +seed=4 +axi_phase=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -31,6 +31,7 @@ module dsib_tb;
   logic axi_rst_n;
   int   cyc;                              // index of the next clk edge
   int   acyc;                             // index of the next axi_clk edge
+  int   axi_offset;                       // clk edge index of axi_clk edge 0
 
   initial begin
     real high;
@@ -41,6 +42,9 @@ module dsib_tb;
     low  = period_ns - high;
     clk = 1'b0;
     axi_clk = 1'b0;
+    // axi_phase 1 starts axi_clk high, so its first rising edge comes with the second clk edge
+    axi_offset = $test$plusargs("axi_phase=1") ? 1 : 0;
+    axi_clk = 1'(axi_offset);
     forever begin
       #(low);
       clk = 1'b1;
@@ -260,7 +264,7 @@ module dsib_tb;
     if (axi_fall_edge == NEVER)
       return 1'b0;
     core_last = test_mode_r ? core_rise_edge - 1 : core_rise_edge + 1;
-    regs_first = 2 * (test_mode_r ? axi_fall_edge : axi_fall_edge + 2);
+    regs_first = 2 * (test_mode_r ? axi_fall_edge : axi_fall_edge + 2) + axi_offset;
     return regs_first >= core_last;
   endfunction
 

@@ -271,8 +271,13 @@
     check_counters();
   endtask
 
+  // With axi_phase 1 the run checks only the first resets, whose pins then fall in the first clk cycle of an
+  // axi_clk period, and one frame after them. The cases in traffic place their own phases.
   static task test_reset_lengths();
     first_resets();
     expect_reset_values();
-    reset_lengths_cases();
+    if (axi_offset == 0)
+      reset_lengths_cases();
+    else
+      quiet_scan();
   endtask
