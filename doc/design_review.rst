@@ -12,7 +12,7 @@ the section below.
 
 The covers name the top testbench's runs by their ``+test`` argument
 (``+test=random`` runs with ``+seed=1`` and ``+seed=2``) and the unit
-testbenches in ``tests/unit/`` by file and case. All eleven testbench runs
+testbenches in ``tests/unit/`` by file and case. All twelve testbench runs
 of the base revision, the twelve of the ECO revision and every unit
 testbench pass on the current RTL, at a queue depth of 3.
 Every testbench run also checks each line's latency, ``te``, the line

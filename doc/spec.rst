@@ -981,7 +981,7 @@ also checks these:
 * ``pix_valid``, ``te`` and the AXI outputs never unknown once the reset
   has acted.
 
-The runs are the plusargs of the design description. The eleven runs of the
+The runs are the plusargs of the design description. The twelve runs of the
 base revision pass on the current RTL at a queue depth of 3. The ECO
 revision's design description lists nine of them and three of its own,
 which run on the patched copy, and all twelve pass there (rows marked ECO
@@ -1042,7 +1042,7 @@ the cases of ``test=review`` and ``test=reset_lengths`` run at the end of
        counter read, a ``CTRL`` write and a ``STATUS`` read, and the
        resets in test mode.
      - pass
-   * - ``test=reset_lengths +seed=3``
+   * - ``test=reset_lengths +seed=3``, and ``+seed=4 +axi_phase=1``
      - Both pins low from power-up and released at their minimum lengths,
        which a gate-level run starts from random registers. Then, from
        traffic on both links and the AXI slave with the panel scanning,
@@ -1058,6 +1058,9 @@ the cases of ``test=review`` and ``test=reset_lengths`` run at the end of
        both pins at 4 cycles in the first ``clk`` cycle, and 5 cycles with
        a late register synchronizer, which keep ``PRIO`` 0 until row 0
        (``STATUS``, and link B's pixels written inside link A's window).
+       With ``+axi_phase=1``, ``axi_clk`` starts one ``clk`` cycle later,
+       so the first resets fall in the first ``clk`` cycle of its period;
+       that run checks them and one frame after, and skips the rest.
      - pass
    * - ``test=model_case``
      - The committed case of the reference model: both links' streams,
@@ -1206,14 +1209,18 @@ unknown once both resets have acted.
 
 Not yet covered:
 
-* Resets at their minimum lengths from a random start state, but for one
-  case. Only the first resets of ``test=reset_lengths`` meet random
-  registers at their minimum lengths, in the sign-off's gate-level runs,
-  and only with the pins falling in the second ``clk`` cycle of an
-  ``axi_clk`` period. Every other run starts with a long power-up, the RTL
-  registers start at zero, and the four-state simulation holds both
-  resets for longer than the minimum. In the ECO revision the reset cases
-  follow the power-up of ``test=guard_config``.
+* Resets at their minimum lengths from a random start state, but for the
+  first resets of ``test=reset_lengths``. They meet random registers only
+  in the sign-off's gate-level runs (three random starts and all ones),
+  with the pins falling in the second ``clk`` cycle of an ``axi_clk``
+  period at ``+seed=3`` and in the first at ``+axi_phase=1``, which starts
+  ``axi_clk`` one ``clk`` cycle later. Whether a start shows a wrong
+  outcome depends on the state that it gives the synchronizers and
+  ``CTRL``. In the RTL runs the synchronizers start in reset, so those
+  first resets act at once. Every other run starts with a long power-up,
+  and the four-state simulation holds both resets for longer than the
+  minimum. In the ECO revision the reset cases follow the power-up of
+  ``test=guard_config``, and no run starts at the minimum.
 * A synchronizer that resolves late. The simulation has no metastability,
   so ``test=reset_lengths`` moves ``axi_rst_n`` by one ``clk`` cycle to
   stand for it.

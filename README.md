@@ -134,8 +134,9 @@ Release 1.0.1 changes no RTL, constraint or layout. Since 1.0:
   included: `rst_n` at least 6 `clk` cycles (4 in 1.0), `axi_rst_n` at
   least 4 `axi_clk` cycles, and where both are applied `axi_rst_n` falls no
   later than `rst_n`. Both resets at that minimum then leave the defaults in
-  both revisions. The new run `test=reset_lengths` applies both at the
-  minimum in each phase of `axi_clk` and with a late register synchronizer,
+  both revisions. The new runs `test=reset_lengths` (two in the base, one
+  per phase of `axi_clk` for the first resets) apply both at the minimum
+  in each phase of `axi_clk` and with a late register synchronizer,
   from traffic with `CTRL` changed beforehand, with an access in the first
   cycle after, and breaks the rule on purpose to check the outcome that the
   interface states for it. The integration note gives the rule for the chip.
@@ -164,7 +165,7 @@ base database as they are.
 Closed:
 
 * The base revision: full RTL at full size, the Murphi models, the top
-  testbench (eleven runs, coverage 100%, mutants all caught), the layout to
+  testbench (twelve runs, coverage 100%, mutants all caught), the layout to
   GDS and the whole sign-off, first passed in f3 and from a fresh clone at
   the frozen outline in f4 ([runs/signoff_closure.rst](runs/signoff_closure.rst)).
 * The closure review: fixed outline, clock leaves with room (clusters of 7),
@@ -195,10 +196,12 @@ Open and known weak points:
   hard points is in [runs/rtl_check_point.rst](runs/rtl_check_point.rst).
   The ECO revision's own two-step equivalence proof is complete.
 * Random start state at the minimum reset lengths: only the first resets of
-  `test=reset_lengths` meet random registers, in the sign-off's gate-level
-  runs, and only with the pins falling in the second `clk` cycle of an
-  `axi_clk` period; the ECO revision runs its reset cases after a long
-  power-up. The other phase is tested from traffic with `CTRL` changed.
+  the two `test=reset_lengths` runs (one in each phase of `axi_clk`) meet
+  random registers, in the sign-off's gate-level runs, and whether a start
+  shows a wrong outcome depends on the state it gives the synchronizers and
+  `CTRL`; in the RTL runs the synchronizers start in reset. The ECO
+  revision runs its reset cases after a long power-up. Both phases are
+  tested deterministically from traffic with `CTRL` changed.
   A late-resolving synchronizer is stood in for by moving the pin one
   `clk` cycle. `test=resets` keeps its 4-cycle core resets from 1.0, below
   the restated minimum (specification, *Verification*).
