@@ -427,7 +427,7 @@ repair, on the base that each one started from.
      - 875,530
    * - f6
      - `signoff_release <signoff_release.rst>`_
-     - release 1.0.1 from a fresh clone, both revisions, SIGNOFF PASS; final DEF identical to f5's
+     - release 1.0.1 candidate at 9e729a0 from a fresh clone, both revisions, SIGNOFF PASS and release bars passed; final DEF identical to f5's
      - +1.20
      - 0.00
      - +0.04
@@ -435,6 +435,24 @@ repair, on the base that each one started from.
      - 0
      - 873,909
    * - f6 ECO
+     - `signoff_release <signoff_release.rst>`_
+     - same run, ECO revision, SIGNOFF PASS; final DEF identical to f5's
+     - +0.92
+     - 0.00
+     - +0.04
+     - -
+     - 0
+     - 875,530
+   * - f7
+     - `signoff_release <signoff_release.rst>`_
+     - release 1.0.1 at f8ee7f8 (one more reset-length run) from a fresh clone, both revisions, SIGNOFF PASS; final DEF identical to f5's
+     - +1.20
+     - 0.00
+     - +0.04
+     - 1
+     - 0
+     - 873,909
+   * - f7 ECO
      - `signoff_release <signoff_release.rst>`_
      - same run, ECO revision, SIGNOFF PASS; final DEF identical to f5's
      - +0.92

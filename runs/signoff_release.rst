@@ -1,41 +1,48 @@
 Release 1.0.1: both revisions again from one fresh clone
 =========================================================
 
+Release 1.0.1 changes no RTL, constraint or layout script. It restates the
+minimum reset lengths, adds testbench runs and cases (``test=reset_lengths``
+twice in the base, ``test=review``, new steps in ``directed_links``,
+``directed_banks``, ``scan_guard`` and the ECO revision's ``guard_rows`` and
+``guard_config``), proofs of three mutants that change no output, and the
+views' shift-mode models.
+
 Run f6 cloned commit 9e729a0 into an empty folder and ran
-``make signoff SIGNOFF_FLAGS=--record``. Release 1.0.1 changes no RTL,
-constraint or layout script. It restates the minimum reset lengths, adds
-testbench runs and cases (``test=reset_lengths``, ``test=review``, new steps
-in ``directed_links``, ``directed_banks``, ``scan_guard`` and the ECO
-revision's ``guard_rows`` and ``guard_config``), proofs of three mutants that
-change no output, and the views' shift-mode models. One make call rebuilt both
-revisions to GDS and ran both configurations side by side on four cores
-each, with the project's own checks. Both ended in SIGNOFF PASS and every own
-check passed::
+``make signoff SIGNOFF_FLAGS=--record``, then ``make release``. Both ended in
+SIGNOFF PASS for both revisions, in 55 and 22 minutes. We then added the
+second ``test=reset_lengths`` run (``+seed=4 +axi_phase=1``), which starts
+``axi_clk`` one ``clk`` cycle later so that the first resets from random
+registers fall in the other phase, and repeated the release from a fresh
+clone of commit f8ee7f8 as run f7. f7 is the release run, and the figures
+below are its own. One make call rebuilt both revisions to GDS and ran both
+configurations side by side on four cores each, with the project's own
+checks. Both ended in SIGNOFF PASS and every own check passed::
 
   SIGNOFF PASS dsib: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
   SIGNOFF PASS dsib_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The whole run took 55 minutes, 4 of them for the two flows, the change's
-proof and the own checks, and DRC the longest check at 52. The final DEFs are
-identical to those of f5::
+The whole run took 53 minutes, 3 of them for the two flows, the change's
+proof and the own checks, and DRC the longest check at 50. The final DEFs of
+f6 and f7 are identical to those of f5::
 
-  87eb75eaf69628ebd1b7ff3226310b1a392c2c1319f137acd944cba15d772cd1  base final.def, f5 and f6
-  a7aba4544d0d62665ae683cddb4cc25dd2925600c6764bcede987ae3e28a24d2  ECO final.def, f5 and f6
+  87eb75eaf69628ebd1b7ff3226310b1a392c2c1319f137acd944cba15d772cd1  base final.def, f5, f6 and f7
+  a7aba4544d0d62665ae683cddb4cc25dd2925600c6764bcede987ae3e28a24d2  ECO final.def, f5, f6 and f7
 
 so the layouts of release 1.0.1 are those of release 1.0, and every layout
-and timing figure of f5 below holds for f6. ``--record`` wrote the same
+and timing figure of f5 below holds for f7. ``--record`` wrote the same
 figures to ``runs/signoff.csv`` as f5 did, and the file did not change. The
-bench and mutant checks ran the new runs:
+bench and mutant checks of f7 ran the new runs:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Base in f6
-     - ECO in f6
+     - Base in f7
+     - ECO in f7
    * - bench
-     - 11 runs pass, 16.5 s of simulation
-     - 12 runs pass, 20.4 s of simulation
+     - 12 runs pass, 18.5 s of simulation
+     - 12 runs pass, 26.2 s of simulation
    * - coverage (lines, branches)
      - 100 %, 100 %
      - 100 %, 100 %
@@ -49,12 +56,15 @@ bench and mutant checks ran the new runs:
      - 2 of 29,006
      - 25 of 29,024
 
+The simulation times are the sum over the runs while the other
+configuration and the own checks shared the machine.
+
 Release bars, 1.0.1
 -------------------
 
-``make release`` then ran both configurations in the same clone with
+``make release`` then ran both configurations in the f7 clone with
 ``--release``, which compares every recorded figure with
-``runs/signoff.csv`` and allows nothing open. Both passed, in 22 minutes side
+``runs/signoff.csv`` and allows nothing open. Both passed, in 25 minutes side
 by side::
 
   PASS  record       17 of 17 items passed, 0 s

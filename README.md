@@ -21,14 +21,14 @@ is release 1.0.1 of both.
 ![Routed layout of the base revision](doc/layout.png)
 
 The ECO revision's layout is in [doc/layout_eco.png](doc/layout_eco.png). Both pictures
-were drawn from the final DEFs of run f5, which run f6 repeated exactly.
+were drawn from the final DEFs of run f5, which run f7 repeated exactly.
 
 ## Targets and results
 
-Figures are from the fresh-clone run f6 (`make signoff`, both revisions,
-commit 9e729a0) of release 1.0.1, at the slow corner (1.08 V, 125 C) with 5%
+Figures are from the fresh-clone run f7 (`make signoff`, both revisions,
+commit f8ee7f8) of release 1.0.1, at the slow corner (1.08 V, 125 C) with 5%
 OCV unless stated; [runs/signoff.csv](runs/signoff.csv) holds the recorded
-figures of both configurations. f6's final DEFs are identical to those of
+figures of both configurations. f7's final DEFs are identical to those of
 f5 (release 1.0, commit 7cb5020), and every figure below is the same in
 both runs. Later commits change records and documents only. The tool
 versions are in [tools/README.rst](tools/README.rst).
@@ -111,20 +111,22 @@ illegal macros, unconnected supplies, and the floorplan and scan targets),
 the equivalence proof of the placed netlist against the RTL and
 `signoff run --early` on the placed design, and the proofs of the mutants
 that change no output (`make mutant-proofs`). `.ci/run` installs what it
-needs and calls it; on a clean clone of commit 9e729a0 with an empty HOME it
-took 491 s.
+needs and calls it; on a clean clone of commit f8ee7f8 with an empty HOME it
+took 562 s.
 
 ## Status
 
-Release 1.0.1. Both revisions are **signed off**: in the fresh-clone run f6
-(commit 9e729a0, empty `build/`), `make signoff SIGNOFF_FLAGS=--record`
+Release 1.0.1. Both revisions are **signed off**: in the fresh-clone run f7
+(commit f8ee7f8, empty `build/`), `make signoff SIGNOFF_FLAGS=--record`
 rebuilt the base and the ECO revision to GDS and both sign-off
 configurations ended in SIGNOFF PASS, with the project's own checks
 passing; `make release` then ran both configurations with the release bars,
 which compare every figure with the record and allow nothing open, and both
 passed again ([runs/signoff_release.rst](runs/signoff_release.rst)). The
-final DEFs of f6 are identical to those of f5 (same SHA-256 for both
+final DEFs of f7 are identical to those of f5 (same SHA-256 for both
 revisions), so release 1.0.1 carries the layouts of release 1.0 unchanged.
+An earlier candidate, run f6 at commit 9e729a0, passed the same way before
+the second reset-length run was added.
 The runs that led there are in [runs/README.rst](runs/README.rst).
 
 Release 1.0.1 changes no RTL, constraint or layout. Since 1.0:
