@@ -5,8 +5,8 @@ The engineering change widens the tear guard, which adds about eight gates to
 the guard compare of every bank, beside the arbiter and the macro. Before it
 we measure how much setup slack the paths through each bank's guard keep, and
 how full each bank strip is, on the signed-off layout of f3. The figures
-come from ``scripts/guard_paths.tcl``, which the lead will run again on the
-new base.
+come from ``scripts/guard_paths.tcl``, which ``make guard-paths`` runs again
+on each new base.
 
 The script
 ----------
