@@ -164,6 +164,11 @@ output register and write-through. The sign-off's own proof found the same
 ``last_col`` mutant equivalent in its 1.0 ECO draw of seed 2, and left it a
 survivor in the base draw.
 
+``make mutant-proofs`` runs the script, and CI runs that target. In CI on a
+clean clone of commit d473f4a the ``last_col`` proof took 374 s of process
+time instead of 94, and the whole step 445 s, so its time varies from run to
+run.
+
 The sign-off check itself still lists these as survivors, since it knows
 nothing of our proofs. Its bars allow them (26 of 30 and 14 of 20).
 

@@ -112,7 +112,8 @@ the equivalence proof of the placed netlist against the RTL and
 `signoff run --early` on the placed design, and the proofs of the mutants
 that change no output (`make mutant-proofs`). `.ci/run` installs what it
 needs and calls it; on a clean clone of commit f8ee7f8 with an empty HOME it
-took 562 s.
+took 562 s, and 875 s on one of d473f4a, where one of the mutant proofs
+took four times as long.
 
 ## Status
 
