@@ -46,7 +46,7 @@ export FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py)) $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs FORCE
+.PHONY: reference-rtl gating-proofs synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs FORCE
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
@@ -366,3 +366,18 @@ views-%: FORCE
 	@test -n "$(VIEWS_LAYOUT_$*)" || { echo "views: no layout folder for revision $*"; exit 1; }
 	$(call build_views,$(VIEWS_LAYOUT_$*),$(VIEWS_DIR)/$*)
 	$(call check_views,$(VIEWS_DIR)/$*)
+
+# CLOCK GATING PROOFS
+# The release 1.0.1 RTL in tests/cases/rtl_1_0_1 is generated from that release's commit by make reference-rtl.
+# Each unit's miter proves the gated RTL equal to it at the unit's ports.
+RELEASE_1_0_1 := f8ee7f8
+
+reference-rtl:
+	rm -rf tests/cases/rtl_1_0_1
+	mkdir -p tests/cases/rtl_1_0_1
+	for file in $$(git ls-tree --name-only $(RELEASE_1_0_1) rtl/); do \
+	  git show $(RELEASE_1_0_1):$$file > tests/cases/rtl_1_0_1/$$(basename $$file) || exit 1; \
+	done
+
+gating-proofs:
+	BUILD_DIR=$(CURDIR)/build/gating sh tests/gating/run_miters.sh

@@ -1,0 +1,97 @@
+#!/bin/sh
+# Sequential miters of the gated RTL against the release 1.0.1 RTL, one unit each.
+set -e
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/gating}
+reference=$root/tests/cases/rtl_1_0_1
+cell_model=$root/tb/models/sg13g2_slgcp_1.v
+units=${*:-$(cd "$root/tests/gating" && ls -d */ | tr -d /)}
+
+# JOB
+# $1 unit, $2 folder of the new RTL, $3 job folder. The unit's job.conf names the top, the RTL files
+# read in both copies, files of its own folder read in both copies, the engine and the mode.
+write_job() {
+  unit=$1
+  new=$2
+  dir=$3
+  top= files= both= engine= mode=prove depth=20 fault_file= fault_sed=
+  . "$root/tests/gating/$unit/job.conf"
+  test -n "$top" -a -n "$files" -a -n "$engine" || { echo "$unit: job.conf lacks top, files or engine"; exit 1; }
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  for file in $both; do cp "$root/tests/gating/$unit/$file" "$dir/"; done
+  cp "$root/tests/gating/$unit/miter.sv" "$dir/"
+  {
+    echo "read_slang $(for f in $files; do printf '%s ' "$reference/$f"; done)$both --top $top"
+    echo "hierarchy -top $top"
+    echo "flatten"
+    echo "rename $top ${top}_ref"
+    echo "design -stash ref"
+    echo "read_slang $(for f in $files; do printf '%s ' "$new/$f"; done)$new/clock_gate.sv $cell_model $both --top $top"
+    echo "hierarchy -top $top"
+    echo "flatten"
+    echo "rename $top ${top}_new"
+    echo "design -stash new"
+    echo "design -copy-from ref -as ${top}_ref ${top}_ref"
+    echo "design -copy-from new -as ${top}_new ${top}_new"
+    echo "read_verilog -formal -sv miter.sv"
+    echo "hierarchy -top ${top}_miter"
+    echo "prep -top ${top}_miter"
+    echo "setundef -init -zero"
+  } > "$dir/check.ys"
+  {
+    echo "[options]"
+    echo "mode $mode"
+    echo "depth $depth"
+    echo "multiclock on"
+    echo
+    echo "[engines]"
+    echo "$engine"
+    echo
+    echo "[script]"
+    echo "script check.ys"
+    echo
+    echo "[files]"
+    echo "check.ys"
+    echo "miter.sv"
+    for file in $both; do echo "$file"; done
+  } > "$dir/check.sby"
+}
+
+# $1 job folder; prints the verdict line and returns 0 only for DONE (PASS
+run_job() {
+  ( cd "$1" && timeout "${MITER_TIMEOUT:-3600}" sby -f check.sby > sby.log 2>&1 ) || true
+  verdict=$(grep -o 'DONE ([A-Z]*' "$1/sby.log" | tail -n 1 | sed 's/DONE (//')
+  echo "${verdict:-ERROR}"
+}
+
+status=0
+for unit in $units; do
+  test -f "$root/tests/gating/$unit/job.conf" || { echo "$unit: no job.conf"; status=1; continue; }
+  start=$(date +%s)
+  write_job "$unit" "$root/rtl" "$build/$unit/proof"
+  verdict=$(run_job "$build/$unit/proof")
+  echo "$unit: proof $verdict ($mode, $engine, depth $depth) in $(( $(date +%s) - start )) s"
+  [ "$verdict" = PASS ] || { status=1; tail -n 20 "$build/$unit/proof/sby.log"; }
+
+  # A copy of the gated RTL with the unit's stated fault must fail the same miter
+  if [ -n "$fault_file" ]; then
+    rm -rf "$build/$unit/fault_rtl"
+    cp -r "$root/rtl" "$build/$unit/fault_rtl"
+    sed -i "$fault_sed" "$build/$unit/fault_rtl/$fault_file"
+    if cmp -s "$root/rtl/$fault_file" "$build/$unit/fault_rtl/$fault_file"; then
+      echo "$unit: the fault's edit changed nothing in $fault_file"
+      status=1
+      continue
+    fi
+    write_job "$unit" "$build/$unit/fault_rtl" "$build/$unit/fault"
+    verdict=$(run_job "$build/$unit/fault")
+    echo "$unit: faulty copy $verdict (must be FAIL)"
+    [ "$verdict" = FAIL ] || status=1
+  else
+    echo "$unit: job.conf names no fault"
+    status=1
+  fi
+done
+exit $status
