@@ -11,10 +11,10 @@ mkdir -p "$build"
 for bench in $benches; do
   case $bench in
     link_rx_tb)
-      sources="$rtl/dsib_pkg.sv $rtl/header_ecc.sv $rtl/crc16.sv $rtl/packet_parser.sv $rtl/dcs_decoder.sv $rtl/link_rx.sv"
+      sources="$rtl/dsib_pkg.sv $rtl/clock_gate.sv $root/tb/models/sg13g2_slgcp_1.v $rtl/header_ecc.sv $rtl/crc16.sv $rtl/packet_parser.sv $rtl/dcs_decoder.sv $rtl/link_rx.sv"
       ;;
     window_gen_tb)
-      sources="$rtl/dsib_pkg.sv $rtl/word_packer.sv $rtl/window_gen.sv"
+      sources="$rtl/dsib_pkg.sv $rtl/clock_gate.sv $root/tb/models/sg13g2_slgcp_1.v $rtl/word_packer.sv $rtl/window_gen.sv"
       ;;
     *)
       echo "unknown bench $bench" >&2

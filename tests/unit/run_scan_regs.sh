@@ -11,10 +11,10 @@ mkdir -p "$build"
 for bench in $benches; do
   case $bench in
     scan_out_tb)
-      sources="$rtl/dsib_pkg.sv $rtl/scan_out.sv"
+      sources="$rtl/dsib_pkg.sv $rtl/clock_gate.sv $root/tb/models/sg13g2_slgcp_1.v $rtl/scan_out.sv"
       ;;
     axi_regs_tb)
-      sources="$rtl/dsib_pkg.sv $rtl/reset_sync.sv $rtl/event_counters.sv $rtl/axi_regs.sv"
+      sources="$rtl/dsib_pkg.sv $rtl/clock_gate.sv $root/tb/models/sg13g2_slgcp_1.v $rtl/reset_sync.sv $rtl/event_counters.sv $rtl/axi_regs.sv"
       ;;
     *)
       echo "unknown bench $bench" >&2
