@@ -46,7 +46,7 @@ export FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py)) $(wildcard constraints/*.sdc)
 
-.PHONY: reference-rtl gating-proofs synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs FORCE
+.PHONY: eco-frozen reference-rtl gating-proofs synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs FORCE
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
@@ -204,6 +204,13 @@ $(ECO_LAYOUT_DIR)/final.sha256: $(ECO_LAYOUT_DIR)/4_route.sha256 FORCE | $(ECO_L
 $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.v &: $(ECO_LAYOUT_DIR)/final.sha256
 	RESULTS_DIR=$(ECO_LAYOUT_DIR) $(call lay_out,flow/finish.tcl,$(ECO_LAYOUT_DIR)/final.log)
 
+# The change's frozen except list names the base cells that the stage removed or moved: make eco-frozen
+# writes it after a new base, and make signoff compares it
+ECO_FROZEN_LISTS = --removed $(ECO_LAYOUT_DIR)/removed.txt --moved $(ECO_LAYOUT_DIR)/moved.txt
+
+eco-frozen: $(ECO_LAYOUT_DIR)/4_route.odb
+	$(PYTHON) scripts/eco_frozen.py signoff/dsib_eco.toml $(ECO_FROZEN_LISTS) --write
+
 # Leaves of the clock tree beside the flops that the tear-guard change adds next to, with their room
 # under the fanout limit
 CLOCK_LEAVES_FLOPS := u_regs.cfg_prio$$_DFFE_PP_ u_regs.w_prio$$_DFFE_PP_ u_scan.prio$$_DFFE_PP_
@@ -251,6 +258,7 @@ signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
 	echo "== change revision: own checks"; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(PYTHON) scripts/check_grid_frozen.py $(LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.def --layers Metal5 || status=1; \
+	$(PYTHON) scripts/eco_frozen.py signoff/dsib_eco.toml $(ECO_FROZEN_LISTS) || status=1; \
 	$(PYTHON) scripts/check_tm2_spacing.py $(ECO_LAYOUT_DIR)/final.gds || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(ECO_LAYOUT_DIR)/final.def --netlist $(ECO_SYNTH_DIR)/dsib.v --stage place || status=1; \
 	$(FOURSTATE_CHECK) $(ECO_RTL_FILES) || status=1; \

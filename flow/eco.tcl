@@ -667,6 +667,7 @@ check_placement
 set added 0
 set resized 0
 set moved 0
+set moved_list [open $::env(RESULTS_DIR)/moved.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match "sg13g2_fill_*" [[$inst getMaster] getName]]} {
@@ -681,9 +682,12 @@ foreach inst [$block getInsts] {
     }
     if {[list $x $y] ne [$inst getLocation]} {
       incr moved
+      puts $moved_list $name
     }
   }
 }
+close $moved_list
+
 # The removed cells are listed for the sign-off's frozen table, which must name each one
 set removed 0
 set removed_list [open $::env(RESULTS_DIR)/removed.txt w]

@@ -75,11 +75,13 @@ layers = ["TopMetal1", "TopMetal2"]
 except = [
   "u_regs.cfg_guard*", "u_regs.w_guard*", "u_scan.guard*",
   "g_bank*u_guard/_*",
+  # BEGIN cells that the stage removed or moved (make eco-frozen)
   "_32088_", "_32089_", "_32090_", "_32105_", "_32114_", "_32115_", "_32116_", "_32117_",
   "_32118_", "_32120_", "_32121_", "_32122_", "_32123_", "_32124_", "_32125_", "_32126_",
   "_32127_", "_32128_", "_32129_", "_32131_", "_32243_", "_32244_", "_32245_", "_32246_",
   "_32248_", "_32249_", "_32250_", "_32251_", "rebuffer12123",
   "_45615_",
+  # END cells that the stage removed or moved
 ]
 reason = "the change adds six flops on existing clock leaves and replaces each bank's guard compare; the listed base cells drove only the old CTRL and STATUS read-back bits 4, 5, 18 and 19 and are removed with them (the stage writes them to removed.txt); _45615_, an inverter beside the new w_guard flops, was moved 0.96 um by their legalisation"
 
