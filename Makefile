@@ -46,7 +46,7 @@ export FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py)) $(wildcard constraints/*.sdc)
 
-.PHONY: reference-rtl gating-proofs synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs FORCE
+.PHONY: reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs FORCE
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
@@ -381,3 +381,31 @@ reference-rtl:
 
 gating-proofs:
 	BUILD_DIR=$(CURDIR)/build/gating sh tests/gating/run_miters.sh
+
+# POWER BREAKDOWN
+# After make signoff, the power of both revisions by unit and clock group, and the same for the idle-link
+# window, which its own configurations run. The breakdown must first fail on each damaged table in
+# tests/cases/power_breakdown. Outside CI, because it needs the routed layouts.
+POWER_RECORDS := build/records/power
+POWER_CASES := $(sort $(dir $(wildcard tests/cases/power_breakdown/*/expected.txt)))
+
+power-breakdown: eco-src
+	mkdir -p $(POWER_RECORDS)
+	for case in $(POWER_CASES); do \
+	  if $(PYTHON) scripts/power_breakdown.py $$case > /dev/null 2> $(POWER_RECORDS)/case.log; then \
+	    echo "power-breakdown: $$case passed"; exit 1; fi; \
+	  grep -qF "$$(cat $$case/expected.txt)" $(POWER_RECORDS)/case.log \
+	    || { cat $(POWER_RECORDS)/case.log; echo "power-breakdown: $$case failed for another reason"; exit 1; }; \
+	done
+	status=0; \
+	signoff run signoff/dsib_idle.toml -j 4 --only power > $(POWER_RECORDS)/dsib_idle.log 2>&1 & base=$$!; \
+	signoff run signoff/dsib_eco_idle.toml -j 4 --only power > $(POWER_RECORDS)/dsib_eco_idle.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	tail -n 3 $(POWER_RECORDS)/dsib_idle.log $(POWER_RECORDS)/dsib_eco_idle.log; \
+	for name in dsib dsib_eco dsib_idle dsib_eco_idle; do \
+	  $(PYTHON) scripts/power_breakdown.py build/signoff/$$name --tsv $(POWER_RECORDS)/$$name.tsv \
+	    > $(POWER_RECORDS)/$$name.txt || status=1; \
+	  tail -n 1 $(POWER_RECORDS)/$$name.txt; \
+	done; \
+	exit $$status
