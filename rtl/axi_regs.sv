@@ -4,6 +4,7 @@ module axi_regs
 (
   input  logic                       axi_clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // AXI4-LITE
   input  logic [11:0]                axi_awaddr,
@@ -65,6 +66,7 @@ module axi_regs
   logic              write_strobe;
   logic              ar_error;
   logic [31:0]       read_value;
+  logic              read_clk;
   logic              b_pending;                 // write response not yet taken
   logic              bresp_error;
   logic              r_pending;                 // read response not yet taken
@@ -168,10 +170,17 @@ module axi_regs
 
   assign ar_error = unmapped(axi_araddr);
 
-  always_ff @(posedge axi_clk) begin
-    if (ar_take) begin
-      axi_rdata <= ar_error ? '0 : read_value;
-    end
+  // The read data register has no reset and its value shows at the port in
+  // every cycle, so its gate opens on a taken read only, never on a reset.
+  clock_gate u_read_gate (
+    .clk        (axi_clk),
+    .enable     (ar_take),
+    .test_enable(scan_en),
+    .gclk       (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    axi_rdata <= ar_error ? '0 : read_value;
   end
 
   always_ff @(posedge axi_clk) begin

@@ -285,6 +285,7 @@ module dsib
   event_counters u_counters (
     .clk    (clk),
     .rst_n  (core_rst_n),
+    .scan_en(scan_en),
     .events (events),
     .clear  (count_clear),
     .counts (counts)
@@ -294,6 +295,7 @@ module dsib
   axi_regs u_regs (
     .axi_clk       (axi_clk),
     .rst_n         (regs_rst_n),
+    .scan_en       (scan_en),
     .axi_awaddr    (axi_awaddr),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),

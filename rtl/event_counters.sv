@@ -4,6 +4,7 @@ module event_counters
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic [NUM_COUNTERS-1:0]    events,
   input  logic [NUM_COUNTERS-1:0]    clear,
   output logic [NUM_COUNTERS*16-1:0] counts
@@ -24,15 +25,26 @@ module event_counters
   assign clear_start = clear & ~clear_seen;
 
   // COUNTERS
+  // Each counter runs on its own gated clock, which opens for a clear, for a
+  // count below saturation and during the core reset.
   for (genvar counter = 0; counter < NUM_COUNTERS; counter++) begin : g_counter
     logic [COUNT_W-1:0] count;
+    logic               count_load;
+    logic               count_clk;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
+    assign count_load = !rst_n || clear_start[counter] || (events[counter] && count != '1);
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (count_load),
+      .test_enable(scan_en),
+      .gclk       (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!rst_n || clear_start[counter]) begin
         count <= '0;
-      end else if (clear_start[counter]) begin
-        count <= '0;
-      end else if (events[counter] && count != '1) begin
+      end else begin
         count <= count + 1'b1;
       end
     end

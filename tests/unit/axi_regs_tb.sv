@@ -86,6 +86,7 @@ module axi_regs_tb;
   event_counters u_counters (
     .clk    (clk),
     .rst_n  (core_rst_n),
+    .scan_en(1'b0),
     .events (events),
     .clear  (count_clear),
     .counts (counts)
@@ -94,6 +95,7 @@ module axi_regs_tb;
   axi_regs u_regs (
     .axi_clk       (axi_clk),
     .rst_n         (regs_rst_n),
+    .scan_en       (1'b0),
     .axi_awaddr    (axi_awaddr),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
@@ -133,9 +135,9 @@ module axi_regs_tb;
   int clk_edge = 0;                             // rising clk edges so far; even ones are axi_clk edges
   int axi_edge = 0;
 
-  task automatic fail(input string message);
+  task automatic fail(input string message, input bit always_show = 1'b0);
     errors++;
-    if (errors <= 20) begin
+    if (errors <= 20 || always_show) begin
       $display("ERROR %0t: %s", $time, message);
     end
   endtask
@@ -848,6 +850,42 @@ module axi_regs_tb;
     expect_read(12'h004, 32'h1, OKAY);
     expect_read(12'h020, 32'h1, OKAY);
     expect_read(12'h03C, 32'h1, OKAY);
+
+    // Register reset alone at its minimum, at two phases of the pin, with PRIO
+    // cleared: it must bring back the default even where nothing is written.
+    $display("register reset alone at its minimum");
+    for (int phase = 0; phase < 2; phase++) begin
+      expect_write(12'h004, 32'h0000_0030, 4'b0001, OKAY);
+      expect_read(12'h004, 32'h0, OKAY);
+      @(negedge axi_clk);
+      #(5 * phase);
+      axi_rst_n = 1'b0;
+      #80;
+      axi_rst_n = 1'b1;
+      wait_idle();
+      if (cfg_prio !== 1'b1) fail($sformatf("case A: cfg_prio %b after the register reset alone", cfg_prio), 1);
+      read_register(12'h004, 0, 0, data, response);
+      if (data !== 32'h1) fail($sformatf("case A: CTRL %h after the register reset alone", data), 1);
+    end
+
+    // Core reset alone at its minimum with CTRL changed: the write data bus
+    // holds the other value throughout, so a register file that loads during
+    // the core reset shows it. The counters follow the core reset.
+    $display("core reset alone at its minimum");
+    expect_write(12'h004, 32'h0000_0010, 4'b0001, OKAY);
+    event_pulse = 8'h24;
+    wait_idle();
+    expect_read(12'h028, 32'h1, OKAY);
+    axi_awaddr = 12'h004;
+    axi_wdata = 32'hFFFF_FFFF;
+    axi_wstrb = 4'b1111;
+    pulse_reset(1, 6);
+    wait_idle();
+    if (cfg_prio !== 1'b0) fail($sformatf("case B: cfg_prio %b after the core reset alone", cfg_prio), 1);
+    read_register(12'h004, 0, 0, data, response);
+    if (data !== 32'h0) fail($sformatf("case B: CTRL %h after the core reset alone", data), 1);
+    expect_read(12'h028, 32'h0, OKAY);
+    expect_read(12'h034, 32'h0, OKAY);
 
     // register reset in mid-transfer
     $display("register reset in mid-transfer");
