@@ -6,6 +6,7 @@ module bank_arbiter
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // QUEUE HEADS
   input  logic               a_head_valid,
@@ -136,10 +137,29 @@ module bank_arbiter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scan_waiting    <= 1'b0;
+      scan_waiting <= 1'b0;
+    end else begin
+      scan_waiting <= scan_request && writeback;
+    end
+  end
+
+  // The waiting address copies the scan-out's address at every edge, and
+  // that address steps only around the scan-out's reads. Its gate opens when
+  // the two differ, so the register holds the same value as an ungated one
+  // in every cycle.
+  logic waiting_clk;
+
+  clock_gate u_waiting_gate (
+    .clk        (clk),
+    .enable     ((scan_rd_addr != waiting_address) || !rst_n),
+    .test_enable(scan_en),
+    .gclk       (waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk) begin
+    if (!rst_n) begin
       waiting_address <= '0;
     end else begin
-      scan_waiting    <= scan_request && writeback;
       waiting_address <= scan_rd_addr;
     end
   end

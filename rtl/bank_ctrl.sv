@@ -157,6 +157,7 @@ module bank_ctrl
   ) u_arbiter (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .a_head_valid (a_head_valid),
     .a_head_row   (a_head_row),
     .a_head_cword (a_head_cword),
@@ -250,21 +251,35 @@ module bank_ctrl
   );
 
   // READ REGISTER
-  // Loaded from the macro's output in every cycle with nothing in between,
-  // since the read path has under a nanosecond to spare. The macro holds its
-  // output between reads, so the register has the merge read's word in the
-  // write-back's cycle, and a scan read granted in between arrives only after.
+  // Loaded from the macro's output with nothing in between, since the read
+  // path has under a nanosecond to spare. The macro holds its output between
+  // reads, so the register has the merge read's word in the write-back's
+  // cycle, and a scan read granted in between arrives only after.
+  // The macro's output changes only at an edge with A_REN high, so the gate
+  // opens at the next edge. It also opens in reset, which keeps the register
+  // equal to the macro's output from the first reset cycle on.
+  logic read_issued;                            // A_REN at the last edge
+  logic read_clk;
   logic scan_accessed;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_issued || !rst_n),
+    .test_enable(scan_en),
+    .gclk       (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rd_data <= sram_dout;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_issued   <= 1'b0;
       scan_accessed <= 1'b0;
       rd_valid      <= 1'b0;
     end else begin
+      read_issued   <= sram_read;
       scan_accessed <= scan_read;
       rd_valid      <= scan_accessed;
     end

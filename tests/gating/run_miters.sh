@@ -10,7 +10,8 @@ units=${*:-$(cd "$root/tests/gating" && ls -d */ | tr -d /)}
 
 # JOB
 # $1 unit, $2 folder of the new RTL, $3 job folder. The unit's job.conf names the top, the RTL files
-# read in both copies, files of its own folder read in both copies, the engine and the mode.
+# read in both copies, files of its own folder read in both copies, the engine and the mode. The gate
+# cell's model is read in both copies, because the 1.0.1 write queue already has gates.
 write_job() {
   unit=$1
   new=$2
@@ -23,7 +24,7 @@ write_job() {
   for file in $both; do cp "$root/tests/gating/$unit/$file" "$dir/"; done
   cp "$root/tests/gating/$unit/miter.sv" "$dir/"
   {
-    echo "read_slang $(for f in $files; do printf '%s ' "$reference/$f"; done)$both --top $top"
+    echo "read_slang $(for f in $files; do printf '%s ' "$reference/$f"; done)$cell_model $both --top $top"
     echo "hierarchy -top $top"
     echo "flatten"
     echo "rename $top ${top}_ref"

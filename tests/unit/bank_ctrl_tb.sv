@@ -1276,10 +1276,56 @@ module bank_ctrl_tb
     report("guard at first read", errors_at_start);
   endtask
 
+  // Link B's partial word 0x120, one lane of it under link A's window, is granted its merge read while
+  // link B's partial word 0x121 waits behind it in the same queue. The merge read is held by the tear
+  // guard until both are queued. The write-back must merge the lanes and filtered mask of 0x120 alone,
+  // and 0x121 is merged after it with its own.
+  task automatic case_merge_next_word();
+    int errors_at_start = errors;
+    int row;
+    int seq;
+    logic [DATA_W-1:0] old [2];
+    row = bank_row(3);
+    background(row, 48);
+    background(row, 49);
+    drain("merge with next word queued");
+    old[0] = shadow_word(word_address(row, 48));
+    old[1] = shadow_word(word_address(row, 49));
+    prot_sc     = COL_W'(192);
+    prot_ec     = COL_W'(192);
+    prot_sp     = ROW_W'(row);
+    prot_ep     = ROW_W'(row);
+    prot_active = 1'b1;
+    scan_active = 1'b1;
+    scan_row    = ROW_W'(row - 2);
+    seq = sequence_number[LINK_B];
+    send(LINK_B, row, 48, 4'b0111);
+    send(LINK_B, row, 49, 4'b1100);
+    wait_cycles(8);
+    scan_active = 1'b0;
+    #1;
+    while (dut.merge_start !== 1'b1) begin
+      step();
+    end
+    if (expected[LINK_B].size() != 2 || int'(dut.u_sram.addr) != word_address(row, 48)) begin
+      $error("merge with next word queued: merge read of word %0d with %0d words queued",
+             dut.u_sram.addr, expected[LINK_B].size());
+      errors++;
+    end
+    drain("merge with next word queued");
+    expect_word("merge with next word queued", row, 48, tag_lanes(LINK_B, seq, 4'b0110, old[0]));
+    expect_word("merge with next word queued", row, 49, tag_lanes(LINK_B, seq + 1, 4'b1100, old[1]));
+    step();
+    prot_active = 1'b0;
+    drain("merge with next word queued");
+    report("merge with next word queued", errors_at_start);
+  endtask
+
   // SEQUENCE
   initial begin
     $display("bank_ctrl_tb: bank %0d, queue depth %0d", BANK, WRITE_QUEUE_DEPTH);
     reset_bank(4);
+    case_merge_next_word();
     case_full_writes();
     case_address_sweep();
     case_partial_merges();
