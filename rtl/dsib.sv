@@ -150,6 +150,7 @@ module dsib
   window_gen u_win_a (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .in_valid       (a_cmd_valid),
     .in_kind        (a_cmd_kind),
     .in_first       (a_cmd_first),
@@ -181,6 +182,7 @@ module dsib
   window_gen u_win_b (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .in_valid       (b_cmd_valid),
     .in_kind        (b_cmd_kind),
     .in_first       (b_cmd_first),

@@ -4,6 +4,7 @@ module window_gen
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // BEATS
   input  logic                 in_valid,
@@ -86,23 +87,43 @@ module window_gen
   assign column_good   = in_kind == KIND_COLUMN && command_start <= command_end && command_end <= 16'(LAST_COL);
   assign page_good     = in_kind == KIND_PAGE && command_start <= command_end && command_end <= 16'(LAST_ROW);
 
-  always_ff @(posedge clk) begin
+  // Every gated group here has a reset value, so its gate also opens during the core reset.
+  logic column_clk;
+  logic page_clk;
+
+  clock_gate u_column_gate (
+    .clk        (clk),
+    .enable     ((command && column_good) || !rst_n),
+    .test_enable(scan_en),
+    .gclk       (column_clk)
+  );
+
+  clock_gate u_page_gate (
+    .clk        (clk),
+    .enable     ((command && page_good) || !rst_n),
+    .test_enable(scan_en),
+    .gclk       (page_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
     if (!rst_n) begin
-      win_sc     <= '0;
-      win_ec     <= LAST_COL;
+      win_sc <= '0;
+      win_ec <= LAST_COL;
+    end else begin
+      win_sc <= command_start[COL_W-1:0];
+      win_ec <= command_end[COL_W-1:0];
+    end
+  end
+
+  always_ff @(posedge page_clk) begin
+    if (!rst_n) begin
       win_sp     <= '0;
       win_ep     <= LAST_ROW;
       start_bank <= '0;
-    end else if (command) begin
-      if (column_good) begin
-        win_sc <= command_start[COL_W-1:0];
-        win_ec <= command_end[COL_W-1:0];
-      end
-      if (page_good) begin
-        win_sp     <= command_start[ROW_W-1:0];
-        win_ep     <= command_end[ROW_W-1:0];
-        start_bank <= row_bank(command_start[ROW_W-1:0]);
-      end
+    end else begin
+      win_sp     <= command_start[ROW_W-1:0];
+      win_ep     <= command_end[ROW_W-1:0];
+      start_bank <= row_bank(command_start[ROW_W-1:0]);
     end
   end
 
@@ -117,20 +138,33 @@ module window_gen
   // PROTECTED WINDOW
   // Taking the window at every memory write's first pixel is the same as taking it at the first
   // pixel after a window command, because only those commands change it.
+  logic protect_clk;
+
+  clock_gate u_protect_gate (
+    .clk        (clk),
+    .enable     ((pixels && in_first) || !rst_n),
+    .test_enable(scan_en),
+    .gclk       (protect_clk)
+  );
+
+  always_ff @(posedge protect_clk) begin
+    if (!rst_n) begin
+      prot_sc <= '0;
+      prot_ec <= LAST_COL;
+      prot_sp <= '0;
+      prot_ep <= LAST_ROW;
+    end else begin
+      prot_sc <= win_sc;
+      prot_ec <= win_ec;
+      prot_sp <= win_sp;
+      prot_ep <= win_ep;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prot_sc     <= '0;
-      prot_ec     <= LAST_COL;
-      prot_sp     <= '0;
-      prot_ep     <= LAST_ROW;
       prot_active <= 1'b0;
     end else begin
-      if (pixels && in_first) begin
-        prot_sc <= win_sc;
-        prot_ec <= win_ec;
-        prot_sp <= win_sp;
-        prot_ep <= win_ep;
-      end
       prot_active <= prio && (prot_active || pixels);
     end
   end
@@ -234,13 +268,22 @@ module window_gen
 
   assign two = in_count == 2'd2;
 
-  always_ff @(posedge clk) begin
+  logic last_clk;
+
+  clock_gate u_last_gate (
+    .clk        (clk),
+    .enable     (pixels || !rst_n),
+    .test_enable(scan_en),
+    .gclk       (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
     if (!rst_n) begin
       last_col  <= '0;
       last_row  <= '0;
       last_bank <= '0;
       have_last <= 1'b0;
-    end else if (pixels) begin
+    end else begin
       last_col  <= two ? col1 : col0;
       last_row  <= two ? row1 : row0;
       last_bank <= two ? bank1 : bank0;
@@ -252,6 +295,7 @@ module window_gen
   word_packer u_packer (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .in_valid (in_valid && in_kind == KIND_PIXELS),
     .in_ready (packer_ready),
     .in_first (in_first),

@@ -4,6 +4,7 @@ module word_packer
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
 
   // WALKED PIXELS
   input  logic                             in_valid,
@@ -57,17 +58,26 @@ module word_packer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
-      if (push && write_slot == 1'(slot)) begin
-        slot_first[slot] <= in_first;
-        slot_two[slot]   <= in_two;
-        slot_col[slot]   <= in_col;
-        slot_row[slot]   <= in_row;
-        slot_bank[slot]  <= in_bank;
-        slot_end[slot]   <= in_end;
-        slot_pixel[slot] <= in_pixel;
-      end
+  // Each slot runs on its own gated clock, opened by the handshake that writes it. The slots
+  // have no reset, so the gates stay closed during reset unless a pair is pushed.
+  logic [1:0] slot_clk;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (push && write_slot == 1'(slot)),
+      .test_enable(scan_en),
+      .gclk       (slot_clk[slot])
+    );
+
+    always_ff @(posedge slot_clk[slot]) begin
+      slot_first[slot] <= in_first;
+      slot_two[slot]   <= in_two;
+      slot_col[slot]   <= in_col;
+      slot_row[slot]   <= in_row;
+      slot_bank[slot]  <= in_bank;
+      slot_end[slot]   <= in_end;
+      slot_pixel[slot] <= in_pixel;
     end
   end
 
@@ -206,26 +216,55 @@ module word_packer
     end
   end
 
+  // word address
+  logic address_clk;
+
+  clock_gate u_address_gate (
+    .clk        (clk),
+    .enable     (from_carry || from_pixel),
+    .test_enable(scan_en),
+    .gclk       (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (from_carry) begin
+      wr_row   <= carry_row;
+      wr_bank  <= carry_bank;
+      wr_cword <= carry_col[COL_W-1:2];
+    end else begin
+      wr_row   <= pair_row[0];
+      wr_bank  <= pair_bank[0];
+      wr_cword <= pair_col[0][COL_W-1:2];
+    end
+  end
+
+  // lanes
+  logic [LANES-1:0] lane_clk;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (hit_carry[lane] || hit_first[lane] || hit_second[lane]),
+      .test_enable(scan_en),
+      .gclk       (lane_clk[lane])
+    );
+
+    always_ff @(posedge lane_clk[lane]) begin
+      if (hit_second[lane]) begin
+        wr_data[16*lane +: 16] <= pair_pixel[1];
+      end else if (hit_first[lane]) begin
+        wr_data[16*lane +: 16] <= pair_pixel[0];
+      end else begin
+        wr_data[16*lane +: 16] <= carry_pixel;
+      end
+    end
+  end
+
+  // The mask is too narrow to gate and loads at every edge the output register accepts.
   always_ff @(posedge clk) begin
     if (accepting) begin
-      if (from_carry) begin
-        wr_row   <= carry_row;
-        wr_bank  <= carry_bank;
-        wr_cword <= carry_col[COL_W-1:2];
-      end else if (from_pixel) begin
-        wr_row   <= pair_row[0];
-        wr_bank  <= pair_bank[0];
-        wr_cword <= pair_col[0][COL_W-1:2];
-      end
       for (int lane = 0; lane < LANES; lane++) begin
         wr_mask[lane] <= hit_carry[lane] || hit_first[lane] || hit_second[lane] || (keep_lanes && wr_mask[lane]);
-        if (hit_second[lane]) begin
-          wr_data[16*lane +: 16] <= pair_pixel[1];
-        end else if (hit_first[lane]) begin
-          wr_data[16*lane +: 16] <= pair_pixel[0];
-        end else if (hit_carry[lane]) begin
-          wr_data[16*lane +: 16] <= carry_pixel;
-        end
       end
     end
   end
@@ -241,14 +280,21 @@ module word_packer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (carry_load) begin
-      carry_done  <= done[1];
-      carry_col   <= pair_col[1];
-      carry_row   <= pair_row[1];
-      carry_bank  <= pair_bank[1];
-      carry_pixel <= pair_pixel[1];
-    end
+  logic carry_clk;
+
+  clock_gate u_carry_gate (
+    .clk        (clk),
+    .enable     (carry_load),
+    .test_enable(scan_en),
+    .gclk       (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    carry_done  <= done[1];
+    carry_col   <= pair_col[1];
+    carry_row   <= pair_row[1];
+    carry_bank  <= pair_bank[1];
+    carry_pixel <= pair_pixel[1];
   end
 
 endmodule

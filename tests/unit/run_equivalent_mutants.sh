@@ -61,17 +61,20 @@ window_sby() {
   cat > $dir/check.sby <<END
 [options]
 mode prove
+multiclock on
 
 [engines]
 abc pdr
 
 [script]
-read_slang dsib_pkg.sv header_ecc.sv crc16.sv packet_parser.sv dcs_decoder.sv link_rx.sv word_packer.sv window_gen.sv window_gen_mutant.sv window_miter.sv --top window_miter
+read_slang dsib_pkg.sv clock_gate.sv sg13g2_slgcp_1.v header_ecc.sv crc16.sv packet_parser.sv dcs_decoder.sv link_rx.sv word_packer.sv window_gen.sv window_gen_mutant.sv window_miter.sv --top window_miter
 prep -top window_miter
 setundef -init -zero
 
 [files]
 $rtl/dsib_pkg.sv
+$rtl/clock_gate.sv
+$root/tb/models/sg13g2_slgcp_1.v
 $rtl/header_ecc.sv
 $rtl/crc16.sv
 $rtl/packet_parser.sv

@@ -55,6 +55,7 @@ module window_gen_tb;
   window_gen dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .in_valid       (in_valid),
     .in_kind        (in_kind),
     .in_first       (in_first),
@@ -539,6 +540,26 @@ module window_gen_tb;
     drain("reset in traffic");
   endtask
 
+  // A reset of a single edge, with no beat in flight, must still clear the windows, the protected
+  // window and the last pixel written.
+  task automatic test_short_reset();
+    set_prio(1'b1);
+    queue_window(2'd1, 21, 40);
+    queue_window(2'd2, 17, 30);
+    queue_write(1'b1, 25);
+    drain("windows before a one-cycle reset");
+    reset_for(1);
+    @(posedge clk);
+    if (win_sc != 0 || win_ec != 319 || win_sp != 0 || win_ep != 239
+        || prot_sc != 0 || prot_ec != 319 || prot_sp != 0 || prot_ep != 239) begin
+      $error("window or protected window kept through a one-cycle reset");
+      errors++;
+    end
+    queue_write(1'b0, 6);
+    drain("continue after a one-cycle reset");
+    set_prio(1'b0);
+  endtask
+
   // MAIN
   initial begin
     rst_n                  = 1'b0;
@@ -577,6 +598,7 @@ module window_gen_tb;
     test_random(3000, 20, 30);
     test_random(2000, 50, 70);
     test_reset_in_traffic();
+    test_short_reset();
 
     $display("window_gen_tb: %0d words, %0d partial", words_written, partial_words);
     if (errors != 0) begin

@@ -4,6 +4,7 @@ module window_miter
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [31:0]          lnk_data,
   input  logic [3:0]           lnk_keep,
   input  logic                 lnk_first,
@@ -54,7 +55,7 @@ module window_miter
   logic                 ev_window_error;
 
   window_gen u_win (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .in_valid(cmd_valid), .in_kind(cmd_kind), .in_first(cmd_first), .in_restart(cmd_restart),
     .in_count(cmd_count), .in_data(cmd_data), .in_ready(cmd_ready),
     .wr_valid(wr_valid), .wr_bank(wr_bank), .wr_row(wr_row), .wr_cword(wr_cword), .wr_mask(wr_mask),
@@ -84,7 +85,7 @@ module window_miter
   logic                 mutant_cmd_ready;
 
   window_gen_mutant u_mutant (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .in_valid(cmd_valid), .in_kind(cmd_kind), .in_first(cmd_first), .in_restart(cmd_restart),
     .in_count(cmd_count), .in_data(cmd_data), .in_ready(mutant_cmd_ready),
     .wr_valid(mutant_wr_valid), .wr_bank(mutant_wr_bank), .wr_row(mutant_wr_row), .wr_cword(mutant_wr_cword), .wr_mask(mutant_wr_mask),
@@ -93,6 +94,12 @@ module window_miter
     .prio(prio), .prot_active(mutant_prot_active), .prot_sc(mutant_prot_sc), .prot_ec(mutant_prot_ec), .prot_sp(mutant_prot_sp),
     .prot_ep(mutant_prot_ep), .ev_window_error(mutant_ev_window_error)
   );
+
+  // MODE
+  // Scan shift opens every gate and is left out.
+  always_comb begin
+    assume (!scan_en);
+  end
 
   // OUTPUTS
   // Every output of the generator, valid or not, is the same in both.
