@@ -222,6 +222,7 @@ module dsib
   scan_out u_scan (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .pix_data     (pix_data),
     .pix_valid    (pix_valid),
     .pix_sof      (pix_sof),

@@ -4,6 +4,7 @@ module scan_out
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // PIXEL STREAM
   output logic [23:0]                 pix_data,
@@ -61,6 +62,11 @@ module scan_out
   logic                    word_done;
   logic                    last_word;
   logic [PIXEL_W-1:0]      pixel;               // output register, RGB565
+  logic                    row_clk;
+  logic                    count_clk;
+  logic                    address_clk;
+  logic [FIFO_WORDS-1:0]   slot_clk;
+  logic                    pixel_clk;
 
   // ROW SEQUENCER
   assign row_leaving = reads_left != '0 || words_pending != '0 || pix_valid;
@@ -82,12 +88,25 @@ module scan_out
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_row_gate (
+    .clk        (clk),
+    .enable     (line_start || !rst_n),
+    .test_enable(scan_en),
+    .gclk       (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     if (!rst_n) begin
       scan_row <= '0;
+    end else begin
+      scan_row <= next_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       blank <= 1'b1;
     end else if (line_start) begin
-      scan_row <= next_row;
       blank <= 1'b0;
     end else if (pixel_taken && pix_eol && scan_row == ROW_W'(PANEL_ROWS - 1)) begin
       blank <= 1'b1;
@@ -115,23 +134,49 @@ module scan_out
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_rd_valid <= 1'b0;
-      reads_left <= '0;
     end else begin
       scan_rd_valid <= line_start || read_issue;
-      if (line_start) begin
-        reads_left <= CWORD_W'(WORDS_PER_ROW);
-      end else if (scan_rd_valid) begin
-        reads_left <= reads_left - 1'b1;
-      end
     end
   end
 
+  clock_gate u_count_gate (
+    .clk        (clk),
+    .enable     (line_start || scan_rd_valid || !rst_n),
+    .test_enable(scan_en),
+    .gclk       (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
+      reads_left <= '0;
+    end else if (line_start) begin
+      reads_left <= CWORD_W'(WORDS_PER_ROW);
+    end else begin
+      reads_left <= reads_left - 1'b1;
+    end
+  end
+
+  // READ ADDRESS
   // The address steps in the cycle after each read, when no read can be issued.
+  // The address has no reset, so its gate stays shut through a reset unless a
+  // line starts, and the address holds there as the ungated register did.
   always_ff @(posedge clk) begin
     if (line_start) begin
       scan_rd_bank <= next_bank;
+    end
+  end
+
+  clock_gate u_address_gate (
+    .clk        (clk),
+    .enable     (line_start || scan_rd_valid),
+    .test_enable(scan_en),
+    .gclk       (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (line_start) begin
       scan_rd_addr <= next_base;
-    end else if (scan_rd_valid) begin
+    end else begin
       scan_rd_addr <= scan_rd_addr + 1'b1;
     end
   end
@@ -176,11 +221,16 @@ module scan_out
   // register and a word reaches the output register one cycle later.
   assign word_arrives = south_valid || north_valid;
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < FIFO_WORDS; slot++) begin
-      if (word_arrives && write_slot == 2'(slot)) begin
-        slot_word[slot] <= north_valid ? north_word : south_word;
-      end
+  for (genvar slot = 0; slot < FIFO_WORDS; slot++) begin : g_slot
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (word_arrives && write_slot == 2'(slot)),
+      .test_enable(scan_en),
+      .gclk       (slot_clk[slot])
+    );
+
+    always_ff @(posedge slot_clk[slot]) begin
+      slot_word[slot] <= north_valid ? north_word : south_word;
     end
   end
 
@@ -222,10 +272,15 @@ module scan_out
   end
 
   // OUTPUT REGISTER
-  always_ff @(posedge clk) begin
-    if (pixel_load) begin
-      pixel <= head_word[lane*PIXEL_W +: PIXEL_W];
-    end
+  clock_gate u_pixel_gate (
+    .clk        (clk),
+    .enable     (pixel_load),
+    .test_enable(scan_en),
+    .gclk       (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
+    pixel <= head_word[lane*PIXEL_W +: PIXEL_W];
   end
 
   always_ff @(posedge clk) begin

@@ -9,6 +9,7 @@ module scan_out_tb;
   // DUT
   logic                        clk;
   logic                        rst_n;
+  logic                        scan_en;
   logic [23:0]                 pix_data;
   logic                        pix_valid;
   logic                        pix_sof;
@@ -372,6 +373,7 @@ module scan_out_tb;
 
   initial begin
     rst_n = 1'b0;
+    scan_en = 1'b0;
     pix_ready = 1'b0;
     pix_line_req = 1'b0;
     cfg_prio = 1'b1;
