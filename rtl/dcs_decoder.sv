@@ -2,6 +2,7 @@
 module dcs_decoder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        advance,
 
   // BYTE ROLES
@@ -37,6 +38,17 @@ module dcs_decoder (
 
   assign fire = advance && word_valid;
 
+  // WORD CLOCK
+  // The checksum, the parameters and the held byte load on every word and share one gate.
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (fire),
+    .test_enable(scan_en),
+    .gclk       (word_clk)
+  );
+
   // CHECKSUM
   // The checksum bytes run through the register too, so a good packet leaves it at zero.
   logic [15:0] crc;
@@ -55,10 +67,8 @@ module dcs_decoder (
 
   assign crc_good = crc_next == 16'h0000;
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      crc <= crc_next;
-    end
+  always_ff @(posedge word_clk) begin
+    crc <= crc_next;
   end
 
   // WINDOW PARAMETERS
@@ -73,10 +83,8 @@ module dcs_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      param <= param_next;
-    end
+  always_ff @(posedge word_clk) begin
+    param <= param_next;
   end
 
   // PIXEL PAIRS
@@ -110,10 +118,8 @@ module dcs_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      held_byte <= lane_byte[3];
-    end
+  always_ff @(posedge word_clk) begin
+    held_byte <= lane_byte[3];
   end
 
   always_ff @(posedge clk) begin

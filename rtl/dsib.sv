@@ -90,6 +90,7 @@ module dsib
   link_rx u_link_a (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .lnk_data         (lnka_data),
     .lnk_keep         (lnka_keep),
     .lnk_first        (lnka_first),
@@ -111,6 +112,7 @@ module dsib
   link_rx u_link_b (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .lnk_data         (lnkb_data),
     .lnk_keep         (lnkb_keep),
     .lnk_first        (lnkb_first),

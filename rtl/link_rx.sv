@@ -2,6 +2,7 @@
 module link_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // LINK
   input  logic [31:0] lnk_data,
@@ -54,19 +55,37 @@ module link_rx (
   assign load_head  = pop || fill == 2'd0;
   assign load_spare = fill == 2'd1;
 
-  always_ff @(posedge clk) begin
-    if (load_head) begin
-      head_data  <= fill == 2'd2 ? spare_data : lnk_data;
-      head_keep  <= fill == 2'd2 ? spare_keep : lnk_keep;
-      head_first <= fill == 2'd2 ? spare_first : lnk_first;
-      head_last  <= fill == 2'd2 ? spare_last : lnk_last;
-    end
-    if (load_spare) begin
-      spare_data  <= lnk_data;
-      spare_keep  <= lnk_keep;
-      spare_first <= lnk_first;
-      spare_last  <= lnk_last;
-    end
+  // The slot gates are enabled from registers (fill, skid_valid). A word taken at the pins would
+  // be a late enable, and the empty head must still take the pins in every cycle.
+  logic head_clk;
+  logic spare_clk;
+
+  clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (load_head),
+    .test_enable(scan_en),
+    .gclk       (head_clk)
+  );
+
+  clock_gate u_spare_gate (
+    .clk        (clk),
+    .enable     (load_spare),
+    .test_enable(scan_en),
+    .gclk       (spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data  <= fill == 2'd2 ? spare_data : lnk_data;
+    head_keep  <= fill == 2'd2 ? spare_keep : lnk_keep;
+    head_first <= fill == 2'd2 ? spare_first : lnk_first;
+    head_last  <= fill == 2'd2 ? spare_last : lnk_last;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data  <= lnk_data;
+    spare_keep  <= lnk_keep;
+    spare_first <= lnk_first;
+    spare_last  <= lnk_last;
   end
 
   always_ff @(posedge clk) begin
@@ -117,12 +136,19 @@ module link_rx (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      hold_data <= head_data;
-      hold_keep <= head_keep;
-      hold_last <= head_last;
-    end
+  logic hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk        (clk),
+    .enable     (take),
+    .test_enable(scan_en),
+    .gclk       (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= head_data;
+    hold_keep <= head_keep;
+    hold_last <= head_last;
   end
 
   // PARSER
@@ -145,6 +171,7 @@ module link_rx (
   packet_parser u_parser (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .advance          (advance),
     .in_valid         (emit),
     .in_data          (hold_data),
@@ -182,6 +209,7 @@ module link_rx (
   dcs_decoder u_decoder (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .advance      (advance),
     .word_valid   (word_valid),
     .word_data    (word_data),
@@ -241,21 +269,37 @@ module link_rx (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      out_kind    <= skid_valid ? skid_kind : beat_kind;
-      out_first   <= skid_valid ? skid_first : beat_first;
-      out_restart <= skid_valid ? skid_restart : beat_restart;
-      out_count   <= skid_valid ? skid_count : beat_count;
-      out_data    <= skid_valid ? skid_data : beat_data;
-    end
-    if (skid_free) begin
-      skid_kind    <= beat_kind;
-      skid_first   <= beat_first;
-      skid_restart <= beat_restart;
-      skid_count   <= beat_count;
-      skid_data    <= beat_data;
-    end
+  logic out_clk;
+  logic skid_clk;
+
+  clock_gate u_out_gate (
+    .clk        (clk),
+    .enable     (out_free),
+    .test_enable(scan_en),
+    .gclk       (out_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (skid_free),
+    .test_enable(scan_en),
+    .gclk       (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_kind    <= skid_valid ? skid_kind : beat_kind;
+    out_first   <= skid_valid ? skid_first : beat_first;
+    out_restart <= skid_valid ? skid_restart : beat_restart;
+    out_count   <= skid_valid ? skid_count : beat_count;
+    out_data    <= skid_valid ? skid_data : beat_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_kind    <= beat_kind;
+    skid_first   <= beat_first;
+    skid_restart <= beat_restart;
+    skid_count   <= beat_count;
+    skid_data    <= beat_data;
   end
 
 endmodule

@@ -4,6 +4,7 @@ module packet_parser
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        advance,
 
   // WORD AND THE NEXT WORD'S FIRST BYTES
@@ -112,19 +113,26 @@ module packet_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      q_data        <= in_data;
-      q_mask        <= in_mask;
-      q_end         <= in_end;
-      cand_complete <= found_complete;
-      cand_single   <= found_single;
-      cand_multiple <= found_multiple;
-      cand_long     <= found_long;
-      cand_dcs      <= found_dcs;
-      cand_full     <= found_full;
-      cand_next     <= found_next;
-    end
+  logic candidate_clk;
+
+  clock_gate u_candidate_gate (
+    .clk        (clk),
+    .enable     (advance),
+    .test_enable(scan_en),
+    .gclk       (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    q_data        <= in_data;
+    q_mask        <= in_mask;
+    q_end         <= in_end;
+    cand_complete <= found_complete;
+    cand_single   <= found_single;
+    cand_multiple <= found_multiple;
+    cand_long     <= found_long;
+    cand_dcs      <= found_dcs;
+    cand_full     <= found_full;
+    cand_next     <= found_next;
   end
 
   // PARSER STATE
@@ -235,8 +243,18 @@ module packet_parser
 
   // STATE UPDATE
   // The state returns to the burst start after the last word, so a word with first needs no
-  // case of its own.
-  always_ff @(posedge clk) begin
+  // case of its own. The packet and command fields load under narrower conditions and keep
+  // their own hold on the state clock.
+  logic state_clk;
+
+  clock_gate u_state_gate (
+    .clk        (clk),
+    .enable     (!rst_n || (advance && q_valid)),
+    .test_enable(scan_en),
+    .gclk       (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       remaining       <= '0;
       header_tail     <= '0;
@@ -250,37 +268,35 @@ module packet_parser
       command_restart <= 1'b0;
       dropping        <= 1'b0;
       header_cut      <= 1'b0;
-    end else if (advance && q_valid) begin
-      if (q_end) begin
-        remaining   <= '0;
+    end else if (q_end) begin
+      remaining   <= '0;
+      header_tail <= '0;
+      body_start  <= 1'b0;
+      body_second <= 1'b0;
+      packet_long <= 1'b0;
+      dropping    <= 1'b0;
+      header_cut  <= 1'b0;
+    end else begin
+      if (header_good) begin
+        remaining   <= cand_next[start_lane];
+        header_tail <= start_lane;
+        body_start  <= chosen_long;
+        packet_long <= chosen_long;
+        packet_dcs  <= cand_dcs[start_lane];
+        packet_full <= cand_full[start_lane];
+        packet_lane <= start_lane;
+      end else begin
+        remaining   <= remaining - 17'd4;
         header_tail <= '0;
         body_start  <= 1'b0;
-        body_second <= 1'b0;
-        packet_long <= 1'b0;
-        dropping    <= 1'b0;
-        header_cut  <= 1'b0;
-      end else begin
-        if (header_good) begin
-          remaining   <= cand_next[start_lane];
-          header_tail <= start_lane;
-          body_start  <= chosen_long;
-          packet_long <= chosen_long;
-          packet_dcs  <= cand_dcs[start_lane];
-          packet_full <= cand_full[start_lane];
-          packet_lane <= start_lane;
-        end else begin
-          remaining   <= remaining - 17'd4;
-          header_tail <= '0;
-          body_start  <= 1'b0;
-        end
-        body_second <= body_start && !header_good;
-        if (body_start) begin
-          command_kind    <= kind_now;
-          command_restart <= restart_now;
-        end
-        dropping   <= dropping || header_bad;
-        header_cut <= header_cut || header_short;
       end
+      body_second <= body_start && !header_good;
+      if (body_start) begin
+        command_kind    <= kind_now;
+        command_restart <= restart_now;
+      end
+      dropping   <= dropping || header_bad;
+      header_cut <= header_cut || header_short;
     end
   end
 
@@ -295,23 +311,30 @@ module packet_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      word_data     <= q_data;
-      crc_count     <= 3'(body[0]) + 3'(body[1]) + 3'(body[2]) + 3'(body[3]);
-      crc_data      <= q_data >> {body_start ? header_tail : 2'd0, 3'b000};
-      crc_start     <= live && body_start;
-      packet_end    <= ends_here;
-      window_end    <= ends_here && (kind_now == COMMAND_COLUMN || kind_now == COMMAND_PAGE);
-      window_kind   <= !packet_full ? KIND_SHORT : kind_now == COMMAND_COLUMN ? KIND_COLUMN : KIND_PAGE;
-      param_lanes   <= param;
-      param_rotate  <= packet_lane + 2'd1;
-      pixel_lanes   <= pixel;
-      pairs_aligned <= packet_lane[0];
-      write_start   <= live && body_start && kind_now == COMMAND_WRITE;
-      write_restart <= restart_now;
-      truncated     <= truncated_now;
-    end
+  logic role_clk;
+
+  clock_gate u_role_gate (
+    .clk        (clk),
+    .enable     (advance),
+    .test_enable(scan_en),
+    .gclk       (role_clk)
+  );
+
+  always_ff @(posedge role_clk) begin
+    word_data     <= q_data;
+    crc_count     <= 3'(body[0]) + 3'(body[1]) + 3'(body[2]) + 3'(body[3]);
+    crc_data      <= q_data >> {body_start ? header_tail : 2'd0, 3'b000};
+    crc_start     <= live && body_start;
+    packet_end    <= ends_here;
+    window_end    <= ends_here && (kind_now == COMMAND_COLUMN || kind_now == COMMAND_PAGE);
+    window_kind   <= !packet_full ? KIND_SHORT : kind_now == COMMAND_COLUMN ? KIND_COLUMN : KIND_PAGE;
+    param_lanes   <= param;
+    param_rotate  <= packet_lane + 2'd1;
+    pixel_lanes   <= pixel;
+    pairs_aligned <= packet_lane[0];
+    write_start   <= live && body_start && kind_now == COMMAND_WRITE;
+    write_restart <= restart_now;
+    truncated     <= truncated_now;
   end
 
   // EVENTS

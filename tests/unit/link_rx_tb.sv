@@ -48,6 +48,7 @@ module link_rx_tb;
   link_rx dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .lnk_data         (lnk_data),
     .lnk_keep         (lnk_keep),
     .lnk_first        (lnk_first),
