@@ -1,5 +1,6 @@
 set input_db $::env(RESULTS_DIR)/2_place.odb
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/clock_gates.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -134,6 +135,10 @@ utl::report [format "CTS: north gap %.1f um wide at x %.1f, spine centre at y %.
 foreach inst $srams {
   [$inst findITerm A_CLK] disconnect
 }
+
+# CLOCK GATES
+place_clock_gates
+detailed_placement
 
 # DROP
 # clk enters at the north edge beside the keep-out. Fixed buffers take it
@@ -305,6 +310,7 @@ report_clock_latency
 report_clock_skew
 report_clock_skew -hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_gates {slow fast shift_slow shift_fast}
 foreach corner {slow fast} {
   foreach clock {clk axi_clk} {
     utl::report [format "CTS: %s mean latency at %s %.3f ns" $clock $corner [mean_clock_arrival $clock $corner]]

@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 set input_db $::env(RESULTS_DIR)/3_cts.odb
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/clock_gates.tcl
 
 # MODES
 # Shift is timed beside the functional mode, as in the tree stage.
@@ -31,6 +32,7 @@ global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+report_clock_gates {slow fast shift_slow shift_fast}
 
 # TIMING REPAIR
 # Hold keeps 0.05 ns in hand, and 0.1 ns into the memories, as in the tree
@@ -80,3 +82,4 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_gates {slow fast shift_slow shift_fast}
