@@ -28,7 +28,7 @@ module window_miter
   logic        ev_crc_error;
 
   link_rx u_link (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .lnk_data(lnk_data), .lnk_keep(lnk_keep), .lnk_first(lnk_first), .lnk_last(lnk_last),
     .lnk_valid(lnk_valid), .lnk_ready(lnk_ready),
     .out_valid(cmd_valid), .out_kind(cmd_kind), .out_first(cmd_first), .out_restart(cmd_restart),
