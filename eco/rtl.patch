@@ -1,7 +1,7 @@
 diff -ruN a/rtl/axi_regs.sv b/rtl/axi_regs.sv
 --- a/rtl/axi_regs.sv
 +++ b/rtl/axi_regs.sv
-@@ -26,12 +26,14 @@
+@@ -27,12 +27,14 @@
  
    // CONFIGURATION
    output logic                       cfg_prio,
@@ -16,7 +16,7 @@ diff -ruN a/rtl/axi_regs.sv b/rtl/axi_regs.sv
    input  logic                       st_prot_active,
    input  logic [COL_W-1:0]           win_a_sc,
    input  logic [COL_W-1:0]           win_a_ec,
-@@ -57,11 +59,13 @@
+@@ -58,11 +60,13 @@
    logic              aw_error;
    logic              w_full;                    // data held, address not yet seen
    logic              w_prio;
@@ -30,7 +30,7 @@ diff -ruN a/rtl/axi_regs.sv b/rtl/axi_regs.sv
    logic              write_strobe;
    logic              ar_error;
    logic [31:0]       read_value;
-@@ -95,6 +99,7 @@
+@@ -97,6 +101,7 @@
    assign write_word = aw_full ? aw_word : axi_awaddr[5:2];
    assign write_error = aw_full ? aw_error : unmapped(axi_awaddr);
    assign write_prio = w_full ? w_prio : axi_wdata[0];
@@ -38,7 +38,7 @@ diff -ruN a/rtl/axi_regs.sv b/rtl/axi_regs.sv
    assign write_strobe = w_full ? w_strobe : axi_wstrb[0];
  
    always_ff @(posedge axi_clk) begin
-@@ -114,6 +119,7 @@
+@@ -116,6 +121,7 @@
      end
      if (w_take) begin
        w_prio <= axi_wdata[0];
@@ -46,7 +46,7 @@ diff -ruN a/rtl/axi_regs.sv b/rtl/axi_regs.sv
        w_strobe <= axi_wstrb[0];
      end
    end
-@@ -137,8 +143,10 @@
+@@ -139,8 +145,10 @@
    always_ff @(posedge axi_clk) begin
      if (!rst_n) begin
        cfg_prio <= 1'b1;
@@ -57,7 +57,7 @@ diff -ruN a/rtl/axi_regs.sv b/rtl/axi_regs.sv
      end
    end
  
-@@ -156,8 +164,8 @@
+@@ -158,8 +166,8 @@
    always_comb begin
      case (axi_araddr[5:2])
        WORD_W'(REG_ID[5:2]):         read_value = ID_VALUE;
@@ -90,7 +90,7 @@ diff -ruN a/rtl/bank_ctrl.sv b/rtl/bank_ctrl.sv
 diff -ruN a/rtl/dsib.sv b/rtl/dsib.sv
 --- a/rtl/dsib.sv
 +++ b/rtl/dsib.sv
-@@ -146,6 +146,7 @@
+@@ -148,6 +148,7 @@
    logic [COL_W-1:0]      b_prot_sc, b_prot_ec;
    logic [ROW_W-1:0]      b_prot_sp, b_prot_ep;
    logic                  prio;
@@ -98,7 +98,7 @@ diff -ruN a/rtl/dsib.sv b/rtl/dsib.sv
  
    window_gen u_win_a (
      .clk            (clk),
-@@ -217,6 +218,7 @@
+@@ -221,6 +222,7 @@
    logic [NUM_BANKS-1:0]          rd_valid;
    logic [NUM_BANKS*DATA_W-1:0]   rd_data;
    logic                          cfg_prio;
@@ -106,7 +106,7 @@ diff -ruN a/rtl/dsib.sv b/rtl/dsib.sv
    logic                          blank;
  
    scan_out u_scan (
-@@ -238,7 +240,9 @@
+@@ -243,7 +245,9 @@
      .scan_row     (scan_row),
      .blank        (blank),
      .cfg_prio     (cfg_prio),
@@ -117,7 +117,7 @@ diff -ruN a/rtl/dsib.sv b/rtl/dsib.sv
    );
  
    // BANKS
-@@ -270,6 +274,7 @@
+@@ -275,6 +279,7 @@
        .prot_ep      (prot_ep),
        .scan_active  (scan_active),
        .scan_row     (scan_row),
@@ -125,7 +125,7 @@ diff -ruN a/rtl/dsib.sv b/rtl/dsib.sv
        .scan_rd_valid(scan_rd_valid),
        .scan_rd_bank (scan_rd_bank),
        .scan_rd_addr (scan_rd_addr),
-@@ -312,10 +317,12 @@
+@@ -319,10 +324,12 @@
      .axi_rvalid    (axi_rvalid),
      .axi_rready    (axi_rready),
      .cfg_prio      (cfg_prio),
@@ -141,7 +141,7 @@ diff -ruN a/rtl/dsib.sv b/rtl/dsib.sv
 diff -ruN a/rtl/scan_out.sv b/rtl/scan_out.sv
 --- a/rtl/scan_out.sv
 +++ b/rtl/scan_out.sv
-@@ -26,7 +26,9 @@
+@@ -27,7 +27,9 @@
    // STATUS AND CONFIGURATION
    output logic                        blank,
    input  logic                        cfg_prio,
@@ -152,7 +152,7 @@ diff -ruN a/rtl/scan_out.sv b/rtl/scan_out.sv
  );
  
    localparam int FIFO_WORDS = 3;                // sustains one pixel per cycle
-@@ -109,6 +111,15 @@
+@@ -128,6 +130,15 @@
      end
    end
  

@@ -1,7 +1,7 @@
 diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
 --- a/tb/dsib_tb.sv
 +++ b/tb/dsib_tb.sv
-@@ -277,7 +277,11 @@
+@@ -281,7 +281,11 @@
    int bl_end[$];
    int ctrl_model;
    int ctrl_prev_model;                    // CTRL before its latest change
@@ -13,7 +13,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
    int ctrl_write_edge;
  
    function automatic int last_le(input int q[$], input int t);
-@@ -449,10 +453,10 @@
+@@ -453,10 +457,10 @@
    int          latency_count[8];
    bit          pn_spurious_sent;
    int          pn_after_reset;
@@ -27,7 +27,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
    int          st_change_edge;            // last edge at which TE, BLANK or the scan row moved
    logic [9:0]  st_last;
    logic        line_req_r;
-@@ -465,19 +469,22 @@
+@@ -469,19 +473,22 @@
    int          h_seq  [PIXELS][NH];
    bit          h_link [PIXELS][NH];
    bit          h_lost [PIXELS][NH];
@@ -52,7 +52,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
    int          r_g1    [NH];
    int          r_status[NH];
    int          r_sp    [NH];
-@@ -504,6 +511,7 @@
+@@ -508,6 +515,7 @@
      while (n < h_count[p] && h_time[p][n] <= T && h_time[p][n] < guard_from)
        n++;
      for (int i = 0; i < n; i++) begin
@@ -60,7 +60,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
        r_sp[i] = sure_point(h_time[p][i]);
        lt = h_lost[p][i] ? h_time[p][i] : lost_at(h_time[p][i], r_sp[i]);
        r_lost[i] = lt != NEVER && lt <= T;
-@@ -520,14 +528,14 @@
+@@ -524,14 +532,14 @@
          if (r_g1[i] < T)
            h_cache[p][i] = byte'(r_status[i] + 1);
        end
@@ -77,7 +77,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
        for (int j = 0; j < n && r_cand[i]; j++) begin
          if (j == i || !r_writes[j])
            continue;
-@@ -563,6 +571,7 @@
+@@ -567,6 +575,7 @@
        h_seq  [p][keep_n] = h_seq  [p][i];
        h_link [p][keep_n] = h_link [p][i];
        h_lost [p][keep_n] = h_lost [p][i];
@@ -85,7 +85,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
        h_cache[p][keep_n] = h_cache[p][i];
        keep_n++;
      end
-@@ -570,7 +579,7 @@
+@@ -574,7 +583,7 @@
    endfunction
  
    function automatic void record_pixel(input int link, input int c, input int r, input logic [15:0] v,
@@ -94,7 +94,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      int p;
      int k;
      p = r * COLS + c;
-@@ -584,6 +593,7 @@
+@@ -588,6 +597,7 @@
          h_seq  [p][i - 1] = h_seq  [p][i];
          h_link [p][i - 1] = h_link [p][i];
          h_lost [p][i - 1] = h_lost [p][i];
@@ -102,7 +102,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
          h_cache[p][i - 1] = h_cache[p][i];
        end
        h_count[p] = NH - 1;
-@@ -596,6 +606,7 @@
+@@ -600,6 +610,7 @@
      h_seq  [p][k] = link_seq[link];
      h_link [p][k] = link[0];
      h_lost [p][k] = lost;
@@ -110,7 +110,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      h_cache[p][k] = 0;
      h_count[p] = k + 1;
      link_seq[link]++;
-@@ -636,6 +647,7 @@
+@@ -640,6 +651,7 @@
      int k;
      rows_checked++;
      guard_from = pn_guard_from;
@@ -118,7 +118,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      k = last_le(reset_falls, T);
      last_fall = (k < 0) ? -1 : reset_falls[k];
      for (int L = 0; L < 2; L++) begin
-@@ -744,6 +756,7 @@
+@@ -748,6 +760,7 @@
          fail($sformatf("row %0d (line request at edge %0d) mixes writes of link %s: column %0d shows a later write landed, column %0d shows an earlier one had not",
                         r, T, L ? "B" : "A", lo_col[L], hi_col[L]));
      guard_from = NEVER;
@@ -126,7 +126,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
    endfunction
  
    // LINK PARSER MODEL
-@@ -841,7 +854,8 @@
+@@ -845,7 +858,8 @@
        ap_time.push_back(t);
      if (first_pixel_edge[L] == NEVER)
        first_pixel_edge[L] = t;
@@ -136,7 +136,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      walk_c[L]++;
      if (walk_c[L] > win_ec[L]) begin
        walk_c[L] = win_sc[L];
-@@ -1070,18 +1084,29 @@
+@@ -1074,18 +1088,29 @@
    assign pix_line_req = line_req_r;
    assign pix_ready = pix_ready_r;
  
@@ -169,7 +169,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
    endfunction
  
    always @(posedge clk) begin
-@@ -1102,7 +1127,8 @@
+@@ -1106,7 +1131,8 @@
        pix_ready_r <= 1'b1;
        pn_after_reset = e;
        pn_requests = 0;
@@ -179,7 +179,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      end
      else begin
        // tearing effect, as expected for this edge
-@@ -1120,10 +1146,6 @@
+@@ -1124,10 +1150,6 @@
          pn_next_row = (pn_next_row + 1) % ROWS;
          pn_stall_left = pn_start_stall;
          pn_spurious_sent = 1'b0;
@@ -190,7 +190,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
          line_request(pn_row, e);
          pn_requests++;
          if (pn_row == 0)
-@@ -1243,15 +1265,22 @@
+@@ -1247,15 +1269,22 @@
    int          ax_reads_open;
    int          first_arready_edge;
  
@@ -213,7 +213,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
          if (rst_n === 1'b1 && ep_time[ep_time.size() - 1] == core_rise_edge + 2)
            ep_prio[ep_prio.size() - 1] = ctrl_model;
        end
-@@ -1510,7 +1539,8 @@
+@@ -1514,7 +1543,8 @@
      e = last_le(ep_time, cyc);
      active = ep_prio[e] != 0 && a_pixel_between(ep_time[e], cyc);
      axi_read(A_STATUS, d, r);
@@ -223,7 +223,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      if (pn_blank && pn_requests > 0)
        d[15:8] = 8'd0;
      if (d !== expected || r !== 2'b00)
-@@ -1524,7 +1554,7 @@
+@@ -1528,7 +1558,7 @@
        host_q[L].push_back(w[i]);
    endtask
  
@@ -232,7 +232,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
    static task wait_idle(input int L);
      int taken;
      int waited;
-@@ -1613,6 +1643,7 @@
+@@ -1617,6 +1647,7 @@
      rst_n = 1'b1;
      core_rise_edge = cyc;
      prio_core = regs_reset_late() ? ctrl_prev_model : ctrl_model;
@@ -240,7 +240,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      push_epoch(cyc + 2, prio_core);
      blank_begin(cyc + 2);
      pn_row0_at = pn_asap ? 0 : cyc + 3 + pn_period * pn_blank_lines;
-@@ -1627,10 +1658,14 @@
+@@ -1631,10 +1662,14 @@
      axi_rise_edge = NEVER;
      first_arready_edge = NEVER;
      ctrl_prev_model = ctrl_model;
@@ -256,7 +256,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      #(2.0 * period_ns * length);
      axi_rst_n = 1'b1;
      axi_rise_edge = acyc;
-@@ -1683,6 +1718,7 @@
+@@ -1687,6 +1722,7 @@
      core_rise_edge = cyc;
      push_epoch(cyc + 2, ctrl_model);
      prio_core = ctrl_model;
@@ -264,7 +264,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      blank_begin(cyc + 2);
      cycles(4);
    endtask
-@@ -1723,7 +1759,11 @@
+@@ -1727,7 +1763,11 @@
      axi_rise_edge = NEVER;
      ctrl_model = 1;
      ctrl_prev_model = 1;
@@ -276,7 +276,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      ctrl_write_edge = -100;
      for (int L = 0; L < 2; L++) begin
        drv_valid[L] = 1'b0;
-@@ -1778,11 +1818,13 @@
+@@ -1782,11 +1822,13 @@
      pn_blank = 1'b1;
      pn_spurious_sent = 1'b0;
      pn_after_reset = 0;
@@ -293,7 +293,7 @@ diff -ruN a/tb/dsib_tb.sv b/tb/dsib_tb.sv
      st_change_edge = 0;
      st_last = '0;
      max_latency = 0;
-@@ -1837,8 +1879,15 @@
+@@ -1841,8 +1883,15 @@
        "random":          seq::test_random();
        "scan_guard":      seq::test_scan_guard();
        "counter_clear":   seq::test_counter_clear();
@@ -858,7 +858,7 @@ diff -ruN a/tests/unit/axi_regs_tb.sv b/tests/unit/axi_regs_tb.sv
    logic                       st_prot_active;
    logic [COL_W-1:0]           win_a_sc;
    logic [COL_W-1:0]           win_a_ec;
-@@ -112,10 +114,12 @@
+@@ -114,10 +116,12 @@
      .axi_rvalid    (axi_rvalid),
      .axi_rready    (axi_rready),
      .cfg_prio      (cfg_prio),
@@ -871,7 +871,7 @@ diff -ruN a/tests/unit/axi_regs_tb.sv b/tests/unit/axi_regs_tb.sv
      .st_prot_active(st_prot_active),
      .win_a_sc      (win_a_sc),
      .win_a_ec      (win_a_ec),
-@@ -146,7 +150,7 @@
+@@ -148,7 +152,7 @@
  
    always @(posedge clk) begin
      if (status_random && $urandom_range(3) == 0) begin
@@ -880,7 +880,7 @@ diff -ruN a/tests/unit/axi_regs_tb.sv b/tests/unit/axi_regs_tb.sv
        st_scan_row <= 8'($urandom);
        win_a_sc <= 9'($urandom);
        win_a_ec <= 9'($urandom);
-@@ -273,6 +277,7 @@
+@@ -275,6 +279,7 @@
    logic [31:0] model_w_data;
    logic [3:0]  model_w_strobe;
    logic        model_ctrl = 1'b1;
@@ -888,7 +888,7 @@ diff -ruN a/tests/unit/axi_regs_tb.sv b/tests/unit/axi_regs_tb.sv
    logic [NUM_COUNTERS-1:0] clear_expected = '0;
    bit          b_due = 1'b0;
    logic [1:0]  b_expected;
-@@ -308,8 +313,9 @@
+@@ -310,8 +315,9 @@
      response = OKAY;
      case (word)
        0: return 32'h4453_4942;
@@ -900,7 +900,7 @@ diff -ruN a/tests/unit/axi_regs_tb.sv b/tests/unit/axi_regs_tb.sv
        4: return 32'(win_a_sc) | 32'(win_a_ec) << 16;
        5: return 32'(win_a_sp) | 32'(win_a_ep) << 16;
        6: return 32'(win_b_sc) | 32'(win_b_ec) << 16;
-@@ -352,6 +358,9 @@
+@@ -354,6 +360,9 @@
        if (cfg_prio !== model_ctrl) begin
          fail($sformatf("cfg_prio %b, expected %b", cfg_prio, model_ctrl));
        end
@@ -910,7 +910,7 @@ diff -ruN a/tests/unit/axi_regs_tb.sv b/tests/unit/axi_regs_tb.sv
        if (b_waiting && (axi_bvalid !== 1'b1 || axi_bresp !== b_waiting_resp)) begin
          fail("write response changed before it was taken");
        end
-@@ -395,6 +404,7 @@
+@@ -397,6 +406,7 @@
        model_aw_full <= 1'b0;
        model_w_full <= 1'b0;
        model_ctrl <= 1'b1;
@@ -918,7 +918,7 @@ diff -ruN a/tests/unit/axi_regs_tb.sv b/tests/unit/axi_regs_tb.sv
        clear_expected <= '0;
        b_due <= 1'b0;
        r_due <= 1'b0;
-@@ -425,6 +435,7 @@
+@@ -427,6 +437,7 @@
          response = (word <= 2 || (word >= 4 && word <= 15)) ? OKAY : SLVERR;
          if (word == 1 && strobe[0]) begin
            model_ctrl <= data[0];
@@ -926,7 +926,7 @@ diff -ruN a/tests/unit/axi_regs_tb.sv b/tests/unit/axi_regs_tb.sv
          end
          if (word >= 8 && word <= 15) begin
            clear_expected <= NUM_COUNTERS'(1) << (word - 8);
-@@ -603,6 +614,7 @@
+@@ -605,6 +616,7 @@
      st_blank = 1'b1;
      st_scan_row = '0;
      st_prio = 1'b1;
@@ -934,7 +934,7 @@ diff -ruN a/tests/unit/axi_regs_tb.sv b/tests/unit/axi_regs_tb.sv
      st_prot_active = 1'b0;
      win_a_sc = 9'd0;
      win_a_ec = 9'd319;
-@@ -670,6 +682,7 @@
+@@ -672,6 +684,7 @@
      st_blank = 1'b0;
      st_scan_row = 8'hA5;
      st_prio = 1'b0;
@@ -942,7 +942,7 @@ diff -ruN a/tests/unit/axi_regs_tb.sv b/tests/unit/axi_regs_tb.sv
      st_prot_active = 1'b1;
      win_a_sc = 9'h1A5;
      win_a_ec = 9'h05A;
-@@ -679,7 +692,7 @@
+@@ -681,7 +694,7 @@
      win_b_ec = 9'h10F;
      win_b_sp = 8'h81;
      win_b_ep = 8'h18;
@@ -951,7 +951,7 @@ diff -ruN a/tests/unit/axi_regs_tb.sv b/tests/unit/axi_regs_tb.sv
      expect_read(12'h010, 32'h005A_01A5, OKAY);
      expect_read(12'h014, 32'h003C_00C3, OKAY);
      expect_read(12'h018, 32'h010F_00F0, OKAY);
-@@ -687,8 +700,9 @@
+@@ -689,8 +702,9 @@
      st_te = 1'b0;
      st_blank = 1'b1;
      st_prio = 1'b1;
@@ -962,7 +962,7 @@ diff -ruN a/tests/unit/axi_regs_tb.sv b/tests/unit/axi_regs_tb.sv
  
      // CTRL and its strobe
      $display("CTRL and strobes");
-@@ -698,9 +712,9 @@
+@@ -700,9 +714,9 @@
      expect_write(12'h004, 32'hFFFF_FFFF, 4'b1110, OKAY);
      expect_read(12'h004, 32'h0, OKAY);
      expect_write(12'h004, 32'hFFFF_FFFF, 4'b1111, OKAY);
@@ -974,6 +974,45 @@ diff -ruN a/tests/unit/axi_regs_tb.sv b/tests/unit/axi_regs_tb.sv
      expect_write(12'h007, 32'h0000_0001, 4'b0001, OKAY);
      expect_read(12'h006, 32'h1, OKAY);
      expect_read(12'h005, 32'h1, OKAY);
+@@ -852,18 +866,21 @@
+     expect_read(12'h03C, 32'h1, OKAY);
+ 
+     // Register reset alone at its minimum, at two phases of the pin, with PRIO
+-    // cleared: it must bring back the default even where nothing is written.
++    // cleared and GUARD set: it must bring back the defaults even where nothing
++    // is written.
+     $display("register reset alone at its minimum");
+     for (int phase = 0; phase < 2; phase++) begin
+       expect_write(12'h004, 32'h0000_0030, 4'b0001, OKAY);
+-      expect_read(12'h004, 32'h0, OKAY);
++      expect_read(12'h004, 32'h30, OKAY);
+       @(negedge axi_clk);
+       #(5 * phase);
+       axi_rst_n = 1'b0;
+       #80;
+       axi_rst_n = 1'b1;
+       wait_idle();
+-      if (cfg_prio !== 1'b1) fail($sformatf("case A: cfg_prio %b after the register reset alone", cfg_prio), 1);
++      if (cfg_prio !== 1'b1 || cfg_guard !== 2'd0) begin
++        fail($sformatf("case A: cfg_prio %b, cfg_guard %0d after the register reset alone", cfg_prio, cfg_guard), 1);
++      end
+       read_register(12'h004, 0, 0, data, response);
+       if (data !== 32'h1) fail($sformatf("case A: CTRL %h after the register reset alone", data), 1);
+     end
+@@ -881,9 +898,11 @@
+     axi_wstrb = 4'b1111;
+     pulse_reset(1, 6);
+     wait_idle();
+-    if (cfg_prio !== 1'b0) fail($sformatf("case B: cfg_prio %b after the core reset alone", cfg_prio), 1);
++    if (cfg_prio !== 1'b0 || cfg_guard !== 2'd1) begin
++      fail($sformatf("case B: cfg_prio %b, cfg_guard %0d after the core reset alone", cfg_prio, cfg_guard), 1);
++    end
+     read_register(12'h004, 0, 0, data, response);
+-    if (data !== 32'h0) fail($sformatf("case B: CTRL %h after the core reset alone", data), 1);
++    if (data !== 32'h10) fail($sformatf("case B: CTRL %h after the core reset alone", data), 1);
+     expect_read(12'h028, 32'h0, OKAY);
+     expect_read(12'h034, 32'h0, OKAY);
+ 
 diff -ruN a/tests/unit/bank_ctrl_tb.sv b/tests/unit/bank_ctrl_tb.sv
 --- a/tests/unit/bank_ctrl_tb.sv
 +++ b/tests/unit/bank_ctrl_tb.sv
@@ -1046,8 +1085,8 @@ diff -ruN a/tests/unit/bank_ctrl_tb.sv b/tests/unit/bank_ctrl_tb.sv
    endtask
  
    // A write-back falls due in the first cycle of row 0's scan. The guard is
-@@ -1276,6 +1283,107 @@
-     report("guard at first read", errors_at_start);
+@@ -1321,6 +1328,107 @@
+     report("merge with next word queued", errors_at_start);
    endtask
  
 +  // For each guard width, a whole word and a partial word of row R sent with the scan at distances g + 3 down
@@ -1154,7 +1193,7 @@ diff -ruN a/tests/unit/bank_ctrl_tb.sv b/tests/unit/bank_ctrl_tb.sv
    // SEQUENCE
    initial begin
      $display("bank_ctrl_tb: bank %0d, queue depth %0d", BANK, WRITE_QUEUE_DEPTH);
-@@ -1301,6 +1409,8 @@
+@@ -1347,6 +1455,8 @@
      case_read_register_shared();
      case_one_merge_in_flight();
      case_guard_at_first_read();
@@ -1166,7 +1205,7 @@ diff -ruN a/tests/unit/bank_ctrl_tb.sv b/tests/unit/bank_ctrl_tb.sv
 diff -ruN a/tests/unit/scan_out_tb.sv b/tests/unit/scan_out_tb.sv
 --- a/tests/unit/scan_out_tb.sv
 +++ b/tests/unit/scan_out_tb.sv
-@@ -26,6 +26,8 @@
+@@ -27,6 +27,8 @@
    logic                        blank;
    logic                        cfg_prio;
    logic                        prio;
@@ -1175,7 +1214,7 @@ diff -ruN a/tests/unit/scan_out_tb.sv b/tests/unit/scan_out_tb.sv
  
    scan_out dut (.*);
  
-@@ -93,6 +95,7 @@
+@@ -94,6 +96,7 @@
    int  row_expected = 0;
    bit  te_expected = 1'b1;
    bit  prio_expected = 1'b1;
@@ -1183,7 +1222,7 @@ diff -ruN a/tests/unit/scan_out_tb.sv b/tests/unit/scan_out_tb.sv
    bit  leaving = 1'b0;
    int  accept_edge = 0;
    bit  awaiting_first = 1'b0;
-@@ -114,6 +117,7 @@
+@@ -115,6 +118,7 @@
    int  stall_checks = 0;
    int  prio_held_cycles = 0;
    int  prio_frame_loads = 0;
@@ -1191,7 +1230,7 @@ diff -ruN a/tests/unit/scan_out_tb.sv b/tests/unit/scan_out_tb.sv
    int  resets_in_row = 0;
    int  delayed_reads = 0;
  
-@@ -200,6 +204,9 @@
+@@ -201,6 +205,9 @@
        if ($urandom_range(2999) == 0) begin
          cfg_prio = !cfg_prio;
        end
@@ -1201,7 +1240,7 @@ diff -ruN a/tests/unit/scan_out_tb.sv b/tests/unit/scan_out_tb.sv
      end
    end
  
-@@ -231,9 +238,15 @@
+@@ -232,9 +239,15 @@
        if (first_read_due && scan_rd_valid !== 1'b1) begin
          fail("first read not registered with the line request");
        end
@@ -1217,7 +1256,7 @@ diff -ruN a/tests/unit/scan_out_tb.sv b/tests/unit/scan_out_tb.sv
      end
  
      if (!rst_n) begin
-@@ -241,6 +254,7 @@
+@@ -242,6 +255,7 @@
        te_expected <= 1'b1;
        row_expected <= 0;
        prio_expected <= cfg_prio;
@@ -1225,7 +1264,7 @@ diff -ruN a/tests/unit/scan_out_tb.sv b/tests/unit/scan_out_tb.sv
        if (leaving) begin
          resets_in_row++;
        end
-@@ -344,6 +358,7 @@
+@@ -345,6 +359,7 @@
            end
            if (te_expected) begin
              prio_expected <= cfg_prio;
@@ -1233,7 +1272,7 @@ diff -ruN a/tests/unit/scan_out_tb.sv b/tests/unit/scan_out_tb.sv
              prio_frame_loads++;
            end
            row_expected <= row_next;
-@@ -366,6 +381,7 @@
+@@ -367,6 +382,7 @@
      repeat (cycles) begin
        @(negedge clk);
        cfg_prio = !cfg_prio;
@@ -1241,7 +1280,7 @@ diff -ruN a/tests/unit/scan_out_tb.sv b/tests/unit/scan_out_tb.sv
      end
      rst_n = 1'b1;
    endtask
-@@ -375,10 +391,13 @@
+@@ -377,10 +393,13 @@
      pix_ready = 1'b0;
      pix_line_req = 1'b0;
      cfg_prio = 1'b1;
@@ -1255,7 +1294,7 @@ diff -ruN a/tests/unit/scan_out_tb.sv b/tests/unit/scan_out_tb.sv
      @(negedge clk);
      rst_n = 1'b1;
      repeat (20) @(negedge clk);
-@@ -419,10 +438,10 @@
+@@ -421,10 +440,10 @@
      $display("line latency 6: %0d rows, 7: %0d rows, longest %0d", latency_counts[LATENCY], latency_counts[LATENCY+1], latency_max);
      $display("requests ignored %0d (%0d at a row's last pixel), stalled line starts %0d, delayed reads %0d",
               requests_ignored, requests_at_last_take, stall_checks, delayed_reads);
