@@ -475,6 +475,232 @@ each at a queue depth of 3. The chains are stitched by location after the
 first global placement. Clock gates are ``sg13g2_slgcp_1`` behind the
 ``clock_gate`` wrapper, with their test enable on ``scan_en``.
 
+Clock gating
+------------
+
+From release 1.1, every register group of eight bits or more that does not
+load at every edge is clocked through a clock gate of its own. The gate is
+the kit's latch-based ``sg13g2_slgcp_1`` behind the ``clock_gate``
+wrapper. Its latch is open while ``clk`` (or ``axi_clk``) is low, so the
+enable is sampled just before the rising edge and the gated clock carries
+exactly the edges at which the group loads. Release 1.0.1 gated only the
+write-queue entries. The function, ports, registers and cycle timing are
+those of release 1.0.1, and the gated RTL is proved equal to it at the
+ports of each gated unit (*Verification*).
+
+Rules
+~~~~~
+
+* A group is one register, or several registers that load under exactly
+  the same condition. The gate replaces the group's hold multiplexer, so
+  the group's ``always_ff`` loads at every edge of its gated clock.
+* The enable is the group's load condition at the edge where the group
+  loads. It comes from registers through shallow logic, so that it settles
+  well before the gate's latch closes. A group that loads at an edge on a
+  decision made in the cycle before it, such as a grant, takes that
+  decision itself as its enable. Only a group that loads one edge after a
+  decision takes a registered copy of it. The bank read register is the one
+  such group. Its enable is ``read_issued``, a flop that holds the macro's
+  ``A_REN`` of the last edge.
+* A group with a synchronous reset has a gate that also opens while its own
+  domain's synchronized reset is asserted, and on no other reset. ``clk``
+  groups open on the core reset and ``axi_clk`` groups on the register
+  reset. The minimum reset lengths therefore still clear every group.
+* A group without a reset opens on a reset only where release 1.0.1 loaded
+  it during that reset. The bank read register loaded the macro's output at
+  every edge, so its gate also opens in the core reset. The packer's slots
+  and word registers and ``axi_rdata`` loaded only on their own conditions,
+  so their gates never open on a reset.
+* Groups narrower than about eight bits, and groups that load at nearly
+  every edge (the receivers' handshake registers, ``wr_mask``, the clear
+  edges of the counters), stay on the free clock. A gate and its enable
+  cost about as much as such a group saves.
+
+Groups
+~~~~~~
+
+The base revision has 137 gates, which clock 8,234 of its 8,695
+flip-flops (run g3 below, after the layout). Every gate is on ``clk`` but
+the register file's read-data gate, which is on ``axi_clk``. Synthesis also
+keeps the gate of link B's protected window, whose registers nothing reads.
+The floorplan removes that gate and its enable logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Group
+     - Bits
+     - Enable
+     - Opens in reset
+   * - Link receiver, each link
+     - head word (``head_*``)
+     - 38
+     - ``load_head``: the head is empty or pops
+     - no
+   * - 
+     - spare word (``spare_*``)
+     - 38
+     - ``load_spare``: one word is held
+     - no
+   * - 
+     - hold word (``hold_*``)
+     - 37
+     - ``take``: a word of a burst leaves the head
+     - no
+   * - 
+     - parser candidate (``q_*``, ``cand_*``)
+     - 129
+     - ``advance``: the skid register is empty
+     - no
+   * - 
+     - parser state (``remaining``, ``header_*``, ``packet_*``, ``command_*`` and others)
+     - 31
+     - ``advance`` with a queued word
+     - core reset
+   * - 
+     - parser roles (``word_data`` and others)
+     - 86
+     - ``advance``
+     - no
+   * - 
+     - decoder word (``crc``, ``param``, ``held_byte``)
+     - 56
+     - ``advance`` with a decoded word
+     - no
+   * - 
+     - output beat (``out_*``)
+     - 38
+     - ``out_free``: the beat register is empty or taken
+     - no
+   * - 
+     - skid beat (``skid_*``)
+     - 38
+     - ``skid_free``
+     - no
+   * - Window generator, each link
+     - window columns (``win_sc``, ``win_ec``)
+     - 18
+     - a valid column command
+     - core reset
+   * - 
+     - window rows (``win_sp``, ``win_ep``, ``start_bank``)
+     - 20
+     - a valid page command
+     - core reset
+   * - 
+     - protected window (``prot_*``), link A only
+     - 34
+     - the first pixel of a memory write
+     - core reset
+   * - 
+     - last pixel (``last_*``, ``have_last``)
+     - 22
+     - pixels taken
+     - core reset
+   * - 
+     - packer slots (``slot_*``), one gate a slot
+     - 2 x 78
+     - a push into that slot
+     - no
+   * - 
+     - word address (``wr_row``, ``wr_bank``, ``wr_cword``)
+     - 19
+     - a word started from the carry or a pixel
+     - no
+   * - 
+     - word lanes (``wr_data``), one gate a lane
+     - 4 x 16
+     - a pixel for that lane
+     - no
+   * - 
+     - carry (``carry_*``)
+     - 38
+     - ``carry_load``
+     - no
+   * - Bank controller, each bank
+     - write-queue entries, one gate an entry (release 1.0.1)
+     - 6 x 90
+     - a push into that entry
+     - core reset
+   * - 
+     - read register (``rd_data``)
+     - 64
+     - ``read_issued``: ``A_REN`` at the last edge
+     - core reset
+   * - 
+     - waiting scan address (``waiting_address``)
+     - 11
+     - the scan-out's address differs from it
+     - core reset
+   * - Scan-out
+     - row (``scan_row``)
+     - 8
+     - a line request that starts a row
+     - core reset
+   * - 
+     - words left in the row (``reads_left``)
+     - 7
+     - a row start or a scan read
+     - core reset
+   * - 
+     - scan address (``scan_rd_addr``)
+     - 11
+     - a row start or a scan read
+     - no
+   * - 
+     - word slots (``slot_word``), one gate a slot
+     - 3 x 64
+     - a word arriving for that slot
+     - no
+   * - 
+     - pixel output (``pixel``)
+     - 16
+     - a pixel loaded towards ``pix_data``
+     - no
+   * - Event counters
+     - each counter (``count``), one gate a counter
+     - 8 x 16
+     - a clear, or an event below saturation
+     - core reset
+   * - Register file (``axi_clk``)
+     - read data (``axi_rdata``)
+     - 32
+     - ``ar_take``: a read address taken
+     - no
+
+The enables of the link receiver follow its pipeline. Its head, candidate,
+role and output registers load at every edge at which the pipeline can
+move, also while the link is idle, so their gates save power only while the
+window generator holds the link back. The bank read register loads one
+edge after a read, which is the only place where a registered enable
+serves. No group loads on a grant itself: the merge unit holds only its
+stage and the link of the merge in flight (3 bits), and the write-back data
+is built from the queue head and the read register.
+
+Test mode
+~~~~~~~~~
+
+``scan_en`` is the test enable of every gate, so in shift mode every gate
+is open and the chains shift exactly as in release 1.0.1. In capture
+(``scan_en`` = 0) each gate takes its functional enable, so a capture
+pulse reaches a gated group only if the captured state enables it. Test
+generation must therefore model each gate with its enable and test enable.
+The gates' own latches are not scanned.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+Each gate is placed at the head of its group's leaf cluster, among its
+flip-flops, and the clock tree is built through the gates. The tree below
+a closed gate then stops with its flip-flops, which is where most of the
+clock network's power was spent. The register tree keeps the targets of
+release 1.0.1: each macro clocked 0.6 to 0.9 ns ahead of its bank's
+registers, and ``axi_clk``'s mean latency within 0.1 ns of ``clk``'s at the
+slow corner. The gating check (enable setup and hold at each gate's
+``GATE`` pin against its ``CLK``) is timed in both modes at the slow and
+fast corners, like every other check.
+
 Floorplan and clocking
 ----------------------
 

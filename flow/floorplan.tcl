@@ -1,9 +1,12 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/clock_gates.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set sram_master RM_IHPSG13_1P_2048x64_c2_bm_bist
+
+remove_unloaded_gates
 
 # DIE
 # The outline is frozen with the RTL: the die, the core margin and the

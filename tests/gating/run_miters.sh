@@ -16,8 +16,14 @@ write_job() {
   unit=$1
   new=$2
   dir=$3
-  top= files= both= engine= mode=prove depth=20 fault_file= fault_sed=
+  top= files= both= engine= mode=prove depth=20 fault_file= fault_sed= fault_engine= fault_mode= fault_depth=
   . "$root/tests/gating/$unit/job.conf"
+  # A faulty copy may name an engine of its own where the proof's engine cannot write its counterexample
+  if [ "$4" = fault ] && [ -n "$fault_engine" ]; then
+    engine=$fault_engine
+    mode=${fault_mode:-bmc}
+    depth=${fault_depth:-$depth}
+  fi
   test -n "$top" -a -n "$files" -a -n "$engine" || { echo "$unit: job.conf lacks top, files or engine"; exit 1; }
   rm -rf "$dir"
   mkdir -p "$dir"
@@ -60,6 +66,14 @@ write_job() {
   } > "$dir/check.sby"
 }
 
+# PDR proves without a bound; induction and BMC go to the job's depth
+bound() {
+  case "$mode $engine" in
+    "prove abc"*) echo "unbounded" ;;
+    *) echo "depth $depth" ;;
+  esac
+}
+
 # $1 job folder; prints the verdict line and returns 0 only for DONE (PASS
 run_job() {
   ( cd "$1" && timeout "${MITER_TIMEOUT:-3600}" sby -f check.sby > sby.log 2>&1 ) || true
@@ -73,7 +87,7 @@ for unit in $units; do
   start=$(date +%s)
   write_job "$unit" "$root/rtl" "$build/$unit/proof"
   verdict=$(run_job "$build/$unit/proof")
-  echo "$unit: proof $verdict ($mode, $engine, depth $depth) in $(( $(date +%s) - start )) s"
+  echo "$unit: proof $verdict ($mode, $engine, $(bound)) in $(( $(date +%s) - start )) s"
   [ "$verdict" = PASS ] || { status=1; tail -n 20 "$build/$unit/proof/sby.log"; }
 
   # A copy of the gated RTL with the unit's stated fault must fail the same miter
@@ -86,9 +100,9 @@ for unit in $units; do
       status=1
       continue
     fi
-    write_job "$unit" "$build/$unit/fault_rtl" "$build/$unit/fault"
+    write_job "$unit" "$build/$unit/fault_rtl" "$build/$unit/fault" fault
     verdict=$(run_job "$build/$unit/fault")
-    echo "$unit: faulty copy $verdict (must be FAIL)"
+    echo "$unit: faulty copy $verdict ($mode, $engine, $(bound); must be FAIL)"
     [ "$verdict" = FAIL ] || status=1
   else
     echo "$unit: job.conf names no fault"

@@ -1,14 +1,23 @@
 // Scan-out engine, gated against release 1.0.1, with the core reset free in every cycle.
 module scan_out_miter (
-  input logic         clk,
   input logic         rst_n,
-  input logic         scan_en,
   input logic         pix_ready,
   input logic         pix_line_req,
   input logic [9:0]   rd_valid,
   input logic [639:0] rd_data,
   input logic         cfg_prio
 );
+
+  // CLOCK AND MODE
+  // clk is made here and toggles at every solver step, so the model carries no assumption.
+  // Scan shift is out of the proof: it opens every gate.
+  logic clk = 1'b0;
+  logic scan_en;
+
+  always @($global_clock)
+    clk <= !clk;
+
+  assign scan_en = 1'b0;
 
   logic [23:0] pix_data_ref, pix_data_new;
   logic        pix_valid_ref, pix_valid_new;
@@ -41,15 +50,6 @@ module scan_out_miter (
     .blank(blank_new), .cfg_prio(cfg_prio), .prio(prio_new)
   );
 
-  // CLOCK AND MODE
-  // clk toggles at every solver step. Scan shift is out of the proof: it opens every gate.
-  reg past_clk = 1'b0;
-
-  always @($global_clock)
-    past_clk <= clk;
-
-  always @* assume (clk != past_clk);
-  always @* assume (!scan_en);
 
   // PORTS
   always @* begin
