@@ -612,6 +612,12 @@ def main():
             if FLOP.match(master) or master in functions or master == GUARD_MODULE:
                 continue
             if name not in routed.cells:
+                # The base's floorplan removes a clock gate that clocks nothing, and the changed
+                # netlist has the same one
+                gate_outputs = [net for pin, net in pins.items() if pin in outputs.get(master, ())]
+                if name in base_modules[arguments.top]["cells"] and gate_outputs and not any(changed.readers.get(net) for net in gate_outputs):
+                    print(f"eco_patch: {name} clocks nothing and was removed from the base's layout")
+                    continue
                 raise PatchError(f"cell {name} is new in the changed netlist")
             routed_pins = routed.cells[name][1]
             for pin, net in pins.items():

@@ -76,14 +76,14 @@ except = [
   "u_regs.cfg_guard*", "u_regs.w_guard*", "u_scan.guard*",
   "g_bank*u_guard/_*",
   # BEGIN cells that the stage removed or moved (make eco-frozen)
-  "_32088_", "_32089_", "_32090_", "_32105_", "_32114_", "_32115_", "_32116_", "_32117_",
-  "_32118_", "_32120_", "_32121_", "_32122_", "_32123_", "_32124_", "_32125_", "_32126_",
-  "_32127_", "_32128_", "_32129_", "_32131_", "_32243_", "_32244_", "_32245_", "_32246_",
-  "_32248_", "_32249_", "_32250_", "_32251_", "rebuffer12123",
-  "_45615_",
+  "_29274_", "_29275_", "_29276_", "_29277_", "_29278_", "_29280_",
+  "_29281_", "_29282_", "_29283_", "_29284_", "_29285_", "_29286_",
+  "_29287_", "_29288_", "_29289_", "_29290_", "_29291_", "_29292_",
+  "_29397_", "_29398_", "_29399_", "_29400_", "_29401_", "_29402_",
+  "rebuffer11321", "rebuffer11322", "rebuffer11330", "rebuffer11331", "rebuffer12541", "rebuffer16501",
   # END cells that the stage removed or moved
 ]
-reason = "the change adds six flops on existing clock leaves and replaces each bank's guard compare; the listed base cells drove only the old CTRL and STATUS read-back bits 4, 5, 18 and 19 and are removed with them (the stage writes them to removed.txt); _45615_, an inverter beside the new w_guard flops, was moved 0.96 um by their legalisation"
+reason = "the change adds six flops on existing clock leaves and replaces each bank's guard compare; the listed base cells drove only the old CTRL and STATUS read-back bits 4, 5, 18 and 19 and are removed with them, or were moved by the legalisation of the new cells; the stage writes both lists (removed.txt, moved.txt) and make eco-frozen writes them here"
 
 # CHANGE SIZE
 [[goal]]
