@@ -80,8 +80,14 @@ constraints add the 0.2 ns to the clock uncertainty of every path between
 the two clocks (0.53 ns for setup, 0.25 ns for hold). The block uses
 rising edges only.
 
+From release 1.1 most registers are clocked through clock gates, which are
+all inside the block and are built into its clock tree. The chip sees the
+same two clock pins as before and needs no gating of its own.
+
 Both clocks must run while a reset is asserted, because the resets take
-effect on clock edges.
+effect on clock edges. The gates of every register group with a reset
+open while their domain's reset is asserted, so the minimum reset lengths
+below are unchanged.
 
 Resets
 ------
@@ -217,11 +223,44 @@ Test mode and scan
      - chain outputs
 
 There are eight muxed-D chains, each of one clock. Chain 0 holds the
-``axi_clk`` flip-flops (56 in the base revision, 60 in the ECO revision)
-and chains 1 to 7 hold the ``clk`` flip-flops, 1,232 or 1,233 each. In shift mode every port has 16 ns of the 40 ns cycle outside
-the block. In functional mode the scan ports are timed with a 5.0 ns
-outside share, ``scan_in[0]`` and ``scan_out[0]`` against ``axi_clk`` and
-the others against ``clk``.
+``axi_clk`` flip-flops and chains 1 to 7 the ``clk`` flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Base revision
+     - ECO revision
+   * - 0
+     - ``axi_clk``
+     - 56
+     - 60
+   * - 1 to 3, 6
+     - ``clk``
+     - 1,234 each
+     - 1,234 each
+   * - 4, 5
+     - ``clk``
+     - 1,234 each
+     - 1,235 each
+   * - 7
+     - ``clk``
+     - 1,235
+     - 1,235
+
+In shift mode every port has 16 ns of the 40 ns cycle outside the block.
+In functional mode the scan ports are timed with a 5.0 ns outside share,
+``scan_in[0]`` and ``scan_out[0]`` against ``axi_clk`` and the others
+against ``clk``.
+
+``scan_en`` is the test enable of every clock gate, so every gate is open
+in shift and the chains shift as in release 1.0.1. In capture
+(``scan_en`` low) each gate follows its functional enable, and a capture
+pulse reaches a gated register only if the captured state enables its
+gate. Test generation must therefore model each gate as the kit's
+``sg13g2_slgcp_1``, with its enable (``GATE``) and test enable (``SCE``).
+The gates' latches are not on the chains.
 
 The macros' BIST ports are tied off inside the block, so the chip has no
 memory BIST access. The memories are tested through the functional ports.
@@ -253,11 +292,35 @@ feeds it:
 The block is timed from 1.08 V (slow corner) to 1.32 V (fast corner) at
 the ring.
 
+Release 1.1 gates the clock of most registers, which lowers the block's
+power. The figures below are from the sign-off's power check at the
+typical corner (1.2 V, 25 C), with the activity of the whole
+``test=workload`` run, in which both links write a full frame at full
+rate while the panel scans. Those of release 1.0.1 are from its release
+run f7, and that of release 1.1 from run g3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Base revision (mW)
+     - ECO revision (mW)
+   * - 1.0.1
+     - 21.85
+     - 21.89
+   * - 1.1
+     - 12.76
+     - ECO POWER
+
+With both links idle and the panel scanning (the same run from 0.6 to
+2.16 ms), the base revision of release 1.1 draws 9.74 mW (run g3).
+
 The block keeps its static IR drop within 3% of the supply on each rail,
 measured from the ring. The chip's own drop from its pads to the ring adds
 to this, so the chip's budget must leave the block its 3%. The base
 revision's sign-off gave 0.13% on ``VDD`` and 0.14% on ``VSS`` with the
-feed points above (sign-off run f3).
+feed points above (sign-off run f3), at an assumed activity of 0.2. The
+figure will be updated for release 1.1: IR FIGURE.
 
 ECO revision
 ------------

@@ -8,6 +8,15 @@ and encodings are in ``dsib_pkg``. All units but ``axi_regs`` run on
 ``clk``; all use the synchronous active-low reset from their domain's
 ``reset_sync``.
 
+From release 1.1 most register groups are clocked through gates of their
+own (see *Clock gates* below). Every unit that holds a gate takes
+``scan_en`` as the gates' test enable and uses it for nothing else:
+``link_rx``, ``packet_parser``, ``dcs_decoder``, ``window_gen``,
+``word_packer``, ``bank_ctrl``, ``write_queue``, ``bank_arbiter``,
+``scan_out``, ``event_counters`` and ``axi_regs``. Of these, only
+``bank_ctrl`` and ``write_queue`` had the port in release 1.0.1. The
+gating adds no other port and changes no cycle at the interfaces below.
+
 Wrappers
 --------
 
@@ -192,6 +201,14 @@ bank) and the SRAM with its read register. A queue entry holds row, word
 in row, the upper seven address bits (computed at enqueue, so that no
 adder sits behind the grant), mask and data.
 
+The read register takes ``sram_dout`` with no logic in between. In
+release 1.0.1 it loaded at every edge. It now loads only at the edge after
+a read, on a gate enabled by ``read_issued``, a flop that holds the
+macro's ``A_REN`` of the last edge. The gate also opens during the core
+reset. The macro holds its output between reads, so the register holds
+the same word in every cycle as before, for scan reads and write-backs
+alike.
+
 The arbiter grants one SRAM access per cycle, combinationally from
 registered state, straight to the SRAM pins. Priority: merge write-back,
 scan read, then the two queue heads in turn, whether the head needs a
@@ -246,3 +263,40 @@ by ``axi_regs`` straight from ``clk`` registers. ``count_clear[n]`` is high
 for one ``axi_clk`` cycle after a write to counter n; ``event_counters``
 clears on its rising edge, seen in the ``clk`` domain, so a clear lasts
 one ``clk`` cycle.
+
+Clock gates
+-----------
+
+Each gate is a ``clock_gate`` in the unit whose registers it clocks, and
+a gated group's ``always_ff`` has no hold branch, because its clock carries
+only the edges at which it loads. The enables are built in the same unit
+from its own registers and inputs. A group with a synchronous reset has
+``!rst_n`` in its enable, so it still clears in reset. The groups, their
+enables and which ones open in reset are listed in the specification
+(section *Clock gating*). By unit:
+
+* ``link_rx``: the input buffer's head, spare and hold words
+  (``u_head_gate``, ``u_spare_gate``, ``u_hold_gate``) and the output and
+  skid beats (``u_out_gate``, ``u_skid_gate``).
+* ``packet_parser``: the candidate, the parser state and the word roles
+  (``u_candidate_gate``, ``u_state_gate``, ``u_role_gate``).
+* ``dcs_decoder``: the decoded word (``u_word_gate``).
+* ``window_gen``: the column and page windows, the protected window and
+  the last pixel (``u_column_gate``, ``u_page_gate``, ``u_protect_gate``,
+  ``u_last_gate``). Link B's protected window is never read, and the
+  floorplan removes its gate.
+* ``word_packer``: one gate for each slot (``g_slot``) and each lane
+  (``g_lane``), the word address (``u_address_gate``) and the carry
+  (``u_carry_gate``).
+* ``write_queue``: one gate for each entry (``g_entry``), as in release
+  1.0.1.
+* ``bank_ctrl``: the read register (``u_read_gate``).
+* ``bank_arbiter``: the waiting scan address (``u_waiting_gate``).
+* ``scan_out``: the row, the words left, the scan address, one gate for
+  each FIFO slot (``g_slot``) and the pixel output (``u_row_gate``,
+  ``u_count_gate``, ``u_address_gate``, ``u_pixel_gate``).
+* ``event_counters``: one gate for each counter (``g_counter``).
+* ``axi_regs``: ``axi_rdata`` (``u_read_gate``), the only gate on
+  ``axi_clk``.
+
+The merge unit and the tear-guard compare have no gate.
