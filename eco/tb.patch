@@ -1075,7 +1075,7 @@ diff -ruN a/tests/unit/bank_ctrl_tb.sv b/tests/unit/bank_ctrl_tb.sv
              errors++;
            end
          end
-@@ -1240,6 +1244,9 @@
+@@ -1289,6 +1293,9 @@
  
    task automatic case_merge_after_cancel();
      merge_after_cancel("merge after cancel", 1, 2);
@@ -1085,7 +1085,7 @@ diff -ruN a/tests/unit/bank_ctrl_tb.sv b/tests/unit/bank_ctrl_tb.sv
    endtask
  
    // A write-back falls due in the first cycle of row 0's scan. The guard is
-@@ -1321,6 +1328,107 @@
+@@ -1370,6 +1377,107 @@
      report("merge with next word queued", errors_at_start);
    endtask
  
@@ -1193,15 +1193,15 @@ diff -ruN a/tests/unit/bank_ctrl_tb.sv b/tests/unit/bank_ctrl_tb.sv
    // SEQUENCE
    initial begin
      $display("bank_ctrl_tb: bank %0d, queue depth %0d", BANK, WRITE_QUEUE_DEPTH);
-@@ -1347,6 +1455,8 @@
+@@ -1396,6 +1504,8 @@
      case_read_register_shared();
      case_one_merge_in_flight();
      case_guard_at_first_read();
 +    case_guard_width();
 +    case_widened_cancel();
      $display("bank_ctrl_tb: %0d merges, %0d write-backs, %0d retires", merges, writebacks, retires);
-     if (errors != 0) begin
-       $fatal(1, "bank_ctrl_tb: FAIL with %0d errors", errors);
+     $display("bank_ctrl_tb: A_DOUT hold checked at %0d edges (%0d writes, %0d idle), rd_data in %0d cycles",
+              hold_edges, hold_writes, hold_idles, read_register_cycles);
 diff -ruN a/tests/unit/scan_out_tb.sv b/tests/unit/scan_out_tb.sv
 --- a/tests/unit/scan_out_tb.sv
 +++ b/tests/unit/scan_out_tb.sv

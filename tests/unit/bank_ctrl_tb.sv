@@ -478,6 +478,55 @@ module bank_ctrl_tb
     end
   end
 
+  // MACRO OUTPUT HOLD AND READ REGISTER
+  // Sampled at the falling edge, because the read register is clocked by the
+  // gate's output and would race a monitor on the rising edge of clk. The
+  // macro's pins seen here are the ones it samples at the next rising edge.
+  logic [DATA_W-1:0] last_dout;
+  logic              dout_known = 1'b0;
+  logic              read_seen = 1'b0;
+  logic              next_read = 1'b0;
+  logic              next_write = 1'b0;
+  logic              next_idle = 1'b0;
+  int                hold_edges = 0;
+  int                hold_writes = 0;
+  int                hold_idles = 0;
+  int                read_register_cycles = 0;
+
+  always @(negedge clk) begin
+    logic [DATA_W-1:0] dout;
+    dout = dut.u_sram.u_macro.A_DOUT;
+
+    if (dout_known) begin
+      hold_edges++;
+      if (next_write) begin
+        hold_writes++;
+      end
+      if (next_idle) begin
+        hold_idles++;
+      end
+      if (dout !== last_dout && !next_read) begin
+        $error("cycle %0d: A_DOUT changed from %h to %h at an edge without a read", cycle, last_dout, dout);
+        errors++;
+      end
+    end
+
+    if (read_seen) begin
+      read_register_cycles++;
+      if (rd_data !== last_dout) begin
+        $error("cycle %0d: rd_data %h, A_DOUT at the last edge %h", cycle, rd_data, last_dout);
+        errors++;
+      end
+    end
+
+    dout_known = dout_known || !$isunknown(dout);
+    last_dout  = dout;
+    next_read  = dut.u_sram.u_macro.A_MEN && dut.u_sram.u_macro.A_REN;
+    next_write = dut.u_sram.u_macro.A_MEN && dut.u_sram.u_macro.A_WEN && !next_read;
+    next_idle  = !dut.u_sram.u_macro.A_MEN || (!dut.u_sram.u_macro.A_WEN && !dut.u_sram.u_macro.A_REN);
+    read_seen  = read_seen || (next_read && rst_n);
+  end
+
   // CASE HELPERS
   task automatic drain(string name);
     int waited = 0;
@@ -1348,6 +1397,12 @@ module bank_ctrl_tb
     case_one_merge_in_flight();
     case_guard_at_first_read();
     $display("bank_ctrl_tb: %0d merges, %0d write-backs, %0d retires", merges, writebacks, retires);
+    $display("bank_ctrl_tb: A_DOUT hold checked at %0d edges (%0d writes, %0d idle), rd_data in %0d cycles",
+             hold_edges, hold_writes, hold_idles, read_register_cycles);
+    if (hold_edges == 0 || hold_writes == 0 || hold_idles == 0 || read_register_cycles == 0) begin
+      $error("bank_ctrl_tb: the A_DOUT and rd_data checks saw no edges of some kind");
+      errors++;
+    end
     if (errors != 0) begin
       $fatal(1, "bank_ctrl_tb: FAIL with %0d errors", errors);
     end
