@@ -292,7 +292,7 @@ mutant-proofs:
 
 # CI
 # The steps run in order and stop at the first failure; each one's time goes to build/ci/times.txt
-CI_STEPS := bench eco-bench mutant-proofs synth place check-place check-floorplan equiv early
+CI_STEPS := bench eco-bench mutant-proofs gating-proofs synth place check-place check-floorplan equiv early
 
 ci:
 	@mkdir -p $(CI_DIR)
