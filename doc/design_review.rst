@@ -392,3 +392,168 @@ and the documents now state that behaviour.
        cancel``, ``merge after cancel`` and, in the ECO revision, ``merge
        after widened cancel`` (each link's merge read granted in the cycle
        after the other link's cancelled write-back)
+
+Clock gating (release 1.1)
+--------------------------
+
+G1 and G2 are the findings of the review of the clock-gating plan. C1 to
+C15 come from a review of the change against the requirements and the
+specification only, after the RTL was gated. Each was answered from the
+RTL, the proofs and the layout of run g3 (run record *Power recovery by
+clock gating*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Bank 3 grants link B's merge read of word 0x120 at edge N and its
+       queue head moves to 0x121. A merge register enabled by the
+       registered grant loads 0x121's lanes at N + 1, and the write-back
+       merges the wrong lanes.
+     - serious
+     - No group loads on a grant: the merge unit holds only its stage and
+       link (3 bits, ungated), and the write-back data comes from the queue
+       head, which stays until the write-back pops it, and the read
+       register. The read register loads one edge after the read and is
+       the only group with a registered enable (``read_issued``).
+     - ``bank_ctrl_tb`` case ``merge with next word queued`` (fails with
+       ``FAULT=read_gate_grant`` and ``FAULT=merge_link_late``), the bank
+       miter (its faulty copy gives the read gate the grant), the locked
+       testbench's merge and window-edge runs
+   * - G2
+     - ``CTRL.PRIO`` cleared, then ``axi_rst_n`` alone: a register-file gate
+       opened only by a write or the core reset keeps ``PRIO`` at 0. Or
+       ``rst_n`` alone: a gate opened by the core reset loads the write
+       data into the configuration.
+     - serious
+     - Each gate opens on its own domain's synchronized reset only. ``CTRL``
+       (1 bit, 3 in the ECO revision) stays ungated, like the core's copies,
+       so the new ``GUARD`` flops sit on ungated leaves.
+     - ``axi_regs_tb`` reset cases and ``run_regs_reset_faults.sh`` (both
+       faulty copies fail), the miters of every unit with the reset free in
+       every cycle, the locked testbench's single-domain reset runs
+   * - C1
+     - With the macro a black box, ``A_DOUT`` is free, and release 1.0.1's
+       read register follows it after a write where release 1.1 holds the
+       last read, so a port miter fails.
+     - medium
+     - The kit's model changes ``A_DOUT`` only at an edge with ``A_MEN`` and
+       ``A_REN`` high, and the bank raises ``A_REN`` for reads only. The
+       miter models the macro so, with the same read word in both copies.
+       The specification (*Clock-gating proofs*) states it.
+     - the bank miter, ``bank_ctrl_tb``'s check of ``A_DOUT`` against the
+       kit's model
+   * - C2
+     - Gates in the register tree move the registers' clock, so the memories
+       could lead by more than 0.9 ns and eat the address budget.
+     - medium
+     - The tree builder balances gated and ungated leaves, and the flow
+       stops if a memory leads by less than 0.6 or more than 0.9 ns.
+     - run g3: 0.715 to 0.818 ns; the sign-off's slack at every corner
+       (setup +1.124 ns into the read register)
+   * - C3
+     - Capture mode is not defined: ``scan_en`` falling late at a far gate,
+       or enables under test clocks, are untimed.
+     - medium
+     - Open. Capture stays untimed, and the integration note asks the
+       tester to change ``scan_en`` and ``test_mode`` with the clocks
+       stopped.
+     - none (listed under *Not yet covered*)
+   * - C4
+     - A new ECO flop on a gated leaf loads only with that gate.
+     - medium
+     - The stage joins each new flop to a leaf of the same tree as the base
+       flop beside it. ``cfg_prio``, ``w_prio`` and ``prio`` are ungated,
+       and the stage's log names each leaf.
+     - the ECO stage's log, the ECO revision's testbench and gate-level
+       runs in the sign-off
+   * - C5
+     - It is unclear which release is the base that the ECO patches.
+     - medium
+     - The specification now says so: the 1.1 base is the gated RTL, the
+       patches apply without fuzz and the stage runs on its routed
+       database.
+     - ``make eco-src``, the ECO revision's sign-off
+   * - C6
+     - Mutants of power-only enable terms (an enable stuck at 1) change no
+       port and survive.
+     - medium
+     - The sign-off replaces a mutant that a proof shows to change no
+       output, which covers such enables. Its draws caught 30 of 30 and 20
+       of 20 in both revisions.
+     - the sign-off's ``mutants``
+   * - C7
+     - Enables of the scan-out and register file come from ``pix_ready``,
+       ``pix_line_req`` and ``axi_arvalid``, against the rule of
+       registers only.
+     - low
+     - The rule now allows an input within its budget, and the gating check
+       times it.
+     - the sign-off's ``slack`` (worst gating setup +3.35 ns in run g3)
+   * - C8
+     - No power target is stated and the link receiver's pipeline gates
+       save little.
+     - low
+     - The specification states the 16.4 mW target and the figures, and
+       why the link's pipeline gates stay.
+     - the sign-off's ``power`` (12.76 mW base in run g3), the idle-link
+       configuration
+   * - C9
+     - The waiting scan address's enable reads ``scan_rd_addr``, which has
+       no reset, so its gated clock is unknown until the first row.
+     - low
+     - It reaches only the macro's address while ``A_MEN`` is low.
+     - the four-state simulation of control outputs (gated clocks are not
+       checked, listed under *Not yet covered*)
+   * - C10
+     - The counter clear crosses from ``axi_clk`` into the counter gates'
+       ``GATE`` pins, where a hold miss would clear one edge early.
+     - low
+     - The gating check is a hold check like any other and is timed across
+       the two clocks.
+     - the sign-off's ``slack`` (worst gating hold +0.31 ns at the fast
+       corner in run g3), ``test=counter_clear``
+   * - C11
+     - The rule text did not match the table (the 7-bit word counter, the
+       read register and waiting address, the held write address, the
+       counters' reset).
+     - low
+     - The specification's rules now name these cases.
+     - the specification
+   * - C12
+     - Flip-flop, chain and cell figures and two references were stale.
+     - low
+     - Updated: 8,695 flip-flops, chains of 1,234 or 1,235, 28,952 cells,
+       the run record and the proofs' section named.
+     - the specification
+   * - C13
+     - The floorplan deletes link B's protected-window gate and the logic
+       of its enable, which could hit shared logic.
+     - low
+     - It deletes only cells whose every output has no load once the gate
+       is gone.
+     - ``make equiv`` on the placed netlist, the sign-off's ``equiv`` on
+       the routed netlists
+   * - C14
+     - Large or spread groups on one gate cell need a subtree, which moves
+       the gate's clock earlier and spreads skew in the group.
+     - question
+     - The tree builder builds a subtree below each gate, so the gate
+       drives one buffer. Its clock comes 0.7 to 0.9 ns early, which the
+       gating check pays.
+     - the sign-off's ``clocks`` and ``slack``; the tree stage's report of
+       each gate
+   * - C15
+     - A simulator could update a gated register after the ungated one
+       that it samples at the same edge.
+     - question
+     - The miters use the gate's latch model with exact edge order, and the
+       locked testbench passes on the RTL and, in the sign-off, on both
+       netlists.
+     - ``make gating-proofs``, the sign-off's ``bench`` and ``gatesim``

@@ -16,9 +16,12 @@ timing in the `microarchitecture note <microarchitecture.rst>`_. This note
 gives the design behind them, the rules that the interface note leaves
 open, the floorplan and clocking, and the budgets that size them.
 
-The base revision (1.0 base) is the one described throughout. The ECO
-revision differs only in the tear guard, whose width it takes from a new
-``CTRL`` field, and the section *Engineering change* lists what that adds.
+The base revision is the one described throughout. Since release 1.1 it
+is the clock-gated RTL of the section *Clock gating*, with the function,
+ports, registers and cycle timing of release 1.0.1. The ECO revision
+differs only in the tear guard, whose width it takes from a new ``CTRL``
+field, and the section *Engineering change* lists what that adds. It is
+made again on the release 1.1 base.
 
 Function
 --------
@@ -470,23 +473,23 @@ Modes
 
 Scan is muxed-D with eight chains. Each chain holds flip-flops of one clock
 only, so no lock-up latch is needed. Chain 0 holds the 56 ``axi_clk``
-flip-flops, and chains 1 to 7 hold the ``clk`` flip-flops, 1,232 or 1,233
-each at a queue depth of 3. The chains are stitched by location after the
+flip-flops, and chains 1 to 7 hold the ``clk`` flip-flops, 1,234 or 1,235
+each in release 1.1 (1,232 or 1,233 in release 1.0.1). The chains are stitched by location after the
 first global placement. Clock gates are ``sg13g2_slgcp_1`` behind the
 ``clock_gate`` wrapper, with their test enable on ``scan_en``.
 
 Clock gating
 ------------
 
-From release 1.1, every register group of eight bits or more that does not
-load at every edge is clocked through a clock gate of its own. The gate is
+From release 1.1, register groups of about eight bits or more that load
+only under a condition are clocked through a clock gate of their own. The gate is
 the kit's latch-based ``sg13g2_slgcp_1`` behind the ``clock_gate``
 wrapper. Its latch is open while ``clk`` (or ``axi_clk``) is low, so the
 enable is sampled just before the rising edge and the gated clock carries
 exactly the edges at which the group loads. Release 1.0.1 gated only the
 write-queue entries. The function, ports, registers and cycle timing are
 those of release 1.0.1, and the gated RTL is proved equal to it at the
-ports of each gated unit (*Verification*).
+ports of each gated unit (*Verification*, *Clock-gating proofs*).
 
 Rules
 ~~~~~
@@ -495,8 +498,11 @@ Rules
   the same condition. The gate replaces the group's hold multiplexer, so
   the group's ``always_ff`` loads at every edge of its gated clock.
 * The enable is the group's load condition at the edge where the group
-  loads. It comes from registers through shallow logic, so that it settles
-  well before the gate's latch closes. A group that loads at an edge on a
+  loads. It comes from registers, or from an input port within its budget,
+  through shallow logic, so that it settles well before the gate's latch
+  closes. ``pix_ready``, ``pix_line_req`` and ``axi_arvalid`` reach gates
+  of the scan-out and the register file this way, and the gating check
+  times them. A group that loads at an edge on a
   decision made in the cycle before it, such as a grant, takes that
   decision itself as its enable. Only a group that loads one edge after a
   decision takes a registered copy of it. The bank read register is the one
@@ -512,18 +518,32 @@ Rules
   and word registers and ``axi_rdata`` loaded only on their own conditions,
   so their gates never open on a reset.
 * Groups narrower than about eight bits, and groups that load at nearly
-  every edge (the receivers' handshake registers, ``wr_mask``, the clear
-  edges of the counters), stay on the free clock. A gate and its enable
-  cost about as much as such a group saves.
+  every edge in every state (``wr_mask``, the clear edges of the counters,
+  the scan-out's row-mux words), stay on the free clock. A gate and its
+  enable cost about as much as such a group saves. The scan-out's 7-bit
+  word counter is gated with the row register, on its own enable, because
+  it loads in about one cycle in ten while the panel scans. The register
+  file holds a write address that arrives before its data as a 4-bit word
+  index and an error flag, so that group stays ungated too.
+* Two groups that loaded at every edge in release 1.0.1 now load only when
+  their value can change, which keeps their contents in every cycle: the
+  bank read register (the macro's output changes only after a read) and the
+  bank's waiting scan address (loaded when the scan-out's address differs
+  from it).
 
 Groups
 ~~~~~~
 
-The base revision has 137 gates, which clock 8,234 of its 8,695
-flip-flops (run g3 below, after the layout). Every gate is on ``clk`` but
-the register file's read-data gate, which is on ``axi_clk``. Synthesis also
-keeps the gate of link B's protected window, whose registers nothing reads.
-The floorplan removes that gate and its enable logic.
+Synthesis of the gated RTL gives 28,952 cells, 8,695 of them flip-flops
+(ten more than release 1.0.1, the banks' ``read_issued``), within the
+frozen outline. The base layout has 137 gates, which clock 8,234 of the
+flip-flops (run g3 of the run record *Power recovery by clock gating*).
+Every gate is on ``clk`` but the register file's read-data gate, which is
+on ``axi_clk``. Synthesis also keeps the gate of link B's protected window,
+whose registers nothing reads and which it removes. The floorplan deletes
+that gate and the cells whose only load was its enable, and the
+equivalence checks of the placed and routed netlists against the RTL cover
+the deletion.
 
 .. list-table::
    :header-rows: 1
@@ -670,9 +690,13 @@ The floorplan removes that gate and its enable logic.
      - no
 
 The enables of the link receiver follow its pipeline. Its head, candidate,
-role and output registers load at every edge at which the pipeline can
-move, also while the link is idle, so their gates save power only while the
-window generator holds the link back. The bank read register loads one
+role and output registers (about 290 flip-flops a link) load at every edge
+at which the pipeline can move, also while the link is idle, because the
+empty head takes the pins in every cycle. Their gates therefore save power
+only while the window generator holds the link back, and they are an
+exception to the rule above that we keep because each removes a hold
+multiplexer and costs a gate only. Loading them only on a taken word would
+change what they hold while the link is idle. The bank read register loads one
 edge after a read, which is the only place where a registered enable
 serves. No group loads on a grant itself: the merge unit holds only its
 stage and the link of the merge in flight (3 bits), and the write-back data
@@ -699,7 +723,41 @@ release 1.0.1: each macro clocked 0.6 to 0.9 ns ahead of its bank's
 registers, and ``axi_clk``'s mean latency within 0.1 ns of ``clk``'s at the
 slow corner. The gating check (enable setup and hold at each gate's
 ``GATE`` pin against its ``CLK``) is timed in both modes at the slow and
-fast corners, like every other check.
+fast corners, like every other check. In run g3 the memories lead their
+banks' registers by 0.715 to 0.818 ns at the slow corner, and the worst
+gating check after routing is +3.35 ns for setup (slow) and +0.31 ns for
+hold (fast). The gates' test enables (``SCE``) are timed in the
+functional mode, and in shift they are held at 1. Capture is not a timed
+mode: the tester must change ``scan_en`` and ``test_mode`` only while the
+clocks are stopped, as the integration note says.
+
+Power
+~~~~~
+
+The target is the workload's power at the typical corner at most 16.4 mW
+in both revisions, 25% below release 1.0.1, from the sign-off's ``power``
+with the same workload run and window. A command-mode panel spends most of
+its time scanning with both links idle, so that case is measured the same
+way over the idle part of the workload run (0.6 to 2.16 ms).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.0.1 (runs p1 to p4)
+     - Release 1.1 (run g3)
+   * - Workload, base revision
+     - 21.85 mW
+     - 12.76 mW
+   * - Workload, ECO revision
+     - 21.89 mW
+     - 12.79 mW
+   * - Links idle, base revision
+     - 19.74 mW
+     - 9.74 mW
+
+The run records *Power of release 1.0.1* and *Power recovery by clock
+gating* give the figures by unit and clock group.
 
 Floorplan and clocking
 ----------------------
@@ -880,8 +938,11 @@ skew.
 In the first routed layout, at a queue depth of 4, the macros led their
 banks' registers by 0.70 to 0.75 ns at the slow corner with a clock slew
 under 0.05 ns, and the mean latencies of the two clocks were 0.04 to
-0.06 ns apart at every corner. The tree of the depth-3 layout has not been
-timed by the sign-off yet.
+0.06 ns apart at every corner. In release 1.1 the tree is built through
+the clock gates (*Clock gating*), the memories lead by 0.715 to 0.818 ns
+with a slew of 0.04 ns, and ``axi_clk``'s mean latency at the slow corner
+is 2.864 ns against ``clk``'s 2.935 ns (run g3). The flow pads ``axi_clk``
+to within 0.1 ns of ``clk``, inside the 0.2 ns that the crossings allow.
 
 Budgets
 -------
@@ -1140,7 +1201,8 @@ guard compare of the base in a small module of its own in each bank
 (``tear_guard``), so that the change stays inside it and the units that
 feed it. The change is held as patches on a copy of the base's RTL and
 testbench, and ``make eco-src`` builds that copy, so the base's sources
-stay as they were at the RTL freeze. The change adds six flip-flops and
+stay as they are. In release 1.1 the patches apply to the clock-gated base
+without fuzz, and the stage runs again on its routed database. The change adds six flip-flops and
 widens one compare in each bank:
 
 * In the register file, ``cfg_guard[1:0]`` holds ``CTRL.GUARD`` (bits 5:4,
@@ -1161,6 +1223,12 @@ sits on the path from the queue head through the tear guard and the arbiter
 to the macro's address pins, which was the longest into the macro in the
 first placement (see *SRAM read and hold*). Sizes, scan chains, timing and
 sign-off figures elsewhere in this note are the base revision's.
+
+Each new flip-flop joins a clock leaf of the same tree as a base flip-flop
+of its register field, so a flop of a gated register would join a leaf of
+that register's gate. The six new flip-flops all stand beside ungated ones
+(``cfg_prio``, ``w_prio`` and the core's ``prio``, each narrower than
+eight bits), and the stage's log names the leaf of each.
 
 Verification
 ------------
@@ -1424,6 +1492,27 @@ patched copy:
      - ``cfg_guard`` against a model of the register through strobes,
        resets and write orders, ``CTRL`` reads with the field, and
        ``STATUS.GUARD_ACTIVE``.
+   * - ``bank_ctrl_tb``, clock gating
+     - Case ``merge with next word queued`` (banks 0, 3 and 9): link B's
+       partial word 0x120 of a row whose lane link A's window filters waits
+       under the guard until 0x121 is queued behind it, then its merge read
+       is granted. Both written words are checked. It fails on copies whose
+       read register takes the grant as its enable, or whose merge link
+       loads one edge late (``run_bank.sh`` with ``FAULT=read_gate_grant``
+       or ``FAULT=merge_link_late``).
+   * - ``axi_regs_tb``, clock gating
+     - ``CTRL`` written to 0x30 (``PRIO`` 0), then ``axi_rst_n`` alone for
+       4 ``axi_clk`` cycles at two phases: ``PRIO`` back to 1. ``CTRL``
+       written to 0x10, then ``rst_n`` alone for 6 cycles with the write
+       data at all ones: ``CTRL`` keeps 0x10 and the counters clear.
+       ``run_regs_reset_faults.sh`` builds copies with ``CTRL`` behind a
+       gate opened by no reset and by the core reset, and each fails its
+       case. The ECO revision's copy checks ``GUARD`` the same way.
+   * - ``window_gen_tb``, clock gating
+     - Case ``one-cycle reset``: a core reset of one edge with nothing in
+       flight returns the windows, the protected window and the walk's
+       restart. It fails on a copy whose last-pixel gate lacks the reset
+       term.
 
 The bank's write ordering, between the queues, the merge unit, the scan
 reader and the SRAM, was model-checked in Murphi before the bank RTL was
@@ -1432,6 +1521,32 @@ cycle (`bank model note <bank_model.rst>`_). Each counterexample is a case
 of ``bank_ctrl_tb``. A four-state simulation (``tests/fourstate/``) starts
 the block from unknown registers and checks that no control output is
 unknown once both resets have acted.
+
+Clock-gating proofs
+~~~~~~~~~~~~~~~~~~~
+
+``make gating-proofs`` proves each gated unit equal at its ports to the
+same unit of release 1.0.1, whose RTL ``make reference-rtl`` copies into
+``tests/cases/rtl_1_0_1``. Each miter holds both copies flattened, with the
+gate cell's latch model, a ``clk`` that toggles at every solver step and
+the unit's reset free in every cycle, from a start of zeros. ``scan_en`` is
+held at 0, so shift is left out. The units are ``link_rx``,
+``packet_parser``, ``dcs_decoder``, ``window_gen`` (with its packer),
+``bank_ctrl`` (with its queues, arbiter and merge unit), ``scan_out``,
+``event_counters`` and ``axi_regs``. ABC's PDR proves each one without a
+bound, ``abc scorr`` first where it merges the registers that both copies
+share. Each unit also names a faulty copy of the gated RTL (a reset term
+taken out of an enable, or an enable an edge late), and the target fails
+unless that copy fails. The top level only wires the units together and
+passes ``scan_en`` to them, so equal units make equal ports.
+
+The bank's miter models the macro with an output that changes only at an
+edge with ``A_MEN`` and ``A_REN`` high, as the kit's model does, and with
+the same read word in both copies. It proves bank 0's controller, since no
+enable depends on the bank's index. The register file's proof covers its
+own reset alone. A reset of one domain against the other is covered by the
+register-file bench cases above, and the locked testbench runs unchanged on
+the gated RTL in both revisions.
 
 Not yet covered:
 
@@ -1459,5 +1574,11 @@ Not yet covered:
 * A vertical blanking short of the minimum by less than about three
   words of a row. ``test=review`` runs one 80 cycles short, where more
   words of row GUARD + 1 are held than its bank's queue takes.
-* The workload's activity has not been used for power yet. The IR drop
-  figures so far assume an activity of 0.2.
+* Capture in test mode is not a timed mode. The gate enables under test
+  clocks and the fall of ``scan_en`` at the gates are untimed, and the
+  integration note asks the tester to change ``scan_en`` and ``test_mode``
+  only with the clocks stopped.
+* The four-state simulation checks control outputs, not the gated clocks.
+  A gate whose enable reads a register without a reset (the waiting scan
+  address against ``scan_rd_addr`` before the first row) can pass an
+  unknown clock in a four-state simulation until that register loads.
