@@ -461,6 +461,42 @@ repair, on the base that each one started from.
      - -
      - 0
      - 875,530
+   * - g1
+     - `gating_layout <gating_layout.rst>`_
+     - release 1.0.1 RTL through the 1.0.1 flow, to test the tree's handling of the 60 queue-entry gates
+     - +1.20
+     - -
+     - +0.04
+     - -
+     - -
+     - -
+   * - g2
+     - `gating_layout <gating_layout.rst>`_
+     - same RTL with gate placement and the gate reports in the flow
+     - +1.17
+     - -
+     - +0.03
+     - -
+     - -
+     - -
+   * - g3
+     - `power_recovery <power_recovery.rst>`_
+     - release 1.1 clock-gated RTL, 137 gates, working tree at 66b48cf; power 12.76 mW
+     - +1.12
+     - -
+     - +0.01
+     - 2
+     - -
+     - -
+   * - g3 ECO
+     - `power_recovery <power_recovery.rst>`_
+     - the change rebased and run as the ECO stage on g3's routed base, 330 cells added or moved; power 12.79 mW
+     - +1.12
+     - -
+     - +0.01
+     - -
+     - -
+     - -
 
 Two records hold runs that build no layout: the extra mutant draws of release
 1.0.1 (seeds 2, 3 and 4 on both revisions) in the

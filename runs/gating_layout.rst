@@ -176,11 +176,18 @@ The scan shift check passed on g2's final netlist. A copy of that netlist
 with one gate's ``SCE`` tied low failed it with 3,705 wrong bits, so the
 check sees a gate that stays shut while shifting.
 
+The gated RTL
+-------------
+
+Run g3 took the clock-gated RTL of release 1.1 (137 gates after the
+floorplan) through this flow unchanged but for the removal of a gate that
+clocks nothing. Its tree, gating checks and power are in the record
+*Power recovery by clock gating*. The sign-off's ``clocks`` check passed
+on it.
+
 Open
 ----
 
-* The gated RTL's run is not in this record yet.
 * Clock power is counted here in buffers and capacitance only. Below a gate
   it toggles with the enable, which the workload's power run measures.
-* The sign-off's ``clocks`` check (port register skew, clock slew at
-  typical) was not run on g2.
+* The sign-off's ``clocks`` check was not run on g2.
