@@ -50,7 +50,7 @@ module scan_out
   logic                    south_valid;
   logic                    north_valid;
   logic                    word_arrives;
-  logic [DATA_W-1:0]       slot_word [FIFO_WORDS];
+  logic [FIFO_WORDS-1:0][DATA_W-1:0] slot_word;  // packed, so that the per-slot gated writes stay plain registers
   logic [1:0]              write_slot;
   logic [1:0]              read_slot;
   logic [1:0]              slots_used;
