@@ -80,7 +80,7 @@ except = [
   "_29281_", "_29282_", "_29283_", "_29284_", "_29285_", "_29286_",
   "_29287_", "_29288_", "_29289_", "_29290_", "_29291_", "_29292_",
   "_29397_", "_29398_", "_29399_", "_29400_", "_29401_", "_29402_",
-  "rebuffer11321", "rebuffer11322", "rebuffer11330", "rebuffer11331", "rebuffer12541", "rebuffer16501",
+  "rebuffer4904", "rebuffer5536", "rebuffer5537", "rebuffer9183",
   # END cells that the stage removed or moved
 ]
 reason = "the change adds six flops on existing clock leaves and replaces each bank's guard compare; the listed base cells drove only the old CTRL and STATUS read-back bits 4, 5, 18 and 19 and are removed with them, or were moved by the legalisation of the new cells; the stage writes both lists (removed.txt, moved.txt) and make eco-frozen writes them here"
