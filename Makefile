@@ -285,7 +285,7 @@ release:
 model:
 	$(MAKE) -C model/murphi
 
-# Mutants of the sign-off's extra draws that change no output, proved against the RTL, with two changed
+# Mutants of the sign-off's extra draws that change no output, proved against the RTL, with three changed
 # copies that must fail
 mutant-proofs:
 	BUILD_DIR=$(CURDIR)/build/unit sh tests/unit/run_equivalent_mutants.sh

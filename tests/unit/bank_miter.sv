@@ -117,7 +117,10 @@ module bank_miter
     assert (u_design.u_queue_b.read_pointer == u_mutant.u_queue_b.read_pointer);
     assert (u_design.u_queue_b.full == u_mutant.u_queue_b.full);
     assert (u_design.u_arbiter.scan_waiting == u_mutant.u_arbiter.scan_waiting);
-    assert (u_design.u_arbiter.waiting_address == u_mutant.u_arbiter.waiting_address);
+`ifdef WAITING_RESET
+    if (u_design.u_arbiter.scan_waiting)
+`endif
+      assert (u_design.u_arbiter.waiting_address == u_mutant.u_arbiter.waiting_address);
     assert (u_design.u_arbiter.turn_b == u_mutant.u_arbiter.turn_b);
     assert (u_design.u_merge.stage == u_mutant.u_merge.stage);
     assert (u_design.u_merge.link_b == u_mutant.u_merge.link_b);

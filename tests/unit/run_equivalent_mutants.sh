@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit}/equivalent_mutants
 rtl=$root/rtl
 unit=$root/tests/unit
-checks=${*:-"sram_read queue_upper last_col sram_read_low last_col_low"}
+checks=${*:-"sram_read queue_upper waiting_reset last_col sram_read_low waiting_reset_low last_col_low"}
 
 # CHANGED COPIES
 # Each check compares the RTL with a copy that differs in one line. The copies named *_low change what the
@@ -102,6 +102,13 @@ for check in $checks; do
     sram_read_low)
       bank_copies "s/^  assign sram_read   = sram_enable \&\& !sram_write;$/  assign sram_read   = 1'b0;/" ""
       bank_sby ""
+      expect=FAIL ;;
+    waiting_reset)
+      bank_copies "s/^    .enable     ((scan_rd_addr != waiting_address) || !rst_n),$/    .enable     ((scan_rd_addr != waiting_address) || rst_n),/" ""
+      bank_sby "-D WAITING_RESET" ;;
+    waiting_reset_low)
+      bank_copies "s/^    .enable     ((scan_rd_addr != waiting_address) || !rst_n),$/    .enable     (!rst_n),/" ""
+      bank_sby "-D WAITING_RESET"
       expect=FAIL ;;
     queue_upper)
       bank_copies "" "s/^        upper <= '0;$/        upper <= (index == 2) ? push_upper : '0;/"
