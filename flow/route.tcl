@@ -43,6 +43,14 @@ repair_timing -setup -skip_pin_swap
 set_clock_uncertainty -hold 0.1 $sram_clock_pins
 repair_timing -hold -hold_margin 0.05
 unset_clock_uncertainty -hold $sram_clock_pins
+
+# test_mode is held by case analysis in both modes, so its slew is never
+# timed and repair leaves its net alone, though the net runs from its pin
+# to both reset synchronizers. It is repaired once with the case analysis
+# lifted in the functional mode.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_repair.rpt
 estimate_parasitics -global_routing
