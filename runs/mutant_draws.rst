@@ -304,3 +304,83 @@ Not checked
   and wiring, and we did not run them.
 * The bank proof's engine is Yices (smtbmc). The miter holds no wide sum,
   and we did not repeat it on Z3.
+
+Release 1.1: draws on the clock-gated RTL
+-----------------------------------------
+
+The gated RTL changes the text of most units, so the draws of the same
+seeds fall on new places. We drew seeds 2, 3 and 4 on the base and seeds 2
+and 3 on the ECO revision at commit 8008b29, one at a time with ``-j 2``.
+The default draw of the sign-off passes with every mutant caught in both
+revisions (run f9).
+
+A first draw of seed 2 on the commit before it (66b48cf) found that the
+sign-off's prover could not model the design: the scan-out's word slots,
+written per slot on three gated clocks, became a memory with three write
+clocks, and the prover tried no survivor for equivalence. Since 8008b29 the
+slots are one packed register, and the prover works again (two mutants of
+the seed 2 draw proved equivalent, two set aside by rule).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Revision
+     - All
+     - Control
+     - Survivors and answer
+   * - 2
+     - base
+     - 29 of 30
+     - 19 of 20
+     - 23 (the waiting address's gate enable, ``!rst_n`` inverted, bank 3):
+       proved by ``waiting_reset``; 111 (``packet_long`` of link B loaded
+       as 1): ``link_rx_tb`` fails on a copy with the change
+   * - 3
+     - base
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - 4
+     - base
+     - 29 of 30
+     - 20 of 20
+     - 23 (``upper`` of queue A's entry 2 in bank 5 keeps its value through
+       reset): proved by the existing ``queue_upper``
+   * - 2
+     - ECO
+     - 29 of 30
+     - 19 of 20
+     - 22 and 110, the same mutants as the base's seed 2, with the same
+       answers
+   * - 3
+     - ECO
+     - 30 of 30
+     - 20 of 20
+     - none
+
+The waiting address mutant leaves the gate open at every edge outside the
+reset, as before gating, but opens it during the reset only while the
+scan-out's address differs, so the register can keep a value through the
+reset. It is read only while ``scan_waiting`` is set, which the reset
+clears and only an edge outside the reset sets. ``waiting_reset`` proves
+the two bank controllers equal at their outputs with the waiting address
+compared only while ``scan_waiting`` is set (k-induction to depth 10 in
+about 10 s, bank 5). With the address compared in every cycle the miter
+fails at step 4, so the register does differ. ``waiting_reset_low`` changes
+the enable to the reset alone, which leaves the address stale when it is
+read, and fails at step 8 as it must.
+
+The ``packet_long`` mutant takes a short packet whose header starts in lane
+1, 2 or 3 as long. ``link_rx_tb`` fails on two RTL copies with the change
+(the mutated form, and ``chosen_long`` stuck at 1), with seeds 1, 2 and 3,
+in its step of single header errors, where a column command is followed by
+a short packet in lane 3. The top testbench misses it because its link B
+sends no such packet after a window command, and it is locked.
+
+The ECO revision's bank controller has the ``guard`` input, so
+``waiting_reset`` was run on it only in a scratch copy of the miter with
+one free ``guard`` shared by both copies (pass, and the changed copy
+failed). ``last_col`` took 46 minutes of processor time on the loaded
+machine, against 94 to 374 s in release 1.0.1, because its miter now holds
+the gated link receiver and window generator.
