@@ -297,7 +297,7 @@ power. The figures below are from the sign-off's power check at the
 typical corner (1.2 V, 25 C), with the activity of the whole
 ``test=workload`` run, in which both links write a full frame at full
 rate while the panel scans. Those of release 1.0.1 are from its release
-run f7, and that of release 1.1 from run g3.
+run f7, and that of release 1.1 from the release run f9.
 
 .. list-table::
    :header-rows: 1
@@ -309,18 +309,20 @@ run f7, and that of release 1.1 from run g3.
      - 21.85
      - 21.89
    * - 1.1
-     - 12.76
-     - ECO POWER
+     - 12.69
+     - 12.72
 
 With both links idle and the panel scanning (the same run from 0.6 to
-2.16 ms), the base revision of release 1.1 draws 9.74 mW (run g3).
+2.16 ms), release 1.1 draws 9.69 mW in the base revision and 9.72 mW in
+the ECO revision (run f9).
 
 The block keeps its static IR drop within 3% of the supply on each rail,
 measured from the ring. The chip's own drop from its pads to the ring adds
 to this, so the chip's budget must leave the block its 3%. The base
 revision's sign-off gave 0.13% on ``VDD`` and 0.14% on ``VSS`` with the
-feed points above (sign-off run f3), at an assumed activity of 0.2. The
-figure will be updated for release 1.1: IR FIGURE.
+feed points above (sign-off run f3), at an assumed activity of 0.2. In
+release 1.1 the sign-off takes the workload's power, and the drop is
+0.082% in the base revision and 0.083% in the ECO revision (run f9).
 
 ECO revision
 ------------
@@ -332,16 +334,16 @@ layout. Its log gives what it altered:
   file, placed beside ``cfg_prio`` and ``w_prio`` on their ``axi_clk``
   leaves, and the core's copy ``guard[1:0]`` in the scan-out, placed beside
   ``prio`` on existing ``clk`` leaves. Each joins an existing scan chain
-  (four in chain 0, one each in chains 1 and 4).
+  (four in chain 0, one each in chains 4 and 5).
 * The ten banks' guard compares, which now take ``guard`` + 1 and
   ``guard`` + 2 where the base has the constants 1 and 2.
 * ``CTRL`` bits 5:4 (``GUARD``) and ``STATUS`` bits 19:18
   (``GUARD_ACTIVE``), which read as 0 in the base revision.
 * Port buffers on ``axi_wdata[5:4]``, which the base revision leaves
   unread.
-* 296 cells added and 139 removed (29 of them dead logic), one inverter
-  moved by 0.96 um and none resized, and 591 nets routed again (sign-off
-  run f5).
+* In release 1.1, 319 cells added and 137 removed, one buffer moved and
+  none resized, and 943 nets routed again by the sign-off's count (run f9).
+  The six new flops sit on ungated clock leaves beside their neighbours.
 
 The macros, pins, clock tree and power grid are those of the base
 revision. The chip sees the same ports and timing budgets, and software

@@ -537,7 +537,7 @@ Groups
 Synthesis of the gated RTL gives 28,952 cells, 8,695 of them flip-flops
 (ten more than release 1.0.1, the banks' ``read_issued``), within the
 frozen outline. The base layout has 137 gates, which clock 8,234 of the
-flip-flops (run g3 of the run record *Power recovery by clock gating*).
+flip-flops (release run f9, run record *Power recovery by clock gating*).
 Every gate is on ``clk`` but the register file's read-data gate, which is
 on ``axi_clk``. Synthesis also keeps the gate of link B's protected window,
 whose registers nothing reads and which it removes. The floorplan deletes
@@ -723,9 +723,9 @@ release 1.0.1: each macro clocked 0.6 to 0.9 ns ahead of its bank's
 registers, and ``axi_clk``'s mean latency within 0.1 ns of ``clk``'s at the
 slow corner. The gating check (enable setup and hold at each gate's
 ``GATE`` pin against its ``CLK``) is timed in both modes at the slow and
-fast corners, like every other check. In run g3 the memories lead their
-banks' registers by 0.715 to 0.818 ns at the slow corner, and the worst
-gating check after routing is +3.35 ns for setup (slow) and +0.31 ns for
+fast corners, like every other check. In run f9 the memories lead their
+banks' registers by 0.751 to 0.803 ns at the slow corner, and the worst
+gating check after routing is +3.59 ns for setup (slow) and +0.34 ns for
 hold (fast). The gates' test enables (``SCE``) are timed in the
 functional mode, and in shift they are held at 1. Capture is not a timed
 mode: the tester must change ``scan_en`` and ``test_mode`` only while the
@@ -745,16 +745,19 @@ way over the idle part of the workload run (0.6 to 2.16 ms).
 
    * - Case
      - Release 1.0.1 (runs p1 to p4)
-     - Release 1.1 (run g3)
+     - Release 1.1 (run f9)
    * - Workload, base revision
      - 21.85 mW
-     - 12.76 mW
+     - 12.69 mW
    * - Workload, ECO revision
      - 21.89 mW
-     - 12.79 mW
+     - 12.72 mW
    * - Links idle, base revision
      - 19.74 mW
-     - 9.74 mW
+     - 9.69 mW
+   * - Links idle, ECO revision
+     - 19.77 mW
+     - 9.72 mW
 
 The run records *Power of release 1.0.1* and *Power recovery by clock
 gating* give the figures by unit and clock group.
@@ -939,9 +942,9 @@ In the first routed layout, at a queue depth of 4, the macros led their
 banks' registers by 0.70 to 0.75 ns at the slow corner with a clock slew
 under 0.05 ns, and the mean latencies of the two clocks were 0.04 to
 0.06 ns apart at every corner. In release 1.1 the tree is built through
-the clock gates (*Clock gating*), the memories lead by 0.715 to 0.818 ns
+the clock gates (*Clock gating*), the memories lead by 0.751 to 0.803 ns
 with a slew of 0.04 ns, and ``axi_clk``'s mean latency at the slow corner
-is 2.864 ns against ``clk``'s 2.935 ns (run g3). The flow pads ``axi_clk``
+is 2.861 ns against ``clk``'s 2.899 ns (run f9). The flow pads ``axi_clk``
 to within 0.1 ns of ``clk``, inside the 0.2 ns that the crossings allow.
 
 Budgets

@@ -497,6 +497,33 @@ repair, on the base that each one started from.
      - -
      - -
      - -
+   * - f8
+     - `signoff_release <signoff_release.rst>`_
+     - release 1.1 candidate at 7ef0dc4 from a fresh clone: SIGNOFF FAIL in both revisions on the slew of the test_mode net, which case analysis hides from the flow
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+   * - f9
+     - `signoff_release <signoff_release.rst>`_
+     - release 1.1 at 1596a43 from a fresh clone, both revisions, SIGNOFF PASS; power 12.69 mW
+     - +1.33
+     - 0.00
+     - +0.06
+     - -
+     - 0
+     - 855,025
+   * - f9 ECO
+     - `signoff_release <signoff_release.rst>`_
+     - same run, ECO revision, SIGNOFF PASS, 320 cells added or moved; power 12.72 mW
+     - +1.00
+     - 0.00
+     - +0.06
+     - -
+     - 0
+     - 856,840
 
 Two records hold runs that build no layout: the extra mutant draws of release
 1.0.1 (seeds 2, 3 and 4 on both revisions) in the

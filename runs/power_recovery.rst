@@ -19,7 +19,8 @@ sign-off figures come from ``--only`` runs of the sign-off: ``power``,
 ``slack``, ``electrical`` and ``clocks`` for the base, the same with
 ``frozen``, ``goals`` and ``equiv`` for the change, and ``power`` of
 ``signoff/dsib_idle.toml`` for the idle window. The figures of the release
-run from a fresh clone are in the record *Sign-off and release*.
+run from a fresh clone, f9 at commit 1596a43, follow at the end, and the
+record *Release 1.1* in ``signoff_release.rst`` gives its other figures.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +316,46 @@ What was not done
 * The scan-out's row-mux words could take a flag of their own to load
   only when a read returns, which adds a register.
 * Glitch power is left out, as the sign-off notes.
+
+The release run
+---------------
+
+Run f9 rebuilt both revisions from a fresh clone of 1596a43, whose RTL
+differs from g3's in the scan-out's slots (one packed register) and whose
+route stage repairs the ``test_mode`` net. ``make power-breakdown`` in that
+clone gave (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - 1.0.1
+     - f9 base
+     - f9 ECO
+   * - Workload
+     - 21.851 (p1), 21.886 (p2)
+     - 12.691
+     - 12.719
+   * - Links idle
+     - 19.735 (p3), 19.771 (p4)
+     - 9.695
+     - 9.722
+   * - ``clk`` tree above the gates, workload
+     - 6.536
+     - 2.747
+     - 2.752
+   * - ``clk`` tree below the gates, workload
+     - 0.043
+     - 1.275
+     - 1.275
+   * - ``clk`` flops on the free clock, workload
+     - 12.039
+     - 1.715
+     - 1.723
+   * - ``clk`` flops behind a gate, workload
+     - 0.878
+     - 4.705
+     - 4.705
+
+The workload's power is 41.9 % below 1.0.1 in both revisions, and with the
+links idle 50.9 % below. Every unit's figure lies within 0.1 mW of g3's.

@@ -1,3 +1,111 @@
+Release 1.1: the clock-gated base and the rebased change
+=========================================================
+
+Release 1.1 gates 77 more register groups in the RTL (specification,
+*Clock gating*), rebuilds the base at the frozen outline, pins and grid,
+and runs the tear-guard change again as the scripted ECO stage on the new
+routed base. The top testbench is locked and unchanged.
+
+Run f8 cloned commit 7ef0dc4 into an empty folder and ran
+``make signoff SIGNOFF_FLAGS=--record``. The base ended in SIGNOFF FAIL on
+one check, and the change the same::
+
+  FAIL  electrical   17 of 19 items passed, 322 s
+          fail slew/func/slow_1p08V_125C: 4 pins over; worst rebuffer2064/A 2.811 ns (at most 2.507), _20557_/A 2.785 ns (at most 2.507)
+
+The net was ``test_mode`` behind a ``sg13g2_buf_1`` that repair had put at
+its pin on the south edge, which drove the core reset synchronizer's bypass
+in the middle of the die and an inverter near the register file in the
+north band, about 3.8 mm of wire. The constraints hold ``test_mode`` by case
+analysis in both modes, so the flow's timing never computes its slew and
+repair leaves it alone, while the sign-off's slew check does not skip it.
+Run g3 had passed the same check with the layout of the netlist before
+8008b29, where the buffer happened to stand elsewhere. The route stage now
+repairs that net once with the case analysis lifted in the functional mode
+(commit 1596a43): two cells were resized and the check passed on the
+working tree, with setup +1.331 ns and hold +0.063 ns.
+
+Run f9 cloned commit 1596a43 into an empty folder and repeated it. Both
+configurations ended in SIGNOFF PASS with every own check passing, in 65
+minutes, DRC the longest check at 61::
+
+  SIGNOFF PASS dsib: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS dsib_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``--record`` wrote ``runs/signoff.csv``. The final DEFs of f9 are those of
+the working tree's rebuild at the same commit::
+
+  c1756082e610c83b...  base final.def, f9 and the working tree
+  ab9cd67e347c266d...  ECO final.def, f9 and the working tree
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base in f9
+     - ECO in f9
+   * - Setup slack, func, slow corner (ns)
+     - +1.331
+     - +1.000
+   * - Setup slack, shift, slow corner (ns)
+     - +6.124
+     - +5.919
+   * - Hold slack, fast corner (ns)
+     - +0.063
+     - +0.063
+   * - Clock slew, worst (ps)
+     - 62.4
+     - 62.4
+   * - Cells after synthesis
+     - 28,942
+     - 28,313 (resynthesized)
+   * - Standard-cell area placed (um2)
+     - 855,025
+     - 856,840
+   * - Wire length (um)
+     - 3,815,117
+     - 3,843,367
+   * - IR drop (%)
+     - 0.082
+     - 0.083
+   * - Power, workload (mW)
+     - 12.69
+     - 12.72
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+   * - ``frame_cycles``, line latency (max)
+     - 38,806, 6 (7)
+     - 38,806, 6 (7)
+   * - Cells added, moved, resized, removed
+     - -
+     - 319, 1, 0, 137
+   * - Nets rerouted (sign-off's count)
+     - -
+     - 943
+   * - bench, coverage (lines, branches)
+     - 12 runs pass, 100 %, 100 %
+     - 12 runs pass, 100 %, 100 %
+   * - mutants (all, control)
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - rtl, points on random cycles
+     - none
+     - 16 of 29,054
+
+The base's ``rtl`` check now proves every compare point (2 of 29,006 rested
+on random cycles in 1.0.1). In the change, 16 points rest on random cycles,
+among them a macro data input and the arbiter's ``turn_b`` of bank 2; the
+change's own two-step proof is complete.
+
+Release bars, 1.1
+-----------------
+
+``make release`` then ran both configurations in the f9 clone with
+``--release``, which compares every recorded figure with
+``runs/signoff.csv`` and allows nothing open. It had not ended when this
+record was written.
+
 Release 1.0.1: both revisions again from one fresh clone
 =========================================================
 

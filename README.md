@@ -16,42 +16,71 @@ Two revisions are delivered. The **base** revision guards the scan row and
 the row after it against writes. The **ECO** revision is the base's routed
 layout with one functional change, made by a scripted stage: a 2-bit field
 `CTRL.GUARD` widens the tear guard to 1 to 4 rows after the scan row. This
-is release 1.0.1 of both.
+is release 1.1 of both. Release 1.1 recovers power by clock gating in the
+RTL, with every function, port, register and cycle of release 1.0.1 kept:
+137 gates clock 8,234 of the 8,695 flip-flops, and the workload's power fell
+from 21.85 to 12.69 mW. Release 1.0.1 stays buildable from its commit
+f8ee7f8.
 
 ![Routed layout of the base revision](doc/layout.png)
 
 The ECO revision's layout is in [doc/layout_eco.png](doc/layout_eco.png). Both pictures
-were drawn from the final DEFs of run f5, which run f7 repeated exactly.
+were drawn from the final DEFs of run f9.
 
 ## Targets and results
 
-Figures are from the fresh-clone run f7 (`make signoff`, both revisions,
-commit f8ee7f8) of release 1.0.1, at the slow corner (1.08 V, 125 C) with 5%
-OCV unless stated; [runs/signoff.csv](runs/signoff.csv) holds the recorded
-figures of both configurations. f7's final DEFs are identical to those of
-f5 (release 1.0, commit 7cb5020), and every figure below is the same in
-both runs. Later commits change records and documents only. The tool
-versions are in [tools/README.rst](tools/README.rst).
+Figures are from the fresh-clone run f9 (`make signoff SIGNOFF_FLAGS=--record`,
+both revisions, commit 1596a43) of release 1.1, at the slow corner (1.08 V,
+125 C) with 5% OCV unless stated; [runs/signoff.csv](runs/signoff.csv) holds
+the recorded figures of both configurations. Later commits change records
+and documents only. The tool versions are in
+[tools/README.rst](tools/README.rst).
 
 | Target | Specification | Base | ECO | Source |
 |---|---|---|---|---|
-| Core clock `clk` | 90 MHz (11.111 ns), setup uncertainty 0.33 ns | setup slack +1.205 ns | setup slack +0.924 ns | sign-off `slack`, worst over both modes and three corners |
+| Core clock `clk` | 90 MHz (11.111 ns), setup uncertainty 0.33 ns | setup slack +1.331 ns | setup slack +1.000 ns | sign-off `slack`, worst over both modes and three corners |
 | Register clock `axi_clk` | 45 MHz, `clk` / 2, synchronous | timed with `clk`; 0.2 ns pin skew allowance in the uncertainty | as base | sign-off `slack` |
-| Scan shift | 25 MHz (40 ns), `shift` mode | setup +5.673 ns | setup +5.663 ns | sign-off `slack` |
-| Hold | 50 ps uncertainty, slow and fast corners | +0.036 ns | +0.037 ns | sign-off `slack`, fast corner |
+| Scan shift | 25 MHz (40 ns), `shift` mode | setup +6.124 ns | setup +5.919 ns | sign-off `slack` |
+| Hold | 50 ps uncertainty, slow and fast corners | +0.063 ns | +0.063 ns | sign-off `slack`, fast corner |
+| Clock gating checks | enable setup and hold at every gate, both modes, every corner | worst setup +3.59 ns (slow), hold +0.34 ns (fast) | as base | sign-off `slack`; per-gate report of the tree and route stages |
 | Port budgets | links 4.4 ns, pixel stream and `te` 5.0 ns, AXI 11 ns, each way | met | met | sign-off `slack`, `sdc` |
-| Outline | 3:2 at 52% starting utilization, keep-out of about a tenth in the NE corner | 4,365.72 x 2,910.60 um (frozen); 52.04% utilization; keep-out 1,387.68 x 915.60 um, 10.00% | same outline; 52.04% utilization | `scripts/check_floorplan.py`, die-area goal |
+| Outline | 3:2 at 52% starting utilization, keep-out of about a tenth in the NE corner | 4,365.72 x 2,910.60 um (frozen since 1.0); keep-out 1,387.68 x 915.60 um | same outline | `scripts/check_floorplan.py`, die-area goal |
 | Edges | link A west, link B east, pixel stream south, AXI north | as specified, 238 signal pins | pins unchanged (frozen) | `scripts/check_floorplan.py`, sign-off `frozen` |
 | Layers | signals Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | no signal above Metal5; TopMetal2 lines at most 5 um wide, 5 um apart | grid unchanged on Metal5 (own compare) and TopMetal1/2 (frozen) | sign-off `routing`, `scripts/check_tm2_spacing.py`, `scripts/check_grid_frozen.py` |
-| Static IR drop | 3% per rail | 0.14% | 0.14% | sign-off `ir`, fed at the ring's west and east edges |
+| Clock tree | memories 0.6 to 0.9 ns ahead of their bank's registers | 0.751 to 0.803 ns, slew 0.04 ns | frozen | layout's tree report, sign-off `clocks` |
+| Static IR drop | 3% per rail | 0.082% | 0.083% | sign-off `ir`, fed at the ring's west and east edges |
+| Power | workload at most 16.4 mW (25% below 1.0.1), typical corner | 12.69 mW (1.0.1: 21.85) | 12.72 mW (1.0.1: 21.89) | sign-off `power`, `test=workload`, whole run |
 | Throughput | `frame_cycles` at most 39,168 | 38,806 | 38,806 (also at GUARD = 3) | bench `test=workload` |
 | Line latency | at most 7 cycles | 6 in the workload, 7 at most | 6, 7 at most | bench, every run |
-| Size | about 31,000 cells | 32,045 cells after synthesis; 873,909 um2 placed | 32,133 after resynthesis; 875,530 um2 placed | sign-off `size`, `placement` |
-| Change size | at most 400 cells added or moved | - | 296 added, 1 moved, 0 resized, 139 removed; 978 nets rerouted | sign-off `frozen`, goal `eco_cells` |
-| Frozen | macros, pins, clock tree and grid unchanged; new flops on existing leaves and chains | - | outline, pins, pin order, clock tree (six new flops excepted), placement (listed removals) and TopMetal1/2 unchanged | sign-off `frozen` |
-| Equivalence | ECO proved against the changed RTL | placed netlist proved in CI | routed netlist against the resynthesized netlist, and that against the patched RTL: EQUIVALENT | `make eco-equiv`, sign-off `equiv`, `rtl` |
+| Size | about 31,000 cells | 28,942 cells after synthesis; 855,025 um2 placed | 28,313 after resynthesis; 856,840 um2 placed | sign-off `size`, `placement` |
+| Change size | at most 400 cells added or moved | - | 319 added, 1 moved, 0 resized, 137 removed (320 against the goal); 943 nets rerouted | sign-off `frozen`, goal `eco_cells` |
+| Frozen | macros, pins, clock tree and grid unchanged; new flops on existing leaves and chains | - | outline, pins, pin order, clock tree (six new flops excepted), placement (listed removals and moves) and TopMetal1/2 unchanged | sign-off `frozen`, `make eco-frozen` |
+| Equivalence | gated RTL equal to 1.0.1 at the ports; ECO proved against the changed RTL | per-unit sequential miters against 1.0.1 (unbounded); placed netlist proved in CI | routed netlist against the resynthesized netlist, and that against the patched RTL: EQUIVALENT | `make gating-proofs`, `make eco-equiv`, sign-off `equiv`, `rtl` |
 | DRC and LVS | clean, no waiver | 0 DRC markers, LVS clean | 0 DRC markers, LVS clean | sign-off `drc`, `lvs` |
-| Power | (activity of the workload) | 21.9 mW | 21.9 mW | sign-off `power`, typical corner |
+
+Power by group, before and after, in mW at the typical corner (sign-off
+`power` and `scripts/power_breakdown.py`). The 1.0.1 figures are runs p1 to
+p4 on the layouts of release 1.0.1 at commit abdaf52
+([runs/power_1_0_1.rst](runs/power_1_0_1.rst)); the 1.1 figures are run f9
+at commit 1596a43 ([runs/power_recovery.rst](runs/power_recovery.rst)).
+The idle case is the panel scanning with both links idle, the window 0.6 to
+2.16 ms of the workload run (`signoff/dsib_idle.toml`).
+
+| Group | Workload 1.0.1 base (p1) | Workload 1.1 base (f9) | Workload 1.1 ECO (f9) | Idle 1.0.1 base (p3) | Idle 1.1 base (f9) | Idle 1.1 ECO (f9) |
+|---|---|---|---|---|---|---|
+| `clk` flops on the free clock | 12.039 | 1.715 | 1.723 | 12.005 | 1.730 | 1.738 |
+| `clk` flops behind a gate | 0.878 | 4.705 | 4.705 | 0.012 | 2.991 | 2.991 |
+| clock gates | 0.083 | 0.256 | 0.256 | 0.081 | 0.230 | 0.230 |
+| `clk` tree above the gates | 6.536 | 2.747 | 2.752 | 6.536 | 2.747 | 2.752 |
+| `clk` tree below the gates | 0.043 | 1.275 | 1.275 | 0.001 | 0.988 | 0.988 |
+| `axi_clk` flops and tree | 0.218 | 0.137 | 0.146 | 0.218 | 0.137 | 0.146 |
+| combinational | 1.808 | 1.611 | 1.618 | 0.846 | 0.836 | 0.842 |
+| macros | 0.245 | 0.245 | 0.245 | 0.036 | 0.036 | 0.036 |
+| **total** | **21.851** | **12.691** | **12.719** | **19.735** | **9.695** | **9.722** |
+
+The ECO revision of release 1.0.1 drew 21.886 mW in the workload (p2) and
+19.771 mW idle (p4). The workload's power fell by 41.9% in the base and
+41.9% in the ECO revision, against the 25% that the target asks for.
 
 ## Documents
 
@@ -101,7 +130,10 @@ folder; every result is rebuilt from committed files.
 | `make signoff` | both revisions to GDS, both sign-off configurations and the project's own checks |
 | `make release` | after `make signoff SIGNOFF_FLAGS=--record`, both configurations with the release bars |
 | `make views` | hand-off views of each revision (GDS, LEF, Liberty, netlists, SPEF, SDC), read back |
-| `make mutant-proofs` | formal proofs that three survivors of the extra mutant draws change no output |
+| `make mutant-proofs` | formal proofs that survivors of the extra mutant draws change no output |
+| `make gating-proofs` | sequential miters of each gated unit against the release 1.0.1 RTL in `tests/cases/rtl_1_0_1` (`make reference-rtl` writes that copy) |
+| `make eco-frozen` | writes the change's frozen except list from the ECO stage's removed and moved cells; `make signoff` compares it |
+| `make power-breakdown` | after `make signoff`, power by unit and clock group of both revisions, and the idle-link window |
 | `make model` | the Murphi models of the bank (outside CI; needs the `rumur` package) |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` for
@@ -109,126 +141,121 @@ both configurations, synthesis, the flow through placement, checks of the
 placed design (unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supplies, and the floorplan and scan targets),
 the equivalence proof of the placed netlist against the RTL and
-`signoff run --early` on the placed design, and the proofs of the mutants
-that change no output (`make mutant-proofs`). `.ci/run` installs what it
-needs and calls it; on a clean clone of commit f8ee7f8 with an empty HOME it
-took 562 s, and 875 s on one of d473f4a, where one of the mutant proofs
-took four times as long.
+`signoff run --early` on the placed design, the proofs of the mutants
+that change no output (`make mutant-proofs`) and the clock-gating proofs
+(`make gating-proofs`). `.ci/run` installs what it needs and calls it; on a
+clean clone of commit 1596a43 with an empty HOME it took 3,803 s (63 minutes, of which 49 for the mutant proofs).
 
 ## Status
 
-Release 1.0.1. Both revisions are **signed off**: in the fresh-clone run f7
-(commit f8ee7f8, empty `build/`), `make signoff SIGNOFF_FLAGS=--record`
+Release 1.1. Both revisions are **signed off**: in the fresh-clone run f9
+(commit 1596a43, empty `build/`), `make signoff SIGNOFF_FLAGS=--record`
 rebuilt the base and the ECO revision to GDS and both sign-off
 configurations ended in SIGNOFF PASS, with the project's own checks
-passing; `make release` then ran both configurations with the release bars,
-which compare every figure with the record and allow nothing open, and both
-passed again ([runs/signoff_release.rst](runs/signoff_release.rst)). The
-final DEFs of f7 are identical to those of f5 (same SHA-256 for both
-revisions), so release 1.0.1 carries the layouts of release 1.0 unchanged.
-An earlier candidate, run f6 at commit 9e729a0, passed the same way before
-the second reset-length run was added.
+passing ([runs/signoff_release.rst](runs/signoff_release.rst)). `make
+release`, which runs both configurations again with the release bars, was
+still running in that clone when this was written; its result goes into the
+same record.
 The runs that led there are in [runs/README.rst](runs/README.rst).
+Release 1.0.1 is commit f8ee7f8, and a clone of it rebuilds that release.
 
-Release 1.0.1 changes no RTL, constraint or layout. Since 1.0:
+Since 1.0.1:
 
-* Reset lengths (review row E4). The specification now derives the
-  minimum lengths from the synchronizers' latency, a late-resolving one
-  included: `rst_n` at least 6 `clk` cycles (4 in 1.0), `axi_rst_n` at
-  least 4 `axi_clk` cycles, and where both are applied `axi_rst_n` falls no
-  later than `rst_n`. Both resets at that minimum then leave the defaults in
-  both revisions. The new runs `test=reset_lengths` (two in the base, one
-  per phase of `axi_clk` for the first resets) apply both at the minimum
-  in each phase of `axi_clk` and with a late register synchronizer,
-  from traffic with `CTRL` changed beforehand, with an access in the first
-  cycle after, and breaks the rule on purpose to check the outcome that the
-  interface states for it. The integration note gives the rule for the chip.
-* Review cases without a test (E1, E2, E5, E6): the new run `test=review`
-  and cases of `bank_ctrl_tb`, each checking the outcome that the interface
-  states; all pass in both revisions.
-* Mutants: the four survivors of 1.0's extra draws (the 1.0 README listed
-  three; a fourth, in `packet_parser`'s `window_kind`, had been missed) and
-  every survivor of new draws with seeds 2, 3 and 4 on both revisions are
-  killed by a test, or proved to change no output by `make mutant-proofs`,
-  which CI runs ([runs/mutant_draws.rst](runs/mutant_draws.rst)).
-* Views: timing models of the `shift` mode at the slow and fast corners,
-  SPEF extracted by the sign-off's own method, and a check that each fast
-  model's clock-to-output lies under the slow one's
-  ([runs/views.rst](runs/views.rst)).
-* Records: each guard-budget figure names its run, and the sign-off
-  configurations say that the feed points are fixed on the frozen die.
-
-RTL freeze of the base is declared at commit beecade; the outline is frozen
-as fixed figures in `flow/config.mk` (die 4,365.72 x 2,910.60 um, keep-out
-1,387.68 x 915.60 um), with the derivation in the specification and
-[runs/rtl_freeze.rst](runs/rtl_freeze.rst). The change's RTL and testbench
-are patches in `eco/`; the base's RTL, testbench and scripts rebuild the
-base database as they are.
+* Clock gating (specification, *Clock gating*). Every register group of
+  about eight bits or more that loads under a condition has a gate of the
+  `clock_gate` wrapper, enabled by its load condition at the edge where it
+  loads, with the test enable on `scan_en`. Groups with a synchronous reset
+  open on their own domain's synchronized reset only (review G2); the only
+  registered enable is the bank read register's, which loads one edge after
+  a read (G1). The bank gained one flop, `read_issued`, per bank; ports,
+  registers and the minimum reset lengths are those of 1.0.1.
+* Analysis before and after: power by unit, clock group and gate in the
+  workload and with the links idle, from the sign-off's own power run, and
+  the gated queue entries' clock activity against their push rate, which
+  shows that the gate outputs' activity is read from the workload
+  ([runs/power_1_0_1.rst](runs/power_1_0_1.rst),
+  [runs/power_recovery.rst](runs/power_recovery.rst)).
+* Proof of function: each gated unit is proved equal at its ports to the
+  1.0.1 RTL by a sequential miter with its reset free in every cycle, and
+  each miter fails on a named faulty copy (`make gating-proofs`, in CI).
+  Unit-bench cases for G1 (a merge read granted with the next word queued)
+  and G2 (each reset alone with `CTRL` changed), each seen to fail on a copy
+  with the fault; the bank bench also checks the kit model's output hold
+  that the bank's proof assumes. The locked top testbench runs unchanged
+  on both revisions.
+* Layout: the base is rebuilt at the frozen outline, pins and grid; the
+  clock tree is built through the gates, each gate beside its registers at
+  the root of its own subtree; the gating checks are timed in both modes at
+  every corner. The floorplan deletes one gate that synthesis keeps although
+  nothing is behind it.
+* The tear-guard change: its patches are rebased on the gated RTL, the
+  scripted ECO stage ran again on the new routed base, and its frozen table
+  is now written from the stage's lists by `make eco-frozen` and compared
+  by `make signoff`.
+* A review of the change against the requirements and specification only
+  (C1 to C15 in [doc/design_review.rst](doc/design_review.rst)), with rows G1
+  and G2 of the plan's review.
 
 Closed:
 
-* The base revision: full RTL at full size, the Murphi models, the top
-  testbench (twelve runs, coverage 100%, mutants all caught), the layout to
-  GDS and the whole sign-off, first passed in f3 and from a fresh clone at
-  the frozen outline in f4 ([runs/signoff_closure.rst](runs/signoff_closure.rst)).
-* The closure review: fixed outline, clock leaves with room (clusters of 7),
-  guard-path budget (at least 1.97 ns and strips at most 56.3% in run f4 at
-  commit 4eac350; at least 1.767 ns in the base and strips at most 57.4% in
-  the ECO revision in run f5 at commit 7cb5020), worst paths of
-  each mode, the rtl check's undecided point, the row-end bank controllers.
-* The tear-guard change: specification, reference model, a review of the
-  change and of the bank priority rule (E1 to E6), the RTL and testbench
-  patches (three new runs; twelve in all, the most that the sign-off
-  takes; coverage 100%, mutants all caught), the scripted
-  ECO stage ([runs/eco_stage.rst](runs/eco_stage.rst)), its two-step
-  equivalence proof and its own sign-off configuration with a frozen table
-  and the change-size goal.
-* Hand-off views of both revisions, with `shift`-mode models, built and
-  read back ([runs/views.rst](runs/views.rst)); integration notes for both.
-* Minimum reset lengths that clear both domains, tested at the minimum in
-  both phases (E4), and cases for review rows E1, E2, E5 and E6.
-* Extra mutant draws (seeds 2, 3 and 4) on both revisions, with every
-  survivor answered by a test or an own proof.
-* CI on a clean clone with an empty HOME.
+* Release 1.1's power target in both revisions, every target of 1.0.1
+  (table above), the analysis, the proofs and the review.
+* Everything closed in release 1.0.1: the base revision at full size with
+  the whole sign-off, the closure review, the tear-guard change with its
+  scripted stage, two-step proof and frozen table, the hand-off views, the
+  minimum reset lengths and the review cases of E1 to E6, and CI on a clean
+  clone with an empty HOME.
 
 Open and known weak points:
 
-* The sign-off's `rtl` check rests 2 of 29,006 compare points of the base
-  and 25 of 29,024 of the ECO revision on random cycles rather than a proof
-  ([runs/signoff_release.rst](runs/signoff_release.rst)); the cause of the
-  hard points is in [runs/rtl_check_point.rst](runs/rtl_check_point.rst).
-  The ECO revision's own two-step equivalence proof is complete.
+* Capture in test mode is not a timed mode: the gate enables under test
+  clocks and the fall of `scan_en` at the gates are untimed, and the
+  integration note asks the tester to change `scan_en` and `test_mode` only
+  with the clocks stopped (review C3).
+* The link receivers' head, candidate, role and output groups (about 290
+  flops a link) are gated on their pipeline's move condition, which holds
+  in nearly every cycle, also with the link idle; they save little
+  (1.7 mW per link remains). Loading them only on a taken word would change
+  what they hold while the link is idle, and was not done
+  ([runs/power_recovery.rst](runs/power_recovery.rst)).
+* Proof scope: the bank's miter proves bank 0's controller only, with a
+  macro model whose output holds between reads (the bank bench checks that
+  the kit's model does); each unit's proof has its own reset alone, and a
+  reset of one domain against the other is covered by the register-file
+  bench cases; shift is left out; the scan-out's faulty copy is shown to
+  fail by a bounded run, because the prover cannot write its trace.
+* The four-state simulation checks control outputs, not gated clocks; the
+  waiting address's gate can pass an unknown clock before the first row
+  (review C9).
+* The sign-off's `rtl` check proves every compare point of the base, but
+  rests 16 of 29,054 of the ECO revision on random cycles rather than a proof
+  ([runs/rtl_check_point.rst](runs/rtl_check_point.rst)). The ECO
+  revision's own two-step equivalence proof is complete.
 * Random start state at the minimum reset lengths: only the first resets of
-  the two `test=reset_lengths` runs (one in each phase of `axi_clk`) meet
-  random registers, in the sign-off's gate-level runs, and whether a start
-  shows a wrong outcome depends on the state it gives the synchronizers and
-  `CTRL`; in the RTL runs the synchronizers start in reset. The ECO
-  revision runs its reset cases after a long power-up. Both phases are
-  tested deterministically from traffic with `CTRL` changed.
-  A late-resolving synchronizer is stood in for by moving the pin one
-  `clk` cycle. `test=resets` keeps its 4-cycle core resets from 1.0, below
-  the restated minimum (specification, *Verification*).
+  the two `test=reset_lengths` runs meet random registers, in the sign-off's
+  gate-level runs; the ECO revision runs its reset cases after a long
+  power-up; a late-resolving synchronizer is stood in for by moving the pin
+  one `clk` cycle; `test=resets` keeps its 4-cycle core resets from 1.0,
+  below the restated minimum. The top testbench is locked for release 1.1,
+  so none of this changed.
 * The ECO revision holds twelve runs, the most that the sign-off takes, so
   the cases of `test=review` and `test=reset_lengths` run at the end of its
-  `test=guard_config` rather than as runs of their own.
+  `test=guard_config`.
 * A vertical blanking short of the minimum by less than about three words
-  of a row is not covered; `test=review` runs one 80 cycles short.
-* Three survivors of the extra draws (`sram_read` and a write queue entry's
-  reset in bank 5, `last_col`'s reset value in link A's window generator)
-  change no output by our own proofs, which cover those instances only; the
-  sign-off still lists them as survivors, which its bars allow.
-* The `directed_links` step that kills the mutant of link B's
-  `skid_restart` depends on where the link stops, so its bursts go without
-  gaps between words; with random gaps it missed that mutant once
+  of a row is not covered.
+* Survivors of the extra mutant draws that change no output are proved by
+  our own proofs for the drawn instances only; the sign-off still lists
+  them as survivors, which its bars allow. One survivor of link B's parser
+  is caught only by the unit bench, since the locked top testbench sends no
+  short packet after a window command on link B
   ([runs/mutant_draws.rst](runs/mutant_draws.rst)).
+* The change's frozen except list follows the base's synthesis and layout:
+  after any change of the base it must be written again by `make eco-frozen`
+  (which `make signoff` checks).
 * The sign-off's DRC takes the memories as black boxes and runs without the
   density rules; density fill is left to the chip.
-* The views' slow and fast SPEF are the typical extraction with scaled
-  capacitance, as the sign-off's are; the `shift` mode has models at the
-  slow and fast corners only and capture has none; read back, shift setup
-  comes 0.23 to 0.24 ns below the sign-off's with equal parasitics, for a
-  cause not yet found; the abstract's grid connection at chip level has
-  not been tried.
-* The change's frozen table names the base cells that the patch removes;
-  they follow the base's synthesis and must be listed again if the base is
-  ever rebuilt from other inputs (the stage writes them to `removed.txt`).
+* Views: slow and fast SPEF are the typical extraction with scaled
+  capacitance, as the sign-off's are; `shift` has models at the slow and
+  fast corners only and capture has none; read back, shift setup comes
+  0.23 to 0.24 ns below the sign-off's for a cause not found; the
+  abstract's grid connection at chip level has not been tried.
