@@ -399,8 +399,8 @@ Clock gating (release 1.1)
 G1 and G2 are the findings of the review of the clock-gating plan. C1 to
 C15 come from a review of the change against the requirements and the
 specification only, after the RTL was gated. Each was answered from the
-RTL, the proofs and the layout of run g3 (run record *Power recovery by
-clock gating*).
+RTL, the proofs and the layouts of runs g3 and f9 (run records *Power
+recovery by clock gating* and *Release 1.1*).
 
 .. list-table::
    :header-rows: 1
@@ -455,8 +455,8 @@ clock gating*).
      - medium
      - The tree builder balances gated and ungated leaves, and the flow
        stops if a memory leads by less than 0.6 or more than 0.9 ns.
-     - run g3: 0.715 to 0.818 ns; the sign-off's slack at every corner
-       (setup +1.124 ns into the read register)
+     - run f9: 0.751 to 0.803 ns; the sign-off's slack at every corner
+       (setup +1.331 ns into the read register)
    * - C3
      - Capture mode is not defined: ``scan_en`` falling late at a far gate,
        or enables under test clocks, are untimed.
@@ -495,14 +495,14 @@ clock gating*).
      - low
      - The rule now allows an input within its budget, and the gating check
        times it.
-     - the sign-off's ``slack`` (worst gating setup +3.35 ns in run g3)
+     - the sign-off's ``slack`` (worst gating setup +3.59 ns in run f9)
    * - C8
      - No power target is stated and the link receiver's pipeline gates
        save little.
      - low
      - The specification states the 16.4 mW target and the figures, and
        why the link's pipeline gates stay.
-     - the sign-off's ``power`` (12.76 mW base in run g3), the idle-link
+     - the sign-off's ``power`` (12.69 mW base in run f9), the idle-link
        configuration
    * - C9
      - The waiting scan address's enable reads ``scan_rd_addr``, which has
@@ -517,8 +517,8 @@ clock gating*).
      - low
      - The gating check is a hold check like any other and is timed across
        the two clocks.
-     - the sign-off's ``slack`` (worst gating hold +0.31 ns at the fast
-       corner in run g3), ``test=counter_clear``
+     - the sign-off's ``slack`` (worst gating hold +0.34 ns at the fast
+       corner in run f9), ``test=counter_clear``
    * - C11
      - The rule text did not match the table (the 7-bit word counter, the
        read register and waiting address, the held write address, the
