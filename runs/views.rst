@@ -405,3 +405,15 @@ Not done
   has not been tried.
 - The Liberty, netlist and SDC files are read back by the same layout tool
   that wrote them. No second timer has read them.
+
+Release 1.1
+-----------
+
+``make views`` ran again on the working tree's layouts of commit 1596a43,
+whose final DEFs are those of the release run f9 (c1756082... base,
+ab9cd67e... ECO). Every view of both revisions was built and read back, and
+every check passed. The read-back timing of the functional models agrees
+with the sign-off's to 3 ms at most (base setup +1.330 ns against +1.331,
+hold +0.062 against +0.063), while shift setup stays below the sign-off's,
+now by 0.27 ns in the base (+5.857 against +6.124) and 0.27 ns in the ECO
+revision (+5.652 against +5.919), for the cause that is still not found.

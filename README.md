@@ -257,5 +257,7 @@ Open and known weak points:
 * Views: slow and fast SPEF are the typical extraction with scaled
   capacitance, as the sign-off's are; `shift` has models at the slow and
   fast corners only and capture has none; read back, shift setup comes
-  0.23 to 0.24 ns below the sign-off's for a cause not found; the
-  abstract's grid connection at chip level has not been tried.
+  0.27 ns below the sign-off's in release 1.1 (0.23 to 0.24 ns in 1.0.1)
+  for a cause not found; the abstract's grid connection at chip level has
+  not been tried. The views of 1.1 were built on the working tree's layouts
+  of commit 1596a43, which equal f9's ([runs/views.rst](runs/views.rst)).
