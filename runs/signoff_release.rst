@@ -103,8 +103,13 @@ Release bars, 1.1
 
 ``make release`` then ran both configurations in the f9 clone with
 ``--release``, which compares every recorded figure with
-``runs/signoff.csv`` and allows nothing open. It had not ended when this
-record was written.
+``runs/signoff.csv`` and allows nothing open. Both passed, in 24 minutes
+side by side::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS dsib: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS dsib_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 Release 1.0.1: both revisions again from one fresh clone
 =========================================================

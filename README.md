@@ -152,10 +152,9 @@ Release 1.1. Both revisions are **signed off**: in the fresh-clone run f9
 (commit 1596a43, empty `build/`), `make signoff SIGNOFF_FLAGS=--record`
 rebuilt the base and the ECO revision to GDS and both sign-off
 configurations ended in SIGNOFF PASS, with the project's own checks
-passing ([runs/signoff_release.rst](runs/signoff_release.rst)). `make
-release`, which runs both configurations again with the release bars, was
-still running in that clone when this was written; its result goes into the
-same record.
+passing; `make release` then ran both configurations with the release bars,
+which compare every figure with the record and allow nothing open, and both
+passed again ([runs/signoff_release.rst](runs/signoff_release.rst)).
 The runs that led there are in [runs/README.rst](runs/README.rst).
 Release 1.0.1 is commit f8ee7f8, and a clone of it rebuilds that release.
 
