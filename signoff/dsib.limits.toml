@@ -23,7 +23,7 @@ uncertainty_ns = [0.05, 0.33]
 
 [[timing.clock]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.33]
 
@@ -53,13 +53,13 @@ output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
 [[timing.port]]
 name = ["*"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
