@@ -508,9 +508,13 @@ recovery by clock gating* and *Release 1.1*).
      - The waiting scan address's enable reads ``scan_rd_addr``, which has
        no reset, so its gated clock is unknown until the first row.
      - low
-     - It reaches only the macro's address while ``A_MEN`` is low.
-     - the four-state simulation of control outputs (gated clocks are not
-       checked, listed under *Not yet covered*)
+     - The register reaches only the macro's address, and is read only
+       while a scan read waits, which the first row's address has loaded.
+     - the four-state simulation in both revisions, which watches all 138
+       gate outputs: only the ten waiting address gates pass unknown edges,
+       with each enable checked as the compare of the two addresses and the
+       macro pins known whenever enabled (9 cycles of a waiting scan read).
+       It fails on two damaged copies (``tests/fourstate/run_faults.sh``).
    * - C10
      - The counter clear crosses from ``axi_clk`` into the counter gates'
        ``GATE`` pins, where a hold miss would clear one edge early.

@@ -1150,13 +1150,25 @@ requires.
 
 The writers stay ahead only if the vertical blanking lets them finish
 every row that the guard holds when row 0 is requested, rows 0 to
-GUARD + 1. A word of those rows still queued then waits until the scan has
-passed its row, its link stalls within three words, and the writers follow
-the scan at the line rate for the rest of the frame (about 240 line
-periods instead of 39,168 cycles). The scanned frame then shows the new
-image above the held row and the old one below it. The links fill one row
-in 160 cycles, and link A's last word of a row lands about 20 cycles after
-it leaves the link, as in the budget above. The time from the rising edge
+GUARD + 1. A word of those rows that the bank has not written by the edge
+that takes the row 0 line request is late. It waits in its bank's queue
+until the scan has passed its row, which is at the line request of row
+GUARD + 2, and then lands. What the link does meanwhile depends on how
+many words are late:
+
+* Up to three late words fit in the queue, which holds three. The link goes
+  on with the next rows at full rate, and the scanned frame shows the old
+  image in the late words of row GUARD + 1 only. The next frame shows every
+  new word.
+* A fourth late word stays in the packer's output register, and the link
+  stalls behind it. The writers then follow the scan at the line rate for
+  the rest of the frame (about 240 line periods instead of 39,168 cycles),
+  and the scanned frame shows the new image above the first late word and
+  the old one from it on, to the end of the rows that the write covers.
+
+The links fill one row in 160 cycles, and link A's last word of a row lands
+about 20 cycles after it leaves the link, as in the budget above, where it
+waits behind link B's word in the same bank. The time from the rising edge
 of ``te`` to the row 0 line request must therefore be at least
 160 x (GUARD + 2) + 20 + h cycles, where h is the time from that edge to
 link A's first pixel word (about 2 cycles for the header of a memory
@@ -1182,6 +1194,14 @@ after row 79, so neither enters:
    * - 3
      - 0 to 4
      - 822 cycles
+
+Link A writing alone waits behind no other word. Its word is then late
+exactly when link A takes the word's last pixel fewer than 8 cycles before
+the edge that takes the row 0 line request, so the lone writer's minimum is
+160 x (GUARD + 2) + 8 + h cycles, 12 cycles (six words) below the table.
+``test=review`` places the request 1, 4, 5 and 8 cycles below it, which
+makes 1, 2, 3 and 4 words late, at h = 8 (a minimum of 336 cycles at
+GUARD 0 and 816 at GUARD 3).
 
 The requirements do not fix the panel's blanking, so this is a condition on
 the panel for the bound to hold. The workload gives the writers 3,200
@@ -1393,10 +1413,21 @@ the cases of ``test=review`` and ``test=reset_lengths`` run at the end of
        GUARD + 5 from the rising edge of ``te``, with ``te`` high 80
        cycles below the minimum of *Throughput* and then at it, at GUARD 0
        (and GUARD 3 in the ECO revision), and each scanned row is compared
-       with the old and new images.
+       with the old and new images. Then, at the same GUARD values, link A
+       writes rows 0 to GUARD + 5 after a core reset, and row 0 is requested
+       1, 4, 5 and 8 cycles below the lone writer's minimum of *Throughput*.
+       Every pixel of the scanned rows must match the frame predicted from
+       the edges at which link A took each word, and a frame from a core
+       reset after the late words have landed must show every new row. Last,
+       link B sends column and page commands, each followed by a short
+       packet in lanes 3, 2 and 1 whose data bytes read as a word count
+       below 5, ahead of memory writes into rows 12 to 15. The windows,
+       counters and the scanned pixels are checked.
      - pass, ``te`` high at the minimum (343 and 823 cycles, h = 3) gives
        every new row, 80 cycles below it row GUARD + 1 is new to column
-       183
+       183. Below the lone writer's minimum (h = 8), 1, 2 and 3 words of
+       row GUARD + 1 are late and only they show the old image, while 4
+       late words stall link A and the rows below show the old image
    * - ``test=workload +guard=3`` (ECO revision)
      - The workload with ``CTRL`` = 0x30 from the power-up, so the whole
        frame runs at GUARD 3. It also fails above 39,168 cycles and checks
@@ -1521,9 +1552,67 @@ The bank's write ordering, between the queues, the merge unit, the scan
 reader and the SRAM, was model-checked in Murphi before the bank RTL was
 written, in one model of the messages and one of the bank pipeline cycle by
 cycle (`bank model note <bank_model.rst>`_). Each counterexample is a case
-of ``bank_ctrl_tb``. A four-state simulation (``tests/fourstate/``) starts
-the block from unknown registers and checks that no control output is
-unknown once both resets have acted.
+of ``bank_ctrl_tb``.
+
+The cases of release 1.1.1 in ``test=review`` fail on the faulty copies
+that ``tests/top_faults/run.sh`` builds, in both revisions (``REVISION=eco``
+after ``make eco-src``). Each copy must fail with its first error in the
+case that it targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault (``FAULT=``)
+     - Change
+     - Case that fails
+   * - ``packet_long_b``
+     - Link B's parser loads ``packet_long`` as 1 at every good header
+       (mutant 111 of the seed 2 draw, run record *Mutant draws*)
+     - short packets after window commands (``WINDOW_ERROR`` of link B
+       counts 6)
+   * - ``chosen_long_b``
+     - Link B's ``chosen_long`` stuck at 1
+     - short packets after window commands (``CRC_ERROR`` of link B
+       counts 6)
+   * - ``queue_takes_two``
+     - Every write queue is full at two words
+     - blanking short by words (three late words stall link A)
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+A four-state simulation (``tests/fourstate/``) starts the block from
+unknown registers with both resets low. Once both resets have acted, every
+control output must be known at every edge. After they end, the register
+file is read at all 16 addresses, link A writes rows 10 and 0 whole, and
+link B writes a few pixels of row 0 and then single pixels of row 10, whose
+merges meet the scan reads of bank 0 while row 0 is scanned (a scan read
+waits behind a write-back in 9 cycles). The registers are then read again.
+Read data and pixel data must be known while their valid is high, and each
+frame buffer macro's enables must be known at every edge, with its address
+whenever it is enabled and its write data whenever it writes.
+
+Every clock gate's output is watched too, since a register clocked by an
+unknown edge loads its data in the simulation and may look known where the
+hardware keeps its old value. A gate whose output is unknown at an edge
+after both resets have acted fails the check, with one exception. The
+waiting scan address of each bank copies ``scan_rd_addr``, which has no
+reset and loads at the first line request, and its gate opens only where
+the two differ. Its enable is therefore unknown until the first row. Whether
+or not the gate opens, the register ends every edge equal to the address
+before it, which is what the simulation loads, so its value is exact and
+unknown until the first row. The check compares the gate's enable with
+that compare at every edge and the register with the address after every
+unknown edge. The address reaches only the macro's address pins, which are
+checked whenever the macro is enabled.
+
+In both revisions the run passes with 10 of 138 gates passing unknown edges,
+all of them waiting address gates (``make signoff`` runs it for both).
+``tests/fourstate/run_faults.sh`` damages a copy in two ways, and the check
+must fail on each, in both revisions: ``read_gate_stale`` adds a register
+without a reset to the enable of the register file's read data gate, whose
+register drives ``axi_rdata``, and ``waiting_gate_stale`` adds one to the
+waiting address gate's enable.
 
 Clock-gating proofs
 ~~~~~~~~~~~~~~~~~~~
@@ -1574,14 +1663,13 @@ Not yet covered:
   revision. Its testbench keeps them at least 8 cycles apart. The ECO
   revision's ``test=guard_config`` makes one at that edge, and
   ``test=guard_rows`` one an edge before.
-* A vertical blanking short of the minimum by less than about three
-  words of a row. ``test=review`` runs one 80 cycles short, where more
-  words of row GUARD + 1 are held than its bank's queue takes.
+* The exact minimum blanking with both links writing the same rows. The
+  lone writer's is measured (*Throughput*), and the table's 20 cycles for
+  the wait behind the other link's word are an estimate.
 * Capture in test mode is not a timed mode. The gate enables under test
   clocks and the fall of ``scan_en`` at the gates are untimed, and the
   integration note asks the tester to change ``scan_en`` and ``test_mode``
   only with the clocks stopped.
-* The four-state simulation checks control outputs, not the gated clocks.
-  A gate whose enable reads a register without a reset (the waiting scan
-  address against ``scan_rd_addr`` before the first row) can pass an
-  unknown clock in a four-state simulation until that register loads.
+* The four-state simulation runs one stimulus. A gate that passes unknown
+  edges only under other traffic, or a waiting address read while unknown
+  in a bank whose scan reads never wait there, is not seen.

@@ -1702,6 +1702,7 @@ module dsib_tb;
   `include "dsib_tb_tests.svh"
   `include "dsib_tb_review.svh"
   `include "dsib_tb_resets.svh"
+  `include "dsib_tb_gaps.svh"
   endclass
 
   // INITIAL STATE

@@ -262,6 +262,7 @@
     core_reset(4, 0.3);
     cycles(4);
     short_blanking();
+    gap_cases();
   endtask
 
   static task test_review();
