@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/fourstate
+out=${FOURSTATE_OUT:-build/fourstate}
 mkdir -p "$out"
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 
@@ -19,6 +19,7 @@ fi
   echo "$sram/RM_IHPSG13_1P_2048x64_c2_bm_bist.v"
   [ -f tb/models/sg13g2_slgcp_1.v ] && echo tb/models/sg13g2_slgcp_1.v
   printf '%s\n' "${design[@]}"
+  echo tb/dsib_tb_pkg.sv
   echo tests/fourstate/fourstate_tb.sv
 } > "$out/files.f"
 
