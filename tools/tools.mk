@@ -29,9 +29,11 @@ define lay_out
 endef
 
 # SIMULATION
-# The four-state check of the RTL after reset, and the scan shift through every chain of a netlist
+# The four-state check of the RTL after reset, the scan shift through every chain of a netlist, and the
+# testbench's runs from random registers and memories
 FOURSTATE_CHECK := tools/fourstate.sh
 SCAN_SHIFT_CHECK := tools/scan_shift.sh
+RANDOM_START := tools/random_start.sh
 
 # EQUIVALENCE
 # $(1) is the working folder, $(2) the netlist, $(3) the RTL files and $(4) the synthesis folder.
