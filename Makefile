@@ -46,7 +46,7 @@ export FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py)) $(wildcard constraints/*.sdc)
 
-.PHONY: eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs FORCE
+.PHONY: eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start FORCE
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
@@ -290,9 +290,27 @@ model:
 mutant-proofs:
 	BUILD_DIR=$(CURDIR)/build/unit sh tests/unit/run_equivalent_mutants.sh
 
+# RANDOM START
+# The top testbench's reset runs on the RTL of both revisions, from random values in every register and
+# memory, once for each seed. A run is one word, with commas between its plusargs. The damaged copies of
+# tests/random_start/run_faults.sh, each without the reset of one register that reaches a port, must fail
+# first.
+RANDOM_START_DIR := build/random_start
+RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
+RANDOM_START_RUNS_base ?= test=resets test=reset_lengths,seed=3 test=reset_lengths,seed=4,axi_phase=1
+RANDOM_START_RUNS_eco ?= test=resets test=guard_config
+
+random-start: eco-src
+	RANDOM_START_SEEDS='$(RANDOM_START_SEEDS)' RANDOM_START_RUNS='$(RANDOM_START_RUNS_base)' \
+	  tests/random_start/run_faults.sh $(RANDOM_START) $(RANDOM_START_DIR)/faults
+	RANDOM_START_SEEDS='$(RANDOM_START_SEEDS)' RANDOM_START_RUNS='$(RANDOM_START_RUNS_base)' \
+	  $(RANDOM_START) design.json $(RANDOM_START_DIR)/base
+	RANDOM_START_SEEDS='$(RANDOM_START_SEEDS)' RANDOM_START_RUNS='$(RANDOM_START_RUNS_eco)' \
+	  $(RANDOM_START) eco/design.json $(RANDOM_START_DIR)/eco
+
 # CI
 # The steps run in order and stop at the first failure; each one's time goes to build/ci/times.txt
-CI_STEPS := bench eco-bench mutant-proofs gating-proofs synth place check-place check-floorplan equiv early
+CI_STEPS := bench eco-bench random-start mutant-proofs gating-proofs synth place check-place check-floorplan equiv early
 
 ci:
 	@mkdir -p $(CI_DIR)

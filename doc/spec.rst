@@ -1542,6 +1542,24 @@ patched copy:
        ``run_regs_reset_faults.sh`` builds copies with ``CTRL`` behind a
        gate opened by no reset and by the core reset, and each fails its
        case. The ECO revision's copy checks ``GUARD`` the same way.
+   * - ``axi_regs_tb``, crossing sweep
+     - The bench also holds the scan-out, whose copies of ``CTRL`` and
+       status it reads. A ``CTRL`` write that the core takes at a row 0
+       line request, and a ``STATUS`` read one ``axi_clk`` edge later, meet
+       the core reset alone, the register reset alone and both together at
+       their minimum lengths. The pins fall after each of 21 ``clk`` edges
+       around the write, so at both ``axi_clk`` phases, the row 0 request
+       comes at each of five edges from one before the write to three after
+       it, and ``CTRL`` changes both ways (630 points). A model of the rules
+       of *Clocks and resets* gives, at every ``clk`` edge, the core's
+       copies, the blanking flag and ``CTRL``, and for every transfer the
+       edge that takes it, whether its response is lost, and the status that
+       the read returns. ``run_regs_crossing_faults.sh`` builds copies with
+       the copy of ``PRIO`` (or of ``GUARD`` in the ECO revision) loaded one
+       edge late, the copy reset to the default instead of loading ``CTRL``,
+       a synchronizer of one stage, readies or response valids not gated by
+       the reset, and ``STATUS`` read one ``axi_clk`` edge late. The sweep
+       fails on each of them, in both revisions.
    * - ``window_gen_tb``, clock gating
      - Case ``one-cycle reset``: a core reset of one edge with nothing in
        flight returns the windows, the protected window and the walk's
@@ -1614,6 +1632,25 @@ without a reset to the enable of the register file's read data gate, whose
 register drives ``axi_rdata``, and ``waiting_gate_stale`` adds one to the
 waiting address gate's enable.
 
+Random start
+~~~~~~~~~~~~
+
+``make random-start``, a CI step, runs the testbench's reset runs on the RTL
+of both revisions with every register and memory of the block starting from
+random values, once for each seed of ``RANDOM_START_SEEDS`` (1 to 8). The
+runs are the make variables ``RANDOM_START_RUNS_base`` (``test=resets`` and
+both ``test=reset_lengths`` runs) and ``RANDOM_START_RUNS_eco``
+(``test=resets`` and ``test=guard_config``). The testbench sets no value
+inside the block, so a start state reaches the checks only through the
+ports. A probe (``tests/random_start/probe_tb.sv``) first has to see, at two
+seeds, different known outputs before the first clock edge and different
+pixels from a row that nothing wrote, which shows that registers and
+memories both take the seed. Then the testbench must fail on two damaged
+copies of the base RTL, one without the reset of the blanking flag that
+drives ``te`` and one without that of the flag behind ``axi_bvalid``
+(``tests/random_start/run_faults.sh``). The simulator's options are given in
+``tools/README.rst``.
+
 Clock-gating proofs
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1643,14 +1680,14 @@ the gated RTL in both revisions.
 Not yet covered:
 
 * Resets at their minimum lengths from a random start state, but for the
-  first resets of ``test=reset_lengths``. They meet random registers only
-  in the sign-off's gate-level runs (three random starts and all ones),
-  with the pins falling in the second ``clk`` cycle of an ``axi_clk``
+  first resets of ``test=reset_lengths``. They meet random registers in
+  the sign-off's gate-level runs (three random starts and all ones) and in
+  ``make random-start`` (eight random starts of the RTL), with the pins falling in the second ``clk`` cycle of an ``axi_clk``
   period at ``+seed=3`` and in the first at ``+axi_phase=1``, which starts
   ``axi_clk`` one ``clk`` cycle later. Whether a start shows a wrong
   outcome depends on the state that it gives the synchronizers and
-  ``CTRL``. In the RTL runs the synchronizers start in reset, so those
-  first resets act at once. Every other run starts with a long power-up,
+  ``CTRL``. In the sign-off's RTL runs the synchronizers start in reset,
+  so those first resets act at once. Every other run starts with a long power-up,
   and the four-state simulation holds both resets for longer than the
   minimum. In the ECO revision the reset cases follow the power-up of
   ``test=guard_config``, and no run starts at the minimum.

@@ -1,4 +1,4 @@
-// Unit testbench of the register slave with the event counters and both reset synchronizers.
+// Unit testbench of the register slave with the event counters, the scan-out and both reset synchronizers.
 module axi_regs_tb;
   import dsib_pkg::*;
 
@@ -92,6 +92,57 @@ module axi_regs_tb;
     .counts (counts)
   );
 
+  // CORE SIDE
+  // The scan-out holds the core's copy of CTRL. Its status replaces the
+  // bench's own while status_from_core is set.
+  bit                         status_from_core = 1'b0;
+  logic                       line_request = 1'b0;
+  logic                       core_te;
+  logic                       core_blank;
+  logic [ROW_W-1:0]           core_scan_row;
+  logic                       core_prio;
+  logic [23:0]                core_pix_data;
+  logic                       core_pix_valid;
+  logic                       core_pix_sof;
+  logic                       core_pix_eol;
+  logic                       core_rd_request;
+  logic [BANK_W-1:0]          core_rd_bank;
+  logic [ADDR_W-1:0]          core_rd_addr;
+  logic                       core_scan_active;
+
+  logic                       status_te;
+  logic                       status_blank;
+  logic [ROW_W-1:0]           status_scan_row;
+  logic                       status_prio;
+
+  assign status_te = status_from_core ? core_te : st_te;
+  assign status_blank = status_from_core ? core_blank : st_blank;
+  assign status_scan_row = status_from_core ? core_scan_row : st_scan_row;
+  assign status_prio = status_from_core ? core_prio : st_prio;
+
+  scan_out u_scan (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (1'b0),
+    .pix_data     (core_pix_data),
+    .pix_valid    (core_pix_valid),
+    .pix_sof      (core_pix_sof),
+    .pix_eol      (core_pix_eol),
+    .pix_ready    (1'b1),
+    .pix_line_req (line_request),
+    .te           (core_te),
+    .scan_rd_valid(core_rd_request),
+    .scan_rd_bank (core_rd_bank),
+    .scan_rd_addr (core_rd_addr),
+    .rd_valid     ('0),
+    .rd_data      ('0),
+    .scan_active  (core_scan_active),
+    .scan_row     (core_scan_row),
+    .blank        (core_blank),
+    .cfg_prio     (cfg_prio),
+    .prio         (core_prio)
+  );
+
   axi_regs u_regs (
     .axi_clk       (axi_clk),
     .rst_n         (regs_rst_n),
@@ -114,10 +165,10 @@ module axi_regs_tb;
     .axi_rvalid    (axi_rvalid),
     .axi_rready    (axi_rready),
     .cfg_prio      (cfg_prio),
-    .st_te         (st_te),
-    .st_blank      (st_blank),
-    .st_scan_row   (st_scan_row),
-    .st_prio       (st_prio),
+    .st_te         (status_te),
+    .st_blank      (status_blank),
+    .st_scan_row   (status_scan_row),
+    .st_prio       (status_prio),
     .st_prot_active(st_prot_active),
     .win_a_sc      (win_a_sc),
     .win_a_ec      (win_a_ec),
@@ -311,7 +362,8 @@ module axi_regs_tb;
     case (word)
       0: return 32'h4453_4942;
       1: return 32'(model_ctrl);
-      2: return 32'(st_te) | 32'(st_blank) << 1 | 32'(st_scan_row) << 8 | 32'(st_prio) << 16 | 32'(st_prot_active) << 17;
+      2: return 32'(status_te) | 32'(status_blank) << 1 | 32'(status_scan_row) << 8 | 32'(status_prio) << 16
+                 | 32'(st_prot_active) << 17;
       4: return 32'(win_a_sc) | 32'(win_a_ec) << 16;
       5: return 32'(win_a_sp) | 32'(win_a_ep) << 16;
       6: return 32'(win_b_sc) | 32'(win_b_ec) << 16;
@@ -579,6 +631,250 @@ module axi_regs_tb;
 
   task automatic wait_idle();
     repeat (4) @(negedge axi_clk);
+  endtask
+
+  // CROSSING SWEEP
+  // The model sees only the pins: a reset acts from the third edge of its
+  // clock after its pin falls to the second edge after it rises.
+  localparam int          NEVER              = 32'h3FFF_FFFF;
+  localparam int          CORE_RESET_CYCLES  = 6;
+  localparam int          REGS_RESET_CYCLES  = 8;            // 4 axi_clk cycles
+  localparam logic [31:0] CTRL_FIELDS        = 32'h0000_0001;
+  localparam logic [31:0] CTRL_DEFAULT       = 32'h0000_0001;
+
+  bit          sweep_on = 1'b0;
+  bit          sweep_core;
+  bit          sweep_regs;
+  int          sweep_fall;                      // both pins fall just after this clk edge
+  int          sweep_base;                      // first edge that can take the write
+  int          sweep_request;                   // edge that sees the row 0 line request
+  logic [31:0] sweep_value;
+  int          sweep_errors = 0;
+  bit          sweep_point_failed;
+  string       sweep_label;
+
+  logic [31:0] model_ctrl_word;
+  logic [31:0] model_copy;
+  logic        model_blank;
+  int          model_write_at;
+  int          model_read_at;
+  int          model_b_at;
+  int          model_r_at;
+  logic [31:0] model_status;
+  int          seen_aw_at;
+  int          seen_w_at;
+  int          seen_read_at;
+  int          seen_b_at;
+  int          seen_r_at;
+  logic [31:0] seen_status;
+
+  function automatic logic [31:0] core_copy_word();
+    return 32'(core_prio);
+  endfunction
+
+  function automatic logic [31:0] cfg_word();
+    return 32'(cfg_prio);
+  endfunction
+
+  function automatic logic [31:0] status_word(input logic [31:0] copy, input logic blank);
+    return 32'(blank) | 32'(blank) << 1 | 32'(copy[0]) << 16;
+  endfunction
+
+  // the count-th axi_clk edge after a pin change just after clk edge change_at
+  function automatic int axi_edge_after(input int change_at, input int count);
+    return change_at + 2 * count - change_at % 2;
+  endfunction
+
+  function automatic bit core_acts(input int at);
+    return sweep_core && at >= sweep_fall + 3 && at <= sweep_fall + CORE_RESET_CYCLES + 2;
+  endfunction
+
+  function automatic bit regs_acts(input int at);
+    return sweep_regs && at % 2 == 0 && at >= axi_edge_after(sweep_fall, 3)
+           && at <= axi_edge_after(sweep_fall + REGS_RESET_CYCLES, 2);
+  endfunction
+
+  function automatic string edge_text(input int at);
+    return at == NEVER ? "none" : $sformatf("%0d", at);
+  endfunction
+
+  task automatic sweep_fail(input string message);
+    sweep_errors++;
+    fail($sformatf("sweep: %s", message), sweep_errors <= 10);
+    if (!sweep_point_failed && sweep_errors <= 10) begin
+      $display("  in the point with %s", sweep_label);
+    end
+    sweep_point_failed = 1'b1;
+  endtask
+
+  // model and observation at each clk edge, from the values before it
+  always @(posedge clk) begin
+    int  at;
+    bit  core_now;
+    bit  regs_now;
+    at = clk_edge;
+    if (sweep_on) begin
+      core_now = core_acts(at);
+      regs_now = regs_acts(at);
+      if (at % 2 == 0) begin
+        if (axi_awvalid && axi_awready) seen_aw_at = at;
+        if (axi_wvalid && axi_wready) seen_w_at = at;
+        if (axi_arvalid && axi_arready) seen_read_at = at;
+        if (axi_bvalid && axi_bready) seen_b_at = at;
+        if (axi_rvalid && axi_rready) begin
+          seen_r_at = at;
+          seen_status = axi_rdata;
+        end
+        if (regs_now && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
+          sweep_fail($sformatf("a ready is high at edge %0d, at which the register reset acts", at));
+        end
+        if (model_read_at == NEVER && at >= sweep_base + 2 && !regs_now) begin
+          model_read_at = at;
+          model_status = status_word(model_copy, model_blank);
+        end
+      end
+
+      if (core_now || (at == sweep_request && model_blank)) begin
+        model_copy = model_ctrl_word;
+      end
+      if (core_now) begin
+        model_blank = 1'b1;
+      end else if (at == sweep_request) begin
+        model_blank = 1'b0;
+      end
+
+      if (at % 2 == 0) begin
+        if (regs_now) begin
+          model_ctrl_word = CTRL_DEFAULT;
+        end else begin
+          if (model_write_at == NEVER && at >= sweep_base) begin
+            model_write_at = at;
+            model_ctrl_word = sweep_value & CTRL_FIELDS;
+          end
+          if (at == model_write_at + 2) model_b_at = at;
+          if (at == model_read_at + 2) model_r_at = at;
+        end
+      end
+    end
+  end
+
+  // pins and master, just after each clk edge
+  always @(negedge clk) begin
+    int at;
+    at = clk_edge - 1;
+    if (sweep_on) begin
+      if (sweep_core && at == sweep_fall) rst_n = 1'b0;
+      if (sweep_core && at == sweep_fall + CORE_RESET_CYCLES) rst_n = 1'b1;
+      if (sweep_regs && at == sweep_fall) axi_rst_n = 1'b0;
+      if (sweep_regs && at == sweep_fall + REGS_RESET_CYCLES) axi_rst_n = 1'b1;
+      line_request = at + 1 == sweep_request;
+      if (at + 2 == sweep_base) begin
+        axi_awaddr = 12'h004;
+        axi_awvalid = 1'b1;
+        axi_wdata = sweep_value;
+        axi_wstrb = 4'b0001;
+        axi_wvalid = 1'b1;
+      end
+      if (at == sweep_base) begin
+        axi_araddr = 12'h008;
+        axi_arvalid = 1'b1;
+      end
+      if (seen_aw_at != NEVER) axi_awvalid = 1'b0;
+      if (seen_w_at != NEVER) axi_wvalid = 1'b0;
+      if (seen_read_at != NEVER) axi_arvalid = 1'b0;
+
+      if (core_copy_word() !== model_copy) begin
+        sweep_fail($sformatf("core copy %h after edge %0d, expected %h", core_copy_word(), at, model_copy));
+      end
+      if (core_blank !== model_blank || core_te !== model_blank) begin
+        sweep_fail($sformatf("blank %b te %b after edge %0d, expected %b", core_blank, core_te, at, model_blank));
+      end
+      if (core_pix_valid !== 1'b0) begin
+        sweep_fail($sformatf("pix_valid %b after edge %0d", core_pix_valid, at));
+      end
+      if (cfg_word() !== model_ctrl_word) begin
+        sweep_fail($sformatf("CTRL %h after edge %0d, expected %h", cfg_word(), at, model_ctrl_word));
+      end
+    end
+  end
+
+  // One point of the sweep from a known start: CTRL at old, the copy loaded
+  // from it by a core reset, the scan-out in blanking.
+  task automatic sweep_point(input bit core, input bit regs, input int fall_offset, input int request_offset,
+                             input logic [31:0] old_value, input logic [31:0] new_value,
+                             inout int outcomes [4]);
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          start;
+    sweep_label = core ? (regs ? "both resets" : "the core reset") : "the register reset";
+    sweep_label = $sformatf("%s, pins %0d clk cycles from the write, row 0 request at %0d, CTRL %h then %h",
+                            sweep_label, fall_offset, request_offset, old_value, new_value);
+    sweep_point_failed = 1'b0;
+    expect_write(12'h004, old_value, 4'b0001, OKAY);
+    pulse_reset(1, CORE_RESET_CYCLES);
+    wait_idle();
+    if (core_copy_word() !== (old_value & CTRL_FIELDS) || core_blank !== 1'b1) begin
+      sweep_fail($sformatf("start: core copy %h blank %b", core_copy_word(), core_blank));
+    end
+
+    @(negedge clk);
+    start = clk_edge - 1;
+    sweep_core = core;
+    sweep_regs = regs;
+    sweep_base = start + 20 + start % 2;
+    sweep_fall = sweep_base + fall_offset;
+    sweep_request = sweep_base + request_offset;
+    sweep_value = new_value;
+    model_ctrl_word = old_value & CTRL_FIELDS;
+    model_copy = old_value & CTRL_FIELDS;
+    model_blank = 1'b1;
+    model_write_at = NEVER;
+    model_read_at = NEVER;
+    model_b_at = NEVER;
+    model_r_at = NEVER;
+    seen_aw_at = NEVER;
+    seen_w_at = NEVER;
+    seen_read_at = NEVER;
+    seen_b_at = NEVER;
+    seen_r_at = NEVER;
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    sweep_on = 1'b1;
+    while (clk_edge - 1 < sweep_base + 32) @(negedge clk);
+    sweep_on = 1'b0;
+    line_request = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+
+    if (seen_aw_at != model_write_at || seen_w_at != model_write_at) begin
+      sweep_fail($sformatf("write taken at edges %s and %s, expected %s", edge_text(seen_aw_at), edge_text(seen_w_at),
+                            edge_text(model_write_at)));
+    end
+    if (seen_read_at != model_read_at) begin
+      sweep_fail($sformatf("read taken at edge %s, expected %s", edge_text(seen_read_at), edge_text(model_read_at)));
+    end
+    if (seen_b_at != model_b_at) begin
+      sweep_fail($sformatf("write response at edge %s, expected %s", edge_text(seen_b_at), edge_text(model_b_at)));
+    end
+    if (seen_r_at != model_r_at) begin
+      sweep_fail($sformatf("read response at edge %s, expected %s", edge_text(seen_r_at), edge_text(model_r_at)));
+    end else if (seen_r_at != NEVER && seen_status !== model_status) begin
+      sweep_fail($sformatf("STATUS read %h, expected %h", seen_status, model_status));
+    end
+    read_register(12'h004, 0, 0, data, response);
+    if (data !== model_ctrl_word) begin
+      sweep_fail($sformatf("CTRL read %h after the point, expected %h", data, model_ctrl_word));
+    end
+
+    if (model_copy == (old_value & CTRL_FIELDS)) outcomes[0]++;
+    if (model_copy == (new_value & CTRL_FIELDS)) outcomes[1]++;
+    if (model_copy == CTRL_DEFAULT) outcomes[2]++;
+    if (model_b_at == NEVER || model_r_at == NEVER) outcomes[3]++;
   endtask
 
   // SEQUENCE
@@ -991,6 +1287,40 @@ module axi_regs_tb;
     end
     status_random = 1'b0;
     event_mode = 0;
+    wait_idle();
+
+    // each reset across a CTRL write into the core and a STATUS read
+    $display("crossing sweep");
+    wait_idle();
+    status_from_core = 1'b1;
+    st_prot_active = 1'b0;
+    begin
+      int outcomes [4];
+      int points;
+      logic [31:0] old_values [2];
+      logic [31:0] new_values [2];
+      outcomes = '{default: 0};
+      points = 0;
+      old_values = '{32'h0000_0000, 32'h0000_0011};
+      new_values = '{32'h0000_0021, 32'h0000_0030};
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int pair = 0; pair < 2; pair++) begin
+          for (int request_offset = -1; request_offset <= 3; request_offset++) begin
+            for (int fall_offset = -14; fall_offset <= 6; fall_offset++) begin
+              sweep_point(kind != 1, kind != 0, fall_offset, request_offset, old_values[pair], new_values[pair],
+                          outcomes);
+              points++;
+            end
+          end
+        end
+      end
+      $display("sweep points %0d, copy kept %0d, written %0d, default %0d, responses lost %0d, sweep errors %0d",
+               points, outcomes[0], outcomes[1], outcomes[2], outcomes[3], sweep_errors);
+      if (outcomes[0] == 0 || outcomes[1] == 0 || outcomes[2] == 0 || outcomes[3] == 0) begin
+        fail("a sweep outcome was not reached");
+      end
+    end
+    status_from_core = 1'b0;
     wait_idle();
 
     $display("writes %0d, reads %0d, read beside write %0d, clear probes %0d, clear pulses %0d",

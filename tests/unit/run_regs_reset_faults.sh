@@ -32,7 +32,7 @@ run_variant() {
   verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --top-module axi_regs_tb -Mdir "$dir/obj" -o axi_regs_tb \
     "$rtl/dsib_pkg.sv" "$rtl/clock_gate.sv" "$root/tb/models/sg13g2_slgcp_1.v" "$rtl/reset_sync.sv" \
-    "$rtl/event_counters.sv" "$rtl/axi_regs.sv" "$dir/axi_regs_tb.sv" > "$dir/build.log" 2>&1 || {
+    "$rtl/event_counters.sv" "$rtl/axi_regs.sv" "$rtl/scan_out.sv" "$dir/axi_regs_tb.sv" > "$dir/build.log" 2>&1 || {
       cat "$dir/build.log"
       exit 1
     }

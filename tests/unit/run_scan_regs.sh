@@ -14,7 +14,7 @@ for bench in $benches; do
       sources="$rtl/dsib_pkg.sv $rtl/clock_gate.sv $root/tb/models/sg13g2_slgcp_1.v $rtl/scan_out.sv"
       ;;
     axi_regs_tb)
-      sources="$rtl/dsib_pkg.sv $rtl/clock_gate.sv $root/tb/models/sg13g2_slgcp_1.v $rtl/reset_sync.sv $rtl/event_counters.sv $rtl/axi_regs.sv"
+      sources="$rtl/dsib_pkg.sv $rtl/clock_gate.sv $root/tb/models/sg13g2_slgcp_1.v $rtl/reset_sync.sv $rtl/event_counters.sv $rtl/axi_regs.sv $rtl/scan_out.sv"
       ;;
     *)
       echo "unknown bench $bench" >&2
