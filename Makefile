@@ -46,7 +46,7 @@ export FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py)) $(wildcard constraints/*.sdc)
 
-.PHONY: eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start FORCE
+.PHONY: eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches FORCE
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
@@ -290,6 +290,17 @@ model:
 mutant-proofs:
 	BUILD_DIR=$(CURDIR)/build/unit sh tests/unit/run_equivalent_mutants.sh
 
+# UNIT BENCHES
+# The unit benches of both revisions; the change's copies come patched from eco-src and run on its RTL
+UNIT_SCRIPTS := run_scan_regs.sh run_bank.sh run_link_window.sh
+
+unit-benches: eco-src
+	for script in $(UNIT_SCRIPTS); do \
+	  BUILD_DIR=$(CURDIR)/build/unit/base sh tests/unit/$$script > /dev/null || exit 1; \
+	  BUILD_DIR=$(CURDIR)/build/unit/eco sh $(ECO_SRC)/tests/unit/$$script > /dev/null || exit 1; \
+	  echo "$$script: both revisions pass"; \
+	done
+
 # RANDOM START
 # The top testbench's reset runs on the RTL of both revisions, from random values in every register and
 # memory, once for each seed. A run is one word, with commas between its plusargs. The damaged copies of
@@ -310,7 +321,7 @@ random-start: eco-src
 
 # CI
 # The steps run in order and stop at the first failure; each one's time goes to build/ci/times.txt
-CI_STEPS := bench eco-bench random-start mutant-proofs gating-proofs synth place check-place check-floorplan equiv early
+CI_STEPS := bench eco-bench unit-benches random-start mutant-proofs gating-proofs synth place check-place check-floorplan equiv early
 
 ci:
 	@mkdir -p $(CI_DIR)
