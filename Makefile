@@ -352,9 +352,15 @@ OPENROAD ?= openroad
 VIEWS_CAP_SCALE_slow := 1.12
 VIEWS_CAP_SCALE_fast := 0.88
 
-# Timing models by mode, one session a corner
+# Every mode's constraints go into the views, each from constraints/<mode>.sdc unless VIEWS_SDC_<mode>
+# names another file. Timing models by mode, one session a corner.
+VIEWS_MODES := func shift capture
+views_sdc = $(or $(VIEWS_SDC_$(1)),$(dir $(SDC_FILE))$(1).sdc)
 VIEWS_MODEL_CORNERS_func := slow typ fast
 VIEWS_MODEL_CORNERS_shift := slow fast
+VIEWS_MODEL_CORNERS_capture := slow fast
+export VIEWS_MODELS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_MODEL_CORNERS_$(mode)),\
+  dsib_$(if $(filter func,$(mode)),,$(mode)_)$(corner)))
 
 # $(1) is the layout folder and $(2) the views folder. The routed database and the finished DEF are copied
 # first and compared afterwards, so that a rerun of the flow meanwhile fails the build instead of mixing
@@ -377,32 +383,61 @@ define build_views
 	  || { tail -30 $(2)/parasitics.log; exit 1; }
 	$(foreach corner,slow fast,sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEWS_CAP_SCALE_$(corner)) PF/' \
 	  $(2)/dsib_typ.spef > $(2)/dsib_$(corner).spef &&) true
-	$(foreach mode,func shift,grep -Ev '^\s*(set_driving_cell|set_load)\s' $(dir $(SDC_FILE))$(mode).sdc \
+	$(foreach mode,$(VIEWS_MODES),grep -Ev '^\s*(set_driving_cell|set_load)\s' $(call views_sdc,$(mode)) \
 	  > $(2)/$(mode)_model.sdc && ! grep -E 'set_driving_cell|set_load' $(2)/$(mode)_model.sdc &&) true
-	$(foreach mode,func shift,$(foreach corner,$(VIEWS_MODEL_CORNERS_$(mode)),VIEWS_STEP=model VIEWS_MODE=$(mode) \
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_MODEL_CORNERS_$(mode)),VIEWS_STEP=model VIEWS_MODE=$(mode) \
 	  VIEWS_CORNER=$(corner) VIEWS_SOURCE=$(2)/source/4_route.odb VIEWS_DIR=$(2) \
 	  $(call lay_out,flow/views.tcl,$(2)/model_$(mode)_$(corner).log);))
-	$(foreach mode,func shift,VIEWS_STEP=sdc VIEWS_MODE=$(mode) VIEWS_SOURCE=$(2)/source/4_route.odb \
-	  VIEWS_DIR=$(2) $(call lay_out,flow/views.tcl,$(2)/sdc_$(mode).log);)
+	$(foreach mode,$(VIEWS_MODES),VIEWS_STEP=sdc VIEWS_MODE=$(mode) VIEWS_SDC=$(call views_sdc,$(mode)) \
+	  VIEWS_SOURCE=$(2)/source/4_route.odb VIEWS_DIR=$(2) $(call lay_out,flow/views.tcl,$(2)/sdc_$(mode).log);)
 endef
 
-# Each view is read back by the tool that uses it at the chip level
+# Each view is read back by the tool that uses it at the chip level. The netlist, SPEF and SDC of each
+# mode are timed again in OpenROAD, the sign-off's timer, whose slacks are the ones to compare with the
+# sign-off's. The layout tool's timer counts the capture clock at an output delay's reference pin early,
+# which takes 10% of that pin's clock latency off the slack of a path between ports.
 define check_views
 	$(PYTHON) scripts/check_views.py $(1) $(foreach corner,slow fast,--cap-scale $(corner)=$(VIEWS_CAP_SCALE_$(corner))) \
-	  $(foreach mode,func shift,$(foreach corner,$(VIEWS_MODEL_CORNERS_$(mode)),--model $(mode)=$(corner)))
-	$(foreach check,abstract func shift supplies,VIEWS_CHECK=$(check) VIEWS_DIR=$(1) \
+	  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_MODEL_CORNERS_$(mode)),--model $(mode)=$(corner)))
+	$(foreach check,abstract $(VIEWS_MODES) supplies,VIEWS_CHECK=$(check) VIEWS_DIR=$(1) \
 	  $(call lay_out,scripts/check_views.tcl,$(1)/check_$(check).log);)
-	grep -h '^Check:' $(foreach check,abstract func shift supplies,$(1)/check_$(check).log)
+	$(foreach mode,$(VIEWS_MODES),VIEWS_CHECK=timing VIEWS_MODE=$(mode) VIEWS_DIR=$(1) \
+	  timeout 3600 $(OPENROAD) -threads 4 -no_init -no_splash -exit scripts/check_views.tcl > $(1)/timing_$(mode).log 2>&1 \
+	  || { tail -30 $(1)/timing_$(mode).log; exit 1; };)
+	grep -h '^Check:' $(foreach check,abstract $(VIEWS_MODES) supplies,$(1)/check_$(check).log) \
+	  $(foreach mode,$(VIEWS_MODES),$(1)/timing_$(mode).log)
 	if grep -E '\[(WARNING|ERROR) [A-Z]+-[0-9]+\] .*(not found|does nothing|unknown)' $(1)/*.log; then exit 1; fi
 endef
 
-.PHONY: views
+.PHONY: views check-views views-faults
 views: $(addprefix views-,$(VIEWS_REVISIONS))
 
 views-%: FORCE
 	@test -n "$(VIEWS_LAYOUT_$*)" || { echo "views: no layout folder for revision $*"; exit 1; }
 	$(call build_views,$(VIEWS_LAYOUT_$*),$(VIEWS_DIR)/$*)
 	$(call check_views,$(VIEWS_DIR)/$*)
+
+# The read-back alone, on any folder of views: make check-views VIEWS_CHECK_DIR=folder
+check-views: FORCE
+	@test -d "$(VIEWS_CHECK_DIR)" || { echo "check-views: no folder of views in VIEWS_CHECK_DIR"; exit 1; }
+	$(call check_views,$(VIEWS_CHECK_DIR))
+
+# After make views, each fault that tests/cases/views/damage.sh knows goes into a copy of the base views,
+# and the read-back must fail on every copy
+VIEWS_FAULTS := capture_sdc_port capture_model_missing capture_fast_from_slow func_sdc_port lef_pin pg_open spef_net
+VIEWS_FAULTS_DIR := build/views_faults
+
+views-faults: FORCE
+	@mkdir -p $(VIEWS_FAULTS_DIR)
+	@for fault in $(VIEWS_FAULTS); do \
+	  sh tests/cases/views/damage.sh $$fault $(VIEWS_DIR)/base $(VIEWS_FAULTS_DIR)/$$fault || exit 1; \
+	  if $(MAKE) --no-print-directory check-views VIEWS_CHECK_DIR=$(VIEWS_FAULTS_DIR)/$$fault \
+	      > $(VIEWS_FAULTS_DIR)/$$fault.log 2>&1; then \
+	    echo "views-faults: the read-back passed with $$fault"; exit 1; \
+	  fi; \
+	  echo "views-faults: $$fault: $$(grep -m1 -h -E 'FAIL|Error|not found' $(VIEWS_FAULTS_DIR)/$$fault.log)"; \
+	  rm -rf $(VIEWS_FAULTS_DIR)/$$fault; \
+	done
 
 # CLOCK GATING PROOFS
 # The release 1.0.1 RTL in tests/cases/rtl_1_0_1 is generated from that release's commit by make reference-rtl.

@@ -374,9 +374,11 @@ base revision* gives the files, their sizes and the read-back.
      - timing models of the functional mode, one corner each
    * - ``dsib_shift_slow.lib``, ``dsib_shift_fast.lib``
      - timing models of the shift mode, at the slow and fast corners
+   * - ``dsib_capture_slow.lib``, ``dsib_capture_fast.lib``
+     - timing models of the capture mode, at the slow and fast corners
    * - ``dsib_slow.spef``, ``dsib_typ.spef``, ``dsib_fast.spef``
      - parasitics of every signal net
-   * - ``func.sdc``, ``shift.sdc``
+   * - ``func.sdc``, ``shift.sdc``, ``capture.sdc``
      - constraints of each mode as written after the layout
 
 The shift models let the chip time scan shift through the block at 25 MHz
@@ -385,13 +387,43 @@ checks setup against ``dsib_shift_slow.lib`` and hold against
 ``dsib_shift_fast.lib``, and uses the functional models for every other
 check. In the shift models ``axi_rst_n`` reaches five AXI handshake outputs
 without a register, because test mode takes the reset pins around the
-synchronizers.
+synchronizers. The capture models are made the same way from the capture
+mode's constraints, with ``test_mode`` held at 1 and ``scan_en`` timed as
+an input, so they also have setup and hold arcs from ``scan_en``.
+
+The models count from the clock pins, and the clock tree's latency lies
+inside their arcs. The port budgets of the constraints count from the mean
+clock arrival at the block's registers instead. In run f9 that arrival lay
+after the pins by the times below (base revision).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` (ns)
+     - ``axi_clk`` (ns)
+   * - slow
+     - 2.845
+     - 2.663
+   * - typical
+     - 1.834
+     - 1.664
+   * - fast
+     - 1.268
+     - 1.112
+
+A chip that times the block by its models must refer the block's port
+budgets to that arrival. Counted from the pin instead, a minimum input
+delay of 0 reads as a hold violation of up to 1.10 ns against the fast
+shift model. The written SDC files name a register clock pin of the
+netlist as each port delay's ``-reference_pin``, so they serve with the
+netlist only.
 
 Each model is written in a session with its own corner alone and from the
 mode's SDC without ``set_driving_cell`` and ``set_load``, so the chip's
 drivers and wires take their place. The read-back checks that every
 output's clock-to-output is smaller in the fast model than in the slow
-one, in both modes.
+one, in every mode.
 
 The typical SPEF is extracted with the platform's rules as the sign-off
 extracts it. The slow and fast SPEF are the same extraction with every
@@ -400,8 +432,12 @@ and the typical resistance. This is the sign-off's own method, and the
 views' typical SPEF of the ECO revision equals the sign-off's below the
 header. Inputs that no cell reads have no net in the SPEF.
 
-Both revisions' views were built and read back from the layouts of run f5
-for release 1.0.1.
+The read-back times each mode's netlist, SPEF and SDC in OpenROAD, the
+sign-off's timer. On the layouts of run f9 its worst slacks came within
+5 ps of the sign-off's in the functional and shift modes, at every corner
+of both revisions. The layout tool's timer reads shift setup 0.2 to 0.3 ns
+lower on the paths between ports, because it derates the capture clock at
+an output delay's reference pin early. The run record gives the figures.
 
 What sign-off did not check
 ---------------------------
@@ -414,7 +450,7 @@ What sign-off did not check
   parasitics, are the typical extraction with every capacitance scaled by
   1.12 and 0.88, and the typical resistance. No corner has an extraction
   of its own.
-* The shift mode has timing models at the slow and fast corners only, and
-  capture in test mode has none.
+* The shift and capture modes have timing models at the slow and fast
+  corners only.
 * The abstract blocks every layer over the whole die, and whether the
   chip's grid can join the ring at the feed points has not been tried.

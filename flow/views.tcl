@@ -82,7 +82,7 @@ if {$step eq "sdc"} {
   foreach corner $corners {
     read_spef -corner $corner $views/dsib_$corner.spef
   }
-  read_sdc [file join [file dirname $::env(SDC_FILE)] $mode.sdc]
+  read_sdc $::env(VIEWS_SDC)
   set_propagated_clock [all_clocks]
   write_sdc $views/$mode.sdc
 }

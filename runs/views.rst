@@ -417,3 +417,263 @@ with the sign-off's to 3 ms at most (base setup +1.330 ns against +1.331,
 hold +0.062 against +0.063), while shift setup stays below the sign-off's,
 now by 0.27 ns in the base (+5.857 against +6.124) and 0.27 ns in the ECO
 revision (+5.652 against +5.919), for the cause that is still not found.
+
+Release 1.1.1
+-------------
+
+``make views`` ran on copies of the finished layouts of run f9 (final DEFs
+c1756082... base, ab9cd67e... ECO), with the timestamps kept so that no
+stage of the layout ran again. The capture mode was read from a draft SDC,
+``constraints/shift.sdc`` without the case analysis on ``scan_en``, kept in
+``build/`` only. Its figures below are those of the draft.
+
+Cause of the shift setup gap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gap lies in the timer of the read-back, not in the views. The worst
+shift setup path is the same in the sign-off and in the read-back: from
+``axi_rst_n`` through the reset bypass to ``axi_wready``, with 16 ns
+outside the block on each side. Both port delays name the same register
+clock pin (``u_regs.w_prio$_DFFE_PP_/CLK``) as ``-reference_pin``. The data
+arrives at 20.3426 ns in every session, so the driving cell, the load, the
+input delays, the derates on data and the SPEF are equal. Only the clock
+arrival at the reference pin on the capture side differs.
+
+.. list-table:: Base revision, shift, slow corner
+   :header-rows: 1
+
+   * - Figure (ns)
+     - Sign-off, run f9
+     - Views read back in the layout tool
+     - Views read back in OpenROAD
+   * - Data arrival at ``axi_wready``
+     - 20.3426
+     - 20.3426
+     - 20.3426
+   * - Reference pin, launch
+     - 2.7963
+     - 2.7961
+     - 2.7963
+   * - Reference pin, capture (next edge)
+     - 42.7963
+     - 42.5298
+     - 42.7963
+   * - Clock reconvergence pessimism
+     - 0.0000
+     - 0.0000
+     - 0.0000
+   * - Slack
+     - 6.1237
+     - 5.8572
+     - 6.1237
+
+The layout tool's timer counts the capture clock at an output delay's
+reference pin early (0.95), while the sign-off's OpenROAD counts it late
+(1.05) on both sides, where it cancels. The pin's latency without derate is
+2.663 ns, so the gap is 10% of it, 0.266 ns. Neither timer credits back the
+common clock path between two ports. The gap of 0.23 to 0.24 ns in release
+1.0.1 would fit a latency of 2.3 to 2.4 ns then, but we did not time the
+1.0.1 layouts again to confirm this.
+
+The other suspects were ruled out on the same path:
+
+- Corners loaded together. The layout tool gives 5.8572 ns with the slow
+  corner alone as well, and OpenROAD gives the sign-off's 6.1237 ns with
+  all three corners loaded.
+- Derates folded into the model. The slow shift model, instantiated in a
+  wrapper and timed with ``constraints/shift.sdc``, gives its arc from
+  ``axi_rst_n`` to ``axi_wready`` as 1.5286 ns. That is the model's table
+  (1.4556 ns at the port's slew and load) with the SDC's 1.05 applied once,
+  against 1.4532 ns without derate on the sign-off's path. The path's
+  slack is 6.1219 ns, 2 ps from the sign-off's.
+- Clock insertion in the model's arcs. This path runs between two ports,
+  so no insertion enters it.
+- Uncertainty. It is 0.33 ns in every session.
+
+The views are unchanged. The read-back now times the netlist, SPEF and SDC
+of each mode in OpenROAD as well (``timing_<mode>.log``), and those slacks
+are the ones compared with the sign-off's. The layout tool's read-back
+stays, so that every written SDC is still read by it.
+
+One fault in the read-back itself came up while comparing. The netlist
+check read the SPEF, asked for net loads and only then read the SDC. In
+OpenROAD the SDC's ``set_load`` and ``set_driving_cell`` then did not reach
+the nets' reduced models, and shift setup read 6.135 ns at the slow corner
+instead of 6.124 ns. The SPEF is now read again after the SDC, as the
+sign-off reads it.
+
+Capture mode
+~~~~~~~~~~~~
+
+Every mode in ``VIEWS_MODES`` (func, shift and capture) gets its SDC,
+written after the layout, and a model SDC. Capture gets slow and fast
+models like shift, ``dsib_capture_slow.lib`` and ``dsib_capture_fast.lib``.
+``VIEWS_SDC_capture`` can name another file than
+``constraints/capture.sdc``. With ``scan_en`` free, the capture models
+have two more setup and hold arcs than the shift models, from ``scan_en``
+against each clock, and 41 pins of the base (39 of the ECO revision)
+without arcs.
+
+Read-back
+~~~~~~~~~
+
+Worst slacks of the read-back in OpenROAD (three corners in one session)
+against run f9 (one corner a session). Capture has no sign-off figure yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Base setup
+     - Base setup, f9
+     - Base hold
+     - Base hold, f9
+     - ECO setup
+     - ECO setup, f9
+     - ECO hold
+     - ECO hold, f9
+   * - func, slow
+     - 1.331
+     - 1.331
+     - 0.166
+     - 0.166
+     - 1.005
+     - 1.000
+     - 0.167
+     - 0.167
+   * - func, typical
+     - 3.385
+     - 3.388
+     - 0.124
+     - 0.127
+     - 2.995
+     - 2.998
+     - 0.125
+     - 0.126
+   * - func, fast
+     - 4.197
+     - 4.200
+     - 0.063
+     - 0.063
+     - 4.110
+     - 4.114
+     - 0.064
+     - 0.063
+   * - shift, slow
+     - 6.124
+     - 6.124
+     - 0.166
+     - 0.166
+     - 5.919
+     - 5.919
+     - 0.167
+     - 0.167
+   * - shift, typical
+     - 6.727
+     - 6.727
+     - 0.124
+     - 0.127
+     - 6.611
+     - 6.611
+     - 0.125
+     - 0.126
+   * - shift, fast
+     - 7.074
+     - 7.074
+     - 0.063
+     - 0.063
+     - 7.000
+     - 7.000
+     - 0.064
+     - 0.063
+   * - capture, slow
+     - 6.124
+     -
+     - 0.166
+     -
+     - 5.919
+     -
+     - 0.167
+     -
+   * - capture, typical
+     - 6.727
+     -
+     - 0.124
+     -
+     - 6.611
+     -
+     - 0.125
+     -
+   * - capture, fast
+     - 7.074
+     -
+     - 0.063
+     -
+     - 7.000
+     -
+     - 0.064
+     -
+
+The remaining differences of up to 5 ps come from loading three corners
+in one session. The functional mode, read in OpenROAD with one corner
+alone from ``constraints/func.sdc`` on the views' netlist and SPEF, gave
+the sign-off's setup at every corner to 0.1 ps in both revisions (base
+1.3306, 3.3884, 4.2004 ns; ECO 0.9999, 2.9979, 4.1137 ns). The written
+SDC names the slow library in ``set_driving_cell``, so the check itself
+keeps the three corners.
+
+In the layout tool, shift and capture setup read 5.857, 6.561 and 6.962 ns
+in the base (5.652, 6.445 and 6.889 ns in the ECO revision), for the
+reason above. The functional mode reads within 2 ps of OpenROAD there.
+
+Timed in a wrapper, the slow shift model gives a hold slack of -2.288 ns
+at ``axi_awaddr[2]``, and the fast one -1.101 ns at ``lnkb_data[14]``.
+Without registers the SDC's helper counts the port delays from the clock
+pin, while the model's hold arcs include the clock tree's latency (a hold
+time of 2.24 ns slow and 1.04 ns fast on these pins). The port budgets count from the mean
+arrival at the registers (at the fast corner 1.268 ns for ``clk`` and
+1.112 ns for ``axi_clk`` in f9), so a chip that times against the models
+must refer its port delays to that arrival too. The integration notes now
+say so.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+``make views-faults`` puts each fault of ``tests/cases/views/damage.sh``
+into a hard-linked copy of the base views and runs the read-back on it
+(``make check-views``). It fails unless every copy fails. Each did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First failure
+   * - ``capture.sdc`` with ``scan_en`` misspelt
+     - ``check_setup``: the scan enables of the flops are unconstrained
+   * - ``dsib_capture_fast.lib`` missing
+     - the model cannot be read
+   * - the slow capture model renamed as the fast one
+     - capture clock-to-output does not fall from slow to fast
+   * - ``func.sdc`` with ``axi_wvalid`` misspelt
+     - port not found
+   * - the LEF pin ``te`` renamed
+     - GDS labels and LEF pins differ
+   * - one VDD connection removed from ``dsib_pg.v``
+     - 1 of 500,046 supply pins open
+   * - one net removed from the fast SPEF
+     - fast SPEF differs from the typical one beyond its header
+
+``make views-faults`` stops each read-back at its first failure, so the
+timing in OpenROAD did not run on these copies. On the copy with
+``scan_en`` misspelt it was run alone (``VIEWS_CHECK=timing
+VIEWS_MODE=capture``) and failed as well, with the port not found and
+``scan_en`` missing its input delay in ``check_setup``.
+
+The read-back cannot tell the capture SDC from the shift SDC. A capture SDC
+that held ``scan_en`` at 1 as shift does would pass.
+
+``make views`` took 4 min 34 s of wall time for both revisions and
+1.15 GB at its peak. The six timing sessions in OpenROAD take about 27 s
+each of that. The same target before this change, with two modes and no
+timing in OpenROAD, took 65 s on the same layouts. ``make views-faults``
+took 45 s.

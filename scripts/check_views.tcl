@@ -42,7 +42,7 @@ if {$check eq "abstract"} {
   utl::report "Check: LEF block dsib [expr {[$master getWidth] / 1000.0}] x [expr {[$master getHeight] / 1000.0}] um,\
     [dict size $lef_pins] signal pins"
 
-  foreach model {dsib_slow dsib_typ dsib_fast dsib_shift_slow dsib_shift_fast} {
+  foreach model $::env(VIEWS_MODELS) {
     read_liberty $views/$model.lib
     set cell [get_lib_cells -quiet $model/dsib]
     if {$cell eq ""} {
@@ -70,12 +70,17 @@ if {$check eq "abstract"} {
 }
 
 # NETLIST, PARASITICS AND CONSTRAINTS
-if {$check in {func shift}} {
+# Any other check is a mode, read with its own SDC. The check timing reads
+# the mode named in VIEWS_MODE for its slacks alone.
+if {$check ni {abstract supplies}} {
+  set mode [expr {$check eq "timing" ? $::env(VIEWS_MODE) : $check}]
   read_verilog $views/dsib.v
   link_design dsib
   set block [ord::get_db_block]
   utl::report "Check: dsib.v linked, [llength [$block getInsts]] instances, [llength [$block getBTerms]] ports"
+}
 
+if {$check ni {abstract supplies timing}} {
   foreach corner $corners {
     read_spef -corner $corner $views/dsib_$corner.spef
   }
@@ -119,12 +124,20 @@ if {$check in {func shift}} {
   if {$wired == 0 || [llength $out_of_order] > 0} {
     fail "wire loads out of order on [lrange $out_of_order 0 4]"
   }
+}
 
-  read_sdc $views/$check.sdc
+# The SPEF is read after the SDC, as the sign-off reads it. Once the checks
+# above have built each net's reduced load model, the SDC's set_load and
+# set_driving_cell no longer reach it (11 ps of shift setup in OpenROAD).
+if {$check ni {abstract supplies}} {
+  read_sdc $views/$mode.sdc
+  foreach corner $corners {
+    read_spef -corner $corner $views/dsib_$corner.spef
+  }
   set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
-  utl::report "Check: $check.sdc read, clocks $clocks"
+  utl::report "Check: $mode.sdc read, clocks $clocks"
   if {$clocks ne {axi_clk clk}} {
-    fail "$check.sdc has clocks $clocks, not axi_clk and clk"
+    fail "$mode.sdc has clocks $clocks, not axi_clk and clk"
   }
   # The layout itself leaves two kinds of finding, and only these may stand:
   # axi_clk is divided outside the block, so its generated clock has no path
@@ -154,8 +167,8 @@ if {$check in {func shift}} {
   foreach corner $corners {
     set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
     set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
-    utl::report [format "Check: %s %s worst setup slack %.3f ns, hold %.3f ns" $check $corner \
-      [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+    utl::report [format "Check: %s %s worst setup slack %.3f ns, hold %.3f ns" \
+      [expr {$check eq "timing" ? "timing of $mode" : $mode}] $corner [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
   }
 }
 

@@ -130,6 +130,7 @@ folder; every result is rebuilt from committed files.
 | `make signoff` | both revisions to GDS, both sign-off configurations and the project's own checks |
 | `make release` | after `make signoff SIGNOFF_FLAGS=--record`, both configurations with the release bars |
 | `make views` | hand-off views of each revision (GDS, LEF, Liberty, netlists, SPEF, SDC), read back |
+| `make views-faults` | after `make views`, the read-back on damaged copies of the base views, each of which must fail |
 | `make mutant-proofs` | formal proofs that survivors of the extra mutant draws change no output |
 | `make gating-proofs` | sequential miters of each gated unit against the release 1.0.1 RTL in `tests/cases/rtl_1_0_1` (`make reference-rtl` writes that copy) |
 | `make eco-frozen` | writes the change's frozen except list from the ECO stage's removed and moved cells; `make signoff` compares it |
@@ -253,10 +254,10 @@ Open and known weak points:
   (which `make signoff` checks).
 * The sign-off's DRC takes the memories as black boxes and runs without the
   density rules; density fill is left to the chip.
-* Views: slow and fast SPEF are the typical extraction with scaled
-  capacitance, as the sign-off's are; `shift` has models at the slow and
-  fast corners only and capture has none; read back, shift setup comes
-  0.27 ns below the sign-off's in release 1.1 (0.23 to 0.24 ns in 1.0.1)
-  for a cause not found; the abstract's grid connection at chip level has
-  not been tried. The views of 1.1 were built on the working tree's layouts
-  of commit 1596a43, which equal f9's ([runs/views.rst](runs/views.rst)).
+* Views: the slow and fast SPEF are the typical extraction with scaled
+  capacitance, as the sign-off's are. The `shift` and `capture` modes have
+  models at the slow and fast corners only. The abstract's grid connection
+  at chip level has not been tried. Read back in OpenROAD, the views give
+  the sign-off's slacks within 5 ps. The layout tool's timer reads shift
+  setup 0.27 ns lower, because it derates the clock at an output delay's
+  reference pin early on the capture side ([runs/views.rst](runs/views.rst)).
