@@ -46,7 +46,7 @@ export FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py)) $(wildcard constraints/*.sdc)
 
-.PHONY: eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches FORCE
+.PHONY: eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults FORCE
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
@@ -230,6 +230,52 @@ guard-paths:
 	  $(call lay_out,scripts/guard_paths.tcl,build/records/guard_paths.log)
 	grep -h '^Guard' build/records/guard_paths.log
 
+# Clock slew at every clock pin and the enable and test enable checks of every clock gate, in each mode
+# at the slow and fast corners, on a final layout with the sign-off's parasitics of it. Shift holds
+# scan_en, so the test enables are timed in the other modes only.
+CLOCK_GATE_MODES ?= func:constraints/func.sdc shift:constraints/shift.sdc capture:constraints/capture.sdc
+CLOCK_GATE_HELD ?= shift
+CLOCK_SLEW_LIMIT ?= 0.15
+CLOCK_GATES_SIGNOFF_DIR ?= build/signoff
+CLOCK_GATES_BASE_SIGNOFF ?= $(CLOCK_GATES_SIGNOFF_DIR)/dsib
+CLOCK_GATES_RECORD ?= build/records/clock_gates
+
+# $(1) is the final DEF, $(2) the sign-off's folder of it and $(3) the record, without its extension
+define check_clock_gates
+	@mkdir -p $(dir $(3))
+	GATES_LAYOUT=$(1) GATES_SPEF_DIR=$(2)/parasitics GATES_MODES='$(CLOCK_GATE_MODES)' GATES_HELD='$(CLOCK_GATE_HELD)' \
+	  GATES_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) GATES_REPORT=$(3).tsv \
+	  $(call lay_out,scripts/check_clock_gates.tcl,$(3).log)
+	grep -h '^Gates:\|^FAIL' $(3).log
+endef
+
+clock-gates:
+	$(call check_clock_gates,$(LAYOUT_DIR)/final.def,$(CLOCK_GATES_BASE_SIGNOFF),$(CLOCK_GATES_RECORD))
+
+eco-clock-gates:
+	$(call check_clock_gates,$(ECO_LAYOUT_DIR)/final.def,$(CLOCK_GATES_SIGNOFF_DIR)/dsib_eco,$(CLOCK_GATES_RECORD)_eco)
+
+# Each constraint case in tests/cases/clock_gates, a slew limit under the layout's worst clock slew
+# and the change's parasitics must fail the check on the base layout
+clock-gates-faults:
+	@for case in tests/cases/clock_gates/*.sdc; do \
+	  if $(MAKE) --no-print-directory clock-gates CLOCK_GATE_MODES=capture:$$case \
+	      CLOCK_GATES_RECORD=build/records/clock_gates_$$(basename $$case .sdc) > /dev/null 2>&1; then \
+	    echo "$$case: the check passed"; exit 1; \
+	  fi; \
+	  grep -h '^FAIL' build/records/clock_gates_$$(basename $$case .sdc).log || exit 1; \
+	done
+	@if $(MAKE) --no-print-directory clock-gates CLOCK_SLEW_LIMIT=0.1 \
+	    CLOCK_GATES_RECORD=build/records/clock_gates_slew > /dev/null 2>&1; then \
+	  echo "slew limit 0.1 ns: the check passed"; exit 1; \
+	fi
+	@grep -h '^FAIL' build/records/clock_gates_slew.log
+	@if $(MAKE) --no-print-directory clock-gates CLOCK_GATES_BASE_SIGNOFF=$(CLOCK_GATES_SIGNOFF_DIR)/dsib_eco \
+	    CLOCK_GATES_RECORD=build/records/clock_gates_parasitics > /dev/null 2>&1; then \
+	  echo "the change's parasitics: the check passed"; exit 1; \
+	fi
+	@grep -h '^FAIL' build/records/clock_gates_parasitics.log
+
 # SIGN-OFF
 early: $(LAYOUT_DIR)/2_place.def
 	signoff run signoff/dsib.toml -j 4 --early $(LAYOUT_DIR)/2_place.def --out $(CI_DIR)/early
@@ -265,8 +311,10 @@ signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
 	$(SCAN_SHIFT_CHECK) $(ECO_LAYOUT_DIR)/final.v $(ECO_DIR)/scan || status=1; \
 	wait $$base || status=1; \
 	echo "== base revision: sign-off"; tail -n 3 $(SIGNOFF_LOGS)/base.log; \
+	$(MAKE) --no-print-directory clock-gates || status=1; \
 	wait $$eco || status=1; \
 	echo "== change revision: sign-off"; tail -n 3 $(SIGNOFF_LOGS)/eco.log; \
+	$(MAKE) --no-print-directory eco-clock-gates || status=1; \
 	exit $$status
 
 # The release: after a make signoff that wrote the record (SIGNOFF_FLAGS=--record), both configurations

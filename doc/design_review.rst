@@ -461,10 +461,19 @@ recovery by clock gating* and *Release 1.1*).
      - Capture mode is not defined: ``scan_en`` falling late at a far gate,
        or enables under test clocks, are untimed.
      - medium
-     - Open. Capture stays untimed, and the integration note asks the
-       tester to change ``scan_en`` and ``test_mode`` with the clocks
-       stopped.
-     - none (listed under *Not yet covered*)
+     - Capture is a timed mode of the sign-off in both revisions, with
+       ``test_mode`` at 1 and both clocks at 25 MHz as in shift.
+       ``scan_en`` is timed from its pin, with the tester's 16 ns, to the
+       scan select of every flip-flop and the test enable of every gate.
+       The integration note (*Scan protocol*) lets the tester change it in
+       any test cycle, with the clocks running.
+     - the sign-off's slack in mode ``capture``, in a run of the working
+       tree on the layouts of run f9: worst setup +6.124 ns (base) and
+       +5.919 ns (ECO) at the slow corner, hold +0.063 ns at the fast
+       corner in both. From ``scan_en`` to the 8,832 test enables and scan
+       selects (8,838 in the ECO revision), setup +19.88 ns at the slow
+       corner and hold +0.239 ns at the fast corner. ``make clock-gates``
+       and ``make eco-clock-gates`` on the same layouts
    * - C4
      - A new ECO flop on a gated leaf loads only with that gate.
      - medium

@@ -63,7 +63,7 @@ Clocks
 
    * - Clock
      - Functional mode
-     - Shift mode
+     - Shift and capture
    * - ``clk``
      - 90 MHz (11.111 ns)
      - 25 MHz (40 ns)
@@ -123,8 +123,9 @@ until the next frame, depending on the phase of the pins against
 A's protection, which is the block's safety function, then stays off
 until link A writes in the next frame.
 
-In shift mode (``test_mode`` = 1) the synchronizers are bypassed and the
-pins drive the resets directly.
+In test mode (``test_mode`` = 1, for shift and capture) the synchronizers
+are bypassed, and the pins drive the resets directly as inputs timed like
+every other (*Scan protocol*).
 
 Link FIFOs
 ----------
@@ -208,19 +209,24 @@ Test mode and scan
 
    * - Port
      - Functional mode
-     - Shift mode
+     - Shift
+     - Capture
    * - ``scan_en``
      - 0
      - 1
+     - 0
    * - ``test_mode``
      - 0
+     - 1
      - 1
    * - ``scan_in[7:0]``
      - held low
      - chain inputs
+     - not used
    * - ``scan_out[7:0]``
      - ignored
      - chain outputs
+     - not used
 
 There are eight muxed-D chains, each of one clock. Chain 0 holds the
 ``axi_clk`` flip-flops and chains 1 to 7 the ``clk`` flip-flops:
@@ -249,7 +255,6 @@ There are eight muxed-D chains, each of one clock. Chain 0 holds the
      - 1,235
      - 1,235
 
-In shift mode every port has 16 ns of the 40 ns cycle outside the block.
 In functional mode the scan ports are timed with a 5.0 ns outside share,
 ``scan_in[0]`` and ``scan_out[0]`` against ``axi_clk`` and the others
 against ``clk``.
@@ -264,6 +269,56 @@ The gates' latches are not on the chains.
 
 The macros' BIST ports are tied off inside the block, so the chip has no
 memory BIST access. The memories are tested through the functional ports.
+
+Scan protocol
+~~~~~~~~~~~~~
+
+The tester sets ``test_mode`` to 1 with both clocks stopped, and holds it
+until the test ends and the clocks are stopped again. It then runs shift
+and capture cycles on both clock pins at 25 MHz, with the rising edges of
+``clk`` and ``axi_clk`` within 0.2 ns of each other, as in functional
+mode. Shift and capture are both timed modes of the sign-off, with these
+windows at every pin. Each counts from the rising clock edge as the
+block's registers see it, as every port budget of the block does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Shift
+     - Capture
+   * - ``test_mode``
+     - held at 1
+     - held at 1
+   * - ``scan_en``
+     - held at 1
+     - may change after an edge, stable from 16 ns after it
+   * - ``rst_n``, ``axi_rst_n``
+     - may change after an edge, stable from 16 ns after it
+     - as in shift
+   * - ``scan_in[7:0]`` and the functional inputs
+     - may change after an edge, stable from 16 ns after it
+     - as in shift
+   * - every output
+     - stable from 24 ns after an edge to the next edge
+     - as in shift
+
+So the tester lowers ``scan_en`` in the cycle after the last shift edge,
+gives one or more capture edges, and raises it again for the next shift,
+without stopping the clocks. The sign-off times ``scan_en`` from its pin
+to the scan select of every flip-flop and the test enable of every clock
+gate in capture, at every corner. The reset pins reach the registers' reset
+logic directly in test mode, so the tester drives them like data, within
+the same window.
+
+The following are not timed and must not be used:
+
+* A change of ``test_mode`` while either clock runs.
+* Shift or capture faster than 25 MHz, at-speed capture at the functional
+  rates included.
+* Test clocks whose rising edges are more than 0.2 ns apart.
+* A change of any input, ``scan_en`` included, in the last 24 ns before a
+  rising clock edge.
 
 Power
 -----

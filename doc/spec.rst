@@ -470,6 +470,21 @@ Modes
      - 40 ns
      - 40 ns
      - raw pins, so the tester controls them
+   * - ``capture``
+     - timed input
+     - 1
+     - 40 ns
+     - 40 ns
+     - raw pins, so the tester controls them
+
+Shift and capture run both clocks from the tester at 25 MHz with rising
+edges aligned within 0.2 ns, with the uncertainty and derates of the
+functional mode, and give every port 16 ns of the 40 ns cycle outside the
+block in each direction. In capture ``scan_en`` is not held. It is timed
+from its pin, like any other input, to the scan select of every scan
+flip-flop and the test enable of every clock gate, so the tester may
+change it in any test cycle. ``test_mode`` is held in every mode. Every
+mode is timed for setup and hold at the slow, typical and fast corners.
 
 Scan is muxed-D with eight chains. Each chain holds flip-flops of one clock
 only, so no lock-up latch is needed. Chain 0 holds the 56 ``axi_clk``
@@ -722,14 +737,24 @@ clock network's power was spent. The register tree keeps the targets of
 release 1.0.1: each macro clocked 0.6 to 0.9 ns ahead of its bank's
 registers, and ``axi_clk``'s mean latency within 0.1 ns of ``clk``'s at the
 slow corner. The gating check (enable setup and hold at each gate's
-``GATE`` pin against its ``CLK``) is timed in both modes at the slow and
-fast corners, like every other check. In run f9 the memories lead their
+``GATE`` pin against its ``CLK``) is timed in every mode at every corner,
+like every other check. In run f9 the memories lead their
 banks' registers by 0.751 to 0.803 ns at the slow corner, and the worst
 gating check after routing is +3.59 ns for setup (slow) and +0.34 ns for
 hold (fast). The gates' test enables (``SCE``) are timed in the
-functional mode, and in shift they are held at 1. Capture is not a timed
-mode: the tester must change ``scan_en`` and ``test_mode`` only while the
-clocks are stopped, as the integration note says.
+functional and capture modes, and in shift they are held at 1.
+
+Besides the sign-off, ``scripts/check_clock_gates.tcl`` (``make
+clock-gates``) times the final layout with the sign-off's parasitics in
+each mode at the slow and fast corners. It fails unless every register,
+memory and gate clock pin takes a clock of the mode with a slew of at most
+0.15 ns, and every gate's ``GATE`` and, where ``scan_en`` is free, ``SCE``
+check is timed with slack of zero or more. Run from the working tree on
+the f9 layouts, it gave a worst clock slew of 0.122 ns in the base
+revision and 0.123 ns in the ECO revision (slow corner), and in both the
+worst enable check is +3.27 ns for setup (slow) and +0.34 ns for hold
+(fast). In capture the test enables have +19.88 ns for setup (slow) and
++0.41 ns for hold (fast).
 
 Power
 ~~~~~
@@ -1703,10 +1728,6 @@ Not yet covered:
 * The exact minimum blanking with both links writing the same rows. The
   lone writer's is measured (*Throughput*), and the table's 20 cycles for
   the wait behind the other link's word are an estimate.
-* Capture in test mode is not a timed mode. The gate enables under test
-  clocks and the fall of ``scan_en`` at the gates are untimed, and the
-  integration note asks the tester to change ``scan_en`` and ``test_mode``
-  only with the clocks stopped.
 * The four-state simulation runs one stimulus. A gate that passes unknown
   edges only under other traffic, or a waiting address read while unknown
   in a bank whose scan reads never wait there, is not seen.

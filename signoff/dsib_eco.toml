@@ -17,6 +17,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
@@ -24,6 +28,8 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 # CROSSINGS
 # While shifting, every register takes its scan input, so a reset pin crosses only where it reaches a
 # memory. rst_n does, through the bank enables. axi_rst_n meets only register data and ports.
+# In capture the constraints time both reset pins as plain inputs from the tester, so they need no
+# entry there. The synchronizer entry stays in func, where the bypass is off.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
