@@ -1311,13 +1311,27 @@ stalls in the runs that ask for them. It keeps the recent writes of every
 pixel and checks each scanned row against the values that the rules allow,
 so a row that shows a later write of a link but misses an earlier one
 fails. It also keeps its own parser of both links and checks the event
-counters, ``STATUS`` and the window registers against it. In every run it
-also checks these:
+counters, ``STATUS`` and the window registers against it.
+
+Every run starts with both pins low from time zero, ``rst_n`` released
+after exactly 6 ``clk`` cycles and ``axi_rst_n`` after exactly 4
+``axi_clk`` cycles, so the sign-off's gate-level runs meet a reset of the
+minimum lengths from random registers in each run. A run that needs
+another ``CTRL`` writes it after these resets and loads it into the core's
+copies with a core reset alone of 6 cycles, before any traffic. In every
+run the testbench also checks these:
 
 * the line latency of every row (6 or 7 cycles), ``pix_sof``, ``pix_eol``
   and ``te``
-* ``lnka_ready``, ``lnkb_ready``, ``pix_valid`` and the AXI readies low
-  while their domain is in reset
+* ``lnka_ready``, ``lnkb_ready`` and ``pix_valid`` low at every ``clk``
+  edge from the fourth after ``rst_n`` falls to the third after it rises,
+  and the AXI readies and valids low at every ``axi_clk`` edge from the
+  third after ``axi_rst_n`` falls to the second after it rises. These are
+  the edges at which the synchronized reset shows at the ports, so a
+  ready that stays high for one edge of the reset fails.
+* ``lnka_ready`` and ``lnkb_ready`` high at the fourth ``clk`` edge after
+  ``rst_n`` rises, and the AXI readies at the third ``axi_clk`` edge after
+  ``axi_rst_n`` rises, the first edge after the release
 * no AXI response without a transfer, and none that changes before it is
   taken
 * ``pix_valid``, ``te`` and the AXI outputs never unknown once the reset
@@ -1328,8 +1342,9 @@ base revision pass on the current RTL at a queue depth of 3. The ECO
 revision's design description lists nine of them and three of its own,
 which run on the patched copy, and all twelve pass there (rows marked ECO
 revision). The sign-off takes at most twelve runs, so in the ECO revision
-the cases of ``test=review`` and ``test=reset_lengths`` run at the end of
-``test=guard_config`` instead of runs of their own:
+the cases of ``test=reset_lengths`` and ``test=review`` run at the start of
+``test=guard_config``, right after its power-up, instead of runs of their
+own:
 
 .. list-table::
    :header-rows: 1
@@ -1374,19 +1389,44 @@ the cases of ``test=review`` and ``test=reset_lengths`` run at the end of
        is retired without merges within one line period.
      - pass, 26 lines at 7 cycles
    * - ``test=resets``
-     - Core reset alone and register reset alone at 4 cycles, both
-       together at both phases of ``axi_clk``, a transfer waiting through
-       each reset and taken at the first edge allowed, a line request in
-       the first cycle after the core reset, a core reset in each of 36
-       cycles of a write burst with the other words checked, a core reset
-       in mid-burst whose rest holds valid headers, each reset in
-       mid-traffic with the panel scanning, resets in each cycle of a
-       counter read, a ``CTRL`` write and a ``STATUS`` read, and the
-       resets in test mode.
+     - Every reset at its minimum length (core reset alone, register
+       reset alone, both together with the pins falling at once) in
+       link A's traffic, in link B's traffic, during scan-out, during an
+       AXI write (a counter clear) and during an AXI read, each at both
+       phases of ``axi_clk`` (30 cases). In each case every interface has an access
+       in the first cycle after the reset ends. After a core reset a line
+       request at the third ``clk`` edge after ``rst_n`` rises starts
+       row 0, both links take a burst that waited through the reset at
+       the fourth, and an AXI read and write are taken at the first
+       ``axi_clk`` edge from the third, the read giving the default
+       window. After a register reset an AXI read of ``CTRL`` and a write
+       presented through it are taken at the third ``axi_clk`` edge after
+       ``axi_rst_n`` rises, the idle links take a word and a line request
+       starts a row in the first ``clk`` cycle after, and a link in
+       traffic keeps taking words through it. The AXI transfer in flight
+       is answered through a core reset and lost in a register reset.
+       Then ``CTRL``, ``STATUS``, windows and counters. A core reset of 6
+       cycles in each of 36 cycles of a write burst with the other words
+       checked, one in mid-burst whose rest holds valid headers, and each
+       reset alone in traffic on both links with the panel scanning. Each
+       reset kind at both phases of ``axi_clk`` with a ``CTRL`` write
+       queued from 3 ``clk`` cycles before the pins fall to 7 after, past
+       the core reset's last edge, and a ``STATUS`` read with link A's
+       window active queued from 3 before to 3 after. ``CTRL`` and the
+       core's copies against the model, and the read against the value
+       from before and after the core reset acts (16 before, 12 after, 14
+       lost in the register reset). Then the resets in test mode and the
+       image. ``tests/cases/reset_faults/run.sh`` builds the testbench on
+       a copy of the RTL with one fault (``FAULT`` set to its name), and
+       this run fails on each: a link ready set by the reset, an
+       ``axi_awready`` not gated by it, ``pix_valid`` held through it,
+       ``axi_arready`` one edge late after it, the core's copy of
+       ``PRIO`` not loaded while it acts or loaded one edge after it, and
+       ``CTRL`` without its reset.
      - pass
    * - ``test=reset_lengths +seed=3``, and ``+seed=4 +axi_phase=1``
      - Both pins low from power-up and released at their minimum lengths,
-       which a gate-level run starts from random registers. Then, from
+       as in every run. Then, from
        traffic on both links and the AXI slave with the panel scanning,
        and with ``CTRL`` = 0 taken by a core reset alone of 6 cycles, both
        resets at their minimum lengths with the pins in each ``clk``
@@ -1477,11 +1517,12 @@ the cases of ``test=review`` and ``test=reset_lengths`` run at the end of
        takes effect at the row 0 line request left for the frame after, a
        ``CTRL`` write and a register reset during a long core reset, and
        both resets together at their minimum lengths at one phase, each
-       checked against ``STATUS`` and by probes of the guard's width. Then
-       the cases of ``test=review`` at GUARD 0 and 3, and those of
-       ``test=reset_lengths`` with ``CTRL`` = 0x30, which
-       also check ``GUARD_ACTIVE`` (3 where the rule is broken) and probe
-       GUARD 0 from the row 0 request after the resets.
+       checked against ``STATUS`` and by probes of the guard's width. The
+       run starts with the cases of ``test=reset_lengths`` from the
+       power-up, with ``CTRL`` = 0x30, which also check ``GUARD_ACTIVE``
+       (3 where the rule is broken) and probe GUARD 0 from the row 0
+       request after the resets, then those of ``test=review`` at GUARD 0
+       and 3, and its own cases after a core reset of 6 cycles.
      - pass
 
 The unit testbenches in ``tests/unit/`` run under Verilator with
@@ -1704,18 +1745,12 @@ the gated RTL in both revisions.
 
 Not yet covered:
 
-* Resets at their minimum lengths from a random start state, but for the
-  first resets of ``test=reset_lengths``. They meet random registers in
-  the sign-off's gate-level runs (three random starts and all ones) and in
-  ``make random-start`` (eight random starts of the RTL), with the pins falling in the second ``clk`` cycle of an ``axi_clk``
-  period at ``+seed=3`` and in the first at ``+axi_phase=1``, which starts
-  ``axi_clk`` one ``clk`` cycle later. Whether a start shows a wrong
-  outcome depends on the state that it gives the synchronizers and
-  ``CTRL``. In the sign-off's RTL runs the synchronizers start in reset,
-  so those first resets act at once. Every other run starts with a long power-up,
-  and the four-state simulation holds both resets for longer than the
-  minimum. In the ECO revision the reset cases follow the power-up of
-  ``test=guard_config``, and no run starts at the minimum.
+* The four-state simulation holds both resets for longer than the
+  minimum.
+* Resets below the minimum lengths inside some runs, after the first
+  resets at the minimum: ``test=random`` (4 to 9 cycles), the review
+  cases (4-cycle core resets, on which their edge arithmetic rests) and the
+  test-mode resets (3 cycles).
 * A synchronizer that resolves late. The simulation has no metastability,
   so ``test=reset_lengths`` moves ``axi_rst_n`` by one ``clk`` cycle to
   stand for it.

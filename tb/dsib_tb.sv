@@ -11,6 +11,8 @@ module dsib_tb;
   localparam int MAYBE      = 2;
   localparam int LINK_A     = 0;
   localparam int LINK_B     = 1;
+  localparam int CORE_RESET_MIN = 6;      // clk cycles
+  localparam int REGS_RESET_MIN = 4;      // axi_clk cycles
 
   // REGISTER MAP
   localparam logic [11:0] A_ID       = 12'h000;
@@ -208,8 +210,11 @@ module dsib_tb;
   endfunction
 
   // CORE RESET TIMELINE
-  // Edges are counted from the pin: the logic is surely in reset from the fourth edge after the pin falls
-  // until the second edge after it rises, and surely out of it from the third.
+  // Edges are counted from the pin, which never moves at an edge. The synchronizer takes a fall at edge f,
+  // the logic is reset at edges f + 2 to r + 1 for a rise before edge r, and a registered ready or valid shows
+  // it from edge f + 3 to r + 2. An AXI ready follows the synchronized reset itself, so counted in axi_clk edges
+  // it is low from f + 2 to r + 1. The windows are exact, so a ready that stays high for one edge of the reset
+  // fails.
   int core_fall_edge;
   int core_rise_edge;                     // NEVER while the pin is low
   int axi_fall_edge;                      // axi_clk edges
@@ -225,7 +230,14 @@ module dsib_tb;
   function automatic bit core_strict(input int e);
     if (test_mode_r)
       return core_fall_edge != NEVER && e >= core_fall_edge + 1 && (core_rise_edge == NEVER || e <= core_rise_edge);
-    return core_fall_edge != NEVER && e >= core_fall_edge + 4 && (core_rise_edge == NEVER || e <= core_rise_edge + 1);
+    return core_fall_edge != NEVER && e >= core_fall_edge + 3 && (core_rise_edge == NEVER || e <= core_rise_edge + 2);
+  endfunction
+
+  // the first edge at which a registered ready shows the core out of reset
+  function automatic int core_ready_edge();
+    if (core_rise_edge == NEVER)
+      return NEVER;
+    return core_rise_edge + (test_mode_r ? 1 : 3);
   endfunction
 
   function automatic bit core_window(input int e);
@@ -247,7 +259,12 @@ module dsib_tb;
   function automatic bit axi_strict(input int a);
     if (test_mode_r)
       return axi_fall_edge != NEVER && a >= axi_fall_edge && (axi_rise_edge == NEVER || a < axi_rise_edge);
-    return axi_fall_edge != NEVER && a >= axi_fall_edge + 4 && (axi_rise_edge == NEVER || a <= axi_rise_edge + 1);
+    return axi_fall_edge != NEVER && a >= axi_fall_edge + 2 && (axi_rise_edge == NEVER || a <= axi_rise_edge + 1);
+  endfunction
+
+  // the clk edge index of axi_clk edge a
+  function automatic int axi_to_clk(input int a);
+    return 2 * a + axi_offset;
   endfunction
 
   function automatic bit axi_disturbed(input int a);
@@ -453,6 +470,7 @@ module dsib_tb;
   int          latency_count[8];
   bit          pn_spurious_sent;
   int          pn_after_reset;
+  int          pn_poke_at;                // one line request sampled at this edge, whatever the panel's state
   bit          pn_prev_valid;             // previous line request since the last core reset
   int          pn_prev_row;
   int          pn_prev_edge;
@@ -1018,6 +1036,7 @@ module dsib_tb;
   int         host_words[2];
   int         first_ready_edge[2];        // after the last core reset
   int         first_accept_edge[2];
+  int         accept_edge[2];             // latest word taken
 
   always @(posedge clk) begin
     int e;
@@ -1029,9 +1048,9 @@ module dsib_tb;
       if (core_strict(e) && link_ready[L] !== 1'b0)
         fail($sformatf("link %s ready is not low while the core is in reset (pin fell before edge %0d, rose before %0d)",
                        L ? "B" : "A", core_fall_edge, core_rise_edge));
-      if (test_mode_r && core_rise_edge != NEVER && e == core_rise_edge + 1 && link_ready[L] !== 1'b1)
-        fail($sformatf("link %s ready did not rise at the first edge after the core reset pin rose in test mode",
-                       L ? "B" : "A"));
+      if (e == core_ready_edge() && link_ready[L] !== 1'b1)
+        fail($sformatf("link %s ready is not high at edge %0d, after the core reset pin rose before edge %0d",
+                       L ? "B" : "A", e, core_rise_edge));
       if (core_rise_edge != NEVER && e >= core_rise_edge) begin
         if (first_ready_edge[L] == NEVER && link_ready[L] === 1'b1)
           first_ready_edge[L] = e;
@@ -1040,6 +1059,7 @@ module dsib_tb;
       end
       if (accepted) begin
         host_words[L]++;
+        accept_edge[L] = e;
         model_word(L, drv_data[L], drv_keep[L], drv_first[L], drv_last[L], e);
       end
       if (rst_n !== 1'b1) begin
@@ -1190,6 +1210,9 @@ module dsib_tb;
         pix_ready_r <= int'(rand32(RNG_PANEL) % 100) < pn_ready_pct;
     end
 
+    if (e + 1 == pn_poke_at)
+      line_req_r <= 1'b1;
+
     // STATUS as the panel sees it
     if ({pn_te_exp, pn_blank, 8'(pn_scan_row)} !== st_last) begin
       st_last = {pn_te_exp, pn_blank, 8'(pn_scan_row)};
@@ -1282,8 +1305,10 @@ module dsib_tb;
       if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
         fail("an AXI response is pending during the register reset");
     end
-    if (test_mode_r && ae == axi_rise_edge && (axi_awready !== 1'b1 || axi_wready !== 1'b1 || axi_arready !== 1'b1))
-      fail("an AXI ready is not high at the first edge after the register reset pin rose in test mode");
+    if (axi_rise_edge != NEVER && ae == axi_rise_edge + (test_mode_r ? 0 : 2) &&
+        (axi_awready !== 1'b1 || axi_wready !== 1'b1 || axi_arready !== 1'b1))
+      fail($sformatf("an AXI ready is not high at axi_clk edge %0d, after the register reset pin rose before edge %0d",
+                     ae, axi_rise_edge));
     if (!axi_disturbed(ae)) begin
       if (ax_prev_bvalid === 1'b1 && ax_prev_bready !== 1'b1 && (axi_bvalid !== 1'b1 || axi_bresp !== ax_prev_bresp))
         fail("axi_bvalid or axi_bresp changed before the response was taken");
@@ -1668,27 +1693,40 @@ module dsib_tb;
     wait_frames(1);
   endtask
 
-  // power-up with the core copy of PRIO taken from ctrl
-  static task power_up(input int ctrl);
-    rst_n = 1'b0;
-    axi_rst_n = 1'b0;
+  // Both pins are low from time zero and rise at their minimum lengths, so a gate-level run starts this reset
+  // from whatever its flip-flops held.
+  static task first_resets();
     core_fall_edge = 0;
     axi_fall_edge = 0;
     reset_falls.push_back(0);
     push_epoch(0, 0);
-    cycles(12);
-    axi_rst_n = 1'b1;
-    axi_rise_edge = acyc;
-    cycles(6);
-    if (ctrl != 1)
-      write_reg(A_CTRL, ctrl);
-    cycles(2);
-    rst_n = 1'b1;
-    core_rise_edge = cyc;
-    push_epoch(cyc + 2, ctrl_model);
-    prio_core = ctrl_model;
-    blank_begin(cyc + 2);
+    fork
+      begin
+        #(period_ns * CORE_RESET_MIN);
+        rst_n = 1'b1;
+        core_rise_edge = cyc;
+        prio_core = regs_reset_late() ? ctrl_prev_model : ctrl_model;
+        push_epoch(cyc + 2, prio_core);
+        blank_begin(cyc + 2);
+      end
+      begin
+        #(2.0 * period_ns * REGS_RESET_MIN);
+        axi_rst_n = 1'b1;
+        axi_rise_edge = acyc;
+      end
+    join
     cycles(4);
+  endtask
+
+  // Power-up at the minimum reset lengths. Another CTRL is written after the resets, and a core reset alone at
+  // its minimum loads it into the core's copies, so that traffic ahead of the first row 0 request runs with it.
+  static task power_up(input int ctrl);
+    first_resets();
+    if (ctrl != 1) begin
+      write_reg(A_CTRL, ctrl);
+      core_reset(CORE_RESET_MIN, 0.5);
+      cycles(4);
+    end
   endtask
 
   static task prefill(input int tag_a, input int tag_b, input int split);
@@ -1743,6 +1781,7 @@ module dsib_tb;
       host_words[L] = 0;
       first_ready_edge[L] = NEVER;
       first_accept_edge[L] = NEVER;
+      accept_edge[L] = NEVER;
       first_pixel_edge[L] = NEVER;
       last_word_edge[L] = NEVER;
       ps_first_pixel[L] = 1'b0;
@@ -1783,6 +1822,7 @@ module dsib_tb;
     pn_blank = 1'b1;
     pn_spurious_sent = 1'b0;
     pn_after_reset = 0;
+    pn_poke_at = NEVER;
     pn_prev_valid = 1'b0;
     pn_prev_row = 0;
     pn_prev_edge = 0;

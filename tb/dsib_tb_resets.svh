@@ -1,35 +1,8 @@
   // RESET LENGTHS
-  localparam int          CORE_RESET_MIN = 6;               // clk cycles
-  localparam int          REGS_RESET_MIN = 4;               // axi_clk cycles
   localparam logic [31:0] CTRL_CHANGED   = 32'h0000_0000;   // PRIO 0
   localparam logic [31:0] STATUS_OLD     = 32'h0000_0003;   // blanking, copies of CTRL_CHANGED
   localparam logic [31:0] STATUS_DEFAULT = 32'h0001_0003;
   localparam logic [31:0] STATUS_ACTIVE  = 32'h0003_0003;   // and link A's window active
-
-  // Both pins are low from time zero and rise at their minimum lengths, so a gate-level run starts this reset
-  // from whatever its flip-flops held.
-  static task first_resets();
-    core_fall_edge = 0;
-    axi_fall_edge = 0;
-    reset_falls.push_back(0);
-    push_epoch(0, 0);
-    fork
-      begin
-        #(period_ns * CORE_RESET_MIN);
-        rst_n = 1'b1;
-        core_rise_edge = cyc;
-        prio_core = regs_reset_late() ? ctrl_prev_model : ctrl_model;
-        push_epoch(cyc + 2, prio_core);
-        blank_begin(cyc + 2);
-      end
-      begin
-        #(2.0 * period_ns * REGS_RESET_MIN);
-        axi_rst_n = 1'b1;
-        axi_rise_edge = acyc;
-      end
-    join
-    cycles(4);
-  endtask
 
   // Returns at a falling clk edge after which pins moved by the reset tasks fall in the first (phase 0) or the
   // second (phase 1) clk cycle of an axi_clk period.

@@ -616,6 +616,295 @@
   endtask
 
   // RESETS
+  localparam int RESET_CORE = 0;
+  localparam int RESET_REGS = 1;
+  localparam int RESET_BOTH = 2;
+  localparam int AT_LINK_A  = 0;
+  localparam int AT_LINK_B  = 1;
+  localparam int AT_SCAN    = 2;
+  localparam int AT_WRITE   = 3;
+  localparam int AT_READ    = 4;
+  static int status_reads[3];             // before the core reset acts, after it, lost
+  static int pins_phase;                  // clk cycle of the axi_clk period in which the pins last fell
+
+  static function string reset_name(input int kind);
+    /*verilator no_inline_task*/
+    return kind == RESET_CORE ? "the core reset" : (kind == RESET_REGS ? "the register reset" : "both resets");
+  endfunction
+
+  // one reset kind at its minimum length, the pins falling fraction of a period after the next rising clk edge
+  static task minimum_reset(input int kind, input real fraction);
+    pins_phase = (cyc - axi_offset) % 2;
+    case (kind)
+      RESET_CORE: core_reset(CORE_RESET_MIN, fraction);
+      RESET_REGS: axi_reset(REGS_RESET_MIN, fraction);
+      default:    both_resets(CORE_RESET_MIN, REGS_RESET_MIN, fraction, 0);
+    endcase
+  endtask
+
+  // An AXI read and write, queued so that the slave takes both at clk edge e, which must be an axi_clk edge
+  static task axi_at(input int e, input logic [11:0] raddr, input logic [11:0] waddr, output axi_result_t res);
+    axi_cmd_t c;
+    c = '0;
+    c.read = 1'b1;
+    c.write = 1'b1;
+    c.raddr = raddr;
+    c.waddr = waddr;
+    c.wstrb = 4'hF;
+    wait_edge(e - 2);
+    axi_do(c, res);
+  endtask
+
+  // The given words on an idle link, presented so that the link takes the first at clk edge e
+  static task link_at(input int L, input int e, input byte_q bytes);
+    host_enable[L] = 1'b0;
+    send(L, bytes);
+    wait_edge(e - 1);
+    host_enable[L] = 1'b1;
+  endtask
+
+  // One reset at its minimum length in the middle of one activity. In the first cycle after the reset ends
+  // every interface has an access: a burst on each link, a line request and an AXI read and write, each
+  // checked against the edge and the outcome that the interface note gives.
+  static task reset_case(input int kind, input int at, input int phase, input int tag);
+    axi_cmd_t c;
+    axi_result_t busy;
+    axi_result_t res;
+    int row;
+    int base;
+    int during;
+    int first_axi;
+    int first_clk;
+    int taken[2];
+    bit core;
+    bit regs;
+    logic [31:0] window;
+    string where;
+    string name;
+    int errors_before;
+    errors_before = errors;
+    core = kind != RESET_REGS;
+    regs = kind != RESET_CORE;
+    row = 60 + 2 * (tag / 10 % 30);
+    case (at)
+      AT_LINK_A: where = "in link A's traffic";
+      AT_LINK_B: where = "in link B's traffic";
+      AT_SCAN:   where = "during scan-out";
+      AT_WRITE:  where = "during an AXI write";
+      default:   where = "during an AXI read";
+    endcase
+    name = $sformatf("%s at the minimum %s, pins in clk cycle %0d of axi_clk", reset_name(kind), where, phase + 1);
+    window = {7'd0, 9'(win_ec[LINK_A]), 7'd0, 9'(win_sc[LINK_A])};
+
+    // the activity, with the pins falling in its midst
+    case (at)
+      AT_LINK_A, AT_LINK_B: begin
+        base = host_words[at];
+        send(at, small_write(tag, 0, COLS - 1, 130 + at * 4, 133 + at * 4));
+        while (host_words[at] < base + 100)
+          @(negedge clk);
+      end
+      AT_SCAN: begin
+        start_panel(340, 16);
+        wait_row_request((pn_next_row + 1) % ROWS);
+        cycles(100);
+      end
+      default: begin
+        // a counter clear, which a core reset meets on its way to the core, or a window read
+        c = '0;
+        c.write = at == AT_WRITE;
+        c.read = at == AT_READ;
+        c.waddr = A_COUNT + 12'(4 * (tag / 10 % 8));
+        c.wstrb = 4'hF;
+        c.raddr = A_WIN_BASE;
+        c.w_delay = 4'd2;
+        c.r_delay = regs ? 4'd15 : 4'd3;
+        axi_cmd_q.push_back(c);
+        while (!(ax_busy && (ax_aw_done || ax_ar_done)))
+          @(negedge clk);
+      end
+    endcase
+    during = host_words[LINK_A] + host_words[LINK_B];
+
+    align_phase(phase);
+    fork
+      minimum_reset(kind, 0.45);
+      begin
+        // the activity's own transfer, which a register reset takes away
+        if (at == AT_WRITE || at == AT_READ) begin
+          axi_result(busy);
+          if (busy.aborted != regs)
+            fail($sformatf("%s: the AXI transfer in flight was %s", name, busy.aborted ? "lost" : "answered"));
+          if (at == AT_READ && !busy.aborted && busy.rdata !== window)
+            fail($sformatf("%s: the window read in flight returned %08h", name, busy.rdata));
+        end
+      end
+      begin
+        while (rst_n !== 1'b0 && axi_rst_n !== 1'b0)
+          @(negedge clk);
+        if (core) begin
+          // bursts that wait through the core reset, and a line request in the first cycle after it
+          send(LINK_A, small_write(tag + 1, 40, 55, row, row + 1));
+          send(LINK_B, small_write(tag + 2, 200, 215, row, row + 1));
+          pn_enable = 1'b0;
+          while (rst_n !== 1'b1)
+            @(negedge clk);
+          pn_poke_at = core_rise_edge + 2;
+          wait_links();
+          for (int L = 0; L < 2; L++)
+            if (first_accept_edge[L] != core_rise_edge + 3 || first_ready_edge[L] != core_rise_edge + 3)
+              fail($sformatf("%s: link %s ready rose at edge %0d and took its first word at %0d, both due at %0d",
+                             name, L ? "B" : "A", first_ready_edge[L], first_accept_edge[L], core_rise_edge + 3));
+          if (pn_req_edge != core_rise_edge + 2 || pn_row != 0)
+            fail($sformatf("%s: line request at edge %0d started row %0d, expected row 0 at edge %0d", name,
+                           pn_req_edge, pn_row, core_rise_edge + 2));
+        end
+        else begin
+          // bursts on the idle links and a line request in the first clk cycle after the register reset
+          while (axi_rise_edge == NEVER || axi_rst_n !== 1'b1)
+            @(negedge clk);
+          first_clk = axi_to_clk(axi_rise_edge + 1) + 1;
+          pn_poke_at = first_clk;
+          for (int L = 0; L < 2; L++)
+            if (at != L)
+              link_at(L, first_clk, small_write(tag + 1 + L, 40 + 160 * L, 55 + 160 * L, row, row + 1));
+          for (int L = 0; L < 2; L++)
+            taken[L] = host_words[L];
+          wait_edge(first_clk + 1);
+          for (int L = 0; L < 2; L++)
+            if (at != L && (host_words[L] == taken[L] || accept_edge[L] != first_clk))
+              fail($sformatf("%s: link %s did not take its word at edge %0d, the first after the reset", name,
+                             L ? "B" : "A", first_clk));
+          if (host_words[LINK_A] + host_words[LINK_B] == during && (at == AT_LINK_A || at == AT_LINK_B))
+            fail($sformatf("%s: the links took no word while the register file was in reset", name));
+          if (at != AT_SCAN && (pn_req_edge != first_clk || !pn_row_active))
+            fail($sformatf("%s: the line request at edge %0d did not start a row", name, first_clk));
+          wait_links();
+        end
+      end
+      begin
+        // an AXI read and write: presented through the register reset, or in the first cycle after the core reset
+        if (regs) begin
+          while (axi_fall_edge == NEVER || axi_rst_n !== 1'b0 || cyc <= axi_to_clk(axi_fall_edge + 2))
+            @(negedge clk);
+          c = '0;
+          c.read = 1'b1;
+          c.write = 1'b1;
+          c.in_reset = 1'b1;
+          c.raddr = A_CTRL;
+          c.waddr = A_COUNT + 12'(4 * (tag % 8));
+          c.wstrb = 4'hF;
+          axi_do(c, res);
+          first_axi = axi_to_clk(axi_rise_edge + 2);
+          if (res.rdata !== 32'h1)
+            fail($sformatf("%s: CTRL read through the register reset returned %08h", name, res.rdata));
+        end
+        else begin
+          while (rst_n !== 1'b0)
+            @(negedge clk);
+          while (rst_n !== 1'b1)
+            @(negedge clk);
+          first_axi = core_rise_edge + 2;
+          if ((first_axi - axi_offset) % 2 != 0)
+            first_axi++;
+          axi_at(first_axi, A_WIN_BASE, A_COUNT + 12'(4 * (tag % 8)), res);
+          if (res.rdata !== 32'h013F_0000)
+            fail($sformatf("%s: window read in the first cycle after the core reset returned %08h", name, res.rdata));
+        end
+        if (res.aborted || res.r_edge != first_axi || res.w_edge != first_axi || res.rresp !== 2'b00 ||
+            res.bresp !== 2'b00)
+          fail($sformatf("%s: AXI read and write taken at edges %0d and %0d with responses %0d and %0d, due at %0d",
+                         name, res.r_edge, res.w_edge, res.rresp, res.bresp, first_axi));
+      end
+    join
+    pn_poke_at = NEVER;
+    if (pins_phase != phase)
+      fail($sformatf("testbench sequence: %s: the pins fell in clk cycle %0d", name, pins_phase + 1));
+    $display("%s: pins fell before clk edge %0d, AXI taken at edge %0d", name,
+             core ? reset_falls[reset_falls.size() - 1] : axi_to_clk(axi_fall_edge), first_axi);
+
+    // the state that the reset leaves
+    pn_enable = 1'b0;
+    while (pn_row_active)
+      @(negedge clk);
+    quiet_links();
+    expect_reg(A_CTRL, 32'(ctrl_model));
+    check_status();
+    check_windows();
+    check_counters();
+    if (errors != errors_before)
+      $display("  in the case of %s", name);
+  endtask
+
+  // A transfer queued k clk cycles after the reset begins, or -k cycles before. The pins fall in clk cycle
+  // phase + 1 of an axi_clk period.
+  static task transfer_with_reset(input int kind, input int phase, input int k, input axi_cmd_t c,
+                                  output axi_result_t res);
+    align_phase(k < 0 ? (phase - k) % 2 : phase);
+    fork
+      begin
+        cycles(k > 0 ? k : 0);
+        axi_do(c, res);
+      end
+      begin
+        cycles(k < 0 ? -k : 0);
+        minimum_reset(kind, 0.45);
+      end
+    join
+    if (pins_phase != phase)
+      fail($sformatf("testbench sequence: pins fell in clk cycle %0d of axi_clk, not %0d", pins_phase + 1, phase + 1));
+  endtask
+
+  // A CTRL write, which the core's copies load if the core reset still acts after it, with the pins falling
+  // k clk cycles before the write is queued
+  static task write_with_reset(input int kind, input int phase, input int k);
+    axi_cmd_t c;
+    axi_result_t res;
+    int errors_before;
+    errors_before = errors;
+    c = '0;
+    c.write = 1'b1;
+    c.waddr = A_CTRL;
+    c.wdata = 32'(1 - ctrl_model);
+    c.wstrb = 4'hF;
+    transfer_with_reset(kind, phase, k, c, res);
+    cycles(4);
+    expect_reg(A_CTRL, 32'(ctrl_model));
+    check_status();
+    if (errors != errors_before)
+      $display("  in the CTRL write taken at edge %0d, queued %0d clk cycles after the pins of %s fell in clk cycle %0d of axi_clk",
+               res.w_edge, k, reset_name(kind), phase + 1);
+  endtask
+
+  // A read of STATUS with link A's window active: the value from before the core reset acts, or the one after
+  static task read_with_reset(input int kind, input int phase, input int k, input int tag);
+    axi_cmd_t c;
+    axi_result_t res;
+    logic [31:0] after;
+    write_reg(A_CTRL, 32'h1);
+    core_reset(CORE_RESET_MIN, 0.5);
+    cycles(4);
+    send(LINK_A, small_write(tag, 8 * (tag % 40), 8 * (tag % 40) + 1, 230, 230));
+    wait_idle(LINK_A);
+    cycles(40);
+    expect_reg(A_STATUS, STATUS_ACTIVE);
+    c = '0;
+    c.read = 1'b1;
+    c.raddr = A_STATUS;
+    transfer_with_reset(kind, phase, k, c, res);
+    after = STATUS_ACTIVE;
+    if (kind != RESET_REGS && res.r_edge >= core_fall_edge + 3)
+      after = 32'h0001_0003;
+    status_reads[res.aborted ? 2 : (after == STATUS_ACTIVE ? 0 : 1)]++;
+    if (kind != RESET_CORE && res.aborted)
+      ;
+    else if (res.aborted || res.rdata !== after)
+      fail($sformatf("STATUS read queued %0d clk cycles after the pins of %s fell: %s %08h at edge %0d, expected %08h",
+                     k, reset_name(kind), res.aborted ? "lost" : "returned", res.rdata, res.r_edge, after));
+    cycles(4);
+    check_status();
+  endtask
+
   static task test_resets();
     byte_q b;
     byte_q pay;
@@ -624,102 +913,19 @@
     logic [31:0] d;
     logic [1:0] r;
     int base;
-    int lo;
-    int hi;
     settle = 8 * 340 + 512;
     pn_period = 340;
     power_up(1);
     expect_reset_values();
 
-    // core reset alone, at its minimum length
-    send(LINK_A, window_bytes(8, 15, 20, 21));
-    send(LINK_A, flip_header_bit(short_packet(DT_DCS_SHORT_0, 8'h00, 8'h00), 0, 4));
-    quiet_links();
-    check_windows();
-    check_counters();
-    write_reg(A_CTRL, 32'h0);
-    core_reset(4, 0.3);
-    cycles(4);
-    check_windows();
-    check_counters();
-    expect_reg(A_CTRL, 32'h0);
-    check_status();
-
-    // register reset alone, at its minimum length
-    send(LINK_A, window_bytes(8, 15, 20, 21));
-    send(LINK_A, flip_header_bit(short_packet(DT_DCS_SHORT_0, 8'h00, 8'h00), 0, 5));
-    quiet_links();
-    write_reg(A_CTRL, 32'h0);
-    axi_reset(4, 0.4);
-    cycles(2);
-    expect_reg(A_CTRL, 32'h1);
-    check_windows();
-    check_counters();
-    check_status();
-
-    // both together, at their minimum lengths, at both phases of axi_clk
-    both_resets(4, 4, 0.6, 0);
-    cycles(2);
-    expect_reset_values();
-    send(LINK_B, window_bytes(30, 31, 40, 41));
-    wait_links();
-    both_resets(4, 4, 0.2, 1);
-    cycles(2);
-    expect_reset_values();
-
-    // an access in the first cycle after each reset ends
-    host_enable[LINK_A] = 1'b0;
-    send(LINK_A, small_write(60, 60, 63, 60, 60));
-    fork
-      core_reset(4, 0.7);
-      begin
-        cycles(2);
-        host_enable[LINK_A] = 1'b1;
-      end
-    join
-    wait_links();
-    if (first_accept_edge[LINK_A] != first_ready_edge[LINK_A])
-      fail($sformatf("link A word presented through the reset was taken at edge %0d, ready first rose at %0d",
-                     first_accept_edge[LINK_A], first_ready_edge[LINK_A]));
-    fork
-      axi_reset(6, 0.5);
-      begin
-        cycles(10);
-        c = '0;
-        c.read = 1'b1;
-        c.in_reset = 1'b1;
-        c.raddr = A_ID;
-        axi_do(c, res);
-        if (res.rdata !== 32'h4453_4942 || res.rresp !== 2'b00)
-          fail($sformatf("read presented through the register reset returned %08h", res.rdata));
-        if (res.r_edge != first_arready_edge)
-          fail($sformatf("read presented through the register reset was taken at edge %0d, arready rose at %0d",
-                         res.r_edge, first_arready_edge));
-      end
-    join
-    cycles(4);
-    check_windows();
-
-    // a line request in the first cycle after the core reset ends
-    pn_asap = 1'b1;
-    pn_enable = 1'b1;
-    pn_period = 340;
-    core_reset(4, 0.2);
-    while (pn_requests == 0)
-      @(negedge clk);
-    if (pn_req_edge != core_rise_edge + 3)
-      fail($sformatf("row 0 requested at edge %0d, not in the first cycle after the reset (edge %0d)",
-                     pn_req_edge, core_rise_edge + 3));
-    pn_asap = 1'b0;
-    pn_enable = 1'b0;
-    while (pn_row_active)
-      @(negedge clk);
-    cycles(4);
-    check_status();
-    core_reset(4, 0.4);
-
     // frame buffer content for the rest
     prefill(1, 2, 120);
+
+    // each reset kind in each activity, at both phases of axi_clk
+    for (int at = 0; at < 5; at++)
+      for (int kind = 0; kind < 3; kind++)
+        for (int phase = 0; phase < 2; phase++)
+          reset_case(kind, at, phase, 3000 + 10 * (6 * at + 2 * kind + phase));
 
     // core reset asserted in each cycle of a write burst; other words stay intact
     for (int n = 0; n < 36; n++) begin
@@ -745,7 +951,7 @@
     send(LINK_A, long_packet(DT_DCS_LONG, cut(pay, 12801)));
     while (host_words[LINK_A] < base + 1000)
       @(negedge clk);
-    core_reset(5, 0.35);
+    core_reset(CORE_RESET_MIN, 0.35);
     wait_links();
     host_hold[LINK_A] = 1'b0;
     quiet_links();
@@ -754,7 +960,7 @@
     send(LINK_A, small_write(90, 200, 203, 60, 60));
     wait_links();
 
-    // each domain alone, in mid-traffic, with the panel scanning
+    // each domain alone, in mid-traffic on both links, with the panel scanning
     start_panel(340, 16);
     write_rect(LINK_A, 91, 0, COLS - 1, 0, 119);
     write_rect(LINK_B, 92, 0, COLS - 1, 120, ROWS - 1);
@@ -768,13 +974,13 @@
       end
       begin
         cycles(1);
-        core_reset(7, 0.45);
+        core_reset(CORE_RESET_MIN, 0.45);
       end
     join
     cycles(4);
     check_windows();
     check_counters();
-    expect_reg(A_CTRL, 32'h1);
+    expect_reg(A_CTRL, 32'(ctrl_model));
     wait_links();
     write_rect(LINK_A, 93, 0, COLS - 1, 0, 119);
     write_rect(LINK_B, 94, 0, COLS - 1, 120, ROWS - 1);
@@ -791,7 +997,7 @@
       end
       begin
         cycles(1);
-        axi_reset(4, 0.2);
+        axi_reset(REGS_RESET_MIN, 0.2);
       end
     join
     expect_reg(A_CTRL, 32'(ctrl_model));
@@ -802,56 +1008,22 @@
     check_status();
     wait_frames(1);
     pn_enable = 1'b0;
+    while (pn_row_active)
+      @(negedge clk);
 
-    // resets in each cycle of a transfer between the clocks
-    for (int n = 0; n < 8; n++) begin
-      for (int k = 0; k < 3; k++)
-        send(LINK_A, flip_header_bit(short_packet(DT_DCS_SHORT_0, 8'h00, 8'h00), 0, k));
-      quiet_links();
-      counter_range(0, cyc, lo, hi);
-      fork
-        begin
-          axi_read(A_COUNT, d, r);
-          if (d != 0 && (int'(d) < lo || int'(d) > hi))
-            fail($sformatf("counter read across a core reset returned %0d, expected 0 or %0d", d, lo));
-        end
-        begin
-          cycles(n);
-          core_reset(4, 0.25);
-        end
-      join
-      cycles(4);
-      check_counters();
-      fork
-        begin
-          c = new_cmd();
-          c.write = 1'b1;
-          c.waddr = A_CTRL;
-          c.wdata = 32'h0;
-          axi_do(c, res);
-        end
-        begin
-          cycles(n);
-          axi_reset(4, 0.3, n % 2);
-        end
-      join
-      cycles(2);
-      expect_reg(A_CTRL, 32'(ctrl_model));
-      fork
-        begin
-          c = new_cmd();
-          c.read = 1'b1;
-          c.raddr = A_STATUS;
-          axi_do(c, res);
-        end
-        begin
-          cycles(n);
-          both_resets(4, 4, 0.55, n % 2);
-        end
-      join
-      cycles(2);
-      expect_reset_values();
-    end
+    // resets in the clk cycles around a transfer between the clocks. The writes reach past the core reset's
+    // last edge, where the copies stop loading CTRL.
+    for (int phase = 0; phase < 2; phase++)
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int k = -3; k <= 7; k++)
+          write_with_reset(kind, phase, k);
+        for (int k = -3; k <= 3; k++)
+          read_with_reset(kind, phase, k, 3330 + 21 * phase + 7 * kind + k);
+      end
+    $display("STATUS reads across a reset: %0d before the core reset acted, %0d after, %0d lost", status_reads[0],
+             status_reads[1], status_reads[2]);
+    if (status_reads[0] == 0 || status_reads[1] == 0 || status_reads[2] == 0)
+      fail("testbench sequence: the STATUS reads across a reset missed an outcome");
 
     // in test mode the reset pins act without the synchronizers
     test_mode_r = 1'b1;
@@ -886,7 +1058,7 @@
     while (host_words[LINK_A] == base)
       @(negedge clk);
     cycles(n);
-    core_reset(4, 0.1 + 0.8 * ((n * 37) % 100) / 100.0);
+    core_reset(CORE_RESET_MIN, 0.1 + 0.8 * ((n * 37) % 100) / 100.0);
     cycles(20);
     wait_links();
     cycles(10);
