@@ -159,9 +159,11 @@ runs on the full RTL*), which the timing rows quote.
      - minor
      - Both resets are asserted and released synchronously in functional
        mode.
-     - ``test=resets`` (core reset in each of 36 cycles of a write burst,
-       other words checked), ``bank_ctrl_tb`` case ``reset mid traffic``
-       (no access during reset)
+     - ``test=resets`` (a core reset of the minimum 6 cycles in each of 36
+       cycles of a write burst, other words checked), the port monitor of
+       every run (readies and ``pix_valid`` low on the exact edges of each
+       reset), ``bank_ctrl_tb`` case ``reset mid traffic`` (no access
+       during reset)
    * - M7
      - A merge read of row S + 2 and a scan move to row S + 1 put the
        write-back in the newly guarded row.
@@ -211,16 +213,20 @@ runs on the full RTL*), which the timing rows quote.
      - Fixed: every control flip-flop uses a synchronous reset behind a
        two-stage synchronizer, so assertion is timed as ordinary setup and
        hold.
-     - ``test=resets``, ``bank_ctrl_tb`` case ``reset mid traffic``.
-       Planned: sign-off timing run in ``func`` mode.
+     - ``test=resets`` (each reset and both at the minimum lengths in
+       traffic), ``bank_ctrl_tb`` case ``reset mid traffic``, the
+       sign-off's ``slack`` in ``func`` mode, where the synchronizers'
+       outputs are timed as data, and ``make random-start`` (the reset runs
+       from random registers and memories at RTL)
    * - S3
      - A core reset in mid-burst is released while the burst goes on, and
        the receiver parses the following pixels as packet headers.
      - serious
      - Fixed: new ports ``lnka_first`` and ``lnkb_first``, and each
        receiver discards words until one that carries ``first``.
-     - ``test=resets`` (the rest of a burst full of valid headers is not
-       parsed), ``link_rx_tb`` (discard until first after reset, reset in
+     - ``test=resets`` (a core reset at its minimum in mid-burst, the rest
+       of the burst full of valid headers is not parsed, and each reset in
+       link A's and link B's traffic at both ``axi_clk`` phases), ``link_rx_tb`` (discard until first after reset, reset in
        mid-burst), model unit tests
    * - S4
      - The row 0 line request comes out of blanking with writes queued for
@@ -359,9 +365,11 @@ and the documents now state that behaviour.
        and drop link B's pixels in link A's window. The 4-cycle case of
        this row keeps ``PRIO`` 0 and writes them, and a 5-cycle late case
        keeps ``PRIO`` 0.) In the ECO revision the same cases run with
-       ``CTRL`` 0x30 at the end of ``test=guard_config``
-       (``GUARD_ACTIVE`` 3 where the rule is broken, GUARD 0 probed from
-       row 0).
+       ``CTRL`` 0x30 at the start of ``test=guard_config``, right after its
+       power-up (``GUARD_ACTIVE`` 3 where the rule is broken, GUARD 0
+       probed from row 0). Every run of both revisions starts with both
+       resets at the minimum, which the sign-off's gate-level runs and
+       ``make random-start`` meet from random registers.
    * - E5
      - Edges not defined to the cycle: a ``CTRL`` write at the core reset's
        last edge, a register reset at the edge that takes the row 0
@@ -378,7 +386,13 @@ and the documents now state that behaviour.
        one edge before), ``test=review`` (a write at the core reset's
        last edge and one ``axi_clk`` edge before it, the register reset
        at the row 0 edge and four ``axi_clk`` edges before it, ``PRIO``
-       in both revisions and ``GUARD`` in the ECO revision)
+       in both revisions and ``GUARD`` in the ECO revision), and the
+       register file bench's crossing sweep: each reset and both, with the
+       pins falling at each of 21 ``clk`` edges around a ``CTRL`` write
+       taken at a row 0 request and a ``STATUS`` read, at both phases
+       (630 points in each revision, failing on eight faulty copies of
+       ``tests/unit/run_regs_crossing_faults.sh``); ``test=resets`` keeps a
+       sample of it
    * - E6
      - GUARD 3 is taken at row 0 and cancels link A's merge write-back in
        bank 2. If a cancelled merge still counted as in flight, link B's
@@ -424,7 +438,7 @@ recovery by clock gating* and *Release 1.1*).
        the only group with a registered enable (``read_issued``).
      - ``bank_ctrl_tb`` case ``merge with next word queued`` (fails with
        ``FAULT=read_gate_grant`` and ``FAULT=merge_link_late``), the bank
-       miter (its faulty copy gives the read gate the grant), the locked
+       miter (its faulty copy gives the read gate the grant), the top
        testbench's merge and window-edge runs
    * - G2
      - ``CTRL.PRIO`` cleared, then ``axi_rst_n`` alone: a register-file gate
@@ -436,8 +450,11 @@ recovery by clock gating* and *Release 1.1*).
        (1 bit, 3 in the ECO revision) stays ungated, like the core's copies,
        so the new ``GUARD`` flops sit on ungated leaves.
      - ``axi_regs_tb`` reset cases and ``run_regs_reset_faults.sh`` (both
-       faulty copies fail), the miters of every unit with the reset free in
-       every cycle, the locked testbench's single-domain reset runs
+       faulty copies fail), the register file bench's crossing sweep (each
+       reset alone and both, around a ``CTRL`` write), the miters of every
+       unit with the reset free in every cycle, and ``test=resets`` (each
+       reset alone and both at the minimum lengths, ``CTRL`` and the core's
+       copies checked after each)
    * - C1
      - With the macro a black box, ``A_DOUT`` is free, and release 1.0.1's
        read register follows it after a write where release 1.1 holds the
@@ -567,6 +584,6 @@ recovery by clock gating* and *Release 1.1*).
        that it samples at the same edge.
      - question
      - The miters use the gate's latch model with exact edge order, and the
-       locked testbench passes on the RTL and, in the sign-off, on both
+       top testbench passes on the RTL and, in the sign-off, on both
        netlists.
      - ``make gating-proofs``, the sign-off's ``bench`` and ``gatesim``

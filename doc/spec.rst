@@ -1740,8 +1740,8 @@ edge with ``A_MEN`` and ``A_REN`` high, as the kit's model does, and with
 the same read word in both copies. It proves bank 0's controller, since no
 enable depends on the bank's index. The register file's proof covers its
 own reset alone. A reset of one domain against the other is covered by the
-register-file bench cases above, and the locked testbench runs unchanged on
-the gated RTL in both revisions.
+register-file bench cases above, and the top testbench runs on the gated
+RTL in both revisions.
 
 Not yet covered:
 
