@@ -384,3 +384,68 @@ one free ``guard`` shared by both copies (pass, and the changed copy
 failed). ``last_col`` took 46 minutes of processor time on the loaded
 machine, against 94 to 374 s in release 1.0.1, because its miter now holds
 the gated link receiver and window generator.
+
+Release 1.1.1: draws on the new testbench
+-----------------------------------------
+
+The top testbench of release 1.1.1 starts every run from resets of the
+minimum lengths, rewrites ``test=resets`` and adds the blanking, link B
+and reset cases. We ran the default draw and the extra draws of release
+1.1 (seeds 2, 3 and 4 on the base, 2 and 3 on the ECO revision) again at
+commit 577686e, all seven side by side with ``-j 2``, each in five to nine
+minutes. The draws are the sign-off's own and were not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Revision
+     - All
+     - Control
+     - Survivors and answer
+   * - default
+     - base
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - 2
+     - base
+     - 29 of 30
+     - 20 of 20
+     - 23 (the waiting address's gate enable, ``!rst_n`` inverted, bank 3):
+       proved by ``waiting_reset``
+   * - 3
+     - base
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - 4
+     - base
+     - 29 of 30
+     - 20 of 20
+     - 23 (``upper`` of queue A's entry 2 in bank 5 keeps its value through
+       reset): proved by ``queue_upper``
+   * - default
+     - ECO
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - 2
+     - ECO
+     - 29 of 30
+     - 20 of 20
+     - 22, the same mutant as the base's 23 of seed 2, with the same answer
+   * - 3
+     - ECO
+     - 30 of 30
+     - 20 of 20
+     - none
+
+The survivors are the mutants that release 1.1 answered with own proofs,
+and ``make mutant-proofs`` (a CI step) still proves them. Link B's
+``packet_long`` mutant (111 of seed 2 in release 1.1), which only the link
+receiver's unit bench caught then, is now caught by the top testbench in
+both revisions: its control draw of seed 2 is 20 of 20, and the faulty copy
+``packet_long_b`` of ``tests/top_faults/run.sh`` fails in the case of short
+packets after window commands. The rest of each draw was set aside by the
+sign-off's rules or proved equivalent by its prover, as in release 1.1.
