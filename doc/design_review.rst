@@ -484,13 +484,14 @@ recovery by clock gating* and *Release 1.1*).
        scan select of every flip-flop and the test enable of every gate.
        The integration note (*Scan protocol*) lets the tester change it in
        any test cycle, with the clocks running.
-     - the sign-off's slack in mode ``capture``, in a run of the working
-       tree on the layouts of run f9: worst setup +6.124 ns (base) and
-       +5.919 ns (ECO) at the slow corner, hold +0.063 ns at the fast
-       corner in both. From ``scan_en`` to the 8,832 test enables and scan
-       selects (8,838 in the ECO revision), setup +19.88 ns at the slow
-       corner and hold +0.239 ns at the fast corner. ``make clock-gates``
-       and ``make eco-clock-gates`` on the same layouts
+     - the sign-off's slack in mode ``capture`` in the release run f10
+       (and run c1 before it, on copies of f9's layouts): worst setup
+       +6.124 ns (base) and +5.919 ns (ECO) at the slow corner, hold
+       +0.063 ns at the fast corner in both. From ``scan_en`` to the 8,832
+       test enables and scan selects (8,838 in the ECO revision), setup
+       +19.88 ns at the slow corner and hold +0.239 ns at the fast corner
+       (run c1). ``make clock-gates`` and ``make eco-clock-gates`` in f10:
+       gate test enables +19.884 ns setup (slow), +0.409 ns hold (fast)
    * - C4
      - A new ECO flop on a gated leaf loads only with that gate.
      - medium

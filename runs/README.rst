@@ -524,6 +524,33 @@ repair, on the base that each one started from.
      - -
      - 0
      - 856,840
+   * - c1
+     - `signoff_release <signoff_release.rst>`_
+     - release 1.1.1 working tree on copies of f9's layouts: the timing checks with the new capture mode pass in both revisions (capture setup +6.12, +5.92 ECO)
+     - +1.33
+     - -
+     - +0.06
+     - -
+     - -
+     - -
+   * - f10
+     - `signoff_release <signoff_release.rst>`_
+     - release 1.1.1 at 577686e from a fresh clone, both revisions, SIGNOFF PASS with capture timed; final DEFs equal to f9's; power 12.69 mW
+     - +1.33
+     - 0.00
+     - +0.06
+     - -
+     - 0
+     - 855,025
+   * - f10 ECO
+     - `signoff_release <signoff_release.rst>`_
+     - same run, ECO revision, SIGNOFF PASS, 320 cells added or moved; power 12.72 mW
+     - +1.00
+     - 0.00
+     - +0.06
+     - -
+     - 0
+     - 856,840
 
 Two records hold runs that build no layout: the extra mutant draws of release
 1.0.1 (seeds 2, 3 and 4 on both revisions) in the

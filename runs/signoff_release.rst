@@ -1,3 +1,92 @@
+Release 1.1.1: resets, random starts and capture on the layouts of 1.1
+======================================================================
+
+Release 1.1.1 changes no RTL and no layout script. It rewrites the reset
+handling of the top testbench, adds the cases that release 1.1 listed as
+open, and times scan capture as a third mode with
+``constraints/capture.sdc``. The limits now bind a mode named ``capture``
+with the scan clock and port entries of ``shift``.
+
+Run c1 timed the new mode first, from the working tree on copies of f9's
+final files, with the sign-off's timing checks alone (``--only
+slack,electrical,clocks,sdc,constrained,exceptions,crossings,corners,parasitics``).
+Every check passed in both revisions. Capture has the worst paths of shift,
+since shift already times each flop's functional input with ``scan_en``
+held at 1, and adds the 8,832 paths from ``scan_en`` to every scan select
+and gate test enable (8,838 in the ECO revision): at least +19.88 ns of
+setup at the slow corner and +0.239 ns of hold at the fast one. The reset
+bypass in capture has +15.00 ns of setup (``rst_n`` to a macro's
+``A_WEN``). No crossing entry was needed for capture, because its SDC times
+both reset pins against the clocks as plain inputs from the tester.
+
+Run f10 cloned commit 577686e into an empty folder and ran
+``make signoff SIGNOFF_FLAGS=--record``. The two flows rebuilt the layouts
+of release 1.1 byte for byte, and both configurations ended in SIGNOFF PASS
+with every own check passing, in 69 minutes::
+
+  c1756082e610c83b...  base final.def, f9 and f10
+  ab9cd67e347c266d...  ECO final.def, f9 and f10
+  SIGNOFF PASS dsib: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS dsib_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+  Gates: every clock pin clocked within 0.15 ns of slew, and every gate check met, in func shift capture
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base in f10
+     - ECO in f10
+   * - Setup slack, func, slow corner (ns)
+     - +1.331
+     - +1.000
+   * - Setup slack, shift and capture, slow corner (ns)
+     - +6.124
+     - +5.919
+   * - Hold slack, every mode, fast corner (ns)
+     - +0.063
+     - +0.063
+   * - ``scan_en`` to test enables in capture, setup slow / hold fast (ns)
+     - +19.884 / +0.409
+     - +19.884 / +0.411
+   * - Clock slew, typical (sign-off) / slow (own check) (ps)
+     - 62.4 / 122
+     - 62.4 / 123
+   * - Power, workload (mW)
+     - 12.689
+     - 12.717
+   * - Timed endpoints
+     - 72,803
+     - 72,851
+   * - Exceptions (case analysis included)
+     - 7
+     - 7
+   * - Gate-level runs
+     - 12 runs from three random starts and all ones, synthesized and
+       final netlists
+     - the same
+   * - Mutants, default draw
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+
+The figures that ``--record`` changed in ``runs/signoff.csv`` against f9
+are the timed endpoints (45,592 to 72,803 in the base), which the capture
+mode adds, the exceptions (6 to 7, the capture mode's case analysis on
+``test_mode``) and the power (12.6913 to 12.6892 mW in the base, 12.7186 to
+12.7165 mW in the ECO revision), since the workload now starts from resets
+of the minimum lengths. Every slack, the cells, the areas and the wire
+length are f9's. The ECO revision's ``rtl`` check still rests 16 of 29,054
+compare points on 64 random runs of 20,000 cycles, with no difference.
+
+Not checked in f10: the project's fault scripts of the new testbench cases
+are not part of ``make signoff``. They were run by hand on the same
+testbench and RTL (every faulty copy failed as it must), and
+``make views`` ran on the working tree (runs/views.rst).
+
+Release bars, 1.1.1
+-------------------
+
+RELEASE_BARS_PLACEHOLDER
+
 Release 1.1: the clock-gated base and the rebased change
 =========================================================
 

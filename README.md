@@ -19,39 +19,46 @@ layout with one functional change, made by a scripted stage: a 2-bit field
 is release 1.1 of both. Release 1.1 recovers power by clock gating in the
 RTL, with every function, port, register and cycle of release 1.0.1 kept:
 137 gates clock 8,234 of the 8,695 flip-flops, and the workload's power fell
-from 21.85 to 12.69 mW. Release 1.0.1 stays buildable from its commit
-f8ee7f8.
+from 21.85 to 12.69 mW. This is release 1.1.1 of both, which keeps the
+layouts of release 1.1 and closes its verification gaps: every testbench run
+starts from resets of the minimum lengths, random starts are run at RTL,
+and scan capture is a timed mode. Release 1.1 stays buildable from its
+commit 9d4496a and release 1.0.1 from f8ee7f8.
 
 ![Routed layout of the base revision](doc/layout.png)
 
 The ECO revision's layout is in [doc/layout_eco.png](doc/layout_eco.png). Both pictures
-were drawn from the final DEFs of run f9.
+were drawn from the final DEFs of run f9, which run f10 of release 1.1.1
+rebuilt byte for byte.
 
 ## Targets and results
 
-Figures are from the fresh-clone run f9 (`make signoff SIGNOFF_FLAGS=--record`,
-both revisions, commit 1596a43) of release 1.1, at the slow corner (1.08 V,
+Figures are from the fresh-clone run f10 (`make signoff SIGNOFF_FLAGS=--record`,
+both revisions, commit 577686e) of release 1.1.1, at the slow corner (1.08 V,
 125 C) with 5% OCV unless stated; [runs/signoff.csv](runs/signoff.csv) holds
 the recorded figures of both configurations. Later commits change records
-and documents only. The tool versions are in
+and documents only. The layouts are those of release 1.1: f10's final DEFs
+have the SHA-256 of f9's in both revisions. The tool versions are in
 [tools/README.rst](tools/README.rst).
 
 | Target | Specification | Base | ECO | Source |
 |---|---|---|---|---|
-| Core clock `clk` | 90 MHz (11.111 ns), setup uncertainty 0.33 ns | setup slack +1.331 ns | setup slack +1.000 ns | sign-off `slack`, worst over both modes and three corners |
+| Core clock `clk` | 90 MHz (11.111 ns), setup uncertainty 0.33 ns | setup slack +1.331 ns | setup slack +1.000 ns | sign-off `slack`, worst over the three modes and three corners |
 | Register clock `axi_clk` | 45 MHz, `clk` / 2, synchronous | timed with `clk`; 0.2 ns pin skew allowance in the uncertainty | as base | sign-off `slack` |
-| Scan shift | 25 MHz (40 ns), `shift` mode | setup +6.124 ns | setup +5.919 ns | sign-off `slack` |
-| Hold | 50 ps uncertainty, slow and fast corners | +0.063 ns | +0.063 ns | sign-off `slack`, fast corner |
-| Clock gating checks | enable setup and hold at every gate, both modes, every corner | worst setup +3.59 ns (slow), hold +0.34 ns (fast) | as base | sign-off `slack`; per-gate report of the tree and route stages |
+| Scan shift and capture | 25 MHz (40 ns), `shift` and `capture` modes, tester budget 16 ns each way | setup +6.124 ns in both modes | setup +5.919 ns in both modes | sign-off `slack` |
+| Hold | 50 ps uncertainty, every mode, slow and fast corners | +0.063 ns | +0.063 ns | sign-off `slack`, fast corner |
+| Clock gating checks | enable setup and hold at every gate, all three modes, every corner | `GATE` setup +3.269 ns (slow), hold +0.340 ns (fast); test enables in capture +19.884 ns setup (slow), +0.409 ns hold (fast) | `GATE` setup +3.269 ns, hold +0.341 ns; test enables +19.884 / +0.411 ns | sign-off `slack`; `make clock-gates` with the sign-off's parasitics |
+| Clock slew | at most 150 ps at typical (sign-off); at most 0.15 ns at slow and fast in every mode (own check) | 62.4 ps typical; 0.122 ns slow | 62.4 ps typical; 0.123 ns slow | sign-off `clocks`; `make clock-gates` |
 | Port budgets | links 4.4 ns, pixel stream and `te` 5.0 ns, AXI 11 ns, each way | met | met | sign-off `slack`, `sdc` |
 | Outline | 3:2 at 52% starting utilization, keep-out of about a tenth in the NE corner | 4,365.72 x 2,910.60 um (frozen since 1.0); keep-out 1,387.68 x 915.60 um | same outline | `scripts/check_floorplan.py`, die-area goal |
 | Edges | link A west, link B east, pixel stream south, AXI north | as specified, 238 signal pins | pins unchanged (frozen) | `scripts/check_floorplan.py`, sign-off `frozen` |
 | Layers | signals Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | no signal above Metal5; TopMetal2 lines at most 5 um wide, 5 um apart | grid unchanged on Metal5 (own compare) and TopMetal1/2 (frozen) | sign-off `routing`, `scripts/check_tm2_spacing.py`, `scripts/check_grid_frozen.py` |
 | Clock tree | memories 0.6 to 0.9 ns ahead of their bank's registers | 0.751 to 0.803 ns, slew 0.04 ns | frozen | layout's tree report, sign-off `clocks` |
 | Static IR drop | 3% per rail | 0.082% | 0.083% | sign-off `ir`, fed at the ring's west and east edges |
-| Power | workload at most 16.4 mW (25% below 1.0.1), typical corner | 12.69 mW (1.0.1: 21.85) | 12.72 mW (1.0.1: 21.89) | sign-off `power`, `test=workload`, whole run |
+| Power | workload at most 16.4 mW (25% below 1.0.1), typical corner | 12.689 mW (1.0.1: 21.85) | 12.717 mW (1.0.1: 21.89) | sign-off `power`, `test=workload`, whole run |
 | Throughput | `frame_cycles` at most 39,168 | 38,806 | 38,806 (also at GUARD = 3) | bench `test=workload` |
 | Line latency | at most 7 cycles | 6 in the workload, 7 at most | 6, 7 at most | bench, every run |
+| Resets | `rst_n` 6 `clk` cycles, `axi_rst_n` 4 `axi_clk` cycles, from any start | every run starts at exactly the minimum; all twelve pass at gate level from three random starts and all ones; 24 of 24 random-start RTL runs | the same for its twelve runs; 16 of 16 random-start RTL runs | sign-off `gatesim`, `make random-start` |
 | Size | about 31,000 cells | 28,942 cells after synthesis; 855,025 um2 placed | 28,313 after resynthesis; 856,840 um2 placed | sign-off `size`, `placement` |
 | Change size | at most 400 cells added or moved | - | 319 added, 1 moved, 0 resized, 137 removed (320 against the goal); 943 nets rerouted | sign-off `frozen`, goal `eco_cells` |
 | Frozen | macros, pins, clock tree and grid unchanged; new flops on existing leaves and chains | - | outline, pins, pin order, clock tree (six new flops excepted), placement (listed removals and moves) and TopMetal1/2 unchanged | sign-off `frozen`, `make eco-frozen` |
@@ -79,7 +86,10 @@ The idle case is the panel scanning with both links idle, the window 0.6 to
 | **total** | **21.851** | **12.691** | **12.719** | **19.735** | **9.695** | **9.722** |
 
 The ECO revision of release 1.0.1 drew 21.886 mW in the workload (p2) and
-19.771 mW idle (p4). The workload's power fell by 41.9% in the base and
+19.771 mW idle (p4). In release 1.1.1 the workload run starts from the
+minimum resets, and run f10 gives 12.689 mW (base) and 12.717 mW (ECO),
+2 uW under f9's on the same layouts; the breakdown by group was not run
+again. The workload's power fell by 41.9% in the base and
 41.9% in the ECO revision, against the 25% that the target asks for.
 
 ## Documents
@@ -135,6 +145,9 @@ folder; every result is rebuilt from committed files.
 | `make gating-proofs` | sequential miters of each gated unit against the release 1.0.1 RTL in `tests/cases/rtl_1_0_1` (`make reference-rtl` writes that copy) |
 | `make eco-frozen` | writes the change's frozen except list from the ECO stage's removed and moved cells; `make signoff` compares it |
 | `make power-breakdown` | after `make signoff`, power by unit and clock group of both revisions, and the idle-link window |
+| `make unit-benches` | the unit benches of both revisions |
+| `make random-start` | the top testbench's reset runs of both revisions from random registers and memories at RTL, over eight seeds |
+| `make clock-gates` | after `make signoff`, clock slew and every gate's enable checks in the three modes on the base's final layout (`make eco-clock-gates` for the change; `make clock-gates-faults` runs it on four bad inputs) |
 | `make model` | the Murphi models of the bank (outside CI; needs the `rumur` package) |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` for
@@ -142,24 +155,77 @@ both configurations, synthesis, the flow through placement, checks of the
 placed design (unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supplies, and the floorplan and scan targets),
 the equivalence proof of the placed netlist against the RTL and
-`signoff run --early` on the placed design, the proofs of the mutants
-that change no output (`make mutant-proofs`) and the clock-gating proofs
-(`make gating-proofs`). `.ci/run` installs what it needs and calls it; on a
-clean clone of commit 1596a43 with an empty HOME it took 3,803 s (63 minutes, of which 49 for the mutant proofs).
+`signoff run --early` on the placed design, the unit benches of both
+revisions (`make unit-benches`), the random-start runs (`make
+random-start`), the proofs of the mutants that change no output (`make
+mutant-proofs`) and the clock-gating proofs (`make gating-proofs`).
+`.ci/run` installs what it needs and calls it; on a clean clone of commit
+577686e with an empty HOME, at a lower priority beside the release run f10,
+it took 3,752 s (63 minutes, of which 46 for the mutant proofs).
 
 ## Status
 
-Release 1.1. Both revisions are **signed off**: in the fresh-clone run f9
-(commit 1596a43, empty `build/`), `make signoff SIGNOFF_FLAGS=--record`
+Release 1.1.1. Both revisions are **signed off**: in the fresh-clone run
+f10 (commit 577686e, empty `build/`), `make signoff SIGNOFF_FLAGS=--record`
 rebuilt the base and the ECO revision to GDS and both sign-off
 configurations ended in SIGNOFF PASS, with the project's own checks
 passing; `make release` then ran both configurations with the release bars,
 which compare every figure with the record and allow nothing open, and both
 passed again ([runs/signoff_release.rst](runs/signoff_release.rst)).
+The layouts are those of release 1.1: the final DEFs of f10 have the
+SHA-256 of f9's in both revisions (c1756082... base, ab9cd67e... ECO).
 The runs that led there are in [runs/README.rst](runs/README.rst).
-Release 1.0.1 is commit f8ee7f8, and a clone of it rebuilds that release.
+Release 1.1 is commit 9d4496a and release 1.0.1 commit f8ee7f8; a clone of
+either rebuilds that release.
 
-Since 1.0.1:
+Since 1.1:
+
+* Resets at their minimum lengths. Every run of the top testbench, in both
+  revisions, starts with `rst_n` low for exactly 6 `clk` cycles and
+  `axi_rst_n` for exactly 4 `axi_clk` cycles, so the sign-off's gate-level
+  runs from three random starts and from all ones meet a minimum-length
+  reset in all twelve runs of each revision. A monitor in every run holds
+  the link readies, `pix_valid` and the AXI readies and valids low on the
+  exact edges at which each synchronized reset shows at the ports.
+  `test=resets` now runs each reset and both at the minimum in link A's
+  and link B's traffic, during scan-out and during an AXI write and read,
+  at both `axi_clk` phases, with an access on every interface in the first
+  cycle after each reset; seven faulty copies fail it
+  (`tests/cases/reset_faults/run.sh`). The ECO revision runs its reset
+  cases from power-up at the start of `test=guard_config`.
+* Clock crossing under reset: the register file's unit bench sweeps each
+  reset and both across 21 `clk` edges of a `CTRL` write taken at a row 0
+  request and of a `STATUS` read, at both phases (630 points in each
+  revision, failing on eight faulty copies); the top testbench keeps a
+  sample.
+* Random start at RTL: `make random-start` (a CI step, under a minute)
+  runs the reset runs of both revisions from random values in every
+  register and memory over eight seeds, after a probe shows that two seeds
+  start differently and two copies without a port register's reset fail.
+* Test gaps: vertical blanking short by one to four words (the
+  specification's *Throughput* text was corrected: up to three late words
+  wait in their bank's queue and only those words show the old image; a
+  fourth stalls link A), link B's short packets after window commands, and
+  the four-state simulation watching all 138 clock gates (review C9).
+* Scan capture is a timed mode (`constraints/capture.sdc`, review C3):
+  `scan_en` timed from its pin to every scan select and gate test enable,
+  both clocks at 25 MHz, the reset bypass and the functional paths at
+  every corner. `make clock-gates` times clock slew and every gate's enable
+  checks in all three modes on the final layouts, with the sign-off's
+  parasitics, and `make signoff` runs it. The integration note gives the
+  tester's scan protocol.
+* Views: every mode's SDC, capture included, with capture models at the
+  slow and fast corners. The 0.27 ns by which the shift read-back fell
+  below the sign-off came from the layout tool's timer, which derates the
+  capture clock at an output delay's reference pin early; the read-back now
+  also times each mode in OpenROAD and matches the sign-off within 5 ps
+  ([runs/views.rst](runs/views.rst)).
+* The unit benches of both revisions are a CI step (`make unit-benches`).
+* The draws of release 1.1 ran again on the new testbench: every mutant
+  caught but the two that own proofs answer
+  ([runs/mutant_draws.rst](runs/mutant_draws.rst)).
+
+Release 1.1 brought, since 1.0.1:
 
 * Clock gating (specification, *Clock gating*). Every register group of
   about eight bits or more that loads under a condition has a gate of the
@@ -181,7 +247,7 @@ Since 1.0.1:
   Unit-bench cases for G1 (a merge read granted with the next word queued)
   and G2 (each reset alone with `CTRL` changed), each seen to fail on a copy
   with the fault; the bank bench also checks the kit model's output hold
-  that the bank's proof assumes. The locked top testbench runs unchanged
+  that the bank's proof assumes. The top testbench of 1.0.1 ran unchanged
   on both revisions.
 * Layout: the base is rebuilt at the frozen outline, pins and grid; the
   clock tree is built through the gates, each gate beside its registers at
@@ -198,8 +264,15 @@ Since 1.0.1:
 
 Closed:
 
-* Release 1.1's power target in both revisions, every target of 1.0.1
-  (table above), the analysis, the proofs and the review.
+* Release 1.1.1's verification items in both revisions: resets at the
+  minimum lengths in every run and from random starts at RTL, the reset
+  cases of `test=resets` and the clock-crossing sweep, the ECO revision's
+  reset cases from power-up, blanking short by one to four words, link B's
+  short packets after window commands, the four-state check of every gate
+  (C9), scan capture as a timed mode (C3), the cause of the views' shift
+  gap and every mode's SDC in the views.
+* Release 1.1's power target and every target of 1.0.1 (table above), with
+  the analysis, the proofs and the review of the clock gating.
 * Everything closed in release 1.0.1: the base revision at full size with
   the whole sign-off, the closure review, the tear-guard change with its
   scripted stage, two-step proof and frozen table, the hand-off views, the
@@ -208,10 +281,6 @@ Closed:
 
 Open and known weak points:
 
-* Capture in test mode is not a timed mode: the gate enables under test
-  clocks and the fall of `scan_en` at the gates are untimed, and the
-  integration note asks the tester to change `scan_en` and `test_mode` only
-  with the clocks stopped (review C3).
 * The link receivers' head, candidate, role and output groups (about 290
   flops a link) are gated on their pipeline's move condition, which holds
   in nearly every cycle, also with the link idle; they save little
@@ -222,33 +291,40 @@ Open and known weak points:
   macro model whose output holds between reads (the bank bench checks that
   the kit's model does); each unit's proof has its own reset alone, and a
   reset of one domain against the other is covered by the register-file
-  bench cases; shift is left out; the scan-out's faulty copy is shown to
-  fail by a bounded run, because the prover cannot write its trace.
-* The four-state simulation checks control outputs, not gated clocks; the
-  waiting address's gate can pass an unknown clock before the first row
-  (review C9).
+  bench's cases and crossing sweep; shift is left out; the scan-out's
+  faulty copy is shown to fail by a bounded run, because the prover cannot
+  write its trace.
+* The four-state simulation runs one stimulus and holds both resets longer
+  than the minimum. It shows that only the ten waiting address gates pass
+  unknown edges, and only where that is harmless, for that stimulus alone.
 * The sign-off's `rtl` check proves every compare point of the base, but
   rests 16 of 29,054 of the ECO revision on random cycles rather than a proof
   ([runs/rtl_check_point.rst](runs/rtl_check_point.rst)). The ECO
   revision's own two-step equivalence proof is complete.
-* Random start state at the minimum reset lengths: only the first resets of
-  the two `test=reset_lengths` runs meet random registers, in the sign-off's
-  gate-level runs; the ECO revision runs its reset cases after a long
-  power-up; a late-resolving synchronizer is stood in for by moving the pin
-  one `clk` cycle; `test=resets` keeps its 4-cycle core resets from 1.0,
-  below the restated minimum. The top testbench is locked for release 1.1,
-  so none of this changed.
+* Resets: a late-resolving synchronizer is stood in for by moving the pin
+  one `clk` cycle, since no simulation has metastability. The full sweep of
+  each reset across a transfer between the clocks runs in the register
+  file's unit bench, which holds the register file, its synchronizers and
+  the scan-out (where the core's copies load), and the top testbench keeps a
+  sample; the sweep leaves out a late synchronizer, `STATUS.PROT_ACTIVE`
+  and scan rows other than 0. Inside some runs, after their first resets at
+  the minimum, `test=random`, the review cases and the test-mode resets use
+  shorter resets.
 * The ECO revision holds twelve runs, the most that the sign-off takes, so
-  the cases of `test=review` and `test=reset_lengths` run at the end of its
-  `test=guard_config`.
-* A vertical blanking short of the minimum by less than about three words
-  of a row is not covered.
+  the cases of `test=reset_lengths` and `test=review` run inside its
+  `test=guard_config` (the reset cases first, from power-up), and its bench
+  takes about 31 s of the 40 s that the sign-off allows for all runs.
+* The exact minimum blanking with both links writing the same rows is an
+  estimate; the lone writer's is measured (specification, *Throughput*).
 * Survivors of the extra mutant draws that change no output are proved by
   our own proofs for the drawn instances only; the sign-off still lists
-  them as survivors, which its bars allow. One survivor of link B's parser
-  is caught only by the unit bench, since the locked top testbench sends no
-  short packet after a window command on link B
+  them as survivors, which its bars allow
   ([runs/mutant_draws.rst](runs/mutant_draws.rst)).
+* The fault scripts of the top testbench's new cases
+  (`tests/cases/reset_faults/run.sh`, `tests/top_faults/run.sh`,
+  `tests/fourstate/run_faults.sh`, `tests/unit/run_regs_crossing_faults.sh`)
+  are run by hand, not in CI; each was last run at commit 577686e, and
+  each faulty copy failed as it must.
 * The change's frozen except list follows the base's synthesis and layout:
   after any change of the base it must be written again by `make eco-frozen`
   (which `make signoff` checks).
