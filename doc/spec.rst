@@ -749,12 +749,12 @@ clock-gates``) times the final layout with the sign-off's parasitics in
 each mode at the slow and fast corners. It fails unless every register,
 memory and gate clock pin takes a clock of the mode with a slew of at most
 0.15 ns, and every gate's ``GATE`` and, where ``scan_en`` is free, ``SCE``
-check is timed with slack of zero or more. Run from the working tree on
-the f9 layouts, it gave a worst clock slew of 0.122 ns in the base
-revision and 0.123 ns in the ECO revision (slow corner), and in both the
-worst enable check is +3.27 ns for setup (slow) and +0.34 ns for hold
-(fast). In capture the test enables have +19.88 ns for setup (slow) and
-+0.41 ns for hold (fast).
+check is timed with slack of zero or more. In the release run f10 it gave
+a worst clock slew of 0.122 ns in the base revision and 0.123 ns in the
+ECO revision (slow corner), and in both the worst enable check is
++3.27 ns for setup (slow) and +0.34 ns for hold (fast). In capture the
+test enables have +19.88 ns for setup (slow) and +0.41 ns for hold
+(fast).
 
 Power
 ~~~~~
