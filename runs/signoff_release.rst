@@ -85,7 +85,15 @@ testbench and RTL (every faulty copy failed as it must), and
 Release bars, 1.1.1
 -------------------
 
-RELEASE_BARS_PLACEHOLDER
+``make release`` then ran both configurations in the same clone with
+``--release``, which compares every recorded figure with
+``runs/signoff.csv`` and allows nothing open. Both passed, in 27 minutes
+side by side::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS dsib: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS dsib_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 Release 1.1: the clock-gated base and the rebased change
 =========================================================
