@@ -535,7 +535,7 @@ repair, on the base that each one started from.
      - -
    * - f10
      - `signoff_release <signoff_release.rst>`_
-     - release 1.1.1 at 577686e from a fresh clone, both revisions, SIGNOFF PASS with capture timed; final DEFs equal to f9's; power 12.69 mW
+     - release 1.1.1 at 7b90256 from a fresh clone, both revisions, SIGNOFF PASS with capture timed; final DEFs equal to f9's; power 12.69 mW
      - +1.33
      - 0.00
      - +0.06

@@ -19,8 +19,11 @@ bypass in capture has +15.00 ns of setup (``rst_n`` to a macro's
 ``A_WEN``). No crossing entry was needed for capture, because its SDC times
 both reset pins against the clocks as plain inputs from the tester.
 
-Run f10 cloned commit 577686e into an empty folder and ran
-``make signoff SIGNOFF_FLAGS=--record``. The two flows rebuilt the layouts
+Run f10 cloned commit 7b90256 into an empty folder and ran
+``make signoff SIGNOFF_FLAGS=--record``. (The clone was made under the
+commit's earlier id 577686e. The history was then split so that the change
+of ``tools/`` stands in a commit of its own, and the tree, 6efc6679..., is
+the same.) The two flows rebuilt the layouts
 of release 1.1 byte for byte, and both configurations ended in SIGNOFF PASS
 with every own check passing, in 69 minutes::
 

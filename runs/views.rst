@@ -425,7 +425,7 @@ Release 1.1.1
 c1756082... base, ab9cd67e... ECO), with the timestamps kept so that no
 stage of the layout ran again. The capture mode was read from a draft SDC,
 ``constraints/shift.sdc`` without the case analysis on ``scan_en``, kept in
-``build/`` only. ``make views`` then ran again at commit 577686e on the
+``build/`` only. ``make views`` then ran again at commit 7b90256 on the
 working tree's layouts, whose final DEFs are those of f9, with
 ``constraints/capture.sdc`` in place (6 minutes for both revisions). It
 passed, and every slack of every mode and corner below came out the same to

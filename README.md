@@ -34,7 +34,7 @@ rebuilt byte for byte.
 ## Targets and results
 
 Figures are from the fresh-clone run f10 (`make signoff SIGNOFF_FLAGS=--record`,
-both revisions, commit 577686e) of release 1.1.1, at the slow corner (1.08 V,
+both revisions, commit 7b90256) of release 1.1.1, at the slow corner (1.08 V,
 125 C) with 5% OCV unless stated; [runs/signoff.csv](runs/signoff.csv) holds
 the recorded figures of both configurations. Later commits change records
 and documents only. The layouts are those of release 1.1: f10's final DEFs
@@ -160,13 +160,13 @@ revisions (`make unit-benches`), the random-start runs (`make
 random-start`), the proofs of the mutants that change no output (`make
 mutant-proofs`) and the clock-gating proofs (`make gating-proofs`).
 `.ci/run` installs what it needs and calls it; on a clean clone of commit
-577686e with an empty HOME, at a lower priority beside the release run f10,
+7b90256 with an empty HOME, at a lower priority beside the release run f10,
 it took 3,752 s (63 minutes, of which 46 for the mutant proofs).
 
 ## Status
 
 Release 1.1.1. Both revisions are **signed off**: in the fresh-clone run
-f10 (commit 577686e, empty `build/`), `make signoff SIGNOFF_FLAGS=--record`
+f10 (commit 7b90256, empty `build/`), `make signoff SIGNOFF_FLAGS=--record`
 rebuilt the base and the ECO revision to GDS and both sign-off
 configurations ended in SIGNOFF PASS, with the project's own checks
 passing; `make release` then ran both configurations with the release bars,
@@ -323,7 +323,7 @@ Open and known weak points:
 * The fault scripts of the top testbench's new cases
   (`tests/cases/reset_faults/run.sh`, `tests/top_faults/run.sh`,
   `tests/fourstate/run_faults.sh`, `tests/unit/run_regs_crossing_faults.sh`)
-  are run by hand, not in CI; each was last run at commit 577686e, and
+  are run by hand, not in CI; each was last run at commit 7b90256, and
   each faulty copy failed as it must.
 * The change's frozen except list follows the base's synthesis and layout:
   after any change of the base it must be written again by `make eco-frozen`
