@@ -392,8 +392,10 @@ The top testbench of release 1.1.1 starts every run from resets of the
 minimum lengths, rewrites ``test=resets`` and adds the blanking, link B
 and reset cases. We ran the default draw and the extra draws of release
 1.1 (seeds 2, 3 and 4 on the base, 2 and 3 on the ECO revision) again at
-commit 7b90256, all seven side by side with ``-j 2``, each in five to nine
-minutes. The draws are the sign-off's own and were not changed.
+commit 16957d8, whose RTL, testbench and configurations are those of the
+release commit 7b90256. All seven ran side by side with ``-j 2``, each in
+five to nine minutes. The draws are the sign-off's own and were not
+changed.
 
 .. list-table::
    :header-rows: 1
