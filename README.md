@@ -112,9 +112,9 @@ again. The workload's power fell by 41.9% in the base and
 | `rtl/` | SystemVerilog RTL of the base revision, one module per file; `dsib_pkg.sv` holds the sizes, `dsib.sv` the top level |
 | `tb/` | self-checking top testbench (`design.json` lists its runs) and a simulation model of the clock-gate cell |
 | `eco/` | the change: `rtl.patch`, `tb.patch` and `design.json` of the ECO revision |
-| `tests/` | unit benches, the scan shift and four-state benches, and test inputs (`tests/cases/`) |
+| `tests/` | unit benches, the scan shift, four-state and random-start benches, the fault scripts of the top testbench's cases, and test inputs (`tests/cases/`) |
 | `model/` | Python reference model and its tests; `model/murphi/` the protocol models |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func`, `shift` and `capture` modes |
 | `flow/` | layout scripts by stage: setup, floorplan, power grid, placement, scan, clock tree, routing, finish, the ECO stage and the views; settings in `flow/config.mk` |
 | `scripts/` | the ECO patch finder, the project's own layout checks and pictures |
 | `signoff/` | sign-off configurations of both revisions, the locked limits and the pending list |
