@@ -160,8 +160,9 @@ revisions (`make unit-benches`), the random-start runs (`make
 random-start`), the proofs of the mutants that change no output (`make
 mutant-proofs`) and the clock-gating proofs (`make gating-proofs`).
 `.ci/run` installs what it needs and calls it; on a clean clone of commit
-7b90256 with an empty HOME, at a lower priority beside the release run f10,
-it took 3,752 s (63 minutes, of which 46 for the mutant proofs).
+c25c861 with an empty HOME and the machine otherwise idle it took 2,704 s
+(45 minutes, of which 30 for the mutant proofs), and on one of 7b90256 at a
+lower priority beside the release run f10, 3,752 s.
 
 ## Status
 
