@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk -period 11.111 [get_ports clk]
+create_clock -name clk -period 10.000 [get_ports clk]
 
 # axi_clk is clk divided by two outside the block, so every crossing between them is timed as synchronous
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
@@ -76,8 +76,8 @@ set_output_delay {*}$register_edge -min 0.0 [get_ports {scan_out[0]}]
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock axi_clk 0.0 [get_ports axi_rst_n]
 # rst_n must reach its synchronizer within one clk period, so that assertion takes two or three edges
-set_max_delay 11.111 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 10.000 -ignore_clock_latency -from [get_ports rst_n]
 # axi_rst_n likewise, within one axi_clk period
-set_max_delay 22.222 -ignore_clock_latency -from [get_ports axi_rst_n]
+set_max_delay 20.000 -ignore_clock_latency -from [get_ports axi_rst_n]
 # The synchronizers resolve any arrival of the raw resets, so they have no hold check
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -26,13 +26,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 11.111,
-      "target_ns": 11.111
+      "period_ns": 10.0,
+      "target_ns": 10.0
     },
     {
       "port": "axi_clk",
-      "period_ns": 22.222,
-      "target_ns": 22.222
+      "period_ns": 20.0,
+      "target_ns": 20.0
     }
   ],
   "reset": {
@@ -64,18 +64,18 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload",
-      "+test=directed_links",
-      "+test=directed_banks",
-      "+test=resets",
-      "+test=model_case",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=scan_guard",
-      "+test=counter_clear",
-      "+test=workload +guard=3",
-      "+test=guard_rows",
-      "+test=guard_config"
+      "+test=workload +period_ns=10.0",
+      "+test=directed_links +period_ns=10.0",
+      "+test=directed_banks +period_ns=10.0",
+      "+test=resets +period_ns=10.0",
+      "+test=model_case +period_ns=10.0",
+      "+test=random +seed=1 +period_ns=10.0",
+      "+test=random +seed=2 +period_ns=10.0",
+      "+test=scan_guard +period_ns=10.0",
+      "+test=counter_clear +period_ns=10.0",
+      "+test=workload +guard=3 +period_ns=10.0",
+      "+test=guard_rows +period_ns=10.0",
+      "+test=guard_config +period_ns=10.0"
     ]
   },
   "spec": "doc/spec.rst",

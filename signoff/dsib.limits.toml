@@ -12,13 +12,13 @@ top_supply_layer = "TopMetal2"
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 11.111
+period_ns = 10.0
 uncertainty_ns = [0.05, 0.33]
 
 [[timing.clock]]
 name = ["axi_clk"]
 modes = ["func"]
-period_ns = 22.222
+period_ns = 20.0
 uncertainty_ns = [0.05, 0.33]
 
 [[timing.clock]]
