@@ -70,55 +70,6 @@ proc sink_centroid {sinks} {
   return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
 }
 
-# UNLOADED GATES
-# Synthesis keeps every instantiated gate, also one whose registers it removed because nothing reads
-# them (link B's protected window). Such a gate, and the logic that only fed its enable, is taken out.
-proc remove_unloaded_gates {} {
-  set block [ord::get_db_block]
-  set candidates [lmap inst [clock_gates] {
-    set net [clock_output_net $inst]
-    expr {$net eq "NULL" || [llength [net_loads $net]] == 0 ? $inst : [continue]}
-  }]
-  set removed 0
-  while {[llength $candidates]} {
-    set candidates [lassign $candidates inst]
-    if {[$block findInst [$inst getName]] eq "NULL"} {
-      continue
-    }
-    set inputs [lmap iterm [$inst getITerms] {
-      expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
-    }]
-    set outputs [lmap iterm [$inst getITerms] {
-      expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
-    }]
-    utl::report "Gates: removing [$inst getName] ([[$inst getMaster] getName]), which drives nothing"
-    odb::dbInst_destroy $inst
-    incr removed
-    foreach net $outputs {
-      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-      }
-    }
-    foreach net $inputs {
-      if {[llength [$net getBTerms]] || [$net isSpecial] || [llength [net_loads $net]]} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-          set driven [lmap other [$driver getITerms] {
-            expr {[$other isOutputSignal] && [$other getNet] ne "NULL" && [llength [net_loads [$other getNet]]] ? 1 : [continue]}
-          }]
-          if {![llength $driven] && ![[$driver getMaster] isBlock]} {
-            lappend candidates $driver
-          }
-        }
-      }
-    }
-  }
-  utl::report "Gates: $removed unloaded cells removed"
-}
-
 proc net_loads {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }

@@ -6,8 +6,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set sram_master RM_IHPSG13_1P_2048x64_c2_bm_bist
 
-remove_unloaded_gates
-
 # DIE
 # The outline is frozen with the RTL: the die, the core margin and the
 # keep-out are fixed figures, derived in the specification, so that a new

@@ -180,8 +180,10 @@ module dsib
     .ev_window_error(events[EV_WINDOW_ERROR])
   );
 
-  // link B's protected window is not used
-  window_gen u_win_b (
+  // Link B's writes are the ones dropped, so its generator keeps no protected window
+  window_gen #(
+    .PROTECTED_WINDOW(1'b0)
+  ) u_win_b (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),

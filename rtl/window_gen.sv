@@ -1,7 +1,9 @@
 // Window generator that walks one link's pixels through its column and page window.
 module window_gen
   import dsib_pkg::*;
-(
+#(
+  parameter bit PROTECTED_WINDOW = 1'b1
+) (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
@@ -136,37 +138,47 @@ module window_gen
   end
 
   // PROTECTED WINDOW
-  // Taking the window at every memory write's first pixel is the same as taking it at the first
-  // pixel after a window command, because only those commands change it.
-  logic protect_clk;
+  // Only link A's window is protected. Link B's generator holds no copy and no gate for it, and its
+  // outputs stay at their reset values.
+  if (PROTECTED_WINDOW) begin : g_protect
+    // Taking the window at every memory write's first pixel is the same as taking it at the first
+    // pixel after a window command, because only those commands change it.
+    logic protect_clk;
 
-  clock_gate u_protect_gate (
-    .clk        (clk),
-    .enable     ((pixels && in_first) || !rst_n),
-    .test_enable(scan_en),
-    .gclk       (protect_clk)
-  );
+    clock_gate u_protect_gate (
+      .clk        (clk),
+      .enable     ((pixels && in_first) || !rst_n),
+      .test_enable(scan_en),
+      .gclk       (protect_clk)
+    );
 
-  always_ff @(posedge protect_clk) begin
-    if (!rst_n) begin
-      prot_sc <= '0;
-      prot_ec <= LAST_COL;
-      prot_sp <= '0;
-      prot_ep <= LAST_ROW;
-    end else begin
-      prot_sc <= win_sc;
-      prot_ec <= win_ec;
-      prot_sp <= win_sp;
-      prot_ep <= win_ep;
+    always_ff @(posedge protect_clk) begin
+      if (!rst_n) begin
+        prot_sc <= '0;
+        prot_ec <= LAST_COL;
+        prot_sp <= '0;
+        prot_ep <= LAST_ROW;
+      end else begin
+        prot_sc <= win_sc;
+        prot_ec <= win_ec;
+        prot_sp <= win_sp;
+        prot_ep <= win_ep;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      prot_active <= 1'b0;
-    end else begin
-      prot_active <= prio && (prot_active || pixels);
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        prot_active <= 1'b0;
+      end else begin
+        prot_active <= prio && (prot_active || pixels);
+      end
     end
+  end else begin : g_unprotected
+    assign prot_active = 1'b0;
+    assign prot_sc     = '0;
+    assign prot_ec     = LAST_COL;
+    assign prot_sp     = '0;
+    assign prot_ep     = LAST_ROW;
   end
 
   // LAST PIXEL WRITTEN
