@@ -55,6 +55,17 @@ across each edge. No signal pin is above Metal5.
      - 110
      - Metal2, Metal4
 
+From release 1.2 the block keeps the abstract of release 1.1.1, so the chip
+takes the faster block without a change to its floorplan or top-level
+routing. The die, every pin's layer, rectangle and placement (the supply
+pins included), and the LEF's size, pins and obstructions are compared with
+a table read from the final layouts of release 1.1.1, and ``make signoff``
+fails on any difference in either revision (``make abstract`` and ``make
+eco-abstract``). The LEF's obstructions are one rectangle of the whole
+outline on each layer from Metal1 to TopMetal2, the keep-out included. Only
+the antenna figures of the LEF's pins may change between releases, because
+they follow the routing inside the block.
+
 Clocks
 ------
 

@@ -27,3 +27,7 @@ export PLACE_DENSITY ?= 0.60
 export SCAN_CHAINS ?= 8
 # Width of the stripes that the chain order walks up and down, in um
 export SCAN_STRIPE_WIDTH ?= 50
+
+# PINS
+# Layer, size and place of every pin, from the abstract of release 1.1.1
+export FP_PIN_TABLE ?= flow/abstract_1_1_1.txt

@@ -165,42 +165,32 @@ set register_x0 [expr {max($core_x0, $gap_x0 - $::env(FP_REGISTER_WIDTH))}]
 create_blockage -region [list $core_x0 $north_top $register_x0 $core_y1]
 
 # PINS
-# Links enter the spine from the west and east, and the pixel stream and
-# test ports leave through the south gap. The register ports stand over
-# the north gap, west of the clocks and resets, which sit next to the
-# keep-out, so that the nets between the register file and the spine take
-# the gap and not the narrow channels.
-set spine_y0 [expr {$south_y + $sram_height + $halo}]
-set spine_y1 [expr {$north_y - $halo}]
-set clock_x1 [expr {[lindex $keepout 0] - 20}]
-set clock_x0 [expr {$clock_x1 - 60}]
-set register_x1 [expr {$clock_x0 - 20}]
-
-proc ports {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
-    }
+# Every signal pin keeps the layer, size and place that release 1.1.1 gave it,
+# so that the chip takes each later layout with the same abstract. They come
+# from that release's abstract table. It was laid out with the links on the
+# west and east edges of the spine, the pixel stream and test ports in the
+# south gap, and the register ports over the north gap, west of the clocks and
+# resets beside the keep-out, so that the nets between the register file and
+# the spine take the gap and not the narrow channels.
+set signal_pins [lmap bterm [$block getBTerms] {
+  expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}
+}]
+set placed {}
+set pin_table [open $::env(FP_PIN_TABLE)]
+while {[gets $pin_table line] >= 0} {
+  if {![regexp {^def shape (\S+) (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+) N (-?\d+) (-?\d+)$} $line \
+        -> name layer x0 y0 x1 y1 x y] || $name ni $signal_pins} {
+    continue
   }
-  return $names
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -pin_size [list [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]
+  lappend placed $name
 }
-
-set_io_pin_constraint -pin_names [ports {lnka_*}] -region left:$spine_y0-$spine_y1
-set_io_pin_constraint -pin_names [ports {lnkb_*}] -region right:$spine_y0-$spine_y1
-set_io_pin_constraint -pin_names [ports {pix_* te scan_* test_mode}] -region bottom:$gap_x0-$gap_x1
-set clock_ports {clk axi_clk rst_n axi_rst_n}
-set register_ports [lmap name [ports {axi_*}] {expr {$name in $clock_ports ? [continue] : $name}}]
-set_io_pin_constraint -pin_names $register_ports -region top:$register_x0-$register_x1
-set_io_pin_constraint -pin_names $clock_ports -region top:$clock_x0-$clock_x1
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 60
+close $pin_table
+if {[lsort $placed] ne [lsort $signal_pins]} {
+  error "Floorplan: the pin table places [llength $placed] of the [llength $signal_pins] signal pins"
+}
 
 # SCAN FLOPS
 replace_scan_flops

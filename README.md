@@ -148,6 +148,7 @@ folder; every result is rebuilt from committed files.
 | `make unit-benches` | the unit benches of both revisions |
 | `make random-start` | the top testbench's reset runs of both revisions from random registers and memories at RTL, over eight seeds |
 | `make clock-gates` | after `make signoff`, clock slew and every gate's enable checks in the three modes on the base's final layout (`make eco-clock-gates` for the change; `make clock-gates-faults` runs it on four bad inputs) |
+| `make abstract` | the die, pins and LEF obstructions of the base's final layout against the abstract of release 1.1.1 in `flow/abstract_1_1_1.txt`, also run by `make signoff` (`make eco-abstract` for the change; `make abstract-table` writes the table; `make abstract-faults` runs the check on ten bad inputs) |
 | `make model` | the Murphi models of the bank (outside CI; needs the `rumur` package) |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` for
