@@ -44,9 +44,9 @@ export SLOW_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
 export FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
-FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py)) $(wildcard constraints/*.sdc)
+FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py flow/*.txt)) $(wildcard constraints/*.sdc)
 
-.PHONY: eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults FORCE
+.PHONY: eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults FORCE
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
@@ -301,6 +301,7 @@ signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
 	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/final.def --netlist $(SYNTH_DIR)/dsib.v --stage place || status=1; \
 	$(FOURSTATE_CHECK) || status=1; \
 	$(SCAN_SHIFT_CHECK) $(LAYOUT_DIR)/final.v build/scan || status=1; \
+	$(MAKE) --no-print-directory abstract || status=1; \
 	echo "== change revision: own checks"; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(PYTHON) scripts/check_grid_frozen.py $(LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.def --layers Metal5 || status=1; \
@@ -309,12 +310,16 @@ signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
 	$(PYTHON) scripts/check_floorplan.py $(ECO_LAYOUT_DIR)/final.def --netlist $(ECO_SYNTH_DIR)/dsib.v --stage place || status=1; \
 	$(FOURSTATE_CHECK) $(ECO_RTL_FILES) || status=1; \
 	$(SCAN_SHIFT_CHECK) $(ECO_LAYOUT_DIR)/final.v $(ECO_DIR)/scan || status=1; \
+	$(MAKE) --no-print-directory eco-abstract || status=1; \
+	$(MAKE) --no-print-directory macro-power-faults || status=1; \
 	wait $$base || status=1; \
 	echo "== base revision: sign-off"; tail -n 3 $(SIGNOFF_LOGS)/base.log; \
 	$(MAKE) --no-print-directory clock-gates || status=1; \
+	$(call macro_power,dsib) || status=1; \
 	wait $$eco || status=1; \
 	echo "== change revision: sign-off"; tail -n 3 $(SIGNOFF_LOGS)/eco.log; \
 	$(MAKE) --no-print-directory eco-clock-gates || status=1; \
+	$(call macro_power,dsib_eco) || status=1; \
 	exit $$status
 
 # The release: after a make signoff that wrote the record (SIGNOFF_FLAGS=--record), both configurations
@@ -487,6 +492,70 @@ views-faults: FORCE
 	  rm -rf $(VIEWS_FAULTS_DIR)/$$fault; \
 	done
 
+# SAME ABSTRACT
+# Both revisions keep the abstract of release 1.1.1, so the chip takes them without a change. The die,
+# every pin's shape, layer and placement in the final DEF, and the size, pins and obstructions of the
+# LEF that the views' layout step writes of the same layout, must equal the table in
+# flow/abstract_1_1_1.txt, from which the floorplan also places the pins. ABSTRACT_LAYOUT_<revision> names
+# another layout folder.
+ABSTRACT_DIR := build/abstract
+ABSTRACT_TABLE := flow/abstract_1_1_1.txt
+ABSTRACT_LAYOUT_base ?= $(LAYOUT_DIR)
+ABSTRACT_LAYOUT_eco ?= $(ECO_LAYOUT_DIR)
+
+# $(1) is the layout folder and $(2) the folder for its LEF
+define write_abstract
+	test $(1)/final.def -nt $(1)/4_route.odb || { echo "abstract: $(1) holds no finished layout"; exit 1; }
+	rm -rf $(2)
+	mkdir -p $(2)
+	VIEWS_STEP=layout VIEWS_SOURCE=$(1)/4_route.odb VIEWS_DIR=$(2) $(call lay_out,flow/views.tcl,$(2)/layout.log)
+endef
+
+.PHONY: abstract eco-abstract abstract-table abstract-faults
+
+abstract:
+	$(call write_abstract,$(ABSTRACT_LAYOUT_base),$(ABSTRACT_DIR)/base)
+	$(PYTHON) scripts/check_abstract.py $(ABSTRACT_LAYOUT_base)/final.def --lef $(ABSTRACT_DIR)/base/dsib.lef \
+	  --table $(ABSTRACT_TABLE)
+
+eco-abstract:
+	$(call write_abstract,$(ABSTRACT_LAYOUT_eco),$(ABSTRACT_DIR)/eco)
+	$(PYTHON) scripts/check_abstract.py $(ABSTRACT_LAYOUT_eco)/final.def --lef $(ABSTRACT_DIR)/eco/dsib.lef \
+	  --table $(ABSTRACT_TABLE)
+
+# The table comes from the final layouts of run f10 (commit 7b90256), whose build folder is named by
+# RELEASE_1_1_1_BUILD. Both revisions must give the same table.
+abstract-table:
+	@test -n "$(RELEASE_1_1_1_BUILD)" -a -d "$(RELEASE_1_1_1_BUILD)/layout" \
+	  || { echo "abstract-table: RELEASE_1_1_1_BUILD names no build folder"; exit 1; }
+	$(call write_abstract,$(RELEASE_1_1_1_BUILD)/layout,$(ABSTRACT_DIR)/release_1_1_1/base)
+	$(call write_abstract,$(RELEASE_1_1_1_BUILD)/eco/layout,$(ABSTRACT_DIR)/release_1_1_1/eco)
+	$(PYTHON) scripts/check_abstract.py $(RELEASE_1_1_1_BUILD)/layout/final.def $(RELEASE_1_1_1_BUILD)/eco/layout/final.def \
+	  --lef $(ABSTRACT_DIR)/release_1_1_1/base/dsib.lef $(ABSTRACT_DIR)/release_1_1_1/eco/dsib.lef \
+	  --revisions base change --source "run f10 of release 1.1.1" --write $(ABSTRACT_TABLE)
+
+# After the base revision passes, each fault that tests/cases/abstract_1_1_1/damage.sh knows goes into a
+# copy of its DEF, its LEF or the table, and the check must fail on every copy with the expected line
+ABSTRACT_FAULTS := def_pin_moved lef_pin_moved def_pin_layer lef_pin_layer def_die lef_size lef_obstruction \
+  def_pins_empty def_pins_missing table_line
+ABSTRACT_FAULTS_DIR := build/abstract_faults
+
+abstract-faults: abstract
+	@mkdir -p $(ABSTRACT_FAULTS_DIR)
+	@for fault in $(ABSTRACT_FAULTS); do \
+	  copy=$(ABSTRACT_FAULTS_DIR)/$$fault; \
+	  sh tests/cases/abstract_1_1_1/damage.sh $$fault $(ABSTRACT_LAYOUT_base)/final.def $(ABSTRACT_DIR)/base/dsib.lef \
+	    $(ABSTRACT_TABLE) $$copy || exit 1; \
+	  if $(PYTHON) scripts/check_abstract.py $$copy/final.def --lef $$copy/dsib.lef --table $$copy/abstract.txt \
+	      > $$copy.log 2>&1; then \
+	    echo "abstract-faults: the check passed with $$fault"; exit 1; \
+	  fi; \
+	  grep -E -f $$copy/expected $$copy.log > /dev/null \
+	    || { cat $$copy.log; echo "abstract-faults: $$fault failed for another reason"; exit 1; }; \
+	  echo "abstract-faults: $$fault: $$(grep -m1 -E -f $$copy/expected $$copy.log)"; \
+	  rm -rf $$copy; \
+	done
+
 # CLOCK GATING PROOFS
 # The release 1.0.1 RTL in tests/cases/rtl_1_0_1 is generated from that release's commit by make reference-rtl.
 # Each unit's miter proves the gated RTL equal to it at the unit's ports.
@@ -501,6 +570,41 @@ reference-rtl:
 
 gating-proofs:
 	BUILD_DIR=$(CURDIR)/build/gating sh tests/gating/run_miters.sh
+
+# MACRO ACCESS POWER
+# The power step weights a macro's access energy by the product of its enables' separate duties, although
+# the enables of an access are asserted together, so it gives the macros a thirtieth of their access power.
+# The script counts each macro's writes and reads in the workload's activity and prices them from the
+# Liberty that the power step read. Each link writes the 320 x 240 frame as 19,200 full words and the
+# scan-out reads the frame once, so the workload makes 38,400 writes and 19,200 reads. Each damaged run in
+# tests/cases/macro_power must fail with its message, and the good one must pass.
+RECORDS_DIR := build/records
+MACRO_POWER_RUNS ?= build/signoff
+MACRO_POWER_WORKLOAD := --writes 38400 --reads 19200
+MACRO_POWER_CASES := $(sort $(dir $(wildcard tests/cases/macro_power/*/expected.txt)))
+
+# $(1) is the configuration's name
+define macro_power
+	mkdir -p $(RECORDS_DIR) && \
+	$(PYTHON) scripts/macro_power.py $(MACRO_POWER_RUNS)/$(1) $(MACRO_POWER_WORKLOAD) > $(RECORDS_DIR)/macro_power_$(1).next && \
+	mv $(RECORDS_DIR)/macro_power_$(1).next $(RECORDS_DIR)/macro_power_$(1).txt && \
+	tail -n 1 $(RECORDS_DIR)/macro_power_$(1).txt
+endef
+
+macro-power-faults:
+	mkdir -p $(RECORDS_DIR)
+	$(PYTHON) scripts/macro_power.py tests/cases/macro_power/good $(MACRO_POWER_WORKLOAD) > $(RECORDS_DIR)/macro_power_case.txt
+	for case in $(MACRO_POWER_CASES); do \
+	  if $(PYTHON) scripts/macro_power.py $$case $(MACRO_POWER_WORKLOAD) > /dev/null 2> $(RECORDS_DIR)/macro_power_case.log; then \
+	    echo "macro-power: $$case passed"; exit 1; fi; \
+	  grep -qF "$$(cat $$case/expected.txt)" $(RECORDS_DIR)/macro_power_case.log \
+	    || { cat $(RECORDS_DIR)/macro_power_case.log; echo "macro-power: $$case failed for another reason"; exit 1; }; \
+	done
+	@echo "macro-power: the good case passed and $(words $(MACRO_POWER_CASES)) damaged cases failed"
+
+macro-power: macro-power-faults
+	$(call macro_power,dsib)
+	$(call macro_power,dsib_eco)
 
 # POWER BREAKDOWN
 # After make signoff, the power of both revisions by unit and clock group, and the same for the idle-link

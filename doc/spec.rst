@@ -787,6 +787,49 @@ way over the idle part of the workload run (0.6 to 2.16 ms).
 The run records *Power of release 1.0.1* and *Power recovery by clock
 gating* give the figures by unit and clock group.
 
+These figures give the ten macros 0.245 mW in the workload and 0.036 mW
+idle, because the sign-off's power step weights their access energy by the
+product of the enables' separate duties, while the enables of an access
+are asserted together. Counted from the workload's 38,400 writes and
+19,200 reads and priced from the typical macro Liberty, the macros draw
+3.955 mW in the workload and 1.118 mW idle (run record *Macro access
+power*, ``make macro-power``). Restated with the counted macro power, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, restated
+     - Release 1.0.1 (runs p1 to p4)
+     - Release 1.1 (run f9)
+     - Release 1.1.1 (runs f10, m1, m2)
+   * - Workload, base revision
+     - 25.562
+     - 16.402
+     - 16.400
+   * - Workload, ECO revision
+     - 25.596
+     - 16.429
+     - 16.427
+   * - Links idle, base revision
+     - 20.818
+     - 10.778
+     - 10.777
+   * - Links idle, ECO revision
+     - 20.854
+     - 10.805
+     - 10.804
+
+On the restated figures the 16.4 mW target is not met. The ECO revision is
+over it by 0.027 mW in release 1.1.1, and the base revision sits at the
+bound (16.3997 mW). This is a miss of release 1.1.1. The gating still saves
+35.8 % against release 1.0.1 counted the same way. The static IR drop at
+the counted power is estimated at 0.11 % per rail, and at most 1.33 %.
+
+From the 100 MHz grade on, no absolute power bound applies. The energy of
+the workload frame, (``power_mw`` - ``macro_power_mw`` + counted macro
+power) x ``workload_ns``, must stay within 5 % of release 1.1.1's, which is
+35,515 nJ in the base revision and 35,576 nJ in the ECO revision.
+
 Floorplan and clocking
 ----------------------
 

@@ -552,7 +552,9 @@ repair, on the base that each one started from.
      - 0
      - 856,840
 
-Two records hold runs that build no layout: the extra mutant draws of release
-1.0.1 (seeds 2, 3 and 4 on both revisions) in the
-`mutant draw record <mutant_draws.rst>`_, and the hand-off views of both
-revisions in the `views record <views.rst>`_.
+Three records hold runs that build no layout: the extra mutant draws of
+release 1.0.1 (seeds 2, 3 and 4 on both revisions) in the
+`mutant draw record <mutant_draws.rst>`_, the hand-off views of both
+revisions in the `views record <views.rst>`_, and the idle-window power
+runs m1 and m2 on f10's layouts, with the counted macro power of f7, f9 and
+f10, in the `macro power record <power_macros.rst>`_.

@@ -222,6 +222,27 @@ windows') move below their gates and add to the savings. The 2.35 mW trunk of
 ``clk`` stays. These are estimates from flop power alone, and gating also
 removes each register's load multiplexer, which they do not count.
 
+Macro power, restated
+---------------------
+
+The macros' 0.245 mW (0.036 mW idle) above is the sign-off's figure, which
+weights their access energy by the product of the enables' separate
+duties. Counted from the workload's 38,400 writes and 19,200 reads (14,000
+reads in the idle window) and priced from the typical macro Liberty, they
+draw 3.955 mW in the workload and 1.118 mW idle (record *Macro access
+power*). The activity of p1 to p4 is no longer on disk, and the counts are
+those of the later runs, whose enables and workload are the same. Restated,
+in mW:
+
+========================== ======= ======= ======= =======
+Figure                      p1      p2      p3      p4
+========================== ======= ======= ======= =======
+power_mw, reported          21.851  21.886  19.735  19.771
+macros, reported             0.245   0.245   0.036   0.036
+macros, counted              3.955   3.955   1.118   1.118
+total, restated             25.562  25.596  20.818  20.854
+========================== ======= ======= ======= =======
+
 What was not done
 -----------------
 

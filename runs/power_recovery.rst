@@ -359,3 +359,43 @@ clone gave (mW):
 
 The workload's power is 41.9 % below 1.0.1 in both revisions, and with the
 links idle 50.9 % below. Every unit's figure lies within 0.1 mW of g3's.
+
+Macro power, restated
+---------------------
+
+Every figure above gives the macros the sign-off's 0.245 mW in the
+workload and 0.036 mW idle. Counted from their accesses and priced from the
+typical macro Liberty they draw 3.955 and 1.118 mW (record *Macro access
+power*). ``scripts/macro_power.py`` on g3's power folders, which are still
+on disk, counts 38,400 writes and 19,200 reads in both revisions and 14,000
+reads in the idle window. f9's activity is gone, and its rows take the same
+difference as f10's (+3.710 mW in the workload, +1.083 mW idle). Restated,
+in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - 1.0.1
+     - g3
+     - f9
+   * - Workload, base
+     - 25.562 (p1)
+     - 16.469
+     - 16.402
+   * - Workload, change
+     - 25.596 (p2)
+     - 16.496
+     - 16.429
+   * - Links idle, base
+     - 20.818 (p3)
+     - 10.827
+     - 10.778
+   * - Links idle, change
+     - 20.854 (p4)
+     - -
+     - 10.805
+
+On the restated figures release 1.1 does not meet its 16.4 mW target: f9's
+base is 0.002 mW over it and its change 0.029 mW. The gating saves 35.8 %
+of the restated 1.0.1 power in both revisions, against the 25 % asked.

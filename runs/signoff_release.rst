@@ -85,6 +85,46 @@ are not part of ``make signoff``. They were run by hand on the same
 testbench and RTL (every faulty copy failed as it must), and
 ``make views`` ran on the working tree (runs/views.rst).
 
+Power restated
+--------------
+
+f10's power gives the ten macros 0.245 mW, a product of the enables'
+separate duties. ``make macro-power`` on f10's folders counts 38,400 writes
+and 19,200 reads in each revision and prices them from the typical macro
+Liberty at 3.955 mW (record *Macro access power*)::
+
+  macro_power: 10 macros, 38400 writes and 19200 reads, 3.955 mW counted against 0.245 mW reported, 16.400 mW in all
+  macro_power: 10 macros, 38400 writes and 19200 reads, 3.955 mW counted against 0.245 mW reported, 16.427 mW in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - Base in f10
+     - ECO in f10
+   * - power_mw, reported
+     - 12.689
+     - 12.717
+   * - Macros, reported
+     - 0.245
+     - 0.245
+   * - Macros, counted
+     - 3.955
+     - 3.955
+   * - Power with counted macros
+     - 16.3997
+     - 16.427
+   * - Links idle with counted macros (runs m1, m2)
+     - 10.777
+     - 10.804
+
+The 16.4 mW target of release 1.1 is not met on the counted figure: the ECO
+revision is 0.027 mW over it and the base 0.3 uW under it. This is a miss
+of release 1.1.1, which the sign-off's ``power`` figure does not show.
+Restated the same way, f9 gave 16.402 and 16.429 mW and f7 25.562 and
+25.596 mW. The static IR drop at the counted power is estimated at 1.28 mV
+on VDD (0.106 %), and at most 16.0 mV (1.33 %).
+
 Release bars, 1.1.1
 -------------------
 

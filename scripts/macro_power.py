@@ -1,0 +1,459 @@
+#!/usr/bin/env python3
+import argparse
+import itertools
+import json
+import math
+import os
+import re
+import sys
+
+MACRO_CELL = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+CLOCK_PIN = "A_CLK"
+ENABLE, WRITE, READ = "A_MEN", "A_WEN", "A_REN"
+STATE_PINS = (ENABLE, WRITE, READ)
+COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
+
+
+class MacroPowerError(Exception):
+    pass
+
+
+# RUN FOLDER
+def read_report(run_dir):
+    path = os.path.join(run_dir, "report.json")
+    try:
+        figures = json.load(open(path))["figures"]
+    except (OSError, ValueError, KeyError) as error:
+        raise MacroPowerError(f"{path}: no figures ({error})")
+    for key in ("power_mw", "macro_power_mw", "workload_ns"):
+        if not isinstance(figures.get(key), (int, float)):
+            raise MacroPowerError(f"{path}: no figure {key}")
+    return figures
+
+
+def read_power_script(run_dir):
+    """Liberty files and activity that the power step read, moved to where the run folder now is."""
+    path = os.path.join(run_dir, "power", "power.tcl")
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise MacroPowerError(f"{path}: {error}")
+    settings = {}
+    for key in ("here", "libs", "annotate"):
+        match = re.search(rf"^set ::so::{key} (.+)$", text, re.M)
+        if not match:
+            raise MacroPowerError(f"{path}: no setting ::so::{key}")
+        settings[key] = re.findall(r'"([^"]+)"', match.group(1))
+    recorded_root = os.path.dirname(settings["here"][0])
+
+    def moved(file):
+        file = os.path.expandvars(file)
+        if file.startswith(recorded_root + "/"):
+            return os.path.join(run_dir, os.path.relpath(file, recorded_root))
+        return file
+
+    return [moved(file) for file in settings["libs"]], moved(settings["annotate"][0])
+
+
+def read_instances(run_dir):
+    path = os.path.join(run_dir, "power", "instances.tsv")
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise MacroPowerError(f"{path}: {error}")
+    if not lines or tuple(lines[0].split("\t")) != COLUMNS:
+        raise MacroPowerError(f"{path}: header is not {' '.join(COLUMNS)}")
+    macros = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            if len(fields) != len(COLUMNS):
+                raise ValueError
+            values = [float(field) for field in fields[2:]]
+        except ValueError:
+            raise MacroPowerError(f"{path}:{number}: unparsed line: {line[:80]!r}")
+        if fields[1] == MACRO_CELL:
+            macros[fields[0]] = dict(zip(COLUMNS[2:], values))
+    return macros
+
+
+def read_workload_log(run_dir):
+    """The clock period and, for a window, its bounds, from the workload run that gave the activity."""
+    folder = os.path.join(run_dir, "activity")
+    try:
+        log = open(os.path.join(folder, "run.log")).read()
+        command = open(os.path.join(folder, "run.log.cmd")).read()
+    except OSError as error:
+        raise MacroPowerError(f"workload run: {error}")
+    if "+test=workload" not in command.split():
+        raise MacroPowerError(f"{folder}/run.log.cmd: not the workload run")
+    if "BENCH PASS" not in log:
+        raise MacroPowerError(f"{folder}/run.log: the workload run did not pass")
+    match = re.search(r"^SIGNOFF clock clk (\S+) (\d+)$", log, re.M)
+    if not match:
+        raise MacroPowerError(f"{folder}/run.log: no clock line for clk")
+    bounds = {}
+    for key in ("so_from_ns", "so_to_ns"):
+        found = re.search(rf"\+{key}=(\S+)", command)
+        if found:
+            bounds[key] = float(found.group(1))
+    return float(match.group(1)), bounds
+
+
+# ACTIVITY
+def precision(text):
+    """Half a unit in the last place of a figure printed with six significant digits."""
+    value = float(text)
+    if value == 0.0:
+        return 0.0
+    return 0.5 * 10 ** (math.floor(math.log10(abs(value))) - 5)
+
+
+def read_activity(path, instances):
+    wanted = {f"{instance}.{pin}" for instance in instances for pin in (CLOCK_PIN,) + STATE_PINS}
+    activity = {}
+    applied = False
+    try:
+        file = open(path)
+    except OSError as error:
+        raise MacroPowerError(f"{path}: {error}")
+    with file:
+        for number, line in enumerate(file, 1):
+            if line.startswith("foreach "):
+                applied = True
+                break
+            match = re.fullmatch(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}\n?', line)
+            if not match:
+                raise MacroPowerError(f"{path}:{number}: unparsed line: {line.strip()[:80]!r}")
+            name = match.group(1).replace("\\", "")
+            if name in wanted:
+                try:
+                    rate, duty = float(match.group(2)), float(match.group(3))
+                except ValueError:
+                    raise MacroPowerError(f"{path}:{number}: unparsed line: {line.strip()[:80]!r}")
+                if rate < 0 or not 0.0 <= duty <= 1.0:
+                    raise MacroPowerError(f"{path}:{number}: activity out of range: {line.strip()!r}")
+                activity[name] = (rate, duty, precision(match.group(3)))
+    if not applied:
+        raise MacroPowerError(f"{path}: ends before the block that applies the activity, so it was cut short")
+    missing = sorted(wanted - set(activity))
+    if missing:
+        raise MacroPowerError(f"{path}: no activity for {len(missing)} macro pins, {missing[0]} among them")
+    return activity
+
+
+# LIBERTY
+def liberty_blocks(text, kind):
+    """(argument, body) of every group of this kind at the top of text."""
+    blocks = []
+    depth = 0
+    position = 0
+    opening = re.compile(rf"\b{kind}\s*\(\s*\"?([^\")]*?)\"?\s*\)\s*\{{")
+    while True:
+        match = opening.search(text, position)
+        if not match:
+            return blocks
+        start = match.end()
+        depth = 1
+        index = start
+        while depth and index < len(text):
+            depth += {"{": 1, "}": -1}.get(text[index], 0)
+            index += 1
+        if depth:
+            raise MacroPowerError(f"Liberty group {kind}({match.group(1)}) is not closed")
+        blocks.append((match.group(1), text[start:index - 1]))
+        position = index
+
+
+def read_liberty(paths):
+    for path in paths:
+        try:
+            text = re.sub(r"/\*.*?\*/", "", open(path, errors="replace").read(), flags=re.S)
+        except OSError as error:
+            raise MacroPowerError(f"{path}: {error}")
+        cells = dict(liberty_blocks(text, "cell"))
+        if MACRO_CELL in cells:
+            break
+    else:
+        raise MacroPowerError(f"no Liberty of the power run holds {MACRO_CELL}")
+
+    capacitance = re.search(r"capacitive_load_unit\s*\(\s*([\d.eE+-]+)\s*,\s*(\w+)\s*\)", text)
+    voltage = re.search(r'voltage_unit\s*:\s*"([\d.]+)V"', text)
+    if not capacitance or not voltage:
+        raise MacroPowerError(f"{path}: no capacitive_load_unit or voltage_unit")
+    farads = {"ff": 1e-15, "pf": 1e-12}.get(capacitance.group(2).lower())
+    if farads is None:
+        raise MacroPowerError(f"{path}: unknown capacitance unit {capacitance.group(2)}")
+    joules = float(capacitance.group(1)) * farads * float(voltage.group(1)) ** 2
+
+    pins = dict(liberty_blocks(cells[MACRO_CELL], "pin"))
+    if CLOCK_PIN not in pins:
+        raise MacroPowerError(f"{path}: {MACRO_CELL} has no pin {CLOCK_PIN}")
+    energies = []
+    for _, body in liberty_blocks(pins[CLOCK_PIN], "internal_power"):
+        when = re.search(r'when\s*:\s*"([^"]*)"', body)
+        if not when:
+            raise MacroPowerError(f"{path}: an internal_power group of {CLOCK_PIN} has no when")
+        energy = 0.0
+        for kind in ("rise_power", "fall_power"):
+            groups = liberty_blocks(body, kind)
+            values = re.fullmatch(r'\s*values\s*\(\s*"?\s*([\d.eE+-]+)\s*"?\s*\)\s*;\s*', groups[0][1]) if groups else None
+            if not values:
+                raise MacroPowerError(f"{path}: {CLOCK_PIN} when {when.group(1)!r}: {kind} is not one scalar value")
+            energy += float(values.group(1)) * joules
+        energies.append((when.group(1), parse_when(when.group(1)), energy))
+    if not energies:
+        raise MacroPowerError(f"{path}: {CLOCK_PIN} has no internal_power")
+    return path, energies
+
+
+def nominal_corner(path):
+    text = open(path, errors="replace").read(200000)
+    corner = []
+    for key in ("nom_voltage", "nom_temperature"):
+        match = re.search(rf"\b{key}\s*:\s*([\d.eE+-]+)", text)
+        if not match:
+            raise MacroPowerError(f"{path}: no {key}")
+        corner.append(float(match.group(1)))
+    return tuple(corner)
+
+
+# WHEN EXPRESSIONS
+def parse_when(text):
+    """A when string as a nested tuple: ('pin', name), ('not', x), ('and', x, y), ('or', x, y)."""
+    tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[!&|*+()']|\S", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def either():
+        left = both()
+        while peek() in ("|", "+"):
+            take()
+            left = ("or", left, both())
+        return left
+
+    def both():
+        left = single()
+        while peek() in ("&", "*"):
+            take()
+            left = ("and", left, single())
+        return left
+
+    def single():
+        token = take() if peek() is not None else None
+        if token == "!":
+            term = ("not", single())
+        elif token == "(":
+            term = either()
+            if take() != ")":
+                raise MacroPowerError(f"when {text!r}: unbalanced parentheses")
+        elif token and re.fullmatch(r"[A-Za-z_][\w\[\]]*", token):
+            if token not in STATE_PINS:
+                raise MacroPowerError(f"when {text!r}: pin {token} is not one of {', '.join(STATE_PINS)}")
+            term = ("pin", token)
+        else:
+            raise MacroPowerError(f"when {text!r}: cannot read {token!r}")
+        while peek() == "'":
+            take()
+            term = ("not", term)
+        return term
+
+    try:
+        tree = either()
+    except IndexError:
+        raise MacroPowerError(f"when {text!r}: ends early")
+    if position != len(tokens):
+        raise MacroPowerError(f"when {text!r}: cannot read {tokens[position]!r}")
+    return tree
+
+
+def holds(tree, state):
+    kind = tree[0]
+    if kind == "pin":
+        return state[tree[1]]
+    if kind == "not":
+        return not holds(tree[1], state)
+    if kind == "and":
+        return holds(tree[1], state) and holds(tree[2], state)
+    return holds(tree[1], state) or holds(tree[2], state)
+
+
+def independent_duty(tree, duty):
+    """The duty of a condition with every pin taken as independent of the others."""
+    kind = tree[0]
+    if kind == "pin":
+        return duty[tree[1]]
+    if kind == "not":
+        return 1.0 - independent_duty(tree[1], duty)
+    left, right = independent_duty(tree[1], duty), independent_duty(tree[2], duty)
+    if kind == "and":
+        return left * right
+    return left + right - left * right
+
+
+def state_energies(energies, path):
+    """Energy of one clock cycle in each state of the three enables; every state has exactly one group."""
+    table = {}
+    for values in itertools.product((False, True), repeat=3):
+        state = dict(zip(STATE_PINS, values))
+        matches = [energy for _, tree, energy in energies if holds(tree, state)]
+        if len(matches) != 1:
+            label = " ".join(("" if value else "!") + pin for pin, value in state.items())
+            raise MacroPowerError(f"{path}: {len(matches)} internal_power groups of {CLOCK_PIN} apply to {label}")
+        table[values] = matches[0]
+    return table
+
+
+# COUNTS
+def count_states(instance, activity, window_ns, period_ns, whole_run):
+    """Clock cycles of one macro by the state of its enables.
+
+    The activity holds each pin's high time, not the joint state, so the joint state comes from the bank
+    arbiter: a write always has the enable, and a read is the enable without a write. The high times must
+    then satisfy enable = write + read, which is checked.
+    """
+    cycles = window_ns / period_ns
+    rate, _, _ = activity[f"{instance}.{CLOCK_PIN}"]
+    edges = rate * window_ns * 1e-9 / 2
+    if abs(edges - cycles) > 1e-4 * cycles:
+        raise MacroPowerError(f"{instance}: {CLOCK_PIN} gives {edges:.1f} rising edges where clk gives {cycles:.1f}")
+
+    counts, tolerance = {}, {}
+    for pin in STATE_PINS:
+        toggle_rate, duty, half_unit = activity[f"{instance}.{pin}"]
+        counts[pin] = duty * cycles
+        tolerance[pin] = half_unit * cycles + 0.01
+        toggles = toggle_rate * window_ns * 1e-9
+        if toggles > 2 * counts[pin] + 2 + 1e-3 * toggles:
+            raise MacroPowerError(f"{instance}.{pin}: {toggles:.1f} toggles for {counts[pin]:.2f} high cycles")
+        if counts[pin] >= 1 and duty < 1 and toggles < 0.5:
+            raise MacroPowerError(f"{instance}.{pin}: high for {counts[pin]:.2f} cycles without a toggle")
+        if whole_run and abs(counts[pin] - round(counts[pin])) > tolerance[pin]:
+            raise MacroPowerError(f"{instance}.{pin}: high for {counts[pin]:.3f} cycles, not a whole number")
+
+    spare = counts[ENABLE] - counts[WRITE] - counts[READ]
+    if abs(spare) > sum(tolerance.values()):
+        raise MacroPowerError(f"{instance}: {ENABLE} high for {counts[ENABLE]:.2f} cycles, but {WRITE} and {READ} "
+                              f"for {counts[WRITE]:.2f} and {counts[READ]:.2f}")
+    writes, reads = counts[WRITE], counts[READ]
+    if whole_run:
+        writes, reads = float(round(writes)), float(round(reads))
+    return {
+        (True, True, False): writes,
+        (True, False, True): reads,
+        (False, False, False): edges - writes - reads,
+    }, edges
+
+
+# MAIN
+def main():
+    parser = argparse.ArgumentParser(description="Macro access power of a sign-off power run, counted by kind")
+    parser.add_argument("run_dir", help="the sign-off's output folder, with report.json, power/ and activity/")
+    parser.add_argument("--macros", type=int, default=10, help="how many macros the design holds")
+    parser.add_argument("--writes", type=int, help="writes that the workload makes in the window, all macros")
+    parser.add_argument("--reads", type=int, help="reads that the workload makes in the window, all macros")
+    args = parser.parse_args()
+    try:
+        return report(args)
+    except MacroPowerError as error:
+        print(f"macro_power: FAIL: {error}", file=sys.stderr)
+        return 1
+
+
+def report(args):
+    figures = read_report(args.run_dir)
+    libraries, annotate = read_power_script(args.run_dir)
+    rows = read_instances(args.run_dir)
+    if len(rows) != args.macros:
+        raise MacroPowerError(f"the power table has {len(rows)} rows of {MACRO_CELL}, not {args.macros}")
+    activity = read_activity(annotate, rows)
+    period_ns, bounds = read_workload_log(args.run_dir)
+    window_ns = figures["workload_ns"]
+    if bounds and abs(bounds.get("so_to_ns", math.inf) - bounds.get("so_from_ns", 0.0) - window_ns) > 1.0:
+        raise MacroPowerError(f"window {bounds} does not span workload_ns {window_ns}")
+    whole_run = "so_from_ns" not in bounds
+
+    # Price at the corner of the cells that the power step read
+    liberty, energies = read_liberty(libraries)
+    cell_corners = {nominal_corner(path) for path in libraries if path != liberty}
+    if cell_corners != {nominal_corner(liberty)}:
+        raise MacroPowerError(f"{liberty}: corner {nominal_corner(liberty)} is not the cells' {sorted(cell_corners)}")
+    priced = state_energies(energies, liberty)
+
+    print(f"Run {os.path.abspath(args.run_dir)}")
+    print(f"Window {window_ns:.3f} ns ({'whole run' if whole_run else 'from %.0f ns' % bounds['so_from_ns']}), "
+          f"clk period {period_ns:.3f} ns")
+    print(f"Liberty {liberty}")
+    print(f"{CLOCK_PIN} energy per cycle: write {priced[(True, True, False)] * 1e12:.4f} pJ, "
+          f"read {priced[(True, False, True)] * 1e12:.4f} pJ, no access {priced[(False, False, False)] * 1e12:.4f} pJ")
+    print()
+    header = ("instance", "edges", "writes", "reads", "access_nJ", "clock_pin_mw", "counted_mw",
+              "macro_mw", "counted_macro_mw")
+    print("\t".join(header))
+
+    totals = dict.fromkeys(("writes", "reads", "energy", "reported_pin", "counted_pin", "macro", "counted_macro"), 0.0)
+    for instance in sorted(rows, key=lambda name: [int(part) if part.isdigit() else part
+                                                  for part in re.split(r"(\d+)", name)]):
+        states, edges = count_states(instance, activity, window_ns, period_ns, whole_run)
+        writes, reads = states[(True, True, False)], states[(True, False, True)]
+        if args.writes and writes < 1:
+            raise MacroPowerError(f"{instance}: no write in a workload that writes every bank")
+        if args.reads and reads < 1:
+            raise MacroPowerError(f"{instance}: no read in a workload that scans every bank")
+        energy = sum(count * priced[state] for state, count in states.items())
+        counted_pin = energy / (window_ns * 1e-9)
+
+        # The power step weights each group by the product of the enables' separate duties
+        rate = activity[f"{instance}.{CLOCK_PIN}"][0]
+        duty = {pin: activity[f"{instance}.{pin}"][1] for pin in STATE_PINS}
+        reported_pin = sum(energy_of * rate / 2 * independent_duty(tree, duty) for _, tree, energy_of in energies)
+        macro = rows[instance]["total_w"]
+        if macro < reported_pin * (1 - 1e-6):
+            raise MacroPowerError(f"{instance}: the power table gives {macro * 1e3:.6f} mW, less than its own "
+                                  f"{CLOCK_PIN} share of {reported_pin * 1e3:.6f} mW")
+        counted_macro = macro - reported_pin + counted_pin
+
+        print(f"{instance}\t{edges:.0f}\t{writes:.0f}\t{reads:.0f}\t{energy * 1e9:.3f}\t{reported_pin * 1e3:.4f}\t"
+              f"{counted_pin * 1e3:.4f}\t{macro * 1e3:.4f}\t{counted_macro * 1e3:.4f}")
+        for key, value in (("writes", writes), ("reads", reads), ("energy", energy), ("reported_pin", reported_pin),
+                           ("counted_pin", counted_pin), ("macro", macro), ("counted_macro", counted_macro)):
+            totals[key] += value
+
+    for kind in ("writes", "reads"):
+        expected = getattr(args, kind)
+        if expected is not None and abs(totals[kind] - expected) > 0.5:
+            raise MacroPowerError(f"{totals[kind]:.1f} {kind} counted where the workload makes {expected}")
+    if abs(totals["macro"] * 1e3 - figures["macro_power_mw"]) > 1e-3 * figures["macro_power_mw"]:
+        raise MacroPowerError(f"the macro rows add up to {totals['macro'] * 1e3:.4f} mW, "
+                              f"not macro_power_mw {figures['macro_power_mw']:.4f}")
+
+    print(f"total\t\t{totals['writes']:.0f}\t{totals['reads']:.0f}\t{totals['energy'] * 1e9:.3f}\t"
+          f"{totals['reported_pin'] * 1e3:.4f}\t{totals['counted_pin'] * 1e3:.4f}\t{totals['macro'] * 1e3:.4f}\t"
+          f"{totals['counted_macro'] * 1e3:.4f}")
+    print()
+    restated = figures["power_mw"] - figures["macro_power_mw"] + totals["counted_macro"] * 1e3
+    summary = (
+        ("power_mw, reported", figures["power_mw"]),
+        ("macro_power_mw, reported", figures["macro_power_mw"]),
+        ("macro power counted (mW)", totals["counted_macro"] * 1e3),
+        ("power with counted macros (mW)", restated),
+        ("energy of the window, reported (nJ)", figures["power_mw"] * window_ns * 1e-3),
+        ("energy of the window, counted macros (nJ)", restated * window_ns * 1e-3),
+    )
+    for label, value in summary:
+        print(f"{label}\t{value:.4f}")
+    print(f"\nmacro_power: {len(rows)} macros, {totals['writes']:.0f} writes and {totals['reads']:.0f} reads, "
+          f"{totals['counted_macro'] * 1e3:.3f} mW counted against {figures['macro_power_mw']:.3f} mW reported, "
+          f"{restated:.3f} mW in all")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
