@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set sram_master RM_IHPSG13_1P_2048x64_c2_bm_bist
 set clock_buffer sg13g2_buf_16
-set sram_advance 0.75     ;# ns ahead of the bank's registers, within 0.6 to 0.9
+set sram_advance 0.80     ;# ns ahead of the bank's registers, within 0.6 to 0.9
 set advance_window 0.05   ;# ns either side of sram_advance that the trim accepts
 set latency_match 0.1     ;# ns left between the two trees' means, against 0.2 allowed
 set delay_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd1_1 0.27 sg13g2_buf_2 0.12}
