@@ -124,7 +124,9 @@ runs on the full RTL*), which the timing rows quote.
      - Figures corrected in the specification. No logic between DOUT and
        its register.
      - planned: sign-off timing run. At depth 4 the worst setup path was a
-       DOUT read, at +1.10 ns.
+       DOUT read, at +1.10 ns (release 1.0, 11.111 ns). At 10 ns the same
+       Liberty figures leave -0.17 ns before the clock advance, which the
+       review of release 1.2 below confirmed.
    * - M3
      - The cell area was underestimated. The queue flip-flops alone take
        about 0.4 mm2, about 0.9 mm2 in all, which gives a die of about
@@ -257,8 +259,9 @@ runs on the full RTL*), which the timing rows quote.
        for hold). A source latency cannot carry it, because a generated
        clock refuses one.
      - planned: sign-off timing run in ``func`` mode at the slow and fast
-       corners. The depth-4 run used these constraints, and its slack check
-       passed.
+       corners. The depth-4 run of release 1.0 used these constraints at
+       11.111 ns, and its slack check passed. Release 1.2 keeps them at
+       10 ns.
    * - P1
      - The plan ranks merge reads above both queue heads. Link B queues
        partial words of word W while link A has a full write of W queued,
@@ -473,7 +476,8 @@ recovery by clock gating* and *Release 1.1*).
      - The tree builder balances gated and ungated leaves, and the flow
        stops if a memory leads by less than 0.6 or more than 0.9 ns.
      - run f9: 0.751 to 0.803 ns; the sign-off's slack at every corner
-       (setup +1.331 ns into the read register)
+       (setup +1.331 ns into the read register in release 1.1 at
+       11.111 ns, +0.220 ns on the same layout at 10 ns)
    * - C3
      - Capture mode is not defined: ``scan_en`` falling late at a far gate,
        or enables under test clocks, are untimed.
@@ -522,15 +526,17 @@ recovery by clock gating* and *Release 1.1*).
      - low
      - The rule now allows an input within its budget, and the gating check
        times it.
-     - the sign-off's ``slack`` (worst gating setup +3.59 ns in run f9)
+     - the sign-off's ``slack`` (worst gating setup +3.59 ns in run f9 of
+       release 1.1, at 11.111 ns)
    * - C8
      - No power target is stated and the link receiver's pipeline gates
        save little.
      - low
      - The specification states the 16.4 mW target and the figures, and
        why the link's pipeline gates stay.
-     - the sign-off's ``power`` (12.69 mW base in run f9), the idle-link
-       configuration
+     - the sign-off's ``power`` (12.69 mW base in run f9 of release 1.1,
+       at 90 MHz, and 16.40 mW with the macros' counted access power of
+       F1), the idle-link configuration
    * - C9
      - The waiting scan address's enable reads ``scan_rd_addr``, which has
        no reset, so its gated clock is unknown until the first row.
@@ -588,3 +594,93 @@ recovery by clock gating* and *Release 1.1*).
        top testbench passes on the RTL and, in the sign-off, on both
        netlists.
      - ``make gating-proofs``, the sign-off's ``bench`` and ``gatesim``
+
+Speed grade 100 MHz (release 1.2)
+---------------------------------
+
+F1 to F3 are the findings of the review of the plan for the 100 MHz grade,
+which hunted faults that the grade causes or leaves, in operation, at resets
+and mode changes, and against the budgets. It confirmed the plan's figures
+for the macro read (0.17 ns short before the clock advance), the hold into
+the macro at the fast corner (an advance of about 0.36 ns against 0.34 to
+0.41 ns of hold), the crossings, the port budgets and the cycle bounds, and
+found nothing that the grade breaks in shift, in capture or at resets. The
+budgets at 10 ns are in the specification (*SRAM read and hold*, *Ports,
+crossings and clock gates*). The baseline that F2 and F3 quote is run f10's
+routed layouts of release 1.1.1, timed unchanged with the 10 ns constraints
+and the sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The typical macro Liberty charges 155.37 pJ on ``A_CLK`` for a write
+       and 122.39 pJ for a read. The workload's 38,400 writes and 19,200
+       scan reads take 8.32 uJ, about 3.8 mW over the 90 MHz run and
+       4.3 mW at 100 MHz, while the power figure of every release since
+       1.0.1 gives the ten macros 0.245 mW. A bound of 16.4 mW at 100 MHz
+       would pass on the reported figure (about 14 mW) and fail on the
+       counted one (about 18 mW).
+     - serious
+     - No absolute power bound is set for the grade. The sign-off's power
+       step weights each access energy by the product of the enables'
+       separate duties, while the enables of an access are asserted
+       together. The macro power is therefore also counted from the
+       workload's accesses and priced from the Liberty (3.955 mW in the
+       90 MHz workload), and every power figure since 1.0.1 is restated
+       with it. The grade keeps the energy of the workload frame within 5%
+       of release 1.1.1's (35,515 nJ in the base revision, 35,576 nJ in
+       the ECO revision).
+     - ``scripts/macro_power.py`` on both revisions in ``make signoff``,
+       ``make macro-power-faults`` (ten damaged runs in
+       ``tests/cases/macro_power``, each failing with its own message), the
+       run record *Macro access power*, and the restated power tables of
+       the specification (*Power*), the records *Power of release 1.0.1*
+       and *Power recovery by clock gating*, and the release record
+   * - F2
+     - A path launched and captured by ``axi_clk`` with +1.40 ns at
+       22.222 ns would be forecast at +0.29 ns by the plan's rule of
+       1.111 ns, but would be -0.82 ns at 20 ns, because the ``axi_clk``
+       period shrinks by 2.222 ns. The AXI ports' inside share falls from
+       10.89 to 8.67 ns, and a register-file gate's check loses the same
+       2.222 ns.
+     - minor
+     - The triage takes 2.222 ns off setup on paths launched and captured
+       by ``axi_clk`` (the AXI ports, the register file and its gate) and
+       1.111 ns off every other path, the crossings included. It lists the
+       AXI ports, the ``axi_clk`` registers and their gate as classes of
+       their own. The specification gives the budgets of both grades.
+     - ``scripts/timing_classes.py`` (``--shift -1.111 --axi-shift
+       -2.222``), which sorts the sign-off's endpoints of a mode into the
+       classes, and the baseline of f10's layouts of both revisions timed
+       at 10 ns in the speed-grade run record, where the rule reproduced
+       every class
+   * - F3
+     - The change's guard paths run from the scan-out at the spine's centre
+       (x about 2.16 mm) to bank 9 at the east end of the north row, 1.3 to
+       2.1 mm along the spine and only 0.2 to 0.4 mm across it (+0.924 ns
+       in run f5 at 11.111 ns). One ``GUARD`` copy per macro row would still
+       leave up to 2 mm to bank 5 or bank 9.
+     - minor
+     - The field is carried flop to flop to a 2-bit copy beside each bank's
+       arbiter (about 20 flops, and about 130 cells with the compares),
+       within the 400-cell bound, so no path of the change runs the
+       spine's length in one cycle. The change is rebased on the routed
+       base of release 1.2, and its frozen items are made again from it.
+       Timed at 10 ns, f10's ECO layout keeps +1.07 ns on the guard paths
+       to the banks (bank 5) and fails by 0.111 ns on another path of the
+       change, from ``pix_line_req`` into the core's copy
+       ``u_scan.guard[1]``. That path is a port path within the scan-out,
+       which the copies beside the banks do not shorten, and the rebased
+       change must close it against the pixel stream's inside share of
+       4.67 ns.
+     - ``make guard-paths`` on each bank of both revisions at 100 MHz, the
+       change's class in the speed-grade triage, and the ECO revision's
+       sign-off: its ``frozen`` check and its ``eco_cells`` goal (at most
+       400 cells added or moved)

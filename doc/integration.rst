@@ -76,10 +76,10 @@ Clocks
      - Functional mode
      - Shift and capture
    * - ``clk``
-     - 90 MHz (11.111 ns)
+     - 100 MHz (10 ns)
      - 25 MHz (40 ns)
    * - ``axi_clk``
-     - 45 MHz, ``clk`` divided by two
+     - 50 MHz (20 ns), ``clk`` divided by two
      - 25 MHz (40 ns)
 
 Both clocks are inputs. The chip's clock generator divides ``clk`` by two
@@ -90,6 +90,19 @@ every path between them as synchronous, so this skew limit is binding. Its
 constraints add the 0.2 ns to the clock uncertainty of every path between
 the two clocks (0.53 ns for setup, 0.25 ns for hold). The block uses
 rising edges only.
+
+Release 1.2 is the 100 MHz grade. Its functional constraints
+(``constraints/func.sdc``, and ``func.sdc`` among the hand-off views) give
+``clk`` a period of 10 ns and ``axi_clk`` one of 20 ns, and bound each
+reset pin's path to its synchronizer at one period of its own clock. The
+same layout serves the 90 MHz grade of releases 1.0 to 1.1.1. A layout
+closed at 10 ns meets 11.111 ns with more slack, because every setup check
+gains 1.111 ns (2.222 ns on ``axi_clk``) while hold and the outside shares
+of the ports stay as they are. The constraints of the 90 MHz grade are
+``func.sdc`` with the two periods set to 11.111 and 22.222 ns and the two
+reset bounds to the same figures. The block's abstract is that of release
+1.1.1 (*Outline and pins*), so a chip built for the 90 MHz block takes the
+100 MHz one without a change to its floorplan.
 
 From release 1.1 most registers are clocked through clock gates, which are
 all inside the block and are built into its clock tree. The chip sees the
@@ -363,7 +376,7 @@ power. The figures below are from the sign-off's power check at the
 typical corner (1.2 V, 25 C), with the activity of the whole
 ``test=workload`` run, in which both links write a full frame at full
 rate while the panel scans. Those of release 1.0.1 are from its release
-run f7, and that of release 1.1 from the release run f9.
+run f7, and that of release 1.1 from the release run f9, both at 90 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -379,8 +392,16 @@ run f7, and that of release 1.1 from the release run f9.
      - 12.72
 
 With both links idle and the panel scanning (the same run from 0.6 to
-2.16 ms), release 1.1 draws 9.69 mW in the base revision and 9.72 mW in
-the ECO revision (run f9).
+2.16 ms at 90 MHz), release 1.1 draws 9.69 mW in the base revision and
+9.72 mW in the ECO revision (run f9).
+
+The sign-off's figures give the ten macros only 0.245 mW in the workload,
+because its power step weights their access energy by the product of the
+enables' separate duties. Counted from the workload's accesses, the macros
+draw 3.955 mW in the 90 MHz workload, and the specification (*Power*)
+restates every figure above with that count. Release 1.2 holds the energy
+of the workload frame, not its power, within 5% of release 1.1.1's, so a
+chip budget for the 100 MHz grade scales the counted power with the clock.
 
 The block keeps its static IR drop within 3% of the supply on each rail,
 measured from the ring. The chip's own drop from its pads to the ring adds
@@ -518,5 +539,8 @@ What sign-off did not check
   of its own.
 * The shift and capture modes have timing models at the slow and fast
   corners only.
+* The 90 MHz grade has no sign-off run of its own. It rests on the 10 ns
+  run, because every setup check gains with the longer periods and no hold
+  check depends on them.
 * The abstract blocks every layer over the whole die, and whether the
   chip's grid can join the ring at the feed points has not been tried.

@@ -24,18 +24,22 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 90 MHz (11.111 ns). Links, window generators, banks,
+     - Core clock, 100 MHz (10 ns). Links, window generators, banks,
        scan-out and event counters.
    * - ``axi_clk``
      - in
-     - Register clock, 45 MHz. ``clk`` divided by two outside the block,
-       rising edges aligned at the pins within 0.2 ns.
+     - Register clock, 50 MHz (20 ns). ``clk`` divided by two outside the
+       block, rising edges aligned at the pins within 0.2 ns.
    * - ``rst_n``
      - in
      - Core reset, active low, asynchronous at the pin.
    * - ``axi_rst_n``
      - in
      - Register reset, active low, asynchronous at the pin.
+
+The block also runs at the 90 MHz grade of earlier releases (``clk``
+11.111 ns, ``axi_clk`` 22.222 ns). Every behaviour below is given in
+cycles and holds at either grade.
 
 Each reset passes through its own two-stage synchronizer, so both its
 assertion and its release take effect synchronously to its clock, two or

@@ -17,6 +17,10 @@ own (see *Clock gates* below). Every unit that holds a gate takes
 ``bank_ctrl`` and ``write_queue`` had the port in release 1.0.1. The
 gating adds no other port and changes no cycle at the interfaces below.
 
+Release 1.2 runs these units at 100 MHz (``clk`` 10 ns, ``axi_clk``
+20 ns) instead of 90 MHz. Every contract below is stated in cycles and
+holds at either clock.
+
 Wrappers
 --------
 

@@ -6,9 +6,11 @@ host writes its own window of a shared RGB565 frame buffer over a four-lane
 link, and a scan-out engine reads the frame in panel order towards the
 chip's D-PHY transmitter. Link A belongs to the safety microcontroller and
 can protect its window from link B. The block is the whole digital core of
-the bridge chip. It runs at 90 MHz in IHP SG13G2, holds the frame in ten
+the bridge chip. It runs at 100 MHz in IHP SG13G2, holds the frame in ten
 RM_IHPSG13_1P_2048x64_c2_bm_bist macros and about 31,000 standard cells,
-and is laid out flat as one level named ``dsib``.
+and is laid out flat as one level named ``dsib``. Releases up to 1.1.1 were
+closed at 90 MHz, and the 100 MHz layout of release 1.2 serves that grade
+too.
 
 Everything seen at the ports and registers is specified in the
 `interface note <interface.rst>`_, and the unit interfaces with their
@@ -16,12 +18,13 @@ timing in the `microarchitecture note <microarchitecture.rst>`_. This note
 gives the design behind them, the rules that the interface note leaves
 open, the floorplan and clocking, and the budgets that size them.
 
-The base revision is the one described throughout. Since release 1.1 it
-is the clock-gated RTL of the section *Clock gating*, with the function,
-ports, registers and cycle timing of release 1.0.1. The ECO revision
-differs only in the tear guard, whose width it takes from a new ``CTRL``
-field, and the section *Engineering change* lists what that adds. It is
-made again on the release 1.1 base.
+The base revision is the one described throughout. Since release 1.1 it is
+the clock-gated RTL of the section *Clock gating*, with the function,
+ports, registers and cycle timing of release 1.0.1. Release 1.2 closes the
+same design at 100 MHz, with every port's behaviour in every cycle kept.
+The ECO revision differs only in the tear guard, whose width it takes from
+a new ``CTRL`` field, and the section *Engineering change* lists what that
+adds. It is made again on the routed base of each release.
 
 Function
 --------
@@ -334,14 +337,21 @@ can see at the ports are repeated in the interface note.
 Clocks and resets
 -----------------
 
-``clk`` runs at 90 MHz. ``axi_clk`` is ``clk`` divided by two outside the
-block, with rising edges aligned at the pins within 0.2 ns. The constraints
-declare ``axi_clk`` as a clock generated from ``clk`` divided by 2, so every
-path between the domains is timed as synchronous with one ``clk`` period,
-and no synchronizer is needed between them. The 0.2 ns of pin skew is added
-to the clock uncertainty of every path between the two clocks, which is
-then 0.53 ns for setup and 0.25 ns for hold. It cannot be given as a source
-latency on ``axi_clk``, because a generated clock refuses one.
+``clk`` runs at 100 MHz (10 ns) from release 1.2. ``axi_clk`` is ``clk``
+divided by two outside the block (50 MHz, 20 ns), with rising edges aligned
+at the pins within 0.2 ns. The constraints declare ``axi_clk`` as a clock
+generated from ``clk`` divided by 2, so every path between the domains is
+timed as synchronous with one ``clk`` period, and no synchronizer is needed
+between them. The 0.2 ns of pin skew is added to the clock uncertainty of
+every path between the two clocks, which is then 0.53 ns for setup and
+0.25 ns for hold. It cannot be given as a source latency on ``axi_clk``,
+because a generated clock refuses one.
+
+The 90 MHz grade of releases 1.0 to 1.1.1 (``clk`` 11.111 ns, ``axi_clk``
+22.222 ns) needs no layout of its own. Every setup check of a layout closed
+at 10 ns gains 1.111 ns at 11.111 ns, or 2.222 ns on a path launched and
+captured by ``axi_clk``, while hold and the port shares outside the block
+stay as they are.
 
 Each domain has an active-low reset pin that is asynchronous at the pin. A
 two-stage synchronizer (``reset_sync``) turns it into a reset whose
@@ -461,8 +471,8 @@ Modes
    * - ``func``
      - 0
      - 0
-     - 11.111 ns
-     - 22.222 ns
+     - 10 ns
+     - 20 ns
      - through the synchronizers
    * - ``shift``
      - 1
@@ -731,39 +741,43 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 Each gate is placed at the head of its group's leaf cluster, among its
-flip-flops, and the clock tree is built through the gates. The tree below
-a closed gate then stops with its flip-flops, which is where most of the
+flip-flops, and the clock tree is built through the gates. The tree below a
+closed gate then stops with its flip-flops, which is where most of the
 clock network's power was spent. The register tree keeps the targets of
 release 1.0.1: each macro clocked 0.6 to 0.9 ns ahead of its bank's
 registers, and ``axi_clk``'s mean latency within 0.1 ns of ``clk``'s at the
 slow corner. The gating check (enable setup and hold at each gate's
 ``GATE`` pin against its ``CLK``) is timed in every mode at every corner,
-like every other check. In run f9 the memories lead their
-banks' registers by 0.751 to 0.803 ns at the slow corner, and the worst
-gating check after routing is +3.59 ns for setup (slow) and +0.34 ns for
-hold (fast). The gates' test enables (``SCE``) are timed in the
-functional and capture modes, and in shift they are held at 1.
+like every other check. In run f9 of release 1.1, at 11.111 ns, the
+memories lead their banks' registers by 0.751 to 0.803 ns at the slow
+corner, and the worst gating check after routing is +3.59 ns for setup
+(slow) and +0.34 ns for hold (fast). The gates' test enables (``SCE``) are
+timed in the functional and capture modes, and in shift they are held at 1.
+The budget of the gating check at 10 ns is given under *Budgets*.
 
 Besides the sign-off, ``scripts/check_clock_gates.tcl`` (``make
 clock-gates``) times the final layout with the sign-off's parasitics in
 each mode at the slow and fast corners. It fails unless every register,
 memory and gate clock pin takes a clock of the mode with a slew of at most
 0.15 ns, and every gate's ``GATE`` and, where ``scan_en`` is free, ``SCE``
-check is timed with slack of zero or more. In the release run f10 it gave
-a worst clock slew of 0.122 ns in the base revision and 0.123 ns in the
-ECO revision (slow corner), and in both the worst enable check is
-+3.27 ns for setup (slow) and +0.34 ns for hold (fast). In capture the
-test enables have +19.88 ns for setup (slow) and +0.41 ns for hold
-(fast).
+check is timed with slack of zero or more. In run f10, the release run of
+1.1.1 at 11.111 ns, it gave a worst clock slew of 0.122 ns in the base
+revision and 0.123 ns in the ECO revision (slow corner), and in both the
+worst enable check is +3.27 ns for setup (slow) and +0.34 ns for hold
+(fast). In capture the test enables have +19.88 ns for setup (slow) and
++0.41 ns for hold (fast).
 
 Power
 ~~~~~
 
-The target is the workload's power at the typical corner at most 16.4 mW
-in both revisions, 25% below release 1.0.1, from the sign-off's ``power``
-with the same workload run and window. A command-mode panel spends most of
-its time scanning with both links idle, so that case is measured the same
-way over the idle part of the workload run (0.6 to 2.16 ms).
+Release 1.1 set a target of at most 16.4 mW for the workload's power at the
+typical corner in both revisions, 25% below release 1.0.1, from the
+sign-off's ``power`` with the same workload run and window. The rule of
+release 1.2 is given at the end of this section. A command-mode panel
+spends most of its time scanning with both links idle, so that case is
+measured the same way over the idle part of the workload run. At 10 ns that
+part is 0.54 to 1.944 ms, the same cycles as the 0.6 to 2.16 ms of the
+90 MHz runs in the tables below.
 
 .. list-table::
    :header-rows: 1
@@ -993,11 +1007,13 @@ north row's middle gap and feeds the register tree from the spine's centre.
 Its insertion delay is about 2.7 ns at the slow corner. The ten macro clock
 pins take a small tree of their own from the same point, and the register
 tree is padded at its root, so that each macro's clock arrives 0.6 to
-0.9 ns ahead of its bank's registers with a slew under 0.2 ns. The SRAM
-budget below shows what the advance buys. A first attempt hung each macro
-on the register tree at a suitable branch, but near the west banks no
-branch was early enough (run record *Clock trees and routing: first runs
-on the full RTL*).
+0.9 ns ahead of its bank's registers with a slew under 0.2 ns. Within that
+range the flow aims at 0.80 ns from release 1.2 (0.75 ns before) and trims
+each macro to within 0.05 ns of the aim. The SRAM budget below shows what
+the advance buys and why the read at 10 ns needs the larger figure. A first
+attempt hung each macro on the register tree at a suitable branch, but near
+the west banks no branch was early enough (run record *Clock trees and
+routing: first runs on the full RTL*).
 
 ``axi_clk`` has its own small tree in the north band, padded at its root so
 that its mean latency matches ``clk``'s within 0.2 ns at the slow corner.
@@ -1059,7 +1075,8 @@ and the data hold 1.21 ns, which is why the macro clock pins must keep their
 slew under 0.2 ns.
 
 The read path runs from the macro's clock pin through DOUT to the read
-register beside the pins, with no logic between. At the slow corner:
+register beside the pins, with no logic between. It bounds the speed grade.
+At the slow corner and 10 ns:
 
 .. list-table::
    :header-rows: 1
@@ -1067,7 +1084,7 @@ register beside the pins, with no logic between. At the slow corner:
    * - Item
      - ns
    * - Clock period
-     - 11.111
+     - 10.000
    * - Setup uncertainty
      - -0.33
    * - Read register setup (``sg13g2_sdfrbpq_1``)
@@ -1075,27 +1092,40 @@ register beside the pins, with no logic between. At the slow corner:
    * - Clock to DOUT, 9.08 ns with the 5% derate
      - -9.53
    * - Left for the DOUT wire and clock skew
-     - 0.94
-   * - Macro clock advance
-     - +0.6 to +0.9
+     - -0.17
+   * - Macro clock advance, 0.80 ns aim
+     - +0.75 to +0.85
    * - Derate on the unshared clock branches (about 1.5 ns)
      - -0.08
    * - DOUT wire to a register beside the pins
      - up to -0.1
    * - Slack
-     - 1.4 to 1.7
+     - 0.4 to 0.6
 
-Without the advance, 0.94 ns would have to cover wire and skew in every
-bank. The advance costs setup on the paths into the macro instead. The
-worst of them ends at ``A_MEN`` (setup up to 0.54 ns), which leaves
-11.111 - 0.33 - 0.9 - 0.54 = 9.34 ns, or about 8.9 ns after the derate, for
-the launching register, the grant logic and the wire. The grant was planned
-at under 4.5 ns. In the first placement the address path was the longest
-into the macro instead, from the queue head's read pointer through the
-tear guard and the arbiter, with about 0.4 ns left once the advance is
-taken off, and the enables kept about 1.5 ns (run record *First
-synthesis*). The first routed layout, at depth 4, met setup with a macro
-read as its worst path (+1.10 ns).
+The read is 0.17 ns short before the advance and closes at 10 ns only
+through it. At 11.111 ns, the period of the 90 MHz grade, the same items
+leave 0.94 ns before the advance and 1.4 to 1.7 ns of slack. Above about
+105 MHz the advance would have to pass 1 ns, which the paths into the macro
+pay.
+
+The table reads about 0.2 ns above the routed layouts. Run f10 of release
+1.1.1, with advances of 0.751 to 0.803 ns, gave +1.331 ns on its worst
+macro read at 11.111 ns, and its base layout timed at 10 ns with the
+sign-off's parasitics gave +0.220 ns on the same class (bank 2). The aim
+of the advance was raised from 0.75 to 0.80 ns for this path.
+
+The advance costs setup on the paths into the macro. The worst of them
+ends at ``A_MEN`` (setup up to 0.54 ns), which leaves
+10 - 0.33 - 0.9 - 0.54 = 8.23 ns, or about 7.8 ns after the derate, for
+the launching register, the grant logic and the wire (9.34 and 8.9 ns at
+11.111 ns). The grant was planned at under 4.5 ns. In the first placement
+at 11.111 ns the address path was the longest into the macro instead,
+from the queue head's read pointer through the tear guard and the arbiter,
+with about 0.4 ns left once the advance is taken off, and the enables kept
+about 1.5 ns (run record *First synthesis*). The first routed layout, at
+depth 4 and 11.111 ns, met setup with a macro read as its worst path
+(+1.10 ns). The base's guard paths into the macros kept +1.77 to +2.26 ns
+in run f5 at 11.111 ns, which gives 0.66 to 1.15 ns at 10 ns.
 
 Hold into the macro pins is where the advance matters most. The data path
 must be at least the pin's hold plus 0.05 ns of hold uncertainty and about
@@ -1108,16 +1138,19 @@ must be at least the pin's hold plus 0.05 ns of hold uncertainty and about
    * - Pin (slow corner)
      - Worst hold
      - Path needed, advance 0.6 ns
+     - Path needed, advance 0.8 ns
      - Path needed, advance 0.9 ns
      - Left for wire or hold buffers
    * - ``A_DIN``
      - 1.09 ns
      - 0.62 ns
+     - 0.42 ns
      - 0.32 ns
      - 0.28 ns to none
    * - ``A_ADDR``
      - 1.01 ns
      - 0.54 ns
+     - 0.34 ns
      - 0.24 ns
      - 0.20 ns to none
    * - ``A_MEN``, ``A_WEN``, ``A_REN``
@@ -1125,12 +1158,91 @@ must be at least the pin's hold plus 0.05 ns of hold uncertainty and about
      - 0.10 ns
      - none
      - none
+     - none
 
-At the fast corner the advance shrinks with the tree's delay to roughly 0.3
-to 0.45 ns (estimate, from the ratio of the flip-flop's clock-to-Q delays),
-the worst hold falls to 0.48 ns and clock to Q to 0.16 ns. At most about
-0.1 ns is then left for hold buffers. In the first routed layout the
-advance was 0.30 to 0.33 ns at the fast corner, and hold passed there.
+Hold does not depend on the period, so the speed grade changes it only
+through the advance. At the fast corner the advance shrinks with the tree's
+delay (estimate, from the ratio of the flip-flop's clock-to-Q delays), the
+worst hold falls to 0.48 ns and clock to Q to 0.16 ns. In the first routed
+layout the advance was 0.30 to 0.33 ns at the fast corner for 0.70 to
+0.75 ns at the slow one, and hold passed there. The aim of 0.80 ns gives
+about 0.36 ns at the fast corner, against 0.34 to 0.41 ns of hold at the
+macro pins at the tree's clock slew. Over the Liberty's range a path into
+the macro then needs at most about 0.1 ns beyond the launching flip-flop's
+clock to Q, which wire or a hold buffer gives. Hold into the macro pins at
+the fast corner is checked again on every layout of release 1.2.
+
+Ports, crossings and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The share of each port outside the block is fixed in nanoseconds, because
+the logic outside does not get faster with the block. A faster clock
+therefore comes off the inside share in full. The shares count from the
+mean clock arrival at the block's registers, as the integration note
+describes, and the inside share below is the period less the outside share
+and the setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside at 10 ns
+     - Inside at 11.111 ns
+   * - Links (``lnka_*``, ``lnkb_*``)
+     - ``clk``
+     - 4.4 ns
+     - 5.27 ns
+     - 6.38 ns
+   * - Pixel stream (``pix_*``) and ``te``
+     - ``clk``
+     - 5.0 ns
+     - 4.67 ns
+     - 5.78 ns
+   * - AXI4-Lite (``axi_*``)
+     - ``axi_clk``
+     - 11 ns
+     - 8.67 ns
+     - 10.89 ns
+   * - Scan ports of chains 1 to 7 and ``scan_en``, functional mode
+     - ``clk``
+     - 5.0 ns
+     - 4.67 ns
+     - 5.78 ns
+   * - Scan ports of chain 0, functional mode
+     - ``axi_clk``
+     - 5.0 ns
+     - 14.67 ns
+     - 16.89 ns
+   * - Every input and output, shift and capture
+     - both, 40 ns
+     - 16 ns
+     - 23.67 ns
+     - 23.67 ns
+
+Every AXI port path starts or ends at an ``axi_clk`` register, so it
+carries the 0.33 ns of one clock. The 0.53 ns that includes the pin skew
+applies only to paths between the two clocks. An AXI input that reached a
+``clk`` register would be captured one ``clk`` period after its launch,
+less than its outside share, so no AXI port has such a path. The reset
+pins reach only the first stage of their synchronizers, within one period
+of their own clock (10 ns for ``rst_n``, 20 ns for ``axi_rst_n``).
+
+A crossing between ``clk`` and ``axi_clk`` has one ``clk`` period for
+setup, 10 ns less 0.53 ns of uncertainty and about 0.3 ns of derate skew
+between the two unshared trees. Its hold check carries 0.25 ns of
+uncertainty and the same skew at any period, which hold buffers on the
+crossing registers cover.
+
+The latch of a clock gate closes at the rising edge, so the enable's setup
+check at ``GATE`` has a full period of the gate's clock. Each gate drives a
+subtree and is clocked 0.7 to 0.9 ns before its flip-flops, which the
+check pays. The worst check of the ``clk`` gates, +3.27 ns in run f10 at
+11.111 ns, gives about +2.16 ns at 10 ns. The register file's read-data
+gate is on ``axi_clk`` and loses 2.222 ns with its clock. The hold side
+of the check does not depend on the period (+0.34 ns at the fast corner in
+f10).
 
 Line latency
 ~~~~~~~~~~~~
@@ -1380,12 +1492,16 @@ run the testbench also checks these:
 * ``pix_valid``, ``te`` and the AXI outputs never unknown once the reset
   has acted.
 
-The runs are the plusargs of the design description. The twelve runs of the
-base revision pass on the current RTL at a queue depth of 3. The ECO
-revision's design description lists nine of them and three of its own,
-which run on the patched copy, and all twelve pass there (rows marked ECO
-revision). The sign-off takes at most twelve runs, so in the ECO revision
-the cases of ``test=reset_lengths`` and ``test=review`` run at the start of
+The runs are the plusargs of the design description. The testbench takes
+the ``clk`` period from ``+period_ns`` (11.111 ns where none is given) and
+toggles ``axi_clk`` at every rising edge of ``clk``. From release 1.2 every
+run gives ``+period_ns=10.0``, so the sign-off's gate-level runs and its
+power figure are at 100 MHz. The twelve runs of the base revision pass on
+the current RTL at a queue depth of 3. The ECO revision's design
+description lists nine of them and three of its own, which run on the
+patched copy, and all twelve pass there (rows marked ECO revision). The
+sign-off takes at most twelve runs, so in the ECO revision the cases of
+``test=reset_lengths`` and ``test=review`` run at the start of
 ``test=guard_config``, right after its power-up, instead of runs of their
 own:
 
