@@ -361,8 +361,8 @@ unit-benches: eco-src
 # first.
 RANDOM_START_DIR := build/random_start
 RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
-RANDOM_START_RUNS_base ?= test=resets test=reset_lengths,seed=3 test=reset_lengths,seed=4,axi_phase=1
-RANDOM_START_RUNS_eco ?= test=resets test=guard_config
+RANDOM_START_RUNS_base ?= test=resets,period_ns=10.0 test=reset_lengths,seed=3,period_ns=10.0 test=reset_lengths,seed=4,axi_phase=1,period_ns=10.0
+RANDOM_START_RUNS_eco ?= test=resets,period_ns=10.0 test=guard_config,period_ns=10.0
 
 random-start: eco-src
 	RANDOM_START_SEEDS='$(RANDOM_START_SEEDS)' RANDOM_START_RUNS='$(RANDOM_START_RUNS_base)' \

@@ -36,11 +36,11 @@ module fourstate_tb;
   logic [11:0] axi_araddr = 12'h0;
   logic        axi_arvalid = 1'b0;
 
-  // clk at 90 MHz, axi_clk at half of it with rising edges aligned
+  // clk at 100 MHz, axi_clk at half of it with rising edges aligned
   initial forever begin
-    #5.555 clk = 1'b1;
+    #5.0 clk = 1'b1;
     axi_clk = ~axi_clk;
-    #5.556 clk = 1'b0;
+    #5.0 clk = 1'b0;
   end
 
   dsib dut (

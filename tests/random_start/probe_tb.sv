@@ -24,13 +24,13 @@ module probe_tb;
   logic        axi_rvalid;
   logic [7:0]  scan_out;
 
-  // clk at 90 MHz, axi_clk at half of it with rising edges aligned
+  // clk at 100 MHz, axi_clk at half of it with rising edges aligned
   initial begin
     #20;
     forever begin
-      #5.555 clk = 1'b1;
+      #5.0 clk = 1'b1;
       axi_clk = ~axi_clk;
-      #5.556 clk = 1'b0;
+      #5.0 clk = 1'b0;
     end
   end
 

@@ -87,7 +87,7 @@ for fault in $faults; do
       cat "$dir/build.log" >&2
       exit 1
     }
-  (cd "$root" && "$dir/obj/bench" +verilator+seed+1 $plusargs +period_ns=11.111) > "$dir/run.log" 2>&1 || true
+  (cd "$root" && "$dir/obj/bench" +verilator+seed+1 $plusargs +period_ns=10.0) > "$dir/run.log" 2>&1 || true
 
   first=$(awk '/^case /{c=substr($0, 6)} /^ERROR/{print c; exit}' "$dir/run.log")
   if grep -q "^BENCH PASS" "$dir/run.log" || ! grep -q "^ERROR" "$dir/run.log"; then

@@ -67,7 +67,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-s
   -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module dsib_tb --Mdir "$build/obj" -o bench -Itb \
   "$sram/RM_IHPSG13_1P_2048x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" $sources \
   > "$build/build.log" 2>&1
-"$build/obj/bench" +test=$test +period_ns=11.111 > "$build/run.log" 2>&1 || true
+"$build/obj/bench" +test=$test +period_ns=10.0 > "$build/run.log" 2>&1 || true
 
 if grep -q "BENCH PASS" "$build/run.log"; then
   echo "$FAULT: test=$test passed on the faulty copy" >&2
