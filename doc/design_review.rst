@@ -543,7 +543,7 @@ recovery by clock gating* and *Release 1.1*).
      - low
      - The register reaches only the macro's address, and is read only
        while a scan read waits, which the first row's address has loaded.
-     - the four-state simulation in both revisions, which watches all 138
+     - the four-state simulation in both revisions, which watches all 137
        gate outputs: only the ten waiting address gates pass unknown edges,
        with each enable checked as the compare of the two addresses and the
        macro pins known whenever enabled (9 cycles of a waiting scan read).
@@ -573,10 +573,13 @@ recovery by clock gating* and *Release 1.1*).
      - The floorplan deletes link B's protected-window gate and the logic
        of its enable, which could hit shared logic.
      - low
-     - It deletes only cells whose every output has no load once the gate
-       is gone.
-     - ``make equiv`` on the placed netlist, the sign-off's ``equiv`` on
-       the routed netlists
+     - Fixed in release 1.2. Link B's ``window_gen`` is built with
+       ``PROTECTED_WINDOW`` = 0 and holds no protected window, gate or
+       enable logic, so synthesis leaves no gate without load and the
+       floorplan no longer deletes cells.
+     - ``make rtl-proofs`` (both window generators against the release
+       1.1.1 RTL), ``make equiv`` on the placed netlist, the sign-off's
+       ``equiv`` on the routed netlists
    * - C14
      - Large or spread groups on one gate cell need a subtree, which moves
        the gate's clock earlier and spreads skew in the group.

@@ -122,7 +122,10 @@ It holds the current window (``win_*``) and link A's protected window
 (``prot_*``, ``prot_active``), all registered. The protected window is
 copied from ``win_*`` at the first pixel beat of every memory write and
 resets to the full panel. ``prot_active`` is set by a pixel beat while
-``prio`` is 1 and falls one cycle after ``prio`` falls.
+``prio`` is 1 and falls one cycle after ``prio`` falls. Link B's generator
+is built with the parameter ``PROTECTED_WINDOW`` = 0, since nothing reads
+its protected window. It then holds no copy, and its ``prot_*`` outputs are
+constant at the reset values.
 
 Scan-out to banks
 -----------------
@@ -287,8 +290,8 @@ enables and which ones open in reset are listed in the specification
 * ``dcs_decoder``: the decoded word (``u_word_gate``).
 * ``window_gen``: the column and page windows, the protected window and
   the last pixel (``u_column_gate``, ``u_page_gate``, ``u_protect_gate``,
-  ``u_last_gate``). Link B's protected window is never read, and the
-  floorplan removes its gate.
+  ``u_last_gate``). Link B's generator has no protected window and no
+  ``u_protect_gate``.
 * ``word_packer``: one gate for each slot (``g_slot``) and each lane
   (``g_lane``), the word address (``u_address_gate``) and the carry
   (``u_carry_gate``).

@@ -564,11 +564,10 @@ Synthesis of the gated RTL gives 28,952 cells, 8,695 of them flip-flops
 frozen outline. The base layout has 137 gates, which clock 8,234 of the
 flip-flops (release run f9, run record *Power recovery by clock gating*).
 Every gate is on ``clk`` but the register file's read-data gate, which is
-on ``axi_clk``. Synthesis also keeps the gate of link B's protected window,
-whose registers nothing reads and which it removes. The floorplan deletes
-that gate and the cells whose only load was its enable, and the
-equivalence checks of the placed and routed netlists against the RTL cover
-the deletion.
+on ``axi_clk``. Link B's window generator has no protected window, because
+nothing reads it (``PROTECTED_WINDOW`` = 0 from release 1.2). Every gate
+that synthesis keeps therefore clocks registers, and the layout carries
+each one.
 
 .. list-table::
    :header-rows: 1
@@ -1849,7 +1848,7 @@ that compare at every edge and the register with the address after every
 unknown edge. The address reaches only the macro's address pins, which are
 checked whenever the macro is enabled.
 
-In both revisions the run passes with 10 of 138 gates passing unknown edges,
+In both revisions the run passes with 10 of 137 gates passing unknown edges,
 all of them waiting address gates (``make signoff`` runs it for both).
 ``tests/fourstate/run_faults.sh`` damages a copy in two ways, and the check
 must fail on each, in both revisions: ``read_gate_stale`` adds a register
@@ -1901,6 +1900,44 @@ enable depends on the bank's index. The register file's proof covers its
 own reset alone. A reset of one domain against the other is covered by the
 register-file bench cases above, and the top testbench runs on the gated
 RTL in both revisions.
+
+Proofs against release 1.1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every unit whose RTL differs from release 1.1.1 is proved equal at its
+ports to that release's unit by ``make rtl-proofs``, which ``make signoff``
+and CI run. ``make reference-rtl`` copies the release's RTL into
+``tests/cases/rtl_1_1_1``. The miters are built as for the clock-gating
+proofs: both copies flattened with the gate cell's latch model, ``clk``
+toggling at every solver step, every reset input of the unit free in every
+cycle, a start of zeros and ``scan_en`` held at 0. Each job in
+``tests/rtl_proofs`` names one unit and the parameters of one instance, and
+a faulty copy of the RTL that must fail its miter. The runner fails when a
+unit differs from release 1.1.1 and no job proves it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Unit and parameters
+     - Ports compared
+     - Faulty copy
+   * - ``window_gen_a``
+     - ``window_gen``, ``PROTECTED_WINDOW`` = 1 (link A)
+     - all, with ``prio`` free
+     - the protected window's gate does not open in reset
+   * - ``window_gen_b``
+     - ``window_gen``, ``PROTECTED_WINDOW`` = 0 (link B)
+     - all but ``prot_sc``, ``prot_ec``, ``prot_sp`` and ``prot_ep``, which
+       the top does not read, with ``prio`` at 0 as the top ties it
+     - ``prot_active`` follows the pixel beats
+
+The top's only change is the parameter of ``u_win_b``, so the
+``window_gen_b`` job also covers ``dsib.sv``. Its ``job.conf`` names the
+top's content by hash, and the runner fails on any other content until a
+job proves it. The clock-gating proof of ``window_gen`` runs with the
+default parameter, and link B's generator follows from it through
+``window_gen_b``.
 
 Not yet covered:
 
