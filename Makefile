@@ -595,10 +595,16 @@ MACRO_POWER_RUNS ?= build/signoff
 MACRO_POWER_WORKLOAD := --writes 38400 --reads 19200
 MACRO_POWER_CASES := $(sort $(dir $(wildcard tests/cases/macro_power/*/expected.txt)))
 
+# The workload frame's energy with the counted macro power stays within 5% of release 1.1.1's (run f10:
+# 35,515.4 nJ in the base revision and 35,575.8 nJ in the change)
+MACRO_POWER_ENERGY_MAX_dsib := 37291.2
+MACRO_POWER_ENERGY_MAX_dsib_eco := 37354.6
+
 # $(1) is the configuration's name
 define macro_power
 	mkdir -p $(RECORDS_DIR) && \
-	$(PYTHON) scripts/macro_power.py $(MACRO_POWER_RUNS)/$(1) $(MACRO_POWER_WORKLOAD) > $(RECORDS_DIR)/macro_power_$(1).next && \
+	$(PYTHON) scripts/macro_power.py $(MACRO_POWER_RUNS)/$(1) $(MACRO_POWER_WORKLOAD) \
+	  --energy-max $(MACRO_POWER_ENERGY_MAX_$(1)) > $(RECORDS_DIR)/macro_power_$(1).next && \
 	mv $(RECORDS_DIR)/macro_power_$(1).next $(RECORDS_DIR)/macro_power_$(1).txt && \
 	tail -n 1 $(RECORDS_DIR)/macro_power_$(1).txt
 endef
@@ -612,7 +618,11 @@ macro-power-faults:
 	  grep -qF "$$(cat $$case/expected.txt)" $(RECORDS_DIR)/macro_power_case.log \
 	    || { cat $(RECORDS_DIR)/macro_power_case.log; echo "macro-power: $$case failed for another reason"; exit 1; }; \
 	done
-	@echo "macro-power: the good case passed and $(words $(MACRO_POWER_CASES)) damaged cases failed"
+	if $(PYTHON) scripts/macro_power.py tests/cases/macro_power/good $(MACRO_POWER_WORKLOAD) --energy-max 35000 \
+	    > /dev/null 2> $(RECORDS_DIR)/macro_power_case.log; then \
+	  echo "macro-power: the good case passed under an energy bound below its own"; exit 1; fi
+	grep -qF "over the bound of 35000.0 nJ" $(RECORDS_DIR)/macro_power_case.log
+	@echo "macro-power: the good case passed and $(words $(MACRO_POWER_CASES)) damaged cases and an energy bound failed"
 
 macro-power: macro-power-faults
 	$(call macro_power,dsib)

@@ -359,6 +359,8 @@ def main():
     parser.add_argument("--macros", type=int, default=10, help="how many macros the design holds")
     parser.add_argument("--writes", type=int, help="writes that the workload makes in the window, all macros")
     parser.add_argument("--reads", type=int, help="reads that the workload makes in the window, all macros")
+    parser.add_argument("--energy-max", type=float,
+                        help="bound on the window's energy with the counted macro power, in nJ")
     args = parser.parse_args()
     try:
         return report(args)
@@ -449,6 +451,10 @@ def report(args):
     )
     for label, value in summary:
         print(f"{label}\t{value:.4f}")
+    energy_counted = restated * window_ns * 1e-3
+    if args.energy_max is not None and energy_counted > args.energy_max:
+        raise MacroPowerError(f"the window's energy with the counted macro power is {energy_counted:.1f} nJ, "
+                              f"over the bound of {args.energy_max:.1f} nJ")
     print(f"\nmacro_power: {len(rows)} macros, {totals['writes']:.0f} writes and {totals['reads']:.0f} reads, "
           f"{totals['counted_macro'] * 1e3:.3f} mW counted against {figures['macro_power_mw']:.3f} mW reported, "
           f"{restated:.3f} mW in all")
