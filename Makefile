@@ -46,7 +46,7 @@ export FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py flow/*.txt)) $(wildcard constraints/*.sdc)
 
-.PHONY: eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults rtl-proofs FORCE
+.PHONY: eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults rtl-proofs reference-eco-rtl guard-proof FORCE
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
@@ -163,6 +163,7 @@ $(ECO_SRC)/applied.sha256: FORCE
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_BASE_NETLIST := $(SYNTH_DIR)/dsib.v
 
 eco-synth: $(ECO_SYNTH_DIR)/dsib.v
 eco: $(ECO_LAYOUT_DIR)/final.gds
@@ -170,10 +171,14 @@ eco: $(ECO_LAYOUT_DIR)/final.gds
 $(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/applied.sha256 FORCE
 	$(call record_inputs,$(ECO_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
 
+# Registers that both builds hold take the base's names, whose tags of the kind of cell two builds can
+# choose apart
 $(ECO_SYNTH_DIR)/dsib.v: override SYNTH_DIR = $(ECO_SYNTH_DIR)
 $(ECO_SYNTH_DIR)/dsib.v: override SYNTH_SOURCES = $(ECO_RTL_FILES)
-$(ECO_SYNTH_DIR)/dsib.v: $(ECO_SYNTH_DIR)/inputs.sha256
+$(ECO_SYNTH_DIR)/dsib.v: $(ECO_SYNTH_DIR)/inputs.sha256 $(ECO_BASE_NETLIST)
 	$(synthesize)
+	$(PYTHON) scripts/eco_register_names.py $(ECO_BASE_NETLIST) $@ \
+	  --also $(ECO_SYNTH_DIR)/registers.tsv $$(grep -rl 'dfrbp\|\$$_' $(ECO_SYNTH_DIR)/stages)
 
 $(ECO_DIR)/patch.sha256: $(ECO_SYNTH_DIR)/dsib.v $(LAYOUT_DIR)/final.sha256 FORCE | $(LAYOUT_DIR)/final.v
 	$(call record_inputs,$(ECO_SYNTH_DIR)/dsib.v $(SYNTH_DIR)/dsib.v $(LAYOUT_DIR)/final.v scripts/eco_patch.py)
@@ -221,14 +226,20 @@ clock-leaves: $(LAYOUT_DIR)/4_route.odb
 	  $(call lay_out,scripts/clock_leaves.tcl,build/records/clock_leaves.log)
 	grep -h '^Leaves:\|^Site\|^  leaf' build/records/clock_leaves.log
 
-# Worst setup path through each bank's guard compare, with the sign-off's slow parasitics
+# Worst setup path through each bank's guard compare and into its copy of GUARD, with the sign-off's
+# slow parasitics; GUARD_CHECK=min with the fast libraries and parasitics gives hold
 GUARD_SIGNOFF_DIR ?= build/signoff/dsib
+GUARD_LAYOUT ?= $(LAYOUT_DIR)/final.def
+GUARD_SPEF ?= $(GUARD_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+GUARD_CHECK ?= max
+GUARD_LIB_FILES ?= $(SLOW_LIB_FILES)
+GUARD_RECORD ?= build/records/guard_paths_$(GUARD_CHECK).log
 
 guard-paths:
-	@mkdir -p build/records
-	GUARD_LAYOUT=$(LAYOUT_DIR)/final.def GUARD_SPEF=$(GUARD_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
-	  $(call lay_out,scripts/guard_paths.tcl,build/records/guard_paths.log)
-	grep -h '^Guard' build/records/guard_paths.log
+	@mkdir -p $(dir $(GUARD_RECORD))
+	GUARD_LAYOUT=$(GUARD_LAYOUT) GUARD_SPEF=$(GUARD_SPEF) GUARD_CHECK=$(GUARD_CHECK) GUARD_LIB_FILES='$(GUARD_LIB_FILES)' \
+	  $(call lay_out,scripts/guard_paths.tcl,$(GUARD_RECORD))
+	grep -h '^Guard\|^[0-9] ' $(GUARD_RECORD)
 
 # Clock slew at every clock pin and the enable and test enable checks of every clock gate, in each mode
 # at the slow and fast corners, on a final layout with the sign-off's parasitics of it. Shift holds
@@ -312,6 +323,7 @@ signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
 	$(FOURSTATE_CHECK) $(ECO_RTL_FILES) || status=1; \
 	$(SCAN_SHIFT_CHECK) $(ECO_LAYOUT_DIR)/final.v $(ECO_DIR)/scan || status=1; \
 	$(MAKE) --no-print-directory eco-abstract || status=1; \
+	$(MAKE) --no-print-directory guard-proof || status=1; \
 	$(MAKE) --no-print-directory macro-power-faults || status=1; \
 	wait $$base || status=1; \
 	echo "== base revision: sign-off"; tail -n 3 $(SIGNOFF_LOGS)/base.log; \
@@ -321,6 +333,11 @@ signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
 	echo "== change revision: sign-off"; tail -n 3 $(SIGNOFF_LOGS)/eco.log; \
 	$(MAKE) --no-print-directory eco-clock-gates || status=1; \
 	$(call macro_power,dsib_eco) || status=1; \
+	$(MAKE) --no-print-directory guard-paths GUARD_LAYOUT=$(ECO_LAYOUT_DIR)/final.def \
+	  GUARD_SIGNOFF_DIR=build/signoff/dsib_eco GUARD_RECORD=build/records/guard_paths_eco_max.log || status=1; \
+	$(MAKE) --no-print-directory guard-paths GUARD_LAYOUT=$(ECO_LAYOUT_DIR)/final.def GUARD_CHECK=min \
+	  GUARD_LIB_FILES='$(FAST_LIB_FILES)' GUARD_SPEF=build/signoff/dsib_eco/parasitics/fast_1p32V_m40C.spef \
+	  GUARD_RECORD=build/records/guard_paths_eco_min.log || status=1; \
 	exit $$status
 
 # The release: after a make signoff that wrote the record (SIGNOFF_FLAGS=--record), both configurations
@@ -375,7 +392,7 @@ random-start: eco-src
 
 # CI
 # The steps run in order and stop at the first failure; each one's time goes to build/ci/times.txt
-CI_STEPS := bench eco-bench unit-benches random-start mutant-proofs gating-proofs rtl-proofs synth place check-place check-floorplan equiv early
+CI_STEPS := bench eco-bench unit-benches random-start mutant-proofs gating-proofs rtl-proofs guard-proof synth place check-place check-floorplan equiv early
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -582,6 +599,23 @@ reference-rtl:
 # Each unit's miter proves the gated RTL equal to the release 1.0.1 RTL at the unit's ports.
 gating-proofs:
 	BUILD_DIR=$(CURDIR)/build/gating sh tests/gating/run_miters.sh
+
+# GUARD BROADCAST PROOF
+# The change's RTL of release 1.1.1 in tests/cases/rtl_1_1_1_eco is generated from that release's commit by
+# make reference-eco-rtl: its rtl/ with its eco/rtl.patch applied, and that patch beside it. The miter proves
+# the change's guard broadcast equal to that release's, with three faulty copies that must fail.
+reference-eco-rtl:
+	rm -rf tests/cases/rtl_1_1_1_eco build/reference_eco
+	mkdir -p tests/cases/rtl_1_1_1_eco build/reference_eco/rtl
+	for file in $$(git ls-tree --name-only $(RELEASE_1_1_1) rtl/); do \
+	  git show $(RELEASE_1_1_1):$$file > build/reference_eco/$$file || exit 1; \
+	done
+	git show $(RELEASE_1_1_1):eco/rtl.patch > tests/cases/rtl_1_1_1_eco/rtl.patch
+	patch -p1 -s -d build/reference_eco --no-backup-if-mismatch < tests/cases/rtl_1_1_1_eco/rtl.patch
+	cp build/reference_eco/rtl/*.sv tests/cases/rtl_1_1_1_eco/
+
+guard-proof: eco-src
+	BUILD_DIR=$(CURDIR)/build/guard_proof sh tests/eco_guard/run_miter.sh
 
 # MACRO ACCESS POWER
 # The power step weights a macro's access energy by the product of its enables' separate duties, although

@@ -144,15 +144,24 @@ Scan-out to banks
    * - ``scan_row[7:0]``
      - the row being scanned, S
    * - ``guard[1:0]``
-     - ECO revision only: the core's copy of ``CTRL.GUARD``, to all ten
-       banks
+     - ECO revision only: the core's copy of ``CTRL.GUARD``, which
+       ``STATUS`` shows
 
 The line request is registered straight into ``scan_rd_*`` (first word
 of the row) together with ``scan_row`` and ``scan_active``, so the tear
-guard and the first read reach the banks in the same cycle. Outside the
-core reset ``guard`` changes only at the line request for row 0, so its
-new value and the rising ``scan_active`` reach the banks in the same
-cycle.
+guard and the first read reach the banks in the same cycle.
+
+In the ECO revision the banks do not read the scan-out's ``guard``. Each
+bank has its own copy ``guard_copy[1:0]`` in the top's bank loop, placed
+beside its arbiter. It loads ``cfg_guard`` at every ``clk`` edge while
+``scan_active`` is low and holds while a frame is scanned. Outside the core
+reset the scan-out's ``guard`` changes only at the line request for row 0,
+from the same ``cfg_guard``, at the edge at which ``scan_active`` rises and
+the copies stop loading. The copies therefore equal ``guard`` in every cycle
+in which a row is guarded, and no path of the change crosses the spine into
+a compare. A copy fed from ``guard`` through a register would show the old
+width in the first cycles of a frame, which ``make guard-proof`` shows
+with such a faulty copy.
 
 Each bank returns ``rd_valid`` and ``rd_data[63:0]`` from its read
 register, one cycle after the SRAM access and two cycles after the
@@ -246,7 +255,8 @@ stage returns to idle after its due cycle either way.
   ``tear_guard`` compares each head's distance ahead of the scan
   (``a_ahead``, ``b_ahead``, row minus S, which borrows for a row behind
   the scan) with 1 for writes and 2 for merge reads. In the ECO revision
-  it takes ``guard`` as an input and compares the same distances with
+  it takes the bank's copy of ``CTRL.GUARD`` as the input ``guard`` and
+  compares the same distances with
   ``guard`` + 1 and ``guard`` + 2, so writes to rows S to S + ``guard`` + 1
   and merge reads of rows S to S + ``guard`` + 2 are held.
 * A scan read that meets a granted write-back waits one cycle in a

@@ -1404,8 +1404,8 @@ guard compare of the base in a small module of its own in each bank
 feed it. The change is held as patches on a copy of the base's RTL and
 testbench, and ``make eco-src`` builds that copy, so the base's sources
 stay as they are. In release 1.1 the patches apply to the clock-gated base
-without fuzz, and the stage runs again on its routed database. The change adds six flip-flops and
-widens one compare in each bank:
+without fuzz, and the stage runs again on its routed database. From release
+1.2 the change adds 26 flip-flops and widens one compare in each bank:
 
 * In the register file, ``cfg_guard[1:0]`` holds ``CTRL.GUARD`` (bits 5:4,
   reset 0), written with ``PRIO`` under ``axi_wstrb[0]``. The slave holds
@@ -1414,9 +1414,11 @@ widens one compare in each bank:
 * In the scan-out, the core's copy ``guard[1:0]`` is loaded like ``prio``:
   from ``cfg_guard`` while the core is in reset and at the line request for
   row 0. ``STATUS`` bits 19:18 show it.
-* The copy is broadcast to all ten bank controllers and into each bank's
-  ``tear_guard`` as the new 2-bit input ``guard``. The compare keeps the
-  base's row differences ``a_ahead`` and ``b_ahead`` as they are, and
+* Each bank has a copy of its own, ``g_bank[i].guard_copy[1:0]``, placed
+  beside its arbiter. It loads ``cfg_guard`` at every ``clk`` edge while
+  ``scan_active`` is low and holds while a frame is scanned. It feeds the
+  bank's ``tear_guard`` as the new 2-bit input ``guard``. The compare keeps
+  the base's row differences ``a_ahead`` and ``b_ahead`` as they are, and
   compares them with GUARD + 1 for writes and GUARD + 2 for merge reads
   instead of the constants 1 and 2.
 
@@ -1426,11 +1428,41 @@ to the macro's address pins, which was the longest into the macro in the
 first placement (see *SRAM read and hold*). Sizes, scan chains, timing and
 sign-off figures elsewhere in this note are the base revision's.
 
+Up to release 1.1.1 the scan-out's copy fed all ten compares. Its path to
+bank 9's ``A_DIN`` crossed the spine in one cycle and kept +1.000 ns at
+11.111 ns, about 0.11 ns short at 10 ns. The bank copies make that path
+local to each bank. A bank's copy equals the scan-out's copy whenever a row
+is guarded, because both load ``cfg_guard`` as it was before the edge that
+takes the row 0 line request, and neither loads again until blanking. While
+``scan_active`` is low no row is guarded, so the copy's value does not
+matter there. The copies take ``cfg_guard`` in one hop. A copy passed on
+from the scan-out's copy, or loaded from a register stage of ``cfg_guard``,
+would lag by that stage, and the first grants of a frame in rows 2 to 5
+would then see the old width. A ``CTRL`` write one ``clk`` cycle before the
+row 0 request must still take effect (see *Configuration*), so no stage fits
+there. The paths from ``cfg_guard`` and from the scan-out's blanking flag to
+the copies are flop to flop with only the load multiplexer, and have a
+whole ``clk`` cycle.
+
+We prove the change's guard broadcast equal to that of release 1.1.1 with
+``make guard-proof``. Both tops are read whole and cut to the cone of the
+compared signals, which are every hold output of the ten compares, the
+scan-out's ports and its signals to the banks. The core reset,
+``cfg_prio``, ``cfg_guard``, the banks' read data and each compare's head
+rows are free inputs in every cycle. The miter is proved without a bound,
+and three faulty copies fail it at the hold outputs: a copy passed on from
+the scan-out's copy, a copy that still loads during row 0's scan, and a
+copy loaded from a register stage of ``cfg_guard``. The two patches change
+the same lines in every file but ``dsib.sv``, which the proof's script
+checks. Outside the cut the two revisions are therefore the same logic
+with the same inputs in every cycle, so their ports are equal too.
+
 Each new flip-flop joins a clock leaf of the same tree as a base flip-flop
-of its register field, so a flop of a gated register would join a leaf of
-that register's gate. The six new flip-flops all stand beside ungated ones
-(``cfg_prio``, ``w_prio`` and the core's ``prio``, each narrower than
-eight bits), and the stage's log names the leaf of each.
+beside it, so a flop of a gated register would join a leaf of that
+register's gate. The six flip-flops of release 1.1 stand beside ungated
+ones (``cfg_prio``, ``w_prio`` and the core's ``prio``, each narrower than
+eight bits), and each bank's copy beside the arbiter's ungated
+``turn_b``. The stage's log names the leaf and the scan chain of each.
 
 Verification
 ------------

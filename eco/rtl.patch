@@ -98,7 +98,7 @@ diff -ruN a/rtl/dsib.sv b/rtl/dsib.sv
  
    window_gen u_win_a (
      .clk            (clk),
-@@ -221,6 +222,7 @@
+@@ -223,6 +224,7 @@
    logic [NUM_BANKS-1:0]          rd_valid;
    logic [NUM_BANKS*DATA_W-1:0]   rd_data;
    logic                          cfg_prio;
@@ -106,7 +106,7 @@ diff -ruN a/rtl/dsib.sv b/rtl/dsib.sv
    logic                          blank;
  
    scan_out u_scan (
-@@ -243,7 +245,9 @@
+@@ -245,11 +247,25 @@
      .scan_row     (scan_row),
      .blank        (blank),
      .cfg_prio     (cfg_prio),
@@ -117,15 +117,31 @@ diff -ruN a/rtl/dsib.sv b/rtl/dsib.sv
    );
  
    // BANKS
-@@ -275,6 +279,7 @@
+   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
++    // Each bank's compare reads a copy of CTRL.GUARD beside its arbiter. The copy follows cfg_guard
++    // through blanking and holds from the row 0 request on, so while any row is guarded it equals the
++    // scan-out's copy, which loads at that same edge. A copy passed on from the scan-out's copy would
++    // lag it into the grants of the frame's first rows.
++    logic [1:0] guard_copy;
++
++    always_ff @(posedge clk) begin
++      if (!scan_active) begin
++        guard_copy <= cfg_guard;
++      end
++    end
++
+     bank_ctrl #(
+       .BANK_INDEX(bank)
+     ) u_bank (
+@@ -277,6 +293,7 @@
        .prot_ep      (prot_ep),
        .scan_active  (scan_active),
        .scan_row     (scan_row),
-+      .guard        (guard),
++      .guard        (guard_copy),
        .scan_rd_valid(scan_rd_valid),
        .scan_rd_bank (scan_rd_bank),
        .scan_rd_addr (scan_rd_addr),
-@@ -319,10 +324,12 @@
+@@ -321,10 +338,12 @@
      .axi_rvalid    (axi_rvalid),
      .axi_rready    (axi_rready),
      .cfg_prio      (cfg_prio),

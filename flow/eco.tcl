@@ -216,7 +216,8 @@ set scan_flops {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_
 
 # NEW REGISTERS
 # Each new flop stands beside the base flop of the same register field, joins a clock leaf of that
-# flop's clock with room for it, and takes its reset tie and scan enable the same way.
+# flop's clock with room for it, and takes its reset tie and scan enable the same way. A bank's copy of
+# GUARD stands beside its arbiter's turn flop, which sees every clk edge as the copy does.
 set register_neighbours {
   u_regs.cfg_guard u_regs.cfg_prio$_DFFE_PP_
   u_regs.w_guard   u_regs.w_prio$_DFFE_PP_
@@ -230,6 +231,9 @@ foreach entry $eco_new_registers {
     if {[string first $prefix $name] == 0} {
       set neighbour [find_inst $reference]
     }
+  }
+  if {[regexp {^g_bank\[([0-9])\]\.guard_copy\[} $name -> bank]} {
+    set neighbour [find_inst "g_bank\\\[$bank\\\].u_bank.u_arbiter.turn_b\$_DFFE_PP_"]
   }
   if {$neighbour eq ""} {
     error "ECO: no neighbour set for the new register $name"
@@ -396,8 +400,9 @@ while {[llength $unplaced]} {
 }
 
 # SCAN CHAINS
-# A new flop goes into a chain of its clock just ahead of the nearest flop of that chain. The core
-# flops take the shortest chains, one each, so that the chains stay within one flop of each other.
+# A new flop goes into a chain of its clock just ahead of the nearest flop of that chain. Each one
+# takes one of the chains of its clock that are shortest at that point, so that the chains of a clock
+# stay within one flop of each other however many flops the change adds.
 # The flop whose scan input a net reaches, through buffers and inverters of any branch
 proc next_scan_flop {net} {
   set nets [list $net]
@@ -454,7 +459,6 @@ set chain_clocks [dict create]
 set chain_of_flop [dict create]
 set lengths [chain_lengths]
 utl::report "ECO: chain lengths before $lengths"
-set used_chains {}
 foreach {flop neighbour} $new_flops {
   set clock [[[$flop findITerm CLK] getNet] getName]
   set root [clock_port [$flop findITerm CLK]]
@@ -464,18 +468,16 @@ foreach {flop neighbour} $new_flops {
   lassign [centre $neighbour] x y
   set best ""
   set best_distance 1e18
-  set allowed {}
-  if {[llength [lmap {port other} $chain_clocks {expr {$other eq $root ? $port : [continue]}}]] > 1} {
-    set shortest 1e9
-    dict for {port length} $lengths {
-      if {$port ni $used_chains && [dict get $chain_clocks $port] eq $root && $length < $shortest} {
-        set shortest $length
-      }
+  set shortest 1e9
+  dict for {port length} $lengths {
+    if {[dict get $chain_clocks $port] eq $root && $length < $shortest} {
+      set shortest $length
     }
-    dict for {port length} $lengths {
-      if {$port ni $used_chains && [dict get $chain_clocks $port] eq $root && $length == $shortest} {
-        lappend allowed $port
-      }
+  }
+  set allowed {}
+  dict for {port length} $lengths {
+    if {[dict get $chain_clocks $port] eq $root && $length == $shortest} {
+      lappend allowed $port
     }
   }
   foreach candidate [$block getInsts] {
@@ -491,7 +493,7 @@ foreach {flop neighbour} $new_flops {
     }
     lassign [centre $candidate] cx cy
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$distance < $best_distance && ($allowed eq {} || $chain in $allowed)} {
+    if {$distance < $best_distance && $chain in $allowed} {
       set best_distance $distance
       set best $candidate
     }
@@ -500,7 +502,7 @@ foreach {flop neighbour} $new_flops {
     error "ECO: no scan flop for [$flop getName] to join"
   }
   set chain [dict get $chain_of_flop [$best getName]]
-  lappend used_chains $chain
+  dict incr lengths $chain
   set scan_input [[$best findITerm SCD] getNet]
   [$best findITerm SCD] disconnect
   connect $flop SCD $scan_input

@@ -18,9 +18,9 @@ routed database in three steps:
    copies the fan-in cones of those registers, taking a routed net instead of
    a copied cell wherever the solver proves the two equal, and writes the
    guard module's compare, bounded by its kept nets, apart.
-#. ``flow/eco.tcl`` builds that into the routed database: six new flops
-   beside the flops of the same fields, on clock leaves with room and in the
-   shortest scan chains of their clock, the cones, and in each bank the new
+#. ``flow/eco.tcl`` builds that into the routed database: the new flops
+   beside base flops of the same fields or banks, on clock leaves with room
+   and in the shortest scan chains of their clock, the cones, and in each bank the new
    compare in place of the old one. Dead logic is removed back to the
    registers. Repair may change only the change's own cells and the nets that
    they drive, the rest being held, and legalisation moves only new cells,
@@ -209,3 +209,210 @@ tightest into the macro. In f5 the base's guard paths kept 1.77 to 2.26 ns
 and the change's 0.92 to 2.22 ns; the worst, bank 9 at +0.924 ns, is also the
 change's worst setup path, from ``u_scan.guard[0]`` across the spine. The
 table of all banks is in the `release record <signoff_release.rst>`_.
+
+Release 1.2
+-----------
+
+At 10 ns the path from the scan-out's copy of ``GUARD`` to bank 9's macro
+would miss by about 0.11 ns, and review finding F3 asked that no path of the
+change run the spine's length in one cycle. The change now gives each bank a
+copy of its own beside its arbiter (``g_bank[i].guard_copy[1:0]``, 20 flops),
+which loads ``cfg_guard`` while ``scan_active`` is low and holds while a frame
+is scanned. The scan-out's copy stays for ``STATUS``. The specification's
+section *Engineering change* gives the argument, and ``make guard-proof``
+the proof against the change of release 1.1.1.
+
+We first tried the plan's form, a copy carried flop to flop from the
+scan-out's copy. Its lag shows. The miter's faulty copy of that form fails
+at the hold outputs in the third step from its start: the core reset sets
+blanking, ``cfg_guard`` changes, the row 0 request arrives, and in the next
+cycle a bank's compare still holds the old width while the scan-out's copy
+has the new one, so a word of rows 2 to 5 would be granted or held unlike
+release 1.1.1. A register stage on ``cfg_guard`` fails the same way, since a
+``CTRL`` write one ``clk`` cycle before the row 0 request must take effect.
+The copies therefore take ``cfg_guard`` in one hop, a flop-to-flop path with
+only the load multiplexer and a whole cycle.
+
+Run e8 is the stage on the new routed base of main's commit 9a4d399, with
+the patch applied to the RTL of d87f7b9. It needed two changes to the
+scripts:
+
+* The base's synthesis at 10 ns tags 27 of the read-back registers
+  ``u_regs.axi_rdata[*]$_SDFF_PP0_`` and the change's synthesis tags the same
+  registers ``$_DFF_P_``, and ``scripts/eco_patch.py`` stopped with
+  ``registers of the base are gone``. After synthesis,
+  ``scripts/eco_register_names.py`` gives the change's registers the base's
+  tag where both builds hold the same register, in the netlist, its stages
+  and its register record. The script fails where a name before the tag
+  matches two registers. Both proofs of ``make eco-equiv`` then pass, and the
+  floorplan check finds every flop of the change's netlist in the layout.
+* Two nets of the read-back logic share their random-word signature with 70
+  and 121 routed nets, and every twin that the patch tried was proved
+  different, so the 20 rounds ran out. A net that meets three wrong twins is
+  now copied instead::
+
+    eco_patch: _11081_ met three wrong twins among 70 and is copied
+    eco_patch: _11082_ met three wrong twins among 121 and is copied
+
+The 20 copies join ``clk`` leaves beside ``turn_b`` of their bank's arbiter.
+A scan chain is now chosen among those of the flop's clock that are
+shortest at that point, so that 22 new ``clk`` flops leave the seven ``clk``
+chains within one flop (1,237 or 1,238 flops, and 60 on ``axi_clk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run e8
+     - Figure
+   * - New registers
+     - 26 (20 bank copies, and ``cfg_guard``, ``w_guard`` and the scan-out's
+       ``guard``)
+   * - Cone cells and reused nets
+     - 79 top-level cells, 39 routed nets reused
+   * - Guard compare
+     - 19 cells in place of 10 in each bank
+   * - Repair
+     - 19 buffers (3 fanout, 2 capacitance violations), 25 hold buffers, no
+       setup violation
+   * - Added
+     - 341 (26 flops, 79 cone cells, 190 compare cells, 2 port buffers, 19
+       repair and 25 hold buffers)
+   * - Removed, moved, resized
+     - 118 (100 compare cells, 18 of the old read-back), 0, 0
+   * - Against the goal (added and moved)
+     - 341 of 400
+   * - Nets routed again
+     - 658
+   * - Antenna jumpers
+     - 204 on 177 nets, then 16 on 16; final check clean
+   * - Detailed routing
+     - 159 violations to 0; ``route_drc.rpt`` empty
+   * - ``make eco-equiv``
+     - both steps EQUIVALENT
+   * - ``make eco-frozen``
+     - 18 removed cells listed
+
+Synthesis of the base at 10 ns gives 28,213 cells with 8,695 registers and
+the change's 28,414 with 8,721, so the change adds 201 cells and 26
+registers there. The stage adds 341, since its compares are built from the
+change's netlist cell by cell and repair adds 44 buffers.
+
+The table gives the change's paths in each bank, timed by
+``scripts/guard_paths.tcl`` in the layout tool on e8's final DEF with our own
+extraction (OpenROAD's extractor with the platform's rules, capacitance
+scaled by 1.12 for slow and 0.88 for fast as in the views flow), in the
+functional mode at 10 ns. Setup is at the slow corner and hold at the fast
+one. "Guard" is the worst path through the compare's outputs into the bank,
+"from copy" the worst path launched by the bank's copy, and "into copy" the
+worst path into its data pins (from ``cfg_guard`` or the blanking flag).
+The base's column is the same script on the base's final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Guard setup, base
+     - Guard setup
+     - From copy, setup
+     - Into copy, setup
+     - Guard hold
+     - From copy, hold
+     - Into copy, hold
+   * - 0
+     - +0.541
+     - +0.330
+     - +2.685
+     - +4.921
+     - +0.564
+     - +0.195
+     - +0.498
+   * - 1
+     - +1.052
+     - +0.795
+     - +2.343
+     - +4.847
+     - +0.590
+     - +0.230
+     - +0.778
+   * - 2
+     - +1.284
+     - +0.834
+     - +1.997
+     - +5.317
+     - +0.618
+     - +0.192
+     - +0.502
+   * - 3
+     - +1.220
+     - +0.835
+     - +2.676
+     - +4.727
+     - +0.632
+     - +0.203
+     - +0.587
+   * - 4
+     - +1.016
+     - +0.776
+     - +2.303
+     - +4.681
+     - +0.632
+     - +0.256
+     - +0.629
+   * - 5
+     - +0.756
+     - +0.447
+     - +2.244
+     - +4.476
+     - +0.635
+     - +0.238
+     - +0.834
+   * - 6
+     - +0.853
+     - +0.630
+     - +2.169
+     - +4.482
+     - +0.562
+     - +0.250
+     - +0.756
+   * - 7
+     - +0.850
+     - +0.684
+     - +2.488
+     - +4.948
+     - +0.605
+     - +0.262
+     - +0.596
+   * - 8
+     - +1.313
+     - +0.961
+     - +2.358
+     - +4.674
+     - +0.624
+     - +0.206
+     - +0.595
+   * - 9
+     - +1.008
+     - +0.744
+     - +1.367
+     - +4.603
+     - +0.639
+     - +0.436
+     - +0.650
+
+The worst guard path of every bank starts at a queue's read pointer and
+ends at the macro, as in the base, and the wider compare takes 0.17 to
+0.45 ns of it. The paths from the copies keep +1.37 ns or more, so the copy
+no longer binds anywhere. The scan-out's copy keeps +0.469 ns from
+``pix_line_req`` (setup) and +0.481 ns from ``cfg_guard`` (hold). The
+design's worst slacks in the same runs are +0.315 ns setup and +0.048 ns
+hold, against +0.314 and +0.042 ns on the base::
+
+  worst slack max 0.315
+  Guard: scan-out copy 0.469 from pix_line_req
+  0     guard outputs     0.330      2.685      4.921      2.9%  g_bank[0].u_bank.u_queue_b.read_pointer[1]$_DFFE_PP_/Q -> g_bank[0].u_bank.u_sram.u_macro/A_DIN[14]
+
+Not checked in e8: the sign-off run of the change (its parasitics, slack in
+the shift and capture modes, electrical, DRC and LVS), which the next
+``make signoff`` gives, and the top testbench with the plan's lagging copy
+in place, which the miter's counterexample stands for.
+

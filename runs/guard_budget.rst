@@ -38,6 +38,13 @@ this order of what the layout holds:
   ``scan_row`` and ``blank`` registers into the bank. Inside a bank the scan
   row feeds the guard alone, so these paths pass through the compare.
 
+From release 1.2 the script also times a bank's own copy of ``GUARD``
+where the layout has one, as the worst path launched by the copy and the
+worst into its data pins, and the scan-out's copy. ``GUARD_CHECK=min`` with
+``GUARD_LIB_FILES`` and ``GUARD_SPEF`` of the fast corner gives hold
+instead of setup (``make guard-paths`` passes the four variables, and
+``GUARD_RECORD`` names its log).
+
 It fails where a bank has none of these, where the layout holds guard
 instances that no pattern matched (so that a kept module never falls back to
 the scan row unseen), where a bank has no path, and on a missing input. We

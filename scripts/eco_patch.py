@@ -658,7 +658,11 @@ def main():
                 raise PatchError(f"register {cell} has no Q net in the routed netlist")
             return net
 
+        # A net whose signature several routed nets share may meet a wrong twin again and again, so
+        # after three proved wrong it is copied
         banned = set()
+        wrong_count = defaultdict(int)
+        copied = set()
         for attempt in range(20):
             new_cells = []
             seen = set()
@@ -676,7 +680,8 @@ def main():
                     net_refs[net] = ref
                     return ref
                 signature = changed_sim.value(net)
-                twins = [twin for twin in by_signature.get(signature, []) if (net, twin) not in banned]
+                twins = [twin for twin in by_signature.get(signature, [])
+                         if (net, twin) not in banned and net not in copied]
                 if twins:
                     ref = "db:" + twins[0]
                     reuses.append((net, twins[0]))
@@ -710,6 +715,12 @@ def main():
             if not wrong:
                 break
             banned |= wrong
+            for net, _ in wrong:
+                wrong_count[net] += 1
+                if wrong_count[net] == 3:
+                    copied.add(net)
+                    print(f"eco_patch: {net} met three wrong twins among "
+                          f"{len(by_signature.get(changed_sim.value(net), []))} and is copied")
         else:
             raise PatchError("no set of reused nets was proved equal in 20 rounds")
 

@@ -1,6 +1,8 @@
 # LIBRARIES AND LAYOUT
-# GUARD_LAYOUT is a finished DEF or database, GUARD_SPEF the sign-off's
-# slow-corner parasitics of the same layout.
+# GUARD_LAYOUT is a finished DEF or database, GUARD_SPEF the parasitics of
+# the same layout at the corner of GUARD_LIB_FILES (the slow corner's
+# SLOW_LIB_FILES unless given). GUARD_CHECK is max for setup (the default)
+# or min for hold.
 foreach name {GUARD_LAYOUT GUARD_SPEF SDC_FILE SLOW_LIB_FILES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "guard_paths: $name is not set"
@@ -8,13 +10,24 @@ foreach name {GUARD_LAYOUT GUARD_SPEF SDC_FILE SLOW_LIB_FILES} {
 }
 set layout $::env(GUARD_LAYOUT)
 set spef $::env(GUARD_SPEF)
-foreach file [list $layout $spef $::env(SDC_FILE) {*}$::env(SLOW_LIB_FILES)] {
+set libs $::env(SLOW_LIB_FILES)
+if {[info exists ::env(GUARD_LIB_FILES)] && $::env(GUARD_LIB_FILES) ne ""} {
+  set libs $::env(GUARD_LIB_FILES)
+}
+set check max
+if {[info exists ::env(GUARD_CHECK)] && $::env(GUARD_CHECK) ne ""} {
+  set check $::env(GUARD_CHECK)
+}
+if {$check ni {max min}} {
+  error "guard_paths: GUARD_CHECK is $check, not max or min"
+}
+foreach file [list $layout $spef $::env(SDC_FILE) {*}$libs] {
   if {![file readable $file]} {
     error "guard_paths: cannot read $file"
   }
 }
 
-foreach lib $::env(SLOW_LIB_FILES) {
+foreach lib $libs {
   read_liberty $lib
 }
 if {[file extension $layout] eq ".odb"} {
@@ -37,12 +50,12 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
-report_worst_slack -max -digits 3
+report_worst_slack -$check -digits 3
 
 # WORST PATH THROUGH EACH GUARD
 # A path end is freed by the next search, so its figures are read at once.
 proc worst_path {args} {
-  set path [lindex [find_timing_paths -path_delay max {*}$args] 0]
+  set path [lindex [find_timing_paths -path_delay $::check {*}$args] 0]
   if {$path eq ""} {
     return {}
   }
@@ -122,7 +135,30 @@ for {set bank 0} {$bank < 10} {incr bank} {
     error "guard_paths: no timed path through the guard of bank $bank ($method)"
   }
   lassign $found slack start end
-  lappend rows [list $bank $method [format %.3f $slack] $start $end]
+
+  # A bank's own copy of GUARD, where the layout has one: the worst path from it, through the compare,
+  # and the worst into its data pins, from the register file's cfg_guard or the scan-out's blanking flag
+  set from_copy "-"
+  set into_copy "-"
+  set copies [get_cells -quiet "g_bank?$bank?.guard_copy*"]
+  if {[llength $copies]} {
+    set from [worst_path -from $copies]
+    set into [worst_path -to [get_pins -of_objects $copies -filter "name == D"]]
+    if {![llength $from] || ![llength $into]} {
+      error "guard_paths: no timed path from or into the copy of GUARD in bank $bank"
+    }
+    set from_copy [format %.3f [lindex $from 0]]
+    set into_copy [format %.3f [lindex $into 0]]
+    set copy_paths($bank) "[lindex $from 2]; into it from [lindex $into 1]"
+  }
+  lappend rows [list $bank $method [format %.3f $slack] $start $end $from_copy $into_copy]
+}
+
+# The scan-out's copy, which STATUS shows, loads at the row 0 request
+set scan_copy [get_cells -quiet u_scan.guard*]
+if {[llength $scan_copy]} {
+  lassign [worst_path -to [get_pins -of_objects $scan_copy -filter "name == D"]] slack start end
+  utl::report [format "Guard: scan-out copy %.3f from %s" $slack $start]
 }
 
 # BANK STRIPS
@@ -184,15 +220,21 @@ foreach inst [$block getInsts] {
 # Propagated clocks carry the memory clock advance, so a path into a macro
 # pin already pays for it here.
 set micron [$block getDefUnits]
-utl::report [format "%-4s  %-13s  %8s  %8s  %s" Bank Method Slack Strip "Startpoint -> endpoint"]
+utl::report "Guard: [expr {$check eq "max" ? "setup" : "hold"}] slacks in ns"
+utl::report [format "%-4s  %-13s  %8s  %9s  %9s  %8s  %s" Bank Method Slack "From copy" "Into copy" Strip \
+  "Startpoint -> endpoint"]
 foreach row $rows {
-  lassign $row bank method slack start end
+  lassign $row bank method slack start end from_copy into_copy
   set area [lindex $row_area $bank]
   if {$area <= 0} {
     error "guard_paths: the strip of bank $bank holds no rows"
   }
   set density [expr {100.0 * [lindex $cell_area $bank] / $area}]
-  utl::report [format "%-4d  %-13s  %8s  %7.1f%%  %s -> %s" $bank $method $slack $density $start $end]
+  utl::report [format "%-4d  %-13s  %8s  %9s  %9s  %7.1f%%  %s -> %s" $bank $method $slack $from_copy $into_copy \
+    $density $start $end]
+}
+foreach bank [lsort -integer [array names copy_paths]] {
+  utl::report "Guard: bank $bank's copy reaches $copy_paths($bank)"
 }
 utl::report [format "Guard: strips from y %.2f to the spine's centre line at %.2f um" \
   [expr {double([[lindex $macros 0] yMax]) / $micron}] [expr {double($middle) / $micron}]]

@@ -72,24 +72,22 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
 
 # FROZEN
-# Macros, pins, the clock tree and the grid's top layers stay as the base left them. The six new flops
+# Macros, pins, the clock tree and the grid's top layers stay as the base left them. The 26 new flops
 # join existing clock leaves, and the ten guard compares lose their base cells, which the patch replaces.
 [frozen]
 start = "build/layout/final.def"
 keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopMetal2"]
 except = [
-  "u_regs.cfg_guard*", "u_regs.w_guard*", "u_scan.guard*",
+  "u_regs.cfg_guard*", "u_regs.w_guard*", "u_scan.guard*", "g_bank*guard_copy*",
   "g_bank*u_guard/_*",
   # BEGIN cells that the stage removed or moved (make eco-frozen)
-  "_29274_", "_29275_", "_29276_", "_29277_", "_29278_", "_29280_",
-  "_29281_", "_29282_", "_29283_", "_29284_", "_29285_", "_29286_",
-  "_29287_", "_29288_", "_29289_", "_29290_", "_29291_", "_29292_",
-  "_29397_", "_29398_", "_29399_", "_29400_", "_29401_", "_29402_",
-  "rebuffer4904", "rebuffer5536", "rebuffer5537", "rebuffer9183",
+  "_37658_", "_37659_", "_37664_", "_37665_", "_37667_", "_37668_",
+  "_37674_", "_37675_", "_37766_", "_37769_", "_37770_", "_37771_",
+  "_37772_", "_37773_", "hold19119", "hold19225", "hold19238", "rebuffer2931",
   # END cells that the stage removed or moved
 ]
-reason = "the change adds six flops on existing clock leaves and replaces each bank's guard compare; the listed base cells drove only the old CTRL and STATUS read-back bits 4, 5, 18 and 19 and are removed with them, or were moved by the legalisation of the new cells; the stage writes both lists (removed.txt, moved.txt) and make eco-frozen writes them here"
+reason = "the change adds 26 flops on existing clock leaves (the six of release 1.1 and a copy of GUARD beside each bank's arbiter) and replaces each bank's guard compare; the listed base cells (gates, hold buffers and a repair inverter) drove only the old CTRL and STATUS read-back bits 4, 5, 18 and 19 and are removed with them, or were moved by the legalisation of the new cells; the stage writes both lists (removed.txt, moved.txt) and make eco-frozen writes them here"
 
 # CHANGE SIZE
 [[goal]]

@@ -143,6 +143,7 @@ folder; every result is rebuilt from committed files.
 | `make views-faults` | after `make views`, the read-back on damaged copies of the base views, each of which must fail |
 | `make mutant-proofs` | formal proofs that survivors of the extra mutant draws change no output |
 | `make gating-proofs` | sequential miters of each gated unit against the release 1.0.1 RTL in `tests/cases/rtl_1_0_1` (`make reference-rtl` writes that copy) |
+| `make guard-proof` | sequential miter of the change's guard broadcast against the change of release 1.1.1 in `tests/cases/rtl_1_1_1_eco` (`make reference-eco-rtl` writes that copy), with three faulty bank copies that must fail |
 | `make eco-frozen` | writes the change's frozen except list from the ECO stage's removed and moved cells; `make signoff` compares it |
 | `make power-breakdown` | after `make signoff`, power by unit and clock group of both revisions, and the idle-link window |
 | `make unit-benches` | the unit benches of both revisions |
