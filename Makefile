@@ -172,9 +172,9 @@ $(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/applied.sha256 FORCE
 	$(call record_inputs,$(ECO_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
 
 # Registers that both builds hold take the base's names, whose tags of the kind of cell two builds can
-# choose apart
-$(ECO_SYNTH_DIR)/dsib.v: override SYNTH_DIR = $(ECO_SYNTH_DIR)
-$(ECO_SYNTH_DIR)/dsib.v: override SYNTH_SOURCES = $(ECO_RTL_FILES)
+# choose apart. The overrides are private, so that the base's synthesis, a prerequisite, keeps its own folder.
+$(ECO_SYNTH_DIR)/dsib.v: private override SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_DIR)/dsib.v: private override SYNTH_SOURCES = $(ECO_RTL_FILES)
 $(ECO_SYNTH_DIR)/dsib.v: $(ECO_SYNTH_DIR)/inputs.sha256 $(ECO_BASE_NETLIST)
 	$(synthesize)
 	$(PYTHON) scripts/eco_register_names.py $(ECO_BASE_NETLIST) $@ \
