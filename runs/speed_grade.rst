@@ -210,3 +210,43 @@ slew of at most 0.124 ns (slow), ``GATE`` setup +1.537 ns and hold
 capture. The views of s3, read back in OpenROAD, give the sign-off's
 functional setup of +0.315 ns and +5.836 ns in shift and capture at the
 slow corner.
+
+The change (run e8)
+-------------------
+
+The change's failing path in the baseline was not the spine. It runs from
+``pix_line_req`` through the frame-start enable into the scan-out's copy of
+``GUARD`` (-0.111 ns), the pixel stream's port path within the scan-out,
+while the paths from that copy to the banks kept +1.07 ns or more. The
+change was rebased on the base of run s3 with a copy of ``GUARD`` beside
+each bank's arbiter, loaded from ``CTRL`` in blanking (run e8 in the record
+*ECO stage*). The copies take the compares off the scan-out's enable, and no
+path of the change runs from the scan-out to a bank. The copies load from
+the register file in one cycle, because a stage there or a carry from the
+scan-out's copy shows at the ports (``make guard-proof``).
+
+Timed by the sign-off on a clean rebuild of commit 2586da7 (run e9, the
+stage of e8 on the same base), the change passes with setup +0.316 ns (a
+macro read) and hold +0.049 ns, and its ``frozen`` check passes. The
+change's own class, 88 endpoints, keeps +0.468 ns of setup, on the path from
+``pix_line_req`` into the scan-out's copy, and +0.192 ns of hold. Its bank
+logic keeps +0.889 ns and its paths into the macros +0.330 ns.
+
+The 90 MHz grade (run g1)
+-------------------------
+
+The same base layout of s3, timed by the sign-off with release 1.1.1's
+limits and the 90 MHz constraints (``func.sdc`` with the periods and the
+reset bounds of 1.1.1), passes setup with +1.426 ns and hold with
++0.042 ns, so one layout serves both grades.
+
+Power at 100 MHz
+----------------
+
+The sign-off's whole run on s3 (``signoff run signoff/dsib.toml``, every
+check but ``record`` passing) gives 13.887 mW for the workload at 10 ns,
+with the macros at 0.270 mW. ``scripts/macro_power.py`` counts the same
+38,400 writes and 19,200 reads, 4.393 mW at 10 ns, so the workload draws
+18.010 mW with the macros counted. The frame's energy is then 35,102 nJ,
+1.2 % under release 1.1.1's 35,515 nJ counted the same way, within the 5 %
+that the grade allows.
