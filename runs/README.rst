@@ -551,6 +551,69 @@ repair, on the base that each one started from.
      - -
      - 0
      - 856,840
+   * - s0
+     - `speed_grade <speed_grade.rst>`_
+     - baseline: f10's routed base timed at 10 ns with the sign-off's parasitics, unchanged
+     - +0.22
+     - 0.00
+     - +0.06
+     - -
+     - -
+     - 855,025
+   * - s0 ECO
+     - `speed_grade <speed_grade.rst>`_
+     - baseline: f10's routed ECO revision at 10 ns; fails on the scan-out's guard copy
+     - -0.11
+     - -0.15
+     - +0.06
+     - -
+     - -
+     - 856,840
+   * - s1
+     - `speed_grade <speed_grade.rst>`_
+     - routed: synthesis and every stage at 10 ns; 167 pins moved from 1.1.1's places
+     - +0.34
+     - 0.00
+     - +0.06
+     - -
+     - -
+     - -
+   * - s2
+     - `speed_grade <speed_grade.rst>`_
+     - routed: pins from 1.1.1's abstract, link B without protected window (C13)
+     - +0.19
+     - 0.00
+     - +0.03
+     - -
+     - -
+     - -
+   * - s3
+     - `speed_grade <speed_grade.rst>`_
+     - routed: memory clock advance aim 0.80 ns; the base of release 1.2
+     - +0.31
+     - 0.00
+     - +0.04
+     - -
+     - 0
+     - 850,630
+   * - g1
+     - `speed_grade <speed_grade.rst>`_
+     - s3 timed with the 90 MHz constraints and 1.1.1's limits
+     - +1.43
+     - 0.00
+     - +0.04
+     - -
+     - -
+     - 850,630
+   * - e9
+     - `speed_grade <speed_grade.rst>`_
+     - routed: the change with a GUARD copy per bank on s3, 341 cells added
+     - +0.32
+     - 0.00
+     - +0.05
+     - -
+     - 0
+     - -
 
 Three records hold runs that build no layout: the extra mutant draws of
 release 1.0.1 (seeds 2, 3 and 4 on both revisions) in the
