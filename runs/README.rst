@@ -605,6 +605,15 @@ repair, on the base that each one started from.
      - -
      - -
      - 850,630
+   * - e8
+     - `eco_stage <eco_stage.rst>`_
+     - ECO stage on s3 with a GUARD copy per bank, own extraction; 341 added, 0 moved
+     - +0.32
+     - -
+     - +0.05
+     - -
+     - 0
+     - -
    * - e9
      - `speed_grade <speed_grade.rst>`_
      - routed: the change with a GUARD copy per bank on s3, 341 cells added
