@@ -682,3 +682,34 @@ that held ``scan_en`` at 1 as shift does would pass.
 each of that. The same target before this change, with two modes and no
 timing in OpenROAD, took 65 s on the same layouts. ``make views-faults``
 took 45 s.
+
+Release 1.2
+-----------
+
+``make views`` ran at commit 2586da7 on a clean rebuild of both revisions
+at 10 ns (final DEFs 53150652... base, 1e36d571... ECO), in 6 minutes.
+Every view was built and every check passed, with the 100 MHz ``func.sdc``.
+The OpenROAD read-back gives the sign-off's slacks of these layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Base setup / hold
+     - ECO setup / hold
+   * - func, slow
+     - +0.315 / +0.213
+     - +0.316 / +0.208
+   * - func, fast
+     - +3.109 / +0.041
+     - +3.108 / +0.048
+   * - shift and capture, slow
+     - +5.836 / +0.213
+     - +4.872 / +0.208
+   * - shift and capture, fast
+     - +6.980 / +0.041
+     - +6.676 / +0.048
+
+``make views-faults`` then failed the read-back on each of its seven
+damaged copies, as it must. The LEF is the abstract of release 1.1.1
+(``make abstract``).
