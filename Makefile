@@ -50,12 +50,13 @@ FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py flow/*.txt)) $(wil
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
-# so a stage is redone when an input's content changes and never for a date alone
+# so a stage is redone when an input's content changes and never for a date alone. CI steps that
+# share a stage record its inputs at the same time, so each writes a file of its own and moves it.
 define record_inputs
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.next
-	@{ echo '$(TOOL_VERSIONS)'; echo '$(2)'; } >> $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+	@sha256sum $(1) > $@.next.$$$$ && { echo '$(TOOL_VERSIONS)'; echo '$(2)'; } >> $@.next.$$$$ \
+	  && if cmp -s $@.next.$$$$ $@; then rm $@.next.$$$$; else mv $@.next.$$$$ $@; fi \
+	  || { rm -f $@.next.$$$$; exit 1; }
 endef
 
 # SYNTHESIS
@@ -359,7 +360,7 @@ model:
 # Mutants of the sign-off's extra draws that change no output, proved against the RTL, with three changed
 # copies that must fail
 mutant-proofs:
-	BUILD_DIR=$(CURDIR)/build/unit sh tests/unit/run_equivalent_mutants.sh
+	MUTANT_PROOF_JOBS=$(MUTANT_PROOF_JOBS) BUILD_DIR=$(CURDIR)/build/unit sh tests/unit/run_equivalent_mutants.sh
 
 # UNIT BENCHES
 # The unit benches of both revisions; the change's copies come patched from eco-src and run on its RTL
@@ -391,20 +392,28 @@ random-start: eco-src
 	  $(RANDOM_START) eco/design.json $(RANDOM_START_DIR)/eco
 
 # CI
-# The steps run in order and stop at the first failure; each one's time goes to build/ci/times.txt
-CI_STEPS := bench eco-bench unit-benches random-start mutant-proofs gating-proofs rtl-proofs guard-proof synth place check-place check-floorplan equiv early
+# Independent steps run side by side, and a step starts once the steps it needs have passed and
+# its threads fit in CI_CORES. Each step's output goes to build/ci/logs and its time to
+# build/ci/times.txt. A failed step fails the target, and the steps that need it do not run.
+# The longest steps and the head of the layout chain are listed first, so that they start first;
+# a later step that fits in the free cores starts before an earlier one that does not.
+CI_STEPS := mutant-proofs rtl-proofs synth gating-proofs bench eco-bench guard-proof place check-place \
+  check-floorplan equiv early unit-benches random-start
+CI_AFTER := place:synth check-place:place check-floorplan:place equiv:place early:place
+CI_CORES ?= $(shell nproc)
+MUTANT_PROOF_JOBS ?= 2
+GATING_PROOF_JOBS ?= 2
+RTL_PROOF_JOBS ?= 2
 
-ci:
-	@mkdir -p $(CI_DIR)
-	@: > $(CI_DIR)/times.txt
-	@start=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	  begin=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
-	  echo "$$step $$(( $$(date +%s) - begin )) s" >> $(CI_DIR)/times.txt; \
-	done; \
-	echo "total $$(( $$(date +%s) - start )) s" >> $(CI_DIR)/times.txt; \
-	cat $(CI_DIR)/times.txt
+# The last_col proof runs two engines, so the mutant proofs take one core more than their jobs
+CI_THREADS = mutant-proofs:$(shell echo $$(($(MUTANT_PROOF_JOBS) + 1))) gating-proofs:$(GATING_PROOF_JOBS) \
+  rtl-proofs:$(RTL_PROOF_JOBS) guard-proof:1 bench:4 eco-bench:4 synth:4 place:4 check-place:4 equiv:4 \
+  early:4 unit-benches:4 random-start:2
+
+# The steps share the change's sources, which are copied once before any of them starts
+ci: eco-src
+	$(PYTHON) scripts/run_ci.py --out $(CI_DIR) --cores $(CI_CORES) --make '$(MAKE)' \
+	  --after '$(CI_AFTER)' --threads '$(CI_THREADS)' $(CI_STEPS)
 
 # VIEWS
 # Hand-off views of a finished revision, from its layout folder as it stands: make views, or views-base
@@ -598,7 +607,7 @@ reference-rtl:
 # CLOCK GATING PROOFS
 # Each unit's miter proves the gated RTL equal to the release 1.0.1 RTL at the unit's ports.
 gating-proofs:
-	BUILD_DIR=$(CURDIR)/build/gating sh tests/gating/run_miters.sh
+	GATING_PROOF_JOBS=$(GATING_PROOF_JOBS) BUILD_DIR=$(CURDIR)/build/gating sh tests/gating/run_miters.sh
 
 # GUARD BROADCAST PROOF
 # The change's RTL of release 1.1.1 in tests/cases/rtl_1_1_1_eco is generated from that release's commit by
@@ -670,7 +679,7 @@ macro-power: macro-power-faults
 # Each unit that differs from release 1.1.1 is proved equal to that release's RTL at its ports, once for
 # each parameter set that the top uses, with every reset free in every cycle.
 rtl-proofs:
-	BUILD_DIR=$(CURDIR)/build/rtl_proofs sh tests/rtl_proofs/run_miters.sh
+	RTL_PROOF_JOBS=$(RTL_PROOF_JOBS) BUILD_DIR=$(CURDIR)/build/rtl_proofs sh tests/rtl_proofs/run_miters.sh
 
 # POWER BREAKDOWN
 # After make signoff, the power of both revisions by unit and clock group, and the same for the idle-link

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/gating}
 reference=$root/tests/cases/rtl_1_0_1
 cell_model=$root/tb/models/sg13g2_slgcp_1.v
-units=${*:-$(cd "$root/tests/gating" && ls -d */ | tr -d /)}
+jobs=${GATING_PROOF_JOBS:-1}
 
 # JOB
 # $1 unit, $2 folder of the new RTL, $3 job folder. The unit's job.conf names the top, the RTL files
@@ -81,32 +81,75 @@ run_job() {
   echo "${verdict:-ERROR}"
 }
 
-status=0
-for unit in $units; do
-  test -f "$root/tests/gating/$unit/job.conf" || { echo "$unit: no job.conf"; status=1; continue; }
+# $1 unit, $2 proof or fault. The job's lines go to its .txt file and its exit status to its .status
+# file, which a job that stops early never writes.
+unit_job() {
+  unit=$1
+  kind=$2
+  mkdir -p "$build/$unit"
+  rm -f "$build/$unit/$kind.txt" "$build/$unit/$kind.status"
+  status=0
   start=$(date +%s)
-  write_job "$unit" "$root/rtl" "$build/$unit/proof"
-  verdict=$(run_job "$build/$unit/proof")
-  echo "$unit: proof $verdict ($mode, $engine, $(bound)) in $(( $(date +%s) - start )) s"
-  [ "$verdict" = PASS ] || { status=1; tail -n 20 "$build/$unit/proof/sby.log"; }
+  if [ "$kind" = proof ]; then
+    write_job "$unit" "$root/rtl" "$build/$unit/proof"
+    verdict=$(run_job "$build/$unit/proof")
+    echo "$unit: proof $verdict ($mode, $engine, $(bound)) in $(( $(date +%s) - start )) s"
+    [ "$verdict" = PASS ] || { status=1; tail -n 20 "$build/$unit/proof/sby.log"; }
 
   # A copy of the gated RTL with the unit's stated fault must fail the same miter
-  if [ -n "$fault_file" ]; then
-    rm -rf "$build/$unit/fault_rtl"
-    cp -r "$root/rtl" "$build/$unit/fault_rtl"
-    sed -i "$fault_sed" "$build/$unit/fault_rtl/$fault_file"
-    if cmp -s "$root/rtl/$fault_file" "$build/$unit/fault_rtl/$fault_file"; then
-      echo "$unit: the fault's edit changed nothing in $fault_file"
-      status=1
-      continue
-    fi
-    write_job "$unit" "$build/$unit/fault_rtl" "$build/$unit/fault" fault
-    verdict=$(run_job "$build/$unit/fault")
-    echo "$unit: faulty copy $verdict ($mode, $engine, $(bound); must be FAIL)"
-    [ "$verdict" = FAIL ] || status=1
   else
-    echo "$unit: job.conf names no fault"
-    status=1
-  fi
+    fault_file= fault_sed=
+    . "$root/tests/gating/$unit/job.conf"
+    if [ -z "$fault_file" ]; then
+      echo "$unit: job.conf names no fault"
+      status=1
+    else
+      rm -rf "$build/$unit/fault_rtl"
+      cp -r "$root/rtl" "$build/$unit/fault_rtl"
+      sed -i "$fault_sed" "$build/$unit/fault_rtl/$fault_file"
+      if cmp -s "$root/rtl/$fault_file" "$build/$unit/fault_rtl/$fault_file"; then
+        echo "$unit: the fault's edit changed nothing in $fault_file"
+        status=1
+      else
+        write_job "$unit" "$build/$unit/fault_rtl" "$build/$unit/fault" fault
+        verdict=$(run_job "$build/$unit/fault")
+        echo "$unit: faulty copy $verdict ($mode, $engine, $(bound); must be FAIL) in $(( $(date +%s) - start )) s"
+        [ "$verdict" = FAIL ] || status=1
+      fi
+    fi
+  fi > "$build/$unit/$kind.txt"
+  echo $status > "$build/$unit/$kind.status"
+}
+
+if [ "$1" = --job ]; then
+  unit_job "$2" "$3"
+  exit 0
+fi
+
+# JOBS
+# Every proof and every faulty copy is a job of its own
+# The window generator's proof takes longest, so its jobs go first when every unit runs
+units=${*:-$(cd "$root/tests/gating" && { ls -d window_gen/; ls -d */ | grep -vx window_gen/; } | tr -d /)}
+status=0
+mkdir -p "$build"
+for unit in $units; do
+  test -f "$root/tests/gating/$unit/job.conf" || { echo "$unit: no job.conf" >&2; status=1; continue; }
+  rm -f "$build/$unit/proof.status" "$build/$unit/fault.status"
+  echo "$unit proof"
+  echo "$unit fault"
+done > "$build/jobs.txt"
+xargs -P "$jobs" -L 1 sh "$0" --job < "$build/jobs.txt" || true
+
+for unit in $units; do
+  test -f "$root/tests/gating/$unit/job.conf" || continue
+  for kind in proof fault; do
+    cat "$build/$unit/$kind.txt" 2> /dev/null || true
+    if [ ! -f "$build/$unit/$kind.status" ]; then
+      echo "$unit: the $kind job stopped before its answer"
+      status=1
+    elif [ "$(cat "$build/$unit/$kind.status")" != 0 ]; then
+      status=1
+    fi
+  done
 done
 exit $status

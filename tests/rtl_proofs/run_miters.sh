@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/rtl_proofs}
 reference=$root/tests/cases/rtl_1_1_1
 cell_model=$root/tb/models/sg13g2_slgcp_1.v
-jobs=${*:-$(cd "$root/tests/rtl_proofs" && ls -d */ | tr -d /)}
+parallel=${RTL_PROOF_JOBS:-1}
 
 # JOB
 # $1 job, $2 folder of the new RTL, $3 job folder. The job's job.conf names the top, the RTL files
@@ -81,34 +81,75 @@ run_job() {
   echo "${verdict:-ERROR}"
 }
 
-status=0
-for job in $jobs; do
-  test -f "$root/tests/rtl_proofs/$job/job.conf" || { echo "$job: no job.conf"; status=1; continue; }
+# $1 job, $2 proof or fault. The job's lines go to its .txt file and its exit status to its .status
+# file, which a job that stops early never writes.
+one_job() {
+  job=$1
+  kind=$2
+  mkdir -p "$build/$job"
+  rm -f "$build/$job/$kind.txt" "$build/$job/$kind.status"
+  status=0
   start=$(date +%s)
-  write_job "$job" "$root/rtl" "$build/$job/proof"
-  verdict=$(run_job "$build/$job/proof")
-  echo "$job: proof $verdict ($mode, $engine, $(bound)) in $(( $(date +%s) - start )) s"
-  [ "$verdict" = PASS ] || { status=1; tail -n 20 "$build/$job/proof/sby.log"; }
+  if [ "$kind" = proof ]; then
+    write_job "$job" "$root/rtl" "$build/$job/proof"
+    verdict=$(run_job "$build/$job/proof")
+    echo "$job: proof $verdict ($mode, $engine, $(bound)) in $(( $(date +%s) - start )) s"
+    [ "$verdict" = PASS ] || { status=1; tail -n 20 "$build/$job/proof/sby.log"; }
 
   # A copy of the RTL with the job's stated fault must fail the same miter
-  if [ -n "$fault_file" ]; then
-    rm -rf "$build/$job/fault_rtl"
-    cp -r "$root/rtl" "$build/$job/fault_rtl"
-    sed -i "$fault_sed" "$build/$job/fault_rtl/$fault_file"
-    if cmp -s "$root/rtl/$fault_file" "$build/$job/fault_rtl/$fault_file"; then
-      echo "$job: the fault's edit changed nothing in $fault_file"
-      status=1
-      continue
-    fi
-    start=$(date +%s)
-    write_job "$job" "$build/$job/fault_rtl" "$build/$job/fault" fault
-    verdict=$(run_job "$build/$job/fault")
-    echo "$job: faulty copy $verdict ($mode, $engine, $(bound); must be FAIL) in $(( $(date +%s) - start )) s"
-    [ "$verdict" = FAIL ] || status=1
   else
-    echo "$job: job.conf names no fault"
-    status=1
-  fi
+    fault_file= fault_sed=
+    . "$root/tests/rtl_proofs/$job/job.conf"
+    if [ -z "$fault_file" ]; then
+      echo "$job: job.conf names no fault"
+      status=1
+    else
+      rm -rf "$build/$job/fault_rtl"
+      cp -r "$root/rtl" "$build/$job/fault_rtl"
+      sed -i "$fault_sed" "$build/$job/fault_rtl/$fault_file"
+      if cmp -s "$root/rtl/$fault_file" "$build/$job/fault_rtl/$fault_file"; then
+        echo "$job: the fault's edit changed nothing in $fault_file"
+        status=1
+      else
+        write_job "$job" "$build/$job/fault_rtl" "$build/$job/fault" fault
+        verdict=$(run_job "$build/$job/fault")
+        echo "$job: faulty copy $verdict ($mode, $engine, $(bound); must be FAIL) in $(( $(date +%s) - start )) s"
+        [ "$verdict" = FAIL ] || status=1
+      fi
+    fi
+  fi > "$build/$job/$kind.txt"
+  echo $status > "$build/$job/$kind.status"
+}
+
+if [ "$1" = --job ]; then
+  one_job "$2" "$3"
+  exit 0
+fi
+
+# JOBS
+# Every proof and every faulty copy is a job of its own, RTL_PROOF_JOBS of them at a time
+jobs=${*:-$(cd "$root/tests/rtl_proofs" && ls -d */ | tr -d /)}
+status=0
+mkdir -p "$build"
+for job in $jobs; do
+  test -f "$root/tests/rtl_proofs/$job/job.conf" || { echo "$job: no job.conf" >&2; status=1; continue; }
+  rm -f "$build/$job/proof.status" "$build/$job/fault.status"
+  echo "$job proof"
+  echo "$job fault"
+done > "$build/jobs.txt"
+xargs -P "$parallel" -L 1 sh "$0" --job < "$build/jobs.txt" || true
+
+for job in $jobs; do
+  test -f "$root/tests/rtl_proofs/$job/job.conf" || continue
+  for kind in proof fault; do
+    cat "$build/$job/$kind.txt" 2> /dev/null || true
+    if [ ! -f "$build/$job/$kind.status" ]; then
+      echo "$job: the $kind job stopped before its answer"
+      status=1
+    elif [ "$(cat "$build/$job/$kind.status")" != 0 ]; then
+      status=1
+    fi
+  done
 done
 
 # Every unit that differs from release 1.1.1 needs a job. A job may also cover a file that only sets

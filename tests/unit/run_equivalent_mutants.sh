@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit}/equivalent_mutants
 rtl=$root/rtl
 unit=$root/tests/unit
-checks=${*:-"sram_read queue_upper waiting_reset last_col sram_read_low waiting_reset_low last_col_low"}
+jobs=${MUTANT_PROOF_JOBS:-1}
 
 # CHANGED COPIES
 # Each check compares the RTL with a copy that differs in one line. The copies named *_low change what the
@@ -57,6 +57,7 @@ $unit/bank_miter_top.v
 END
 }
 
+# $1 is a second engine, which runs beside the first; the first one to answer gives the result
 window_sby() {
   cat > $dir/check.sby <<END
 [options]
@@ -65,6 +66,7 @@ multiclock on
 
 [engines]
 abc pdr
+$1
 
 [script]
 read_slang dsib_pkg.sv clock_gate.sv sg13g2_slgcp_1.v header_ecc.sv crc16.sv packet_parser.sv dcs_decoder.sv link_rx.sv word_packer.sv window_gen.sv window_gen_mutant.sv window_miter.sv --top window_miter
@@ -87,9 +89,10 @@ $unit/window_miter.sv
 END
 }
 
-# CHECKS
-failed=0
-for check in $checks; do
+# JOB
+# Each check runs in a process of its own and leaves its answer in its folder's result file
+run_job() {
+  check=$1
   dir=$build/$check
   rm -rf $dir
   mkdir -p $dir
@@ -113,13 +116,15 @@ for check in $checks; do
     queue_upper)
       bank_copies "" "s/^        upper <= '0;$/        upper <= (index == 2) ? push_upper : '0;/"
       bank_sby "-D QUEUE_UPPER" ;;
+    # PDR alone took 1,504 s on last_col and PDR after register correspondence 795 s, so both run
+    # side by side and the first answer counts
     last_col)
       window_copy ""
-      window_sby
+      window_sby "abc scorr; pdr"
       lines_expected=2 ;;
     last_col_low)
       window_copy "s/^      have_last <= 1'b0;$/      have_last <= 1'b1;/"
-      window_sby
+      window_sby ""
       lines_expected=3
       expect=FAIL ;;
     *)
@@ -137,11 +142,36 @@ for check in $checks; do
     exit 1
   fi
   # only a finished proof counts either way: a crash or an unknown answer is an error
+  start=$(date +%s)
   (cd $dir && sby -f check.sby > sby.log 2>&1) || true
   result=ERROR
   grep -q "DONE (PASS, rc=0)" $dir/sby.log && result=PASS
   grep -q "DONE (FAIL, rc=2)" $dir/sby.log && result=FAIL
-  echo "$check: $result, expected $expect ($(grep -o 'DONE ([A-Z]*, rc=[0-9]*)' $dir/sby.log | tail -1))"
-  [ $result = $expect ] || failed=1
+  echo "$result $expect $(( $(date +%s) - start )) s $(grep -o 'DONE ([A-Z]*, rc=[0-9]*)' $dir/sby.log | tail -1)" > $dir/result
+}
+
+if [ "$1" = --job ]; then
+  run_job "$2"
+  exit 0
+fi
+
+# CHECKS
+# The checks run side by side, the two on the window generator first because they take longest. A job
+# that stops before its answer leaves no result file, which counts as an error.
+checks=${*:-"last_col last_col_low sram_read queue_upper waiting_reset sram_read_low waiting_reset_low"}
+rm -rf $build
+mkdir -p $build
+printf '%s\n' $checks | xargs -P "$jobs" -I '{}' sh "$0" --job '{}' || true
+
+failed=0
+for check in $checks; do
+  if [ ! -f $build/$check/result ]; then
+    echo "$check: ERROR, the job stopped before its answer"
+    failed=1
+    continue
+  fi
+  set -- $(cat $build/$check/result)
+  [ $1 = $2 ] || failed=1
+  echo "$check: $1, expected $2 ($3 s, $5 $6 $7)"
 done
 exit $failed
