@@ -405,8 +405,8 @@ MUTANT_PROOF_JOBS ?= 2
 GATING_PROOF_JOBS ?= 2
 RTL_PROOF_JOBS ?= 2
 
-# The last_col proof runs two engines, so the mutant proofs take one core more than their jobs
-CI_THREADS = mutant-proofs:$(shell echo $$(($(MUTANT_PROOF_JOBS) + 1))) gating-proofs:$(GATING_PROOF_JOBS) \
+# The last_col proof and its lemma run two engines each, so the mutant proofs take two cores a job
+CI_THREADS = mutant-proofs:$(shell echo $$((2 * $(MUTANT_PROOF_JOBS)))) gating-proofs:$(GATING_PROOF_JOBS) \
   rtl-proofs:$(RTL_PROOF_JOBS) guard-proof:1 bench:4 eco-bench:4 synth:4 place:4 check-place:4 equiv:4 \
   early:4 unit-benches:4 random-start:2
 

@@ -57,7 +57,8 @@ $unit/bank_miter_top.v
 END
 }
 
-# $1 is a second engine, which runs beside the first; the first one to answer gives the result
+# $1 is a second engine, which runs beside the first; the first one to answer gives the result. $2 holds
+# the defines of the miter.
 window_sby() {
   cat > $dir/check.sby <<END
 [options]
@@ -69,7 +70,7 @@ abc pdr
 $1
 
 [script]
-read_slang dsib_pkg.sv clock_gate.sv sg13g2_slgcp_1.v header_ecc.sv crc16.sv packet_parser.sv dcs_decoder.sv link_rx.sv word_packer.sv window_gen.sv window_gen_mutant.sv window_miter.sv --top window_miter
+read_slang $2 dsib_pkg.sv clock_gate.sv sg13g2_slgcp_1.v header_ecc.sv crc16.sv packet_parser.sv dcs_decoder.sv link_rx.sv word_packer.sv window_gen.sv window_gen_mutant.sv window_miter.sv --top window_miter
 prep -top window_miter
 setundef -init -zero
 
@@ -116,15 +117,25 @@ run_job() {
     queue_upper)
       bank_copies "" "s/^        upper <= '0;$/        upper <= (index == 2) ? push_upper : '0;/"
       bank_sby "-D QUEUE_UPPER" ;;
-    # PDR alone took 1,504 s on last_col and PDR after register correspondence 795 s, so both run
-    # side by side and the first answer counts
+    # The whole miter took 56 minutes of PDR on a loaded machine. It is split in two jobs that run side
+    # by side: the lemma of window_miter.sv on the generator as designed, and the miter with the lemma
+    # assumed. last_col counts only with last_col_lemma passing, since every check must give its answer.
+    last_col_lemma)
+      window_copy ""
+      window_sby "abc scorr; pdr" "-D LAST_COL_LEMMA"
+      lines_expected=2 ;;
+    last_col_lemma_low)
+      window_copy ""
+      window_sby "" "-D LAST_COL_LEMMA_LOW"
+      lines_expected=2
+      expect=FAIL ;;
     last_col)
       window_copy ""
-      window_sby "abc scorr; pdr"
+      window_sby "abc scorr; pdr" "-D LAST_COL_ASSUMED"
       lines_expected=2 ;;
     last_col_low)
       window_copy "s/^      have_last <= 1'b0;$/      have_last <= 1'b1;/"
-      window_sby ""
+      window_sby "" "-D LAST_COL_ASSUMED -D LAST_COL_OUTPUTS_ONLY"
       lines_expected=3
       expect=FAIL ;;
     *)
@@ -156,9 +167,9 @@ if [ "$1" = --job ]; then
 fi
 
 # CHECKS
-# The checks run side by side, the two on the window generator first because they take longest. A job
+# The checks run side by side, the window generator's first because they take longest. A job
 # that stops before its answer leaves no result file, which counts as an error.
-checks=${*:-"last_col last_col_low sram_read queue_upper waiting_reset sram_read_low waiting_reset_low"}
+checks=${*:-"last_col last_col_lemma last_col_low last_col_lemma_low sram_read queue_upper waiting_reset sram_read_low waiting_reset_low"}
 rm -rf $build
 mkdir -p $build
 printf '%s\n' $checks | xargs -P "$jobs" -I '{}' sh "$0" --job '{}' || true

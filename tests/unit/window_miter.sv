@@ -101,6 +101,35 @@ module window_miter
     assume (!scan_en);
   end
 
+  // LEMMA
+  // After a reset the generator's first pixel word comes with in_first, so it restarts at (SC, SP) and
+  // does not read last_col while have_last is low. The last_col check proves this on the generator as
+  // designed (LAST_COL_LEMMA) in a job of its own, and assumes it in the miter (LAST_COL_ASSUMED). Both
+  // copies share the receiver and its inputs, so the assumption removes no state that the designed pair
+  // reaches. The two equalities are proved with the outputs; they hand the prover the relation of the
+  // changed register, which it otherwise has to find.
+`ifdef LAST_COL_LEMMA
+  always_comb begin
+    assert (!(u_win.pixels && !u_win.have_last && !cmd_first));
+  end
+`elsif LAST_COL_LEMMA_LOW
+  // Without in_first the lemma is false, since the first pixel after a reset comes with have_last low
+  always_comb begin
+    assert (!(u_win.pixels && !u_win.have_last));
+  end
+`else
+`ifdef LAST_COL_ASSUMED
+  always_comb begin
+    assume (!(u_win.pixels && !u_win.have_last && !cmd_first));
+  end
+`ifndef LAST_COL_OUTPUTS_ONLY
+  always_comb begin
+    assert (u_mutant.have_last == u_win.have_last);
+    assert (!u_win.have_last || u_mutant.last_col == u_win.last_col);
+  end
+`endif
+`endif
+
   // OUTPUTS
   // Every output of the generator, valid or not, is the same in both.
   always_comb begin
@@ -111,5 +140,7 @@ module window_miter
     assert (mutant_prot_active == prot_active && mutant_prot_sc == prot_sc && mutant_prot_ec == prot_ec);
     assert (mutant_prot_sp == prot_sp && mutant_prot_ep == prot_ep && mutant_ev_window_error == ev_window_error);
   end
+
+`endif
 
 endmodule
