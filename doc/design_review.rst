@@ -671,19 +671,27 @@ and the sign-off's parasitics.
        in run f5 at 11.111 ns). One ``GUARD`` copy per macro row would still
        leave up to 2 mm to bank 5 or bank 9.
      - minor
-     - The field is carried flop to flop to a 2-bit copy beside each bank's
-       arbiter (about 20 flops, and about 130 cells with the compares),
-       within the 400-cell bound, so no path of the change runs the
-       spine's length in one cycle. The change is rebased on the routed
-       base of release 1.2, and its frozen items are made again from it.
-       Timed at 10 ns, f10's ECO layout keeps +1.07 ns on the guard paths
-       to the banks (bank 5) and fails by 0.111 ns on another path of the
-       change, from ``pix_line_req`` into the core's copy
-       ``u_scan.guard[1]``. That path is a port path within the scan-out,
-       which the copies beside the banks do not shorten, and the rebased
-       change must close it against the pixel stream's inside share of
-       4.67 ns.
-     - ``make guard-paths`` on each bank of both revisions at 100 MHz, the
+     - Each bank gets a 2-bit copy of the field beside its arbiter
+       (``g_bank[i].guard_copy``, 20 flops), which the bank's compares
+       read, within the 400-cell bound (run e8: 341 cells added, none
+       moved). The copies are not carried flop to flop, as planned: each
+       loads from the register file's ``CTRL.GUARD`` in one cycle while
+       the scan is in blanking, because a carry from the scan-out's copy,
+       or a register stage on the way, shows at the ports
+       (``make guard-proof`` fails on both). That one hop crosses the spine
+       in one cycle, unlike the plan, and keeps at least +4.476 ns of
+       setup and +0.498 ns of hold at 10 ns (``make guard-paths`` in run
+       f11, bank 5 and bank 0); no path of the change runs from the
+       scan-out to a bank. Timed at 10 ns, f10's ECO layout had kept +1.07 ns on the
+       guard paths to the banks (bank 5) and failed by 0.111 ns on another
+       path of the change, from ``pix_line_req`` into the core's copy
+       ``u_scan.guard[1]``, a port path within the scan-out. With the
+       compares moved to the banks that path keeps +0.468 ns in e9. The
+       change is rebased on the routed base of release 1.2, and its frozen
+       items are made again from it.
+     - ``make guard-proof`` (the copies against the change of release
+       1.1.1 at the ports, with three faulty copies that fail),
+       ``make guard-paths`` on each bank of both revisions at 100 MHz, the
        change's class in the speed-grade triage, and the ECO revision's
        sign-off: its ``frozen`` check and its ``eco_cells`` goal (at most
        400 cells added or moved)

@@ -623,6 +623,24 @@ repair, on the base that each one started from.
      - -
      - 0
      - -
+   * - f11
+     - `signoff_release <signoff_release.rst>`_
+     - release 1.2: fresh clone of ec76801, base SIGNOFF PASS at 10 ns, release bars passed; power 13.89 mW reported, 18.01 mW with the macros counted
+     - +0.31
+     - 0.00
+     - +0.04
+     - -
+     - 0
+     - 850,634
+   * - f11 ECO
+     - `signoff_release <signoff_release.rst>`_
+     - same run, ECO revision, SIGNOFF PASS, 341 cells added or moved; power 14.02 mW reported, 18.15 mW counted
+     - +0.32
+     - 0.00
+     - +0.05
+     - -
+     - 0
+     - 854,054
 
 Three records hold runs that build no layout: the extra mutant draws of
 release 1.0.1 (seeds 2, 3 and 4 on both revisions) in the

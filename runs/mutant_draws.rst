@@ -385,6 +385,35 @@ failed). ``last_col`` took 46 minutes of processor time on the loaded
 machine, against 94 to 374 s in release 1.0.1, because its miter now holds
 the gated link receiver and window generator.
 
+Release 1.2: the last_col proof in two jobs
+-------------------------------------------
+
+On a clean clone of commit 23c2a57, in CI beside the release run f11, the
+whole ``last_col`` miter took 3,342 s with PDR and PDR after register
+correspondence side by side, and held CI at 56 minutes. The proof is now
+two jobs that run side by side, defined in ``tests/unit/window_miter.sv``:
+
+* ``last_col_lemma`` proves on the receiver and the generator as designed
+  that a pixel word taken while ``have_last`` is low comes with
+  ``in_first``, so that the walk restarts at (SC, SP) and does not read
+  ``last_col``.
+* ``last_col`` proves the miter with that lemma assumed, and with two
+  equalities asserted beside the outputs: ``have_last`` equal in both
+  copies, and ``last_col`` equal wherever ``have_last`` is high.
+
+Both copies share the receiver and its inputs, so the assumption removes no
+state that the designed pair reaches, and the mutant counts as equivalent
+only with both jobs passing. ``last_col_lemma_low`` asserts the lemma
+without ``in_first``, which is false, and ``last_col_low`` (``have_last``
+resets to 1) runs on the miter with the lemma assumed and only the outputs
+compared; both must fail. At commit e1139be, with the release bars running
+beside them, the four jobs gave::
+
+  last_col: PASS, expected PASS (391 s, DONE (PASS, rc=0))
+  last_col_lemma: PASS, expected PASS (15 s, DONE (PASS, rc=0))
+  last_col_low: FAIL, expected FAIL (96 s, DONE (FAIL, rc=2))
+  last_col_lemma_low: FAIL, expected FAIL (9 s, DONE (FAIL, rc=2))
+
 Release 1.1.1: draws on the new testbench
 -----------------------------------------
 

@@ -1,3 +1,120 @@
+Release 1.2: the 100 MHz grade, both revisions closed again
+===========================================================
+
+Release 1.2 closes both revisions at ``clk`` 10.000 ns and ``axi_clk``
+20.000 ns with the abstract of release 1.1.1. The closure runs s0 to s3,
+e8 and e9 are in the record *Speed grade 100 MHz*.
+
+Run f11 cloned commit ec76801 into an empty folder (``build/`` a link to an
+empty cache folder) and ran ``make signoff SIGNOFF_FLAGS=--record``. The two
+flows rebuilt the final DEFs of run e9's clean rebuild (commit 2586da7)
+byte for byte, and both configurations ended in SIGNOFF PASS with every own
+check passing, in 131 minutes (the machine also ran CI and proofs beside
+it)::
+
+  53150652e37e7c4f...  base final.def, e9's clean rebuild and f11
+  1e36d57189a82090...  ECO final.def, e9 and f11
+  SIGNOFF PASS dsib: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS dsib_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+  Gates: every clock pin clocked within 0.15 ns of slew, and every gate check met, in func shift capture
+  PASS  abstract: die, 240 DEF pins, LEF size, 240 LEF pins and 7 obstructions on 7 layers of build/layout/final.def and build/abstract/base/dsib.lef equal to flow/abstract_1_1_1.txt
+  macro_power: 10 macros, 38400 writes and 19200 reads, 4.393 mW counted against 0.270 mW reported, 18.010 mW in all
+  macro_power: 10 macros, 38400 writes and 19200 reads, 4.393 mW counted against 0.270 mW reported, 18.147 mW in all
+  window_gen_a: proof PASS (prove, abc pdr, unbounded) in 584 s
+  window_gen_b: proof PASS (prove, abc pdr, unbounded) in 276 s
+  guard broadcast: proof PASS (unbounded, abc scorr and pdr) in 19 s
+
+The faulty copies of both RTL proofs and the three of the guard proof
+failed, as they must, and the macro power script failed on its ten damaged
+runs and on an energy bound below the good case's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base in f11
+     - ECO in f11
+   * - Setup slack, func, slow corner (ns)
+     - +0.315
+     - +0.316
+   * - Setup slack, shift and capture, slow corner (ns)
+     - +5.836
+     - +4.872
+   * - Hold slack, every mode, fast corner (ns)
+     - +0.042
+     - +0.049
+   * - ``GATE`` setup slow / hold fast, own check (ns)
+     - +1.537 / +0.300
+     - +1.478 / +0.301
+   * - Test enables, setup in ``func`` / in capture, slow; hold, fast (ns)
+     - +0.920 / +19.920; +0.264
+     - +0.918 / +19.918; +0.266
+   * - Clock slew, typical (sign-off) / slow (own check) (ps)
+     - 60.6 / 124
+     - 61.8 / 125
+   * - Guard paths, setup per bank, worst / into the bank's copy (ns)
+     - -
+     - +0.330 (bank 0) / +4.476 (bank 5)
+   * - Guard paths, hold per bank, worst / into the bank's copy (ns)
+     - -
+     - +0.562 (bank 6) / +0.498 (bank 0)
+   * - Power, workload, reported / with counted macros (mW)
+     - 13.887 / 18.010
+     - 14.024 / 18.147
+   * - Frame energy with counted macros (nJ), against 1.1.1
+     - 35,102.2 (-1.2 %)
+     - 35,370.9 (-0.6 %)
+   * - Static IR drop, worst rail (mV)
+     - 1.030 (0.086 %)
+     - 1.039 (0.087 %)
+   * - Cells after synthesis / cell area placed (um2)
+     - 28,203 / 850,634
+     - 28,404 / 854,054
+   * - Change: added, moved, resized, removed; nets rerouted
+     - -
+     - 341, 0, 0, 118; 1,016
+   * - Timed endpoints / exceptions
+     - 72,803 / 7
+     - 73,011 / 7
+
+``--record`` rewrote every figure of ``runs/signoff.csv`` that the grade
+moves: the period (11.111 to 10 ns), the reset bounds (33.333 to 30 ns),
+the slacks, the power, and the cells, areas and wire length of the new
+layouts; the ECO's change size went from 320 to 341 cells.
+
+The static IR drop at the counted power is estimated as in the record
+*Macro access power*: scaled by the whole current (18.010 / 13.887 = 1.297
+in the base, 1.294 in the ECO revision), 1.336 mV (0.111 %) and 1.344 mV
+(0.112 %); bounded by the macros' growth of 16.25 times, at most 16.7 mV
+(1.39 %) and 16.9 mV (1.41 %). Both lie under the 3 % per rail. No ``ir``
+run used the counted power.
+
+What the sign-off noted: the change's ``rtl`` check rests 37 of 29,114
+compare points on 20,000 random cycles (macro pins of banks 4, 5 and 7
+among them), where 1.1.1 rested 16; its ``equiv`` check and the project's
+two-step proof (``make eco-equiv``, both EQUIVALENT) are full proofs. The
+base's ``rtl`` check is a full proof. The benches took 43 s (base) and
+65 s (ECO) with the machine loaded, over the 40 s past which the sign-off
+notes that gate-level runs and mutants get slow.
+
+Not checked in f11: the hand fault scripts of the top testbench's cases are
+not part of ``make signoff`` (see the README).
+
+Release bars, 1.2
+-----------------
+
+``make release`` then ran both configurations in the same clone with
+``--release``, which compares every recorded figure with
+``runs/signoff.csv`` and allows nothing open. Both passed, in 46 minutes
+side by side::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS dsib: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS dsib_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The ``runs/signoff.csv`` of this release is the one that f11 recorded.
+
 Release 1.1.1: resets, random starts and capture on the layouts of 1.1
 ======================================================================
 
