@@ -842,6 +842,12 @@ From the 100 MHz grade on, no absolute power bound applies. The energy of
 the workload frame, (``power_mw`` - ``macro_power_mw`` + counted macro
 power) x ``workload_ns``, must stay within 5 % of release 1.1.1's, which is
 35,515 nJ in the base revision and 35,576 nJ in the ECO revision.
+Release 1.2 meets it (run f11, commit ec76801): the workload at 10 ns
+draws 13.887 mW as reported and 18.010 mW with the macros counted in the
+base revision (4.393 mW of macros against 0.270 mW reported), and 14.024
+and 18.147 mW in the ECO revision, over a window of 1.949 ms. The frame
+then takes 35,102 nJ (1.2 % under release 1.1.1's) and 35,371 nJ (0.6 %
+under).
 
 Floorplan and clocking
 ----------------------

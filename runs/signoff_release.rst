@@ -53,10 +53,10 @@ runs and on an energy bound below the good case's.
      - 60.6 / 124
      - 61.8 / 125
    * - Guard paths, setup per bank, worst / into the bank's copy (ns)
-     - -
+     - +0.541 (bank 0) / -
      - +0.330 (bank 0) / +4.476 (bank 5)
    * - Guard paths, hold per bank, worst / into the bank's copy (ns)
-     - -
+     - +0.498 (bank 2) / -
      - +0.562 (bank 6) / +0.498 (bank 0)
    * - Power, workload, reported / with counted macros (mW)
      - 13.887 / 18.010
@@ -81,6 +81,10 @@ runs and on an energy bound below the good case's.
 moves: the period (11.111 to 10 ns), the reset bounds (33.333 to 30 ns),
 the slacks, the power, and the cells, areas and wire length of the new
 layouts; the ECO's change size went from 320 to 341 cells.
+
+``make signoff`` runs ``make guard-paths`` on the change only. The base's
+figures in the table come from ``make guard-paths`` on f11's base layout,
+run in the same clone after ``make release`` with that run's parasitics.
 
 The static IR drop at the counted power is estimated as in the record
 *Macro access power*: scaled by the whole current (18.010 / 13.887 = 1.297
@@ -239,7 +243,11 @@ The 16.4 mW target of release 1.1 is not met on the counted figure: the ECO
 revision is 0.027 mW over it and the base 0.3 uW under it. This is a miss
 of release 1.1.1, which the sign-off's ``power`` figure does not show.
 Restated the same way, f9 gave 16.402 and 16.429 mW and f7 25.562 and
-25.596 mW. The static IR drop at the counted power is estimated at 1.28 mV
+25.596 mW. ``make signoff`` runs ``make guard-paths`` on the change only. The base's
+figures in the table come from ``make guard-paths`` on f11's base layout,
+run in the same clone after ``make release`` with that run's parasitics.
+
+The static IR drop at the counted power is estimated at 1.28 mV
 on VDD (0.106 %), and at most 16.0 mV (1.33 %).
 
 Release bars, 1.1.1

@@ -9,88 +9,99 @@ into a banked RGB565 frame buffer of ten 2048x64 SRAMs; per-bank write queues
 merge partial words by read-modify-write; and a scan-out engine reads the
 frame in panel order as a 24-bit pixel stream with a tearing-effect signal.
 Link A can protect its window from link B. An AXI4-Lite slave holds the
-configuration, status and event counters. The block is built in IHP SG13G2
-at 90 MHz, about 32,000 standard cells, laid out flat as one level, `dsib`.
+configuration, status and event counters. The block is built in IHP SG13G2,
+about 28,200 standard cells after synthesis, laid out flat as one level,
+`dsib`.
 
 Two revisions are delivered. The **base** revision guards the scan row and
 the row after it against writes. The **ECO** revision is the base's routed
 layout with one functional change, made by a scripted stage: a 2-bit field
-`CTRL.GUARD` widens the tear guard to 1 to 4 rows after the scan row. This
-is release 1.1 of both. Release 1.1 recovers power by clock gating in the
-RTL, with every function, port, register and cycle of release 1.0.1 kept:
-137 gates clock 8,234 of the 8,695 flip-flops, and the workload's power fell
-from 21.85 to 12.69 mW. This is release 1.1.1 of both, which keeps the
-layouts of release 1.1 and closes its verification gaps: every testbench run
-starts from resets of the minimum lengths, random starts are run at RTL,
-and scan capture is a timed mode. Release 1.1 stays buildable from its
-commit 9d4496a and release 1.0.1 from f8ee7f8.
+`CTRL.GUARD` widens the tear guard to 1 to 4 rows after the scan row.
+
+This is **release 1.2**, the 100 MHz speed grade: `clk` at 100 MHz
+(10.000 ns) and `axi_clk` at 50 MHz (20.000 ns, `clk` / 2, synchronous).
+Both revisions are closed again at 10 ns, with the die, every pin's place
+and layer, the LEF's obstructions and the power grid of release 1.1.1, so
+the chip takes the faster block with the same abstract. The same layout
+also passes the 90 MHz grade of release 1.1.1. Release 1.2 also counts the
+power of the ten macros, which the sign-off's power step underrates
+(review F1), and restates every earlier release's power with it. Release
+1.1.1 (90 MHz) stays buildable from its commit 7b90256, release 1.1 from
+9d4496a and release 1.0.1 from f8ee7f8.
 
 ![Routed layout of the base revision](doc/layout.png)
 
-The ECO revision's layout is in [doc/layout_eco.png](doc/layout_eco.png). Both pictures
-were drawn from the final DEFs of run f9, which run f10 of release 1.1.1
-rebuilt byte for byte.
+The ECO revision's layout is in [doc/layout_eco.png](doc/layout_eco.png).
+Both pictures were drawn by the finish stage of run f11 from its final
+DEFs.
 
 ## Targets and results
 
-Figures are from the fresh-clone run f10 (`make signoff SIGNOFF_FLAGS=--record`,
-both revisions, commit 7b90256) of release 1.1.1, at the slow corner (1.08 V,
-125 C) with 5% OCV unless stated; [runs/signoff.csv](runs/signoff.csv) holds
-the recorded figures of both configurations. Later commits change records
-and documents only. The layouts are those of release 1.1: f10's final DEFs
-have the SHA-256 of f9's in both revisions. The tool versions are in
+Figures are from the fresh-clone run f11 (`make signoff SIGNOFF_FLAGS=--record`,
+both revisions, commit ec76801, empty `build/`) of release 1.2, at the slow
+corner (1.08 V, 125 C) with 5% OCV unless stated, with `clk` at 10.000 ns;
+[runs/signoff.csv](runs/signoff.csv) holds the recorded figures of both
+configurations. The run's final DEFs have the SHA-256 53150652... (base)
+and 1e36d571... (ECO), those of the clean rebuild of the closure run e9
+([runs/speed_grade.rst](runs/speed_grade.rst)). The tool versions are in
 [tools/README.rst](tools/README.rst).
 
 | Target | Specification | Base | ECO | Source |
 |---|---|---|---|---|
-| Core clock `clk` | 90 MHz (11.111 ns), setup uncertainty 0.33 ns | setup slack +1.331 ns | setup slack +1.000 ns | sign-off `slack`, worst over the three modes and three corners |
-| Register clock `axi_clk` | 45 MHz, `clk` / 2, synchronous | timed with `clk`; 0.2 ns pin skew allowance in the uncertainty | as base | sign-off `slack` |
-| Scan shift and capture | 25 MHz (40 ns), `shift` and `capture` modes, tester budget 16 ns each way | setup +6.124 ns in both modes | setup +5.919 ns in both modes | sign-off `slack` |
-| Hold | 50 ps uncertainty, every mode, slow and fast corners | +0.063 ns | +0.063 ns | sign-off `slack`, fast corner |
-| Clock gating checks | enable setup and hold at every gate, all three modes, every corner | `GATE` setup +3.269 ns (slow), hold +0.340 ns (fast); test enables in capture +19.884 ns setup (slow), +0.409 ns hold (fast) | `GATE` setup +3.269 ns, hold +0.341 ns; test enables +19.884 / +0.411 ns | sign-off `slack`; `make clock-gates` with the sign-off's parasitics |
-| Clock slew | at most 150 ps at typical (sign-off); at most 0.15 ns at slow and fast in every mode (own check) | 62.4 ps typical; 0.122 ns slow | 62.4 ps typical; 0.123 ns slow | sign-off `clocks`; `make clock-gates` |
-| Port budgets | links 4.4 ns, pixel stream and `te` 5.0 ns, AXI 11 ns, each way | met | met | sign-off `slack`, `sdc` |
-| Outline | 3:2 at 52% starting utilization, keep-out of about a tenth in the NE corner | 4,365.72 x 2,910.60 um (frozen since 1.0); keep-out 1,387.68 x 915.60 um | same outline | `scripts/check_floorplan.py`, die-area goal |
-| Edges | link A west, link B east, pixel stream south, AXI north | as specified, 238 signal pins | pins unchanged (frozen) | `scripts/check_floorplan.py`, sign-off `frozen` |
+| Core clock `clk` | 100 MHz (10.000 ns), setup uncertainty 0.33 ns | setup slack +0.315 ns (a macro read) | setup slack +0.316 ns (a macro read) | sign-off `slack`, worst over the three modes and three corners |
+| Register clock `axi_clk` | 50 MHz (20.000 ns), `clk` / 2, synchronous | timed with `clk`; 0.2 ns pin skew allowance in the uncertainty | as base | sign-off `slack` |
+| Scan shift and capture | 25 MHz (40 ns), tester budget 16 ns each way | setup +5.836 ns in both modes | setup +4.872 ns in both modes | sign-off `slack` |
+| Hold | 50 ps uncertainty, every mode, slow and fast corners | +0.042 ns | +0.049 ns | sign-off `slack`, fast corner |
+| Clock gating checks | enable setup and hold at every gate, all three modes, every corner | `GATE` setup +1.537 ns (slow), hold +0.300 ns (fast); test enables +0.920 ns setup in `func`, +19.920 ns in capture (slow), hold +0.264 ns (fast) | `GATE` setup +1.478 ns, hold +0.301 ns; test enables +0.918 / +19.918 ns setup, +0.266 ns hold | `make clock-gates` with the sign-off's parasitics; sign-off `slack` |
+| Clock slew | at most 150 ps at typical (sign-off); at most 0.15 ns at slow and fast in every mode (own check) | 60.6 ps typical; 0.124 ns slow | 61.8 ps typical; 0.125 ns slow | sign-off `clocks`; `make clock-gates` |
+| Port budgets | links 4.4 ns, pixel stream and `te` 5.0 ns, AXI 11 ns, scan 5.0 ns in `func` and 16 ns in `shift` and `capture`, each way | met | met | sign-off `slack`, `sdc` |
+| Outline, pins, grid | those of release 1.1.1 | die 4,365.72 x 2,910.60 um, 240 pins and 7 LEF obstructions equal to 1.1.1's table; grid unchanged | the same | `make abstract` (`flow/abstract_1_1_1.txt`), `scripts/check_floorplan.py`, sign-off `frozen` (ECO) |
 | Layers | signals Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | no signal above Metal5; TopMetal2 lines at most 5 um wide, 5 um apart | grid unchanged on Metal5 (own compare) and TopMetal1/2 (frozen) | sign-off `routing`, `scripts/check_tm2_spacing.py`, `scripts/check_grid_frozen.py` |
-| Clock tree | memories 0.6 to 0.9 ns ahead of their bank's registers | 0.751 to 0.803 ns, slew 0.04 ns | frozen | layout's tree report, sign-off `clocks` |
-| Static IR drop | 3% per rail | 0.082% | 0.083% | sign-off `ir`, fed at the ring's west and east edges |
-| Power | workload at most 16.4 mW (25% below 1.0.1), typical corner | 12.689 mW (1.0.1: 21.85) | 12.717 mW (1.0.1: 21.89) | sign-off `power`, `test=workload`, whole run |
+| Clock tree | memories ahead of their bank's registers by what the read needs, clock-pin slew under 0.2 ns, hold into the macro pins at the fast corner | 0.818 to 0.844 ns ahead (aim 0.80 ns), clock-pin slew 0.038 to 0.041 ns; hold into the macro pins +0.090 ns | frozen | layout's tree report, sign-off `clocks` and `slack` |
+| Static IR drop | 3% per rail | 0.086% (1.03 mV) at the reported power; estimated 0.111% at the counted power, at most 1.39% | 0.087% (1.04 mV); estimated 0.112%, at most 1.41% | sign-off `ir`; estimate in [runs/signoff_release.rst](runs/signoff_release.rst) |
+| Power | the workload frame's energy at 100 MHz within 5% of 1.1.1's, macros counted | 18.010 mW (13.887 reported, macros 4.393 counted against 0.270 reported); 35,102 nJ a frame, 1.2% under 1.1.1's 35,515 nJ | 18.147 mW (14.024 reported); 35,371 nJ, 0.6% under 35,576 nJ | sign-off `power`, `test=workload`; `scripts/macro_power.py` in `make signoff` |
 | Throughput | `frame_cycles` at most 39,168 | 38,806 | 38,806 (also at GUARD = 3) | bench `test=workload` |
 | Line latency | at most 7 cycles | 6 in the workload, 7 at most | 6, 7 at most | bench, every run |
 | Resets | `rst_n` 6 `clk` cycles, `axi_rst_n` 4 `axi_clk` cycles, from any start | every run starts at exactly the minimum; all twelve pass at gate level from three random starts and all ones; 24 of 24 random-start RTL runs | the same for its twelve runs; 16 of 16 random-start RTL runs | sign-off `gatesim`, `make random-start` |
-| Size | about 31,000 cells | 28,942 cells after synthesis; 855,025 um2 placed | 28,313 after resynthesis; 856,840 um2 placed | sign-off `size`, `placement` |
-| Change size | at most 400 cells added or moved | - | 319 added, 1 moved, 0 resized, 137 removed (320 against the goal); 943 nets rerouted | sign-off `frozen`, goal `eco_cells` |
-| Frozen | macros, pins, clock tree and grid unchanged; new flops on existing leaves and chains | - | outline, pins, pin order, clock tree (six new flops excepted), placement (listed removals and moves) and TopMetal1/2 unchanged | sign-off `frozen`, `make eco-frozen` |
-| Equivalence | gated RTL equal to 1.0.1 at the ports; ECO proved against the changed RTL | per-unit sequential miters against 1.0.1 (unbounded); placed netlist proved in CI | routed netlist against the resynthesized netlist, and that against the patched RTL: EQUIVALENT | `make gating-proofs`, `make eco-equiv`, sign-off `equiv`, `rtl` |
+| Size | about 31,000 cells | 28,203 cells after synthesis; 850,634 um2 placed | 28,404 after resynthesis; 854,054 um2 placed | sign-off `size`, `placement` |
+| Change size | at most 400 cells added or moved | - | 341 added, 0 moved, 0 resized, 118 removed; 1,016 nets rerouted | sign-off `frozen`, goal `eco_cells` |
+| Frozen | macros, pins, clock tree and grid of the new base unchanged; new flops on existing leaves and chains | - | outline, pins, pin order, clock tree (the new flops excepted), placement (listed removals) and TopMetal1/2 unchanged | sign-off `frozen`, `make eco-frozen` |
+| Equivalence | RTL changes proved against 1.1.1 at the ports with both resets free; ECO proved against its changed RTL | link A's and link B's window generators against 1.1.1 (unbounded); placed netlist proved in CI | the guard copies against the change of 1.1.1 at the ports (unbounded); routed netlist against the resynthesized netlist, and that against the patched RTL: EQUIVALENT | `make rtl-proofs`, `make guard-proof`, `make eco-equiv`, sign-off `equiv`, `rtl` |
 | DRC and LVS | clean, no waiver | 0 DRC markers, LVS clean | 0 DRC markers, LVS clean | sign-off `drc`, `lvs` |
 
-Power by group, before and after, in mW at the typical corner (sign-off
-`power` and `scripts/power_breakdown.py`). The 1.0.1 figures are runs p1 to
-p4 on the layouts of release 1.0.1 at commit abdaf52
-([runs/power_1_0_1.rst](runs/power_1_0_1.rst)); the 1.1 figures are run f9
-at commit 1596a43 ([runs/power_recovery.rst](runs/power_recovery.rst)).
-The idle case is the panel scanning with both links idle, the window 0.6 to
-2.16 ms of the workload run (`signoff/dsib_idle.toml`).
+The same base layout, timed by the sign-off with the 90 MHz constraints and
+the limits of release 1.1.1, passes with setup +1.426 ns and hold
++0.042 ns (run g1), so one layout serves both grades.
 
-| Group | Workload 1.0.1 base (p1) | Workload 1.1 base (f9) | Workload 1.1 ECO (f9) | Idle 1.0.1 base (p3) | Idle 1.1 base (f9) | Idle 1.1 ECO (f9) |
+### Power, reported and counted
+
+The sign-off's power step gives the ten macros a thirtieth of their access
+power, because it weights each access energy by the product of the enables'
+separate duties, while the enables of an access are asserted together
+(review F1, [runs/power_macros.rst](runs/power_macros.rst)).
+`scripts/macro_power.py` counts each macro's writes and reads in the
+workload's activity and prices them from the Liberty that the power step
+read; `make signoff` runs it on both revisions, after ten damaged runs that
+must fail. Power in mW at the typical corner:
+
+| Release, run | Case | Revision | Reported | Macros reported | Macros counted | With counted macros |
 |---|---|---|---|---|---|---|
-| `clk` flops on the free clock | 12.039 | 1.715 | 1.723 | 12.005 | 1.730 | 1.738 |
-| `clk` flops behind a gate | 0.878 | 4.705 | 4.705 | 0.012 | 2.991 | 2.991 |
-| clock gates | 0.083 | 0.256 | 0.256 | 0.081 | 0.230 | 0.230 |
-| `clk` tree above the gates | 6.536 | 2.747 | 2.752 | 6.536 | 2.747 | 2.752 |
-| `clk` tree below the gates | 0.043 | 1.275 | 1.275 | 0.001 | 0.988 | 0.988 |
-| `axi_clk` flops and tree | 0.218 | 0.137 | 0.146 | 0.218 | 0.137 | 0.146 |
-| combinational | 1.808 | 1.611 | 1.618 | 0.846 | 0.836 | 0.842 |
-| macros | 0.245 | 0.245 | 0.245 | 0.036 | 0.036 | 0.036 |
-| **total** | **21.851** | **12.691** | **12.719** | **19.735** | **9.695** | **9.722** |
+| 1.0.1, f7 (p1, p2) | workload, 90 MHz | base / ECO | 21.851 / 21.886 | 0.245 | 3.955 | 25.562 / 25.596 |
+| 1.1, f9 | workload, 90 MHz | base / ECO | 12.691 / 12.719 | 0.245 | 3.955 | 16.402 / 16.429 |
+| 1.1.1, f10 | workload, 90 MHz | base / ECO | 12.689 / 12.717 | 0.245 | 3.955 | 16.400 / 16.427 |
+| 1.1.1, m1 and m2 | links idle, 90 MHz | base / ECO | 9.695 / 9.722 | 0.036 | 1.118 | 10.777 / 10.804 |
+| 1.2, f11 | workload, 100 MHz | base / ECO | 13.887 / 14.024 | 0.270 | 4.393 | 18.010 / 18.147 |
 
-The ECO revision of release 1.0.1 drew 21.886 mW in the workload (p2) and
-19.771 mW idle (p4). In release 1.1.1 the workload run starts from the
-minimum resets, and run f10 gives 12.689 mW (base) and 12.717 mW (ECO),
-2 uW under f9's on the same layouts; the breakdown by group was not run
-again. The workload's power fell by 41.9% in the base and
-41.9% in the ECO revision, against the 25% that the target asks for.
+Release 1.1's target of at most 16.4 mW in the workload is **not met** on
+the counted figure: the ECO revision is 0.027 mW over it in 1.1.1 and
+0.029 mW in 1.1, and the base 0.002 mW over in 1.1 and 0.3 uW under in
+1.1.1. It is a listed miss of release 1.1.1. Against 1.0.1's counted
+25.56 mW the gating saves 35.8% in both revisions. The 100 MHz grade sets no
+absolute power bound; it keeps the frame's energy within 5% of 1.1.1's,
+counted the same way, and does (table above). The breakdown of power by
+group and clock of release 1.1 is in
+[runs/power_recovery.rst](runs/power_recovery.rst); it was not run again at
+100 MHz.
 
 ## Documents
 
@@ -117,7 +128,7 @@ again. The workload's power fell by 41.9% in the base and
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes |
 | `flow/` | layout scripts by stage: setup, floorplan, power grid, placement, scan, clock tree, routing, finish, the ECO stage and the views; settings in `flow/config.mk` |
 | `scripts/` | the ECO patch finder, the project's own layout checks and pictures |
-| `signoff/` | sign-off configurations of both revisions, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of both revisions and the locked limits; the locked pending list is `tb/pending` |
 | `tools/` | everything that names the design tools (see [tools/README.rst](tools/README.rst)) |
 
 ## Building
@@ -149,6 +160,9 @@ folder; every result is rebuilt from committed files.
 | `make unit-benches` | the unit benches of both revisions |
 | `make random-start` | the top testbench's reset runs of both revisions from random registers and memories at RTL, over eight seeds |
 | `make clock-gates` | after `make signoff`, clock slew and every gate's enable checks in the three modes on the base's final layout (`make eco-clock-gates` for the change; `make clock-gates-faults` runs it on four bad inputs) |
+| `make rtl-proofs` | sequential miters of each RTL unit that differs from release 1.1.1 (both window generators) against that release's RTL in `tests/cases/rtl_1_1_1`, with both resets free, each with a faulty copy that must fail; `make signoff` runs it |
+| `make guard-paths` | the change's guard paths per bank, setup or hold, on a routed layout with the sign-off's parasitics; `make signoff` runs both on the change at 100 MHz |
+| `make macro-power` | after `make signoff`, each macro's writes and reads counted from the workload's activity and priced from the Liberty, for both revisions, after `make macro-power-faults` (ten damaged runs in `tests/cases/macro_power` and an energy bound, each of which must fail); `make signoff` runs both |
 | `make abstract` | the die, pins and LEF obstructions of the base's final layout against the abstract of release 1.1.1 in `flow/abstract_1_1_1.txt`, also run by `make signoff` (`make eco-abstract` for the change; `make abstract-table` writes the table; `make abstract-faults` runs the check on ten bad inputs) |
 | `make model` | the Murphi models of the bank (outside CI; needs the `rumur` package) |
 
@@ -160,28 +174,99 @@ the equivalence proof of the placed netlist against the RTL and
 `signoff run --early` on the placed design, the unit benches of both
 revisions (`make unit-benches`), the random-start runs (`make
 random-start`), the proofs of the mutants that change no output (`make
-mutant-proofs`) and the clock-gating proofs (`make gating-proofs`).
-`.ci/run` installs what it needs and calls it; on a clean clone of commit
-c25c861 with an empty HOME and the machine otherwise idle it took 2,704 s
-(45 minutes, of which 30 for the mutant proofs), and on one of 7b90256 at a
-lower priority beside the release run f10, 3,752 s.
+mutant-proofs`), the clock-gating proofs (`make gating-proofs`), the RTL
+proofs against release 1.1.1 (`make rtl-proofs`) and the change's guard
+proof (`make guard-proof`). `.ci/run` installs what it needs and calls it.
+
+The steps run side by side. `scripts/run_ci.py` starts each one once the
+steps that it needs have passed (placement after synthesis; the checks, the
+proof and the early sign-off after placement) and its threads fit in
+`CI_CORES`, the machine's core count unless set. Each step writes its
+output to `build/ci/logs/STEP.log` and its time to `build/ci/times.txt`; a
+step that fails fails the target and prints the end of its log, and the
+steps that need it do not run. Within their steps the proofs run as
+parallel jobs: one per mutant (`MUTANT_PROOF_JOBS`, 2), one per miter or
+faulty copy (`GATING_PROOF_JOBS` and `RTL_PROOF_JOBS`, 2 each), the window
+generators' first, since they take longest. The `last_col` mutant's proof,
+which alone took 56 minutes on a loaded machine, is two jobs: a lemma on
+the designed generator and the miter that assumes it
+([runs/mutant_draws.rst](runs/mutant_draws.rst)).
+
+On a clean clone of commit e1139be with an empty HOME and the machine
+otherwise idle, `.ci/run` took 815 s (13.6 minutes, against the 20-minute
+aim and 2,704 s in release 1.1.1). The longest step was the mutant proofs
+(630 s); the ECO revision's testbench step (414 s) waited 400 s for free
+cores and ended the run (`build/ci/times.txt`):
+
+    synth 9 s, guard-proof 49 s, random-start 73 s, bench 391 s,
+    gating-proofs 449 s, place 23 s, check-place 2 s, check-floorplan 6 s,
+    equiv 9 s, rtl-proofs 537 s, early 104 s, mutant-proofs 630 s,
+    unit-benches 190 s, eco-bench 414 s; total 814 s
+
+A clean clone of 23c2a57, before the `last_col` proof was split, took
+3,344 s beside the release run f11, 3,343 s of it in the mutant proofs.
 
 ## Status
 
-Release 1.1.1. Both revisions are **signed off**: in the fresh-clone run
-f10 (commit 7b90256, empty `build/`), `make signoff SIGNOFF_FLAGS=--record`
-rebuilt the base and the ECO revision to GDS and both sign-off
-configurations ended in SIGNOFF PASS, with the project's own checks
-passing; `make release` then ran both configurations with the release bars,
-which compare every figure with the record and allow nothing open, and both
-passed again ([runs/signoff_release.rst](runs/signoff_release.rst)).
-The layouts are those of release 1.1: the final DEFs of f10 have the
-SHA-256 of f9's in both revisions (c1756082... base, ab9cd67e... ECO).
-The runs that led there are in [runs/README.rst](runs/README.rst).
-Release 1.1 is commit 9d4496a and release 1.0.1 commit f8ee7f8; a clone of
-either rebuilds that release.
+Release 1.2. Both revisions are **signed off** at 100 MHz: in the
+fresh-clone run f11 (commit ec76801, empty `build/`),
+`make signoff SIGNOFF_FLAGS=--record` rebuilt the base and the ECO revision
+to GDS and both sign-off configurations ended in SIGNOFF PASS, with every
+one of the project's own checks passing; `make release` then ran both
+configurations with the release bars, which compare every figure with the
+record and allow nothing open, and both passed again
+([runs/signoff_release.rst](runs/signoff_release.rst)). Later commits run
+the proofs as parallel jobs, split the `last_col` mutant's proof in two,
+and change records and documents only.
+The runs that led there are in [runs/README.rst](runs/README.rst) and the
+closure in [runs/speed_grade.rst](runs/speed_grade.rst). Release 1.1.1 is
+commit 7b90256, release 1.1 commit 9d4496a and release 1.0.1 commit
+f8ee7f8; a clone of any of them rebuilds that release.
 
-Since 1.1:
+Since 1.1.1:
+
+* The 100 MHz grade (specification, *Clocks and resets* and *Budgets*;
+  integration notes). Run s0 timed release 1.1.1's routed layouts at 10 ns
+  unchanged and sorted every endpoint by path class (`scripts/timing_classes.py`): the base passed
+  with +0.220 ns on a macro read, and the change failed by 0.111 ns from
+  `pix_line_req` into the scan-out's copy of `GUARD`. The plan's forecast
+  (1.111 ns off every path, 2.222 ns off `axi_clk` paths, review F2) gave
+  every class to the picosecond. The base was then rebuilt with synthesis
+  and every stage at 10 ns (s1), the pins placed from release 1.1.1's
+  abstract table, since pin placement follows the netlist and had moved
+  167 pins (s2), and the memories' clock advance aimed at 0.80 ns in place
+  of 0.75 ns (s3). No logic path of the base needed an RTL change.
+* The change at 100 MHz (review F3): each bank has its own 2-bit copy of
+  `GUARD` beside its arbiter, loaded from the register file while the scan
+  is in blanking, so the guard compares sit in the banks and no path runs
+  from the scan-out to a bank. The copies load from `CTRL` in one cycle
+  across the spine, not flop to flop as the plan had it, because a carry
+  from the scan-out's copy or a register stage on the way shows at the
+  ports; `make guard-proof` proves the copies equal at the ports to the
+  change of release 1.1.1 and fails on three faulty copies. The scripted
+  stage added 341 cells on the new base and moved none.
+* Same abstract: `make abstract` compares the die, every pin's place, size
+  and layer and the LEF's obstructions of each final layout with the table
+  of release 1.1.1 (`flow/abstract_1_1_1.txt`, written by `make
+  abstract-table` from f10), and fails on each of ten damaged inputs.
+* Review C13: link B's window generator is built without the protected
+  window (`PROTECTED_WINDOW` = 0), so synthesis leaves no clock gate
+  without load; the floorplan's step that deleted one is gone, and the
+  design has 137 gates. `make rtl-proofs` proves both window generators
+  equal at their ports to release 1.1.1's with the reset free in every
+  cycle.
+* Macro power (review F1): counted from the accesses, in `make signoff`,
+  and every power figure since 1.0.1 restated (table above). The 16.4 mW
+  target of release 1.1 is missed on the counted figure.
+* Records: the specification's budgets at 10 ns (*SRAM read and hold*,
+  *Ports, crossings and clock gates*), the integration notes of the grade
+  and its SDC, review rows F1 to F3, and the hand-off views of both
+  revisions at 100 MHz, read back with the sign-off's slacks
+  ([runs/views.rst](runs/views.rst)).
+* CI runs its steps side by side and splits the proofs into parallel jobs
+  (above).
+
+Release 1.1.1 brought, since 1.1:
 
 * Resets at their minimum lengths. Every run of the top testbench, in both
   revisions, starts with `rst_n` low for exactly 6 `clk` cycles and
@@ -255,8 +340,8 @@ Release 1.1 brought, since 1.0.1:
 * Layout: the base is rebuilt at the frozen outline, pins and grid; the
   clock tree is built through the gates, each gate beside its registers at
   the root of its own subtree; the gating checks are timed in both modes at
-  every corner. The floorplan deletes one gate that synthesis keeps although
-  nothing is behind it.
+  every corner. The floorplan deleted one gate that synthesis kept although
+  nothing was behind it (review C13; release 1.2 removes it from the RTL).
 * The tear-guard change: its patches are rebased on the gated RTL, the
   scripted ECO stage ran again on the new routed base, and its frozen table
   is now written from the stage's lists by `make eco-frozen` and compared
@@ -267,6 +352,13 @@ Release 1.1 brought, since 1.0.1:
 
 Closed:
 
+* Release 1.2 in both revisions: every target of the grade (table above) at
+  10 ns with the abstract, grid and cycle bounds of 1.1.1, the frame energy
+  within 5% of 1.1.1's with the macros counted, the change rebased as the
+  scripted stage within 400 cells with its frozen table from the new base,
+  review C13 in the RTL, F1 to F3 with their covers, the RTL and guard
+  proofs against release 1.1.1, the hand-off views of both revisions at
+  100 MHz, and the 90 MHz grade on the same layout (g1).
 * Release 1.1.1's verification items in both revisions: resets at the
   minimum lengths in every run and from random starts at RTL, the reset
   cases of `test=resets` and the clock-crossing sweep, the ECO revision's
@@ -274,8 +366,8 @@ Closed:
   short packets after window commands, the four-state check of every gate
   (C9), scan capture as a timed mode (C3), the cause of the views' shift
   gap and every mode's SDC in the views.
-* Release 1.1's power target and every target of 1.0.1 (table above), with
-  the analysis, the proofs and the review of the clock gating.
+* Every target of 1.0.1, and the analysis, the proofs and the review of
+  the clock gating of release 1.1.
 * Everything closed in release 1.0.1: the base revision at full size with
   the whole sign-off, the closure review, the tear-guard change with its
   scripted stage, two-step proof and frozen table, the hand-off views, the
@@ -284,6 +376,29 @@ Closed:
 
 Open and known weak points:
 
+* Release 1.1's power target (at most 16.4 mW in the workload) is missed
+  on the counted macro power by the ECO revision of 1.1 and 1.1.1
+  (16.429 and 16.427 mW) and by the base of 1.1 (16.402 mW); the base of
+  1.1.1 is 0.3 uW under it. The sign-off's `power` figure, which underrates
+  the macros, did not show it. The 100 MHz grade has no absolute bound.
+* The sign-off's `ir` check feeds each instance its reported power, so its
+  drop rests on the lower macro figure; the drop at the counted power is an
+  estimate (0.111% likely, 1.39% at most), not a run.
+* The guard copies load from the register file in one cycle across the
+  spine, where the plan wanted no path of the change along the spine; the
+  hop keeps at least +4.476 ns of setup at 10 ns (`make guard-paths`,
+  f11), and the proof shows why a stage there would change the ports.
+* Proof scope of release 1.2: the RTL proofs (`make rtl-proofs`) compare
+  each window generator at its own ports with its reset free in every
+  cycle; the guard proof compares a cut of both tops (the scan-out and the
+  ten banks' compares, with the register file's fields, the banks' read
+  data and the queue heads as free inputs) with the core reset free. Both
+  hold scan shift out and start every register at zero, so a state that
+  only a power-up value of a register without reset reaches is not covered;
+  the random-start runs sample those at RTL.
+* CI's time was measured once on an idle machine (815 s). The proofs'
+  times vary from run to run, and PDR on the whole `last_col` miter had
+  ranged from 94 s to 56 minutes before the split.
 * The link receivers' head, candidate, role and output groups (about 290
   flops a link) are gated on their pipeline's move condition, which holds
   in nearly every cycle, also with the link idle; they save little
@@ -301,8 +416,9 @@ Open and known weak points:
   than the minimum. It shows that only the ten waiting address gates pass
   unknown edges, and only where that is harmless, for that stimulus alone.
 * The sign-off's `rtl` check proves every compare point of the base, but
-  rests 16 of 29,054 of the ECO revision on random cycles rather than a proof
-  ([runs/rtl_check_point.rst](runs/rtl_check_point.rst)). The ECO
+  rests 37 of 29,114 of the ECO revision on random cycles rather than a
+  proof in f11, among them macro address and data pins of banks 4, 5 and 7
+  ([runs/rtl_check_point.rst](runs/rtl_check_point.rst) on 1.1). The ECO
   revision's own two-step equivalence proof is complete.
 * Resets: a late-resolving synchronizer is stood in for by moving the pin
   one `clk` cycle, since no simulation has metastability. The full sweep of
@@ -315,8 +431,10 @@ Open and known weak points:
   shorter resets.
 * The ECO revision holds twelve runs, the most that the sign-off takes, so
   the cases of `test=reset_lengths` and `test=review` run inside its
-  `test=guard_config` (the reset cases first, from power-up), and its bench
-  takes about 31 s of the 40 s that the sign-off allows for all runs.
+  `test=guard_config` (the reset cases first, from power-up). In f11, with
+  the machine running other jobs, the runs took 43 s (base) and 65 s (ECO)
+  against the 40 s past which the sign-off notes that gate-level runs and
+  mutants get slow; release 1.1.1's ECO runs took about 31 s.
 * The exact minimum blanking with both links writing the same rows is an
   estimate; the lone writer's is measured (specification, *Throughput*).
 * Survivors of the extra mutant draws that change no output are proved by
@@ -326,8 +444,9 @@ Open and known weak points:
 * The fault scripts of the top testbench's new cases
   (`tests/cases/reset_faults/run.sh`, `tests/top_faults/run.sh`,
   `tests/fourstate/run_faults.sh`, `tests/unit/run_regs_crossing_faults.sh`)
-  are run by hand, not in CI; each was last run at commit 7b90256, and
-  each faulty copy failed as it must.
+  are run by hand, not in CI; each was last run at commit 23c2a57 (the RTL
+  and testbench of f11) with the 10 ns period, in both revisions where the
+  script takes them, and each faulty copy failed as it must.
 * The change's frozen except list follows the base's synthesis and layout:
   after any change of the base it must be written again by `make eco-frozen`
   (which `make signoff` checks).
