@@ -381,6 +381,11 @@ Open and known weak points:
   (16.429 and 16.427 mW) and by the base of 1.1 (16.402 mW); the base of
   1.1.1 is 0.3 uW under it. The sign-off's `power` figure, which underrates
   the macros, did not show it. The 100 MHz grade has no absolute bound.
+* The sign-off's `power` step gives the macros a thirtieth of their access
+  power, a fault of the command rather than of the design; its figure stays
+  the recorded one, and `scripts/macro_power.py` stands in for the macros in
+  `make signoff`. The pending list is locked for this release (`tb/pending`),
+  so the item has no pending row of its own.
 * The sign-off's `ir` check feeds each instance its reported power, so its
   drop rests on the lower macro figure; the drop at the counted power is an
   estimate (0.111% likely, 1.39% at most), not a run.
