@@ -397,22 +397,30 @@ two jobs that run side by side, defined in ``tests/unit/window_miter.sv``:
   that a pixel word taken while ``have_last`` is low comes with
   ``in_first``, so that the walk restarts at (SC, SP) and does not read
   ``last_col``.
-* ``last_col`` proves the miter with that lemma assumed, and with two
-  equalities asserted beside the outputs: ``have_last`` equal in both
-  copies, and ``last_col`` equal wherever ``have_last`` is high.
+* ``last_col`` proves the miter with that lemma assumed, and with the
+  copies' registers asserted beside the outputs: ``last_col`` equal once
+  ``have_last`` is high, and each of the other 48 registers and clock-gate
+  latches of the generator and its packer equal, as the bank miter states
+  its registers. Induction then proves it at a small depth.
 
 Both copies share the receiver and its inputs, so the assumption removes no
 state that the designed pair reaches, and the mutant counts as equivalent
 only with both jobs passing. ``last_col_lemma_low`` asserts the lemma
 without ``in_first``, which is false, and ``last_col_low`` (``have_last``
 resets to 1) runs on the miter with the lemma assumed and only the outputs
-compared; both must fail. At commit e1139be, with the release bars running
-beside them, the four jobs gave::
+compared; both must fail.
 
-  last_col: PASS, expected PASS (391 s, DONE (PASS, rc=0))
-  last_col_lemma: PASS, expected PASS (15 s, DONE (PASS, rc=0))
-  last_col_low: FAIL, expected FAIL (96 s, DONE (FAIL, rc=2))
-  last_col_lemma_low: FAIL, expected FAIL (9 s, DONE (FAIL, rc=2))
+The first form of the split stated only ``have_last`` and ``last_col``
+equal and left the rest to PDR. At commit e1139be, beside the release bars,
+it proved ``last_col`` in 391 s, and in the idle CI run of that commit the
+mutant proofs took 630 s; in a second clean clone, of 76bb4ab, the same
+proof was still running after 33 minutes when it was stopped. With every
+register stated, all nine checks took 51 s on four jobs::
+
+  last_col: PASS, expected PASS (34 s, DONE (PASS, rc=0))
+  last_col_lemma: PASS, expected PASS (18 s, DONE (PASS, rc=0))
+  last_col_low: FAIL, expected FAIL (18 s, DONE (FAIL, rc=2))
+  last_col_lemma_low: FAIL, expected FAIL (7 s, DONE (FAIL, rc=2))
 
 Release 1.1.1: draws on the new testbench
 -----------------------------------------

@@ -119,7 +119,8 @@ run_job() {
       bank_sby "-D QUEUE_UPPER" ;;
     # The whole miter took 56 minutes of PDR on a loaded machine. It is split in two jobs that run side
     # by side: the lemma of window_miter.sv on the generator as designed, and the miter with the lemma
-    # assumed. last_col counts only with last_col_lemma passing, since every check must give its answer.
+    # assumed and the copies' registers stated equal, which induction proves beside PDR. last_col
+    # counts only with last_col_lemma passing, since every check must give its answer.
     last_col_lemma)
       window_copy ""
       window_sby "abc scorr; pdr" "-D LAST_COL_LEMMA"
@@ -131,11 +132,11 @@ run_job() {
       expect=FAIL ;;
     last_col)
       window_copy ""
-      window_sby "abc scorr; pdr" "-D LAST_COL_ASSUMED"
+      window_sby "smtbmc yices" "-D LAST_COL_ASSUMED"
       lines_expected=2 ;;
     last_col_low)
       window_copy "s/^      have_last <= 1'b0;$/      have_last <= 1'b1;/"
-      window_sby "" "-D LAST_COL_ASSUMED -D LAST_COL_OUTPUTS_ONLY"
+      window_sby "smtbmc yices" "-D LAST_COL_ASSUMED -D LAST_COL_OUTPUTS_ONLY"
       lines_expected=3
       expect=FAIL ;;
     *)

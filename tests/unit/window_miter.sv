@@ -106,8 +106,7 @@ module window_miter
   // does not read last_col while have_last is low. The last_col check proves this on the generator as
   // designed (LAST_COL_LEMMA) in a job of its own, and assumes it in the miter (LAST_COL_ASSUMED). Both
   // copies share the receiver and its inputs, so the assumption removes no state that the designed pair
-  // reaches. The two equalities are proved with the outputs; they hand the prover the relation of the
-  // changed register, which it otherwise has to find.
+  // reaches.
 `ifdef LAST_COL_LEMMA
   always_comb begin
     assert (!(u_win.pixels && !u_win.have_last && !cmd_first));
@@ -123,9 +122,61 @@ module window_miter
     assume (!(u_win.pixels && !u_win.have_last && !cmd_first));
   end
 `ifndef LAST_COL_OUTPUTS_ONLY
+  // last_col is equal in both copies once have_last is high, and every other register and clock-gate
+  // latch of the generator and its packer is equal in both, so that induction starts only from states
+  // that agree, as in the bank miter. A name that no longer exists stops the read, and a register left
+  // out leaves the induction without an answer.
   always_comb begin
-    assert (u_mutant.have_last == u_win.have_last);
     assert (!u_win.have_last || u_mutant.last_col == u_win.last_col);
+    assert (u_mutant.ev_window_error == u_win.ev_window_error);
+    assert (u_mutant.g_protect.u_protect_gate.u_cell.enable_latched == u_win.g_protect.u_protect_gate.u_cell.enable_latched);
+    assert (u_mutant.have_last == u_win.have_last);
+    assert (u_mutant.last_bank == u_win.last_bank);
+    assert (u_mutant.last_row == u_win.last_row);
+    assert (u_mutant.prot_active == u_win.prot_active);
+    assert (u_mutant.prot_ec == u_win.prot_ec);
+    assert (u_mutant.prot_ep == u_win.prot_ep);
+    assert (u_mutant.prot_sc == u_win.prot_sc);
+    assert (u_mutant.prot_sp == u_win.prot_sp);
+    assert (u_mutant.start_bank == u_win.start_bank);
+    assert (u_mutant.u_column_gate.u_cell.enable_latched == u_win.u_column_gate.u_cell.enable_latched);
+    assert (u_mutant.u_last_gate.u_cell.enable_latched == u_win.u_last_gate.u_cell.enable_latched);
+    assert (u_mutant.u_packer.carry_bank == u_win.u_packer.carry_bank);
+    assert (u_mutant.u_packer.carry_col == u_win.u_packer.carry_col);
+    assert (u_mutant.u_packer.carry_done == u_win.u_packer.carry_done);
+    assert (u_mutant.u_packer.carry_pixel == u_win.u_packer.carry_pixel);
+    assert (u_mutant.u_packer.carry_row == u_win.u_packer.carry_row);
+    assert (u_mutant.u_packer.carry_valid == u_win.u_packer.carry_valid);
+    assert (u_mutant.u_packer.fill == u_win.u_packer.fill);
+    assert (u_mutant.u_packer.g_lane[0].u_gate.u_cell.enable_latched == u_win.u_packer.g_lane[0].u_gate.u_cell.enable_latched);
+    assert (u_mutant.u_packer.g_lane[1].u_gate.u_cell.enable_latched == u_win.u_packer.g_lane[1].u_gate.u_cell.enable_latched);
+    assert (u_mutant.u_packer.g_lane[2].u_gate.u_cell.enable_latched == u_win.u_packer.g_lane[2].u_gate.u_cell.enable_latched);
+    assert (u_mutant.u_packer.g_lane[3].u_gate.u_cell.enable_latched == u_win.u_packer.g_lane[3].u_gate.u_cell.enable_latched);
+    assert (u_mutant.u_packer.g_slot[0].u_gate.u_cell.enable_latched == u_win.u_packer.g_slot[0].u_gate.u_cell.enable_latched);
+    assert (u_mutant.u_packer.g_slot[1].u_gate.u_cell.enable_latched == u_win.u_packer.g_slot[1].u_gate.u_cell.enable_latched);
+    assert (u_mutant.u_packer.read_slot == u_win.u_packer.read_slot);
+    assert (u_mutant.u_packer.slot_bank == u_win.u_packer.slot_bank);
+    assert (u_mutant.u_packer.slot_col == u_win.u_packer.slot_col);
+    assert (u_mutant.u_packer.slot_end == u_win.u_packer.slot_end);
+    assert (u_mutant.u_packer.slot_first == u_win.u_packer.slot_first);
+    assert (u_mutant.u_packer.slot_pixel == u_win.u_packer.slot_pixel);
+    assert (u_mutant.u_packer.slot_row == u_win.u_packer.slot_row);
+    assert (u_mutant.u_packer.slot_two == u_win.u_packer.slot_two);
+    assert (u_mutant.u_packer.u_address_gate.u_cell.enable_latched == u_win.u_packer.u_address_gate.u_cell.enable_latched);
+    assert (u_mutant.u_packer.u_carry_gate.u_cell.enable_latched == u_win.u_packer.u_carry_gate.u_cell.enable_latched);
+    assert (u_mutant.u_packer.word_open == u_win.u_packer.word_open);
+    assert (u_mutant.u_packer.write_slot == u_win.u_packer.write_slot);
+    assert (u_mutant.u_page_gate.u_cell.enable_latched == u_win.u_page_gate.u_cell.enable_latched);
+    assert (u_mutant.win_ec == u_win.win_ec);
+    assert (u_mutant.win_ep == u_win.win_ep);
+    assert (u_mutant.win_sc == u_win.win_sc);
+    assert (u_mutant.win_sp == u_win.win_sp);
+    assert (u_mutant.wr_bank == u_win.wr_bank);
+    assert (u_mutant.wr_cword == u_win.wr_cword);
+    assert (u_mutant.wr_data == u_win.wr_data);
+    assert (u_mutant.wr_mask == u_win.wr_mask);
+    assert (u_mutant.wr_row == u_win.wr_row);
+    assert (u_mutant.wr_valid == u_win.wr_valid);
   end
 `endif
 `endif
