@@ -397,7 +397,7 @@ random-start: eco-src
 # build/ci/times.txt. A failed step fails the target, and the steps that need it do not run.
 # The longest steps and the head of the layout chain are listed first, so that they start first;
 # a later step that fits in the free cores starts before an earlier one that does not.
-CI_STEPS := mutant-proofs rtl-proofs synth gating-proofs bench eco-bench guard-proof place check-place \
+CI_STEPS := bench eco-bench rtl-proofs gating-proofs mutant-proofs synth guard-proof place check-place \
   check-floorplan equiv early unit-benches random-start
 CI_AFTER := place:synth check-place:place check-floorplan:place equiv:place early:place
 CI_CORES ?= $(shell nproc)
