@@ -189,22 +189,23 @@ parallel jobs: one per mutant (`MUTANT_PROOF_JOBS`, 2), one per miter or
 faulty copy (`GATING_PROOF_JOBS` and `RTL_PROOF_JOBS`, 2 each), the window
 generators' first, since they take longest. The `last_col` mutant's proof,
 which alone took 56 minutes on a loaded machine, is two jobs: a lemma on
-the designed generator and the miter that assumes it
+the designed generator, and the miter that assumes it and states the
+copies' registers equal, which induction proves in about 35 s
 ([runs/mutant_draws.rst](runs/mutant_draws.rst)).
 
-On a clean clone of commit e1139be with an empty HOME and the machine
-otherwise idle, `.ci/run` took 815 s (13.6 minutes, against the 20-minute
-aim and 2,704 s in release 1.1.1). The longest step was the mutant proofs
-(630 s); the ECO revision's testbench step (414 s) waited 400 s for free
-cores and ended the run (`build/ci/times.txt`):
+On a clean clone of commit 212f01f with an empty HOME and the machine
+otherwise idle, `.ci/run` took 716 s (12 minutes, against the 20-minute aim
+and 2,704 s in release 1.1.1). The RTL proofs of the two window generators
+ended the run, at 715 s (`build/ci/times.txt`):
 
-    synth 9 s, guard-proof 49 s, random-start 73 s, bench 391 s,
-    gating-proofs 449 s, place 23 s, check-place 2 s, check-floorplan 6 s,
-    equiv 9 s, rtl-proofs 537 s, early 104 s, mutant-proofs 630 s,
-    unit-benches 190 s, eco-bench 414 s; total 814 s
+    guard-proof 48 s, random-start 68 s, bench 381 s, eco-bench 426 s,
+    synth 8 s, place 22 s, check-place 2 s, check-floorplan 5 s, equiv 8 s,
+    mutant-proofs 90 s, gating-proofs 544 s, early 105 s,
+    unit-benches 199 s, rtl-proofs 715 s; total 715 s
 
-A clean clone of 23c2a57, before the `last_col` proof was split, took
-3,344 s beside the release run f11, 3,343 s of it in the mutant proofs.
+Before the `last_col` proof stated the copies' registers, CI took 815 s on
+an idle clean clone of e1139be, and 3,344 s on one of 23c2a57 beside the
+release run f11, 3,343 s of it in that proof.
 
 ## Status
 
@@ -217,7 +218,8 @@ configurations with the release bars, which compare every figure with the
 record and allow nothing open, and both passed again
 ([runs/signoff_release.rst](runs/signoff_release.rst)). Later commits run
 the proofs as parallel jobs, split the `last_col` mutant's proof in two,
-and change records and documents only.
+and change records and documents only; none changes the RTL, the
+constraints or the layout scripts.
 The runs that led there are in [runs/README.rst](runs/README.rst) and the
 closure in [runs/speed_grade.rst](runs/speed_grade.rst). Release 1.1.1 is
 commit 7b90256, release 1.1 commit 9d4496a and release 1.0.1 commit
@@ -401,9 +403,10 @@ Open and known weak points:
   hold scan shift out and start every register at zero, so a state that
   only a power-up value of a register without reset reaches is not covered;
   the random-start runs sample those at RTL.
-* CI's time was measured once on an idle machine (815 s). The proofs'
-  times vary from run to run, and PDR on the whole `last_col` miter had
-  ranged from 94 s to 56 minutes before the split.
+* CI's time was measured once at its final form on an idle machine
+  (716 s). PDR's times vary from run to run: the window generators' RTL
+  proofs took 399 to 715 s in CI runs, and the `last_col` miter, before its
+  registers were stated, from 94 s to over 56 minutes.
 * The link receivers' head, candidate, role and output groups (about 290
   flops a link) are gated on their pipeline's move condition, which holds
   in nearly every cycle, also with the link idle; they save little
