@@ -102,7 +102,8 @@ base's ``rtl`` check is a full proof. The benches took 43 s (base) and
 notes that gate-level runs and mutants get slow.
 
 Not checked in f11: the hand fault scripts of the top testbench's cases are
-not part of ``make signoff`` (see the README).
+not part of ``make signoff`` (see the release notes, *Open and known weak
+points of release 1.2*).
 
 Release bars, 1.2
 -----------------
