@@ -46,7 +46,7 @@ export FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py flow/*.txt)) $(wildcard constraints/*.sdc)
 
-.PHONY: eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults rtl-proofs reference-eco-rtl guard-proof FORCE
+.PHONY: metal metal-compare metal-compare-cases metal-compare-faults metal-scaffold eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults rtl-proofs reference-eco-rtl guard-proof FORCE
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
@@ -216,6 +216,98 @@ ECO_FROZEN_LISTS = --removed $(ECO_LAYOUT_DIR)/removed.txt --moved $(ECO_LAYOUT_
 
 eco-frozen: $(ECO_LAYOUT_DIR)/4_route.odb
 	$(PYTHON) scripts/eco_frozen.py signoff/dsib_eco.toml $(ECO_FROZEN_LISTS) --write
+
+# METAL REVISION
+# A change in metal alone on the change's routed database: the stage reconnects spare cells of the
+# register file's island and routes only the nets that it changed, every other net's wiring held.
+# METAL_START_DIR names another finished layout to start from (with 4_route.odb, final.def and final.gds).
+METAL_DIR := $(ECO_DIR)/metal
+METAL_LAYOUT_DIR ?= $(METAL_DIR)/layout
+METAL_START_DIR ?= $(ECO_LAYOUT_DIR)
+METAL_CHANGED := $(METAL_LAYOUT_DIR)/changed_nets.txt
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+metal: $(METAL_LAYOUT_DIR)/final.gds
+
+$(METAL_LAYOUT_DIR)/4_route.sha256: FORCE | $(METAL_START_DIR)/4_route.odb
+	$(call record_inputs,$(METAL_START_DIR)/4_route.odb $(FLOW_FILES) $(HOOK_DIR)/metal.tcl scripts/compare_nets.py)
+
+$(METAL_LAYOUT_DIR)/4_route.odb $(METAL_CHANGED) &: $(METAL_LAYOUT_DIR)/4_route.sha256
+	METAL_START_DB=$(METAL_START_DIR)/4_route.odb RESULTS_DIR=$(METAL_LAYOUT_DIR) \
+	  $(call lay_out,flow/metal.tcl,$(METAL_LAYOUT_DIR)/4_route.log)
+	grep -h '^Metal:' $(METAL_LAYOUT_DIR)/4_route.log
+
+$(METAL_LAYOUT_DIR)/final.sha256: $(METAL_LAYOUT_DIR)/4_route.sha256 FORCE | $(METAL_LAYOUT_DIR)/4_route.odb
+	$(call record_inputs,$(METAL_LAYOUT_DIR)/4_route.sha256 $(FLOW_FILES) $(wildcard scripts/*.py scripts/*.tcl))
+
+$(METAL_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.gds $(METAL_LAYOUT_DIR)/final.v &: $(METAL_LAYOUT_DIR)/final.sha256
+	RESULTS_DIR=$(METAL_LAYOUT_DIR) $(call lay_out,flow/finish.tcl,$(METAL_LAYOUT_DIR)/final.log)
+
+# The routed DEFs of the two revisions differ only in the stage's changed nets, with every cell as it
+# was, and their GDS only on metal and via layers, which are listed
+metal-compare: $(METAL_START_DIR)/final.def $(METAL_START_DIR)/final.gds $(METAL_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.gds
+	$(PYTHON) scripts/compare_nets.py $(METAL_START_DIR)/final.def $(METAL_LAYOUT_DIR)/final.def --changed $(METAL_CHANGED)
+	$(KLAYOUT_PYTHON) scripts/compare_gds_layers.py $(METAL_START_DIR)/final.gds $(METAL_LAYOUT_DIR)/final.gds \
+	  --layers $(KIT_LAYERS)
+
+# The net compare passes on the small cases of tests/cases/metal_stage and must fail on their damaged
+# copies, a moved wire and a moved cell; no layout is needed
+METAL_CASES := tests/cases/metal_stage
+METAL_FAULTS_DIR := build/metal_faults
+
+metal-compare-cases:
+	@mkdir -p $(METAL_FAULTS_DIR)
+	@$(PYTHON) scripts/compare_nets.py $(METAL_CASES)/start.def $(METAL_CASES)/metal.def --changed $(METAL_CASES)/changed_nets.txt \
+	  > $(METAL_FAULTS_DIR)/case_metal.log 2>&1 \
+	  || { cat $(METAL_FAULTS_DIR)/case_metal.log; echo "metal-compare-cases: the good case failed"; exit 1; }
+	@echo "metal-compare-cases: metal.def: $$(grep -h '^PASS' $(METAL_FAULTS_DIR)/case_metal.log)"
+	@for case in moved_wire moved_cell; do \
+	  if $(PYTHON) scripts/compare_nets.py $(METAL_CASES)/start.def $(METAL_CASES)/$$case.def \
+	      --changed $(METAL_CASES)/changed_nets.txt > $(METAL_FAULTS_DIR)/case_$$case.log 2>&1; then \
+	    echo "metal-compare-cases: the net compare passed with $$case.def"; exit 1; \
+	  fi; \
+	  echo "metal-compare-cases: $$case.def: $$(grep -m1 -h '^FAIL' $(METAL_FAULTS_DIR)/case_$$case.log)"; \
+	done
+
+# Both compares must fail on copies of the metal revision's own DEF and GDS with one fault each
+METAL_DEF_FAULTS := moved_wire moved_via moved_cell resized_cell added_cell
+METAL_GDS_FAULTS := activ gatpoly nwell moved_cell
+
+metal-compare-faults: metal-compare-cases $(METAL_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.gds
+	@for fault in $(METAL_DEF_FAULTS); do \
+	  $(PYTHON) $(METAL_CASES)/damage_def.py $$fault $(METAL_START_DIR)/final.def $(METAL_LAYOUT_DIR)/final.def \
+	    $(METAL_CHANGED) $(METAL_FAULTS_DIR)/$$fault.def > $(METAL_FAULTS_DIR)/$$fault.damage.log || exit 1; \
+	  if $(PYTHON) scripts/compare_nets.py $(METAL_START_DIR)/final.def $(METAL_FAULTS_DIR)/$$fault.def \
+	      --changed $(METAL_CHANGED) > $(METAL_FAULTS_DIR)/$$fault.log 2>&1; then \
+	    echo "metal-compare-faults: the net compare passed with $$fault"; exit 1; \
+	  fi; \
+	  echo "metal-compare-faults: DEF $$fault: $$(grep -m1 -h '^FAIL' $(METAL_FAULTS_DIR)/$$fault.log)"; \
+	  rm -f $(METAL_FAULTS_DIR)/$$fault.def; \
+	done
+	@for fault in $(METAL_GDS_FAULTS); do \
+	  $(KLAYOUT_PYTHON) $(METAL_CASES)/damage_gds.py $$fault $(METAL_LAYOUT_DIR)/final.gds $(METAL_FAULTS_DIR)/$$fault.gds \
+	    --layers $(KIT_LAYERS) > $(METAL_FAULTS_DIR)/$$fault.gds.damage.log || exit 1; \
+	  if $(KLAYOUT_PYTHON) scripts/compare_gds_layers.py $(METAL_START_DIR)/final.gds $(METAL_FAULTS_DIR)/$$fault.gds \
+	      --layers $(KIT_LAYERS) > $(METAL_FAULTS_DIR)/$$fault.gds.log 2>&1; then \
+	    echo "metal-compare-faults: the GDS compare passed with $$fault"; exit 1; \
+	  fi; \
+	  echo "metal-compare-faults: GDS $$fault: $$(grep -m1 -h '^FAIL' $(METAL_FAULTS_DIR)/$$fault.gds.log)"; \
+	  rm -f $(METAL_FAULTS_DIR)/$$fault.gds; \
+	done
+
+# Test scaffold for a routed database that holds no spare cells yet: one test island beside the register
+# file, its tie routed, finished as a start for the stage (tests/cases/metal_stage/README.rst)
+METAL_SCAFFOLD_FROM ?= $(ECO_LAYOUT_DIR)
+METAL_SCAFFOLD_DIR ?= build/metal_scaffold
+METAL_SCAFFOLD_NEAR ?=
+
+metal-scaffold:
+	@mkdir -p $(METAL_SCAFFOLD_DIR)
+	SCAFFOLD_DB=$(METAL_SCAFFOLD_FROM)/4_route.odb SCAFFOLD_NEAR='$(METAL_SCAFFOLD_NEAR)' RESULTS_DIR=$(METAL_SCAFFOLD_DIR) \
+	  $(call lay_out,$(METAL_CASES)/scaffold.tcl,$(METAL_SCAFFOLD_DIR)/4_route.log)
+	grep -h '^Scaffold:' $(METAL_SCAFFOLD_DIR)/4_route.log
+	RESULTS_DIR=$(METAL_SCAFFOLD_DIR) $(call lay_out,flow/finish.tcl,$(METAL_SCAFFOLD_DIR)/final.log)
 
 # Leaves of the clock tree beside the flops that the tear-guard change adds next to, with their room
 # under the fanout limit
