@@ -46,7 +46,7 @@ export FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py flow/*.txt)) $(wildcard constraints/*.sdc)
 
-.PHONY: metal metal-compare metal-compare-cases metal-compare-faults metal-scaffold eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults rtl-proofs reference-eco-rtl guard-proof FORCE
+.PHONY: metal-src metal-synth metal-bench metal-reset-faults metal-fourstate metal metal-compare metal-compare-cases metal-compare-faults metal-scaffold eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults rtl-proofs reference-eco-rtl guard-proof FORCE
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
@@ -158,6 +158,28 @@ $(ECO_SRC)/applied.sha256: FORCE
 	  touch $(ECO_SRC)/applied; \
 	fi
 
+# METAL SOURCES
+# The metal revision is the change with another reset value of CTRL.GUARD. Its patches apply on top of
+# the change's, on a copy of its own.
+METAL_DIR := $(ECO_DIR)/metal
+METAL_SRC := $(METAL_DIR)/src
+METAL_PATCHES := eco/metal/rtl.patch eco/metal/tb.patch
+
+metal-src: $(METAL_SRC)/applied.sha256
+
+$(METAL_SRC)/applied.sha256: FORCE
+	$(call record_inputs,$(ECO_PATCHES) $(METAL_PATCHES) $(ECO_BASE_SOURCES))
+	@if [ ! -f $(METAL_SRC)/applied -o $@ -nt $(METAL_SRC)/applied ]; then \
+	  rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/tests $(METAL_SRC)/applied; \
+	  mkdir -p $(METAL_SRC)/tests; \
+	  cp -r rtl tb $(METAL_SRC)/; \
+	  cp -r tests/unit $(METAL_SRC)/tests/; \
+	  for patch in $(ECO_PATCHES) $(METAL_PATCHES); do \
+	    patch -p1 -s -d $(METAL_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	  done; \
+	  touch $(METAL_SRC)/applied; \
+	fi
+
 # ECO
 # The changed RTL is synthesized by the base's script, the logic that it adds is found against the base's
 # routed netlist, and the stage patches it into the base's routed database.
@@ -210,6 +232,24 @@ $(ECO_LAYOUT_DIR)/final.sha256: $(ECO_LAYOUT_DIR)/4_route.sha256 FORCE | $(ECO_L
 $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.v &: $(ECO_LAYOUT_DIR)/final.sha256
 	RESULTS_DIR=$(ECO_LAYOUT_DIR) $(call lay_out,flow/finish.tcl,$(ECO_LAYOUT_DIR)/final.log)
 
+# METAL REVISION
+# The metal revision's RTL is synthesized by the base's script, for the equivalence proof of its routed
+# netlist. Its registers take the names of the change's synthesis, which the change's routed database holds.
+METAL_SYNTH_DIR := $(METAL_DIR)/synth
+METAL_RTL_FILES := $(addprefix $(METAL_SRC)/,$(RTL_FILES))
+
+metal-synth: $(METAL_SYNTH_DIR)/dsib.v
+
+$(METAL_SYNTH_DIR)/inputs.sha256: $(METAL_SRC)/applied.sha256 FORCE
+	$(call record_inputs,$(METAL_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
+
+$(METAL_SYNTH_DIR)/dsib.v: private override SYNTH_DIR = $(METAL_SYNTH_DIR)
+$(METAL_SYNTH_DIR)/dsib.v: private override SYNTH_SOURCES = $(METAL_RTL_FILES)
+$(METAL_SYNTH_DIR)/dsib.v: $(METAL_SYNTH_DIR)/inputs.sha256 $(ECO_SYNTH_DIR)/dsib.v
+	$(synthesize)
+	$(PYTHON) scripts/eco_register_names.py $(ECO_SYNTH_DIR)/dsib.v $@ \
+	  --also $(METAL_SYNTH_DIR)/registers.tsv $$(grep -rl 'dfrbp\|\$$_' $(METAL_SYNTH_DIR)/stages)
+
 # The change's frozen except list names the base cells that the stage removed or moved: make eco-frozen
 # writes it after a new base, and make signoff compares it
 ECO_FROZEN_LISTS = --removed $(ECO_LAYOUT_DIR)/removed.txt --moved $(ECO_LAYOUT_DIR)/moved.txt
@@ -221,7 +261,6 @@ eco-frozen: $(ECO_LAYOUT_DIR)/4_route.odb
 # A change in metal alone on the change's routed database: the stage reconnects spare cells of the
 # register file's island and routes only the nets that it changed, every other net's wiring held.
 # METAL_START_DIR names another finished layout to start from (with 4_route.odb, final.def and final.gds).
-METAL_DIR := $(ECO_DIR)/metal
 METAL_LAYOUT_DIR ?= $(METAL_DIR)/layout
 METAL_START_DIR ?= $(ECO_LAYOUT_DIR)
 METAL_CHANGED := $(METAL_LAYOUT_DIR)/changed_nets.txt
@@ -390,6 +429,18 @@ bench:
 eco-bench: eco-src
 	signoff run signoff/dsib_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco_bench
 
+metal-bench: metal-src
+	signoff run signoff/dsib_metal.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/metal_bench
+
+# The metal revision's checks of CTRL.GUARD after each reset must fail on the change's RTL, whose reset value
+# is 0: the top testbench's test=guard_resets in each case, and the register file's unit bench
+metal-reset-faults: metal-src eco-src
+	BUILD_DIR=$(CURDIR)/build/metal_resets sh tests/metal_resets/run.sh
+
+# The four-state check on the metal revision's RTL
+metal-fourstate: metal-src
+	FOURSTATE_OUT=$(METAL_DIR)/fourstate $(FOURSTATE_CHECK) $(METAL_RTL_FILES)
+
 # Both revisions: the base and the tear-guard change. The two sign-off runs go side by side, each on
 # four cores, while the project's own checks run; the target fails if any of them fails.
 SIGNOFF_LOGS := build/signoff_logs
@@ -455,18 +506,25 @@ mutant-proofs:
 	MUTANT_PROOF_JOBS=$(MUTANT_PROOF_JOBS) BUILD_DIR=$(CURDIR)/build/unit sh tests/unit/run_equivalent_mutants.sh
 
 # UNIT BENCHES
-# The unit benches of both revisions; the change's copies come patched from eco-src and run on its RTL
+# The unit benches of the base and the change; the change's copies come patched from eco-src and run on its
+# RTL. The metal revision changes the register file alone, so only the benches of the register file and the
+# scan-out run on its copy.
 UNIT_SCRIPTS := run_scan_regs.sh run_bank.sh run_link_window.sh
+UNIT_SCRIPTS_METAL := run_scan_regs.sh
 
-unit-benches: eco-src
+unit-benches: eco-src metal-src
 	for script in $(UNIT_SCRIPTS); do \
 	  BUILD_DIR=$(CURDIR)/build/unit/base sh tests/unit/$$script > /dev/null || exit 1; \
 	  BUILD_DIR=$(CURDIR)/build/unit/eco sh $(ECO_SRC)/tests/unit/$$script > /dev/null || exit 1; \
-	  echo "$$script: both revisions pass"; \
+	  echo "$$script: base and change pass"; \
+	done
+	for script in $(UNIT_SCRIPTS_METAL); do \
+	  BUILD_DIR=$(CURDIR)/build/unit/metal sh $(METAL_SRC)/tests/unit/$$script > /dev/null || exit 1; \
+	  echo "$$script: the metal revision passes"; \
 	done
 
 # RANDOM START
-# The top testbench's reset runs on the RTL of both revisions, from random values in every register and
+# The top testbench's reset runs on the RTL of every revision, from random values in every register and
 # memory, once for each seed. A run is one word, with commas between its plusargs. The damaged copies of
 # tests/random_start/run_faults.sh, each without the reset of one register that reaches a port, must fail
 # first.
@@ -474,22 +532,27 @@ RANDOM_START_DIR := build/random_start
 RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
 RANDOM_START_RUNS_base ?= test=resets,period_ns=10.0 test=reset_lengths,seed=3,period_ns=10.0 test=reset_lengths,seed=4,axi_phase=1,period_ns=10.0
 RANDOM_START_RUNS_eco ?= test=resets,period_ns=10.0 test=guard_config,period_ns=10.0
+RANDOM_START_RUNS_metal ?= test=resets,period_ns=10.0 test=guard_config,period_ns=10.0
 
-random-start: eco-src
+random-start: eco-src metal-src
 	RANDOM_START_SEEDS='$(RANDOM_START_SEEDS)' RANDOM_START_RUNS='$(RANDOM_START_RUNS_base)' \
 	  tests/random_start/run_faults.sh $(RANDOM_START) $(RANDOM_START_DIR)/faults
 	RANDOM_START_SEEDS='$(RANDOM_START_SEEDS)' RANDOM_START_RUNS='$(RANDOM_START_RUNS_base)' \
 	  $(RANDOM_START) design.json $(RANDOM_START_DIR)/base
 	RANDOM_START_SEEDS='$(RANDOM_START_SEEDS)' RANDOM_START_RUNS='$(RANDOM_START_RUNS_eco)' \
 	  $(RANDOM_START) eco/design.json $(RANDOM_START_DIR)/eco
+	RANDOM_START_SEEDS='$(RANDOM_START_SEEDS)' RANDOM_START_RUNS='$(RANDOM_START_RUNS_metal)' \
+	  $(RANDOM_START) eco/metal/design.json $(RANDOM_START_DIR)/metal
 
 # CI
 # Independent steps run side by side, and a step starts once the steps it needs have passed and
 # its threads fit in CI_CORES. Each step's output goes to build/ci/logs and its time to
 # build/ci/times.txt. A failed step fails the target, and the steps that need it do not run.
 # The longest steps and the head of the layout chain are listed first, so that they start first;
-# a later step that fits in the free cores starts before an earlier one that does not.
-CI_STEPS := bench eco-bench rtl-proofs gating-proofs mutant-proofs synth guard-proof place check-place \
+# a later step that fits in the free cores starts before an earlier one that does not. The metal
+# revision's bench follows the gating proofs, so that those start at once and it takes the cores of the
+# first bench to end.
+CI_STEPS := bench eco-bench rtl-proofs gating-proofs metal-bench mutant-proofs synth guard-proof place check-place \
   check-floorplan equiv early unit-benches random-start
 CI_AFTER := place:synth check-place:place check-floorplan:place equiv:place early:place
 CI_CORES ?= $(shell nproc)
@@ -499,11 +562,12 @@ RTL_PROOF_JOBS ?= 2
 
 # The last_col proof and its lemma run two engines each, so the mutant proofs take two cores a job
 CI_THREADS = mutant-proofs:$(shell echo $$((2 * $(MUTANT_PROOF_JOBS)))) gating-proofs:$(GATING_PROOF_JOBS) \
-  rtl-proofs:$(RTL_PROOF_JOBS) guard-proof:1 bench:4 eco-bench:4 synth:4 place:4 check-place:4 equiv:4 \
+  rtl-proofs:$(RTL_PROOF_JOBS) guard-proof:1 bench:4 eco-bench:4 metal-bench:4 synth:4 place:4 check-place:4 equiv:4 \
   early:4 unit-benches:4 random-start:2
 
-# The steps share the change's sources, which are copied once before any of them starts
-ci: eco-src
+# The steps share the change's and the metal revision's sources, which are copied once before any of them
+# starts
+ci: eco-src metal-src
 	$(PYTHON) scripts/run_ci.py --out $(CI_DIR) --cores $(CI_CORES) --make '$(MAKE)' \
 	  --after '$(CI_AFTER)' --threads '$(CI_THREADS)' $(CI_STEPS)
 

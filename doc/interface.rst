@@ -7,11 +7,14 @@ with their resets, and the test ports. This note gives what a user sees at
 those ports, cycle by cycle where it matters, and the outcome wherever two
 requests can meet on one address or resource.
 
-The note covers two revisions. The base revision (1.0 base) guards the
+The note covers three revisions. The base revision (1.0 base) guards the
 scan row and the row after it. The ECO revision makes the guard's width
 programmable through ``CTRL.GUARD`` and shows the width in use in
-``STATUS.GUARD_ACTIVE``. Everything else is the same in both, and wherever
-this note names no revision it holds for both.
+``STATUS.GUARD_ACTIVE``. The metal revision is the ECO revision with
+``CTRL.GUARD`` resetting to 1 instead of 0, so that from reset it guards
+two rows after the scan row. Wherever this note names no revision it holds
+for all three, and what it says of the ECO revision holds for the metal
+revision too, except for the reset values, which it gives for each.
 
 Clocks and resets
 -----------------
@@ -56,16 +59,26 @@ missed entirely.
   contents unchanged. Words that were still in a write queue are lost.
 * ``axi_rst_n`` alone returns the register file to its defaults and aborts
   any AXI transfer in progress. The core keeps running. A changed ``CTRL``
-  value reaches the core at the next frame boundary, as for a write.
+  value reaches the core at the next frame boundary, as for a write. In
+  the metal revision that value has ``GUARD`` 1, so the frame after the
+  register reset alone guards rows S to S + 2, as does the core after a
+  later core reset alone.
 * The core's copies of ``PRIO`` and, in the ECO revision, of ``GUARD`` load
   ``CTRL`` at every ``clk`` edge at which the core reset acts, each time
   with the value that ``CTRL`` held before that edge. They leave the core
   reset with the value from before its last edge and keep it until the
   line request for row 0.
-* Both resets applied by these rules leave the core with the defaults in
-  both revisions: ``PRIO`` 1 and, in the ECO revision, ``GUARD`` 0. In the
-  blanking that follows, ``STATUS`` reads 0x00010003 until link A writes a
-  pixel and 0x00030003 after it.
+* Both resets applied by these rules leave the core with the defaults:
+  ``PRIO`` 1, and ``GUARD`` 0 in the ECO revision and 1 in the metal
+  revision. In the blanking that follows, ``STATUS`` reads 0x00010003 until
+  link A writes a pixel and 0x00030003 after it (0x00050003 and 0x00070003
+  in the metal revision).
+* In the metal revision ``CTRL.GUARD``, ``STATUS.GUARD_ACTIVE``, the
+  scan-out's copy and every bank's copy are 1 from the first cycle after
+  both resets. A line request for row 0 in that cycle starts a frame that
+  guards rows S to S + 2, and an AXI read that waits through the resets
+  returns ``CTRL`` 0x00000011, or ``STATUS`` 0x00050003 if no line request
+  has come.
 * If ``rst_n`` rises less than 6 ``clk`` cycles after ``axi_rst_n`` falls,
   the copies keep the ``CTRL`` value from before the resets whenever the
   register reset acts at or after the core reset's last edge (see the
@@ -343,6 +356,15 @@ their frame when ``te`` rises keep ahead of the scan only if the blanking
 lets them finish those rows first. The specification derives the minimum
 ``te`` high time for each GUARD value (section *Throughput*).
 
+The core reset sets ``te`` at the first ``clk`` edge at which it acts, and
+``te`` stays high through the reset and after it until the line request for
+row 0. The first frame after both resets runs at the default GUARD, 0 in
+the ECO revision and 1 in the metal revision. In the metal revision a host
+that starts its frame when the core reset is released keeps ahead of the
+scan only if the panel requests row 0 no earlier than GUARD 1's minimum
+``te`` high time after the release, one row's writing time longer than in
+the ECO revision.
+
 Registers
 ---------
 
@@ -409,14 +431,15 @@ address until the read response is taken. ``axi_bvalid`` and
    * - 0x004
      - ``CTRL``
      - RW
-     - 0x00000001
+     - 0x00000001, metal revision 0x00000011
      - bit 0 ``PRIO``: link A priority. ECO revision: bits 5:4 ``GUARD``,
-       the tear guard's extra rows (0 to 3). Base revision: bits 5:4
-       reserved. Every other bit is reserved. Reserved bits read as 0.
+       the tear guard's extra rows (0 to 3), reset 0 (1 in the metal
+       revision). Base revision: bits 5:4 reserved. Every other bit is
+       reserved. Reserved bits read as 0.
    * - 0x008
      - ``STATUS``
      - RO
-     - 0x00010003
+     - 0x00010003, metal revision 0x00050003
      - bit 0 ``TE``, bit 1 ``BLANK`` (vertical blanking, equal to ``TE``),
        bits 15:8 ``SCAN_ROW`` (row of the latest line request, 0 after the
        core reset and 239 in the blanking after a frame), bit 16
@@ -462,7 +485,7 @@ ignored with ``SLVERR``. Writes to read-only registers are ignored with
 ``OKAY``. ``CTRL`` is written only when ``axi_wstrb[0]`` is set, since
 its fields lie in byte 0. A counter is cleared by any write to its
 address. The reset value of ``STATUS`` holds after the core reset with
-``CTRL`` at its default, in both revisions. While the core is in reset its
+``CTRL`` at its default, in every revision. While the core is in reset its
 copy of ``PRIO``, and in the ECO revision its copy of ``GUARD``, follow
 ``CTRL``.
 
@@ -572,7 +595,8 @@ Where requests meet
        before the reset's last edge.
    * - Register reset in mid-traffic
      - An AXI transfer in progress is lost and ``CTRL`` returns at once
-       to ``PRIO`` = 1, and in the ECO revision ``GUARD`` = 0. The core
+       to ``PRIO`` = 1, with ``GUARD`` = 0 in the ECO revision and 1 in
+       the metal revision. The core
        keeps writing and scanning with its own copies, and takes the
        defaults at the next line request for row 0, or at a core reset
        edge after the register reset has acted, if that comes first.

@@ -374,8 +374,8 @@ The two resets are independent:
   parses the rest of that burst as packets.
 * ``axi_rst_n`` alone returns the register file to its defaults and aborts
   an AXI transfer in progress. The core keeps writing and scanning, and
-  takes the default ``PRIO`` (and in the ECO revision ``GUARD`` = 0) at the
-  next line request for row 0.
+  takes the default ``PRIO`` (and ``GUARD``, 0 in the ECO revision and 1 in
+  the metal revision) at the next line request for row 0.
 * While a domain is in reset, its ports accept no transfer. In the core
   domain ``lnka_ready``, ``lnkb_ready`` and ``pix_valid`` are low, and in
   the register domain ``axi_awready``, ``axi_wready`` and ``axi_arready``
@@ -1470,6 +1470,82 @@ ones (``cfg_prio``, ``w_prio`` and the core's ``prio``, each narrower than
 eight bits), and each bank's copy beside the arbiter's ungated
 ``turn_b``. The stage's log names the leaf and the scan chain of each.
 
+Metal revision
+--------------
+
+The metal revision is the ECO revision with ``CTRL.GUARD`` resetting to 1,
+so that from reset the tear guard holds rows S to S + 2 before software
+writes ``CTRL``. It is made in metal alone on the ECO revision's routed
+database, from the spare cells of the island beside the register file.
+Its patches in ``eco/metal/`` apply on top of the ECO revision's, and
+``make metal-src`` builds that copy of the RTL, the testbench and the unit
+benches.
+
+In the RTL the change is one reset value: ``cfg_guard`` in the register
+file resets to 1 (bit 0 set, bit 1 clear). No other register changes. The
+scan-out's copy loads ``cfg_guard`` while the core is in reset and at the
+line request for row 0, and each bank's copy follows ``cfg_guard`` while
+``scan_active`` is low, which covers the core reset and the blanking after
+it. Both copies therefore take the new default through the ECO revision's
+own paths.
+
+In the netlist the change is the reset term of ``cfg_guard[0]``'s D input.
+``CTRL``'s flip-flops are not behind a clock gate (the register file's only
+gate holds the read data), and synthesis places their synchronous reset in
+the load multiplexer ahead of D. That multiplexer also loads during the
+register reset, with its data term cleared by the reset, so D is 0 there.
+D OR (register reset asserted) gives the new value, and with the
+synchronized register reset, which is low during the reset, this is
+NAND2(INV(D), reset): one inverter and one 2-input NAND of the spare
+island. The flip-flop keeps its cell, its clock leaf and its place in the
+scan chain, and no cell is added, removed, moved or resized. A change
+that needed a new flip-flop could not be made this way, because the frozen
+clock tree and scan chains have no place for it.
+
+After both resets ``CTRL`` reads 0x00000011 and ``STATUS`` 0x00050003 in
+the blanking, and the scan-out's and every bank's copy hold 1 from the
+first cycle. After the register reset alone ``CTRL`` reads 0x00000011 at
+once, and the core takes ``GUARD`` 1 at the next line request for row 0, or
+at a core reset edge if that comes first. The first frame after the resets
+runs at GUARD 1, so its minimum ``te`` high time is GUARD 1's of
+*Throughput*, one row's writing time longer than the ECO revision's.
+
+The metal revision's sign-off configuration freezes outline, pins, pin
+order, clock tree, placement and the base layers against the ECO
+revision's final layout, with the grid's TopMetal1 and TopMetal2, and
+bounds the cells added, removed, moved and resized at 0. It has the same
+locked limits as the other revisions. ``make metal-synth`` synthesizes its
+RTL with the base's script and gives its registers the names of the ECO
+revision's synthesis, for the equivalence proof of its routed netlist.
+
+Its verification is the ECO revision's with the testbench patch for the
+new reset value (``make metal-bench``, a CI step):
+
+* Every check of the reset value reads 0x00000011 for ``CTRL`` and
+  ``GUARD_ACTIVE`` 1 in ``STATUS``, and the runs that start from the
+  default now run at GUARD 1. ``test=guard_rows`` and ``test=scan_guard``
+  still write the GUARD values they test.
+* ``test=resets`` ends with the cases of ``test=guard_resets``. A read of
+  ``CTRL`` and one of ``STATUS`` wait through both resets and are taken in
+  the first cycle after them. After both resets with the row 0 request in
+  the first cycle after the core reset, link B probes the guard's last row
+  S + 2, which must wait, and the row past it, S + 3, which must not, at
+  scan rows 0, 7, ..., 63, so that each of the two rows falls in every
+  bank. The register reset alone in mid-frame must give ``CTRL`` its
+  default at once and the core's copies at the next row 0 request, and a
+  core reset alone after a register reset must load the default at once.
+* The register file's unit bench expects ``cfg_guard`` 1 after every
+  register reset and in the first read after it (``make unit-benches``
+  runs it on the metal revision's copy).
+* ``make metal-reset-faults`` runs ``test=guard_resets`` and the register
+  file's unit bench on the ECO revision's RTL, whose reset value is 0. Each
+  case of the run must fail as many times as it has checks of the reset
+  value (2, 11, 3 and 2), the probes of the guard's last row must fail in
+  all ten banks, and the unit bench must fail on its reset checks.
+* The four-state check (``make metal-fourstate``) and the random-start runs
+  of ``test=resets`` and ``test=guard_config`` (``make random-start``) run on
+  its RTL.
+
 Verification
 ------------
 
@@ -1484,9 +1560,11 @@ whatever the timing of its grants. Where both links write one pixel at once
 outside the protected window, the interface note leaves the order free, and
 the testbench accepts either value there. The model also follows the scan
 row by row from line requests and last pixels, and gives the rows that the
-tear guard holds at each point, for either revision and every ``GUARD``
-setting. Because it applies writes in feed order, the guard never changes
-its image. Its 44 unit tests run with ``python3 model/test_model.py``, and
+tear guard holds at each point, for every revision and ``GUARD``
+setting. ``Bridge(metal=True)`` gives the metal revision, whose register
+reset leaves ``GUARD`` at 1. Because it applies writes in feed order, the
+guard never changes its image. Its 47 unit tests run with
+``python3 model/test_model.py``, and
 ``model/gen_cases.py`` writes the committed case in
 ``tests/cases/model_frame/``, which is the same for both revisions.
 
@@ -1898,11 +1976,11 @@ Random start
 ~~~~~~~~~~~~
 
 ``make random-start``, a CI step, runs the testbench's reset runs on the RTL
-of both revisions with every register and memory of the block starting from
+of every revision with every register and memory of the block starting from
 random values, once for each seed of ``RANDOM_START_SEEDS`` (1 to 8). The
 runs are the make variables ``RANDOM_START_RUNS_base`` (``test=resets`` and
-both ``test=reset_lengths`` runs) and ``RANDOM_START_RUNS_eco``
-(``test=resets`` and ``test=guard_config``). The testbench sets no value
+both ``test=reset_lengths`` runs), ``RANDOM_START_RUNS_eco`` and
+``RANDOM_START_RUNS_metal`` (each ``test=resets`` and ``test=guard_config``). The testbench sets no value
 inside the block, so a start state reaches the checks only through the
 ports. A probe (``tests/random_start/probe_tb.sv``) first has to see, at two
 seeds, different known outputs before the first clock edge and different
