@@ -46,7 +46,7 @@ export FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py flow/*.txt)) $(wildcard constraints/*.sdc)
 
-.PHONY: metal-src metal-synth metal-bench metal-reset-faults metal-fourstate metal metal-compare metal-compare-cases metal-compare-faults metal-scaffold eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults rtl-proofs reference-eco-rtl guard-proof FORCE
+.PHONY: metal-equiv metal-src metal-synth metal-bench metal-reset-faults metal-fourstate metal metal-compare metal-compare-cases metal-compare-faults metal-scaffold eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults rtl-proofs reference-eco-rtl guard-proof FORCE
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
@@ -282,6 +282,12 @@ $(METAL_LAYOUT_DIR)/final.sha256: $(METAL_LAYOUT_DIR)/4_route.sha256 FORCE | $(M
 
 $(METAL_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.gds $(METAL_LAYOUT_DIR)/final.v &: $(METAL_LAYOUT_DIR)/final.sha256
 	RESULTS_DIR=$(METAL_LAYOUT_DIR) $(call lay_out,flow/finish.tcl,$(METAL_LAYOUT_DIR)/final.log)
+
+# The metal revision's routed netlist against its RTL, in two steps as for the change: its RTL synthesized
+# by the base's script against that RTL, and the routed netlist against the synthesized one
+metal-equiv: $(METAL_LAYOUT_DIR)/final.v $(METAL_SYNTH_DIR)/dsib.v
+	$(call prove_equivalence,$(METAL_DIR)/equiv_synth,$(METAL_SYNTH_DIR)/dsib.v,$(METAL_RTL_FILES),$(METAL_SYNTH_DIR))
+	$(call prove_equivalence,$(METAL_DIR)/equiv,$(METAL_LAYOUT_DIR)/final.v,$(METAL_SYNTH_DIR)/dsib.v,$(METAL_DIR)/equiv_no_stages)
 
 # The routed DEFs of the two revisions differ only in the stage's changed nets, with every cell as it
 # was, and their GDS only on metal and via layers, which are listed
