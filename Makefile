@@ -46,7 +46,7 @@ export FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py flow/*.txt)) $(wildcard constraints/*.sdc)
 
-.PHONY: metal-equiv metal-src metal-synth metal-bench metal-reset-faults metal-fourstate metal metal-compare metal-compare-cases metal-compare-faults metal-scaffold eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults rtl-proofs reference-eco-rtl guard-proof FORCE
+.PHONY: metal-equiv metal-src metal-synth metal-bench metal-reset-faults metal-fourstate metal metal-compare metal-compare-cases metal-compare-faults metal-scaffold eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan floorplan-faults equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults rtl-proofs reference-eco-rtl guard-proof FORCE
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
@@ -101,6 +101,26 @@ check-place: $(LAYOUT_DIR)/2_place.odb
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(LAYOUT_DIR)/2_place.def
 	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/2_place.def --netlist $(SYNTH_DIR)/dsib.v --stage place
+
+# Each fault that tests/cases/floorplan_spares/damage.sh knows goes into a copy of the placed DEF, and
+# the check must fail on every copy with the expected line
+FLOORPLAN_FAULTS := island_removed input_untied island_moved island_loose
+FLOORPLAN_FAULTS_DIR := build/floorplan_faults
+
+floorplan-faults: $(LAYOUT_DIR)/2_place.def
+	@mkdir -p $(FLOORPLAN_FAULTS_DIR)
+	@for fault in $(FLOORPLAN_FAULTS); do \
+	  copy=$(FLOORPLAN_FAULTS_DIR)/$$fault; \
+	  sh tests/cases/floorplan_spares/damage.sh $$fault $(LAYOUT_DIR)/2_place.def $$copy || exit 1; \
+	  if $(PYTHON) scripts/check_floorplan.py $$copy/2_place.def --netlist $(SYNTH_DIR)/dsib.v --stage place \
+	      > $$copy.log 2>&1; then \
+	    echo "floorplan-faults: the check passed with $$fault"; exit 1; \
+	  fi; \
+	  grep -E -f $$copy/expected $$copy.log > /dev/null \
+	    || { cat $$copy.log; echo "floorplan-faults: $$fault failed for another reason"; exit 1; }; \
+	  echo "floorplan-faults: $$fault: $$(grep -m1 -E -f $$copy/expected $$copy.log | cut -c1-160)"; \
+	  rm -rf $$copy; \
+	done
 
 # EQUIVALENCE
 # The last netlist of the CI flow, the placed one, against the RTL
@@ -559,8 +579,8 @@ random-start: eco-src metal-src
 # revision's bench follows the gating proofs, so that those start at once and it takes the cores of the
 # first bench to end.
 CI_STEPS := bench eco-bench rtl-proofs gating-proofs metal-bench mutant-proofs synth guard-proof place check-place \
-  check-floorplan equiv early unit-benches random-start
-CI_AFTER := place:synth check-place:place check-floorplan:place equiv:place early:place
+  check-floorplan floorplan-faults equiv early unit-benches random-start
+CI_AFTER := place:synth check-place:place check-floorplan:place floorplan-faults:place equiv:place early:place
 CI_CORES ?= $(shell nproc)
 MUTANT_PROOF_JOBS ?= 2
 GATING_PROOF_JOBS ?= 2

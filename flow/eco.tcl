@@ -10,6 +10,9 @@ set dbu [$block getDbUnitsPerMicron]
 set fanout_limit 8
 
 # MODES
+# The port budgets' reference register is picked when the constraints are
+# read, from clock arrivals with wire parasitics, as in the routing stage.
+estimate_parasitics -placement
 set_mode func
 read_sdc $::env(SDC_FILE)
 read_sdc -mode shift [file join [file dirname $::env(SDC_FILE)] shift.sdc]

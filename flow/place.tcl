@@ -53,6 +53,11 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# SPARE CELLS
+# Islands of fixed spare cells beside the units that a late change is most
+# likely to touch, before the clock tree and timing repair (flow/spares.tcl).
+source $::env(FLOW_DIR)/spares.tcl
+
 # BANK STRIPS
 # A strip is the half of the spine in front of a macro's pin edge.
 set dbu [$block getDbUnitsPerMicron]

@@ -4,7 +4,13 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_gates.tcl
 
 # MODES
-# Shift is timed beside the functional mode, as in the tree stage.
+# Shift is timed beside the functional mode, as in the tree stage. The
+# constraints take each port budget from the register nearest the mean
+# clock arrival, which they pick when they are read, so the clock nets get
+# their wire parasitics first. Picked from arrivals without wires, the
+# reference ran 0.1 ns later than the mean at the fast corner, and hold
+# repair left two scan inputs 0.03 ns short of the sign-off's hold.
+estimate_parasitics -placement
 set_mode func
 read_sdc $::env(SDC_FILE)
 read_sdc -mode shift [file join [file dirname $::env(SDC_FILE)] shift.sdc]

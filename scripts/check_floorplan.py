@@ -22,6 +22,26 @@ EDGE_TOLERANCE_UM = 0.5
 CLOCK_PIN_REACH_UM = 200.0  # clock and reset pins stand this close to the keep-out
 STRIP_DENSITY_LIMIT = 0.70
 
+# SPARE CELLS
+# Each island holds this mix and as many tie-low cells as its inputs need at the Liberty's
+# default_max_fanout of 8, which the sign-off's electrical check holds the ties to.
+SPARE_MIX = {"sg13g2_inv_1": 5, "sg13g2_nand2_1": 4, "sg13g2_nor2_1": 3, "sg13g2_a21oi_1": 2,
+             "sg13g2_mux2_1": 1, "sg13g2_buf_1": 2, "sg13g2_xor2_1": 1}
+SPARE_TIE = "sg13g2_tielo"
+SPARE_TIE_FANOUT = 8
+# Legalisation puts an island's cells within about 20 um of its unit's centroid, and timing repair
+# and the change revision's new registers and guard cells move a centroid by some 20 um more. 60 um
+# (16 rows) leaves room for both and keeps each island well inside its unit, whose cells lie a median
+# 25 to 340 um from their centroid, so that a metal change reaches its logic on short wires.
+SPARE_REACH_UM = 60.0
+# The units that the islands serve, by the names of their cells. The change revision names the
+# guard compare's cells that it builds u_guard_eco_*.
+SPARE_UNITS = [(f"bank{bank}", rf"^g_bank\[{bank}\]\.u_bank\.u_(arbiter\.|guard/|guard_eco_)") for bank in range(10)]
+SPARE_UNITS += [("scan", r"^u_scan\."), ("regs", r"^u_regs\."), ("link_a", r"^u_link_a\."),
+                ("link_b", r"^u_link_b\."), ("win_a", r"^u_win_a\."), ("win_b", r"^u_win_b\.")]
+# The metal change takes an inverter and a 2-input NAND of the register file's island
+SPARE_NEEDS = {"regs": ["sg13g2_inv_1", "sg13g2_nand2_1"]}
+
 PIN_EDGES = [
     (("clk", "axi_clk", "rst_n", "axi_rst_n"), "north"),
     (("lnka_*",), "west"),
@@ -73,10 +93,14 @@ def read_lef_masters(paths):
             if not size:
                 raise CheckError(f"LEF {path}: {name} has no size")
             outputs = set()
+            inputs = set()
             for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
                 if re.search(r"DIRECTION OUTPUT", pin.group(2)):
                     outputs.add(pin.group(1))
-            masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)), "outputs": outputs}
+                elif re.search(r"DIRECTION INPUT", pin.group(2)) and not re.search(r"USE (POWER|GROUND)", pin.group(2)):
+                    inputs.add(pin.group(1))
+            masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)), "outputs": outputs,
+                             "inputs": inputs}
     if not masters:
         raise CheckError("no cell found in the LEF files")
     return masters
@@ -116,9 +140,9 @@ def read_def(path):
         if place:
             components[unescape(name)] = {
                 "master": master, "x": int(place.group(2)) / scale, "y": int(place.group(3)) / scale,
-                "orient": place.group(4)}
+                "orient": place.group(4), "status": place.group(1)}
         else:
-            components[unescape(name)] = {"master": master, "x": None, "y": None, "orient": None}
+            components[unescape(name)] = {"master": master, "x": None, "y": None, "orient": None, "status": None}
     design["components"] = components
 
     pins = {}
@@ -604,6 +628,126 @@ def check_scan(design, masters, netlist_flops, chain_count, report):
                  + (f"; ends on {ends}" if ends else ""))
 
 
+def check_spares(design, masters, report):
+    components = design["components"]
+    units = [unit for unit, _ in SPARE_UNITS]
+    islands = defaultdict(list)
+    stray = []
+    for name in components:
+        if not name.startswith("spare_"):
+            continue
+        unit = next((unit for unit in sorted(units, key=len, reverse=True) if name.startswith(f"spare_{unit}_")), None)
+        if unit is None:
+            stray.append(name)
+        else:
+            islands[unit].append(name)
+    missing = [unit for unit in units if unit not in islands]
+    spare_count = sum(len(cells) for cells in islands.values())
+    report.check(not missing and not stray and len(islands) == len(units), "spare islands",
+                 f"{len(islands)} of {len(units)} islands, {spare_count} cells"
+                 + (f"; missing {missing}" if missing else "") + (f"; of no unit {stray[:3]}" if stray else ""))
+
+    # the mix, with the ties that the inputs need
+    wrong_mix = []
+    area = 0.0
+    for unit, cells in sorted(islands.items()):
+        counts = defaultdict(int)
+        for name in cells:
+            counts[components[name]["master"]] += 1
+            master = masters[components[name]["master"]]
+            area += master["width"] * master["height"]
+        inputs = sum(len(masters[master]["inputs"]) * count for master, count in SPARE_MIX.items())
+        wanted = dict(SPARE_MIX, **{SPARE_TIE: -(-inputs // SPARE_TIE_FANOUT)})
+        if dict(counts) != wanted:
+            wrong_mix.append(f"{unit}: " + ", ".join(f"{master} {counts.get(master, 0)} not {wanted.get(master, 0)}"
+                                                      for master in sorted(set(counts) | set(wanted))
+                                                      if counts.get(master, 0) != wanted.get(master, 0)))
+        for master in SPARE_NEEDS.get(unit, []):
+            if counts.get(master, 0) < 1:
+                wrong_mix.append(f"{unit}: no {master}")
+    report.check(not wrong_mix, "spare mix",
+                 ", ".join(f"{count} {master}" for master, count in SPARE_MIX.items())
+                 + f" and the ties for their inputs in each island, {area:.1f} um2 in all"
+                 + (f"; {'; '.join(wrong_mix[:4])}" if wrong_mix else ""))
+
+    # every spare input on a tie of its own island, every output open
+    net_of = {}
+    loads = defaultdict(list)
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+            if inst in components and pin not in masters[components[inst]["master"]]["outputs"]:
+                loads[net].append(inst)
+    tie_faults = []
+    tie_nets = 0
+    for unit, cells in sorted(islands.items()):
+        island = set(cells)
+        for name in cells:
+            master = masters[components[name]["master"]]
+            if components[name]["master"] == SPARE_TIE:
+                net = net_of.get((name, "L_LO"))
+                if net is None:
+                    tie_faults.append(f"{name} drives no net")
+                    continue
+                tie_nets += 1
+                strangers = [load for load in loads[net] if load not in island]
+                if strangers:
+                    tie_faults.append(f"{net} reaches {strangers[0]} outside its island")
+                if len(loads[net]) > SPARE_TIE_FANOUT:
+                    tie_faults.append(f"{net} has {len(loads[net])} loads")
+                continue
+            for pin in sorted(master["inputs"]):
+                net = net_of.get((name, pin))
+                drivers = [inst for inst, other in design["nets"].get(net, [])
+                           if inst in components and other in masters[components[inst]["master"]]["outputs"]]
+                if net is None or len(drivers) != 1 or drivers[0] not in island \
+                        or components[drivers[0]]["master"] != SPARE_TIE:
+                    tie_faults.append(f"{name}/{pin} on {net or 'no net'}, not a tie of its island")
+            for pin in sorted(master["outputs"]):
+                if (name, pin) in net_of:
+                    tie_faults.append(f"{name}/{pin} drives {net_of[(name, pin)]}")
+    report.check(not tie_faults, "spare ties",
+                 f"every spare input on one of {tie_nets} island ties of at most {SPARE_TIE_FANOUT} loads, every output open"
+                 + (f"; {len(tie_faults)} faults: {tie_faults[:3]}" if tie_faults else ""))
+
+    loose = [name for cells in islands.values() for name in cells if components[name]["status"] != "FIXED"]
+    report.check(not loose, "spares fixed", f"{spare_count - len(loose)} of {spare_count} spare cells FIXED"
+                 + (f"; not {loose[:3]}" if loose else ""))
+
+    # distance of each island's farthest cell from the centroid of its unit's cells
+    centres = defaultdict(list)
+    for name, component in components.items():
+        if component["x"] is None or name.startswith("spare_"):
+            continue
+        for unit, pattern in SPARE_UNITS:
+            if re.match(pattern, name):
+                box = component_box(component, masters)
+                centres[unit].append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+                break
+    reach = {}
+    far = []
+    for unit, cells in sorted(islands.items()):
+        if not centres[unit]:
+            far.append(f"{unit}: no cell of the unit")
+            continue
+        cx = sum(x for x, _ in centres[unit]) / len(centres[unit])
+        cy = sum(y for _, y in centres[unit]) / len(centres[unit])
+        distances = []
+        for name in cells:
+            if components[name]["x"] is None:
+                distances.append(float("inf"))
+                continue
+            box = component_box(components[name], masters)
+            distances.append(((box[0] + box[2]) / 2 - cx) ** 2 + ((box[1] + box[3]) / 2 - cy) ** 2)
+        reach[unit] = max(distances) ** 0.5
+        if reach[unit] > SPARE_REACH_UM:
+            far.append(f"{unit} {reach[unit]:.1f} um")
+    report.check(not far and reach, "spare reach",
+                 f"farthest spare cell {max(reach.values(), default=0):.1f} um from its unit's centroid "
+                 f"(limit {SPARE_REACH_UM:.0f} um): " + ", ".join(f"{unit} {value:.1f}" for unit, value in reach.items())
+                 + (f"; too far: {far}" if far else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a DEF of the block to its floorplan and scan targets.")
     parser.add_argument("def_file", help="floorplanned or placed DEF")
@@ -641,6 +785,7 @@ def main():
         check_strips(design, masters, report)
         if arguments.stage == "place":
             check_scan(design, masters, netlist_flops, int(settings["SCAN_CHAINS"]), report)
+            check_spares(design, masters, report)
         else:
             plain = [name for name in netlist_flops
                      if not SCAN_FLOP.match(design["components"].get(name, {}).get("master", ""))]

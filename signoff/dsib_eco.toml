@@ -84,10 +84,10 @@ except = [
   # BEGIN cells that the stage removed or moved (make eco-frozen)
   "_37658_", "_37659_", "_37664_", "_37665_", "_37667_", "_37668_",
   "_37674_", "_37675_", "_37766_", "_37769_", "_37770_", "_37771_",
-  "_37772_", "_37773_", "hold19119", "hold19225", "hold19238", "rebuffer2931",
+  "_37772_", "_37773_", "rebuffer12126",
   # END cells that the stage removed or moved
 ]
-reason = "the change adds 26 flops on existing clock leaves (the six of release 1.1 and a copy of GUARD beside each bank's arbiter) and replaces each bank's guard compare; the listed base cells (gates, hold buffers and a repair inverter) drove only the old CTRL and STATUS read-back bits 4, 5, 18 and 19 and are removed with them, or were moved by the legalisation of the new cells; the stage writes both lists (removed.txt, moved.txt) and make eco-frozen writes them here"
+reason = "the change adds 26 flops on existing clock leaves (the six of release 1.1 and a copy of GUARD beside each bank's arbiter) and replaces each bank's guard compare; the listed base cells drove only the old CTRL and STATUS read-back bits 4, 5, 18 and 19 and are removed with them, or were moved by the legalisation of the new cells; the stage writes both lists (removed.txt, moved.txt) and make eco-frozen writes them here"
 
 # CHANGE SIZE
 [[goal]]
