@@ -421,6 +421,14 @@ foreach net $changed_nets {
 }
 close $changed_list
 
+# The spare cells that the change put to use, which the floorplan check then
+# holds to their new connections in place of their tie
+set used_list [open $::env(RESULTS_DIR)/used_spares.txt w]
+foreach inst [list $inverter $nand] {
+  puts $used_list [$inst getName]
+}
+close $used_list
+
 # Every other net's wiring, compared with the start
 write_def $::env(RESULTS_DIR)/4_route.def
 set compare_failed [catch {exec python3 scripts/compare_nets.py $::env(RESULTS_DIR)/metal_start.def \

@@ -628,7 +628,7 @@ def check_scan(design, masters, netlist_flops, chain_count, report):
                  + (f"; ends on {ends}" if ends else ""))
 
 
-def check_spares(design, masters, report):
+def check_spares(design, masters, report, used=()):
     components = design["components"]
     units = [unit for unit, _ in SPARE_UNITS]
     islands = defaultdict(list)
@@ -700,14 +700,22 @@ def check_spares(design, masters, report):
                 net = net_of.get((name, pin))
                 drivers = [inst for inst, other in design["nets"].get(net, [])
                            if inst in components and other in masters[components[inst]["master"]]["outputs"]]
-                if net is None or len(drivers) != 1 or drivers[0] not in island \
-                        or components[drivers[0]]["master"] != SPARE_TIE:
+                tied = net is not None and len(drivers) == 1 and drivers[0] in island \
+                    and components[drivers[0]]["master"] == SPARE_TIE
+                if name in used:
+                    # a spare that a metal change put to use takes its inputs from the design
+                    if net is None or tied or any(components[driver]["master"] == SPARE_TIE for driver in drivers):
+                        tie_faults.append(f"{name}/{pin} on {net or 'no net'}, a used spare left on a tie")
+                elif not tied:
                     tie_faults.append(f"{name}/{pin} on {net or 'no net'}, not a tie of its island")
             for pin in sorted(master["outputs"]):
-                if (name, pin) in net_of:
+                if name in used and (name, pin) not in net_of:
+                    tie_faults.append(f"{name}/{pin} of a used spare drives nothing")
+                elif name not in used and (name, pin) in net_of:
                     tie_faults.append(f"{name}/{pin} drives {net_of[(name, pin)]}")
     report.check(not tie_faults, "spare ties",
                  f"every spare input on one of {tie_nets} island ties of at most {SPARE_TIE_FANOUT} loads, every output open"
+                 + (f", but for the {len(used)} spares in use: {', '.join(sorted(used))}" if used else "")
                  + (f"; {len(tie_faults)} faults: {tie_faults[:3]}" if tie_faults else ""))
 
     loose = [name for cells in islands.values() for name in cells if components[name]["status"] != "FIXED"]
@@ -758,7 +766,16 @@ def main():
     parser.add_argument("--stage", choices=["floorplan", "place"], default="place",
                         help="scan chains are checked once placed")
     parser.add_argument("--top", default="dsib")
+    parser.add_argument("--used-spares", help="file naming the spare cells that a metal change put to use, a line each")
     arguments = parser.parse_args()
+    used = set()
+    if arguments.used_spares:
+        try:
+            used = {line.strip() for line in open(arguments.used_spares) if line.strip()}
+        except OSError as error:
+            sys.exit(f"FAIL {arguments.used_spares}: {error}")
+        if not used:
+            sys.exit(f"FAIL {arguments.used_spares} names no spare cell")
 
     report = Report()
     try:
@@ -785,7 +802,7 @@ def main():
         check_strips(design, masters, report)
         if arguments.stage == "place":
             check_scan(design, masters, netlist_flops, int(settings["SCAN_CHAINS"]), report)
-            check_spares(design, masters, report)
+            check_spares(design, masters, report, used)
         else:
             plain = [name for name in netlist_flops
                      if not SCAN_FLOP.match(design["components"].get(name, {}).get("master", ""))]
