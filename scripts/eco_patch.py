@@ -172,7 +172,6 @@ class Netlist:
         self.functions = functions
         self.driver = {}
         self.inputs = {}
-        self.readers = defaultdict(list)
         for name, (master, pins) in cells.items():
             self.inputs[name] = []
             for pin, net in pins.items():
@@ -182,7 +181,6 @@ class Netlist:
                     self.driver[net] = (name, pin)
                 else:
                     self.inputs[name].append(pin)
-                    self.readers[net].append((name, pin))
 
     def resolve(self, net):
         seen = 0
@@ -612,12 +610,6 @@ def main():
             if FLOP.match(master) or master in functions or master == GUARD_MODULE:
                 continue
             if name not in routed.cells:
-                # The base's floorplan removes a clock gate that clocks nothing, and the changed
-                # netlist has the same one
-                gate_outputs = [net for pin, net in pins.items() if pin in outputs.get(master, ())]
-                if name in base_modules[arguments.top]["cells"] and gate_outputs and not any(changed.readers.get(net) for net in gate_outputs):
-                    print(f"eco_patch: {name} clocks nothing and was removed from the base's layout")
-                    continue
                 raise PatchError(f"cell {name} is new in the changed netlist")
             routed_pins = routed.cells[name][1]
             for pin, net in pins.items():
