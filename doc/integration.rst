@@ -55,16 +55,51 @@ across each edge. No signal pin is above Metal5.
      - 110
      - Metal2, Metal4
 
-From release 1.2 the block keeps the abstract of release 1.1.1, so the chip
-takes the faster block without a change to its floorplan or top-level
+From release 1.2 the block keeps the die and pins of release 1.1.1, so the
+chip takes the faster block without a change to its floorplan or top-level
 routing. The die, every pin's layer, rectangle and placement (the supply
-pins included), and the LEF's size, pins and obstructions are compared with
-a table read from the final layouts of release 1.1.1, and ``make signoff``
-fails on any difference in either revision (``make abstract`` and ``make
-eco-abstract``). The LEF's obstructions are one rectangle of the whole
-outline on each layer from Metal1 to TopMetal2, the keep-out included. Only
-the antenna figures of the LEF's pins may change between releases, because
-they follow the routing inside the block.
+pins included), and the LEF's size and pins are compared with a table read
+from the final layouts of release 1.1.1, and ``make signoff`` fails on any
+difference in either revision (``make abstract`` and ``make
+eco-abstract``). Only the antenna figures of the LEF's pins may change
+between releases, because they follow the routing inside the block.
+
+Placing the PLL
+~~~~~~~~~~~~~~~
+
+Up to release 1.2 the LEF obstructed the whole outline on every layer, the
+keep-out included, so a chip floorplan could not place the PLL in the
+keep-out. From release 1.3 the LEF gives the block as the L-shape of the
+die less the keep-out. The corner of the L lies at (2,978.04, 1,995.00) um
+from the block's origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LEF layer
+     - Shapes
+   * - Metal1 to Metal5, TopMetal1, TopMetal2 (``OBS``)
+     - (0, 0) to (4,365.72, 1,995.00) and (0, 1,995.00) to
+       (2,978.04, 2,910.60), the same on each layer
+   * - ``OVERLAP`` (``OBS``)
+     - the same two rectangles
+
+The block's ``SIZE`` stays the full rectangle of 4,365.72 x 2,910.60 um.
+The ``OVERLAP`` shape is the outline that the chip's floorplan checks for
+overlaps between blocks, so the PLL, or another block, may overlap the
+block's rectangle only inside the keep-out. The chip can place it anywhere
+in the keep-out and route to it over the keep-out on any layer. Outside the
+keep-out every layer from Metal1 to TopMetal2 is obstructed, so the chip
+routes nothing across the block.
+
+The block has no cell, wire, strap or pin inside the keep-out, and its
+TopMetal1 and TopMetal2 straps stop 5 um short of it. Its wires on Metal1
+to Metal5 can reach the keep-out's west and south edges, so the PLL and the
+chip's wires in the keep-out must keep the kit's spacing from those edges,
+as between any two abutting blocks. ``make abstract`` compares the
+obstructions and the ``OVERLAP`` shape with the L-shape that the die and
+keep-out figures above give, and fails on any pin shape inside the
+keep-out.
 
 Clocks
 ------
@@ -453,8 +488,9 @@ base revision* gives the files, their sizes and the read-back.
    * - ``dsib.gds``
      - the finished layout
    * - ``dsib.lef``
-     - abstract with the 238 signal pins, and ``VDD`` and ``VSS`` as the
-       west and east sides of the TopMetal1 ring
+     - abstract with the 238 signal pins, ``VDD`` and ``VSS`` as the
+       west and east sides of the TopMetal1 ring, and the L-shaped
+       obstructions and ``OVERLAP`` shape of *Placing the PLL*
    * - ``dsib.v``, ``dsib_pg.v``
      - final netlist, without and with supply connections
    * - ``dsib_slow.lib``, ``dsib_typ.lib``, ``dsib_fast.lib``

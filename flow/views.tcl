@@ -51,6 +51,69 @@ if {$step eq "layout"} {
   write_verilog -include_pwr_gnd $views/dsib_pg.v
 }
 
+# KEEP-OUT IN THE ABSTRACT
+# The abstract writer obstructs the whole outline on every layer in use, the
+# PLL keep-out too. Each of those layers is cut back to the L-shape of the
+# die less the keep-out, and the same L goes on the OVERLAP layer, so that
+# the chip may place its PLL over the block's rectangle in the keep-out and
+# nowhere else.
+proc lef_microns {value} {
+  return [format %.3f [expr {$value / double([[ord::get_db_block] getDefUnits])}]]
+}
+
+if {$step eq "layout"} {
+  set dbu [$block getDefUnits]
+  set die [$block getDieArea]
+  if {[$die xMin] != 0 || [$die yMin] != 0} {
+    error "Views: the die does not start at the origin"
+  }
+  set keepout_x [expr {[$die xMax] - round($::env(FP_KEEPOUT_WIDTH) * $dbu)}]
+  set keepout_y [expr {[$die yMax] - round($::env(FP_KEEPOUT_HEIGHT) * $dbu)}]
+  set l_shape [list \
+    [list 0 0 [$die xMax] $keepout_y] \
+    [list 0 $keepout_y $keepout_x [$die yMax]]]
+
+  set handle [open $views/dsib.lef]
+  set lines [split [read $handle] \n]
+  close $handle
+  set obs_start [lsearch -regexp $lines {^\s*OBS\s*$}]
+  if {$obs_start < 0} {
+    error "Views: dsib.lef has no OBS section"
+  }
+  set obs_end [lsearch -regexp -start $obs_start $lines {^\s*END\s*$}]
+  if {$obs_end < 0} {
+    error "Views: the OBS section of dsib.lef has no END"
+  }
+
+  set layers {}
+  foreach line [lrange $lines [expr {$obs_start + 1}] [expr {$obs_end - 1}]] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      lappend layers $layer
+    } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      set rect [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+      if {$rect ne [list 0 0 [$die xMax] [$die yMax]]} {
+        error "Views: the writer's obstruction on [lindex $layers end] is not the whole outline: $line"
+      }
+    } elseif {[string trim $line] ne ""} {
+      error "Views: unexpected line in the OBS section of dsib.lef: $line"
+    }
+  }
+
+  set obstructions [list [lindex $lines $obs_start]]
+  foreach layer [concat $layers OVERLAP] {
+    lappend obstructions "    LAYER $layer ;"
+    foreach rect $l_shape {
+      lappend obstructions "      RECT [join [lmap value $rect {lef_microns $value}]] ;"
+    }
+  }
+  set lines [lreplace $lines $obs_start [expr {$obs_end - 1}] {*}$obstructions]
+  set handle [open $views/dsib.lef w]
+  puts -nonewline $handle [join $lines \n]
+  close $handle
+  utl::report "Views: obstructions on [join $layers {, }] and the OVERLAP shape cut to the die less the keep-out\
+    at ([lef_microns $keepout_x] [lef_microns $keepout_y])"
+}
+
 # TIMING MODEL
 # The model's SDC has no driving cell or load, since the chip's own drivers
 # and wires take their place. The functional models keep the names of the

@@ -349,6 +349,8 @@ TABLE_ORDER = {"units": 0, "die": 1, "size": 1, "obs": 2, "pin": 3, "shape": 3}
 def table_lines(abstract):
     lines = []
     for key in sorted(abstract, key=lambda key: (key[0], TABLE_ORDER[key[1]], key[2:], key[1])):
+        if key[1] == "obs":
+            continue
         value = abstract[key]
         if key[1] in ("shape", "obs"):
             lines += [" ".join([*key, item]) for item in value]
@@ -384,9 +386,10 @@ def read_table(path):
                     integer(value, where)
                 abstract.setdefault((*kind, words[2]), []).append(" ".join(words[3:]))
             elif kind == ("lef", "obs"):
+                # Release 1.1.1 obstructed the keep-out too, so its rows are read and left out; the
+                # obstructions are compared with the L-shape of the die less the keep-out instead
                 for value in words[3:]:
                     integer(value, where)
-                abstract.setdefault((*kind, words[2]), []).append(" ".join(words[3:]))
             elif kind[1] == "pin":
                 abstract[(*kind, words[2])] = tuple(words[3:])
             else:
@@ -400,7 +403,7 @@ def read_table(path):
 def require_sections(abstract, source, with_lef):
     needed = [("def", "units"), ("def", "die"), ("def", "pin")]
     if with_lef:
-        needed += [("lef", "units"), ("lef", "size"), ("lef", "pin"), ("lef", "obs")]
+        needed += [("lef", "units"), ("lef", "size"), ("lef", "pin")]
     present = {key[:2] for key in abstract}
     missing = [" ".join(kind) for kind in needed if kind not in present]
     if missing:
@@ -412,6 +415,80 @@ def read_layout(def_path, lef_path):
     if lef_path:
         abstract.update(read_lef(lef_path, design))
     return abstract
+
+
+# L-SHAPE
+# The block is the die less the PLL keep-out in its northeast corner. Its obstructions on every layer and
+# its shape on the OVERLAP layer must cover exactly that L, in whatever rectangles the LEF gives it.
+OVERLAP = "OVERLAP"
+
+
+def l_shape(die, keepout, units):
+    width, height = (round(value * units) for value in die)
+    keepout_width, keepout_height = (round(value * units) for value in keepout)
+    if not (0 < keepout_width < width and 0 < keepout_height < height):
+        raise CheckError(f"the keep-out {keepout[0]} x {keepout[1]} um does not fit the die {die[0]} x {die[1]} um")
+    west, south = width - keepout_width, height - keepout_height
+    return [(0, 0, width, south), (0, south, west, height)], (west, south, width, height)
+
+
+def covered(rects, x, y):
+    return any(x0 <= x < x1 and y0 <= y < y1 for x0, y0, x1, y1 in rects)
+
+
+def region_difference(found, wanted):
+    """Area and bounding box of what found covers beyond wanted, and of what it leaves of wanted."""
+    xs = sorted({value for rect in found + wanted for value in (rect[0], rect[2])})
+    ys = sorted({value for rect in found + wanted for value in (rect[1], rect[3])})
+    extra, missing = [0, None], [0, None]
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            inside_found, inside_wanted = covered(found, x0, y0), covered(wanted, x0, y0)
+            if inside_found == inside_wanted:
+                continue
+            tally = extra if inside_found else missing
+            tally[0] += (x1 - x0) * (y1 - y0)
+            if tally[1] is None:
+                tally[1] = [x0, y0, x1, y1]
+            else:
+                tally[1] = [min(tally[1][0], x0), min(tally[1][1], y0), max(tally[1][2], x1), max(tally[1][3], y1)]
+    return extra, missing
+
+
+def compare_shape(layout, die, keepout, layers):
+    """Differences of the LEF's obstructions and OVERLAP shape from the L-shape, and pins in the keep-out."""
+    units = int(layout[("lef", "units")][0])
+    wanted, keepout_box = l_shape(die, keepout, units)
+    obstructions = {key[2]: [tuple(map(int, item.split())) for item in value]
+                    for key, value in layout.items() if key[:2] == ("lef", "obs")}
+    differences = []
+    for layer in sorted(set(obstructions) | set(layers) | {OVERLAP}):
+        name = "lef overlap" if layer == OVERLAP else f"lef obs {layer}"
+        if layer not in obstructions:
+            differences.append(f"{name}: no shape, where the L-shape of the die less the keep-out is wanted")
+            continue
+        if layer not in layers and layer != OVERLAP:
+            differences.append(f"{name}: a layer that the abstract does not obstruct")
+            continue
+        extra, missing = region_difference(obstructions[layer], wanted)
+        if extra[0]:
+            inside = ", in the keep-out," if covered([keepout_box], *extra[1][:2]) else ""
+            differences.append(f"{name}: covers {extra[0] / units ** 2:.2f} um2 outside the L-shape{inside} "
+                               f"within {' '.join(f'{value / units:.3f}' for value in extra[1])}")
+        if missing[0]:
+            differences.append(f"{name}: leaves {missing[0] / units ** 2:.2f} um2 of the L-shape free, "
+                               f"within {' '.join(f'{value / units:.3f}' for value in missing[1])}")
+
+    x0, y0, x1, y1 = keepout_box
+    for key, shapes in sorted(layout.items()):
+        if key[1] != "shape":
+            continue
+        scale = units if key[0] == "lef" else int(layout[("def", "units")][0])
+        for shape in shapes:
+            left, low, right, high = (int(value) * units // scale for value in shape.split()[1:5])
+            if left < x1 and right > x0 and low < y1 and high > y0:
+                differences.append(f"{describe(key)}: {shape.split()[0]} shape lies in the keep-out")
+    return differences
 
 
 # COMPARE
@@ -444,10 +521,15 @@ def summary(abstract):
     text = f"die, {pins} DEF pins"
     if ("lef", "size") in abstract:
         lef_pins = sum(1 for key in abstract if key[:2] == ("lef", "pin"))
-        layers = [key[2] for key in abstract if key[:2] == ("lef", "obs")]
-        rects = sum(len(abstract[key]) for key in abstract if key[:2] == ("lef", "obs"))
-        text += f", LEF size, {lef_pins} LEF pins and {rects} obstructions on {len(layers)} layers"
+        text += f", LEF size and {lef_pins} LEF pins"
     return text
+
+
+def shape_summary(abstract, keepout):
+    layers = [key[2] for key in abstract if key[:2] == ("lef", "obs") and key[2] != OVERLAP]
+    rects = sum(len(abstract[key]) for key in abstract if key[:2] == ("lef", "obs"))
+    return (f"; obstructions on {len(layers)} layers and the OVERLAP shape, {rects} rectangles, cover the die "
+            f"less the keep-out of {keepout[0]:g} x {keepout[1]:g} um")
 
 
 def main():
@@ -459,6 +541,11 @@ def main():
     action.add_argument("--write", metavar="TABLE", help="write the table; every DEF and LEF pair must give the same")
     parser.add_argument("--source", default="", help="the run that made the layouts, for the table's first line")
     parser.add_argument("--revisions", nargs="+", default=[], help="name of each DEF's revision, for the first line")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="the specification's die in um, for the L-shape of the LEF's obstructions")
+    parser.add_argument("--keep-out", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="the specification's keep-out in the die's northeast corner, in um")
+    parser.add_argument("--layers", nargs="+", default=[], help="layers that the LEF obstructs")
     arguments = parser.parse_args()
     try:
         if arguments.lef and len(arguments.lef) != len(arguments.def_files):
@@ -500,16 +587,21 @@ def main():
             raise CheckError(f"{arguments.table} holds a LEF abstract and no LEF was given")
         if lef_path and not table_has_lef:
             raise CheckError(f"{arguments.table} holds no LEF abstract")
+        if lef_path and not (arguments.die and arguments.keep_out and arguments.layers):
+            raise CheckError("a LEF is compared with the L-shape of --die and --keep-out on --layers, and one is missing")
         layout = read_layout(def_path, lef_path)
         require_sections(layout, def_path, bool(lef_path))
         name = def_path + (f" and {lef_path}" if lef_path else "")
-        differences = compare(table, layout)
+        differences = compare(table, {key: value for key, value in layout.items() if key[:2] != ("lef", "obs")})
+        if lef_path:
+            differences += compare_shape(layout, arguments.die, arguments.keep_out, arguments.layers)
         for line in differences:
             print(f"FAIL  abstract: {line}")
         if differences:
             print(f"FAIL  abstract: {len(differences)} differences between {name} and {arguments.table}")
             return 1
-        print(f"PASS  abstract: {summary(layout)} of {name} equal to {arguments.table}")
+        shape = shape_summary(layout, arguments.keep_out) if lef_path else ""
+        print(f"PASS  abstract: {summary(layout)} of {name} equal to {arguments.table}{shape}")
         return 0
     except (CheckError, OSError, UnicodeDecodeError) as error:
         print(f"FAIL  abstract: cannot check: {error}")

@@ -42,6 +42,16 @@ if {$check eq "abstract"} {
   utl::report "Check: LEF block dsib [expr {[$master getWidth] / 1000.0}] x [expr {[$master getHeight] / 1000.0}] um,\
     [dict size $lef_pins] signal pins"
 
+  # The chip's floorplan keeps the PLL out of the block by its OVERLAP shape
+  set obstruction_layers {}
+  foreach obstruction [$master getObstructions] {
+    dict incr obstruction_layers [[$obstruction getTechLayer] getName]
+  }
+  if {![dict exists $obstruction_layers OVERLAP]} {
+    fail "the LEF gives the block no OVERLAP shape"
+  }
+  utl::report "Check: LEF obstructions on [join [lsort [dict keys $obstruction_layers]] {, }]"
+
   foreach model $::env(VIEWS_MODELS) {
     read_liberty $views/$model.lib
     set cell [get_lib_cells -quiet $model/dsib]

@@ -28,8 +28,9 @@ damage() {
 }
 
 # te sits on Metal4 at the south edge, where the Metal4 tracks are 0.48 um
-# apart. The die and the macro grow by one row (3.78 um), and the Metal4
-# obstruction stops at the keep-out's west edge.
+# apart. The die and the macro grow by one row (3.78 um). Each layer's
+# obstruction and the OVERLAP shape are two rectangles: the die's full width
+# south of the keep-out, then the part west of it up to the north edge.
 case $fault in
   def_pin_moved)
     damage final.def '/^ *- te \+ NET /{pin=1} pin && /\+ (PLACED|FIXED) \(/{$4 += 480; pin=0} {print}'
@@ -51,7 +52,22 @@ case $fault in
     echo "lef size: table has" > "$copy/expected" ;;
   lef_obstruction)
     damage dsib.lef '$1 == "OBS" {obs=1} obs && $1 == "LAYER" {layer=$2} obs && layer == "Metal4" && $1 == "RECT" {$4 = sprintf("%.3f", $4 - 1387.68)} {print}'
-    echo "lef obs Metal4: table has" > "$copy/expected" ;;
+    echo "lef obs Metal4: leaves .* of the L-shape free" > "$copy/expected" ;;
+  lef_obstruction_keepout)
+    damage dsib.lef '$1 == "OBS" {obs=1} obs && $1 == "LAYER" {layer=$2; first=1} obs && layer == "Metal4" && $1 == "RECT" && first {$5 = "2910.600"; first=0} {print}'
+    echo "lef obs Metal4: covers .* in the keep-out" > "$copy/expected" ;;
+  lef_obstruction_layer)
+    damage dsib.lef '$1 == "OBS" {obs=1} obs && $1 == "LAYER" {layer=$2} !(obs && layer == "Metal2" && ($1 == "LAYER" || $1 == "RECT")) {print}'
+    echo "lef obs Metal2: no shape" > "$copy/expected" ;;
+  lef_overlap)
+    damage dsib.lef '$1 == "OBS" {obs=1} obs && $1 == "LAYER" {layer=$2; first=1} obs && layer == "OVERLAP" && $1 == "RECT" && first {$5 = "2910.600"; first=0} {print}'
+    echo "lef overlap: covers .* in the keep-out" > "$copy/expected" ;;
+  lef_overlap_missing)
+    damage dsib.lef '$1 == "OBS" {obs=1} obs && $1 == "LAYER" {layer=$2} !(obs && layer == "OVERLAP" && ($1 == "LAYER" || $1 == "RECT")) {print}'
+    echo "lef overlap: no shape" > "$copy/expected" ;;
+  lef_pin_keepout)
+    damage dsib.lef '/^ *PIN te$/{pin=1} /^ *END te$/{pin=0} pin && $1 == "RECT" {$2 = "4300.000"; $3 = "2909.880"; $4 = "4300.200"; $5 = "2910.600"} {print}'
+    echo "lef shape te: Metal4 shape lies in the keep-out" > "$copy/expected" ;;
   def_pins_empty)
     damage final.def '/^PINS [0-9]+ ;/{print "PINS 0 ;"; skip=1; next} /^END PINS/{skip=0} !skip {print}'
     echo "the PINS section is empty" > "$copy/expected" ;;

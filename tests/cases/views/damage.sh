@@ -33,6 +33,8 @@ case $fault in
     replace func.sdc 's/{axi_wvalid}/{axi_wvalidd}/g' ;;
   lef_pin)
     replace dsib.lef 's/^  PIN te$/  PIN tee/; s/^  END te$/  END tee/' ;;
+  lef_overlap)
+    replace dsib.lef '/^    LAYER OVERLAP ;$/,/^  END$/{/LAYER OVERLAP/d; /RECT/d}' ;;
   pg_open)
     replace dsib_pg.v '0,/^    \.VDD(VDD),$/{//d}' ;;
   spef_net)
