@@ -46,7 +46,7 @@ export FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py flow/*.txt)) $(wildcard constraints/*.sdc)
 
-.PHONY: metal-equiv metal-src metal-synth metal-bench metal-reset-faults metal-fourstate metal metal-compare metal-compare-cases metal-compare-faults metal-scaffold eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan floorplan-faults equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults rtl-proofs reference-eco-rtl guard-proof FORCE
+.PHONY: metal-equiv metal-src metal-synth metal-bench metal-reset-faults metal-fourstate metal metal-compare metal-compare-cases metal-compare-faults metal-scaffold eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan floorplan-faults equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults macro-power-share rtl-proofs reference-eco-rtl guard-proof FORCE
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
@@ -275,7 +275,7 @@ $(METAL_SYNTH_DIR)/dsib.v: $(METAL_SYNTH_DIR)/inputs.sha256 $(ECO_SYNTH_DIR)/dsi
 ECO_FROZEN_LISTS = --removed $(ECO_LAYOUT_DIR)/removed.txt --moved $(ECO_LAYOUT_DIR)/moved.txt
 
 eco-frozen: $(ECO_LAYOUT_DIR)/4_route.odb
-	$(PYTHON) scripts/eco_frozen.py signoff/dsib_eco.toml $(ECO_FROZEN_LISTS) --write
+	$(PYTHON) scripts/eco_frozen.py signoff/dsib_eco_common.toml $(ECO_FROZEN_LISTS) --write
 
 # METAL REVISION
 # A change in metal alone on the change's routed database: the stage reconnects spare cells of the
@@ -487,7 +487,7 @@ signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
 	echo "== change revision: own checks"; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(PYTHON) scripts/check_grid_frozen.py $(LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.def --layers Metal5 || status=1; \
-	$(PYTHON) scripts/eco_frozen.py signoff/dsib_eco.toml $(ECO_FROZEN_LISTS) || status=1; \
+	$(PYTHON) scripts/eco_frozen.py signoff/dsib_eco_common.toml $(ECO_FROZEN_LISTS) || status=1; \
 	$(PYTHON) scripts/check_tm2_spacing.py $(ECO_LAYOUT_DIR)/final.gds || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(ECO_LAYOUT_DIR)/final.def --netlist $(ECO_SYNTH_DIR)/dsib.v --stage place || status=1; \
 	$(FOURSTATE_CHECK) $(ECO_RTL_FILES) || status=1; \
@@ -686,7 +686,8 @@ check-views: FORCE
 
 # After make views, each fault that tests/cases/views/damage.sh knows goes into a copy of the base views,
 # and the read-back must fail on every copy
-VIEWS_FAULTS := capture_sdc_port capture_model_missing capture_fast_from_slow func_sdc_port lef_pin pg_open spef_net
+VIEWS_FAULTS := capture_sdc_port capture_model_missing capture_fast_from_slow func_sdc_port lef_pin lef_overlap pg_open \
+  spef_net
 VIEWS_FAULTS_DIR := build/views_faults
 
 views-faults: FORCE
@@ -702,15 +703,19 @@ views-faults: FORCE
 	done
 
 # SAME ABSTRACT
-# Both revisions keep the abstract of release 1.1.1, so the chip takes them without a change. The die,
-# every pin's shape, layer and placement in the final DEF, and the size, pins and obstructions of the
-# LEF that the views' layout step writes of the same layout, must equal the table in
-# flow/abstract_1_1_1.txt, from which the floorplan also places the pins. ABSTRACT_LAYOUT_<revision> names
-# another layout folder.
+# Both revisions keep the die and pins of release 1.1.1, so the chip takes them without a change. The die,
+# every pin's shape, layer and placement in the final DEF, and the size and pins of the LEF that the views'
+# layout step writes of the same layout, must equal the table in flow/abstract_1_1_1.txt, from which the
+# floorplan also places the pins. The LEF's obstructions on every layer of the block and its OVERLAP shape
+# must cover exactly the die less the PLL keep-out, both taken from the floorplan's figures, and no pin
+# may lie in the keep-out. ABSTRACT_LAYOUT_<revision> names another layout folder.
 ABSTRACT_DIR := build/abstract
 ABSTRACT_TABLE := flow/abstract_1_1_1.txt
 ABSTRACT_LAYOUT_base ?= $(LAYOUT_DIR)
 ABSTRACT_LAYOUT_eco ?= $(ECO_LAYOUT_DIR)
+ABSTRACT_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+ABSTRACT_SHAPE = --die $(FP_DIE_WIDTH) $(FP_DIE_HEIGHT) --keep-out $(FP_KEEPOUT_WIDTH) $(FP_KEEPOUT_HEIGHT) \
+  --layers $(ABSTRACT_LAYERS)
 
 # $(1) is the layout folder and $(2) the folder for its LEF
 define write_abstract
@@ -725,15 +730,16 @@ endef
 abstract:
 	$(call write_abstract,$(ABSTRACT_LAYOUT_base),$(ABSTRACT_DIR)/base)
 	$(PYTHON) scripts/check_abstract.py $(ABSTRACT_LAYOUT_base)/final.def --lef $(ABSTRACT_DIR)/base/dsib.lef \
-	  --table $(ABSTRACT_TABLE)
+	  --table $(ABSTRACT_TABLE) $(ABSTRACT_SHAPE)
 
 eco-abstract:
 	$(call write_abstract,$(ABSTRACT_LAYOUT_eco),$(ABSTRACT_DIR)/eco)
 	$(PYTHON) scripts/check_abstract.py $(ABSTRACT_LAYOUT_eco)/final.def --lef $(ABSTRACT_DIR)/eco/dsib.lef \
-	  --table $(ABSTRACT_TABLE)
+	  --table $(ABSTRACT_TABLE) $(ABSTRACT_SHAPE)
 
 # The table comes from the final layouts of run f10 (commit 7b90256), whose build folder is named by
-# RELEASE_1_1_1_BUILD. Both revisions must give the same table.
+# RELEASE_1_1_1_BUILD. Both revisions must give the same table. The script now writes no obstruction rows;
+# those that the committed table still holds covered the keep-out, and the check leaves them out.
 abstract-table:
 	@test -n "$(RELEASE_1_1_1_BUILD)" -a -d "$(RELEASE_1_1_1_BUILD)/layout" \
 	  || { echo "abstract-table: RELEASE_1_1_1_BUILD names no build folder"; exit 1; }
@@ -746,6 +752,7 @@ abstract-table:
 # After the base revision passes, each fault that tests/cases/abstract_1_1_1/damage.sh knows goes into a
 # copy of its DEF, its LEF or the table, and the check must fail on every copy with the expected line
 ABSTRACT_FAULTS := def_pin_moved lef_pin_moved def_pin_layer lef_pin_layer def_die lef_size lef_obstruction \
+  lef_obstruction_keepout lef_obstruction_layer lef_overlap lef_overlap_missing lef_pin_keepout \
   def_pins_empty def_pins_missing table_line
 ABSTRACT_FAULTS_DIR := build/abstract_faults
 
@@ -756,7 +763,7 @@ abstract-faults: abstract
 	  sh tests/cases/abstract_1_1_1/damage.sh $$fault $(ABSTRACT_LAYOUT_base)/final.def $(ABSTRACT_DIR)/base/dsib.lef \
 	    $(ABSTRACT_TABLE) $$copy || exit 1; \
 	  if $(PYTHON) scripts/check_abstract.py $$copy/final.def --lef $$copy/dsib.lef --table $$copy/abstract.txt \
-	      > $$copy.log 2>&1; then \
+	      $(ABSTRACT_SHAPE) > $$copy.log 2>&1; then \
 	    echo "abstract-faults: the check passed with $$fault"; exit 1; \
 	  fi; \
 	  grep -E -f $$copy/expected $$copy.log > /dev/null \
@@ -815,47 +822,61 @@ guard-proof: eco-src
 # MACRO ACCESS POWER
 # The power step weights a macro's access energy by the product of its enables' separate duties, although
 # the enables of an access are asserted together, so it gives the macros a thirtieth of their access power.
-# The script counts each macro's writes and reads in the workload's activity and prices them from the
-# Liberty that the power step read. Each link writes the 320 x 240 frame as 19,200 full words and the
-# scan-out reads the frame once, so the workload makes 38,400 writes and 19,200 reads. Each damaged run in
-# tests/cases/macro_power must fail with its message, and the good one must pass.
+# Each power run's configuration adds the rest to every macro through power.macro_mw. The script counts
+# each macro's writes and reads in the run's activity, prices them from the Liberty that the power step
+# read, and fails where the configured share or the sign-off's macro total is more than 2% off its count.
+# Each link writes the 320 x 240 frame as 19,200 full words and the scan-out reads the frame once, so the
+# workload makes 38,400 writes and 19,200 reads. Each damaged run in tests/cases/macro_power must fail with
+# its message, and the good one must pass.
 RECORDS_DIR := build/records
 MACRO_POWER_RUNS ?= build/signoff
-MACRO_POWER_WORKLOAD := --writes 38400 --reads 19200
+MACRO_POWER_CONFIGS := dsib dsib_eco dsib_idle dsib_eco_idle
+MACRO_POWER_CASE_WORKLOAD := --writes 38400 --reads 19200
+MACRO_POWER_WORKLOAD_dsib := $(MACRO_POWER_CASE_WORKLOAD)
+MACRO_POWER_WORKLOAD_dsib_eco := $(MACRO_POWER_CASE_WORKLOAD)
 MACRO_POWER_CASES := $(sort $(dir $(wildcard tests/cases/macro_power/*/expected.txt)))
 
-# The workload frame's energy with the counted macro power stays within 5% of release 1.1.1's (run f10:
-# 35,515.4 nJ in the base revision and 35,575.8 nJ in the change)
+# The workload frame's energy from the sign-off's power stays within 5% of release 1.1.1's (run f10:
+# 35,515.4 nJ in the base revision and 35,575.8 nJ in the change, with the counted macro power)
 MACRO_POWER_ENERGY_MAX_dsib := 37291.2
 MACRO_POWER_ENERGY_MAX_dsib_eco := 37354.6
 
-# $(1) is the configuration's name
+# $(1) is the configuration's name; its run is $(MACRO_POWER_RUNS)/$(MACRO_POWER_PREFIX)$(1)
 define macro_power
 	mkdir -p $(RECORDS_DIR) && \
-	$(PYTHON) scripts/macro_power.py $(MACRO_POWER_RUNS)/$(1) $(MACRO_POWER_WORKLOAD) \
-	  --energy-max $(MACRO_POWER_ENERGY_MAX_$(1)) > $(RECORDS_DIR)/macro_power_$(1).next && \
+	$(PYTHON) scripts/macro_power.py $(MACRO_POWER_RUNS)/$(MACRO_POWER_PREFIX)$(1) --config signoff/$(1).toml \
+	  $(MACRO_POWER_WORKLOAD_$(1)) $(if $(MACRO_POWER_ENERGY_MAX_$(1)),--energy-max $(MACRO_POWER_ENERGY_MAX_$(1))) \
+	  > $(RECORDS_DIR)/macro_power_$(1).next && \
 	mv $(RECORDS_DIR)/macro_power_$(1).next $(RECORDS_DIR)/macro_power_$(1).txt && \
 	tail -n 1 $(RECORDS_DIR)/macro_power_$(1).txt
 endef
 
 macro-power-faults:
 	mkdir -p $(RECORDS_DIR)
-	$(PYTHON) scripts/macro_power.py tests/cases/macro_power/good $(MACRO_POWER_WORKLOAD) > $(RECORDS_DIR)/macro_power_case.txt
+	$(PYTHON) scripts/macro_power.py tests/cases/macro_power/good --config tests/cases/macro_power/good/config.toml \
+	  $(MACRO_POWER_CASE_WORKLOAD) > $(RECORDS_DIR)/macro_power_case.txt
 	for case in $(MACRO_POWER_CASES); do \
-	  if $(PYTHON) scripts/macro_power.py $$case $(MACRO_POWER_WORKLOAD) > /dev/null 2> $(RECORDS_DIR)/macro_power_case.log; then \
+	  if $(PYTHON) scripts/macro_power.py $$case --config $${case}config.toml $(MACRO_POWER_CASE_WORKLOAD) \
+	      > /dev/null 2> $(RECORDS_DIR)/macro_power_case.log; then \
 	    echo "macro-power: $$case passed"; exit 1; fi; \
 	  grep -qF "$$(cat $$case/expected.txt)" $(RECORDS_DIR)/macro_power_case.log \
 	    || { cat $(RECORDS_DIR)/macro_power_case.log; echo "macro-power: $$case failed for another reason"; exit 1; }; \
 	done
-	if $(PYTHON) scripts/macro_power.py tests/cases/macro_power/good $(MACRO_POWER_WORKLOAD) --energy-max 35000 \
-	    > /dev/null 2> $(RECORDS_DIR)/macro_power_case.log; then \
+	if $(PYTHON) scripts/macro_power.py tests/cases/macro_power/good --config tests/cases/macro_power/good/config.toml \
+	    $(MACRO_POWER_CASE_WORKLOAD) --energy-max 35000 > /dev/null 2> $(RECORDS_DIR)/macro_power_case.log; then \
 	  echo "macro-power: the good case passed under an energy bound below its own"; exit 1; fi
 	grep -qF "over the bound of 35000.0 nJ" $(RECORDS_DIR)/macro_power_case.log
 	@echo "macro-power: the good case passed and $(words $(MACRO_POWER_CASES)) damaged cases and an energy bound failed"
 
+# After make signoff and make power-breakdown, the runs of all four power configurations
 macro-power: macro-power-faults
-	$(call macro_power,dsib)
-	$(call macro_power,dsib_eco)
+	status=0; $(foreach name,$(MACRO_POWER_CONFIGS),{ $(call macro_power,$(name)); } || status=1;) exit $$status
+
+# The power.macro_mw that a power run's count gives, for a configuration that has none yet or whose
+# workload changed: make macro-power-share MACRO_SHARE_RUN=build/signoff/NAME
+macro-power-share:
+	@test -f "$(MACRO_SHARE_RUN)/report.json" || { echo "macro-power-share: MACRO_SHARE_RUN names no sign-off run"; exit 1; }
+	$(PYTHON) scripts/macro_power.py $(MACRO_SHARE_RUN) --share | tail -n 1
 
 # RTL PROOFS
 # Each unit that differs from release 1.1.1 is proved equal to that release's RTL at its ports, once for
@@ -865,15 +886,17 @@ rtl-proofs:
 
 # POWER BREAKDOWN
 # After make signoff, the power of both revisions by unit and clock group, and the same for the idle-link
-# window, which its own configurations run. The breakdown must first fail on each damaged table in
-# tests/cases/power_breakdown. Outside CI, because it needs the routed layouts.
+# window, which its own configurations run, each macro with its configured share of the access power.
+# The idle runs' own count must agree with that share. The breakdown must first fail on each damaged
+# table in tests/cases/power_breakdown. Outside CI, because it needs the routed layouts.
 POWER_RECORDS := build/records/power
 POWER_CASES := $(sort $(dir $(wildcard tests/cases/power_breakdown/*/expected.txt)))
 
 power-breakdown: eco-src
 	mkdir -p $(POWER_RECORDS)
 	for case in $(POWER_CASES); do \
-	  if $(PYTHON) scripts/power_breakdown.py $$case > /dev/null 2> $(POWER_RECORDS)/case.log; then \
+	  config=$$(test -f $${case}config.toml && echo "--config $${case}config.toml"); \
+	  if $(PYTHON) scripts/power_breakdown.py $$case $$config > /dev/null 2> $(POWER_RECORDS)/case.log; then \
 	    echo "power-breakdown: $$case passed"; exit 1; fi; \
 	  grep -qF "$$(cat $$case/expected.txt)" $(POWER_RECORDS)/case.log \
 	    || { cat $(POWER_RECORDS)/case.log; echo "power-breakdown: $$case failed for another reason"; exit 1; }; \
@@ -884,9 +907,11 @@ power-breakdown: eco-src
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
 	tail -n 3 $(POWER_RECORDS)/dsib_idle.log $(POWER_RECORDS)/dsib_eco_idle.log; \
+	$(call macro_power,dsib_idle) || status=1; \
+	$(call macro_power,dsib_eco_idle) || status=1; \
 	for name in dsib dsib_eco dsib_idle dsib_eco_idle; do \
-	  $(PYTHON) scripts/power_breakdown.py build/signoff/$$name --tsv $(POWER_RECORDS)/$$name.tsv \
-	    > $(POWER_RECORDS)/$$name.txt || status=1; \
+	  $(PYTHON) scripts/power_breakdown.py build/signoff/$$name --config signoff/$$name.toml \
+	    --tsv $(POWER_RECORDS)/$$name.tsv > $(POWER_RECORDS)/$$name.txt || status=1; \
 	  tail -n 1 $(POWER_RECORDS)/$$name.txt; \
 	done; \
 	exit $$status

@@ -835,12 +835,11 @@ power*, ``make macro-power``). Restated with the counted macro power, in mW:
 On the restated figures the 16.4 mW target is not met. The ECO revision is
 over it by 0.027 mW in release 1.1.1, and the base revision sits at the
 bound (16.3997 mW). This is a miss of release 1.1.1. The gating still saves
-35.8 % against release 1.0.1 counted the same way. The static IR drop at
-the counted power is estimated at 0.11 % per rail, and at most 1.33 %.
+35.8 % against release 1.0.1 counted the same way.
 
 From the 100 MHz grade on, no absolute power bound applies. The energy of
-the workload frame, (``power_mw`` - ``macro_power_mw`` + counted macro
-power) x ``workload_ns``, must stay within 5 % of release 1.1.1's, which is
+the workload frame, its power with the macros counted times
+``workload_ns``, must stay within 5 % of release 1.1.1's, which is
 35,515 nJ in the base revision and 35,576 nJ in the ECO revision.
 Release 1.2 meets it (run f11, commit ec76801): the workload at 10 ns
 draws 13.887 mW as reported and 18.010 mW with the macros counted in the
@@ -848,6 +847,117 @@ base revision (4.393 mW of macros against 0.270 mW reported), and 14.024
 and 18.147 mW in the ECO revision, over a window of 1.949 ms. The frame
 then takes 35,102 nJ (1.2 % under release 1.1.1's) and 35,371 nJ (0.6 %
 under).
+
+From release 1.3 the sign-off's own power holds the counted macro power.
+Its setting ``power.macro_mw`` adds a figure to every instance of the
+macro, and each power run's configuration sets its own: the workload and
+the idle window of each revision, and later the metal revision. The figure
+is the run's counted macro power less the macro power that the sign-off
+already gives, as a mean over the ten macros:
+
+.. code-block:: text
+
+   share = (counted macro power - macro rows of the power table) / 10
+
+The counted macro power is each macro's row of the power table with its
+clock pin's access energy taken from the counted writes and reads instead
+of the enables' separate duties (``scripts/macro_power.py``). The power
+table (``power/instances.tsv`` of the run) holds each macro's Liberty power
+alone, since the sign-off adds the share to its figures only, so a run
+gives the same share whatever share it was made with. ``make
+macro-power-share MACRO_SHARE_RUN=<run folder>`` prints it. The shares
+below come from the runs ``signoff run signoff/<name>.toml --only
+power,ir`` on the routed base and ECO layouts of release 1.2 rebuilt at
+commit 376f39f, whose figures follow. The macros' accesses come from the
+workload alone, so the spare cells of release 1.3 leave the shares as they
+are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Window
+     - Accesses
+     - Counted (mW)
+     - Power table (mW)
+     - Share (mW a macro)
+   * - ``dsib``
+     - whole workload, 1.949 ms
+     - 38,400 writes, 19,200 reads
+     - 4.3931
+     - 0.2703
+     - 0.4123
+   * - ``dsib_idle``
+     - 0.54 to 1.944 ms
+     - 14,000 reads
+     - 1.2410
+     - 0.0382
+     - 0.1203
+   * - ``dsib_eco``
+     - whole workload, 1.949 ms
+     - 38,400 writes, 19,200 reads
+     - 4.3929
+     - 0.2703
+     - 0.4123
+   * - ``dsib_eco_idle``
+     - 0.54 to 1.944 ms
+     - 14,000 reads
+     - 1.2410
+     - 0.0382
+     - 0.1203
+
+The metal revision's ``signoff/dsib_metal.toml`` gets its share the same
+way: a first power run of it, with or without a share, then ``make
+macro-power-share MACRO_SHARE_RUN=build/signoff/dsib_metal``, whose figure
+goes into its ``[power]`` table before the run that counts.
+
+With the shares in place, ``make macro-power`` reads each run, fails where
+the configured share is more than 2 % off the share that its count gives
+or the sign-off's macro total is more than 2 % off the count, and bounds
+the workload frame's energy by the sign-off's own ``power_mw`` x
+``workload_ns`` (at most 37,291 nJ in the base revision and 37,355 nJ in
+the ECO revision). With the shares above the runs give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``power_mw``
+     - ``macro_power_mw``
+     - Sign-off against the count
+     - ``ir_drop_pct``
+     - Energy (nJ)
+   * - ``dsib``
+     - 18.010
+     - 4.3933
+     - +0.01 %
+     - 0.100
+     - 35,102.7
+   * - ``dsib_idle``
+     - 11.788
+     - 1.2412
+     - +0.02 %
+     - 0.076
+     - 16,551.0
+   * - ``dsib_eco``
+     - 18.147
+     - 4.3933
+     - +0.01 %
+     - 0.101
+     - 35,371.7
+   * - ``dsib_eco_idle``
+     - 11.923
+     - 1.2412
+     - +0.02 %
+     - 0.077
+     - 16,739.8
+
+The sign-off's static IR drop at the counted power is 0.100 % (1.20 mV)
+in the base revision's workload and 0.101 % (1.21 mV) in the ECO
+revision's, both on VDD, against the limit of 3 %. These runs replace the
+estimate of release 1.2 (0.111 %, at most 1.39 %). The frame energies equal
+release 1.2's restated figures, since the sign-off now adds what the count
+added before.
 
 Floorplan and clocking
 ----------------------

@@ -6,16 +6,42 @@ import math
 import os
 import re
 import sys
+import tomllib
 
 MACRO_CELL = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 CLOCK_PIN = "A_CLK"
 ENABLE, WRITE, READ = "A_MEN", "A_WEN", "A_REN"
 STATE_PINS = (ENABLE, WRITE, READ)
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
+# The configured share and the sign-off's macro total may differ from the count by this much
+COUNT_TOLERANCE = 0.02
 
 
 class MacroPowerError(Exception):
     pass
+
+
+# CONFIGURATION
+def configured_shares(path, seen=()):
+    """power.macro_mw of a sign-off configuration and the files that it includes, by macro."""
+    if path in seen:
+        raise MacroPowerError(f"{path} includes itself")
+    try:
+        config = tomllib.loads(open(path).read())
+    except (OSError, ValueError) as error:
+        raise MacroPowerError(f"{path}: {error}")
+    shares = {}
+    included = config.get("include", [])
+    for other in [included] if isinstance(included, str) else included:
+        for macro, share in configured_shares(other, (*seen, path)).items():
+            if shares.setdefault(macro, share) != share:
+                raise MacroPowerError(f"{other}: power.macro_mw.{macro} is set twice")
+    for macro, share in config.get("power", {}).get("macro_mw", {}).items():
+        if not isinstance(share, (int, float)) or share <= 0:
+            raise MacroPowerError(f"{path}: power.macro_mw.{macro} is not a power above zero")
+        if shares.setdefault(macro, share) != share:
+            raise MacroPowerError(f"{path}: power.macro_mw.{macro} is set twice")
+    return shares
 
 
 # RUN FOLDER
@@ -356,13 +382,17 @@ def count_states(instance, activity, window_ns, period_ns, whole_run):
 def main():
     parser = argparse.ArgumentParser(description="Macro access power of a sign-off power run, counted by kind")
     parser.add_argument("run_dir", help="the sign-off's output folder, with report.json, power/ and activity/")
+    parser.add_argument("--config", help="the sign-off configuration of the run, whose power.macro_mw is checked")
+    parser.add_argument("--share", action="store_true",
+                        help="print the power.macro_mw that the count gives the run, and check nothing else")
     parser.add_argument("--macros", type=int, default=10, help="how many macros the design holds")
     parser.add_argument("--writes", type=int, help="writes that the workload makes in the window, all macros")
     parser.add_argument("--reads", type=int, help="reads that the workload makes in the window, all macros")
-    parser.add_argument("--energy-max", type=float,
-                        help="bound on the window's energy with the counted macro power, in nJ")
+    parser.add_argument("--energy-max", type=float, help="bound on the window's energy from the sign-off's power, in nJ")
     args = parser.parse_args()
     try:
+        if not args.share and not args.config:
+            raise MacroPowerError("give the run's configuration (--config), or ask for the share alone (--share)")
         return report(args)
     except MacroPowerError as error:
         print(f"macro_power: FAIL: {error}", file=sys.stderr)
@@ -375,6 +405,12 @@ def report(args):
     rows = read_instances(args.run_dir)
     if len(rows) != args.macros:
         raise MacroPowerError(f"the power table has {len(rows)} rows of {MACRO_CELL}, not {args.macros}")
+    configured = None
+    if not args.share:
+        configured = configured_shares(args.config).get(MACRO_CELL)
+        if configured is None:
+            raise MacroPowerError(f"{args.config} sets no power.macro_mw.{MACRO_CELL}, so the sign-off's power "
+                                  f"leaves out most of the macros' access power")
     activity = read_activity(annotate, rows)
     period_ns, bounds = read_workload_log(args.run_dir)
     window_ns = figures["workload_ns"]
@@ -390,6 +426,8 @@ def report(args):
     priced = state_energies(energies, liberty)
 
     print(f"Run {os.path.abspath(args.run_dir)}")
+    if args.config:
+        print(f"Configuration {args.config}")
     print(f"Window {window_ns:.3f} ns ({'whole run' if whole_run else 'from %.0f ns' % bounds['so_from_ns']}), "
           f"clk period {period_ns:.3f} ns")
     print(f"Liberty {liberty}")
@@ -397,7 +435,7 @@ def report(args):
           f"read {priced[(True, False, True)] * 1e12:.4f} pJ, no access {priced[(False, False, False)] * 1e12:.4f} pJ")
     print()
     header = ("instance", "edges", "writes", "reads", "access_nJ", "clock_pin_mw", "counted_mw",
-              "macro_mw", "counted_macro_mw")
+              "liberty_mw", "counted_macro_mw")
     print("\t".join(header))
 
     totals = dict.fromkeys(("writes", "reads", "energy", "reported_pin", "counted_pin", "macro", "counted_macro"), 0.0)
@@ -432,32 +470,64 @@ def report(args):
         expected = getattr(args, kind)
         if expected is not None and abs(totals[kind] - expected) > 0.5:
             raise MacroPowerError(f"{totals[kind]:.1f} {kind} counted where the workload makes {expected}")
-    if abs(totals["macro"] * 1e3 - figures["macro_power_mw"]) > 1e-3 * figures["macro_power_mw"]:
-        raise MacroPowerError(f"the macro rows add up to {totals['macro'] * 1e3:.4f} mW, "
-                              f"not macro_power_mw {figures['macro_power_mw']:.4f}")
 
     print(f"total\t\t{totals['writes']:.0f}\t{totals['reads']:.0f}\t{totals['energy'] * 1e9:.3f}\t"
           f"{totals['reported_pin'] * 1e3:.4f}\t{totals['counted_pin'] * 1e3:.4f}\t{totals['macro'] * 1e3:.4f}\t"
           f"{totals['counted_macro'] * 1e3:.4f}")
     print()
-    restated = figures["power_mw"] - figures["macro_power_mw"] + totals["counted_macro"] * 1e3
-    summary = (
+
+    # SHARE
+    # The power table holds each macro's Liberty power alone. The sign-off adds power.macro_mw to every
+    # macro in its figures, so the share that the count asks for is the counted total less the table's,
+    # spread evenly over the macros.
+    liberty_mw = totals["macro"] * 1e3
+    counted_mw = totals["counted_macro"] * 1e3
+    share_mw = (counted_mw - liberty_mw) / len(rows)
+    summary = [
+        ("macro power counted (mW)", counted_mw),
+        ("macro power of the power table (mW)", liberty_mw),
+        ("share that the count gives each macro (mW)", share_mw),
+    ]
+    if args.share:
+        for label, value in summary:
+            print(f"{label}\t{value:.4f}")
+        print(f"\nmacro_power: power.macro_mw.{MACRO_CELL} = {share_mw:.4g} for this run "
+              f"(({counted_mw:.4f} - {liberty_mw:.4f}) mW over {len(rows)} macros)")
+        return 0
+
+    reported_mw = figures["macro_power_mw"]
+    expected_mw = liberty_mw + len(rows) * configured
+    energy_nj = figures["power_mw"] * window_ns * 1e-3
+    summary += [
+        ("share configured (mW)", configured),
+        ("macro_power_mw, reported", reported_mw),
         ("power_mw, reported", figures["power_mw"]),
-        ("macro_power_mw, reported", figures["macro_power_mw"]),
-        ("macro power counted (mW)", totals["counted_macro"] * 1e3),
-        ("power with counted macros (mW)", restated),
-        ("energy of the window, reported (nJ)", figures["power_mw"] * window_ns * 1e-3),
-        ("energy of the window, counted macros (nJ)", restated * window_ns * 1e-3),
-    )
+        ("energy of the window, reported (nJ)", energy_nj),
+    ]
     for label, value in summary:
         print(f"{label}\t{value:.4f}")
-    energy_counted = restated * window_ns * 1e-3
-    if args.energy_max is not None and energy_counted > args.energy_max:
-        raise MacroPowerError(f"the window's energy with the counted macro power is {energy_counted:.1f} nJ, "
+
+    if abs(reported_mw - expected_mw) > 1e-3 * expected_mw:
+        raise MacroPowerError(f"macro_power_mw {reported_mw:.4f} is not the power table's {liberty_mw:.4f} mW with "
+                              f"{len(rows)} x {configured:g} mW configured ({expected_mw:.4f} mW), so the run was "
+                              f"made with another power.macro_mw")
+    total_error = (reported_mw - counted_mw) / counted_mw
+    if abs(total_error) > COUNT_TOLERANCE:
+        raise MacroPowerError(f"the sign-off gives the macros {reported_mw:.4f} mW, {100 * total_error:+.2f} % off "
+                              f"the {counted_mw:.4f} mW counted")
+
+    # The table's Liberty power stands in both totals, so the total can keep within 2% where the share misses
+    share_error = (configured - share_mw) / share_mw
+    if abs(share_error) > COUNT_TOLERANCE:
+        raise MacroPowerError(f"the configured power.macro_mw {configured:g} mW is {100 * share_error:+.2f} % off "
+                              f"the share that the count gives, {share_mw:.4g} mW")
+    if args.energy_max is not None and energy_nj > args.energy_max:
+        raise MacroPowerError(f"the window's energy from the sign-off's power is {energy_nj:.1f} nJ, "
                               f"over the bound of {args.energy_max:.1f} nJ")
     print(f"\nmacro_power: {len(rows)} macros, {totals['writes']:.0f} writes and {totals['reads']:.0f} reads, "
-          f"{totals['counted_macro'] * 1e3:.3f} mW counted against {figures['macro_power_mw']:.3f} mW reported, "
-          f"{restated:.3f} mW in all")
+          f"{counted_mw:.3f} mW counted against {reported_mw:.3f} mW in the sign-off ({100 * total_error:+.2f} %), "
+          f"share {configured:g} mW configured ({100 * share_error:+.2f} %), power_mw {figures['power_mw']:.3f}, "
+          f"{energy_nj:.1f} nJ")
     return 0
 
 

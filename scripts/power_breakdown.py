@@ -7,6 +7,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+from macro_power import MacroPowerError, configured_shares
+
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 TOLERANCE = 0.001
 
@@ -328,7 +330,7 @@ def assign_units(netlist, library, roles):
 
 
 # REPORT
-def breakdown(signoff_dir, netlist_path):
+def breakdown(signoff_dir, netlist_path, shares):
     report_path = f"{signoff_dir}/report.json"
     try:
         figures = json.load(open(report_path))["figures"]
@@ -337,6 +339,14 @@ def breakdown(signoff_dir, netlist_path):
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise BreakdownError(f"{report_path}: no power_mw or workload_ns figure ({error})")
     rows = read_instances(f"{signoff_dir}/power/instances.tsv")
+
+    # The sign-off adds the configured share to each macro, which its power table leaves out
+    for macro, share_mw in shares.items():
+        copies = [row for row in rows if row["cell"] == macro]
+        if not copies:
+            raise BreakdownError(f"power.macro_mw names {macro}, which has no row in the power table")
+        for row in copies:
+            row["total_w"] += share_mw / 1e3
     total = sum(row["total_w"] for row in rows) * 1e3
     if abs(total - power_mw) > TOLERANCE * power_mw:
         raise BreakdownError(f"instances add up to {total:.4f} mW, the sign-off's power_mw is {power_mw:.4f} mW "
@@ -437,9 +447,16 @@ def main():
     parser.add_argument("--netlist", help="default: layout/final.v of that folder, else layout/final.pg.v")
     parser.add_argument("--registers", type=int, default=30, help="how many registers to list")
     parser.add_argument("--tsv", help="write every figure to this file as section, key, milliwatts")
+    parser.add_argument("--config", help="the run's sign-off configuration, whose power.macro_mw the macros take")
     args = parser.parse_args()
     try:
-        power_mw, records, clocks, design = breakdown(args.signoff_dir, args.netlist)
+        shares = {}
+        if args.config:
+            try:
+                shares = configured_shares(args.config)
+            except MacroPowerError as error:
+                raise BreakdownError(str(error))
+        power_mw, records, clocks, design = breakdown(args.signoff_dir, args.netlist, shares)
         total = sum(record[3] for record in records)
     except BreakdownError as error:
         print(f"power_breakdown: FAIL: {error}", file=sys.stderr)

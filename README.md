@@ -130,8 +130,8 @@ folder; every result is rebuilt from committed files.
 | `make clock-gates` | after `make signoff`, clock slew and every gate's enable checks in the three modes on the base's final layout (`make eco-clock-gates` for the change; `make clock-gates-faults` runs it on four bad inputs) |
 | `make rtl-proofs` | sequential miters of each RTL unit that differs from release 1.1.1 (both window generators) against that release's RTL in `tests/cases/rtl_1_1_1`, with both resets free, each with a faulty copy that must fail; `make signoff` runs it |
 | `make guard-paths` | the change's guard paths per bank, setup or hold, on a routed layout with the sign-off's parasitics; `make signoff` runs both on the change at 100 MHz |
-| `make macro-power` | after `make signoff`, each macro's writes and reads counted from the workload's activity and priced from the Liberty, for both revisions, after `make macro-power-faults` (ten damaged runs in `tests/cases/macro_power` and an energy bound, each of which must fail); `make signoff` runs both |
-| `make abstract` | the die, pins and LEF obstructions of the base's final layout against the abstract of release 1.1.1 in `flow/abstract_1_1_1.txt`, also run by `make signoff` (`make eco-abstract` for the change; `make abstract-table` writes the table; `make abstract-faults` runs the check on ten bad inputs) |
+| `make macro-power` | after `make signoff` and `make power-breakdown`, each macro's writes and reads counted from each power run's activity and priced from the Liberty, against the share that its configuration sets in `power.macro_mw` (2%), for the workload and idle runs of both revisions, after `make macro-power-faults` (fourteen damaged runs in `tests/cases/macro_power` and an energy bound, each of which must fail); `make signoff` runs the workload runs; `make macro-power-share MACRO_SHARE_RUN=<run>` prints the share that a run's count gives |
+| `make abstract` | the die and pins of the base's final layout against the abstract of release 1.1.1 in `flow/abstract_1_1_1.txt`, and the LEF's obstructions and `OVERLAP` shape against the L-shape of the die less the keep-out, also run by `make signoff` (`make eco-abstract` for the change; `make abstract-table` writes the table; `make abstract-faults` runs the check on fifteen bad inputs) |
 | `make model` | the Murphi models of the bank (outside CI; needs the `rumur` package) |
 | TBD(1.3) | the metal stage on the ECO revision's routed database, its DEF and GDS compares, proof and sign-off |
 
