@@ -46,7 +46,7 @@ export FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py flow/*.txt)) $(wildcard constraints/*.sdc)
 
-.PHONY: metal-equiv metal-src metal-synth metal-bench metal-reset-faults metal-fourstate metal metal-compare metal-compare-cases metal-compare-faults metal-scaffold eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan floorplan-faults equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults macro-power-share rtl-proofs reference-eco-rtl guard-proof FORCE
+.PHONY: metal-floorplan metal-clock-gates metal-abstract metal-equiv metal-src metal-synth metal-bench metal-reset-faults metal-fourstate metal metal-compare metal-compare-cases metal-compare-faults metal-scaffold eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan floorplan-faults equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults macro-power-share rtl-proofs reference-eco-rtl guard-proof FORCE
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
@@ -467,23 +467,26 @@ metal-reset-faults: metal-src eco-src
 metal-fourstate: metal-src
 	FOURSTATE_OUT=$(METAL_DIR)/fourstate $(FOURSTATE_CHECK) $(METAL_RTL_FILES)
 
-# Both revisions: the base and the tear-guard change. The two sign-off runs go side by side, each on
-# four cores, while the project's own checks run; the target fails if any of them fails.
+# Every revision: the base, the tear-guard change and the metal change. The three sign-off runs go side
+# by side, each on four cores, while the project's own checks run; the target fails if any of them fails.
 SIGNOFF_LOGS := build/signoff_logs
 
 signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
-         $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.v
+         $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.v \
+         $(METAL_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.gds $(METAL_LAYOUT_DIR)/final.v | metal-src
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	signoff run signoff/dsib.toml -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
 	signoff run signoff/dsib_eco.toml -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
+	signoff run signoff/dsib_metal.toml -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/metal.log 2>&1 & metal=$$!; \
 	echo "== base revision: own checks"; \
 	$(PYTHON) scripts/check_tm2_spacing.py $(LAYOUT_DIR)/final.gds || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/final.def --netlist $(SYNTH_DIR)/dsib.v --stage place || status=1; \
+	$(MAKE) --no-print-directory floorplan-faults || status=1; \
 	$(MAKE) --no-print-directory rtl-proofs || status=1; \
 	$(FOURSTATE_CHECK) || status=1; \
 	$(SCAN_SHIFT_CHECK) $(LAYOUT_DIR)/final.v build/scan || status=1; \
-	$(MAKE) --no-print-directory abstract || status=1; \
+	$(MAKE) --no-print-directory abstract-faults || status=1; \
 	echo "== change revision: own checks"; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(PYTHON) scripts/check_grid_frozen.py $(LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.def --layers Metal5 || status=1; \
@@ -495,6 +498,16 @@ signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
 	$(MAKE) --no-print-directory eco-abstract || status=1; \
 	$(MAKE) --no-print-directory guard-proof || status=1; \
 	$(MAKE) --no-print-directory macro-power-faults || status=1; \
+	echo "== metal revision: own checks"; \
+	$(MAKE) --no-print-directory metal-equiv || status=1; \
+	$(MAKE) --no-print-directory metal-compare-faults || status=1; \
+	$(MAKE) --no-print-directory metal-compare || status=1; \
+	$(PYTHON) scripts/check_grid_frozen.py $(ECO_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.def --layers Metal5 || status=1; \
+	$(PYTHON) scripts/check_tm2_spacing.py $(METAL_LAYOUT_DIR)/final.gds || status=1; \
+	$(MAKE) --no-print-directory metal-floorplan || status=1; \
+	$(MAKE) --no-print-directory metal-fourstate || status=1; \
+	$(SCAN_SHIFT_CHECK) $(METAL_LAYOUT_DIR)/final.v $(METAL_DIR)/scan || status=1; \
+	$(MAKE) --no-print-directory metal-abstract || status=1; \
 	wait $$base || status=1; \
 	echo "== base revision: sign-off"; tail -n 3 $(SIGNOFF_LOGS)/base.log; \
 	$(MAKE) --no-print-directory clock-gates || status=1; \
@@ -508,19 +521,47 @@ signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
 	$(MAKE) --no-print-directory guard-paths GUARD_LAYOUT=$(ECO_LAYOUT_DIR)/final.def GUARD_CHECK=min \
 	  GUARD_LIB_FILES='$(FAST_LIB_FILES)' GUARD_SPEF=build/signoff/dsib_eco/parasitics/fast_1p32V_m40C.spef \
 	  GUARD_RECORD=build/records/guard_paths_eco_min.log || status=1; \
+	wait $$metal || status=1; \
+	echo "== metal revision: sign-off"; tail -n 3 $(SIGNOFF_LOGS)/metal.log; \
+	$(MAKE) --no-print-directory metal-clock-gates || status=1; \
+	$(call macro_power,dsib_metal) || status=1; \
+	$(MAKE) --no-print-directory guard-paths GUARD_LAYOUT=$(METAL_LAYOUT_DIR)/final.def \
+	  GUARD_SIGNOFF_DIR=build/signoff/dsib_metal GUARD_RECORD=build/records/guard_paths_metal_max.log || status=1; \
+	$(MAKE) --no-print-directory guard-paths GUARD_LAYOUT=$(METAL_LAYOUT_DIR)/final.def GUARD_CHECK=min \
+	  GUARD_LIB_FILES='$(FAST_LIB_FILES)' GUARD_SPEF=build/signoff/dsib_metal/parasitics/fast_1p32V_m40C.spef \
+	  GUARD_RECORD=build/records/guard_paths_metal_min.log || status=1; \
 	exit $$status
 
-# The release: after a make signoff that wrote the record (SIGNOFF_FLAGS=--record), both configurations
+# The metal revision's spares: the two that the stage put to use are held to their new connections and
+# every other spare to its tie. The same list on the change's DEF, where both are still tied, must fail.
+metal-floorplan: $(METAL_LAYOUT_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py $(METAL_LAYOUT_DIR)/final.def --netlist $(METAL_SYNTH_DIR)/dsib.v --stage place \
+	  --used-spares $(METAL_LAYOUT_DIR)/used_spares.txt
+	@mkdir -p $(METAL_FAULTS_DIR)
+	@if $(PYTHON) scripts/check_floorplan.py $(ECO_LAYOUT_DIR)/final.def --netlist $(ECO_SYNTH_DIR)/dsib.v --stage place \
+	    --used-spares $(METAL_LAYOUT_DIR)/used_spares.txt > $(METAL_FAULTS_DIR)/floorplan_unused.log 2>&1; then \
+	  echo "metal-floorplan: the change's DEF passed with the metal stage's spares in use"; exit 1; \
+	fi
+	@echo "metal-floorplan: the change's DEF fails: $$(grep -m1 -h -o 'a used spare left on a tie' $(METAL_FAULTS_DIR)/floorplan_unused.log)"
+	@grep -q 'a used spare left on a tie' $(METAL_FAULTS_DIR)/floorplan_unused.log
+
+metal-clock-gates:
+	$(call check_clock_gates,$(METAL_LAYOUT_DIR)/final.def,$(CLOCK_GATES_SIGNOFF_DIR)/dsib_metal,$(CLOCK_GATES_RECORD)_metal)
+
+# The release: after a make signoff that wrote the record (SIGNOFF_FLAGS=--record), every configuration
 # again with the release bars, which compare the figures with that record and allow nothing open
 release:
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	signoff run signoff/dsib.toml -j 4 --release --out build/release/dsib > $(SIGNOFF_LOGS)/release_base.log 2>&1 & base=$$!; \
 	signoff run signoff/dsib_eco.toml -j 4 --release --out build/release/dsib_eco > $(SIGNOFF_LOGS)/release_eco.log 2>&1 & eco=$$!; \
+	signoff run signoff/dsib_metal.toml -j 4 --release --out build/release/dsib_metal > $(SIGNOFF_LOGS)/release_metal.log 2>&1 & metal=$$!; \
 	wait $$base || status=1; \
 	echo "== base revision: release"; tail -n 3 $(SIGNOFF_LOGS)/release_base.log; \
 	wait $$eco || status=1; \
 	echo "== change revision: release"; tail -n 3 $(SIGNOFF_LOGS)/release_eco.log; \
+	wait $$metal || status=1; \
+	echo "== metal revision: release"; tail -n 3 $(SIGNOFF_LOGS)/release_metal.log; \
 	exit $$status
 
 model:
@@ -579,7 +620,7 @@ random-start: eco-src metal-src
 # revision's bench follows the gating proofs, so that those start at once and it takes the cores of the
 # first bench to end.
 CI_STEPS := bench eco-bench rtl-proofs gating-proofs metal-bench mutant-proofs synth guard-proof place check-place \
-  check-floorplan floorplan-faults equiv early unit-benches random-start
+  check-floorplan floorplan-faults equiv early unit-benches random-start metal-compare-cases
 CI_AFTER := place:synth check-place:place check-floorplan:place floorplan-faults:place equiv:place early:place
 CI_CORES ?= $(shell nproc)
 MUTANT_PROOF_JOBS ?= 2
@@ -589,7 +630,7 @@ RTL_PROOF_JOBS ?= 2
 # The last_col proof and its lemma run two engines each, so the mutant proofs take two cores a job
 CI_THREADS = mutant-proofs:$(shell echo $$((2 * $(MUTANT_PROOF_JOBS)))) gating-proofs:$(GATING_PROOF_JOBS) \
   rtl-proofs:$(RTL_PROOF_JOBS) guard-proof:1 bench:4 eco-bench:4 metal-bench:4 synth:4 place:4 check-place:4 equiv:4 \
-  early:4 unit-benches:4 random-start:2
+  early:4 unit-benches:4 random-start:2 metal-compare-cases:1
 
 # The steps share the change's and the metal revision's sources, which are copied once before any of them
 # starts
@@ -603,7 +644,8 @@ ci: eco-src metal-src
 VIEWS_DIR := build/views
 VIEWS_LAYOUT_base ?= $(LAYOUT_DIR)
 VIEWS_LAYOUT_eco ?= $(ECO_DIR)/layout
-VIEWS_REVISIONS ?= base $(if $(wildcard $(VIEWS_LAYOUT_eco)/final.gds),eco)
+VIEWS_LAYOUT_metal ?= $(METAL_LAYOUT_DIR)
+VIEWS_REVISIONS ?= base $(if $(wildcard $(VIEWS_LAYOUT_eco)/final.gds),eco) $(if $(wildcard $(VIEWS_LAYOUT_metal)/final.gds),metal)
 export TYP_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib
 export RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
@@ -713,6 +755,7 @@ ABSTRACT_DIR := build/abstract
 ABSTRACT_TABLE := flow/abstract_1_1_1.txt
 ABSTRACT_LAYOUT_base ?= $(LAYOUT_DIR)
 ABSTRACT_LAYOUT_eco ?= $(ECO_LAYOUT_DIR)
+ABSTRACT_LAYOUT_metal ?= $(METAL_LAYOUT_DIR)
 ABSTRACT_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 ABSTRACT_SHAPE = --die $(FP_DIE_WIDTH) $(FP_DIE_HEIGHT) --keep-out $(FP_KEEPOUT_WIDTH) $(FP_KEEPOUT_HEIGHT) \
   --layers $(ABSTRACT_LAYERS)
@@ -735,6 +778,11 @@ abstract:
 eco-abstract:
 	$(call write_abstract,$(ABSTRACT_LAYOUT_eco),$(ABSTRACT_DIR)/eco)
 	$(PYTHON) scripts/check_abstract.py $(ABSTRACT_LAYOUT_eco)/final.def --lef $(ABSTRACT_DIR)/eco/dsib.lef \
+	  --table $(ABSTRACT_TABLE) $(ABSTRACT_SHAPE)
+
+metal-abstract:
+	$(call write_abstract,$(ABSTRACT_LAYOUT_metal),$(ABSTRACT_DIR)/metal)
+	$(PYTHON) scripts/check_abstract.py $(ABSTRACT_LAYOUT_metal)/final.def --lef $(ABSTRACT_DIR)/metal/dsib.lef \
 	  --table $(ABSTRACT_TABLE) $(ABSTRACT_SHAPE)
 
 # The table comes from the final layouts of run f10 (commit 7b90256), whose build folder is named by
@@ -830,16 +878,19 @@ guard-proof: eco-src
 # its message, and the good one must pass.
 RECORDS_DIR := build/records
 MACRO_POWER_RUNS ?= build/signoff
-MACRO_POWER_CONFIGS := dsib dsib_eco dsib_idle dsib_eco_idle
+MACRO_POWER_CONFIGS := dsib dsib_eco dsib_metal dsib_idle dsib_eco_idle
 MACRO_POWER_CASE_WORKLOAD := --writes 38400 --reads 19200
 MACRO_POWER_WORKLOAD_dsib := $(MACRO_POWER_CASE_WORKLOAD)
 MACRO_POWER_WORKLOAD_dsib_eco := $(MACRO_POWER_CASE_WORKLOAD)
+MACRO_POWER_WORKLOAD_dsib_metal := $(MACRO_POWER_CASE_WORKLOAD)
 MACRO_POWER_CASES := $(sort $(dir $(wildcard tests/cases/macro_power/*/expected.txt)))
 
-# The workload frame's energy from the sign-off's power stays within 5% of release 1.1.1's (run f10:
-# 35,515.4 nJ in the base revision and 35,575.8 nJ in the change, with the counted macro power)
-MACRO_POWER_ENERGY_MAX_dsib := 37291.2
-MACRO_POWER_ENERGY_MAX_dsib_eco := 37354.6
+# The workload frame's energy from the sign-off's power stays within 5% of release 1.2's (run f11:
+# 35,102 nJ in the base revision and 35,371 nJ in the change, with the counted macro power). The metal
+# revision is the change with another reset value and takes the change's bound.
+MACRO_POWER_ENERGY_MAX_dsib := 36857.1
+MACRO_POWER_ENERGY_MAX_dsib_eco := 37139.5
+MACRO_POWER_ENERGY_MAX_dsib_metal := 37139.5
 
 # $(1) is the configuration's name; its run is $(MACRO_POWER_RUNS)/$(MACRO_POWER_PREFIX)$(1)
 define macro_power

@@ -94,13 +94,24 @@ if {$check ni {abstract supplies timing}} {
   foreach corner $corners {
     read_spef -corner $corner $views/dsib_$corner.spef
   }
-  # The extraction writes no net for an input that no cell reads, so only
-  # such inputs may stand without parasitics.
+  # The extraction writes no net for an input that no cell reads, nor for the
+  # open output of a spare cell, so only those may stand without parasitics.
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   set unwired 0
+  set open_spares 0
   foreach line [split $annotation \n] {
     if {![regexp {^\s+(\S+)$} $line -> name]} {
       continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [string match spare_* [get_full_name [get_cells -of_objects $pin]]]
+        && [get_property $pin direction] eq "output"} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 1} {
+        incr open_spares
+        incr unwired
+        continue
+      }
     }
     set port [get_ports -quiet $name]
     if {$port eq "" || [get_property $port direction] ne "input"
@@ -113,7 +124,7 @@ if {$check ni {abstract supplies timing}} {
       || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
     fail "some nets have no parasitics or only some"
   }
-  utl::report "Check: parasitics on every driven net, none on $unwired inputs that no cell reads"
+  utl::report "Check: parasitics on every driven net, none on [expr {$unwired - $open_spares}] inputs that no cell reads and $open_spares open spare outputs"
 
   # The corners' SPEF files differ from the typical one in their capacitance
   # unit alone, so every wired net must load its driver less from slow to fast.

@@ -94,6 +94,13 @@ max = 0
 # figures flow/config.mk holds.
 [power]
 mode = "func"
+
+# The power step gives each macro about a thirtieth of its access power, since it takes the enables of
+# an access as independent. This share adds the rest: the access power that make macro-power counts in
+# this run less the step's own figure, a mean over the ten macros, as the specification derives it. A new
+# workload or layout needs it again from make macro-power-share.
+macro_mw.RM_IHPSG13_1P_2048x64_c2_bm_bist = 0.4123
+
 sources.VDD = [
   ["TopMetal1", 24.76, 100.00],
   ["TopMetal1", 24.76, 300.00],
