@@ -695,3 +695,178 @@ and the sign-off's parasitics.
        change's class in the speed-grade triage, and the ECO revision's
        sign-off: its ``frozen`` check and its ``eco_cells`` goal (at most
        400 cells added or moved)
+
+Review of release 1.2 and the spare-cell and metal-change plan (release 1.3)
+----------------------------------------------------------------------------
+
+R1 to R4 are faults found in the delivered release 1.2, which the plan of
+release 1.3 corrects. M1 to M5 are the findings of the review of that plan.
+One reviewer read only the requirements and the whole plan, and hunted
+faults of the release 1.3 section in operation, at resets and mode changes,
+and against the budgets. It traced the metal change through every reset
+case and confirmed that an inverter and a 2-input NAND at
+``cfg_guard[0]``'s D input give ``GUARD`` 1 in ``CTRL``, ``STATUS`` and
+every copy after both resets, with no cell, flip-flop, chain or clock
+changed. It also recomputed the spares' area (about 2,500 um2), the
+400-cell bound, which the metal change does not touch, and the IR drop at
+the counted macro power (about 0.11 % against 3 %). The plan was fixed for
+all five findings. The IDs of this section are its own and are not the R
+and M rows of the first table. Covers whose result waits for the release
+run are marked *release run f12*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - In run f11 the sign-off's power gives the ten macros 0.270 mW in the
+       10 ns workload, while their 38,400 writes and 19,200 reads, priced
+       from the Liberty, draw 4.393 mW. The power step weights each access
+       energy by the product of the enables' separate activities, about a
+       thirtieth of the counted figure, so the sign-off's power and IR
+       drop rest on about 4.1 mW too little, and the drop at the counted
+       power was only an estimate (0.111 %, at most 1.39 %).
+     - serious
+     - The sign-off's ``power.macro_mw`` adds a share to every macro
+       instance. Each power run's configuration sets its own: the run's
+       counted macro power less the power table's macro rows, over ten
+       macros, which is 0.4123 mW in the workload and 0.1203 mW in the idle
+       window (specification, *Power*). M1 gives how the configurations
+       and the own count were arranged for it.
+     - ``make macro-power`` on the four power runs of release 1.2's
+       layouts rebuilt at commit 376f39f (the sign-off's macro total
+       +0.01 % off the count in the workload and +0.02 % in the idle
+       window, IR drop 0.100 % and 0.101 % at the counted power); the own
+       count in ``make signoff`` on all three revisions: release run f12
+   * - R2
+     - The README had grown with every release to about 470 lines of
+       release history, CI detail and earlier releases' figures, while the
+       requirements ask for a short README that opens with the design, a
+       layout picture and a table of targets against results.
+     - minor
+     - The README is short: what the design is, the layout picture, one
+       targets table with a column per revision, how to build and the
+       status. The release history, CI detail and every earlier release's
+       figures and open items moved to the release notes, one section per
+       release.
+     - the README (under 200 lines) and the release notes
+   * - R3
+     - The LEF of release 1.2 obstructed the whole outline on every layer,
+       the keep-out included, while the integration note placed the chip's
+       PLL in the keep-out. A chip floorplan could not place the PLL there
+       without overlapping the block.
+     - serious
+     - The LEF's obstructions on Metal1 to TopMetal2 cover only the L-shape
+       of the die less the keep-out, and the same L-shape stands on the
+       ``OVERLAP`` layer, so the PLL may overlap the block's rectangle in
+       the keep-out only. ``SIZE``, die and pins stay as in release 1.1.1.
+       The integration note (*Placing the PLL*) tells the chip how to
+       place it. M4 gives how the check was made.
+     - ``make abstract``, ``make eco-abstract`` and ``make
+       metal-abstract`` in ``make signoff``: release run f12; ``make
+       abstract-faults`` (fifteen damaged copies, five of them on the
+       obstructions, the ``OVERLAP`` shape and a pin in the keep-out);
+       ``make views-faults`` (the ``OVERLAP`` shape removed) and the views'
+       read-back of the LEF
+   * - R4
+     - ``scripts/eco_patch.py`` kept a branch for a clock gate that the
+       base's floorplan had removed. Since link B's window generator holds
+       no protected window (row C13), no floorplan removes a gate and the
+       branch could not be reached.
+     - low
+     - The branch was removed. A cell that is new in the changed netlist
+       now always stops the patch finder with an error.
+     - ``make eco`` wrote a byte-identical patch before and after on the
+       same inputs; ``make eco-equiv``
+   * - M1
+     - The idle configurations included the workload ones, and an included
+       file's ``[power]`` table cannot be overridden. The workload's share
+       of about 0.412 mW a macro would pass to the idle window, whose scan
+       reads alone give 0.12 mW a macro, and show about 4.1 mW of macros
+       against a count of 1.2 mW. The own count also added the counted
+       access energy to the sign-off's macro rows, so with the share in
+       place the workload would read about 22.1 mW and 43,100 nJ a frame,
+       over its bound.
+     - serious
+     - The common settings moved to ``signoff/dsib_common.toml`` and
+       ``signoff/dsib_eco_common.toml``, which hold no ``[power]`` table.
+       ``dsib``, ``dsib_idle``, ``dsib_eco``, ``dsib_eco_idle`` and
+       ``dsib_metal`` each set their own share. ``scripts/macro_power.py``
+       takes the sign-off's macro figure as already holding the configured
+       share, fails where the share is more than 2 % off the one its count
+       gives or the ten macros' total more than 2 % off the count, and
+       bounds the frame energy by the sign-off's own ``power_mw`` times
+       ``workload_ns``. ``make macro-power-share`` prints the share that a
+       run's count gives.
+     - ``make macro-power-faults`` (fourteen damaged runs, among them a
+       share 3 % high, a share 2.1 % high, no share, and a run made with
+       another share); ``make macro-power`` on the workload and idle runs
+       of both revisions (within +0.02 %); the own count on each
+       revision's workload in ``make signoff`` and on the idle windows
+       after ``make power-breakdown``: release run f12
+   * - M2
+     - An incremental global and detailed route reroutes neighbouring nets
+       and can move clock trunks. The change's own stage of release 1.2
+       put 204 jumpers on 177 nets after its route. The metal
+       revision's frozen table holds only TopMetal1 and TopMetal2 and the
+       GDS compare only the front-end layers, so a moved ``clk`` trunk or
+       jumpers on many base nets would pass unseen, while the hold margin
+       (+0.042 ns) and the macros' clock advance rest on them. A diode
+       from antenna repair would change the front end.
+     - serious
+     - The metal stage routes only the changed nets. The nets that lose a
+       pin lose their wiring, and every other net's wiring is held FIXED
+       during the detailed route, because the router moved a neighbour
+       both with plain wiring and with every other net dont-touch (run
+       record *Spare cells and the metal revision*). Antennas on the
+       changed nets are repaired by layer jumpers only, and the stage
+       fails on any cell added, removed, moved or resized.
+     - ``make metal-compare`` (``scripts/compare_nets.py`` on the final
+       DEFs of the ECO and metal revisions, only the five changed nets
+       differ; the GDS compare), ``make metal-compare-cases`` and ``make
+       metal-compare-faults`` (a moved wire, via or cell, a resized cell
+       and an added diode in the DEF, and Activ, GatPoly, NWell and a moved
+       cell in the GDS, each failing), the metal revision's ``frozen``
+       check and ``metal_cells`` goal (0): release run f12
+   * - M3
+     - ``CTRL`` is not behind a clock gate (the register file's only gate
+       holds the read data), so the plan's reason for the edit did not
+       hold. The edit does, because ``CTRL``'s load multiplexer already
+       loads during the register reset.
+     - minor
+     - The plan and the specification (*Metal revision*) give the load
+       multiplexer as the reason, and the interface note gives the reset
+       values after both resets and after one reset alone.
+     - ``make metal-bench`` (``test=resets`` with the cases of
+       ``test=guard_resets``), ``make metal-reset-faults`` (those cases and
+       the register file's unit bench fail on the ECO revision's RTL),
+       ``make metal-equiv`` (both steps equivalent), the sign-off's
+       ``equiv`` and ``rtl`` on the metal revision: release run f12
+   * - M4
+     - A table of the expected obstructions written from the new layout,
+       then compared with the same layout, passes whatever the
+       obstructions are.
+     - minor
+     - The expected L-shaped obstructions and ``OVERLAP`` shape are
+       derived from the die and keep-out figures of the specification,
+       which the floorplan's settings hold, and never from the layout that
+       is checked. Die and pins still compare with release 1.1.1's table,
+       whose obstruction rows the check leaves out.
+     - ``make abstract``, ``make eco-abstract`` and ``make
+       metal-abstract``: release run f12; ``make abstract-faults``
+       (obstructions cut back, over the keep-out or missing on Metal2, the
+       ``OVERLAP`` shape over the keep-out or missing, each failing)
+   * - M5
+     - The metal revision's front end equals release 1.3's rebuilt ECO
+       revision, not release 1.2's, so a chip made from release 1.2's
+       database could not take the metal change.
+     - minor
+     - The plan, the specification (*Tape-out base*), the README and the
+       release notes name release 1.3's base and ECO databases as the ones
+       that the chip tapes out, in place of release 1.2's.
+     - the README's status and the integration notes (*Tape-out base*)

@@ -9,11 +9,16 @@ block's boundary and what it can expect back. Port lists, registers and
 behaviour are in the `interface note <interface.rst>`_, and the floorplan
 and budgets in the `specification <spec.rst>`_.
 
-Two revisions are delivered. The base revision guards the scan row and the
-row after it. The ECO revision adds the ``CTRL.GUARD`` field, which widens
-the tear guard by up to three rows, and was made on the base's routed
-layout, so both have the same outline, pins, macros, clock tree and power
-grid. Wherever these notes name no revision they hold for both.
+Three revisions are delivered. The base revision guards the scan row and
+the row after it. The ECO revision adds the ``CTRL.GUARD`` field, which
+widens the tear guard by up to three rows, and was made on the base's
+routed layout, so both have the same outline, pins, macros, clock tree and
+power grid. The metal revision is the ECO revision with ``CTRL.GUARD``
+resetting to 1, made in metal alone on the ECO revision's routed layout
+(*Metal revision*). Wherever these notes name no revision they hold for
+all three, and what they say of the ECO revision holds for the metal
+revision too. Release 1.3's databases are the ones to tape out
+(*Tape-out base*).
 
 Outline and pins
 ----------------
@@ -60,9 +65,10 @@ chip takes the faster block without a change to its floorplan or top-level
 routing. The die, every pin's layer, rectangle and placement (the supply
 pins included), and the LEF's size and pins are compared with a table read
 from the final layouts of release 1.1.1, and ``make signoff`` fails on any
-difference in either revision (``make abstract`` and ``make
-eco-abstract``). Only the antenna figures of the LEF's pins may change
-between releases, because they follow the routing inside the block.
+difference in any revision (``make abstract``, ``make eco-abstract`` and
+``make metal-abstract``). Only the antenna figures of the LEF's pins may
+change between releases, because they follow the routing inside the
+block.
 
 Placing the PLL
 ~~~~~~~~~~~~~~~
@@ -172,8 +178,8 @@ must pull ``axi_rst_n`` low no later than ``rst_n``.
 A shorter pulse may be missed. The frame buffer is never cleared, and each
 reset leaves the other domain running.
 
-The core keeps its own copies of ``CTRL.PRIO`` and, in the ECO revision, of
-``CTRL.GUARD``, and a core reset loads them from ``CTRL``. With both
+The core keeps its own copies of ``CTRL.PRIO`` and, in the ECO and metal
+revisions, of ``CTRL.GUARD``, and a core reset loads them from ``CTRL``. With both
 resets applied, ``rst_n`` must therefore rise at least 6 ``clk`` cycles
 after ``axi_rst_n`` falls, which the order and the lengths above give.
 Otherwise the copies can keep the ``CTRL`` value from before the resets
@@ -437,6 +443,9 @@ draw 3.955 mW in the 90 MHz workload, and the specification (*Power*)
 restates every figure above with that count. Release 1.2 holds the energy
 of the workload frame, not its power, within 5% of release 1.1.1's, so a
 chip budget for the 100 MHz grade scales the counted power with the clock.
+From release 1.3 the sign-off's own power holds the counted macro power,
+so its power and IR drop figures need no restating (specification,
+*Power*).
 
 The block keeps its static IR drop within 3% of the supply on each rail,
 measured from the ring. The chip's own drop from its pads to the ring adds
@@ -470,14 +479,95 @@ layout. Its log gives what it altered:
 The macros, pins, clock tree and power grid are those of the base
 revision. The chip sees the same ports and timing budgets, and software
 that leaves ``CTRL`` bits 5:4 at 0 sees the base revision's behaviour.
+The ECO stage uses no spare cell and moves none.
+
+Spare cells
+-----------
+
+From release 1.3 every revision holds 16 islands of spare cells, fixed in
+place beside the logic that a late change is most likely to touch: each
+bank's arbiter and guard compare (10 islands), the scan-out, the register
+file, each link receiver and each window generator. Each island stands at
+the centroid of its unit's cells and holds 18 cells of the kit's smallest
+drive: five ``sg13g2_inv_1``, four ``sg13g2_nand2_1``, three
+``sg13g2_nor2_1``, two ``sg13g2_a21oi_1``, one ``sg13g2_mux2_1``, two
+``sg13g2_buf_1`` and one ``sg13g2_xor2_1``. Four ``sg13g2_tielo`` cells of
+its own hold its 32 inputs low, eight to a tie, and every output is open.
+The 352 spare cells (2,757.9 um2) are named ``spare_<island>_<kind>_<n>``,
+appear in the netlists and the layout, and are counted apart from the
+design's cells. Their open outputs have no net in the SPEF, like inputs
+that no cell reads. The specification (*Spare cells*) gives the
+placement and the limits that the floorplan check holds them to.
+
+A later change that costs metal masks only takes the spares that it needs
+off their tie and wires them into the logic, as the metal revision does.
+It can use an island's inverters, buffers, 2-input NAND, NOR and XOR
+gates, AND-OR-invert gates and 2:1 multiplexer, up to 18 cells from one
+island. An island lies within 60 um of its unit's centroid, but a unit
+spans up to a few hundred micrometres, so the new wires can be long: the
+metal revision's wires run about 390 um from the register file's island to
+``cfg_guard[0]`` and reach Metal5. Only the changed nets may be routed,
+with every other net's wiring held, and their antennas repaired by metal
+jumpers, so that only metal and via masks change. No spare flip-flop is
+provided. A flip-flop needs a leaf of the frozen clock tree and a place in
+a frozen scan chain, which a metal change cannot give it. A change that
+needs new state goes through a placement ECO like the tear-guard change,
+with new front-end masks.
+
+Metal revision
+--------------
+
+The metal revision differs from the ECO revision at the ports only in
+``CTRL.GUARD``'s reset value, 1 in place of 0, and in what follows from
+it:
+
+* After a register reset ``CTRL`` reads 0x00000011. In the blanking after
+  both resets ``STATUS`` reads 0x00050003 (``GUARD_ACTIVE`` 1), and
+  0x00070003 after link A's first pixel.
+* From reset the tear guard holds the scan row and the two rows after it,
+  until software writes another ``GUARD``. A host that reaches the
+  guarded rows waits up to three line periods. Hosts that start their
+  frame on ``te`` keep ahead of the scan only if ``te`` stays high for
+  GUARD 1's minimum time (specification, *Throughput*), one row's writing
+  time longer than GUARD 0's. In the first frame after the resets the
+  panel must therefore request row 0 no earlier than that time after the
+  core reset is released.
+* After one reset alone the rules of the interface note hold with 1 in
+  place of 0.
+
+Software that writes ``CTRL`` after reset sees the ECO revision's
+behaviour. The change is made from an inverter and a 2-input NAND of the
+register file's spare island, rewired into ``cfg_guard[0]``'s D input. No
+cell is added, removed, moved or resized, and the clock tree, scan chains,
+pins and grid are the ECO revision's. The chip takes the metal revision
+with the same abstract: its LEF has the die, pins, obstructions and
+``OVERLAP`` shape of the ECO revision, which ``make metal-abstract``
+checks. Its timing models and SPEF come from its own layout and differ
+from the ECO revision's only within the change, on the paths into
+``cfg_guard[0]`` and on the five nets that it rewired, and its
+constraints and port budgets are the same. The interface note gives the
+reset values of every register.
+
+Tape-out base
+-------------
+
+Release 1.3's base and ECO databases replace release 1.2's as the ones
+that the chip tapes out. The metal revision changes only the metal and
+via layers of release 1.3's ECO revision, and its front end (wells,
+implants, active, poly and contacts) is exactly that revision's. A chip
+made from release 1.2's database, which has no spare cells, cannot take
+the metal change, and neither can one made from the base revision of
+release 1.3. A chip that is to take it later must tape out release 1.3's
+ECO revision. The metal revision then needs new masks for the metal and
+via layers that the README lists.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views of each revision from its finished layout
-into ``build/views/<revision>/``, and ``make views-base`` or
-``make views-eco`` builds one. It then reads each view back with the tool
-that takes it at the chip level. The run record *Hand-off views of the
+into ``build/views/<revision>/``, and ``make views-base``,
+``make views-eco`` or ``make views-metal`` builds one. It then reads each
+view back with the tool that takes it at the chip level. The run record *Hand-off views of the
 base revision* gives the files, their sizes and the read-back.
 
 .. list-table::
@@ -578,5 +668,5 @@ What sign-off did not check
 * The 90 MHz grade has no sign-off run of its own. It rests on the 10 ns
   run, because every setup check gains with the longer periods and no hold
   check depends on them.
-* The abstract blocks every layer over the whole die, and whether the
+* The abstract blocks every layer outside the keep-out, and whether the
   chip's grid can join the ring at the feed points has not been tried.

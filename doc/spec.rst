@@ -24,7 +24,11 @@ ports, registers and cycle timing of release 1.0.1. Release 1.2 closes the
 same design at 100 MHz, with every port's behaviour in every cycle kept.
 The ECO revision differs only in the tear guard, whose width it takes from
 a new ``CTRL`` field, and the section *Engineering change* lists what that
-adds. It is made again on the routed base of each release.
+adds. It is made again on the routed base of each release. From release
+1.3 the base carries islands of spare cells (*Spare cells*), and a third
+revision, the metal revision, is the ECO revision with another reset value
+of ``CTRL.GUARD``, made from those spares in metal alone (*Metal
+revision*).
 
 Function
 --------
@@ -1146,6 +1150,123 @@ with a slew of 0.04 ns, and ``axi_clk``'s mean latency at the slow corner
 is 2.861 ns against ``clk``'s 2.899 ns (run f9). The flow pads ``axi_clk``
 to within 0.1 ns of ``clk``, inside the 0.2 ns that the crossings allow.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the base holds islands of spare cells beside the logic
+that a late change is most likely to touch, so that such a change costs
+metal and via masks only. There are 16 islands, each at the centroid of
+the placed cells of the unit it serves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Islands
+     - Unit
+     - Cells that give the centroid
+   * - ``bank0`` to ``bank9``
+     - each bank's arbiter and guard compare
+     - ``g_bank[i].u_bank.u_arbiter.*`` and ``g_bank[i].u_bank.u_guard/*``
+       (on the ECO revision the floorplan check adds its
+       ``g_bank[i].u_bank.u_guard_eco_*``)
+   * - ``scan``
+     - the scan-out
+     - ``u_scan.*``
+   * - ``regs``
+     - the register file
+     - ``u_regs.*``
+   * - ``link_a``, ``link_b``
+     - the two link receivers
+     - ``u_link_a.*``, ``u_link_b.*``
+   * - ``win_a``, ``win_b``
+     - the two window generators
+     - ``u_win_a.*``, ``u_win_b.*``
+
+Each island holds 18 logic cells of the kit's smallest drive, with 32
+inputs in all, and four tie-low cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``sg13g2_inv_1``
+     - 5
+     - 5
+   * - ``sg13g2_nand2_1``
+     - 4
+     - 8
+   * - ``sg13g2_nor2_1``
+     - 3
+     - 6
+   * - ``sg13g2_a21oi_1``
+     - 2
+     - 6
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 3
+   * - ``sg13g2_buf_1``
+     - 2
+     - 2
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 2
+   * - ``sg13g2_tielo``
+     - 4
+     - -
+
+Every spare input is held low by a tie-low cell of its own island, and
+every spare output is left open. The Liberty's ``default_max_fanout`` of 8
+holds for a tie's output as for any other, and the sign-off's electrical
+check judges it, so the 32 inputs need four ties of eight inputs each. The
+16 islands hold 352 cells, 288 logic cells and 64 ties, with an area of
+2,757.9 um2. That is about 1 % of the synthesized cells and 0.3 % of the
+cell area. The spare cells are counted apart from the design's cells. The
+cell figures of this note and the sign-off's size come from synthesis,
+which holds none.
+
+No flip-flop is spare. A flip-flop needs a clock leaf and a place in a
+scan chain, and a metal change cannot give it either without touching the
+frozen clock tree and chains. A change that needs new state goes through
+a placement ECO like the tear-guard change. The tear-guard change adds its
+own cells and uses no spare.
+
+The placement stage inserts the islands after detailed placement and
+before the clock tree (``flow/spares.tcl``). For each unit it finds the
+placed cells by instance name, takes the centroid of their centres, and
+makes the island's cells in rows of about 20 um around it, named
+``spare_<island>_<kind>_<n>`` (``spare_regs_nand2_0``, ``spare_regs_tie_0``
+for a tie net). The detailed placer then legalises the spares into free
+sites with every other cell held, so no placed cell moves. The spares are
+then fixed and, with their tie nets, set dont-touch, so that the clock
+tree's legalisation, timing repair, buffer removal, the ECO stage and
+every later detailed placement neither move, resize nor remove them.
+
+``scripts/check_floorplan.py`` holds the islands, at the placement stage
+in CI and on the final DEF of every revision in ``make signoff``, to these
+limits:
+
+* 16 islands, each with the mix above and its four ties, and the register
+  file's island with at least an inverter and a 2-input NAND
+* every spare input on a tie of its own island, at most eight to a tie,
+  and every spare output open. In the metal revision the spares that the
+  metal stage lists as used are held to their new connections instead,
+  and every other spare to its tie.
+* every spare cell fixed
+* every spare cell within 60 um of the centroid of its unit's cells.
+  Legalisation puts an island's cells within about 20 um of the centroid,
+  and timing repair and the ECO revision's new cells move a centroid by
+  about 20 um more. The units' cells lie a median 25 to 340 um from their
+  centroid, so 60 um keeps each island well inside its unit.
+
+``make floorplan-faults``, a CI step, shows the check failing on four
+damaged copies of the placed DEF. The run record *Spare cells and the
+metal revision* gives the islands' distances from their centroids. Within
+its unit an island can still be far from a given cell. The register file's
+island stands about 390 um from ``cfg_guard[0]``, which the metal revision
+rewires. *Metal revision* shows how a change uses the spares.
+
 Budgets
 -------
 
@@ -1655,6 +1776,77 @@ new reset value (``make metal-bench``, a CI step):
 * The four-state check (``make metal-fourstate``) and the random-start runs
   of ``test=resets`` and ``test=guard_config`` (``make random-start``) run on
   its RTL.
+
+Metal stage
+~~~~~~~~~~~
+
+``make metal`` runs the metal stage (``flow/metal.tcl``) on the ECO
+revision's routed database, and then the finishing stage, which writes the
+metal revision's DEF, netlist and GDS. The stage works in these steps:
+
+#. It finds the flip-flop of ``CTRL.GUARD`` bit 0 by its register name,
+   ``u_regs.cfg_guard[0]$_DFFE_PP_``, and the net on its D pin.
+#. It finds the register reset by its logic. Of the nets behind the last
+   stage of the AXI reset synchronizer, through buffers and the test-mode
+   select, it keeps those that equal that stage with ``test_mode`` at 0
+   and ``axi_rst_n`` with ``test_mode`` at 1, and takes the one nearest the
+   flip-flop with room under the Liberty's fanout limit of 8. A net found
+   by its name could be a copy that timing repair inverted.
+#. It finds the register file island's inverter and 2-input NAND by query:
+   cells named ``spare_*`` of that master whose inputs are all on a
+   tie-low cell and whose output is open, the nearest to the flip-flop.
+#. It takes the inputs that it uses off their tie and reconnects them. The
+   old D net drives the inverter, the inverter's output drives the NAND's
+   A input on the new net ``metal_guard_d_n``, the register reset drives
+   its B input, and the NAND drives the flip-flop's D on the new net
+   ``metal_guard_d``.
+#. It routes only the changed nets. The nets that lost a pin (the old D
+   net and the tie) lose their wiring, the reset net keeps its wiring and
+   is extended, and every other net's wiring is held FIXED through the
+   incremental global route and the detailed route, then takes its own
+   wire type back. In a test the router moved an unrelated neighbour both
+   with plain wiring and with every other net set dont-touch, but never a
+   net held FIXED. Where held wiring blocks the way to a new pin, the
+   route fails and the stage with it.
+#. Antennas on the changed nets are repaired by jumpers to other layers
+   only, because a diode cell would change the front end.
+#. It fails if a cell was added, removed, moved or resized, if the router
+   left a violation, if a changed net breaks the antenna rule, or if the
+   design has more wiring faults than before. It writes the list of
+   changed nets and the list of spares in use, which the floorplan check
+   holds to their new connections.
+
+``make metal-compare`` then holds the result to metal alone:
+
+* ``scripts/compare_nets.py`` compares the routed DEFs of the ECO and metal
+  revisions. Every component must keep its master, place, orientation and
+  status, none may come or go, and every net outside the stage's list must
+  keep its pins, wires and vias. It prints each changed net.
+* ``scripts/compare_gds_layers.py`` compares the two GDS files layer by
+  layer, with the layer numbers read from the kit's layer table by name.
+  It fails where a front-end layer differs (wells, buried layer, implants,
+  active, gate poly, poly resistor, thick gate oxide, salicide block,
+  contacts), or any other layer that is not a metal or a via, and lists the
+  metal and via layers that changed. Those are the masks that the metal
+  revision needs, which the README lists.
+
+``make metal-compare-cases`` and ``make metal-compare-faults`` show both
+compares failing on damaged copies. In the run record *Spare cells and the
+metal revision* five nets change and the masks Metal1 to Metal5 and Via1
+to Via4 change, nine in all, because the island stands about 390 um from
+the flip-flop and the new wires reach Metal5.
+
+Tape-out base
+~~~~~~~~~~~~~
+
+The base and ECO databases of release 1.3 replace those of release 1.2 as
+the ones that the chip tapes out. The metal revision changes only metal
+and via layers of release 1.3's ECO revision, so its front end is exactly
+that revision's, spare islands included. Release 1.2's layout has no spare
+cells, so a chip made from its database cannot take the metal change.
+Neither can one made from release 1.3's base revision, whose front end
+lacks the ECO revision's cells. Release 1.2 stays
+buildable from commit ec76801 (run f11).
 
 Verification
 ------------

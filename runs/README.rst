@@ -641,6 +641,60 @@ repair, on the base that each one started from.
      - -
      - 0
      - 854,054
+   * - b1
+     - `spares_metal <spares_metal.rst>`_
+     - release 1.2 rebuilt at 376f39f without spare cells, the reference of release 1.3; layout estimate at route +0.30 / +0.06
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - i1
+     - `spares_metal <spares_metal.rst>`_
+     - routed: base with 16 spare-cell islands; sign-off hold misses on ``scan_in[7]`` and ``scan_in[6]`` at the fast corner
+     - +0.28
+     - 0.00
+     - -0.03
+     - -
+     - -
+     - -
+   * - i1 ECO
+     - `spares_metal <spares_metal.rst>`_
+     - same base, ECO stage, 341 cells added or moved; hold misses on ``scan_in[7]``
+     - +0.21
+     - 0.00
+     - -0.03
+     - -
+     - -
+     - -
+   * - i2
+     - `spares_metal <spares_metal.rst>`_
+     - routed: wire parasitics estimated before the constraints in the route and ECO stages; slack and electrical pass
+     - +0.30
+     - 0.00
+     - +0.06
+     - -
+     - -
+     - -
+   * - i2 ECO
+     - `spares_metal <spares_metal.rst>`_
+     - ECO stage on i2, 344 added, 1 moved, no spare touched; frozen passes
+     - +0.15
+     - 0.00
+     - +0.05
+     - -
+     - -
+     - -
+   * - i2 metal
+     - `spares_metal <spares_metal.rst>`_
+     - metal stage on i2's ECO revision: 5 nets rewired, no cell changed, Metal1 to Metal5 and Via1 to Via4; frozen passes
+     - +0.15
+     - 0.00
+     - +0.05
+     - -
+     - -
+     - -
 
 Three records hold runs that build no layout: the extra mutant draws of
 release 1.0.1 (seeds 2, 3 and 4 on both revisions) in the
