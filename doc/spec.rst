@@ -843,14 +843,21 @@ bound (16.3997 mW). This is a miss of release 1.1.1. The gating still saves
 
 From the 100 MHz grade on, no absolute power bound applies. The energy of
 the workload frame, its power with the macros counted times
-``workload_ns``, must stay within 5 % of release 1.1.1's, which is
-35,515 nJ in the base revision and 35,576 nJ in the ECO revision.
+``workload_ns``, had to stay within 5 % of release 1.1.1's in release 1.2,
+which is 35,515 nJ in the base revision and 35,576 nJ in the ECO revision.
 Release 1.2 meets it (run f11, commit ec76801): the workload at 10 ns
 draws 13.887 mW as reported and 18.010 mW with the macros counted in the
 base revision (4.393 mW of macros against 0.270 mW reported), and 14.024
 and 18.147 mW in the ECO revision, over a window of 1.949 ms. The frame
 then takes 35,102 nJ (1.2 % under release 1.1.1's) and 35,371 nJ (0.6 %
 under).
+
+From release 1.3 the frame energy of the base and ECO revision must stay
+within 5 % of release 1.2's (run f11: 35,102 and 35,371 nJ), so
+``scripts/macro_power.py`` bounds the sign-off's own figure at 36,857.1 nJ
+in the base revision and 37,139.5 nJ in the ECO revision; the metal
+revision, the ECO revision with another reset value, takes the ECO
+revision's bound.
 
 From release 1.3 the sign-off's own power holds the counted macro power.
 Its setting ``power.macro_mw`` adds a figure to every instance of the
@@ -913,14 +920,19 @@ are.
 The metal revision's ``signoff/dsib_metal.toml`` gets its share the same
 way: a first power run of it, with or without a share, then ``make
 macro-power-share MACRO_SHARE_RUN=build/signoff/dsib_metal``, whose figure
-goes into its ``[power]`` table before the run that counts.
+goes into its ``[power]`` table before the run that counts. Its run
+``signoff run signoff/dsib_metal.toml --only power,ir`` on the metal
+revision's first layout with spares (commit a5278a5) counted 4.3929 mW of
+macro power against 0.2703 mW of the sign-off's own, so its share is
+0.4123 mW, the ECO revision's; with it the sign-off gave 18.336 mW and
+35,739.5 nJ a frame, and the macro total was within 0.01 % of the count.
 
 With the shares in place, ``make macro-power`` reads each run, fails where
 the configured share is more than 2 % off the share that its count gives
 or the sign-off's macro total is more than 2 % off the count, and bounds
 the workload frame's energy by the sign-off's own ``power_mw`` x
-``workload_ns`` (at most 37,291 nJ in the base revision and 37,355 nJ in
-the ECO revision). With the shares above the runs give:
+``workload_ns`` (at most 36,857.1 nJ in the base revision and 37,139.5 nJ
+in the ECO and metal revisions). With the shares above the runs give:
 
 .. list-table::
    :header-rows: 1
