@@ -62,7 +62,7 @@ with `clk` at 10.000 ns, from the fresh-clone run named in each column
 | Clock tree | memories ahead of their bank's registers by what the read needs, clock-pin slew under 0.2 ns, hold into the macro pins at the fast corner | TBD(1.3) | TBD(1.3) | TBD(1.3) | layout's tree report, sign-off `clocks` and `slack` |
 | Spare cells | 16 islands of about 18 cells beside their units, inputs tied low, fixed | TBD(1.3) | TBD(1.3) | TBD(1.3) | floorplan check |
 | Static IR drop | 3% per rail, at the counted macro power | TBD(1.3) | TBD(1.3) | TBD(1.3) | sign-off `ir` |
-| Power | the workload frame's energy at 100 MHz within 5% of 1.1.1's; the sign-off's macro power within 2% of the count | TBD(1.3) | TBD(1.3) | TBD(1.3) | sign-off `power` with `power.macro_mw`, `scripts/macro_power.py` |
+| Power | the workload frame's energy at 100 MHz within 5% of 1.2's; the sign-off's macro power within 2% of the count | TBD(1.3) | TBD(1.3) | TBD(1.3) | sign-off `power` with `power.macro_mw`, `scripts/macro_power.py` |
 | Throughput | `frame_cycles` at most 39,168 | TBD(1.3) | TBD(1.3) | TBD(1.3) | bench `test=workload` |
 | Line latency | at most 7 cycles | TBD(1.3) | TBD(1.3) | TBD(1.3) | bench, every run |
 | Resets | `rst_n` 6 `clk` cycles, `axi_rst_n` 4 `axi_clk` cycles, from any start | TBD(1.3) | TBD(1.3) | TBD(1.3) | sign-off `gatesim`, `make random-start` |
@@ -91,7 +91,7 @@ models and the release notes. The runs and their records are listed in
 | `rtl/` | SystemVerilog RTL of the base revision, one module per file; `dsib_pkg.sv` holds the sizes, `dsib.sv` the top level |
 | `tb/` | self-checking top testbench (`design.json` lists its runs) and a simulation model of the clock-gate cell |
 | `tests/` | unit benches, the scan shift, four-state and random-start benches, the fault scripts of the top testbench's cases, and test inputs (`tests/cases/`) |
-| `eco/` | the changes as patches: `rtl.patch`, `tb.patch` and `design.json` of the ECO revision (metal revision: `eco/metal/`, TBD(1.3)) |
+| `eco/` | the changes as patches: `rtl.patch`, `tb.patch` and `design.json` of the ECO revision, and in `eco/metal/` those of the metal revision |
 | `model/` | Python reference model and its tests; `model/murphi/` the protocol models |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes |
 | `flow/` | layout scripts by stage: setup, floorplan, power grid, placement, scan, clock tree, routing, finish, the ECO stage and the views; settings in `flow/config.mk` |
@@ -112,12 +112,12 @@ folder; every result is rebuilt from committed files.
 |---|---|
 | `make ci` | the test command: CI's checks (see below) |
 | `make synth` | synthesized netlist `build/synth/dsib.v` |
-| `make place` | floorplan, power grid, scan and placement, `build/layout/2_place.def` |
+| `make place` | floorplan, power grid, scan, placement and the spare-cell islands, `build/layout/2_place.def`; `make check-floorplan` holds it to the floorplan, scan and spare-cell targets (`make floorplan-faults` on four damaged copies) |
 | `make finish` | clock tree, routing, fill, `build/layout/final.def` and `final.gds` |
 | `make eco` | the change: patched sources, synthesis, the patch and the ECO stage on the base's routed database, `build/eco/layout/final.gds` |
 | `make eco-equiv` | the proof of the change's routed netlist against its patched RTL |
-| `make signoff` | both revisions to GDS, both sign-off configurations and the project's own checks |
-| `make release` | after `make signoff SIGNOFF_FLAGS=--record`, both configurations with the release bars |
+| `make signoff` | the three revisions to GDS, their sign-off configurations and the project's own checks |
+| `make release` | after `make signoff SIGNOFF_FLAGS=--record`, the three configurations with the release bars |
 | `make views` | hand-off views of each revision (GDS, LEF, Liberty, netlists, SPEF, SDC), read back |
 | `make views-faults` | after `make views`, the read-back on damaged copies of the base views, each of which must fail |
 | `make mutant-proofs` | formal proofs that survivors of the extra mutant draws change no output |
@@ -133,7 +133,7 @@ folder; every result is rebuilt from committed files.
 | `make macro-power` | after `make signoff` and `make power-breakdown`, each macro's writes and reads counted from each power run's activity and priced from the Liberty, against the share that its configuration sets in `power.macro_mw` (2%), for the workload and idle runs of both revisions, after `make macro-power-faults` (fourteen damaged runs in `tests/cases/macro_power` and an energy bound, each of which must fail); `make signoff` runs the workload runs; `make macro-power-share MACRO_SHARE_RUN=<run>` prints the share that a run's count gives |
 | `make abstract` | the die and pins of the base's final layout against the abstract of release 1.1.1 in `flow/abstract_1_1_1.txt`, and the LEF's obstructions and `OVERLAP` shape against the L-shape of the die less the keep-out, also run by `make signoff` (`make eco-abstract` for the change; `make abstract-table` writes the table; `make abstract-faults` runs the check on fifteen bad inputs) |
 | `make model` | the Murphi models of the bank (outside CI; needs the `rumur` package) |
-| TBD(1.3) | the metal stage on the ECO revision's routed database, its DEF and GDS compares, proof and sign-off |
+| `make metal` | the metal stage on the ECO revision's routed database (`flow/metal.tcl`), `build/eco/metal/layout/final.gds`; `make metal-compare` compares its routed DEF net by net and its GDS layer by layer with the ECO revision's (`make metal-compare-faults` on damaged copies), `make metal-equiv` proves it against its patched RTL, `make metal-bench` runs its bench |
 
 `make ci` is the test command (`.ci/run` installs what it needs and calls
 it): the sign-off's `lock`, `design`, `bench`, `coverage` and `mutants`
