@@ -173,8 +173,26 @@ proc mean_place {nets} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
+# Whether every load of a net is a flip-flop's clock pin: a leaf of the register tree. A leaf that
+# also feeds clock gates or buffers stands higher in the tree, since the tree is built through the
+# gates, and its clock arrives early (0.8 ns at the slow corner on one such leaf), which would put
+# a new flop far from the mean arrival of the registers on port paths.
+proc register_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {![string match "*dfrbp*" [[[$iterm getInst] getMaster] getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # A net on a pin of nearby cells of one kind that still has room under the fanout limit, the
-# reference's own first
+# reference's own first; for a clock pin, only a leaf of the register tree
 proc net_with_room {reference pin pattern} {
   set net [[$reference findITerm $pin] getNet]
   if {[loads $net] < $::fanout_limit} {
@@ -187,17 +205,17 @@ proc net_with_room {reference pin pattern} {
     if {![string match $pattern [$candidate getName]] || [loads $candidate] >= $::fanout_limit} {
       continue
     }
-    set fits 0
+    if {$pin eq "CLK" && ![register_leaf $candidate]} {
+      continue
+    }
     foreach iterm [$candidate getITerms] {
       if {[[$iterm getMTerm] getName] eq $pin} {
-        set fits 1
         lassign [centre [$iterm getInst]] cx cy
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
         if {$distance < $best_distance} {
           set best_distance $distance
           set best $candidate
         }
-        break
       }
     }
   }
