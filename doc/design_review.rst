@@ -712,7 +712,7 @@ changed. It also recomputed the spares' area (about 2,500 um2), the
 the counted macro power (about 0.11 % against 3 %). The plan was fixed for
 all five findings. The IDs of this section are its own and are not the R
 and M rows of the first table. Covers whose result waits for the release
-run are marked *release run f12*.
+run are marked *release run f13*.
 
 .. list-table::
    :header-rows: 1
@@ -742,7 +742,7 @@ run are marked *release run f12*.
        layouts rebuilt at commit 376f39f (the sign-off's macro total
        +0.01 % off the count in the workload and +0.02 % in the idle
        window, IR drop 0.100 % and 0.101 % at the counted power); the own
-       count in ``make signoff`` on all three revisions: release run f12
+       count in ``make signoff`` on all three revisions: release run f13
    * - R2
      - The README had grown with every release to about 470 lines of
        release history, CI detail and earlier releases' figures, while the
@@ -768,7 +768,7 @@ run are marked *release run f12*.
        The integration note (*Placing the PLL*) tells the chip how to
        place it. M4 gives how the check was made.
      - ``make abstract``, ``make eco-abstract`` and ``make
-       metal-abstract`` in ``make signoff``: release run f12; ``make
+       metal-abstract`` in ``make signoff``: release run f13; ``make
        abstract-faults`` (fifteen damaged copies, five of them on the
        obstructions, the ``OVERLAP`` shape and a pin in the keep-out);
        ``make views-faults`` (the ``OVERLAP`` shape removed) and the views'
@@ -808,7 +808,7 @@ run are marked *release run f12*.
        another share); ``make macro-power`` on the workload and idle runs
        of both revisions (within +0.02 %); the own count on each
        revision's workload in ``make signoff`` and on the idle windows
-       after ``make power-breakdown``: release run f12
+       after ``make power-breakdown``: release run f13
    * - M2
      - An incremental global and detailed route reroutes neighbouring nets
        and can move clock trunks. The change's own stage of release 1.2
@@ -832,7 +832,7 @@ run are marked *release run f12*.
        metal-compare-faults`` (a moved wire, via or cell, a resized cell
        and an added diode in the DEF, and Activ, GatPoly, NWell and a moved
        cell in the GDS, each failing), the metal revision's ``frozen``
-       check and ``metal_cells`` goal (0): release run f12
+       check and ``metal_cells`` goal (0): release run f13
    * - M3
      - ``CTRL`` is not behind a clock gate (the register file's only gate
        holds the read data), so the plan's reason for the edit did not
@@ -846,7 +846,7 @@ run are marked *release run f12*.
        ``test=guard_resets``), ``make metal-reset-faults`` (those cases and
        the register file's unit bench fail on the ECO revision's RTL),
        ``make metal-equiv`` (both steps equivalent), the sign-off's
-       ``equiv`` and ``rtl`` on the metal revision: release run f12
+       ``equiv`` and ``rtl`` on the metal revision: release run f13
    * - M4
      - A table of the expected obstructions written from the new layout,
        then compared with the same layout, passes whatever the
@@ -858,7 +858,7 @@ run are marked *release run f12*.
        is checked. Die and pins still compare with release 1.1.1's table,
        whose obstruction rows the check leaves out.
      - ``make abstract``, ``make eco-abstract`` and ``make
-       metal-abstract``: release run f12; ``make abstract-faults``
+       metal-abstract``: release run f13; ``make abstract-faults``
        (obstructions cut back, over the keep-out or missing on Metal2, the
        ``OVERLAP`` shape over the keep-out or missing, each failing)
    * - M5

@@ -17,7 +17,7 @@ Placement, tree and route figures are the layout tool's estimates at the
 end of each stage. Sign-off figures come from partial runs (``signoff run
 ... --only slack,electrical``, with ``frozen`` and ``goals`` on the ECO
 revision and ``frozen`` on the metal revision). The full sign-off of all
-three revisions is release run f12, whose figures are marked TBD(f12).
+three revisions is release run f13, whose figures are marked TBD(f13).
 
 Islands
 -------
@@ -215,6 +215,39 @@ order, clock tree, placement, base layers, TopMetal1 and TopMetal2. Cells
 added, removed, resized and moved are all 0, and 5 nets were routed again.
 Setup is +0.148 ns and hold +0.050 ns.
 
+Release run f12
+---------------
+
+Run f12 was the first release attempt: ``make signoff
+SIGNOFF_FLAGS=--record`` on a fresh clone of commit 6b9e661 with an empty
+``build/``. The change and metal revisions failed the sign-off's
+``clocks`` check:
+
+.. code-block:: text
+
+   FAIL  clocks       22 of 24 items passed
+   fail port_skew/func/slow_1p08V_125C/clk: 0.79118 ns (at most 0.5), g_bank[6].guard_copy[1]$_DFFE_PP_/CLK at 2.165, mean 2.957; 1 of 8661 port registers over
+   fail port_skew/func/typ_1p20V_25C/clk: 0.51811 ns (at most 0.5), g_bank[6].guard_copy[1]$_DFFE_PP_/CLK at 1.389, mean 1.907; 1 of 8661 port registers over
+
+Every flop is a port register in ``func``, since ``scan_en`` reaches its
+scan enable. The change stage joins each new flop to its neighbour's clock
+leaf, or, where that leaf is full, to the nearest leaf of the same tree
+with room, measured by the leaf's first clock pin. On the base with spares
+bank 6's copy of ``GUARD`` bit 1 went to ``clknet_leaf_18_clk_drop17448``,
+a leaf that also feeds two clock gates of the window generator's packer
+and another tree buffer. Such a leaf stands higher in the tree, since the
+tree is built through the gates, and its clock arrived 0.79 ns before the
+registers' mean at the slow corner. The base revision passed ``clocks``.
+
+Fix (commit 18e8338): a new flop joins only a leaf whose every load is a
+flip-flop's clock pin, the nearest by its closest sink. The stage then put
+bank 6's copy on ``clknet_leaf_55_clk_drop17448``, and five other copies
+on other leaves nearer than before; the cells that it removes and moves,
+and so the frozen except list, stayed the same. A partial run of the
+change after the fix (``--only clocks,slack``) passed ``clocks`` with
+24 of 24 items, setup +0.144 ns and hold +0.051 ns. The release run is
+f13, on a fresh clone of the fixed commit.
+
 Results
 -------
 
@@ -225,56 +258,56 @@ Results
      - f11 (release 1.2)
      - i1
      - i2
-     - f12
+     - f13
    * - Base, setup
      - +0.31
      - +0.282
      - +0.299
-     - TBD(f12)
+     - TBD(f13)
    * - Base, hold
      - +0.04
      - -0.027
      - +0.058
-     - TBD(f12)
+     - TBD(f13)
    * - ECO, setup
      - +0.316
      - +0.213
      - +0.148
-     - TBD(f12)
+     - TBD(f13)
    * - ECO, hold
      - +0.05
      - -0.027
      - +0.049
-     - TBD(f12)
+     - TBD(f13)
    * - ECO, ``eco_cells``
      - 341
      - 341
      - 345
-     - TBD(f12)
+     - TBD(f13)
    * - Metal, setup
      - -
      - -
      - +0.148
-     - TBD(f12)
+     - TBD(f13)
    * - Metal, hold
      - -
      - -
      - +0.050
-     - TBD(f12)
+     - TBD(f13)
    * - Metal, cells changed and nets routed again
      - -
      - -
      - 0 and 5
-     - TBD(f12)
+     - TBD(f13)
    * - Metal, masks changed
      - -
      - -
      - Metal1 to Metal5, Via1 to Via4
-     - TBD(f12)
+     - TBD(f13)
 
 Not checked in these runs: the full sign-off of any revision (the
 testbench on the netlists, equivalence in the sign-off, power and IR drop
 with each run's macro share, DRC and LVS), the project's own checks of
 ``make signoff`` on the final layouts, and the hand-off views of the metal
-revision. Release run f12 gives them (TBD(f12)). The reports of i1 were
+revision. Release run f13 gives them (TBD(f13)). The reports of i1 were
 not kept, so its worst setup paths are not known.
