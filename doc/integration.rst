@@ -472,9 +472,17 @@ layout. Its log gives what it altered:
   (``GUARD_ACTIVE``), which read as 0 in the base revision.
 * Port buffers on ``axi_wdata[5:4]``, which the base revision leaves
   unread.
+* From release 1.2 a 2-bit copy of ``GUARD`` beside each bank's arbiter
+  (``g_bank[i].guard_copy``, 20 flops), which loads from the register
+  file's ``CTRL.GUARD`` while the scan is in blanking, and which each
+  bank's compares read.
 * In release 1.1, 319 cells added and 137 removed, one buffer moved and
   none resized, and 943 nets routed again by the sign-off's count (run f9).
-  The six new flops sit on ungated clock leaves beside their neighbours.
+  In release 1.3, on the base with spare cells, the stage adds 341 cells,
+  removes 114, moves one and resizes none, and routes 660 nets again (its
+  own log; the sign-off's figures are in the release record). Every new
+  flop sits on a leaf of the register tree beside its neighbour, never on
+  a leaf that also feeds clock gates.
 
 The macros, pins, clock tree and power grid are those of the base
 revision. The chip sees the same ports and timing budgets, and software
