@@ -106,8 +106,9 @@ if {$check ni {abstract supplies timing}} {
     set pin [get_pins -quiet $name]
     if {$pin ne "" && [string match spare_* [get_full_name [get_cells -of_objects $pin]]]
         && [get_property $pin direction] eq "output"} {
+      # an open pin has no net: the search gives an empty list or NULL
       set net [get_nets -quiet -of_objects $pin]
-      if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 1} {
+      if {$net eq "" || $net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] == 1} {
         incr open_spares
         incr unwired
         continue
