@@ -469,11 +469,14 @@ metal-fourstate: metal-src
 
 # Every revision: the base, the tear-guard change and the metal change. The three sign-off runs go side
 # by side, each on four cores, while the project's own checks run; the target fails if any of them fails.
+# Each configuration's files.synth is built before the runs start: the metal revision's synthesis is
+# needed by nothing else in the layout chain.
 SIGNOFF_LOGS := build/signoff_logs
 
 signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
          $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.v \
-         $(METAL_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.gds $(METAL_LAYOUT_DIR)/final.v | metal-src
+         $(METAL_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.gds $(METAL_LAYOUT_DIR)/final.v \
+         $(METAL_SYNTH_DIR)/dsib.v | metal-src
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	signoff run signoff/dsib.toml -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
