@@ -76,6 +76,13 @@ foreach {corner extracted} $corners {
     }
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
+      # a spare cell's open output drives no net, so it has no parasitics
+      lassign [split $name /] inst_name pin_name
+      set inst [$block findInst $inst_name]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+      if {[string match spare_* $inst_name] && $iterm ne "NULL" && [$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+        continue
+      }
       lappend loaded $name
     } elseif {[$bterm getNet] ne "NULL" && [llength [net_loads [$bterm getNet]]]} {
       lappend loaded $name
