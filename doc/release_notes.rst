@@ -20,8 +20,8 @@ lines of every release are in the `release record
      - Commit of the run
    * - 1.3
      - 100 MHz
-     - TBD(1.3)
-     - TBD(1.3)
+     - f13
+     - 18e8338
    * - 1.2
      - 100 MHz
      - f11
@@ -47,10 +47,10 @@ Release 1.2 stays buildable from its commit ec76801, release 1.1.1 from
 7b90256, release 1.1 from 9d4496a and release 1.0.1 from f8ee7f8; a clone
 of any of them rebuilds that release.
 
-Release 1.3 (in progress)
--------------------------
+Release 1.3: spare cells and a metal-only change
+------------------------------------------------
 
-Release 1.3 is not signed off. It keeps the 100 MHz grade of release 1.2
+Release 1.3 keeps the 100 MHz grade of release 1.2
 and prepares the design for a late change that costs metal masks only:
 
 * Spare cells. Sixteen islands of spare cells of the kit's smallest drive
@@ -87,21 +87,65 @@ and prepares the design for a late change that costs metal masks only:
    * - Item
      - Figure
    * - Sign-off run and commit
-     - TBD(1.3)
+     - f13, fresh clone of 18e8338, empty ``build/``; the sign-off's
+       verdicts and the reruns are in the release record (*Release 1.3*)
    * - Spare cells: islands and cells
-     - TBD(1.3)
+     - 16 islands of 18 logic cells and 4 tie-low cells, 352 cells and
+       2,757.9 um2, counted apart from the design's 28,203 synthesized
+       cells; within 24.6 um (base) and 33.6 um (ECO) of their units
    * - Base and ECO setup and hold slack at 10 ns
-     - TBD(1.3)
+     - base +0.299 / +0.058 ns, ECO +0.144 / +0.051 ns (release 1.2:
+       +0.315 / +0.042 and +0.316 / +0.049)
+   * - ECO stage on the new base
+     - 341 cells added, 1 moved, 114 removed, none resized (``eco_cells``
+       342 of at most 400); no spare used or moved
    * - Metal revision: cells and nets changed
-     - TBD(1.3)
+     - no cell added, removed, moved or resized; 5 nets routed again
+       (``cfg_guard[0]``'s old D net, the register reset net, the island's
+       tie net and two new nets); setup +0.144 ns, hold +0.048 ns
    * - Metal and via masks changed by the metal revision
-     - TBD(1.3)
+     - Metal1 to Metal5 and Via1 to Via4 (nine masks); no front-end layer
    * - Power and IR drop with the counted macro power
-     - TBD(1.3)
+     - base 18.195 mW, 35,463 nJ a frame (+1.0 % on 1.2), IR 0.108 %; ECO
+       18.336 mW, 35,740 nJ (+1.0 %), 0.108 %; metal 18.337 mW, 35,742 nJ,
+       0.108 %; the sign-off's macro power within 0.01 % of the count in
+       each
    * - CI time on an idle clean clone
-     - TBD(1.3)
+     - 901 s (clean clone of a5278a5, empty HOME); the metal revision's
+       bench took 462 s of it and the window generators' RTL proofs 828 s
    * - Open and known weak points
-     - TBD(1.3)
+     - see the README's *Status* and the list below
+
+Open and known weak points of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Run f13 did not pass in one ``make signoff``: the metal revision's
+  sign-off started before its synthesized netlist existed, so ``size``,
+  ``equiv`` and ``gatesim`` ended in ERROR; and the own clock-gate check
+  failed on the spare cells' open outputs in all three revisions. Both are
+  fixed (commits 78f785e and a96e662); the three checks and the clock-gate
+  checks were run again in the same clone, and ``make release``'s three
+  runs then judged every check (release record).
+* The ECO revision's setup margin fell from +0.316 ns (1.2) to +0.144 ns:
+  the bank 4 guard path runs through a base gate that repair sized for the
+  base's slack, and the ECO stage resizes no base cell.
+* The register file's island stands about 390 um from ``cfg_guard[0]``, at
+  the centroid of the register file's cells, so the metal change's wires
+  reach Metal5 and nine masks change.
+* The metal stage holds every other net by FIXED wiring in the detailed
+  route; it rests on how this router treats FIXED wiring, and the net
+  compare of the routed DEFs is the safeguard.
+* Each spare island's four ties sit at the Liberty's fanout limit of 8.
+* The top testbench's AXI master shares one result queue between the
+  ``STATUS`` poller and the test sequence; the metal revision's testbench
+  pauses the poller around its mid-frame accesses, the ECO revision's does
+  not (its timing has not met the case).
+* In f13 the sign-off's ``rtl`` check rested 37 (ECO) and 30 (metal) of
+  29,114 compare points on random cycles; the own two-step proofs are
+  complete.
+* The weak points of release 1.2 below that concern the proofs, the
+  four-state run, the gate-level run times, the mutant draws, the hand
+  fault scripts, the DRC's black boxes and the views still hold.
 
 Release 1.2: the 100 MHz grade
 ------------------------------

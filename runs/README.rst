@@ -695,6 +695,42 @@ repair, on the base that each one started from.
      - -
      - -
      - -
+   * - f12
+     - `spares_metal <spares_metal.rst>`_
+     - release attempt on a fresh clone of 6b9e661, stopped: the change and metal revisions failed ``clocks`` (port skew 0.791 ns, bank 6's GUARD copy on a leaf that also feeds clock gates); the base passed every check it had reached
+     - +0.30
+     - 0.00
+     - +0.06
+     - -
+     - -
+     - -
+   * - f13
+     - `signoff_release <signoff_release.rst>`_
+     - release run of 1.3, fresh clone of 18e8338, all three revisions to GDS and signed off (see the release record for the reruns)
+     - +0.30
+     - 0.00
+     - +0.06
+     - -
+     - 0
+     - 853,574
+   * - f13 ECO
+     - `signoff_release <signoff_release.rst>`_
+     - the change on f13's base: 341 added, 1 moved, 114 removed; frozen and ``eco_cells`` (342) pass
+     - +0.14
+     - 0.00
+     - +0.05
+     - -
+     - 0
+     - 857,077
+   * - f13 metal
+     - `signoff_release <signoff_release.rst>`_
+     - the metal stage on f13's ECO revision: 5 nets routed again, no cell changed, Metal1 to Metal5 and Via1 to Via4
+     - +0.14
+     - 0.00
+     - +0.05
+     - -
+     - 0
+     - 857,077
 
 Three records hold runs that build no layout: the extra mutant draws of
 release 1.0.1 (seeds 2, 3 and 4 on both revisions) in the

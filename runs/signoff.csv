@@ -1,32 +1,48 @@
 name,figure,value
 dsib,bench_frame_cycles,38806
 dsib,bench_line_latency,6
-dsib,cell_area_um2,850634
+dsib,cell_area_um2,853574
 dsib,core_area_um2,1.21073e+07
 dsib,die_area_um2,1.27069e+07
 dsib,excepted_endpoints,8
 dsib,exceptions,7
-dsib,hold_slack_ns,0.041725
+dsib,hold_slack_ns,0.058364
 dsib,max_delays_ns,30
 dsib,period_ns,10
-dsib,power_mw,13.887
-dsib,setup_slack_ns,0.314612
+dsib,power_mw,18.195
+dsib,setup_slack_ns,0.299315
 dsib,synth_cells,28203
 dsib,timed_endpoints,72803
-dsib,wire_length_um,3.84185e+06
+dsib,wire_length_um,3.84976e+06
 dsib_eco,bench_frame_cycles,38806
 dsib_eco,bench_line_latency,6
-dsib_eco,cell_area_um2,854054
+dsib_eco,cell_area_um2,857077
 dsib_eco,core_area_um2,1.21073e+07
 dsib_eco,die_area_um2,1.27069e+07
-dsib_eco,eco_cells,341
+dsib_eco,eco_cells,342
 dsib_eco,excepted_endpoints,8
 dsib_eco,exceptions,7
-dsib_eco,hold_slack_ns,0.048745
+dsib_eco,hold_slack_ns,0.051127
 dsib_eco,max_delays_ns,30
 dsib_eco,period_ns,10
-dsib_eco,power_mw,14.0242
-dsib_eco,setup_slack_ns,0.316097
+dsib_eco,power_mw,18.3362
+dsib_eco,setup_slack_ns,0.143552
 dsib_eco,synth_cells,28404
 dsib_eco,timed_endpoints,73011
-dsib_eco,wire_length_um,3.90272e+06
+dsib_eco,wire_length_um,3.91221e+06
+dsib_metal,bench_frame_cycles,38806
+dsib_metal,bench_line_latency,6
+dsib_metal,cell_area_um2,857077
+dsib_metal,core_area_um2,1.21073e+07
+dsib_metal,die_area_um2,1.27069e+07
+dsib_metal,excepted_endpoints,8
+dsib_metal,exceptions,7
+dsib_metal,hold_slack_ns,0.048267
+dsib_metal,max_delays_ns,30
+dsib_metal,metal_cells,0
+dsib_metal,period_ns,10
+dsib_metal,power_mw,18.337
+dsib_metal,setup_slack_ns,0.143552
+dsib_metal,synth_cells,28424
+dsib_metal,timed_endpoints,73011
+dsib_metal,wire_length_um,3.91302e+06

@@ -1,3 +1,117 @@
+Release 1.3: spare cells and the metal revision
+================================================
+
+Release 1.3 puts 16 spare-cell islands into the base, closes the base and
+ECO revisions again at 100 MHz and adds the metal revision (run record
+*Spare cells and the metal revision*). Run f12 (fresh clone of 6b9e661)
+was stopped after the change and metal revisions failed ``clocks``; its
+cause and fix are in that record.
+
+Run f13 cloned commit 18e8338 into an empty folder and ran ``make signoff
+SIGNOFF_FLAGS=--record`` (07:19 to 09:21 UTC, beside another sign-off for
+its first 25 minutes). The final DEFs are::
+
+  0b1be2602243a826...  base final.def
+  35b4f9cc698e831b...  ECO final.def
+  f743fd9e097f3b77...  metal final.def
+
+The sign-off's verdicts::
+
+  SIGNOFF PASS dsib: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS dsib_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF FAIL dsib_metal (not signed off): 27 passed; failed: gatesim, size, equiv; not applicable: rebuilt, levels, faults, record
+  ERROR size         0 of 1 items passed, 0 s
+          error run: files.synth: there is no file build/eco/metal/synth/dsib.v
+
+The metal revision's configuration names its synthesized netlist, which
+``make signoff`` built only in its own checks (``make metal-equiv``), after
+the three sign-off runs had started. Every other check of the metal
+revision passed, ``frozen`` and ``drc`` included. Of the own checks, the
+clock-gate check failed in all three revisions, on the spare cells' open
+outputs alone::
+
+  FAIL  slow: 0 drivers partly without parasitics, and 288 loaded ones without, first spare_bank0_a21oi_0/Y ...
+
+Every other own check passed::
+
+  PASS  spare islands: 16 of 16 islands, 352 cells
+  PASS  spare reach: farthest spare cell 24.6 um from its unit's centroid (limit 60 um) ...
+  window_gen_a: proof PASS (prove, abc pdr, unbounded) in 542 s
+  window_gen_b: proof PASS (prove, abc pdr, unbounded) in 1398 s
+  guard broadcast: proof PASS (unbounded, abc scorr and pdr) in 13 s
+  PASS  abstract: die, 240 DEF pins, LEF size and 240 LEF pins ... obstructions on 7 layers and the OVERLAP shape, 16 rectangles
+  PASS  routed DEFs: only listed nets differ; 41204 and 41206 nets, 250271 components, 5 listed nets changed
+  Masks changed: Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+  PASS  GDS layers: no front-end layer differs; 5 front-end layers and datatypes held in the files, 9 metal and via masks changed
+  metal-floorplan: the change's DEF fails: a used spare left on a tie
+  macro_power: ... 4.393 mW counted against 4.393 mW in the sign-off (+0.01 %), share 0.4123 mW configured (+0.01 %), power_mw 18.195, 35463.3 nJ
+  macro_power: ... (+0.01 %), power_mw 18.336, 35739.9 nJ
+  macro_power: ... (+0.01 %), power_mw 18.337, 35741.6 nJ
+
+The two-step proofs of the ECO and metal revisions were EQUIVALENT, the
+floorplan, abstract and metal-compare checks failed on every damaged copy,
+and the scan shift and four-state checks passed on each revision.
+
+Both faults were fixed on main: ``make signoff`` builds the metal
+revision's netlist before the runs start (78f785e), and the clock-gate
+check lets an open spare output stand without parasitics (a96e662). The
+clone was brought to a96e662 (the layouts and configurations are those of
+18e8338), and in it the metal revision's three checks were run again with
+``--record`` into a folder of their own, and the clock-gate checks of all
+three revisions::
+
+  PASS  size         2 of 2 items passed, 8 s
+  PASS  equiv        6 of 6 items passed, 65 s
+  PASS  gatesim      24 of 24 items passed, 346 s
+  Gates: every clock pin clocked within 0.15 ns of slew, and every gate check met, in func shift capture   (each revision)
+
+The release bars then ran every check of each configuration again, with
+the commands of ``make release``: RELEASE_LINES
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base in f13
+     - ECO in f13
+     - Metal in f13
+   * - Setup slack, func, slow corner (ns)
+     - +0.299
+     - +0.144
+     - +0.144
+   * - Setup slack, shift and capture, slow corner (ns)
+     - +5.782
+     - +4.852
+     - +4.825
+   * - Hold slack, every mode, fast corner (ns)
+     - +0.058
+     - +0.051
+     - +0.048
+   * - ``GATE`` setup slow / hold fast, own check (ns)
+     - +1.826 / +0.339
+     - +1.809 / +0.345
+     - +1.809 / +0.343
+   * - Clock slew, typical (sign-off) / slow (own check) (ps)
+     - 54.8 / 119
+     - 55.5 / 119
+     - 55.5 / 119
+   * - Port registers from the mean clock arrival, worst (ns)
+     - 0.169
+     - 0.169
+     - 0.169
+   * - Power (mW), frame energy (nJ), IR drop (%)
+     - 18.195, 35,463, 0.108
+     - 18.336, 35,740, 0.108
+     - 18.337, 35,742, 0.108
+   * - Cells added, moved, removed, resized; nets routed again
+     - -
+     - 341, 1, 114, 0; 1,014
+     - 0, 0, 0, 0; 5
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+     - 0, clean
+
 Release 1.2: the 100 MHz grade, both revisions closed again
 ===========================================================
 

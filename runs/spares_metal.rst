@@ -17,7 +17,7 @@ Placement, tree and route figures are the layout tool's estimates at the
 end of each stage. Sign-off figures come from partial runs (``signoff run
 ... --only slack,electrical``, with ``frozen`` and ``goals`` on the ECO
 revision and ``frozen`` on the metal revision). The full sign-off of all
-three revisions is release run f13, whose figures are marked TBD(f13).
+three revisions is release run f13 (release record, *Release 1.3*).
 
 Islands
 -------
@@ -263,51 +263,57 @@ Results
      - +0.31
      - +0.282
      - +0.299
-     - TBD(f13)
+     - +0.299
    * - Base, hold
      - +0.04
      - -0.027
      - +0.058
-     - TBD(f13)
+     - +0.058
    * - ECO, setup
      - +0.316
      - +0.213
      - +0.148
-     - TBD(f13)
+     - +0.144
    * - ECO, hold
      - +0.05
      - -0.027
      - +0.049
-     - TBD(f13)
+     - +0.051
    * - ECO, ``eco_cells``
      - 341
      - 341
      - 345
-     - TBD(f13)
+     - 342
    * - Metal, setup
      - -
      - -
      - +0.148
-     - TBD(f13)
+     - +0.144
    * - Metal, hold
      - -
      - -
      - +0.050
-     - TBD(f13)
+     - +0.048
    * - Metal, cells changed and nets routed again
      - -
      - -
      - 0 and 5
-     - TBD(f13)
+     - 0 and 5
    * - Metal, masks changed
      - -
      - -
      - Metal1 to Metal5, Via1 to Via4
-     - TBD(f13)
+     - Metal1 to Metal5, Via1 to Via4
 
 Not checked in these runs: the full sign-off of any revision (the
 testbench on the netlists, equivalence in the sign-off, power and IR drop
 with each run's macro share, DRC and LVS), the project's own checks of
 ``make signoff`` on the final layouts, and the hand-off views of the metal
-revision. Release run f13 gives them (TBD(f13)). The reports of i1 were
-not kept, so its worst setup paths are not known.
+revision. Release run f13 gives the sign-off and the own checks (release
+record, *Release 1.3*). The hand-off views of all three revisions were
+built and read back by ``make views`` and ``make views-faults`` in the
+working build at commit 18e8338 with the read-back's fix of 9867abf,
+whose final DEFs equal f13's byte for byte (SHA-256 0b1be260... base,
+35b4f9cc... ECO, f743fd9e... metal): every read-back passed, and each of
+the eight damaged copies failed. The reports of i1 were not kept, so its
+worst setup paths are not known.

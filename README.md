@@ -25,64 +25,63 @@ Three revisions are delivered, all from one base layout:
 * **metal** (release 1.3): the ECO revision changed in metal only, so that
   `CTRL.GUARD` resets to 1; no cell is added or moved.
 
-This is **release 1.3**, in progress and **not signed off**. Its base and
-ECO revision replace release 1.2's as the databases that the chip tapes
-out: the metal revision's front end is release 1.3's ECO revision, so a chip
-built from release 1.2's database cannot take the metal change. Release 1.2,
-the last signed-off release (100 MHz, run f11), stays buildable from its
-commit ec76801; the release notes
-([doc/release_notes.rst](doc/release_notes.rst)) give every release's
-figures, changes and open points, and the commits of the earlier ones.
+This is **release 1.3** (run f13, fresh clone of commit 18e8338). Its
+base and ECO revision replace release 1.2's as the databases that the chip
+tapes out: the metal revision's front end is release 1.3's ECO revision,
+so a chip built from release 1.2's database cannot take the metal change.
+Release 1.2 (100 MHz, run f11) stays buildable from its commit ec76801;
+the release notes ([doc/release_notes.rst](doc/release_notes.rst)) give
+every release's figures, changes and open points, and the commits of the
+earlier ones. The sign-off status is under *Status* below.
 
 ![Routed layout of the base revision](doc/layout.png)
 
-The picture shows the base revision of release 1.2, drawn by the finish
-stage of run f11 from its final DEF (release 1.3: TBD(1.3)). The ECO
-revision's is in [doc/layout_eco.png](doc/layout_eco.png).
+The picture shows the base revision of release 1.3, drawn by the finish
+stage of run f13 from its final DEF. The ECO revision's is in
+[doc/layout_eco.png](doc/layout_eco.png).
 
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with 5% OCV unless stated,
-with `clk` at 10.000 ns, from the fresh-clone run named in each column
-(`make signoff SIGNOFF_FLAGS=--record`, empty `build/`);
-[runs/signoff.csv](runs/signoff.csv) holds the recorded figures. Release
-1.2's figures are in the release notes.
+with `clk` at 10.000 ns, from run f13 (`make signoff SIGNOFF_FLAGS=--record`
+on a fresh clone of commit 18e8338, empty `build/`, all three columns);
+[runs/signoff.csv](runs/signoff.csv) holds the recorded figures and the
+[release record](runs/signoff_release.rst) the sign-off's report lines.
+The metal revision's `size`, `equiv` and `gatesim` figures come from their
+rerun in the same clone (see *Status*). Release 1.2's figures are in the
+release notes.
 
-| Target | Specification | Base (run TBD(1.3), commit TBD(1.3)) | ECO (run TBD(1.3), commit TBD(1.3)) | Metal (run TBD(1.3), commit TBD(1.3)) | Source |
+| Target | Specification | Base | ECO | Metal | Source |
 |---|---|---|---|---|---|
-| Core clock `clk` | 100 MHz (10.000 ns), setup uncertainty 0.33 ns; `axi_clk` 20.000 ns, timed with `clk` | TBD(1.3) | TBD(1.3) | TBD(1.3) | sign-off `slack`, worst over the three modes and three corners |
-| Scan shift and capture | 25 MHz (40 ns), tester budget 16 ns each way | TBD(1.3) | TBD(1.3) | TBD(1.3) | sign-off `slack` |
-| Hold | 50 ps uncertainty, every mode, slow and fast corners | TBD(1.3) | TBD(1.3) | TBD(1.3) | sign-off `slack`, fast corner |
-| Clock gating checks | enable setup and hold at every gate, all three modes, every corner | TBD(1.3) | TBD(1.3) | TBD(1.3) | `make clock-gates`; sign-off `slack` |
-| Clock slew | at most 150 ps at typical (sign-off); at most 0.15 ns at slow and fast in every mode (own check) | TBD(1.3) | TBD(1.3) | TBD(1.3) | sign-off `clocks`; `make clock-gates` |
-| Port budgets | links 4.4 ns, pixel stream and `te` 5.0 ns, AXI 11 ns, scan 5.0 ns in `func` and 16 ns in `shift` and `capture`, each way | TBD(1.3) | TBD(1.3) | TBD(1.3) | sign-off `slack`, `sdc` |
-| Outline, pins, grid | die and every pin's place and layer of release 1.1.1; grid unchanged | TBD(1.3) | TBD(1.3) | TBD(1.3) | `make abstract`, `scripts/check_floorplan.py`, sign-off `frozen` |
-| Abstract | LEF obstructions only on the L-shape outside the keep-out; the L-shape on the `OVERLAP` layer | TBD(1.3) | TBD(1.3) | TBD(1.3) | `make abstract` |
-| Layers | signals Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | TBD(1.3) | TBD(1.3) | TBD(1.3) | sign-off `routing`, `scripts/check_tm2_spacing.py`, `scripts/check_grid_frozen.py` |
-| Clock tree | memories ahead of their bank's registers by what the read needs, clock-pin slew under 0.2 ns, hold into the macro pins at the fast corner | TBD(1.3) | TBD(1.3) | TBD(1.3) | layout's tree report, sign-off `clocks` and `slack` |
-| Spare cells | 16 islands of about 18 cells beside their units, inputs tied low, fixed | TBD(1.3) | TBD(1.3) | TBD(1.3) | floorplan check |
-| Static IR drop | 3% per rail, at the counted macro power | TBD(1.3) | TBD(1.3) | TBD(1.3) | sign-off `ir` |
-| Power | the workload frame's energy at 100 MHz within 5% of 1.2's; the sign-off's macro power within 2% of the count | TBD(1.3) | TBD(1.3) | TBD(1.3) | sign-off `power` with `power.macro_mw`, `scripts/macro_power.py` |
-| Throughput | `frame_cycles` at most 39,168 | TBD(1.3) | TBD(1.3) | TBD(1.3) | bench `test=workload` |
-| Line latency | at most 7 cycles | TBD(1.3) | TBD(1.3) | TBD(1.3) | bench, every run |
-| Resets | `rst_n` 6 `clk` cycles, `axi_rst_n` 4 `axi_clk` cycles, from any start | TBD(1.3) | TBD(1.3) | TBD(1.3) | sign-off `gatesim`, `make random-start` |
-| Size | about 31,000 cells | TBD(1.3) | TBD(1.3) | TBD(1.3) | sign-off `size`, `placement` |
-| Change size | at most 400 cells added or moved | - | TBD(1.3) | TBD(1.3) | sign-off `frozen`, goal `eco_cells` |
-| Frozen | ECO: macros, pins, clock tree and grid of the base, new flops on existing leaves and chains; metal: every cell in place, base layers, clock tree, TopMetal1/2 | - | TBD(1.3) | TBD(1.3) | sign-off `frozen`, `make eco-frozen` |
-| Metal only | no front-end layer and no net but the changed ones differs from the ECO revision | - | - | TBD(1.3); masks changed: TBD(1.3) | DEF and GDS compares (TBD(1.3)) |
-| Equivalence | RTL changes proved at the ports; each changed revision proved against its patched RTL | TBD(1.3) | TBD(1.3) | TBD(1.3) | `make rtl-proofs`, `make guard-proof`, `make eco-equiv`, sign-off `equiv`, `rtl` |
-| DRC and LVS | clean, no waiver | TBD(1.3) | TBD(1.3) | TBD(1.3) | sign-off `drc`, `lvs` |
+| Core clock `clk` | 100 MHz (10.000 ns), setup uncertainty 0.33 ns; `axi_clk` 20.000 ns, timed with `clk` | +0.299 ns | +0.144 ns | +0.144 ns | sign-off `slack`, worst over the three modes and three corners |
+| Scan shift and capture | 25 MHz (40 ns), tester budget 16 ns each way | +5.782 ns | +4.852 ns | +4.825 ns | sign-off `slack` |
+| Hold | 50 ps uncertainty, every mode, slow and fast corners | +0.058 ns | +0.051 ns | +0.048 ns | sign-off `slack`, fast corner |
+| Clock gating checks | enable setup and hold at every gate, all three modes, every corner | met: worst setup +0.731 ns, hold +0.339 ns | met: +0.699 / +0.345 ns | met: +0.699 / +0.343 ns | `make clock-gates`; sign-off `slack` |
+| Clock slew | at most 150 ps at typical (sign-off); at most 0.15 ns at slow and fast in every mode (own check) | 54.8 ps; 0.119 ns | 55.5 ps; 0.119 ns | 55.5 ps; 0.119 ns | sign-off `clocks`; `make clock-gates` |
+| Port budgets | links 4.4 ns, pixel stream and `te` 5.0 ns, AXI 11 ns, scan 5.0 ns in `func` and 16 ns in `shift` and `capture`, each way | met; port registers within 0.169 ns of the mean | met; 0.169 ns | met; 0.169 ns | sign-off `slack`, `sdc`, `clocks` |
+| Outline, pins, grid | die and every pin's place and layer of release 1.1.1; grid unchanged | equal | equal | equal | `make abstract`, `scripts/check_floorplan.py`, sign-off `frozen` |
+| Abstract | LEF obstructions only on the L-shape outside the keep-out; the L-shape on the `OVERLAP` layer | met, 7 layers and `OVERLAP` | met | met | `make abstract` (fifteen damaged copies fail) |
+| Layers | signals Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | met | met; Metal5 grid as the base's | met; as the ECO revision's | sign-off `routing`, `scripts/check_tm2_spacing.py`, `scripts/check_grid_frozen.py` |
+| Spare cells | 16 islands of about 18 cells beside their units, inputs tied low, fixed | 16 islands, 352 cells (288 logic, 64 ties), 2,757.9 um2, within 24.6 um of their units | the same, within 33.6 um; none used or moved | two used (an inverter and a NAND2 of the register file's island) | `scripts/check_floorplan.py` |
+| Static IR drop | 3% per rail, at the counted macro power | 0.108% (1.29 mV) | 0.108% (1.30 mV) | 0.108% (1.30 mV) | sign-off `ir` with `power.macro_mw` |
+| Power | the workload frame's energy at 100 MHz within 5% of 1.2's; the sign-off's macro power within 2% of the count | 18.195 mW, 35,463 nJ (+1.0%); macros +0.01% | 18.336 mW, 35,740 nJ (+1.0%); +0.01% | 18.337 mW, 35,742 nJ; +0.01% | sign-off `power` with `power.macro_mw`, `scripts/macro_power.py` |
+| Throughput | `frame_cycles` at most 39,168 | 38,806 | 38,806 | 38,806 | bench `test=workload` |
+| Line latency | at most 7 cycles | 6 | 6 | 6 | bench, every run |
+| Resets | `rst_n` 6 `clk` cycles, `axi_rst_n` 4 `axi_clk` cycles, from any start | met | met | met, `CTRL.GUARD` 1 from the first cycle | sign-off `gatesim`, `make random-start` |
+| Size | about 31,000 cells | 28,203 after synthesis; 40,484 placed with 352 spares | 28,404; 40,711 placed | 40,711 placed | sign-off `size`, `placement` |
+| Change size | at most 400 cells added or moved | - | 341 added, 1 moved (`eco_cells` 342) | 0 added, removed, moved or resized; 5 nets routed again | sign-off `frozen`, goals `eco_cells`, `metal_cells` |
+| Frozen | ECO: macros, pins, clock tree and grid of the base, new flops on existing leaves and chains; metal: every cell in place, base layers, clock tree, TopMetal1/2 | - | met | met | sign-off `frozen`, `make eco-frozen` |
+| Metal only | no front-end layer and no net but the changed ones differs from the ECO revision | - | - | met; masks changed: Metal1 to Metal5, Via1 to Via4 | `make metal-compare` (DEF net compare, GDS layer compare; nine damaged copies fail) |
+| Equivalence | RTL changes proved at the ports; each changed revision proved against its patched RTL | `rtl-proofs` passed; `equiv` | two-step proof EQUIVALENT; `equiv` | two-step proof EQUIVALENT; `equiv` | `make rtl-proofs`, `make guard-proof`, `make eco-equiv`, `make metal-equiv`, sign-off `equiv`, `rtl` |
+| DRC and LVS | clean, no waiver | 0 violations; LVS clean | 0; clean | 0; clean | sign-off `drc`, `lvs` |
 
 ## Documents
 
-The specification ([doc/spec.rst](doc/spec.rst)) gives the function,
-floorplan, clocking, budgets and the engineering change, the interface note
-([doc/interface.rst](doc/interface.rst)) the ports, registers and the
-outcome wherever requests meet, and the integration notes
-([doc/integration.rst](doc/integration.rst)) what the chip provides and
-gets. `doc/` also holds the design review, the microarchitecture, the bank
-models and the release notes. The runs and their records are listed in
-[runs/README.rst](runs/README.rst).
+[doc/spec.rst](doc/spec.rst) is the specification (function, floorplan,
+clocking, budgets, the changes), [doc/interface.rst](doc/interface.rst)
+the interface note, [doc/integration.rst](doc/integration.rst) the
+integration notes; `doc/` also holds the design review and the release
+notes, and [runs/README.rst](runs/README.rst) lists the runs.
 
 ## Repository
 
@@ -94,7 +93,7 @@ models and the release notes. The runs and their records are listed in
 | `eco/` | the changes as patches: `rtl.patch`, `tb.patch` and `design.json` of the ECO revision, and in `eco/metal/` those of the metal revision |
 | `model/` | Python reference model and its tests; `model/murphi/` the protocol models |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes |
-| `flow/` | layout scripts by stage: setup, floorplan, power grid, placement, scan, clock tree, routing, finish, the ECO stage and the views; settings in `flow/config.mk` |
+| `flow/` | layout scripts by stage: setup, floorplan, power grid, placement with the spare islands, scan, clock tree, routing, finish, the ECO and metal stages and the views; settings in `flow/config.mk` |
 | `scripts/` | the ECO patch finder, the project's own layout checks and pictures |
 | `signoff/` | sign-off configurations of each revision, the locked limits, and the pending list `signoff/pending` (empty while nothing is open) |
 | `tools/` | everything that names the design tools ([tools/README.rst](tools/README.rst)) |
@@ -145,51 +144,57 @@ their jobs and CI's measured time are in the release notes.
 
 ## Status
 
-Release 1.3 is in progress and not signed off. Release 1.2 is signed off
-in both revisions: in run f11, `make signoff SIGNOFF_FLAGS=--record` on a
-fresh clone of ec76801 ended in SIGNOFF PASS for both configurations with
-every own check passing, and `make release` passed
-([runs/signoff_release.rst](runs/signoff_release.rst)).
+Release 1.3 is **signed off** in all three revisions, in run f13 on a
+fresh clone of 18e8338 with an empty `build/`, but not in one pass of
+`make signoff` ([runs/signoff_release.rst](runs/signoff_release.rst)):
+
+* `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for `dsib` and
+  `dsib_eco`. The metal revision's run started before its synthesized
+  netlist existed, so its `size`, `equiv` and `gatesim` ended in ERROR
+  (27 other checks passed). The own clock-gate check failed in all three
+  revisions on the spare cells' open outputs, which have no parasitics.
+  Every other own check passed.
+* Both faults are fixed: `make signoff` now builds the metal revision's
+  netlist before the runs (78f785e), and the clock-gate check lets an open
+  spare output stand without parasitics (a96e662). In the same clone, the
+  metal revision's three checks were run again with `--record` and passed,
+  and the clock-gate checks of all three revisions passed.
+* `make release`'s three runs then judged every check of each
+  configuration with the release bars: RELEASE_VERDICTS.
 
 Closed:
 
 * Releases 1.0 to 1.2, each signed off in both revisions, and the 1.2
   layout also at the 90 MHz grade (run g1). The release notes list what
   each release closed.
+* Release 1.3: the spare-cell islands, base and ECO revision closed again
+  with them at 100 MHz; the metal revision, made in metal alone with its
+  DEF and GDS compares, two-step proof, bench, random starts, four-state
+  check, scan shift and hand-off views (read back); the abstract's
+  obstructions and `OVERLAP` shape on the L-shape outside the keep-out;
+  the sign-off's power and IR drop on the counted macro power through
+  `power.macro_mw` (IR 0.108% in each revision).
+* `signoff/pending` is empty: nothing is open.
 
-Open in release 1.3 (TBD(1.3) where a figure is due):
+Known weak points of release 1.3 (the release notes give them in full):
 
-* Spare-cell islands in the base, and base and ECO revision closed again
-  with them at 100 MHz: TBD(1.3).
-* The metal revision with its stage, DEF and GDS compares, proof,
-  verification and hand-off views, and the metal and via masks that it
-  changes: TBD(1.3).
-* The abstract's obstructions on the L-shape outside the keep-out, checked
-  against the specification's die and keep-out: TBD(1.3).
-* Macro power in the sign-off through `power.macro_mw`, so that its power
-  and IR drop rest on the counted macro power. In release 1.2 the drop at
-  the counted power was an estimate (0.111% likely, 1.39% at most).
-  TBD(1.3).
-* `signoff/pending` lists each open miss with its figure. It is empty
-  while nothing is open.
+* The ECO revision's setup margin is +0.144 ns (+0.316 ns in 1.2); the
+  register file's spare island stands about 390 um from the flop that the
+  metal change uses, so that change touches nine masks.
+* The metal stage holds every other net by FIXED wiring in the detailed
+  route; the DEF net compare is the safeguard.
+* The top testbench's AXI master shares one result queue between the
+  `STATUS` poller and the test sequence.
 
-The main weak points listed for release 1.2 (the release notes give all
-of them in full):
+Weak points of release 1.2 that still hold:
 
-* Release 1.1's workload target of at most 16.4 mW is missed on the
-  counted macro power (16.429 mW in the ECO revision of 1.1).
-* In f11 the sign-off's `rtl` check rested 37 of 29,114 compare points of
-  the ECO revision on random cycles. The revision's own two-step proof is
-  complete.
-* The RTL and guard proofs start every register at zero and leave scan
-  shift out. The bank's miter covers bank 0's controller only.
-* The four-state simulation runs one stimulus. The reset sweep leaves out
-  a late synchronizer, `STATUS.PROT_ACTIVE` and scan rows other than 0.
-* In f11 the gate-level runs took 43 s (base) and 65 s (ECO), past the
-  40 s at which the sign-off notes that they get slow.
-* Survivors of the extra mutant draws are proved for the drawn instances
-  only, and the fault scripts of the top testbench's cases are run by hand.
-* The sign-off's DRC takes the memories as black boxes and leaves out the
-  density rules. The views' slow and fast SPEF are scaled from the typical
-  extraction, and the abstract's grid connection at chip level has not
-  been tried.
+* Release 1.1's 16.4 mW workload target is missed on the counted macro
+  power (16.429 mW in the ECO revision of 1.1).
+* In f13 the sign-off's `rtl` check rested 37 (ECO) and 30 (metal) of
+  29,114 compare points on random cycles; the own two-step proofs are
+  complete. The RTL and guard proofs start every register at zero and
+  leave scan shift out; the bank's miter covers bank 0's controller only.
+* The four-state run has one stimulus; the bench took 43 to 67 s, past the
+  40 s at which the sign-off notes that it gets slow; the fault scripts of
+  the testbench's cases are run by hand; the DRC takes the memories as
+  black boxes; the views' slow and fast SPEF are scaled from the typical.
