@@ -112,7 +112,9 @@ and prepares the design for a late change that costs metal masks only:
        each
    * - CI time on an idle clean clone
      - 901 s (clean clone of a5278a5, empty HOME); the metal revision's
-       bench took 462 s of it and the window generators' RTL proofs 828 s
+       bench took 462 s of it and the window generators' RTL proofs 828 s.
+       A clean clone of be16c5e passed in 1,026 s beside the release runs
+       (CI at the lowest priority), so that time is not an idle figure
    * - Open and known weak points
      - see the README's *Status* and the list below
 
