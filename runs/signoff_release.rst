@@ -66,7 +66,15 @@ three revisions::
   Gates: every clock pin clocked within 0.15 ns of slew, and every gate check met, in func shift capture   (each revision)
 
 The release bars then ran every check of each configuration again, with
-the commands of ``make release``: RELEASE_LINES
+the commands of ``make release``, side by side in the same clone (about
+44 minutes each), and all three passed::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS dsib: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS dsib_eco: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS dsib_metal: 31 passed; not applicable: rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

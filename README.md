@@ -160,7 +160,8 @@ fresh clone of 18e8338 with an empty `build/`, but not in one pass of
   metal revision's three checks were run again with `--record` and passed,
   and the clock-gate checks of all three revisions passed.
 * `make release`'s three runs then judged every check of each
-  configuration with the release bars: RELEASE_VERDICTS.
+  configuration with the release bars, and all three ended in SIGNOFF
+  PASS (30, 31 and 31 checks passed, the record compared).
 
 Closed:
 
