@@ -159,7 +159,7 @@ fresh clone of 18e8338 with an empty `build/`, but not in one pass of
   spare output stand without parasitics (a96e662). In the same clone, the
   metal revision's three checks were run again with `--record` and passed,
   and the clock-gate checks of all three revisions passed.
-* `make release`'s three runs then judged every check of each
+* The three release runs (the commands of `make release`) then judged every check of each
   configuration with the release bars, and all three ended in SIGNOFF
   PASS (30, 31 and 31 checks passed, the record compared).
 
@@ -182,10 +182,9 @@ Known weak points of release 1.3 (the release notes give them in full):
 * The ECO revision's setup margin is +0.144 ns (+0.316 ns in 1.2); the
   register file's spare island stands about 390 um from the flop that the
   metal change uses, so that change touches nine masks.
-* The metal stage holds every other net by FIXED wiring in the detailed
-  route; the DEF net compare is the safeguard.
-* The top testbench's AXI master shares one result queue between the
-  `STATUS` poller and the test sequence.
+* The metal stage holds other nets by FIXED wiring (the DEF compare is the
+  safeguard); the testbench's AXI master shares one result queue between
+  the `STATUS` poller and the test sequence.
 
 Weak points of release 1.2 that still hold:
 
