@@ -44,7 +44,27 @@ export SLOW_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
 export FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
-FLOW_FILES = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.py flow/*.txt)) $(wildcard constraints/*.sdc)
+# STAGE INPUTS
+# A stage's key holds the scripts that it runs and sources, the files that they read and the settings
+# that they take, so that a change elsewhere in the Makefile or the flow leaves its result alone.
+SDC_FILES := constraints/func.sdc constraints/shift.sdc
+STAGE_FILES_floorplan := flow/setup.tcl flow/scan.tcl flow/clock_gates.tcl flow/floorplan.tcl flow/pdn.tcl $(SDC_FILES)
+STAGE_FILES_place := flow/setup.tcl flow/scan.tcl flow/place.tcl flow/spares.tcl $(SDC_FILES)
+STAGE_FILES_cts := flow/setup.tcl flow/clock_gates.tcl flow/cts.tcl $(HOOK_DIR)/cts.tcl $(SDC_FILES)
+STAGE_FILES_route := flow/setup.tcl flow/clock_gates.tcl flow/route.tcl $(HOOK_DIR)/route.tcl $(SDC_FILES)
+STAGE_FILES_finish := flow/finish.tcl scripts/stream_gds.py scripts/route_picture.tcl
+STAGE_FILES_eco := flow/setup.tcl flow/scan.tcl flow/eco.tcl $(HOOK_DIR)/route.tcl $(SDC_FILES)
+STAGE_FILES_metal := flow/setup.tcl flow/metal.tcl $(HOOK_DIR)/metal.tcl scripts/compare_nets.py $(SDC_FILES)
+
+# The settings of each stage by name; a stage's key holds their values
+STAGE_SETTINGS_all := DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES
+STAGE_SETTINGS_floorplan := $(STAGE_SETTINGS_all) FP_DIE_WIDTH FP_DIE_HEIGHT FP_KEEPOUT_WIDTH FP_KEEPOUT_HEIGHT \
+  FP_SPINE_HEIGHT FP_ROW_GAP FP_CHANNEL FP_CORE_MARGIN FP_MACRO_HALO FP_REGISTER_WIDTH FP_PIN_TABLE
+STAGE_SETTINGS_place := $(STAGE_SETTINGS_all) PLACE_DENSITY SCAN_CHAINS SCAN_STRIPE_WIDTH SPARE_CENTROID SPARE_REACH_UM
+STAGE_SETTINGS_cts := $(STAGE_SETTINGS_all)
+STAGE_SETTINGS_route := $(STAGE_SETTINGS_all)
+STAGE_SETTINGS_finish := $(STAGE_SETTINGS_all) PDK_ROOT
+stage_settings = $(foreach name,$(STAGE_SETTINGS_$(1)),$(name)=$($(name)))
 
 .PHONY: metal-floorplan metal-clock-gates metal-abstract metal-equiv metal-src metal-synth metal-bench metal-reset-faults metal-fourstate metal metal-compare metal-compare-cases metal-compare-faults metal-scaffold eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan floorplan-faults equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults macro-power-share rtl-proofs reference-eco-rtl guard-proof FORCE
 
@@ -79,13 +99,13 @@ floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_place.def
 
 $(LAYOUT_DIR)/1_floorplan.sha256: $(SYNTH_DIR)/dsib.v FORCE
-	$(call record_inputs,$(SYNTH_DIR)/dsib.v $(FLOW_FILES) Makefile)
+	$(call record_inputs,$(SYNTH_DIR)/dsib.v $(STAGE_FILES_floorplan) $(FP_PIN_TABLE),$(call stage_settings,floorplan))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
 	$(call lay_out,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log)
 
 $(LAYOUT_DIR)/2_place.sha256: $(LAYOUT_DIR)/1_floorplan.sha256 FORCE | $(LAYOUT_DIR)/1_floorplan.odb
-	$(call record_inputs,$(LAYOUT_DIR)/1_floorplan.sha256 $(FLOW_FILES))
+	$(call record_inputs,$(LAYOUT_DIR)/1_floorplan.sha256 $(STAGE_FILES_place),$(call stage_settings,place))
 
 $(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/2_place.def &: $(LAYOUT_DIR)/2_place.sha256
 	$(call lay_out,flow/place.tcl,$(LAYOUT_DIR)/2_place.log)
@@ -139,19 +159,19 @@ route: $(LAYOUT_DIR)/4_route.odb
 finish: $(LAYOUT_DIR)/final.gds
 
 $(LAYOUT_DIR)/3_cts.sha256: $(LAYOUT_DIR)/2_place.sha256 FORCE | $(LAYOUT_DIR)/2_place.odb
-	$(call record_inputs,$(LAYOUT_DIR)/2_place.sha256 $(FLOW_FILES))
+	$(call record_inputs,$(LAYOUT_DIR)/2_place.sha256 $(STAGE_FILES_cts),$(call stage_settings,cts))
 
 $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/3_cts.sha256
 	$(call lay_out,flow/cts.tcl,$(LAYOUT_DIR)/3_cts.log)
 
 $(LAYOUT_DIR)/4_route.sha256: $(LAYOUT_DIR)/3_cts.sha256 FORCE | $(LAYOUT_DIR)/3_cts.odb
-	$(call record_inputs,$(LAYOUT_DIR)/3_cts.sha256 $(FLOW_FILES))
+	$(call record_inputs,$(LAYOUT_DIR)/3_cts.sha256 $(STAGE_FILES_route),$(call stage_settings,route))
 
 $(LAYOUT_DIR)/4_route.odb: $(LAYOUT_DIR)/4_route.sha256
 	$(call lay_out,flow/route.tcl,$(LAYOUT_DIR)/4_route.log)
 
 $(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/4_route.sha256 FORCE | $(LAYOUT_DIR)/4_route.odb
-	$(call record_inputs,$(LAYOUT_DIR)/4_route.sha256 $(FLOW_FILES) $(wildcard scripts/*.py scripts/*.tcl))
+	$(call record_inputs,$(LAYOUT_DIR)/4_route.sha256 $(STAGE_FILES_finish),$(call stage_settings,finish))
 
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/final.sha256
 	$(call lay_out,flow/finish.tcl,$(LAYOUT_DIR)/final.log)
@@ -233,7 +253,7 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.sha256
 	  --inserted 'scan_out*' --touched u_regs. u_scan. --out $@ | tee $(ECO_DIR)/patch.log
 
 $(ECO_LAYOUT_DIR)/4_route.sha256: $(ECO_DIR)/patch.sha256 FORCE | $(ECO_DIR)/patch.tcl
-	$(call record_inputs,$(ECO_DIR)/patch.sha256 $(FLOW_FILES))
+	$(call record_inputs,$(ECO_DIR)/patch.sha256 $(LAYOUT_DIR)/4_route.sha256 $(STAGE_FILES_eco),$(call stage_settings,route))
 
 $(ECO_LAYOUT_DIR)/4_route.odb: $(ECO_LAYOUT_DIR)/4_route.sha256
 	ECO_BASE_DB=$(LAYOUT_DIR)/4_route.odb ECO_PATCH=$(ECO_DIR)/patch.tcl RESULTS_DIR=$(ECO_LAYOUT_DIR) \
@@ -247,7 +267,7 @@ eco-equiv: $(ECO_LAYOUT_DIR)/final.v
 	$(call prove_equivalence,$(ECO_DIR)/equiv,$(ECO_LAYOUT_DIR)/final.v,$(ECO_SYNTH_DIR)/dsib.v,$(ECO_DIR)/equiv_no_stages)
 
 $(ECO_LAYOUT_DIR)/final.sha256: $(ECO_LAYOUT_DIR)/4_route.sha256 FORCE | $(ECO_LAYOUT_DIR)/4_route.odb
-	$(call record_inputs,$(ECO_LAYOUT_DIR)/4_route.sha256 $(FLOW_FILES) $(wildcard scripts/*.py scripts/*.tcl))
+	$(call record_inputs,$(ECO_LAYOUT_DIR)/4_route.sha256 $(STAGE_FILES_finish),$(call stage_settings,finish))
 
 $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.v &: $(ECO_LAYOUT_DIR)/final.sha256
 	RESULTS_DIR=$(ECO_LAYOUT_DIR) $(call lay_out,flow/finish.tcl,$(ECO_LAYOUT_DIR)/final.log)
@@ -290,7 +310,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 metal: $(METAL_LAYOUT_DIR)/final.gds
 
 $(METAL_LAYOUT_DIR)/4_route.sha256: FORCE | $(METAL_START_DIR)/4_route.odb
-	$(call record_inputs,$(METAL_START_DIR)/4_route.odb $(FLOW_FILES) $(HOOK_DIR)/metal.tcl scripts/compare_nets.py)
+	$(call record_inputs,$(METAL_START_DIR)/4_route.odb $(STAGE_FILES_metal),$(call stage_settings,route))
 
 $(METAL_LAYOUT_DIR)/4_route.odb $(METAL_CHANGED) &: $(METAL_LAYOUT_DIR)/4_route.sha256
 	METAL_START_DB=$(METAL_START_DIR)/4_route.odb RESULTS_DIR=$(METAL_LAYOUT_DIR) \
@@ -298,7 +318,7 @@ $(METAL_LAYOUT_DIR)/4_route.odb $(METAL_CHANGED) &: $(METAL_LAYOUT_DIR)/4_route.
 	grep -h '^Metal:' $(METAL_LAYOUT_DIR)/4_route.log
 
 $(METAL_LAYOUT_DIR)/final.sha256: $(METAL_LAYOUT_DIR)/4_route.sha256 FORCE | $(METAL_LAYOUT_DIR)/4_route.odb
-	$(call record_inputs,$(METAL_LAYOUT_DIR)/4_route.sha256 $(FLOW_FILES) $(wildcard scripts/*.py scripts/*.tcl))
+	$(call record_inputs,$(METAL_LAYOUT_DIR)/4_route.sha256 $(STAGE_FILES_finish),$(call stage_settings,finish))
 
 $(METAL_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.gds $(METAL_LAYOUT_DIR)/final.v &: $(METAL_LAYOUT_DIR)/final.sha256
 	RESULTS_DIR=$(METAL_LAYOUT_DIR) $(call lay_out,flow/finish.tcl,$(METAL_LAYOUT_DIR)/final.log)
@@ -445,6 +465,160 @@ clock-gates-faults:
 	fi
 	@grep -h '^FAIL' build/records/clock_gates_parasitics.log
 
+# COMPACT DERIVATIVE
+# The second chip's block: the metal revision's sources, synthesized afresh and laid out from the start on
+# an outline of its own, by the base's stage scripts with the settings of flow/compact.mk.
+# COMPACT_SETTINGS and COMPACT_DIR name another outline and folder, for floorplan studies.
+COMPACT_SETTINGS ?= flow/compact.mk
+COMPACT_DIR ?= build/compact
+COMPACT_SYNTH_DIR := build/compact/synth
+COMPACT_LAYOUT_DIR := $(COMPACT_DIR)/layout
+COMPACT_ENV = $(shell sed -nE 's/^export ([A-Z_0-9]+) \?= (.*)$$/\1=\2/p' $(COMPACT_SETTINGS))
+COMPACT_PIN_TABLE = $(patsubst FP_PIN_TABLE=%,%,$(filter FP_PIN_TABLE=%,$(COMPACT_ENV)))
+
+.PHONY: compact-synth compact-pins compact-floorplan compact-place compact-cts compact-route compact compact-study
+
+compact-synth: $(COMPACT_SYNTH_DIR)/dsib.v
+compact-floorplan: $(COMPACT_LAYOUT_DIR)/1_floorplan.odb
+compact-place: $(COMPACT_LAYOUT_DIR)/2_place.def
+compact-cts: $(COMPACT_LAYOUT_DIR)/3_cts.odb
+compact-route: $(COMPACT_LAYOUT_DIR)/4_route.odb
+compact: $(COMPACT_LAYOUT_DIR)/final.gds
+
+# The pin table follows the outline; it is committed, and rewritten only by this target
+compact-pins:
+	mkdir -p $(dir $(COMPACT_PIN_TABLE))
+	$(PYTHON) scripts/compact_pins.py --settings $(COMPACT_SETTINGS) --base-table $(ABSTRACT_TABLE) --out $(COMPACT_PIN_TABLE)
+
+$(COMPACT_SYNTH_DIR)/inputs.sha256: $(METAL_SRC)/applied.sha256 FORCE
+	$(call record_inputs,$(METAL_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
+
+$(COMPACT_SYNTH_DIR)/dsib.v: private override SYNTH_DIR = $(COMPACT_SYNTH_DIR)
+$(COMPACT_SYNTH_DIR)/dsib.v: private override SYNTH_SOURCES = $(METAL_RTL_FILES)
+$(COMPACT_SYNTH_DIR)/dsib.v: $(COMPACT_SYNTH_DIR)/inputs.sha256
+	$(synthesize)
+
+# $(1) is the stage
+compact_settings = $(COMPACT_ENV) $(call stage_settings,$(1))
+compact_run = env $(COMPACT_ENV) RESULTS_DIR=$(COMPACT_LAYOUT_DIR) NETLIST=$(COMPACT_SYNTH_DIR)/dsib.v
+
+$(COMPACT_LAYOUT_DIR)/1_floorplan.sha256: $(COMPACT_SYNTH_DIR)/dsib.v FORCE
+	$(call record_inputs,$(COMPACT_SYNTH_DIR)/dsib.v $(STAGE_FILES_floorplan) $(COMPACT_PIN_TABLE),$(call compact_settings,floorplan))
+
+$(COMPACT_LAYOUT_DIR)/1_floorplan.odb: $(COMPACT_LAYOUT_DIR)/1_floorplan.sha256
+	$(compact_run) $(call lay_out,flow/floorplan.tcl,$(COMPACT_LAYOUT_DIR)/1_floorplan.log)
+	grep -h '^Floorplan:' $(COMPACT_LAYOUT_DIR)/1_floorplan.log
+
+$(COMPACT_LAYOUT_DIR)/2_place.sha256: $(COMPACT_LAYOUT_DIR)/1_floorplan.sha256 FORCE | $(COMPACT_LAYOUT_DIR)/1_floorplan.odb
+	$(call record_inputs,$(COMPACT_LAYOUT_DIR)/1_floorplan.sha256 $(STAGE_FILES_place),$(call compact_settings,place))
+
+$(COMPACT_LAYOUT_DIR)/2_place.odb $(COMPACT_LAYOUT_DIR)/2_place.def &: $(COMPACT_LAYOUT_DIR)/2_place.sha256
+	$(compact_run) $(call lay_out,flow/place.tcl,$(COMPACT_LAYOUT_DIR)/2_place.log)
+	grep -h '^Spares: [0-9]\|reach islands\|^Place: densest' $(COMPACT_LAYOUT_DIR)/2_place.log
+
+$(COMPACT_LAYOUT_DIR)/3_cts.sha256: $(COMPACT_LAYOUT_DIR)/2_place.sha256 FORCE | $(COMPACT_LAYOUT_DIR)/2_place.odb
+	$(call record_inputs,$(COMPACT_LAYOUT_DIR)/2_place.sha256 $(STAGE_FILES_cts),$(call compact_settings,cts))
+
+$(COMPACT_LAYOUT_DIR)/3_cts.odb: $(COMPACT_LAYOUT_DIR)/3_cts.sha256
+	$(compact_run) $(call lay_out,flow/cts.tcl,$(COMPACT_LAYOUT_DIR)/3_cts.log)
+
+$(COMPACT_LAYOUT_DIR)/4_route.sha256: $(COMPACT_LAYOUT_DIR)/3_cts.sha256 FORCE | $(COMPACT_LAYOUT_DIR)/3_cts.odb
+	$(call record_inputs,$(COMPACT_LAYOUT_DIR)/3_cts.sha256 $(STAGE_FILES_route),$(call compact_settings,route))
+
+$(COMPACT_LAYOUT_DIR)/4_route.odb: $(COMPACT_LAYOUT_DIR)/4_route.sha256
+	$(compact_run) $(call lay_out,flow/route.tcl,$(COMPACT_LAYOUT_DIR)/4_route.log)
+
+# REPAIR
+# The last misses of the routed layout are mended by a scripted stage on its database. The layout tool's
+# antenna check passes nets that OpenROAD's, the sign-off's, fails, so OpenROAD lists them from the routed
+# DEF; the stage puts a diode beside each listed pin and routes those nets again, and OpenROAD must then
+# find none.
+STAGE_FILES_repair := flow/setup.tcl flow/clock_gates.tcl flow/repair.tcl $(HOOK_DIR)/route.tcl scripts/antenna_nets.tcl \
+  $(SDC_FILES)
+
+# $(1) is the DEF, $(2) the report and $(3) the list
+define list_antenna_nets
+	ANTENNA_DEF=$(1) ANTENNA_REPORT=$(2) ANTENNA_NETS=$(3) \
+	  timeout 3600 $(OPENROAD) -threads 4 -no_init -no_splash -exit scripts/antenna_nets.tcl > $(3).log 2>&1 \
+	  || { tail -30 $(3).log; exit 1; }
+	grep -h '^Antenna:' $(3).log
+endef
+
+$(COMPACT_LAYOUT_DIR)/5_repair.sha256: $(COMPACT_LAYOUT_DIR)/4_route.sha256 FORCE | $(COMPACT_LAYOUT_DIR)/4_route.odb
+	$(call record_inputs,$(COMPACT_LAYOUT_DIR)/4_route.sha256 $(STAGE_FILES_repair),$(call compact_settings,route))
+
+$(COMPACT_LAYOUT_DIR)/5_repair.odb: $(COMPACT_LAYOUT_DIR)/5_repair.sha256
+	$(call list_antenna_nets,$(COMPACT_LAYOUT_DIR)/4_route.def,$(COMPACT_LAYOUT_DIR)/antenna_route.rpt,$(COMPACT_LAYOUT_DIR)/antenna_nets.txt)
+	$(compact_run) REPAIR_ANTENNA_NETS=$(COMPACT_LAYOUT_DIR)/antenna_nets.txt \
+	  $(call lay_out,flow/repair.tcl,$(COMPACT_LAYOUT_DIR)/5_repair.log)
+	grep -h '^Repair:' $(COMPACT_LAYOUT_DIR)/5_repair.log
+	$(call list_antenna_nets,$(COMPACT_LAYOUT_DIR)/5_repair.def,$(COMPACT_LAYOUT_DIR)/antenna_repair.rpt,$(COMPACT_LAYOUT_DIR)/antenna_left.txt)
+	test ! -s $(COMPACT_LAYOUT_DIR)/antenna_left.txt || { echo "repair: antenna misses remain"; rm -f $@; exit 1; }
+
+$(COMPACT_LAYOUT_DIR)/final.sha256: $(COMPACT_LAYOUT_DIR)/5_repair.sha256 FORCE | $(COMPACT_LAYOUT_DIR)/5_repair.odb
+	$(call record_inputs,$(COMPACT_LAYOUT_DIR)/5_repair.sha256 $(STAGE_FILES_finish),$(call compact_settings,finish))
+
+$(COMPACT_LAYOUT_DIR)/final.def $(COMPACT_LAYOUT_DIR)/final.gds $(COMPACT_LAYOUT_DIR)/final.v &: $(COMPACT_LAYOUT_DIR)/final.sha256
+	$(compact_run) FINISH_DB=$(COMPACT_LAYOUT_DIR)/5_repair.odb $(call lay_out,flow/finish.tcl,$(COMPACT_LAYOUT_DIR)/final.log)
+
+# Floorplan study: the tree stage's database through global route alone, with overflow, the worst paths
+# and the congestion report, in $(COMPACT_DIR)/study
+compact-study: $(COMPACT_LAYOUT_DIR)/3_cts.odb
+	@mkdir -p $(COMPACT_DIR)/study
+	$(compact_run) STUDY_DIR=$(COMPACT_DIR)/study $(call lay_out,scripts/global_route_study.tcl,$(COMPACT_DIR)/study/global_route.log)
+	grep -h -i 'total overflow\|^Total\|^worst slack\|^tns' $(COMPACT_DIR)/study/global_route.log
+
+# The derivative's routed netlist against the metal revision's RTL, from which it was synthesized afresh
+compact-equiv: $(COMPACT_LAYOUT_DIR)/final.v
+	$(call prove_equivalence,$(COMPACT_DIR)/equiv,$(COMPACT_LAYOUT_DIR)/final.v,$(METAL_RTL_FILES),$(COMPACT_SYNTH_DIR))
+
+# The placed netlist against the same RTL, for CI
+compact-place-equiv: $(COMPACT_LAYOUT_DIR)/2_place.sha256 | $(COMPACT_LAYOUT_DIR)/2_place.odb
+	@mkdir -p $(COMPACT_DIR)/ci
+	$(call write_layout_netlist,$(COMPACT_LAYOUT_DIR)/2_place.odb,$(COMPACT_DIR)/ci/2_place.v)
+	$(call prove_equivalence,$(COMPACT_DIR)/ci/equiv,$(COMPACT_DIR)/ci/2_place.v,$(METAL_RTL_FILES),$(COMPACT_SYNTH_DIR))
+
+# The placed design's constraints, macros and supplies, as check-place does for the base
+compact-check-place: $(COMPACT_LAYOUT_DIR)/2_place.odb
+	@mkdir -p $(COMPACT_DIR)/ci
+	$(compact_run) $(call lay_out,scripts/check_placed.tcl,$(COMPACT_DIR)/ci/check_place.log)
+	grep -h '^Check:\|^FAIL' $(COMPACT_DIR)/ci/check_place.log
+	if grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(COMPACT_DIR)/ci/check_place.log; then exit 1; fi
+
+compact-early: $(COMPACT_LAYOUT_DIR)/2_place.def
+	signoff run signoff/dsib_compact.toml -j 4 --early $(COMPACT_LAYOUT_DIR)/2_place.def --out $(COMPACT_DIR)/ci/early
+
+compact-clock-gates:
+	$(call check_clock_gates,$(COMPACT_LAYOUT_DIR)/final.def,$(CLOCK_GATES_SIGNOFF_DIR)/dsib_compact,$(CLOCK_GATES_RECORD)_compact)
+
+compact-fourstate: metal-src
+	FOURSTATE_OUT=$(COMPACT_DIR)/fourstate $(FOURSTATE_CHECK) $(METAL_RTL_FILES)
+
+.PHONY: compact-equiv compact-place-equiv compact-check-place compact-early compact-clock-gates \
+  compact-fourstate first-chip-defs first-chip-defs-faults
+
+# FIRST CHIP'S LAYOUTS
+# The base, the change and the metal revision are the first chip's tape-out databases. Their rebuilt
+# final DEFs must equal release 1.3's, whose SHA-256 from run f13 runs/release_1_3.sha256 holds.
+FIRST_CHIP_DEFS := runs/release_1_3.sha256
+FIRST_CHIP_FAULTS_DIR := build/first_chip_faults
+
+first-chip-defs: $(LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.def
+	$(PYTHON) scripts/check_defs.py $(FIRST_CHIP_DEFS)
+
+# A copy of the three in which the metal revision's die extent gains a leading digit must fail
+first-chip-defs-faults: $(LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.def
+	rm -rf $(FIRST_CHIP_FAULTS_DIR)
+	for def in $(LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.def; do \
+	  mkdir -p $(FIRST_CHIP_FAULTS_DIR)/$$(dirname $$def) && cp $$def $(FIRST_CHIP_FAULTS_DIR)/$$def || exit 1; \
+	done
+	sed -i -E '0,/^DIEAREA \( 0 0 \) \( ([0-9]+) /s//DIEAREA ( 0 0 ) ( 1\1 /' $(FIRST_CHIP_FAULTS_DIR)/$(METAL_LAYOUT_DIR)/final.def
+	! cmp -s $(METAL_LAYOUT_DIR)/final.def $(FIRST_CHIP_FAULTS_DIR)/$(METAL_LAYOUT_DIR)/final.def
+	if $(PYTHON) scripts/check_defs.py $(FIRST_CHIP_DEFS) --root $(FIRST_CHIP_FAULTS_DIR) > $(FIRST_CHIP_FAULTS_DIR).log 2>&1; then \
+	  echo "first-chip-defs-faults: the compare passed with a changed DEF"; exit 1; fi
+	grep -h '^FAIL' $(FIRST_CHIP_FAULTS_DIR).log
+	rm -rf $(FIRST_CHIP_FAULTS_DIR)
+
 # SIGN-OFF
 early: $(LAYOUT_DIR)/2_place.def
 	signoff run signoff/dsib.toml -j 4 --early $(LAYOUT_DIR)/2_place.def --out $(CI_DIR)/early
@@ -467,21 +641,26 @@ metal-reset-faults: metal-src eco-src
 metal-fourstate: metal-src
 	FOURSTATE_OUT=$(METAL_DIR)/fourstate $(FOURSTATE_CHECK) $(METAL_RTL_FILES)
 
-# Every revision: the base, the tear-guard change and the metal change. The three sign-off runs go side
-# by side, each on four cores, while the project's own checks run; the target fails if any of them fails.
-# Each configuration's files.synth is built before the runs start: the metal revision's synthesis is
-# needed by nothing else in the layout chain.
+# Every level: the first chip's base, tear-guard change and metal change, and the compact derivative. The
+# four sign-off runs go side by side, each on four cores, while the project's own checks run; the target
+# fails if any of them fails. Each configuration's files.synth is built before the runs start: the metal
+# revision's synthesis is needed by nothing else in the layout chain.
 SIGNOFF_LOGS := build/signoff_logs
 
 signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
          $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.v \
          $(METAL_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.gds $(METAL_LAYOUT_DIR)/final.v \
-         $(METAL_SYNTH_DIR)/dsib.v | metal-src
+         $(METAL_SYNTH_DIR)/dsib.v \
+         $(COMPACT_LAYOUT_DIR)/final.def $(COMPACT_LAYOUT_DIR)/final.gds $(COMPACT_LAYOUT_DIR)/final.v | metal-src
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	signoff run signoff/dsib.toml -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
 	signoff run signoff/dsib_eco.toml -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
 	signoff run signoff/dsib_metal.toml -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/metal.log 2>&1 & metal=$$!; \
+	signoff run signoff/dsib_compact.toml -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/compact.log 2>&1 & compact=$$!; \
+	echo "== first chip: final DEFs of release 1.3"; \
+	$(MAKE) --no-print-directory first-chip-defs || status=1; \
+	$(MAKE) --no-print-directory first-chip-defs-faults || status=1; \
 	echo "== base revision: own checks"; \
 	$(PYTHON) scripts/check_tm2_spacing.py $(LAYOUT_DIR)/final.gds || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/final.def --netlist $(SYNTH_DIR)/dsib.v --stage place || status=1; \
@@ -511,6 +690,15 @@ signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
 	$(MAKE) --no-print-directory metal-fourstate || status=1; \
 	$(SCAN_SHIFT_CHECK) $(METAL_LAYOUT_DIR)/final.v $(METAL_DIR)/scan || status=1; \
 	$(MAKE) --no-print-directory metal-abstract || status=1; \
+	echo "== compact derivative: own checks"; \
+	$(MAKE) --no-print-directory compact-equiv || status=1; \
+	$(PYTHON) scripts/check_tm2_spacing.py $(COMPACT_LAYOUT_DIR)/final.gds || status=1; \
+	$(COMPACT_FLOORPLAN_CHECK) $(COMPACT_LAYOUT_DIR)/final.def || status=1; \
+	$(MAKE) --no-print-directory compact-floorplan-faults || status=1; \
+	$(MAKE) --no-print-directory compact-fourstate || status=1; \
+	$(SCAN_SHIFT_CHECK) $(COMPACT_LAYOUT_DIR)/final.v $(COMPACT_DIR)/scan || status=1; \
+	$(MAKE) --no-print-directory compact-abstract-faults || status=1; \
+	$(MAKE) --no-print-directory views-compact || status=1; \
 	wait $$base || status=1; \
 	echo "== base revision: sign-off"; tail -n 3 $(SIGNOFF_LOGS)/base.log; \
 	$(MAKE) --no-print-directory clock-gates || status=1; \
@@ -533,6 +721,10 @@ signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
 	$(MAKE) --no-print-directory guard-paths GUARD_LAYOUT=$(METAL_LAYOUT_DIR)/final.def GUARD_CHECK=min \
 	  GUARD_LIB_FILES='$(FAST_LIB_FILES)' GUARD_SPEF=build/signoff/dsib_metal/parasitics/fast_1p32V_m40C.spef \
 	  GUARD_RECORD=build/records/guard_paths_metal_min.log || status=1; \
+	wait $$compact || status=1; \
+	echo "== compact derivative: sign-off"; tail -n 3 $(SIGNOFF_LOGS)/compact.log; \
+	$(MAKE) --no-print-directory compact-clock-gates || status=1; \
+	$(call macro_power,dsib_compact) || status=1; \
 	exit $$status
 
 # The metal revision's spares: the two that the stage put to use are held to their new connections and
@@ -559,12 +751,15 @@ release:
 	signoff run signoff/dsib.toml -j 4 --release --out build/release/dsib > $(SIGNOFF_LOGS)/release_base.log 2>&1 & base=$$!; \
 	signoff run signoff/dsib_eco.toml -j 4 --release --out build/release/dsib_eco > $(SIGNOFF_LOGS)/release_eco.log 2>&1 & eco=$$!; \
 	signoff run signoff/dsib_metal.toml -j 4 --release --out build/release/dsib_metal > $(SIGNOFF_LOGS)/release_metal.log 2>&1 & metal=$$!; \
+	signoff run signoff/dsib_compact.toml -j 4 --release --out build/release/dsib_compact > $(SIGNOFF_LOGS)/release_compact.log 2>&1 & compact=$$!; \
 	wait $$base || status=1; \
 	echo "== base revision: release"; tail -n 3 $(SIGNOFF_LOGS)/release_base.log; \
 	wait $$eco || status=1; \
 	echo "== change revision: release"; tail -n 3 $(SIGNOFF_LOGS)/release_eco.log; \
 	wait $$metal || status=1; \
 	echo "== metal revision: release"; tail -n 3 $(SIGNOFF_LOGS)/release_metal.log; \
+	wait $$compact || status=1; \
+	echo "== compact derivative: release"; tail -n 3 $(SIGNOFF_LOGS)/release_compact.log; \
 	exit $$status
 
 model:
@@ -623,8 +818,12 @@ random-start: eco-src metal-src
 # revision's bench follows the gating proofs, so that those start at once and it takes the cores of the
 # first bench to end.
 CI_STEPS := bench eco-bench rtl-proofs gating-proofs metal-bench mutant-proofs synth guard-proof place check-place \
-  check-floorplan floorplan-faults equiv early unit-benches random-start metal-compare-cases
-CI_AFTER := place:synth check-place:place check-floorplan:place floorplan-faults:place equiv:place early:place
+  check-floorplan floorplan-faults equiv early compact-place compact-check-place compact-check-floorplan \
+  compact-floorplan-faults compact-place-equiv compact-early unit-benches random-start metal-compare-cases \
+  compact-abstract-cases
+CI_AFTER := place:synth check-place:place check-floorplan:place floorplan-faults:place equiv:place early:place \
+  compact-check-place:compact-place compact-check-floorplan:compact-place compact-floorplan-faults:compact-place \
+  compact-place-equiv:compact-place compact-early:compact-place
 CI_CORES ?= $(shell nproc)
 MUTANT_PROOF_JOBS ?= 2
 GATING_PROOF_JOBS ?= 2
@@ -633,7 +832,8 @@ RTL_PROOF_JOBS ?= 2
 # The last_col proof and its lemma run two engines each, so the mutant proofs take two cores a job
 CI_THREADS = mutant-proofs:$(shell echo $$((2 * $(MUTANT_PROOF_JOBS)))) gating-proofs:$(GATING_PROOF_JOBS) \
   rtl-proofs:$(RTL_PROOF_JOBS) guard-proof:1 bench:4 eco-bench:4 metal-bench:4 synth:4 place:4 check-place:4 equiv:4 \
-  early:4 unit-benches:4 random-start:2 metal-compare-cases:1
+  early:4 unit-benches:4 random-start:2 metal-compare-cases:1 compact-place:4 compact-check-place:4 \
+  compact-check-floorplan:1 compact-floorplan-faults:1 compact-place-equiv:4 compact-early:4 compact-abstract-cases:1
 
 # The steps share the change's and the metal revision's sources, which are copied once before any of them
 # starts
@@ -648,7 +848,12 @@ VIEWS_DIR := build/views
 VIEWS_LAYOUT_base ?= $(LAYOUT_DIR)
 VIEWS_LAYOUT_eco ?= $(ECO_DIR)/layout
 VIEWS_LAYOUT_metal ?= $(METAL_LAYOUT_DIR)
-VIEWS_REVISIONS ?= base $(if $(wildcard $(VIEWS_LAYOUT_eco)/final.gds),eco) $(if $(wildcard $(VIEWS_LAYOUT_metal)/final.gds),metal)
+VIEWS_LAYOUT_compact ?= $(COMPACT_LAYOUT_DIR)
+VIEWS_REVISIONS ?= base $(if $(wildcard $(VIEWS_LAYOUT_eco)/final.gds),eco) $(if $(wildcard $(VIEWS_LAYOUT_metal)/final.gds),metal) \
+  $(if $(wildcard $(VIEWS_LAYOUT_compact)/final.gds),compact)
+# The derivative has no keep-out, so its abstract obstructs the whole rectangle
+views-compact: FP_KEEPOUT_WIDTH = 0
+views-compact: FP_KEEPOUT_HEIGHT = 0
 export TYP_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib
 export RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
@@ -673,17 +878,17 @@ export VIEWS_MODELS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_MO
 # first and compared afterwards, so that a rerun of the flow meanwhile fails the build instead of mixing
 # two layouts.
 define build_views
-	test $(1)/final.gds -nt $(1)/4_route.odb && test $(1)/final.def -nt $(1)/4_route.odb \
+	test $(1)/final.gds -nt $(1)/final.odb && test $(1)/final.def -nt $(1)/final.odb \
 	  || { echo "views: $(1) holds no finished layout"; exit 1; }
 	rm -rf $(2)
 	mkdir -p $(2)/source
-	cp $(1)/4_route.odb $(2)/source/4_route.odb
+	cp $(1)/final.odb $(2)/source/final.odb
 	cp $(1)/final.def $(2)/source/final.def
 	cp $(1)/final.gds $(2)/dsib.gds
-	cmp -s $(1)/4_route.odb $(2)/source/4_route.odb && cmp -s $(1)/final.def $(2)/source/final.def \
-	  && cmp -s $(1)/final.gds $(2)/dsib.gds && test $(1)/final.gds -nt $(1)/4_route.odb \
+	cmp -s $(1)/final.odb $(2)/source/final.odb && cmp -s $(1)/final.def $(2)/source/final.def \
+	  && cmp -s $(1)/final.gds $(2)/dsib.gds && test $(1)/final.gds -nt $(1)/final.odb \
 	  || { echo "views: $(1) changed while it was copied"; exit 1; }
-	VIEWS_STEP=layout VIEWS_SOURCE=$(2)/source/4_route.odb VIEWS_DIR=$(2) \
+	VIEWS_STEP=layout VIEWS_SOURCE=$(2)/source/final.odb VIEWS_DIR=$(2) \
 	  $(call lay_out,flow/views.tcl,$(2)/layout.log)
 	VIEWS_STEP=parasitics VIEWS_SOURCE_DEF=$(2)/source/final.def VIEWS_DIR=$(2) \
 	  timeout 3600 $(OPENROAD) -threads 4 -no_init -no_splash -exit flow/views.tcl > $(2)/parasitics.log 2>&1 \
@@ -693,10 +898,10 @@ define build_views
 	$(foreach mode,$(VIEWS_MODES),grep -Ev '^\s*(set_driving_cell|set_load)\s' $(call views_sdc,$(mode)) \
 	  > $(2)/$(mode)_model.sdc && ! grep -E 'set_driving_cell|set_load' $(2)/$(mode)_model.sdc &&) true
 	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_MODEL_CORNERS_$(mode)),VIEWS_STEP=model VIEWS_MODE=$(mode) \
-	  VIEWS_CORNER=$(corner) VIEWS_SOURCE=$(2)/source/4_route.odb VIEWS_DIR=$(2) \
+	  VIEWS_CORNER=$(corner) VIEWS_SOURCE=$(2)/source/final.odb VIEWS_DIR=$(2) \
 	  $(call lay_out,flow/views.tcl,$(2)/model_$(mode)_$(corner).log);))
 	$(foreach mode,$(VIEWS_MODES),VIEWS_STEP=sdc VIEWS_MODE=$(mode) VIEWS_SDC=$(call views_sdc,$(mode)) \
-	  VIEWS_SOURCE=$(2)/source/4_route.odb VIEWS_DIR=$(2) $(call lay_out,flow/views.tcl,$(2)/sdc_$(mode).log);)
+	  VIEWS_SOURCE=$(2)/source/final.odb VIEWS_DIR=$(2) $(call lay_out,flow/views.tcl,$(2)/sdc_$(mode).log);)
 endef
 
 # Each view is read back by the tool that uses it at the chip level. The netlist, SPEF and SDC of each
@@ -765,10 +970,10 @@ ABSTRACT_SHAPE = --die $(FP_DIE_WIDTH) $(FP_DIE_HEIGHT) --keep-out $(FP_KEEPOUT_
 
 # $(1) is the layout folder and $(2) the folder for its LEF
 define write_abstract
-	test $(1)/final.def -nt $(1)/4_route.odb || { echo "abstract: $(1) holds no finished layout"; exit 1; }
+	test $(1)/final.def -nt $(1)/final.odb || { echo "abstract: $(1) holds no finished layout"; exit 1; }
 	rm -rf $(2)
 	mkdir -p $(2)
-	VIEWS_STEP=layout VIEWS_SOURCE=$(1)/4_route.odb VIEWS_DIR=$(2) $(call lay_out,flow/views.tcl,$(2)/layout.log)
+	VIEWS_STEP=layout VIEWS_SOURCE=$(1)/final.odb VIEWS_DIR=$(2) $(call lay_out,flow/views.tcl,$(2)/layout.log)
 endef
 
 .PHONY: abstract eco-abstract abstract-table abstract-faults
@@ -881,11 +1086,12 @@ guard-proof: eco-src
 # its message, and the good one must pass.
 RECORDS_DIR := build/records
 MACRO_POWER_RUNS ?= build/signoff
-MACRO_POWER_CONFIGS := dsib dsib_eco dsib_metal dsib_idle dsib_eco_idle
+MACRO_POWER_CONFIGS := dsib dsib_eco dsib_metal dsib_compact dsib_idle dsib_eco_idle
 MACRO_POWER_CASE_WORKLOAD := --writes 38400 --reads 19200
 MACRO_POWER_WORKLOAD_dsib := $(MACRO_POWER_CASE_WORKLOAD)
 MACRO_POWER_WORKLOAD_dsib_eco := $(MACRO_POWER_CASE_WORKLOAD)
 MACRO_POWER_WORKLOAD_dsib_metal := $(MACRO_POWER_CASE_WORKLOAD)
+MACRO_POWER_WORKLOAD_dsib_compact := $(MACRO_POWER_CASE_WORKLOAD)
 MACRO_POWER_CASES := $(sort $(dir $(wildcard tests/cases/macro_power/*/expected.txt)))
 
 # The workload frame's energy from the sign-off's power stays within 5% of release 1.2's (run f11:
@@ -894,6 +1100,9 @@ MACRO_POWER_CASES := $(sort $(dir $(wildcard tests/cases/macro_power/*/expected.
 MACRO_POWER_ENERGY_MAX_dsib := 36857.1
 MACRO_POWER_ENERGY_MAX_dsib_eco := 37139.5
 MACRO_POWER_ENERGY_MAX_dsib_metal := 37139.5
+# The derivative carries the metal revision's function, and its bound is 5% over that revision's frame
+# energy in release 1.3 (run f13: 35,742 nJ)
+MACRO_POWER_ENERGY_MAX_dsib_compact := 37529.1
 
 # $(1) is the configuration's name; its run is $(MACRO_POWER_RUNS)/$(MACRO_POWER_PREFIX)$(1)
 define macro_power
@@ -969,3 +1178,87 @@ power-breakdown: eco-src
 	  tail -n 1 $(POWER_RECORDS)/$$name.txt; \
 	done; \
 	exit $$status
+
+# COMPACT DERIVATIVE CHECKS
+# The derivative's floorplan and abstract are held to its own targets: the settings in flow/compact.mk,
+# the area bound of its limits and its own pin table. Its settings have the names of the first chip's,
+# which this file exports, so each is read from the derivative's settings file by name.
+compact_setting = $(shell sed -n 's/^export $(1) *?= *//p' $(COMPACT_SETTINGS))
+COMPACT_FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --level dsib_compact --config $(COMPACT_SETTINGS) \
+  --limits signoff/dsib_compact.limits.toml --netlist $(COMPACT_SYNTH_DIR)/dsib.v --stage place
+
+.PHONY: compact-check-floorplan compact-floorplan-faults compact-abstract compact-abstract-faults compact-abstract-cases
+
+compact-check-floorplan: $(COMPACT_LAYOUT_DIR)/2_place.def
+	$(COMPACT_FLOORPLAN_CHECK) $(COMPACT_LAYOUT_DIR)/2_place.def
+
+# Each fault that tests/cases/floorplan_compact/damage.sh knows goes into a copy of the derivative's placed
+# DEF, and the check must fail on every copy with the expected line
+COMPACT_FLOORPLAN_FAULTS := keepout_left_in rows_cut pin_wrong_edge flop_beyond_reach island_mix
+COMPACT_FLOORPLAN_FAULTS_DIR := build/compact_floorplan_faults
+
+compact-floorplan-faults: $(COMPACT_LAYOUT_DIR)/2_place.def
+	@mkdir -p $(COMPACT_FLOORPLAN_FAULTS_DIR)
+	@for fault in $(COMPACT_FLOORPLAN_FAULTS); do \
+	  copy=$(COMPACT_FLOORPLAN_FAULTS_DIR)/$$fault; \
+	  sh tests/cases/floorplan_compact/damage.sh $$fault $(COMPACT_LAYOUT_DIR)/2_place.def $$copy || exit 1; \
+	  if $(COMPACT_FLOORPLAN_CHECK) $$copy/2_place.def > $$copy.log 2>&1; then \
+	    echo "$@: the check passed with $$fault"; exit 1; \
+	  fi; \
+	  grep -E -f $$copy/expected $$copy.log > /dev/null \
+	    || { cat $$copy.log; echo "$@: $$fault failed for another reason"; exit 1; }; \
+	  echo "$@: $$fault: $$(grep -m1 -E -f $$copy/expected $$copy.log | cut -c1-160)"; \
+	  rm -rf $$copy; \
+	done
+
+# The derivative has no keep-out, so the LEF's obstructions on every layer and its OVERLAP shape must cover
+# the whole die of its settings. Its pin table holds the DEF's pins, and the LEF's size and pins must follow
+# from it. The views' layout step reads the keep-out from the environment.
+COMPACT_ABSTRACT_TABLE = $(call compact_setting,FP_PIN_TABLE)
+COMPACT_ABSTRACT_SHAPE = --die $(call compact_setting,FP_DIE_WIDTH) $(call compact_setting,FP_DIE_HEIGHT) \
+  --keep-out $(call compact_setting,FP_KEEPOUT_WIDTH) $(call compact_setting,FP_KEEPOUT_HEIGHT) \
+  --layers $(ABSTRACT_LAYERS) --lef-from-table
+
+compact-abstract: export FP_KEEPOUT_WIDTH = $(call compact_setting,FP_KEEPOUT_WIDTH)
+compact-abstract: export FP_KEEPOUT_HEIGHT = $(call compact_setting,FP_KEEPOUT_HEIGHT)
+compact-abstract:
+	$(call write_abstract,$(COMPACT_LAYOUT_DIR),$(ABSTRACT_DIR)/compact)
+	$(PYTHON) scripts/check_abstract.py $(COMPACT_LAYOUT_DIR)/final.def --lef $(ABSTRACT_DIR)/compact/dsib.lef \
+	  --table $(COMPACT_ABSTRACT_TABLE) $(COMPACT_ABSTRACT_SHAPE)
+
+# Each fault that tests/cases/abstract_compact/damage.sh knows goes into a copy of the DEF, the LEF or the
+# table, and the check must fail on every copy with the expected line. $(1) is the DEF, $(2) the LEF, $(3)
+# the table, $(4) the check's shape arguments and $(5) the folder of the copies.
+COMPACT_ABSTRACT_FAULTS := def_pin_moved lef_pin_moved def_pin_layer supply_pin_moved def_die lef_size \
+  lef_obstruction lef_obstruction_flat lef_obstruction_layer lef_overlap_missing keepout_left_in def_pins_missing table_line
+
+define compact_abstract_faults
+	@mkdir -p $(5)
+	@for fault in $(COMPACT_ABSTRACT_FAULTS); do \
+	  copy=$(5)/$$fault; \
+	  sh tests/cases/abstract_compact/damage.sh $$fault $(1) $(2) $(3) $$copy || exit 1; \
+	  if $(PYTHON) scripts/check_abstract.py $$copy/final.def --lef $$copy/dsib.lef --table $$copy/abstract.txt \
+	      $(4) > $$copy.log 2>&1; then \
+	    echo "$@: the check passed with $$fault"; exit 1; \
+	  fi; \
+	  grep -E -f $$copy/expected $$copy.log > /dev/null \
+	    || { cat $$copy.log; echo "$@: $$fault failed for another reason"; exit 1; }; \
+	  echo "$@: $$fault: $$(grep -m1 -E -f $$copy/expected $$copy.log | cut -c1-160)"; \
+	  rm -rf $$copy; \
+	done
+endef
+
+compact-abstract-faults: compact-abstract
+	$(call compact_abstract_faults,$(COMPACT_LAYOUT_DIR)/final.def,$(ABSTRACT_DIR)/compact/dsib.lef,\
+	  $(COMPACT_ABSTRACT_TABLE),$(COMPACT_ABSTRACT_SHAPE),build/compact_abstract_faults)
+
+# The small case in tests/cases/abstract_compact passes, and fails with every fault; no layout is needed
+COMPACT_ABSTRACT_CASE := tests/cases/abstract_compact
+COMPACT_ABSTRACT_CASE_SHAPE := --die 4290.84 2037.42 --keep-out 0 0 --layers $(ABSTRACT_LAYERS) --lef-from-table
+
+compact-abstract-cases:
+	$(PYTHON) scripts/check_abstract.py $(COMPACT_ABSTRACT_CASE)/final.def --lef $(COMPACT_ABSTRACT_CASE)/dsib.lef \
+	  --table $(COMPACT_ABSTRACT_CASE)/pins.txt $(COMPACT_ABSTRACT_CASE_SHAPE)
+	$(call compact_abstract_faults,$(COMPACT_ABSTRACT_CASE)/final.def,$(COMPACT_ABSTRACT_CASE)/dsib.lef,\
+	  $(COMPACT_ABSTRACT_CASE)/pins.txt,$(COMPACT_ABSTRACT_CASE_SHAPE),build/compact_abstract_cases)
+

@@ -150,6 +150,18 @@ set waypoints [list \
   [list $gap_x [expr {$north_top + 15}]] \
   [list $gap_x [expr {$north_bottom - 15}]] \
   [list $gap_x $spine_y]]
+# Without a north band the north row ends at the core's edge: the points
+# above its top then fall outside the core, and the gap's own point
+# repeats the port's.
+set kept [list [lindex $waypoints 0]]
+foreach point [lrange $waypoints 1 end] {
+  lassign [lindex $kept end] last_x last_y
+  lassign $point x y
+  if {$y <= $core_top - 15 && abs($x - $last_x) + abs($y - $last_y) >= 1.0} {
+    lappend kept $point
+  }
+}
+set waypoints $kept
 set longest_span 400.0
 set drop_points [list [lindex $waypoints 0]]
 foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {

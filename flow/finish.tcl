@@ -1,6 +1,12 @@
-read_db $::env(RESULTS_DIR)/4_route.odb
+# A layout with a repair stage after routing finishes from that stage's database
+if {[info exists ::env(FINISH_DB)] && $::env(FINISH_DB) ne ""} {
+  read_db $::env(FINISH_DB)
+} else {
+  read_db $::env(RESULTS_DIR)/4_route.odb
+}
 
 # HAND-OFF
+write_db $::env(RESULTS_DIR)/final.odb
 write_def $::env(RESULTS_DIR)/final.def
 write_verilog $::env(RESULTS_DIR)/final.v
 

@@ -63,6 +63,9 @@ set channel [expr {($core_width - 5 * $sram_width - $row_gap) / 3}]
 if {$channel < 5.0} {
   error "Floorplan: a row gap of $row_gap um leaves channels of $channel um between macros"
 }
+if {[info exists ::env(FP_CHANNEL)] && $::env(FP_CHANNEL) ne "" && abs($channel - $::env(FP_CHANNEL)) > 0.5} {
+  error "Floorplan: the die's width leaves channels of $channel um, not $::env(FP_CHANNEL) um"
+}
 set south_y $core_y0
 set north_top [snap [expr {$south_y + 2 * $sram_height + $spine}] 0.42]
 set north_y [expr {$north_top - $sram_height}]
@@ -99,26 +102,31 @@ if {$banks != 10} {
 # KEEP-OUT
 # The chip's PLL takes the northeast corner from the die edge down to the
 # north row. Nothing of ours goes there: no cells, no signal or supply wire.
-set keepout_height [expr {$die_height - $north_top}]
+# A derivative without a keep-out has its north row at the core's top edge.
 set keepout_width $::env(FP_KEEPOUT_WIDTH)
-if {abs($keepout_height - $::env(FP_KEEPOUT_HEIGHT)) > 0.005} {
-  error "Floorplan: the north row leaves a keep-out $keepout_height um high, not $::env(FP_KEEPOUT_HEIGHT) um"
-}
-set keepout [list [expr {$die_width - $keepout_width}] $north_top $die_width $die_height]
-create_blockage -region [list [lindex $keepout 0] $north_top $core_x1 $core_y1]
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-    {*}[lmap value $keepout {expr {round($value * $dbu)}}]
-}
+if {$keepout_width > 0} {
+  set keepout_height [expr {$die_height - $north_top}]
+  if {abs($keepout_height - $::env(FP_KEEPOUT_HEIGHT)) > 0.005} {
+    error "Floorplan: the north row leaves a keep-out $keepout_height um high, not $::env(FP_KEEPOUT_HEIGHT) um"
+  }
+  set keepout [list [expr {$die_width - $keepout_width}] $north_top $die_width $die_height]
+  create_blockage -region [list [lindex $keepout 0] $north_top $core_x1 $core_y1]
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      {*}[lmap value $keepout {expr {round($value * $dbu)}}]
+  }
 
-# The grid's straps end with their vias at an obstruction's edge, so the
-# top layers get a second one 5 um wider to keep the straps clear.
-set strap_clearance 5.0
-foreach layer {TopMetal1 TopMetal2} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-    [expr {round(([lindex $keepout 0] - $strap_clearance) * $dbu)}] \
-    [expr {round(([lindex $keepout 1] - $strap_clearance) * $dbu)}] \
-    [expr {round([lindex $keepout 2] * $dbu)}] [expr {round([lindex $keepout 3] * $dbu)}]
+  # The grid's straps end with their vias at an obstruction's edge, so the
+  # top layers get a second one 5 um wider to keep the straps clear.
+  set strap_clearance 5.0
+  foreach layer {TopMetal1 TopMetal2} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {round(([lindex $keepout 0] - $strap_clearance) * $dbu)}] \
+      [expr {round(([lindex $keepout 1] - $strap_clearance) * $dbu)}] \
+      [expr {round([lindex $keepout 2] * $dbu)}] [expr {round([lindex $keepout 3] * $dbu)}]
+  }
+} elseif {abs($north_top - $core_y1) > 0.005} {
+  error "Floorplan: with no keep-out the north row must end at the core's top edge, not [expr {$core_y1 - $north_top}] um below it"
 }
 
 # CHANNELS
@@ -134,35 +142,37 @@ foreach y [list $south_y $north_y] {
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Rows that reach into the keep-out end at its west edge, so that no cell
-# can be legalized across it.
-set keepout_x0 [expr {round([lindex $keepout 0] * $dbu)}]
-set keepout_y0 [expr {round([lindex $keepout 1] * $dbu)}]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $keepout_y0 || [$box xMax] <= $keepout_x0} {
-    continue
+if {$keepout_width > 0} {
+  # Rows that reach into the keep-out end at its west edge, so that no cell
+  # can be legalized across it.
+  set keepout_x0 [expr {round([lindex $keepout 0] * $dbu)}]
+  set keepout_y0 [expr {round([lindex $keepout 1] * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $keepout_y0 || [$box xMax] <= $keepout_x0} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set sites [expr {($keepout_x0 - $x0) / [$site getWidth]}]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+      odb::dbRow_create $block $name $site $x0 $y0 $orient HORIZONTAL $sites [$site getWidth]
+    }
   }
-  set name [$row getName]
-  set site [$row getSite]
-  set orient [$row getOrient]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set sites [expr {($keepout_x0 - $x0) / [$site getWidth]}]
-  odb::dbRow_destroy $row
-  if {$sites > 0} {
-    odb::dbRow_create $block $name $site $x0 $y0 $orient HORIZONTAL $sites [$site getWidth]
-  }
-}
 
-# NORTH BAND
-# The register file takes the part of the north band between the north gap
-# and the keep-out. The rest is closed, because the placer otherwise pushes
-# bank cells across the north macros into the rows behind them.
-set gap_x0 [expr {[lindex $column_x 2] + $sram_width + $halo}]
-set gap_x1 [expr {[lindex $column_x 3] - $halo}]
-set register_x0 [expr {max($core_x0, $gap_x0 - $::env(FP_REGISTER_WIDTH))}]
-create_blockage -region [list $core_x0 $north_top $register_x0 $core_y1]
+  # NORTH BAND
+  # The register file takes the part of the north band between the north
+  # gap and the keep-out. The rest is closed, because the placer otherwise
+  # pushes bank cells across the north macros into the rows behind them.
+  set gap_x0 [expr {[lindex $column_x 2] + $sram_width + $halo}]
+  set gap_x1 [expr {[lindex $column_x 3] - $halo}]
+  set register_x0 [expr {max($core_x0, $gap_x0 - $::env(FP_REGISTER_WIDTH))}]
+  create_blockage -region [list $core_x0 $north_top $register_x0 $core_y1]
+}
 
 # PINS
 # Every signal pin keeps the layer, size and place that release 1.1.1 gave it,
@@ -210,11 +220,16 @@ foreach inst [$block getInsts] {
     set cells [expr {$cells + $area}]
   }
 }
-set keepout_in_core [expr {($core_x1 - [lindex $keepout 0]) * ($core_y1 - $north_top)}]
-set free_core [expr {$core_width * $core_height - $keepout_in_core}]
 utl::report [format "Floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
-utl::report [format "Floorplan: keep-out %.2f x %.2f um at (%.2f %.2f), %.2f %% of the die" \
-  $keepout_width $keepout_height [lindex $keepout 0] $north_top [expr {100 * $keepout_width * $keepout_height / ($die_width * $die_height)}]]
+if {$keepout_width > 0} {
+  set keepout_in_core [expr {($core_x1 - [lindex $keepout 0]) * ($core_y1 - $north_top)}]
+  utl::report [format "Floorplan: keep-out %.2f x %.2f um at (%.2f %.2f), %.2f %% of the die" \
+    $keepout_width $keepout_height [lindex $keepout 0] $north_top [expr {100 * $keepout_width * $keepout_height / ($die_width * $die_height)}]]
+} else {
+  set keepout_in_core 0.0
+  utl::report "Floorplan: no keep-out"
+}
+set free_core [expr {$core_width * $core_height - $keepout_in_core}]
 utl::report [format "Floorplan: spine %.2f um, row gap %.2f um, channels %.2f um" \
   [expr {$north_y - $south_y - $sram_height}] $row_gap $channel]
 utl::report [format "Floorplan: cells %.0f um2, macros %.0f um2, utilization %.2f %%" \

@@ -58,10 +58,18 @@ proc spare_centre {inst} {
 }
 
 # CENTROIDS
+# A derivative may set SPARE_CENTROID to flops, so that an island stands
+# among the unit's registers, which a change mostly reaches, rather than at
+# the middle of all its gates.
+set spare_flops_only [expr {[info exists ::env(SPARE_CENTROID)] && $::env(SPARE_CENTROID) eq "flops"}]
+set spare_flop_pattern {^sg13g2_s?dfrbpq?_[0-9]$}
 set spare_sums [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$inst isPlaced] || [$master isBlock]} {
+    continue
+  }
+  if {$spare_flops_only && ![regexp $spare_flop_pattern [$master getName]]} {
     continue
   }
   set name [string map {\\ {}} [$inst getName]]
@@ -82,6 +90,75 @@ foreach {unit pattern} $spare_units {
   lassign [dict get $spare_sums $unit] sx sy count
   dict set spare_centroids $unit [list [expr {$sx / $count}] [expr {$sy / $count}] $count]
 }
+
+# REACH ISLANDS
+# With SPARE_REACH_UM set, further islands go where flip-flops lie beyond
+# that Manhattan distance of every unit island. Flops are counted in 50 um
+# bins, and each new island takes the bin centre that covers the most flops
+# still out of reach. The plan keeps a tenth of the reach in hand for
+# legalisation and for repair moving the flops later.
+set spare_reach_units {}
+if {[info exists ::env(SPARE_REACH_UM)] && $::env(SPARE_REACH_UM) ne "" && $::env(SPARE_REACH_UM) > 0} {
+  set bin [expr {50.0 * $dbu}]
+  set plan_reach [expr {0.9 * $::env(SPARE_REACH_UM) * $dbu}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || ![regexp $spare_flop_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [spare_centre $inst] x y
+    set key [list [expr {int($x / $bin)}] [expr {int($y / $bin)}]]
+    dict incr bins $key
+  }
+  set centres [lmap {unit pattern} $spare_units {lrange [dict get $spare_centroids $unit] 0 1}]
+  proc spare_uncovered {bins centres bin reach} {
+    set open [dict create]
+    dict for {key count} $bins {
+      lassign $key bx by
+      set x [expr {($bx + 0.5) * $bin}]
+      set y [expr {($by + 0.5) * $bin}]
+      set covered 0
+      foreach centre $centres {
+        if {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) <= $reach} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        dict set open $key $count
+      }
+    }
+    return $open
+  }
+  set open [spare_uncovered $bins $centres $bin $plan_reach]
+  set reach_count 0
+  while {[dict size $open] > 0} {
+    set best ""
+    set best_count -1
+    dict for {candidate -} $open {
+      lassign $candidate cx cy
+      set count 0
+      dict for {key flops} $open {
+        if {abs([lindex $key 0] - $cx) + abs([lindex $key 1] - $cy) <= $plan_reach / $bin} {
+          incr count $flops
+        }
+      }
+      if {$count > $best_count} {
+        set best $candidate
+        set best_count $count
+      }
+    }
+    set centre [list [expr {([lindex $best 0] + 0.5) * $bin}] [expr {([lindex $best 1] + 0.5) * $bin}]]
+    lappend centres $centre
+    set unit reach$reach_count
+    lappend spare_reach_units $unit {}
+    dict set spare_centroids $unit [list {*}$centre $best_count]
+    incr reach_count
+    set open [spare_uncovered $open [list $centre] $bin $plan_reach]
+  }
+  utl::report "Spares: $reach_count reach islands bring every flip-flop within [expr {$plan_reach / $dbu}] um of an island"
+}
+set spare_units [concat $spare_units $spare_reach_units]
 
 # ISLANDS
 # The cells are made in rows of about 20 um around the centroid, and each

@@ -72,6 +72,9 @@ if {$step eq "layout"} {
   set l_shape [list \
     [list 0 0 [$die xMax] $keepout_y] \
     [list 0 $keepout_y $keepout_x [$die yMax]]]
+  if {$keepout_x == [$die xMax] || $keepout_y == [$die yMax]} {
+    set l_shape [list [list 0 0 [$die xMax] [$die yMax]]]
+  }
 
   set handle [open $views/dsib.lef]
   set lines [split [read $handle] \n]
@@ -110,8 +113,12 @@ if {$step eq "layout"} {
   set handle [open $views/dsib.lef w]
   puts -nonewline $handle [join $lines \n]
   close $handle
-  utl::report "Views: obstructions on [join $layers {, }] and the OVERLAP shape cut to the die less the keep-out\
-    at ([lef_microns $keepout_x] [lef_microns $keepout_y])"
+  if {[llength $l_shape] == 1} {
+    utl::report "Views: obstructions on [join $layers {, }] and the OVERLAP shape over the whole die, which has no keep-out"
+  } else {
+    utl::report "Views: obstructions on [join $layers {, }] and the OVERLAP shape cut to the die less the keep-out\
+      at ([lef_microns $keepout_x] [lef_microns $keepout_y])"
+  }
 }
 
 # TIMING MODEL

@@ -417,19 +417,23 @@ def read_layout(def_path, lef_path):
     return abstract
 
 
-# L-SHAPE
-# The block is the die less the PLL keep-out in its northeast corner. Its obstructions on every layer and
-# its shape on the OVERLAP layer must cover exactly that L, in whatever rectangles the LEF gives it.
+# BLOCK SHAPE
+# The first chip's block is the die less the PLL keep-out in its northeast corner, and the derivative's,
+# with a keep-out of 0 x 0, the whole die. Its obstructions on every layer and its shape on the OVERLAP
+# layer must cover exactly that shape, in whatever rectangles the LEF gives it.
 OVERLAP = "OVERLAP"
 
 
-def l_shape(die, keepout, units):
+def block_shape(die, keepout, units):
+    """Rectangles of the block, the keep-out's rectangle or None, and the shape's name."""
     width, height = (round(value * units) for value in die)
     keepout_width, keepout_height = (round(value * units) for value in keepout)
+    if keepout_width == 0 and keepout_height == 0 and width > 0 and height > 0:
+        return [(0, 0, width, height)], None, "die rectangle"
     if not (0 < keepout_width < width and 0 < keepout_height < height):
         raise CheckError(f"the keep-out {keepout[0]} x {keepout[1]} um does not fit the die {die[0]} x {die[1]} um")
     west, south = width - keepout_width, height - keepout_height
-    return [(0, 0, width, south), (0, south, west, height)], (west, south, width, height)
+    return [(0, 0, width, south), (0, south, west, height)], (west, south, width, height), "L-shape"
 
 
 def covered(rects, x, y):
@@ -456,28 +460,35 @@ def region_difference(found, wanted):
 
 
 def compare_shape(layout, die, keepout, layers):
-    """Differences of the LEF's obstructions and OVERLAP shape from the L-shape, and pins in the keep-out."""
+    """Differences of the LEF's obstructions and OVERLAP shape from the block's shape, and pins in the keep-out."""
     units = int(layout[("lef", "units")][0])
-    wanted, keepout_box = l_shape(die, keepout, units)
+    wanted, keepout_box, shape_name = block_shape(die, keepout, units)
+    wanted_text = "the L-shape of the die less the keep-out" if keepout_box else "the die rectangle"
     obstructions = {key[2]: [tuple(map(int, item.split())) for item in value]
                     for key, value in layout.items() if key[:2] == ("lef", "obs")}
     differences = []
     for layer in sorted(set(obstructions) | set(layers) | {OVERLAP}):
         name = "lef overlap" if layer == OVERLAP else f"lef obs {layer}"
         if layer not in obstructions:
-            differences.append(f"{name}: no shape, where the L-shape of the die less the keep-out is wanted")
+            differences.append(f"{name}: no shape, where {wanted_text} is wanted")
             continue
         if layer not in layers and layer != OVERLAP:
             differences.append(f"{name}: a layer that the abstract does not obstruct")
             continue
+        for rect in obstructions[layer]:
+            if rect[0] == rect[2] or rect[1] == rect[3]:
+                differences.append(f"{name}: a rectangle without area, "
+                                   f"{' '.join(f'{value / units:.3f}' for value in rect)}")
         extra, missing = region_difference(obstructions[layer], wanted)
         if extra[0]:
-            inside = ", in the keep-out," if covered([keepout_box], *extra[1][:2]) else ""
-            differences.append(f"{name}: covers {extra[0] / units ** 2:.2f} um2 outside the L-shape{inside} "
+            inside = ", in the keep-out," if keepout_box and covered([keepout_box], *extra[1][:2]) else ""
+            differences.append(f"{name}: covers {extra[0] / units ** 2:.2f} um2 outside the {shape_name}{inside} "
                                f"within {' '.join(f'{value / units:.3f}' for value in extra[1])}")
         if missing[0]:
-            differences.append(f"{name}: leaves {missing[0] / units ** 2:.2f} um2 of the L-shape free, "
+            differences.append(f"{name}: leaves {missing[0] / units ** 2:.2f} um2 of the {shape_name} free, "
                                f"within {' '.join(f'{value / units:.3f}' for value in missing[1])}")
+    if keepout_box is None:
+        return differences
 
     x0, y0, x1, y1 = keepout_box
     for key, shapes in sorted(layout.items()):
@@ -489,6 +500,32 @@ def compare_shape(layout, die, keepout, layers):
             if left < x1 and right > x0 and low < y1 and high > y0:
                 differences.append(f"{describe(key)}: {shape.split()[0]} shape lies in the keep-out")
     return differences
+
+
+# LEF FROM THE TABLE
+# The derivative's table holds the DEF's abstract alone. The LEF then has the die's size and every pin of
+# the table with its direction, use and shapes, taken to the die's origin.
+def lef_rows(table, source):
+    units = table[("def", "units")]
+    die = [int(value) for value in table[("def", "die")]]
+    if len(die) != 4:
+        raise CheckError(f"{source}: the die is no rectangle, so the LEF's size does not follow from it")
+    rows = {("lef", "units"): units, ("lef", "size"): (str(die[2] - die[0]), str(die[3] - die[1]))}
+    for key, value in table.items():
+        if key[:2] == ("def", "pin"):
+            rows[("lef", "pin", key[2])] = value[:2]
+        elif key[:2] == ("def", "shape"):
+            shapes = []
+            for item in value:
+                layer, *rect = item.split()[:5]
+                rect = [int(rect[0]) - die[0], int(rect[1]) - die[1], int(rect[2]) - die[0], int(rect[3]) - die[1]]
+                shapes.append(" ".join([layer, *map(str, rect)]))
+            rows[("lef", "shape", key[2])] = tuple(sorted(shapes))
+    return rows
+
+
+def supply_pins(abstract):
+    return {key[2] for key, value in abstract.items() if key[:2] == ("def", "pin") and value[1] in ("POWER", "GROUND")}
 
 
 # COMPARE
@@ -528,8 +565,8 @@ def summary(abstract):
 def shape_summary(abstract, keepout):
     layers = [key[2] for key in abstract if key[:2] == ("lef", "obs") and key[2] != OVERLAP]
     rects = sum(len(abstract[key]) for key in abstract if key[:2] == ("lef", "obs"))
-    return (f"; obstructions on {len(layers)} layers and the OVERLAP shape, {rects} rectangles, cover the die "
-            f"less the keep-out of {keepout[0]:g} x {keepout[1]:g} um")
+    block = "the whole die" if keepout == [0, 0] else f"the die less the keep-out of {keepout[0]:g} x {keepout[1]:g} um"
+    return f"; obstructions on {len(layers)} layers and the OVERLAP shape, {rects} rectangles, cover {block}"
 
 
 def main():
@@ -546,6 +583,8 @@ def main():
     parser.add_argument("--keep-out", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="the specification's keep-out in the die's northeast corner, in um")
     parser.add_argument("--layers", nargs="+", default=[], help="layers that the LEF obstructs")
+    parser.add_argument("--lef-from-table", action="store_true",
+                        help="the table holds DEF rows alone, and the LEF's size and pins are held to them")
     arguments = parser.parse_args()
     try:
         if arguments.lef and len(arguments.lef) != len(arguments.def_files):
@@ -582,17 +621,49 @@ def main():
         def_path, lef_path = pairs[0]
         table = read_table(arguments.table)
         table_has_lef = any(key[0] == "lef" for key in table)
+        if arguments.lef_from_table:
+            if table_has_lef:
+                raise CheckError(f"{arguments.table} holds LEF rows, and --lef-from-table takes DEF rows alone")
+            if not lef_path:
+                raise CheckError("--lef-from-table needs a LEF")
+            require_sections(table, arguments.table, False)
+            table.update(lef_rows(table, arguments.table))
+            table_has_lef = True
         require_sections(table, arguments.table, table_has_lef)
         if table_has_lef and not lef_path:
             raise CheckError(f"{arguments.table} holds a LEF abstract and no LEF was given")
         if lef_path and not table_has_lef:
             raise CheckError(f"{arguments.table} holds no LEF abstract")
         if lef_path and not (arguments.die and arguments.keep_out and arguments.layers):
-            raise CheckError("a LEF is compared with the L-shape of --die and --keep-out on --layers, and one is missing")
+            raise CheckError("a LEF is compared with the block shape of --die and --keep-out on --layers, "
+                             "and one is missing")
         layout = read_layout(def_path, lef_path)
         require_sections(layout, def_path, bool(lef_path))
         name = def_path + (f" and {lef_path}" if lef_path else "")
-        differences = compare(table, {key: value for key, value in layout.items() if key[:2] != ("lef", "obs")})
+        differences = []
+        if arguments.die:
+            units = int(table[("def", "units")][0])
+            figures = ("0", "0", *(str(round(value * units)) for value in arguments.die))
+            if table[("def", "die")] != figures:
+                differences.append(f"def die: table has {' '.join(table[('def', 'die')])}, "
+                                   f"the figures give {' '.join(figures)}")
+        compared = {key: value for key, value in layout.items() if key[:2] != ("lef", "obs")}
+        supplies = []
+        if arguments.lef_from_table and not supply_pins(table):
+            # A pin table of signal pins alone leaves the supply pins to the grid. Each must then be the same
+            # in the DEF and the LEF, and there must be a power and a ground pin.
+            supplies = sorted(supply_pins(layout))
+            uses = {layout[("def", "pin", pin)][1] for pin in supplies}
+            if uses != {"POWER", "GROUND"}:
+                differences.append(f"def pin: the layout has supply pins {supplies}, not a power and a ground pin")
+            own = lef_rows({key: value for key, value in layout.items()
+                            if key[0] == "def" and (len(key) == 2 or key[2] in supplies)}, def_path)
+            own = {key: value for key, value in own.items() if len(key) == 3}
+            written = {key: value for key, value in compared.items()
+                       if key[0] == "lef" and len(key) == 3 and key[2] in supplies}
+            differences += [f"{line} (LEF against DEF)" for line in compare(own, written)]
+            compared = {key: value for key, value in compared.items() if len(key) < 3 or key[2] not in supplies}
+        differences += compare(table, compared)
         if lef_path:
             differences += compare_shape(layout, arguments.die, arguments.keep_out, arguments.layers)
         for line in differences:
@@ -601,6 +672,8 @@ def main():
             print(f"FAIL  abstract: {len(differences)} differences between {name} and {arguments.table}")
             return 1
         shape = shape_summary(layout, arguments.keep_out) if lef_path else ""
+        if supplies:
+            shape += f"; supply pins {', '.join(supplies)} equal in the DEF and the LEF"
         print(f"PASS  abstract: {summary(layout)} of {name} equal to {arguments.table}{shape}")
         return 0
     except (CheckError, OSError, UnicodeDecodeError) as error:

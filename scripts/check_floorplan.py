@@ -50,6 +50,41 @@ PIN_EDGES = [
     (("axi_*",), "north"),
 ]
 
+# COMPACT DERIVATIVE
+# The derivative's die is a plain rectangle with its north edge on the north macro row. The AXI, clock
+# and reset pins stand over the north row's middle gap on its vertical layers, the pixel, tearing and
+# test pins over the south row's middle gap, and the links on the west and east edges of the spine.
+COMPACT_PIN_EDGES = [
+    (("axi_*", "clk", "axi_clk", "rst_n", "axi_rst_n"), "north"),
+    (("lnka_*",), "west"),
+    (("lnkb_*",), "east"),
+    (("pix_*", "te", "scan_*", "test_mode"), "south"),
+]
+COMPACT_NORTH_LAYERS = ("Metal2", "Metal4")
+# Columns snap to the site grid and the east macro to the core's edge, so a channel can be a site off
+CHANNEL_TOLERANCE_UM = 1.0
+SITE_WIDTH_UM = 0.48
+ROW_HEIGHT_UM = 3.78
+# Rows end on the site grid and on whole rows beside a halo, which leaves slivers up to a row wide
+# next to each halo. The channels between macros carry only halos and straps and may have no rows.
+# Every other part of the core must be under a row.
+ROW_COVER_TOLERANCE_UM2 = 1.0
+SPARE_SHARE_RANGE = (0.01, 0.035)  # of every cell but fill and decap
+
+
+# LEVELS
+# Settings and limits of each sign-off level. The first chip's three levels share the base's targets.
+LEVELS = {
+    "dsib": ("flow/config.mk", "signoff/dsib.limits.toml"),
+    "dsib_eco": ("flow/config.mk", "signoff/dsib.limits.toml"),
+    "dsib_metal": ("flow/config.mk", "signoff/dsib.limits.toml"),
+    "dsib_compact": ("flow/compact.mk", "signoff/dsib_compact.limits.toml"),
+}
+BASE_SETTINGS = ("FP_UTILIZATION", "FP_DIE_WIDTH", "FP_DIE_HEIGHT", "FP_KEEPOUT_WIDTH", "FP_KEEPOUT_HEIGHT",
+                 "SCAN_CHAINS")
+COMPACT_SETTINGS = ("FP_DIE_WIDTH", "FP_DIE_HEIGHT", "FP_CORE_MARGIN", "FP_SPINE_HEIGHT", "FP_ROW_GAP", "FP_CHANNEL",
+                    "FP_MACRO_HALO", "FP_KEEPOUT_WIDTH", "FP_KEEPOUT_HEIGHT", "SCAN_CHAINS", "SPARE_REACH_UM")
+
 
 class CheckError(Exception):
     pass
@@ -69,17 +104,25 @@ def unescape(name):
 
 
 # READERS
-def read_config(path):
+def read_config(path, environment=True):
     settings = {}
     with open(path) as handle:
         for line in handle:
             found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(\S+)", line)
             if found:
                 settings[found.group(1)] = found.group(2)
-    for name in settings:
-        if name in os.environ:
-            settings[name] = os.environ[name]
+    if environment:
+        for name in settings:
+            if name in os.environ:
+                settings[name] = os.environ[name]
     return settings
+
+
+def read_goal(limits, figure):
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == figure and "max" in goal:
+            return float(goal["max"])
+    raise CheckError(f"the limits hold no maximum for {figure}")
 
 
 def read_lef_masters(paths):
@@ -248,6 +291,42 @@ def inside(a, b):
     return a[0] < b[2] - epsilon and b[0] < a[2] - epsilon and a[1] < b[3] - epsilon and b[1] < a[3] - epsilon
 
 
+def expand(box, margin):
+    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
+def uncovered(area, pieces):
+    """Area of the rectangle area outside every piece, and that part as rectangles, the largest first."""
+    ys = sorted({area[1], area[3]} | {value for piece in pieces for value in (piece[1], piece[3])
+                                      if area[1] < value < area[3]})
+    open_by_span = {}
+    found = []
+    for low, high in zip(ys, ys[1:]):
+        spans = sorted((max(piece[0], area[0]), min(piece[2], area[2])) for piece in pieces
+                       if piece[1] <= low and piece[3] >= high and piece[0] < area[2] and piece[2] > area[0])
+        gaps = []
+        reach = area[0]
+        for left, right in spans:
+            if left > reach:
+                gaps.append((reach, left))
+            reach = max(reach, right)
+        if reach < area[2]:
+            gaps.append((reach, area[2]))
+        # a gap that continues one of the band below grows upward
+        following = {}
+        for left, right in gaps:
+            rect = open_by_span.get((left, right))
+            if rect is not None and rect[3] == low:
+                rect[3] = high
+            else:
+                rect = [left, low, right, high]
+                found.append(rect)
+            following[(left, right)] = rect
+        open_by_span = following
+    total = sum((rect[2] - rect[0]) * (rect[3] - rect[1]) for rect in found)
+    return total, sorted(found, key=lambda rect: -(rect[2] - rect[0]) * (rect[3] - rect[1]))
+
+
 def component_box(component, masters):
     master = masters[component["master"]]
     width, height = master["width"], master["height"]
@@ -265,6 +344,9 @@ class Report:
         print(f"{'PASS' if ok else 'FAIL'}  {label}: {detail}")
         if not ok:
             self.failures.append(label)
+
+    def figure(self, label, detail):
+        print(f"INFO  {label}: {detail}")
 
 
 def find_keepout(design):
@@ -433,7 +515,74 @@ def check_pins(design, keepout, settings, report):
     report.check(not misplaced, "pin edges and layers",
                  f"{signal_pins} signal pins on {allowed[0]} to {allowed[-1]}"
                  + (f"; {len(misplaced)} misses: {misplaced[:5]}" if misplaced else ""))
+    check_wires_and_feeds(design, allowed, top_layer, report)
 
+
+def pin_edges(shape, die):
+    _, x0, y0, x1, y1 = shape
+    edges = []
+    if abs(x0 - die[0]) < EDGE_TOLERANCE_UM:
+        edges.append("west")
+    if abs(x1 - die[2]) < EDGE_TOLERANCE_UM:
+        edges.append("east")
+    if abs(y0 - die[1]) < EDGE_TOLERANCE_UM:
+        edges.append("south")
+    if abs(y1 - die[3]) < EDGE_TOLERANCE_UM:
+        edges.append("north")
+    return edges
+
+
+def check_compact_pins(design, masters, settings, report):
+    die = design["die"]
+    top_layer = settings["top_layer"]
+    allowed = LAYERS[:LAYERS.index(top_layer) + 1]
+    rows = macro_rows(design, masters)
+    if rows is None:
+        raise CheckError("the pins' places follow the macro rows, and not all ten macros are placed")
+    south, north = rows
+    # each edge's span: the middle gap of the row under it, or the spine's height
+    spans = {"north": (0, *middle_gap(north)), "south": (0, *middle_gap(south)),
+             "west": (1, south[0][3], north[0][1]), "east": (1, south[4][3], north[4][1])}
+    misplaced = []
+    counts = defaultdict(int)
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if not pin["shapes"]:
+            misplaced.append(f"{name} unplaced")
+            continue
+        wanted = next((edge for patterns, edge in COMPACT_PIN_EDGES if matches(name, patterns)), None)
+        if wanted is None:
+            misplaced.append(f"{name} has no edge rule")
+            continue
+        counts[wanted] += 1
+        for shape in pin["shapes"]:
+            layer = shape[0]
+            if layer not in allowed:
+                misplaced.append(f"{name} on {layer}")
+            if wanted == "north" and layer not in COMPACT_NORTH_LAYERS:
+                misplaced.append(f"{name} on {layer}, not on {' or '.join(COMPACT_NORTH_LAYERS)}")
+            edges = pin_edges(shape, die)
+            if wanted not in edges:
+                misplaced.append(f"{name} on {edges or 'no edge'}, not {wanted}")
+                continue
+            axis, low, high = spans[wanted]
+            if shape[1 + axis] < low - EDGE_TOLERANCE_UM or shape[3 + axis] > high + EDGE_TOLERANCE_UM:
+                where = "the row's middle gap" if axis == 0 else "the spine"
+                misplaced.append(f"{name} at {'xy'[axis]} {shape[1 + axis]:.2f}, outside {where} "
+                                 f"({low:.2f} to {high:.2f})")
+    signal_pins = sum(counts.values())
+    report.check(not misplaced, "pin edges and layers",
+                 f"{signal_pins} signal pins on {allowed[0]} to {allowed[-1]}: "
+                 + ", ".join(f"{counts[edge]} {edge}" for edge in ("north", "west", "east", "south"))
+                 + f", north ones over the north row's middle gap ({spans['north'][1]:.2f} to {spans['north'][2]:.2f}) "
+                 f"on {' and '.join(COMPACT_NORTH_LAYERS)}, south ones over the south row's "
+                 f"({spans['south'][1]:.2f} to {spans['south'][2]:.2f}), links within the spine"
+                 + (f"; {len(misplaced)} misses: {misplaced[:5]}" if misplaced else ""))
+    check_wires_and_feeds(design, allowed, top_layer, report)
+
+
+def check_wires_and_feeds(design, allowed, top_layer, report):
     high = sorted({layer for name, layer in design["wires"] if layer not in allowed})
     report.check(not high, "signal routing layers",
                  f"{len(design['wires'])} routed segments" + (f", above {top_layer}: {high}" if high else "")
@@ -484,6 +633,154 @@ def check_strips(design, masters, report):
             worst = max(worst, cell_area / row_area)
     report.check(worst <= STRIP_DENSITY_LIMIT, "bank strip density",
                  f"densest strip {100 * worst:.1f} % (limit {100 * STRIP_DENSITY_LIMIT:.0f} %)")
+
+
+# COMPACT DERIVATIVE
+def macro_rows(design, masters):
+    banks = {}
+    for name, component in design["components"].items():
+        found = re.search(r"g_bank\[(\d+)\]", name)
+        if component["master"] == SRAM_MASTER and found and component["x"] is not None:
+            banks[int(found.group(1))] = component_box(component, masters)
+    if sorted(banks) != list(range(10)):
+        return None
+    return [banks[bank] for bank in range(5)], [banks[bank] for bank in range(5, 10)]
+
+
+def middle_gap(row):
+    return row[2][2], row[3][0]
+
+
+def check_compact_outline(design, masters, settings, netlist, stage, report):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    bound = settings["die_area_max"]
+    report.check(width * height <= bound, "die area", f"die {width:.2f} x {height:.2f} um, "
+                 f"{width * height / 1e6:.4f} mm2 (at most {bound / 1e6:.4f} mm2)")
+    report.figure("aspect", f"{width / height:.3f}:1")
+
+    frozen = [float(settings[name]) for name in ("FP_DIE_WIDTH", "FP_DIE_HEIGHT")]
+    report.check(abs(width - frozen[0]) <= 0.005 and abs(height - frozen[1]) <= 0.005, "frozen die",
+                 f"die {width:.2f} x {height:.2f} um against the frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
+
+    unplaced = [name for name, component in design["components"].items() if component["x"] is None]
+    if unplaced and (stage == "place" or any(design["components"][name]["master"] == SRAM_MASTER
+                                             for name in unplaced)):
+        raise CheckError(f"{len(unplaced)} components are not placed, such as {unplaced[0]}")
+
+    core = core_box(design, masters)
+    margin = float(settings["FP_CORE_MARGIN"])
+    offsets = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
+    # the core's west and east edges lie on the site grid
+    limits = [SITE_WIDTH_UM, EDGE_TOLERANCE_UM, SITE_WIDTH_UM, EDGE_TOLERANCE_UM]
+    report.check(all(abs(offset - margin) < limit for offset, limit in zip(offsets, limits)), "core margin",
+                 f"west, south, east, north {', '.join(f'{offset:.2f}' for offset in offsets)} um "
+                 f"(frozen {margin:.2f} um)")
+
+    # NO KEEP-OUT
+    # Only the macros' halos and the channels between them may be blocked, and rows must cover the
+    # rest of the core.
+    keepout = [float(settings[name]) for name in ("FP_KEEPOUT_WIDTH", "FP_KEEPOUT_HEIGHT")]
+    obstructions = sorted({layer for kind, layer, _ in design["blockages"] if kind == "layer"})
+    report.check(keepout == [0.0, 0.0] and not obstructions, "no keep-out",
+                 f"frozen keep-out {keepout[0]:g} x {keepout[1]:g} um, routing obstructions on "
+                 f"{obstructions or 'no layer'}")
+
+    halo = float(settings["FP_MACRO_HALO"])
+    rows = macro_rows(design, masters)
+    macros = [component_box(component, masters) for component in design["components"].values()
+              if component["master"] == SRAM_MASTER and component["x"] is not None]
+    zones = [expand(box, halo) for box in macros]
+    for row in rows or []:
+        zones += [(row[index][2], row[index][1] - halo, row[index + 1][0], row[index][3] + halo) for index in range(4)]
+    stray = []
+    for kind, _, rect in design["blockages"]:
+        if kind == "layer":
+            continue
+        if uncovered(rect, zones)[0] > ROW_COVER_TOLERANCE_UM2:
+            stray.append(f"{kind} {' '.join(f'{value:.2f}' for value in rect)}")
+    blocked = sum(1 for kind, _, _ in design["blockages"] if kind != "layer")
+    report.check(not stray, "placement blockages",
+                 f"{blocked} placement blockages, each within a macro's {halo:g} um halo or a channel between macros"
+                 + (f"; {len(stray)} outside: {stray[:3]}" if stray else ""))
+
+    pieces = [(round(x, 4), round(y, 4), round(x + length, 4), round(y + ROW_HEIGHT_UM, 4))
+              for x, y, length in design["rows"]]
+    pieces += [expand(zone, ROW_HEIGHT_UM + SITE_WIDTH_UM) for zone in zones]
+    area, gaps = uncovered(core, pieces)
+    report.check(area <= ROW_COVER_TOLERANCE_UM2, "row cover",
+                 f"{len(design['rows'])} rows cover the core but for the macros, their halos and the channels"
+                 + (f"; {area:.1f} um2 in {len(gaps)} places without rows, the largest "
+                    f"{' '.join(f'{value:.2f}' for value in gaps[0])}" if area > ROW_COVER_TOLERANCE_UM2 else ""))
+
+    # utilization of the netlist's cells, flops counted as their scan twins
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    netlist_area = 0.0
+    for master_name in netlist.values():
+        master = masters.get(scan_twin(master_name))
+        if master is None:
+            raise CheckError(f"netlist cell {master_name} has no LEF")
+        netlist_area += master["width"] * master["height"]
+    placed_area = sum(masters[component["master"]]["width"] * masters[component["master"]]["height"]
+                      for component in design["components"].values()
+                      if component["x"] is not None and not FILL.match(component["master"]))
+    report.figure("utilization", f"{100 * netlist_area / core_area:.2f} % of the core with the netlist's cells "
+                  f"and macros, {100 * placed_area / core_area:.2f} % with every placed cell")
+    return core
+
+
+def check_compact_macros(design, masters, core, settings, report):
+    banks = {}
+    for name, component in design["components"].items():
+        if component["master"] != SRAM_MASTER:
+            continue
+        found = re.search(r"g_bank\[(\d+)\]", name)
+        if not found:
+            raise CheckError(f"macro {name} has no bank index")
+        banks[int(found.group(1))] = (name, component, component_box(component, masters))
+    report.check(sorted(banks) == list(range(10)), "macros", f"banks {sorted(banks)}")
+    if sorted(banks) != list(range(10)):
+        return
+
+    south = [banks[bank] for bank in range(5)]
+    north = [banks[bank] for bank in range(5, 10)]
+    bad = [name for name, component, _ in south if component["orient"] != "FS"]
+    bad += [name for name, component, _ in north if component["orient"] != "N"]
+    report.check(not bad, "macro orientation", "south row mirrored (FS), north row upright (N)"
+                 + (f"; wrong: {bad}" if bad else ""))
+
+    # the north row's top edge is the core's, with no band of rows above it
+    north_top = min(box[3] for _, _, box in north)
+    above = [y for _, y, _ in design["rows"] if y > north_top - EDGE_TOLERANCE_UM]
+    south_ok = all(abs(box[1] - core[1]) < EDGE_TOLERANCE_UM for _, _, box in south)
+    north_ok = all(abs(box[3] - core[3]) < EDGE_TOLERANCE_UM for _, _, box in north) and not above
+    sides_ok = all(abs(row[0][2][0] - core[0]) < EDGE_TOLERANCE_UM and abs(row[4][2][2] - core[2]) < EDGE_TOLERANCE_UM
+                   for row in (south, north))
+    report.check(south_ok and north_ok and sides_ok, "macro rows",
+                 f"south row on the core's south edge at {core[1]:.2f}: {south_ok}, north row on its north edge "
+                 f"at {core[3]:.2f} with no row above: {north_ok}"
+                 + (f" ({len(above)} rows above)" if above else "")
+                 + f", rows from the core's west to its east edge: {sides_ok}")
+
+    ordered = True
+    for row in (south, north):
+        xs = [box[0] for _, _, box in row]
+        ordered &= xs == sorted(xs) and len({round(box[1], 2) for _, _, box in row}) == 1
+    report.check(ordered, "bank order", "banks 0 to 4 and 5 to 9 west to east in straight rows")
+
+    spine = north[0][2][1] - south[0][2][3]
+    target = float(settings["FP_SPINE_HEIGHT"])
+    report.check(abs(spine - target) <= ROW_HEIGHT_UM, "spine",
+                 f"{spine:.2f} um between the rows (frozen {target:g} um, within a row)")
+    gap_target = float(settings["FP_ROW_GAP"])
+    channel_target = float(settings["FP_CHANNEL"])
+    for label, row in (("south", south), ("north", north)):
+        spaces = [row[index + 1][2][0] - row[index][2][2] for index in range(4)]
+        ok = abs(spaces[2] - gap_target) <= CHANNEL_TOLERANCE_UM
+        ok &= all(abs(spaces[index] - channel_target) <= CHANNEL_TOLERANCE_UM for index in (0, 1, 3))
+        report.check(ok, f"{label} row gap",
+                     f"channels {', '.join(f'{space:.1f}' for space in spaces)} um (frozen {channel_target:g} um, "
+                     f"and {gap_target:g} um after macro 3)")
 
 
 def check_scan(design, masters, netlist_flops, chain_count, report):
@@ -628,7 +925,9 @@ def check_scan(design, masters, netlist_flops, chain_count, report):
                  + (f"; ends on {ends}" if ends else ""))
 
 
-def check_spares(design, masters, report, used=()):
+def check_spares(design, masters, report, used=(), flop_reach=None):
+    """With flop_reach, the derivative's rule: unit islands at their unit's flops, and further
+    islands so that every flop lies within flop_reach (Manhattan) of an island's centre."""
     components = design["components"]
     units = [unit for unit, _ in SPARE_UNITS]
     islands = defaultdict(list)
@@ -637,15 +936,25 @@ def check_spares(design, masters, report, used=()):
         if not name.startswith("spare_"):
             continue
         unit = next((unit for unit in sorted(units, key=len, reverse=True) if name.startswith(f"spare_{unit}_")), None)
+        reach_island = re.match(r"spare_(reach\d+)_", name)
+        if unit is None and flop_reach is not None and reach_island:
+            unit = reach_island.group(1)
         if unit is None:
             stray.append(name)
         else:
             islands[unit].append(name)
     missing = [unit for unit in units if unit not in islands]
     spare_count = sum(len(cells) for cells in islands.values())
-    report.check(not missing and not stray and len(islands) == len(units), "spare islands",
-                 f"{len(islands)} of {len(units)} islands, {spare_count} cells"
-                 + (f"; missing {missing}" if missing else "") + (f"; of no unit {stray[:3]}" if stray else ""))
+    if flop_reach is None:
+        report.check(not missing and not stray and len(islands) == len(units), "spare islands",
+                     f"{len(islands)} of {len(units)} islands, {spare_count} cells"
+                     + (f"; missing {missing}" if missing else "") + (f"; of no unit {stray[:3]}" if stray else ""))
+    else:
+        reach_islands = sum(1 for unit in islands if unit not in units)
+        report.check(not missing and not stray, "spare islands",
+                     f"{len(units) - len(missing)} of {len(units)} unit islands and {reach_islands} reach islands, "
+                     f"{spare_count} cells"
+                     + (f"; missing {missing}" if missing else "") + (f"; of no island {stray[:3]}" if stray else ""))
 
     # the mix, with the ties that the inputs need
     wrong_mix = []
@@ -722,10 +1031,13 @@ def check_spares(design, masters, report, used=()):
     report.check(not loose, "spares fixed", f"{spare_count - len(loose)} of {spare_count} spare cells FIXED"
                  + (f"; not {loose[:3]}" if loose else ""))
 
-    # distance of each island's farthest cell from the centroid of its unit's cells
+    # distance of each island's farthest cell from the centroid of its unit's cells, or of its unit's
+    # flops in the derivative
     centres = defaultdict(list)
     for name, component in components.items():
         if component["x"] is None or name.startswith("spare_"):
+            continue
+        if flop_reach is not None and not FLOP.match(component["master"]):
             continue
         for unit, pattern in SPARE_UNITS:
             if re.match(pattern, name):
@@ -735,8 +1047,10 @@ def check_spares(design, masters, report, used=()):
     reach = {}
     far = []
     for unit, cells in sorted(islands.items()):
+        if unit not in units:
+            continue
         if not centres[unit]:
-            far.append(f"{unit}: no cell of the unit")
+            far.append(f"{unit}: no {'cell' if flop_reach is None else 'flop'} of the unit")
             continue
         cx = sum(x for x, _ in centres[unit]) / len(centres[unit])
         cy = sum(y for _, y in centres[unit]) / len(centres[unit])
@@ -750,18 +1064,56 @@ def check_spares(design, masters, report, used=()):
         reach[unit] = max(distances) ** 0.5
         if reach[unit] > SPARE_REACH_UM:
             far.append(f"{unit} {reach[unit]:.1f} um")
+    anchor = "its unit's centroid" if flop_reach is None else "the centroid of its unit's flops"
     report.check(not far and reach, "spare reach",
-                 f"farthest spare cell {max(reach.values(), default=0):.1f} um from its unit's centroid "
+                 f"farthest spare cell {max(reach.values(), default=0):.1f} um from {anchor} "
                  f"(limit {SPARE_REACH_UM:.0f} um): " + ", ".join(f"{unit} {value:.1f}" for unit, value in reach.items())
                  + (f"; too far: {far}" if far else ""))
+    if flop_reach is None:
+        return
+
+    # every flop within reach of an island's centre
+    island_centres = []
+    for unit, cells in sorted(islands.items()):
+        boxes = [component_box(components[name], masters) for name in cells if components[name]["x"] is not None]
+        if boxes:
+            island_centres.append((unit, sum(box[0] + box[2] for box in boxes) / 2 / len(boxes),
+                                   sum(box[1] + box[3] for box in boxes) / 2 / len(boxes)))
+    worst = (0.0, None, None, None)
+    flops = 0
+    for name, component in components.items():
+        if component["x"] is None or not FLOP.match(component["master"]):
+            continue
+        flops += 1
+        box = component_box(component, masters)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distance, island = min(((abs(x - cx) + abs(y - cy), unit) for unit, cx, cy in island_centres),
+                               default=(float("inf"), None))
+        if distance > worst[0]:
+            worst = (distance, name, (x, y), island)
+    distance, name, place, island = worst
+    report.check(flops > 0 and distance <= flop_reach, "flop reach",
+                 f"{flops} flops, the farthest {name} at ({place[0]:.1f} {place[1]:.1f}) {distance:.1f} um "
+                 f"from the centre of island {island} (limit {flop_reach:g} um, Manhattan)" if name else
+                 f"{flops} flops, {len(island_centres)} islands")
+
+    cells = sum(1 for component in components.values()
+                if component["master"] != SRAM_MASTER and not FILL.match(component["master"]))
+    share = spare_count / cells if cells else 0.0
+    low, high = SPARE_SHARE_RANGE
+    report.check(low <= share <= high, "spare share",
+                 f"{spare_count} spare cells of {cells} cells, {100 * share:.2f} % "
+                 f"({100 * low:g} to {100 * high:g} %, fill and decap cells not counted)")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Holds a DEF of the block to its floorplan and scan targets.")
     parser.add_argument("def_file", help="floorplanned or placed DEF")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
-    parser.add_argument("--config", default="flow/config.mk", help="floorplan and scan settings")
-    parser.add_argument("--limits", default="signoff/dsib.limits.toml", help="targets with the top routing layer")
+    parser.add_argument("--level", choices=sorted(LEVELS), default="dsib",
+                        help="sign-off level whose targets apply: the first chip's three or the compact derivative")
+    parser.add_argument("--config", help="floorplan and scan settings (default: the level's)")
+    parser.add_argument("--limits", help="targets with the top routing layer (default: the level's)")
     parser.add_argument("--lef", nargs="+", help="technology, cell and macro LEF (default: from the environment)")
     parser.add_argument("--stage", choices=["floorplan", "place"], default="place",
                         help="scan chains are checked once placed")
@@ -777,15 +1129,23 @@ def main():
         if not used:
             sys.exit(f"FAIL {arguments.used_spares} names no spare cell")
 
+    compact = arguments.level == "dsib_compact"
+    config = arguments.config or LEVELS[arguments.level][0]
+    limits_path = arguments.limits or LEVELS[arguments.level][1]
+
     report = Report()
     try:
-        settings = read_config(arguments.config)
-        for name in ("FP_UTILIZATION", "FP_DIE_WIDTH", "FP_DIE_HEIGHT", "FP_KEEPOUT_WIDTH", "FP_KEEPOUT_HEIGHT",
-                     "SCAN_CHAINS"):
+        # The make files export the first chip's settings, whose names the derivative's file shares,
+        # so the derivative's settings are taken from its file alone.
+        settings = read_config(config, environment=not compact)
+        for name in COMPACT_SETTINGS if compact else BASE_SETTINGS:
             if name not in settings:
-                raise CheckError(f"{arguments.config}: no {name}")
-        with open(arguments.limits, "rb") as handle:
-            settings["top_layer"] = tomllib.load(handle)["routing"]["top_layer"]
+                raise CheckError(f"{config}: no {name}")
+        with open(limits_path, "rb") as handle:
+            limits = tomllib.load(handle)
+        settings["top_layer"] = limits["routing"]["top_layer"]
+        if compact:
+            settings["die_area_max"] = read_goal(limits, "die_area_um2")
         lefs = arguments.lef or [os.environ["SC_LEF"]] + os.environ["ADDITIONAL_LEFS"].split()
         masters = read_lef_masters(lefs)
         netlist = read_netlist(arguments.netlist, arguments.top)
@@ -795,14 +1155,19 @@ def main():
         if unknown:
             raise CheckError(f"masters without LEF: {sorted(unknown)}")
 
-        keepout, core = check_outline(design, masters, settings, netlist, arguments.stage, report)
-        check_macros(design, masters, keepout, core, report)
-        check_pins(design, keepout, settings, report)
+        if compact:
+            core = check_compact_outline(design, masters, settings, netlist, arguments.stage, report)
+            check_compact_macros(design, masters, core, settings, report)
+            check_compact_pins(design, masters, settings, report)
+        else:
+            keepout, core = check_outline(design, masters, settings, netlist, arguments.stage, report)
+            check_macros(design, masters, keepout, core, report)
+            check_pins(design, keepout, settings, report)
         check_wide_top_metal(design, report)
         check_strips(design, masters, report)
         if arguments.stage == "place":
             check_scan(design, masters, netlist_flops, int(settings["SCAN_CHAINS"]), report)
-            check_spares(design, masters, report, used)
+            check_spares(design, masters, report, used, float(settings["SPARE_REACH_UM"]) if compact else None)
         else:
             plain = [name for name in netlist_flops
                      if not SCAN_FLOP.match(design["components"].get(name, {}).get("master", ""))]
