@@ -870,3 +870,149 @@ run are marked *release run f13*.
        release notes name release 1.3's base and ECO databases as the ones
        that the chip tapes out, in place of release 1.2's.
      - the README's status and the integration notes (*Tape-out base*)
+
+Review of release 1.3 and the compact derivative plan (release 1.4)
+-------------------------------------------------------------------
+
+D1 to D3 are the findings of the review of the plan for the compact
+derivative. One reviewer read only the requirements and the whole plan,
+and hunted faults of the release 1.4 section in operation, at limits and
+mode changes, and against the budgets. It recomputed the height and
+utilization at the plan's first bound (a spine of 633 um at 71.6 %), the
+room for the north pins (110 pins over the 150 um gap, which has 312
+tracks on each of Metal2 and Metal4), the 48 south pins, the spare count
+(26 to 40 islands, 1.2 to 2.2 % of the cells) and the frame energy
+(35,742 nJ is 18.3 mW over 244 lines of 800 cycles). The plan was fixed for
+all three findings.
+
+N1, N3 and N4 are faults found in the delivered release 1.3. A fourth, N2,
+was the register file's spare island standing about 390 um from
+``cfg_guard[0]``, so that the metal change's wires reached Metal5 and
+nine masks changed. The derivative's island rule answers it, with each
+unit's island at the centroid of the unit's flip-flops and reach islands
+that bring every flip-flop within 300 um of one, which puts the register
+file's island 21 um from that flip-flop (specification, *Derivative spare
+cells*). The first chip keeps its islands, because its databases stay as
+they are (D3).
+
+The IDs of this section are its own. Covers whose result waits for the
+release run are marked *release run f15*, and the one that waits for run
+f14 is marked *run f14*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - At the plan's first bound of 8.6 mm2 and the base's width the spine
+       is at most 633 um. That is 13 um above the 620 um at which the
+       base's placer spilled about 5,000 cells into the north band, while
+       the derivative moves the register file, the AXI slave, the
+       ``axi_clk`` tree and more spare cells into the spine. The only spine
+       that the base's runs routed, 700 um, gives 8.89 mm2 at the base's
+       width, and a wider die under a fixed bound shortens the spine
+       further (about 45 um for every 100 um of width).
+     - serious
+     - The bound is 8.75 mm2, and the plan states the trade between the
+       spine and the three narrow channels, which carry only halos and
+       straps, instead of allowing a wider die. Three outlines under the
+       bound were taken to global route. The 700.86 um spine with 45 um
+       channels (8.742 mm2) was the only one without overflow and is the
+       derivative's outline (specification, *Derivative outline* and
+       *Floorplan study*). The plan's targets paragraph still names
+       8.6 mm2, and the project follows the limits.
+     - the run record *Compact derivative: floorplan study* (overflow 0, 2
+       and 6 for the three outlines, densest strip 60.3 % in the one
+       taken); the floorplan check's die area against the limits' goal in
+       CI; the sign-off's ``die_area_um2`` goal (at most 8,750,000 um2):
+       release run f15
+   * - D2
+     - The derivative is about 2.1:1 at about 70 % with no keep-out, while
+       the requirements give 3:2 at 52 % with a keep-out. Held to the
+       base's targets the floorplan check would fail it, and with no
+       targets it would check nothing.
+     - minor
+     - The requirements' outline belongs to the first chip's three levels.
+       The derivative's outline targets are its area bound, no keep-out
+       and its own pin edges. ``scripts/check_floorplan.py`` takes the
+       targets of the level that it is given, and for ``dsib_compact``
+       reads ``flow/compact.mk`` and the derivative's limits and reports
+       utilization (68.86 %) and aspect (2.106:1). The abstract check
+       likewise derives the derivative's die, obstructions and
+       ``OVERLAP`` shape from its own settings.
+     - ``make compact-check-floorplan`` in CI and the check on the final
+       DEF in ``make signoff``: release run f15; ``make
+       compact-floorplan-faults`` (a keep-out left in, rows cut, a pin on
+       the wrong edge, a flip-flop beyond reach and an island's mix, each
+       failing on its own line); ``make compact-abstract-cases`` in CI and
+       ``make compact-abstract-faults`` (13 faults each)
+   * - D3
+     - A shared setting, such as the new island rule reaching the base's
+       island step, would move the base's placement, the ECO revision's
+       frozen list and the spares that the metal change uses. Every level
+       would still pass its sign-off, since the metal revision is compared
+       with the rebuilt ECO revision, but the metal change would no longer
+       be made on the first chip's front end.
+     - minor
+     - The derivative's settings, island rule and checks are its own, and
+       the first chip's levels keep ``flow/config.mk``. ``make signoff``
+       fails if the rebuilt final DEF of ``dsib``, ``dsib_eco`` or
+       ``dsib_metal`` differs from release 1.3's, whose SHA-256 from run
+       f13 ``runs/release_1_3.sha256`` holds.
+     - ``make first-chip-defs`` and ``make first-chip-defs-faults`` (one
+       coordinate changed in a copy of the metal revision's DEF, which
+       must fail), both in ``make signoff``: release run f15
+   * - N1
+     - Release 1.3 was not signed off in one pass. In run f13 the metal
+       revision's sign-off started before its synthesized netlist existed,
+       so ``size``, ``equiv`` and ``gatesim`` ended in ERROR, and the own
+       clock-gate check failed in all three revisions on the spare cells'
+       open outputs. The release was accepted from reruns of those checks
+       in the same clone after both faults were fixed (78f785e and
+       a96e662).
+     - serious
+     - Release 1.3's sign-off is run again in one pass, ``make signoff
+       SIGNOFF_FLAGS=--record`` on a fresh clone of d5876d3 with an empty
+       ``build/`` (run f14). Release 1.4 ends with one pass of ``make
+       signoff`` on a fresh clone, which must give SIGNOFF PASS for
+       ``dsib``, ``dsib_eco``, ``dsib_metal`` and ``dsib_compact`` with
+       every own check passing, and then the release bars of ``make
+       release`` for all four.
+     - run f14 (release 1.3, one pass): *run f14*; ``make signoff`` and
+       ``make release`` on release 1.4: release run f15; the release
+       record
+   * - N3
+     - The ECO revision's setup margin fell from +0.316 ns in release 1.2
+       to +0.144 ns in run f13. The bank 4 guard path runs through a base
+       cell that repair sized down for the base's slack, and the ECO stage
+       resizes no base cell.
+     - minor
+     - None in the first chip. Its base and ECO databases are the ones it
+       tapes out and stay as they are (D3), and the margin is positive.
+       It stays a known weak point of the first chip. The derivative is
+       synthesized with the change, and timing repair sizes its cells with
+       the change in place, so the case does not arise there.
+     - the ECO revision's sign-off slack: release run f15 (+0.144 ns in
+       f13); ``make first-chip-defs``; the README's known weak points
+   * - N4
+     - The floorplan's key held the whole Makefile, and the key of every
+       stage held every file in ``flow/`` (the finishing stage's also every
+       script in ``scripts/``). Adding the derivative's targets and its settings file
+       would have rebuilt the first chip's three levels from the
+       floorplan, while a setting's value reached a key only through the
+       text of the file that set it.
+     - minor
+     - Each stage's key (``STAGE_FILES_<stage>`` and
+       ``STAGE_SETTINGS_<stage>`` in the Makefile) holds the scripts that
+       the stage runs and sources, the files that they read and the values
+       of the settings that they take. The Makefile is no longer in the
+       floorplan's key.
+     - with the new keys and the derivative's edits to the shared stage
+       scripts (floorplan, clock tree, spares, finishing), the base's
+       rebuilt final DEF equalled run f13's byte for byte; ``make
+       first-chip-defs`` in ``make signoff``: release run f15

@@ -20,6 +20,11 @@ all three, and what they say of the ECO revision holds for the metal
 revision too. Release 1.3's databases are the ones to tape out
 (*Tape-out base*).
 
+From release 1.4 a fourth level, the compact derivative, serves a second
+chip that places its PLL beside the block. The section *Compact
+derivative* describes that block and names the sections before it that
+hold for both chips.
+
 Outline and pins
 ----------------
 
@@ -569,12 +574,167 @@ release 1.3. A chip that is to take it later must tape out release 1.3's
 ECO revision. The metal revision then needs new masks for the metal and
 via layers that the README lists.
 
+Compact derivative
+------------------
+
+The compact derivative (level ``dsib_compact``) is the block for a second
+chip, whose floorplan places the PLL beside the block rather than in a
+corner of it. It has the metal revision's ports, registers, reset values
+and behaviour, synthesized afresh and laid out on a smaller rectangle
+without a keep-out. Clocks, resets, the link FIFOs, the panel side,
+AXI4-Lite, test mode and the scan protocol are as described above for the
+first chip, with the same constraints and port budgets. The chain lengths
+in the table of *Test mode and scan* are the first chip's and do not hold
+for the derivative. Nothing of the first chip's three revisions or of
+their abstract changes.
+
+The derivative holds spare cells like the first chip's revisions (*Spare
+cells*), but in 40 islands of the same mix, 880 cells in all. Beside the 16
+islands of each unit, which stand at the centroid of the unit's
+flip-flops, 24 more bring every flip-flop within 300 um of an island
+(specification, *Derivative spare cells*). Its layout can also hold
+``sg13g2_antennanp`` diodes, which its repair stage adds where a routed
+net breaks the antenna rule.
+
+Derivative abstract
+~~~~~~~~~~~~~~~~~~~
+
+The block is a plain rectangle of 4,290.84 x 2,037.42 um (8.742 mm2,
+against the first chip's 12.71 mm2). Its LEF obstructs the whole rectangle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LEF item
+     - Shape
+   * - ``SIZE``
+     - 4,290.84 x 2,037.42 um
+   * - Metal1 to Metal5, TopMetal1, TopMetal2 (``OBS``)
+     - (0, 0) to (4,290.84, 2,037.42), the same on each layer
+   * - ``OVERLAP`` (``OBS``)
+     - the same rectangle
+
+The chip routes nothing across the block, and no other block or cell may
+overlap it. ``make compact-abstract`` checks the obstructions and the
+``OVERLAP`` shape against the whole die of the derivative's settings, and
+the LEF's size and pins against the derivative's pin table.
+
+The PLL stands beside the block, outside its rectangle and never over it,
+since the derivative has no keep-out to take it. The chip keeps the kit's
+spacing between the PLL and the block's edge, as between any two abutting
+blocks. ``clk`` and ``axi_clk`` enter at the middle of the north edge
+(*Derivative pins*), so the PLL's output and the chip's clock divider
+reach the block there.
+
+Derivative pins
+~~~~~~~~~~~~~~~
+
+The 238 signal pins are rectangles of 0.2 x 0.72 um at the die edge, and
+no signal pin is above Metal5. The pin table ``flow/compact_pins.txt``
+holds every signal pin's layer and rectangle and is the reference for the
+chip's floorplan. ``make compact-pins`` writes it from the derivative's
+settings and the first chip's abstract table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Place
+   * - West
+     - link A (``lnka_*``)
+     - 40
+     - Metal3, Metal5
+     - the first chip's places, y 1,069.64 to 1,121.08 um
+   * - East
+     - link B (``lnkb_*``)
+     - 40
+     - Metal3, Metal5
+     - the first chip's heights, y 1,068.80 to 1,118.56 um
+   * - South
+     - pixel stream (``pix_*``), ``te``, test ports (``scan_*``,
+       ``test_mode``)
+     - 48
+     - Metal2, Metal4
+     - the first chip's order, layers and spacing, moved 49.92 um west,
+       x 2,505.02 to 2,614.66 um
+   * - North
+     - AXI4-Lite (``axi_*``, 106 pins), ``clk``, ``axi_clk``, ``rst_n``,
+       ``axi_rst_n``
+     - 110
+     - Metal2 and Metal4 in turn
+     - 0.96 um apart, x 2,505.50 to 2,610.34 um
+
+The north pins stand over the north row's middle gap and the south pins
+over the south row's, both between x 2,485.12 and 2,635.20 um. From west to
+east the north edge holds:
+
+#. the write channel: ``axi_awaddr``, ``axi_awvalid``, ``axi_awready``,
+   ``axi_wdata``, ``axi_wstrb``, ``axi_wvalid``, ``axi_wready``,
+   ``axi_bresp``, ``axi_bvalid``, ``axi_bready``
+#. ``rst_n``, ``clk`` (at x 2,560.32 um), ``axi_clk`` and ``axi_rst_n``
+#. the read channel: ``axi_arvalid``, ``axi_arready``, ``axi_araddr``,
+   ``axi_rvalid``, ``axi_rready``, ``axi_rresp``, ``axi_rdata``
+
+Each bus starts with bit 0 in the west. The first pin, ``axi_awaddr[0]``,
+is on Metal2 at x 2,505.60 um, and the layers alternate from there, so the
+pins on one layer are 1.92 um apart.
+
+Derivative supply
+~~~~~~~~~~~~~~~~~
+
+The core ring of TopMetal1 and TopMetal2 closes around the whole core. The
+LEF gives ``VDD`` and ``VSS`` as the ring's west and east TopMetal1 sides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - West side, x
+     - East side, x
+     - y
+   * - ``VDD``
+     - 22.26 to 27.26 um
+     - 4,263.46 to 4,268.46 um
+     - 22.08 to 2,015.34 um
+   * - ``VSS``
+     - 32.26 to 37.26 um
+     - 4,253.46 to 4,258.46 um
+     - 32.08 to 2,005.34 um
+
+The chip feeds the ring on TopMetal1 along its west and east sides, where
+the sign-off feeds it: ``VDD`` at x 24.76 and 4,265.96 um, ``VSS`` at x
+34.76 and 4,255.96 um, each from y 100 to 1,900 um every 200 um (10 points
+on each side). The block keeps its static IR drop within 3 % on each rail,
+measured from the ring, as the first chip does.
+
+Derivative clocks and views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks are those of *Clocks*. ``axi_clk`` is ``clk`` divided by two,
+with every rising edge within 0.2 ns of a rising edge of ``clk`` at the
+block's pins. In the derivative's layout the mean clock arrival at the
+registers lies about 2.40 ns (``clk``) and 2.35 ns (``axi_clk``) after the
+pins at the slow corner, by the clock stage's estimate. The port budgets count from that arrival, as
+*Hand-off views* explains for the first chip, whose figures there do not
+apply to the derivative.
+
+``make views-compact`` builds the derivative's views into
+``build/views/compact/``, with the files of *Hand-off views* and the LEF
+above, and reads them back. Its timing models and SPEF come from its own
+layout. Its frame energy is bounded at 37,529.1 nJ, 5 % over the metal
+revision's 35,742 nJ in release 1.3. Its power and sign-off figures come
+from *release run f15*.
+
 Hand-off views
 --------------
 
 ``make views`` builds the views of each revision from its finished layout
 into ``build/views/<revision>/``, and ``make views-base``,
-``make views-eco`` or ``make views-metal`` builds one. It then reads each
+``make views-eco``, ``make views-metal`` or ``make views-compact`` builds
+one. It then reads each
 view back with the tool that takes it at the chip level. The run record *Hand-off views of the
 base revision* gives the files, their sizes and the read-back.
 
@@ -678,3 +838,4 @@ What sign-off did not check
   check depends on them.
 * The abstract blocks every layer outside the keep-out, and whether the
   chip's grid can join the ring at the feed points has not been tried.
+  The same holds for the derivative's ring and the second chip's grid.

@@ -28,7 +28,9 @@ adds. It is made again on the routed base of each release. From release
 1.3 the base carries islands of spare cells (*Spare cells*), and a third
 revision, the metal revision, is the ECO revision with another reset value
 of ``CTRL.GUARD``, made from those spares in metal alone (*Metal
-revision*).
+revision*). Release 1.4 adds the compact derivative, a fourth level with
+the metal revision's function on a smaller outline without a keep-out, for
+a second chip (*Compact derivative*).
 
 Function
 --------
@@ -1277,7 +1279,9 @@ damaged copies of the placed DEF. The run record *Spare cells and the
 metal revision* gives the islands' distances from their centroids. Within
 its unit an island can still be far from a given cell. The register file's
 island stands about 390 um from ``cfg_guard[0]``, which the metal revision
-rewires. *Metal revision* shows how a change uses the spares.
+rewires. *Metal revision* shows how a change uses the spares, and the
+compact derivative places its islands by a rule that avoids such distances
+(*Derivative spare cells*).
 
 Budgets
 -------
@@ -1859,6 +1863,422 @@ cells, so a chip made from its database cannot take the metal change.
 Neither can one made from release 1.3's base revision, whose front end
 lacks the ECO revision's cells. Release 1.2 stays
 buildable from commit ec76801 (run f11).
+
+Compact derivative
+------------------
+
+From release 1.4 the block also serves a second chip, whose floorplan
+places the PLL beside the block rather than in a corner of it. For that
+chip we lay the block out again as a fourth level, ``dsib_compact``, on a
+plain rectangle without the north band. In the base that band exists
+because the keep-out's height sets the die's, and it holds only the
+register file and the AXI slave, which the derivative moves into the
+spine. The first chip's three levels stay as release 1.3 built them
+(*First chip unchanged* below).
+
+The derivative carries the function that the first chip ends with, which is
+the metal revision's. Its sources are the base RTL with ``eco/rtl.patch``
+and ``eco/metal/rtl.patch`` applied, the copy that ``make metal-src``
+builds. ``make compact-synth`` synthesizes them afresh with the base's
+script, which gives 28,434 cells and 8,721 registers. ``make compact`` lays
+them out from the start in ``build/compact/`` with the base's stage scripts
+and the derivative's own settings, ``flow/compact.mk``. No ECO stage,
+spare rewiring or frozen table is involved. The sign-off configuration
+``signoff/dsib_compact.toml`` runs the metal revision's testbench
+(``eco/metal/design.json``) and includes the locked limits
+``signoff/dsib_compact.limits.toml``. Clocks, modes, ports, port budgets,
+reset lengths, the macro wrapper, the eight scan chains and the clock
+gating are those of the sections above.
+
+The settings that differ from the base's ``flow/config.mk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Base
+     - Derivative
+   * - ``FP_DIE_WIDTH`` x ``FP_DIE_HEIGHT``
+     - 4,365.72 x 2,910.60 um
+     - 4,290.84 x 2,037.42 um
+   * - ``FP_KEEPOUT_WIDTH`` x ``FP_KEEPOUT_HEIGHT``
+     - 1,387.68 x 915.60 um
+     - 0 x 0
+   * - ``FP_UTILIZATION``
+     - 0.52
+     - not set (reported only)
+   * - ``FP_SPINE_HEIGHT``
+     - 700 um
+     - 700.86 um
+   * - ``FP_CHANNEL``
+     - not set (the width leaves 69.9 um)
+     - 45 um
+   * - ``FP_REGISTER_WIDTH``
+     - 200 um
+     - 0
+   * - ``PLACE_DENSITY``
+     - 0.60
+     - 0.75
+   * - ``SPARE_CENTROID``, ``SPARE_REACH_UM``
+     - not set (all of a unit's cells, no reach islands)
+     - ``flops``, 300 um
+   * - ``FP_PIN_TABLE``
+     - ``flow/abstract_1_1_1.txt``
+     - ``flow/compact_pins.txt``
+
+Derivative outline
+~~~~~~~~~~~~~~~~~~
+
+The requirements' outline (3:2, 52 % utilization, a keep-out of a tenth of
+the die) belongs to the first chip and still holds for ``dsib``,
+``dsib_eco`` and ``dsib_metal``. The derivative's outline targets are its
+own: an area of at most 8.75 mm2, no keep-out, and the pin edges of
+*Derivative pins* below. Its utilization and aspect are reported by the
+floorplan check, not bounded.
+
+The bound of 8.75 mm2 is the locked limits' ``die_area_um2`` goal (at most
+8,750,000 um2, with no lower bound). Note that the plan's targets for
+release 1.4 still name 8.6 mm2. That figure came before the plan's review,
+which raised the bound to 8.75 mm2 (design review, D1), and the project
+follows the review and the limits.
+
+The die's height is the two macro rows, the spine and the core margins:
+
+.. code-block:: text
+
+   height = 41.58 + 2 x 626.70 + spine + 41.58 um
+
+We keep the spine of the base, the only one that the base's runs routed.
+The core holds 517 rows of 3.78 um (1,954.26 um), so the spine is
+700.86 um and the die 2,037.42 um high. The base's runs argue against a
+shorter spine. There a 620 um spine spilled about 5,000 cells into the
+north band and a 560 um one overflowed at global route, while the
+derivative has no band to spill into and moves the register file, the AXI
+slave and the ``axi_clk`` tree into the spine.
+
+The width is set by the area bound. Five macros of 784.48 um, the 150 um
+middle gap and three narrow channels of 45 um need 4,207.40 um, which we
+round up to whole sites of 0.48 um (8,766 sites, 4,207.68 um). With the
+margins the die is 4,290.84 um wide. The rows then snap the core inward to
+the site grid, from x 41.76 to 4,248.96 um (4,207.20 um), which leaves
+channels of 44.93 um, where the base has about 70 um. The narrow channels
+carry only the macros' 20 um halos and the grid's straps, because every
+macro pin faces the spine, so they can be narrowed without taking routing
+room from the banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Die
+     - 4,290.84 x 2,037.42 um, 8,742,243 um2 (8.742 mm2, base 12.71 mm2)
+   * - Core
+     - 4,207.20 x 1,954.26 um, 8,221,963 um2
+   * - Aspect
+     - 2.106:1
+   * - Spine
+     - 700.86 um
+   * - Middle gap, narrow channels
+     - 150 um, 44.93 um
+   * - Cell area at the floorplan
+     - 745,274 um2 (flip-flops as scan flip-flops)
+   * - Macro area
+     - 4,916,336 um2
+   * - Utilization at the floorplan
+     - 68.86 % of the core
+
+The die stays 7,757 um2 under the bound. One more row would add
+16,219 um2, so the outline has no row to spare.
+
+Floorplan study
+~~~~~~~~~~~~~~~
+
+Under the bound every 100 um of width costs about 45 um of spine, so the
+spine's height, the channels and the die's width were settled together by
+runs at global route on three outlines (run record *Compact derivative:
+floorplan study*). The timing figures come from global route and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Die (um)
+     - Spine
+     - Channels
+     - Area
+     - Overflow
+     - Tightest tile
+     - Densest strip
+     - Setup, hold
+   * - A
+     - 4,290.84 x 2,037.42
+     - 700.86 um
+     - 45 um
+     - 8.742 mm2
+     - 0
+     - 94 %
+     - 60.3 %
+     - +0.40 ns, +0.05 ns
+   * - B
+     - 4,365.72 x 2,003.40
+     - 666.84 um
+     - 69.9 um
+     - 8.746 mm2
+     - 2
+     - 97 %
+     - 59.3 %
+     - +0.45 ns, +0.04 ns
+   * - C
+     - 4,290.84 x 2,003.40
+     - 666.84 um
+     - 45 um
+     - 8.596 mm2
+     - 6
+     - 97 %
+     - 58.9 %
+     - +0.39 ns, +0.03 ns
+
+In all three the worst path is a bank's memory read, from ``A_DOUT`` to
+``rd_data``, and the tightest tiles lie in the spine's centre, around x
+2,100 um and y 1,150 um. We take A. It is the only outline without
+overflow, and it keeps the base's 700 um spine, which the first chip has
+proven.
+
+Derivative floorplan
+~~~~~~~~~~~~~~~~~~~~
+
+The macro rows, their orientation and bank order, the bank controllers
+along the macro pin edges, the links at the spine's ends and the scan-out
+at its centre are as in the base (*Macro rows and spine*). Without a
+keep-out there is no north band. The north row's top edge is the core's top
+edge, and no row of cells lies above it. The north edge of the die
+therefore lies on the north row, whose macros block Metal1 to Metal4 and
+carry the grid's Metal5 straps. The AXI, clock and reset pins stand over
+the north row's middle gap (x 2,485.12 to 2,635.20 um), and their nets
+drop through the gap to the register file and the AXI slave, which sit at
+the gap's foot in the spine. The centroid of the register file's
+flip-flops lies at (2,569, 1,318) um. The pixel stream, ``te`` and the test
+ports stay over the south row's middle gap, as in the base.
+
+Derivative pins
+~~~~~~~~~~~~~~~
+
+Every signal pin is a 0.2 x 0.72 um rectangle at the die edge, on Metal5
+or below. ``scripts/compact_pins.py`` writes the pin table
+``flow/compact_pins.txt`` from ``flow/compact.mk`` and the first chip's
+abstract table, and the floorplan places each pin from it as the base does
+from its own. ``make compact-pins`` writes the table again after a change
+of outline. The table follows three rules:
+
+* Link A keeps its places on the west edge, and link B its heights on the
+  east edge, both at the spine's height.
+* The 48 south pins (``pix_*``, ``te``, ``scan_*``, ``test_mode``) keep the
+  base's order, layers and spacing, and move 49.92 um west with the south
+  row's middle gap.
+* The 110 north pins (106 AXI pins, ``clk``, ``axi_clk``, ``rst_n`` and
+  ``axi_rst_n``) stand 0.96 um apart over the north row's middle gap,
+  alternately on Metal2 and Metal4, so that pins on one layer are 1.92 um
+  apart with a free track between them. They are centred on the gap with
+  ``clk`` at x 2,560.32 um and take x 2,505.60 to 2,610.24 um, clear of the
+  macros' halos. The write channel (AW, W, B) lies west of the clocks and
+  resets and the read channel (AR, R) east of them, so each channel's nets
+  drop through their own half of the gap.
+
+The integration notes (*Compact derivative*) give each edge's pins,
+layers and places.
+
+Derivative clocks
+~~~~~~~~~~~~~~~~~
+
+``clk`` enters over the north gap. A drop of four ``sg13g2_buf_16`` takes
+it down the gap to the spine's centre at (2,560.2, 1,018.7) um, where the
+register and memory trees start as in the base (*Clocks*). The clock
+stage leaves out the base's drop points above the north row, which would
+fall outside the core. ``axi_clk``'s tree starts at the gap's foot beside
+the register file and is padded at its root by three delay cells.
+
+At the slow corner the mean latency of ``axi_clk`` is 2.352 ns against
+``clk``'s 2.395 ns, well inside the 0.2 ns that the crossings allow and the
+flow's aim of 0.1 ns. The memories are clocked 0.825 to 0.865 ns ahead of
+their banks' registers, inside the range of 0.6 to 0.9 ns. These are the
+clock stage's figures with placement parasitics.
+
+Derivative power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid is built by the base's script (``flow/pdn.tcl``) unchanged. With
+no keep-out the TopMetal1 and TopMetal2 ring closes around the whole core,
+and the straps run the full die. The ring is fed from its west and east
+sides. The sign-off's feed points stand every 200 um along the ring's
+TopMetal1 sides, from y 100 to 1,900 um, and the integration notes give
+their x positions. Layers, TopMetal2 spacing and the 3 % IR-drop limit are
+held as in the base, and the IR drop is taken at the counted macro power.
+The derivative runs the same workload with the same macro accesses, so its
+configuration sets the metal revision's share of 0.4123 mW a macro
+(*Power*), and the own count holds it to the run as for the other levels.
+
+Derivative spare cells
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the 16 unit islands of *Spare cells* with their cell
+mix and ties, but places them by a rule of its own. In release 1.3 the
+register file's island stood at the centroid of all the unit's cells,
+about 390 um from ``cfg_guard[0]``, so the metal change's wires reached
+Metal5. The base keeps that rule, because its database must not move. The
+derivative's rule (``SPARE_CENTROID=flops``, ``SPARE_REACH_UM=300``) works
+in two steps:
+
+#. Each unit's island stands at the centroid of the unit's flip-flops,
+   since a late change mostly reaches registers.
+#. Reach islands are added until every flip-flop is near an island. The
+   flip-flops are counted in 50 um bins, and each new island takes the bin
+   centre that covers the most flip-flops still farther than 270 um
+   (Manhattan) from every island. The step keeps a tenth of the 300 um
+   reach in hand for legalisation and for later moves by timing repair.
+   The reach islands are ``reach0`` to ``reach23`` in the cells' names
+   (``spare_reach0_nand2_0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivative
+     - Limit held by the floorplan check
+   * - Islands
+     - 16 unit islands and 24 reach islands, 40 in all
+     - all 16 unit islands, each island with the mix and the four ties of
+       *Spare cells*
+   * - Cells
+     - 880 (18 logic and 4 tie-low cells an island), 6,894.7 um2
+     - at most eight inputs to a tie
+   * - Share of the final layout's cells
+     - 2.16 % (880 of 40,659)
+     - 1 to 3.5 % of every cell but fill and decap cells
+   * - Unit island from its unit's flip-flop centroid
+     - 24.9 um at most (bank 8)
+     - 60 um for its farthest cell
+   * - Farthest flip-flop from an island's centre
+     - 288.5 um
+     - 300 um (Manhattan)
+   * - Register file's island from ``u_regs.cfg_guard[0]``
+     - 21 um (about 390 um in the base)
+     - none
+
+Repair stage
+~~~~~~~~~~~~
+
+The derivative's layout has one stage more than the first chip's, a repair
+stage after routing (``flow/repair.tcl``). It is needed because the layout
+tool's own antenna check passes nets that OpenROAD's check, which the
+sign-off runs, fails. The first routed derivative had one such net, at
+bank 8's macro address pin ``A_ADDR[2]``, with a cumulative Metal4 ratio of
+211.86 against 200. The stage works in three steps:
+
+#. OpenROAD checks the routed DEF and lists every violated pin as its net,
+   instance and pin (``scripts/antenna_nets.tcl``).
+#. The stage puts an ``sg13g2_antennanp`` diode beside each listed pin,
+   legalises the diodes with every other cell held, and routes only the
+   nets that gained a diode again.
+#. OpenROAD checks the repaired DEF, and the stage fails if it lists any
+   pin.
+
+The finishing stage then reads the repair stage's database. A diode is a
+front-end change, which the metal stage of the first chip must avoid. The
+derivative is laid out from the start, so it may add diodes.
+
+Derivative targets
+~~~~~~~~~~~~~~~~~~
+
+Every target of release 1.3's revisions holds for the derivative at
+100 MHz: setup and hold in ``func``, ``shift`` and ``capture`` at every
+corner, the port budgets, the clock-gating checks, clock slew, throughput
+and line latency, IR drop at the counted macro power, the routing layers,
+TopMetal2 spacing, and DRC and LVS with no waiver. The limits file repeats
+the first chip's figures with the area goal added. The targets of its own
+and the checks that hold them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Checked by
+   * - Die area
+     - at most 8.75 mm2 (8,750,000 um2)
+     - the sign-off's ``die_area_um2`` goal, the floorplan check
+   * - Outline
+     - no keep-out, rows over the whole core but the macros, halos and
+       narrow channels, the north row on the core's top edge
+     - the floorplan check
+   * - Pins
+     - the edges and layers of *Derivative pins*
+     - the floorplan check, ``make compact-abstract``
+   * - Spare cells
+     - the limits of *Derivative spare cells*
+     - the floorplan check
+   * - Utilization, aspect
+     - reported only
+     - the floorplan check
+   * - Frame energy
+     - at most 37,529.1 nJ, 5 % over the metal revision's 35,742 nJ in
+       release 1.3 (run f13)
+     - the own count (``make macro-power``)
+   * - Equivalence
+     - the routed netlist equal to the metal revision's RTL
+     - ``make compact-equiv``
+   * - Abstract
+     - ``SIZE``, obstructions on Metal1 to TopMetal2 and the ``OVERLAP``
+       shape over the whole die, pins as the derivative's table
+     - ``make compact-abstract``
+   * - Hand-off views
+     - GDS, LEF, Liberty, netlist, SPEF and SDC built and read back
+     - ``make views-compact``
+
+``scripts/check_floorplan.py --level dsib_compact`` takes its targets from
+``flow/compact.mk`` and the derivative's limits. Besides the rows above it
+holds the core margins, the macro rows, the spine within a row and the
+channels within 1 um of their settings, the scan chains and the bank
+strips, as for the base. These
+checks run on the derivative:
+
+* In CI, on the placed layout: ``compact-place``, ``compact-check-place``,
+  ``compact-check-floorplan``, ``compact-floorplan-faults``,
+  ``compact-place-equiv`` (the placed netlist against the metal
+  revision's RTL), ``compact-early`` and ``compact-abstract-cases`` (a
+  small case, no layout needed).
+* In ``make signoff``, on the finished layout: the sign-off run,
+  ``compact-equiv``, the TopMetal2 spacing check, the floorplan check on
+  the final DEF, ``compact-floorplan-faults``, the four-state check, the
+  scan shift through every chain, ``compact-abstract-faults``,
+  ``views-compact``, ``compact-clock-gates`` and the own macro power
+  count.
+
+``make compact-floorplan-faults`` shows the floorplan check failing on
+five damaged copies of the placed DEF (a keep-out left in, rows cut, a pin
+on the wrong edge, a flip-flop beyond reach, an island's mix), and
+``make compact-abstract-faults`` the abstract check on 13.
+
+First chip unchanged
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative's settings, island rule and checks are its own, so nothing
+of the first chip's levels may change. ``make first-chip-defs``, which
+``make signoff`` runs, compares the rebuilt final DEFs of ``dsib``,
+``dsib_eco`` and ``dsib_metal`` with their SHA-256 from run f13
+(``runs/release_1_3.sha256``) and fails on any difference.
+``make first-chip-defs-faults`` changes one coordinate in a copy of the
+metal revision's DEF, and the compare must fail on it.
+
+Each stage's key holds the scripts that the stage runs and sources, the
+files that they read and the values of the settings that they take
+(``STAGE_FILES_<stage>`` and ``STAGE_SETTINGS_<stage>`` in the Makefile).
+The Makefile itself is no longer in the floorplan's key, so adding the
+derivative's targets rebuilds nothing of the first chip. With these keys
+and the derivative's edits to the shared stage scripts (floorplan, clock
+tree, spares and finishing), the base's rebuilt final DEF equals run f13's
+byte for byte.
 
 Verification
 ------------
