@@ -44,17 +44,23 @@ export SLOW_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
 export FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
+
 # STAGE INPUTS
-# A stage's key holds the scripts that it runs and sources, the files that they read and the settings
-# that they take, so that a change elsewhere in the Makefile or the flow leaves its result alone.
+# A stage's key holds the scripts that it runs and sources, the files that they read, the kit's views
+# among them, and the settings that they take, so that a change elsewhere in the Makefile or the flow
+# leaves its result alone.
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
-STAGE_FILES_floorplan := flow/setup.tcl flow/scan.tcl flow/clock_gates.tcl flow/floorplan.tcl flow/pdn.tcl $(SDC_FILES)
-STAGE_FILES_place := flow/setup.tcl flow/scan.tcl flow/place.tcl flow/spares.tcl $(SDC_FILES)
-STAGE_FILES_cts := flow/setup.tcl flow/clock_gates.tcl flow/cts.tcl $(HOOK_DIR)/cts.tcl $(SDC_FILES)
-STAGE_FILES_route := flow/setup.tcl flow/clock_gates.tcl flow/route.tcl $(HOOK_DIR)/route.tcl $(SDC_FILES)
-STAGE_FILES_finish := flow/finish.tcl scripts/stream_gds.py scripts/route_picture.tcl
-STAGE_FILES_eco := flow/setup.tcl flow/scan.tcl flow/eco.tcl $(HOOK_DIR)/route.tcl $(SDC_FILES)
-STAGE_FILES_metal := flow/setup.tcl flow/metal.tcl $(HOOK_DIR)/metal.tcl scripts/compare_nets.py $(SDC_FILES)
+STAGE_KIT_FILES := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
+STAGE_KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+STAGE_FILES_floorplan := flow/setup.tcl flow/scan.tcl flow/clock_gates.tcl flow/floorplan.tcl flow/pdn.tcl $(SDC_FILES) $(STAGE_KIT_FILES)
+STAGE_FILES_place := flow/setup.tcl flow/scan.tcl flow/place.tcl flow/spares.tcl $(SDC_FILES) $(STAGE_KIT_FILES)
+STAGE_FILES_cts := flow/setup.tcl flow/clock_gates.tcl flow/cts.tcl $(HOOK_DIR)/cts.tcl $(SDC_FILES) $(STAGE_KIT_FILES)
+STAGE_FILES_route := flow/setup.tcl flow/clock_gates.tcl flow/route.tcl $(HOOK_DIR)/route.tcl $(SDC_FILES) $(STAGE_KIT_FILES)
+STAGE_FILES_finish := flow/finish.tcl scripts/stream_gds.py scripts/route_picture.tcl $(STAGE_KIT_FILES) $(STAGE_KIT_GDS)
+STAGE_FILES_eco := flow/setup.tcl flow/scan.tcl flow/eco.tcl $(HOOK_DIR)/route.tcl $(SDC_FILES) $(STAGE_KIT_FILES)
+STAGE_FILES_metal := flow/setup.tcl flow/metal.tcl $(HOOK_DIR)/metal.tcl scripts/compare_nets.py $(SDC_FILES) $(STAGE_KIT_FILES)
 
 # The settings of each stage by name; a stage's key holds their values
 STAGE_SETTINGS_all := DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES
@@ -534,7 +540,7 @@ $(COMPACT_LAYOUT_DIR)/4_route.odb: $(COMPACT_LAYOUT_DIR)/4_route.sha256
 # DEF; the stage puts a diode beside each listed pin and routes those nets again, and OpenROAD must then
 # find none.
 STAGE_FILES_repair := flow/setup.tcl flow/clock_gates.tcl flow/repair.tcl $(HOOK_DIR)/route.tcl scripts/antenna_nets.tcl \
-  $(SDC_FILES)
+  $(SDC_FILES) $(STAGE_KIT_FILES)
 
 # $(1) is the DEF, $(2) the report and $(3) the list
 define list_antenna_nets
