@@ -896,8 +896,7 @@ cells*). The first chip keeps its islands, because its databases stay as
 they are (D3).
 
 The IDs of this section are its own. Covers whose result waits for the
-release run are marked *release run f15*, and the one that waits for run
-f14 is marked *run f14*.
+release run name run f15, and N1's names run f14 as well.
 
 .. list-table::
    :header-rows: 1
@@ -930,7 +929,7 @@ f14 is marked *run f14*.
        and 6 for the three outlines, densest strip 60.3 % in the one
        taken); the floorplan check's die area against the limits' goal in
        CI; the sign-off's ``die_area_um2`` goal (at most 8,750,000 um2):
-       release run f15
+       met in release run f15 (8,742,243 um2)
    * - D2
      - The derivative is about 2.1:1 at about 70 % with no keep-out, while
        the requirements give 3:2 at 52 % with a keep-out. Held to the
@@ -946,7 +945,7 @@ f14 is marked *run f14*.
        likewise derives the derivative's die, obstructions and
        ``OVERLAP`` shape from its own settings.
      - ``make compact-check-floorplan`` in CI and the check on the final
-       DEF in ``make signoff``: release run f15; ``make
+       DEF in ``make signoff``: passed in release run f15; ``make
        compact-floorplan-faults`` (a keep-out left in, rows cut, a pin on
        the wrong edge, a flip-flop beyond reach and an island's mix, each
        failing on its own line); ``make compact-abstract-cases`` in CI and
@@ -966,7 +965,8 @@ f14 is marked *run f14*.
        f13 ``runs/release_1_3.sha256`` holds.
      - ``make first-chip-defs`` and ``make first-chip-defs-faults`` (one
        coordinate changed in a copy of the metal revision's DEF, which
-       must fail), both in ``make signoff``: release run f15
+       must fail), both in ``make signoff``: passed and failed as
+       they must in release run f15
    * - N1
      - Release 1.3 was not signed off in one pass. In run f13 the metal
        revision's sign-off started before its synthesized netlist existed,
@@ -983,9 +983,13 @@ f14 is marked *run f14*.
        ``dsib``, ``dsib_eco``, ``dsib_metal`` and ``dsib_compact`` with
        every own check passing, and then the release bars of ``make
        release`` for all four.
-     - run f14 (release 1.3, one pass): *run f14*; ``make signoff`` and
-       ``make release`` on release 1.4: release run f15; the release
-       record
+     - run f14 (release 1.3, one pass): ``lock`` failed in all three
+       revisions, since the lock gained the derivative's limits after
+       d5876d3, the base's 28 other checks passed and the ECO and metal
+       runs were stopped for memory, so release 1.3 stays without a
+       one-pass sign-off of its own commit; release run f15: SIGNOFF PASS
+       for all four levels in one ``make signoff`` with every own check
+       passing, then ``make release`` (release record)
    * - N3
      - The ECO revision's setup margin fell from +0.316 ns in release 1.2
        to +0.144 ns in run f13. The bank 4 guard path runs through a base
@@ -997,8 +1001,8 @@ f14 is marked *run f14*.
        It stays a known weak point of the first chip. The derivative is
        synthesized with the change, and timing repair sizes its cells with
        the change in place, so the case does not arise there.
-     - the ECO revision's sign-off slack: release run f15 (+0.144 ns in
-       f13); ``make first-chip-defs``; the README's known weak points
+     - the ECO revision's sign-off slack: +0.144 ns in release run f15,
+       as in f13; ``make first-chip-defs``; the README's known weak points
    * - N4
      - The floorplan's key held the whole Makefile, and the key of every
        stage held every file in ``flow/`` (the finishing stage's also every
@@ -1013,6 +1017,9 @@ f14 is marked *run f14*.
        of the settings that they take. The Makefile is no longer in the
        floorplan's key.
      - with the new keys and the derivative's edits to the shared stage
-       scripts (floorplan, clock tree, spares, finishing), the base's
-       rebuilt final DEF equalled run f13's byte for byte; ``make
-       first-chip-defs`` in ``make signoff``: release run f15
+       scripts (floorplan, clock tree, spares, finishing), the rebuilt
+       final DEFs of all three first-chip levels equalled run f13's byte
+       for byte; with ``PLACE_DENSITY`` set to 0.61 on the command line the
+       placement's key changed and the floorplan's did not (scratch folder,
+       keys written alone); ``make first-chip-defs`` in ``make signoff``:
+       passed in release run f15

@@ -716,8 +716,9 @@ Derivative clocks and views
 The clocks are those of *Clocks*. ``axi_clk`` is ``clk`` divided by two,
 with every rising edge within 0.2 ns of a rising edge of ``clk`` at the
 block's pins. In the derivative's layout the mean clock arrival at the
-registers lies about 2.40 ns (``clk``) and 2.35 ns (``axi_clk``) after the
-pins at the slow corner, by the clock stage's estimate. The port budgets count from that arrival, as
+registers lies 2.40 ns (``clk``, the sign-off's figure in run f15) after the
+pins at the slow corner, and ``axi_clk``'s about 0.04 ns earlier by the
+clock stage's estimate. The port budgets count from that arrival, as
 *Hand-off views* explains for the first chip, whose figures there do not
 apply to the derivative.
 
@@ -725,8 +726,9 @@ apply to the derivative.
 ``build/views/compact/``, with the files of *Hand-off views* and the LEF
 above, and reads them back. Its timing models and SPEF come from its own
 layout. Its frame energy is bounded at 37,529.1 nJ, 5 % over the metal
-revision's 35,742 nJ in release 1.3. Its power and sign-off figures come
-from *release run f15*.
+revision's 35,742 nJ in release 1.3. In run f15 the derivative drew
+17.955 mW in the workload (34,997 nJ a frame) with a static IR drop of
+0.115 %, and its setup and hold slack at 10 ns were +0.371 and +0.056 ns.
 
 Hand-off views
 --------------

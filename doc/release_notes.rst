@@ -18,6 +18,10 @@ lines of every release are in the `release record
      - Grade
      - Sign-off run
      - Commit of the run
+   * - 1.4
+     - 100 MHz
+     - f15
+     - b32deb0
    * - 1.3
      - 100 MHz
      - f13
@@ -46,6 +50,104 @@ lines of every release are in the `release record
 Release 1.2 stays buildable from its commit ec76801, release 1.1.1 from
 7b90256, release 1.1 from 9d4496a and release 1.0.1 from f8ee7f8; a clone
 of any of them rebuilds that release.
+
+Release 1.4: the compact derivative
+-----------------------------------
+
+Release 1.4 adds a fourth level, ``dsib_compact``, for a second chip that
+places its PLL beside the block. The first chip's three levels stay
+release 1.3's databases:
+
+* The derivative carries the metal revision's function (the base RTL, the
+  tear-guard change and ``CTRL.GUARD`` resetting to 1), synthesized afresh
+  and laid out from the start by the base's stage scripts with settings of
+  its own (``flow/compact.mk``). Its die is a plain rectangle of
+  4,290.84 x 2,037.42 um (8.742 mm2, against 12.71 mm2 for the first chip)
+  with no keep-out: the spine stays 700.86 um and the three narrow
+  channels of each row are cut to 45 um, settled by three outlines at
+  global route (run record *Compact derivative: floorplan study*).
+* Its pins follow its outline (``flow/compact_pins.txt``, written by
+  ``scripts/compact_pins.py``): the 110 AXI, clock and reset pins over the
+  north row's middle gap, the links at the spine's height on the west and
+  east edges, the pixel stream and test ports over the south gap.
+* Its spare islands stand at each unit's flip-flop centroid, and 24 reach
+  islands bring every flip-flop within 300 um of one (40 islands, 880
+  cells); the register file's island is 21 um from ``cfg_guard[0]``.
+* A repair stage on its routed database puts a diode beside every pin that
+  OpenROAD's antenna check lists, since the layout tool's own check passed
+  a memory address net that the sign-off failed (run record *Compact
+  derivative: closure*).
+* Each stage's key holds what the stage reads (scripts, files, the kit's
+  views and the settings' values), so that the Makefile is no longer an
+  input of the layout. ``make signoff`` compares the first chip's rebuilt
+  final DEFs with release 1.3's SHA-256 and fails on a change.
+* The floorplan and abstract checks take each level's targets; the
+  derivative's own checks and sign-off join ``make signoff`` and
+  ``make release``, and its flow through placement, proof and early
+  sign-off join CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Sign-off run and commit
+     - f15, fresh clone of b32deb0, empty ``build/``: SIGNOFF PASS for all
+       four levels in one ``make signoff`` (136 minutes), every own check
+       passing; the release bars in the release record (*Release 1.4*)
+   * - Derivative outline
+     - 4,290.84 x 2,037.42 um, 8.742 mm2 (bound 8.75 mm2), aspect 2.106:1,
+       68.86 % utilization at the floorplan, spine 700.86 um, channels
+       44.93 um
+   * - Derivative setup and hold slack at 10 ns
+     - +0.371 / +0.056 ns; shift and capture +5.528 ns
+   * - Derivative power, frame energy and IR drop
+     - 17.955 mW, 34,997 nJ (2.1 % under the metal revision's 35,742 nJ),
+       IR 0.115 %; the sign-off's macro power within 0.01 % of the count
+   * - Derivative spare cells
+     - 40 islands, 880 cells, 6,894.7 um2, 2.16 % of the cells; every
+       flip-flop within 288.5 um of an island (300 um); the register file's
+       island 21 um from ``cfg_guard[0]``
+   * - Derivative repair stage
+     - one diode on one memory address net, which the layout tool's
+       antenna check passed and OpenROAD's failed (ratio 211.86 against 200)
+   * - First chip
+     - final DEFs equal release 1.3's (f13) byte for byte; the figures of
+       release 1.3 unchanged
+   * - CI time on a clean clone
+     - 951 s (clean clone of b32deb0, empty HOME, at the lowest priority
+       beside run f15's layout and three other sign-off runs, so not an
+       idle figure); the derivative's steps took 42 s (placement), 2 to
+       28 s (checks), 11 s (proof) and 107 s (early sign-off)
+
+Open and known weak points of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Release 1.3 has no one-pass sign-off of its own commit. Run f14, ``make
+  signoff SIGNOFF_FLAGS=--record`` on a fresh clone of d5876d3, failed
+  ``lock`` in all three revisions (the lock gained the derivative's limits
+  after that commit); the base's other 28 checks passed, and the ECO and
+  metal runs were stopped by the out-of-memory handler while eight sign-off
+  runs shared the machine (release record).
+* The derivative needs a repair stage because the layout tool's antenna
+  check passes nets that OpenROAD's, the sign-off's, fails. The stage rests
+  on OpenROAD's list; a net that both checks pass but the deck would fail
+  is not looked for.
+* The derivative's worst flip-flop stands 288.5 um from an island, 11.5 um
+  inside the 300 um reach; a later repair that moves flops could break it,
+  and the floorplan check would fail then.
+* The derivative's clock slew at the slow corner is 0.132 ns against the
+  0.15 ns of the own check, at ``u_scan.u_pixel_gate``.
+* The derivative reuses the metal revision's macro share (0.4123 mW); its
+  own count agreed within 0.01 %. Its idle-window power and power breakdown
+  were not run.
+* Stage keys hold the kit's views and the settings' values, but not the
+  command line of the layout tool in ``tools/tools.mk`` (its thread count);
+  a change there reruns nothing.
+* The weak points of release 1.3 below that concern the ECO revision's
+  setup margin, the register file's island, the metal stage's FIXED
+  wiring, the ties at the fanout limit and the testbench's AXI master
+  still hold for the first chip, which stays as it is.
 
 Release 1.3: spare cells and a metal-only change
 ------------------------------------------------

@@ -731,6 +731,96 @@ repair, on the base that each one started from.
      - -
      - 0
      - 857,077
+   * - k1
+     - `compact_floorplan <compact_floorplan.rst>`_
+     - derivative, outline A (spine 700.86 um, channels 44.93 um, 8.742 mm2), global route; taken
+     - +0.40
+     - 0.00
+     - +0.05
+     - 0
+     - -
+     - -
+   * - k2
+     - `compact_floorplan <compact_floorplan.rst>`_
+     - derivative, outline B (the base's width, spine 666.84 um, 8.746 mm2), global route
+     - +0.45
+     - 0.00
+     - +0.04
+     - 2
+     - -
+     - -
+   * - k3
+     - `compact_floorplan <compact_floorplan.rst>`_
+     - derivative, outline C (spine 666.84 um, channels 44.93 um, 8.596 mm2), global route
+     - +0.39
+     - 0.00
+     - +0.03
+     - 6
+     - -
+     - -
+   * - k4
+     - `compact_closure <compact_closure.rst>`_
+     - derivative on outline A routed and finished; the sign-off's ``antenna`` failed one memory address net (ratio 211.86 against 200) that the layout tool's check passed; stopped
+     - +0.40
+     - 0.00
+     - +0.09
+     - 0
+     - 0
+     - -
+   * - k5
+     - `compact_closure <compact_closure.rst>`_
+     - k4 with the repair stage (one diode); sign-off stopped by the out-of-memory handler after 27 checks had passed, ``antenna``, ``slack``, ``ir`` and ``lvs`` among them
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+   * - f14
+     - `signoff_release <signoff_release.rst>`_
+     - release 1.3 again in one pass, fresh clone of d5876d3: DEFs equal f13's; ``lock`` failed in all three (the lock's new derivative limits); the base's other 28 checks passed; the ECO and metal runs were stopped by the out-of-memory handler
+     - +0.30
+     - 0.00
+     - +0.06
+     - -
+     - -
+     - 853,574
+   * - f15
+     - `signoff_release <signoff_release.rst>`_
+     - release run of 1.4, fresh clone of b32deb0: all four levels to GDS and SIGNOFF PASS in one ``make signoff``, every own check passing; the first chip's DEFs equal f13's
+     - +0.30
+     - 0.00
+     - +0.06
+     - -
+     - 0
+     - 853,574
+   * - f15 ECO
+     - `signoff_release <signoff_release.rst>`_
+     - the change, as in f13 (``eco_cells`` 342)
+     - +0.14
+     - 0.00
+     - +0.05
+     - -
+     - 0
+     - 857,077
+   * - f15 metal
+     - `signoff_release <signoff_release.rst>`_
+     - the metal revision, as in f13 (``metal_cells`` 0)
+     - +0.14
+     - 0.00
+     - +0.05
+     - -
+     - 0
+     - 857,077
+   * - f15 compact
+     - `compact_closure <compact_closure.rst>`_
+     - the derivative on outline A with the repair stage (one diode), 8.742 mm2
+     - +0.37
+     - 0.00
+     - +0.06
+     - -
+     - 0
+     - 856,620
 
 Three records hold runs that build no layout: the extra mutant draws of
 release 1.0.1 (seeds 2, 3 and 4 on both revisions) in the

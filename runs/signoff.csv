@@ -14,6 +14,21 @@ dsib,setup_slack_ns,0.299315
 dsib,synth_cells,28203
 dsib,timed_endpoints,72803
 dsib,wire_length_um,3.84976e+06
+dsib_compact,bench_frame_cycles,38806
+dsib_compact,bench_line_latency,6
+dsib_compact,cell_area_um2,856620
+dsib_compact,core_area_um2,8.22196e+06
+dsib_compact,die_area_um2,8.74224e+06
+dsib_compact,excepted_endpoints,8
+dsib_compact,exceptions,7
+dsib_compact,hold_slack_ns,0.055817
+dsib_compact,max_delays_ns,30
+dsib_compact,period_ns,10
+dsib_compact,power_mw,17.9548
+dsib_compact,setup_slack_ns,0.370813
+dsib_compact,synth_cells,28424
+dsib_compact,timed_endpoints,73011
+dsib_compact,wire_length_um,3.68142e+06
 dsib_eco,bench_frame_cycles,38806
 dsib_eco,bench_line_latency,6
 dsib_eco,cell_area_um2,857077

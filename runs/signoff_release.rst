@@ -1,3 +1,110 @@
+Release 1.4: the compact derivative, four levels in one pass
+=============================================================
+
+Release 1.4 adds the compact derivative ``dsib_compact`` and keeps the
+first chip's three levels (run records *Compact derivative: floorplan
+study* and *Compact derivative: closure*).
+
+Run f15 cloned commit b32deb0 into an empty folder and ran ``make signoff
+SIGNOFF_FLAGS=--record`` once, from 12:21 to 14:37 UTC on 27 December
+(136 minutes). The machine had 56 GB of swap files by then, added after
+f14's runs were stopped for memory; with f15's four sign-off runs side by
+side, swap use stood at 18.9 GB at its highest sample (every 30 s from
+13:32 UTC). The final DEFs of the first
+chip equal f13's, which ``make first-chip-defs`` checked in the run::
+
+  PASS  build/layout/final.def: 0b1be2602243a826...
+  PASS  build/eco/layout/final.def: 35b4f9cc698e831b...
+  PASS  build/eco/metal/layout/final.def: f743fd9e097f3b77...
+  PASS  3 DEFs equal runs/release_1_3.sha256
+  FAIL  1 of 3 DEFs differ from runs/release_1_3.sha256     (first-chip-defs-faults, the changed copy)
+
+The derivative's final DEF has SHA-256 52e1d37a7cde43f5..., the same as in
+the working build. The sign-off's verdicts::
+
+  SIGNOFF PASS dsib: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS dsib_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS dsib_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS dsib_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every own check passed, and ``make signoff`` ended with exit 0. The
+derivative's own checks::
+
+  Verdict: EQUIVALENT (exit 0)     (compact-equiv, the routed netlist against the metal revision's RTL)
+  PASS: every wide TopMetal2 line keeps 5.0 um over parallel runs above 50.0 um
+  PASS  die area: die 4290.84 x 2037.42 um, 8.7422 mm2 (at most 8.7500 mm2)
+  INFO  aspect: 2.106:1
+  INFO  utilization: 68.86 % of the core with the netlist's cells and macros, 70.21 % with every placed cell
+  PASS  spare reach: farthest spare cell 24.9 um from the centroid of its unit's flops (limit 60 um) ...
+  PASS  flop reach: 8721 flops, the farthest g_bank[7].u_bank.rd_data[7]$_DFF_P_ at (1800.7 1343.8) 288.5 um from the centre of island reach8 (limit 300 um, Manhattan)
+  PASS  spare share: 880 spare cells of 40659 cells, 2.16 % (1 to 3.5 %, fill and decap cells not counted)
+  compact-floorplan-faults: keepout_left_in, rows_cut, pin_wrong_edge, flop_beyond_reach, island_mix: each FAIL as expected
+  FOURSTATE PASS ...
+  scan shift passed
+  PASS  abstract: die, 240 DEF pins, LEF size and 240 LEF pins of build/compact/layout/final.def and build/abstract/compact/dsib.lef equal to flow/compact_pins.txt; obstructions on 7 layers and the OVERLAP shape, 8 rectangles, cover ...
+  compact-abstract-faults: 13 faults, each FAIL as expected
+  Check: timing views read back     (views-compact)
+  Gates: every clock pin clocked within 0.15 ns of slew, and every gate check met, in func shift capture
+  macro_power: 10 macros, 38400 writes and 19200 reads, 4.393 mW counted against 4.393 mW in the sign-off (+0.01 %), share 0.4123 mW configured (+0.01 %), power_mw 17.955, 34996.6 nJ
+
+The first chip's own checks gave the figures of f13 (the clock-gate checks,
+the macro power of each revision within 0.01 % of its count, the two-step
+proofs EQUIVALENT, the floorplan, abstract and metal compares with their
+damaged copies). The ``--record`` run added the derivative's 15 figures to
+``runs/signoff.csv``; the first chip's rows did not change.
+
+``make release`` was started in the same clone at 14:37 UTC, once ``make
+signoff`` had ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+     - Metal
+     - Compact
+   * - Setup slack, func, slow corner (ns)
+     - +0.299
+     - +0.144
+     - +0.144
+     - +0.371
+   * - Setup slack, shift and capture, slow corner (ns)
+     - +5.782
+     - +4.852
+     - +4.825
+     - +5.528
+   * - Hold slack, every mode, fast corner (ns)
+     - +0.058
+     - +0.051
+     - +0.048
+     - +0.056
+   * - Clock slew, typical (sign-off) / slow (own check) (ps)
+     - 54.8 / 119
+     - 55.5 / 119
+     - 55.5 / 119
+     - 58.6 / 132
+   * - Port registers from the mean clock arrival, worst (ns)
+     - 0.169
+     - 0.169
+     - 0.169
+     - 0.122
+   * - Power (mW), frame energy (nJ), IR drop (%)
+     - 18.195, 35,463, 0.108
+     - 18.336, 35,740, 0.108
+     - 18.337, 35,742, 0.108
+     - 17.955, 34,997, 0.115
+   * - Die (mm2)
+     - 12.707
+     - 12.707
+     - 12.707
+     - 8.742
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+     - 0, clean
+     - 0, clean
+
 Release 1.3: spare cells and the metal revision
 ================================================
 
@@ -119,6 +226,45 @@ the commands of ``make release``, side by side in the same clone (about
      - 0, clean
      - 0, clean
      - 0, clean
+
+Release 1.3 again: one pass on a fresh clone (run f14)
+------------------------------------------------------
+
+Run f14 cloned commit d5876d3 (release 1.3's last commit) into an empty
+folder and ran ``make signoff SIGNOFF_FLAGS=--record`` once, from 10:42 to
+12:47 UTC on 27 December, beside the compact derivative's first runs and
+its own sign-off. The final DEFs came out with f13's SHA-256
+(0b1be260..., 35b4f9cc..., f743fd9e...), and the metal revision's netlist
+was built before the runs, so the fault of f13 did not return.
+
+Each of the three configurations failed ``lock`` on one item that d5876d3
+cannot meet, since the lock gained the derivative's limits after that
+commit::
+
+  FAIL  lock         2 of 3 items passed, 0 s
+        fail files: 1 of 15 locked files are missing or changed: signoff/dsib_compact.limits.toml
+  SIGNOFF FAIL dsib (not signed off): 28 passed; failed: lock; not applicable: frozen, rebuilt, levels, faults, record
+
+The base revision passed its other 28 checks, ``drc``, ``lvs``,
+``gatesim`` and ``mutants`` included. The ECO and metal revisions' runs
+were killed by the kernel's out-of-memory handler after 22 and 24 of
+their checks had passed (``lock`` failed in each as above), while eight
+sign-off runs shared the machine's 47 GB. The ECO revision's ``power``,
+``ir``, ``drc``, ``lvs``, ``gatesim`` and ``mutants`` and the metal
+revision's ``ir``, ``drc``, ``gatesim`` and ``mutants`` have no verdict
+from f14, and the own macro power check of both found no report to read. Every other own check
+of the three revisions passed, the clock-gate checks among them::
+
+  Gates: every clock pin clocked within 0.15 ns of slew, and every gate check met, in func shift capture   (each revision)
+  macro_power: ... 4.393 mW counted against 4.393 mW in the sign-off (+0.01 %), share 0.4123 mW configured (+0.01 %), power_mw 18.195, 35463.3 nJ
+  macro_power: FAIL: build/signoff/dsib_eco/report.json: no figures (...)
+  macro_power: FAIL: build/signoff/dsib_metal/report.json: no figures (...)
+
+Release 1.3 therefore still has no one-pass sign-off of its own commit,
+and cannot get one under the present lock. Release 1.4's run f15 signs
+the same three layouts off in one pass from its own commit, whose
+``make signoff`` also compares their final DEFs with f13's (below).
+A 32 GB swap file was added to the machine after f14.
 
 Release 1.2: the 100 MHz grade, both revisions closed again
 ===========================================================

@@ -14,7 +14,8 @@ with `clk` at 100 MHz (10.000 ns) and `axi_clk` at 50 MHz (20.000 ns,
 `clk` / 2, synchronous), about 28,200 standard cells after synthesis in
 release 1.2, laid out flat as one level, `dsib`.
 
-Three revisions are delivered, all from one base layout:
+Four levels are delivered. Three are the first chip's revisions, all from
+one base layout:
 
 * **base**: guards the scan row and the row after it against writes. From
   release 1.3 it holds islands of spare cells beside the logic that a late
@@ -25,55 +26,62 @@ Three revisions are delivered, all from one base layout:
 * **metal** (release 1.3): the ECO revision changed in metal only, so that
   `CTRL.GUARD` resets to 1; no cell is added or moved.
 
-This is **release 1.3** (run f13, fresh clone of commit 18e8338). Its
-base and ECO revision replace release 1.2's as the databases that the chip
-tapes out: the metal revision's front end is release 1.3's ECO revision,
-so a chip built from release 1.2's database cannot take the metal change.
-Release 1.2 (100 MHz, run f11) stays buildable from its commit ec76801;
-the release notes ([doc/release_notes.rst](doc/release_notes.rst)) give
-every release's figures, changes and open points, and the commits of the
-earlier ones. The sign-off status is under *Status* below.
+The fourth, `dsib_compact` (release 1.4), is a derivative for a second chip
+that places its PLL beside the block: the metal revision's function,
+synthesized afresh and laid out from the start on a plain rectangle of
+4,290.84 x 2,037.42 um (8.742 mm2, against 12.71 mm2) with no keep-out.
 
-![Routed layout of the base revision](doc/layout.png)
+This is **release 1.4** (run f15, fresh clone of commit b32deb0). The first
+chip's three levels are release 1.3's databases unchanged: their rebuilt
+final DEFs equal release 1.3's byte for byte, which `make signoff` checks.
+Release 1.3 (run f13) stays buildable from its commit d5876d3; the release
+notes ([doc/release_notes.rst](doc/release_notes.rst)) give every release's
+figures, changes and open points, and the commits of the earlier ones. The
+sign-off status is under *Status* below.
 
-The picture shows the base revision of release 1.3, drawn by the finish
-stage of run f13 from its final DEF. The ECO revision's is in
-[doc/layout_eco.png](doc/layout_eco.png).
+![Routed layout of the compact derivative](doc/layout_compact.png)
+
+The picture shows the compact derivative, drawn by the finish stage of run
+f15 from its final DEF: the ten macros in two rows, the spine between them,
+the AXI, clock and reset nets dropping through the north gap and the pixel
+and test nets through the south gap. The first chip's base and ECO
+revisions are in [doc/layout.png](doc/layout.png) and
+[doc/layout_eco.png](doc/layout_eco.png) (run f13).
 
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with 5% OCV unless stated,
-with `clk` at 10.000 ns, from run f13 (`make signoff SIGNOFF_FLAGS=--record`
-on a fresh clone of commit 18e8338, empty `build/`, all three columns);
+with `clk` at 10.000 ns, from run f15 (`make signoff SIGNOFF_FLAGS=--record`
+on a fresh clone of commit b32deb0, empty `build/`, all four columns);
 [runs/signoff.csv](runs/signoff.csv) holds the recorded figures and the
 [release record](runs/signoff_release.rst) the sign-off's report lines.
-The metal revision's `size`, `equiv` and `gatesim` figures come from their
-rerun in the same clone (see *Status*). Release 1.2's figures are in the
-release notes.
+The first chip's figures equal those of release 1.3 (run f13), since its
+layouts are unchanged. The derivative is held to the first chip's targets
+but for its outline, which has its own (marked *derivative*).
 
-| Target | Specification | Base | ECO | Metal | Source |
-|---|---|---|---|---|---|
-| Core clock `clk` | 100 MHz (10.000 ns), setup uncertainty 0.33 ns; `axi_clk` 20.000 ns, timed with `clk` | +0.299 ns | +0.144 ns | +0.144 ns | sign-off `slack`, worst over the three modes and three corners |
-| Scan shift and capture | 25 MHz (40 ns), tester budget 16 ns each way | +5.782 ns | +4.852 ns | +4.825 ns | sign-off `slack` |
-| Hold | 50 ps uncertainty, every mode, slow and fast corners | +0.058 ns | +0.051 ns | +0.048 ns | sign-off `slack`, fast corner |
-| Clock gating checks | enable setup and hold at every gate, all three modes, every corner | met: worst setup +0.731 ns, hold +0.339 ns | met: +0.699 / +0.345 ns | met: +0.699 / +0.343 ns | `make clock-gates`; sign-off `slack` |
-| Clock slew | at most 150 ps at typical (sign-off); at most 0.15 ns at slow and fast in every mode (own check) | 54.8 ps; 0.119 ns | 55.5 ps; 0.119 ns | 55.5 ps; 0.119 ns | sign-off `clocks`; `make clock-gates` |
-| Port budgets | links 4.4 ns, pixel stream and `te` 5.0 ns, AXI 11 ns, scan 5.0 ns in `func` and 16 ns in `shift` and `capture`, each way | met; port registers within 0.169 ns of the mean | met; 0.169 ns | met; 0.169 ns | sign-off `slack`, `sdc`, `clocks` |
-| Outline, pins, grid | die and every pin's place and layer of release 1.1.1; grid unchanged | equal | equal | equal | `make abstract`, `scripts/check_floorplan.py`, sign-off `frozen` |
-| Abstract | LEF obstructions only on the L-shape outside the keep-out; the L-shape on the `OVERLAP` layer | met, 7 layers and `OVERLAP` | met | met | `make abstract` (fifteen damaged copies fail) |
-| Layers | signals Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | met | met; Metal5 grid as the base's | met; as the ECO revision's | sign-off `routing`, `scripts/check_tm2_spacing.py`, `scripts/check_grid_frozen.py` |
-| Spare cells | 16 islands of about 18 cells beside their units, inputs tied low, fixed | 16 islands, 352 cells (288 logic, 64 ties), 2,757.9 um2, within 24.6 um of their units | the same, within 33.6 um; none used or moved | two used (an inverter and a NAND2 of the register file's island) | `scripts/check_floorplan.py` |
-| Static IR drop | 3% per rail, at the counted macro power | 0.108% (1.29 mV) | 0.108% (1.30 mV) | 0.108% (1.30 mV) | sign-off `ir` with `power.macro_mw` |
-| Power | the workload frame's energy at 100 MHz within 5% of 1.2's; the sign-off's macro power within 2% of the count | 18.195 mW, 35,463 nJ (+1.0%); macros +0.01% | 18.336 mW, 35,740 nJ (+1.0%); +0.01% | 18.337 mW, 35,742 nJ; +0.01% | sign-off `power` with `power.macro_mw`, `scripts/macro_power.py` |
-| Throughput | `frame_cycles` at most 39,168 | 38,806 | 38,806 | 38,806 | bench `test=workload` |
-| Line latency | at most 7 cycles | 6 | 6 | 6 | bench, every run |
-| Resets | `rst_n` 6 `clk` cycles, `axi_rst_n` 4 `axi_clk` cycles, from any start | met | met | met, `CTRL.GUARD` 1 from the first cycle | sign-off `gatesim`, `make random-start` |
-| Size | about 31,000 cells | 28,203 after synthesis; 40,484 placed with 352 spares | 28,404; 40,711 placed | 40,711 placed | sign-off `size`, `placement` |
-| Change size | at most 400 cells added or moved | - | 341 added, 1 moved (`eco_cells` 342) | 0 added, removed, moved or resized; 5 nets routed again | sign-off `frozen`, goals `eco_cells`, `metal_cells` |
-| Frozen | ECO: macros, pins, clock tree and grid of the base, new flops on existing leaves and chains; metal: every cell in place, base layers, clock tree, TopMetal1/2 | - | met | met | sign-off `frozen`, `make eco-frozen` |
-| Metal only | no front-end layer and no net but the changed ones differs from the ECO revision | - | - | met; masks changed: Metal1 to Metal5, Via1 to Via4 | `make metal-compare` (DEF net compare, GDS layer compare; nine damaged copies fail) |
-| Equivalence | RTL changes proved at the ports; each changed revision proved against its patched RTL | `rtl-proofs` passed; `equiv` | two-step proof EQUIVALENT; `equiv` | two-step proof EQUIVALENT; `equiv` | `make rtl-proofs`, `make guard-proof`, `make eco-equiv`, `make metal-equiv`, sign-off `equiv`, `rtl` |
-| DRC and LVS | clean, no waiver | 0 violations; LVS clean | 0; clean | 0; clean | sign-off `drc`, `lvs` |
+| Target | Specification | Base | ECO | Metal | Compact | Source |
+|---|---|---|---|---|---|---|
+| Core clock `clk` | 100 MHz (10.000 ns), setup uncertainty 0.33 ns; `axi_clk` 20.000 ns, timed with `clk` | +0.299 ns | +0.144 ns | +0.144 ns | +0.371 ns | sign-off `slack`, worst over the three modes and three corners |
+| Scan shift and capture | 25 MHz (40 ns), tester budget 16 ns each way | +5.782 ns | +4.852 ns | +4.825 ns | +5.528 ns | sign-off `slack` |
+| Hold | 50 ps uncertainty, every mode, slow and fast corners | +0.058 ns | +0.051 ns | +0.048 ns | +0.056 ns | sign-off `slack`, fast corner |
+| Clock gating checks | enable setup and hold at every gate, all three modes, every corner | met: worst setup +0.731 ns, hold +0.339 ns | met: +0.699 / +0.345 ns | met: +0.699 / +0.343 ns | met: +1.104 / +0.273 ns | `make clock-gates`; sign-off `slack` |
+| Clock slew | at most 150 ps at typical (sign-off); at most 0.15 ns at slow and fast in every mode (own check) | 54.8 ps; 0.119 ns | 55.5 ps; 0.119 ns | 55.5 ps; 0.119 ns | 58.6 ps; 0.132 ns | sign-off `clocks`; `make clock-gates` |
+| Port budgets | links 4.4 ns, pixel stream and `te` 5.0 ns, AXI 11 ns, scan 5.0 ns in `func` and 16 ns in `shift` and `capture`, each way | met; port registers within 0.169 ns of the mean | met; 0.169 ns | met; 0.169 ns | met; 0.122 ns | sign-off `slack`, `sdc`, `clocks` |
+| Outline, pins, grid | die and every pin's place and layer of release 1.1.1; grid unchanged (*derivative*: at most 8.75 mm2, no keep-out, its own pin edges) | equal | equal | equal | its own: 4,290.84 x 2,037.42 um, 8.742 mm2, no keep-out, pins of its own table; aspect 2.106:1, utilization 68.86% | `make abstract`, `scripts/check_floorplan.py`, sign-off `frozen` |
+| Abstract | LEF obstructions only on the L-shape outside the keep-out; the L-shape on the `OVERLAP` layer (*derivative*: the whole rectangle) | met, 7 layers and `OVERLAP` | met | met | obstructions and `OVERLAP` over the whole rectangle, pins of its table (thirteen damaged copies fail) | `make abstract` (fifteen damaged copies fail) |
+| Layers | signals Metal1 to Metal5; grid on Metal5, TopMetal1, TopMetal2 | met | met; Metal5 grid as the base's | met; as the ECO revision's | met; grid as the base's, ring closed | sign-off `routing`, `scripts/check_tm2_spacing.py`, `scripts/check_grid_frozen.py` |
+| Spare cells | 16 islands of about 18 cells beside their units, inputs tied low, fixed (*derivative*: every flip-flop within 300 um, about 2 to 3% of the cells) | 16 islands, 352 cells (288 logic, 64 ties), 2,757.9 um2, within 24.6 um of their units | the same, within 33.6 um; none used or moved | two used (an inverter and a NAND2 of the register file's island) | its own rule: 40 islands (16 at the units' flip-flop centroids, 24 for reach), 880 cells, 6,894.7 um2 (2.16%); every flip-flop within 288.5 um of one | `scripts/check_floorplan.py` |
+| Static IR drop | 3% per rail, at the counted macro power | 0.108% (1.29 mV) | 0.108% (1.30 mV) | 0.108% (1.30 mV) | 0.115% (1.38 mV) | sign-off `ir` with `power.macro_mw` |
+| Power | the workload frame's energy at 100 MHz within 5% of 1.2's (*derivative*: of the metal revision's in 1.3, 35,742 nJ); the sign-off's macro power within 2% of the count | 18.195 mW, 35,463 nJ (+1.0%); macros +0.01% | 18.336 mW, 35,740 nJ (+1.0%); +0.01% | 18.337 mW, 35,742 nJ; +0.01% | 17.955 mW, 34,997 nJ (-2.1% on the metal revision); +0.01% | sign-off `power` with `power.macro_mw`, `scripts/macro_power.py` |
+| Throughput | `frame_cycles` at most 39,168 | 38,806 | 38,806 | 38,806 | 38,806 | bench `test=workload` |
+| Line latency | at most 7 cycles | 6 | 6 | 6 | 6 | bench, every run |
+| Resets | `rst_n` 6 `clk` cycles, `axi_rst_n` 4 `axi_clk` cycles, from any start | met | met | met, `CTRL.GUARD` 1 from the first cycle | met, `CTRL.GUARD` 1 from the first cycle | sign-off `gatesim`, `make random-start` |
+| Size | about 31,000 cells | 28,203 after synthesis; 40,484 placed with 352 spares | 28,404; 40,711 placed | 40,711 placed | 28,424; 40,659 placed with 880 spares | sign-off `size`, `placement` |
+| Change size | at most 400 cells added or moved | - | 341 added, 1 moved (`eco_cells` 342) | 0 added, removed, moved or resized; 5 nets routed again | - (laid out from the start) | sign-off `frozen`, goals `eco_cells`, `metal_cells` |
+| Frozen | ECO: macros, pins, clock tree and grid of the base, new flops on existing leaves and chains; metal: every cell in place, base layers, clock tree, TopMetal1/2 | - | met | met | - | sign-off `frozen`, `make eco-frozen` |
+| Metal only | no front-end layer and no net but the changed ones differs from the ECO revision | - | - | met; masks changed: Metal1 to Metal5, Via1 to Via4 | - | `make metal-compare` (DEF net compare, GDS layer compare; nine damaged copies fail) |
+| Equivalence | RTL changes proved at the ports; each changed revision proved against its patched RTL | `rtl-proofs` passed; `equiv` | two-step proof EQUIVALENT; `equiv` | two-step proof EQUIVALENT; `equiv` | routed netlist EQUIVALENT to the metal revision's RTL; `equiv` | `make rtl-proofs`, `make guard-proof`, `make eco-equiv`, `make metal-equiv`, sign-off `equiv`, `rtl` |
+| DRC and LVS | clean, no waiver | 0 violations; LVS clean | 0; clean | 0; clean | 0; clean | sign-off `drc`, `lvs` |
 
 ## Documents
 
@@ -93,9 +101,9 @@ notes, and [runs/README.rst](runs/README.rst) lists the runs.
 | `eco/` | the changes as patches: `rtl.patch`, `tb.patch` and `design.json` of the ECO revision, and in `eco/metal/` those of the metal revision |
 | `model/` | Python reference model and its tests; `model/murphi/` the protocol models |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes |
-| `flow/` | layout scripts by stage: setup, floorplan, power grid, placement with the spare islands, scan, clock tree, routing, finish, the ECO and metal stages and the views; settings in `flow/config.mk` |
+| `flow/` | layout scripts by stage: setup, floorplan, power grid, placement with the spare islands, scan, clock tree, routing, the derivative's repair stage, finish, the ECO and metal stages and the views; the first chip's settings in `flow/config.mk`, the derivative's in `flow/compact.mk` with its pin table |
 | `scripts/` | the ECO patch finder, the project's own layout checks and pictures |
-| `signoff/` | sign-off configurations of each revision, the locked limits, and the pending list `signoff/pending` (empty while nothing is open) |
+| `signoff/` | sign-off configurations of each level, the locked limits of the first chip and of the derivative, and the pending list `signoff/pending` (empty while nothing is open) |
 | `tools/` | everything that names the design tools ([tools/README.rst](tools/README.rst)) |
 
 ## Building
@@ -115,9 +123,10 @@ folder; every result is rebuilt from committed files.
 | `make finish` | clock tree, routing, fill, `build/layout/final.def` and `final.gds` |
 | `make eco` | the change: patched sources, synthesis, the patch and the ECO stage on the base's routed database, `build/eco/layout/final.gds` |
 | `make eco-equiv` | the proof of the change's routed netlist against its patched RTL |
-| `make signoff` | the three revisions to GDS, their sign-off configurations and the project's own checks |
-| `make release` | after `make signoff SIGNOFF_FLAGS=--record`, the three configurations with the release bars |
-| `make views` | hand-off views of each revision (GDS, LEF, Liberty, netlists, SPEF, SDC), read back |
+| `make signoff` | the four levels to GDS, their sign-off configurations and the project's own checks, with the compare of the first chip's final DEFs against release 1.3's (`make first-chip-defs`, and `make first-chip-defs-faults` on a changed copy) |
+| `make release` | after `make signoff SIGNOFF_FLAGS=--record`, the four configurations with the release bars |
+| `make compact` | the derivative: the metal revision's sources synthesized afresh (`make compact-synth`), its layout with `flow/compact.mk` and the repair stage, `build/compact/layout/final.gds`; `make compact-check-floorplan`, `make compact-floorplan-faults`, `make compact-abstract-faults` and `make compact-equiv` check it, `make compact-pins` rewrites its pin table, and `make compact-study COMPACT_SETTINGS=<file> COMPACT_DIR=<folder>` takes another outline to global route |
+| `make views` | hand-off views of each level (GDS, LEF, Liberty, netlists, SPEF, SDC), read back; `make views-compact` for the derivative alone |
 | `make views-faults` | after `make views`, the read-back on damaged copies of the base views, each of which must fail |
 | `make mutant-proofs` | formal proofs that survivors of the extra mutant draws change no output |
 | `make gating-proofs` | sequential miters of each gated unit against the release 1.0.1 RTL in `tests/cases/rtl_1_0_1` (`make reference-rtl` writes that copy) |
@@ -137,64 +146,54 @@ folder; every result is rebuilt from committed files.
 `make ci` is the test command (`.ci/run` installs what it needs and calls
 it): the sign-off's `lock`, `design`, `bench`, `coverage` and `mutants`
 checks of each configuration, synthesis and the flow through placement with
-the checks of the placed design, the equivalence proof of the placed netlist,
-`signoff run --early`, the unit benches, the random-start runs and the
-proofs. The steps run side by side as their prerequisites pass; the steps,
-their jobs and CI's measured time are in the release notes.
+the checks of the placed design, the equivalence proof of the placed netlist
+and `signoff run --early`, the same for the derivative, the unit benches,
+the random-start runs and the proofs. The steps run side by side as their
+prerequisites pass; the steps, their jobs and CI's measured time are in the
+release notes.
 
 ## Status
 
-Release 1.3 is **signed off** in all three revisions, in run f13 on a
-fresh clone of 18e8338 with an empty `build/`, but not in one pass of
-`make signoff` ([runs/signoff_release.rst](runs/signoff_release.rst)):
-
-* `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for `dsib` and
-  `dsib_eco`. The metal revision's run started before its synthesized
-  netlist existed, so its `size`, `equiv` and `gatesim` ended in ERROR
-  (27 other checks passed). The own clock-gate check failed in all three
-  revisions on the spare cells' open outputs, which have no parasitics.
-  Every other own check passed.
-* Both faults are fixed: `make signoff` now builds the metal revision's
-  netlist before the runs (78f785e), and the clock-gate check lets an open
-  spare output stand without parasitics (a96e662). In the same clone, the
-  metal revision's three checks were run again with `--record` and passed,
-  and the clock-gate checks of all three revisions passed.
-* The three release runs (the commands of `make release`) then judged every check of each
-  configuration with the release bars, and all three ended in SIGNOFF
-  PASS (30, 31 and 31 checks passed, the record compared).
+Release 1.4 is **signed off** in all four levels in one pass: run f15,
+`make signoff SIGNOFF_FLAGS=--record` on a fresh clone of b32deb0 with an
+empty `build/`, gave SIGNOFF PASS for `dsib` (29 checks passed),
+`dsib_eco` (30), `dsib_metal` (30) and `dsib_compact` (29), every own
+check passed and the target ended with exit 0. `make release` was started in the same clone once it ended. The first
+chip's three final DEFs equal release 1.3's (run f13) byte for byte.
 
 Closed:
 
-* Releases 1.0 to 1.2, each signed off in both revisions, and the 1.2
-  layout also at the 90 MHz grade (run g1). The release notes list what
-  each release closed.
-* Release 1.3: the spare-cell islands, base and ECO revision closed again
-  with them at 100 MHz; the metal revision, made in metal alone with its
-  DEF and GDS compares, two-step proof, bench, random starts, four-state
-  check, scan shift and hand-off views (read back); the abstract's
-  obstructions and `OVERLAP` shape on the L-shape outside the keep-out;
-  the sign-off's power and IR drop on the counted macro power through
-  `power.macro_mw` (IR 0.108% in each revision).
+* Releases 1.0 to 1.3; the release notes list what each closed.
+* Release 1.4: the compact derivative at 100 MHz on 8.742 mm2 with no
+  keep-out, its outline settled by three runs at global route, its own pin
+  table, spare-island rule, repair stage, checks and hand-off views (read
+  back); per-stage keys, so that a Makefile edit leaves the layouts alone;
+  the first chip's DEF compare in `make signoff`.
 * `signoff/pending` is empty: nothing is open.
 
-Known weak points of release 1.3 (the release notes give them in full):
+Known weak points (the release notes give them in full):
 
-* The ECO revision's setup margin is +0.144 ns (+0.316 ns in 1.2); the
-  register file's spare island stands about 390 um from the flop that the
-  metal change uses, so that change touches nine masks.
+* Release 1.3 has no one-pass sign-off of its own commit: run f14 on
+  d5876d3 failed `lock` in all three revisions, since the lock gained the
+  derivative's limits after that commit, and its ECO and metal runs were
+  stopped for memory. Release 1.4 signs the same three layouts off.
+* The derivative's layout needs the repair stage because the layout
+  tool's antenna check passes nets that the sign-off's fails (OpenROAD
+  lists them); its worst flip-flop stands 288.5 um from an island (limit
+  300), and its clock slew at the slow corner is 0.132 ns (limit 0.15).
+* The ECO revision's setup margin is +0.144 ns (+0.316 ns in 1.2), and the
+  first chip's register-file island stands about 390 um from the flop that
+  the metal change uses; both stay, since those databases are frozen.
 * The metal stage holds other nets by FIXED wiring (the DEF compare is the
   safeguard); the testbench's AXI master shares one result queue between
   the `STATUS` poller and the test sequence.
-
-Weak points of release 1.2 that still hold:
-
 * Release 1.1's 16.4 mW workload target is missed on the counted macro
   power (16.429 mW in the ECO revision of 1.1).
-* In f13 the sign-off's `rtl` check rested 37 (ECO) and 30 (metal) of
-  29,114 compare points on random cycles; the own two-step proofs are
-  complete. The RTL and guard proofs start every register at zero and
+* The sign-off's `rtl` check rested 37 (ECO), 30 (metal) and 39
+  (derivative) of 29,114 compare points on random cycles; the own proofs
+  are complete. The RTL and guard proofs start every register at zero and
   leave scan shift out; the bank's miter covers bank 0's controller only.
-* The four-state run has one stimulus; the bench took 43 to 67 s, past the
-  40 s at which the sign-off notes that it gets slow; the fault scripts of
-  the testbench's cases are run by hand; the DRC takes the memories as
+* The four-state run has one stimulus; the benches took 41 to 85 s in f15, past
+  the 40 s at which the sign-off notes that it gets slow; the fault scripts
+  of the testbench's cases are run by hand; the DRC takes the memories as
   black boxes; the views' slow and fast SPEF are scaled from the typical.
