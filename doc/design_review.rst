@@ -989,7 +989,7 @@ release run name run f15, and N1's names run f14 as well.
        runs were stopped for memory, so release 1.3 stays without a
        one-pass sign-off of its own commit; release run f15: SIGNOFF PASS
        for all four levels in one ``make signoff`` with every own check
-       passing, then ``make release`` (release record)
+       passing, then ``make release`` passed all four (release record)
    * - N3
      - The ECO revision's setup margin fell from +0.316 ns in release 1.2
        to +0.144 ns in run f13. The bank 4 guard path runs through a base

@@ -94,7 +94,8 @@ release 1.3's databases:
    * - Sign-off run and commit
      - f15, fresh clone of b32deb0, empty ``build/``: SIGNOFF PASS for all
        four levels in one ``make signoff`` (136 minutes), every own check
-       passing; the release bars in the release record (*Release 1.4*)
+       passing; then ``make release`` passed all four in the same clone
+       (35 minutes, the record compared)
    * - Derivative outline
      - 4,290.84 x 2,037.42 um, 8.742 mm2 (bound 8.75 mm2), aspect 2.106:1,
        68.86 % utilization at the floorplan, spine 700.86 um, channels

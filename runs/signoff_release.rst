@@ -53,8 +53,18 @@ proofs EQUIVALENT, the floorplan, abstract and metal compares with their
 damaged copies). The ``--record`` run added the derivative's 15 figures to
 ``runs/signoff.csv``; the first chip's rows did not change.
 
-``make release`` was started in the same clone at 14:37 UTC, once ``make
-signoff`` had ended.
+``make release`` then ran in the same clone from 14:37 to 15:12 UTC, its
+four configurations side by side with the release bars, and passed all
+four::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS dsib: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS dsib_eco: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS dsib_metal: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS dsib_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

@@ -158,7 +158,7 @@ Release 1.4 is **signed off** in all four levels in one pass: run f15,
 `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of b32deb0 with an
 empty `build/`, gave SIGNOFF PASS for `dsib` (29 checks passed),
 `dsib_eco` (30), `dsib_metal` (30) and `dsib_compact` (29), every own
-check passed and the target ended with exit 0. `make release` was started in the same clone once it ended. The first
+check passed and the target ended with exit 0. `make release` then passed all four in the same clone (30, 31, 31 and 30 checks, the record compared). The first
 chip's three final DEFs equal release 1.3's (run f13) byte for byte.
 
 Closed:
