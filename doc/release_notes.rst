@@ -116,10 +116,11 @@ release 1.3's databases:
      - final DEFs equal release 1.3's (f13) byte for byte; the figures of
        release 1.3 unchanged
    * - CI time on a clean clone
-     - 951 s (clean clone of b32deb0, empty HOME, at the lowest priority
-       beside run f15's layout and three other sign-off runs, so not an
-       idle figure); the derivative's steps took 42 s (placement), 2 to
-       28 s (checks), 11 s (proof) and 107 s (early sign-off)
+     - 549 s on an idle machine (clean clone of fb5df45, empty HOME); the
+       derivative's steps took 24 s (placement), 1 to 20 s (checks), 7 s
+       (proof) and 62 s (early sign-off), and the window generators' RTL
+       proofs, the longest step, 468 s. A clean clone of b32deb0 had passed
+       in 951 s beside run f15 at the lowest priority
 
 Open and known weak points of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
