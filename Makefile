@@ -226,6 +226,28 @@ $(METAL_SRC)/applied.sha256: FORCE
 	  touch $(METAL_SRC)/applied; \
 	fi
 
+# COMPACT DERIVATIVE SOURCES
+# The derivative is the metal revision's sources with the memory self-test: patches on a copy of its own,
+# and the self-test's two units beside them.
+COMPACT_SRC := build/compact/src
+COMPACT_PATCHES := compact/rtl.patch $(wildcard compact/tb.patch)
+COMPACT_NEW_RTL := compact/rtl/mbist_ctrl.sv compact/rtl/mbist_bank.sv
+COMPACT_RTL_FILES = $(addprefix $(COMPACT_SRC)/,$(filter-out rtl/dsib.sv,$(RTL_FILES)) $(addprefix rtl/,$(notdir $(COMPACT_NEW_RTL))) rtl/dsib.sv)
+
+compact-src: $(COMPACT_SRC)/applied.sha256
+
+$(COMPACT_SRC)/applied.sha256: $(METAL_SRC)/applied.sha256 FORCE
+	$(call record_inputs,$(METAL_SRC)/applied.sha256 $(COMPACT_PATCHES) $(COMPACT_NEW_RTL))
+	@if [ ! -f $(COMPACT_SRC)/applied -o $@ -nt $(COMPACT_SRC)/applied ]; then \
+	  rm -rf $(COMPACT_SRC)/rtl $(COMPACT_SRC)/tb $(COMPACT_SRC)/applied; \
+	  cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(COMPACT_SRC)/; \
+	  for patch in $(COMPACT_PATCHES); do \
+	    patch -p1 -s -d $(COMPACT_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	  done; \
+	  cp $(COMPACT_NEW_RTL) $(COMPACT_SRC)/rtl/; \
+	  touch $(COMPACT_SRC)/applied; \
+	fi
+
 # ECO
 # The changed RTL is synthesized by the base's script, the logic that it adds is found against the base's
 # routed netlist, and the stage patches it into the base's routed database.
@@ -482,7 +504,7 @@ COMPACT_LAYOUT_DIR := $(COMPACT_DIR)/layout
 COMPACT_ENV = $(shell sed -nE 's/^export ([A-Z_0-9]+) \?= (.*)$$/\1=\2/p' $(COMPACT_SETTINGS))
 COMPACT_PIN_TABLE = $(patsubst FP_PIN_TABLE=%,%,$(filter FP_PIN_TABLE=%,$(COMPACT_ENV)))
 
-.PHONY: compact-synth compact-pins compact-floorplan compact-place compact-cts compact-route compact compact-study
+.PHONY: compact-src compact-synth compact-pins compact-floorplan compact-place compact-cts compact-route compact compact-study
 
 compact-synth: $(COMPACT_SYNTH_DIR)/dsib.v
 compact-floorplan: $(COMPACT_LAYOUT_DIR)/1_floorplan.odb
@@ -496,11 +518,11 @@ compact-pins:
 	mkdir -p $(dir $(COMPACT_PIN_TABLE))
 	$(PYTHON) scripts/compact_pins.py --settings $(COMPACT_SETTINGS) --base-table $(ABSTRACT_TABLE) --out $(COMPACT_PIN_TABLE)
 
-$(COMPACT_SYNTH_DIR)/inputs.sha256: $(METAL_SRC)/applied.sha256 FORCE
-	$(call record_inputs,$(METAL_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
+$(COMPACT_SYNTH_DIR)/inputs.sha256: $(COMPACT_SRC)/applied.sha256 FORCE
+	$(call record_inputs,$(COMPACT_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
 
 $(COMPACT_SYNTH_DIR)/dsib.v: private override SYNTH_DIR = $(COMPACT_SYNTH_DIR)
-$(COMPACT_SYNTH_DIR)/dsib.v: private override SYNTH_SOURCES = $(METAL_RTL_FILES)
+$(COMPACT_SYNTH_DIR)/dsib.v: private override SYNTH_SOURCES = $(COMPACT_RTL_FILES)
 $(COMPACT_SYNTH_DIR)/dsib.v: $(COMPACT_SYNTH_DIR)/inputs.sha256
 	$(synthesize)
 
@@ -576,13 +598,13 @@ compact-study: $(COMPACT_LAYOUT_DIR)/3_cts.odb
 
 # The derivative's routed netlist against the metal revision's RTL, from which it was synthesized afresh
 compact-equiv: $(COMPACT_LAYOUT_DIR)/final.v
-	$(call prove_equivalence,$(COMPACT_DIR)/equiv,$(COMPACT_LAYOUT_DIR)/final.v,$(METAL_RTL_FILES),$(COMPACT_SYNTH_DIR))
+	$(call prove_equivalence,$(COMPACT_DIR)/equiv,$(COMPACT_LAYOUT_DIR)/final.v,$(COMPACT_RTL_FILES),$(COMPACT_SYNTH_DIR))
 
 # The placed netlist against the same RTL, for CI
 compact-place-equiv: $(COMPACT_LAYOUT_DIR)/2_place.sha256 | $(COMPACT_LAYOUT_DIR)/2_place.odb
 	@mkdir -p $(COMPACT_DIR)/ci
 	$(call write_layout_netlist,$(COMPACT_LAYOUT_DIR)/2_place.odb,$(COMPACT_DIR)/ci/2_place.v)
-	$(call prove_equivalence,$(COMPACT_DIR)/ci/equiv,$(COMPACT_DIR)/ci/2_place.v,$(METAL_RTL_FILES),$(COMPACT_SYNTH_DIR))
+	$(call prove_equivalence,$(COMPACT_DIR)/ci/equiv,$(COMPACT_DIR)/ci/2_place.v,$(COMPACT_RTL_FILES),$(COMPACT_SYNTH_DIR))
 
 # The placed design's constraints, macros and supplies, as check-place does for the base
 compact-check-place: $(COMPACT_LAYOUT_DIR)/2_place.odb
@@ -597,8 +619,8 @@ compact-early: $(COMPACT_LAYOUT_DIR)/2_place.def
 compact-clock-gates:
 	$(call check_clock_gates,$(COMPACT_LAYOUT_DIR)/final.def,$(CLOCK_GATES_SIGNOFF_DIR)/dsib_compact,$(CLOCK_GATES_RECORD)_compact)
 
-compact-fourstate: metal-src
-	FOURSTATE_OUT=$(COMPACT_DIR)/fourstate $(FOURSTATE_CHECK) $(METAL_RTL_FILES)
+compact-fourstate: compact-src
+	FOURSTATE_OUT=$(COMPACT_DIR)/fourstate $(FOURSTATE_CHECK) $(COMPACT_RTL_FILES)
 
 .PHONY: compact-equiv compact-place-equiv compact-check-place compact-early compact-clock-gates \
   compact-fourstate first-chip-defs first-chip-defs-faults

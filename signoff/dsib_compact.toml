@@ -1,9 +1,9 @@
 include = "signoff/dsib_compact.limits.toml"
-design = "eco/metal/design.json"
+design = "compact/design.json"
 related_clocks = [["clk", "axi_clk"]]
 
-# The compact derivative: the metal revision's sources, synthesized afresh and laid out on a rectangle with
-# no keep-out
+# The compact derivative: the metal revision's sources with the memory self-test, synthesized afresh and
+# laid out on a rectangle with no keep-out
 [files]
 synth = "build/compact/synth/dsib.v"
 def = "build/compact/layout/final.def"
@@ -53,12 +53,11 @@ reason = "registers are 32-bit words and the slave ignores address bits 1:0"
 what = "unread_input"
 names = [
   "axi_wdata[1]", "axi_wdata[2]", "axi_wdata[3]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]",
-  "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]",
-  "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]",
-  "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
-  "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]",
+  "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]",
+  "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+  "axi_wstrb[1]",
 ]
-reason = "CTRL.PRIO at bit 0 and CTRL.GUARD at bits 5:4 under axi_wstrb[0] are the only writable fields, and a counter clears on any write to its address"
+reason = "the writable fields are CTRL.PRIO and MBIST_CTRL.START at bit 0 and CTRL.GUARD at bits 5:4 under axi_wstrb[0], and MBIST_CTRL.FLIP at bits 25:16 under axi_wstrb[2] and axi_wstrb[3]; a counter clears on any write to its address"
 
 [[allow]]
 what = "constant_output"
