@@ -22,9 +22,12 @@ endef
 # The flow's scripts source the hooks that hold laypnr's own commands
 export HOOK_DIR := tools/hooks
 
+# The layout stages' keys hold this command line, so a change of its thread count reruns them
+LAYOUT_COMMAND := $(LAYOUT) -threads 4 -no_splash -exit
+
 # $(1) is the stage's script and $(2) its log
 define lay_out
-	timeout 3600 $(LAYOUT) -threads 4 -no_splash -exit $(1) > $(2) 2>&1 \
+	timeout 3600 $(LAYOUT_COMMAND) $(1) > $(2) 2>&1 \
 	  || { tail -30 $(2); exit 1; }
 endef
 
