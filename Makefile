@@ -62,8 +62,9 @@ STAGE_FILES_finish := flow/finish.tcl scripts/stream_gds.py scripts/route_pictur
 STAGE_FILES_eco := flow/setup.tcl flow/scan.tcl flow/eco.tcl $(HOOK_DIR)/route.tcl $(SDC_FILES) $(STAGE_KIT_FILES)
 STAGE_FILES_metal := flow/setup.tcl flow/metal.tcl $(HOOK_DIR)/metal.tcl scripts/compare_nets.py $(SDC_FILES) $(STAGE_KIT_FILES)
 
-# The settings of each stage by name; a stage's key holds their values
-STAGE_SETTINGS_all := DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES
+# The settings of each stage by name; a stage's key holds their values. Every layout stage's key also
+# holds the layout tool's command line, whose thread count can change a result.
+STAGE_SETTINGS_all := DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES LAYOUT_COMMAND
 STAGE_SETTINGS_floorplan := $(STAGE_SETTINGS_all) FP_DIE_WIDTH FP_DIE_HEIGHT FP_KEEPOUT_WIDTH FP_KEEPOUT_HEIGHT \
   FP_SPINE_HEIGHT FP_ROW_GAP FP_CHANNEL FP_CORE_MARGIN FP_MACRO_HALO FP_REGISTER_WIDTH FP_PIN_TABLE
 STAGE_SETTINGS_place := $(STAGE_SETTINGS_all) PLACE_DENSITY SCAN_CHAINS SCAN_STRIPE_WIDTH SPARE_CENTROID SPARE_REACH_UM
@@ -72,7 +73,7 @@ STAGE_SETTINGS_route := $(STAGE_SETTINGS_all)
 STAGE_SETTINGS_finish := $(STAGE_SETTINGS_all) PDK_ROOT
 stage_settings = $(foreach name,$(STAGE_SETTINGS_$(1)),$(name)=$($(name)))
 
-.PHONY: metal-floorplan metal-clock-gates metal-abstract metal-equiv metal-src metal-synth metal-bench metal-reset-faults metal-fourstate metal metal-compare metal-compare-cases metal-compare-faults metal-scaffold eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan floorplan-faults equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults macro-power-share rtl-proofs reference-eco-rtl guard-proof FORCE
+.PHONY: metal-floorplan metal-clock-gates metal-abstract metal-equiv metal-src metal-synth metal-bench metal-reset-faults metal-fourstate metal metal-compare metal-compare-cases metal-compare-faults metal-scaffold eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan floorplan-faults equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults macro-power-share rtl-proofs reference-eco-rtl guard-proof signoff-memory FORCE
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
@@ -670,22 +671,39 @@ metal-fourstate: metal-src
 	FOURSTATE_OUT=$(METAL_DIR)/fourstate $(FOURSTATE_CHECK) $(METAL_RTL_FILES)
 
 # Every level: the first chip's base, tear-guard change and metal change, and the compact derivative. The
-# four sign-off runs go side by side, each on four cores, while the project's own checks run; the target
-# fails if any of them fails. Each configuration's files.synth is built before the runs start: the metal
-# revision's synthesis is needed by nothing else in the layout chain.
+# four sign-off runs, each on four cores, go through the sign-off queue while the project's own checks run,
+# and the target fails if any of them fails. Each configuration's files.synth is built before the runs
+# start: the metal revision's synthesis is needed by nothing else in the layout chain.
 SIGNOFF_LOGS := build/signoff_logs
+SIGNOFF_INPUTS := $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
+  $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.v \
+  $(METAL_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.gds $(METAL_LAYOUT_DIR)/final.v \
+  $(METAL_SYNTH_DIR)/dsib.v \
+  $(COMPACT_LAYOUT_DIR)/final.def $(COMPACT_LAYOUT_DIR)/final.gds $(COMPACT_LAYOUT_DIR)/final.v
 
-signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
-         $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.v \
-         $(METAL_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.gds $(METAL_LAYOUT_DIR)/final.v \
-         $(METAL_SYNTH_DIR)/dsib.v \
-         $(COMPACT_LAYOUT_DIR)/final.def $(COMPACT_LAYOUT_DIR)/final.gds $(COMPACT_LAYOUT_DIR)/final.v | metal-src
-	mkdir -p $(SIGNOFF_LOGS)
+# SIGN-OFF QUEUE
+# A run starts only while the measured peaks of the runs in progress and its own fit in the machine's
+# memory less 4 GiB, which the own checks beside them share. Runs start in the order given, the base
+# revision first and then the longest. make signoff-memory measures the peaks, each run alone.
+SIGNOFF_PEAKS := runs/signoff_memory.csv
+SIGNOFF_QUEUE := $(PYTHON) scripts/signoff_queue.py --peaks $(SIGNOFF_PEAKS)
+SIGNOFF_SUMMARY := $(SIGNOFF_LOGS)/queue.txt
+RELEASE_SUMMARY := $(SIGNOFF_LOGS)/release_queue.txt
+
+# $(1) is the queue's summary and $(2) the configuration; fails unless the summary holds exit code 0 for it
+signoff_passed = test "$$(awk -F, '$$1 == "$(2)" {print $$2}' $(1))" = 0
+
+signoff: $(SIGNOFF_INPUTS) | metal-src
+	mkdir -p $(SIGNOFF_LOGS) $(RECORDS_DIR)
+	rm -f $(SIGNOFF_SUMMARY) $(RECORDS_DIR)/signoff_memory.txt \
+	  $(addprefix $(SIGNOFF_LOGS)/,base.log eco.log metal.log compact.log)
 	status=0; \
-	signoff run signoff/dsib.toml -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
-	signoff run signoff/dsib_eco.toml -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
-	signoff run signoff/dsib_metal.toml -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/metal.log 2>&1 & metal=$$!; \
-	signoff run signoff/dsib_compact.toml -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/compact.log 2>&1 & compact=$$!; \
+	$(SIGNOFF_QUEUE) --summary $(SIGNOFF_SUMMARY) \
+	  --job dsib $(SIGNOFF_LOGS)/base.log 'signoff run signoff/dsib.toml -j 4 $(SIGNOFF_FLAGS)' \
+	  --job dsib_compact $(SIGNOFF_LOGS)/compact.log 'signoff run signoff/dsib_compact.toml -j 4 $(SIGNOFF_FLAGS)' \
+	  --job dsib_eco $(SIGNOFF_LOGS)/eco.log 'signoff run signoff/dsib_eco.toml -j 4 $(SIGNOFF_FLAGS)' \
+	  --job dsib_metal $(SIGNOFF_LOGS)/metal.log 'signoff run signoff/dsib_metal.toml -j 4 $(SIGNOFF_FLAGS)' \
+	  > $(SIGNOFF_LOGS)/queue.log 2>&1 & queue=$$!; \
 	echo "== first chip: final DEFs of release 1.3"; \
 	$(MAKE) --no-print-directory first-chip-defs || status=1; \
 	$(MAKE) --no-print-directory first-chip-defs-faults || status=1; \
@@ -727,11 +745,14 @@ signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
 	$(SCAN_SHIFT_CHECK) $(COMPACT_LAYOUT_DIR)/final.v $(COMPACT_DIR)/scan || status=1; \
 	$(MAKE) --no-print-directory compact-abstract-faults || status=1; \
 	$(MAKE) --no-print-directory views-compact || status=1; \
-	wait $$base || status=1; \
+	wait $$queue || status=1; \
+	echo "== sign-off queue"; cat $(SIGNOFF_LOGS)/queue.log; \
+	cp $(SIGNOFF_SUMMARY) $(RECORDS_DIR)/signoff_memory.txt || status=1; \
+	$(call signoff_passed,$(SIGNOFF_SUMMARY),dsib) || status=1; \
 	echo "== base revision: sign-off"; tail -n 3 $(SIGNOFF_LOGS)/base.log; \
 	$(MAKE) --no-print-directory clock-gates || status=1; \
 	$(call macro_power,dsib) || status=1; \
-	wait $$eco || status=1; \
+	$(call signoff_passed,$(SIGNOFF_SUMMARY),dsib_eco) || status=1; \
 	echo "== change revision: sign-off"; tail -n 3 $(SIGNOFF_LOGS)/eco.log; \
 	$(MAKE) --no-print-directory eco-clock-gates || status=1; \
 	$(call macro_power,dsib_eco) || status=1; \
@@ -740,7 +761,7 @@ signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
 	$(MAKE) --no-print-directory guard-paths GUARD_LAYOUT=$(ECO_LAYOUT_DIR)/final.def GUARD_CHECK=min \
 	  GUARD_LIB_FILES='$(FAST_LIB_FILES)' GUARD_SPEF=build/signoff/dsib_eco/parasitics/fast_1p32V_m40C.spef \
 	  GUARD_RECORD=build/records/guard_paths_eco_min.log || status=1; \
-	wait $$metal || status=1; \
+	$(call signoff_passed,$(SIGNOFF_SUMMARY),dsib_metal) || status=1; \
 	echo "== metal revision: sign-off"; tail -n 3 $(SIGNOFF_LOGS)/metal.log; \
 	$(MAKE) --no-print-directory metal-clock-gates || status=1; \
 	$(call macro_power,dsib_metal) || status=1; \
@@ -749,7 +770,7 @@ signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
 	$(MAKE) --no-print-directory guard-paths GUARD_LAYOUT=$(METAL_LAYOUT_DIR)/final.def GUARD_CHECK=min \
 	  GUARD_LIB_FILES='$(FAST_LIB_FILES)' GUARD_SPEF=build/signoff/dsib_metal/parasitics/fast_1p32V_m40C.spef \
 	  GUARD_RECORD=build/records/guard_paths_metal_min.log || status=1; \
-	wait $$compact || status=1; \
+	$(call signoff_passed,$(SIGNOFF_SUMMARY),dsib_compact) || status=1; \
 	echo "== compact derivative: sign-off"; tail -n 3 $(SIGNOFF_LOGS)/compact.log; \
 	$(MAKE) --no-print-directory compact-clock-gates || status=1; \
 	$(call macro_power,dsib_compact) || status=1; \
@@ -774,21 +795,44 @@ metal-clock-gates:
 # The release: after a make signoff that wrote the record (SIGNOFF_FLAGS=--record), every configuration
 # again with the release bars, which compare the figures with that record and allow nothing open
 release:
-	mkdir -p $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS) $(RECORDS_DIR)
+	rm -f $(RELEASE_SUMMARY) $(RECORDS_DIR)/release_memory.txt \
+	  $(addprefix $(SIGNOFF_LOGS)/release_,base.log eco.log metal.log compact.log)
 	status=0; \
-	signoff run signoff/dsib.toml -j 4 --release --out build/release/dsib > $(SIGNOFF_LOGS)/release_base.log 2>&1 & base=$$!; \
-	signoff run signoff/dsib_eco.toml -j 4 --release --out build/release/dsib_eco > $(SIGNOFF_LOGS)/release_eco.log 2>&1 & eco=$$!; \
-	signoff run signoff/dsib_metal.toml -j 4 --release --out build/release/dsib_metal > $(SIGNOFF_LOGS)/release_metal.log 2>&1 & metal=$$!; \
-	signoff run signoff/dsib_compact.toml -j 4 --release --out build/release/dsib_compact > $(SIGNOFF_LOGS)/release_compact.log 2>&1 & compact=$$!; \
-	wait $$base || status=1; \
+	$(SIGNOFF_QUEUE) --summary $(RELEASE_SUMMARY) \
+	  --job dsib $(SIGNOFF_LOGS)/release_base.log 'signoff run signoff/dsib.toml -j 4 --release --out build/release/dsib' \
+	  --job dsib_compact $(SIGNOFF_LOGS)/release_compact.log \
+	    'signoff run signoff/dsib_compact.toml -j 4 --release --out build/release/dsib_compact' \
+	  --job dsib_eco $(SIGNOFF_LOGS)/release_eco.log 'signoff run signoff/dsib_eco.toml -j 4 --release --out build/release/dsib_eco' \
+	  --job dsib_metal $(SIGNOFF_LOGS)/release_metal.log \
+	    'signoff run signoff/dsib_metal.toml -j 4 --release --out build/release/dsib_metal' \
+	  || status=1; \
+	cp $(RELEASE_SUMMARY) $(RECORDS_DIR)/release_memory.txt || status=1; \
+	$(call signoff_passed,$(RELEASE_SUMMARY),dsib) || status=1; \
 	echo "== base revision: release"; tail -n 3 $(SIGNOFF_LOGS)/release_base.log; \
-	wait $$eco || status=1; \
+	$(call signoff_passed,$(RELEASE_SUMMARY),dsib_eco) || status=1; \
 	echo "== change revision: release"; tail -n 3 $(SIGNOFF_LOGS)/release_eco.log; \
-	wait $$metal || status=1; \
+	$(call signoff_passed,$(RELEASE_SUMMARY),dsib_metal) || status=1; \
 	echo "== metal revision: release"; tail -n 3 $(SIGNOFF_LOGS)/release_metal.log; \
-	wait $$compact || status=1; \
+	$(call signoff_passed,$(RELEASE_SUMMARY),dsib_compact) || status=1; \
 	echo "== compact derivative: release"; tail -n 3 $(SIGNOFF_LOGS)/release_compact.log; \
 	exit $$status
+
+# The peaks that the sign-off queue reads: the four runs one at a time, each in a folder of its own. The
+# committed table is replaced only when every run passed, because a failed run can end before its peak.
+SIGNOFF_MEMORY_DIR := build/signoff_memory
+
+signoff-memory: $(SIGNOFF_INPUTS) | metal-src
+	mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_MEMORY_DIR)
+	$(PYTHON) scripts/signoff_queue.py --measure --peaks $(SIGNOFF_MEMORY_DIR)/peaks.csv \
+	  --summary $(SIGNOFF_MEMORY_DIR)/queue.txt \
+	  --job dsib $(SIGNOFF_LOGS)/memory_base.log 'signoff run signoff/dsib.toml -j 4 --out $(SIGNOFF_MEMORY_DIR)/dsib' \
+	  --job dsib_compact $(SIGNOFF_LOGS)/memory_compact.log \
+	    'signoff run signoff/dsib_compact.toml -j 4 --out $(SIGNOFF_MEMORY_DIR)/dsib_compact' \
+	  --job dsib_eco $(SIGNOFF_LOGS)/memory_eco.log 'signoff run signoff/dsib_eco.toml -j 4 --out $(SIGNOFF_MEMORY_DIR)/dsib_eco' \
+	  --job dsib_metal $(SIGNOFF_LOGS)/memory_metal.log \
+	    'signoff run signoff/dsib_metal.toml -j 4 --out $(SIGNOFF_MEMORY_DIR)/dsib_metal'
+	cp $(SIGNOFF_MEMORY_DIR)/peaks.csv $(SIGNOFF_PEAKS)
 
 model:
 	$(MAKE) -C model/murphi

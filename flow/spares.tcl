@@ -277,8 +277,9 @@ foreach {unit pattern} $spare_units {
     set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     incr cells
   }
-  utl::report [format "Spares: %-6s island of %d cells, farthest %.1f um from the centroid (%.1f %.1f) of the unit's %d cells" \
-    $unit $cells [expr {$farthest / $dbu}] [expr {$cx / $dbu}] [expr {$cy / $dbu}] $count]
+  utl::report [format "Spares: %-6s island of %d cells, farthest %.1f um from %s (%.1f %.1f)%s" \
+    $unit $cells [expr {$farthest / $dbu}] [expr {$pattern eq {} ? "its centre" : "the centroid"}] \
+    [expr {$cx / $dbu}] [expr {$cy / $dbu}] [expr {$pattern eq {} ? ", covering $count flip-flops" : " of the unit's $count [expr {$spare_flops_only ? {flip-flops} : {cells}}]"}]]
 }
 utl::report [format "Spares: %d cells in %d islands, %.1f um2" [llength $spare_cells] [expr {[llength $spare_units] / 2}] $spare_area]
 check_placement -verbose
