@@ -14,7 +14,7 @@ module mbist_ctrl
 
   // CORE
   input  logic                 quiet,           // no word on its way to a macro
-  output logic                 hold,            // links held, scan-out stopped
+  output logic                 hold,            // links held, scan-out stopped, until done
 
   // BROADCAST TO THE BANKS
   output logic                 bc_run,
@@ -140,7 +140,6 @@ module mbist_ctrl
           if (wait_count == 5'(GAP_CYCLES - 1)) begin
             state      <= state == TAKE ? ENABLE : (state == DISABLE ? RELEASE : TAIL);
             wait_count <= '0;
-            hold       <= state != RELEASE;
           end else begin
             wait_count <= wait_count + 1'b1;
           end
@@ -176,6 +175,7 @@ module mbist_ctrl
             state      <= IDLE;
             busy       <= 1'b0;
             done       <= 1'b1;
+            hold       <= 1'b0;
             bc_flip    <= '0;
             wait_count <= '0;
           end else begin
