@@ -73,7 +73,7 @@ STAGE_SETTINGS_route := $(STAGE_SETTINGS_all)
 STAGE_SETTINGS_finish := $(STAGE_SETTINGS_all) PDK_ROOT
 stage_settings = $(foreach name,$(STAGE_SETTINGS_$(1)),$(name)=$($(name)))
 
-.PHONY: metal-floorplan metal-clock-gates metal-abstract metal-equiv metal-src metal-synth metal-bench metal-reset-faults metal-fourstate metal metal-compare metal-compare-cases metal-compare-faults metal-scaffold eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan floorplan-faults equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults macro-power-share rtl-proofs reference-eco-rtl guard-proof signoff-memory FORCE
+.PHONY: metal-floorplan metal-clock-gates metal-abstract metal-equiv metal-src metal-synth metal-bench metal-reset-faults metal-fourstate metal metal-compare metal-compare-cases metal-compare-faults metal-scaffold eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan floorplan-faults equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults macro-power-share compact-mbist-ir rtl-proofs reference-eco-rtl guard-proof signoff-memory FORCE
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
@@ -1153,9 +1153,11 @@ guard-proof: eco-src
 # Each power run's configuration adds the rest to every macro through power.macro_mw. The script counts
 # each macro's writes and reads in the run's activity, prices them from the Liberty that the power step
 # read, and fails where the configured share or the sign-off's macro total is more than 2% off its count.
-# Each link writes the 320 x 240 frame as 19,200 full words and the scan-out reads the frame once, so the
-# workload makes 38,400 writes and 19,200 reads. Each damaged run in tests/cases/macro_power must fail with
-# its message, and the good one must pass.
+# An access counts at the port that A_BIST_EN selects, the functional one (A_CLK) or the self-test's
+# (A_BIST_CLK), each priced from its own clock pin. Each link writes the 320 x 240 frame as 19,200 full
+# words and the scan-out reads the frame once, so the workload makes 38,400 writes and 19,200 reads. Each
+# damaged run in tests/cases/macro_power must fail with its message, and the good ones must pass. A case
+# whose counts are not the workload's gives them in its options.txt.
 RECORDS_DIR := build/records
 MACRO_POWER_RUNS ?= build/signoff
 MACRO_POWER_CONFIGS := dsib dsib_eco dsib_metal dsib_compact dsib_idle dsib_eco_idle
@@ -1172,9 +1174,8 @@ MACRO_POWER_CASES := $(sort $(dir $(wildcard tests/cases/macro_power/*/expected.
 MACRO_POWER_ENERGY_MAX_dsib := 36857.1
 MACRO_POWER_ENERGY_MAX_dsib_eco := 37139.5
 MACRO_POWER_ENERGY_MAX_dsib_metal := 37139.5
-# The derivative carries the metal revision's function, and its bound is 5% over that revision's frame
-# energy in release 1.3 (run f13: 35,742 nJ)
-MACRO_POWER_ENERGY_MAX_dsib_compact := 37529.1
+# The derivative's bound is 5% over its own frame energy in release 1.4 (34,997 nJ)
+MACRO_POWER_ENERGY_MAX_dsib_compact := 36746.8
 
 # $(1) is the configuration's name; its run is $(MACRO_POWER_RUNS)/$(MACRO_POWER_PREFIX)$(1)
 define macro_power
@@ -1186,12 +1187,16 @@ define macro_power
 	tail -n 1 $(RECORDS_DIR)/macro_power_$(1).txt
 endef
 
+macro_power_case_options = $$(cat $(1)options.txt 2>/dev/null || echo '$(MACRO_POWER_CASE_WORKLOAD)')
+
 macro-power-faults:
 	mkdir -p $(RECORDS_DIR)
 	$(PYTHON) scripts/macro_power.py tests/cases/macro_power/good --config tests/cases/macro_power/good/config.toml \
 	  $(MACRO_POWER_CASE_WORKLOAD) > $(RECORDS_DIR)/macro_power_case.txt
+	$(PYTHON) scripts/macro_power.py tests/cases/macro_power/bist_good --config tests/cases/macro_power/bist_good/config.toml \
+	  $(call macro_power_case_options,tests/cases/macro_power/bist_good/) > $(RECORDS_DIR)/macro_power_case_bist.txt
 	for case in $(MACRO_POWER_CASES); do \
-	  if $(PYTHON) scripts/macro_power.py $$case --config $${case}config.toml $(MACRO_POWER_CASE_WORKLOAD) \
+	  if $(PYTHON) scripts/macro_power.py $$case --config $${case}config.toml $(call macro_power_case_options,$${case}) \
 	      > /dev/null 2> $(RECORDS_DIR)/macro_power_case.log; then \
 	    echo "macro-power: $$case passed"; exit 1; fi; \
 	  grep -qF "$$(cat $$case/expected.txt)" $(RECORDS_DIR)/macro_power_case.log \
@@ -1201,17 +1206,38 @@ macro-power-faults:
 	    $(MACRO_POWER_CASE_WORKLOAD) --energy-max 35000 > /dev/null 2> $(RECORDS_DIR)/macro_power_case.log; then \
 	  echo "macro-power: the good case passed under an energy bound below its own"; exit 1; fi
 	grep -qF "over the bound of 35000.0 nJ" $(RECORDS_DIR)/macro_power_case.log
-	@echo "macro-power: the good case passed and $(words $(MACRO_POWER_CASES)) damaged cases and an energy bound failed"
+	@echo "macro-power: both good cases passed and $(words $(MACRO_POWER_CASES)) damaged cases and an energy bound failed"
 
 # After make signoff and make power-breakdown, the runs of all four power configurations
 macro-power: macro-power-faults
 	status=0; $(foreach name,$(MACRO_POWER_CONFIGS),{ $(call macro_power,$(name)); } || status=1;) exit $$status
 
 # The power.macro_mw that a power run's count gives, for a configuration that has none yet or whose
-# workload changed: make macro-power-share MACRO_SHARE_RUN=build/signoff/NAME
+# workload changed: make macro-power-share MACRO_SHARE_RUN=build/signoff/NAME. A configuration that sets
+# power.workload is named too, MACRO_SHARE_CONFIG=signoff/NAME.toml, so that its run is recognized.
 macro-power-share:
 	@test -f "$(MACRO_SHARE_RUN)/report.json" || { echo "macro-power-share: MACRO_SHARE_RUN names no sign-off run"; exit 1; }
-	$(PYTHON) scripts/macro_power.py $(MACRO_SHARE_RUN) --share | tail -n 1
+	$(PYTHON) scripts/macro_power.py $(MACRO_SHARE_RUN) --share $(if $(MACRO_SHARE_CONFIG),--config $(MACRO_SHARE_CONFIG)) \
+	  | tail -n 1
+
+# SELF-TEST POWER
+# A test runs all ten macros in every cycle, about 140 mW of macro power against 4.4 mW in the workload
+# frame, and most of the current is drawn in the macros, so the drop is measured at the test's own power
+# on the final layout and not scaled from the workload. The share must come from the test's own count:
+# with the enable high in every cycle the power step already gives about 78% of the access power, so the
+# workload's share would set the macros about 19% low. Between mbist_from_ns and mbist_to_ns the
+# bench runs the test's operations alone. A window of W ns at the 10 ns period holds W / 10 cycles, in
+# each of which every macro makes one access at its BIST port and none at A_CLK, so the count must be
+# 10 x W / 10 accesses at A_BIST_CLK (409,600 for the 40,960 operation cycles of a whole test).
+COMPACT_MBIST_RUN := $(MACRO_POWER_RUNS)/$(MACRO_POWER_PREFIX)dsib_compact_mbist
+MACRO_POWER_WORKLOAD_dsib_compact_mbist := --writes 0 --reads 0 --bist-per-cycle 1
+
+compact-mbist-ir: $(COMPACT_LAYOUT_DIR)/final.def $(COMPACT_LAYOUT_DIR)/final.gds $(COMPACT_LAYOUT_DIR)/final.v | compact-src
+	mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/dsib_compact_mbist.toml --only power,ir -j 4 --out $(COMPACT_MBIST_RUN) \
+	  > $(SIGNOFF_LOGS)/compact_mbist.log 2>&1 || { tail -n 20 $(SIGNOFF_LOGS)/compact_mbist.log; exit 1; }
+	tail -n 3 $(SIGNOFF_LOGS)/compact_mbist.log
+	$(call macro_power,dsib_compact_mbist)
 
 # RTL PROOFS
 # Each unit that differs from release 1.1.1 is proved equal to that release's RTL at its ports, once for

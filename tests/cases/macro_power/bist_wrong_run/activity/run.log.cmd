@@ -1,0 +1,1 @@
+cd . && prlimit --fsize=50000000 --core=0 --stack=1000000000 build/signoff/dsib_compact_mbist/activity/obj/bench +verilator+seed+1 +test=workload +period_ns=10.0 +so_counts=build/signoff/dsib_compact_mbist/activity/counts.txt +so_from_ns=2310 +so_to_ns=411910

@@ -138,7 +138,8 @@ folder; every result is rebuilt from committed files.
 | `make clock-gates` | after `make signoff`, clock slew and every gate's enable checks in the three modes on the base's final layout (`make eco-clock-gates` for the change; `make clock-gates-faults` runs it on four bad inputs) |
 | `make rtl-proofs` | sequential miters of each RTL unit that differs from release 1.1.1 (both window generators) against that release's RTL in `tests/cases/rtl_1_1_1`, with both resets free, each with a faulty copy that must fail; `make signoff` runs it |
 | `make guard-paths` | the change's guard paths per bank, setup or hold, on a routed layout with the sign-off's parasitics; `make signoff` runs both on the change at 100 MHz |
-| `make macro-power` | after `make signoff` and `make power-breakdown`, each macro's writes and reads counted from each power run's activity and priced from the Liberty, against the share that its configuration sets in `power.macro_mw` (2%), for the workload and idle runs of both revisions, after `make macro-power-faults` (fourteen damaged runs in `tests/cases/macro_power` and an energy bound, each of which must fail); `make signoff` runs the workload runs; `make macro-power-share MACRO_SHARE_RUN=<run>` prints the share that a run's count gives |
+| `make macro-power` | after `make signoff` and `make power-breakdown`, each macro's writes and reads counted from each power run's activity and priced from the Liberty, against the share that its configuration sets in `power.macro_mw` (2%), for the workload and idle runs of both revisions, after `make macro-power-faults` (twenty-two damaged runs in `tests/cases/macro_power`, eight of them at the self-test's port, and an energy bound, each of which must fail); `make signoff` runs the workload runs; `make macro-power-share MACRO_SHARE_RUN=<run>` prints the share that a run's count gives (with `MACRO_SHARE_CONFIG=<configuration>` for a run of another workload) |
+| `make compact-mbist-ir` | the derivative's power and IR drop during a memory self-test (`signoff/dsib_compact_mbist.toml`, 3% per rail), with its macro power counted at the BIST port, one access a macro in every cycle of the window |
 | `make abstract` | the die and pins of the base's final layout against the abstract of release 1.1.1 in `flow/abstract_1_1_1.txt`, and the LEF's obstructions and `OVERLAP` shape against the L-shape of the die less the keep-out, also run by `make signoff` (`make eco-abstract` for the change; `make abstract-table` writes the table; `make abstract-faults` runs the check on fifteen bad inputs) |
 | `make model` | the Murphi models of the bank (outside CI; needs the `rumur` package) |
 | `make metal` | the metal stage on the ECO revision's routed database (`flow/metal.tcl`), `build/eco/metal/layout/final.gds`; `make metal-compare` compares its routed DEF net by net and its GDS layer by layer with the ECO revision's (`make metal-compare-faults` on damaged copies), `make metal-equiv` proves it against its patched RTL, `make metal-bench` runs its bench |
