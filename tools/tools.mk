@@ -37,6 +37,8 @@ endef
 FOURSTATE_CHECK := tools/fourstate.sh
 SCAN_SHIFT_CHECK := tools/scan_shift.sh
 RANDOM_START := tools/random_start.sh
+# The memory self-test's unit bench
+MBIST_UNIT := tools/mbist_unit.sh
 
 # EQUIVALENCE
 # $(1) is the working folder, $(2) the netlist, $(3) the RTL files and $(4) the synthesis folder.
