@@ -505,7 +505,8 @@ COMPACT_LAYOUT_DIR := $(COMPACT_DIR)/layout
 COMPACT_ENV = $(shell sed -nE 's/^export ([A-Z_0-9]+) \?= (.*)$$/\1=\2/p' $(COMPACT_SETTINGS))
 COMPACT_PIN_TABLE = $(patsubst FP_PIN_TABLE=%,%,$(filter FP_PIN_TABLE=%,$(COMPACT_ENV)))
 
-.PHONY: compact-src compact-synth compact-pins compact-floorplan compact-place compact-cts compact-route compact compact-study
+.PHONY: compact-src compact-synth compact-pins compact-floorplan compact-place compact-cts compact-route compact compact-study \
+  compact-pin-edges
 
 compact-synth: $(COMPACT_SYNTH_DIR)/dsib.v
 compact-floorplan: $(COMPACT_LAYOUT_DIR)/1_floorplan.odb
@@ -595,7 +596,14 @@ $(COMPACT_LAYOUT_DIR)/final.def $(COMPACT_LAYOUT_DIR)/final.gds $(COMPACT_LAYOUT
 compact-study: $(COMPACT_LAYOUT_DIR)/3_cts.odb
 	@mkdir -p $(COMPACT_DIR)/study
 	$(compact_run) STUDY_DIR=$(COMPACT_DIR)/study $(call lay_out,scripts/global_route_study.tcl,$(COMPACT_DIR)/study/global_route.log)
-	grep -h -i 'total overflow\|^Total\|^worst slack\|^tns' $(COMPACT_DIR)/study/global_route.log
+	grep -h -i 'total overflow\|^Total\|^worst slack\|^tns\|^Study:' $(COMPACT_DIR)/study/global_route.log
+
+# The study's guides against the tracks in the two gcell rows outside each memory's pin edge
+compact-pin-edges:
+	$(PYTHON) scripts/pin_edge_tiles.py --guides $(COMPACT_DIR)/study/route.guide --grid $(COMPACT_DIR)/study/gcell_grid.txt \
+	  --def $(COMPACT_LAYOUT_DIR)/1_floorplan.def --macro-lef $(ADDITIONAL_LEFS) --tech-lef $(TECH_LEF) \
+	  > $(COMPACT_DIR)/study/pin_edges.rpt
+	grep -h '^Pin edges: row' $(COMPACT_DIR)/study/pin_edges.rpt
 
 # The derivative's routed netlist against the metal revision's RTL, from which it was synthesized afresh
 compact-equiv: $(COMPACT_LAYOUT_DIR)/final.v
@@ -623,8 +631,18 @@ compact-clock-gates:
 compact-fourstate: compact-src
 	FOURSTATE_OUT=$(COMPACT_DIR)/fourstate $(FOURSTATE_CHECK) $(COMPACT_RTL_FILES)
 
+# The self-test's unit bench on the project's behavioural memory model with its injected faults, then on a
+# copy of mbist_bank whose compare drops one bit, which the bench must fail
+compact-mbist-unit: compact-src
+	BUILD_DIR=$(CURDIR)/$(COMPACT_DIR)/mbist_unit $(MBIST_UNIT)
+	FAULT=compare BUILD_DIR=$(CURDIR)/$(COMPACT_DIR)/mbist_unit $(MBIST_UNIT)
+
+# The derivative's own testbench, its coverage and its mutants
+compact-bench: compact-src
+	signoff run signoff/dsib_compact.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/compact_bench
+
 .PHONY: compact-equiv compact-place-equiv compact-check-place compact-early compact-clock-gates \
-  compact-fourstate first-chip-defs first-chip-defs-faults
+  compact-fourstate compact-mbist-unit compact-bench first-chip-defs first-chip-defs-faults
 
 # FIRST CHIP'S LAYOUTS
 # The base, the change and the metal revision are the first chip's tape-out databases. Their rebuilt
@@ -892,7 +910,7 @@ random-start: eco-src metal-src
 CI_STEPS := bench eco-bench rtl-proofs gating-proofs metal-bench mutant-proofs synth guard-proof place check-place \
   check-floorplan floorplan-faults equiv early compact-place compact-check-place compact-check-floorplan \
   compact-floorplan-faults compact-place-equiv compact-early unit-benches random-start metal-compare-cases \
-  compact-abstract-cases
+  compact-abstract-cases compact-mbist-unit compact-bench
 CI_AFTER := place:synth check-place:place check-floorplan:place floorplan-faults:place equiv:place early:place \
   compact-check-place:compact-place compact-check-floorplan:compact-place compact-floorplan-faults:compact-place \
   compact-place-equiv:compact-place compact-early:compact-place
@@ -905,11 +923,12 @@ RTL_PROOF_JOBS ?= 2
 CI_THREADS = mutant-proofs:$(shell echo $$((2 * $(MUTANT_PROOF_JOBS)))) gating-proofs:$(GATING_PROOF_JOBS) \
   rtl-proofs:$(RTL_PROOF_JOBS) guard-proof:1 bench:4 eco-bench:4 metal-bench:4 synth:4 place:4 check-place:4 equiv:4 \
   early:4 unit-benches:4 random-start:2 metal-compare-cases:1 compact-place:4 compact-check-place:4 \
-  compact-check-floorplan:1 compact-floorplan-faults:1 compact-place-equiv:4 compact-early:4 compact-abstract-cases:1
+  compact-check-floorplan:1 compact-floorplan-faults:1 compact-place-equiv:4 compact-early:4 compact-abstract-cases:1 \
+  compact-mbist-unit:2 compact-bench:4
 
 # The steps share the change's and the metal revision's sources, which are copied once before any of them
 # starts
-ci: eco-src metal-src
+ci: eco-src metal-src compact-src
 	$(PYTHON) scripts/run_ci.py --out $(CI_DIR) --cores $(CI_CORES) --make '$(MAKE)' \
 	  --after '$(CI_AFTER)' --threads '$(CI_THREADS)' $(CI_STEPS)
 

@@ -16,13 +16,34 @@ set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
 # The route stage's layers and adjustments
+set adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+dict for {layer share} $adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
 global_route -congestion_report_file $::env(STUDY_DIR)/congestion.rpt -verbose -allow_congestion
+set guide_file $::env(STUDY_DIR)/route.guide
+write_guides $guide_file
 estimate_parasitics -global_routing
+
+# GCELL GRID
+# The pin-edge count reads the guides on this grid. The guides' size is
+# kept beside it, so that a guide file cut short is found.
+set gcells [[ord::get_db_block] getGCellGrid]
+set grid_x [$gcells getGridX]
+set grid_y [$gcells getGridY]
+set grid_file [open $::env(STUDY_DIR)/gcell_grid.txt w]
+puts $grid_file "x $grid_x"
+puts $grid_file "y $grid_y"
+dict for {layer share} $adjustments {
+  puts $grid_file "adjustment $layer $share"
+}
+puts $grid_file "guide_bytes [file size $guide_file]"
+close $grid_file
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+utl::report [format "Study: gcell grid of %d x %d, pitch %.2f x %.2f um" [llength $grid_x] [llength $grid_y] \
+  [expr {([lindex $grid_x 1] - [lindex $grid_x 0]) / double($dbu)}] \
+  [expr {([lindex $grid_y 1] - [lindex $grid_y 0]) / double($dbu)}]]
 
 # REPORTS
 foreach scene {slow fast shift_slow shift_fast} {

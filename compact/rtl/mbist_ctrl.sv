@@ -203,7 +203,8 @@ module mbist_ctrl
       bc_lo      <= 1'b0;
       bc_hi      <= 1'b0;
     end else begin
-      bc_run     <= state != IDLE || start_edge;
+      // bc_run falls with DONE, so a start at the next edge rises again and clears the banks
+      bc_run     <= (state != IDLE && !(state == TAIL && wait_count == 5'(TAIL_CYCLES - 1))) || start_edge;
       bc_take    <= state == TAKE || state == ENABLE || state == MARCH || state == DISABLE || state == RELEASE;
       bc_bist_en <= state == ENABLE || state == MARCH || state == DISABLE;
       bc_men     <= marching;
