@@ -711,7 +711,7 @@ RELEASE_SUMMARY := $(SIGNOFF_LOGS)/release_queue.txt
 # $(1) is the queue's summary and $(2) the configuration; fails unless the summary holds exit code 0 for it
 signoff_passed = test "$$(awk -F, '$$1 == "$(2)" {print $$2}' $(1))" = 0
 
-signoff: $(SIGNOFF_INPUTS) | metal-src
+signoff: $(SIGNOFF_INPUTS) | metal-src compact-src
 	mkdir -p $(SIGNOFF_LOGS) $(RECORDS_DIR)
 	rm -f $(SIGNOFF_SUMMARY) $(RECORDS_DIR)/signoff_memory.txt \
 	  $(addprefix $(SIGNOFF_LOGS)/,base.log eco.log metal.log compact.log)
@@ -763,6 +763,7 @@ signoff: $(SIGNOFF_INPUTS) | metal-src
 	$(SCAN_SHIFT_CHECK) $(COMPACT_LAYOUT_DIR)/final.v $(COMPACT_DIR)/scan || status=1; \
 	$(MAKE) --no-print-directory compact-abstract-faults || status=1; \
 	$(MAKE) --no-print-directory views-compact || status=1; \
+	$(MAKE) --no-print-directory compact-mbist-unit || status=1; \
 	wait $$queue || status=1; \
 	echo "== sign-off queue"; cat $(SIGNOFF_LOGS)/queue.log; \
 	cp $(SIGNOFF_SUMMARY) $(RECORDS_DIR)/signoff_memory.txt || status=1; \
@@ -792,6 +793,8 @@ signoff: $(SIGNOFF_INPUTS) | metal-src
 	echo "== compact derivative: sign-off"; tail -n 3 $(SIGNOFF_LOGS)/compact.log; \
 	$(MAKE) --no-print-directory compact-clock-gates || status=1; \
 	$(call macro_power,dsib_compact) || status=1; \
+	echo "== compact derivative: IR drop at the self-test's power"; \
+	$(MAKE) --no-print-directory compact-mbist-ir || status=1; \
 	exit $$status
 
 # The metal revision's spares: the two that the stage put to use are held to their new connections and

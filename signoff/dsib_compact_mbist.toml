@@ -7,7 +7,7 @@ mode = "func"
 
 # Between mbist_from_ns and mbist_to_ns the bench runs the test's operations alone, so the window holds
 # the test's ten accesses a cycle and nothing of the drain or the hand-over either side.
-workload = "test=mbist_power"
+workload = "+test=mbist_power"
 from_ns = "mbist_from_ns"
 to_ns = "mbist_to_ns"
 
