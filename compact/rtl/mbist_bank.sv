@@ -83,8 +83,12 @@ module mbist_bank
     end
   end
 
-  // enables fall in the reset, as the functional ones do
-  assign bist_en   = rst_n && en_q;
+  // The enables fall in the reset, as the functional ones do. A_BIST_EN, to
+  // which the kit's Liberty gives no timing arc, comes from its register
+  // alone and falls at the reset's first edge: with a reset gate in front of
+  // it, synthesis built the reset bypass as a hazard-free network through
+  // which the crossing check traced rst_n to every register.
+  assign bist_en   = en_q;
   assign bist_men  = rst_n && men_q;
   assign bist_wen  = rst_n && wen_q;
   assign bist_ren  = rst_n && ren_q;
