@@ -30,7 +30,8 @@ revision, the metal revision, is the ECO revision with another reset value
 of ``CTRL.GUARD``, made from those spares in metal alone (*Metal
 revision*). Release 1.4 adds the compact derivative, a fourth level with
 the metal revision's function on a smaller outline without a keep-out, for
-a second chip (*Compact derivative*).
+a second chip (*Compact derivative*), and release 1.5 gives the derivative
+a self-test of its frame memory (*Memory self-test*).
 
 Function
 --------
@@ -1882,13 +1883,15 @@ and ``eco/metal/rtl.patch`` applied, the copy that ``make metal-src``
 builds. ``make compact-synth`` synthesizes them afresh with the base's
 script, which gives 28,434 cells and 8,721 registers. ``make compact`` lays
 them out from the start in ``build/compact/`` with the base's stage scripts
-and the derivative's own settings, ``flow/compact.mk``. No ECO stage,
-spare rewiring or frozen table is involved. The sign-off configuration
-``signoff/dsib_compact.toml`` runs the metal revision's testbench
-(``eco/metal/design.json``) and includes the locked limits
-``signoff/dsib_compact.limits.toml``. Clocks, modes, ports, port budgets,
-reset lengths, the macro wrapper, the eight scan chains and the clock
-gating are those of the sections above.
+and the derivative's own settings, ``flow/compact.mk``. No ECO stage, spare
+rewiring or frozen table is involved. The sign-off configuration
+``signoff/dsib_compact.toml`` includes the locked limits
+``signoff/dsib_compact.limits.toml``. In release 1.4 it ran the metal
+revision's testbench (``eco/metal/design.json``). From release 1.5 it runs
+the derivative's own design file, ``compact/design.json``, whose RTL and
+testbench add the memory self-test (*Memory self-test*). Clocks, modes,
+ports, port budgets, reset lengths, the macro wrapper, the eight scan
+chains and the clock gating are those of the sections above.
 
 The settings that differ from the base's ``flow/config.mk``:
 
@@ -2222,11 +2225,13 @@ and the checks that hold them:
      - reported only
      - the floorplan check
    * - Frame energy
-     - at most 37,529.1 nJ, 5 % over the metal revision's 35,742 nJ in
-       release 1.3 (run f13)
+     - at most 36,747 nJ, 5 % over release 1.4's 34,997 nJ (run f15). In
+       release 1.4 the bound was 37,529.1 nJ, 5 % over the metal
+       revision's 35,742 nJ in release 1.3 (run f13).
      - the own count (``make macro-power``)
    * - Equivalence
-     - the routed netlist equal to the metal revision's RTL
+     - the routed netlist equal to the derivative's RTL, which is the
+       metal revision's with the self-test from release 1.5
      - ``make compact-equiv``
    * - Abstract
      - ``SIZE``, obstructions on Metal1 to TopMetal2 and the ``OVERLAP``
@@ -2274,11 +2279,661 @@ metal revision's DEF, and the compare must fail on it.
 Each stage's key holds the scripts that the stage runs and sources, the
 files that they read and the values of the settings that they take
 (``STAGE_FILES_<stage>`` and ``STAGE_SETTINGS_<stage>`` in the Makefile).
-The Makefile itself is no longer in the floorplan's key, so adding the
-derivative's targets rebuilds nothing of the first chip. With these keys
-and the derivative's edits to the shared stage scripts (floorplan, clock
-tree, spares and finishing), the base's rebuilt final DEF equals run f13's
-byte for byte.
+From release 1.5 they also hold the layout tool's command line from
+``tools/tools.mk``, its thread count included. The Makefile itself is no
+longer in the floorplan's key, so adding the derivative's targets rebuilds
+nothing of the first chip. With these keys and the derivative's edits to
+the shared stage scripts (floorplan, clock tree, spares and finishing), the
+base's rebuilt final DEF equals run f13's byte for byte.
+
+Memory self-test
+----------------
+
+From release 1.5 the compact derivative tests its own frame memory. The
+second chip's safety concept asks for a test of the frame memory at
+power-up, because link A's CRC protects the link and not the memory that
+holds the telltales it writes. Production test asks for a structural test
+of the memories as well. Up to release 1.4 every ``A_BIST_*`` input of the
+macros is tied off, and the memories can be reached only through the links
+and the pixel stream, which cannot run the read and write of one word in
+consecutive cycles that a March element needs. The self-test (MBIST) runs
+March C- on all ten macros at once through their own BIST ports, so every
+functional path into the macros stays as in release 1.4. The level name,
+limits, die, pin table and outline of ``dsib_compact`` stay release 1.4's,
+and the first chip's three levels keep the tied-off wrapper and release
+1.3's databases.
+
+The derivative's sources are a patched copy, as the ECO and metal
+revisions' are, so no file that the first chip builds from changes. The
+copy in ``build/compact/src`` is the metal revision's sources (RTL,
+testbench and unit benches) with ``compact/rtl.patch`` and
+``compact/tb.patch`` applied, and with ``compact/rtl/mbist_ctrl.sv`` and
+``compact/rtl/mbist_bank.sv`` added. ``compact/design.json`` is the
+derivative's design file, and ``compact/tests/`` holds the self-test's unit
+bench. The metal revision's bench already fills the sign-off's twelve
+runs, so the self-test cases join existing runs and no case is dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Place
+     - Holds
+   * - ``mbist_ctrl``
+     - 1
+     - spine, beside the register file
+     - start detection, the drain wait, the March sequence (address,
+       operation, background) and the broadcast registers
+   * - ``mbist_bank``
+     - 10
+     - inside ``bank_ctrl``, beside the macro's pins
+     - one more register stage of the broadcast, the flip-flops that drive
+       the macro's BIST pins, the compare, the fail flag and the count
+
+``mbist_ctrl`` drives ``hold`` (links held, scan-out stopped), ``busy``,
+``done`` and the broadcast ``bc_run``, ``bc_take``, ``bc_bist_en``,
+``bc_men``, ``bc_wen``, ``bc_ren``, ``bc_addr[10:0]``, ``bc_lo``,
+``bc_hi`` and ``bc_flip[9:0]``, every bit of which is 0 while ``bc_run`` is
+0. Its input ``quiet`` is high while no word stands at either window
+generator's output, every bank's queues are empty and no merge is busy.
+
+Algorithm
+~~~~~~~~~
+
+The test runs March C- over all 2,048 words of every macro, the same
+address and operation to all ten macros in each cycle. Up is address 0 to
+2,047 and down is 2,047 to 0. March C- leaves the order of the first and
+last elements free, and both run up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations on each word
+     - Cycles in a pass
+   * - E0
+     - up
+     - w0
+     - 2,048
+   * - E1
+     - up
+     - r0, w1
+     - 4,096
+   * - E2
+     - up
+     - r1, w0
+     - 4,096
+   * - E3
+     - down
+     - r0, w1
+     - 4,096
+   * - E4
+     - down
+     - r1, w0
+     - 4,096
+   * - E5
+     - up
+     - r0
+     - 2,048
+   * - Pass
+     -
+     - 10 operations, 5 reads and 5 writes
+     - 20,480
+
+The macro is single-ported, so each operation takes one cycle and a
+read-then-write element takes two cycles a word. The elements follow each
+other with no idle cycle. Pass 0 takes the physical checkerboard as the
+value 0 and its inverse as 1, and pass 1 takes all zeros as 0 and all ones
+as 1. Two passes of 20,480 operations give the 40,960 operation cycles of a
+test, in which each macro sees 20,480 reads and 20,480 writes. The last
+element of pass 1 reads solid 0, so a test leaves every word at 0 and the
+frame black. The test covers the 128 words of each macro that the frame
+never uses.
+
+The length counts ``clk`` cycles from the edge that takes the start to the
+edge that sets ``DONE``:
+
+.. code-block:: text
+
+   N_test  = N_drain + 40,960 + 8 + N_tail
+   N_drain = N_quiet + 16
+   N_fixed = 16 + 8 + N_tail = 28 cycles
+
+``N_quiet`` is the wait until ``quiet`` first holds, 0 on an idle block and
+bounded under *Self-test sequence*. The 16 cycles are the quiet window of
+the drain, the 8 are two cycles on each side of the rise and the fall of
+``A_BIST_EN``, and ``N_tail`` (4) is the compare pipeline after the
+last read. The RTL sets ``N_tail`` and the unit bench measures ``N_test``.
+An idle block's test takes 40,960 + ``N_fixed`` cycles, about 410 us at
+100 MHz, and the length must lie within 1 % of the formula.
+
+Physical background
+~~~~~~~~~~~~~~~~~~~
+
+The checkerboard is taken from the macro's physical array, as the
+datasheet's section *Physical Layout* gives it, so that cells that are
+neighbours in the array hold opposite values. The datasheet prints its
+scrambling with constants that do not fit this macro, and the project reads
+them as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Printed in the datasheet
+     - Read for the 2,048 x 64 macro
+   * - Array
+     - 2 x 128 horizontal x 2048 vertical bit cells
+     - two sub-arrays of 128 columns either side of the row decoders,
+       512 rows (131,072 cells)
+   * - Row
+     - ``ya[8:0] = ADDR[11:2]``, ``ya[j] = not(y[j])``
+     - physical row y = NOT ``ADDR[10:2]``
+   * - Word column
+     - ``xa[1:0] = ADDR[1:0]``, ``xa[i] = x[i]``
+     - x = ``ADDR[1:0]``, four words a row
+   * - Column of bit d
+     - d < 12: d x 32 + 31 - x, else d x 32 + x
+     - d < 32: d x 4 + 3 - x, else d x 4 + x
+
+The printed constants would give 32 word columns a row and 12 bits in the
+left sub-array, which fit neither the macro's two column address bits nor
+its 64 bits, and an 11-bit address has no ``ADDR[11]``. The reading keeps
+the printed structure: each bit has one column for each of the four words
+of a row, and the left sub-array holds bits 0 to 31 mirrored about the
+row decoders, as the datasheet's note on mirroring says. It rests on the
+datasheet's text alone, since the kit's layout of the array was not
+examined. If the reading were wrong, pass 0 would not be a physical
+checkerboard, and bridges between neighbours would go untested while
+every other fault class below stays covered.
+
+In pass 0 the cell at column c and row y holds D XOR ((c + y) mod 2) for
+the March value D, and in pass 1 it holds D. The row's lowest bit is NOT
+``ADDR[2]``, and the column's lowest bit is NOT ``ADDR[0]`` in the left
+sub-array and ``ADDR[0]`` in the right one, so every half-word holds 32
+equal bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Net
+     - Pass 0
+     - Pass 1
+   * - ``A_BIST_DIN[31:0]``
+     - lo
+     - D XOR ``ADDR[2]`` XOR ``ADDR[0]``
+     - D
+   * - ``A_BIST_DIN[63:32]``
+     - hi
+     - NOT lo
+     - D
+
+Each bank therefore drives its 64 data pins from two nets. In pass 0 the
+words a and a + 4, which lie in neighbouring rows, hold opposite values, as
+do neighbouring columns of a row: the four words of one bit, the last
+column of bit d and the first of bit d + 1, and bits 31 and 32 of word
+column 0 on either side of the row decoders. Diagonal neighbours hold equal
+values in both passes. ``A_BIST_BM`` is tied high, since the test writes
+whole words.
+
+Expected word and FLIP
+~~~~~~~~~~~~~~~~~~~~~~
+
+At each read of word a in bank b the bank compares the 64 bits of
+``rd_data`` with
+
+.. code-block:: text
+
+   expected(a) = {32{hi(a)}, 32{lo(a)}} XOR (FLIP[b] ? 1 << (a mod 64) : 0)
+
+where lo and hi are the nets' values of *Physical background* for the
+value D that the read expects (0 for r0, 1 for r1). A read fails
+when any bit differs. Each bank keeps a sticky fail flag and a count of
+failing reads that saturates at 32,767. Both are cleared when a test starts
+and by the core reset.
+
+``FLIP`` checks the checker. With ``FLIP[b]`` set a fault-free bank fails
+every read, and a comparator bit that never flags passes the reads of the
+words whose address modulo 64 equals its index, 32 words read 10 times a
+test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Failing reads in one test
+   * - fault-free, ``FLIP[b]`` clear
+     - 0
+   * - fault-free, ``FLIP[b]`` set
+     - 20,480 (every read)
+   * - ``FLIP[b]`` set, comparator bit k dead
+     - 20,160 (320 fewer for each dead bit)
+
+The latent-fault test of the self-test is one test with every ``FLIP`` bit
+set followed by one with none. It passes when the first gives every count
+20,480 with ``FAIL`` 0x3FF and the second every count 0 with ``FAIL`` 0.
+The top testbench cannot reach inside the block, and it reaches every
+comparator bit's failing branch through the same two tests.
+
+Self-test registers
+~~~~~~~~~~~~~~~~~~~
+
+The derivative's register file adds ``MBIST_CTRL``, ``MBIST_STATUS`` and
+ten count registers to the map of the interface note (*Registers*).
+Address bits 1:0 are ignored as for every register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x040
+     - ``MBIST_CTRL``
+     - RW
+     - 0x00000000, by the register reset
+     - bit 0 ``START``: writing 1 starts a test, under ``axi_wstrb[0]``,
+       and reads 0. Bits 25:16 ``FLIP[9:0]``, one bit a bank, bits 23:16
+       under ``axi_wstrb[2]`` and bits 25:24 under ``axi_wstrb[3]``. Every
+       other bit is reserved and reads 0.
+   * - 0x044
+     - ``MBIST_STATUS``
+     - RO
+     - 0x00000000, by the core reset
+     - bit 0 ``BUSY``, bit 1 ``DONE``, bits 25:16 ``FAIL[9:0]`` (the
+       banks' fail flags). Every other bit reads 0.
+   * - 0x080 to 0x0A4
+     - ``MBIST_FAILS0`` to ``MBIST_FAILS9``
+     - RO
+     - 0, by the core reset
+     - bits 14:0, the count of failing reads of bank b (at
+       0x080 + 4 x b) in the last test. Every other bit reads 0.
+
+* Writes to ``MBIST_STATUS`` and ``MBIST_FAILS0`` to ``MBIST_FAILS9`` are
+  answered ``OKAY`` and change nothing, as for every read-only register.
+* Every other address above 0x03C stays unmapped (0x048 to 0x07C and
+  0x0A8 to 0xFFC) and answers ``SLVERR``.
+* ``START`` is high for one ``axi_clk`` cycle after the write, and the
+  controller takes it at the first ``clk`` edge after its rising edge, as
+  the counter clear is taken (*Rules settled here*). A read of
+  ``MBIST_STATUS`` accepted at the next ``axi_clk`` edge or later shows
+  ``BUSY``.
+* ``FLIP`` is sampled at the edge that takes the start, so a write that
+  sets ``START`` and ``FLIP`` together tests with the ``FLIP`` it writes.
+  A ``FLIP`` written during a test takes effect at the next start.
+* ``BUSY`` is 1 from the start to the end of the test. ``DONE`` is 0 from
+  the start and 1 from the end until the next start or a core reset.
+  ``FAIL`` and the counts are cleared at the start, follow the failing
+  reads during the test and hold the result from ``DONE`` until the next
+  start or a core reset.
+* After a test with every ``FLIP`` bit set on fault-free macros
+  ``MBIST_STATUS`` reads 0x03FF0002 and every count 0x00005000. After a
+  fault-free test with none set it reads 0x00000002 and every count 0.
+
+Self-test sequence
+~~~~~~~~~~~~~~~~~~
+
+A start is taken in any state of the links and the scan-out: in a burst,
+in the middle of a row, in blanking, or during the wait after an earlier
+test. A start while ``BUSY`` is 1 is ignored, and the running test goes on
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Cycles
+     - What happens
+   * - Start
+     - the edge that takes it
+     - ``BUSY`` 1, ``DONE`` 0, ``FLIP`` sampled, every bank's flag and
+       count cleared. The links are held, the scan-out stops and the scan
+       row is withdrawn from the banks.
+   * - Drain
+     - ``N_quiet`` + 16
+     - Words in the links' pipelines, the queues and a merge in flight
+       are written by ordinary grants, until ``quiet`` has held for 16
+       consecutive cycles.
+   * - Take
+     - 2
+     - The arbiters grant nothing, and every enable is low.
+   * - Enable
+     - 2
+     - ``A_BIST_EN`` rises at the start of the phase, and every enable is
+       still low.
+   * - Operations
+     - 40,960
+     - March C-, both passes.
+   * - Disable
+     - 2
+     - Every enable is low, and ``A_BIST_EN`` falls at the end of the
+       phase.
+   * - Release
+     - 2
+     - Every enable is still low. At the end of the phase the arbiters
+       may grant again; the links are still held, so no word reaches them.
+   * - Tail
+     - ``N_tail`` (4)
+     - The last compares are counted. At the end of the phase ``DONE``
+       rises and ``BUSY`` falls, the links are released, and the
+       scan-out leaves its stop in blanking with ``te`` high, all at the
+       same edge.
+
+The table counts cycles of the controller's registers. ``mbist_bank``
+registers the broadcast once more, so the macro's pins see the same spacing
+one cycle later.
+
+From the start ``lnka_ready`` and ``lnkb_ready`` are held low, so a burst
+waits as it would behind a full queue. The scan-out offers no further pixel
+once the pixel on offer has been taken, sends no further read request and
+answers no line request. Its FIFO, its reads in flight and its row state
+are flushed, it returns to vertical blanking, and ``te`` is held low.
+``scan_active`` to the banks is 0 from the start, as in blanking, so no row
+is guarded.
+
+With the scan row withdrawn no word waits for the tear guard, and each bank
+grants its queue heads whenever its merge unit lets it. A full word is
+written in the cycle of its grant. A partial word takes its merge read, its
+write-back two cycles later and the next merge read from the cycle after
+that, so a bank retires at least one word in every three cycles. At the
+start a bank holds at most three words in each link's queue, and a merge in
+flight belongs to one of them, since its entry stays at its queue head
+until the write-back. The words still inside the links when their readies
+fall follow into the queues within the 8 cycles of the links' pipeline, and
+each adds at most three cycles to its bank's drain, so ``N_quiet`` is
+bounded and the drain always ends. In the top testbench's start in
+mid-traffic with a word held by the guard (run ``directed_banks``), the
+test read 41,004 cycles from the ``START`` write to the ``DONE`` read,
+12 more than on an idle block (40,992 with the same register access).
+
+The 16-cycle window is twice the 8 cycles in which a link's word reaches
+its bank after the link takes its last pixel (*Throughput*), so no word
+released by a held link reaches a queue after the take. The link receiver
+keeps the last word that it took until the next word of the burst arrives,
+because that word may start a packet header. That word and the rest of the
+burst are written after the test.
+
+After the drain the controller raises ``bc_take``, and from then the
+arbiters grant nothing. ``A_BIST_EN`` rises two cycles later and falls two
+cycles after the last operation, and the macros are released two cycles
+after that. Together with the 16 quiet cycles before the take,
+``A_BIST_EN`` therefore changes only at an edge at which ``A_MEN`` and
+``A_BIST_MEN`` were low at the two edges before and stay low at the two
+after. The datasheet asks for one cycle without access on each side. The
+testbench asserts this rule at every macro in every run, except while the
+core reset acts (*Self-test resets*).
+
+At the release the arbiters may grant again. ``N_tail`` cycles later, once
+the last read has been compared, ``DONE`` rises, the links accept again and
+the scan-out leaves its stop in vertical blanking with ``te`` high, at one
+edge, so that a host that waits for ``DONE`` sees ``te`` rise with it.
+
+After a test the scan-out takes a line request as row 0's only once ``te``
+has been high for 830 cycles, and it answers no earlier request. A host
+that starts its frame at ``te``'s rise then stays ahead of the tear guard
+in the first frame after a test, at any ``GUARD``. The figure is
+*Throughput*'s minimum ``te`` high time at ``GUARD`` 3, the widest guard
+(822 cycles for two writers at h = 2), with the lone writer's 8 cycles of
+margin added. The 8 cycles also cover two writers that send a column and a
+page command first (h = 8, 828 cycles). At the derivative's default
+``GUARD`` 1 the wait leaves 328 cycles beyond the 502 that *Throughput*
+needs, for a host that starts a little after ``te`` rises. A core reset
+clears the wait, and the next line request then starts row 0 as after any
+core reset.
+
+Self-test ports
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - During a test
+     - After it
+   * - ``lnka_ready``, ``lnkb_ready``
+     - Low from the start until the release. A burst waits at its
+       current word.
+     - High again, and the burst goes on.
+   * - ``pix_valid``, ``pix_data``, ``pix_sof``, ``pix_eol``
+     - A pixel on offer at the start stays on offer, with its markers,
+       until ``pix_ready`` takes it. Then ``pix_valid`` is low. The row in
+       progress is cut short without ``pix_eol``.
+     - ``pix_valid`` low until a line request is taken, then row 0 with
+       ``pix_sof``.
+   * - ``pix_line_req``
+     - Not answered.
+     - Not answered until ``te`` has been high for 830 cycles. The first
+       request taken starts row 0.
+   * - ``te``
+     - Low, also when the test starts in blanking.
+     - High from the release until the row 0 request is taken.
+   * - AXI
+     - As at any time. ``MBIST_STATUS`` shows ``BUSY``.
+     - ``DONE``, ``FAIL`` and the counts hold the result.
+
+The edges at which ``lnka_ready``, ``lnkb_ready``, ``pix_valid`` and ``te``
+change, counted from the edge that takes the start and from the release,
+are TO-FILL from the RTL.
+
+The other registers behave as at any time. The core takes ``CTRL`` at the
+first row 0 request after the test as at every frame start, and the event
+counters see no event from the test. After a complete test every word of
+every macro holds 0, so the first frame after it is black except where the
+hosts write, and the words of a burst held through the test land after it.
+The words that the drain wrote before the test are cleared by it.
+
+Self-test resets
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset during a test
+     - Outcome
+   * - ``rst_n``, alone or with ``axi_rst_n``
+     - The test stops. Every flip-flop of ``mbist_ctrl`` and
+       ``mbist_bank`` clears at the first edge at which the core reset
+       acts. The BIST enables fall in the reset with the functional
+       enables, because each of those pins is its flip-flop AND the core
+       reset. ``A_BIST_EN`` comes from its flip-flop alone and falls at the
+       reset's first edge, so the macros return to their functional port
+       one cycle after their enables fall. (The kit's Liberty gives
+       ``A_BIST_EN`` no timing arc; with a reset gate in front of it,
+       synthesis built the reset bypass of *Clocks and resets* as a
+       hazard-free network through which the sign-off's crossing check
+       traced ``rst_n`` to every register.) The word of
+       the access next to that change may be lost, since the datasheet
+       allows no access in the cycle before ``A_BIST_EN`` changes, and the
+       frame contents are undefined. ``BUSY``, ``DONE``, ``FAIL`` and every
+       count read 0. The ports behave as after any core reset (*Clocks and
+       resets*), with no 830-cycle wait.
+   * - ``axi_rst_n`` alone
+     - The test goes on to its end. ``MBIST_CTRL`` returns to 0 at once,
+       which takes effect at the next start, and the running test keeps the
+       ``FLIP`` that it sampled. ``MBIST_STATUS`` and the counts live in
+       the ``clk`` domain and are not changed. An AXI transfer in progress
+       is lost as for every register.
+
+Every self-test flip-flop has a synchronous reset, and each of its clock
+gates opens during the core reset, so the minimum reset lengths of *Clocks
+and resets* still clear both units. ``MBIST_CTRL`` keeps ``FLIP`` through a
+core reset alone.
+
+Self-test clocks and modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``A_BIST_CLK`` is on the ``clk`` net of ``A_CLK``, from the same tree leaf,
+so both pins see one clock within the memories' advance of 0.6 to 0.9 ns
+over their banks' registers. The kit's Liberty gives the BIST inputs the
+same setup and hold tables against ``A_BIST_CLK`` as the functional inputs
+against ``A_CLK``, so the figures of *SRAM read and hold* hold for the
+paths from ``mbist_bank``'s flip-flops. It times ``A_DOUT`` from ``A_CLK``
+only, and with both clock pins on one net that arc times the self-test
+read. It has no arc on ``A_BIST_EN``. That pin is a select that changes
+only under the rule of *Self-test sequence*, and no check times it.
+
+A self-test read opens the bank's read-register gate as a functional read
+does, so the word lands in ``rd_data`` beside the ``A_DOUT`` pins, and the
+64-bit compare runs from ``rd_data`` in the next cycle against the expected
+word delayed to match. A compare at ``A_DOUT`` would have about 0.4 ns
+after the macro's access.
+
+``mbist_ctrl`` and every ``mbist_bank`` are clocked through gates of the
+``clock_gate`` wrapper, open while a test runs and during the core reset,
+so the self-test draws no clock power while it is idle. The flip-flop that
+detects the start's edge runs free, so a start is seen while the gates are
+closed. Every self-test flip-flop is a scan flip-flop on the existing
+eight chains, in the ``clk`` chains 1 to 7 (lengths TO-FILL), and no chain
+or port is added.
+
+In ``shift`` and ``capture`` the BIST enables are gated by the bank's
+reset as the functional enables are, which in test mode is the ``rst_n``
+pin itself, so no access is made while the tester holds ``rst_n`` low.
+``A_BIST_EN`` follows its scan flip-flop there and selects a port, but
+neither port's enable is high. ``scan_en`` opens the self-test's gates as
+it opens every other gate.
+
+Self-test floorplan and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die, pin table, rows, spine and spare rule stay as in release 1.4. The
+BIST pins lie on the macros' pin edge with the functional pins, and up to
+release 1.4 they are routed to tie cells. Now 79 of them a macro are driven
+by about 17 nets (11 address, three enables, ``A_BIST_EN`` and the two
+background nets), and ``A_BIST_CLK`` joins the clock tree. This adds to the
+crowding at the macro pin edges that the requirements name as a risk, so
+overflow, the densest strip and the pin-edge tiles are read at global
+route before detailed routing (figures TO-FILL).
+
+The test runs every macro in every cycle, so it is the block's highest
+power. The typical Liberty
+(``RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C``) charges 155.3678 pJ on
+``A_BIST_CLK`` for a write (``A_BIST_MEN`` and ``A_BIST_WEN`` high,
+``A_BIST_REN`` low) and 122.3940 pJ for a read, the same figures as on
+``A_CLK`` under the functional enables. Release 1.4's count gives 148.6 pJ
+an access (4.393 mW over the power window of 1.949 ms for 57,600 accesses),
+which also holds the macros' other pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Liberty clock energy
+     - Release 1.4's count
+   * - Energy an access
+     - 138.9 pJ (half writes, half reads)
+     - 148.6 pJ (the workload's mix)
+   * - Ten macros, one access a cycle at 100 MHz
+     - 138.9 mW
+     - 148.6 mW
+   * - Macro energy of one test (40,960 cycles)
+     - 56.9 uJ
+     - 60.9 uJ
+
+The macros therefore draw about 140 mW during a test, and by estimate the
+block draws about 157 mW, against about 18 mW in the workload frame. A test
+then takes about 64 uJ. These figures are estimates until the power run
+below gives the block's power during a test (TO-FILL mW).
+
+The IR drop at that power is measured by a sign-off power and IR run
+(``signoff run --only power,ir``) on the final layout, with a configuration
+of its own. It takes the activity of the top testbench's full test on the
+fault-free macros over a window that holds the 40,960 operation cycles,
+and its ``power.macro_mw`` is that window's share by the formula of
+*Power*, from the 20,480 writes and 20,480 reads that each macro makes in
+the window. ``make macro-power`` holds the share to the count within 2 %,
+as for every other power run. The drop must stay within 3 % on each rail.
+Scaled from the workload's 0.115 % at 17.955 mW it is about 1.0 %, and the
+run gives TO-FILL %.
+
+The self-test makes no access in the workload, so the workload frame's
+energy must stay within 5 % of release 1.4's 34,997 nJ (run f15), at most
+36,747 nJ. The derivative's own macro-power check bounds it there (see
+*Derivative targets*).
+
+Fault coverage
+~~~~~~~~~~~~~~
+
+The unit bench in ``compact/tests/`` runs ``mbist_ctrl`` with ten
+``mbist_bank`` on the project's own behavioural model of a 2,048 x 64
+macro, written from the datasheet's documented behaviour and the physical
+organisation read above, not copied from the kit. It injects one fault at a
+time into one bank and passes when that bank's ``FAIL`` bit is set and its
+count is above 0. The classes are stuck-at, transition, inversion and
+idempotent coupling between physical neighbours and between bits of one
+word, and address decoder faults (two addresses to one word, an address to
+no word):
+
+* TO-FILL: the unit bench's list of injected faults, with the count that
+  each gives.
+
+March C- with these backgrounds detects every unlinked stuck-at,
+transition and address decoder fault, every unlinked inversion, idempotent
+and state coupling fault between cells of two different words, and a bridge
+between row or column neighbours, which hold opposite values in pass 0. It
+does not detect:
+
+* data retention faults, since no element waits
+* read-disturb faults that show only at a second read in a row, and write
+  disturb faults, since no element reads twice or writes a cell's own value
+* stuck-open faults in general, linked faults that mask each other, and
+  neighbourhood pattern-sensitive faults beyond pairs of cells
+* bridges between diagonal neighbours, which hold equal values in both
+  passes
+* coupling between two bits of one half-word that shows only while the two
+  bits hold opposite values, because each half holds 32 equal bits in both
+  passes
+* faults on the macro's functional inputs (``A_ADDR``, ``A_DIN``,
+  ``A_MEN``, ``A_WEN``, ``A_REN``) and in its select between the two
+  ports, which the test does not use
+* a fault that changes the written background and the expected word
+  alike, such as a stuck background flip-flop in ``mbist_bank``, since
+  both come from the same broadcast. Scan test covers those flip-flops in
+  production, and the ``FLIP`` test does not reveal them.
+
+Self-test targets
+~~~~~~~~~~~~~~~~~
+
+Every target of release 1.4's derivative holds at 100 MHz, with the die at
+most 8.75 mm2 and the same pin table. The self-test adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Checked by
+   * - Length
+     - within 1 % of ``N_test``
+     - the unit bench, the top testbench's full test
+   * - Injected faults
+     - every one detected, with its bank flagged and counted
+     - the unit bench
+   * - Top testbench cases
+     - a full test on the fault-free macros ending in a black frame, a
+       start in mid-traffic with a word held by the guard, a start while
+       busy, a ``FLIP`` test on every bank with each count 20,480 and one
+       on half the banks with the others at 0, each reset during a test,
+       the first frame after a test within the throughput bound
+     - the derivative's bench, in existing runs
+   * - ``A_BIST_EN`` rule
+     - two idle edges on each side of every change, except in the core
+       reset
+     - the testbench's assertion at every macro
+   * - Coverage and mutants
+     - as for the other levels
+     - the sign-off on the derivative's own bench
+   * - IR drop at the self-test's power
+     - at most 3 % on each rail
+     - the self-test's power and IR run
+   * - Equivalence
+     - the routed netlist equal to the derivative's RTL
+     - the equivalence checker
 
 Verification
 ------------

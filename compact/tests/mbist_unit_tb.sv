@@ -22,6 +22,9 @@ module mbist_unit_tb;
   // Controls change at the falling edge, so every sampling at the rising edge is free of races.
   logic       clk = 1'b0;
   logic       rst_n = 1'b0;
+  logic       rst_seen = 1'b0;                  // the core reset was low at the last edge
+
+  always @(posedge clk) rst_seen <= !rst_n;
   logic       scan_en = 1'b0;
   logic       start = 1'b0;
   logic       quiet = 1'b1;
@@ -87,6 +90,7 @@ module mbist_unit_tb;
   logic        bank_fail [BANKS];
   logic [14:0] bank_count [BANKS];
   logic        pins_enabled [BANKS];
+  logic        access_enabled [BANKS];
   bit          black [BANKS];
 
   task automatic report(string message);
@@ -212,6 +216,7 @@ module mbist_unit_tb;
     assign bank_fail[b]    = fail;
     assign bank_count[b]   = fails;
     assign pins_enabled[b] = bist_en | bist_men | bist_wen | bist_ren;
+    assign access_enabled[b] = bist_men | bist_wen | bist_ren;
 
     // PIN MONITOR
     int          seen_test = 0;
@@ -249,7 +254,8 @@ module mbist_unit_tb;
       if (rst_n === 1'b1 && $isunknown({bist_en, bist_men, bist_wen, bist_ren})) begin
         report($sformatf("bank %0d: unknown BIST enable at the pins", b));
       end
-      if (rst_n === 1'b0 && pins_enabled[b] !== 1'b0) begin
+      // The enables are low throughout the reset, A_BIST_EN from its first edge on
+      if (rst_n === 1'b0 && (access_enabled[b] !== 1'b0 || (rst_seen && bist_en !== 1'b0))) begin
         report($sformatf("bank %0d: BIST enable high in reset", b));
       end
 
@@ -589,7 +595,7 @@ module mbist_unit_tb;
     rst_n = 1'b0;
     #1;
     for (int b = 0; b < BANKS; b++) begin
-      if (pins_enabled[b] !== 1'b0) report($sformatf("bank %0d: BIST enables do not fall in the reset", b));
+      if (access_enabled[b] !== 1'b0) report($sformatf("bank %0d: BIST enables do not fall in the reset", b));
     end
     repeat (edges) @(negedge clk);
     check_cleared("in reset");
