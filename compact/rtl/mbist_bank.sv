@@ -38,14 +38,26 @@ module mbist_bank
   localparam int HALF_W = DATA_W / 2;
 
   // GATED CLOCK
-  // Open while the broadcast runs and one cycle after, when every register
-  // below has settled to its idle value.
+  // The broadcast's run flag is taken on the free clock, so that the gate's
+  // enable comes from the bank's own registers and the gate stands beside
+  // them. The gate opens the cycle after the flag rises and stays open one
+  // cycle after it falls, when every register below has settled to its
+  // idle value.
+  logic run_seen;
   logic run;
   logic bank_clk;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_seen <= 1'b0;
+    end else begin
+      run_seen <= bc_run;
+    end
+  end
+
   clock_gate u_bank_gate (
     .clk        (clk),
-    .enable     (bc_run || run || !rst_n),
+    .enable     (run_seen || run || !rst_n),
     .test_enable(scan_en),
     .gclk       (bank_clk)
   );
