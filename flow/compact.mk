@@ -23,6 +23,9 @@ export PLACE_DENSITY ?= 0.75
 # further islands bring every flip-flop within reach of one
 export SPARE_CENTROID ?= flops
 export SPARE_REACH_UM ?= 300
+# The reach islands are planned at 240 um, so that a flop at its 50 um bin's
+# corner and moved by legalisation still lies within the 300 um
+export SPARE_REACH_PLAN ?= 0.8
 
 # SCAN
 export SCAN_CHAINS ?= 8

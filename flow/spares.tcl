@@ -95,12 +95,18 @@ foreach {unit pattern} $spare_units {
 # With SPARE_REACH_UM set, further islands go where flip-flops lie beyond
 # that Manhattan distance of every unit island. Flops are counted in 50 um
 # bins, and each new island takes the bin centre that covers the most flops
-# still out of reach. The plan keeps a tenth of the reach in hand for
-# legalisation and for repair moving the flops later.
+# still out of reach. The plan keeps part of the reach in hand, a tenth
+# unless SPARE_REACH_PLAN gives the share that it plans with: a flop lies up
+# to 50 um (Manhattan) from its bin's centre, and legalisation and repair
+# move the flops later.
 set spare_reach_units {}
 if {[info exists ::env(SPARE_REACH_UM)] && $::env(SPARE_REACH_UM) ne "" && $::env(SPARE_REACH_UM) > 0} {
   set bin [expr {50.0 * $dbu}]
-  set plan_reach [expr {0.9 * $::env(SPARE_REACH_UM) * $dbu}]
+  set plan_share 0.9
+  if {[info exists ::env(SPARE_REACH_PLAN)] && $::env(SPARE_REACH_PLAN) ne ""} {
+    set plan_share $::env(SPARE_REACH_PLAN)
+  }
+  set plan_reach [expr {$plan_share * $::env(SPARE_REACH_UM) * $dbu}]
   set bins [dict create]
   foreach inst [$block getInsts] {
     if {![$inst isPlaced] || ![regexp $spare_flop_pattern [[$inst getMaster] getName]]} {
