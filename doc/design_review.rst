@@ -1023,3 +1023,208 @@ release run name run f15, and N1's names run f14 as well.
        placement's key changed and the floorplan's did not (scratch folder,
        keys written alone); ``make first-chip-defs`` in ``make signoff``:
        passed in release run f15
+
+Review of release 1.4 and the memory self-test plan (release 1.5)
+-----------------------------------------------------------------
+
+S1 to S8 are the findings of the review of the plan for the derivative's
+memory self-test. One reviewer read only the requirements and the whole
+plan, with the specification, interface note and RTL of the present design
+and the memory kit's datasheet, Liberty and model for facts, and hunted
+faults of the release 1.5 section in operation, at limits and mode
+changes, and against the budgets. It recomputed the test length (40,960
+cycles, 409.6 us at 100 MHz), the accesses (20,480 reads and 20,480 writes a
+macro), the macro energy (about 149 pJ an access from release 1.4's count,
+139 pJ from the Liberty's March C- mix), the macro pins (79 BIST inputs a
+macro on about 17 nets) and the ``te`` high time after a test. The plan was
+fixed for all eight findings.
+
+P1 to P4 are faults found in the delivered release 1.4.
+
+The IDs of this section are its own. A cover whose figure or result waits
+for the release run of release 1.5 says so; the others give the runs of
+release 1.5 so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The derivative resets ``GUARD`` to 1. With the scan at row 99, link
+       A's word for row 101 heads bank 1's queue, held by the guard. A
+       start holds the links and stops the scan-out, so the scan row stays
+       at 99, the word is never granted and the queue never drains.
+       ``BUSY``, the held links and the stopped stream then last until a
+       core reset.
+     - serious
+     - The scan row is withdrawn from the banks when the scan-out stops, as
+       in vertical blanking, so no word is held by the guard. The words in
+       the links' pipelines, the queues and a merge in flight drain by
+       ordinary grants, within three cycles a word for at most three words
+       in each link's queue of a bank and the words still inside the
+       links, and the arbiters grant nothing while the test holds the
+       macros (specification, *Self-test sequence*).
+     - the top testbench's start in mid-traffic with a word held by the
+       guard (run ``directed_banks``): passes, the test ending 12 cycles
+       later than on an idle block and every pixel black after it but
+       the words of the held bursts
+   * - S2
+     - The plan took 29.6 pJ an access by spreading release 1.4's
+       4.393 mW over the frame's 38,806 cycles, but the power window is
+       1.949 ms with 0.296 accesses a cycle, which gives about 149 pJ. Ten
+       accesses a cycle at 100 MHz draw about 140 mW of macro power, not
+       30 mW, and an IR run set up from the plan would run at a fifth of
+       the current.
+     - serious
+     - The specification gives about 140 mW for the macros and 157 mW for
+       the block during a test, from the typical Liberty's 155.37 pJ a
+       write and 122.39 pJ a read (138.9 pJ for the test's even mix) and
+       from release 1.4's 148.6 pJ an access. The IR drop at that power is
+       measured by a power and IR run whose macro share is set from the
+       self-test's counted accesses, and the integration notes give the
+       power and length for the chip's power-up budget.
+     - the IR run at the self-test's power on the final layout, held to
+       3 % per rail: 0.73 % (8.7 mV) at 169.0 mW, with the share
+       (3.033 mW a macro) within 0.01 % of the count (run w3, layout d7)
+   * - S3
+     - With bit 17 of bank 3's comparator stuck at equal, a ``FLIP`` test
+       that inverts all 64 bits of the expected word still fails on the
+       other 63 and sets ``FAIL[3]``, so the latent-fault test passes
+       while a memory bit 17 stuck at 1 goes unseen. A mutant that drops
+       one compare bit survives the top testbench for the same reason.
+     - serious
+     - ``FLIP`` is one bit a bank and inverts bit (a mod 64) of the
+       expected word at each read of word a. Each bank counts its failing
+       reads, readable over AXI. A fault-free flipped bank counts exactly
+       20,480, a dead comparator bit shows 320 fewer, and an unflipped
+       bank counts 0.
+     - the top testbench's ``FLIP`` test on every bank with each count
+       20,480 (run ``model_case``), and on half the banks with the others
+       at 0 (run ``counter_clear``): both pass; the unit bench's copy with
+       one compare bit dropped fails on the count (20,160); mutants on the
+       derivative's bench: 30 of 30 and 20 of 20 caught, no survivor,
+       after the one survivor of the first draw (the core reset's term in
+       a bank's self-test clock gate) got a test of its own
+   * - S4
+     - After a test ``te`` stays high only until the next line request, 1
+       to 800 cycles at a line period of 800, while *Throughput* needs 502
+       cycles at ``GUARD`` 1 and 822 at ``GUARD`` 3 for a host that starts
+       at ``te``'s rise. With 300 cycles about 100 words are late, and link
+       A follows the scan at the line rate, about 192,000 cycles against
+       the bound of 39,168.
+     - serious
+     - After a test the scan-out takes a line request as row 0's only once
+       ``te`` has been high for 830 cycles, the 822 of ``GUARD`` 3 with the
+       lone writer's 8 cycles of margin, and answers no earlier request.
+     - the top testbench's first frame after a test, within the throughput
+       bound (run ``counter_clear``, ``GUARD`` 3): 38,796 cycles against
+       39,168, and no line request answered before ``te`` has been high
+       for 830 cycles
+   * - S5
+     - The read register's gate opens only on a functional read, so
+       ``rd_data`` keeps the last functional word during a test and a
+       compare from it fails on fault-free macros. A compare at
+       ``A_DOUT`` would leave about 0.4 ns after the macro's access for
+       64 bits.
+     - minor
+     - A self-test read opens the read-register gate as a functional read
+       does, and the compare runs from ``rd_data`` in the next cycle
+       against the expected word delayed to match.
+     - the top testbench's full test on the fault-free macros, ending in a
+       black frame (run ``model_case``): passes; the derivative's sign-off
+       timing at 100 MHz: setup +0.185 ns on d5 (whole run q3), +0.276 ns
+       on d7 (partial run)
+   * - S6
+     - The datasheet selects the array row by ``ADDR[10:2]`` and the
+       column by ``ADDR[1:0]``, so words a and a + 4 are vertical
+       neighbours, and a background of (i + a) mod 2 gives them equal
+       values. Bridges between vertical neighbours are then not tested.
+     - minor
+     - The background comes from the physical row and column parity, the
+       mirrored left sub-array included, on two nets a bank
+       (specification, *Physical background*).
+     - the unit bench's coupling faults between physical neighbours, each
+       detected: 60 of 60 (vertical, adjacent words, across column groups
+       and across the seam), and the bench's read of the array after the
+       first element finds every neighbour pair opposite
+   * - S7
+     - At the core reset's first edge ``A_BIST_EN`` and ``A_BIST_MEN``
+       fall together, which breaks the two-cycle rule that the testbench
+       asserts, so the planned reset case would fail its own assertion.
+     - minor
+     - The rule excepts the core reset, and the assertion is off while the
+       core reset acts. The word of the access next to that edge may be
+       lost, and the frame is undefined after a core reset during a test
+       (specification, *Self-test resets*).
+     - the top testbench's reset cases during a test, with the assertion's
+       exception (runs ``resets`` and ``model_case``): pass, and the
+       assertion fired at the reset on a copy without the exception
+   * - S8
+     - The plan bounds the derivative's frame at 5 % over release 1.4's
+       34,997 nJ (36,747 nJ), while the own macro-power check keeps 1.4's
+       37,529.1 nJ, so nothing would hold the new bound.
+     - minor
+     - The derivative's own check bounds the frame at 36,747 nJ
+       (specification, *Derivative targets*).
+     - the own macro-power check in ``make signoff``: 36,266 nJ on d5 (q3)
+       against
+       36,747 nJ
+   * - P1
+     - ``make signoff`` needed more memory than the machine has. In run
+       f14 the kernel's out-of-memory handler stopped the ECO and metal
+       revisions' sign-off runs while eight runs shared the machine's
+       47 GB. Run f15's four runs side by side passed only on swap files
+       added by hand, with up to 18.9 GB of swap in use, and a replaced
+       machine has none.
+     - serious
+     - The peak memory of each level's sign-off is measured with the level
+       alone. A job queue in ``make signoff`` (``scripts/signoff_queue.py``)
+       starts a run only while the measured peaks of the runs in progress
+       and its own fit the machine's memory less a reserve, and records
+       each run's peak and time with the machine's peak memory and swap.
+       The swap files are removed.
+     - the release run with no swap, its peak memory and time in the
+       release record: to be made in the release run of release 1.5; each
+       level's peak measured alone so far (q1 to q5)
+   * - P2
+     - Two margins of the derivative are thin. Its farthest flip-flop
+       stands 288.5 um from a spare island against the reach of 300 um,
+       and its worst clock slew is 0.132 ns against the own check's
+       0.15 ns, at ``u_scan.u_pixel_gate`` (slow corner). The self-test's
+       flip-flops beside every bank and in the spine can use up either.
+     - minor
+     - None to the limits, which stay. Both figures are checked on every
+       layout, by the floorplan check's flip-flop reach and the own
+       clock-gate check's slew, each failing on a miss, and the release 1.5
+       layout reports both.
+     - the derivative's closure record of release 1.5: farthest flip-flop
+       258.3 um from an island (reach islands planned at 240 um), worst
+       clock slew 0.126 ns, both improved (layout d7); on d5 the slew had
+       read 0.148 ns at a bank's self-test gate that the spine enabled
+   * - P3
+     - The stage keys held the scripts, files, kit views and settings'
+       values, but not the layout tool's command line in
+       ``tools/tools.mk``, its thread count included. A change there
+       reran nothing, so a layout could come from another command line
+       than its key records.
+     - minor
+     - Each stage's key holds that command line.
+     - a scratch build of every layout key through the Makefile's rules:
+       each key gains the command line and nothing else, a thread count
+       of 8 rewrites every layout key and starts the stage, and the same
+       count starts nothing
+   * - P4
+     - The spare stage's log gave a reach island's covered flip-flops as
+       "the unit's cells", although a reach island serves no unit and
+       counts flip-flops.
+     - minor
+     - The log's wording names a reach island's figure as the flip-flops
+       that it covers.
+     - the spare stage's log of the derivative: a reach island's line
+       names the flip-flops it covers, and with flip-flop centroids a
+       unit's line names the unit's flip-flops

@@ -337,8 +337,11 @@ gate. Test generation must therefore model each gate as the kit's
 ``sg13g2_slgcp_1``, with its enable (``GATE``) and test enable (``SCE``).
 The gates' latches are not on the chains.
 
-The macros' BIST ports are tied off inside the block, so the chip has no
-memory BIST access. The memories are tested through the functional ports.
+In the first chip's revisions the macros' BIST ports are tied off inside
+the block, so the chip has no memory BIST access and the memories are
+tested through the functional ports. From release 1.5 the compact
+derivative tests them with a self-test of its own (*Derivative memory
+self-test*).
 
 Scan protocol
 ~~~~~~~~~~~~~
@@ -581,12 +584,13 @@ The compact derivative (level ``dsib_compact``) is the block for a second
 chip, whose floorplan places the PLL beside the block rather than in a
 corner of it. It has the metal revision's ports, registers, reset values
 and behaviour, synthesized afresh and laid out on a smaller rectangle
-without a keep-out. Clocks, resets, the link FIFOs, the panel side,
-AXI4-Lite, test mode and the scan protocol are as described above for the
-first chip, with the same constraints and port budgets. The chain lengths
-in the table of *Test mode and scan* are the first chip's and do not hold
-for the derivative. Nothing of the first chip's three revisions or of
-their abstract changes.
+without a keep-out. From release 1.5 it adds a memory self-test with
+registers of its own (*Derivative memory self-test*). Clocks, resets, the
+link FIFOs, the panel side, AXI4-Lite, test mode and the scan protocol are
+as described above for the first chip, with the same constraints and port
+budgets. The chain lengths in the table of *Test mode and scan* are the
+first chip's and do not hold for the derivative. Nothing of the first
+chip's three revisions or of their abstract changes.
 
 The derivative holds spare cells like the first chip's revisions (*Spare
 cells*), but in 40 islands of the same mix, 880 cells in all. Beside the 16
@@ -725,10 +729,114 @@ apply to the derivative.
 ``make views-compact`` builds the derivative's views into
 ``build/views/compact/``, with the files of *Hand-off views* and the LEF
 above, and reads them back. Its timing models and SPEF come from its own
-layout. Its frame energy is bounded at 37,529.1 nJ, 5 % over the metal
-revision's 35,742 nJ in release 1.3. In run f15 the derivative drew
-17.955 mW in the workload (34,997 nJ a frame) with a static IR drop of
-0.115 %, and its setup and hold slack at 10 ns were +0.371 and +0.056 ns.
+layout. Its frame energy was bounded at 37,529.1 nJ in release 1.4, 5 %
+over the metal revision's 35,742 nJ in release 1.3, and from release 1.5 it
+is bounded at 36,747 nJ, 5 % over release 1.4's 34,997 nJ. In run f15 the
+derivative drew 17.955 mW in the workload (34,997 nJ a frame) with a static
+IR drop of 0.115 %, and its setup and hold slack at 10 ns were +0.371 and
++0.056 ns.
+
+Derivative memory self-test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.5 the derivative tests its ten frame memories itself with
+March C- (specification, *Memory self-test*). The second chip runs the test
+at power-up for its safety concept, and production test can start it the
+same way as a structural test of the memories. The first chip's revisions
+have no self-test.
+
+At power-up, after both resets by the rules of *Resets*, the safety
+microcontroller runs two tests, the latent-fault test of the checker first
+and then the memory test:
+
+#. Write ``MBIST_CTRL`` (0x040) with 0x03FF0001, which sets every ``FLIP``
+   bit and ``START``.
+#. Read ``MBIST_STATUS`` (0x044) until ``DONE`` (bit 1) is 1.
+#. Read ``MBIST_FAILS0`` to ``MBIST_FAILS9`` (0x080 to 0x0A4).
+#. Write ``MBIST_CTRL`` with 0x00000001, ``START`` with no ``FLIP`` bit.
+#. Read ``MBIST_STATUS`` until ``DONE`` is 1, then the ten counts again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - ``MBIST_STATUS`` at the end
+     - Every ``MBIST_FAILSn``
+   * - Latent-fault test, every ``FLIP`` bit set
+     - 0x03FF0002
+     - 0x00005000 (20,480)
+   * - Memory test, no ``FLIP`` bit set
+     - 0x00000002
+     - 0
+
+Any other result is a failure. In the latent-fault test each comparator bit
+of a bank that never flags takes 320 from that bank's count. In the memory
+test a bank whose count is above 0, and whose ``FAIL`` bit (bits 25:16) is
+set, has failing reads. The result holds until the next start or a core
+reset. A start while ``BUSY`` (bit 0) is 1 is ignored.
+
+A test takes 40,960 cycles for its operations, plus the drain of the
+words in flight and a fixed 28 cycles, about 410 us at 100 MHz
+(455 us at 90 MHz). The two tests take about 820 us with the register
+accesses between them. During a test the ten macros make one access a
+cycle. The self-test's power run on the final layout (``make
+compact-mbist-ir``, typical corner, over 40,590 cycles inside a test) gives
+169.0 mW for the block, 147.0 mW of it in the macros, against about 19 mW
+in the workload frame, so a test takes about 69 uJ; the plan's estimate was
+157 mW. The chip's power-up budget must allow that power for the test's
+length. The static IR drop at that power is 0.73 % (8.7 mV) on the worse
+rail, within the 3 % of each rail.
+
+While a test runs:
+
+* ``lnka_ready`` and ``lnkb_ready`` are low, and a burst waits at its
+  current word. A DSI host cannot be stalled beyond the receiver's FIFO,
+  so the hosts must send nothing during a test unless that FIFO holds all
+  that arrives in it. A host that does send has its burst taken after the
+  test.
+* The pixel stream stops after the pixel on offer is taken. The row in
+  progress is cut short without ``pix_eol``, line requests are not
+  answered, and ``te`` is low, also when the test starts in blanking.
+* AXI works as at any time, and ``CTRL`` changes take effect at the next
+  row 0 request as usual.
+
+When the test ends, the links take words again and ``te`` rises at the
+edge that sets ``DONE``. The block then answers no line request until
+``te`` has been high for 830 cycles, and the first request that it takes
+starts row 0 with ``pix_sof``. A host that starts its frame when ``te``
+rises keeps ahead of the scan in the first frame at any ``GUARD``. A host
+that starts only after it has read ``DONE`` starts late by its polling
+time, and it keeps ahead only if it starts within the time that the wait
+leaves beyond the minimum ``te`` high time of the specification's
+*Throughput*. For hosts whose first packet is a memory write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``GUARD``
+     - Start after ``te`` rises, at most
+   * - 0
+     - 488 cycles
+   * - 1 (the derivative's reset value)
+     - 328 cycles
+   * - 2
+     - 168 cycles
+   * - 3
+     - 8 cycles
+
+A host that starts later can leave words late, and the first frame then
+shows black where they are late (specification, *Throughput*), so such a
+host should start at ``te``'s next rise instead.
+
+A complete test leaves every word at 0, so the frame is black after it
+and the hosts must write the whole frame again, link A's telltales
+included. Words that the hosts wrote before the test are cleared by it,
+and the rest of a burst held through the test lands after it.
+
+A core reset during a test stops it. The frame contents are then
+undefined, ``BUSY``, ``DONE``, ``FAIL`` and the counts read 0, and the
+test must be run again. A register reset alone does not stop a test, and
+returns ``MBIST_CTRL`` to 0, which takes effect at the next start.
 
 Hand-off views
 --------------

@@ -16,6 +16,11 @@ two rows after the scan row. Wherever this note names no revision it holds
 for all three, and what it says of the ECO revision holds for the metal
 revision too, except for the reset values, which it gives for each.
 
+The compact derivative has the metal revision's interface. From release
+1.5 it also has a memory self-test, whose registers and whose behaviour at
+every port during and after a test the specification gives (section
+*Memory self-test*).
+
 Clocks and resets
 -----------------
 
@@ -481,13 +486,14 @@ address until the read response is taken. ``axi_bvalid`` and
      - the same for link B
 
 Reads of any other address return 0 with ``SLVERR``; writes there are
-ignored with ``SLVERR``. Writes to read-only registers are ignored with
-``OKAY``. ``CTRL`` is written only when ``axi_wstrb[0]`` is set, since
-its fields lie in byte 0. A counter is cleared by any write to its
-address. The reset value of ``STATUS`` holds after the core reset with
-``CTRL`` at its default, in every revision. While the core is in reset its
-copy of ``PRIO``, and in the ECO revision its copy of ``GUARD``, follow
-``CTRL``.
+ignored with ``SLVERR``. In the compact derivative from release 1.5 the
+self-test's registers at 0x040, 0x044 and 0x080 to 0x0A4 are mapped too.
+Writes to read-only registers are ignored with ``OKAY``. ``CTRL`` is
+written only when ``axi_wstrb[0]`` is set, since its fields lie in byte 0.
+A counter is cleared by any write to its address. The reset value of
+``STATUS`` holds after the core reset with ``CTRL`` at its default, in
+every revision. While the core is in reset its copy of ``PRIO``, and in
+the ECO revision its copy of ``GUARD``, follow ``CTRL``.
 
 The event counters count in the ``clk`` domain, so an event that lasts a
 single ``clk`` cycle is counted whichever phase of ``axi_clk`` it falls in.

@@ -51,6 +51,46 @@ Release 1.2 stays buildable from its commit ec76801, release 1.1.1 from
 7b90256, release 1.1 from 9d4496a and release 1.0.1 from f8ee7f8; a clone
 of any of them rebuilds that release.
 
+Release 1.5 (in progress): a memory self-test in the derivative
+----------------------------------------------------------------
+
+Release 1.5 adds a memory self-test to ``dsib_compact``, for the second
+chip's power-up test of its frame memory and for production test. The
+derivative keeps its level name, limits, die, pin table and outline; the
+first chip's three levels stay release 1.3's databases. On main, not yet
+signed off in one pass:
+
+* ``mbist_ctrl`` in the spine runs March C- over all 2,048 words of the ten
+  macros at once through their BIST ports, first on the physical
+  checkerboard of the datasheet's array (two background nets a macro),
+  then on solid data, and leaves every word 0. ``mbist_bank`` in every bank
+  controller drives its macro's BIST port from its own registers, compares
+  the 64 bits of the read register against the expected word, and keeps a
+  fail flag and a 15-bit count. A test takes 40,988 cycles on an idle
+  block (410 us at 100 MHz).
+* ``MBIST_CTRL`` (0x040, ``START`` and ``FLIP[9:0]``), ``MBIST_STATUS``
+  (0x044) and ``MBIST_FAILS0`` to ``9`` (0x080 to 0x0A4). ``FLIP`` inverts
+  bit (a mod 64) of a bank's expected word, so the latent-fault test counts
+  20,480 on a sound bank and 320 fewer for each dead comparator bit.
+* During a test the links are held, the scan-out stops and withdraws its
+  row from the banks, the queues drain, and the arbiters grant nothing;
+  after it ``te`` rises with ``DONE`` and row 0 is taken only after 830
+  cycles of ``te``.
+* The derivative's sources are patches on a copy of the metal revision's
+  (``compact/``, ``make compact-src``), so no first-chip source changes.
+  Its testbench is the metal revision's with a patch of its own; the unit
+  bench runs the self-test on the project's own memory model with 92
+  injected faults.
+* ``make signoff`` and ``make release`` start the sign-off runs from a
+  memory queue that keeps their measured peaks within the machine's memory
+  (``scripts/signoff_queue.py``, ``runs/signoff_memory.csv``); the swap files
+  that release 1.4's run needed are gone. The stage keys hold the layout
+  tool's command line.
+
+Figures so far are in the README's section *Release 1.5 in progress*, from
+the runs of the runs table (q1 to q5, d1 to d7, w1 to w3); the one-pass release
+run of all four levels is still to be made.
+
 Release 1.4: the compact derivative
 -----------------------------------
 

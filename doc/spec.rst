@@ -2716,9 +2716,12 @@ Self-test ports
      - As at any time. ``MBIST_STATUS`` shows ``BUSY``.
      - ``DONE``, ``FAIL`` and the counts hold the result.
 
-The edges at which ``lnka_ready``, ``lnkb_ready``, ``pix_valid`` and ``te``
-change, counted from the edge that takes the start and from the release,
-are TO-FILL from the RTL.
+``te`` falls just after the edge that takes the start and rises just after
+the edge that sets ``DONE``, since it follows the controller's hold
+register. ``lnka_ready`` and ``lnkb_ready`` are registers, so they fall at
+the edge after the start and rise at the edge after ``DONE``. From the
+start no pixel is loaded into the output register, so ``pix_valid`` falls
+at the edge at which ``pix_ready`` takes the pixel on offer, or stays low.
 
 The other registers behave as at any time. The core takes ``CTRL`` at the
 first row 0 request after the test as at every frame start, and the event
@@ -2787,9 +2790,15 @@ after the macro's access.
 ``clock_gate`` wrapper, open while a test runs and during the core reset,
 so the self-test draws no clock power while it is idle. The flip-flop that
 detects the start's edge runs free, so a start is seen while the gates are
-closed. Every self-test flip-flop is a scan flip-flop on the existing
-eight chains, in the ``clk`` chains 1 to 7 (lengths TO-FILL), and no chain
-or port is added.
+closed, and so does one flip-flop in each ``mbist_bank`` that takes the
+broadcast's run flag: each bank's gate is enabled from that bank's own
+registers and stands beside them, and opens one cycle after the flag
+rises (the drain leaves 16 cycles before the first broadcast that the bank
+must take). A gate enabled from the spine stood halfway between, and its
+clock pin read 0.148 ns of slew at the slow corner against the own limit
+of 0.15 ns (run q3). Every self-test flip-flop is a scan flip-flop on the
+existing eight chains, whose lengths are 86 (``axi_clk``) and 1,329 to
+1,330 (``clk``, chains 1 to 7), and no chain or port is added.
 
 In ``shift`` and ``capture`` the BIST enables are gated by the bank's
 reset as the functional enables are, which in test mode is the ``rst_n``
@@ -2808,7 +2817,14 @@ by about 17 nets (11 address, three enables, ``A_BIST_EN`` and the two
 background nets), and ``A_BIST_CLK`` joins the clock tree. This adds to the
 crowding at the macro pin edges that the requirements name as a risk, so
 overflow, the densest strip and the pin-edge tiles are read at global
-route before detailed routing (figures TO-FILL).
+route before detailed routing, in the run record *Compact derivative with
+the memory self-test: layout and closure*. Every BIST pin of release 1.4
+was already on a one-pin net to its tie cell, and the pin-edge demand did
+not grow: along the pin edges Metal2 is 53 to 62 % used on the mean, with
+its worst tiles, at the cluster of control and address pins, the same as
+without the self-test, and global route overflowed on one to seven single
+Metal2 edges in the spine and along the pin edge, each of which detailed
+routing cleared.
 
 The test runs every macro in every cycle, so it is the block's highest
 power. The typical Liberty
@@ -2838,7 +2854,8 @@ which also holds the macros' other pins.
 The macros therefore draw about 140 mW during a test, and by estimate the
 block draws about 157 mW, against about 18 mW in the workload frame. A test
 then takes about 64 uJ. These figures are estimates until the power run
-below gives the block's power during a test (TO-FILL mW).
+below gives the block's power during a test (169.0 mW at the typical
+corner, 147.0 mW of it in the macros, run w3 on layout d7).
 
 The IR drop at that power is measured by a sign-off power and IR run
 (``signoff run --only power,ir``) on the final layout, with a configuration
@@ -2849,7 +2866,7 @@ and its ``power.macro_mw`` is that window's share by the formula of
 the window. ``make macro-power`` holds the share to the count within 2 %,
 as for every other power run. The drop must stay within 3 % on each rail.
 Scaled from the workload's 0.115 % at 17.955 mW it is about 1.0 %, and the
-run gives TO-FILL %.
+run gives 0.73 % (8.7 mV) on the worse rail.
 
 The self-test makes no access in the workload, so the workload frame's
 energy must stay within 5 % of release 1.4's 34,997 nJ (run f15), at most
@@ -2862,15 +2879,31 @@ Fault coverage
 The unit bench in ``compact/tests/`` runs ``mbist_ctrl`` with ten
 ``mbist_bank`` on the project's own behavioural model of a 2,048 x 64
 macro, written from the datasheet's documented behaviour and the physical
-organisation read above, not copied from the kit. It injects one fault at a
-time into one bank and passes when that bank's ``FAIL`` bit is set and its
-count is above 0. The classes are stuck-at, transition, inversion and
+organisation read above, not copied from the kit. It injects one fault a bank,
+up to nine in a test with one bank left fault-free, and passes when each
+faulty bank's ``FAIL`` bit is set and its count is above 0. The classes are stuck-at, transition, inversion and
 idempotent coupling between physical neighbours and between bits of one
 word, and address decoder faults (two addresses to one word, an address to
 no word):
 
-* TO-FILL: the unit bench's list of injected faults, with the count that
-  each gives.
+* stuck-at 0 and 1, four (words 0, 5, 1,234 and 2,047, bits 0, 31, 32 and
+  63), and transition faults, four (words 3, 100, 1,027 and 2,046)
+* decoder faults, three in which an address reaches another word (17 to
+  18, 2,000 to 4, 0 to 2,047) and three in which an address reaches no
+  word, whose reads give 0 (0, 1,500 and 2,047)
+* couplings, six a pair (inversion on the aggressor's rise and on its fall,
+  idempotent on either transition forcing 0 or 1, applied after the whole
+  word is written): vertical neighbours (rows 100 and 101, 200 and 201,
+  and the edge rows 0, 1, 510 and 511), 24; one bit of two adjacent words
+  in each half, 12; across two bits' column groups, 12; across the seam
+  between bits 31 and 32, 12; two bits of one word in the two halves, 6;
+  two bits of one word in one half, 12
+
+Of these 92 faults the bench finds 88, each with its bank's ``FAIL`` set,
+its count equal to the bench's own count of failing reads and every other
+bank at 0. The other four are the idempotent couplings within one half of
+a word that force the value being written; they are the first class below,
+and the bench injects them to show that they escape (count 0).
 
 March C- with these backgrounds detects every unlinked stuck-at,
 transition and address decoder fault, every unlinked inversion, idempotent

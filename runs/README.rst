@@ -821,6 +821,78 @@ repair, on the base that each one started from.
      - -
      - 0
      - 856,620
+   * - q1
+     - `signoff_release <signoff_release.rst>`_
+     - the base's sign-off run alone (layout of f13), for its peak memory: SIGNOFF PASS, 66.8 min, 15.96 GiB
+     - +0.30
+     - 0.00
+     - +0.06
+     - -
+     - 0
+     - 853,574
+   * - d1
+     - `compact_mbist <compact_mbist.rst>`_
+     - the derivative with the self-test (0a71e2b) at global route, density 0.75
+     - +0.26
+     - -
+     - +0.01
+     - 3
+     - -
+     - -
+   * - d2
+     - `compact_mbist <compact_mbist.rst>`_
+     - 9510eb0 at global route, then routed (no repair); pin edges read
+     - +0.39
+     - 0.00
+     - +0.06
+     - 1
+     - 0
+     - -
+   * - d3
+     - `compact_mbist <compact_mbist.rst>`_
+     - 9510eb0 at global route with density 0.70
+     - +0.29
+     - -
+     - +0.02
+     - 2
+     - -
+     - -
+   * - d4
+     - `compact_mbist <compact_mbist.rst>`_
+     - e82f3ee routed; its sign-off q2 (alone, 68.7 min, 16.27 GiB) failed ``crossings`` on the reset bypass
+     - +0.20
+     - 0.00
+     - +0.03
+     - 7
+     - 0
+     - 968,290
+   * - d5
+     - `compact_mbist <compact_mbist.rst>`_
+     - 65a2831 routed; its sign-off q3 (alone, 66.9 min, 17.56 GiB) passed all but ``record``; clock slew 0.148 ns at a bank's self-test gate
+     - +0.18
+     - 0.00
+     - +0.02
+     - 4
+     - 0
+     - 961,510
+   * - d6
+     - `compact_mbist <compact_mbist.rst>`_
+     - 9d1b57f (bank gates enabled from the bank) routed; partial sign-off passed; clock slew 0.124 ns; farthest flip-flop 293.3 um from an island
+     - +0.27
+     - 0.00
+     - +0.03
+     - 1
+     - 0
+     - 954,420
+   * - d7
+     - `compact_mbist <compact_mbist.rst>`_
+     - 6fd7572 (reach islands planned at 240 um) routed; partial sign-off passed; clock slew 0.126 ns; farthest flip-flop 258.3 um
+     - +0.28
+     - 0.00
+     - +0.05
+     - 3
+     - 0
+     - 961,480
 
 Three records hold runs that build no layout: the extra mutant draws of
 release 1.0.1 (seeds 2, 3 and 4 on both revisions) in the

@@ -1,3 +1,68 @@
+Release 1.5 (in progress): the memory self-test, and the sign-off's memory
+===========================================================================
+
+Release 1.5's one-pass release run is still to be made. This section holds
+the runs that measured each level's sign-off memory, and the derivative's
+sign-off runs so far.
+
+Sign-off runs and memory
+------------------------
+
+Each level's whole sign-off run (``signoff run signoff/NAME.toml -j 4``,
+its own ``--out``) was run with no other sign-off run on the machine, by
+``scripts/signoff_queue.py --measure``, which samples the resident memory of
+the run's process tree every 2 s. The machine has 47.2 GiB and no swap (the
+32 GB and 24 GB swap files added for release 1.4 were switched off and
+removed before q1). Layout runs, benches, a CI run (beside q2) and partial
+sign-off runs (``--only``) of the derivative ran beside q1 to q5, so their
+times are
+upper bounds; a process tree's resident memory does not depend on them,
+since the machine never ran short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level and layout
+     - Verdict
+     - Time
+     - Peak
+   * - q1
+     - ``dsib``, f13's layout
+     - SIGNOFF PASS, 30 checks
+     - 66.8 min
+     - 15.96 GiB
+   * - q2
+     - ``dsib_compact``, d4
+     - FAIL: ``crossings`` (the reset bypass, run record *Compact
+       derivative with the memory self-test*) and ``record``
+     - 68.7 min
+     - 16.27 GiB
+   * - q3
+     - ``dsib_compact``, d5
+     - FAIL: ``record`` alone (the figures of release 1.4's record)
+     - 66.9 min
+     - 17.56 GiB
+   * - q4
+     - ``dsib_eco``, f13's layout
+     - running at this commit
+     - -
+     - -
+   * - q5
+     - ``dsib_metal``, f13's layout
+     - to follow q4
+     - -
+     - -
+
+``runs/signoff_memory.csv`` holds the peaks of q1, q3, q4 and q5 (q3 for
+the derivative, its later layout). ``make signoff`` and ``make release``
+read it: the queue starts a run only while the peaks of the runs in
+progress and its own fit the machine's memory less 4 GiB for the own
+checks beside them (43.2 GiB here), so two of the four runs go at once
+and a third waits. The release run of release 1.5 will record its own
+peaks and the machine's peak use and swap in
+``build/records/signoff_memory.txt``.
+
 Release 1.4: the compact derivative, four levels in one pass
 =============================================================
 

@@ -31,13 +31,17 @@ that places its PLL beside the block: the metal revision's function,
 synthesized afresh and laid out from the start on a plain rectangle of
 4,290.84 x 2,037.42 um (8.742 mm2, against 12.71 mm2) with no keep-out.
 
-This is **release 1.4** (run f15, fresh clone of commit b32deb0). The first
-chip's three levels are release 1.3's databases unchanged: their rebuilt
-final DEFs equal release 1.3's byte for byte, which `make signoff` checks.
-Release 1.3 (run f13) stays buildable from its commit d5876d3; the release
-notes ([doc/release_notes.rst](doc/release_notes.rst)) give every release's
-figures, changes and open points, and the commits of the earlier ones. The
-sign-off status is under *Status* below.
+The last signed-off release is **release 1.4** (run f15, fresh clone of
+commit b32deb0). Release 1.5 adds a memory self-test (MBIST) to
+`dsib_compact`, which keeps its name, die, pin table and outline; its
+design, benches, layout and checks are on main, and its one-pass release
+run is still to be made (see *Status* and *Release 1.5 in progress*). The
+first chip's three levels are release 1.3's databases unchanged: their
+rebuilt final DEFs equal release 1.3's byte for byte, which `make signoff`
+checks. Release 1.4 stays buildable from its commit b32deb0 and release 1.3
+(run f13) from d5876d3; the release notes
+([doc/release_notes.rst](doc/release_notes.rst)) give every release's
+figures, changes and open points, and the commits of the earlier ones.
 
 ![Routed layout of the compact derivative](doc/layout_compact.png)
 
@@ -83,6 +87,33 @@ but for its outline, which has its own (marked *derivative*).
 | Equivalence | RTL changes proved at the ports; each changed revision proved against its patched RTL | `rtl-proofs` passed; `equiv` | two-step proof EQUIVALENT; `equiv` | two-step proof EQUIVALENT; `equiv` | routed netlist EQUIVALENT to the metal revision's RTL; `equiv` | `make rtl-proofs`, `make guard-proof`, `make eco-equiv`, `make metal-equiv`, sign-off `equiv`, `rtl` |
 | DRC and LVS | clean, no waiver | 0 violations; LVS clean | 0; clean | 0; clean | 0; clean | sign-off `drc`, `lvs` |
 
+## Release 1.5 in progress
+
+The memory self-test of the derivative, on main at the commit of this
+README, not yet signed off in one pass. Figures from the derivative's
+layout d7 (commit 6fd7572): its partial sign-off run (`--only` the timing,
+structure, crossing, routing and proof checks), the own checks, and the
+self-test's power run; the derivative's whole sign-off run q3 on the
+layout before (d5) passed every check but `record`, whose recorded
+figures are release 1.4's ([run record](runs/compact_mbist.rst),
+[release record](runs/signoff_release.rst)).
+
+| Target | Specification | Compact, release 1.5 so far | Source |
+|---|---|---|---|
+| Timing at 10 ns | setup and hold >= 0, every mode and corner | +0.276 ns setup, +0.049 ns hold | sign-off `slack`, d7 |
+| Clock slew | at most 0.15 ns slow and fast (own) | 0.126 ns (1.4: 0.132 ns) | `make compact-clock-gates`, d7 |
+| Spare reach | every flip-flop within 300 um of an island | 258.3 um (1.4: 288.5 um); 47 islands, 1,034 cells, 2.21 % | `scripts/check_floorplan.py`, d7 final DEF |
+| Outline | at most 8.75 mm2, no keep-out, 1.4's pin table | 8.742 mm2, pins of 1.4's table (abstract check and its thirteen damaged copies) | `make compact-abstract-faults` |
+| Self-test length | 40,960 cycles plus drain, within 1 % | 40,988 cycles from the start to `DONE` on an idle block (unit bench); 40,992 from the `START` write to the `DONE` read (top bench) | `make compact-mbist-unit`, bench `FIGURE mbist_cycles` |
+| Fault detection | every injected fault of the unit bench detected, the rest listed | 88 of 88 of the detectable classes, each with its exact count; 4 idempotent couplings within one half-word, the first listed escape, injected to show that they escape; the bench fails on a copy with one compare bit dropped | `make compact-mbist-unit`, `compact/tests/README.rst` |
+| Self-test cases | S1, S3, S4, S7 and the plan's cases | pass in the twelve runs; first frame after a test 38,796 cycles (bound 39,168) | sign-off `bench` (q3), `make compact-bench` |
+| Throughput, latency | `frame_cycles` <= 39,168, line latency <= 7 | 38,806; 6 | bench |
+| Frame energy | at most 36,747 nJ (5 % over 1.4's 34,997) | 18.606 mW, 36,266 nJ on d5 (q3) | sign-off `power`, `scripts/macro_power.py` |
+| IR drop | 3 % per rail, workload and self-test | self-test: 0.73 % (8.7 mV) at 169.0 mW (w3, d7); workload: passed in q3 | `make compact-mbist-ir`, sign-off `ir` |
+| Equivalence | routed netlist EQUIVALENT to the derivative's RTL | EQUIVALENT | `make compact-equiv`, sign-off `equiv` |
+| DRC and LVS | clean, no waiver | 0; clean (q3, d5) | sign-off `drc`, `lvs` |
+| Sign-off memory | no more runs at once than 48 GiB holds, no swap | peaks measured alone: 15.96 GiB (`dsib`), 17.56 GiB (`dsib_compact`), `dsib_eco` and `dsib_metal` being measured at this commit (release record); swap removed | `scripts/signoff_queue.py`, `runs/signoff_memory.csv` |
+
 ## Documents
 
 [doc/spec.rst](doc/spec.rst) is the specification (function, floorplan,
@@ -99,6 +130,7 @@ notes, and [runs/README.rst](runs/README.rst) lists the runs.
 | `tb/` | self-checking top testbench (`design.json` lists its runs) and a simulation model of the clock-gate cell |
 | `tests/` | unit benches, the scan shift, four-state and random-start benches, the fault scripts of the top testbench's cases, and test inputs (`tests/cases/`) |
 | `eco/` | the changes as patches: `rtl.patch`, `tb.patch` and `design.json` of the ECO revision, and in `eco/metal/` those of the metal revision |
+| `compact/` | the derivative's sources over the metal revision's: `rtl.patch`, `tb.patch`, the self-test's units in `compact/rtl/`, its `design.json`, and the self-test's unit bench with the project's memory model in `compact/tests/` |
 | `model/` | Python reference model and its tests; `model/murphi/` the protocol models |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes |
 | `flow/` | layout scripts by stage: setup, floorplan, power grid, placement with the spare islands, scan, clock tree, routing, the derivative's repair stage, finish, the ECO and metal stages and the views; the first chip's settings in `flow/config.mk`, the derivative's in `flow/compact.mk` with its pin table |
@@ -123,9 +155,12 @@ folder; every result is rebuilt from committed files.
 | `make finish` | clock tree, routing, fill, `build/layout/final.def` and `final.gds` |
 | `make eco` | the change: patched sources, synthesis, the patch and the ECO stage on the base's routed database, `build/eco/layout/final.gds` |
 | `make eco-equiv` | the proof of the change's routed netlist against its patched RTL |
-| `make signoff` | the four levels to GDS, their sign-off configurations and the project's own checks, with the compare of the first chip's final DEFs against release 1.3's (`make first-chip-defs`, and `make first-chip-defs-faults` on a changed copy) |
+| `make signoff` | the four levels to GDS, their sign-off configurations (started by `scripts/signoff_queue.py` only while their measured peaks fit the machine's memory; each run's peak and time in `build/records/signoff_memory.txt`) and the project's own checks, with the compare of the first chip's final DEFs against release 1.3's (`make first-chip-defs`, and `make first-chip-defs-faults` on a changed copy) |
 | `make release` | after `make signoff SIGNOFF_FLAGS=--record`, the four configurations with the release bars |
-| `make compact` | the derivative: the metal revision's sources synthesized afresh (`make compact-synth`), its layout with `flow/compact.mk` and the repair stage, `build/compact/layout/final.gds`; `make compact-check-floorplan`, `make compact-floorplan-faults`, `make compact-abstract-faults` and `make compact-equiv` check it, `make compact-pins` rewrites its pin table, and `make compact-study COMPACT_SETTINGS=<file> COMPACT_DIR=<folder>` takes another outline to global route |
+| `make compact` | the derivative: its sources (`make compact-src`: the metal revision's with the memory self-test) synthesized afresh (`make compact-synth`), its layout with `flow/compact.mk` and the repair stage, `build/compact/layout/final.gds`; `make compact-check-floorplan`, `make compact-floorplan-faults`, `make compact-abstract-faults` and `make compact-equiv` check it, `make compact-pins` rewrites its pin table, and `make compact-study COMPACT_SETTINGS=<file> COMPACT_DIR=<folder>` takes another outline to global route, after which `make compact-pin-edges` counts the global-route demand along every macro's pin edge |
+| `make compact-mbist-unit` | the self-test's unit bench on the project's memory model with its injected faults, then on a copy whose compare drops a bit, which must fail |
+| `make compact-bench` | the sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` on the derivative's own testbench |
+| `make signoff-memory` | each level's sign-off run alone, with the peak memory of its process tree, written to `runs/signoff_memory.csv`, which `make signoff` and `make release` read to start no more runs at once than the memory holds |
 | `make views` | hand-off views of each level (GDS, LEF, Liberty, netlists, SPEF, SDC), read back; `make views-compact` for the derivative alone |
 | `make views-faults` | after `make views`, the read-back on damaged copies of the base views, each of which must fail |
 | `make mutant-proofs` | formal proofs that survivors of the extra mutant draws change no output |
@@ -159,18 +194,34 @@ Release 1.4 is **signed off** in all four levels in one pass: run f15,
 `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of b32deb0 with an
 empty `build/`, gave SIGNOFF PASS for `dsib` (29 checks passed),
 `dsib_eco` (30), `dsib_metal` (30) and `dsib_compact` (29), every own
-check passed and the target ended with exit 0. `make release` then passed all four in the same clone (30, 31, 31 and 30 checks, the record compared). The first
-chip's three final DEFs equal release 1.3's (run f13) byte for byte.
+check passed and the target ended with exit 0. `make release` then passed
+all four in the same clone (30, 31, 31 and 30 checks, the record
+compared). The first chip's three final DEFs equal release 1.3's (run f13)
+byte for byte.
+
+Release 1.5 is **open**: the memory self-test of `dsib_compact` is on main
+(RTL, unit bench, testbench cases, layout, own checks, the self-test's
+power and IR run, documents), and the one-pass release run of all four
+levels from a fresh clone with no swap, `make signoff
+SIGNOFF_FLAGS=--record` then `make release`, is still to be made. Until it
+is, `dsib_compact`'s sign-off fails `record`, since `runs/signoff.csv`
+holds release 1.4's figures (synthesized cells, area, power and others
+grew with the self-test) and the self-test's two new bench figures; the
+release run's `--record` writes them.
 
 Closed:
 
-* Releases 1.0 to 1.3; the release notes list what each closed.
-* Release 1.4: the compact derivative at 100 MHz on 8.742 mm2 with no
-  keep-out, its outline settled by three runs at global route, its own pin
-  table, spare-island rule, repair stage, checks and hand-off views (read
-  back); per-stage keys, so that a Makefile edit leaves the layouts alone;
-  the first chip's DEF compare in `make signoff`.
-* `signoff/pending` is empty: nothing is open.
+* Releases 1.0 to 1.4; the release notes list what each closed.
+* Release 1.5 so far: the self-test's RTL as the derivative's own
+  sources, its registers and sequencing, the unit bench with injected
+  faults, the testbench's cases and a better test for each mutant that
+  survived, the layout with the pin-edge read at global route, the IR drop
+  at the self-test's power, the derivative's own checks in `make signoff`
+  and its unit bench and bench in CI; the sign-off memory queue, the
+  measured peaks and the swap files removed (P1), the spare reach and
+  clock slew margins improved (P2), the layout tool's command line in the
+  stage keys (P3) and the spare log's wording (P4).
+* `signoff/pending` is empty.
 
 Known weak points (the release notes give them in full):
 
@@ -178,10 +229,25 @@ Known weak points (the release notes give them in full):
   d5876d3 failed `lock` in all three revisions, since the lock gained the
   derivative's limits after that commit, and its ECO and metal runs were
   stopped for memory. Release 1.4 signs the same three layouts off.
+* Release 1.5 has no one-pass release run yet (above). The layout d7 that
+  the README's release 1.5 figures come from had a whole sign-off run
+  started beside the memory measurements of the ECO and metal revisions;
+  its result is in the release record where it ended in time.
+* The self-test: the test's own length is 40,988 cycles on an idle block,
+  and a burst held at a start in mid-traffic, with the word that the link
+  keeps, is written after the test, so those pixels are not black; in a
+  core reset `A_BIST_EN` falls one cycle after the enables (the reset gate
+  in front of it made synthesis build the reset bypass so that the
+  crossing check traced `rst_n` to every register); a count's saturation
+  and one branch of the controller are not reached by any bench (the
+  counts stop at 20,480); March C- with these backgrounds misses the
+  classes that `compact/tests/README.rst` lists. The self-test draws
+  169.0 mW, over the plan's estimate of 157 mW.
 * The derivative's layout needs the repair stage because the layout
   tool's antenna check passes nets that the sign-off's fails (OpenROAD
-  lists them); its worst flip-flop stands 288.5 um from an island (limit
-  300), and its clock slew at the slow corner is 0.132 ns (limit 0.15).
+  lists them); its frame energy (36,266 nJ on d5) is 1.3 % under its
+  bound; its hold margin into the macros' BIST pins was +0.016 ns on d5
+  and +0.049 ns on d7.
 * The ECO revision's setup margin is +0.144 ns (+0.316 ns in 1.2), and the
   first chip's register-file island stands about 390 um from the flop that
   the metal change uses; both stay, since those databases are frozen.
@@ -194,7 +260,7 @@ Known weak points (the release notes give them in full):
   (derivative) of 29,114 compare points on random cycles; the own proofs
   are complete. The RTL and guard proofs start every register at zero and
   leave scan shift out; the bank's miter covers bank 0's controller only.
-* The four-state run has one stimulus; the benches took 41 to 85 s in f15, past
+* The four-state run has one stimulus; the benches took 41 to 85 s in f15 and the derivative's 49 to 58 s in release 1.5, past
   the 40 s at which the sign-off notes that it gets slow; the fault scripts
   of the testbench's cases are run by hand; the DRC takes the memories as
   black boxes; the views' slow and fast SPEF are scaled from the typical.
