@@ -2568,9 +2568,13 @@ Address bits 1:0 are ignored as for every register.
   A ``FLIP`` written during a test takes effect at the next start.
 * ``BUSY`` is 1 from the start to the end of the test. ``DONE`` is 0 from
   the start and 1 from the end until the next start or a core reset.
-  ``FAIL`` and the counts are cleared at the start, follow the failing
-  reads during the test and hold the result from ``DONE`` until the next
-  start or a core reset.
+  ``FAIL`` and the counts are cleared two ``clk`` edges after the start,
+  since each bank takes the broadcast's run flag on a register of its own,
+  so a read accepted at the first ``axi_clk`` edge after the ``START``
+  write may still show the last test's result beside ``BUSY``; from the
+  second edge on they read the new test's. They follow the failing reads
+  during the test and hold the result from ``DONE`` until the next start
+  or a core reset.
 * After a test with every ``FLIP`` bit set on fault-free macros
   ``MBIST_STATUS`` reads 0x03FF0002 and every count 0x00005000. After a
   fault-free test with none set it reads 0x00000002 and every count 0.
