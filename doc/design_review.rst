@@ -1107,9 +1107,14 @@ release 1.5 so far.
        20,480 (run ``model_case``), and on half the banks with the others
        at 0 (run ``counter_clear``): both pass; the unit bench's copy with
        one compare bit dropped fails on the count (20,160); mutants on the
-       derivative's bench: 30 of 30 and 20 of 20 caught, no survivor,
-       after the one survivor of the first draw (the core reset's term in
-       a bank's self-test clock gate) got a test of its own
+       derivative's bench: on the RTL of layout d5, 30 of 30 and 20 of
+       20 caught after the one survivor of the first draw (the core
+       reset's term in a bank's self-test clock gate) got a test of its
+       own; on the final RTL, 30 of 30 and 19 of 20, the survivor (the
+       bank's ``run`` inverted in its gate's enable) keeping the bank's
+       clock running while idle and clearing a result one ``clk`` edge
+       earlier at a start, which no ``axi_clk`` edge samples: a test of a
+       second start with no reset was added, and the survivor is listed
    * - S4
      - After a test ``te`` stays high only until the next line request, 1
        to 800 cycles at a line period of 800, while *Throughput* needs 502

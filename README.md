@@ -241,7 +241,10 @@ Known weak points (the release notes give them in full):
   crossing check traced `rst_n` to every register); a count's saturation
   and one branch of the controller are not reached by any bench (the
   counts stop at 20,480); March C- with these backgrounds misses the
-  classes that `compact/tests/README.rst` lists. The self-test draws
+  classes that `compact/tests/README.rst` lists; one mutant of the
+  derivative's bench survives (a bank's `run` inverted in its clock
+  gate's enable: the clock runs while idle and a result clears one `clk`
+  edge earlier, which no `axi_clk` edge samples). The self-test draws
   169.0 mW, over the plan's estimate of 157 mW.
 * The derivative's layout needs the repair stage because the layout
   tool's antenna check passes nets that the sign-off's fails (OpenROAD
