@@ -45,21 +45,26 @@ since the machine never ran short.
      - 17.56 GiB
    * - q4
      - ``dsib_eco``, f13's layout
-     - running at this commit
-     - -
-     - -
+     - SIGNOFF PASS (exit 0)
+     - 80.8 min
+     - 18.02 GiB
    * - q5
      - ``dsib_metal``, f13's layout
-     - to follow q4
+     - started at 20:55 UTC, not ended at this commit
      - -
      - -
 
-``runs/signoff_memory.csv`` holds the peaks of q1, q3, q4 and q5 (q3 for
-the derivative, its later layout). ``make signoff`` and ``make release``
-read it: the queue starts a run only while the peaks of the runs in
-progress and its own fit the machine's memory less 4 GiB for the own
-checks beside them (43.2 GiB here), so two of the four runs go at once
-and a third waits. The release run of release 1.5 will record its own
+``runs/signoff_memory.csv`` holds the peaks of q1, q3 and q4 (q3 for the
+derivative, its later layout); q5's is still to be entered, and until it
+is, ``make signoff`` stops on the missing peak. ``make signoff`` and
+``make release`` read the file: the queue starts a run only while the
+peaks of the runs in progress and its own fit the machine's memory less
+4 GiB for the own checks beside them (43.2 GiB here). With peaks of 16 to
+18 GiB two of the four runs go at once and a third waits. The whole
+derivative run d7_full of layout d7 ran beside q4 and q5, and the TB
+mutation runs beside q4, so q4 and q5 were not alone among sign-off runs;
+their process trees are apart from the measured ones, and no run was
+stopped for memory. The release run of release 1.5 will record its own
 peaks and the machine's peak use and swap in
 ``build/records/signoff_memory.txt``.
 

@@ -112,7 +112,7 @@ figures are release 1.4's ([run record](runs/compact_mbist.rst),
 | IR drop | 3 % per rail, workload and self-test | self-test: 0.73 % (8.7 mV) at 169.0 mW (w3, d7); workload: passed in q3 | `make compact-mbist-ir`, sign-off `ir` |
 | Equivalence | routed netlist EQUIVALENT to the derivative's RTL | EQUIVALENT | `make compact-equiv`, sign-off `equiv` |
 | DRC and LVS | clean, no waiver | 0; clean (q3, d5) | sign-off `drc`, `lvs` |
-| Sign-off memory | no more runs at once than 48 GiB holds, no swap | peaks measured alone: 15.96 GiB (`dsib`), 17.56 GiB (`dsib_compact`), `dsib_eco` and `dsib_metal` being measured at this commit (release record); swap removed | `scripts/signoff_queue.py`, `runs/signoff_memory.csv` |
+| Sign-off memory | no more runs at once than 48 GiB holds, no swap | peak of each run's process tree: 15.96 GiB (`dsib`), 17.56 GiB (`dsib_compact`), 18.02 GiB (`dsib_eco`, with the derivative's run d7_full beside it), `dsib_metal` still running at this commit; swap removed | `scripts/signoff_queue.py`, `runs/signoff_memory.csv` |
 
 ## Documents
 
