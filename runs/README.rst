@@ -886,7 +886,7 @@ repair, on the base that each one started from.
      - 954,420
    * - d7
      - `compact_mbist <compact_mbist.rst>`_
-     - 6fd7572 (reach islands planned at 240 um) routed; partial sign-off passed; clock slew 0.126 ns; farthest flip-flop 258.3 um
+     - 6fd7572 (reach islands planned at 240 um) routed; its whole sign-off d7_full passed all but ``record`` (18.838 mW, 36,718 nJ against 36,747); clock slew 0.126 ns; farthest flip-flop 258.3 um
      - +0.28
      - 0.00
      - +0.05

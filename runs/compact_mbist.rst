@@ -157,7 +157,13 @@ Routed runs
   (limit 300) on the final DEF; utilization 69.88 %, aspect 2.106:1; the
   routed netlist EQUIVALENT to the derivative's RTL; scan shift through all
   eight chains (86 and 1,329 to 1,330 flip-flops); Metal2 along the pin
-  edges 53 to 61 % on the mean.
+  edges 53 to 61 % on the mean. Its whole sign-off run d7_full (beside the
+  memory runs q4 and q5) passed 29 checks, ``drc``, ``lvs``, ``gatesim``,
+  ``mutants`` (with the testbench before the second-start case) and ``ir``
+  (0.117 %) among them, and failed only ``record``, whose figures are
+  release 1.4's. Its workload power read 18.838 mW, and the own macro-power
+  check gave 36,718.2 nJ against the bound of 36,746.8 nJ: a margin of
+  0.08 %, against 36,266 nJ on d5.
 
 Self-test power (w1 to w3)
 --------------------------

@@ -91,27 +91,26 @@ but for its outline, which has its own (marked *derivative*).
 
 The memory self-test of the derivative, on main at the commit of this
 README, not yet signed off in one pass. Figures from the derivative's
-layout d7 (commit 6fd7572): its partial sign-off run (`--only` the timing,
-structure, crossing, routing and proof checks), the own checks, and the
-self-test's power run; the derivative's whole sign-off run q3 on the
-layout before (d5) passed every check but `record`, whose recorded
-figures are release 1.4's ([run record](runs/compact_mbist.rst),
+final layout d7 (commit 6fd7572, testbench of 515b1dc's parent): its whole
+sign-off run d7_full passed 29 checks and failed only `record`, whose
+recorded figures are release 1.4's; the own checks and the self-test's
+power run w3 on the same layout ([run record](runs/compact_mbist.rst),
 [release record](runs/signoff_release.rst)).
 
 | Target | Specification | Compact, release 1.5 so far | Source |
 |---|---|---|---|
-| Timing at 10 ns | setup and hold >= 0, every mode and corner | +0.276 ns setup, +0.049 ns hold | sign-off `slack`, d7 |
+| Timing at 10 ns | setup and hold >= 0, every mode and corner | +0.276 ns setup, +0.049 ns hold | sign-off `slack` |
 | Clock slew | at most 0.15 ns slow and fast (own) | 0.126 ns (1.4: 0.132 ns) | `make compact-clock-gates`, d7 |
 | Spare reach | every flip-flop within 300 um of an island | 258.3 um (1.4: 288.5 um); 47 islands, 1,034 cells, 2.21 % | `scripts/check_floorplan.py`, d7 final DEF |
 | Outline | at most 8.75 mm2, no keep-out, 1.4's pin table | 8.742 mm2, pins of 1.4's table (abstract check and its thirteen damaged copies) | `make compact-abstract-faults` |
 | Self-test length | 40,960 cycles plus drain, within 1 % | 40,988 cycles from the start to `DONE` on an idle block (unit bench); 40,992 from the `START` write to the `DONE` read (top bench) | `make compact-mbist-unit`, bench `FIGURE mbist_cycles` |
 | Fault detection | every injected fault of the unit bench detected, the rest listed | 88 of 88 of the detectable classes, each with its exact count; 4 idempotent couplings within one half-word, the first listed escape, injected to show that they escape; the bench fails on a copy with one compare bit dropped | `make compact-mbist-unit`, `compact/tests/README.rst` |
-| Self-test cases | S1, S3, S4, S7 and the plan's cases | pass in the twelve runs; first frame after a test 38,796 cycles (bound 39,168) | sign-off `bench` (q3), `make compact-bench` |
+| Self-test cases | S1, S3, S4, S7 and the plan's cases | pass in the twelve runs, on RTL and both netlists (`gatesim`); first frame after a test 38,796 cycles (bound 39,168) | sign-off `bench`, `gatesim`, `make compact-bench` |
 | Throughput, latency | `frame_cycles` <= 39,168, line latency <= 7 | 38,806; 6 | bench |
-| Frame energy | at most 36,747 nJ (5 % over 1.4's 34,997) | 18.606 mW, 36,266 nJ on d5 (q3) | sign-off `power`, `scripts/macro_power.py` |
-| IR drop | 3 % per rail, workload and self-test | self-test: 0.73 % (8.7 mV) at 169.0 mW (w3, d7); workload: passed in q3 | `make compact-mbist-ir`, sign-off `ir` |
+| Frame energy | at most 36,747 nJ (5 % over 1.4's 34,997) | 18.838 mW, 36,718 nJ (0.08 % under the bound; 36,266 nJ on d5) | sign-off `power`, `scripts/macro_power.py` |
+| IR drop | 3 % per rail, workload and self-test | self-test: 0.73 % (8.7 mV) at 169.0 mW (w3); workload: 0.117 % (1.4 mV) | `make compact-mbist-ir`, sign-off `ir` |
 | Equivalence | routed netlist EQUIVALENT to the derivative's RTL | EQUIVALENT | `make compact-equiv`, sign-off `equiv` |
-| DRC and LVS | clean, no waiver | 0; clean (q3, d5) | sign-off `drc`, `lvs` |
+| DRC and LVS | clean, no waiver | 0; clean | sign-off `drc`, `lvs` |
 | Sign-off memory | no more runs at once than 48 GiB holds, no swap | peak of each run's process tree: 15.96 GiB (`dsib`), 17.56 GiB (`dsib_compact`), 18.02 GiB (`dsib_eco`, with the derivative's run d7_full beside it), `dsib_metal` still running at this commit; swap removed | `scripts/signoff_queue.py`, `runs/signoff_memory.csv` |
 
 ## Documents
@@ -229,10 +228,10 @@ Known weak points (the release notes give them in full):
   d5876d3 failed `lock` in all three revisions, since the lock gained the
   derivative's limits after that commit, and its ECO and metal runs were
   stopped for memory. Release 1.4 signs the same three layouts off.
-* Release 1.5 has no one-pass release run yet (above). The layout d7 that
-  the README's release 1.5 figures come from had a whole sign-off run
-  started beside the memory measurements of the ECO and metal revisions;
-  its result is in the release record where it ended in time.
+* Release 1.5 has no one-pass release run yet (above); the whole run
+  d7_full of the final layout ran beside the memory measurements of the
+  ECO and metal revisions, and the metal revision's (q5) had not ended at
+  this commit.
 * The self-test: the test's own length is 40,988 cycles on an idle block,
   and a burst held at a start in mid-traffic, with the word that the link
   keeps, is written after the test, so those pixels are not black; in a
@@ -248,8 +247,11 @@ Known weak points (the release notes give them in full):
   169.0 mW, over the plan's estimate of 157 mW.
 * The derivative's layout needs the repair stage because the layout
   tool's antenna check passes nets that the sign-off's fails (OpenROAD
-  lists them); its frame energy (36,266 nJ on d5) is 1.3 % under its
-  bound; its hold margin into the macros' BIST pins was +0.016 ns on d5
+  lists them); its frame energy on the final layout d7 (36,718 nJ) is
+  only 0.08 % under its bound of 36,747 nJ (36,266 nJ on d5), so the
+  release run needs the self-test's idle power cut first (not yet
+  measured by unit; one candidate is the 64-bit compare, which follows
+  every functional read of the read register); its hold margin into the macros' BIST pins was +0.016 ns on d5
   and +0.049 ns on d7.
 * The ECO revision's setup margin is +0.144 ns (+0.316 ns in 1.2), and the
   first chip's register-file island stands about 390 um from the flop that
