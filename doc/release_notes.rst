@@ -89,7 +89,15 @@ signed off in one pass:
 
 Figures so far are in the README's section *Release 1.5 in progress*, from
 the runs of the runs table (q1 to q5, d1 to d7, w1 to w3); the one-pass release
-run of all four levels is still to be made.
+run of all four levels is still to be made. CI passed in 820 s on a clean
+clone of 74498c2 with an empty HOME (beside the memory run q5 and a DRC),
+the self-test's unit bench taking 19 s and the derivative's bench with its
+coverage and mutants 329 s.
+
+Open before the release run of release 1.5: ``dsib_metal``'s measured peak
+(run q5) in ``runs/signoff_memory.csv``; the derivative's frame energy,
+36,718 nJ on its final layout against the bound of 36,747 nJ; and the one
+surviving mutant of the derivative's bench, which the README lists.
 
 Release 1.4: the compact derivative
 -----------------------------------
