@@ -33,7 +33,7 @@ module link_rx (
 
   // INPUT BUFFER
   // The head slot takes the pins through one select, and a second slot catches the word that
-  // arrives while the head is held. lnk_ready is a register, set while a slot will be free.
+  // arrives while the head is held. slot_free is a register, set while a slot will be free.
   logic [31:0] head_data;
   logic [3:0]  head_keep;
   logic        head_first;
@@ -44,11 +44,15 @@ module link_rx (
   logic        spare_last;
   logic [1:0]  fill;
   logic [1:0]  fill_next;
+  logic        slot_free;
   logic        push;
   logic        pop;
   logic        load_head;
   logic        load_spare;
 
+  // The register clears only at the reset's first acting edge, so the reset itself
+  // holds lnk_ready low from the cycle before it and no word is taken at that edge.
+  assign lnk_ready  = rst_n && slot_free;
   assign push       = lnk_valid && lnk_ready;
   assign pop        = advance && fill != 2'd0;
   assign fill_next  = fill + 2'(push) - 2'(pop);
@@ -91,10 +95,10 @@ module link_rx (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill      <= '0;
-      lnk_ready <= 1'b0;
+      slot_free <= 1'b0;
     end else begin
       fill      <= fill_next;
-      lnk_ready <= fill_next != 2'd2;
+      slot_free <= fill_next != 2'd2;
     end
   end
 

@@ -59,6 +59,7 @@ module scan_out
   logic [DATA_W-1:0]       head_word;
   logic                    pixel_load;
   logic                    pixel_taken;
+  logic                    pixel_valid;
   logic                    word_done;
   logic                    last_word;
   logic [PIXEL_W-1:0]      pixel;               // output register, RGB565
@@ -69,7 +70,7 @@ module scan_out
   logic                    pixel_clk;
 
   // ROW SEQUENCER
-  assign row_leaving = reads_left != '0 || words_pending != '0 || pix_valid;
+  assign row_leaving = reads_left != '0 || words_pending != '0 || pixel_valid;
   assign line_start = pix_line_req && !row_leaving;
   assign frame_start = line_start && blank;
 
@@ -236,8 +237,8 @@ module scan_out
 
   // FIFO CONTROL
   assign head_valid = slots_used != '0;
-  assign pixel_taken = pix_valid && pix_ready;
-  assign pixel_load = head_valid && (!pix_valid || pix_ready);
+  assign pixel_taken = pixel_valid && pix_ready;
+  assign pixel_load = head_valid && (!pixel_valid || pix_ready);
   assign word_done = pixel_load && lane == 2'(LANES - 1);
   // The head is the row's last word once every read is requested and no other word is pending.
   assign last_word = reads_left == '0 && words_pending == 2'd1;
@@ -272,6 +273,10 @@ module scan_out
   end
 
   // OUTPUT REGISTER
+  // pixel_valid clears only at the reset's first acting edge, so the reset itself
+  // holds pix_valid low from the cycle before it and no pixel leaves at that edge.
+  assign pix_valid = rst_n && pixel_valid;
+
   clock_gate u_pixel_gate (
     .clk        (clk),
     .enable     (pixel_load),
@@ -285,11 +290,11 @@ module scan_out
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pix_valid <= 1'b0;
+      pixel_valid <= 1'b0;
       pix_sof <= 1'b0;
       pix_eol <= 1'b0;
     end else begin
-      pix_valid <= head_valid || (pix_valid && !pix_ready);
+      pixel_valid <= head_valid || (pixel_valid && !pix_ready);
       // pix_sof is set at the line request of row 0 and holds until that row's first pixel is taken.
       if (line_start) begin
         pix_sof <= blank;
