@@ -75,9 +75,11 @@ set_output_delay {*}$register_edge -min 0.0 [get_ports {scan_out[0]}]
 # input delay is there only to anchor that path, which the bounds below replace.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock axi_clk 0.0 [get_ports axi_rst_n]
-# rst_n must reach its synchronizer within one clk period, so that assertion takes two or three edges
-set_max_delay 10.000 -ignore_clock_latency -from [get_ports rst_n]
-# axi_rst_n likewise, within one axi_clk period
-set_max_delay 20.000 -ignore_clock_latency -from [get_ports axi_rst_n]
+# The minimum reset lengths count a pin change as taken by the first stage at the next edge of its clock,
+# or one edge later if it resolves late. A pin path of nearly a period would move a change made just before
+# an edge into the window of the edge after, one edge later still. Each pin therefore gets 2 ns, well under
+# a clk period less the first stage's setup and resolution time.
+set_max_delay 2.000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 2.000 -ignore_clock_latency -from [get_ports axi_rst_n]
 # The synchronizers resolve any arrival of the raw resets, so they have no hold check
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
