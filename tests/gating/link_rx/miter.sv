@@ -51,7 +51,8 @@ module link_rx_miter (
 
   // PORTS IN EVERY CYCLE
   always @* begin
-    assert (lnk_ready_ref == lnk_ready_new);
+    // lnk_ready is the 1.0.1 register gated by the reset
+    assert (lnk_ready_new == (rst_n && lnk_ready_ref));
     assert (out_valid_ref == out_valid_new);
     assert (out_kind_ref == out_kind_new);
     assert (out_first_ref == out_first_new);

@@ -54,7 +54,8 @@ module scan_out_miter (
   // PORTS
   always @* begin
     assert (pix_data_ref == pix_data_new);
-    assert (pix_valid_ref == pix_valid_new);
+    // pix_valid is the 1.0.1 register gated by the reset
+    assert (pix_valid_new == (rst_n && pix_valid_ref));
     assert (pix_sof_ref == pix_sof_new);
     assert (pix_eol_ref == pix_eol_new);
     assert (te_ref == te_new);
