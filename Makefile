@@ -60,7 +60,6 @@ STAGE_FILES_cts := flow/setup.tcl flow/clock_gates.tcl flow/cts.tcl $(HOOK_DIR)/
 STAGE_FILES_route := flow/setup.tcl flow/clock_gates.tcl flow/route.tcl $(HOOK_DIR)/route.tcl $(SDC_FILES) $(STAGE_KIT_FILES)
 STAGE_FILES_finish := flow/finish.tcl scripts/stream_gds.py scripts/route_picture.tcl $(STAGE_KIT_FILES) $(STAGE_KIT_GDS)
 STAGE_FILES_eco := flow/setup.tcl flow/scan.tcl flow/eco.tcl $(HOOK_DIR)/route.tcl $(SDC_FILES) $(STAGE_KIT_FILES)
-STAGE_FILES_metal := flow/setup.tcl flow/metal.tcl $(HOOK_DIR)/metal.tcl scripts/compare_nets.py $(SDC_FILES) $(STAGE_KIT_FILES)
 
 # The settings of each stage by name; a stage's key holds their values. Every layout stage's key also
 # holds the layout tool's command line, whose thread count can change a result.
@@ -73,7 +72,7 @@ STAGE_SETTINGS_route := $(STAGE_SETTINGS_all)
 STAGE_SETTINGS_finish := $(STAGE_SETTINGS_all) PDK_ROOT
 stage_settings = $(foreach name,$(STAGE_SETTINGS_$(1)),$(name)=$($(name)))
 
-.PHONY: metal-floorplan metal-clock-gates metal-abstract metal-equiv metal-src metal-synth metal-bench metal-reset-faults metal-fourstate metal metal-compare metal-compare-cases metal-compare-faults metal-scaffold eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan floorplan-faults equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults macro-power-share compact-mbist-ir rtl-proofs reference-eco-rtl guard-proof signoff-memory FORCE
+.PHONY: eco-frozen reference-rtl gating-proofs power-breakdown synth floorplan place cts route finish check-place check-floorplan floorplan-faults equiv early bench model ci signoff eco-src eco-synth eco eco-equiv clock-leaves guard-paths release eco-bench mutant-proofs random-start unit-benches clock-gates eco-clock-gates clock-gates-faults macro-power macro-power-faults macro-power-share compact-mbist-ir rtl-proofs reference-eco-rtl guard-proof signoff-memory FORCE
 
 # INPUT RECORDS
 # Each stage keeps the hashes of its inputs in a file that is rewritten only when they change,
@@ -205,30 +204,8 @@ $(ECO_SRC)/applied.sha256: FORCE
 	  touch $(ECO_SRC)/applied; \
 	fi
 
-# METAL SOURCES
-# The metal revision is the change with another reset value of CTRL.GUARD. Its patches apply on top of
-# the change's, on a copy of its own.
-METAL_DIR := $(ECO_DIR)/metal
-METAL_SRC := $(METAL_DIR)/src
-METAL_PATCHES := eco/metal/rtl.patch eco/metal/tb.patch
-
-metal-src: $(METAL_SRC)/applied.sha256
-
-$(METAL_SRC)/applied.sha256: FORCE
-	$(call record_inputs,$(ECO_PATCHES) $(METAL_PATCHES) $(ECO_BASE_SOURCES))
-	@if [ ! -f $(METAL_SRC)/applied -o $@ -nt $(METAL_SRC)/applied ]; then \
-	  rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/tests $(METAL_SRC)/applied; \
-	  mkdir -p $(METAL_SRC)/tests; \
-	  cp -r rtl tb $(METAL_SRC)/; \
-	  cp -r tests/unit $(METAL_SRC)/tests/; \
-	  for patch in $(ECO_PATCHES) $(METAL_PATCHES); do \
-	    patch -p1 -s -d $(METAL_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
-	  done; \
-	  touch $(METAL_SRC)/applied; \
-	fi
-
 # COMPACT DERIVATIVE SOURCES
-# The derivative is the metal revision's sources with the memory self-test: patches on a copy of its own,
+# The derivative is the change's sources with the memory self-test: patches on a copy of its own,
 # and the self-test's two units beside them.
 COMPACT_SRC := build/compact/src
 COMPACT_PATCHES := compact/rtl.patch $(wildcard compact/tb.patch)
@@ -237,11 +214,11 @@ COMPACT_RTL_FILES = $(addprefix $(COMPACT_SRC)/,$(filter-out rtl/dsib.sv,$(RTL_F
 
 compact-src: $(COMPACT_SRC)/applied.sha256
 
-$(COMPACT_SRC)/applied.sha256: $(METAL_SRC)/applied.sha256 FORCE
-	$(call record_inputs,$(METAL_SRC)/applied.sha256 $(COMPACT_PATCHES) $(COMPACT_NEW_RTL))
+$(COMPACT_SRC)/applied.sha256: $(ECO_SRC)/applied.sha256 FORCE
+	$(call record_inputs,$(ECO_SRC)/applied.sha256 $(COMPACT_PATCHES) $(COMPACT_NEW_RTL))
 	@if [ ! -f $(COMPACT_SRC)/applied -o $@ -nt $(COMPACT_SRC)/applied ]; then \
 	  rm -rf $(COMPACT_SRC)/rtl $(COMPACT_SRC)/tb $(COMPACT_SRC)/applied; \
-	  cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(COMPACT_SRC)/; \
+	  cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(COMPACT_SRC)/; \
 	  for patch in $(COMPACT_PATCHES); do \
 	    patch -p1 -s -d $(COMPACT_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
 	  done; \
@@ -301,127 +278,12 @@ $(ECO_LAYOUT_DIR)/final.sha256: $(ECO_LAYOUT_DIR)/4_route.sha256 FORCE | $(ECO_L
 $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.v &: $(ECO_LAYOUT_DIR)/final.sha256
 	RESULTS_DIR=$(ECO_LAYOUT_DIR) $(call lay_out,flow/finish.tcl,$(ECO_LAYOUT_DIR)/final.log)
 
-# METAL REVISION
-# The metal revision's RTL is synthesized by the base's script, for the equivalence proof of its routed
-# netlist. Its registers take the names of the change's synthesis, which the change's routed database holds.
-METAL_SYNTH_DIR := $(METAL_DIR)/synth
-METAL_RTL_FILES := $(addprefix $(METAL_SRC)/,$(RTL_FILES))
-
-metal-synth: $(METAL_SYNTH_DIR)/dsib.v
-
-$(METAL_SYNTH_DIR)/inputs.sha256: $(METAL_SRC)/applied.sha256 FORCE
-	$(call record_inputs,$(METAL_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
-
-$(METAL_SYNTH_DIR)/dsib.v: private override SYNTH_DIR = $(METAL_SYNTH_DIR)
-$(METAL_SYNTH_DIR)/dsib.v: private override SYNTH_SOURCES = $(METAL_RTL_FILES)
-$(METAL_SYNTH_DIR)/dsib.v: $(METAL_SYNTH_DIR)/inputs.sha256 $(ECO_SYNTH_DIR)/dsib.v
-	$(synthesize)
-	$(PYTHON) scripts/eco_register_names.py $(ECO_SYNTH_DIR)/dsib.v $@ \
-	  --also $(METAL_SYNTH_DIR)/registers.tsv $$(grep -rl 'dfrbp\|\$$_' $(METAL_SYNTH_DIR)/stages)
-
 # The change's frozen except list names the base cells that the stage removed or moved: make eco-frozen
 # writes it after a new base, and make signoff compares it
 ECO_FROZEN_LISTS = --removed $(ECO_LAYOUT_DIR)/removed.txt --moved $(ECO_LAYOUT_DIR)/moved.txt
 
 eco-frozen: $(ECO_LAYOUT_DIR)/4_route.odb
 	$(PYTHON) scripts/eco_frozen.py signoff/dsib_eco_common.toml $(ECO_FROZEN_LISTS) --write
-
-# METAL REVISION
-# A change in metal alone on the change's routed database: the stage reconnects spare cells of the
-# register file's island and routes only the nets that it changed, every other net's wiring held.
-# METAL_START_DIR names another finished layout to start from (with 4_route.odb, final.def and final.gds).
-METAL_LAYOUT_DIR ?= $(METAL_DIR)/layout
-METAL_START_DIR ?= $(ECO_LAYOUT_DIR)
-METAL_CHANGED := $(METAL_LAYOUT_DIR)/changed_nets.txt
-KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-
-metal: $(METAL_LAYOUT_DIR)/final.gds
-
-$(METAL_LAYOUT_DIR)/4_route.sha256: FORCE | $(METAL_START_DIR)/4_route.odb
-	$(call record_inputs,$(METAL_START_DIR)/4_route.odb $(STAGE_FILES_metal),$(call stage_settings,route))
-
-$(METAL_LAYOUT_DIR)/4_route.odb $(METAL_CHANGED) &: $(METAL_LAYOUT_DIR)/4_route.sha256
-	METAL_START_DB=$(METAL_START_DIR)/4_route.odb RESULTS_DIR=$(METAL_LAYOUT_DIR) \
-	  $(call lay_out,flow/metal.tcl,$(METAL_LAYOUT_DIR)/4_route.log)
-	grep -h '^Metal:' $(METAL_LAYOUT_DIR)/4_route.log
-
-$(METAL_LAYOUT_DIR)/final.sha256: $(METAL_LAYOUT_DIR)/4_route.sha256 FORCE | $(METAL_LAYOUT_DIR)/4_route.odb
-	$(call record_inputs,$(METAL_LAYOUT_DIR)/4_route.sha256 $(STAGE_FILES_finish),$(call stage_settings,finish))
-
-$(METAL_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.gds $(METAL_LAYOUT_DIR)/final.v &: $(METAL_LAYOUT_DIR)/final.sha256
-	RESULTS_DIR=$(METAL_LAYOUT_DIR) $(call lay_out,flow/finish.tcl,$(METAL_LAYOUT_DIR)/final.log)
-
-# The metal revision's routed netlist against its RTL, in two steps as for the change: its RTL synthesized
-# by the base's script against that RTL, and the routed netlist against the synthesized one
-metal-equiv: $(METAL_LAYOUT_DIR)/final.v $(METAL_SYNTH_DIR)/dsib.v
-	$(call prove_equivalence,$(METAL_DIR)/equiv_synth,$(METAL_SYNTH_DIR)/dsib.v,$(METAL_RTL_FILES),$(METAL_SYNTH_DIR))
-	$(call prove_equivalence,$(METAL_DIR)/equiv,$(METAL_LAYOUT_DIR)/final.v,$(METAL_SYNTH_DIR)/dsib.v,$(METAL_DIR)/equiv_no_stages)
-
-# The routed DEFs of the two revisions differ only in the stage's changed nets, with every cell as it
-# was, and their GDS only on metal and via layers, which are listed
-metal-compare: $(METAL_START_DIR)/final.def $(METAL_START_DIR)/final.gds $(METAL_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.gds
-	$(PYTHON) scripts/compare_nets.py $(METAL_START_DIR)/final.def $(METAL_LAYOUT_DIR)/final.def --changed $(METAL_CHANGED)
-	$(KLAYOUT_PYTHON) scripts/compare_gds_layers.py $(METAL_START_DIR)/final.gds $(METAL_LAYOUT_DIR)/final.gds \
-	  --layers $(KIT_LAYERS)
-
-# The net compare passes on the small cases of tests/cases/metal_stage and must fail on their damaged
-# copies, a moved wire and a moved cell; no layout is needed
-METAL_CASES := tests/cases/metal_stage
-METAL_FAULTS_DIR := build/metal_faults
-
-metal-compare-cases:
-	@mkdir -p $(METAL_FAULTS_DIR)
-	@$(PYTHON) scripts/compare_nets.py $(METAL_CASES)/start.def $(METAL_CASES)/metal.def --changed $(METAL_CASES)/changed_nets.txt \
-	  > $(METAL_FAULTS_DIR)/case_metal.log 2>&1 \
-	  || { cat $(METAL_FAULTS_DIR)/case_metal.log; echo "metal-compare-cases: the good case failed"; exit 1; }
-	@echo "metal-compare-cases: metal.def: $$(grep -h '^PASS' $(METAL_FAULTS_DIR)/case_metal.log)"
-	@for case in moved_wire moved_cell; do \
-	  if $(PYTHON) scripts/compare_nets.py $(METAL_CASES)/start.def $(METAL_CASES)/$$case.def \
-	      --changed $(METAL_CASES)/changed_nets.txt > $(METAL_FAULTS_DIR)/case_$$case.log 2>&1; then \
-	    echo "metal-compare-cases: the net compare passed with $$case.def"; exit 1; \
-	  fi; \
-	  echo "metal-compare-cases: $$case.def: $$(grep -m1 -h '^FAIL' $(METAL_FAULTS_DIR)/case_$$case.log)"; \
-	done
-
-# Both compares must fail on copies of the metal revision's own DEF and GDS with one fault each
-METAL_DEF_FAULTS := moved_wire moved_via moved_cell resized_cell added_cell
-METAL_GDS_FAULTS := activ gatpoly nwell moved_cell
-
-metal-compare-faults: metal-compare-cases $(METAL_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.gds
-	@for fault in $(METAL_DEF_FAULTS); do \
-	  $(PYTHON) $(METAL_CASES)/damage_def.py $$fault $(METAL_START_DIR)/final.def $(METAL_LAYOUT_DIR)/final.def \
-	    $(METAL_CHANGED) $(METAL_FAULTS_DIR)/$$fault.def > $(METAL_FAULTS_DIR)/$$fault.damage.log || exit 1; \
-	  if $(PYTHON) scripts/compare_nets.py $(METAL_START_DIR)/final.def $(METAL_FAULTS_DIR)/$$fault.def \
-	      --changed $(METAL_CHANGED) > $(METAL_FAULTS_DIR)/$$fault.log 2>&1; then \
-	    echo "metal-compare-faults: the net compare passed with $$fault"; exit 1; \
-	  fi; \
-	  echo "metal-compare-faults: DEF $$fault: $$(grep -m1 -h '^FAIL' $(METAL_FAULTS_DIR)/$$fault.log)"; \
-	  rm -f $(METAL_FAULTS_DIR)/$$fault.def; \
-	done
-	@for fault in $(METAL_GDS_FAULTS); do \
-	  $(KLAYOUT_PYTHON) $(METAL_CASES)/damage_gds.py $$fault $(METAL_LAYOUT_DIR)/final.gds $(METAL_FAULTS_DIR)/$$fault.gds \
-	    --layers $(KIT_LAYERS) > $(METAL_FAULTS_DIR)/$$fault.gds.damage.log || exit 1; \
-	  if $(KLAYOUT_PYTHON) scripts/compare_gds_layers.py $(METAL_START_DIR)/final.gds $(METAL_FAULTS_DIR)/$$fault.gds \
-	      --layers $(KIT_LAYERS) > $(METAL_FAULTS_DIR)/$$fault.gds.log 2>&1; then \
-	    echo "metal-compare-faults: the GDS compare passed with $$fault"; exit 1; \
-	  fi; \
-	  echo "metal-compare-faults: GDS $$fault: $$(grep -m1 -h '^FAIL' $(METAL_FAULTS_DIR)/$$fault.gds.log)"; \
-	  rm -f $(METAL_FAULTS_DIR)/$$fault.gds; \
-	done
-
-# Test scaffold for a routed database that holds no spare cells yet: one test island beside the register
-# file, its tie routed, finished as a start for the stage (tests/cases/metal_stage/README.rst)
-METAL_SCAFFOLD_FROM ?= $(ECO_LAYOUT_DIR)
-METAL_SCAFFOLD_DIR ?= build/metal_scaffold
-METAL_SCAFFOLD_NEAR ?=
-
-metal-scaffold:
-	@mkdir -p $(METAL_SCAFFOLD_DIR)
-	SCAFFOLD_DB=$(METAL_SCAFFOLD_FROM)/4_route.odb SCAFFOLD_NEAR='$(METAL_SCAFFOLD_NEAR)' RESULTS_DIR=$(METAL_SCAFFOLD_DIR) \
-	  $(call lay_out,$(METAL_CASES)/scaffold.tcl,$(METAL_SCAFFOLD_DIR)/4_route.log)
-	grep -h '^Scaffold:' $(METAL_SCAFFOLD_DIR)/4_route.log
-	RESULTS_DIR=$(METAL_SCAFFOLD_DIR) $(call lay_out,flow/finish.tcl,$(METAL_SCAFFOLD_DIR)/final.log)
 
 # Leaves of the clock tree beside the flops that the tear-guard change adds next to, with their room
 # under the fanout limit
@@ -495,7 +357,7 @@ clock-gates-faults:
 	@grep -h '^FAIL' build/records/clock_gates_parasitics.log
 
 # COMPACT DERIVATIVE
-# The second chip's block: the metal revision's sources, synthesized afresh and laid out from the start on
+# The second chip's block: the change's sources with the memory self-test, synthesized afresh and laid out from the start on
 # an outline of its own, by the base's stage scripts with the settings of flow/compact.mk.
 # COMPACT_SETTINGS and COMPACT_DIR name another outline and folder, for floorplan studies.
 COMPACT_SETTINGS ?= flow/compact.mk
@@ -605,7 +467,7 @@ compact-pin-edges:
 	  > $(COMPACT_DIR)/study/pin_edges.rpt
 	grep -h '^Pin edges: row' $(COMPACT_DIR)/study/pin_edges.rpt
 
-# The derivative's routed netlist against the metal revision's RTL, from which it was synthesized afresh
+# The derivative's routed netlist against its RTL, from which it was synthesized afresh
 compact-equiv: $(COMPACT_LAYOUT_DIR)/final.v
 	$(call prove_equivalence,$(COMPACT_DIR)/equiv,$(COMPACT_LAYOUT_DIR)/final.v,$(COMPACT_RTL_FILES),$(COMPACT_SYNTH_DIR))
 
@@ -642,29 +504,7 @@ compact-bench: compact-src
 	signoff run signoff/dsib_compact.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/compact_bench
 
 .PHONY: compact-equiv compact-place-equiv compact-check-place compact-early compact-clock-gates \
-  compact-fourstate compact-mbist-unit compact-bench first-chip-defs first-chip-defs-faults
-
-# FIRST CHIP'S LAYOUTS
-# The base, the change and the metal revision are the first chip's tape-out databases. Their rebuilt
-# final DEFs must equal release 1.3's, whose SHA-256 from run f13 runs/release_1_3.sha256 holds.
-FIRST_CHIP_DEFS := runs/release_1_3.sha256
-FIRST_CHIP_FAULTS_DIR := build/first_chip_faults
-
-first-chip-defs: $(LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.def
-	$(PYTHON) scripts/check_defs.py $(FIRST_CHIP_DEFS)
-
-# A copy of the three in which the metal revision's die extent gains a leading digit must fail
-first-chip-defs-faults: $(LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.def
-	rm -rf $(FIRST_CHIP_FAULTS_DIR)
-	for def in $(LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.def; do \
-	  mkdir -p $(FIRST_CHIP_FAULTS_DIR)/$$(dirname $$def) && cp $$def $(FIRST_CHIP_FAULTS_DIR)/$$def || exit 1; \
-	done
-	sed -i -E '0,/^DIEAREA \( 0 0 \) \( ([0-9]+) /s//DIEAREA ( 0 0 ) ( 1\1 /' $(FIRST_CHIP_FAULTS_DIR)/$(METAL_LAYOUT_DIR)/final.def
-	! cmp -s $(METAL_LAYOUT_DIR)/final.def $(FIRST_CHIP_FAULTS_DIR)/$(METAL_LAYOUT_DIR)/final.def
-	if $(PYTHON) scripts/check_defs.py $(FIRST_CHIP_DEFS) --root $(FIRST_CHIP_FAULTS_DIR) > $(FIRST_CHIP_FAULTS_DIR).log 2>&1; then \
-	  echo "first-chip-defs-faults: the compare passed with a changed DEF"; exit 1; fi
-	grep -h '^FAIL' $(FIRST_CHIP_FAULTS_DIR).log
-	rm -rf $(FIRST_CHIP_FAULTS_DIR)
+  compact-fourstate compact-mbist-unit compact-bench
 
 # SIGN-OFF
 early: $(LAYOUT_DIR)/2_place.def
@@ -676,27 +516,12 @@ bench:
 eco-bench: eco-src
 	signoff run signoff/dsib_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco_bench
 
-metal-bench: metal-src
-	signoff run signoff/dsib_metal.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/metal_bench
-
-# The metal revision's checks of CTRL.GUARD after each reset must fail on the change's RTL, whose reset value
-# is 0: the top testbench's test=guard_resets in each case, and the register file's unit bench
-metal-reset-faults: metal-src eco-src
-	BUILD_DIR=$(CURDIR)/build/metal_resets sh tests/metal_resets/run.sh
-
-# The four-state check on the metal revision's RTL
-metal-fourstate: metal-src
-	FOURSTATE_OUT=$(METAL_DIR)/fourstate $(FOURSTATE_CHECK) $(METAL_RTL_FILES)
-
-# Every level: the first chip's base, tear-guard change and metal change, and the compact derivative. The
-# four sign-off runs, each on four cores, go through the sign-off queue while the project's own checks run,
-# and the target fails if any of them fails. Each configuration's files.synth is built before the runs
-# start: the metal revision's synthesis is needed by nothing else in the layout chain.
+# Every level: the first chip's base and tear-guard change, and the compact derivative. The three sign-off
+# runs, each on four cores, go through the sign-off queue while the project's own checks run, and the
+# target fails if any of them fails.
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_INPUTS := $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
   $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.v \
-  $(METAL_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.gds $(METAL_LAYOUT_DIR)/final.v \
-  $(METAL_SYNTH_DIR)/dsib.v \
   $(COMPACT_LAYOUT_DIR)/final.def $(COMPACT_LAYOUT_DIR)/final.gds $(COMPACT_LAYOUT_DIR)/final.v
 
 # SIGN-OFF QUEUE
@@ -711,20 +536,16 @@ RELEASE_SUMMARY := $(SIGNOFF_LOGS)/release_queue.txt
 # $(1) is the queue's summary and $(2) the configuration; fails unless the summary holds exit code 0 for it
 signoff_passed = test "$$(awk -F, '$$1 == "$(2)" {print $$2}' $(1))" = 0
 
-signoff: $(SIGNOFF_INPUTS) | metal-src compact-src
+signoff: $(SIGNOFF_INPUTS) | compact-src
 	mkdir -p $(SIGNOFF_LOGS) $(RECORDS_DIR)
 	rm -f $(SIGNOFF_SUMMARY) $(RECORDS_DIR)/signoff_memory.txt \
-	  $(addprefix $(SIGNOFF_LOGS)/,base.log eco.log metal.log compact.log)
+	  $(addprefix $(SIGNOFF_LOGS)/,base.log eco.log compact.log)
 	status=0; \
 	$(SIGNOFF_QUEUE) --summary $(SIGNOFF_SUMMARY) \
 	  --job dsib $(SIGNOFF_LOGS)/base.log 'signoff run signoff/dsib.toml -j 4 $(SIGNOFF_FLAGS)' \
 	  --job dsib_compact $(SIGNOFF_LOGS)/compact.log 'signoff run signoff/dsib_compact.toml -j 4 $(SIGNOFF_FLAGS)' \
 	  --job dsib_eco $(SIGNOFF_LOGS)/eco.log 'signoff run signoff/dsib_eco.toml -j 4 $(SIGNOFF_FLAGS)' \
-	  --job dsib_metal $(SIGNOFF_LOGS)/metal.log 'signoff run signoff/dsib_metal.toml -j 4 $(SIGNOFF_FLAGS)' \
 	  > $(SIGNOFF_LOGS)/queue.log 2>&1 & queue=$$!; \
-	echo "== first chip: final DEFs of release 1.3"; \
-	$(MAKE) --no-print-directory first-chip-defs || status=1; \
-	$(MAKE) --no-print-directory first-chip-defs-faults || status=1; \
 	echo "== base revision: own checks"; \
 	$(PYTHON) scripts/check_tm2_spacing.py $(LAYOUT_DIR)/final.gds || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/final.def --netlist $(SYNTH_DIR)/dsib.v --stage place || status=1; \
@@ -744,16 +565,6 @@ signoff: $(SIGNOFF_INPUTS) | metal-src compact-src
 	$(MAKE) --no-print-directory eco-abstract || status=1; \
 	$(MAKE) --no-print-directory guard-proof || status=1; \
 	$(MAKE) --no-print-directory macro-power-faults || status=1; \
-	echo "== metal revision: own checks"; \
-	$(MAKE) --no-print-directory metal-equiv || status=1; \
-	$(MAKE) --no-print-directory metal-compare-faults || status=1; \
-	$(MAKE) --no-print-directory metal-compare || status=1; \
-	$(PYTHON) scripts/check_grid_frozen.py $(ECO_LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.def --layers Metal5 || status=1; \
-	$(PYTHON) scripts/check_tm2_spacing.py $(METAL_LAYOUT_DIR)/final.gds || status=1; \
-	$(MAKE) --no-print-directory metal-floorplan || status=1; \
-	$(MAKE) --no-print-directory metal-fourstate || status=1; \
-	$(SCAN_SHIFT_CHECK) $(METAL_LAYOUT_DIR)/final.v $(METAL_DIR)/scan || status=1; \
-	$(MAKE) --no-print-directory metal-abstract || status=1; \
 	echo "== compact derivative: own checks"; \
 	$(MAKE) --no-print-directory compact-equiv || status=1; \
 	$(PYTHON) scripts/check_tm2_spacing.py $(COMPACT_LAYOUT_DIR)/final.gds || status=1; \
@@ -780,15 +591,6 @@ signoff: $(SIGNOFF_INPUTS) | metal-src compact-src
 	$(MAKE) --no-print-directory guard-paths GUARD_LAYOUT=$(ECO_LAYOUT_DIR)/final.def GUARD_CHECK=min \
 	  GUARD_LIB_FILES='$(FAST_LIB_FILES)' GUARD_SPEF=build/signoff/dsib_eco/parasitics/fast_1p32V_m40C.spef \
 	  GUARD_RECORD=build/records/guard_paths_eco_min.log || status=1; \
-	$(call signoff_passed,$(SIGNOFF_SUMMARY),dsib_metal) || status=1; \
-	echo "== metal revision: sign-off"; tail -n 3 $(SIGNOFF_LOGS)/metal.log; \
-	$(MAKE) --no-print-directory metal-clock-gates || status=1; \
-	$(call macro_power,dsib_metal) || status=1; \
-	$(MAKE) --no-print-directory guard-paths GUARD_LAYOUT=$(METAL_LAYOUT_DIR)/final.def \
-	  GUARD_SIGNOFF_DIR=build/signoff/dsib_metal GUARD_RECORD=build/records/guard_paths_metal_max.log || status=1; \
-	$(MAKE) --no-print-directory guard-paths GUARD_LAYOUT=$(METAL_LAYOUT_DIR)/final.def GUARD_CHECK=min \
-	  GUARD_LIB_FILES='$(FAST_LIB_FILES)' GUARD_SPEF=build/signoff/dsib_metal/parasitics/fast_1p32V_m40C.spef \
-	  GUARD_RECORD=build/records/guard_paths_metal_min.log || status=1; \
 	$(call signoff_passed,$(SIGNOFF_SUMMARY),dsib_compact) || status=1; \
 	echo "== compact derivative: sign-off"; tail -n 3 $(SIGNOFF_LOGS)/compact.log; \
 	$(MAKE) --no-print-directory compact-clock-gates || status=1; \
@@ -797,62 +599,40 @@ signoff: $(SIGNOFF_INPUTS) | metal-src compact-src
 	$(MAKE) --no-print-directory compact-mbist-ir || status=1; \
 	exit $$status
 
-# The metal revision's spares: the two that the stage put to use are held to their new connections and
-# every other spare to its tie. The same list on the change's DEF, where both are still tied, must fail.
-metal-floorplan: $(METAL_LAYOUT_DIR)/final.def
-	$(PYTHON) scripts/check_floorplan.py $(METAL_LAYOUT_DIR)/final.def --netlist $(METAL_SYNTH_DIR)/dsib.v --stage place \
-	  --used-spares $(METAL_LAYOUT_DIR)/used_spares.txt
-	@mkdir -p $(METAL_FAULTS_DIR)
-	@if $(PYTHON) scripts/check_floorplan.py $(ECO_LAYOUT_DIR)/final.def --netlist $(ECO_SYNTH_DIR)/dsib.v --stage place \
-	    --used-spares $(METAL_LAYOUT_DIR)/used_spares.txt > $(METAL_FAULTS_DIR)/floorplan_unused.log 2>&1; then \
-	  echo "metal-floorplan: the change's DEF passed with the metal stage's spares in use"; exit 1; \
-	fi
-	@echo "metal-floorplan: the change's DEF fails: $$(grep -m1 -h -o 'a used spare left on a tie' $(METAL_FAULTS_DIR)/floorplan_unused.log)"
-	@grep -q 'a used spare left on a tie' $(METAL_FAULTS_DIR)/floorplan_unused.log
-
-metal-clock-gates:
-	$(call check_clock_gates,$(METAL_LAYOUT_DIR)/final.def,$(CLOCK_GATES_SIGNOFF_DIR)/dsib_metal,$(CLOCK_GATES_RECORD)_metal)
-
 # The release: after a make signoff that wrote the record (SIGNOFF_FLAGS=--record), every configuration
 # again with the release bars, which compare the figures with that record and allow nothing open
 release:
 	mkdir -p $(SIGNOFF_LOGS) $(RECORDS_DIR)
 	rm -f $(RELEASE_SUMMARY) $(RECORDS_DIR)/release_memory.txt \
-	  $(addprefix $(SIGNOFF_LOGS)/release_,base.log eco.log metal.log compact.log)
+	  $(addprefix $(SIGNOFF_LOGS)/release_,base.log eco.log compact.log)
 	status=0; \
 	$(SIGNOFF_QUEUE) --summary $(RELEASE_SUMMARY) \
 	  --job dsib $(SIGNOFF_LOGS)/release_base.log 'signoff run signoff/dsib.toml -j 4 --release --out build/release/dsib' \
 	  --job dsib_compact $(SIGNOFF_LOGS)/release_compact.log \
 	    'signoff run signoff/dsib_compact.toml -j 4 --release --out build/release/dsib_compact' \
 	  --job dsib_eco $(SIGNOFF_LOGS)/release_eco.log 'signoff run signoff/dsib_eco.toml -j 4 --release --out build/release/dsib_eco' \
-	  --job dsib_metal $(SIGNOFF_LOGS)/release_metal.log \
-	    'signoff run signoff/dsib_metal.toml -j 4 --release --out build/release/dsib_metal' \
 	  || status=1; \
 	cp $(RELEASE_SUMMARY) $(RECORDS_DIR)/release_memory.txt || status=1; \
 	$(call signoff_passed,$(RELEASE_SUMMARY),dsib) || status=1; \
 	echo "== base revision: release"; tail -n 3 $(SIGNOFF_LOGS)/release_base.log; \
 	$(call signoff_passed,$(RELEASE_SUMMARY),dsib_eco) || status=1; \
 	echo "== change revision: release"; tail -n 3 $(SIGNOFF_LOGS)/release_eco.log; \
-	$(call signoff_passed,$(RELEASE_SUMMARY),dsib_metal) || status=1; \
-	echo "== metal revision: release"; tail -n 3 $(SIGNOFF_LOGS)/release_metal.log; \
 	$(call signoff_passed,$(RELEASE_SUMMARY),dsib_compact) || status=1; \
 	echo "== compact derivative: release"; tail -n 3 $(SIGNOFF_LOGS)/release_compact.log; \
 	exit $$status
 
-# The peaks that the sign-off queue reads: the four runs one at a time, each in a folder of its own. The
+# The peaks that the sign-off queue reads: the three runs one at a time, each in a folder of its own. The
 # committed table is replaced only when every run passed, because a failed run can end before its peak.
 SIGNOFF_MEMORY_DIR := build/signoff_memory
 
-signoff-memory: $(SIGNOFF_INPUTS) | metal-src
+signoff-memory: $(SIGNOFF_INPUTS) | compact-src
 	mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_MEMORY_DIR)
 	$(PYTHON) scripts/signoff_queue.py --measure --peaks $(SIGNOFF_MEMORY_DIR)/peaks.csv \
 	  --summary $(SIGNOFF_MEMORY_DIR)/queue.txt \
 	  --job dsib $(SIGNOFF_LOGS)/memory_base.log 'signoff run signoff/dsib.toml -j 4 --out $(SIGNOFF_MEMORY_DIR)/dsib' \
 	  --job dsib_compact $(SIGNOFF_LOGS)/memory_compact.log \
 	    'signoff run signoff/dsib_compact.toml -j 4 --out $(SIGNOFF_MEMORY_DIR)/dsib_compact' \
-	  --job dsib_eco $(SIGNOFF_LOGS)/memory_eco.log 'signoff run signoff/dsib_eco.toml -j 4 --out $(SIGNOFF_MEMORY_DIR)/dsib_eco' \
-	  --job dsib_metal $(SIGNOFF_LOGS)/memory_metal.log \
-	    'signoff run signoff/dsib_metal.toml -j 4 --out $(SIGNOFF_MEMORY_DIR)/dsib_metal'
+	  --job dsib_eco $(SIGNOFF_LOGS)/memory_eco.log 'signoff run signoff/dsib_eco.toml -j 4 --out $(SIGNOFF_MEMORY_DIR)/dsib_eco'
 	cp $(SIGNOFF_MEMORY_DIR)/peaks.csv $(SIGNOFF_PEAKS)
 
 model:
@@ -865,20 +645,14 @@ mutant-proofs:
 
 # UNIT BENCHES
 # The unit benches of the base and the change; the change's copies come patched from eco-src and run on its
-# RTL. The metal revision changes the register file alone, so only the benches of the register file and the
-# scan-out run on its copy.
+# RTL.
 UNIT_SCRIPTS := run_scan_regs.sh run_bank.sh run_link_window.sh
-UNIT_SCRIPTS_METAL := run_scan_regs.sh
 
-unit-benches: eco-src metal-src
+unit-benches: eco-src
 	for script in $(UNIT_SCRIPTS); do \
 	  BUILD_DIR=$(CURDIR)/build/unit/base sh tests/unit/$$script > /dev/null || exit 1; \
 	  BUILD_DIR=$(CURDIR)/build/unit/eco sh $(ECO_SRC)/tests/unit/$$script > /dev/null || exit 1; \
 	  echo "$$script: base and change pass"; \
-	done
-	for script in $(UNIT_SCRIPTS_METAL); do \
-	  BUILD_DIR=$(CURDIR)/build/unit/metal sh $(METAL_SRC)/tests/unit/$$script > /dev/null || exit 1; \
-	  echo "$$script: the metal revision passes"; \
 	done
 
 # RANDOM START
@@ -890,29 +664,24 @@ RANDOM_START_DIR := build/random_start
 RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
 RANDOM_START_RUNS_base ?= test=resets,period_ns=10.0 test=reset_lengths,seed=3,period_ns=10.0 test=reset_lengths,seed=4,axi_phase=1,period_ns=10.0
 RANDOM_START_RUNS_eco ?= test=resets,period_ns=10.0 test=guard_config,period_ns=10.0
-RANDOM_START_RUNS_metal ?= test=resets,period_ns=10.0 test=guard_config,period_ns=10.0
 
-random-start: eco-src metal-src
+random-start: eco-src
 	RANDOM_START_SEEDS='$(RANDOM_START_SEEDS)' RANDOM_START_RUNS='$(RANDOM_START_RUNS_base)' \
 	  tests/random_start/run_faults.sh $(RANDOM_START) $(RANDOM_START_DIR)/faults
 	RANDOM_START_SEEDS='$(RANDOM_START_SEEDS)' RANDOM_START_RUNS='$(RANDOM_START_RUNS_base)' \
 	  $(RANDOM_START) design.json $(RANDOM_START_DIR)/base
 	RANDOM_START_SEEDS='$(RANDOM_START_SEEDS)' RANDOM_START_RUNS='$(RANDOM_START_RUNS_eco)' \
 	  $(RANDOM_START) eco/design.json $(RANDOM_START_DIR)/eco
-	RANDOM_START_SEEDS='$(RANDOM_START_SEEDS)' RANDOM_START_RUNS='$(RANDOM_START_RUNS_metal)' \
-	  $(RANDOM_START) eco/metal/design.json $(RANDOM_START_DIR)/metal
 
 # CI
 # Independent steps run side by side, and a step starts once the steps it needs have passed and
 # its threads fit in CI_CORES. Each step's output goes to build/ci/logs and its time to
 # build/ci/times.txt. A failed step fails the target, and the steps that need it do not run.
 # The longest steps and the head of the layout chain are listed first, so that they start first;
-# a later step that fits in the free cores starts before an earlier one that does not. The metal
-# revision's bench follows the gating proofs, so that those start at once and it takes the cores of the
-# first bench to end.
-CI_STEPS := bench eco-bench rtl-proofs gating-proofs metal-bench mutant-proofs synth guard-proof place check-place \
+# a later step that fits in the free cores starts before an earlier one that does not.
+CI_STEPS := bench eco-bench rtl-proofs gating-proofs mutant-proofs synth guard-proof place check-place \
   check-floorplan floorplan-faults equiv early compact-place compact-check-place compact-check-floorplan \
-  compact-floorplan-faults compact-place-equiv compact-early unit-benches random-start metal-compare-cases \
+  compact-floorplan-faults compact-place-equiv compact-early unit-benches random-start \
   compact-abstract-cases compact-mbist-unit compact-bench
 CI_AFTER := place:synth check-place:place check-floorplan:place floorplan-faults:place equiv:place early:place \
   compact-check-place:compact-place compact-check-floorplan:compact-place compact-floorplan-faults:compact-place \
@@ -924,14 +693,14 @@ RTL_PROOF_JOBS ?= 2
 
 # The last_col proof and its lemma run two engines each, so the mutant proofs take two cores a job
 CI_THREADS = mutant-proofs:$(shell echo $$((2 * $(MUTANT_PROOF_JOBS)))) gating-proofs:$(GATING_PROOF_JOBS) \
-  rtl-proofs:$(RTL_PROOF_JOBS) guard-proof:1 bench:4 eco-bench:4 metal-bench:4 synth:4 place:4 check-place:4 equiv:4 \
-  early:4 unit-benches:4 random-start:2 metal-compare-cases:1 compact-place:4 compact-check-place:4 \
+  rtl-proofs:$(RTL_PROOF_JOBS) guard-proof:1 bench:4 eco-bench:4 synth:4 place:4 check-place:4 equiv:4 \
+  early:4 unit-benches:4 random-start:2 compact-place:4 compact-check-place:4 \
   compact-check-floorplan:1 compact-floorplan-faults:1 compact-place-equiv:4 compact-early:4 compact-abstract-cases:1 \
   compact-mbist-unit:2 compact-bench:4
 
-# The steps share the change's and the metal revision's sources, which are copied once before any of them
+# The steps share the change's and the derivative's sources, which are copied once before any of them
 # starts
-ci: eco-src metal-src compact-src
+ci: eco-src compact-src
 	$(PYTHON) scripts/run_ci.py --out $(CI_DIR) --cores $(CI_CORES) --make '$(MAKE)' \
 	  --after '$(CI_AFTER)' --threads '$(CI_THREADS)' $(CI_STEPS)
 
@@ -941,9 +710,8 @@ ci: eco-src metal-src compact-src
 VIEWS_DIR := build/views
 VIEWS_LAYOUT_base ?= $(LAYOUT_DIR)
 VIEWS_LAYOUT_eco ?= $(ECO_DIR)/layout
-VIEWS_LAYOUT_metal ?= $(METAL_LAYOUT_DIR)
 VIEWS_LAYOUT_compact ?= $(COMPACT_LAYOUT_DIR)
-VIEWS_REVISIONS ?= base $(if $(wildcard $(VIEWS_LAYOUT_eco)/final.gds),eco) $(if $(wildcard $(VIEWS_LAYOUT_metal)/final.gds),metal) \
+VIEWS_REVISIONS ?= base $(if $(wildcard $(VIEWS_LAYOUT_eco)/final.gds),eco) \
   $(if $(wildcard $(VIEWS_LAYOUT_compact)/final.gds),compact)
 # The derivative has no keep-out, so its abstract obstructs the whole rectangle
 views-compact: FP_KEEPOUT_WIDTH = 0
@@ -1057,7 +825,6 @@ ABSTRACT_DIR := build/abstract
 ABSTRACT_TABLE := flow/abstract_1_1_1.txt
 ABSTRACT_LAYOUT_base ?= $(LAYOUT_DIR)
 ABSTRACT_LAYOUT_eco ?= $(ECO_LAYOUT_DIR)
-ABSTRACT_LAYOUT_metal ?= $(METAL_LAYOUT_DIR)
 ABSTRACT_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 ABSTRACT_SHAPE = --die $(FP_DIE_WIDTH) $(FP_DIE_HEIGHT) --keep-out $(FP_KEEPOUT_WIDTH) $(FP_KEEPOUT_HEIGHT) \
   --layers $(ABSTRACT_LAYERS)
@@ -1082,14 +849,6 @@ eco-abstract:
 	$(PYTHON) scripts/check_abstract.py $(ABSTRACT_LAYOUT_eco)/final.def --lef $(ABSTRACT_DIR)/eco/dsib.lef \
 	  --table $(ABSTRACT_TABLE) $(ABSTRACT_SHAPE)
 
-metal-abstract:
-	$(call write_abstract,$(ABSTRACT_LAYOUT_metal),$(ABSTRACT_DIR)/metal)
-	$(PYTHON) scripts/check_abstract.py $(ABSTRACT_LAYOUT_metal)/final.def --lef $(ABSTRACT_DIR)/metal/dsib.lef \
-	  --table $(ABSTRACT_TABLE) $(ABSTRACT_SHAPE)
-
-# The table comes from the final layouts of run f10 (commit 7b90256), whose build folder is named by
-# RELEASE_1_1_1_BUILD. Both revisions must give the same table. The script now writes no obstruction rows;
-# those that the committed table still holds covered the keep-out, and the check leaves them out.
 abstract-table:
 	@test -n "$(RELEASE_1_1_1_BUILD)" -a -d "$(RELEASE_1_1_1_BUILD)/layout" \
 	  || { echo "abstract-table: RELEASE_1_1_1_BUILD names no build folder"; exit 1; }
@@ -1182,20 +941,17 @@ guard-proof: eco-src
 # whose counts are not the workload's gives them in its options.txt.
 RECORDS_DIR := build/records
 MACRO_POWER_RUNS ?= build/signoff
-MACRO_POWER_CONFIGS := dsib dsib_eco dsib_metal dsib_compact dsib_idle dsib_eco_idle
+MACRO_POWER_CONFIGS := dsib dsib_eco dsib_compact dsib_idle dsib_eco_idle
 MACRO_POWER_CASE_WORKLOAD := --writes 38400 --reads 19200
 MACRO_POWER_WORKLOAD_dsib := $(MACRO_POWER_CASE_WORKLOAD)
 MACRO_POWER_WORKLOAD_dsib_eco := $(MACRO_POWER_CASE_WORKLOAD)
-MACRO_POWER_WORKLOAD_dsib_metal := $(MACRO_POWER_CASE_WORKLOAD)
 MACRO_POWER_WORKLOAD_dsib_compact := $(MACRO_POWER_CASE_WORKLOAD)
 MACRO_POWER_CASES := $(sort $(dir $(wildcard tests/cases/macro_power/*/expected.txt)))
 
 # The workload frame's energy from the sign-off's power stays within 5% of release 1.2's (run f11:
-# 35,102 nJ in the base revision and 35,371 nJ in the change, with the counted macro power). The metal
-# revision is the change with another reset value and takes the change's bound.
+# 35,102 nJ in the base revision and 35,371 nJ in the change, with the counted macro power).
 MACRO_POWER_ENERGY_MAX_dsib := 36857.1
 MACRO_POWER_ENERGY_MAX_dsib_eco := 37139.5
-MACRO_POWER_ENERGY_MAX_dsib_metal := 37139.5
 # The derivative's bound is 5% over its own frame energy in release 1.4 (34,997 nJ)
 MACRO_POWER_ENERGY_MAX_dsib_compact := 36746.8
 
