@@ -20,7 +20,6 @@ FULL_PANEL = (0, PANEL_COLUMNS - 1, 0, PANEL_ROWS - 1)
 
 GUARD_MAX = 3                   # CTRL.GUARD, ECO revision
 GUARD_RESET = 0                 # CTRL.GUARD after the register reset
-GUARD_RESET_METAL = 1           # the same in the metal revision
 
 
 # HEADER ECC AND CHECKSUM
@@ -307,16 +306,13 @@ class EventCounts:
 class Bridge:
     """Both links, the frame buffer, link A priority and the tear guard, with writes applied in feed order.
 
-    The base revision has no GUARD field, so its guard is always that of GUARD = 0. The metal revision is
-    the ECO revision with another reset value of GUARD. prio and guard are CTRL's fields as the resets
-    leave them, guard being the revision's reset value unless given.
+    The base revision has no GUARD field, so its guard is always that of GUARD = 0. prio and guard are
+    CTRL's fields as the resets leave them, guard being its reset value unless given.
     """
 
-    def __init__(self, prio=1, guard=None, eco=False, metal=False):
-        eco = eco or metal
-        self.guard_reset = GUARD_RESET_METAL if metal else GUARD_RESET
+    def __init__(self, prio=1, guard=None, eco=False):
         if guard is None:
-            guard = self.guard_reset
+            guard = GUARD_RESET
         if guard and not eco:
             raise ValueError("the base revision has no GUARD field")
         if not 0 <= guard <= GUARD_MAX:
@@ -349,7 +345,7 @@ class Bridge:
 
     def register_reset(self):
         self.ctrl_prio = 1
-        self.ctrl_guard = self.guard_reset
+        self.ctrl_guard = GUARD_RESET
 
     def write_ctrl(self, value):
         """A CTRL write with byte 0 strobed. Bits 5:4 are reserved in the base revision."""

@@ -547,45 +547,43 @@ def test_base_rejects_a_guard():
     raise AssertionError("base revision took GUARD = 1")
 
 
-# METAL REVISION
+# GUARD FROM RESET
 
-def test_metal_guard_after_both_resets():
-    eco = model.Bridge(eco=True)
-    metal = model.Bridge(metal=True)
-    assert eco.ctrl_register == 0x00000001
-    assert metal.ctrl_register == 0x00000011
-    assert metal.status_register == 0x00050003
-    assert metal.guard == 1
-    assert metal.guarded_rows() == ([], [])
-    assert metal.line_request()
-    assert metal.guarded_rows() == ([0, 1, 2], [0, 1, 2, 3])
+def test_guard_after_both_resets():
+    bridge = model.Bridge(eco=True)
+    assert bridge.ctrl_register == 0x00000001
+    assert bridge.status_register == 0x00010003
+    assert bridge.guard == 0
+    assert bridge.guarded_rows() == ([], [])
+    assert bridge.line_request()
+    assert bridge.guarded_rows() == ([0, 1], [0, 1, 2])
     for row in range(model.PANEL_ROWS):
-        scan_to(metal, row)
-        writes, merge_reads = metal.guarded_rows()
-        assert writes == list(range(row, min(row + 3, model.PANEL_ROWS))), row
-        assert merge_reads == list(range(row, min(row + 4, model.PANEL_ROWS))), row
-        assert metal.status_register >> 18 == 1
+        scan_to(bridge, row)
+        writes, merge_reads = bridge.guarded_rows()
+        assert writes == list(range(row, min(row + 2, model.PANEL_ROWS))), row
+        assert merge_reads == list(range(row, min(row + 3, model.PANEL_ROWS))), row
+        assert bridge.status_register >> 18 == 0
 
-    metal.write_ctrl(0x00000030)
-    metal.register_reset()
-    metal.core_reset()
-    assert metal.ctrl_register == 0x00000011
-    assert metal.status_register == 0x00050003
+    bridge.write_ctrl(0x00000030)
+    bridge.register_reset()
+    bridge.core_reset()
+    assert bridge.ctrl_register == 0x00000001
+    assert bridge.status_register == 0x00010003
 
 
-def test_metal_guard_after_one_reset():
-    bridge = model.Bridge(metal=True, guard=3)
+def test_guard_after_one_reset():
+    bridge = model.Bridge(eco=True, guard=3)
     assert bridge.ctrl_register == 0x00000031
     scan_to(bridge, 50)
     bridge.register_reset()
-    assert bridge.ctrl_register == 0x00000011
+    assert bridge.ctrl_register == 0x00000001
     assert bridge.guard == 3
     assert bridge.status_register >> 18 == 3
     scan_to(bridge, 239)
     bridge.row_done()
     assert bridge.line_request()
-    assert bridge.guard == 1
-    assert bridge.guarded_rows() == ([0, 1, 2], [0, 1, 2, 3])
+    assert bridge.guard == 0
+    assert bridge.guarded_rows() == ([0, 1], [0, 1, 2])
 
     # a core reset alone after a register reset loads the default at once
     bridge.write_ctrl(0x00000030)
@@ -594,19 +592,19 @@ def test_metal_guard_after_one_reset():
     bridge.register_reset()
     assert bridge.guard == 3
     bridge.core_reset()
-    assert bridge.guard == 1
-    assert bridge.status_register == 0x00050003
+    assert bridge.guard == 0
+    assert bridge.status_register == 0x00010003
 
     # a core reset alone keeps CTRL, whatever it holds
-    bridge.write_ctrl(0x00000001)
+    bridge.write_ctrl(0x00000011)
     bridge.core_reset()
-    assert bridge.ctrl_register == 0x00000001
-    assert bridge.guard == 0
+    assert bridge.ctrl_register == 0x00000011
+    assert bridge.guard == 1
 
 
-def test_metal_writes_every_guard():
+def test_writes_every_guard():
     for guard in range(model.GUARD_MAX + 1):
-        bridge = model.Bridge(metal=True)
+        bridge = model.Bridge(eco=True)
         bridge.write_ctrl(0x00000001 | (guard << 4))
         assert bridge.line_request()
         assert bridge.guard == guard
