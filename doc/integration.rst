@@ -211,7 +211,8 @@ holds its word and flags until then.
   burst boundary.
 * ``lnk*_keep`` gives the valid bytes of the last word, from lane 0 up
   (``0001``, ``0011``, ``0111`` or ``1111``). Other words are full.
-* ``lnk*_valid`` may drop between words.
+* ``lnk*_valid`` may drop between words. Inside a burst this delays the
+  previous word's pixels by the pause.
 * The block discards words until the next ``first`` after its core reset
   and after a burst whose header could not be corrected.
 * A word with ``first`` in an open burst ends that burst at the word
@@ -802,13 +803,15 @@ While a test runs:
 
 When the test ends, the links take words again and ``te`` rises at the
 edge that sets ``DONE``. The block then answers no line request until
-``te`` has been high for 830 cycles, and the first request that it takes
-starts row 0 with ``pix_sof``. A host that starts its frame when ``te``
-rises keeps ahead of the scan in the first frame at any ``GUARD``. A host
-that starts only after it has read ``DONE`` starts late by its polling
-time, and it keeps ahead only if it starts within the time that the wait
-leaves beyond the minimum ``te`` high time of the specification's
-*Throughput*. For hosts whose first packet is a memory write:
+``te`` has been high for 830 cycles. The first request that it takes is one
+sampled at the 831st ``clk`` edge after the edge that sets ``DONE``, or
+later, and it starts row 0 with ``pix_sof``. A host that starts its frame
+when ``te`` rises keeps ahead of the scan in the first frame at any
+``GUARD``. A host that starts only after it has read ``DONE`` starts late
+by its polling time, and it keeps ahead only if it starts within the time
+that the wait leaves beyond the minimum ``te`` high time of the
+specification's *Throughput*. For hosts whose first packet is a memory
+write:
 
 .. list-table::
    :header-rows: 1

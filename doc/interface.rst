@@ -153,7 +153,10 @@ inclusive; a one-word burst carries both flags. Packets are
 byte-contiguous within a burst, and every burst starts with a packet
 header. A word with ``first`` that arrives while a burst is open starts a
 new burst, and the open burst ends at the word before it, as if that word
-had carried ``last``.
+had carried ``last``. A word is passed on when the next word of its burst is
+taken, or at once if it carries ``last``, since a header that starts in it
+is completed from the next word. A pause inside a burst therefore delays the
+pixels of the word before it.
 
 The receiver accepts a word in every cycle except during the core reset
 and the first cycle after its release, and while the words behind it
@@ -415,10 +418,11 @@ and has no ``PROT`` signals. Address bits 1:0 are ignored. It accepts one
 write and one read at a time. The address and data of a write may come in
 either order, and each is accepted when it arrives, while no write
 response is pending. The write takes effect at the edge that accepts the
-later of the two, and its response is valid from the next cycle. No new
-address or data is accepted until that response is taken, and no read
-address until the read response is taken. ``axi_bvalid`` and
-``axi_rvalid`` stay high until taken.
+later of the two, and its response is valid from the next cycle. Read data
+is valid from the cycle after the address is taken and holds the register's
+value at that edge. No new address or data is accepted until that
+response is taken, and no read address until the read response is taken.
+``axi_bvalid`` and ``axi_rvalid`` stay high until taken.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +449,9 @@ address until the read response is taken. ``axi_bvalid`` and
      - ``STATUS``
      - RO
      - 0x00010003, metal revision 0x00050003
-     - bit 0 ``TE``, bit 1 ``BLANK`` (vertical blanking, equal to ``TE``),
+     - bit 0 ``TE``, bit 1 ``BLANK`` (vertical blanking, equal to ``TE``
+       except during a self-test, when ``TE`` reads 0 and, from the second
+       ``axi_clk`` edge after the ``START`` write, ``BLANK`` 1),
        bits 15:8 ``SCAN_ROW`` (row of the latest line request, 0 after the
        core reset and 239 in the blanking after a frame), bit 16
        ``PRIO_ACTIVE`` (the core's copy of ``PRIO``), bit 17
@@ -502,6 +508,11 @@ write to a counter clears it at the ``clk`` edge one ``clk`` cycle after
 the ``axi_clk`` edge that accepts the write. An event that would be counted
 at that edge is lost, and every later event is counted, so a read accepted
 at the next ``axi_clk`` edge or later sees the cleared count.
+
+``WIN_*``, the event counts and ``PROT_ACTIVE`` follow the link's stream. A
+read returns the new value if it is accepted 7 ``clk`` cycles or more after
+every earlier pixel of that link has been queued in its bank and the word
+that causes the change has been passed on (see *Links*).
 
 Where requests meet
 -------------------

@@ -54,9 +54,8 @@ and walks the bytes through a small packet parser:
 * Only DCS long writes are decoded. Column and page commands collect their
   four parameter bytes, and memory writes turn each byte pair into one
   RGB565 pixel, up to two pixels a cycle.
-* Pixels are passed on as they arrive. Window commands are passed on only
-  after their checksum has passed, so a corrupted command never moves a
-  window.
+* Window commands are passed on only after their checksum has passed, so a
+  corrupted command never moves a window.
 
 Commands and pixels travel to the window generator as one ordered stream
 of beats, so a window change always falls between the right pixels.
@@ -69,7 +68,8 @@ page command against the panel (start not above end, end within column 319
 or row 239), walks the window column first with the DCS wrap, and packs
 pixels into 64-bit words of four lanes with a lane mask. A word is sent as
 soon as it is complete or the next pixel pair does not continue it, so the
-last word of a memory write never waits for more input from the link.
+last word of a memory write never waits in the window generator for more
+input from the link.
 Words are partial at the window's left and right edges, where a memory
 write starts or ends inside a word, and where the link leaves a gap in the
 middle of a word.
@@ -2710,15 +2710,18 @@ Self-test ports
      - ``pix_valid`` low until a line request is taken, then row 0 with
        ``pix_sof``.
    * - ``pix_line_req``
-     - Not answered.
+     - Not answered. A request sampled at the edge that takes the start is
+       still taken, and its row is cut short before its first pixel.
      - Not answered until ``te`` has been high for 830 cycles. The first
-       request taken starts row 0.
+       request taken is one sampled at the 831st ``clk`` edge after the edge
+       that sets ``DONE``, or later, and it starts row 0.
    * - ``te``
      - Low, also when the test starts in blanking.
      - High from the release until the row 0 request is taken.
    * - AXI
      - As at any time. ``MBIST_STATUS`` shows ``BUSY``.
-     - ``DONE``, ``FAIL`` and the counts hold the result.
+     - ``DONE``, ``FAIL`` and the counts hold the result. A self-test leaves
+       ``SCAN_ROW`` at the row of the latest line request.
 
 ``te`` falls just after the edge that takes the start and rises just after
 the edge that sets ``DONE``, since it follows the controller's hold
