@@ -53,6 +53,26 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# The setup repair of the later stages removes buffers, and took a port's
+# buffer away once. Each port's buffer is held as repair left it here.
+set held_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [llength [get_clocks -quiet [$bterm getName]]]} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    lappend held_buffers [$inst getName]
+  }
+}
+set_dont_touch $held_buffers
+utl::report "Place: [llength $held_buffers] port buffers held"
+
 # SPARE CELLS
 # Islands of fixed spare cells beside the units that a late change is most
 # likely to touch, before the clock tree and timing repair (flow/spares.tcl).

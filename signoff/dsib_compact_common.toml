@@ -2,8 +2,8 @@ include = "signoff/dsib_compact.limits.toml"
 design = "compact/design.json"
 related_clocks = [["clk", "axi_clk"]]
 
-# The compact derivative: the metal revision's sources with the memory self-test, synthesized afresh and
-# laid out on a rectangle with no keep-out
+# The compact derivative: the change's sources with the memory self-test, synthesized afresh and laid
+# out on a rectangle with no keep-out
 [files]
 synth = "build/compact/synth/dsib.v"
 def = "build/compact/layout/final.def"

@@ -82,9 +82,9 @@ except = [
   "u_regs.cfg_guard*", "u_regs.w_guard*", "u_scan.guard*", "g_bank*guard_copy*",
   "g_bank*u_guard/_*",
   # BEGIN cells that the stage removed or moved (make eco-frozen)
-  "_37658_", "_37659_", "_37664_", "_37665_", "_37667_", "_37668_",
-  "_37674_", "_37675_", "_37766_", "_37769_", "_37770_", "_37771_",
-  "_37772_", "_37773_", "rebuffer12126",
+  "_27738_", "_37630_", "_37631_", "_37638_", "_37639_", "_37641_",
+  "_37642_", "_37652_", "_37653_", "_37739_", "_37742_", "_37743_",
+  "_37744_", "_37745_", "_37746_", "hold18303", "rebuffer11395",
   # END cells that the stage removed or moved
 ]
 reason = "the change adds 26 flops on existing clock leaves (the six of release 1.1 and a copy of GUARD beside each bank's arbiter) and replaces each bank's guard compare; the listed base cells drove only the old CTRL and STATUS read-back bits 4, 5, 18 and 19 and are removed with them, or were moved by the legalisation of the new cells; the stage writes both lists (removed.txt, moved.txt) and make eco-frozen writes them here"
