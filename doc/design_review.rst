@@ -164,8 +164,8 @@ runs on the full RTL*), which the timing rows quote.
      - ``test=resets`` (a core reset of the minimum 6 cycles in each of 36
        cycles of a write burst, other words checked), the port monitor of
        every run (readies and ``pix_valid`` low on the exact edges of each
-       reset), ``bank_ctrl_tb`` case ``reset mid traffic`` (no access
-       during reset)
+       reset, from the edge at which it first acts), ``bank_ctrl_tb`` case
+       ``reset mid traffic`` (no access during reset)
    * - M7
      - A merge read of row S + 2 and a scan move to row S + 1 put the
        write-back in the newly guarded row.
@@ -768,7 +768,8 @@ run are marked *release run f13*.
        The integration note (*Placing the PLL*) tells the chip how to
        place it. M4 gives how the check was made.
      - ``make abstract``, ``make eco-abstract`` and ``make
-       metal-abstract`` in ``make signoff``: release run f13; ``make
+       metal-abstract`` in ``make signoff``: release run f13, the last of
+       them leaving the build with the metal revision; ``make
        abstract-faults`` (fifteen damaged copies, five of them on the
        obstructions, the ``OVERLAP`` shape and a pin in the keep-out);
        ``make views-faults`` (the ``OVERLAP`` shape removed) and the views'
@@ -832,7 +833,8 @@ run are marked *release run f13*.
        metal-compare-faults`` (a moved wire, via or cell, a resized cell
        and an added diode in the DEF, and Activ, GatPoly, NWell and a moved
        cell in the GDS, each failing), the metal revision's ``frozen``
-       check and ``metal_cells`` goal (0): release run f13
+       check and ``metal_cells`` goal (0): release run f13; all of them
+       left the build with the metal revision
    * - M3
      - ``CTRL`` is not behind a clock gate (the register file's only gate
        holds the read data), so the plan's reason for the edit did not
@@ -846,7 +848,8 @@ run are marked *release run f13*.
        ``test=guard_resets``), ``make metal-reset-faults`` (those cases and
        the register file's unit bench fail on the ECO revision's RTL),
        ``make metal-equiv`` (both steps equivalent), the sign-off's
-       ``equiv`` and ``rtl`` on the metal revision: release run f13
+       ``equiv`` and ``rtl`` on the metal revision: release run f13; all of
+       them left the build with the metal revision
    * - M4
      - A table of the expected obstructions written from the new layout,
        then compared with the same layout, passes whatever the
@@ -858,7 +861,8 @@ run are marked *release run f13*.
        is checked. Die and pins still compare with release 1.1.1's table,
        whose obstruction rows the check leaves out.
      - ``make abstract``, ``make eco-abstract`` and ``make
-       metal-abstract``: release run f13; ``make abstract-faults``
+       metal-abstract``: release run f13, the last of them leaving the
+       build with the metal revision; ``make abstract-faults``
        (obstructions cut back, over the keep-out or missing on Metal2, the
        ``OVERLAP`` shape over the keep-out or missing, each failing)
    * - M5
@@ -869,7 +873,9 @@ run are marked *release run f13*.
      - The plan, the specification (*Tape-out base*), the README and the
        release notes name release 1.3's base and ECO databases as the ones
        that the chip tapes out, in place of release 1.2's.
-     - the README's status and the integration notes (*Tape-out base*)
+     - the integration notes (*Tape-out base*) up to release 1.4; the
+       metal revision is now withdrawn and the base and ECO revisions are
+       laid out again (R2 of *Reset faults of release 1.4*)
 
 Review of release 1.3 and the compact derivative plan (release 1.4)
 -------------------------------------------------------------------
@@ -966,7 +972,9 @@ release run name run f15, and N1's names run f14 as well.
      - ``make first-chip-defs`` and ``make first-chip-defs-faults`` (one
        coordinate changed in a copy of the metal revision's DEF, which
        must fail), both in ``make signoff``: passed and failed as
-       they must in release run f15
+       they must in release run f15 (commit b32deb0); the compare left the
+       build with the metal revision, as the first chip's levels are laid
+       out again (*Reset faults of release 1.4*)
    * - N1
      - Release 1.3 was not signed off in one pass. In run f13 the metal
        revision's sign-off started before its synthesized netlist existed,
@@ -1002,7 +1010,10 @@ release run name run f15, and N1's names run f14 as well.
        synthesized with the change, and timing repair sizes its cells with
        the change in place, so the case does not arise there.
      - the ECO revision's sign-off slack: +0.144 ns in release run f15,
-       as in f13; ``make first-chip-defs``; the README's known weak points
+       as in f13; ``make first-chip-defs`` in f15 (commit b32deb0), which
+       left the build with the metal revision; the README's known weak
+       points. The ECO layout made again on the new base (*Reset faults of
+       release 1.4*) takes its figure from that round's release run.
    * - N4
      - The floorplan's key held the whole Makefile, and the key of every
        stage held every file in ``flow/`` (the finishing stage's also every
@@ -1022,7 +1033,8 @@ release run name run f15, and N1's names run f14 as well.
        for byte; with ``PLACE_DENSITY`` set to 0.61 on the command line the
        placement's key changed and the floorplan's did not (scratch folder,
        keys written alone); ``make first-chip-defs`` in ``make signoff``:
-       passed in release run f15
+       passed in release run f15 (commit b32deb0), and left the build with
+       the metal revision
 
 Review of release 1.4 and the memory self-test plan (release 1.5)
 -----------------------------------------------------------------
@@ -1233,3 +1245,96 @@ release 1.5 so far.
      - the spare stage's log of the derivative: a reach island's line
        names the flip-flops it covers, and with flip-flop centroids a
        unit's line names the unit's flip-flops
+
+Reset faults of release 1.4
+---------------------------
+
+R1 to R3 are faults at resets found in the delivered release 1.4, and
+present in the design since. R1 and R3 hold in every level, and R2 in the metal
+revision and the derivative. Each lies in the RTL or constraints of a
+design that has been laid out, so all three go into one round of layout:
+the base is laid out again from the mended RTL, the ECO stage runs again
+on it, and the derivative is laid out again. The metal revision, whose
+only change was the fault of R2, left the build (specification, *Metal
+revision*).
+
+The IDs of this section are its own. A cover without a result waits for
+this round's release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Link A is idle with ``lnka_ready`` high when ``rst_n`` falls. The
+       synchronizer's first stage takes the fall at edge f, and the core
+       reset first clears the logic at f + 2. The host offers a burst's
+       first word, a memory write header, in the cycle before f + 2.
+       ``lnka_ready`` is a register that clears only at f + 2, so the word
+       is taken at the edge at which the receiver is cleared. The receiver
+       then discards the rest of the burst, and the memory write is lost
+       with no count or status. Link B and ``pix_valid`` are the same, and
+       in test mode the registered outputs are high at the first edge after
+       the pin falls.
+     - serious
+     - Each link ready and ``pix_valid`` is its register gated by the
+       synchronized core reset (the pin in test mode), as the AXI readies
+       are, in every revision and the derivative. They are low from the
+       cycle before the reset's first acting edge, and the word waits and
+       is taken at the second edge after the release (specification,
+       *Clocks and resets*).
+     - top testbench, reset window and first-word case: the core reset
+       window of the port monitor starts at the first acting edge in every
+       run, and a burst's first word on each link is offered in the cycle
+       before that edge and must be written after the reset (run
+       ``resets``, also in test mode); the gating miters of ``link_rx``
+       and ``scan_out`` (``tests/gating``), which hold ``lnk_ready`` and
+       ``pix_valid`` equal to release 1.0.1's registers gated by the
+       reset: both prove, and neither proves with the ungated compare
+   * - R2
+     - The metal revision and the derivative reset ``CTRL.GUARD`` to 1,
+       against the requirements' default of one row. After both resets
+       ``CTRL`` reads 0x00000011 and ``STATUS`` 0x00050003. With ``PRIO`` 0
+       and ``GUARD`` at its reset value, both hosts write a full frame over
+       the same rows, and the panel requests row 0 342 cycles after they
+       start, the one-row minimum ``te`` high time of the specification's
+       *Throughput*. The writers fall behind the scan from row 2 on, and
+       76,140 of the first frame's 76,800 pixels show the old image.
+     - serious
+     - ``GUARD`` resets to 0 in every level that has it, so ``CTRL`` reads
+       0x00000001 and ``STATUS`` 0x00010003 in the blanking after both
+       resets. The derivative is built from the ECO revision's sources with
+       the self-test. The metal revision is withdrawn, and its scripts stay
+       in the tree outside the build. The reference model has no metal
+       variant.
+     - the top testbench's default-guard frame case (both resets, ``CTRL``
+       read, ``PRIO`` 0 with ``GUARD`` at its reset value taken by a core
+       reset, row 0 requested after 342 cycles, every pixel of the first
+       frame new; run ``resets``); the reference model's tests of
+       ``GUARD`` after both resets, after one reset and at every width,
+       with the model's other tests: 47 of 47 pass
+   * - R3
+     - The constraints bounded the path from ``rst_n`` to its synchronizer
+       at 10 ns and from ``axi_rst_n`` at 20 ns, while the minimum reset
+       lengths assume that a first stage takes a pin change at the next
+       edge or one later. Both pins fall together just before ``axi_clk``
+       edge A0, and ``rst_n`` rises 6 ``clk`` cycles later. With 20 ns on
+       its path the fall reaches the first stage just before A1, a late
+       resolution takes it at A2, and the register reset first acts at A4,
+       8 ``clk`` cycles after the fall. That is at or after the core
+       reset's last edge, so the core's copies keep the ``CTRL`` value from
+       before the resets. The layouts so far had about 0.1 ns on these
+       paths, but nothing held a later layout to that.
+     - minor
+     - Both pins are bounded at 2 ns from pin to first stage, well under a
+       ``clk`` period less the flop's setup and resolution time, with the
+       reason in the constraints. The derivation of the minimum lengths
+       states the bound (specification, *Clocks and resets*), and the
+       lengths stay.
+     - the sign-off's slack check with the 2 ns bounds at every corner:
+       sign-off slack, this round's release run

@@ -9,18 +9,15 @@ block's boundary and what it can expect back. Port lists, registers and
 behaviour are in the `interface note <interface.rst>`_, and the floorplan
 and budgets in the `specification <spec.rst>`_.
 
-Three revisions are delivered. The base revision guards the scan row and
-the row after it. The ECO revision adds the ``CTRL.GUARD`` field, which
-widens the tear guard by up to three rows, and was made on the base's
-routed layout, so both have the same outline, pins, macros, clock tree and
-power grid. The metal revision is the ECO revision with ``CTRL.GUARD``
-resetting to 1, made in metal alone on the ECO revision's routed layout
-(*Metal revision*). Wherever these notes name no revision they hold for
-all three, and what they say of the ECO revision holds for the metal
-revision too. Release 1.3's databases are the ones to tape out
-(*Tape-out base*).
+Two revisions are delivered for the first chip. The base revision guards
+the scan row and the row after it. The ECO revision adds the
+``CTRL.GUARD`` field, which widens the tear guard by up to three rows, and
+is made on the base's routed layout, so both have the same outline, pins,
+macros, clock tree and power grid. Wherever these notes name no revision
+they hold for both. The chip tapes out the databases of their new
+layouts (*Tape-out base*).
 
-From release 1.4 a fourth level, the compact derivative, serves a second
+From release 1.4 another level, the compact derivative, serves a second
 chip that places its PLL beside the block. The section *Compact
 derivative* describes that block and names the sections before it that
 hold for both chips.
@@ -70,10 +67,9 @@ chip takes the faster block without a change to its floorplan or top-level
 routing. The die, every pin's layer, rectangle and placement (the supply
 pins included), and the LEF's size and pins are compared with a table read
 from the final layouts of release 1.1.1, and ``make signoff`` fails on any
-difference in any revision (``make abstract``, ``make eco-abstract`` and
-``make metal-abstract``). Only the antenna figures of the LEF's pins may
-change between releases, because they follow the routing inside the
-block.
+difference in either revision (``make abstract`` and ``make
+eco-abstract``). Only the antenna figures of the LEF's pins may change
+between releases, because they follow the routing inside the block.
 
 Placing the PLL
 ~~~~~~~~~~~~~~~
@@ -140,14 +136,14 @@ rising edges only.
 Release 1.2 is the 100 MHz grade. Its functional constraints
 (``constraints/func.sdc``, and ``func.sdc`` among the hand-off views) give
 ``clk`` a period of 10 ns and ``axi_clk`` one of 20 ns, and bound each
-reset pin's path to its synchronizer at one period of its own clock. The
-same layout serves the 90 MHz grade of releases 1.0 to 1.1.1. A layout
-closed at 10 ns meets 11.111 ns with more slack, because every setup check
-gains 1.111 ns (2.222 ns on ``axi_clk``) while hold and the outside shares
-of the ports stay as they are. The constraints of the 90 MHz grade are
-``func.sdc`` with the two periods set to 11.111 and 22.222 ns and the two
-reset bounds to the same figures. The block's abstract is that of release
-1.1.1 (*Outline and pins*), so a chip built for the 90 MHz block takes the
+reset pin's path to its synchronizer at 2 ns. The same layout serves the
+90 MHz grade of releases 1.0 to 1.1.1. A layout closed at 10 ns meets
+11.111 ns with more slack, because every setup check gains 1.111 ns
+(2.222 ns on ``axi_clk``) while hold and the outside shares of the ports
+stay as they are. The constraints of the 90 MHz grade are ``func.sdc``
+with the two periods set to 11.111 and 22.222 ns and the same reset
+bounds. The block's abstract is that of release 1.1.1 (*Outline and
+pins*), so a chip built for the 90 MHz block takes the
 100 MHz one without a change to its floorplan.
 
 From release 1.1 most registers are clocked through clock gates, which are
@@ -183,8 +179,8 @@ must pull ``axi_rst_n`` low no later than ``rst_n``.
 A shorter pulse may be missed. The frame buffer is never cleared, and each
 reset leaves the other domain running.
 
-The core keeps its own copies of ``CTRL.PRIO`` and, in the ECO and metal
-revisions, of ``CTRL.GUARD``, and a core reset loads them from ``CTRL``. With both
+The core keeps its own copies of ``CTRL.PRIO`` and, in the ECO revision,
+of ``CTRL.GUARD``, and a core reset loads them from ``CTRL``. With both
 resets applied, ``rst_n`` must therefore rise at least 6 ``clk`` cycles
 after ``axi_rst_n`` falls, which the order and the lengths above give.
 Otherwise the copies can keep the ``CTRL`` value from before the resets
@@ -221,7 +217,9 @@ holds its word and flags until then.
 
 ``lnk*_ready`` is high in every cycle but these:
 
-* during the core reset and in the first cycle after it is released
+* from the cycle before the core reset first acts to the first cycle
+  after its release, so a word on offer when the reset comes waits
+  through it
 * while the link's write queue for the addressed bank is full, which lasts
   a few cycles when both hosts write the same bank or a word needs a
   merge, and up to GUARD + 2 line periods when a host reaches the rows
@@ -517,13 +515,13 @@ that no cell reads. The specification (*Spare cells*) gives the
 placement and the limits that the floorplan check holds them to.
 
 A later change that costs metal masks only takes the spares that it needs
-off their tie and wires them into the logic, as the metal revision does.
-It can use an island's inverters, buffers, 2-input NAND, NOR and XOR
+off their tie and wires them into the logic, as the metal revision of
+releases 1.3 and 1.4 did. It can use an island's inverters, buffers, 2-input NAND, NOR and XOR
 gates, AND-OR-invert gates and 2:1 multiplexer, up to 18 cells from one
 island. An island lies within 60 um of its unit's centroid, but a unit
 spans up to a few hundred micrometres, so the new wires can be long: the
-metal revision's wires run about 390 um from the register file's island to
-``cfg_guard[0]`` and reach Metal5. Only the changed nets may be routed,
+metal revision's wires ran about 390 um from the register file's island to
+``cfg_guard[0]`` and reached Metal5. Only the changed nets may be routed,
 with every other net's wiring held, and their antennas repaired by metal
 jumpers, so that only metal and via masks change. No spare flip-flop is
 provided. A flip-flop needs a leaf of the frozen clock tree and a place in
@@ -531,59 +529,22 @@ a frozen scan chain, which a metal change cannot give it. A change that
 needs new state goes through a placement ECO like the tear-guard change,
 with new front-end masks.
 
-Metal revision
---------------
-
-The metal revision differs from the ECO revision at the ports only in
-``CTRL.GUARD``'s reset value, 1 in place of 0, and in what follows from
-it:
-
-* After a register reset ``CTRL`` reads 0x00000011. In the blanking after
-  both resets ``STATUS`` reads 0x00050003 (``GUARD_ACTIVE`` 1), and
-  0x00070003 after link A's first pixel.
-* From reset the tear guard holds the scan row and the two rows after it,
-  until software writes another ``GUARD``. A host that reaches the
-  guarded rows waits up to three line periods. Hosts that start their
-  frame on ``te`` keep ahead of the scan only if ``te`` stays high for
-  GUARD 1's minimum time (specification, *Throughput*), one row's writing
-  time longer than GUARD 0's. In the first frame after the resets the
-  panel must therefore request row 0 no earlier than that time after the
-  core reset is released.
-* After one reset alone the rules of the interface note hold with 1 in
-  place of 0.
-
-Software that writes ``CTRL`` after reset sees the ECO revision's
-behaviour. The change is made from an inverter and a 2-input NAND of the
-register file's spare island, rewired into ``cfg_guard[0]``'s D input. No
-cell is added, removed, moved or resized, and the clock tree, scan chains,
-pins and grid are the ECO revision's. The chip takes the metal revision
-with the same abstract: its LEF has the die, pins, obstructions and
-``OVERLAP`` shape of the ECO revision, which ``make metal-abstract``
-checks. Its timing models and SPEF come from its own layout and differ
-from the ECO revision's only within the change, on the paths into
-``cfg_guard[0]`` and on the five nets that it rewired, and its
-constraints and port budgets are the same. The interface note gives the
-reset values of every register.
-
 Tape-out base
 -------------
 
-Release 1.3's base and ECO databases replace release 1.2's as the ones
-that the chip tapes out. The metal revision changes only the metal and
-via layers of release 1.3's ECO revision, and its front end (wells,
-implants, active, poly and contacts) is exactly that revision's. A chip
-made from release 1.2's database, which has no spare cells, cannot take
-the metal change, and neither can one made from the base revision of
-release 1.3. A chip that is to take it later must tape out release 1.3's
-ECO revision. The metal revision then needs new masks for the metal and
-via layers that the README lists.
+The base revision is laid out again from the current RTL, and the ECO
+stage runs again on that layout. These two databases replace release
+1.3's as the ones that the chip tapes out. The metal revision of releases
+1.3 and 1.4, made in metal alone on release 1.3's ECO revision, is
+withdrawn (specification, *Metal revision*), so no chip needs to keep
+release 1.3's front end.
 
 Compact derivative
 ------------------
 
 The compact derivative (level ``dsib_compact``) is the block for a second
 chip, whose floorplan places the PLL beside the block rather than in a
-corner of it. It has the metal revision's ports, registers, reset values
+corner of it. It has the ECO revision's ports, registers, reset values
 and behaviour, synthesized afresh and laid out on a smaller rectangle
 without a keep-out. From release 1.5 it adds a memory self-test with
 registers of its own (*Derivative memory self-test*). Clocks, resets, the
@@ -591,7 +552,7 @@ link FIFOs, the panel side, AXI4-Lite, test mode and the scan protocol are
 as described above for the first chip, with the same constraints and port
 budgets. The chain lengths in the table of *Test mode and scan* are the
 first chip's and do not hold for the derivative. Nothing of the first
-chip's three revisions or of their abstract changes.
+chip's revisions or of their abstract changes.
 
 The derivative holds spare cells like the first chip's revisions (*Spare
 cells*), but in 40 islands of the same mix, 880 cells in all. Beside the 16
@@ -818,9 +779,9 @@ write:
 
    * - ``GUARD``
      - Start after ``te`` rises, at most
-   * - 0
+   * - 0 (the derivative's reset value)
      - 488 cycles
-   * - 1 (the derivative's reset value)
+   * - 1
      - 328 cycles
    * - 2
      - 168 cycles
@@ -846,7 +807,7 @@ Hand-off views
 
 ``make views`` builds the views of each revision from its finished layout
 into ``build/views/<revision>/``, and ``make views-base``,
-``make views-eco``, ``make views-metal`` or ``make views-compact`` builds
+``make views-eco`` or ``make views-compact`` builds
 one. It then reads each
 view back with the tool that takes it at the chip level. The run record *Hand-off views of the
 base revision* gives the files, their sizes and the read-back.

@@ -7,16 +7,13 @@ with their resets, and the test ports. This note gives what a user sees at
 those ports, cycle by cycle where it matters, and the outcome wherever two
 requests can meet on one address or resource.
 
-The note covers three revisions. The base revision (1.0 base) guards the
+The note covers two revisions. The base revision (1.0 base) guards the
 scan row and the row after it. The ECO revision makes the guard's width
 programmable through ``CTRL.GUARD`` and shows the width in use in
-``STATUS.GUARD_ACTIVE``. The metal revision is the ECO revision with
-``CTRL.GUARD`` resetting to 1 instead of 0, so that from reset it guards
-two rows after the scan row. Wherever this note names no revision it holds
-for all three, and what it says of the ECO revision holds for the metal
-revision too, except for the reset values, which it gives for each.
+``STATUS.GUARD_ACTIVE``. Wherever this note names no revision it holds for
+both.
 
-The compact derivative has the metal revision's interface. From release
+The compact derivative has the ECO revision's interface. From release
 1.5 it also has a memory self-test, whose registers and whose behaviour at
 every port during and after a test the specification gives (section
 *Memory self-test*).
@@ -64,26 +61,16 @@ missed entirely.
   contents unchanged. Words that were still in a write queue are lost.
 * ``axi_rst_n`` alone returns the register file to its defaults and aborts
   any AXI transfer in progress. The core keeps running. A changed ``CTRL``
-  value reaches the core at the next frame boundary, as for a write. In
-  the metal revision that value has ``GUARD`` 1, so the frame after the
-  register reset alone guards rows S to S + 2, as does the core after a
-  later core reset alone.
+  value reaches the core at the next frame boundary, as for a write.
 * The core's copies of ``PRIO`` and, in the ECO revision, of ``GUARD`` load
   ``CTRL`` at every ``clk`` edge at which the core reset acts, each time
   with the value that ``CTRL`` held before that edge. They leave the core
   reset with the value from before its last edge and keep it until the
   line request for row 0.
 * Both resets applied by these rules leave the core with the defaults:
-  ``PRIO`` 1, and ``GUARD`` 0 in the ECO revision and 1 in the metal
-  revision. In the blanking that follows, ``STATUS`` reads 0x00010003 until
-  link A writes a pixel and 0x00030003 after it (0x00050003 and 0x00070003
-  in the metal revision).
-* In the metal revision ``CTRL.GUARD``, ``STATUS.GUARD_ACTIVE``, the
-  scan-out's copy and every bank's copy are 1 from the first cycle after
-  both resets. A line request for row 0 in that cycle starts a frame that
-  guards rows S to S + 2, and an AXI read that waits through the resets
-  returns ``CTRL`` 0x00000011, or ``STATUS`` 0x00050003 if no line request
-  has come.
+  ``PRIO`` 1, and in the ECO revision ``GUARD`` 0. In the blanking that
+  follows, ``CTRL`` reads 0x00000001, and ``STATUS`` 0x00010003 until link A
+  writes a pixel and 0x00030003 after it.
 * If ``rst_n`` rises less than 6 ``clk`` cycles after ``axi_rst_n`` falls,
   the copies keep the ``CTRL`` value from before the resets whenever the
   register reset acts at or after the core reset's last edge (see the
@@ -103,7 +90,11 @@ missed entirely.
 * While a domain is in reset its inputs accept no transfer:
   ``lnka_ready`` and ``lnkb_ready`` are low during the core reset and
   ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low during the
-  register reset. ``pix_valid`` is low during the core reset.
+  register reset. ``pix_valid`` is low during the core reset. Each of them
+  is already low in the cycle before the first edge at which its reset
+  acts, so no word, pixel or AXI transfer is handed over at that edge, and
+  a link word on offer then waits through the reset. In test mode they fall
+  with the pin.
 * An AXI transfer that waits through its reset is taken at the first edge
   after the reset is released, and a line request is taken from that edge
   on. ``lnka_ready`` and ``lnkb_ready`` rise at that edge, so each link
@@ -158,12 +149,13 @@ taken, or at once if it carries ``last``, since a header that starts in it
 is completed from the next word. A pause inside a burst therefore delays the
 pixels of the word before it.
 
-The receiver accepts a word in every cycle except during the core reset
-and the first cycle after its release, and while the words behind it
-cannot move on. They stop when the link's write queue for the addressed
-bank is full, and for one cycle at most once per window row, where one
-pixel pair completes two frame buffer words. The ready output is a
-register, so a stall can hold it low one cycle longer than its cause.
+The receiver accepts a word in every cycle except from the cycle before the
+core reset first acts to the first cycle after its release, and while the
+words behind it cannot move on. They stop when the link's write queue for
+the addressed bank is full, and for one cycle at most once per window row,
+where one pixel pair completes two frame buffer words. The ready output is
+a register gated by the core reset, so a stall can hold it low one cycle
+longer than its cause.
 
 After the core reset is released, and after a burst that was dropped, each
 receiver discards words until one that carries ``first``. A reset in the
@@ -366,12 +358,7 @@ lets them finish those rows first. The specification derives the minimum
 
 The core reset sets ``te`` at the first ``clk`` edge at which it acts, and
 ``te`` stays high through the reset and after it until the line request for
-row 0. The first frame after both resets runs at the default GUARD, 0 in
-the ECO revision and 1 in the metal revision. In the metal revision a host
-that starts its frame when the core reset is released keeps ahead of the
-scan only if the panel requests row 0 no earlier than GUARD 1's minimum
-``te`` high time after the release, one row's writing time longer than in
-the ECO revision.
+row 0. The first frame after both resets runs at the default GUARD 0.
 
 Registers
 ---------
@@ -440,15 +427,15 @@ response is taken, and no read address until the read response is taken.
    * - 0x004
      - ``CTRL``
      - RW
-     - 0x00000001, metal revision 0x00000011
+     - 0x00000001
      - bit 0 ``PRIO``: link A priority. ECO revision: bits 5:4 ``GUARD``,
-       the tear guard's extra rows (0 to 3), reset 0 (1 in the metal
-       revision). Base revision: bits 5:4 reserved. Every other bit is
-       reserved. Reserved bits read as 0.
+       the tear guard's extra rows (0 to 3), reset 0. Base revision:
+       bits 5:4 reserved. Every other bit is reserved. Reserved bits read
+       as 0.
    * - 0x008
      - ``STATUS``
      - RO
-     - 0x00010003, metal revision 0x00050003
+     - 0x00010003
      - bit 0 ``TE``, bit 1 ``BLANK`` (vertical blanking, equal to ``TE``
        except during a self-test, when ``TE`` reads 0 and, from the second
        ``axi_clk`` edge after the ``START`` write, ``BLANK`` 1),
@@ -612,8 +599,7 @@ Where requests meet
        before the reset's last edge.
    * - Register reset in mid-traffic
      - An AXI transfer in progress is lost and ``CTRL`` returns at once
-       to ``PRIO`` = 1, with ``GUARD`` = 0 in the ECO revision and 1 in
-       the metal revision. The core
+       to ``PRIO`` = 1, with ``GUARD`` = 0 in the ECO revision. The core
        keeps writing and scanning with its own copies, and takes the
        defaults at the next line request for row 0, or at a core reset
        edge after the register reset has acted, if that comes first.

@@ -75,9 +75,10 @@ the stream, so a window change always lands between the right pixels.
 Window beats are sent only after the packet's checksum has passed. The
 receiver takes a link word every cycle while ``out_ready`` is high and
 makes up to two pixels a cycle; it stalls the link (``lnk_ready`` low)
-otherwise. ``lnk_ready`` is a register behind a two-word input buffer, so
-it is low in the first cycle after reset and can stay low one cycle after
-a stall ends. Event outputs are one-cycle pulses. The ``CRC_ERROR`` pulse
+otherwise. ``lnk_ready`` is a register behind a two-word input buffer,
+gated by ``rst_n``, so it is low from the cycle before the reset first
+acts to the first cycle after it, and can stay low one cycle after a stall
+ends. Event outputs are one-cycle pulses. The ``CRC_ERROR`` pulse
 of a packet cut by the burst end comes one cycle later than that of a
 checksum error found in the same word, so the two never merge.
 
@@ -172,6 +173,8 @@ macro row (banks 0 to 4, 5 to 9). The 2:1 mux loads one of the pixel
 FIFO's three 64-bit slots directly, so the slots are the final mux
 register. The output register takes one RGB565 pixel at a time from the
 oldest slot, and ``pix_data`` is its expansion to RGB888, wired after it.
+``pix_valid`` is the output register's valid gated by ``rst_n``, so no
+pixel leaves at the edge at which the reset first clears the scan-out.
 
 The blanking flag is one register. ``te`` and ``blank`` (``STATUS.BLANK``)
 are that register and ``scan_active`` its inverse. It is set when the last

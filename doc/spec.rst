@@ -22,16 +22,17 @@ The base revision is the one described throughout. Since release 1.1 it is
 the clock-gated RTL of the section *Clock gating*, with the function,
 ports, registers and cycle timing of release 1.0.1. Release 1.2 closes the
 same design at 100 MHz, with every port's behaviour in every cycle kept.
-The ECO revision differs only in the tear guard, whose width it takes from
-a new ``CTRL`` field, and the section *Engineering change* lists what that
-adds. It is made again on the routed base of each release. From release
-1.3 the base carries islands of spare cells (*Spare cells*), and a third
-revision, the metal revision, is the ECO revision with another reset value
-of ``CTRL.GUARD``, made from those spares in metal alone (*Metal
-revision*). Release 1.4 adds the compact derivative, a fourth level with
-the metal revision's function on a smaller outline without a keep-out, for
-a second chip (*Compact derivative*), and release 1.5 gives the derivative
-a self-test of its frame memory (*Memory self-test*).
+The one later change at the ports gates the link readies and ``pix_valid``
+with the core reset, so that they are low in the cycle before the reset
+first acts (*Clocks and resets*). The ECO revision differs only in the
+tear guard, whose width it takes from a new ``CTRL`` field, and the section
+*Engineering change* lists what that adds. It is made again on the routed
+base of each release. From release 1.3 the base carries islands of spare
+cells (*Spare cells*). Release 1.4 adds the compact derivative, a level
+with the ECO revision's function on a smaller outline without a keep-out,
+for a second chip (*Compact derivative*), and release 1.5 gives the
+derivative a self-test of its frame memory (*Memory self-test*). The metal
+revision of releases 1.3 and 1.4 is withdrawn (*Metal revision*).
 
 Function
 --------
@@ -381,18 +382,22 @@ The two resets are independent:
   parses the rest of that burst as packets.
 * ``axi_rst_n`` alone returns the register file to its defaults and aborts
   an AXI transfer in progress. The core keeps writing and scanning, and
-  takes the default ``PRIO`` (and ``GUARD``, 0 in the ECO revision and 1 in
-  the metal revision) at the next line request for row 0.
+  takes the default ``PRIO`` (and in the ECO revision and the derivative
+  ``GUARD`` 0) at the next line request for row 0.
 * While a domain is in reset, its ports accept no transfer. In the core
   domain ``lnka_ready``, ``lnkb_ready`` and ``pix_valid`` are low, and in
   the register domain ``axi_awready``, ``axi_wready`` and ``axi_arready``
   are low.
-* The AXI readies are gated by the synchronized reset itself, so an AXI
-  transfer that waits through the reset is taken at the first edge after
-  it is released. A line request is taken from that edge on too.
-  ``lnka_ready`` and ``lnkb_ready`` are registers that rise at that edge,
-  so the links take their first word at the second edge after the
-  release.
+* Each of these outputs is gated by its domain's synchronized reset
+  itself, so it is low from the cycle before the reset's first acting
+  edge, and no transfer is taken at the edge at which the reset clears the
+  logic behind the port. A link word on offer in that cycle waits through
+  the reset. In test mode the raw pin gates them, so they fall with it.
+* An AXI transfer that waits through the reset is taken at the first edge
+  after it is released. A line request is taken from that edge on too.
+  Behind their gate ``lnka_ready`` and ``lnkb_ready`` are registers that
+  rise at that edge, so the links take their first word at the second edge
+  after the release.
 
 The minimum low time is 6 ``clk`` cycles on ``rst_n`` and 4 ``axi_clk``
 cycles on ``axi_rst_n``. When both resets are applied, ``axi_rst_n`` must
@@ -427,7 +432,12 @@ of ``CTRL`` into the core's copies. The copies take the defaults only if
 the core reset still acts at a ``clk`` edge after the register reset has
 acted. A synchronizer's first stage takes a pin change at the next edge
 of its clock, or one edge later if it resolves late, and a change that
-lands on an edge can be taken at that edge. That bounds the two edges:
+lands on an edge can be taken at that edge. This holds because the
+constraints bound the path from each reset pin to its first stage at
+2 ns, well under a ``clk`` period less the flop's setup and resolution
+time. A path of nearly a period would carry a change made just before an
+edge past it, and a late resolution would then take it two edges later.
+That bounds the two edges:
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +531,9 @@ enable is sampled just before the rising edge and the gated clock carries
 exactly the edges at which the group loads. Release 1.0.1 gated only the
 write-queue entries. The function, ports, registers and cycle timing are
 those of release 1.0.1, and the gated RTL is proved equal to it at the
-ports of each gated unit (*Verification*, *Clock-gating proofs*).
+ports of each gated unit (*Verification*, *Clock-gating proofs*). The link
+readies and ``pix_valid`` differ only in that they are now also gated by
+the core reset.
 
 Rules
 ~~~~~
@@ -858,16 +870,14 @@ under).
 From release 1.3 the frame energy of the base and ECO revision must stay
 within 5 % of release 1.2's (run f11: 35,102 and 35,371 nJ), so
 ``scripts/macro_power.py`` bounds the sign-off's own figure at 36,857.1 nJ
-in the base revision and 37,139.5 nJ in the ECO revision; the metal
-revision, the ECO revision with another reset value, takes the ECO
-revision's bound.
+in the base revision and 37,139.5 nJ in the ECO revision.
 
 From release 1.3 the sign-off's own power holds the counted macro power.
 Its setting ``power.macro_mw`` adds a figure to every instance of the
 macro, and each power run's configuration sets its own: the workload and
-the idle window of each revision, and later the metal revision. The figure
-is the run's counted macro power less the macro power that the sign-off
-already gives, as a mean over the ten macros:
+the idle window of each revision. The figure is the run's counted macro
+power less the macro power that the sign-off already gives, as a mean over
+the ten macros:
 
 .. code-block:: text
 
@@ -920,22 +930,12 @@ are.
      - 0.0382
      - 0.1203
 
-The metal revision's ``signoff/dsib_metal.toml`` gets its share the same
-way: a first power run of it, with or without a share, then ``make
-macro-power-share MACRO_SHARE_RUN=build/signoff/dsib_metal``, whose figure
-goes into its ``[power]`` table before the run that counts. Its run
-``signoff run signoff/dsib_metal.toml --only power,ir`` on the metal
-revision's first layout with spares (commit a5278a5) counted 4.3929 mW of
-macro power against 0.2703 mW of the sign-off's own, so its share is
-0.4123 mW, the ECO revision's; with it the sign-off gave 18.336 mW and
-35,739.5 nJ a frame, and the macro total was within 0.01 % of the count.
-
 With the shares in place, ``make macro-power`` reads each run, fails where
 the configured share is more than 2 % off the share that its count gives
 or the sign-off's macro total is more than 2 % off the count, and bounds
 the workload frame's energy by the sign-off's own ``power_mw`` x
 ``workload_ns`` (at most 36,857.1 nJ in the base revision and 37,139.5 nJ
-in the ECO and metal revisions). With the shares above the runs give:
+in the ECO revision). With the shares above the runs give:
 
 .. list-table::
    :header-rows: 1
@@ -1265,9 +1265,7 @@ limits:
 * 16 islands, each with the mix above and its four ties, and the register
   file's island with at least an inverter and a 2-input NAND
 * every spare input on a tie of its own island, at most eight to a tie,
-  and every spare output open. In the metal revision the spares that the
-  metal stage lists as used are held to their new connections instead,
-  and every other spare to its tie.
+  and every spare output open
 * every spare cell fixed
 * every spare cell within 60 um of the centroid of its unit's cells.
   Legalisation puts an island's cells within about 20 um of the centroid,
@@ -1278,10 +1276,8 @@ limits:
 ``make floorplan-faults``, a CI step, shows the check failing on four
 damaged copies of the placed DEF. The run record *Spare cells and the
 metal revision* gives the islands' distances from their centroids. Within
-its unit an island can still be far from a given cell. The register file's
-island stands about 390 um from ``cfg_guard[0]``, which the metal revision
-rewires. *Metal revision* shows how a change uses the spares, and the
-compact derivative places its islands by a rule that avoids such distances
+its unit an island can still be far from a given cell, and the compact
+derivative places its islands by a rule that avoids such distances
 (*Derivative spare cells*).
 
 Budgets
@@ -1479,8 +1475,8 @@ carries the 0.33 ns of one clock. The 0.53 ns that includes the pin skew
 applies only to paths between the two clocks. An AXI input that reached a
 ``clk`` register would be captured one ``clk`` period after its launch,
 less than its outside share, so no AXI port has such a path. The reset
-pins reach only the first stage of their synchronizers, within one period
-of their own clock (10 ns for ``rst_n``, 20 ns for ``axi_rst_n``).
+pins reach only the first stage of their synchronizers, within the 2 ns
+of *Clocks and resets*.
 
 A crossing between ``clk`` and ``axi_clk`` has one ``clk`` period for
 setup, 10 ns less 0.53 ns of uncertainty and about 0.3 ns of derate skew
@@ -1721,176 +1717,47 @@ eight bits), and each bank's copy beside the arbiter's ungated
 Metal revision
 --------------
 
-The metal revision is the ECO revision with ``CTRL.GUARD`` resetting to 1,
-so that from reset the tear guard holds rows S to S + 2 before software
-writes ``CTRL``. It is made in metal alone on the ECO revision's routed
-database, from the spare cells of the island beside the register file.
-Its patches in ``eco/metal/`` apply on top of the ECO revision's, and
-``make metal-src`` builds that copy of the RTL, the testbench and the unit
-benches.
+In releases 1.3 and 1.4 the first chip had a third revision, the metal
+revision, made in metal alone on the ECO revision's routed database from
+an inverter and a 2-input NAND of the register file's spare island. Its
+only change was ``CTRL.GUARD`` resetting to 1, which went against the
+requirements' default of one row, and it was withdrawn. Its patches and
+scripts (``eco/metal/``, ``flow/metal.tcl``, ``tools/hooks/metal.tcl``,
+``scripts/compare_nets.py``, ``scripts/compare_gds_layers.py``,
+``tests/metal_resets/``, ``tests/cases/metal_stage/`` and
+``signoff/dsib_metal.toml``) stay in the tree outside the build and CI, and
+run at commit 729814e. The spare-cell islands stay in the base
+(*Spare cells*).
 
-In the RTL the change is one reset value: ``cfg_guard`` in the register
-file resets to 1 (bit 0 set, bit 1 clear). No other register changes. The
-scan-out's copy loads ``cfg_guard`` while the core is in reset and at the
-line request for row 0, and each bank's copy follows ``cfg_guard`` while
-``scan_active`` is low, which covers the core reset and the blanking after
-it. Both copies therefore take the new default through the ECO revision's
-own paths.
-
-In the netlist the change is the reset term of ``cfg_guard[0]``'s D input.
-``CTRL``'s flip-flops are not behind a clock gate (the register file's only
-gate holds the read data), and synthesis places their synchronous reset in
-the load multiplexer ahead of D. That multiplexer also loads during the
-register reset, with its data term cleared by the reset, so D is 0 there.
-D OR (register reset asserted) gives the new value, and with the
-synchronized register reset, which is low during the reset, this is
-NAND2(INV(D), reset): one inverter and one 2-input NAND of the spare
-island. The flip-flop keeps its cell, its clock leaf and its place in the
-scan chain, and no cell is added, removed, moved or resized. A change
-that needed a new flip-flop could not be made this way, because the frozen
-clock tree and scan chains have no place for it.
-
-After both resets ``CTRL`` reads 0x00000011 and ``STATUS`` 0x00050003 in
-the blanking, and the scan-out's and every bank's copy hold 1 from the
-first cycle. After the register reset alone ``CTRL`` reads 0x00000011 at
-once, and the core takes ``GUARD`` 1 at the next line request for row 0, or
-at a core reset edge if that comes first. The first frame after the resets
-runs at GUARD 1, so its minimum ``te`` high time is GUARD 1's of
-*Throughput*, one row's writing time longer than the ECO revision's.
-
-The metal revision's sign-off configuration freezes outline, pins, pin
-order, clock tree, placement and the base layers against the ECO
-revision's final layout, with the grid's TopMetal1 and TopMetal2, and
-bounds the cells added, removed, moved and resized at 0. It has the same
-locked limits as the other revisions. ``make metal-synth`` synthesizes its
-RTL with the base's script and gives its registers the names of the ECO
-revision's synthesis, for the equivalence proof of its routed netlist.
-
-Its verification is the ECO revision's with the testbench patch for the
-new reset value (``make metal-bench``, a CI step):
-
-* Every check of the reset value reads 0x00000011 for ``CTRL`` and
-  ``GUARD_ACTIVE`` 1 in ``STATUS``, and the runs that start from the
-  default now run at GUARD 1. ``test=guard_rows`` and ``test=scan_guard``
-  still write the GUARD values they test.
-* ``test=resets`` ends with the cases of ``test=guard_resets``. A read of
-  ``CTRL`` and one of ``STATUS`` wait through both resets and are taken in
-  the first cycle after them. After both resets with the row 0 request in
-  the first cycle after the core reset, link B probes the guard's last row
-  S + 2, which must wait, and the row past it, S + 3, which must not, at
-  scan rows 0, 7, ..., 63, so that each of the two rows falls in every
-  bank. The register reset alone in mid-frame must give ``CTRL`` its
-  default at once and the core's copies at the next row 0 request, and a
-  core reset alone after a register reset must load the default at once.
-* The register file's unit bench expects ``cfg_guard`` 1 after every
-  register reset and in the first read after it (``make unit-benches``
-  runs it on the metal revision's copy).
-* ``make metal-reset-faults`` runs ``test=guard_resets`` and the register
-  file's unit bench on the ECO revision's RTL, whose reset value is 0. Each
-  case of the run must fail as many times as it has checks of the reset
-  value (2, 11, 3 and 2), the probes of the guard's last row must fail in
-  all ten banks, and the unit bench must fail on its reset checks.
-* The four-state check (``make metal-fourstate``) and the random-start runs
-  of ``test=resets`` and ``test=guard_config`` (``make random-start``) run on
-  its RTL.
-
-Metal stage
-~~~~~~~~~~~
-
-``make metal`` runs the metal stage (``flow/metal.tcl``) on the ECO
-revision's routed database, and then the finishing stage, which writes the
-metal revision's DEF, netlist and GDS. The stage works in these steps:
-
-#. It finds the flip-flop of ``CTRL.GUARD`` bit 0 by its register name,
-   ``u_regs.cfg_guard[0]$_DFFE_PP_``, and the net on its D pin.
-#. It finds the register reset by its logic. Of the nets behind the last
-   stage of the AXI reset synchronizer, through buffers and the test-mode
-   select, it keeps those that equal that stage with ``test_mode`` at 0
-   and ``axi_rst_n`` with ``test_mode`` at 1, and takes the one nearest the
-   flip-flop with room under the Liberty's fanout limit of 8. A net found
-   by its name could be a copy that timing repair inverted.
-#. It finds the register file island's inverter and 2-input NAND by query:
-   cells named ``spare_*`` of that master whose inputs are all on a
-   tie-low cell and whose output is open, the nearest to the flip-flop.
-#. It takes the inputs that it uses off their tie and reconnects them. The
-   old D net drives the inverter, the inverter's output drives the NAND's
-   A input on the new net ``metal_guard_d_n``, the register reset drives
-   its B input, and the NAND drives the flip-flop's D on the new net
-   ``metal_guard_d``.
-#. It routes only the changed nets. The nets that lost a pin (the old D
-   net and the tie) lose their wiring, the reset net keeps its wiring and
-   is extended, and every other net's wiring is held FIXED through the
-   incremental global route and the detailed route, then takes its own
-   wire type back. In a test the router moved an unrelated neighbour both
-   with plain wiring and with every other net set dont-touch, but never a
-   net held FIXED. Where held wiring blocks the way to a new pin, the
-   route fails and the stage with it.
-#. Antennas on the changed nets are repaired by jumpers to other layers
-   only, because a diode cell would change the front end.
-#. It fails if a cell was added, removed, moved or resized, if the router
-   left a violation, if a changed net breaks the antenna rule, or if the
-   design has more wiring faults than before. It writes the list of
-   changed nets and the list of spares in use, which the floorplan check
-   holds to their new connections.
-
-``make metal-compare`` then holds the result to metal alone:
-
-* ``scripts/compare_nets.py`` compares the routed DEFs of the ECO and metal
-  revisions. Every component must keep its master, place, orientation and
-  status, none may come or go, and every net outside the stage's list must
-  keep its pins, wires and vias. It prints each changed net.
-* ``scripts/compare_gds_layers.py`` compares the two GDS files layer by
-  layer, with the layer numbers read from the kit's layer table by name.
-  It fails where a front-end layer differs (wells, buried layer, implants,
-  active, gate poly, poly resistor, thick gate oxide, salicide block,
-  contacts), or any other layer that is not a metal or a via, and lists the
-  metal and via layers that changed. Those are the masks that the metal
-  revision needs, which the README lists.
-
-``make metal-compare-cases`` and ``make metal-compare-faults`` show both
-compares failing on damaged copies. In the run record *Spare cells and the
-metal revision* five nets change and the masks Metal1 to Metal5 and Via1
-to Via4 change, nine in all, because the island stands about 390 um from
-the flip-flop and the new wires reach Metal5.
-
-Tape-out base
-~~~~~~~~~~~~~
-
-The base and ECO databases of release 1.3 replace those of release 1.2 as
-the ones that the chip tapes out. The metal revision changes only metal
-and via layers of release 1.3's ECO revision, so its front end is exactly
-that revision's, spare islands included. Release 1.2's layout has no spare
-cells, so a chip made from its database cannot take the metal change.
-Neither can one made from release 1.3's base revision, whose front end
-lacks the ECO revision's cells. Release 1.2 stays
-buildable from commit ec76801 (run f11).
+With the metal revision gone, nothing holds the first chip to the front
+end of release 1.3's ECO revision. The base is laid out again from the
+current RTL, and the ECO stage runs again on that layout. Release 1.2 stays buildable from commit
+ec76801 (run f11).
 
 Compact derivative
 ------------------
 
 From release 1.4 the block also serves a second chip, whose floorplan
 places the PLL beside the block rather than in a corner of it. For that
-chip we lay the block out again as a fourth level, ``dsib_compact``, on a
-plain rectangle without the north band. In the base that band exists
+chip we lay the block out again as a level of its own, ``dsib_compact``,
+on a plain rectangle without the north band. In the base that band exists
 because the keep-out's height sets the die's, and it holds only the
 register file and the AXI slave, which the derivative moves into the
-spine. The first chip's three levels stay as release 1.3 built them
-(*First chip unchanged* below).
+spine. Nothing of the derivative reaches the first chip's levels (*Stage
+keys* below).
 
-The derivative carries the function that the first chip ends with, which is
-the metal revision's. Its sources are the base RTL with ``eco/rtl.patch``
-and ``eco/metal/rtl.patch`` applied, the copy that ``make metal-src``
-builds. ``make compact-synth`` synthesizes them afresh with the base's
-script, which gives 28,434 cells and 8,721 registers. ``make compact`` lays
-them out from the start in ``build/compact/`` with the base's stage scripts
-and the derivative's own settings, ``flow/compact.mk``. No ECO stage, spare
-rewiring or frozen table is involved. The sign-off configuration
+The derivative carries the ECO revision's function. Its sources are the
+ECO revision's (the base RTL with ``eco/rtl.patch`` applied, as ``make
+eco-src`` builds it) with the memory self-test added (*Memory self-test*).
+``make compact-synth`` synthesizes them afresh with the base's script,
+which gave 28,434 cells and 8,721 registers in release 1.4, before the
+self-test. ``make compact`` lays them out from the start in
+``build/compact/`` with the base's stage scripts and the derivative's own
+settings, ``flow/compact.mk``. No ECO stage, spare rewiring or frozen
+table is involved. The sign-off configuration
 ``signoff/dsib_compact.toml`` includes the locked limits
-``signoff/dsib_compact.limits.toml``. In release 1.4 it ran the metal
-revision's testbench (``eco/metal/design.json``). From release 1.5 it runs
-the derivative's own design file, ``compact/design.json``, whose RTL and
-testbench add the memory self-test (*Memory self-test*). Clocks, modes,
-ports, port budgets, reset lengths, the macro wrapper, the eight scan
+``signoff/dsib_compact.limits.toml`` and runs the derivative's own design
+file, ``compact/design.json``. Clocks, modes, ports, port budgets, reset lengths, the macro wrapper, the eight scan
 chains and the clock gating are those of the sections above.
 
 The settings that differ from the base's ``flow/config.mk``:
@@ -1933,8 +1800,8 @@ Derivative outline
 ~~~~~~~~~~~~~~~~~~
 
 The requirements' outline (3:2, 52 % utilization, a keep-out of a tenth of
-the die) belongs to the first chip and still holds for ``dsib``,
-``dsib_eco`` and ``dsib_metal``. The derivative's outline targets are its
+the die) belongs to the first chip and still holds for ``dsib`` and
+``dsib_eco``. The derivative's outline targets are its
 own: an area of at most 8.75 mm2, no keep-out, and the pin edges of
 *Derivative pins* below. Its utilization and aspect are reported by the
 floorplan check, not bounded.
@@ -2119,7 +1986,7 @@ TopMetal1 sides, from y 100 to 1,900 um, and the integration notes give
 their x positions. Layers, TopMetal2 spacing and the 3 % IR-drop limit are
 held as in the base, and the IR drop is taken at the counted macro power.
 The derivative runs the same workload with the same macro accesses, so its
-configuration sets the metal revision's share of 0.4123 mW a macro
+configuration sets the ECO revision's share of 0.4123 mW a macro
 (*Power*), and the own count holds it to the run as for the other levels.
 
 Derivative spare cells
@@ -2129,9 +1996,8 @@ The derivative keeps the 16 unit islands of *Spare cells* with their cell
 mix and ties, but places them by a rule of its own. In release 1.3 the
 register file's island stood at the centroid of all the unit's cells,
 about 390 um from ``cfg_guard[0]``, so the metal change's wires reached
-Metal5. The base keeps that rule, because its database must not move. The
-derivative's rule (``SPARE_CENTROID=flops``, ``SPARE_REACH_UM=300``) works
-in two steps:
+Metal5. The first chip keeps that rule. The derivative's rule
+(``SPARE_CENTROID=flops``, ``SPARE_REACH_UM=300``) works in two steps:
 
 #. Each unit's island stands at the centroid of the unit's flip-flops,
    since a late change mostly reaches registers.
@@ -2166,7 +2032,7 @@ in two steps:
      - 288.5 um
      - 300 um (Manhattan)
    * - Register file's island from ``u_regs.cfg_guard[0]``
-     - 21 um (about 390 um in the base)
+     - 21 um (about 390 um in release 1.3's base)
      - none
 
 Repair stage
@@ -2187,14 +2053,14 @@ bank 8's macro address pin ``A_ADDR[2]``, with a cumulative Metal4 ratio of
 #. OpenROAD checks the repaired DEF, and the stage fails if it lists any
    pin.
 
-The finishing stage then reads the repair stage's database. A diode is a
-front-end change, which the metal stage of the first chip must avoid. The
+The finishing stage then reads the repair stage's database. A diode
+changes the front end, which a change in metal alone must avoid. The
 derivative is laid out from the start, so it may add diodes.
 
 Derivative targets
 ~~~~~~~~~~~~~~~~~~
 
-Every target of release 1.3's revisions holds for the derivative at
+Every target of the first chip's revisions holds for the derivative at
 100 MHz: setup and hold in ``func``, ``shift`` and ``capture`` at every
 corner, the port budgets, the clock-gating checks, clock slew, throughput
 and line latency, IR drop at the counted macro power, the routing layers,
@@ -2230,8 +2096,8 @@ and the checks that hold them:
        revision's 35,742 nJ in release 1.3 (run f13).
      - the own count (``make macro-power``)
    * - Equivalence
-     - the routed netlist equal to the derivative's RTL, which is the
-       metal revision's with the self-test from release 1.5
+     - the routed netlist equal to the derivative's RTL, the ECO
+       revision's with the self-test
      - ``make compact-equiv``
    * - Abstract
      - ``SIZE``, obstructions on Metal1 to TopMetal2 and the ``OVERLAP``
@@ -2250,9 +2116,9 @@ checks run on the derivative:
 
 * In CI, on the placed layout: ``compact-place``, ``compact-check-place``,
   ``compact-check-floorplan``, ``compact-floorplan-faults``,
-  ``compact-place-equiv`` (the placed netlist against the metal
-  revision's RTL), ``compact-early`` and ``compact-abstract-cases`` (a
-  small case, no layout needed).
+  ``compact-place-equiv`` (the placed netlist against the derivative's
+  RTL), ``compact-early`` and ``compact-abstract-cases`` (a small case, no
+  layout needed).
 * In ``make signoff``, on the finished layout: the sign-off run,
   ``compact-equiv``, the TopMetal2 spacing check, the floorplan check on
   the final DEF, ``compact-floorplan-faults``, the four-state check, the
@@ -2265,26 +2131,18 @@ five damaged copies of the placed DEF (a keep-out left in, rows cut, a pin
 on the wrong edge, a flip-flop beyond reach, an island's mix), and
 ``make compact-abstract-faults`` the abstract check on 13.
 
-First chip unchanged
-~~~~~~~~~~~~~~~~~~~~
+Stage keys
+~~~~~~~~~~
 
-The derivative's settings, island rule and checks are its own, so nothing
-of the first chip's levels may change. ``make first-chip-defs``, which
-``make signoff`` runs, compares the rebuilt final DEFs of ``dsib``,
-``dsib_eco`` and ``dsib_metal`` with their SHA-256 from run f13
-(``runs/release_1_3.sha256``) and fails on any difference.
-``make first-chip-defs-faults`` changes one coordinate in a copy of the
-metal revision's DEF, and the compare must fail on it.
-
-Each stage's key holds the scripts that the stage runs and sources, the
-files that they read and the values of the settings that they take
-(``STAGE_FILES_<stage>`` and ``STAGE_SETTINGS_<stage>`` in the Makefile).
+The derivative's settings, island rule and checks are its own, and the
+first chip's levels keep ``flow/config.mk``. Each stage's key holds the
+scripts that the stage runs and sources, the files that they read and the
+values of the settings that they take (``STAGE_FILES_<stage>`` and
+``STAGE_SETTINGS_<stage>`` in the Makefile).
 From release 1.5 they also hold the layout tool's command line from
-``tools/tools.mk``, its thread count included. The Makefile itself is no
-longer in the floorplan's key, so adding the derivative's targets rebuilds
-nothing of the first chip. With these keys and the derivative's edits to
-the shared stage scripts (floorplan, clock tree, spares and finishing), the
-base's rebuilt final DEF equals run f13's byte for byte.
+``tools/tools.mk``, its thread count included. The Makefile itself is not
+in the floorplan's key, so the derivative's targets rebuild nothing of the
+first chip.
 
 Memory self-test
 ----------------
@@ -2300,17 +2158,15 @@ consecutive cycles that a March element needs. The self-test (MBIST) runs
 March C- on all ten macros at once through their own BIST ports, so every
 functional path into the macros stays as in release 1.4. The level name,
 limits, die, pin table and outline of ``dsib_compact`` stay release 1.4's,
-and the first chip's three levels keep the tied-off wrapper and release
-1.3's databases.
+and the first chip's revisions keep the tied-off wrapper.
 
-The derivative's sources are a patched copy, as the ECO and metal
-revisions' are, so no file that the first chip builds from changes. The
-copy in ``build/compact/src`` is the metal revision's sources (RTL,
-testbench and unit benches) with ``compact/rtl.patch`` and
-``compact/tb.patch`` applied, and with ``compact/rtl/mbist_ctrl.sv`` and
+The derivative's sources are a patched copy, as the ECO revision's are, so
+no file that the first chip builds from changes. The copy in
+``build/compact/src`` is the ECO revision's sources (RTL and testbench)
+with ``compact/rtl.patch`` and ``compact/tb.patch`` applied, and with ``compact/rtl/mbist_ctrl.sv`` and
 ``compact/rtl/mbist_bank.sv`` added. ``compact/design.json`` is the
 derivative's design file, and ``compact/tests/`` holds the self-test's unit
-bench. The metal revision's bench already fills the sign-off's twelve
+bench. The ECO revision's bench already fills the sign-off's twelve
 runs, so the self-test cases join existing runs and no case is dropped.
 
 .. list-table::
@@ -2685,7 +2541,7 @@ in the first frame after a test, at any ``GUARD``. The figure is
 (822 cycles for two writers at h = 2), with the lone writer's 8 cycles of
 margin added. The 8 cycles also cover two writers that send a column and a
 page command first (h = 8, 828 cycles). At the derivative's default
-``GUARD`` 1 the wait leaves 328 cycles beyond the 502 that *Throughput*
+``GUARD`` 0 the wait leaves 488 cycles beyond the 342 that *Throughput*
 needs, for a host that starts a little after ``te`` rises. A core reset
 clears the wait, and the next line request then starts row 0 as after any
 core reset.
@@ -2990,10 +2846,8 @@ outside the protected window, the interface note leaves the order free, and
 the testbench accepts either value there. The model also follows the scan
 row by row from line requests and last pixels, and gives the rows that the
 tear guard holds at each point, for every revision and ``GUARD``
-setting. ``Bridge(metal=True)`` gives the metal revision, whose register
-reset leaves ``GUARD`` at 1. Because it applies writes in feed order, the
-guard never changes its image. Its 47 unit tests run with
-``python3 model/test_model.py``, and
+setting. Because it applies writes in feed order, the guard never changes
+its image. Its 47 unit tests run with ``python3 model/test_model.py``, and
 ``model/gen_cases.py`` writes the committed case in
 ``tests/cases/model_frame/``, which is the same for both revisions.
 
@@ -3023,8 +2877,8 @@ run the testbench also checks these:
 * the line latency of every row (6 or 7 cycles), ``pix_sof``, ``pix_eol``
   and ``te``
 * ``lnka_ready``, ``lnkb_ready`` and ``pix_valid`` low at every ``clk``
-  edge from the fourth after ``rst_n`` falls to the third after it rises,
-  and the AXI readies and valids low at every ``axi_clk`` edge from the
+  edge from the third after ``rst_n`` falls, at which the core reset first
+  acts, to the third after it rises, and the AXI readies and valids low at every ``axi_clk`` edge from the
   third after ``axi_rst_n`` falls to the second after it rises. These are
   the edges at which the synchronized reset shows at the ports, so a
   ready that stays high for one edge of the reset fails.
@@ -3408,8 +3262,8 @@ Random start
 of every revision with every register and memory of the block starting from
 random values, once for each seed of ``RANDOM_START_SEEDS`` (1 to 8). The
 runs are the make variables ``RANDOM_START_RUNS_base`` (``test=resets`` and
-both ``test=reset_lengths`` runs), ``RANDOM_START_RUNS_eco`` and
-``RANDOM_START_RUNS_metal`` (each ``test=resets`` and ``test=guard_config``). The testbench sets no value
+both ``test=reset_lengths`` runs) and ``RANDOM_START_RUNS_eco``
+(``test=resets`` and ``test=guard_config``). The testbench sets no value
 inside the block, so a start state reaches the checks only through the
 ports. A probe (``tests/random_start/probe_tb.sv``) first has to see, at two
 seeds, different known outputs before the first clock edge and different
@@ -3436,7 +3290,10 @@ bound, ``abc scorr`` first where it merges the registers that both copies
 share. Each unit also names a faulty copy of the gated RTL (a reset term
 taken out of an enable, or an enable an edge late), and the target fails
 unless that copy fails. The top level only wires the units together and
-passes ``scan_en`` to them, so equal units make equal ports.
+passes ``scan_en`` to them, so equal units make equal ports. The miters of
+``link_rx`` and ``scan_out`` hold ``lnk_ready`` and ``pix_valid`` equal to
+release 1.0.1's registers gated by the unit's reset, which is the one
+change at their ports. Neither proves with the ungated compare.
 
 The bank's miter models the macro with an output that changes only at an
 edge with ``A_MEN`` and ``A_REN`` high, as the kit's model does, and with
