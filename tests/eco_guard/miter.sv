@@ -58,7 +58,8 @@ module guard_miter (
   always @* begin
     assert (hold_ref == hold_new);
     assert (pix_data_ref == pix_data_new);
-    assert (pix_valid_ref == pix_valid_new);
+    // pix_valid is 1.1.1's register gated by the core reset
+    assert (pix_valid_new == (core_rst_n && pix_valid_ref));
     assert (pix_sof_ref == pix_sof_new);
     assert (pix_eol_ref == pix_eol_new);
     assert (te_ref == te_new);
