@@ -210,11 +210,12 @@ module dsib_tb;
   endfunction
 
   // CORE RESET TIMELINE
-  // Edges are counted from the pin, which never moves at an edge. The synchronizer takes a fall at edge f,
-  // the logic is reset at edges f + 2 to r + 1 for a rise before edge r, and a registered ready or valid shows
-  // it from edge f + 3 to r + 2. An AXI ready follows the synchronized reset itself, so counted in axi_clk edges
-  // it is low from f + 2 to r + 1. The windows are exact, so a ready that stays high for one edge of the reset
-  // fails.
+  // Edges are counted from the pin, which never moves at an edge. The synchronizer takes a fall at edge f, and
+  // the logic is reset at edges f + 2 to r + 1 for a rise before edge r. The link readies and pix_valid are
+  // gated by the synchronized reset, so they are low from edge f + 2, and the ready registers behind them rise
+  // at edge r + 2, so the readies stay low to r + 2. An AXI ready follows the synchronized reset alone, so
+  // counted in axi_clk edges it is low from f + 2 to r + 1. The windows are exact, so a ready or valid that is
+  // high at one edge of the reset fails.
   int core_fall_edge;
   int core_rise_edge;                     // NEVER while the pin is low
   int axi_fall_edge;                      // axi_clk edges
@@ -222,24 +223,31 @@ module dsib_tb;
   int reset_falls[$];                     // clk edges of every core reset
 
   // In test mode the pin drives the reset straight. Registers clear at the first edge after the pin falls and
-  // run again from the first edge after it rises, so a registered output is low from the second edge after the
-  // fall until the first after the rise. The AXI readies and valids follow the pin itself and are low at every
-  // edge from the first after the fall to the last before the rise. The pins move well inside a cycle, so
-  // each edge samples settled values.
+  // run again from the first edge after it rises. The link readies and pix_valid follow the pin, so they are
+  // low from the first edge after the fall, and stay low until the first after the rise, where the ready
+  // registers rise. The AXI readies and valids follow the pin itself and are low at every edge from the first
+  // after the fall to the last before the rise. The pins move well inside a cycle, so each edge samples
+  // settled values.
 
   function automatic bit core_strict(input int e);
     if (test_mode_r)
-      return core_fall_edge != NEVER && e >= core_fall_edge + 1 && (core_rise_edge == NEVER || e <= core_rise_edge);
-    return core_fall_edge != NEVER && e >= core_fall_edge + 3 && (core_rise_edge == NEVER || e <= core_rise_edge + 2);
+      return core_fall_edge != NEVER && e >= core_fall_edge && (core_rise_edge == NEVER || e <= core_rise_edge);
+    return core_fall_edge != NEVER && e >= core_fall_edge + 2 && (core_rise_edge == NEVER || e <= core_rise_edge + 2);
   endfunction
 
-  // the first edge at which a registered ready shows the core out of reset
+  // the first edge at which the core reset acts
+  function automatic int core_first_edge();
+    return core_fall_edge + (test_mode_r ? 0 : 2);
+  endfunction
+
+  // the first edge at which a link ready shows the core out of reset
   function automatic int core_ready_edge();
     if (core_rise_edge == NEVER)
       return NEVER;
     return core_rise_edge + (test_mode_r ? 1 : 3);
   endfunction
 
+  // a word taken at these edges is lost, and the panel starts again
   function automatic bit core_window(input int e);
     return core_fall_edge != NEVER && e >= core_fall_edge &&
            (core_rise_edge == NEVER || e <= core_rise_edge + (test_mode_r ? 0 : 1));
@@ -345,18 +353,32 @@ module dsib_tb;
   endfunction
 
   // the edge by which a word accepted at t has surely landed, if no reset intervenes
+  // The blanking periods are kept in order, so the search starts at the first one that ends at t or later
+  // (NEVER is above every edge), and the first one long enough gives the earliest point.
   function automatic int sure_point(input int t);
     int best;
     int from;
     int upto;
+    int lo;
+    int hi;
+    int mid;
     best = t + settle;
-    for (int i = bl_start.size() - 1; i >= 0; i--) begin
-      if (bl_end[i] != NEVER && bl_end[i] < t)
-        break;
+    lo = 0;
+    hi = bl_end.size();
+    while (lo < hi) begin
+      mid = (lo + hi) / 2;
+      if (bl_end[mid] < t)
+        lo = mid + 1;
+      else
+        hi = mid;
+    end
+    for (int i = lo; i < bl_start.size(); i++) begin
       from = (bl_start[i] > t) ? bl_start[i] : t;
+      if (from + BLANK_SURE >= best)
+        break;
       upto = (bl_end[i] == NEVER) ? cyc : bl_end[i];
-      if (from + BLANK_SURE <= upto && from + BLANK_SURE < best)
-        best = from + BLANK_SURE;
+      if (from + BLANK_SURE <= upto)
+        return from + BLANK_SURE;
     end
     return best;
   endfunction
@@ -468,6 +490,8 @@ module dsib_tb;
   bit          poll_busy;
   int          polls[4];                  // compared during a row, between rows, in blanking; skipped
   int          latency_count[8];
+  int          pn_valid_edge;             // last edge at which pix_valid was high
+  int          pn_valid_resets;           // core resets that first acted at the edge after pix_valid was high
   bit          pn_spurious_sent;
   int          pn_after_reset;
   int          pn_poke_at;                // one line request sampled at this edge, whatever the panel's state
@@ -1032,6 +1056,7 @@ module dsib_tb;
   bit         host_enable[2];
   int         host_gap_pct[2];
   bit         host_hold[2];               // keep sending the rest of a burst across a core reset
+  bit         host_steady[2];             // hold the word on offer through a core reset until it is taken
   bit         host_flushed[2];
   int         host_words[2];
   int         first_ready_edge[2];        // after the last core reset
@@ -1062,7 +1087,7 @@ module dsib_tb;
         accept_edge[L] = e;
         model_word(L, drv_data[L], drv_keep[L], drv_first[L], drv_last[L], e);
       end
-      if (rst_n !== 1'b1) begin
+      if (rst_n !== 1'b1 && !host_steady[L]) begin
         if (drv_valid[L] && !accepted && host_hold[L])
           host_q[L].push_front('{drv_data[L], drv_keep[L], drv_first[L], drv_last[L]});
         if (!host_hold[L] && !host_flushed[L]) begin
@@ -1114,6 +1139,10 @@ module dsib_tb;
     e = cyc;
     if (core_strict(e) && pix_valid !== 1'b0)
       fail("pix_valid is not low while the core is in reset");
+    if (core_fall_edge != NEVER && e == core_first_edge() && pn_valid_edge == e - 1)
+      pn_valid_resets++;
+    if (pix_valid === 1'b1)
+      pn_valid_edge = e;
     if (core_window(e)) begin
       pn_row_active = 1'b0;
       pn_lat_pending = 1'b0;
@@ -1777,6 +1806,7 @@ module dsib_tb;
       host_enable[L] = 1'b1;
       host_gap_pct[L] = 0;
       host_hold[L] = 1'b0;
+      host_steady[L] = 1'b0;
       host_flushed[L] = 1'b0;
       host_words[L] = 0;
       first_ready_edge[L] = NEVER;
@@ -1837,6 +1867,8 @@ module dsib_tb;
       polls[i] = 0;
     for (int i = 0; i < 8; i++)
       latency_count[i] = 0;
+    pn_valid_edge = NEVER;
+    pn_valid_resets = 0;
     line_req_r = 1'b0;
     pix_ready_r = 1'b1;
     rows_checked = 0;

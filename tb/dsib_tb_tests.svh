@@ -905,6 +905,169 @@
     check_status();
   endtask
 
+  // BURST AT THE CORE RESET'S FIRST EDGE
+  // Link L puts the header of a memory write of row 0 on offer in the cycle before the core reset first acts,
+  // while the panel is in mid-row. The word must wait through the reset, open the burst at the first edge at
+  // which the ready shows the core out of reset, and row 0 must then scan out the burst.
+  static task burst_at_reset_edge(input int L, input real fraction, input int tag);
+    int first;
+    int base;
+    int taken;
+    int valid_resets;
+    int wrong;
+    int errors_before;
+    string name;
+    errors_before = errors;
+    name = $sformatf("link %s burst on offer before the core reset's first edge, pin %0.2f of a cycle after an edge",
+                     L ? "B" : "A", fraction);
+    if (test_mode_r)
+      name = {name, " in test mode"};
+
+    // the panel in mid-row
+    if (!pn_enable)
+      start_panel(340, 16);
+    wait_row_request(pn_next_row);
+    cycles(100);
+
+    // the pin falls before edge cyc + 1, and the host puts the header out at the edge before the first acting one
+    host_enable[L] = 1'b0;
+    host_steady[L] = 1'b1;
+    send(L, memory_write(CMD_WRITE, rect_pixels(tag, 0, COLS - 1, 0, 0)));
+    base = host_words[L];
+    valid_resets = pn_valid_resets;
+    first = cyc + (test_mode_r ? 1 : 3);
+    fork
+      core_reset(CORE_RESET_MIN, fraction);
+      begin
+        wait_edge(first - 1);
+        host_enable[L] = 1'b1;
+        wait_edge(first);
+        if (cyc != first || drv_valid[L] !== 1'b1 || drv_first[L] !== 1'b1 || host_words[L] != base)
+          fail($sformatf("testbench sequence: %s: the header was not on offer before edge %0d", name, first));
+      end
+    join
+    if (core_first_edge() != first)
+      fail($sformatf("testbench sequence: %s: the core reset first acted at edge %0d, not %0d", name,
+                     core_first_edge(), first));
+    if (pn_valid_resets == valid_resets)
+      fail($sformatf("testbench sequence: %s: pix_valid was low at the edge before %0d", name, first));
+
+    // the header waits for the ready, and the rest of the burst follows it
+    while (host_words[L] == base)
+      @(negedge clk);
+    taken = accept_edge[L];
+    if (taken != core_ready_edge())
+      fail($sformatf("%s: the header was taken at edge %0d, the ready shows the core out of reset from edge %0d",
+                     name, taken, core_ready_edge()));
+    wait_idle(L);
+    host_steady[L] = 1'b0;
+    cycles(BLANK_SURE + 16);
+    for (int c = 0; c < COLS; c += 106)
+      expect_writer(c, 0, L, taken, name);
+
+    // row 0 as scanned
+    wait_row_request(0);
+    wait_row_done(0);
+    wrong = 0;
+    for (int c = 0; c < COLS; c++)
+      if (pn_pixels[c] !== expand(pattern(tag, c, 0)))
+        wrong++;
+    if (wrong != 0)
+      fail($sformatf("%s: row 0 scans out %0d pixels that the burst did not write", name, wrong));
+    if (errors != errors_before)
+      $display("  in the case of %s", name);
+  endtask
+
+  // FIRST FRAME AFTER THE RESETS
+  // After both resets CTRL is written with PRIO 0 and its other fields as they reset, and a core reset alone
+  // loads it. Both links then write a frame over the same rows, a word every cycle from the same edge, and
+  // the panel requests row 0 at the least te high time for two writers at the narrowest guard, with link A's
+  // first pixel word two edges after the start. Every pixel of the first frame must show the new image.
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0001;
+  localparam int          TE_HIGH_MIN = 342;
+
+  static task frame_after_resets(input int tag);
+    logic [31:0] ctrl;
+    logic [1:0] resp;
+    int start;
+    int row0_edge;
+    int old_pixels;
+    int old_row;
+    int old_col;
+    logic [23:0] value;
+    if (pn_enable) begin
+      pn_enable = 1'b0;
+      while (pn_row_active)
+        @(negedge clk);
+    end
+    both_resets(CORE_RESET_MIN, REGS_RESET_MIN, 0.45, 0);
+    cycles(4);
+    axi_read(A_CTRL, ctrl, resp);
+    if (ctrl !== CTRL_RESET || resp !== 2'b00)
+      fail($sformatf("first frame: CTRL reads %08h after both resets, expected %08h", ctrl, CTRL_RESET));
+    expect_reg(A_STATUS, STATUS_DEFAULT);
+    write_reg(A_CTRL, ctrl & ~32'h1);
+    core_reset(CORE_RESET_MIN, 0.5);
+    cycles(4);
+    check_status();
+
+    // both hosts from the same edge, the panel at a line every 400 cycles
+    settle = 8 * 400 + 512;
+    pn_period = 400;
+    for (int L = 0; L < 2; L++) begin
+      host_enable[L] = 1'b0;
+      for (int k = 0; k < 3; k++)
+        send(L, memory_write(k == 0 ? CMD_WRITE : CMD_CONTINUE,
+                             rect_pixels(tag + L, 0, COLS - 1, 80 * k, 80 * k + 79)));
+    end
+    first_pixel_edge[LINK_A] = NEVER;
+    start = cyc;
+    pn_row0_at = start + TE_HIGH_MIN;
+    pn_enable = 1'b1;
+    host_enable[LINK_A] = 1'b1;
+    host_enable[LINK_B] = 1'b1;
+    wait_row_request(0);
+    row0_edge = pn_req_edge;
+    if (first_pixel_edge[LINK_A] != start + 2 || row0_edge != start + TE_HIGH_MIN)
+      fail($sformatf("testbench sequence: first frame: hosts from edge %0d, link A's first pixel word at %0d, row 0 requested at %0d",
+                     start, first_pixel_edge[LINK_A], row0_edge));
+
+    // every pixel of the frame against the two new images
+    old_pixels = 0;
+    old_row = -1;
+    old_col = -1;
+    for (int r = 0; r < ROWS; r++) begin
+      wait_row_done(r);
+      for (int c = 0; c < COLS; c++) begin
+        value = pn_pixels[c];
+        if (value !== expand(pattern(tag, c, r)) && value !== expand(pattern(tag + 1, c, r))) begin
+          if (old_pixels == 0) begin
+            old_row = r;
+            old_col = c;
+          end
+          old_pixels++;
+        end
+      end
+    end
+    $display("first frame after the resets: row 0 requested %0d cycles after the hosts started, %0d of %0d pixels new",
+             row0_edge - start, PIXELS - old_pixels, PIXELS);
+    if (old_pixels != 0)
+      fail($sformatf("first frame after the resets: %0d of %0d pixels do not show the new image, the first at row %0d column %0d",
+                     old_pixels, PIXELS, old_row, old_col));
+    wait_links();
+    pn_enable = 1'b0;
+    while (pn_row_active)
+      @(negedge clk);
+    expect_reg(A_CTRL, ctrl & ~32'h1);
+
+    // CTRL back to its reset value for the cases that follow
+    write_reg(A_CTRL, ctrl);
+    core_reset(CORE_RESET_MIN, 0.5);
+    cycles(4);
+    settle = 8 * 340 + 512;
+    pn_period = 340;
+  endtask
+
   static task test_resets();
     byte_q b;
     byte_q pay;
@@ -1007,9 +1170,19 @@
     cycles(20);
     check_status();
     wait_frames(1);
+
+    // A burst's header on offer as the core reset first acts, with pix_valid high into it. With PRIO 1 the
+    // model would leave open whether link A's burst just before still protects row 0 from link B's, so the
+    // resets load PRIO 0.
+    write_reg(A_CTRL, 32'h0);
+    for (int k = 0; k < 4; k++)
+      burst_at_reset_edge(k % 2, 0.1 + 0.25 * k, 3600 + 10 * k);
     pn_enable = 1'b0;
     while (pn_row_active)
       @(negedge clk);
+    write_reg(A_CTRL, 32'h1);
+    core_reset(CORE_RESET_MIN, 0.5);
+    cycles(4);
 
     // resets in the clk cycles around a transfer between the clocks. The writes reach past the core reset's
     // last edge, where the copies stop loading CTRL.
@@ -1026,8 +1199,14 @@
       fail("testbench sequence: the STATUS reads across a reset missed an outcome");
 
     // in test mode the reset pins act without the synchronizers
+    write_reg(A_CTRL, 32'h0);
     test_mode_r = 1'b1;
     cycles(4);
+    burst_at_reset_edge(LINK_A, 0.3, 3640);
+    burst_at_reset_edge(LINK_B, 0.7, 3650);
+    pn_enable = 1'b0;
+    while (pn_row_active)
+      @(negedge clk);
     send(LINK_A, window_bytes(16, 31, 4, 5));
     wait_links();
     cycles(20);
@@ -1036,6 +1215,9 @@
     test_mode_r = 1'b0;
     cycles(4);
     expect_reset_values();
+
+    // the first frame after both resets
+    frame_after_resets(3700);
 
     // the image after all of it
     require_known = 1'b1;

@@ -8,9 +8,11 @@ test=${TEST:-resets}
 # FAULTS
 # The top testbench runs test=resets (or TEST) on a copy of the RTL with one edit, and the script passes
 # only if that run fails with the message of the check that the fault targets.
-# link_ready_in_reset: the link ready register is set, not cleared, by the reset.
+# link_ready_in_reset: the register behind the link ready is set, not cleared, by the reset.
+# link_ready_ungated: the link ready is that register alone, so it is high at the reset's first edge.
 # awready_in_reset: the write address ready is not gated by the reset.
-# pix_valid_in_reset: pix_valid holds its value through the reset.
+# pix_valid_in_reset: the register behind pix_valid holds its value through the reset.
+# pix_valid_ungated: pix_valid is that register alone, so it is high at the reset's first edge.
 # arready_late: the read address ready waits one more axi_clk edge after the reset.
 # copy_only_at_row0: the core's copy of PRIO keeps its value while the core reset acts.
 # ctrl_without_reset: CTRL.PRIO keeps its value through the register reset.
@@ -18,7 +20,11 @@ test=${TEST:-resets}
 case ${FAULT:-} in
   link_ready_in_reset)
     file=link_rx.sv
-    edit="s/lnk_ready <= 1'b0;/lnk_ready <= 1'b1;/"
+    edit="s/slot_free <= 1'b0;/slot_free <= 1'b1;/"
+    message="ready is not low while the core is in reset" ;;
+  link_ready_ungated)
+    file=link_rx.sv
+    edit="s/assign lnk_ready  = rst_n \&\& slot_free;/assign lnk_ready  = slot_free;/"
     message="ready is not low while the core is in reset" ;;
   awready_in_reset)
     file=axi_regs.sv
@@ -26,7 +32,11 @@ case ${FAULT:-} in
     message="AXI ready is not low while the register file is in reset" ;;
   pix_valid_in_reset)
     file=scan_out.sv
-    edit="s/pix_valid <= 1'b0;/pix_valid <= pix_valid;/"
+    edit="s/pixel_valid <= 1'b0;/pixel_valid <= pixel_valid;/"
+    message="pix_valid is not low while the core is in reset" ;;
+  pix_valid_ungated)
+    file=scan_out.sv
+    edit="s/assign pix_valid = rst_n \&\& pixel_valid;/assign pix_valid = pixel_valid;/"
     message="pix_valid is not low while the core is in reset" ;;
   arready_late)
     file=axi_regs.sv
