@@ -2972,11 +2972,21 @@ own:
        window active queued from 3 before to 3 after. ``CTRL`` and the
        core's copies against the model, and the read against the value
        from before and after the core reset acts (16 before, 12 after, 14
-       lost in the register reset). Then the resets in test mode and the
-       image. ``tests/cases/reset_faults/run.sh`` builds the testbench on
+       lost in the register reset). A memory write's first word offered on
+       link A or B in the cycle before the core reset's first acting edge,
+       with the pin at four phases and in test mode, waits, is taken at
+       the first edge at which the ready is high again and is written,
+       while a pixel on offer into the reset is not handed over. Then the
+       resets in test
+       mode, the image, and both resets followed by a frame of both
+       writers at the default guard (``CTRL`` 0x00000001 and ``STATUS``
+       0x00010003 read first, row 0 requested 342 cycles after the hosts
+       start, a line every 400 cycles), whose 76,800 pixels must all be
+       new. ``tests/cases/reset_faults/run.sh`` builds the testbench on
        a copy of the RTL with one fault (``FAULT`` set to its name), and
-       this run fails on each: a link ready set by the reset, an
-       ``axi_awready`` not gated by it, ``pix_valid`` held through it,
+       this run fails on each: a link ready set by the reset or not gated
+       by it, an ``axi_awready`` not gated by it, ``pix_valid`` held
+       through it or not gated by it,
        ``axi_arready`` one edge late after it, the core's copy of
        ``PRIO`` not loaded while it acts or loaded one edge after it, and
        ``CTRL`` without its reset.
