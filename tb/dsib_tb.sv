@@ -353,32 +353,18 @@ module dsib_tb;
   endfunction
 
   // the edge by which a word accepted at t has surely landed, if no reset intervenes
-  // The blanking periods are kept in order, so the search starts at the first one that ends at t or later
-  // (NEVER is above every edge), and the first one long enough gives the earliest point.
   function automatic int sure_point(input int t);
     int best;
     int from;
     int upto;
-    int lo;
-    int hi;
-    int mid;
     best = t + settle;
-    lo = 0;
-    hi = bl_end.size();
-    while (lo < hi) begin
-      mid = (lo + hi) / 2;
-      if (bl_end[mid] < t)
-        lo = mid + 1;
-      else
-        hi = mid;
-    end
-    for (int i = lo; i < bl_start.size(); i++) begin
-      from = (bl_start[i] > t) ? bl_start[i] : t;
-      if (from + BLANK_SURE >= best)
+    for (int i = bl_start.size() - 1; i >= 0; i--) begin
+      if (bl_end[i] != NEVER && bl_end[i] < t)
         break;
+      from = (bl_start[i] > t) ? bl_start[i] : t;
       upto = (bl_end[i] == NEVER) ? cyc : bl_end[i];
-      if (from + BLANK_SURE <= upto)
-        return from + BLANK_SURE;
+      if (from + BLANK_SURE <= upto && from + BLANK_SURE < best)
+        best = from + BLANK_SURE;
     end
     return best;
   endfunction
