@@ -1258,8 +1258,8 @@ on it, and the derivative is laid out again. The metal revision, whose
 only change was the fault of R2, left the build (specification, *Metal
 revision*).
 
-The IDs of this section are its own. A cover without a result waits for
-this round's release run.
+The IDs of this section are its own. The results are those of release
+run f16 (cd95f43), where all three levels passed their sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -1337,4 +1337,4 @@ this round's release run.
        states the bound (specification, *Clocks and resets*), and the
        lengths stay.
      - the sign-off's slack check with the 2 ns bounds at every corner:
-       sign-off slack, this round's release run
+       sign-off ``slack`` in release run f16: ``rst_n`` +0.929 ns and ``axi_rst_n`` +1.174 ns against the 2 ns bounds at the slow corner (base), passed in every level

@@ -18,6 +18,10 @@ lines of every release are in the `release record
      - Grade
      - Sign-off run
      - Commit of the run
+   * - 1.5
+     - 100 MHz
+     - f16
+     - cd95f43
    * - 1.4
      - 100 MHz
      - f15
@@ -47,18 +51,24 @@ lines of every release are in the `release record
      - f5
      - 7cb5020
 
-Release 1.2 stays buildable from its commit ec76801, release 1.1.1 from
+Release 1.4 stays buildable from its commit b32deb0 (with the metal
+revision, as every commit up to 729814e), release 1.3 from d5876d3, release
+1.2 from its commit ec76801, release 1.1.1 from
 7b90256, release 1.1 from 9d4496a and release 1.0.1 from f8ee7f8; a clone
 of any of them rebuilds that release.
 
-Release 1.5 (in progress): a memory self-test in the derivative
-----------------------------------------------------------------
+Release 1.5: a memory self-test in the derivative, and three reset faults
+-------------------------------------------------------------------------
 
 Release 1.5 adds a memory self-test to ``dsib_compact``, for the second
-chip's power-up test of its frame memory and for production test. The
-derivative keeps its level name, limits, die, pin table and outline; the
-first chip's three levels stay release 1.3's databases. On main, not yet
-signed off in one pass:
+chip's power-up test of its frame memory and for production test, and
+mends three faults that every level had. The derivative keeps its level
+name, limits, die, pin table and outline. The first chip's base was laid
+out again from the mended RTL and the ECO stage ran again on it, and the
+derivative was laid out again; the first chip's metal revision is
+withdrawn.
+
+The memory self-test:
 
 * ``mbist_ctrl`` in the spine runs March C- over all 2,048 words of the ten
   macros at once through their BIST ports, first on the physical
@@ -76,28 +86,50 @@ signed off in one pass:
   row from the banks, the queues drain, and the arbiters grant nothing;
   after it ``te`` rises with ``DONE`` and row 0 is taken only after 830
   cycles of ``te``.
-* The derivative's sources are patches on a copy of the metal revision's
-  (``compact/``, ``make compact-src``), so no first-chip source changes.
-  Its testbench is the metal revision's with a patch of its own; the unit
-  bench runs the self-test on the project's own memory model with 92
-  injected faults.
-* ``make signoff`` and ``make release`` start the sign-off runs from a
-  memory queue that keeps their measured peaks within the machine's memory
-  (``scripts/signoff_queue.py``, ``runs/signoff_memory.csv``); the swap files
-  that release 1.4's run needed are gone. The stage keys hold the layout
-  tool's command line.
+* The derivative's sources are patches on a copy of the ECO revision's
+  (``compact/``, ``make compact-src``). Its testbench is the ECO
+  revision's with a patch of its own; the unit bench runs the self-test on
+  the project's own memory model with 92 injected faults.
 
-Figures so far are in the README's section *Release 1.5 in progress*, from
-the runs of the runs table (q1 to q5, d1 to d7, w1 to w3); the one-pass release
-run of all four levels is still to be made. CI passed in 820 s on a clean
-clone of 74498c2 with an empty HOME (beside the memory run q5 and a DRC),
-the self-test's unit bench taking 19 s and the derivative's bench with its
-coverage and mutants 329 s.
+The reset faults (design review R1 to R3, run record *Reset faults*):
 
-Open before the release run of release 1.5: ``dsib_metal``'s measured peak
-(run q5) in ``runs/signoff_memory.csv``; the derivative's frame energy,
-36,718 nJ on its final layout against the bound of 36,747 nJ; and the one
-surviving mutant of the derivative's bench, which the README lists.
+* The link readies and ``pix_valid`` were registers that the core reset
+  clears only at its first acting edge, so a link word or a pixel offered
+  in the cycle before it was taken at that edge and lost. Each is now its
+  register gated by the synchronized core reset (the pin in test mode).
+  The testbench's reset window starts at the first acting edge, and run
+  ``resets`` offers a burst's first word in the cycle before it.
+* ``CTRL.GUARD`` reset to 1 in the metal revision and the derivative,
+  against the requirements' default of one row. It resets to 0 in every
+  level; run ``resets`` checks that the first frame of two writers at the
+  default guard is entirely new. The metal revision, whose only change
+  that was, is withdrawn: its patches and scripts stay in the tree outside
+  the build and CI and run at commit 729814e.
+* The reset pins were bounded by a period (10 and 20 ns) from pin to
+  synchronizer; both are now bounded at 2 ns.
+* Placement holds every port's buffer, since the clock-tree stage's setup
+  repair removed one in the new base layout.
+
+``make signoff`` and ``make release`` start the sign-off runs from a memory
+queue that keeps their measured peaks within the machine's memory
+(``scripts/signoff_queue.py``, ``runs/signoff_memory.csv``); the swap files
+that release 1.4's run needed are gone. The stage keys hold the layout
+tool's command line.
+
+Run f16 cloned commit cd95f43 into an empty folder and ran ``make signoff
+SIGNOFF_FLAGS=--record`` once, from 05:33 to 08:51 UTC on 28 December, with
+no swap (machine peak 31.0 GiB). It gave SIGNOFF PASS for ``dsib`` (28
+checks passed), ``dsib_eco`` (29) and ``dsib_compact`` (28), every own
+check passed, and the target ended with exit 0. Its figures are the
+README's. ``make release`` was started in the same clone at 08:51 and
+stopped unfinished at 09:25 for lack of time, so the release bars were not
+run for release 1.5. CI passed in 1,002 s on a clean clone of cd95f43 with
+an empty HOME, beside f16's ``dsib_eco`` run.
+
+Open: the release-bar run (``make release``); the base's hold margin of
++0.013 ns; the derivative's frame energy, 36,669 nJ against its bound of
+36,747 nJ; and the one surviving mutant of the derivative's bench, which
+the README lists.
 
 Release 1.4: the compact derivative
 -----------------------------------

@@ -893,6 +893,78 @@ repair, on the base that each one started from.
      - 3
      - 0
      - 961,480
+   * - b1
+     - `reset_faults <reset_faults.rst>`_
+     - af84086: base from the mended RTL (readies and ``pix_valid`` gated, reset pins at 2 ns) routed; partial sign-off failed ``electrical``: the clock-tree stage's repair had removed ``axi_araddr[5]``'s port buffer
+     - +0.33
+     - 0.00
+     - +0.02
+     - 2
+     - 0
+     - 852,810
+   * - e8
+     - `reset_faults <reset_faults.rst>`_
+     - the ECO stage on b1: 355 cells added, 115 removed, 1 moved; the same ``port_buffers`` miss
+     - +0.33
+     - 0.00
+     - +0.02
+     - -
+     - 0
+     - 856,370
+   * - b2
+     - `reset_faults <reset_faults.rst>`_
+     - fc92c39: base with every port buffer held after placement repair; 13 checks of the partial sign-off passed
+     - +0.36
+     - 0.00
+     - +0.01
+     - 2
+     - 0
+     - 856,538
+   * - e9
+     - `reset_faults <reset_faults.rst>`_
+     - the ECO stage on b2: 360 added, 116 removed, 1 moved (``eco_cells`` 361); partial sign-off passed, ``frozen`` 8 of 8
+     - +0.36
+     - 0.00
+     - +0.02
+     - -
+     - 0
+     - 860,129
+   * - d9
+     - `reset_faults <reset_faults.rst>`_
+     - fc92c39: the derivative from the change's sources with the self-test (``GUARD`` resetting to 0); 18.813 mW, 36,669 nJ against 36,747; 1,188 spares in 54 islands, farthest flip-flop 244.3 um
+     - +0.32
+     - 0.00
+     - +0.04
+     - 5
+     - 0
+     - 958,841
+   * - f16
+     - `signoff_release <signoff_release.rst>`_
+     - release run of 1.5, fresh clone of cd95f43: three levels to GDS and SIGNOFF PASS in one ``make signoff``, every own check passing; ``make release`` stopped unfinished
+     - +0.36
+     - 0.00
+     - +0.01
+     - -
+     - 0
+     - 856,538
+   * - f16 ECO
+     - `signoff_release <signoff_release.rst>`_
+     - the change on f16's base (``eco_cells`` 361)
+     - +0.36
+     - 0.00
+     - +0.02
+     - -
+     - 0
+     - 860,129
+   * - f16 compact
+     - `signoff_release <signoff_release.rst>`_
+     - the derivative with the self-test, 18.813 mW, 36,669 nJ
+     - +0.32
+     - 0.00
+     - +0.04
+     - -
+     - 0
+     - 958,841
 
 Three records hold runs that build no layout: the extra mutant draws of
 release 1.0.1 (seeds 2, 3 and 4 on both revisions) in the

@@ -1,7 +1,6 @@
-# written by scripts/signoff_queue.py --measure: each run alone, peak of its process tree's resident memory
-# from the runs q1 (dsib), q3 (dsib_compact, layout d5) and q4 (dsib_eco) of the release record; dsib_metal's
-# run q5 had not ended at this commit, so make signoff stops on its missing peak until it is measured
+# peaks of each run's process tree's resident memory, as scripts/signoff_queue.py measured them in release
+# run f16 (dsib and dsib_compact side by side, then dsib_eco); the larger of f16's and the earlier runs q1, q3, q4
 name,peak_gib,seconds
-dsib,15.96,4008
-dsib_compact,17.56,4014
-dsib_eco,18.02,4848
+dsib,17.40,4206
+dsib_compact,17.56,5046
+dsib_eco,18.28,5712

@@ -1,3 +1,38 @@
+Release 1.5: the memory self-test and the reset faults, one pass
+================================================================
+
+Run f16 cloned commit cd95f43 into an empty folder and ran ``make signoff
+SIGNOFF_FLAGS=--record`` once, from 05:33 to 08:51 UTC on 28 December,
+with no swap. The three final DEFs equal those of the working build (b2,
+e9 and d9 of the run record *Reset faults*). The queue::
+
+  signoff_queue: 06:48:55 dsib ended with 0 after 70.1 min, peak 17.40 GiB
+  signoff_queue: 07:02:53 dsib_compact ended with 0 after 84.1 min, peak 15.89 GiB
+  dsib_eco,0,06:48:55,08:24:06,95.2,18.28
+  # machine: peak used 31.01 GiB, peak swap used 0.00 GiB, swap size 0.0 GiB, 165.3 min in all
+
+The sign-off's verdicts::
+
+  SIGNOFF PASS dsib: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS dsib_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+  SIGNOFF PASS dsib_compact: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``lock`` was not applicable in the clone ("there is no ../shared/lock, so
+nothing was compared"); it passed on main for the same commit in the
+benches. The own checks after the runs::
+
+  Gates: every clock pin clocked within 0.15 ns of slew, and every gate check met, in func shift capture   (each level)
+  macro_power: ... power_mw 17.965, 35014.1 nJ     (dsib)
+  macro_power: ... power_mw 18.108, 35295.5 nJ     (dsib_eco)
+  macro_power: ... power_mw 18.813, 36669.0 nJ     (dsib_compact, bound 36746.8)
+  macro_power: ... 147.045 mW counted against 147.042 mW in the sign-off (-0.00 %), power_mw 169.264   (self-test window)
+  Verdict: EQUIVALENT (exit 0)     (eco-equiv both steps, compact-equiv)
+
+``make signoff`` ended with exit 0. ``make release`` started in the same
+clone at 08:51 and was stopped unfinished at 09:25 for lack of time; the
+release bars were not run. ``runs/signoff_memory.csv`` now holds f16's
+peaks, or the earlier measured one where it was larger.
+
 Release 1.5 (in progress): the memory self-test, and the sign-off's memory
 ===========================================================================
 
@@ -50,7 +85,8 @@ since the machine never ran short.
      - 18.02 GiB
    * - q5
      - ``dsib_metal``, f13's layout
-     - started at 20:55 UTC, not ended at this commit
+     - did not end before its machine was replaced; the level was then
+       withdrawn (run record *Reset faults*)
      - -
      - -
 
